@@ -1,0 +1,48 @@
+# ide_rx: top-level targets
+SHELL := /bin/bash
+PYTHON ?= python3
+JOBS ?= 8
+
+CONFIG := signoff/ide_rx.toml
+SIGNOFF_OUT := build/signoff
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SIM_MODELS := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v
+
+.PHONY: all lint bench mutants coverage xcheck model model-test cases ci early check-floorplan signoff clean
+
+all: place
+
+-include flow/flow.mk
+-include model/model.mk
+
+# rtl lint
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME --top-module ide_rx $(RTL) $(SIM_MODELS)
+
+# function checks of the sign-off tool
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(JOBS)
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j $(JOBS)
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage -j $(JOBS)
+
+# four-state check after reset
+xcheck:
+	mkdir -p build/xcheck
+	iverilog -g2012 -o build/xcheck/xcheck.vvp -s ide_rx_xcheck_tb tb/ide_rx_xcheck_tb.sv $(RTL) $(SIM_MODELS)
+	vvp -n build/xcheck/xcheck.vvp | tee build/xcheck/xcheck.log
+	tail -n 1 build/xcheck/xcheck.log | grep -qx "XCHECK PASS"
+
+# reference model
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,113 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had no
+part in it and who had only the requirements and the plan. Each finding below
+comes with a concrete failing case. Findings R1 to R13 come from the first
+review, and S1 to S6 from a second reading of the plan. The last column names
+the bench run (``+test=NAME``), model or check that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Strict alternation of TLPs between the pipelines: 256-byte writes alternating with one-beat reads put every write on pipeline 0, which then needs 119 cycles for every 80-cycle pair and holds the link to 67%.
+     - high
+     - Only TLPs with payload beyond block 0 take turns. Refills go to the pipeline with fewer blocks queued.
+     - ``mix``
+   * - R2
+     - One start and one end marker per beat can't describe back-to-back 7 DW reads at DW 0, 7, 14, where one beat holds two starts or two ends.
+     - high
+     - Two start and two end markers. Steering lanes are the first and second TLP of a beat, and dispatch takes two headers a beat.
+     - ``mix`` (every alignment)
+   * - R3
+     - A one-beat TLP closing an aggregated group needs keystream ``E(K, J0+1+n)``, which no prefetch entry holds, so it leaves 20 cycles after its MAC beat.
+     - high
+     - A member's block 0 is queued with priority once the previous member's header gives the counter.
+     - ``latency``
+   * - R4
+     - With the split-round fallback a refill takes 28 cycles, so back-to-back reads on one sub-stream find no tag mask and fall further behind with each TLP. The extra flip-flops were not in the area.
+     - high
+     - Four prefetch entries per key slot if the round is split, about 1,700 um2 counted before the outline is fixed. The round is not split in this version.
+     - ``latency``; applies only if the round is split
+   * - R5
+     - A key reload while a pipeline still owes blocks of that key set: counter blocks read a new or half-written key, and the TLP leaves with wrong plaintext and a passing MAC. A stale refill also overwrites the new key's entry.
+     - high
+     - Each key slot counts its unfinished TLPs, and a write to a slot with a count above zero is held without acknowledge. Refills carry a generation and stale ones are dropped.
+     - ``keys``; TLP flow model
+   * - R6
+     - A MAC failure on another sub-stream while a posted group is open: the closing member is dropped, the group never gets a verdict and the release head waits for ever. A ninth member or a missing M bit does the same.
+     - high
+     - The failed state, a ninth member and a K change inside a group give the open group a fail verdict at once.
+     - ``failures``; TLP flow model
+   * - R7
+     - A core reset alone: the engine forgets up to 60 TLPs whose credits the link layer still counts as consumed. Returning the full allotment would count them twice and overrun the buffer.
+     - high
+     - ``crd_ready`` output, low in reset and until the engine is empty. The link layer re-initialises flow control when it rises, and steering discards beats until the first start.
+     - ``resets``
+   * - R8
+     - The credit rule allowed 160 header credits against 64 descriptors, so a fabric stall with 65 short TLPs loses one.
+     - high
+     - The header credits of all types add up to 64 or less. ``STATUS.CREDIT_CONFIG_ERROR`` flags a breach of the rules.
+     - ``stall``, ``regport``
+   * - R9
+     - A core reset during a register read clears the read data after the acknowledge has been synchronised, so the requester takes 0 or changing bits.
+     - high
+     - Read data is captured in ``clk_reg`` before ``reg_ack`` rises. The core-side read register and acknowledge are cleared only by the handshake.
+     - ``resets`` (core reset in each cycle of a read)
+   * - R10
+     - A 10 um channel between the SRAMs of a pair holds about 185 um2 of flip-flops, muxes and hold buffers in 252 um2 of rows (73%), where all 278 SRAM pins are reached.
+     - medium
+     - 16 um channels, with the skid and write-data registers placed below the pair.
+     - placement run: channel density and congestion map
+   * - R11
+     - An M7 routing blockage one pitch wide, or an abstract obstruction spanning two tracks, triggers the wide-metal spacing of 0.072 um and closes every neighbouring track in the block, or every reserved track for the top.
+     - high
+     - Blockages exactly 0.032 um wide on reserved tracks, and the abstract's M7 as 0.032 um strips on the block's own tracks. Our own check covers the spacing.
+     - floorplan check, on the placed and routed layout and the abstract
+   * - R12
+     - The platform's list of cells not to use bars ``SDF*`` and ``ICG*``, so no scan flip-flop can be swapped in and no chain is built.
+     - high
+     - The scan step and the clock-gate wrapper lift exactly those two patterns.
+     - floorplan check (chain count and length), scan shift simulation
+   * - R13
+     - Counted from the link pins to the fabric pins, the latency table gives 12 cycles, so one cycle is spare and not two.
+     - low
+     - The interface specification defines the two edges between which latency is measured.
+     - ``latency``
+   * - S1
+     - Engines X and Y serve drives that read from each other. Each head is a non-posted read whose target can't take it, so ``fab_ready`` stays low at both, and the completions that would free the targets wait behind the reads. PCIe ordering lets posted TLPs and completions pass a blocked non-posted request, but this engine releases strictly in order.
+     - high
+     - Not fixed in this version and listed as open. The fix is a separate ready and descriptor queue for non-posted TLPs, which must never pass an earlier posted TLP.
+     - none yet; open item
+   * - S2
+     - Alternating 256-byte and 20-byte writes push pipeline 0 about 28 blocks behind, so every refill goes to pipeline 1. A burst of 7 DW reads then outruns the masks, three finished reads hold all three accumulators, and the next read has none.
+     - high
+     - Refills queue ahead of payload blocks in both pipelines. A TLP that finds no entry asks for its own blocks with priority. Finished hashes and MACs wait in the verdict unit for their mask, so the accumulators are freed at once.
+     - ``mix`` (late-mask sequence)
+   * - S3
+     - The link pauses inside a 256-byte write after the keystream for row 1 is ready. A decrypt started on delivery reads the unwritten row, and the ciphertext that arrives later is forwarded as payload with a passing MAC.
+     - high
+     - A half row is decrypted only once its row has been written. The keystream waits in the buffer's queue until then.
+     - ``pauses``; buffer and release model
+   * - S4
+     - With 16 posted header and 64 posted data credits, both first rules hold, but a group of eight 256-byte writes stops after four members: the verdict needs the eighth, whose credits come only from releasing the first.
+     - high
+     - With aggregation enabled, posted credits must be at least 8 header and 128 data. ``STATUS.CREDIT_CONFIG_ERROR`` flags a breach.
+     - ``aggregation`` (full group at the minimum), ``regport``
+   * - S5
+     - Non-final group members of 5 DW packed back to back put the end of one member, all of the next and the prefix of a third in one beat, which two steering lanes can't take.
+     - medium
+     - The link layer never starts a third TLP in a beat, which the interface states and an assertion in steering checks.
+     - ``aggregation`` (5 DW members)
+   * - S6
+     - A core reset after four of nine beats of a write leaves a truncated TLP at the fabric receiver, which may take the next TLP's beats as its payload.
+     - medium
+     - New output ``fab_abort``, 1 during a core reset. The receiver discards a TLP that it has not received whole.
+     - ``resets`` (fabric side kept running)

@@ -1,0 +1,504 @@
+Interface of ide_rx
+===================
+
+``ide_rx`` terminates PCIe link IDE on one x1 downstream port of a storage
+switch. It takes 256-bit beats from the data link layer, decrypts every TLP
+with AES-256 in counter mode, checks its 96-bit MAC with GHASH, holds the
+plaintext in its own buffer until the MAC has passed, and then forwards the
+TLP on a 256-bit valid/ready fabric port. A TLP whose MAC fails is dropped and
+an interrupt is raised. This page gives everything that is seen at the ports
+and registers, so that the block can be verified from it alone.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk_core``
+     - in
+     - Core clock, 1.0 GHz. Every port except the register port is timed on it.
+   * - ``clk_reg``
+     - in
+     - Register port clock, 250 MHz, asynchronous to ``clk_core``.
+   * - ``rst_core_n``
+     - in
+     - Core reset, active low, asserted asynchronously. Minimum length 16 cycles of ``clk_core``.
+   * - ``rst_reg_n``
+     - in
+     - Register port reset, active low, asserted asynchronously. Minimum length 8 cycles of ``clk_reg``.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Held at 0 in functional mode.
+
+Each reset may be asserted alone or together with the other, at any time.
+The outputs of a domain take their reset values at the first edge of that
+domain's clock after its reset is asserted, and hold them until the domain has
+left reset. A domain leaves reset at most three edges of its clock after the
+reset input is released.
+
+Core reset alone
+  Every TLP held in the engine is discarded, and the key store, IV counters,
+  control and status registers return to their reset values. ``fab_valid``,
+  ``crd_valid`` and ``crd_ready`` are 0 and ``fab_abort`` is 1 during the
+  reset. A TLP that was partly transferred on the fabric port is aborted, and
+  the receiver must discard it (see Fabric port). Beats on the link port are
+  ignored. A register access in progress is completed normally once the core
+  has left reset. A read that was acknowledged inside the core before the reset
+  returns the value from before the reset, and no new request is acknowledged
+  while the core is in reset.
+
+Register port reset alone
+  ``reg_ack``, ``reg_rdata`` and ``reg_irq`` are 0 during the reset. The
+  request input is ignored, so the core sees no request. A write that the core
+  had already taken stays written. Core state, TLPs and credits are not
+  affected.
+
+Link port
+---------
+
+The data link layer delivers one 256-bit beat in a cycle in which
+``link_valid`` is 1, at most one beat in any eight consecutive cycles, without
+backpressure. A beat holds eight DWs. Byte ``k`` of a beat, counted in wire
+order from 0, is ``link_data[8k+7:8k]``, so DW ``i`` is
+``link_data[32i+31:32i]`` and its first byte on the wire is in bits
+``32i+7:32i``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``link_valid``
+     - in
+     - 1
+     - A beat is present.
+   * - ``link_data``
+     - in
+     - 256
+     - The beat.
+   * - ``link_start``
+     - in
+     - 2
+     - ``link_start[0]``: a TLP starts at DW ``link_start_dw0``. ``link_start[1]``: a second TLP starts at DW ``link_start_dw1``.
+   * - ``link_start_dw0``, ``link_start_dw1``
+     - in
+     - 3 each
+     - DW index of the first DW of the TLP.
+   * - ``link_end``
+     - in
+     - 2
+     - ``link_end[0]``: a TLP ends at DW ``link_end_dw0``. ``link_end[1]``: a second TLP ends at DW ``link_end_dw1``.
+   * - ``link_end_dw0``, ``link_end_dw1``
+     - in
+     - 3 each
+     - DW index of the last DW of the TLP.
+
+The markers follow these rules, and a beat that breaks them has undefined
+effect:
+
+* ``link_start[1]`` is 1 only with ``link_start[0]``, and then
+  ``link_start_dw0 < link_start_dw1``. The same holds for the end markers.
+* A beat touches at most two TLPs. A TLP that continues from the previous beat
+  counts as one. The link layer leaves the rest of a beat idle rather than
+  start a third TLP in it. Note that short aggregated members without a MAC
+  (5 DW) could otherwise put three TLPs in a beat.
+* DWs outside any TLP are idle and are ignored.
+* The link layer sends nothing while ``crd_ready`` is 0. When ``crd_ready``
+  rises, it advertises its initial credits afresh and starts with a new TLP.
+  Beats before the first start after ``crd_ready`` rises are discarded.
+
+TLP format on the link
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every TLP carries, in this order: the IDE prefix (1 DW), the header (3 or 4
+DW), the payload (``Length`` DWs if the header has data, else none), and the
+MAC (3 DW, only when the prefix's M bit is 1). ECRC is not supported.
+
+.. list-table:: IDE prefix
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Field
+     - Rule
+   * - 0
+     - 7:0
+     - Prefix type
+     - Must be ``0x92``.
+   * - 1
+     - 7
+     - M
+     - 1: the MAC follows the payload. 0: the TLP is a non-final member of an aggregated group.
+   * - 1
+     - 6
+     - K
+     - Key set (0 or 1) of the TLP's sub-stream.
+   * - 1
+     - 5, 4
+     - T, P
+     - Not checked.
+   * - 2
+     - 2:0
+     - Sub-stream
+     - 0 posted, 1 non-posted, 2 completion. Other values are malformed.
+   * - 3
+     - 7:0
+     - Stream ID
+     - Must equal the ``STREAM_ID`` register.
+
+Bytes and bits not listed are reserved and ignored. The header fields that the
+engine reads are the usual PCIe ones: ``Fmt`` in byte 0 bits 7:5 (bit 5 set
+for a 4 DW header, bit 6 set when the TLP has data), ``Type`` in byte 0 bits
+4:0, ``TD`` in byte 2 bit 7, and ``Length`` in byte 2 bits 1:0 and byte 3.
+
+The header's type class decides the TLP's credit type, and it must match the
+prefix's sub-stream:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Headers
+   * - posted
+     - memory write (``Type`` 0 with data), messages (``Type`` 1_0xxx)
+   * - completion
+     - ``Type`` 0_1010 and 0_1011
+   * - non-posted
+     - every other type
+
+A TLP is malformed when any of these holds: the prefix type, sub-stream or
+stream ID is wrong; the sub-stream does not match the header's class; ``TD``
+is 1; the TLP has data and ``Length`` is 0 or above 64 (256 bytes); M is 0 on a
+non-posted or completion TLP, or on a posted TLP while aggregation is disabled;
+the TLP's key set is not ready; or the number of DWs between its start and end
+markers differs from 1 + header + payload + (3 if M). A malformed TLP fails
+(see Failures).
+
+Fabric port
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``fab_valid``
+     - out
+     - 1
+     - A beat is offered.
+   * - ``fab_data``
+     - out
+     - 256
+     - The beat.
+   * - ``fab_sop``, ``fab_eop``
+     - out
+     - 1 each
+     - First and last beat of a TLP.
+   * - ``fab_ready``
+     - in
+     - 1
+     - The receiver can take a beat.
+   * - ``fab_abort``
+     - out
+     - 1
+     - The core is in reset. The receiver discards any TLP that it has not received whole.
+
+A beat is transferred at a rising edge of ``clk_core`` at which both
+``fab_valid`` and ``fab_ready`` are 1. Once ``fab_valid`` is 1, the beat and
+its flags stay unchanged until it is transferred. Between two beats of one
+TLP, ``fab_valid`` may be 0 for any number of cycles, because a long TLP can
+be released before its last blocks are decrypted. ``fab_ready`` may change in
+any cycle.
+
+Each TLP is carried block-aligned, without its prefix and MAC. Beat 0 holds
+the header in bits 127:0 (header byte ``k`` in bits ``8k+7:8k``, and a 3 DW
+header is followed by four zero bytes) and payload block 0 in bits 255:128.
+Every later beat ``r`` holds payload blocks ``2r-1`` (bits 127:0) and ``2r``
+(bits 255:128). Payload byte ``j`` is byte ``j mod 16`` of payload block
+``j / 16``. A TLP with ``P`` payload bytes takes ``1 + ceil(max(0, ceil(P/16) - 1) / 2)``
+beats, so a 256-byte write takes nine beats and a read request takes one.
+Bytes after the end of the payload, and bits 255:128 of beat 0 of a TLP
+without payload, have no defined value. The receiver takes the length from the
+header.
+
+TLPs leave in the order in which they arrived, whatever their type. A dropped
+TLP is simply missing from the sequence.
+
+Release latency
+~~~~~~~~~~~~~~~
+
+The MAC beat of a TLP is the beat that holds its last DW. Its release latency
+is counted from the ``clk_core`` edge at which the MAC beat is sampled at the
+link pins (``link_valid`` is 1) to the first edge at which ``fab_valid`` is 1
+with that TLP's ``fab_sop``. With ``fab_ready`` held at 1, no other TLP waiting
+ahead of it, and its key set ready for at least 200 cycles, the latency is at
+most 13 cycles. For a member of an aggregated group the MAC beat is that of
+the group's closing member.
+
+Throughput
+~~~~~~~~~~
+
+With ``fab_ready`` held at 1, the engine takes a beat every eight cycles for
+as long as the link layer sends them, for TLPs of any size up to 256 bytes of
+payload, and for any mix of posted writes and one-beat requests. It never
+needs the link layer to hold back more than the credits do.
+
+Credit port
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``crd_valid``
+     - out
+     - 1
+     - One TLP's credits are returned in this cycle.
+   * - ``crd_type``
+     - out
+     - 2
+     - 0 posted, 1 non-posted, 2 completion (the header's class).
+   * - ``crd_data``
+     - out
+     - 5
+     - Data credits returned with the header credit: ``min(16, ceil(Length/4))`` for a TLP with data (``Length`` 0 read as 1024), else 0.
+   * - ``crd_ready``
+     - out
+     - 1
+     - The engine is empty after a core reset and takes traffic.
+
+Each TLP returns exactly one header credit and its data credits, in one cycle
+with ``crd_valid`` = 1, when its last beat has been transferred on the fabric
+port or when it has been dropped. Returns come in the TLP's arrival order.
+``crd_ready`` is 0 during a core reset and rises once the engine has left
+reset, at most 8 cycles after ``rst_core_n`` is released. The credits that the
+link layer counted as consumed before the reset are never returned, which is
+why it advertises its initial credits afresh.
+
+The link layer advertises credits that must satisfy these rules, which the
+engine checks against the ``ADVERTISED_*`` registers:
+
+* the header credits of the three types add up to 64 or less (one descriptor
+  each),
+* the header credits plus half the data credits, over all three types, are
+  512 or less (a TLP with ``D`` data credits takes at most ``1 + D/2`` buffer
+  rows),
+* when aggregation is enabled, posted TLPs have at least 8 header credits and
+  128 data credits, so that a whole group of eight 256-byte writes fits before
+  its verdict.
+
+A TLP that arrives with no descriptor or buffer rows left is dropped without
+a credit return, and ``STATUS.OVERFLOW`` is set. This only happens when the
+link layer exceeds its credits.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``reg_req``
+     - in
+     - 1
+     - Four-phase request.
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write.
+   * - ``reg_addr``
+     - in
+     - 8
+     - Word address.
+   * - ``reg_wdata``
+     - in
+     - 32
+     - Write data.
+   * - ``reg_ack``
+     - out
+     - 1
+     - Acknowledge.
+   * - ``reg_rdata``
+     - out
+     - 32
+     - Read data, valid while ``reg_ack`` is 1.
+   * - ``reg_irq``
+     - out
+     - 1
+     - Interrupt, level: ``CONTROL.IRQ_ENABLE`` and (``STATUS.FAIL`` or ``STATUS.OVERFLOW``).
+
+All are timed on ``clk_reg``. The requester sets ``reg_write``, ``reg_addr``
+and ``reg_wdata``, then raises ``reg_req`` and holds all four until it sees
+``reg_ack`` at 1. It then lowers ``reg_req``, the engine lowers ``reg_ack``,
+and the next request may start once ``reg_ack`` is 0. A write has taken effect
+inside the core when ``reg_ack`` rises. An access to an address that is not
+listed is acknowledged, writes nothing and reads 0.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x1DE00001
+     - Block identifier.
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``AGGREGATION_ENABLE``, bit 1 ``IRQ_ENABLE``.
+   * - 0x02
+     - ``STATUS``
+     - RO, W1C
+     - 0x18 after reset
+     - bit 0 ``FAIL`` (W1C), bit 1 ``OVERFLOW`` (W1C), bit 2 ``CREDIT_CONFIG_ERROR``, bit 3 ``EMPTY``, bit 4 ``CREDIT_READY``.
+   * - 0x03
+     - ``STREAM_ID``
+     - RW
+     - 0
+     - bits 7:0.
+   * - 0x04
+     - ``KEY_READY``
+     - RW
+     - 0
+     - bit ``n`` for key slot ``n`` (below). Writing 1 marks the slot ready, writing 0 leaves it unchanged.
+   * - 0x05
+     - ``ADVERTISED_HEADER``
+     - RW
+     - 0
+     - bits 7:0 posted, 15:8 non-posted, 23:16 completion header credits.
+   * - 0x06, 0x07, 0x08
+     - ``ADVERTISED_DATA_P``, ``_NP``, ``_CPL``
+     - RW
+     - 0
+     - bits 11:0, data credits.
+   * - 0x40 + 16n + j, j = 0..7
+     - ``KEY[n][j]``
+     - WO
+     - 0
+     - Key bytes ``4j`` to ``4j+3`` of slot ``n``, byte ``4j`` in bits 7:0. Reads return 0.
+   * - 0x40 + 16n + 8
+     - ``IV_FIXED[n]``
+     - RW
+     - 0
+     - IV bytes 0 to 3, byte 0 in bits 31:24.
+   * - 0x40 + 16n + 9, + 10
+     - ``INVOCATION_LOW[n]``, ``INVOCATION_HIGH[n]``
+     - RW
+     - 0
+     - 64-bit invocation counter, bits 31:0 and 63:32. IV bytes 4 to 11 are the counter, most significant byte first.
+
+Key slot ``n = 2s + k`` belongs to sub-stream ``s`` (0 posted, 1 non-posted,
+2 completion) and key set ``k``, so slots 0 to 5 span addresses 0x40 to 0x9A.
+``STATUS.CREDIT_CONFIG_ERROR`` is 1 while the ``ADVERTISED_*`` registers break
+a credit rule. ``STATUS.EMPTY`` is 1 when no TLP is held. ``STATUS.CREDIT_READY``
+reads ``crd_ready``.
+
+Key slots
+~~~~~~~~~
+
+Software loads a slot's key, fixed IV and invocation counter, and then writes
+1 to its ``KEY_READY`` bit. The engine then computes the slot's hash key
+``H = E(K, 0)`` and the keystream that the first TLPs will need, so the
+release latency holds for a TLP that arrives at least 200 cycles later. A TLP
+that arrives earlier is only delayed. A write to any ``KEY``, ``IV_FIXED`` or
+``INVOCATION`` register of a slot clears its ready bit. A TLP whose slot is not
+ready is malformed.
+
+Such a write is held, without ``reg_ack``, while the slot has unfinished TLPs
+(TLPs whose keystream the engine has not fully produced). A TLP that is taken
+by the engine in the same cycle as the write is ordered before it, so the
+write then waits for that TLP too. The normal way to change keys is to load
+the idle key set of a sub-stream, mark it ready, and let the link partner
+switch the K bit. The old set can then be reloaded, and its write completes
+once its last TLP has been decrypted.
+
+Cryptography
+------------
+
+Each GCM invocation uses the slot's key ``K`` and the 96-bit IV formed from
+``IV_FIXED`` (bytes 0 to 3) and the invocation counter (bytes 4 to 11). As in
+AES-GCM with a 96-bit IV, ``J0 = IV || 0x00000001`` and the counter block of
+payload block ``j`` of the invocation is ``J0`` with its last 32 bits
+increased by ``j + 1`` (modulo 2^32). The invocation counter of a slot
+increases by one after each invocation, that is after each TLP with M = 1 on
+that slot.
+
+GHASH with ``H = E(K, 0)`` runs over these 16-byte blocks, in order: for each
+TLP of the invocation, its header padded with zeros to 16 bytes, then its
+payload in 16-byte blocks, the last one padded with zeros; then one length
+block that holds the total header bytes and the total payload bytes of the
+invocation, each in bits as a 64-bit number, most significant byte first. The
+tag is ``E(K, J0)`` XOR that GHASH value, and the MAC is its first 12 bytes.
+The received MAC, in wire order, must equal it. The payload is decrypted by
+XOR with the keystream, truncated at its last byte. For a single TLP this is
+exactly AES-GCM with the header as additional data and a 96-bit tag. The IDE
+prefix is neither authenticated nor forwarded.
+
+Aggregation
+~~~~~~~~~~~
+
+With ``CONTROL.AGGREGATION_ENABLE`` set, posted TLPs with M = 0 open or extend
+an aggregated group, and the next posted TLP with M = 1 closes it. The whole
+group is one invocation, and its payload counter runs on across the members.
+Non-posted and completion TLPs may arrive between members and are not part of
+the group. A group holds at most eight TLPs including the closing one. The
+group's verdict applies to every member, and no member leaves before it.
+
+Failures
+--------
+
+A TLP fails when its MAC does not match or when it is malformed. An aggregated
+group fails when its closing MAC does not match, when one of its members is
+malformed, when a ninth member arrives, when a member's K bit differs from the
+group's, or when any TLP fails while the group is open. On a failure the
+engine sets ``STATUS.FAIL`` and enters the failed state, in which every TLP
+that is held or arrives later is dropped, for every sub-stream. A dropped TLP
+is removed from the buffer without a fabric beat, and its credits are returned
+in order. TLPs that had already passed their MAC before the failure are still
+forwarded, but an open group is dropped whole. Software leaves the failed
+state by reloading the keys and invocation counters and then writing 1 to
+``STATUS.FAIL``. A link partner that has failed must re-key as well.
+
+Requests on one resource
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - Register write to a key slot and a TLP on that slot in the same cycle
+     - The TLP is taken first and the write is held until it is finished.
+   * - Two TLPs in one beat
+     - They keep the order of their start markers.
+   * - A failure and a passing verdict in the same cycle
+     - The failure wins for every TLP not yet released.
+   * - Write of 1 to ``STATUS.FAIL`` in the cycle in which a new failure occurs
+     - The new failure wins and ``FAIL`` stays set.
+   * - Core reset during a fabric transfer
+     - The transfer is aborted and ``fab_abort`` is 1.
+   * - Register reset during an access
+     - The access is abandoned on the register side. A write that the core took stays written.

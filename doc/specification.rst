@@ -1,0 +1,419 @@
+Specification of ide_rx
+=======================
+
+``ide_rx`` is the receive engine for PCIe link IDE on one x1 downstream port
+of a 128-lane Gen5 storage switch. The switch holds 64 copies, one per drive
+port, placed side by side, so the engine is one hardened block with its own
+abstract. It decrypts every TLP that the data link layer delivers with
+AES-256 in counter mode, checks its 96-bit MAC with GHASH, keeps the plaintext
+in eight 256x64 SRAMs until the MAC has passed, and then forwards the TLP on a
+256-bit fabric port, or drops it and raises an interrupt. Everything that is
+seen at the ports and registers is in the Interface of ide_rx. This page gives the architecture, the floorplan, the
+clocks and the budgets behind it.
+
+The block is built flat on ASAP7 at 1.0 GHz. The RTL hierarchy is kept through
+synthesis so that the floorplan scripts can find each unit by name, but no
+unit is hardened on its own, because the two AES pipelines share the key store
+and the keystream prefetch cycle by cycle.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Block (top module, sign-off configuration)
+     - ``ide_rx``; the late kit update is the level ``ide_rx_eco``
+   * - Clocks
+     - ``clk_core`` 1.0 GHz, ``clk_reg`` 250 MHz, asynchronous to each other
+   * - Resets
+     - ``rst_core_n``, ``rst_reg_n``, active low, asserted asynchronously
+   * - Modes
+     - ``func``, and ``shift`` (scan shift, both clocks at 100 MHz, ``scan_en`` = 1)
+   * - Port prefixes
+     - ``link_`` beats in, ``crd_`` credit return, ``fab_`` fabric port, ``reg_`` register port, ``scan_`` scan
+
+Data flow
+---------
+
+A beat is registered at the south edge and steered in the next cycle. The
+steering unit splits it into a lane for the first and a lane for the second
+TLP of the beat, strips the IDE prefix, passes the header on as the AAD block
+and rotates the payload onto 16-byte block boundaries. From there the header
+and ciphertext blocks go two ways at once. GHASH absorbs them in arrival
+order, so the MAC check never waits for AES. The same blocks are written as
+ciphertext rows into the TLP's rows of the buffer.
+
+A buffer row is 256 bits, two blocks, and exactly one fabric beat. Row 0 of a
+TLP holds its header block and payload block 0, and row ``r`` holds payload
+blocks ``2r-1`` and ``2r``. A TLP owns whole rows, and the SRAMs are only ever
+written a full row at a time. When an AES pipeline delivers the keystream for
+a half row, the buffer reads the row back, XORs that half and writes the
+plaintext in place. The ciphertext therefore waits in the SRAMs, whose space
+the credits cover, and never in flip-flops. A decrypt starts only once its row
+has been written, because the keystream can be ready before the ciphertext
+when the link pauses inside a TLP.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - steering
+     - ``ide_steer``
+     - input register, two TLP lanes, prefix strip, header and payload alignment, MAC extraction
+   * - dispatch
+     - ``ide_dispatch``
+     - prefix and header checks, row and descriptor allocation, pipeline assignment, counter blocks, GHASH sequencing, aggregated groups
+   * - AES pipelines (two)
+     - ``ide_aes_pipe``
+     - AES-256 of counter blocks with on-the-fly key expansion, ``ROUND_UNITS`` round units each
+   * - keystream prefetch
+     - ``ide_prefetch``
+     - tag mask ``E(K, J0)`` and payload block 0 keystream for the next two invocations of each key slot, and the hash keys
+   * - GHASH
+     - ``ide_ghash``
+     - one two-stage carry-less multiplier shared by three accumulators
+   * - verdict
+     - ``ide_verdict``
+     - tag formation and compare, holding finished hashes until their mask is there
+   * - buffer
+     - ``ide_buffer``
+     - eight SRAMs as two row-interleaved banks, ciphertext write queue, keystream queues, in-place decrypt
+   * - release
+     - ``ide_release``
+     - descriptor queue, in-order release, fabric skid buffer, credit return
+   * - registers
+     - ``ide_regs``, ``ide_reg_port``
+     - key store, IV counters, control and status in ``clk_core``; request and acknowledge front end in ``clk_reg``
+   * - wrappers
+     - ``ide_sram``, ``ide_clock_gate``, ``ide_sync``, ``ide_reset_sync``
+     - SRAM macro, ICG cell, two-flop synchroniser, reset synchroniser
+
+AES
+~~~
+
+A round unit does one full round (SubBytes, ShiftRows, MixColumns and
+AddRoundKey) and one step of the AES-256 key expansion, which takes four
+S-boxes, in one cycle. The round key travels with its block as 256 bits of
+state, so blocks of different keys can be in flight together. Two units form a
+ring in each pipeline. A block goes round the ring seven times for its 14
+rounds with two blocks in flight, so a pipeline gives one block every seven
+cycles and the engine two blocks every seven cycles.
+
+The S-box is the timing and routing risk. If placed timing at the slow corner
+misses by more than 5%, we split the round after SubBytes and keep four blocks
+in flight. That keeps the rate, doubles the latency and costs about 1,600 more
+flip-flops in the rings and 3,072 more in a deeper prefetch.
+
+Keystream prefetch
+~~~~~~~~~~~~~~~~~~
+
+A one-beat TLP (prefix, 3 DW header, up to 4 bytes of payload and the MAC)
+needs its tag mask and its first payload block within a few cycles of arrival,
+and AES takes 14 cycles or more. Because the invocation counter only counts
+up, the IV of each key slot's next invocation is known in advance. For each of
+the six key slots (three sub-streams and two key sets) the prefetch holds two
+entries, one for each of the next two IVs, of two blocks each. A TLP takes its
+entry, and the refill for the IV after next goes, ahead of payload blocks, to
+the pipeline with fewer blocks queued. A TLP that finds its entry not yet
+filled asks AES for the two blocks itself, with the same priority, so it is
+delayed and never failed.
+
+Only TLPs with payload beyond block 0 take turns between the two pipelines.
+Reads, completions without data and short writes need nothing else from AES,
+and if they took turns one pipeline could get every long write of a mixed
+stream. Inside an aggregated group the block 0 keystream of each member is
+queued with priority as soon as the previous member's header gives its
+counter.
+
+Software marks a key slot ready after loading it. The slot's hash key
+``H = E(K, 0)`` and both entries are then computed, so the first TLP after a
+key-set switch also meets the latency. Each slot counts its unfinished TLPs,
+and a register write to a slot whose count is not zero is held without an
+acknowledge until the count reaches zero. Every refill carries the generation
+of its slot, so a refill that was queued before a reload is discarded.
+
+GHASH and verdict
+~~~~~~~~~~~~~~~~~
+
+The multiplier has two stages: Karatsuba partial products of ``X xor B`` and
+``H``, then reduction and accumulation. Each accumulator therefore folds a
+block every two cycles, and two accumulators interleave on the shared
+multiplier. Three accumulators cover the worst case, in which a posted group
+is left open while another TLP ends and the next one starts in the same beat.
+A group's accumulator is carried across the non-posted and completion TLPs
+that arrive between its members.
+
+When the length block has been folded, the finished hash and the received MAC
+move to the verdict unit, which frees the accumulator at once. The verdict
+unit forms the tag when the tag mask is there. A mask can be late when a
+pipeline has fallen behind, and holding the accumulator for it could run the
+three accumulators out on a burst of short reads.
+
+Release
+~~~~~~~
+
+TLPs leave in arrival order. The head descriptor is released once its verdict
+(its own, or its group's) has passed and row 0 is plaintext. Later rows follow
+as they are decrypted, so ``fab_valid`` may fall between beats of a long TLP. A
+failed TLP or group is dropped: its rows are freed, its credits are returned
+and ``reg_irq`` is raised. The engine then enters the failed state, in which
+every TLP still waiting for a verdict, and every TLP that arrives later, is
+dropped the same way until software re-keys. An open group gets a fail verdict
+at once when the stream fails, when a ninth member arrives, or when the K bit
+changes inside the group, so the release head never waits for a verdict that
+cannot come.
+
+The SRAM read for a beat goes through the bank mux into the fabric output
+register in one cycle. ``fab_ready`` is registered at the boundary, and a
+two-entry skid buffer takes the reads that are in flight when it falls.
+
+Latency
+~~~~~~~
+
+The bound of 13 cycles from the MAC beat to the first fabric beat is met as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - MAC beat in the input register
+   * - 1
+     - steering
+   * - 2 to 7
+     - GHASH folds the last two data blocks and the length block, two cycles each
+   * - 8
+     - tag = hash xor tag mask, compared with the received MAC
+   * - 9
+     - verdict at the head descriptor, read request for row 0
+   * - 10
+     - SRAM read of row 0 and bank mux
+   * - 11
+     - first beat in the fabric output register
+
+Counted between the edges that the interface specification defines (from the
+edge that samples the MAC beat at the link pins to the first edge at which
+``fab_valid`` is 1 at the fabric pins), this is 12 cycles, so one cycle is
+spare.
+
+Throughput
+~~~~~~~~~~
+
+A 256-byte TLP takes 288 bytes on the link (1 DW prefix, 4 DW header, 64 DW
+payload and 3 DW MAC), which is nine beats or 72 cycles at one beat per eight
+cycles. It needs 17 AES blocks, its 16 payload blocks and the tag mask. Each
+pipeline takes every other long TLP, so it must do 17 blocks in 144 cycles and
+can do 20.5. For any payload of ``P`` bytes a pipeline needs ``P/16 + 1``
+blocks every ``(P + 32)/2`` cycles, which is below one block in eight cycles
+and so below its rate of one in seven. A mix of 256-byte writes and one-beat
+reads also runs at line rate, because the reads skip the alternation: each
+pair of writes with their two reads takes 160 cycles and gives each pipeline
+15 payload blocks and about 4 refill blocks, 133 cycles of work. A mix that
+still overloads one pipeline makes it fall behind, and the credits then
+throttle the link.
+
+Buffer and credits
+~~~~~~~~~~~~~~~~~~
+
+The 512 rows (16 KB) form a circular buffer. A TLP with ``D`` data credits of
+16 bytes takes at most ``1 + D/2`` rows, and every TLP in the buffer holds one
+of the 64 descriptors, which gives the credit rules in the interface
+specification. Each bank of four SRAMs does one access per cycle. Per row the
+buffer needs a ciphertext write, a decrypt read and write for each ciphertext
+half, and a release read. At line rate that is well under one access per cycle
+against a capacity of two. The release read has priority, and the ciphertext
+write goes through a short queue because the link can't be stalled.
+
+Register port and resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file lives in ``clk_core``. ``reg_req`` is a four-phase request
+that is synchronised into ``clk_core``, where the address and write data, held
+stable by the requester, are taken as qualified data. The acknowledge comes
+back through a synchroniser, and the read data is qualified by it. The read
+data is captured in ``clk_reg`` before ``reg_ack`` rises, and the core-side read
+register and acknowledge are cleared only by the handshake, so a read taken
+before a core reset completes with its value from before the reset.
+
+Every functional register has a synchronous reset from its domain's reset
+synchroniser, because the ASAP7 scan flip-flop has no asynchronous reset. A
+core reset discards every TLP held, so the credits that the link layer counts
+as consumed can never come back. ``crd_ready`` is therefore low during a core
+reset and until the engine is empty again, and the link layer advertises its
+initial credits afresh when it rises. ``fab_abort`` tells the fabric receiver
+to drop a TLP that the reset cut short.
+
+The minimum reset lengths cover every stage that must clear. A core reset of
+16 cycles covers the two-flop reset synchroniser, one cycle of synchronous
+reset in every pipeline, and the three-flop round trip of the register
+handshake. A register reset of 8 ``clk_reg`` cycles (32 ns) lets the request
+that the core sees fall, the core acknowledge fall, and that fall come back
+through the two-flop acknowledge synchroniser before the register side leaves
+reset.
+
+Size and area
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops (plan)
+     - Other cells (plan)
+   * - steering and dispatch
+     - 1,200
+     - 4,500
+   * - AES pipelines (two, two round units each)
+     - 1,800
+     - 20,000
+   * - prefetch
+     - 3,100
+     - 1,500
+   * - GHASH
+     - 1,900
+     - 18,000
+   * - buffer control
+     - 800
+     - 2,000
+   * - release (64 descriptors)
+     - 3,000
+     - 2,500
+   * - registers, key store, crossings
+     - 2,400
+     - 2,000
+   * - total
+     - about 14,000
+     - about 50,000
+
+The plan's estimate of about 65,000 cells is above the 50,000 placed cells of
+the specification's estimate. The first synthesis counts them and sets
+``ROUND_UNITS`` (2 or 3) to come nearest. If two units are still well above,
+the planned size is corrected here and no function is cut. The measured count
+is recorded in the runs table.
+
+At 0.36 um2 for a scan flip-flop and 0.1 um2 for other cells, plus 10% for the
+clock tree and repair, the cells take about 11,000 um2 and the SRAMs 5,620 um2
+(16.72 x 42 um each). At 48% utilisation, counted as cells and macros over the
+core, the core is about 35,000 um2, or about 237 x 148 um at 1.6:1. The outline
+is fixed from the first synthesis. The die width is a multiple of 0.192 um, so
+that the reserved M7 tracks repeat in every copy, and the height is a multiple
+of the 0.27 um row.
+
+Floorplan
+---------
+
+Data flows from south to north, and the long side lies east to west, so that
+the link pins and the fabric pins each get the full width of the edge.
+
+* North band: the eight SRAMs in four facing pairs. Pair ``i`` is bank 0 and
+  bank 1 of bits ``64i+63:64i``, one mirrored (MY) and one not (R0), so that
+  both pin edges face a channel of about 16 um between them. The channel holds
+  that slice's bank mux, fabric output register and the hold buffers of the
+  SRAM inputs (the fakeram inputs need about 50 ps of hold at every corner),
+  about 180 um2 in 500 um2 of rows. The skid registers and the write-data
+  registers sit just below the pair. The ``fab_data`` bits of slice ``i`` leave
+  the north edge right above it. The SRAMs sit at the north core edge with a
+  halo, since a row strip under 14 um beside a macro gets no taps.
+* Middle band: pipeline 0 in the west, pipeline 1 in the east, and GHASH with
+  the prefetch entries in the centre between them. The in-place decrypt logic
+  sits just below the SRAM pairs.
+* South band: input registers along the pins, the steering lanes in the
+  centre, and the credit return near its pins.
+* East edge: the register port, the key store just inside it, the scan ports,
+  and the clock and reset pins near the middle of the edge.
+
+Pins are on M5 on the north and south edges and on M4 on the east edge.
+Macro placement, pin placement, region guides and the power grid are Tcl
+hooks that find objects by query.
+
+Metal and power
+---------------
+
+Signals use M1 to M7. The switch routes fabric wires on every third M7 track
+over the block. Counting tracks from the block's west edge on the kit's M7
+grid (offset 0.016 um, pitch 0.064 um), tracks ``3k+2`` belong to the top
+level. The block removes them from its own M7 track pattern and puts a routing
+blockage exactly one wire wide (0.032 um) on each. M7 spacing grows to
+0.072 um beside shapes wider than 0.032 um, and obstructions are not treated as
+minimum width, so a wider blockage, or an abstract obstruction that spans two
+tracks, would close the neighbouring tracks too. The abstract therefore
+describes M7 as one 0.032 um obstruction strip on each of the block's own
+tracks, leaving every reserved track routable for the top. No block shape is
+placed on a reserved track or within spacing of it, including power straps
+and the M7 landing pads of the via stacks from M6 to M8. A script of our own
+checks the shapes and their spacing on the routed layout and on the abstract.
+
+The grid has M1 and M2 rails, M5 and M6 straps at the stock pitch, narrow M7
+straps on the block's own tracks, and M8 and M9 straps. The block's supply
+pins are on M9, where the switch feeds the block. The SRAMs' M4 supply pins
+are crossed by M5 straps in a macro grid. The static IR drop limit is 3% of the
+supply per rail, counting 4 mW per SRAM. The switch's own grid adds its drop
+on top, so this share is the block's part of the chip's budget.
+
+Clocks
+------
+
+``clk_core`` has about 14,000 registers and the eight SRAMs. Its tree uses M5
+and M6 wire settings, and the SRAM clock pins are hung on the register tree
+after the tree is built, so that the SRAMs are clocked with their flops and not
+on a separate macro tree. Clock gates (the ICG wrapper) idle each AES
+pipeline, the GHASH multiplier, the prefetch entries and the key store. Their
+test enable is ``scan_en``. ``clk_reg`` drives only the register front end.
+
+Scan uses 16 chains in ``clk_core`` and one in ``clk_reg``, ordered by
+placement. The platform's list of cells not to use bars ``SDF*`` and ``ICG*``,
+so the scan step and the clock-gate wrapper lift exactly those two patterns.
+Synchroniser and reset-synchroniser flip-flops stay off the chains.
+
+Corners, modes and margins
+--------------------------
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
+derates, 30 ps setup and 8 ps hold uncertainty on ``clk_core``, and 120 ps
+setup uncertainty on ``clk_reg``. In shift mode both clocks run at 100 MHz and
+only the scan paths are timed for setup. SLVT cells may be at most 35% of the
+cells. The SRAM has only a typical view, so it is derated by 10%, and any
+figure that rests on it is an estimate.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+   * - link beats (``link_*``)
+     - 400 ps input delay
+   * - credit return (``crd_*``)
+     - 400 ps output delay
+   * - fabric port (``fab_*``)
+     - 500 ps on data out and on ``fab_ready`` in
+   * - register port (``reg_*``)
+     - 1.6 ns both ways, on ``clk_reg``
+
+Late kit update
+---------------
+
+The kit update bans inverters below x1 drive in all three threshold voltages,
+and the SLVT ``XOR2xp5`` and ``XNOR2xp5``. It raises wire capacitance by 10% on
+M1 to M4 and by 6% on M5 to M7, in the layer RC values and in the extraction
+rules. A script makes a patched copy of the platform from the installed kit.
+The ECO is a scripted stage on the signed-off routed database that swaps the
+banned masters, repairs timing with cell changes only and routes
+incrementally. It may change at most 12% of the instances and moves no macro,
+pin or grid shape.
+
+Verification
+------------
+
+The Python reference model implements the Interface of ide_rx and is checked against standard AES-GCM. Two Murphi models check
+the TLP flow and the buffer and release pipeline (see Protocol models). The
+self-checking top-level testbench is written from the interface specification
+by an author other than the RTL's. Its workload run sends back-to-back
+256-byte TLPs for as long as the credits allow and prints the link rate, and
+its latency run prints the largest release latency.
