@@ -39,12 +39,12 @@ the bench run (``+test=NAME``), model or check that covers the case.
    * - R5
      - A key reload while a pipeline still owes blocks of that key set: counter blocks read a new or half-written key, and the TLP leaves with wrong plaintext and a passing MAC. A stale refill also overwrites the new key's entry.
      - high
-     - Each key slot counts its unfinished TLPs, and a write to a slot with a count above zero is held without acknowledge. Refills carry a generation and stale ones are dropped.
+     - A write to a key slot is held without acknowledge while any keystream block of that slot is owed, refills included, because the protocol model found a stale refill accepted when only TLPs were counted. Refills also carry a generation, and stale ones are dropped.
      - ``keys``; TLP flow model
    * - R6
      - A MAC failure on another sub-stream while a posted group is open: the closing member is dropped, the group never gets a verdict and the release head waits for ever. A ninth member or a missing M bit does the same.
      - high
-     - The failed state, a ninth member and a K change inside a group give the open group a fail verdict at once.
+     - The failed state, an eighth member without a MAC and a K change inside a group give the open group a fail verdict at once. The protocol model showed that waiting for a ninth member can hang at the minimum posted credits.
      - ``failures``; TLP flow model
    * - R7
      - A core reset alone: the engine forgets up to 60 TLPs whose credits the link layer still counts as consumed. Returning the full allotment would count them twice and overrun the buffer.

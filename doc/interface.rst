@@ -427,8 +427,9 @@ that arrives earlier is only delayed. A write to any ``KEY``, ``IV_FIXED`` or
 ``INVOCATION`` register of a slot clears its ready bit. A TLP whose slot is not
 ready is malformed.
 
-Such a write is held, without ``reg_ack``, while the slot has unfinished TLPs
-(TLPs whose keystream the engine has not fully produced). A TLP that is taken
+Such a write is held, without ``reg_ack``, while the engine still owes the
+slot any keystream block, for a TLP or for a prefetch entry. The write takes
+effect when it is acknowledged. A TLP that is taken
 by the engine in the same cycle as the write is ordered before it, so the
 write then waits for that TLP too. The normal way to change keys is to load
 the idle key set of a sub-stream, mark it ready, and let the link partner
@@ -464,16 +465,20 @@ With ``CONTROL.AGGREGATION_ENABLE`` set, posted TLPs with M = 0 open or extend
 an aggregated group, and the next posted TLP with M = 1 closes it. The whole
 group is one invocation, and its payload counter runs on across the members.
 Non-posted and completion TLPs may arrive between members and are not part of
-the group. A group holds at most eight TLPs including the closing one. The
-group's verdict applies to every member, and no member leaves before it.
+the group. A group holds at most eight TLPs including the closing one, so the
+eighth member must carry the MAC. The group's verdict applies to every
+member, and no member leaves before it.
 
 Failures
 --------
 
 A TLP fails when its MAC does not match or when it is malformed. An aggregated
 group fails when its closing MAC does not match, when one of its members is
-malformed, when a ninth member arrives, when a member's K bit differs from the
-group's, or when any TLP fails while the group is open. On a failure the
+malformed, when its eighth member has M = 0, when a member's K bit differs
+from the group's, or when any TLP fails while the group is open. A group whose
+eighth member has no MAC fails as soon as that member arrives, and does not
+wait for a ninth, which the credits may never let the link layer send.
+On a failure the
 engine sets ``STATUS.FAIL`` and enters the failed state, in which every TLP
 that is held or arrives later is dropped, for every sub-stream. A dropped TLP
 is removed from the buffer without a fabric beat, and its credits are returned

@@ -132,9 +132,9 @@ counter.
 
 Software marks a key slot ready after loading it. The slot's hash key
 ``H = E(K, 0)`` and both entries are then computed, so the first TLP after a
-key-set switch also meets the latency. Each slot counts its unfinished TLPs,
-and a register write to a slot whose count is not zero is held without an
-acknowledge until the count reaches zero. Every refill carries the generation
+key-set switch also meets the latency. A register write to a slot is held without an
+acknowledge while any keystream block of that slot, refills included, is still
+owed. Every refill carries the generation
 of its slot, so a refill that was queued before a reload is discarded.
 
 GHASH and verdict
@@ -164,7 +164,7 @@ failed TLP or group is dropped: its rows are freed, its credits are returned
 and ``reg_irq`` is raised. The engine then enters the failed state, in which
 every TLP still waiting for a verdict, and every TLP that arrives later, is
 dropped the same way until software re-keys. An open group gets a fail verdict
-at once when the stream fails, when a ninth member arrives, or when the K bit
+at once when the stream fails, when its eighth member has no MAC, or when the K bit
 changes inside the group, so the release head never waits for a verdict that
 cannot come.
 
