@@ -1,0 +1,1186 @@
+// We decide on each item in the cycle in which steering cuts it, and act in the next cycle, when
+// it is presented. A header checks the TLP, reserves its rows and descriptor, and takes its key
+// slot, which reads the invocation counter, takes the prefetch entry, opens a verdict context and
+// queues the payload blocks beyond block 0 for one pipeline. Payload blocks become buffer rows and
+// GHASH folds, and the end sends the length block and MAC and pushes the descriptor, while an
+// aggregated group keeps its accumulator and context across its members.
+module ide_dispatch #(
+  parameter int CONTEXTS = 6,
+  parameter int JOBS     = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Steering
+  input  logic         next_valid,
+  input  logic         next_context,
+  input  logic         next_head,
+  input  logic         next_data,
+  input  logic         next_mac,
+  input  logic         next_mismatch,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]  next_prefix,
+  input  logic         next_header0_valid,
+  input  logic [31:0]  next_header0,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic         item_valid,
+  input  logic         item_context,
+  input  logic         item_head,
+  input  logic         item_data,
+  input  logic         item_last,
+  input  logic         item_mac_valid,
+  input  logic         item_mismatch,
+  input  logic [3:0]   item_block_index,
+  input  logic         item_final,
+  input  logic [127:0] item_block,
+  input  logic [95:0]  item_mac,
+  input  logic         steer_busy,
+
+  output logic [7:0]   length_header_bytes [2],
+  output logic [11:0]  length_payload_bytes [2],
+
+  // Registers
+  input  logic [255:0] key_slot_key [6],
+  input  logic [31:0]  key_slot_iv_fixed [6],
+  input  logic [63:0]  key_slot_invocation [6],
+  input  logic [5:0]   key_slot_ready,
+  input  logic         control_aggregation_enable,
+  input  logic [7:0]   stream_id,
+  input  logic         fail_state,
+  output logic [5:0]   invocation_increment,
+  output logic [5:0]   key_slot_busy,
+  output logic [5:0]   key_slot_take,
+  output logic         fail_event,
+  output logic         overflow_event,
+
+  // Prefetch
+  input  logic [127:0] hash_key [6],
+  input  logic [5:0]   hash_key_valid,
+  output logic         take_valid,
+  output logic [2:0]   take_slot,
+  output logic [7:0]   take_counter_low,
+  output logic [2:0]   take_context,
+  output logic [8:0]   take_row,
+  output logic         take_need_block0,
+  input  logic         take_mask_refused,
+  input  logic         take_block0_refused,
+  input  logic         take_mask_valid,
+  input  logic [95:0]  take_mask,
+  input  logic         take_block0_valid,
+  input  logic [127:0] take_block0,
+  input  logic         request_valid,
+  input  logic         request_pipe,
+  input  logic         request_lazy,
+  input  logic         request_zero,
+  input  logic [2:0]   request_slot,
+  input  logic [7:0]   request_counter_low,
+  input  logic [7:0]   request_block_counter,
+  input  logic [12:0]  request_tag,
+  output logic         request_ready,
+  output logic [1:0]   result_valid,
+  output logic [1:0]   result_entry,
+  output logic [12:0]  result_tag [2],
+  output logic [127:0] result_block [2],
+  input  logic [1:0]   forward_mask_valid,
+  input  logic [2:0]   forward_mask_context [2],
+  input  logic [1:0]   forward_block0_valid,
+  input  logic [8:0]   forward_block0_row [2],
+  input  logic [5:0]   slot_pending,
+
+  // Verdict
+  input  logic [CONTEXTS-1:0] context_free,
+  input  logic         mac_fail,
+  output logic         failed,
+  output logic         context_open_valid,
+  output logic [2:0]   context_open_index,
+  output logic         context_abandon_valid,
+  output logic [2:0]   context_abandon_index,
+  output logic         group_abandon_valid,
+  output logic [2:0]   group_abandon_index,
+  output logic         update_valid,
+  output logic [2:0]   update_index,
+  output logic         update_mac,
+  output logic [95:0]  update_value,
+  output logic [5:0]   update_descriptor,
+  output logic         update_group,
+  output logic [1:0]   late_valid,
+  output logic [2:0]   late_index [2],
+  output logic [95:0]  late_mask [2],
+  output logic [2:0]   accumulator_context [3],
+  output logic         force_valid,
+  output logic [5:0]   force_descriptor,
+
+  // GHASH
+  output logic         ghash_valid,
+  input  logic         ghash_ready,
+  output logic [1:0]   ghash_accumulator,
+  output logic         ghash_first,
+  output logic         ghash_last,
+  output logic [127:0] ghash_block,
+  output logic [127:0] ghash_hash_key,
+
+  // AES pipelines
+  output logic [1:0]   aes_in_valid,
+  input  logic [1:0]   aes_in_ready,
+  input  logic [1:0]   aes_busy,
+  output logic [255:0] aes_in_key,
+  output logic [127:0] aes_in_block [2],
+  output logic [15:0]  aes_in_tag [2],
+  input  logic [1:0]   aes_out_valid,
+  input  logic [127:0] aes_out_block [2],
+  input  logic [15:0]  aes_out_tag [2],
+
+  // Buffer
+  output logic         row_write_valid,
+  output logic [255:0] row_write_data,
+  output logic [1:0]   row_write_cipher,
+  output logic [1:0]   keystream_valid,
+  output logic [8:0]   keystream_row [2],
+  output logic [1:0]   keystream_half,
+  output logic [127:0] keystream_block [2],
+
+  // Release
+  output logic         descriptor_valid,
+  output logic [8:0]   descriptor_first_row,
+  output logic [3:0]   descriptor_row_count,
+  output logic [1:0]   descriptor_credit_type,
+  output logic [4:0]   descriptor_data_credits,
+  output logic         descriptor_group_member,
+  output logic         descriptor_drop,
+  input  logic         release_free_valid,
+  input  logic [3:0]   release_free_rows,
+  input  logic         release_descriptor_free,
+  output logic         ingress_busy
+);
+
+  // AES tag kinds in tag bits 15:13
+  localparam logic [2:0] KIND_HASH      = 3'd0;
+  localparam logic [2:0] KIND_ENTRY     = 3'd1;
+  localparam logic [2:0] KIND_KEYSTREAM = 3'd2;
+  localparam logic [2:0] KIND_MASK      = 3'd3;
+  localparam logic [2:0] KIND_GROUP     = 3'd4;
+
+  localparam logic [1:0] GROUP_EMPTY    = 2'd0;
+  localparam logic [1:0] GROUP_PENDING  = 2'd1;
+  localparam logic [1:0] GROUP_INFLIGHT = 2'd2;
+  localparam logic [1:0] GROUP_FILLED   = 2'd3;
+
+  // A failure raised in this cycle already counts, so that it wins over a passing verdict or a
+  // header in the same cycle.
+  logic fail_next;
+
+  assign failed = fail_state || fail_event || fail_next;
+
+  // Per-TLP state by steering context
+  logic [1:0]  tlp_live;
+  logic [1:0]  tlp_overflow;
+  logic [1:0]  tlp_kept;
+  logic [1:0]  tlp_drop;
+  logic [1:0]  tlp_hashed;
+  logic [1:0]  tlp_member;
+  logic [1:0]  tlp_closing;
+  logic [1:0]  tlp_mac;
+  logic [1:0]  tlp_plain;
+  logic [1:0]  tlp_job;
+  logic [1:0]  tlp_pipe;
+  logic [2:0]  tlp_slot [2];
+  logic [1:0]  tlp_accumulator [2];
+  logic [2:0]  tlp_verdict [2];
+  logic [5:0]  tlp_descriptor [2];
+  logic [9:0]  tlp_first_row [2];
+  logic [3:0]  tlp_rows [2];
+  logic [3:0]  tlp_reserved [2];
+  logic [4:0]  tlp_blocks [2];
+  logic [4:0]  tlp_emitted [2];
+  logic [1:0]  tlp_credit_type [2];
+  logic [4:0]  tlp_data_credits [2];
+
+  // Shared state
+  logic [9:0]  rows_written;
+  logic [9:0]  free_rows;
+  logic [6:0]  free_descriptors;
+  logic [5:0]  descriptor_next;
+  logic [2:0]  accumulator_busy;
+  logic [127:0] row0_key;
+
+  // Group state
+  logic        group_open;
+  logic [2:0]  group_slot;
+  logic        group_key_set;
+  logic [1:0]  group_accumulator;
+  logic [2:0]  group_verdict;
+  logic [3:0]  group_members;
+  logic [7:0]  group_blocks;
+  logic [7:0]  group_header_bytes;
+  logic [11:0] group_payload_bytes;
+  logic [7:0]  group_counter_low;
+  logic [5:0]  group_last_descriptor;
+  logic        group_member_busy;
+  logic        group_member_context;
+  logic        group_fail_pending;
+
+  // Header decision
+  logic [7:0] prefix_type;
+  logic       prefix_mac;
+  logic       prefix_key_set;
+  logic [2:0] prefix_sub_stream;
+  logic [7:0] prefix_stream_id;
+  logic [1:0] header_format;
+  logic [4:0] header_type;
+  logic       header_digest;
+  logic [9:0] header_length;
+  logic       header_has_data;
+
+  assign prefix_type = next_prefix[7:0];
+  assign prefix_mac = next_prefix[15];
+  assign prefix_key_set = next_prefix[14];
+  assign prefix_sub_stream = next_prefix[18:16];
+  assign prefix_stream_id = next_prefix[31:24];
+  assign header_format = next_header0[6:5];
+  assign header_type = next_header0[4:0];
+  assign header_digest = next_header0[23];
+  assign header_length = {next_header0[17:16], next_header0[31:24]};
+  assign header_has_data = header_format[1];
+
+  logic       class_posted;
+  logic       class_completion;
+  logic [1:0] class_type;
+  logic       length_fits;
+  logic [4:0] decide_blocks;
+  logic [3:0] decide_rows;
+  logic [1:0] decide_credit_type;
+  logic [4:0] decide_data_credits;
+  logic [2:0] decide_slot;
+  logic       decide_posted;
+  logic       decide_malformed;
+  logic       decide_member;
+  logic       decide_violation;
+  logic       decide_first;
+  logic       decide_drop;
+  logic       decide_overflow;
+  logic [1:0] decide_accumulator;
+  logic       accumulator_found;
+  logic [2:0] decide_verdict;
+  logic       verdict_found;
+
+  always_comb begin
+    class_posted = (header_type == 5'b00000 && header_has_data) || header_type[4:3] == 2'b10;
+    class_completion = header_type == 5'b01010 || header_type == 5'b01011;
+    class_type = class_posted ? 2'd0 : (class_completion ? 2'd2 : 2'd1);
+    length_fits = !header_has_data || (header_length != 10'd0 && header_length <= 10'd64);
+
+    decide_blocks = (next_header0_valid && header_has_data && length_fits) ? 5'((header_length + 10'd3) >> 2) : 5'd0;
+    decide_rows = 4'd1 + 4'(decide_blocks >> 1);
+
+    if (!next_header0_valid) begin
+      decide_credit_type = (prefix_sub_stream <= 3'd2) ? prefix_sub_stream[1:0] : 2'd0;
+      decide_data_credits = 5'd0;
+    end else begin
+      decide_credit_type = class_type;
+      if (!header_has_data) begin
+        decide_data_credits = 5'd0;
+      end else if (header_length == 10'd0 || header_length > 10'd60) begin
+        decide_data_credits = 5'd16;
+      end else begin
+        decide_data_credits = 5'((header_length + 10'd3) >> 2);
+      end
+    end
+
+    decide_slot = {prefix_sub_stream[1:0], prefix_key_set};
+    decide_posted = prefix_sub_stream == 3'd0;
+    decide_malformed = !next_header0_valid || next_mismatch || prefix_type != 8'h92 || prefix_stream_id != stream_id
+                       || prefix_sub_stream > 3'd2 || class_type != prefix_sub_stream[1:0] || header_digest
+                       || !length_fits || (!prefix_mac && !(decide_posted && control_aggregation_enable))
+                       || !key_slot_ready[decide_slot];
+
+    decide_member = group_open && decide_posted;
+    decide_violation = decide_member && ((group_members == 4'd7 && !prefix_mac) || group_members == 4'd8
+                                         || prefix_key_set != group_key_set);
+    decide_drop = failed || decide_malformed || decide_violation || (decide_member && group_fail_pending);
+    decide_first = !group_open && decide_posted && !prefix_mac && !decide_drop;
+    decide_overflow = free_descriptors == 7'd0 || (!decide_drop && free_rows < 10'(decide_rows));
+
+    accumulator_found = 1'b0;
+    decide_accumulator = group_accumulator;
+    if (!decide_member) begin
+      for (int index = 2; index >= 0; index--) begin
+        if (!accumulator_busy[index]) begin
+          accumulator_found = 1'b1;
+          decide_accumulator = 2'(index);
+        end
+      end
+    end
+
+    verdict_found = 1'b0;
+    decide_verdict = 3'd0;
+    for (int index = CONTEXTS - 1; index >= 0; index--) begin
+      if (context_free[index]) begin
+        verdict_found = 1'b1;
+        decide_verdict = 3'(index);
+      end
+    end
+  end
+
+  wire next_is_head = next_valid && next_head;
+
+  // Decision registers
+  logic       head_kept;
+  logic       head_overflow;
+  logic       head_malformed;
+  logic       head_member;
+  logic       head_first;
+  logic       head_mac;
+  logic [2:0] head_slot;
+  logic [1:0] head_accumulator;
+  logic [2:0] head_verdict;
+  logic [4:0] head_blocks;
+  logic [3:0] head_rows;
+  logic [1:0] head_credit_type;
+  logic [4:0] head_data_credits;
+  logic [7:0] head_header_bytes;
+  logic [11:0] head_payload_bytes;
+  logic [5:0] take_pending;
+
+  always_ff @(posedge clk) begin
+    if (next_is_head) begin
+      head_kept <= !decide_drop && !decide_overflow;
+      head_overflow <= decide_overflow;
+      head_malformed <= !failed && (decide_malformed || decide_violation);
+      head_member <= decide_member;
+      head_first <= decide_first;
+      head_mac <= prefix_mac;
+      head_slot <= decide_slot;
+      head_accumulator <= decide_accumulator;
+      head_verdict <= decide_verdict;
+      head_blocks <= decide_blocks;
+      head_rows <= decide_rows;
+      head_credit_type <= decide_credit_type;
+      head_data_credits <= decide_data_credits;
+      head_header_bytes <= header_format[0] ? 8'd16 : 8'd12;
+      head_payload_bytes <= (header_has_data && length_fits) ? {header_length, 2'b00} : 12'd0;
+    end
+  end
+
+  // The take is flagged from the cut to the presentation, so that no key write lands between the
+  // ready check and the read of the slot.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_pending <= '0;
+    end else begin
+      take_pending <= '0;
+      if (next_is_head && !decide_drop && !decide_overflow) begin
+        take_pending[decide_slot] <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    key_slot_take = take_pending;
+    if (next_is_head) begin
+      key_slot_take[decide_slot] = 1'b1;
+    end
+  end
+
+  // GHASH input
+  logic ghash_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ghash_pending <= 1'b0;
+    end else begin
+      ghash_pending <= next_valid && (next_head ? (!decide_drop && !decide_overflow)
+                                                : tlp_hashed[next_context] && (next_data || next_mac));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_valid) begin
+      ghash_accumulator <= next_head ? decide_accumulator : tlp_accumulator[next_context];
+      ghash_first <= next_head && !decide_member;
+      ghash_last <= next_mac;
+      ghash_hash_key <= hash_key[decide_slot];
+    end
+  end
+
+  // A length block is dropped with its MAC if the TLP's group failed after the decision.
+  assign ghash_valid = ghash_pending && !(ghash_last && tlp_drop[item_context]);
+  assign ghash_block = item_block;
+
+  // Take
+  wire present_head = item_valid && item_head;
+  wire present_data = item_valid && item_data;
+  wire present_last = item_valid && item_last;
+  wire [0:0] present_context = item_context;
+
+  logic       take_now;
+  logic       take_invocation;
+  logic [7:0] take_counter;
+  logic [7:0] take_low;
+
+  assign take_now = present_head && head_kept;
+  assign take_invocation = take_now && !head_member;
+  assign take_counter = key_slot_invocation[head_slot][7:0];
+  assign take_low = head_member ? group_counter_low : take_counter;
+
+  always_comb begin
+    invocation_increment = '0;
+    if (take_invocation) begin
+      invocation_increment[head_slot] = 1'b1;
+    end
+  end
+
+  assign take_valid = take_invocation;
+  assign take_slot = head_slot;
+  assign take_counter_low = take_counter;
+  assign take_context = head_verdict;
+  assign take_row = rows_written[8:0];
+  assign take_need_block0 = head_blocks != 5'd0;
+
+  // Block 0 keystream of group members
+  logic [1:0]   group_block0_state;
+  logic [7:0]   group_block0_offset;
+  logic [1:0]   group_block0_sequence;
+  logic [2:0]   group_block0_slot;
+  logic [7:0]   group_block0_low;
+  logic [127:0] group_block0;
+  logic         group_block0_claimed;
+  logic [8:0]   group_block0_row;
+  logic         group_block0_deferred;
+  logic [7:0]   group_block0_deferred_offset;
+  logic [2:0]   group_block0_deferred_slot;
+  logic [7:0]   group_block0_deferred_low;
+
+  logic [1:0] group_result;
+  logic [1:0] group_forward;
+  logic       group_arrival;
+
+  // A result that arrives in the cycle of the take is used as if it had been there.
+  wire member_take = take_now && head_member && head_blocks != 5'd0 && !group_block0_claimed
+                     && group_block0_offset == group_blocks;
+  wire member_found = member_take && (group_block0_state == GROUP_FILLED || group_arrival);
+  wire member_claim = member_take && !group_arrival
+                      && (group_block0_state == GROUP_PENDING || group_block0_state == GROUP_INFLIGHT);
+  wire member_urgent = take_now && head_member && head_blocks != 5'd0 && !member_found && !member_claim;
+
+  // Own requests, when the entry is still claimed by an earlier TLP
+  wire urgent_mask = take_invocation && take_mask_refused;
+  wire urgent_block0 = (take_invocation && take_block0_refused) || member_urgent;
+
+  // Rows
+  logic         row_load_lower;
+  logic         row_load_upper;
+  logic         row_emit;
+  logic [127:0] row_lower;
+  logic [127:0] row_upper;
+  logic [1:0]   row_cipher;
+  logic         row_pending;
+  logic         row_pending_cipher;
+
+  wire        item_kept = tlp_live[present_context] && tlp_kept[present_context];
+  wire [3:0]  data_index = item_block_index;
+  wire        flush = present_last && item_kept && row_pending;
+
+  always_comb begin
+    row_load_lower = 1'b0;
+    row_load_upper = 1'b0;
+    row_emit = 1'b0;
+    row_lower = item_block;
+    row_upper = item_block;
+    row_cipher = 2'b00;
+    if (take_now) begin
+      row_load_lower = 1'b1;
+      if (head_blocks == 5'd0) begin
+        row_load_upper = 1'b1;
+        row_upper = '0;
+        row_emit = 1'b1;
+      end
+    end else if (present_data && item_kept) begin
+      if (data_index == 4'd0) begin
+        row_load_upper = 1'b1;
+        row_upper = item_block ^ (tlp_plain[present_context] ? row0_key : 128'd0);
+        row_cipher = {!tlp_plain[present_context], 1'b0};
+        row_emit = 1'b1;
+      end else if (data_index[0]) begin
+        row_load_lower = 1'b1;
+        row_cipher = 2'b01;
+        if (item_final) begin
+          row_load_upper = 1'b1;
+          row_upper = '0;
+          row_emit = 1'b1;
+        end
+      end else begin
+        row_load_upper = 1'b1;
+        row_cipher = {1'b1, row_pending_cipher};
+        row_emit = 1'b1;
+      end
+    end else if (flush) begin
+      row_load_upper = 1'b1;
+      row_upper = '0;
+      row_cipher = {tlp_blocks[present_context] != 5'd0 && tlp_emitted[present_context] == 5'd0 && !tlp_plain[present_context],
+                    row_pending_cipher};
+      row_emit = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_write_valid <= 1'b0;
+      row_pending <= 1'b0;
+      rows_written <= 10'd0;
+    end else begin
+      row_write_valid <= row_emit;
+      row_pending <= row_emit ? 1'b0 : (row_pending || row_load_lower);
+      rows_written <= rows_written + 10'(row_emit);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_load_lower) begin
+      row_write_data[127:0] <= row_lower;
+      row_pending_cipher <= row_cipher[0];
+    end
+    if (row_load_upper) begin
+      row_write_data[255:128] <= row_upper;
+    end
+    if (row_emit) begin
+      row_write_cipher <= row_cipher;
+    end
+  end
+
+  // End of a TLP. A header and end in one item use the header's decision directly.
+  wire        merged = present_head && present_last;
+  wire        head_in_group = head_member || (take_invocation && head_first);
+
+  wire        end_overflow_tlp = merged ? head_overflow : tlp_overflow[present_context];
+  wire        end_normal = present_last && !end_overflow_tlp;
+  wire        end_kept = end_normal && (merged ? take_now : tlp_kept[present_context]);
+  wire        end_member = merged ? head_in_group : tlp_member[present_context];
+  wire        end_closing = merged ? (head_member && head_mac) : tlp_closing[present_context];
+  wire        end_drop_before = merged ? !take_now : tlp_drop[present_context];
+  wire [5:0]  end_descriptor = merged ? descriptor_next : tlp_descriptor[present_context];
+  wire [8:0]  end_first_row = merged ? rows_written[8:0] : tlp_first_row[present_context][8:0];
+  wire [1:0]  end_credit_type = merged ? head_credit_type : tlp_credit_type[present_context];
+  wire [4:0]  end_data_credits = merged ? head_data_credits : tlp_data_credits[present_context];
+  wire        end_mac_bit = merged ? head_mac : tlp_mac[present_context];
+  wire [3:0]  end_reserved = merged ? (take_now ? head_rows : 4'd0) : tlp_reserved[present_context];
+  wire [3:0]  end_rows = (present_head ? 4'd0 : tlp_rows[present_context]) + 4'(row_emit);
+  wire [4:0]  end_emitted = present_data ? {1'b0, data_index} + 5'd1 : tlp_emitted[present_context];
+
+  wire        end_mismatch = end_kept && item_mismatch;
+  wire        end_hashed = end_kept && tlp_hashed[present_context] && item_mac_valid && !end_drop_before;
+  wire        end_single = end_kept && !end_member;
+  wire        closing_end = end_kept && end_closing && !end_drop_before && !end_mismatch;
+
+  // On a group failure the member in progress is dropped, and the group gets its fail verdict
+  // after that member's descriptor.
+  wire        member_start = present_head && !head_overflow && head_in_group;
+  wire        member_end = end_normal && end_member;
+  wire        member_failure = (present_head && head_member && !take_now) || (end_mismatch && end_member);
+  wire        group_fail_now = group_open && (group_fail_pending || failed || member_failure);
+  wire        member_dropped_now = group_fail_now && group_member_busy && member_end
+                                   && present_context == group_member_context && !closing_end;
+  wire        end_abandon = end_mismatch && !end_member;
+
+  assign fail_next = (present_head && !head_overflow && head_malformed) || end_mismatch || mac_fail;
+  wire        force_now = group_open && group_fail_pending && !group_member_busy;
+
+  // Verdict context
+  assign context_open_valid = take_invocation;
+  assign context_open_index = head_verdict;
+  assign context_abandon_valid = end_abandon;
+  assign context_abandon_index = tlp_verdict[present_context];
+  assign group_abandon_valid = force_now;
+  assign group_abandon_index = group_verdict;
+  assign force_valid = force_now;
+  assign force_descriptor = group_last_descriptor;
+
+  always_comb begin
+    update_valid = 1'b0;
+    update_index = head_verdict;
+    update_mac = 1'b0;
+    update_value = take_mask;
+    update_descriptor = tlp_descriptor[present_context];
+    update_group = tlp_member[present_context];
+    if (take_invocation && take_mask_valid) begin
+      update_valid = 1'b1;
+    end else if (end_hashed) begin
+      update_valid = 1'b1;
+      update_index = tlp_verdict[present_context];
+      update_mac = 1'b1;
+      update_value = item_mac;
+    end
+  end
+
+  // TLP state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tlp_live <= '0;
+      tlp_overflow <= '0;
+      tlp_kept <= '0;
+      tlp_drop <= '0;
+      tlp_hashed <= '0;
+    end else begin
+      if (present_head) begin
+        tlp_live[present_context] <= 1'b1;
+        tlp_overflow[present_context] <= head_overflow;
+        tlp_kept[present_context] <= take_now;
+        tlp_drop[present_context] <= !take_now;
+        tlp_hashed[present_context] <= take_now;
+      end
+      if (group_fail_now && group_member_busy && !(present_last && present_context == group_member_context)) begin
+        tlp_drop[group_member_context] <= 1'b1;
+        tlp_hashed[group_member_context] <= 1'b0;
+      end
+      if (present_last) begin
+        tlp_live[present_context] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (present_head) begin
+      tlp_member[present_context] <= head_in_group;
+      tlp_closing[present_context] <= head_member && head_mac;
+      tlp_mac[present_context] <= head_mac;
+      tlp_slot[present_context] <= head_slot;
+      tlp_accumulator[present_context] <= head_accumulator;
+      tlp_verdict[present_context] <= head_member ? group_verdict : head_verdict;
+      tlp_descriptor[present_context] <= descriptor_next;
+      tlp_first_row[present_context] <= rows_written;
+      tlp_reserved[present_context] <= take_now ? head_rows : 4'd0;
+      tlp_blocks[present_context] <= head_blocks;
+      tlp_credit_type[present_context] <= head_credit_type;
+      tlp_data_credits[present_context] <= head_data_credits;
+      tlp_plain[present_context] <= (take_invocation && take_block0_valid) || member_found;
+      tlp_job[present_context] <= take_now && head_blocks > 5'd1;
+      length_header_bytes[present_context] <= head_member ? group_header_bytes + head_header_bytes : head_header_bytes;
+      length_payload_bytes[present_context] <= head_member ? group_payload_bytes + head_payload_bytes : head_payload_bytes;
+    end
+    if (present_head) begin
+      tlp_emitted[present_context] <= 5'd0;
+    end else if (present_data && item_kept) begin
+      tlp_emitted[present_context] <= end_emitted;
+    end
+    if (present_head || row_emit) begin
+      tlp_rows[present_context] <= end_rows;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_now && head_blocks != 5'd0) begin
+      if (!head_member) begin
+        row0_key <= take_block0;
+      end else if (group_block0_state == GROUP_FILLED) begin
+        row0_key <= group_block0;
+      end else begin
+        row0_key <= group_result[1] ? aes_out_block[1] : aes_out_block[0];
+      end
+    end
+  end
+
+  // Accumulators
+  logic [2:0] accumulator_release;
+
+  always_comb begin
+    accumulator_release = '0;
+    if (force_now) begin
+      accumulator_release[group_accumulator] = 1'b1;
+    end
+    if (end_single || closing_end) begin
+      accumulator_release[tlp_accumulator[present_context]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accumulator_busy <= '0;
+    end else begin
+      for (int index = 0; index < 3; index++) begin
+        if (take_invocation && head_accumulator == 2'(index)) begin
+          accumulator_busy[index] <= 1'b1;
+        end else if (accumulator_release[index]) begin
+          accumulator_busy[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_invocation) begin
+      accumulator_context[head_accumulator] <= head_verdict;
+    end
+  end
+
+  // Aggregated group
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_open <= 1'b0;
+      group_member_busy <= 1'b0;
+      group_fail_pending <= 1'b0;
+    end else begin
+      if (take_invocation && head_first) begin
+        group_open <= 1'b1;
+        group_fail_pending <= 1'b0;
+      end else if (force_now || closing_end) begin
+        group_open <= 1'b0;
+        group_fail_pending <= 1'b0;
+      end else begin
+        group_fail_pending <= group_fail_now;
+      end
+      if (force_now || closing_end || member_end) begin
+        group_member_busy <= 1'b0;
+      end else if (member_start) begin
+        group_member_busy <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_invocation && head_first) begin
+      group_slot <= head_slot;
+      group_key_set <= head_slot[0];
+      group_accumulator <= head_accumulator;
+      group_verdict <= head_verdict;
+      group_members <= 4'd1;
+      group_blocks <= 8'(head_blocks);
+      group_header_bytes <= head_header_bytes;
+      group_payload_bytes <= head_payload_bytes;
+      group_counter_low <= take_counter;
+    end else if (take_now && head_member) begin
+      group_members <= group_members + 4'd1;
+      group_blocks <= group_blocks + 8'(head_blocks);
+      group_header_bytes <= group_header_bytes + head_header_bytes;
+      group_payload_bytes <= group_payload_bytes + head_payload_bytes;
+    end
+    if (member_start) begin
+      group_member_context <= present_context;
+    end
+    if (member_end) begin
+      group_last_descriptor <= end_descriptor;
+    end
+  end
+
+  // The next member's block 0 is asked for as soon as this member's header gives the count.
+  wire       group_want = take_now && ((head_first && !head_mac) || (head_member && !head_mac));
+  wire [7:0] group_want_offset = (head_first ? 8'd0 : group_blocks) + 8'(head_blocks);
+
+  always_comb begin
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      group_result[pipe] = aes_out_valid[pipe] && aes_out_tag[pipe][15:13] == KIND_GROUP
+                           && aes_out_tag[pipe][1:0] == group_block0_sequence && group_block0_state == GROUP_INFLIGHT;
+      group_forward[pipe] = group_result[pipe] && group_block0_claimed;
+    end
+    group_arrival = |group_result && !group_block0_claimed;
+  end
+
+  logic group_issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_block0_state <= GROUP_EMPTY;
+      group_block0_sequence <= 2'd0;
+      group_block0_claimed <= 1'b0;
+      group_block0_deferred <= 1'b0;
+    end else begin
+      if (|group_result) begin
+        if (group_block0_claimed) begin
+          group_block0_claimed <= 1'b0;
+          group_block0_state <= group_block0_deferred ? GROUP_PENDING : GROUP_EMPTY;
+          group_block0_deferred <= 1'b0;
+          group_block0_sequence <= group_block0_sequence + 2'd1;
+        end else begin
+          group_block0_state <= GROUP_FILLED;
+        end
+      end else if (group_issue) begin
+        group_block0_state <= GROUP_INFLIGHT;
+      end
+      if (member_found) begin
+        group_block0_state <= GROUP_EMPTY;
+      end
+      if (member_claim) begin
+        group_block0_claimed <= 1'b1;
+      end
+      if (group_want) begin
+        if (member_claim || (group_block0_claimed && !(|group_result))) begin
+          group_block0_deferred <= 1'b1;
+        end else begin
+          group_block0_state <= GROUP_PENDING;
+          group_block0_sequence <= group_block0_sequence + 2'd1;
+        end
+      end else if ((force_now || closing_end) && !group_block0_claimed && !member_claim) begin
+        group_block0_state <= GROUP_EMPTY;
+        group_block0_sequence <= group_block0_sequence + 2'd1;
+      end else if ((force_now || closing_end) && (group_block0_claimed || member_claim)) begin
+        group_block0_deferred <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_want && !(member_claim || (group_block0_claimed && !(|group_result)))) begin
+      group_block0_offset <= group_want_offset;
+      group_block0_slot <= head_slot;
+      group_block0_low <= take_low;
+    end else if (group_want) begin
+      group_block0_deferred_offset <= group_want_offset;
+      group_block0_deferred_slot <= head_slot;
+      group_block0_deferred_low <= take_low;
+    end else if (|group_result && group_block0_claimed && group_block0_deferred) begin
+      group_block0_offset <= group_block0_deferred_offset;
+      group_block0_slot <= group_block0_deferred_slot;
+      group_block0_low <= group_block0_deferred_low;
+    end
+    if (member_claim) begin
+      group_block0_row <= rows_written[8:0];
+    end
+    if (group_result[0] && !group_block0_claimed) begin
+      group_block0 <= aes_out_block[0];
+    end else if (group_result[1] && !group_block0_claimed) begin
+      group_block0 <= aes_out_block[1];
+    end
+  end
+
+  // Descriptors and space
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      descriptor_valid <= 1'b0;
+    end else begin
+      descriptor_valid <= end_normal;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_normal) begin
+      descriptor_first_row <= end_first_row;
+      descriptor_row_count <= end_kept ? end_rows : 4'd0;
+      descriptor_credit_type <= end_credit_type;
+      descriptor_data_credits <= end_data_credits;
+      descriptor_group_member <= end_member && !end_mac_bit;
+      descriptor_drop <= end_drop_before || end_mismatch || member_dropped_now;
+    end
+  end
+
+  wire [3:0] unused_rows = end_kept ? end_reserved - end_rows : 4'd0;
+  wire       head_counted = present_head && !head_overflow;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_rows <= 10'd512;
+      free_descriptors <= 7'd64;
+      descriptor_next <= 6'd0;
+    end else begin
+      free_rows <= free_rows - (take_now ? 10'(head_rows) : 10'd0) + 10'(unused_rows)
+                   + (release_free_valid ? 10'(release_free_rows) : 10'd0);
+      free_descriptors <= free_descriptors - 7'(head_counted) + 7'(release_descriptor_free);
+      descriptor_next <= descriptor_next + 6'(head_counted);
+    end
+  end
+
+  // Failure and overflow
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fail_event <= 1'b0;
+      overflow_event <= 1'b0;
+    end else begin
+      fail_event <= fail_next;
+      overflow_event <= present_head && head_overflow;
+    end
+  end
+
+  // Payload jobs
+  logic [1:0] job_push;
+  logic [1:0] job_truncate;
+  logic       job_turn;
+  logic       job_pipe;
+  logic [1:0] job_full;
+  logic [6:0] job_queued [2];
+  logic [5:0] job_slot_mask [2];
+
+  logic [1:0] job_request_valid;
+  logic [2:0] job_request_slot [2];
+  logic [7:0] job_request_low [2];
+  logic [7:0] job_request_counter [2];
+  logic [8:0] job_request_row [2];
+  logic [1:0] job_request_half;
+  logic [15:0] job_request_tag [2];
+  logic [1:0] job_request_ready;
+
+  wire job_new = take_now && head_blocks > 5'd1;
+
+  // Pipelines take turns, except that one far behind the other, or full, is passed over.
+  logic head_pipe;
+
+  always_comb begin
+    job_pipe = job_turn;
+    if (job_full[job_turn] || job_queued[job_turn] > job_queued[!job_turn] + 7'd16) begin
+      job_pipe = !job_turn;
+    end
+    job_push = '0;
+    job_push[head_pipe] = job_new;
+    job_truncate = '0;
+    job_truncate[tlp_pipe[present_context]] = end_mismatch && !merged && tlp_job[present_context];
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_is_head) begin
+      head_pipe <= job_pipe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_turn <= 1'b0;
+    end else if (job_new) begin
+      job_turn <= !head_pipe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (present_head) begin
+      tlp_pipe[present_context] <= head_pipe;
+    end
+  end
+
+  for (genvar pipe = 0; pipe < 2; pipe++) begin : g_jobs
+    ide_dispatch_jobs #(
+      .JOBS (JOBS)
+    ) u_jobs (
+      .clk                   (clk),
+      .rst_n                 (rst_n),
+      .push_valid            (job_push[pipe]),
+      .push_slot             (head_slot),
+      .push_counter_low      (take_low),
+      .push_first_row        (rows_written),
+      .push_last_block       (4'(head_blocks - 5'd1)),
+      .push_offset           (head_member ? group_blocks : 8'd0),
+      .truncate_valid        (job_truncate[pipe]),
+      .truncate_last_block   (end_emitted == 5'd0 ? 4'd0 : 4'(end_emitted - 5'd1)),
+      .rows_written          (rows_written),
+      .request_valid         (job_request_valid[pipe]),
+      .request_slot          (job_request_slot[pipe]),
+      .request_counter_low   (job_request_low[pipe]),
+      .request_block_counter (job_request_counter[pipe]),
+      .request_row           (job_request_row[pipe]),
+      .request_half          (job_request_half[pipe]),
+      .request_ready         (job_request_ready[pipe]),
+      .full                  (job_full[pipe]),
+      .queued                (job_queued[pipe]),
+      .slot_mask             (job_slot_mask[pipe])
+    );
+
+    assign job_request_tag[pipe] = {KIND_KEYSTREAM, 3'd0, job_request_half[pipe], job_request_row[pipe]};
+  end
+
+  // Urgent requests
+  localparam int URGENT = 4;
+
+  logic [2:0]  urgent_count;
+  logic [2:0]  urgent_slot [URGENT];
+  logic [7:0]  urgent_low [URGENT];
+  logic [7:0]  urgent_counter [URGENT];
+  logic [15:0] urgent_tag [URGENT];
+  logic        urgent_ready;
+
+  logic [1:0]  urgent_push_count;
+  logic [15:0] urgent_mask_tag;
+  logic [15:0] urgent_block0_tag;
+  logic [7:0]  urgent_block0_counter;
+
+  assign urgent_push_count = 2'(urgent_mask) + 2'(urgent_block0);
+  assign urgent_mask_tag = {KIND_MASK, 10'd0, head_verdict};
+  assign urgent_block0_tag = {KIND_KEYSTREAM, 3'd0, 1'b1, rows_written[8:0]};
+  assign urgent_block0_counter = (head_member ? group_blocks : 8'd0) + 8'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      urgent_count <= '0;
+    end else begin
+      urgent_count <= urgent_count + 3'(urgent_push_count) - 3'(urgent_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [2:0] base;
+    if (urgent_ready) begin
+      for (int index = 0; index < URGENT - 1; index++) begin
+        urgent_slot[index] <= urgent_slot[index+1];
+        urgent_low[index] <= urgent_low[index+1];
+        urgent_counter[index] <= urgent_counter[index+1];
+        urgent_tag[index] <= urgent_tag[index+1];
+      end
+    end
+    base = urgent_count - 3'(urgent_ready);
+    if (urgent_mask) begin
+      urgent_slot[base[1:0]] <= head_slot;
+      urgent_low[base[1:0]] <= take_low;
+      urgent_counter[base[1:0]] <= 8'd1;
+      urgent_tag[base[1:0]] <= urgent_mask_tag;
+    end
+    if (urgent_block0) begin
+      urgent_slot[2'(base + 3'(urgent_mask))] <= head_slot;
+      urgent_low[2'(base + 3'(urgent_mask))] <= take_low;
+      urgent_counter[2'(base + 3'(urgent_mask))] <= urgent_block0_counter;
+      urgent_tag[2'(base + 3'(urgent_mask))] <= urgent_block0_tag;
+    end
+  end
+
+  // AES requests and results
+  logic [5:0]  issue_slot_mask;
+  logic [15:0] prefetch_tag;
+
+  assign prefetch_tag = {request_zero ? KIND_HASH : KIND_ENTRY, request_tag};
+
+  ide_dispatch_issue u_issue (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .prefetch_valid         (request_valid),
+    .prefetch_pipe          (request_pipe),
+    .prefetch_lazy          (request_lazy),
+    .prefetch_zero          (request_zero),
+    .prefetch_slot          (request_slot),
+    .prefetch_counter_low   (request_counter_low),
+    .prefetch_block_counter (request_block_counter),
+    .prefetch_tag           (prefetch_tag),
+    .prefetch_ready         (request_ready),
+    .urgent_valid           (urgent_count != 3'd0),
+    .urgent_slot            (urgent_slot[0]),
+    .urgent_counter_low     (urgent_low[0]),
+    .urgent_block_counter   (urgent_counter[0]),
+    .urgent_tag             (urgent_tag[0]),
+    .urgent_ready           (urgent_ready),
+    .group_valid            (group_block0_state == GROUP_PENDING),
+    .group_slot             (group_block0_slot),
+    .group_counter_low      (group_block0_low),
+    .group_block_counter    (group_block0_offset + 8'd2),
+    .group_tag              ({KIND_GROUP, 11'd0, group_block0_sequence}),
+    .group_ready            (group_issue),
+    .job_valid              (job_request_valid),
+    .job_slot               (job_request_slot),
+    .job_counter_low        (job_request_low),
+    .job_block_counter      (job_request_counter),
+    .job_tag                (job_request_tag),
+    .job_ready              (job_request_ready),
+    .job_queued             (job_queued),
+    .key_slot_key           (key_slot_key),
+    .key_slot_iv_fixed      (key_slot_iv_fixed),
+    .key_slot_invocation    (key_slot_invocation),
+    .aes_in_valid           (aes_in_valid),
+    .aes_in_ready           (aes_in_ready),
+    .aes_busy               (aes_busy),
+    .aes_in_key             (aes_in_key),
+    .aes_in_block           (aes_in_block),
+    .aes_in_tag             (aes_in_tag),
+    .slot_mask              (issue_slot_mask)
+  );
+
+  // Results by tag. The keystream is registered here because the buffer is far away, and late
+  // masks because their claim lookup is deep.
+  logic [1:0] keystream_next;
+  logic [1:0] late_next;
+  logic [2:0] late_index_next [2];
+  logic [8:0] keystream_row_next [2];
+  logic [1:0] keystream_half_next;
+
+  always_comb begin
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      result_valid[pipe] = aes_out_valid[pipe] && (aes_out_tag[pipe][15:13] == KIND_HASH || aes_out_tag[pipe][15:13] == KIND_ENTRY);
+      result_entry[pipe] = aes_out_tag[pipe][15:13] == KIND_ENTRY;
+      result_tag[pipe] = aes_out_tag[pipe][12:0];
+      result_block[pipe] = aes_out_block[pipe];
+    end
+  end
+
+  always_comb begin
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      logic [2:0] kind;
+      kind = aes_out_tag[pipe][15:13];
+      keystream_next[pipe] = (aes_out_valid[pipe] && kind == KIND_KEYSTREAM) || forward_block0_valid[pipe] || group_forward[pipe];
+      if (forward_block0_valid[pipe]) begin
+        keystream_row_next[pipe] = forward_block0_row[pipe];
+        keystream_half_next[pipe] = 1'b1;
+      end else if (group_forward[pipe]) begin
+        keystream_row_next[pipe] = group_block0_row;
+        keystream_half_next[pipe] = 1'b1;
+      end else begin
+        keystream_row_next[pipe] = aes_out_tag[pipe][8:0];
+        keystream_half_next[pipe] = aes_out_tag[pipe][9];
+      end
+
+      late_next[pipe] = (aes_out_valid[pipe] && kind == KIND_MASK) || forward_mask_valid[pipe];
+      late_index_next[pipe] = forward_mask_valid[pipe] ? forward_mask_context[pipe] : aes_out_tag[pipe][2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      keystream_valid <= '0;
+      late_valid <= '0;
+    end else begin
+      keystream_valid <= keystream_next;
+      late_valid <= late_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    keystream_half <= keystream_half_next;
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      keystream_row[pipe] <= keystream_row_next[pipe];
+      keystream_block[pipe] <= aes_out_block[pipe];
+      late_index[pipe] <= late_index_next[pipe];
+      late_mask[pipe] <= aes_out_block[pipe][95:0];
+    end
+  end
+
+  // Busy key slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_slot_busy <= '0;
+    end else begin
+      logic [5:0] busy_next;
+      busy_next = take_pending | job_slot_mask[0] | job_slot_mask[1] | issue_slot_mask | slot_pending;
+      for (int index = 0; index < URGENT; index++) begin
+        if (3'(index) < urgent_count) begin
+          busy_next[urgent_slot[index]] = 1'b1;
+        end
+      end
+      if (group_open) begin
+        busy_next[group_slot] = 1'b1;
+      end
+      if (group_block0_state == GROUP_PENDING) begin
+        busy_next[group_block0_slot] = 1'b1;
+      end
+      for (int index = 0; index < 2; index++) begin
+        if (tlp_live[index] && tlp_kept[index]) begin
+          busy_next[tlp_slot[index]] = 1'b1;
+        end
+      end
+      key_slot_busy <= busy_next;
+    end
+  end
+
+  assign ingress_busy = steer_busy || |tlp_live || descriptor_valid;
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (next_is_head && !decide_drop && !decide_overflow) begin
+        assert (decide_member || accumulator_found)
+          else $error("ide_dispatch: no free GHASH accumulator");
+        assert (decide_member || verdict_found)
+          else $error("ide_dispatch: no free verdict context");
+        assert (decide_member || !key_slot_ready[decide_slot] || hash_key_valid[decide_slot])
+          else $error("ide_dispatch: hash key not ready for a TLP on a ready slot");
+      end
+      assert (!(ghash_valid && !ghash_ready))
+        else $error("ide_dispatch: GHASH accumulator not ready");
+      assert (!(job_new && job_full == 2'b11))
+        else $error("ide_dispatch: both job queues full");
+      assert (!(urgent_count + 3'(urgent_push_count) > 3'(URGENT)))
+        else $error("ide_dispatch: urgent queue overrun");
+      assert (!(tlp_live[present_context] && present_head))
+        else $error("ide_dispatch: header for a TLP already open");
+    end
+  end
+
+endmodule

@@ -1,0 +1,306 @@
+// AES requests of both pipelines, taken in the order prefetch, urgent blocks of late TLPs, the next
+// group member's block 0, and payload jobs. A request is chosen for a pipeline whose holding
+// register is free (and, for a lazy prefetch request, whose ring is empty), its counter block is
+// built over the next two cycles, and it waits in the holding register until the pipeline takes it.
+module ide_dispatch_issue (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         prefetch_valid,
+  input  logic         prefetch_pipe,
+  input  logic         prefetch_lazy,
+  input  logic         prefetch_zero,
+  input  logic [2:0]   prefetch_slot,
+  input  logic [7:0]   prefetch_counter_low,
+  input  logic [7:0]   prefetch_block_counter,
+  input  logic [15:0]  prefetch_tag,
+  output logic         prefetch_ready,
+
+  input  logic         urgent_valid,
+  input  logic [2:0]   urgent_slot,
+  input  logic [7:0]   urgent_counter_low,
+  input  logic [7:0]   urgent_block_counter,
+  input  logic [15:0]  urgent_tag,
+  output logic         urgent_ready,
+
+  input  logic         group_valid,
+  input  logic [2:0]   group_slot,
+  input  logic [7:0]   group_counter_low,
+  input  logic [7:0]   group_block_counter,
+  input  logic [15:0]  group_tag,
+  output logic         group_ready,
+
+  input  logic [1:0]   job_valid,
+  input  logic [2:0]   job_slot [2],
+  input  logic [7:0]   job_counter_low [2],
+  input  logic [7:0]   job_block_counter [2],
+  input  logic [15:0]  job_tag [2],
+  output logic [1:0]   job_ready,
+  input  logic [6:0]   job_queued [2],
+
+  input  logic [255:0] key_slot_key [6],
+  input  logic [31:0]  key_slot_iv_fixed [6],
+  input  logic [63:0]  key_slot_invocation [6],
+
+  output logic [1:0]   aes_in_valid,
+  input  logic [1:0]   aes_in_ready,
+  input  logic [1:0]   aes_busy,
+  output logic [255:0] aes_in_key,
+  output logic [127:0] aes_in_block [2],
+  output logic [15:0]  aes_in_tag [2],
+
+  output logic [5:0]   slot_mask
+);
+
+  // Free holding registers
+  logic [1:0] reserved;
+  logic [1:0] available;
+  logic       free_pipe;
+
+  assign available = ~reserved;
+  assign free_pipe = (available == 2'b11) ? (job_queued[1] < job_queued[0]) : available[1];
+
+  // Choice
+  logic        choose_valid;
+  logic        choose_pipe;
+  logic        choose_zero;
+  logic [2:0]  choose_slot;
+  logic [7:0]  choose_low;
+  logic [7:0]  choose_counter;
+  logic [15:0] choose_tag;
+
+  always_comb begin
+    prefetch_ready = 1'b0;
+    urgent_ready = 1'b0;
+    group_ready = 1'b0;
+    job_ready = 2'b00;
+    choose_valid = 1'b0;
+    choose_pipe = free_pipe;
+    choose_zero = 1'b0;
+    choose_slot = prefetch_slot;
+    choose_low = prefetch_counter_low;
+    choose_counter = prefetch_block_counter;
+    choose_tag = prefetch_tag;
+    if (available[prefetch_pipe] && prefetch_valid && !(prefetch_lazy && aes_busy[prefetch_pipe])) begin
+      prefetch_ready = 1'b1;
+      choose_valid = 1'b1;
+      choose_pipe = prefetch_pipe;
+      choose_zero = prefetch_zero;
+    end else if (available != 2'b00 && urgent_valid) begin
+      urgent_ready = 1'b1;
+      choose_valid = 1'b1;
+      choose_slot = urgent_slot;
+      choose_low = urgent_counter_low;
+      choose_counter = urgent_block_counter;
+      choose_tag = urgent_tag;
+    end else if (available != 2'b00 && group_valid) begin
+      group_ready = 1'b1;
+      choose_valid = 1'b1;
+      choose_slot = group_slot;
+      choose_low = group_counter_low;
+      choose_counter = group_block_counter;
+      choose_tag = group_tag;
+    end else if (available[0] && job_valid[0]) begin
+      job_ready[0] = 1'b1;
+      choose_valid = 1'b1;
+      choose_pipe = 1'b0;
+      choose_slot = job_slot[0];
+      choose_low = job_counter_low[0];
+      choose_counter = job_block_counter[0];
+      choose_tag = job_tag[0];
+    end else if (available[1] && job_valid[1]) begin
+      job_ready[1] = 1'b1;
+      choose_valid = 1'b1;
+      choose_pipe = 1'b1;
+      choose_slot = job_slot[1];
+      choose_low = job_counter_low[1];
+      choose_counter = job_block_counter[1];
+      choose_tag = job_tag[1];
+    end
+  end
+
+  // Chosen request
+  logic        chosen_valid;
+  logic        chosen_pipe;
+  logic        chosen_zero;
+  logic [2:0]  chosen_slot;
+  logic [7:0]  chosen_low;
+  logic [7:0]  chosen_counter;
+  logic [15:0] chosen_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chosen_valid <= 1'b0;
+    end else begin
+      chosen_valid <= choose_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choose_valid) begin
+      chosen_pipe <= choose_pipe;
+      chosen_zero <= choose_zero;
+      chosen_slot <= choose_slot;
+      chosen_low <= choose_low;
+      chosen_counter <= choose_counter;
+      chosen_tag <= choose_tag;
+    end
+  end
+
+  // Requests carry only the low byte of their invocation counter. The full value is the nearest
+  // one to the slot's counter, which has moved on by a few TLPs at most, so the upper bits are
+  // stepped by one in the next cycle when the low byte has wrapped.
+  function automatic logic behind_current(input logic [7:0] low, input logic [7:0] current_low);
+    logic [7:0] delta;
+    delta = low - current_low;
+    return delta >= 8'd128;
+  endfunction
+
+  // Bit i toggles when every lower bit equals the direction, found with a log-depth prefix so
+  // that the 56 bits fit in the cycle.
+  function automatic logic [55:0] step(input logic [55:0] value, input logic up);
+    logic [55:0] run;
+    for (int i = 0; i < 56; i++) begin
+      run[i] = value[i] == up;
+    end
+    for (int distance = 1; distance < 56; distance = distance * 2) begin
+      for (int i = 55; i >= distance; i--) begin
+        run[i] = run[i] & run[i-distance];
+      end
+    end
+    return value ^ {run[54:0], 1'b1};
+  endfunction
+
+  logic [63:0]  current;
+  logic         delta_negative;
+
+  assign current = key_slot_invocation[chosen_slot];
+  assign delta_negative = behind_current(chosen_low, current[7:0]);
+
+  logic        staged_valid;
+  logic        staged_pipe;
+  logic        staged_zero;
+  logic [2:0]  staged_slot;
+  logic [7:0]  staged_low;
+  logic [7:0]  staged_counter;
+  logic [15:0] staged_tag;
+  logic [55:0] staged_high;
+  logic        staged_up;
+  logic        staged_down;
+  logic [31:0] staged_iv;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid <= 1'b0;
+    end else begin
+      staged_valid <= chosen_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chosen_valid) begin
+      staged_pipe <= chosen_pipe;
+      staged_zero <= chosen_zero;
+      staged_slot <= chosen_slot;
+      staged_low <= chosen_low;
+      staged_counter <= chosen_counter;
+      staged_tag <= chosen_tag;
+      staged_high <= current[63:8];
+      staged_up <= !delta_negative && chosen_low < current[7:0];
+      staged_down <= delta_negative && chosen_low > current[7:0];
+      staged_iv <= key_slot_iv_fixed[chosen_slot];
+    end
+  end
+
+  logic [63:0]  invocation;
+  logic [127:0] counter_block;
+
+  assign invocation[7:0] = staged_low;
+  assign invocation[63:8] = (staged_up || staged_down) ? step(staged_high, staged_up) : staged_high;
+
+  always_comb begin
+    counter_block = '0;
+    if (!staged_zero) begin
+      for (int i = 0; i < 4; i++) begin
+        counter_block[8*i +: 8] = staged_iv[8*(3-i) +: 8];
+      end
+      for (int i = 0; i < 8; i++) begin
+        counter_block[32+8*i +: 8] = invocation[8*(7-i) +: 8];
+      end
+      counter_block[127:120] = staged_counter;
+    end
+  end
+
+  // Holding registers
+  logic [1:0]   holding_valid;
+  logic [2:0]   holding_slot [2];
+  logic [1:0]   accepted;
+
+  for (genvar pipe = 0; pipe < 2; pipe++) begin : g_holding
+    wire load = staged_valid && staged_pipe == 1'(pipe);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        holding_valid[pipe] <= 1'b0;
+        reserved[pipe] <= 1'b0;
+      end else begin
+        holding_valid[pipe] <= load || (holding_valid[pipe] && !accepted[pipe]);
+        reserved[pipe] <= (choose_valid && choose_pipe == 1'(pipe)) || (chosen_valid && chosen_pipe == 1'(pipe))
+                          || load || (holding_valid[pipe] && !accepted[pipe]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        aes_in_block[pipe] <= counter_block;
+        aes_in_tag[pipe] <= staged_tag;
+        holding_slot[pipe] <= staged_slot;
+      end
+    end
+  end
+
+  // Both pipelines share one key multiplexer, so two entries with different keys in one cycle take
+  // turns.
+  logic [1:0] offer;
+  logic       turn;
+  logic       key_pipe;
+
+  assign offer = holding_valid & aes_in_ready;
+
+  always_comb begin
+    accepted = offer;
+    key_pipe = offer[1] && !offer[0];
+    if (offer == 2'b11 && holding_slot[0] != holding_slot[1]) begin
+      accepted = turn ? 2'b10 : 2'b01;
+      key_pipe = turn;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= 1'b0;
+    end else if (offer == 2'b11 && holding_slot[0] != holding_slot[1]) begin
+      turn <= !turn;
+    end
+  end
+
+  assign aes_in_valid = accepted;
+  assign aes_in_key = key_slot_key[holding_slot[key_pipe]];
+
+  // Slots with requests on the way
+  always_comb begin
+    slot_mask = '0;
+    if (chosen_valid) begin
+      slot_mask[chosen_slot] = 1'b1;
+    end
+    if (staged_valid) begin
+      slot_mask[staged_slot] = 1'b1;
+    end
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      if (holding_valid[pipe]) begin
+        slot_mask[holding_slot[pipe]] = 1'b1;
+      end
+    end
+  end
+
+endmodule

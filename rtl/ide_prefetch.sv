@@ -1,0 +1,508 @@
+// Each key slot keeps its hash key H = E(K, 0), three entries with the first 12 bytes of the tag
+// mask E(K, J0) for its next three invocation counters, and two with the block 0 keystream
+// E(K, J0 + 1) for the next two. A TLP takes the entries of its counter, and a part still being
+// computed is claimed, so that its AES result goes on to the TLP's verdict context or buffer row.
+// H is kept valid for every slot, ready or not, and recomputed after every write to the slot.
+module ide_prefetch (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+
+  input  logic [5:0]   key_slot_ready,
+  input  logic [3:0]   key_slot_generation [6],
+  input  logic [7:0]   key_slot_invocation_low [6],
+
+  input  logic         take_valid,
+  input  logic [2:0]   take_slot,
+  input  logic [7:0]   take_counter_low,
+  input  logic [2:0]   take_context,
+  input  logic [8:0]   take_row,
+  input  logic         take_need_block0,
+  output logic         take_mask_refused,
+  output logic         take_block0_refused,
+  output logic         take_mask_valid,
+  output logic [95:0]  take_mask,
+  output logic         take_block0_valid,
+  output logic [127:0] take_block0,
+
+  output logic         request_valid,
+  output logic         request_pipe,
+  output logic         request_lazy,
+  output logic         request_zero,
+  output logic [2:0]   request_slot,
+  output logic [7:0]   request_counter_low,
+  output logic [7:0]   request_block_counter,
+  output logic [12:0]  request_tag,
+  input  logic         request_ready,
+
+  input  logic [1:0]   result_valid,
+  input  logic [1:0]   result_entry,
+  input  logic [12:0]  result_tag [2],
+  input  logic [127:0] result_block [2],
+
+  output logic [1:0]   forward_mask_valid,
+  output logic [2:0]   forward_mask_context [2],
+  output logic [1:0]   forward_block0_valid,
+  output logic [8:0]   forward_block0_row [2],
+
+  output logic [127:0] hash_key [6],
+  output logic [5:0]   hash_key_valid,
+  output logic [5:0]   slot_pending,
+  output logic         clock_enable
+);
+
+  localparam logic [1:0] EMPTY    = 2'd0;
+  localparam logic [1:0] INFLIGHT = 2'd1;
+  localparam logic [1:0] FILLED   = 2'd2;
+
+  // Mask entry m of slot s has index 3s+m, and block 0 entry e has index 2s+e.
+  logic [1:0]   mask_state [18];
+  logic [95:0]  mask [18];
+  logic [17:0]  mask_claimed;
+  logic [7:0]   mask_claim_low [18];
+  logic [2:0]   mask_claim_context [18];
+  logic [1:0]   mask_head [6];
+
+  logic [1:0]   block0_state [12];
+  logic [127:0] block0 [12];
+  logic [11:0]  block0_claimed;
+  logic [7:0]   block0_claim_low [12];
+  logic [8:0]   block0_claim_row [12];
+
+  logic [1:0]   hash_state [6];
+  logic [3:0]   seen_generation [6];
+  logic [5:0]   generation_change;
+
+  always_comb begin
+    for (int slot = 0; slot < 6; slot++) begin
+      generation_change[slot] = key_slot_generation[slot] != seen_generation[slot];
+      hash_key_valid[slot] = hash_state[slot] == FILLED;
+      slot_pending[slot] = hash_state[slot] == INFLIGHT || (request_valid && request_slot == 3'(slot));
+      for (int mask_entry = 0; mask_entry < 3; mask_entry++) begin
+        if (mask_claimed[3*slot+mask_entry] || mask_state[3*slot+mask_entry] == INFLIGHT) begin
+          slot_pending[slot] = 1'b1;
+        end
+      end
+      for (int block_entry = 0; block_entry < 2; block_entry++) begin
+        if (block0_claimed[2*slot+block_entry] || block0_state[2*slot+block_entry] == INFLIGHT) begin
+          slot_pending[slot] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Counters of unclaimed entries: mask entries follow the slot's head, block 0 entries the
+  // counter's last bit
+  function automatic logic [7:0] mask_target(input logic [7:0] current, input logic [1:0] head, input logic [1:0] entry);
+    logic [1:0] distance;
+    distance = entry >= head ? entry - head : entry + 2'd3 - head;
+    return current + 8'(distance);
+  endfunction
+
+  function automatic logic [7:0] block0_target(input logic [7:0] current, input logic entry);
+    return current + ((current[0] != entry) ? 8'd1 : 8'd0);
+  endfunction
+
+  // Take
+  logic [4:0]  take_mask_index;
+  logic [3:0]  take_block0_index;
+  logic [17:0] mask_claim_new;
+  logic [11:0] block0_claim_new;
+
+  assign take_mask_index = 5'(3 * take_slot) + 5'(mask_head[take_slot]);
+  assign take_block0_index = {take_slot, take_counter_low[0]};
+  assign take_mask_refused = take_valid && mask_claimed[take_mask_index];
+  assign take_block0_refused = take_valid && take_need_block0 && block0_claimed[take_block0_index];
+  assign take_mask_valid = take_valid && !mask_claimed[take_mask_index] && mask_state[take_mask_index] == FILLED;
+  assign take_block0_valid = take_valid && take_need_block0 && !block0_claimed[take_block0_index]
+                             && block0_state[take_block0_index] == FILLED;
+  assign take_mask = mask[take_mask_index];
+  assign take_block0 = block0[take_block0_index];
+
+  always_comb begin
+    for (int index = 0; index < 18; index++) begin
+      mask_claim_new[index] = take_valid && take_mask_index == 5'(index) && !mask_claimed[index]
+                              && mask_state[index] != FILLED;
+    end
+    for (int index = 0; index < 12; index++) begin
+      block0_claim_new[index] = take_valid && take_need_block0 && take_block0_index == 4'(index)
+                                && !block0_claimed[index] && block0_state[index] != FILLED;
+    end
+  end
+
+  // Claims including one made in this cycle, for results that arrive with the take
+  logic [17:0] mask_effective;
+  logic [7:0]  mask_effective_low [18];
+  logic [2:0]  mask_effective_context [18];
+  logic [11:0] block0_effective;
+  logic [7:0]  block0_effective_low [12];
+  logic [8:0]  block0_effective_row [12];
+
+  always_comb begin
+    for (int index = 0; index < 18; index++) begin
+      mask_effective[index] = mask_claimed[index] || mask_claim_new[index];
+      mask_effective_low[index] = mask_claim_new[index] ? take_counter_low : mask_claim_low[index];
+      mask_effective_context[index] = mask_claim_new[index] ? take_context : mask_claim_context[index];
+    end
+    for (int index = 0; index < 12; index++) begin
+      block0_effective[index] = block0_claimed[index] || block0_claim_new[index];
+      block0_effective_low[index] = block0_claim_new[index] ? take_counter_low : block0_claim_low[index];
+      block0_effective_row[index] = block0_claim_new[index] ? take_row : block0_claim_row[index];
+    end
+  end
+
+  // Results
+  logic [2:0]  result_slot [2];
+  logic [1:0]  result_number [2];
+  logic        result_part [2];
+  logic [2:0]  result_low [2];
+  logic [3:0]  result_generation [2];
+  logic [4:0]  result_mask_index [2];
+  logic [3:0]  result_block0_index [2];
+  logic [1:0]  result_hash;
+  logic [1:0]  result_forward;
+  logic [1:0]  result_store;
+  logic [1:0]  hash_store;
+
+  always_comb begin
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      logic [2:0] target;
+      logic       current;
+      result_slot[pipe] = result_tag[pipe][2:0];
+      result_number[pipe] = result_tag[pipe][4:3];
+      result_part[pipe] = result_tag[pipe][5];
+      result_low[pipe] = result_tag[pipe][8:6];
+      result_generation[pipe] = result_tag[pipe][12:9];
+      result_mask_index[pipe] = 5'(3 * result_slot[pipe]) + 5'(result_number[pipe]);
+      result_block0_index[pipe] = {result_slot[pipe], result_number[pipe][0]};
+      current = result_generation[pipe] == key_slot_generation[result_slot[pipe]];
+
+      result_hash[pipe] = result_valid[pipe] && !result_entry[pipe];
+      hash_store[pipe] = result_hash[pipe] && result_slot[pipe] < 3'd6 && hash_state[result_slot[pipe]] == INFLIGHT && current;
+
+      if (!result_part[pipe]) begin
+        target = 3'(mask_target(key_slot_invocation_low[result_slot[pipe]], mask_head[result_slot[pipe]],
+                                result_number[pipe]));
+        result_forward[pipe] = result_valid[pipe] && result_entry[pipe] && mask_effective[result_mask_index[pipe]]
+                               && result_low[pipe] == mask_effective_low[result_mask_index[pipe]][2:0];
+        result_store[pipe] = result_valid[pipe] && result_entry[pipe] && !mask_effective[result_mask_index[pipe]]
+                             && mask_state[result_mask_index[pipe]] == INFLIGHT && current && result_low[pipe] == target;
+      end else begin
+        target = 3'(block0_target(key_slot_invocation_low[result_slot[pipe]], result_number[pipe][0]));
+        result_forward[pipe] = result_valid[pipe] && result_entry[pipe] && block0_effective[result_block0_index[pipe]]
+                               && result_low[pipe] == block0_effective_low[result_block0_index[pipe]][2:0];
+        result_store[pipe] = result_valid[pipe] && result_entry[pipe] && !block0_effective[result_block0_index[pipe]]
+                             && block0_state[result_block0_index[pipe]] == INFLIGHT && current && result_low[pipe] == target;
+      end
+
+      forward_mask_valid[pipe] = result_forward[pipe] && !result_part[pipe];
+      forward_block0_valid[pipe] = result_forward[pipe] && result_part[pipe];
+      forward_mask_context[pipe] = mask_effective_context[result_mask_index[pipe]];
+      forward_block0_row[pipe] = block0_effective_row[result_block0_index[pipe]];
+    end
+  end
+
+  // Requests go in the order H, claimed masks, mask refills, claimed block 0, block 0 refills. A
+  // block 0 refill is lazy: it waits for an idle pipeline and gives way to anything else, because
+  // requests need no block 0 and would otherwise halve the mask refill rate.
+  logic        candidate_valid;
+  logic        candidate_zero;
+  logic        candidate_lazy;
+  logic [2:0]  candidate_slot;
+  logic [1:0]  candidate_number;
+  logic        candidate_part;
+  logic [7:0]  candidate_low;
+
+  always_comb begin
+    candidate_valid = 1'b0;
+    candidate_zero = 1'b0;
+    candidate_lazy = 1'b0;
+    candidate_slot = 3'd0;
+    candidate_number = 2'd0;
+    candidate_part = 1'b0;
+    candidate_low = 8'd0;
+    for (int index = 11; index >= 0; index--) begin
+      if (!block0_claimed[index] && key_slot_ready[index/2] && block0_state[index] == EMPTY) begin
+        candidate_valid = 1'b1;
+        candidate_lazy = 1'b1;
+        candidate_slot = 3'(index / 2);
+        candidate_number = 2'(index % 2);
+        candidate_part = 1'b1;
+        candidate_low = block0_target(key_slot_invocation_low[index/2], 1'(index % 2));
+      end
+    end
+    for (int index = 11; index >= 0; index--) begin
+      if (block0_claimed[index] && block0_state[index] == EMPTY) begin
+        candidate_valid = 1'b1;
+        candidate_lazy = 1'b0;
+        candidate_slot = 3'(index / 2);
+        candidate_number = 2'(index % 2);
+        candidate_part = 1'b1;
+        candidate_low = block0_claim_low[index];
+      end
+    end
+    for (int index = 17; index >= 0; index--) begin
+      if (!mask_claimed[index] && key_slot_ready[index/3] && mask_state[index] == EMPTY) begin
+        candidate_valid = 1'b1;
+        candidate_lazy = 1'b0;
+        candidate_slot = 3'(index / 3);
+        candidate_number = 2'(index % 3);
+        candidate_part = 1'b0;
+        candidate_low = mask_target(key_slot_invocation_low[index/3], mask_head[index/3], 2'(index % 3));
+      end
+    end
+    for (int index = 17; index >= 0; index--) begin
+      if (mask_claimed[index] && mask_state[index] == EMPTY) begin
+        candidate_valid = 1'b1;
+        candidate_lazy = 1'b0;
+        candidate_slot = 3'(index / 3);
+        candidate_number = 2'(index % 3);
+        candidate_part = 1'b0;
+        candidate_low = mask_claim_low[index];
+      end
+    end
+    for (int slot = 5; slot >= 0; slot--) begin
+      if (hash_state[slot] == EMPTY) begin
+        candidate_valid = 1'b1;
+        candidate_zero = 1'b1;
+        candidate_lazy = 1'b0;
+        candidate_slot = 3'(slot);
+        candidate_number = 2'd0;
+        candidate_part = 1'b0;
+        candidate_low = 8'd0;
+      end
+    end
+  end
+
+  logic [1:0] request_number;
+  logic       request_part;
+  logic [3:0] request_generation;
+
+  // A request that dispatch has not taken yet gives way to a more urgent one: a hash key, because
+  // a TLP can follow its slot's ready bit closely, and anything before a lazy block 0.
+  wire request_replace = request_valid && !request_ready && !(|generation_change) && candidate_valid
+                         && ((candidate_zero && !request_zero) || (request_lazy && !candidate_lazy));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else if (request_valid) begin
+      request_valid <= (!request_ready && !generation_change[request_slot]) || request_replace;
+    end else begin
+      request_valid <= candidate_valid && !(|generation_change);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!request_valid || request_replace) begin
+      request_zero <= candidate_zero;
+      request_lazy <= candidate_lazy;
+      request_slot <= candidate_slot;
+      request_number <= candidate_number;
+      request_part <= candidate_part;
+      request_counter_low <= candidate_low;
+      request_generation <= key_slot_generation[candidate_slot];
+    end
+  end
+
+  // Each stored block has one source: H comes from the pipeline of its key set, mask entry m of
+  // slot s from pipeline s+m (mod 2), block 0 entry e from pipeline e.
+  assign request_pipe = request_zero ? request_slot[0]
+                                     : (request_part ? request_number[0] : request_slot[0] ^ request_number[0]);
+  assign request_block_counter = request_part ? 8'd2 : 8'd1;
+  assign request_tag = {request_generation, request_counter_low[2:0], request_part, request_number, request_slot};
+
+  wire request_taken = request_valid && request_ready && request_generation == key_slot_generation[request_slot];
+
+  // Hash keys
+  for (genvar slot = 0; slot < 6; slot++) begin : g_hash
+    localparam int PIPE = slot % 2;
+
+    wire store = hash_store[PIPE] && result_slot[PIPE] == 3'(slot);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hash_state[slot] <= EMPTY;
+        seen_generation[slot] <= 4'd0;
+        mask_head[slot] <= 2'd0;
+      end else begin
+        seen_generation[slot] <= key_slot_generation[slot];
+        if (generation_change[slot]) begin
+          hash_state[slot] <= EMPTY;
+        end else if (store) begin
+          hash_state[slot] <= FILLED;
+        end else if (request_taken && request_zero && request_slot == 3'(slot)) begin
+          hash_state[slot] <= INFLIGHT;
+        end
+        if (generation_change[slot]) begin
+          mask_head[slot] <= 2'd0;
+        end else if (take_valid && take_slot == 3'(slot)) begin
+          mask_head[slot] <= mask_head[slot] == 2'd2 ? 2'd0 : mask_head[slot] + 2'd1;
+        end
+      end
+    end
+
+    // Every stored block has its own clock gate, which saves a hold multiplexer per bit.
+    logic         store_clk;
+    logic [127:0] value;
+
+    ide_clock_gate u_gate_hash (
+      .clk         (clk),
+      .enable      (store),
+      .test_enable (test_enable),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      value <= result_block[PIPE];
+    end
+
+    assign hash_key[slot] = value;
+  end
+
+  // Mask entries
+  for (genvar index = 0; index < 18; index++) begin : g_mask
+    localparam int SLOT = index / 3;
+    localparam int NUMBER = index % 3;
+    localparam int PIPE = (SLOT + NUMBER) % 2;
+
+    logic [1:0] hit;
+    logic       forward;
+    logic       store;
+    logic       requested;
+
+    always_comb begin
+      for (int pipe = 0; pipe < 2; pipe++) begin
+        hit[pipe] = result_valid[pipe] && result_entry[pipe] && !result_part[pipe]
+                    && result_mask_index[pipe] == 5'(index);
+      end
+      forward = |(hit & result_forward);
+      store = hit[PIPE] && result_store[PIPE];
+      requested = request_taken && !request_zero && !request_part && request_slot == 3'(SLOT)
+                  && request_number == 2'(NUMBER);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mask_state[index] <= EMPTY;
+        mask_claimed[index] <= 1'b0;
+      end else begin
+        mask_claimed[index] <= mask_effective[index] && !forward;
+        if (generation_change[SLOT]) begin
+          mask_state[index] <= EMPTY;
+        end else if (store) begin
+          mask_state[index] <= FILLED;
+        end else if ((|hit && mask_state[index] == INFLIGHT)
+                     || (take_valid && take_mask_index == 5'(index) && !mask_claimed[index] && mask_state[index] == FILLED)) begin
+          mask_state[index] <= EMPTY;
+        end else if (requested) begin
+          mask_state[index] <= INFLIGHT;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (mask_claim_new[index]) begin
+        mask_claim_low[index] <= take_counter_low;
+        mask_claim_context[index] <= take_context;
+      end
+    end
+
+    logic        store_clk;
+    logic [95:0] value;
+
+    ide_clock_gate u_gate_mask (
+      .clk         (clk),
+      .enable      (store),
+      .test_enable (test_enable),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      value <= result_block[PIPE][95:0];
+    end
+
+    assign mask[index] = value;
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(generation_change[SLOT] && mask_claimed[index]))
+          else $error("ide_prefetch: key slot rewritten while a mask is claimed");
+      end
+    end
+  end
+
+  // Block 0 entries
+  for (genvar index = 0; index < 12; index++) begin : g_block0
+    localparam int SLOT = index / 2;
+    localparam int PIPE = index % 2;
+
+    logic [1:0] hit;
+    logic       forward;
+    logic       store;
+    logic       requested;
+
+    always_comb begin
+      for (int pipe = 0; pipe < 2; pipe++) begin
+        hit[pipe] = result_valid[pipe] && result_entry[pipe] && result_part[pipe]
+                    && result_block0_index[pipe] == 4'(index);
+      end
+      forward = |(hit & result_forward);
+      store = hit[PIPE] && result_store[PIPE];
+      requested = request_taken && !request_zero && request_part && {request_slot, request_number[0]} == 4'(index);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        block0_state[index] <= EMPTY;
+        block0_claimed[index] <= 1'b0;
+      end else begin
+        block0_claimed[index] <= block0_effective[index] && !forward;
+        if (generation_change[SLOT]) begin
+          block0_state[index] <= EMPTY;
+        end else if (store) begin
+          block0_state[index] <= FILLED;
+        end else if ((|hit && block0_state[index] == INFLIGHT)
+                     || (take_valid && take_block0_index == 4'(index) && !block0_claimed[index]
+                         && block0_state[index] == FILLED)) begin
+          block0_state[index] <= EMPTY;
+        end else if (requested) begin
+          block0_state[index] <= INFLIGHT;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (block0_claim_new[index]) begin
+        block0_claim_low[index] <= take_counter_low;
+        block0_claim_row[index] <= take_row;
+      end
+    end
+
+    logic         store_clk;
+    logic [127:0] value;
+
+    ide_clock_gate u_gate_block0 (
+      .clk         (clk),
+      .enable      (store),
+      .test_enable (test_enable),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      value <= result_block[PIPE];
+    end
+
+    assign block0[index] = value;
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(generation_change[SLOT] && block0_claimed[index]))
+          else $error("ide_prefetch: key slot rewritten while a block 0 is claimed");
+      end
+    end
+  end
+
+  assign clock_enable = request_valid || candidate_valid || (|generation_change) || take_valid || (|result_valid);
+
+endmodule

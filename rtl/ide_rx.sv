@@ -1,0 +1,695 @@
+// PCIe link IDE receive engine, AES-GCM-256, one x1 port.
+module ide_rx (
+  input  logic         clk_core,
+  input  logic         clk_reg,
+  input  logic         rst_core_n,
+  input  logic         rst_reg_n,
+  input  logic         scan_en,
+
+  input  logic         link_valid,
+  input  logic [255:0] link_data,
+  input  logic [1:0]   link_start,
+  input  logic [2:0]   link_start_dw0,
+  input  logic [2:0]   link_start_dw1,
+  input  logic [1:0]   link_end,
+  input  logic [2:0]   link_end_dw0,
+  input  logic [2:0]   link_end_dw1,
+
+  output logic         crd_valid,
+  output logic [1:0]   crd_type,
+  output logic [4:0]   crd_data,
+  output logic         crd_ready,
+
+  output logic         fab_valid,
+  output logic [255:0] fab_data,
+  output logic         fab_sop,
+  output logic         fab_eop,
+  output logic         fab_abort,
+  input  logic         fab_ready,
+
+  input  logic         reg_req,
+  input  logic         reg_write,
+  input  logic [7:0]   reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_ack,
+  output logic [31:0]  reg_rdata,
+  output logic         reg_irq
+);
+
+  // Resets
+  logic core_rst_n;
+  logic reg_rst_n;
+
+  ide_reset_sync u_core_reset_sync (
+    .clk        (clk_core),
+    .reset_in_n (rst_core_n),
+    .test_mode  (scan_en),
+    .rst_n      (core_rst_n)
+  );
+
+  ide_reset_sync u_reg_reset_sync (
+    .clk        (clk_reg),
+    .reset_in_n (rst_reg_n),
+    .test_mode  (scan_en),
+    .rst_n      (reg_rst_n)
+  );
+
+  // Register side
+  logic              request;
+  logic              request_write;
+  logic [7:0]        request_address;
+  logic [31:0]       request_data;
+  logic              acknowledge;
+  logic [31:0]       acknowledge_data;
+  logic              irq_level;
+
+  logic [5:0][255:0] key_slot_key;
+  logic [5:0][31:0]  key_slot_iv_fixed;
+  logic [5:0][63:0]  key_slot_invocation;
+  logic [5:0]        key_slot_ready;
+  logic [5:0]        key_slot_ready_pulse;
+  logic [5:0][3:0]   key_slot_generation;
+  logic [5:0]        invocation_increment;
+  logic [5:0]        key_slot_busy;
+  logic [5:0]        key_slot_take;
+  logic              key_store_write_pending;
+  logic              control_aggregation_enable;
+  logic              control_irq_enable;
+  logic [7:0]        stream_id;
+  logic              fail_state;
+  logic              fail_event;
+  logic              overflow_event;
+  logic              engine_empty;
+  logic              key_store_clk;
+
+  ide_reg_port u_reg_port (
+    .clk              (clk_reg),
+    .rst_n            (reg_rst_n),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .reg_irq          (reg_irq),
+    .request          (request),
+    .request_write    (request_write),
+    .request_address  (request_address),
+    .request_data     (request_data),
+    .acknowledge      (acknowledge),
+    .acknowledge_data (acknowledge_data),
+    .irq_level        (irq_level)
+  );
+
+  ide_clock_gate u_gate_keys (
+    .clk         (clk_core),
+    .enable      (key_store_write_pending || |invocation_increment || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (key_store_clk)
+  );
+
+  ide_regs u_regs (
+    .clk                        (clk_core),
+    .key_store_clk              (key_store_clk),
+    .rst_n                      (core_rst_n),
+    .request                    (request),
+    .request_write              (request_write),
+    .request_address            (request_address),
+    .request_data               (request_data),
+    .acknowledge                (acknowledge),
+    .acknowledge_data           (acknowledge_data),
+    .irq_level                  (irq_level),
+    .key_slot_key               (key_slot_key),
+    .key_slot_iv_fixed          (key_slot_iv_fixed),
+    .key_slot_invocation        (key_slot_invocation),
+    .key_slot_ready             (key_slot_ready),
+    .key_slot_ready_pulse       (key_slot_ready_pulse),
+    .key_slot_generation        (key_slot_generation),
+    .invocation_increment       (invocation_increment),
+    .key_slot_busy              (key_slot_busy),
+    .key_slot_take              (key_slot_take),
+    .key_store_write_pending    (key_store_write_pending),
+    .control_aggregation_enable (control_aggregation_enable),
+    .control_irq_enable         (control_irq_enable),
+    .stream_id                  (stream_id),
+    .fail_state                 (fail_state),
+    .fail_event                 (fail_event),
+    .overflow_event             (overflow_event),
+    .engine_empty               (engine_empty),
+    .crd_ready                  (crd_ready)
+  );
+
+  // Key slot views for the ingress units, which take unpacked arrays
+  logic [255:0] slot_key [6];
+  logic [31:0]  slot_iv_fixed [6];
+  logic [63:0]  slot_invocation [6];
+  logic [7:0]   slot_invocation_low [6];
+  logic [3:0]   slot_generation [6];
+
+  for (genvar slot = 0; slot < 6; slot++) begin : g_slot
+    assign slot_key[slot] = key_slot_key[slot];
+    assign slot_iv_fixed[slot] = key_slot_iv_fixed[slot];
+    assign slot_invocation[slot] = key_slot_invocation[slot];
+    assign slot_invocation_low[slot] = key_slot_invocation[slot][7:0];
+    assign slot_generation[slot] = key_slot_generation[slot];
+  end
+
+  // Steering
+  logic         next_valid;
+  logic         next_context;
+  logic         next_head;
+  logic         next_data;
+  logic         next_mac;
+  logic         next_mismatch;
+  logic [31:0]  next_prefix;
+  logic         next_header0_valid;
+  logic [31:0]  next_header0;
+  logic         item_valid;
+  logic         item_context;
+  logic         item_head;
+  logic         item_data;
+  logic         item_last;
+  logic         item_mac_valid;
+  logic         item_mismatch;
+  logic [3:0]   item_block_index;
+  logic         item_final;
+  logic [127:0] item_block;
+  logic [95:0]  item_mac;
+  logic         steer_busy;
+  logic [7:0]   length_header_bytes [2];
+  logic [11:0]  length_payload_bytes [2];
+
+  ide_steer u_steer (
+    .clk                  (clk_core),
+    .rst_n                (core_rst_n),
+    .link_valid           (link_valid),
+    .link_data            (link_data),
+    .link_start           (link_start),
+    .link_start_dw0       (link_start_dw0),
+    .link_start_dw1       (link_start_dw1),
+    .link_end             (link_end),
+    .link_end_dw0         (link_end_dw0),
+    .link_end_dw1         (link_end_dw1),
+    .crd_ready            (crd_ready),
+    .length_header_bytes  (length_header_bytes),
+    .length_payload_bytes (length_payload_bytes),
+    .next_valid           (next_valid),
+    .next_context         (next_context),
+    .next_head            (next_head),
+    .next_data            (next_data),
+    .next_mac             (next_mac),
+    .next_mismatch        (next_mismatch),
+    .next_prefix          (next_prefix),
+    .next_header0_valid   (next_header0_valid),
+    .next_header0         (next_header0),
+    .item_valid           (item_valid),
+    .item_context         (item_context),
+    .item_head            (item_head),
+    .item_data            (item_data),
+    .item_last            (item_last),
+    .item_mac_valid       (item_mac_valid),
+    .item_mismatch        (item_mismatch),
+    .item_block_index     (item_block_index),
+    .item_final           (item_final),
+    .item_block           (item_block),
+    .item_mac             (item_mac),
+    .busy                 (steer_busy)
+  );
+
+  // Dispatch
+  logic         take_valid;
+  logic [2:0]   take_slot;
+  logic [7:0]   take_counter_low;
+  logic [2:0]   take_context;
+  logic [8:0]   take_row;
+  logic         take_need_block0;
+  logic         take_mask_refused;
+  logic         take_block0_refused;
+  logic         take_mask_valid;
+  logic [95:0]  take_mask;
+  logic         take_block0_valid;
+  logic [127:0] take_block0;
+  logic         prefetch_request_valid;
+  logic         prefetch_request_zero;
+  logic [2:0]   prefetch_request_slot;
+  logic [7:0]   prefetch_request_counter_low;
+  logic [7:0]   prefetch_request_block_counter;
+  logic [12:0]  prefetch_request_tag;
+  logic         prefetch_request_pipe;
+  logic         prefetch_request_lazy;
+  logic         prefetch_request_ready;
+  logic [1:0]   result_valid;
+  logic [1:0]   result_entry;
+  logic [12:0]  result_tag [2];
+  logic [127:0] result_block [2];
+  logic [1:0]   forward_mask_valid;
+  logic [2:0]   forward_mask_context [2];
+  logic [1:0]   forward_block0_valid;
+  logic [8:0]   forward_block0_row [2];
+  logic [127:0] hash_key [6];
+  logic [5:0]   hash_key_valid;
+  logic [5:0]   slot_pending;
+  logic         prefetch_clock_enable;
+
+  logic [5:0]   context_free;
+  logic         mac_fail;
+  logic         failed;
+  logic         context_open_valid;
+  logic [2:0]   context_open_index;
+  logic         context_abandon_valid;
+  logic [2:0]   context_abandon_index;
+  logic         group_abandon_valid;
+  logic [2:0]   group_abandon_index;
+  logic         update_valid;
+  logic [2:0]   update_index;
+  logic         update_mac;
+  logic [95:0]  update_value;
+  logic [5:0]   update_descriptor;
+  logic         update_group;
+  logic [1:0]   late_valid;
+  logic [2:0]   late_index [2];
+  logic [95:0]  late_mask [2];
+  logic [2:0]   accumulator_context [3];
+  logic         force_valid;
+  logic [5:0]   force_descriptor;
+
+  logic         ghash_valid;
+  logic         ghash_ready;
+  logic [1:0]   ghash_accumulator;
+  logic         ghash_first;
+  logic         ghash_last;
+  logic [127:0] ghash_block;
+  logic [127:0] ghash_hash_key;
+
+  logic [1:0]   aes_in_valid;
+  logic [1:0]   aes_in_ready;
+  logic [255:0] aes_in_key;
+  logic [127:0] aes_in_block [2];
+  logic [15:0]  aes_in_tag [2];
+  logic [1:0]   aes_out_valid;
+  logic [127:0] aes_out_block [2];
+  logic [15:0]  aes_out_tag [2];
+  logic [1:0]   aes_busy;
+
+  logic         row_write_valid;
+  logic [255:0] row_write_data;
+  logic [1:0]   row_write_cipher;
+  logic [1:0]   keystream_valid;
+  logic [8:0]   keystream_row [2];
+  logic [1:0]   keystream_half;
+  logic [127:0] keystream_block [2];
+
+  logic         descriptor_valid;
+  logic [8:0]   descriptor_first_row;
+  logic [3:0]   descriptor_row_count;
+  logic [1:0]   descriptor_credit_type;
+  logic [4:0]   descriptor_data_credits;
+  logic         descriptor_group_member;
+  logic         descriptor_drop;
+  logic         release_free_valid;
+  logic [3:0]   release_free_rows;
+  logic         release_descriptor_free;
+  logic         ingress_busy;
+
+  ide_dispatch u_dispatch (
+    .clk                        (clk_core),
+    .rst_n                      (core_rst_n),
+    .next_valid                 (next_valid),
+    .next_context               (next_context),
+    .next_head                  (next_head),
+    .next_data                  (next_data),
+    .next_mac                   (next_mac),
+    .next_mismatch              (next_mismatch),
+    .next_prefix                (next_prefix),
+    .next_header0_valid         (next_header0_valid),
+    .next_header0               (next_header0),
+    .item_valid                 (item_valid),
+    .item_context               (item_context),
+    .item_head                  (item_head),
+    .item_data                  (item_data),
+    .item_last                  (item_last),
+    .item_mac_valid             (item_mac_valid),
+    .item_mismatch              (item_mismatch),
+    .item_block_index           (item_block_index),
+    .item_final                 (item_final),
+    .item_block                 (item_block),
+    .item_mac                   (item_mac),
+    .steer_busy                 (steer_busy),
+    .length_header_bytes        (length_header_bytes),
+    .length_payload_bytes       (length_payload_bytes),
+    .key_slot_key               (slot_key),
+    .key_slot_iv_fixed          (slot_iv_fixed),
+    .key_slot_invocation        (slot_invocation),
+    .key_slot_ready             (key_slot_ready),
+    .control_aggregation_enable (control_aggregation_enable),
+    .stream_id                  (stream_id),
+    .fail_state                 (fail_state),
+    .invocation_increment       (invocation_increment),
+    .key_slot_busy              (key_slot_busy),
+    .key_slot_take              (key_slot_take),
+    .fail_event                 (fail_event),
+    .overflow_event             (overflow_event),
+    .hash_key                   (hash_key),
+    .hash_key_valid             (hash_key_valid),
+    .take_valid                 (take_valid),
+    .take_slot                  (take_slot),
+    .take_counter_low           (take_counter_low),
+    .take_context               (take_context),
+    .take_row                   (take_row),
+    .take_need_block0           (take_need_block0),
+    .take_mask_refused          (take_mask_refused),
+    .take_block0_refused        (take_block0_refused),
+    .take_mask_valid            (take_mask_valid),
+    .take_mask                  (take_mask),
+    .take_block0_valid          (take_block0_valid),
+    .take_block0                (take_block0),
+    .request_valid              (prefetch_request_valid),
+    .request_zero               (prefetch_request_zero),
+    .request_slot               (prefetch_request_slot),
+    .request_counter_low        (prefetch_request_counter_low),
+    .request_block_counter      (prefetch_request_block_counter),
+    .request_tag                (prefetch_request_tag),
+    .request_pipe               (prefetch_request_pipe),
+    .request_lazy               (prefetch_request_lazy),
+    .request_ready              (prefetch_request_ready),
+    .result_valid               (result_valid),
+    .result_entry               (result_entry),
+    .result_tag                 (result_tag),
+    .result_block               (result_block),
+    .forward_mask_valid         (forward_mask_valid),
+    .forward_mask_context       (forward_mask_context),
+    .forward_block0_valid       (forward_block0_valid),
+    .forward_block0_row         (forward_block0_row),
+    .slot_pending               (slot_pending),
+    .context_free               (context_free),
+    .mac_fail                   (mac_fail),
+    .failed                     (failed),
+    .context_open_valid         (context_open_valid),
+    .context_open_index         (context_open_index),
+    .context_abandon_valid      (context_abandon_valid),
+    .context_abandon_index      (context_abandon_index),
+    .group_abandon_valid        (group_abandon_valid),
+    .group_abandon_index        (group_abandon_index),
+    .update_valid               (update_valid),
+    .update_index               (update_index),
+    .update_mac                 (update_mac),
+    .update_value               (update_value),
+    .update_descriptor          (update_descriptor),
+    .update_group               (update_group),
+    .late_valid                 (late_valid),
+    .late_index                 (late_index),
+    .late_mask                  (late_mask),
+    .accumulator_context        (accumulator_context),
+    .force_valid                (force_valid),
+    .force_descriptor           (force_descriptor),
+    .ghash_valid                (ghash_valid),
+    .ghash_ready                (ghash_ready),
+    .ghash_accumulator          (ghash_accumulator),
+    .ghash_first                (ghash_first),
+    .ghash_last                 (ghash_last),
+    .ghash_block                (ghash_block),
+    .ghash_hash_key             (ghash_hash_key),
+    .aes_in_valid               (aes_in_valid),
+    .aes_in_ready               (aes_in_ready),
+    .aes_in_key                 (aes_in_key),
+    .aes_in_block               (aes_in_block),
+    .aes_in_tag                 (aes_in_tag),
+    .aes_out_valid              (aes_out_valid),
+    .aes_out_block              (aes_out_block),
+    .aes_out_tag                (aes_out_tag),
+    .aes_busy                   (aes_busy),
+    .row_write_valid            (row_write_valid),
+    .row_write_data             (row_write_data),
+    .row_write_cipher           (row_write_cipher),
+    .keystream_valid            (keystream_valid),
+    .keystream_row              (keystream_row),
+    .keystream_half             (keystream_half),
+    .keystream_block            (keystream_block),
+    .descriptor_valid           (descriptor_valid),
+    .descriptor_first_row       (descriptor_first_row),
+    .descriptor_row_count       (descriptor_row_count),
+    .descriptor_credit_type     (descriptor_credit_type),
+    .descriptor_data_credits    (descriptor_data_credits),
+    .descriptor_group_member    (descriptor_group_member),
+    .descriptor_drop            (descriptor_drop),
+    .release_free_valid         (release_free_valid),
+    .release_free_rows          (release_free_rows),
+    .release_descriptor_free    (release_descriptor_free),
+    .ingress_busy               (ingress_busy)
+  );
+
+  // Keystream prefetch
+  logic prefetch_clk;
+
+  ide_clock_gate u_gate_prefetch (
+    .clk         (clk_core),
+    .enable      (prefetch_clock_enable || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (prefetch_clk)
+  );
+
+  ide_prefetch u_prefetch (
+    .clk                     (prefetch_clk),
+    .rst_n                   (core_rst_n),
+    .test_enable             (scan_en),
+    .key_slot_ready          (key_slot_ready),
+    .key_slot_generation     (slot_generation),
+    .key_slot_invocation_low (slot_invocation_low),
+    .take_valid              (take_valid),
+    .take_slot               (take_slot),
+    .take_counter_low        (take_counter_low),
+    .take_context            (take_context),
+    .take_row                (take_row),
+    .take_need_block0        (take_need_block0),
+    .take_mask_refused       (take_mask_refused),
+    .take_block0_refused     (take_block0_refused),
+    .take_mask_valid         (take_mask_valid),
+    .take_mask               (take_mask),
+    .take_block0_valid       (take_block0_valid),
+    .take_block0             (take_block0),
+    .request_valid           (prefetch_request_valid),
+    .request_zero            (prefetch_request_zero),
+    .request_slot            (prefetch_request_slot),
+    .request_counter_low     (prefetch_request_counter_low),
+    .request_block_counter   (prefetch_request_block_counter),
+    .request_tag             (prefetch_request_tag),
+    .request_pipe            (prefetch_request_pipe),
+    .request_lazy            (prefetch_request_lazy),
+    .request_ready           (prefetch_request_ready),
+    .result_valid            (result_valid),
+    .result_entry            (result_entry),
+    .result_tag              (result_tag),
+    .result_block            (result_block),
+    .forward_mask_valid      (forward_mask_valid),
+    .forward_mask_context    (forward_mask_context),
+    .forward_block0_valid    (forward_block0_valid),
+    .forward_block0_row      (forward_block0_row),
+    .hash_key                (hash_key),
+    .hash_key_valid          (hash_key_valid),
+    .slot_pending            (slot_pending),
+    .clock_enable            (prefetch_clock_enable)
+  );
+
+  // AES pipelines
+  logic [1:0] aes_clk;
+
+  ide_clock_gate u_gate_aes_0 (
+    .clk         (clk_core),
+    .enable      (aes_busy[0] || aes_in_valid[0] || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (aes_clk[0])
+  );
+
+  ide_clock_gate u_gate_aes_1 (
+    .clk         (clk_core),
+    .enable      (aes_busy[1] || aes_in_valid[1] || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (aes_clk[1])
+  );
+
+  ide_aes_pipe u_aes_pipe_0 (
+    .clk       (aes_clk[0]),
+    .rst_n     (core_rst_n),
+    .in_valid  (aes_in_valid[0]),
+    .in_ready  (aes_in_ready[0]),
+    .in_key    (aes_in_key),
+    .in_block  (aes_in_block[0]),
+    .in_tag    (aes_in_tag[0]),
+    .out_valid (aes_out_valid[0]),
+    .out_block (aes_out_block[0]),
+    .out_tag   (aes_out_tag[0]),
+    .busy      (aes_busy[0])
+  );
+
+  ide_aes_pipe u_aes_pipe_1 (
+    .clk       (aes_clk[1]),
+    .rst_n     (core_rst_n),
+    .in_valid  (aes_in_valid[1]),
+    .in_ready  (aes_in_ready[1]),
+    .in_key    (aes_in_key),
+    .in_block  (aes_in_block[1]),
+    .in_tag    (aes_in_tag[1]),
+    .out_valid (aes_out_valid[1]),
+    .out_block (aes_out_block[1]),
+    .out_tag   (aes_out_tag[1]),
+    .busy      (aes_busy[1])
+  );
+
+  // GHASH
+  // ide_ghash has no busy output. A block taken at one edge is multiplied
+  // at the next and its out_valid drops at the one after, so the gate stays
+  // open for two cycles after every block that is taken.
+  logic         ghash_clk;
+  logic [1:0]   ghash_active;
+  logic         hash_valid;
+  logic [1:0]   hash_accumulator;
+  logic [127:0] hash_value;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      ghash_active <= '0;
+    end else begin
+      ghash_active <= {ghash_active[0], ghash_valid && ghash_ready};
+    end
+  end
+
+  ide_clock_gate u_gate_ghash (
+    .clk         (clk_core),
+    .enable      (ghash_valid || |ghash_active || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ghash_clk)
+  );
+
+  ide_ghash u_ghash (
+    .clk             (ghash_clk),
+    .rst_n           (core_rst_n),
+    .in_valid        (ghash_valid),
+    .in_ready        (ghash_ready),
+    .in_accumulator  (ghash_accumulator),
+    .in_first        (ghash_first),
+    .in_last         (ghash_last),
+    .in_block        (ghash_block),
+    .in_hash_key     (ghash_hash_key),
+    .out_valid       (hash_valid),
+    .out_accumulator (hash_accumulator),
+    .out_hash        (hash_value)
+  );
+
+  // Verdict
+  logic       verdict_valid;
+  logic [5:0] verdict_descriptor;
+  logic       verdict_pass;
+  logic       verdict_group;
+  logic       verdict_busy;
+
+  ide_verdict u_verdict (
+    .clk                   (clk_core),
+    .rst_n                 (core_rst_n),
+    .failed                (failed),
+    .context_open_valid    (context_open_valid),
+    .context_open_index    (context_open_index),
+    .context_abandon_valid (context_abandon_valid),
+    .context_abandon_index (context_abandon_index),
+    .group_abandon_valid   (group_abandon_valid),
+    .group_abandon_index   (group_abandon_index),
+    .update_valid          (update_valid),
+    .update_index          (update_index),
+    .update_mac            (update_mac),
+    .update_value          (update_value),
+    .update_descriptor     (update_descriptor),
+    .update_group          (update_group),
+    .late_valid            (late_valid),
+    .late_index            (late_index),
+    .late_mask             (late_mask),
+    .hash_valid            (hash_valid),
+    .hash_accumulator      (hash_accumulator),
+    .hash_value            (hash_value[95:0]),
+    .accumulator_context   (accumulator_context),
+    .force_valid           (force_valid),
+    .force_descriptor      (force_descriptor),
+    .verdict_valid         (verdict_valid),
+    .verdict_descriptor    (verdict_descriptor),
+    .verdict_pass          (verdict_pass),
+    .verdict_group         (verdict_group),
+    .mac_fail              (mac_fail),
+    .context_free          (context_free),
+    .busy                  (verdict_busy)
+  );
+
+  // Buffer
+  logic [1:0][8:0]   buffer_keystream_row;
+  logic [1:0][127:0] buffer_keystream_block;
+  logic              release_read_valid;
+  logic [8:0]        release_read_row;
+  logic [255:0]      release_read_data;
+  logic [8:0]        plain_query_row;
+  logic              plain_query_result;
+  logic [9:0]        write_pointer;
+
+  for (genvar port = 0; port < 2; port++) begin : g_keystream
+    assign buffer_keystream_row[port] = keystream_row[port];
+    assign buffer_keystream_block[port] = keystream_block[port];
+  end
+
+  ide_buffer u_buffer (
+    .clk                (clk_core),
+    .rst_n              (core_rst_n),
+    .row_write_valid    (row_write_valid),
+    .row_write_data     (row_write_data),
+    .row_write_cipher   (row_write_cipher),
+    .keystream_valid    (keystream_valid),
+    .keystream_row      (buffer_keystream_row),
+    .keystream_half     (keystream_half),
+    .keystream_block    (buffer_keystream_block),
+    .release_read_valid (release_read_valid),
+    .release_read_row   (release_read_row),
+    .release_read_data  (release_read_data),
+    .plain_query_row    (plain_query_row),
+    .plain_query_result (plain_query_result),
+    .write_pointer      (write_pointer)
+  );
+
+  // Release
+  ide_release u_release (
+    .clk                     (clk_core),
+    .rst_n                   (core_rst_n),
+    .descriptor_valid        (descriptor_valid),
+    .descriptor_first_row    (descriptor_first_row),
+    .descriptor_row_count    (descriptor_row_count),
+    .descriptor_credit_type  (descriptor_credit_type),
+    .descriptor_data_credits (descriptor_data_credits),
+    .descriptor_group_member (descriptor_group_member),
+    .descriptor_drop         (descriptor_drop),
+    .verdict_valid           (verdict_valid),
+    .verdict_descriptor      (verdict_descriptor),
+    .verdict_pass            (verdict_pass),
+    .verdict_group           (verdict_group),
+    .release_free_valid      (release_free_valid),
+    .release_free_rows       (release_free_rows),
+    .release_descriptor_free (release_descriptor_free),
+    .release_read_valid      (release_read_valid),
+    .release_read_row        (release_read_row),
+    .release_read_data       (release_read_data),
+    .plain_query_row         (plain_query_row),
+    .plain_query_result      (plain_query_result),
+    .write_pointer           (write_pointer),
+    .ingress_busy            (ingress_busy),
+    .fab_valid               (fab_valid),
+    .fab_data                (fab_data),
+    .fab_sop                 (fab_sop),
+    .fab_eop                 (fab_eop),
+    .fab_ready               (fab_ready),
+    .fab_abort               (fab_abort),
+    .crd_valid               (crd_valid),
+    .crd_type                (crd_type),
+    .crd_data                (crd_data),
+    .crd_ready               (crd_ready),
+    .engine_empty            (engine_empty)
+  );
+
+  // Outputs that no unit reads
+  logic unused;
+
+  assign unused = ^{key_slot_ready_pulse, control_irq_enable, hash_value[127:96], verdict_busy};
+
+endmodule

@@ -1,0 +1,2688 @@
+// Top-level testbench of ide_rx
+`timescale 1ns/1ps
+
+module ide_rx_tb;
+  import ide_gcm_pkg::*;
+  import ide_tb_pkg::*;
+
+  // Registers
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL = 8'h01;
+  localparam logic [7:0] ADDR_STATUS = 8'h02;
+  localparam logic [7:0] ADDR_STREAM_ID = 8'h03;
+  localparam logic [7:0] ADDR_KEY_READY = 8'h04;
+  localparam logic [7:0] ADDR_ADVERTISED_HEADER = 8'h05;
+  localparam logic [7:0] ADDR_ADVERTISED_DATA_P = 8'h06;
+  localparam logic [7:0] ADDR_ADVERTISED_DATA_NP = 8'h07;
+  localparam logic [7:0] ADDR_ADVERTISED_DATA_CPL = 8'h08;
+  localparam logic [31:0] ID_VALUE = 32'h1DE0_0001;
+
+  // A TLP verdict older than this when another TLP fails is taken as passed.
+  localparam int EARLIER_WINDOW = 500;
+  // A TLP whose MAC beat follows a failing TLP's by less than this may still pass.
+  localparam int FOLLOW_WINDOW = 32;
+
+  class link_beat_info;
+    ide_tlp event_tlp [$];
+    bit event_is_start [$];
+  endclass
+
+  // Ports
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_reg_n = 1'b1;
+  logic scan_en = 1'b0;
+  logic link_valid = 1'b0;
+  logic [255:0] link_data = '0;
+  logic [1:0] link_start = '0;
+  logic [2:0] link_start_dw0 = '0;
+  logic [2:0] link_start_dw1 = '0;
+  logic [1:0] link_end = '0;
+  logic [2:0] link_end_dw0 = '0;
+  logic [2:0] link_end_dw1 = '0;
+  logic fab_ready = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire crd_valid;
+  wire [1:0] crd_type;
+  wire [4:0] crd_data;
+  wire crd_ready;
+  wire fab_valid;
+  wire [255:0] fab_data;
+  wire fab_sop;
+  wire fab_eop;
+  wire fab_abort;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire reg_irq;
+
+  ide_rx dut (
+    .clk_core(clk_core),
+    .clk_reg(clk_reg),
+    .rst_core_n(rst_core_n),
+    .rst_reg_n(rst_reg_n),
+    .scan_en(scan_en),
+    .link_valid(link_valid),
+    .link_data(link_data),
+    .link_start(link_start),
+    .link_start_dw0(link_start_dw0),
+    .link_start_dw1(link_start_dw1),
+    .link_end(link_end),
+    .link_end_dw0(link_end_dw0),
+    .link_end_dw1(link_end_dw1),
+    .fab_ready(fab_ready),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .crd_valid(crd_valid),
+    .crd_type(crd_type),
+    .crd_data(crd_data),
+    .crd_ready(crd_ready),
+    .fab_valid(fab_valid),
+    .fab_data(fab_data),
+    .fab_sop(fab_sop),
+    .fab_eop(fab_eop),
+    .fab_abort(fab_abort),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .reg_irq(reg_irq)
+  );
+
+  // ------------------------------------------------------------------
+  // Run control, random numbers and error reporting
+  // ------------------------------------------------------------------
+
+  string test_name = "";
+  int seed = 1;
+  bit keep_going = 1'b0;
+  bit trace = 1'b0;
+  int error_count = 0;
+  string first_error = "";
+  real core_period = 1.0;
+  real reg_period = 4.0;
+  real reg_phase = 0.0;
+
+  function automatic logic [31:0] random_word();
+    return ide_random::word();
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return ide_random::range(low, high);
+  endfunction
+
+  function automatic bit random_percent(input int percent);
+    return ide_random::percent(percent);
+  endfunction
+
+  function automatic logic [255:0] random_wide();
+    return ide_random::wide();
+  endfunction
+
+  longint core_cycle = 0;
+  longint reg_cycle = 0;
+
+  function automatic void finish_fail(input string reason);
+    $display("BENCH FAIL %s", reason);
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  function automatic void report_error(input string message);
+    error_count++;
+    $display("ERROR at %0.1f ns, clk_core cycle %0d: %s", $realtime, core_cycle, message);
+    if (first_error == "") begin
+      first_error = message;
+      for (int i = 0; i < message.len(); i++)
+        if (message[i] == "\n") begin
+          first_error = message.substr(0, i - 1);
+          break;
+        end
+    end
+    if (!keep_going || error_count >= 25)
+      finish_fail(first_error);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period) == 0)
+      core_period = 1.0;
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  bit configured = 1'b0;
+
+  function automatic void read_plusargs();
+    string text;
+    if ($value$plusargs("test=%s", text))
+      test_name = text;
+    void'($value$plusargs("seed=%d", seed));
+    keep_going = $test$plusargs("keep_going");
+    trace = $test$plusargs("trace");
+    ide_random::state ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
+    for (int i = 0; i < test_name.len(); i++)
+      ide_random::state = (ide_random::state ^ 64'(test_name.getc(i))) * 64'h0000_0100_0000_01B3;
+    if (ide_random::state == 0)
+      ide_random::state = 1;
+    // clk_reg phase differs per run
+    reg_phase = real'(random_range(100, 3900)) / 1000.0;
+    configured = 1'b1;
+  endfunction
+
+  initial begin
+    wait (configured);
+    #(reg_phase);
+    forever begin
+      #(reg_period / 2.0);
+      clk_reg = ~clk_reg;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Bench state shared by the link model, the monitors and the tests
+  // ------------------------------------------------------------------
+
+  // link model
+  ide_tlp link_queue [$];
+  ide_tlp link_current = null;
+  int link_current_index = 0;
+  link_beat_info link_log [$];
+  int link_spacing_min = 8;
+  int link_spacing_max = 8;
+  int link_pause_percent = 0;
+  int link_pause_min = 20;
+  int link_pause_max = 200;
+  int advertised_header [3] = '{32, 16, 16};
+  int advertised_data [3] = '{512, 16, 256};
+  int link_header_credits [3] = '{0, 0, 0};
+  int link_data_credits [3] = '{0, 0, 0};
+  longint link_credit_waits = 0;
+  bit link_ready_seen = 1'b0;
+
+  // scoreboards
+  ide_tlp credit_queue [$];
+  ide_tlp fabric_queue [$];
+  ide_tlp fabric_current = null;
+  int fabric_beat_index = 0;
+  longint last_fabric_transfer = -1000;
+  longint last_end_cycle = -1;
+  longint last_activity_cycle = 0;
+  int tlps_passed = 0;
+  int tlps_dropped = 0;
+
+  // failed state as the bench sees it
+  bit bench_failed = 1'b0;
+  longint failure_end_cycle = -1;
+  ide_tlp failure_tlp = null;
+  int failed_group_id = -1;
+
+  // latency and rate figures
+  int latency_max = -1;
+  int latency_count = 0;
+  bit rate_active = 1'b0;
+  longint rate_beats = 0;
+  longint rate_first_cycle = -1;
+  longint rate_last_cycle = -1;
+
+  // fabric receiver pattern
+  int fab_mode = FAB_ALWAYS;
+  int fab_ready_percent = 50;
+  int fab_burst_left = 0;
+  bit fab_burst_state = 1'b1;
+  int fab_burst_max = 400;
+
+  // key slots: the partner's copy and the readiness software has set
+  ide_partner partner = new();
+  bit slot_ready [6] = '{0, 0, 0, 0, 0, 0};
+  int slot_in_link [6] = '{0, 0, 0, 0, 0, 0};
+
+  // register model
+  logic [31:0] model_control = '0;
+  logic [7:0] model_stream_id = '0;
+  logic [31:0] model_advertised_header = '0;
+  logic [11:0] model_advertised_data [3] = '{12'd0, 12'd0, 12'd0};
+  int model_fail = 0;
+  int model_overflow = 0;
+  longint irq_settle_until = 0;
+  bit reg_access_read = 1'b0;
+  bit reg_access_active = 1'b0;
+  logic [31:0] reg_first_rdata = '0;
+  bit reg_ack_seen = 1'b0;
+
+  // STATUS window, filled in clk_core while a STATUS read is in flight
+  bit status_window_open = 1'b0;
+  bit window_all_empty = 1'b0;
+  bit window_all_busy = 1'b0;
+  bit window_all_ready = 1'b0;
+  bit window_all_not_ready = 1'b0;
+
+  // reset bookkeeping
+  bit core_reset_seen = 1'b0;
+  bit core_reset_low_previous = 1'b0;
+  int core_high_count = 0;
+  bit core_quiet = 1'b1;
+  bit reg_reset_seen = 1'b0;
+  bit reg_reset_low_previous = 1'b0;
+
+  // previous samples on the fabric and register ports
+  logic previous_fab_valid = 1'b0;
+  logic previous_fab_ready = 1'b0;
+  logic [255:0] previous_fab_data = '0;
+  logic previous_fab_sop = 1'b0;
+  logic previous_fab_eop = 1'b0;
+  logic previous_reg_ack = 1'b0;
+  logic previous_reg_req = 1'b0;
+  int reg_low_core_edges = 0;
+
+  // ------------------------------------------------------------------
+  // TLP construction
+  // ------------------------------------------------------------------
+
+  function automatic logic [5:0] ready_mask();
+    logic [5:0] mask;
+    for (int i = 0; i < 6; i++)
+      mask[i] = slot_ready[i];
+    return mask;
+  endfunction
+
+  // Builds the TLP now, so that invocation counters follow the queue order.
+  function automatic void send(ide_tlp t);
+    partner.build(t, model_stream_id, model_control[0], ready_mask());
+    slot_in_link[t.slot]++;
+    link_queue.push_back(t);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Link layer model
+  // ------------------------------------------------------------------
+
+  function automatic bit credits_available(ide_tlp t);
+    return link_header_credits[t.credit_type] >= 1 && link_data_credits[t.credit_type] >= t.data_credits;
+  endfunction
+
+  function automatic void link_idle();
+    link_valid = 1'b0;
+    link_data = random_wide();
+    link_start = 2'(random_word());
+    link_start_dw0 = 3'(random_word());
+    link_start_dw1 = 3'(random_word());
+    link_end = 2'(random_word());
+    link_end_dw0 = 3'(random_word());
+    link_end_dw1 = 3'(random_word());
+  endfunction
+
+  // Packs the next beat. Returns 0 when there is nothing to send.
+  function automatic bit link_build_beat();
+    logic [255:0] data;
+    int position;
+    int touched;
+    int starts;
+    int ends;
+    logic [2:0] start_index [2];
+    logic [2:0] end_index [2];
+    link_beat_info info;
+
+    info = new();
+    data = random_wide();
+    position = 0;
+    touched = 0;
+    starts = 0;
+    ends = 0;
+
+    if (link_current != null) begin
+      touched = 1;
+      while (position < 8 && link_current_index < link_current.wire_dw.size()) begin
+        data[32*position +: 32] = link_current.wire_dw[link_current_index];
+        position++;
+        link_current_index++;
+      end
+      if (link_current_index == link_current.wire_dw.size()) begin
+        end_index[ends] = 3'(position - 1);
+        ends++;
+        info.event_tlp.push_back(link_current);
+        info.event_is_start.push_back(1'b0);
+        link_current = null;
+      end
+    end
+
+    // a beat never touches a third TLP
+    while (link_current == null && touched < 2 && position < 8 && link_queue.size() > 0) begin
+      ide_tlp next;
+      int first;
+      next = link_queue[0];
+      if (next.start_dw >= 0 && next.start_dw < position)
+        break;
+      if (!next.overflow && !credits_available(next)) begin
+        link_credit_waits++;
+        break;
+      end
+      void'(link_queue.pop_front());
+      if (!next.overflow) begin
+        link_header_credits[next.credit_type] -= 1;
+        link_data_credits[next.credit_type] -= next.data_credits;
+      end
+      first = (next.start_dw >= 0) ? next.start_dw : position;
+      position = first;
+      touched++;
+      start_index[starts] = 3'(first);
+      starts++;
+      info.event_tlp.push_back(next);
+      info.event_is_start.push_back(1'b1);
+      link_current = next;
+      link_current_index = 0;
+      while (position < 8 && link_current_index < next.wire_dw.size()) begin
+        data[32*position +: 32] = next.wire_dw[link_current_index];
+        position++;
+        link_current_index++;
+      end
+      if (link_current_index == next.wire_dw.size()) begin
+        end_index[ends] = 3'(position - 1);
+        ends++;
+        info.event_tlp.push_back(next);
+        info.event_is_start.push_back(1'b0);
+        link_current = null;
+      end
+    end
+
+    if (touched == 0)
+      return 1'b0;
+
+    link_valid = 1'b1;
+    link_data = data;
+    link_start = (starts == 2) ? 2'b11 : (starts == 1 ? 2'b01 : 2'b00);
+    link_start_dw0 = (starts >= 1) ? start_index[0] : 3'(random_word());
+    link_start_dw1 = (starts == 2) ? start_index[1] : 3'(random_word());
+    link_end = (ends == 2) ? 2'b11 : (ends == 1 ? 2'b01 : 2'b00);
+    link_end_dw0 = (ends >= 1) ? end_index[0] : 3'(random_word());
+    link_end_dw1 = (ends == 2) ? end_index[1] : 3'(random_word());
+    link_log.push_back(info);
+    return 1'b1;
+  endfunction
+
+  // Beats are driven on the falling edge of clk_core and sampled on the rising edge.
+  always begin : link_driver
+    int spacing;
+    @(negedge clk_core);
+    if (crd_ready !== 1'b1) begin
+      link_idle();
+      link_current = null;
+      link_ready_seen = 1'b0;
+    end
+    else begin
+      // credits are advertised afresh whenever crd_ready rises
+      if (!link_ready_seen) begin
+        link_ready_seen = 1'b1;
+        for (int i = 0; i < 3; i++) begin
+          link_header_credits[i] = advertised_header[i];
+          link_data_credits[i] = advertised_data[i];
+        end
+      end
+      if (link_build_beat()) begin
+        spacing = random_range(link_spacing_min, link_spacing_max);
+        if (random_percent(link_pause_percent))
+          spacing += random_range(link_pause_min, link_pause_max);
+        for (int i = 1; i < spacing; i++) begin
+          @(negedge clk_core);
+          link_idle();
+          if (crd_ready !== 1'b1)
+            break;
+        end
+      end
+      else begin
+        link_idle();
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Fabric receiver pattern
+  // ------------------------------------------------------------------
+
+  always @(negedge clk_core) begin
+    case (fab_mode)
+      FAB_ALWAYS:
+        fab_ready = 1'b1;
+      FAB_NEVER:
+        fab_ready = 1'b0;
+      FAB_RANDOM:
+        fab_ready = random_percent(fab_ready_percent);
+      default: begin
+        if (fab_burst_left <= 0) begin
+          fab_burst_state = !fab_burst_state;
+          fab_burst_left = random_range(1, fab_burst_max);
+        end
+        fab_burst_left--;
+        fab_ready = fab_burst_state;
+      end
+    endcase
+  end
+
+  // ------------------------------------------------------------------
+  // Scoreboard
+  // ------------------------------------------------------------------
+
+  function automatic string tlp_text(ide_tlp t);
+    return $sformatf("TLP %0d (kind %0d, fmt %03b type %05b, length %0d, sub-stream %0d, K %0d, M %0d, slot %0d)",
+                     t.id, t.kind, t.fmt, t.type_code, t.length, t.sub_stream, t.key_set, t.m_bit, t.slot);
+  endfunction
+
+  function automatic void remove_from_fabric(ide_tlp t);
+    for (int i = 0; i < fabric_queue.size(); i++)
+      if (fabric_queue[i] == t) begin
+        fabric_queue.delete(i);
+        return;
+      end
+  endfunction
+
+  // Group members share one fate.
+  function automatic void set_fate(ide_tlp t, input int fate);
+    if (t.group_id != 0) begin
+      foreach (credit_queue[i])
+        if (credit_queue[i].group_id == t.group_id && credit_queue[i] != t) begin
+          credit_queue[i].fate = fate;
+          if (fate == FATE_DROP)
+            remove_from_fabric(credit_queue[i]);
+        end
+    end
+    t.fate = fate;
+    if (fate == FATE_DROP)
+      remove_from_fabric(t);
+  endfunction
+
+  function automatic void settle_irq(input int cycles);
+    if (irq_settle_until < reg_cycle + cycles)
+      irq_settle_until = reg_cycle + cycles;
+  endfunction
+
+  function automatic void set_model_fail(input int value);
+    model_fail = value;
+    settle_irq(10);
+  endfunction
+
+  function automatic void set_model_overflow(input int value);
+    model_overflow = value;
+    settle_irq(10);
+  endfunction
+
+  // First beat of a TLP sampled at the link pins
+  function automatic void on_tlp_start(ide_tlp t);
+    if (trace)
+      $display("cycle %0d: start of %s", core_cycle, tlp_text(t));
+    t.first_beat_cycle = core_cycle;
+    last_activity_cycle = core_cycle;
+    credit_queue.push_back(t);
+
+    // beyond the credits: taken whole or dropped without a credit return
+    if (t.overflow) begin
+      if (model_overflow == 0)
+        set_model_overflow(2);
+      t.fate = FATE_MAYBE;
+      fabric_queue.push_back(t);
+      return;
+    end
+
+    if (bench_failed && failure_end_cycle >= 0 && core_cycle >= failure_end_cycle + FOLLOW_WINDOW) begin
+      t.fate = FATE_DROP;
+      return;
+    end
+    if (bench_failed && t.group_id != 0 && t.group_id == failed_group_id) begin
+      t.fate = FATE_DROP;
+      return;
+    end
+
+    if (t.expect_fail && bench_failed) begin
+      t.fate = FATE_DROP;
+      return;
+    end
+    if (t.expect_fail) begin
+      // earliest point at which the engine can know of this failure
+      bench_failed = 1'b1;
+      failure_tlp = t;
+      failure_end_cycle = -1;
+      set_model_fail(2);
+      foreach (credit_queue[i]) begin
+        ide_tlp earlier;
+        earlier = credit_queue[i];
+        if (earlier == t)
+          break;
+        if (earlier.fate == FATE_PENDING && earlier.group_id != 0) begin
+          failed_group_id = earlier.group_id;
+          set_fate(earlier, FATE_DROP);
+        end
+        else if (earlier.fate == FATE_PASS && !earlier.sop_seen &&
+                 earlier.verdict_cycle > core_cycle - EARLIER_WINDOW) begin
+          set_fate(earlier, FATE_MAYBE);
+        end
+      end
+      if (t.group_id != 0)
+        failed_group_id = t.group_id;
+      t.fate = FATE_DROP;
+      return;
+    end
+
+    fabric_queue.push_back(t);
+  endfunction
+
+  // Last beat of a TLP sampled at the link pins
+  function automatic void on_tlp_end(ide_tlp t);
+    if (trace)
+      $display("cycle %0d: end of TLP %0d", core_cycle, t.id);
+    t.last_beat_cycle = core_cycle;
+    last_activity_cycle = core_cycle;
+    if (last_end_cycle == core_cycle)
+      t.shared_mac_beat = 1'b1;
+    last_end_cycle = core_cycle;
+    slot_in_link[t.slot]--;
+
+    if (t == failure_tlp)
+      failure_end_cycle = core_cycle;
+
+    if (t.fate == FATE_DROP || t.overflow)
+      return;
+
+    t.verdict_cycle = core_cycle;
+    if (bench_failed) begin
+      if (t.group_id != 0 && t.group_id == failed_group_id)
+        set_fate(t, FATE_DROP);
+      else if (failure_end_cycle >= 0 && core_cycle >= failure_end_cycle + FOLLOW_WINDOW)
+        set_fate(t, FATE_DROP);
+      else
+        set_fate(t, FATE_MAYBE);
+      return;
+    end
+
+    if (t.group_member)
+      return;
+
+    if (t.group_close) begin
+      foreach (credit_queue[i])
+        if (credit_queue[i].group_id == t.group_id)
+          credit_queue[i].verdict_cycle = core_cycle;
+    end
+    set_fate(t, FATE_PASS);
+  endfunction
+
+  function automatic void sample_link_beat();
+    link_beat_info info;
+    if (link_log.size() == 0) begin
+      report_error("bench: link beat without a record");
+      return;
+    end
+    info = link_log.pop_front();
+    if (core_quiet || rst_core_n !== 1'b1)
+      return;
+    if (rate_active) begin
+      rate_beats++;
+      if (rate_first_cycle < 0)
+        rate_first_cycle = core_cycle;
+      rate_last_cycle = core_cycle;
+    end
+    foreach (info.event_tlp[i]) begin
+      if (info.event_is_start[i])
+        on_tlp_start(info.event_tlp[i]);
+      else
+        on_tlp_end(info.event_tlp[i]);
+    end
+  endfunction
+
+  function automatic bit beat_matches(ide_tlp t, input int index, input logic [255:0] data);
+    return ((data ^ t.beat_data[index]) & t.beat_mask[index]) == '0;
+  endfunction
+
+  function automatic void report_beat_mismatch(ide_tlp t, input int index, input logic [255:0] data);
+    report_error($sformatf("fabric beat %0d of %s differs\n  expected %064h\n  mask     %064h\n  seen     %064h",
+                           index, tlp_text(t), t.beat_data[index], t.beat_mask[index], data));
+  endfunction
+
+  function automatic void fabric_transfer();
+    ide_tlp t;
+    if (fabric_current == null) begin
+      if (fab_sop !== 1'b1) begin
+        report_error($sformatf("fabric beat without fab_sop outside a TLP: data %064h", fab_data));
+        return;
+      end
+      forever begin
+        if (fabric_queue.size() == 0) begin
+          report_error($sformatf("fabric TLP that is not expected: beat 0 %064h", fab_data));
+          return;
+        end
+        t = fabric_queue[0];
+        if (t.fate == FATE_MAYBE && !beat_matches(t, 0, fab_data)) begin
+          set_fate(t, FATE_DROP);
+          continue;
+        end
+        break;
+      end
+      if (t.fate == FATE_PENDING) begin
+        report_error($sformatf("%s left the fabric port before its %s", tlp_text(t),
+                               t.group_id != 0 ? "group verdict" : "MAC beat"));
+        return;
+      end
+      // a mismatch is reported and the TLP still taken, so that later beats line up
+      if (!beat_matches(t, 0, fab_data))
+        report_beat_mismatch(t, 0, fab_data);
+      if (t.fate == FATE_MAYBE)
+        set_fate(t, FATE_PASS);
+      void'(fabric_queue.pop_front());
+      fabric_current = t;
+      fabric_beat_index = 0;
+      t.sop_seen = 1'b1;
+
+      // release latency
+      if (t.measure_latency && !t.shared_mac_beat && last_fabric_transfer <= core_cycle - 3) begin
+        int latency;
+        latency = int'(core_cycle - t.verdict_cycle);
+        latency_count++;
+        if (latency > latency_max)
+          latency_max = latency;
+        if (latency > 13)
+          $display("release latency %0d cycles for %s", latency, tlp_text(t));
+      end
+    end
+    else begin
+      t = fabric_current;
+      if (fab_sop !== 1'b0)
+        report_error($sformatf("fab_sop inside %s at beat %0d", tlp_text(t), fabric_beat_index));
+      if (!beat_matches(t, fabric_beat_index, fab_data))
+        report_beat_mismatch(t, fabric_beat_index, fab_data);
+    end
+
+    t.beats_received++;
+    last_fabric_transfer = core_cycle;
+    if (fabric_beat_index == t.beat_data.size() - 1) begin
+      if (fab_eop !== 1'b1)
+        report_error($sformatf("fab_eop missing on the last beat of %s", tlp_text(t)));
+      t.received_all = 1'b1;
+      fabric_current = null;
+      tlps_passed++;
+    end
+    else begin
+      if (fab_eop !== 1'b0)
+        report_error($sformatf("fab_eop on beat %0d of %s, which has %0d beats", fabric_beat_index,
+                               tlp_text(t), t.beat_data.size()));
+      fabric_beat_index++;
+    end
+  endfunction
+
+  function automatic void credit_return();
+    ide_tlp t;
+    last_activity_cycle = core_cycle;
+    if (credit_queue.size() == 0) begin
+      report_error($sformatf("credit return with no TLP outstanding: type %0d data %0d", crd_type, crd_data));
+      return;
+    end
+    t = credit_queue.pop_front();
+    if (crd_type !== 2'(t.credit_type) || crd_data !== 5'(t.data_credits))
+      report_error($sformatf("credit return for %s: expected type %0d data %0d, seen type %0d data %0d",
+                             tlp_text(t), t.credit_type, t.data_credits, crd_type, crd_data));
+    case (t.fate)
+      FATE_PASS: begin
+        if (!t.received_all)
+          report_error($sformatf("credits of %s returned before its last fabric beat (%0d beats seen)",
+                                 tlp_text(t), t.beats_received));
+      end
+      FATE_MAYBE: begin
+        if (t.sop_seen && !t.received_all)
+          report_error($sformatf("credits of %s returned in the middle of its fabric transfer", tlp_text(t)));
+        else if (!t.sop_seen)
+          set_fate(t, FATE_DROP);
+      end
+      FATE_PENDING: begin
+        report_error($sformatf("credits of %s returned before its verdict", tlp_text(t)));
+      end
+      default: ;
+    endcase
+    if (t.fate == FATE_DROP)
+      tlps_dropped++;
+    if (!t.overflow) begin
+      link_header_credits[t.credit_type] += 1;
+      link_data_credits[t.credit_type] += t.data_credits;
+    end
+  endfunction
+
+  function automatic void flush_after_core_reset();
+    credit_queue.delete();
+    fabric_queue.delete();
+    fabric_current = null;
+    bench_failed = 1'b0;
+    failure_tlp = null;
+    failed_group_id = -1;
+    partner.group_open = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      slot_ready[i] = 1'b0;
+      slot_in_link[i] = 0;
+    end
+    model_control = '0;
+    model_stream_id = '0;
+    model_advertised_header = '0;
+    for (int i = 0; i < 3; i++)
+      model_advertised_data[i] = '0;
+    set_model_fail(0);
+    set_model_overflow(0);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // clk_core monitor
+  // ------------------------------------------------------------------
+
+  function automatic void core_monitor();
+    bit reset_low;
+    int high_now;
+    core_cycle++;
+    reset_low = (rst_core_n !== 1'b1);
+    high_now = reset_low ? 0 : core_high_count + 1;
+
+    // outputs while the core is in reset
+    if (core_reset_low_previous) begin
+      if (fab_valid !== 1'b0 || crd_valid !== 1'b0 || crd_ready !== 1'b0 || fab_abort !== 1'b1)
+        report_error($sformatf("core reset values: fab_valid %b crd_valid %b crd_ready %b fab_abort %b",
+                               fab_valid, crd_valid, crd_ready, fab_abort));
+    end
+
+    // values sampled at the edge that first sees a reset are still from before it
+    if (core_reset_seen && !core_reset_low_previous) begin
+      if (high_now >= 5 && fab_abort !== 1'b0)
+        report_error($sformatf("fab_abort is %b outside reset", fab_abort));
+      if (high_now >= 10 && crd_ready !== 1'b1)
+        report_error($sformatf("crd_ready is %b %0d cycles after the core reset was released", crd_ready,
+                               high_now));
+      if (!core_quiet && crd_ready !== 1'b1)
+        report_error("crd_ready fell without a core reset");
+      if (fab_valid !== 1'b0 && fab_valid !== 1'b1)
+        report_error("fab_valid is unknown");
+      if (crd_valid !== 1'b0 && crd_valid !== 1'b1)
+        report_error("crd_valid is unknown");
+
+      // stability while not taken
+      if (previous_fab_valid === 1'b1 && previous_fab_ready !== 1'b1) begin
+        if (fab_valid !== 1'b1 || fab_data !== previous_fab_data || fab_sop !== previous_fab_sop ||
+            fab_eop !== previous_fab_eop)
+          report_error($sformatf("fabric beat changed while fab_ready was 0: valid %b sop %b eop %b\n  before %064h\n  now    %064h",
+                                 fab_valid, fab_sop, fab_eop, previous_fab_data, fab_data));
+      end
+
+      if (fab_valid === 1'b1 && fab_ready === 1'b1)
+        fabric_transfer();
+      if (crd_valid === 1'b1)
+        credit_return();
+    end
+
+    if (reset_low) begin
+      if (!core_quiet || !core_reset_seen)
+        flush_after_core_reset();
+      core_quiet = 1'b1;
+      core_reset_seen = 1'b1;
+    end
+    core_high_count = high_now;
+
+    if (core_quiet && !reset_low && core_high_count > 0 && crd_ready === 1'b1)
+      core_quiet = 1'b0;
+
+    if (link_valid === 1'b1)
+      sample_link_beat();
+
+    // STATUS.EMPTY and CREDIT_READY window
+    if (status_window_open) begin
+      bit empty_now;
+      bit busy_now;
+      empty_now = credit_queue.size() == 0 && link_log.size() == 0 && link_current == null &&
+                  core_cycle - last_activity_cycle >= 16 && !reset_low;
+      busy_now = credit_queue.size() > 0 && credit_queue[0].first_beat_cycle + 8 <= core_cycle && !reset_low;
+      if (!empty_now)
+        window_all_empty = 1'b0;
+      if (!busy_now)
+        window_all_busy = 1'b0;
+      if (crd_ready !== 1'b1)
+        window_all_ready = 1'b0;
+      if (crd_ready !== 1'b0)
+        window_all_not_ready = 1'b0;
+    end
+
+    core_reset_low_previous = reset_low;
+    previous_fab_valid = fab_valid;
+    previous_fab_ready = fab_ready;
+    previous_fab_data = fab_data;
+    previous_fab_sop = fab_sop;
+    previous_fab_eop = fab_eop;
+    if (reset_low)
+      reg_low_core_edges++;
+    else
+      reg_low_core_edges = 0;
+  endfunction
+
+  always @(posedge clk_core)
+    core_monitor();
+
+  // ------------------------------------------------------------------
+  // clk_reg monitor
+  // ------------------------------------------------------------------
+
+  function automatic int expected_irq();
+    if (!model_control[1])
+      return 0;
+    if (model_fail == 1 || model_overflow == 1)
+      return 1;
+    if (model_fail == 2 || model_overflow == 2)
+      return 2;
+    return 0;
+  endfunction
+
+  function automatic void reg_monitor();
+    bit reset_low;
+    int irq_expected;
+    reg_cycle++;
+    reset_low = (rst_reg_n !== 1'b1);
+
+    if (reg_reset_low_previous) begin
+      if (reg_ack !== 1'b0 || reg_rdata !== 32'h0 || reg_irq !== 1'b0)
+        report_error($sformatf("register reset values: reg_ack %b reg_rdata %h reg_irq %b", reg_ack, reg_rdata,
+                               reg_irq));
+    end
+
+    // values sampled at the edge that first sees a reset are still from before it
+    if (reg_reset_seen && !reg_reset_low_previous) begin
+      if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
+        report_error("reg_ack is unknown");
+      if (reg_ack === 1'b1 && previous_reg_ack !== 1'b1 && previous_reg_req !== 1'b1)
+        report_error("reg_ack rose without a request");
+      if (reg_ack === 1'b1 && previous_reg_ack !== 1'b1 && reg_low_core_edges >= 20)
+        report_error("reg_ack rose while the core was in reset");
+      if (reg_ack === 1'b1 && reg_access_read) begin
+        if (!reg_ack_seen)
+          reg_first_rdata = reg_rdata;
+        else if (reg_rdata !== reg_first_rdata)
+          report_error($sformatf("reg_rdata changed while reg_ack was 1: %h then %h", reg_first_rdata, reg_rdata));
+      end
+
+      irq_expected = expected_irq();
+      if (reg_cycle > irq_settle_until && irq_expected != 2 && reg_irq !== 1'(irq_expected))
+        report_error($sformatf("reg_irq is %b, expected %0d (IRQ_ENABLE %0d FAIL %0d OVERFLOW %0d)", reg_irq,
+                               irq_expected, model_control[1], model_fail, model_overflow));
+    end
+
+    if (reset_low) begin
+      reg_reset_seen = 1'b1;
+      settle_irq(12);
+    end
+
+    if (reg_ack === 1'b1 && reg_access_active)
+      reg_ack_seen = 1'b1;
+    reg_reset_low_previous = reset_low;
+    previous_reg_ack = reg_ack;
+    previous_reg_req = reg_req;
+  endfunction
+
+  always @(posedge clk_reg)
+    reg_monitor();
+
+  // ------------------------------------------------------------------
+  // Register port driver
+  // ------------------------------------------------------------------
+
+  function automatic void reg_lines_idle();
+    reg_write = 1'(random_word());
+    reg_addr = 8'(random_word());
+    reg_wdata = random_word();
+  endfunction
+
+  // Four-phase access on the falling edges of clk_reg. done is 0 when a
+  // register reset abandoned the access. A quick access raises reg_req at the
+  // very next edge, with the lines already set.
+  task automatic reg_access_pins(input bit is_write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit done, input bit quick = 1'b0,
+                            input int limit = 20000);
+    int waited;
+    done = 1'b0;
+    read_data = '0;
+    if (quick) begin
+      reg_write = is_write;
+      reg_addr = address;
+      reg_wdata = data;
+    end
+    else begin
+      @(negedge clk_reg);
+      while (rst_reg_n !== 1'b1 || reg_ack !== 1'b0)
+        @(negedge clk_reg);
+      reg_write = is_write;
+      reg_addr = address;
+      reg_wdata = data;
+    end
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_access_read = !is_write;
+    reg_access_active = 1'b1;
+    reg_ack_seen = 1'b0;
+
+    waited = 0;
+    forever begin
+      @(negedge clk_reg);
+      if (rst_reg_n !== 1'b1) begin
+        reg_req = 1'b0;
+        reg_access_active = 1'b0;
+        reg_access_read = 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b1)
+        break;
+      waited++;
+      if (waited > limit) begin
+        report_error($sformatf("no reg_ack for %s of address %h within %0d clk_reg cycles",
+                               is_write ? "write" : "read", address, limit));
+        return;
+      end
+    end
+    read_data = reg_rdata;
+    reg_req = 1'b0;
+
+    waited = 0;
+    forever begin
+      @(negedge clk_reg);
+      if (rst_reg_n !== 1'b1 || reg_ack === 1'b0)
+        break;
+      waited++;
+      if (waited > 200) begin
+        report_error($sformatf("reg_ack stays 1 after the request fell (address %h)", address));
+        break;
+      end
+    end
+    reg_access_active = 1'b0;
+    reg_access_read = 1'b0;
+    done = 1'b1;
+    reg_lines_idle();
+  endtask
+
+  // Every access goes through this one process, in the order requested.
+  // Writes marked for the model update the register model once acknowledged.
+  ide_reg_requests requests = new();
+
+  always begin : reg_server
+    logic [31:0] data;
+    bit done;
+    int slot;
+    int index;
+    while (requests.write.size() == 0)
+      @(requests.request_event);
+
+    // a write to a slot clears its ready bit once taken
+    if (requests.write[0] && requests.model[0] && key_register(requests.address[0], slot, index)) begin
+      slot_ready[slot] = 1'b0;
+    end
+    if (!requests.write[0] && requests.address[0] == ADDR_STATUS) begin
+      window_all_empty = 1'b1;
+      window_all_busy = 1'b1;
+      window_all_ready = 1'b1;
+      window_all_not_ready = 1'b1;
+      status_window_open = 1'b1;
+    end
+
+    // the interrupt may change as soon as the core takes the write
+    if (requests.write[0] && (requests.address[0] == ADDR_CONTROL || requests.address[0] == ADDR_STATUS))
+      irq_settle_until = 64'h7fff_ffff_ffff_ffff;
+
+    reg_access_pins(requests.write[0], requests.address[0], requests.data[0], data, done, requests.quick[0]);
+
+    status_window_open = 1'b0;
+    if (requests.model[0]) begin
+      if (!done)
+        report_error($sformatf("%s of %h at %h was abandoned", requests.write[0] ? "write" : "read",
+                               requests.data[0], requests.address[0]));
+      if (requests.write[0])
+        model_register_write(requests.address[0], requests.data[0]);
+    end
+    if (requests.write[0] && (requests.address[0] == ADDR_CONTROL || requests.address[0] == ADDR_STATUS))
+      irq_settle_until = reg_cycle + 10;
+    requests.finish(data, done);
+  end
+
+  task automatic reg_access(input bit is_write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit done, input bit quick = 1'b0,
+                            input bit model = 1'b0);
+    requests.access(is_write, address, data, read_data, done, quick, model);
+  endtask
+
+  function automatic void model_register_write(input logic [7:0] address, input logic [31:0] data);
+    int slot;
+    int index;
+    case (address)
+      ADDR_CONTROL:
+        model_control = data & 32'h3;
+      ADDR_STATUS: begin
+        if (data[0])
+          set_model_fail(0);
+        if (data[1])
+          set_model_overflow(0);
+      end
+      ADDR_STREAM_ID:
+        model_stream_id = data[7:0];
+      ADDR_KEY_READY: begin
+        for (int i = 0; i < 6; i++)
+          if (data[i])
+            slot_ready[i] = 1'b1;
+      end
+      ADDR_ADVERTISED_HEADER:
+        model_advertised_header = data & 32'h00ff_ffff;
+      ADDR_ADVERTISED_DATA_P, ADDR_ADVERTISED_DATA_NP, ADDR_ADVERTISED_DATA_CPL:
+        model_advertised_data[address - ADDR_ADVERTISED_DATA_P] = data[11:0];
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bit key_register(input logic [7:0] address, output int slot, output int index);
+    slot = (int'(address) - 'h40) / 16;
+    index = (int'(address) - 'h40) % 16;
+    return address >= 8'h40 && slot < 6 && index <= 10;
+  endfunction
+
+  task automatic reg_write_register(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit done;
+    reg_access(1'b1, address, data, unused, done, 1'b0, 1'b1);
+  endtask
+
+  task automatic reg_read_register(input logic [7:0] address, output logic [31:0] data);
+    bit done;
+    reg_access(1'b0, address, '0, data, done, 1'b0, 1'b1);
+  endtask
+
+  task automatic reg_check(input logic [7:0] address, input logic [31:0] expected, input string what,
+                           input logic [31:0] mask = 32'hffff_ffff);
+    logic [31:0] value;
+    reg_read_register(address, value);
+    if ((value & mask) !== (expected & mask))
+      report_error($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, value, expected,
+                             mask));
+  endtask
+
+  function automatic bit model_credit_error();
+    int header_total;
+    int data_total;
+    header_total = int'(model_advertised_header[7:0]) + int'(model_advertised_header[15:8]) +
+                   int'(model_advertised_header[23:16]);
+    data_total = int'(model_advertised_data[0]) + int'(model_advertised_data[1]) + int'(model_advertised_data[2]);
+    if (header_total > 64)
+      return 1'b1;
+    if (2 * header_total + data_total > 1024)
+      return 1'b1;
+    if (model_control[0] && (model_advertised_header[7:0] < 8 || model_advertised_data[0] < 128))
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // STATUS against the model; EMPTY and CREDIT_READY only when they held for the whole access
+  task automatic status_check(input string what);
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] expected;
+    reg_read_register(ADDR_STATUS, value);
+    mask = 32'hffff_ffe4;
+    expected = '0;
+    expected[2] = model_credit_error();
+    if (model_fail != 2) begin
+      mask[0] = 1'b1;
+      expected[0] = (model_fail == 1);
+    end
+    if (model_overflow != 2) begin
+      mask[1] = 1'b1;
+      expected[1] = (model_overflow == 1);
+    end
+    if (window_all_empty || window_all_busy) begin
+      mask[3] = 1'b1;
+      expected[3] = window_all_empty;
+    end
+    if (window_all_ready || window_all_not_ready) begin
+      mask[4] = 1'b1;
+      expected[4] = window_all_ready;
+    end
+    if ((value & mask) !== (expected & mask))
+      report_error($sformatf("%s: STATUS reads %h, expected %h under mask %h", what, value, expected, mask));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Engine set-up
+  // ------------------------------------------------------------------
+
+  task automatic core_cycles(input int count);
+    repeat (count)
+      @(posedge clk_core);
+  endtask
+
+  task automatic reg_cycles(input int count);
+    repeat (count)
+      @(posedge clk_reg);
+  endtask
+
+  task automatic load_slot(input int slot, input bit fresh_key = 1'b1);
+    logic [7:0] base;
+    base = 8'h40 + 8'(16 * slot);
+    if (fresh_key) begin
+      partner.slot_key[slot] = {random_wide()};
+      partner.slot_iv_fixed[slot] = random_word();
+      for (int j = 0; j < 8; j++)
+        reg_write_register(base + 8'(j), partner.slot_key[slot][32*j +: 32]);
+      reg_write_register(base + 8'd8, partner.slot_iv_fixed[slot]);
+      partner.slot_invocation[slot] = {random_word(), random_word()};
+      // keep clear of a carry into the high word unless a test asks for one
+      partner.slot_invocation[slot][31:30] = 2'b00;
+      reg_write_register(base + 8'd10, partner.slot_invocation[slot][63:32]);
+    end
+    else begin
+      partner.slot_invocation[slot][31:0] = random_word() & 32'h3fff_ffff;
+    end
+    reg_write_register(base + 8'd9, partner.slot_invocation[slot][31:0]);
+  endtask
+
+  task automatic set_invocation(input int slot, input logic [63:0] value);
+    logic [7:0] base;
+    base = 8'h40 + 8'(16 * slot);
+    partner.slot_invocation[slot] = value;
+    reg_write_register(base + 8'd9, value[31:0]);
+    reg_write_register(base + 8'd10, value[63:32]);
+  endtask
+
+  task automatic mark_ready(input logic [5:0] mask);
+    reg_write_register(ADDR_KEY_READY, {26'h0, mask});
+  endtask
+
+  task automatic write_credits();
+    reg_write_register(ADDR_ADVERTISED_HEADER, {8'h0, 8'(advertised_header[2]), 8'(advertised_header[1]),
+                                                8'(advertised_header[0])});
+    reg_write_register(ADDR_ADVERTISED_DATA_P, 32'(advertised_data[0]));
+    reg_write_register(ADDR_ADVERTISED_DATA_NP, 32'(advertised_data[1]));
+    reg_write_register(ADDR_ADVERTISED_DATA_CPL, 32'(advertised_data[2]));
+  endtask
+
+  task automatic wait_crd_ready();
+    int waited;
+    waited = 0;
+    while (crd_ready !== 1'b1 || rst_core_n !== 1'b1) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 2000) begin
+        report_error("crd_ready does not rise after reset");
+        return;
+      end
+    end
+  endtask
+
+  // Programs the engine after a core reset. Keys are loaded for the slots in the mask.
+  task automatic setup_engine(input bit aggregation, input bit irq_enable, input logic [5:0] slots = 6'h3f);
+    wait_crd_ready();
+    reg_write_register(ADDR_STREAM_ID, {24'h0, 8'(random_range(1, 255))});
+    write_credits();
+    reg_write_register(ADDR_CONTROL, {30'h0, irq_enable, aggregation});
+    for (int s = 0; s < 6; s++)
+      if (slots[s])
+        load_slot(s);
+    mark_ready(slots);
+    for (int s = 0; s < 3; s++)
+      partner.key_set[s] = slots[2*s] ? 1'b0 : 1'b1;
+    core_cycles(250);
+  endtask
+
+  function automatic bit drained();
+    return link_queue.size() == 0 && link_current == null && link_log.size() == 0 && credit_queue.size() == 0 &&
+           fabric_queue.size() == 0 && fabric_current == null;
+  endfunction
+
+  task automatic wait_drained(input int limit = 100000);
+    int waited;
+    waited = 0;
+    while (!drained()) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        string detail;
+        detail = $sformatf("link queue %0d, credits outstanding %0d, fabric expected %0d",
+                           link_queue.size(), credit_queue.size(), fabric_queue.size());
+        if (credit_queue.size() > 0)
+          detail = {detail, ", oldest ", tlp_text(credit_queue[0])};
+        report_error({"traffic does not drain: ", detail});
+        return;
+      end
+    end
+    core_cycles(4);
+  endtask
+
+  // Leaves the failed state: the partner and software re-key, then FAIL is cleared.
+  task automatic recover(input bit fresh_keys = 1'b0, input logic [5:0] slots = 6'h3f);
+    wait_drained();
+    for (int s = 0; s < 6; s++)
+      if (slots[s])
+        load_slot(s, fresh_keys);
+    mark_ready(slots);
+    reg_write_register(ADDR_STATUS, 32'h1);
+    bench_failed = 1'b0;
+    failure_tlp = null;
+    failed_group_id = -1;
+    partner.group_open = 1'b0;
+    core_cycles(250);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+
+  task automatic core_reset_pulse(input int cycles = 16);
+    // assert between edges, asynchronously
+    #(core_period * real'(random_range(10, 90)) / 100.0);
+    rst_core_n = 1'b0;
+    link_queue.delete();
+    for (int i = 0; i < 6; i++)
+      slot_in_link[i] = 0;
+    #(core_period * real'(cycles));
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse(input int cycles = 8);
+    #(reg_period * real'(random_range(10, 90)) / 100.0);
+    rst_reg_n = 1'b0;
+    #(reg_period * real'(cycles));
+    rst_reg_n = 1'b1;
+  endtask
+
+  // Both resets are asserted just after time 0, so that their asserting edge
+  // reaches the asynchronous clears even from a random start state.
+  initial begin
+    #0.2;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+  end
+
+  task automatic initial_reset(input int core_cycles_low = 20, input int reg_cycles_low = 10);
+    fork
+      begin
+        #(0.2 + core_period * real'(core_cycles_low));
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(0.2 + reg_period * real'(reg_cycles_low));
+        rst_reg_n = 1'b1;
+      end
+    join
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test helpers
+  // ------------------------------------------------------------------
+
+  bit traffic_on = 1'b0;
+  bit traffic_running = 1'b0;
+  bit random_running = 1'b0;
+  bit key_lock = 1'b0;
+  bit slot_reloading [6] = '{0, 0, 0, 0, 0, 0};
+
+  task automatic start_rate();
+    rate_active = 1'b1;
+    rate_beats = 0;
+    rate_first_cycle = -1;
+    rate_last_cycle = -1;
+    link_credit_waits = 0;
+  endtask
+
+  function automatic real measured_rate();
+    if (rate_beats < 2 || rate_last_cycle <= rate_first_cycle)
+      return 0.0;
+    return 1000.0 * real'(rate_beats - 1) / real'(rate_last_cycle - rate_first_cycle);
+  endfunction
+
+  task automatic wait_link_idle(input int limit = 200000);
+    int waited;
+    waited = 0;
+    while (link_queue.size() > 0 || link_current != null || link_log.size() > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        report_error($sformatf("link model still has %0d TLPs queued", link_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_slot_sent(input int slot);
+    int waited;
+    waited = 0;
+    while (slot_in_link[slot] > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 100000) begin
+        report_error($sformatf("TLPs of slot %0d are not sent", slot));
+        return;
+      end
+    end
+    core_cycles(4);
+  endtask
+
+  function automatic ide_tlp group_member(input int length, input bit four_dw);
+    ide_tlp t;
+    t = partner.new_tlp(KIND_MEM_WRITE, length, four_dw);
+    t.m_bit = 1'b0;
+    return t;
+  endfunction
+
+  // Members, optionally with requests and completions between them, then the closing write.
+  task automatic send_group(input int size, input int max_length, input int interleave_percent = 0,
+                            input int first_start = -1);
+    ide_tlp t;
+    for (int m = 0; m < size - 1; m++) begin
+      t = group_member(random_range(1, max_length), random_word() % 2 == 1);
+      if (m == 0)
+        t.start_dw = first_start;
+      send(t);
+      if (random_percent(interleave_percent))
+        send(partner.random_request_or_completion(16));
+    end
+    t = partner.new_tlp(KIND_MEM_WRITE, random_range(1, max_length), random_word() % 2 == 1);
+    if (size == 1)
+      t.start_dw = first_start;
+    send(t);
+  endtask
+
+  task automatic confirm_failure(input string what);
+    wait_drained();
+    if (!bench_failed)
+      report_error($sformatf("bench: %s was not taken as a failure", what));
+    set_model_fail(1);
+    reg_cycles(12);
+    status_check({what, ": STATUS after the failure"});
+  endtask
+
+  // Good traffic, drained, then the bad TLP and followers that must be dropped
+  task automatic failure_case(input string what, ide_tlp bad, input int followers = 3);
+    repeat (2)
+      send(partner.random_tlp(16));
+    wait_drained();
+    send(bad);
+    core_cycles(150);
+    repeat (followers)
+      send(partner.random_tlp(16));
+    confirm_failure(what);
+    recover();
+    status_check({what, ": STATUS after recovery"});
+    repeat (3)
+      send(partner.random_tlp(16));
+    wait_drained();
+  endtask
+
+  task automatic check_invocation(input int slot, input string what);
+    logic [7:0] base;
+    base = 8'h40 + 8'(16 * slot);
+    reg_check(base + 8'd9, partner.slot_invocation[slot][31:0], {what, ": INVOCATION_LOW"});
+    reg_check(base + 8'd10, partner.slot_invocation[slot][63:32], {what, ": INVOCATION_HIGH"});
+  endtask
+
+  task automatic write_credit_registers(input int header_p, input int header_np, input int header_cpl,
+                                        input int data_p, input int data_np, input int data_cpl,
+                                        input bit aggregation, input string what);
+    reg_write_register(ADDR_ADVERTISED_HEADER, {8'h0, 8'(header_cpl), 8'(header_np), 8'(header_p)});
+    reg_write_register(ADDR_ADVERTISED_DATA_P, 32'(data_p));
+    reg_write_register(ADDR_ADVERTISED_DATA_NP, 32'(data_np));
+    reg_write_register(ADDR_ADVERTISED_DATA_CPL, 32'(data_cpl));
+    reg_write_register(ADDR_CONTROL, {model_control[31:1], aggregation});
+    status_check(what);
+  endtask
+
+  task automatic both_reset_pulse();
+    #(core_period * real'(random_range(10, 90)) / 100.0);
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    link_queue.delete();
+    for (int i = 0; i < 6; i++)
+      slot_in_link[i] = 0;
+    fork
+      begin
+        #(core_period * 16.0);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(reg_period * 8.0);
+        rst_reg_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic background_traffic();
+    ide_tlp t;
+    traffic_running = 1'b1;
+    while (traffic_on) begin
+      if (link_queue.size() < 3 && crd_ready === 1'b1 && rst_core_n === 1'b1) begin
+        t = partner.random_tlp(64);
+        if (slot_ready[2 * t.sub_stream + t.key_set])
+          send(t);
+      end
+      core_cycles(random_range(5, 60));
+    end
+    traffic_running = 1'b0;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    while (traffic_running)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_request();
+    while (reg_req !== 1'b1)
+      @(negedge clk_reg);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------
+
+  task automatic test_workload();
+    longint numerator;
+    longint denominator;
+    initial_reset();
+    setup_engine(1'b0, 1'b0, 6'h15);
+    status_check("idle after set-up");
+    fab_mode = FAB_ALWAYS;
+    start_rate();
+    for (int i = 0; i < 300; i++)
+      send(partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1));
+    wait_drained(400000);
+    rate_active = 1'b0;
+    $display("workload: %0d link beats from cycle %0d to %0d, %0d credit waits", rate_beats, rate_first_cycle,
+             rate_last_cycle, link_credit_waits);
+    numerator = 1000 * (rate_beats - 1);
+    denominator = rate_last_cycle - rate_first_cycle;
+    if (denominator <= 0)
+      report_error("workload: no beats were measured");
+    else if (numerator % denominator == 0)
+      $display("FIGURE link_beats_per_kcycle %0d", numerator / denominator);
+    else
+      $display("FIGURE link_beats_per_kcycle %0.2f", real'(numerator) / real'(denominator));
+    check_invocation(0, "after the workload");
+    status_check("after the workload");
+  endtask
+
+  task automatic latency_single(ide_tlp t, input int start);
+    t.start_dw = start;
+    t.measure_latency = 1'b1;
+    send(t);
+    wait_drained();
+    core_cycles(random_range(10, 40));
+  endtask
+
+  task automatic test_latency();
+    int position;
+    int sizes [7] = '{1, 4, 5, 8, 16, 33, 64};
+    ide_tlp t;
+    initial_reset();
+    setup_engine(1'b1, 1'b0, 6'h15);
+    // slot 0 carries into the high word of its invocation counter on the way
+    set_invocation(0, 64'h0000_0001_ffff_fffd);
+    mark_ready(6'h01);
+    core_cycles(300);
+    fab_mode = FAB_ALWAYS;
+
+    // every kind, short and long, at every alignment
+    position = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int kind = 0; kind < KIND_COUNT; kind++) begin
+        int length;
+        length = (kind == KIND_ATOMIC) ? random_range(1, 8) : (round == 0 ? random_range(1, 8) : random_range(9, 64));
+        latency_single(partner.new_tlp(kind, length, position % 2 == 1), position % 8);
+        position++;
+      end
+    end
+    foreach (sizes[i]) begin
+      latency_single(partner.new_tlp(KIND_MEM_WRITE, sizes[i], 1'b1), random_range(0, 7));
+      latency_single(partner.new_tlp(KIND_COMPLETION_DATA, sizes[i], 1'b0), random_range(0, 7));
+    end
+
+    // groups closed by a one-beat member
+    for (int g = 0; g < 4; g++) begin
+      for (int m = 0; m <= g; m++) begin
+        t = group_member(g == 0 ? 64 : random_range(1, 64), random_word() % 2 == 1);
+        if (m == 0) begin
+          t.measure_latency = 1'b1;
+          t.start_dw = random_range(0, 7);
+        end
+        send(t);
+      end
+      t = partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0);
+      t.start_dw = 0;
+      send(t);
+      wait_drained();
+      core_cycles(30);
+    end
+
+    // reads at the highest rate on one sub-stream, then completions
+    for (int i = 0; i < 24; i++) begin
+      t = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+      t.measure_latency = 1'b1;
+      send(t);
+    end
+    wait_drained();
+    for (int i = 0; i < 16; i++) begin
+      t = partner.new_tlp(KIND_COMPLETION, 1, 1'b0);
+      t.measure_latency = 1'b1;
+      send(t);
+    end
+    wait_drained();
+
+    check_invocation(0, "after the carry");
+    status_check("after the latency run");
+    $display("%0d release latencies measured", latency_count);
+    if (latency_count == 0)
+      report_error("no release latency was measured");
+    $display("FIGURE release_latency_cycles %0d", latency_max);
+    if (latency_max > 13)
+      report_error($sformatf("release latency of %0d cycles is above 13", latency_max));
+  endtask
+
+  task automatic test_mix();
+    real rate;
+    ide_tlp t;
+    initial_reset();
+    setup_engine(1'b0, 1'b0, 6'h15);
+    fab_mode = FAB_ALWAYS;
+
+    // writes and one-beat reads at line rate
+    start_rate();
+    for (int i = 0; i < 120; i++) begin
+      send(partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1));
+      send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    end
+    wait_drained(400000);
+    rate_active = 1'b0;
+    rate = measured_rate();
+    $display("write and read mix: %0.2f link beats per kcycle over %0d beats, %0d credit waits", rate, rate_beats,
+             link_credit_waits);
+    if (link_credit_waits > 0)
+      report_error($sformatf("write and read mix held back by credits (%0.2f beats per kcycle)", rate));
+
+    // back-to-back 7 DW TLPs from every start alignment, and 8 DW ones
+    for (int alignment = 0; alignment < 8; alignment++) begin
+      for (int i = 0; i < 9; i++) begin
+        case ((i + alignment) % 4)
+          0: t = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+          1: t = partner.new_tlp(KIND_COMPLETION, 1, 1'b0);
+          2: t = partner.new_tlp(KIND_CONFIG_READ, 1, 1'b0);
+          default: t = partner.new_tlp(alignment % 2 == 1 ? KIND_MEM_READ : KIND_MESSAGE, 1, alignment % 2 == 1);
+        endcase
+        if (i == 0)
+          t.start_dw = alignment;
+        send(t);
+      end
+    end
+    wait_drained();
+
+    // long and 20-byte writes, then a burst of 7 DW reads
+    for (int i = 0; i < 20; i++) begin
+      send(partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1));
+      send(partner.new_tlp(KIND_MEM_WRITE, 5, 1'b0));
+    end
+    for (int i = 0; i < 16; i++)
+      send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    wait_drained();
+    status_check("after the mix");
+  endtask
+
+  task automatic test_aggregation();
+    ide_tlp t;
+    advertised_header = '{8, 16, 16};
+    advertised_data = '{128, 16, 256};
+    initial_reset();
+    setup_engine(1'b1, 1'b0, 6'h15);
+    status_check("minimum posted credits with aggregation");
+    fab_mode = FAB_ALWAYS;
+
+    // 5 DW members back to back, closed by a one-beat member
+    for (int size = 2; size <= 8; size++) begin
+      for (int m = 0; m < size - 1; m++)
+        send(group_member(1, 1'b0));
+      send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+    end
+    wait_drained();
+
+    // requests and completions between the members of an open group
+    send(group_member(16, 1'b1));
+    send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    send(group_member(1, 1'b0));
+    send(partner.new_tlp(KIND_COMPLETION_DATA, 8, 1'b0));
+    send(partner.new_tlp(KIND_COMPLETION, 1, 1'b0));
+    send(group_member(64, 1'b1));
+    send(partner.new_tlp(KIND_CONFIG_WRITE, 1, 1'b0));
+    send(partner.new_tlp(KIND_MEM_WRITE, 3, 1'b0));
+    wait_drained();
+
+    // eight 256-byte writes take exactly the minimum posted credits
+    for (int m = 0; m < 7; m++)
+      send(group_member(64, 1'b1));
+    send(partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1));
+    wait_drained();
+
+    // groups of every size between single TLPs, with stalls
+    fab_mode = FAB_RANDOM;
+    fab_ready_percent = 60;
+    for (int g = 0; g < 20; g++) begin
+      send_group(random_range(1, 8), random_percent(50) ? 8 : 64, 30, random_percent(30) ? random_range(0, 7) : -1);
+      if (random_percent(40))
+        send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 64), 1'b1));
+    end
+    wait_drained();
+    fab_mode = FAB_ALWAYS;
+    check_invocation(0, "after the groups");
+    status_check("after aggregation");
+  endtask
+
+  // The failing part of each failures scenario; the rest is common.
+  task automatic send_failure(input int scenario, output string what);
+    ide_tlp t;
+    case (scenario)
+      0: begin
+        what = "MAC failure of a single TLP";
+        t = partner.new_tlp(KIND_MEM_WRITE, 16, 1'b1);
+        t.breakage = BREAK_MAC;
+        send(t);
+      end
+      1: begin
+        what = "MAC failure of another sub-stream with a group open";
+        send(group_member(8, 1'b1));
+        send(group_member(1, 1'b0));
+        t = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+        t.breakage = BREAK_MAC;
+        send(t);
+        core_cycles(100);
+        send(partner.new_tlp(KIND_MEM_WRITE, 4, 1'b0));
+      end
+      2: begin
+        what = "MAC failure of a group";
+        repeat (3)
+          send(group_member(random_range(1, 64), 1'b1));
+        t = partner.new_tlp(KIND_MEM_WRITE, 2, 1'b0);
+        t.breakage = BREAK_MAC;
+        send(t);
+      end
+      3, 4: begin
+        what = (scenario == 3) ? "ninth member" : "ninth member closing the group";
+        repeat (8)
+          send(group_member(1, 1'b0));
+        if (scenario == 3)
+          send(group_member(1, 1'b0));
+        send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+      end
+      5: begin
+        what = "K change inside a group";
+        send(group_member(4, 1'b0));
+        t = group_member(4, 1'b0);
+        t.key_set = 1'b1;
+        send(t);
+        send(partner.new_tlp(KIND_MEM_WRITE, 4, 1'b0));
+      end
+      6: begin
+        what = "malformed member";
+        send(group_member(4, 1'b0));
+        t = group_member(4, 1'b0);
+        t.breakage = BREAK_TD;
+        send(t);
+        send(partner.new_tlp(KIND_MEM_WRITE, 4, 1'b0));
+      end
+      7: begin
+        what = "prefix type";
+        t = partner.new_tlp(KIND_MEM_WRITE, 4, 1'b1);
+        t.breakage = BREAK_PREFIX_TYPE;
+        send(t);
+      end
+      8: begin
+        what = "sub-stream out of range";
+        t = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+        t.breakage = BREAK_SUB_STREAM;
+        send(t);
+      end
+      9: begin
+        what = "stream ID";
+        t = partner.new_tlp(KIND_COMPLETION_DATA, 2, 1'b0);
+        t.breakage = BREAK_STREAM_ID;
+        send(t);
+      end
+      10: begin
+        what = "sub-stream against the header class";
+        t = partner.new_tlp(KIND_MEM_READ, 1, 1'b1);
+        t.breakage = BREAK_CLASS;
+        send(t);
+      end
+      11: begin
+        what = "TD set";
+        t = partner.new_tlp(KIND_MEM_WRITE, 8, 1'b0);
+        t.breakage = BREAK_TD;
+        send(t);
+      end
+      12: begin
+        what = "Length 0";
+        t = partner.new_tlp(KIND_MEM_WRITE, 1, 1'b1);
+        t.breakage = BREAK_LENGTH_ZERO;
+        send(t);
+      end
+      13: begin
+        what = "Length 65";
+        t = partner.new_tlp(KIND_COMPLETION_DATA, 1, 1'b0);
+        t.breakage = BREAK_LENGTH_LONG;
+        send(t);
+      end
+      14: begin
+        what = "M 0 on a non-posted TLP";
+        t = partner.new_tlp(KIND_MEM_READ, 1, 1'b1);
+        t.breakage = BREAK_NO_MAC;
+        send(t);
+      end
+      15: begin
+        what = "M 0 on a completion";
+        t = partner.new_tlp(KIND_COMPLETION, 1, 1'b0);
+        t.breakage = BREAK_NO_MAC;
+        send(t);
+      end
+      16: begin
+        what = "one DW too many";
+        t = partner.new_tlp(KIND_MEM_WRITE, 4, 1'b1);
+        t.breakage = BREAK_DW_EXTRA;
+        send(t);
+      end
+      17: begin
+        what = "one DW too few";
+        t = partner.new_tlp(KIND_COMPLETION_DATA, 4, 1'b0);
+        t.breakage = BREAK_DW_MISSING;
+        send(t);
+      end
+      18: begin
+        what = "header DW missing";
+        t = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+        t.breakage = BREAK_DW_MISSING;
+        send(t);
+      end
+      19: begin
+        what = "M 0 without aggregation";
+        t = partner.new_tlp(KIND_MEM_WRITE, 4, 1'b0);
+        t.m_bit = 1'b0;
+        send(t);
+      end
+      20: begin
+        what = "key set not ready";
+        t = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+        t.key_set = 1'b1;
+        send(t);
+      end
+      default: begin
+        what = "MAC failure with IRQ_ENABLE clear";
+        t = partner.new_tlp(KIND_COMPLETION_DATA, 8, 1'b0);
+        t.breakage = BREAK_MAC;
+        send(t);
+      end
+    endcase
+  endtask
+
+  task automatic test_failures();
+    string what;
+    initial_reset();
+    setup_engine(1'b1, 1'b1, 6'h3f);
+    fab_mode = FAB_ALWAYS;
+
+    for (int scenario = 0; scenario <= 21; scenario++) begin
+      // conditions for some scenarios
+      if (scenario == 19)
+        reg_write_register(ADDR_CONTROL, 32'h2);
+      if (scenario == 20) begin
+        reg_write_register(8'h40 + 8'd16 * 8'd3 + 8'd9, random_word());
+        reg_check(ADDR_KEY_READY, 32'h37, "KEY_READY after a write to slot 3");
+      end
+      if (scenario == 21)
+        reg_write_register(ADDR_CONTROL, 32'h1);
+
+      // nothing ahead of the failure is in doubt
+      repeat (2)
+        send(partner.random_tlp(16));
+      wait_drained();
+      send_failure(scenario, what);
+      core_cycles(150);
+      repeat (random_range(2, 5))
+        send(partner.random_tlp(16));
+      confirm_failure(what);
+
+      if (scenario == 0) begin
+        // re-keyed, but FAIL still set: TLPs are still dropped
+        for (int s = 0; s < 6; s++)
+          load_slot(s);
+        mark_ready(6'h3f);
+        core_cycles(250);
+        repeat (3)
+          send(partner.random_tlp(16));
+        wait_drained();
+        status_check("re-keyed with FAIL still set");
+      end
+      if (scenario == 21) begin
+        // the interrupt follows IRQ_ENABLE while FAIL is set
+        reg_cycles(20);
+        reg_write_register(ADDR_CONTROL, 32'h3);
+        reg_cycles(20);
+      end
+
+      recover();
+      if (scenario == 19)
+        reg_write_register(ADDR_CONTROL, 32'h3);
+      status_check({what, ": STATUS after recovery"});
+      repeat (3)
+        send(partner.random_tlp(32));
+      wait_drained();
+    end
+
+    repeat (10)
+      send(partner.random_tlp(64));
+    wait_drained();
+  endtask
+
+  task automatic test_keys();
+    ide_tlp t;
+    initial_reset();
+    setup_engine(1'b0, 1'b0, 6'h3f);
+    reg_check(ADDR_KEY_READY, 32'h3f, "KEY_READY after set-up");
+    fab_mode = FAB_ALWAYS;
+
+    // switch every sub-stream to key set 1 with a backlog queued
+    fab_mode = FAB_NEVER;
+    repeat (10)
+      send(partner.random_tlp(16));
+    partner.key_set = '{1, 1, 1};
+    repeat (10)
+      send(partner.random_tlp(16));
+    wait_link_idle();
+    core_cycles(300);
+    fab_mode = FAB_ALWAYS;
+    wait_drained();
+
+    // reload key set 0 while its TLPs are still in flight
+    partner.key_set = '{0, 0, 0};
+    fab_mode = FAB_NEVER;
+    link_spacing_max = 40;
+    for (int i = 0; i < 6; i++)
+      send(partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1));
+    repeat (3)
+      send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    repeat (3)
+      send(partner.new_tlp(KIND_COMPLETION_DATA, 16, 1'b0));
+    partner.key_set = '{1, 1, 1};
+    fork
+      begin
+        wait_slot_sent(0);
+        wait_slot_sent(2);
+        wait_slot_sent(4);
+        fab_mode = FAB_RANDOM;
+        fab_ready_percent = 30;
+        load_slot(0);
+        load_slot(2);
+        load_slot(4);
+        mark_ready(6'h15);
+      end
+      begin
+        repeat (12) begin
+          send(partner.random_tlp(32));
+          core_cycles(random_range(20, 80));
+        end
+      end
+    join
+    fab_mode = FAB_ALWAYS;
+    link_spacing_max = 8;
+    wait_drained();
+    core_cycles(250);
+    reg_check(ADDR_KEY_READY, 32'h3f, "KEY_READY after the reload");
+    partner.key_set = '{0, 0, 0};
+    repeat (12)
+      send(partner.random_tlp(64));
+    wait_drained();
+
+    // a TLP on a slot that is not ready is malformed
+    load_slot(5);
+    reg_check(ADDR_KEY_READY, 32'h1f, "KEY_READY with slot 5 loaded but not ready");
+    t = partner.new_tlp(KIND_COMPLETION_DATA, 4, 1'b0);
+    t.key_set = 1'b1;
+    failure_case("TLP on a slot that is not ready", t);
+
+    // TLPs right after KEY_READY are only delayed
+    load_slot(2);
+    mark_ready(6'h04);
+    repeat (6)
+      send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    repeat (2)
+      send(partner.new_tlp(KIND_CONFIG_WRITE, 1, 1'b0));
+    wait_drained();
+
+    // switches back and forth with traffic flowing
+    for (int i = 0; i < 10; i++) begin
+      int stream;
+      stream = random_range(0, 2);
+      partner.key_set[stream] = !partner.key_set[stream];
+      repeat (5)
+        send(partner.random_tlp(32));
+      core_cycles(random_range(0, 100));
+    end
+    wait_drained();
+    status_check("after the key changes");
+  endtask
+
+  task automatic test_stall();
+    ide_tlp t;
+    ide_tlp extra [$];
+    int kinds [$];
+    int accepted;
+    int rejected;
+    int waited;
+    initial_reset();
+    setup_engine(1'b0, 1'b1, 6'h15);
+
+    // every header credit outstanding behind a stalled fabric
+    fab_mode = FAB_NEVER;
+    for (int i = 0; i < 32; i++)
+      kinds.push_back(0);
+    for (int i = 0; i < 16; i++) begin
+      kinds.push_back(1);
+      kinds.push_back(2);
+    end
+    kinds.shuffle();
+    foreach (kinds[i]) begin
+      case (kinds[i])
+        0: t = partner.new_tlp(random_percent(80) ? KIND_MEM_WRITE : KIND_MESSAGE, random_range(1, 4), 1'b0);
+        1: t = partner.new_tlp(KIND_MEM_READ, 1, random_word() % 2 == 1);
+        default: t = partner.new_tlp(random_percent(50) ? KIND_COMPLETION : KIND_COMPLETION_DATA, random_range(1, 4), 1'b0);
+      endcase
+      send(t);
+    end
+    wait_link_idle();
+    core_cycles(200);
+    if (link_header_credits[0] != 0 || link_header_credits[1] != 0 || link_header_credits[2] != 0)
+      report_error("bench: header credits are left after the stall burst");
+    status_check("every header credit outstanding");
+
+    // four TLPs beyond the credits; at least one must overflow
+    for (int i = 0; i < 4; i++) begin
+      t = partner.new_tlp(KIND_COMPLETION, 1, 1'b0);
+      t.overflow = 1'b1;
+      extra.push_back(t);
+      send(t);
+    end
+    wait_link_idle();
+    core_cycles(200);
+    set_model_overflow(1);
+    reg_cycles(12);
+    status_check("TLPs beyond the credits");
+
+    // release the fabric slowly
+    fab_mode = FAB_RANDOM;
+    fab_ready_percent = 30;
+    waited = 0;
+    forever begin
+      bit others;
+      others = fabric_current != null;
+      foreach (credit_queue[i])
+        if (!credit_queue[i].overflow || credit_queue[i].sop_seen)
+          others = 1'b1;
+      if (!others)
+        break;
+      core_cycles(1);
+      waited++;
+      if (waited > 50000) begin
+        report_error("stalled traffic does not drain");
+        break;
+      end
+    end
+    core_cycles(300);
+    accepted = 0;
+    rejected = 0;
+    foreach (extra[i]) begin
+      if (extra[i].received_all) begin
+        accepted++;
+        if (rejected > 0)
+          report_error("a TLP beyond the credits was taken after an earlier one overflowed");
+      end
+      else begin
+        rejected++;
+      end
+    end
+    $display("TLPs beyond the credits: %0d taken, %0d dropped", accepted, rejected);
+    if (rejected == 0)
+      report_error("none of the TLPs beyond the credits overflowed");
+    foreach (extra[i])
+      if (!extra[i].received_all) begin
+        for (int k = 0; k < credit_queue.size(); k++)
+          if (credit_queue[k] == extra[i]) begin
+            credit_queue.delete(k);
+            break;
+          end
+        remove_from_fabric(extra[i]);
+      end
+    reg_write_register(ADDR_STATUS, 32'h2);
+    status_check("after OVERFLOW was cleared");
+
+    // the completion slot's counter is unknown after the overflow
+    load_slot(4, 1'b0);
+    mark_ready(6'h10);
+    core_cycles(250);
+
+    // long stalls with traffic flowing
+    fab_mode = FAB_BURSTY;
+    fab_burst_max = 1500;
+    for (int i = 0; i < 150; i++) begin
+      send(partner.random_tlp(16));
+      if (random_percent(20))
+        core_cycles(random_range(1, 100));
+      while (link_queue.size() > 8)
+        core_cycles(1);
+    end
+    wait_drained();
+    fab_mode = FAB_RANDOM;
+    fab_ready_percent = 15;
+    for (int i = 0; i < 40; i++)
+      send(partner.random_tlp(64));
+    wait_drained();
+    fab_mode = FAB_ALWAYS;
+    status_check("after the stalls");
+  endtask
+
+  task automatic test_pauses();
+    ide_tlp t;
+    initial_reset();
+    setup_engine(1'b0, 1'b0, 6'h15);
+    fab_mode = FAB_ALWAYS;
+    link_pause_percent = 50;
+    link_pause_min = 20;
+    link_pause_max = 200;
+    for (int i = 0; i < 16; i++) begin
+      case (i % 4)
+        0: t = partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1);
+        1: t = partner.new_tlp(KIND_COMPLETION_DATA, random_range(17, 64), 1'b0);
+        2: t = partner.new_tlp(KIND_MEM_WRITE, 33, 1'b0);
+        default: t = partner.new_tlp(KIND_MESSAGE_DATA, random_range(5, 64), 1'b1);
+      endcase
+      if (random_percent(50))
+        t.start_dw = random_range(0, 7);
+      send(t);
+    end
+    wait_drained();
+    fab_mode = FAB_RANDOM;
+    fab_ready_percent = 50;
+    repeat (8)
+      send(partner.random_tlp(64));
+    wait_drained();
+    link_pause_percent = 0;
+    fab_mode = FAB_ALWAYS;
+    status_check("after the pauses");
+  endtask
+
+  task automatic test_regport();
+    logic [31:0] value;
+    logic [7:0] unlisted [12] = '{8'h09, 8'h0a, 8'h1f, 8'h20, 8'h3f, 8'h4b, 8'h5f, 8'h9b, 8'h9f, 8'ha0, 8'hc3, 8'hff};
+    logic [31:0] slot_words [6][3];
+    initial_reset();
+    wait_crd_ready();
+    reg_cycles(4);
+
+    // reset values
+    reg_check(ADDR_ID, ID_VALUE, "ID");
+    reg_check(ADDR_CONTROL, 32'h0, "CONTROL after reset");
+    reg_check(ADDR_STATUS, 32'h18, "STATUS after reset");
+    reg_check(ADDR_STREAM_ID, 32'h0, "STREAM_ID after reset");
+    reg_check(ADDR_KEY_READY, 32'h0, "KEY_READY after reset");
+    reg_check(ADDR_ADVERTISED_HEADER, 32'h0, "ADVERTISED_HEADER after reset");
+    reg_check(ADDR_ADVERTISED_DATA_P, 32'h0, "ADVERTISED_DATA_P after reset");
+    reg_check(ADDR_ADVERTISED_DATA_NP, 32'h0, "ADVERTISED_DATA_NP after reset");
+    reg_check(ADDR_ADVERTISED_DATA_CPL, 32'h0, "ADVERTISED_DATA_CPL after reset");
+    for (int address = 'h40; address < 'ha0; address++)
+      reg_check(8'(address), 32'h0, "key slot after reset");
+    foreach (unlisted[i])
+      reg_check(unlisted[i], 32'h0, "unlisted address after reset");
+
+    // read and write
+    reg_write_register(ADDR_CONTROL, 32'hffff_ffff);
+    reg_check(ADDR_CONTROL, 32'h3, "CONTROL all ones");
+    reg_write_register(ADDR_CONTROL, 32'h1);
+    reg_check(ADDR_CONTROL, 32'h1, "CONTROL aggregation");
+    reg_write_register(ADDR_CONTROL, 32'h2);
+    reg_check(ADDR_CONTROL, 32'h2, "CONTROL interrupt");
+    reg_cycles(20);
+    reg_write_register(ADDR_STREAM_ID, 32'hffff_ffa5);
+    reg_check(ADDR_STREAM_ID, 32'ha5, "STREAM_ID");
+    reg_write_register(ADDR_ADVERTISED_HEADER, 32'hffff_ffff);
+    reg_check(ADDR_ADVERTISED_HEADER, 32'h00ff_ffff, "ADVERTISED_HEADER all ones");
+    reg_write_register(ADDR_ADVERTISED_DATA_P, 32'hffff_ffff);
+    reg_check(ADDR_ADVERTISED_DATA_P, 32'hfff, "ADVERTISED_DATA_P all ones");
+    reg_write_register(ADDR_ADVERTISED_DATA_NP, 32'hffff_f5a5);
+    reg_check(ADDR_ADVERTISED_DATA_NP, 32'h5a5, "ADVERTISED_DATA_NP");
+    reg_write_register(ADDR_ADVERTISED_DATA_CPL, 32'h0000_0a5a);
+    reg_check(ADDR_ADVERTISED_DATA_CPL, 32'ha5a, "ADVERTISED_DATA_CPL");
+    status_check("credits out of range");
+    for (int s = 0; s < 6; s++) begin
+      logic [7:0] base;
+      base = 8'h40 + 8'(16 * s);
+      for (int j = 0; j < 8; j++)
+        reg_write_register(base + 8'(j), random_word());
+      for (int k = 0; k < 3; k++) begin
+        slot_words[s][k] = random_word();
+        reg_write_register(base + 8'd8 + 8'(k), slot_words[s][k]);
+      end
+    end
+    for (int s = 0; s < 6; s++) begin
+      logic [7:0] base;
+      base = 8'h40 + 8'(16 * s);
+      for (int j = 0; j < 8; j++)
+        reg_check(base + 8'(j), 32'h0, "KEY is write-only");
+      for (int k = 0; k < 3; k++)
+        reg_check(base + 8'd8 + 8'(k), slot_words[s][k], "IV_FIXED and INVOCATION");
+    end
+
+    // KEY_READY sets on 1 and clears on a write to its slot
+    reg_write_register(ADDR_KEY_READY, 32'h0000_003f);
+    reg_check(ADDR_KEY_READY, 32'h3f, "KEY_READY set");
+    reg_write_register(ADDR_KEY_READY, 32'h0);
+    reg_check(ADDR_KEY_READY, 32'h3f, "KEY_READY after writing 0");
+    reg_write_register(8'h40 + 8'd32 + 8'd3, random_word());
+    reg_check(ADDR_KEY_READY, 32'h3b, "KEY_READY after a KEY write to slot 2");
+    slot_words[3][0] = random_word();
+    reg_write_register(8'h40 + 8'd48 + 8'd8, slot_words[3][0]);
+    reg_check(ADDR_KEY_READY, 32'h33, "KEY_READY after an IV_FIXED write to slot 3");
+    slot_words[5][2] = random_word();
+    reg_write_register(8'h40 + 8'd80 + 8'd10, slot_words[5][2]);
+    reg_check(ADDR_KEY_READY, 32'h13, "KEY_READY after an INVOCATION_HIGH write to slot 5");
+    slot_words[0][1] = random_word();
+    reg_write_register(8'h40 + 8'd9, slot_words[0][1]);
+    reg_check(ADDR_KEY_READY, 32'h12, "KEY_READY after an INVOCATION_LOW write to slot 0");
+    reg_write_register(ADDR_KEY_READY, 32'hffff_ffc1);
+    reg_check(ADDR_KEY_READY, 32'h13, "KEY_READY after writing bit 0");
+    reg_write_register(ADDR_KEY_READY, 32'hffff_ffff);
+    reg_check(ADDR_KEY_READY, 32'h3f, "KEY_READY all set");
+
+    // read-only and unlisted addresses take no write
+    reg_write_register(ADDR_ID, 32'h0);
+    reg_check(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_write_register(ADDR_STATUS, 32'hffff_fffc);
+    status_check("STATUS after writing its read-only bits");
+    reg_write_register(ADDR_STATUS, 32'h3);
+    status_check("STATUS after W1C with nothing set");
+    foreach (unlisted[i]) begin
+      reg_write_register(unlisted[i], random_word());
+      reg_check(unlisted[i], 32'h0, "unlisted address after a write");
+    end
+    reg_check(ADDR_KEY_READY, 32'h3f, "KEY_READY after unlisted writes");
+    reg_check(ADDR_CONTROL, model_control, "CONTROL after unlisted writes");
+    reg_check(ADDR_STREAM_ID, {24'h0, model_stream_id}, "STREAM_ID after unlisted writes");
+    reg_check(ADDR_ADVERTISED_HEADER, model_advertised_header, "ADVERTISED_HEADER after unlisted writes");
+    for (int s = 0; s < 6; s++)
+      for (int k = 0; k < 3; k++)
+        reg_check(8'h48 + 8'(16 * s) + 8'(k), slot_words[s][k], "slot registers after unlisted writes");
+
+    // CREDIT_CONFIG_ERROR, one rule at a time
+    write_credit_registers(30, 20, 14, 0, 0, 0, 1'b0, "64 header credits");
+    write_credit_registers(30, 20, 15, 0, 0, 0, 1'b0, "65 header credits");
+    write_credit_registers(64, 0, 0, 0, 0, 0, 1'b0, "64 posted header credits");
+    write_credit_registers(65, 0, 0, 0, 0, 0, 1'b0, "65 posted header credits");
+    write_credit_registers(32, 16, 16, 512, 128, 256, 1'b0, "512 buffer rows");
+    write_credit_registers(32, 16, 16, 512, 130, 256, 1'b0, "513 buffer rows");
+    write_credit_registers(32, 16, 16, 514, 128, 256, 1'b0, "513 buffer rows by posted data");
+    write_credit_registers(0, 0, 64, 0, 0, 896, 1'b0, "512 buffer rows by completions");
+    write_credit_registers(0, 0, 64, 0, 0, 898, 1'b0, "513 buffer rows by completions");
+    write_credit_registers(8, 16, 16, 128, 16, 256, 1'b1, "minimum posted credits with aggregation");
+    write_credit_registers(7, 16, 16, 128, 16, 256, 1'b1, "7 posted header credits with aggregation");
+    write_credit_registers(8, 16, 16, 127, 16, 256, 1'b1, "127 posted data credits with aggregation");
+    write_credit_registers(7, 16, 16, 127, 16, 256, 1'b0, "small posted credits without aggregation");
+    write_credit_registers(0, 0, 0, 0, 0, 0, 1'b1, "no credits with aggregation");
+    write_credit_registers(255, 255, 255, 4095, 4095, 4095, 1'b0, "all ones");
+    write_credit_registers(32, 16, 16, 512, 16, 256, 1'b1, "usual credits");
+
+    // accesses back to back and with gaps, against the model
+    for (int i = 0; i < 40; i++) begin
+      int choice;
+      logic [31:0] data;
+      choice = random_range(0, 3);
+      data = random_word();
+      case (choice)
+        0: begin
+          reg_write_register(ADDR_STREAM_ID, data);
+          reg_check(ADDR_STREAM_ID, {24'h0, data[7:0]}, "STREAM_ID in a burst");
+        end
+        1: begin
+          reg_write_register(ADDR_CONTROL, data);
+          reg_check(ADDR_CONTROL, data & 32'h3, "CONTROL in a burst");
+        end
+        2: begin
+          reg_write_register(8'h48 + 8'(16 * (i % 6)), data);
+          reg_check(8'h48 + 8'(16 * (i % 6)), data, "IV_FIXED in a burst");
+        end
+        default:
+          status_check("STATUS in a burst");
+      endcase
+      if (random_percent(50))
+        reg_cycles(random_range(1, 10));
+    end
+    reg_write_register(ADDR_CONTROL, 32'h2);
+    reg_cycles(40);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit done;
+    bit acked_before;
+    int waited;
+
+    // both resets at their minimum length
+    initial_reset(16, 8);
+    setup_engine(1'b0, 1'b1, 6'h15);
+    fab_mode = FAB_RANDOM;
+    fab_ready_percent = 70;
+    traffic_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+
+    // core reset alone while a long TLP crosses the fabric port
+    for (int round = 0; round < 3; round++) begin
+      waited = 0;
+      while (!(fabric_current != null && fabric_current.beat_data.size() >= 3)) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 50000) begin
+          report_error("no long TLP on the fabric port to interrupt");
+          break;
+        end
+      end
+      core_reset_pulse(16 + 5 * round);
+      reg_access(1'b0, ADDR_ID, '0, value, done, 1'b1);
+      if (value !== ID_VALUE)
+        report_error($sformatf("ID reads %h in the first access after a core reset", value));
+      setup_engine(1'b0, 1'b1, 6'h15);
+      core_cycles(random_range(500, 1500));
+    end
+
+    // register reset alone in every cycle of a read; traffic goes on
+    for (int offset = 0; offset < 14; offset++) begin
+      fork
+        reg_access(1'b0, ADDR_STREAM_ID, '0, value, done);
+        begin
+          wait_request();
+          reg_cycles(offset);
+          reg_reset_pulse(8);
+        end
+      join
+      if (done && value !== {24'h0, model_stream_id})
+        report_error($sformatf("STREAM_ID read %h around a register reset, expected %h", value, model_stream_id));
+      reg_access(1'b0, ADDR_STREAM_ID, '0, value, done, 1'b1);
+      if (!done || value !== {24'h0, model_stream_id})
+        report_error($sformatf("STREAM_ID read %h just after a register reset, expected %h", value,
+                               model_stream_id));
+    end
+
+    // register reset alone in every cycle of a write, on a slot the traffic does not use
+    old_value = partner.slot_iv_fixed[1];
+    reg_write_register(8'h58, old_value);
+    for (int offset = 0; offset < 14; offset++) begin
+      new_value = random_word();
+      fork
+        reg_access(1'b1, 8'h58, new_value, value, done);
+        begin
+          wait_request();
+          reg_cycles(offset);
+          acked_before = reg_ack_seen;
+          reg_reset_pulse(8);
+        end
+      join
+      reg_access(1'b0, 8'h58, '0, value, done, 1'b1);
+      if (acked_before && value !== new_value)
+        report_error($sformatf("IV_FIXED[1] reads %h after a register reset, the acknowledged write was %h", value,
+                               new_value));
+      else if (value !== new_value && value !== old_value)
+        report_error($sformatf("IV_FIXED[1] reads %h after a register reset, expected %h or %h", value, old_value,
+                               new_value));
+      old_value = value;
+    end
+
+    // both resets together, with an access in flight and traffic running
+    fork
+      reg_access(1'b0, ADDR_ID, '0, value, done);
+      begin
+        wait_request();
+        reg_cycles(2);
+        both_reset_pulse();
+      end
+    join
+    if (done && value !== ID_VALUE)
+      report_error($sformatf("ID reads %h around both resets", value));
+    reg_access(1'b0, ADDR_ID, '0, value, done, 1'b1);
+    if (value !== ID_VALUE)
+      report_error($sformatf("ID reads %h just after both resets", value));
+    setup_engine(1'b0, 1'b1, 6'h15);
+    core_cycles(1000);
+
+    // core reset in each cycle of a register read
+    stop_traffic();
+    wait_drained();
+    for (int offset = 0; offset < 48; offset++) begin
+      bit read_id;
+      read_id = (offset % 3 == 0);
+      new_value = random_word() | 32'h1;
+      wait_crd_ready();
+      reg_write_register(8'h58, new_value);
+      fork
+        reg_access(1'b0, read_id ? ADDR_ID : 8'h58, '0, value, done);
+        begin
+          wait_request();
+          core_cycles(offset);
+          acked_before = reg_ack_seen;
+          core_reset_pulse(16);
+        end
+      join
+      if (read_id && value !== ID_VALUE)
+        report_error($sformatf("ID reads %h with a core reset %0d cycles into the read", value, offset));
+      if (!read_id && acked_before && value !== new_value)
+        report_error($sformatf("IV_FIXED[1] reads %h after its acknowledge and a core reset, expected %h", value,
+                               new_value));
+      if (!read_id && value !== new_value && value !== 32'h0)
+        report_error($sformatf("IV_FIXED[1] reads %h with a core reset %0d cycles into the read, expected %h or 0",
+                               value, offset, new_value));
+    end
+
+    // traffic after all that
+    setup_engine(1'b0, 1'b1, 6'h15);
+    repeat (30)
+      send(partner.random_tlp(64));
+    wait_drained();
+    fab_mode = FAB_ALWAYS;
+    status_check("after the resets");
+  endtask
+
+  task automatic random_reloader();
+    int stream;
+    int idle;
+    while (random_running) begin
+      core_cycles(random_range(2000, 5000));
+      if (!random_running)
+        break;
+      while (key_lock)
+        core_cycles(1);
+      key_lock = 1'b1;
+      stream = random_range(0, 2);
+      idle = 2 * stream + (partner.key_set[stream] ? 0 : 1);
+      slot_reloading[idle] = 1'b1;
+      wait_slot_sent(idle);
+      load_slot(idle);
+      mark_ready(6'(1 << idle));
+      slot_reloading[idle] = 1'b0;
+      key_lock = 1'b0;
+    end
+  endtask
+
+  task automatic random_patterns();
+    while (random_running) begin
+      case (random_range(0, 3))
+        0: fab_mode = FAB_ALWAYS;
+        1: begin
+          fab_mode = FAB_RANDOM;
+          fab_ready_percent = random_range(20, 90);
+        end
+        2: begin
+          fab_mode = FAB_BURSTY;
+          fab_burst_max = random_range(50, 800);
+        end
+        default: fab_mode = FAB_ALWAYS;
+      endcase
+      core_cycles(random_range(500, 3000));
+    end
+    fab_mode = FAB_ALWAYS;
+  endtask
+
+  task automatic random_traffic();
+    int failures;
+    ide_tlp t;
+    failures = 0;
+    for (int n = 0; n < 300; n++) begin
+      int pick;
+      pick = random_range(0, 99);
+      if (pick < 8) begin
+        send_group(random_range(2, 8), 64, 30);
+      end
+      else if (pick < 11) begin
+        int stream;
+        int other;
+        stream = random_range(0, 2);
+        other = 2 * stream + (partner.key_set[stream] ? 0 : 1);
+        if (slot_ready[other] && !slot_reloading[other])
+          partner.key_set[stream] = !partner.key_set[stream];
+      end
+      else if (pick < 12 && failures < 2) begin
+        failures++;
+        while (key_lock)
+          core_cycles(1);
+        key_lock = 1'b1;
+        t = partner.random_tlp(64);
+        t.breakage = BREAK_MAC;
+        send(t);
+        repeat (random_range(0, 4))
+          send(partner.random_tlp(32));
+        confirm_failure("random MAC failure");
+        recover();
+        key_lock = 1'b0;
+      end
+      else begin
+        t = partner.random_tlp(64);
+        if (random_percent(25))
+          t.start_dw = random_range(0, 7);
+        send(t);
+      end
+      if (random_percent(10))
+        core_cycles(random_range(1, 200));
+      while (link_queue.size() > 6)
+        core_cycles(1);
+    end
+    random_running = 1'b0;
+  endtask
+
+  task automatic test_random();
+    initial_reset();
+    setup_engine(1'b1, 1'b1, 6'h3f);
+    link_spacing_max = 10;
+    link_pause_percent = 5;
+    random_running = 1'b1;
+    fork
+      random_patterns();
+      random_reloader();
+      random_traffic();
+    join
+    wait_drained();
+    link_pause_percent = 0;
+    status_check("after the random run");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main sequence and watchdog
+  // ------------------------------------------------------------------
+
+  initial begin : watchdog
+    real limit_ns;
+    limit_ns = 400000.0;
+    wait (configured);
+    if (test_name == "random" || test_name == "failures")
+      limit_ns = 600000.0;
+    #(limit_ns);
+    finish_fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, limit_ns));
+  end
+
+  // The reference against the model's vectors in tests/cases
+  logic [127:0] vectors [0:1023];
+
+  function automatic int check_vectors();
+    int position;
+    int cases;
+    int failures;
+    for (int i = 0; i < 1024; i++)
+      vectors[i] = '1;
+    $readmemh("tests/cases/gcm_vectors.hex", vectors);
+    position = 0;
+    cases = 0;
+    failures = 0;
+    while (position < 1000 && vectors[position] !== '1 && vectors[position][7:0] != 0) begin
+      int members;
+      key_t key;
+      block_t j0;
+      gcm_state_t state;
+      block_t tag;
+      members = vectors[position][7:0];
+      key = {vectors[position+2], vectors[position+1]};
+      j0 = vectors[position+3];
+      j0[127:96] = 32'h0100_0000;
+      position += 4;
+      gcm_start(state, key, j0);
+      for (int m = 0; m < members; m++) begin
+        int header_dws;
+        int payload_dws;
+        int words;
+        byte_queue_t header;
+        byte_queue_t plain;
+        byte_queue_t cipher;
+        header_dws = vectors[position][7:0];
+        payload_dws = vectors[position][15:8];
+        words = (4 * payload_dws + 15) / 16;
+        for (int i = 0; i < 4 * header_dws; i++)
+          header.push_back(vectors[position+1][8*i +: 8]);
+        for (int i = 0; i < 4 * payload_dws; i++)
+          plain.push_back(vectors[position+2+i/16][8*(i%16) +: 8]);
+        gcm_add_header(state, header);
+        gcm_payload(state, plain, cipher, 1'b1);
+        for (int i = 0; i < 4 * payload_dws; i++)
+          if (cipher[i] !== vectors[position+2+words+i/16][8*(i%16) +: 8])
+            failures++;
+        position += 2 + 2 * words;
+      end
+      tag = gcm_tag(state);
+      if (tag[95:0] !== vectors[position][95:0]) begin
+        failures++;
+        $display("vector case %0d: MAC %h, expected %h", cases + 1, tag[95:0], vectors[position][95:0]);
+      end
+      position++;
+      cases++;
+    end
+    if (cases == 0)
+      failures++;
+    $display("GCM reference: %0d cases of tests/cases/gcm_vectors.hex, %0d mismatches", cases, failures);
+    return failures;
+  endfunction
+
+  task automatic finish_run();
+    wait_drained();
+    if (error_count > 0)
+      finish_fail(first_error);
+    $display("%0d TLPs forwarded, %0d dropped, %0d clk_core cycles", tlps_passed, tlps_dropped, core_cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin : main
+    read_plusargs();
+    reg_lines_idle();
+    link_idle();
+    if (gcm_self_test() != 0)
+      finish_fail("GCM reference fails its known answers");
+    if (check_vectors() != 0)
+      finish_fail("GCM reference differs from the model's vectors");
+    case (test_name)
+      "workload", "latency", "mix", "aggregation", "failures", "keys", "stall", "pauses", "regport", "resets", "random": ;
+      default: finish_fail($sformatf("unknown test '%s'", test_name));
+    endcase
+  end
+
+  // One process for each test keeps the generated code in pieces of moderate size.
+  initial begin
+    wait (configured);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "mix") begin
+      test_mix();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "aggregation") begin
+      test_aggregation();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "failures") begin
+      test_failures();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "keys") begin
+      test_keys();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "stall") begin
+      test_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "pauses") begin
+      test_pauses();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "regport") begin
+      test_regport();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
+  end
+
+endmodule
