@@ -444,8 +444,11 @@ Each GCM invocation uses the slot's key ``K`` and the 96-bit IV formed from
 AES-GCM with a 96-bit IV, ``J0 = IV || 0x00000001`` and the counter block of
 payload block ``j`` of the invocation is ``J0`` with its last 32 bits
 increased by ``j + 1`` (modulo 2^32). The invocation counter of a slot
-increases by one after each invocation, that is after each TLP with M = 1 on
-that slot.
+increases by one when an invocation starts, that is when the engine takes a
+single TLP or the first member of a group on that slot. A read of
+``INVOCATION_LOW`` or ``INVOCATION_HIGH`` therefore gives the IV of the next
+invocation. After a failure the counters are not meaningful until software
+reloads them.
 
 GHASH with ``H = E(K, 0)`` runs over these 16-byte blocks, in order: for each
 TLP of the invocation, its header padded with zeros to 16 bytes, then its

@@ -116,23 +116,29 @@ A one-beat TLP (prefix, 3 DW header, up to 4 bytes of payload and the MAC)
 needs its tag mask and its first payload block within a few cycles of arrival,
 and AES takes 14 cycles or more. Because the invocation counter only counts
 up, the IV of each key slot's next invocation is known in advance. For each of
-the six key slots (three sub-streams and two key sets) the prefetch holds two
-entries, one for each of the next two IVs, of two blocks each. A TLP takes its
-entry, and the refill for the IV after next goes, ahead of payload blocks, to
-the pipeline with fewer blocks queued. A TLP that finds its entry not yet
+the six key slots (three sub-streams and two key sets) the prefetch holds tag
+masks for the next three IVs and payload block 0 keystream for the next two.
+A TLP takes its entry, and the refill goes, ahead of payload blocks, to the
+pipeline with fewer blocks queued. The plan had two entries of both kinds,
+but back-to-back 7 DW reads on one key slot then left a refill 14 cycles
+against 15 cycles of AES, and the bench measured a release latency of 28
+cycles. The third mask entry covers that gap. A block 0 refill that no TLP has
+claimed yet enters a pipeline only when it is idle. A TLP that finds its entry not yet
 filled asks AES for the two blocks itself, with the same priority, so it is
 delayed and never failed.
 
-Only TLPs with payload beyond block 0 take turns between the two pipelines.
+Only TLPs with payload beyond block 0 take turns between the two pipelines,
+and a turn is skipped when that pipeline's queue is full or more than 16
+blocks behind the other.
 Reads, completions without data and short writes need nothing else from AES,
 and if they took turns one pipeline could get every long write of a mixed
 stream. Inside an aggregated group the block 0 keystream of each member is
 queued with priority as soon as the previous member's header gives its
 counter.
 
-Software marks a key slot ready after loading it. The slot's hash key
-``H = E(K, 0)`` and both entries are then computed, so the first TLP after a
-key-set switch also meets the latency. A register write to a slot is held without an
+The slot's hash key ``H = E(K, 0)`` is computed again after every write to
+the slot, and its entries once software marks it ready, so the first TLP after
+a key-set switch also meets the latency. A register write to a slot is held without an
 acknowledge while any keystream block of that slot, refills included, is still
 owed. Every refill carries the generation
 of its slot, so a refill that was queued before a reload is discarded.

@@ -291,7 +291,7 @@ module ide_release (
       head_rows <= descriptor_row_count;
       head_member <= descriptor_group_member;
       head_drop <= descriptor_drop;
-      head_entry_decided <= verdict_on_push;
+      head_entry_decided <= verdict_valid && verdict_on_push;
       head_entry_pass <= verdict_pass;
     end else begin
       head_entry_decided <= head_entry_decided || (head_valid && head_verdict);
@@ -313,11 +313,12 @@ module ide_release (
   end
 
   // Skid buffer
-  // The fabric sees slot 0, or slot 1 when the registered transfer says the
-  // beat in slot 0 was taken at the last edge; that slot is emptied at the
-  // next edge. Nothing but the transfer register looks at fab_ready. A read
-  // is issued only while the slots, the read in flight and the beat taken at
-  // the last edge leave a slot for it.
+  // The fabric sees the front slot, or the slot behind it when the registered
+  // transfer says the front beat was taken at the last edge, and the front
+  // slot is emptied at the next edge. Nothing but the transfer register looks
+  // at fab_ready. A read is issued only while the slots, the read in flight
+  // and the beat taken at the last edge leave a slot for it, which allows two
+  // beats in three cycles.
   logic [255:0] slot_data [2];
   logic [1:0]   slot_sop;
   logic [1:0]   slot_eop;
@@ -365,6 +366,16 @@ module ide_release (
   always_ff @(posedge clk) begin
     if (read_returning) begin
       slot_data[slot_push_index] <= release_read_data;
+    end
+  end
+
+  // The flags are reset so that fab_sop and fab_eop are defined while
+  // fab_valid is low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_sop <= '0;
+      slot_eop <= '0;
+    end else if (read_returning) begin
       slot_sop[slot_push_index] <= read_sop;
       slot_eop[slot_push_index] <= read_eop;
     end

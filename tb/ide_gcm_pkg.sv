@@ -50,6 +50,8 @@ package ide_gcm_pkg;
     return result;
   endfunction
 
+  // The no_inline_task pragmas keep these functions out of line. Inlined, they
+  // make the generated C++ of the bench hundreds of megabytes long.
   function automatic round_keys_t expand_key(input key_t key);
     /* verilator no_inline_task */
     logic [31:0] words [60];

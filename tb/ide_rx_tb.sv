@@ -207,6 +207,7 @@ module ide_rx_tb;
   int link_data_credits [3] = '{0, 0, 0};
   longint link_credit_waits = 0;
   bit link_ready_seen = 1'b0;
+  int junk_after_reset = 0;
 
   // scoreboards
   ide_tlp credit_queue [$];
@@ -232,6 +233,8 @@ module ide_rx_tb;
   longint rate_beats = 0;
   longint rate_first_cycle = -1;
   longint rate_last_cycle = -1;
+  real rate_first_ns = 0.0;
+  real rate_last_ns = 0.0;
 
   // fabric receiver pattern
   int fab_mode = FAB_ALWAYS;
@@ -424,6 +427,20 @@ module ide_rx_tb;
         for (int i = 0; i < 3; i++) begin
           link_header_credits[i] = advertised_header[i];
           link_data_credits[i] = advertised_data[i];
+        end
+
+        // tails of TLPs from before the reset, which the engine must discard
+        for (int i = 0; i < junk_after_reset; i++) begin
+          link_beat_info info;
+          info = new();
+          link_idle();
+          link_valid = 1'b1;
+          link_start = 2'b00;
+          link_log.push_back(info);
+          repeat (8) begin
+            @(negedge clk_core);
+            link_idle();
+          end
         end
       end
       if (link_build_beat()) begin
@@ -622,9 +639,12 @@ module ide_rx_tb;
       return;
     if (rate_active) begin
       rate_beats++;
-      if (rate_first_cycle < 0)
+      if (rate_first_cycle < 0) begin
         rate_first_cycle = core_cycle;
+        rate_first_ns = $realtime;
+      end
       rate_last_cycle = core_cycle;
+      rate_last_ns = $realtime;
     end
     foreach (info.event_tlp[i]) begin
       if (info.event_is_start[i])
@@ -677,8 +697,9 @@ module ide_rx_tb;
       fabric_beat_index = 0;
       t.sop_seen = 1'b1;
 
-      // release latency
-      if (t.measure_latency && !t.shared_mac_beat && last_fabric_transfer <= core_cycle - 3) begin
+      // Release latency. A TLP counts only when every TLP ahead of it had left
+      // within 12 cycles of its MAC beat, so that nothing was waiting ahead.
+      if (t.measure_latency && !t.shared_mac_beat && last_fabric_transfer <= t.verdict_cycle + 12) begin
         int latency;
         latency = int'(core_cycle - t.verdict_cycle);
         latency_count++;
@@ -792,7 +813,7 @@ module ide_rx_tb;
     if (core_reset_seen && !core_reset_low_previous) begin
       if (high_now >= 5 && fab_abort !== 1'b0)
         report_error($sformatf("fab_abort is %b outside reset", fab_abort));
-      if (high_now >= 10 && crd_ready !== 1'b1)
+      if (high_now >= 9 && crd_ready !== 1'b1)
         report_error($sformatf("crd_ready is %b %0d cycles after the core reset was released", crd_ready,
                                high_now));
       if (!core_quiet && crd_ready !== 1'b1)
@@ -1500,6 +1521,10 @@ module ide_rx_tb;
       $display("FIGURE link_beats_per_kcycle %0d", numerator / denominator);
     else
       $display("FIGURE link_beats_per_kcycle %0.2f", real'(numerator) / real'(denominator));
+
+    // window of the write traffic, for power
+    $display("FIGURE traffic_start_ns %0.0f", rate_first_ns);
+    $display("FIGURE traffic_end_ns %0.0f", rate_last_ns);
     check_invocation(0, "after the workload");
     status_check("after the workload");
   endtask
@@ -1554,11 +1579,20 @@ module ide_rx_tb;
       send(t);
       wait_drained();
       core_cycles(30);
+
+      // the next TLP of the same slot after a group
+      latency_single(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 4), 1'b0), random_range(0, 7));
     end
 
-    // reads at the highest rate on one sub-stream, then completions
+    // reads at the highest rate on one sub-stream, then one-beat writes and completions
     for (int i = 0; i < 24; i++) begin
       t = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+      t.measure_latency = 1'b1;
+      send(t);
+    end
+    wait_drained();
+    for (int i = 0; i < 16; i++) begin
+      t = partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0);
       t.measure_latency = 1'b1;
       send(t);
     end
@@ -1616,6 +1650,39 @@ module ide_rx_tb;
       end
     end
     wait_drained();
+
+    // one-beat TLPs with payload at the highest rate on one sub-stream
+    for (int i = 0; i < 24; i++)
+      send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+    for (int i = 0; i < 16; i++)
+      send(partner.new_tlp(KIND_COMPLETION_DATA, 1, 1'b0));
+    for (int i = 0; i < 16; i++)
+      send(partner.new_tlp(i % 2 == 1 ? KIND_CONFIG_WRITE : KIND_IO_WRITE, 1, 1'b0));
+    wait_drained();
+
+    // the same, each run opened by a TLP without payload
+    for (int stream = 0; stream < 3; stream++) begin
+      for (int i = 0; i < 8; i++) begin
+        case (stream)
+          0: begin
+            send(partner.new_tlp(KIND_MESSAGE, 1, 1'b1));
+            send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 4), 1'b0));
+            send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 4), 1'b0));
+          end
+          1: begin
+            send(partner.new_tlp(KIND_CONFIG_READ, 1, 1'b0));
+            send(partner.new_tlp(KIND_CONFIG_WRITE, 1, 1'b0));
+            send(partner.new_tlp(KIND_IO_WRITE, 1, 1'b0));
+          end
+          default: begin
+            send(partner.new_tlp(KIND_COMPLETION, 1, 1'b0));
+            send(partner.new_tlp(KIND_COMPLETION_DATA, random_range(1, 4), 1'b0));
+            send(partner.new_tlp(KIND_COMPLETION_DATA, random_range(1, 4), 1'b0));
+          end
+        endcase
+      end
+      wait_drained();
+    end
 
     // long and 20-byte writes, then a burst of 7 DW reads
     for (int i = 0; i < 20; i++) begin
@@ -2066,6 +2133,26 @@ module ide_rx_tb;
     mark_ready(6'h10);
     core_cycles(250);
 
+    // more bursts that take every header credit, each released in one go
+    for (int round = 0; round < 4; round++) begin
+      fab_mode = FAB_NEVER;
+      kinds.shuffle();
+      foreach (kinds[i]) begin
+        case (kinds[i])
+          0: t = partner.new_tlp(random_percent(80) ? KIND_MEM_WRITE : KIND_MESSAGE, random_range(1, 4), 1'b0);
+          1: t = partner.new_tlp(random_percent(50) ? KIND_MEM_READ : KIND_CONFIG_WRITE, 1, 1'b0);
+          default: t = partner.new_tlp(random_percent(30) ? KIND_COMPLETION : KIND_COMPLETION_DATA, random_range(1, 4),
+                                       1'b0);
+        endcase
+        send(t);
+      end
+      wait_link_idle();
+      core_cycles(random_range(20, 200));
+      fab_mode = FAB_RANDOM;
+      fab_ready_percent = random_range(30, 100);
+      wait_drained();
+    end
+
     // long stalls with traffic flowing
     fab_mode = FAB_BURSTY;
     fab_burst_max = 1500;
@@ -2273,6 +2360,7 @@ module ide_rx_tb;
     int waited;
 
     // both resets at their minimum length
+    junk_after_reset = 2;
     initial_reset(16, 8);
     setup_engine(1'b0, 1'b1, 6'h15);
     fab_mode = FAB_RANDOM;

@@ -112,7 +112,9 @@ package ide_tb_pkg;
     bit received_all = 1'b0;
   endclass
 
-  // The link partner: key slots as it loaded them, its key sets and its open group
+  // The link partner: key slots as it loaded them, its key sets and its open group.
+  // The builder lives in a class because Verilator keeps class methods out of
+  // line, whereas a module function would be copied into every caller.
   class ide_partner;
     key_t slot_key [6];
     logic [31:0] slot_iv_fixed [6] = '{0, 0, 0, 0, 0, 0};

@@ -158,8 +158,8 @@ module ide_egress_tb;
   int key_ring [2][KEY_RING];
   int key_head [2];
   int key_tail [2];
-  int            key_gap [2];
-  int            key_early [2];
+  int key_gap [2];
+  int key_early [2];
 
   // Expected output streams
   int beat_queue [$];
