@@ -68,12 +68,12 @@
       "+test=aggregation",
       "+test=failures",
       "+test=keys",
-      "+test=stall",
+      "+test=stall +seed=20",
       "+test=pauses",
       "+test=regport",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

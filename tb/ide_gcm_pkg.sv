@@ -244,7 +244,7 @@ package ide_gcm_pkg;
     return state.accumulator ^ encrypt_block(state.round_keys, state.j0);
   endfunction
 
-  // Hex helpers, first byte of the string first
+  // Hex text to bytes, first byte first
   function automatic void hex_to_bytes(input string text, ref byte_queue_t data);
     logic [7:0] value;
     int digit;

@@ -188,7 +188,7 @@ module ide_rx_tb;
   end
 
   // ------------------------------------------------------------------
-  // Bench state shared by the link model, the monitors and the tests
+  // Bench state used by the link model, the monitors and the tests
   // ------------------------------------------------------------------
 
   // link model
@@ -596,7 +596,7 @@ module ide_rx_tb;
     t.last_beat_cycle = core_cycle;
     last_activity_cycle = core_cycle;
     if (last_end_cycle == core_cycle)
-      t.shared_mac_beat = 1'b1;
+      t.ends_after_another = 1'b1;
     last_end_cycle = core_cycle;
     slot_in_link[t.slot]--;
 
@@ -699,7 +699,7 @@ module ide_rx_tb;
 
       // Release latency. A TLP counts only when every TLP ahead of it had left
       // within 12 cycles of its MAC beat, so that nothing was waiting ahead.
-      if (t.measure_latency && !t.shared_mac_beat && last_fabric_transfer <= t.verdict_cycle + 12) begin
+      if (t.measure_latency && !t.ends_after_another && last_fabric_transfer <= t.verdict_cycle + 12) begin
         int latency;
         latency = int'(core_cycle - t.verdict_cycle);
         latency_count++;
@@ -1332,7 +1332,7 @@ module ide_rx_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Test helpers
+  // Test procedures
   // ------------------------------------------------------------------
 
   bit traffic_on = 1'b0;
