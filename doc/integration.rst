@@ -1,0 +1,115 @@
+Integration notes
+=================
+
+``ide_rx`` is delivered as one hardened block for the storage switch, which
+places 64 copies side by side, one per x1 drive port. These notes give what
+the chip level needs to place, feed, clock and connect a copy. The ports and
+their behaviour are in the Interface of ide_rx, and the block's floorplan and
+budgets in the Specification of ide_rx.
+
+Placement and abstract
+----------------------
+
+The block is a rectangle of 1.6:1, long side east to west. Its width is a
+multiple of 0.192 um, three M7 tracks, so the M7 tracks that the top level
+reserves line up in every copy when the copies abut. The pins are on these
+edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - south
+     - ``link_*``, ``crd_*``
+     - M5
+   * - north
+     - ``fab_*``
+     - M5
+   * - east
+     - ``reg_*``, ``scan_*``, clocks and resets
+     - M4
+
+``fab_data`` bits ``64i+63:64i`` leave the north edge above SRAM pair ``i``,
+slice 0 in the west, and ``link_data`` is in the same bit order along the south
+edge, so the switch's wiring to a slice does not cross the block.
+
+Signals of the block use M1 to M7. The top level owns M7 tracks ``3k+2``,
+counted from the block's west edge on the kit's M7 grid (offset 0.016 um,
+pitch 0.064 um), and may route over the block on them. The abstract describes
+M7 as one obstruction strip, 0.032 um wide, on each of the block's own tracks,
+so that the reserved tracks stay routable and the wide-metal spacing rule is
+not triggered. M8 and M9 hold only the block's power grid.
+
+Power
+-----
+
+VDD and VSS are block pins on M9, where the switch's grid feeds the block. The
+static IR drop limit of the specification is 3% of the supply per rail inside
+the block, counting 4 mW for each SRAM. The switch's own grid drop adds to it,
+so the chip budget must leave the block this share.
+
+Clocks and resets
+-----------------
+
+``clk_core`` (1.0 GHz) and ``clk_reg`` (250 MHz) are asynchronous to each
+other, and the block constrains every crossing between them itself. The
+block's port budgets count from the mean clock arrival at its registers, so
+the top level balances its clock tree to that arrival. The figure for the
+signed-off layout is in the run records.
+
+``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released
+through the block's own two-flop reset synchronisers. They must stay low for
+at least 16 ``clk_core`` cycles and 8 ``clk_reg`` cycles.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget inside the block
+     - Driver and load assumed
+   * - ``link_*`` in
+     - 400 ps input delay
+     - BUFx4
+   * - ``crd_*`` out
+     - 400 ps output delay
+     - 4 fF
+   * - ``fab_ready`` in
+     - 500 ps input delay
+     - BUFx8
+   * - ``fab_*`` out
+     - 500 ps output delay
+     - 10 fF (about 50 um of wire and a repeater)
+   * - ``reg_*``
+     - 1.6 ns both ways on ``clk_reg``
+     - BUFx2, 8 fF
+   * - clocks
+     -
+     - BUFx8
+
+Link layer and fabric
+---------------------
+
+The link layer must hold flow control in initialisation while ``crd_ready``
+is 0 and advertise its initial credits afresh when it rises, because a core
+reset discards the TLPs whose credits it counted as consumed. The advertised
+credits must follow the rules of the interface, and software writes the same
+values into the ``ADVERTISED_*`` registers so that the block can flag a
+mistake.
+
+The fabric receiver must discard a TLP that it has not received whole when
+``fab_abort`` is 1.
+
+Known limitation
+----------------
+
+The engine releases TLPs strictly in arrival order through one ready signal.
+PCIe ordering lets posted TLPs and completions pass a non-posted request that
+is blocked, and two engines whose heads are reads waiting on each other can
+deadlock the switch. Until the block gets a separate ready and queue for
+non-posted TLPs, the fabric must always accept non-posted TLPs eventually,
+for example by giving them a reserved buffer at the receiver.
