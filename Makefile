@@ -9,7 +9,7 @@ SIGNOFF_OUT := build/signoff
 RTL := $(sort $(wildcard rtl/*.sv))
 SIM_MODELS := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v
 
-.PHONY: all lint bench mutants coverage xcheck model model-test cases ci early check-floorplan signoff clean
+.PHONY: all lint bench mutants coverage xcheck model model-test cases ci ci-function place-gp early check-gp signoff clean
 
 all: place
 
@@ -35,7 +35,8 @@ xcheck:
 	mkdir -p build/xcheck
 	iverilog -g2012 -o build/xcheck/xcheck.vvp -s ide_rx_xcheck_tb tb/ide_rx_xcheck_tb.sv $(RTL) $(SIM_MODELS)
 	vvp -n build/xcheck/xcheck.vvp | tee build/xcheck/xcheck.log
-	tail -n 1 build/xcheck/xcheck.log | grep -qx "XCHECK PASS"
+	grep -q "^XCHECK PASS" build/xcheck/xcheck.log
+	! grep -q "XCHECK FAIL" build/xcheck/xcheck.log
 
 # reference model
 model-test:
@@ -46,3 +47,21 @@ cases:
 
 clean:
 	rm -rf build/*
+
+# continuous integration: function checks, then the flow through global placement
+GP_ODB := build/flow/results/asap7/ide_rx/base/3_3_place_gp.odb
+
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci -j $(JOBS)
+
+place-gp: floorplan
+	$(IDE_RX_ORFS) $(GP_ODB)
+
+check-gp: place-gp
+	IDE_RX_ODB=$(GP_ODB) openroad -exit -no_splash -threads 1 scripts/check_supply.tcl
+	IDE_RX_ODB=$(GP_ODB) openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
+
+early: place-gp
+	signoff run $(CONFIG) --early $(GP_ODB) -j $(JOBS)
+
+ci: model-test xcheck ci-function check-gp early
