@@ -16,6 +16,7 @@ module ide_buffer (
   input  logic [1:0][8:0]   keystream_row,
   input  logic [1:0]        keystream_half,
   input  logic [1:0][127:0] keystream_block,
+  output logic [1:0][2:0]   keystream_free,
 
   input  logic              release_read_valid,
   input  logic [8:0]        release_read_row,
@@ -27,7 +28,10 @@ module ide_buffer (
   output logic [9:0]        write_pointer
 );
 
-  localparam int KEYSTREAM_DEPTH = 16;
+  // The dispatch reserves an entry for every block that can reach a FIFO before the block enters
+  // a pipeline, so the FIFOs only have to cover the issue path, the ring and the decrypt.
+  localparam int KEYSTREAM_DEPTH = 4;
+  localparam int KEYSTREAM_INDEX = $clog2(KEYSTREAM_DEPTH);
 
   // Row write pointer
   logic [9:0] write_count;
@@ -114,9 +118,9 @@ module ide_buffer (
   logic [127:0] keystream_store_block [2][KEYSTREAM_DEPTH];
   logic [8:0]   keystream_store_row [2][KEYSTREAM_DEPTH];
   logic         keystream_store_half [2][KEYSTREAM_DEPTH];
-  logic [3:0]   keystream_write_index [2];
-  logic [3:0]   keystream_read_index [2];
-  logic [4:0]   keystream_count [2];
+  logic [KEYSTREAM_INDEX-1:0] keystream_write_index [2];
+  logic [KEYSTREAM_INDEX-1:0] keystream_read_index [2];
+  logic [KEYSTREAM_INDEX:0]   keystream_count [2];
   logic [1:0]   keystream_pop;
   logic [8:0]   head_row [2];
   logic         head_half [2];
@@ -128,8 +132,8 @@ module ide_buffer (
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       head_block[port] = keystream_store_block[port][keystream_read_index[port]];
-      next_row[port] = keystream_store_row[port][keystream_read_index[port] + 4'd1];
-      next_half[port] = keystream_store_half[port][keystream_read_index[port] + 4'd1];
+      next_row[port] = keystream_store_row[port][keystream_read_index[port] + KEYSTREAM_INDEX'(1)];
+      next_half[port] = keystream_store_half[port][keystream_read_index[port] + KEYSTREAM_INDEX'(1)];
     end
   end
 
@@ -145,7 +149,7 @@ module ide_buffer (
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
-      if (keystream_valid[port] && (keystream_count[port] == 5'd0 || (keystream_count[port] == 5'd1 && keystream_pop[port]))) begin
+      if (keystream_valid[port] && (keystream_count[port] == '0 || (keystream_count[port] == (KEYSTREAM_INDEX+1)'(1) && keystream_pop[port]))) begin
         head_row[port] <= keystream_row[port];
         head_half[port] <= keystream_half[port];
       end else if (keystream_pop[port]) begin
@@ -156,13 +160,17 @@ module ide_buffer (
   end
 
   // FIFO pointers
-  logic [4:0] count_up [2];
-  logic [4:0] count_down [2];
+  // The free count is a register of its own, because it goes all the way to the dispatch.
+  logic [KEYSTREAM_INDEX:0] count_next [2];
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      count_up[port] = keystream_count[port] + 5'd1;
-      count_down[port] = keystream_count[port] - 5'd1;
+      count_next[port] = keystream_count[port];
+      if (keystream_valid[port] && !keystream_pop[port]) begin
+        count_next[port] = keystream_count[port] + (KEYSTREAM_INDEX+1)'(1);
+      end else if (!keystream_valid[port] && keystream_pop[port]) begin
+        count_next[port] = keystream_count[port] - (KEYSTREAM_INDEX+1)'(1);
+      end
     end
   end
 
@@ -172,20 +180,18 @@ module ide_buffer (
         keystream_write_index[port] <= '0;
         keystream_read_index[port] <= '0;
         keystream_count[port] <= '0;
+        keystream_free[port] <= 3'(KEYSTREAM_DEPTH);
       end
     end else begin
       for (int port = 0; port < 2; port++) begin
         if (keystream_valid[port]) begin
-          keystream_write_index[port] <= keystream_write_index[port] + 4'd1;
+          keystream_write_index[port] <= keystream_write_index[port] + KEYSTREAM_INDEX'(1);
         end
         if (keystream_pop[port]) begin
-          keystream_read_index[port] <= keystream_read_index[port] + 4'd1;
+          keystream_read_index[port] <= keystream_read_index[port] + KEYSTREAM_INDEX'(1);
         end
-        if (keystream_pop[port]) begin
-          keystream_count[port] <= keystream_valid[port] ? keystream_count[port] : count_down[port];
-        end else begin
-          keystream_count[port] <= keystream_valid[port] ? count_up[port] : keystream_count[port];
-        end
+        keystream_count[port] <= count_next[port];
+        keystream_free[port] <= 3'(KEYSTREAM_DEPTH) - 3'(count_next[port]);
       end
     end
   end
@@ -201,7 +207,7 @@ module ide_buffer (
       head_ready <= '0;
     end else begin
       for (int port = 0; port < 2; port++) begin
-        head_ready[port] <= keystream_count[port] != 5'd0 && !keystream_pop[port] && pending[head_row[port]][head_half[port]];
+        head_ready[port] <= keystream_count[port] != '0 && !keystream_pop[port] && pending[head_row[port]][head_half[port]];
       end
     end
   end
@@ -480,7 +486,8 @@ module ide_buffer (
       end
       for (int port = 0; port < 2; port++) begin
         if (keystream_valid[port]) begin
-          assert (keystream_count[port] != 5'(KEYSTREAM_DEPTH) || keystream_pop[port]);
+          assert (keystream_count[port] != (KEYSTREAM_INDEX+1)'(KEYSTREAM_DEPTH) || keystream_pop[port])
+            else $error("ide_buffer: keystream FIFO %0d overflow", port);
         end
       end
       if (release_read_valid && release_read_last) begin

@@ -139,6 +139,7 @@ module ide_dispatch #(
   output logic [8:0]   keystream_row [2],
   output logic [1:0]   keystream_half,
   output logic [127:0] keystream_block [2],
+  input  logic [1:0][2:0] keystream_free,
 
   // Release
   output logic         descriptor_valid,
@@ -1028,6 +1029,7 @@ module ide_dispatch #(
   // AES requests and results
   logic [5:0]  issue_slot_mask;
   logic [15:0] prefetch_tag;
+  logic [1:0]  keystream_done;
 
   assign prefetch_tag = {request_zero ? KIND_HASH : KIND_ENTRY, request_tag};
 
@@ -1042,12 +1044,14 @@ module ide_dispatch #(
     .prefetch_counter_low   (request_counter_low),
     .prefetch_block_counter (request_block_counter),
     .prefetch_tag           (prefetch_tag),
+    .prefetch_keystream     (!request_zero && request_tag[5]),
     .prefetch_ready         (request_ready),
     .urgent_valid           (urgent_count != 3'd0),
     .urgent_slot            (urgent_slot[0]),
     .urgent_counter_low     (urgent_low[0]),
     .urgent_block_counter   (urgent_counter[0]),
     .urgent_tag             (urgent_tag[0]),
+    .urgent_keystream       (urgent_tag[0][15:13] == KIND_KEYSTREAM),
     .urgent_ready           (urgent_ready),
     .group_valid            (group_block0_state == GROUP_PENDING),
     .group_slot             (group_block0_slot),
@@ -1071,6 +1075,9 @@ module ide_dispatch #(
     .aes_in_key             (aes_in_key),
     .aes_in_block           (aes_in_block),
     .aes_in_tag             (aes_in_tag),
+    .keystream_done         (keystream_done),
+    .keystream_sent         (keystream_valid),
+    .keystream_free         (keystream_free),
     .slot_mask              (issue_slot_mask)
   );
 
@@ -1088,6 +1095,16 @@ module ide_dispatch #(
       result_entry[pipe] = aes_out_tag[pipe][15:13] == KIND_ENTRY;
       result_tag[pipe] = aes_out_tag[pipe][12:0];
       result_block[pipe] = aes_out_block[pipe];
+    end
+  end
+
+  // Blocks that held a keystream reservation, whether they go on to the buffer or not
+  always_comb begin
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      logic [2:0] kind;
+      kind = aes_out_tag[pipe][15:13];
+      keystream_done[pipe] = aes_out_valid[pipe] && (kind == KIND_KEYSTREAM || kind == KIND_GROUP
+                                                     || (kind == KIND_ENTRY && aes_out_tag[pipe][5]));
     end
   end
 

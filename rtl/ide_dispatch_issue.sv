@@ -2,6 +2,8 @@
 // group member's block 0, and payload jobs. A request is chosen for a pipeline whose holding
 // register is free (and, for a lazy prefetch request, whose ring is empty), its counter block is
 // built over the next two cycles, and it waits in the holding register until the pipeline takes it.
+// A block that can end up in the buffer's keystream FIFO of its pipeline is only chosen while that
+// FIFO has an entry left over after the blocks already on their way to it.
 module ide_dispatch_issue (
   input  logic         clk,
   input  logic         rst_n,
@@ -14,6 +16,7 @@ module ide_dispatch_issue (
   input  logic [7:0]   prefetch_counter_low,
   input  logic [7:0]   prefetch_block_counter,
   input  logic [15:0]  prefetch_tag,
+  input  logic         prefetch_keystream,
   output logic         prefetch_ready,
 
   input  logic         urgent_valid,
@@ -21,6 +24,7 @@ module ide_dispatch_issue (
   input  logic [7:0]   urgent_counter_low,
   input  logic [7:0]   urgent_block_counter,
   input  logic [15:0]  urgent_tag,
+  input  logic         urgent_keystream,
   output logic         urgent_ready,
 
   input  logic         group_valid,
@@ -49,16 +53,27 @@ module ide_dispatch_issue (
   output logic [127:0] aes_in_block [2],
   output logic [15:0]  aes_in_tag [2],
 
+  input  logic [1:0]   keystream_done,
+  input  logic [1:0]   keystream_sent,
+  input  logic [1:0][2:0] keystream_free,
+
   output logic [5:0]   slot_mask
 );
 
-  // Free holding registers
+  // Free holding registers, and pipelines with a keystream entry to spare
   logic [1:0] reserved;
   logic [1:0] available;
+  logic [1:0] space;
+  logic [1:0] spare;
   logic       free_pipe;
+  logic       spare_pipe;
 
   assign available = ~reserved;
+  assign spare = available & space;
   assign free_pipe = (available == 2'b11) ? (job_queued[1] < job_queued[0]) : available[1];
+  assign spare_pipe = (spare == 2'b11) ? (job_queued[1] < job_queued[0]) : spare[1];
+
+  wire urgent_pipe_found = urgent_keystream ? spare != 2'b00 : available != 2'b00;
 
   // Choice
   logic        choose_valid;
@@ -68,6 +83,7 @@ module ide_dispatch_issue (
   logic [7:0]  choose_low;
   logic [7:0]  choose_counter;
   logic [15:0] choose_tag;
+  logic        choose_keystream;
 
   always_comb begin
     prefetch_ready = 1'b0;
@@ -81,26 +97,32 @@ module ide_dispatch_issue (
     choose_low = prefetch_counter_low;
     choose_counter = prefetch_block_counter;
     choose_tag = prefetch_tag;
-    if (available[prefetch_pipe] && prefetch_valid && !(prefetch_lazy && aes_busy[prefetch_pipe])) begin
+    choose_keystream = 1'b1;
+    if (available[prefetch_pipe] && prefetch_valid && !(prefetch_lazy && aes_busy[prefetch_pipe])
+        && (space[prefetch_pipe] || !prefetch_keystream)) begin
       prefetch_ready = 1'b1;
       choose_valid = 1'b1;
       choose_pipe = prefetch_pipe;
       choose_zero = prefetch_zero;
-    end else if (available != 2'b00 && urgent_valid) begin
+      choose_keystream = prefetch_keystream;
+    end else if (urgent_pipe_found && urgent_valid) begin
       urgent_ready = 1'b1;
       choose_valid = 1'b1;
+      choose_pipe = urgent_keystream ? spare_pipe : free_pipe;
       choose_slot = urgent_slot;
       choose_low = urgent_counter_low;
       choose_counter = urgent_block_counter;
       choose_tag = urgent_tag;
-    end else if (available != 2'b00 && group_valid) begin
+      choose_keystream = urgent_keystream;
+    end else if (spare != 2'b00 && group_valid) begin
       group_ready = 1'b1;
       choose_valid = 1'b1;
+      choose_pipe = spare_pipe;
       choose_slot = group_slot;
       choose_low = group_counter_low;
       choose_counter = group_block_counter;
       choose_tag = group_tag;
-    end else if (available[0] && job_valid[0]) begin
+    end else if (spare[0] && job_valid[0]) begin
       job_ready[0] = 1'b1;
       choose_valid = 1'b1;
       choose_pipe = 1'b0;
@@ -108,7 +130,7 @@ module ide_dispatch_issue (
       choose_low = job_counter_low[0];
       choose_counter = job_block_counter[0];
       choose_tag = job_tag[0];
-    end else if (available[1] && job_valid[1]) begin
+    end else if (spare[1] && job_valid[1]) begin
       job_ready[1] = 1'b1;
       choose_valid = 1'b1;
       choose_pipe = 1'b1;
@@ -285,6 +307,47 @@ module ide_dispatch_issue (
   end
 
   assign aes_in_valid = accepted;
+
+  // Keystream reservations
+  // A reservation counts from the choice until the block leaves the ring. The buffer's free count
+  // covers what it has taken, and the block in the dispatch output register is counted on its
+  // own. The space flag is registered and ignores the pops and releases of the cycle, so it may
+  // refuse a cycle early but never lets a FIFO overflow.
+  logic [2:0] outstanding [2];
+
+  for (genvar pipe = 0; pipe < 2; pipe++) begin : g_space
+    wire reserve = choose_valid && choose_pipe == 1'(pipe) && choose_keystream;
+
+    // Both outcomes are prepared, so the late choice only drives the final multiplexers.
+    logic [2:0] remaining;
+    logic [2:0] committed;
+    logic       room_now;
+    logic       room_after;
+
+    assign remaining = outstanding[pipe] - 3'(keystream_done[pipe]);
+    assign committed = outstanding[pipe] + 3'(keystream_sent[pipe]);
+    assign room_now = committed < keystream_free[pipe];
+    assign room_after = committed + 3'd1 < keystream_free[pipe];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        outstanding[pipe] <= 3'd0;
+        space[pipe] <= 1'b0;
+      end else begin
+        outstanding[pipe] <= reserve ? remaining + 3'd1 : remaining;
+        space[pipe] <= reserve ? room_after : room_now;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(keystream_done[pipe] && outstanding[pipe] == 3'd0))
+          else $error("ide_dispatch_issue: keystream block %0d without a reservation", pipe);
+        assert (!(reserve && !space[pipe]))
+          else $error("ide_dispatch_issue: keystream reservation %0d without space", pipe);
+      end
+    end
+  end
   assign aes_in_key = key_slot_key[holding_slot[key_pipe]];
 
   // Slots with requests on the way

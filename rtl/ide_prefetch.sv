@@ -1,8 +1,8 @@
-// Each key slot keeps its hash key H = E(K, 0), three entries with the first 12 bytes of the tag
-// mask E(K, J0) for its next three invocation counters, and two with the block 0 keystream
-// E(K, J0 + 1) for the next two. A TLP takes the entries of its counter, and a part still being
-// computed is claimed, so that its AES result goes on to the TLP's verdict context or buffer row.
-// H is kept valid for every slot, ready or not, and recomputed after every write to the slot.
+// Each key slot keeps its hash key H = E(K, 0) and three entries for its next three invocation
+// counters, each with the first 12 bytes of the tag mask E(K, J0) and the block 0 keystream
+// E(K, J0 + 1). A TLP takes the entries of its counter, and a part still being computed is
+// claimed, so that its AES result goes on to the TLP's verdict context or buffer row. H is kept
+// valid for every slot, ready or not, and recomputed after every write to the slot.
 module ide_prefetch (
   input  logic         clk,
   input  logic         rst_n,
@@ -55,7 +55,7 @@ module ide_prefetch (
   localparam logic [1:0] INFLIGHT = 2'd1;
   localparam logic [1:0] FILLED   = 2'd2;
 
-  // Mask entry m of slot s has index 3s+m, and block 0 entry e has index 2s+e.
+  // Entry m of slot s has index 3s+m, for the mask and for block 0.
   logic [1:0]   mask_state [18];
   logic [95:0]  mask [18];
   logic [17:0]  mask_claimed;
@@ -63,11 +63,12 @@ module ide_prefetch (
   logic [2:0]   mask_claim_context [18];
   logic [1:0]   mask_head [6];
 
-  logic [1:0]   block0_state [12];
-  logic [127:0] block0 [12];
-  logic [11:0]  block0_claimed;
-  logic [7:0]   block0_claim_low [12];
-  logic [8:0]   block0_claim_row [12];
+  logic [1:0]   block0_state [18];
+  logic [127:0] block0 [18];
+  logic [17:0]  block0_claimed;
+  logic [7:0]   block0_claim_low [18];
+  logic [8:0]   block0_claim_row [18];
+  logic [5:0]   block0_wanted;
 
   logic [1:0]   hash_state [6];
   logic [3:0]   seen_generation [6];
@@ -83,34 +84,29 @@ module ide_prefetch (
           slot_pending[slot] = 1'b1;
         end
       end
-      for (int block_entry = 0; block_entry < 2; block_entry++) begin
-        if (block0_claimed[2*slot+block_entry] || block0_state[2*slot+block_entry] == INFLIGHT) begin
+      for (int block_entry = 0; block_entry < 3; block_entry++) begin
+        if (block0_claimed[3*slot+block_entry] || block0_state[3*slot+block_entry] == INFLIGHT) begin
           slot_pending[slot] = 1'b1;
         end
       end
     end
   end
 
-  // Counters of unclaimed entries: mask entries follow the slot's head, block 0 entries the
-  // counter's last bit
-  function automatic logic [7:0] mask_target(input logic [7:0] current, input logic [1:0] head, input logic [1:0] entry);
+  // Counter of an unclaimed entry, counted on from the slot's head
+  function automatic logic [7:0] entry_target(input logic [7:0] current, input logic [1:0] head, input logic [1:0] entry);
     logic [1:0] distance;
     distance = entry >= head ? entry - head : entry + 2'd3 - head;
     return current + 8'(distance);
   endfunction
 
-  function automatic logic [7:0] block0_target(input logic [7:0] current, input logic entry);
-    return current + ((current[0] != entry) ? 8'd1 : 8'd0);
-  endfunction
-
   // Take
   logic [4:0]  take_mask_index;
-  logic [3:0]  take_block0_index;
+  logic [4:0]  take_block0_index;
   logic [17:0] mask_claim_new;
-  logic [11:0] block0_claim_new;
+  logic [17:0] block0_claim_new;
 
   assign take_mask_index = 5'(3 * take_slot) + 5'(mask_head[take_slot]);
-  assign take_block0_index = {take_slot, take_counter_low[0]};
+  assign take_block0_index = take_mask_index;
   assign take_mask_refused = take_valid && mask_claimed[take_mask_index];
   assign take_block0_refused = take_valid && take_need_block0 && block0_claimed[take_block0_index];
   assign take_mask_valid = take_valid && !mask_claimed[take_mask_index] && mask_state[take_mask_index] == FILLED;
@@ -124,8 +120,8 @@ module ide_prefetch (
       mask_claim_new[index] = take_valid && take_mask_index == 5'(index) && !mask_claimed[index]
                               && mask_state[index] != FILLED;
     end
-    for (int index = 0; index < 12; index++) begin
-      block0_claim_new[index] = take_valid && take_need_block0 && take_block0_index == 4'(index)
+    for (int index = 0; index < 18; index++) begin
+      block0_claim_new[index] = take_valid && take_need_block0 && take_block0_index == 5'(index)
                                 && !block0_claimed[index] && block0_state[index] != FILLED;
     end
   end
@@ -134,9 +130,9 @@ module ide_prefetch (
   logic [17:0] mask_effective;
   logic [7:0]  mask_effective_low [18];
   logic [2:0]  mask_effective_context [18];
-  logic [11:0] block0_effective;
-  logic [7:0]  block0_effective_low [12];
-  logic [8:0]  block0_effective_row [12];
+  logic [17:0] block0_effective;
+  logic [7:0]  block0_effective_low [18];
+  logic [8:0]  block0_effective_row [18];
 
   always_comb begin
     for (int index = 0; index < 18; index++) begin
@@ -144,7 +140,7 @@ module ide_prefetch (
       mask_effective_low[index] = mask_claim_new[index] ? take_counter_low : mask_claim_low[index];
       mask_effective_context[index] = mask_claim_new[index] ? take_context : mask_claim_context[index];
     end
-    for (int index = 0; index < 12; index++) begin
+    for (int index = 0; index < 18; index++) begin
       block0_effective[index] = block0_claimed[index] || block0_claim_new[index];
       block0_effective_low[index] = block0_claim_new[index] ? take_counter_low : block0_claim_low[index];
       block0_effective_row[index] = block0_claim_new[index] ? take_row : block0_claim_row[index];
@@ -158,7 +154,7 @@ module ide_prefetch (
   logic [2:0]  result_low [2];
   logic [3:0]  result_generation [2];
   logic [4:0]  result_mask_index [2];
-  logic [3:0]  result_block0_index [2];
+  logic [4:0]  result_block0_index [2];
   logic [1:0]  result_hash;
   logic [1:0]  result_forward;
   logic [1:0]  result_store;
@@ -174,25 +170,28 @@ module ide_prefetch (
       result_low[pipe] = result_tag[pipe][8:6];
       result_generation[pipe] = result_tag[pipe][12:9];
       result_mask_index[pipe] = 5'(3 * result_slot[pipe]) + 5'(result_number[pipe]);
-      result_block0_index[pipe] = {result_slot[pipe], result_number[pipe][0]};
+      result_block0_index[pipe] = result_mask_index[pipe];
       current = result_generation[pipe] == key_slot_generation[result_slot[pipe]];
 
       result_hash[pipe] = result_valid[pipe] && !result_entry[pipe];
       hash_store[pipe] = result_hash[pipe] && result_slot[pipe] < 3'd6 && hash_state[result_slot[pipe]] == INFLIGHT && current;
 
+      target = 3'(entry_target(key_slot_invocation_low[result_slot[pipe]], mask_head[result_slot[pipe]],
+                               result_number[pipe]));
       if (!result_part[pipe]) begin
-        target = 3'(mask_target(key_slot_invocation_low[result_slot[pipe]], mask_head[result_slot[pipe]],
-                                result_number[pipe]));
         result_forward[pipe] = result_valid[pipe] && result_entry[pipe] && mask_effective[result_mask_index[pipe]]
                                && result_low[pipe] == mask_effective_low[result_mask_index[pipe]][2:0];
         result_store[pipe] = result_valid[pipe] && result_entry[pipe] && !mask_effective[result_mask_index[pipe]]
                              && mask_state[result_mask_index[pipe]] == INFLIGHT && current && result_low[pipe] == target;
       end else begin
-        target = 3'(block0_target(key_slot_invocation_low[result_slot[pipe]], result_number[pipe][0]));
         result_forward[pipe] = result_valid[pipe] && result_entry[pipe] && block0_effective[result_block0_index[pipe]]
                                && result_low[pipe] == block0_effective_low[result_block0_index[pipe]][2:0];
+        // A TLP without payload passes its counter without a claim. When it is taken in the cycle in
+        // which that counter's block 0 returns, the block is dropped, because the entry already
+        // stands for a later counter and would hand it to the wrong TLP.
         result_store[pipe] = result_valid[pipe] && result_entry[pipe] && !block0_effective[result_block0_index[pipe]]
-                             && block0_state[result_block0_index[pipe]] == INFLIGHT && current && result_low[pipe] == target;
+                             && block0_state[result_block0_index[pipe]] == INFLIGHT && current && result_low[pipe] == target
+                             && !(take_valid && take_block0_index == result_block0_index[pipe]);
       end
 
       forward_mask_valid[pipe] = result_forward[pipe] && !result_part[pipe];
@@ -203,8 +202,11 @@ module ide_prefetch (
   end
 
   // Requests go in the order H, claimed masks, mask refills, claimed block 0, block 0 refills. A
-  // block 0 refill is lazy: it waits for an idle pipeline and gives way to anything else, because
-  // requests need no block 0 and would otherwise halve the mask refill rate.
+  // block 0 refill is lazy when the slot's last TLP had no payload: it waits for an idle pipeline
+  // and gives way to anything else, because a burst of requests needs no block 0 and would
+  // otherwise halve the mask refill rate. After a TLP with payload the refill is queued like a
+  // mask, because the next one-beat write on the slot may follow within 8 cycles and the
+  // pipelines are never idle then.
   logic        candidate_valid;
   logic        candidate_zero;
   logic        candidate_lazy;
@@ -221,22 +223,25 @@ module ide_prefetch (
     candidate_number = 2'd0;
     candidate_part = 1'b0;
     candidate_low = 8'd0;
-    for (int index = 11; index >= 0; index--) begin
-      if (!block0_claimed[index] && key_slot_ready[index/2] && block0_state[index] == EMPTY) begin
-        candidate_valid = 1'b1;
-        candidate_lazy = 1'b1;
-        candidate_slot = 3'(index / 2);
-        candidate_number = 2'(index % 2);
-        candidate_part = 1'b1;
-        candidate_low = block0_target(key_slot_invocation_low[index/2], 1'(index % 2));
+    for (int lazy = 1; lazy >= 0; lazy--) begin
+      for (int index = 17; index >= 0; index--) begin
+        if (!block0_claimed[index] && key_slot_ready[index/3] && block0_state[index] == EMPTY
+            && block0_wanted[index/3] != 1'(lazy)) begin
+          candidate_valid = 1'b1;
+          candidate_lazy = 1'(lazy);
+          candidate_slot = 3'(index / 3);
+          candidate_number = 2'(index % 3);
+          candidate_part = 1'b1;
+          candidate_low = entry_target(key_slot_invocation_low[index/3], mask_head[index/3], 2'(index % 3));
+        end
       end
     end
-    for (int index = 11; index >= 0; index--) begin
+    for (int index = 17; index >= 0; index--) begin
       if (block0_claimed[index] && block0_state[index] == EMPTY) begin
         candidate_valid = 1'b1;
         candidate_lazy = 1'b0;
-        candidate_slot = 3'(index / 2);
-        candidate_number = 2'(index % 2);
+        candidate_slot = 3'(index / 3);
+        candidate_number = 2'(index % 3);
         candidate_part = 1'b1;
         candidate_low = block0_claim_low[index];
       end
@@ -248,7 +253,7 @@ module ide_prefetch (
         candidate_slot = 3'(index / 3);
         candidate_number = 2'(index % 3);
         candidate_part = 1'b0;
-        candidate_low = mask_target(key_slot_invocation_low[index/3], mask_head[index/3], 2'(index % 3));
+        candidate_low = entry_target(key_slot_invocation_low[index/3], mask_head[index/3], 2'(index % 3));
       end
     end
     for (int index = 17; index >= 0; index--) begin
@@ -305,10 +310,10 @@ module ide_prefetch (
     end
   end
 
-  // Each stored block has one source: H comes from the pipeline of its key set, mask entry m of
-  // slot s from pipeline s+m (mod 2), block 0 entry e from pipeline e.
-  assign request_pipe = request_zero ? request_slot[0]
-                                     : (request_part ? request_number[0] : request_slot[0] ^ request_number[0]);
+  // Each stored block has one source: H comes from the pipeline of its key set, mask m of slot s
+  // from pipeline s+m (mod 2), and block 0 m from the other one. A TLP with payload then puts one
+  // refill on each pipeline, which a burst of one-beat writes on one slot needs.
+  assign request_pipe = request_zero ? request_slot[0] : request_slot[0] ^ request_number[0] ^ request_part;
   assign request_block_counter = request_part ? 8'd2 : 8'd1;
   assign request_tag = {request_generation, request_counter_low[2:0], request_part, request_number, request_slot};
 
@@ -325,6 +330,7 @@ module ide_prefetch (
         hash_state[slot] <= EMPTY;
         seen_generation[slot] <= 4'd0;
         mask_head[slot] <= 2'd0;
+        block0_wanted[slot] <= 1'b0;
       end else begin
         seen_generation[slot] <= key_slot_generation[slot];
         if (generation_change[slot]) begin
@@ -338,6 +344,11 @@ module ide_prefetch (
           mask_head[slot] <= 2'd0;
         end else if (take_valid && take_slot == 3'(slot)) begin
           mask_head[slot] <= mask_head[slot] == 2'd2 ? 2'd0 : mask_head[slot] + 2'd1;
+        end
+        if (generation_change[slot]) begin
+          block0_wanted[slot] <= 1'b0;
+        end else if (take_valid && take_slot == 3'(slot)) begin
+          block0_wanted[slot] <= take_need_block0;
         end
       end
     end
@@ -433,9 +444,10 @@ module ide_prefetch (
   end
 
   // Block 0 entries
-  for (genvar index = 0; index < 12; index++) begin : g_block0
-    localparam int SLOT = index / 2;
-    localparam int PIPE = index % 2;
+  for (genvar index = 0; index < 18; index++) begin : g_block0
+    localparam int SLOT = index / 3;
+    localparam int NUMBER = index % 3;
+    localparam int PIPE = (SLOT + NUMBER + 1) % 2;
 
     logic [1:0] hit;
     logic       forward;
@@ -445,11 +457,12 @@ module ide_prefetch (
     always_comb begin
       for (int pipe = 0; pipe < 2; pipe++) begin
         hit[pipe] = result_valid[pipe] && result_entry[pipe] && result_part[pipe]
-                    && result_block0_index[pipe] == 4'(index);
+                    && result_block0_index[pipe] == 5'(index);
       end
       forward = |(hit & result_forward);
       store = hit[PIPE] && result_store[PIPE];
-      requested = request_taken && !request_zero && request_part && {request_slot, request_number[0]} == 4'(index);
+      requested = request_taken && !request_zero && request_part && request_slot == 3'(SLOT)
+                  && request_number == 2'(NUMBER);
     end
 
     always_ff @(posedge clk) begin
@@ -463,7 +476,7 @@ module ide_prefetch (
         end else if (store) begin
           block0_state[index] <= FILLED;
         end else if ((|hit && block0_state[index] == INFLIGHT)
-                     || (take_valid && take_block0_index == 4'(index) && !block0_claimed[index]
+                     || (take_valid && take_block0_index == 5'(index) && !block0_claimed[index]
                          && block0_state[index] == FILLED)) begin
           block0_state[index] <= EMPTY;
         end else if (requested) begin

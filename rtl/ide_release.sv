@@ -334,9 +334,24 @@ module ide_release (
 
   assign shown = slot_first ^ taken;
   assign fab_valid = taken ? slot_count == 2'd2 : slot_count != 2'd0;
-  assign fab_data = slot_data[shown];
   assign fab_sop = slot_sop[shown];
   assign fab_eop = slot_eop[shown];
+
+  // One copy of the select for each 32 bits of fab_data, because a single
+  // select buffered out to 256 muxes used half of the output budget.
+  logic [7:0] shown_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shown_copy <= '0;
+    end else begin
+      shown_copy <= {8{shown ^ (fab_valid && fab_ready)}};
+    end
+  end
+
+  for (genvar part = 0; part < 8; part++) begin : g_fabric_data
+    assign fab_data[32*part+31:32*part] = slot_data[shown_copy[part]][32*part+31:32*part];
+  end
 
   assign slots_after_pop = slot_count - 2'(taken);
   assign read_space = slots_after_pop + 2'(read_returning) < 2'd2;

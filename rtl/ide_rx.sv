@@ -298,6 +298,7 @@ module ide_rx (
   logic [8:0]   keystream_row [2];
   logic [1:0]   keystream_half;
   logic [127:0] keystream_block [2];
+  logic [1:0][2:0] keystream_free;
 
   logic         descriptor_valid;
   logic [8:0]   descriptor_first_row;
@@ -425,6 +426,7 @@ module ide_rx (
     .keystream_row              (keystream_row),
     .keystream_half             (keystream_half),
     .keystream_block            (keystream_block),
+    .keystream_free             (keystream_free),
     .descriptor_valid           (descriptor_valid),
     .descriptor_first_row       (descriptor_first_row),
     .descriptor_row_count       (descriptor_row_count),
@@ -641,6 +643,7 @@ module ide_rx (
     .keystream_row      (buffer_keystream_row),
     .keystream_half     (keystream_half),
     .keystream_block    (buffer_keystream_block),
+    .keystream_free     (keystream_free),
     .release_read_valid (release_read_valid),
     .release_read_row   (release_read_row),
     .release_read_data  (release_read_data),

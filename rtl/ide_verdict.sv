@@ -59,12 +59,27 @@ module ide_verdict #(
   assign context_free = ~used;
 
   // Hash arrival
-  logic [2:0] hash_context;
-  logic       hash_fast;
-  logic       hash_store;
+  // The arrays have three and six entries under two- and three-bit indexes. They are read
+  // through explicit selects with a zero default, so that simulation and synthesis agree on an
+  // index out of range, which the checks below rule out anyway.
+  logic [2:0]          hash_context;
+  logic [CONTEXTS-1:0] hash_select;
+  logic                hash_fast;
+  logic                hash_store;
 
-  assign hash_context = accumulator_context[hash_accumulator];
-  assign hash_fast = hash_valid && !force_valid && have_mask[hash_context] && have_mac[hash_context];
+  always_comb begin
+    hash_context = 3'd0;
+    for (int index = 0; index < 3; index++) begin
+      if (hash_accumulator == 2'(index)) begin
+        hash_context = accumulator_context[index];
+      end
+    end
+    for (int index = 0; index < CONTEXTS; index++) begin
+      hash_select[index] = hash_context == 3'(index);
+    end
+  end
+
+  assign hash_fast = hash_valid && !force_valid && |(hash_select & have_mask & have_mac);
   assign hash_store = hash_valid && !hash_fast;
 
   // Write port, by priority
@@ -189,6 +204,9 @@ module ide_verdict #(
   logic                scan_valid;
   logic [2:0]          scan_index;
   logic [2:0]          compare_index;
+  logic [95:0]         compare_partial;
+  logic [5:0]          compare_descriptor;
+  logic                compare_group;
   logic [95:0]         compare_value;
   logic                compare_zero;
 
@@ -205,7 +223,21 @@ module ide_verdict #(
   end
 
   assign compare_index = hash_fast ? hash_context : scan_index;
-  assign compare_value = partial[compare_index] ^ (hash_fast ? hash_value : 96'd0);
+
+  always_comb begin
+    compare_partial = '0;
+    compare_descriptor = '0;
+    compare_group = 1'b0;
+    for (int index = 0; index < CONTEXTS; index++) begin
+      if (compare_index == 3'(index)) begin
+        compare_partial = partial[index];
+        compare_descriptor = descriptor[index];
+        compare_group = group[index];
+      end
+    end
+  end
+
+  assign compare_value = compare_partial ^ (hash_fast ? hash_value : 96'd0);
   assign compare_zero = compare_value == 96'd0;
 
   logic emit_force;
@@ -232,9 +264,9 @@ module ide_verdict #(
       verdict_pass <= 1'b0;
       verdict_group <= 1'b1;
     end else begin
-      verdict_descriptor <= descriptor[compare_index];
+      verdict_descriptor <= compare_descriptor;
       verdict_pass <= compare_zero && !failed;
-      verdict_group <= group[compare_index];
+      verdict_group <= compare_group;
     end
   end
 
@@ -283,9 +315,13 @@ module ide_verdict #(
         else $error("ide_verdict: update hold overrun");
       assert (!(late_valid[0] && late_count[0] == 2'd2 && !late_pop[0]) && !(late_valid[1] && late_count[1] == 2'd2 && !late_pop[1]))
         else $error("ide_verdict: late mask queue overrun");
-      assert (!(hash_valid && (!used[hash_context] || abandoned[hash_context])))
+      assert (!(hash_valid && hash_accumulator == 2'd3))
+        else $error("ide_verdict: hash from accumulator 3");
+      assert (!(hash_valid && !(|(hash_select & used & ~abandoned))))
         else $error("ide_verdict: hash for a context that is not waiting for it");
-      assert (!(context_open_valid && used[context_open_index]))
+      assert (!((emit_fast || emit_scan) && compare_index >= 3'(CONTEXTS)))
+        else $error("ide_verdict: compare of context %0d", compare_index);
+      assert (!(context_open_valid && (context_open_index >= 3'(CONTEXTS) || used[context_open_index])))
         else $error("ide_verdict: context opened twice");
     end
   end
