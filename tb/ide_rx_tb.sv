@@ -1584,6 +1584,21 @@ module ide_rx_tb;
       latency_single(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 4), 1'b0), random_range(0, 7));
     end
 
+    // longer groups of short members, closed by a member of several blocks
+    for (int g = 0; g < 6; g++) begin
+      for (int m = 0; m <= g; m++) begin
+        t = group_member(random_range(1, 12), random_word() % 2 == 1);
+        if (m == 0) begin
+          t.measure_latency = 1'b1;
+          t.start_dw = random_range(0, 7);
+        end
+        send(t);
+      end
+      send(partner.new_tlp(KIND_MEM_WRITE, random_range(9, 64), random_word() % 2 == 1));
+      wait_drained();
+      core_cycles(30);
+    end
+
     // reads at the highest rate on one sub-stream, then one-beat writes and completions
     for (int i = 0; i < 24; i++) begin
       t = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
@@ -1942,6 +1957,25 @@ module ide_rx_tb;
       wait_drained();
     end
 
+    // MAC failure at each place in a burst of short TLPs, so that the bad
+    // TLP holds a different verdict context each time
+    for (int position = 0; position < 8; position++) begin
+      ide_tlp t;
+      for (int i = 0; i < 8; i++) begin
+        case (i % 3)
+          0: t = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+          1: t = partner.new_tlp(KIND_COMPLETION_DATA, 1, 1'b0);
+          default: t = partner.new_tlp(KIND_CONFIG_WRITE, 1, 1'b0);
+        endcase
+        if (i == position)
+          t.breakage = BREAK_MAC;
+        send(t);
+      end
+      confirm_failure("MAC failure in a burst of short TLPs");
+      recover();
+      status_check("after a MAC failure in a burst");
+    end
+
     repeat (10)
       send(partner.random_tlp(64));
     wait_drained();
@@ -2021,6 +2055,19 @@ module ide_rx_tb;
     repeat (2)
       send(partner.new_tlp(KIND_CONFIG_WRITE, 1, 1'b0));
     wait_drained();
+
+    // invocation counter carries, slot 2
+    set_invocation(2, {32'h5a5a_5bff, 32'hfff7_ffff});
+    mark_ready(6'h04);
+    send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    wait_drained();
+    check_invocation(2, "increment below a long carry");
+    set_invocation(2, {32'h0000_01ff, 32'hffff_ffff});
+    mark_ready(6'h04);
+    send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    send(partner.new_tlp(KIND_CONFIG_WRITE, 1, 1'b0));
+    wait_drained();
+    check_invocation(2, "carry into bit 41");
 
     // switches back and forth with traffic flowing
     for (int i = 0; i < 10; i++) begin
@@ -2198,8 +2245,17 @@ module ide_rx_tb;
     repeat (8)
       send(partner.random_tlp(64));
     wait_drained();
-    link_pause_percent = 0;
+
+    // aggregated groups of long members with the link pausing
+    reg_write_register(ADDR_CONTROL, 32'h1);
     fab_mode = FAB_ALWAYS;
+    for (int g = 0; g < 6; g++) begin
+      send_group(random_range(2, 8), 64, 30);
+      if (g % 2 == 1)
+        wait_drained();
+    end
+    wait_drained();
+    link_pause_percent = 0;
     status_check("after the pauses");
   endtask
 
@@ -2474,6 +2530,39 @@ module ide_rx_tb;
       if (!read_id && value !== new_value && value !== 32'h0)
         report_error($sformatf("IV_FIXED[1] reads %h with a core reset %0d cycles into the read, expected %h or 0",
                                value, offset, new_value));
+    end
+
+    // Reset the core while the first rows of a long TLP may still wait for
+    // keystream. The short TLP ahead of it moves those rows, and after the
+    // reset they are reused by the middle of a long TLP.
+    for (int round = 0; round < 12; round++) begin
+      ide_tlp long_tlp;
+      setup_engine(1'b0, 1'b1, 6'h15);
+      fab_mode = FAB_NEVER;
+      send(partner.new_tlp(KIND_MEM_WRITE, 8 + 8 * (round % 4), 1'b1));
+      long_tlp = partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1);
+      send(long_tlp);
+      waited = 0;
+      while (link_current != long_tlp) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 5000) begin
+          report_error("the long TLP does not start on the link");
+          break;
+        end
+      end
+      core_cycles(4 + 10 * (round / 4));
+      core_reset_pulse(16);
+      fab_mode = FAB_ALWAYS;
+      setup_engine(1'b0, 1'b1, 6'h15);
+      link_spacing_max = 24;
+      repeat (3)
+        send(partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1));
+      send(partner.new_tlp(KIND_COMPLETION_DATA, 32, 1'b0));
+      wait_drained();
+      status_check("traffic after a reset with rows pending");
+      link_spacing_max = 8;
+      core_reset_pulse(16);
     end
 
     // traffic after all that
