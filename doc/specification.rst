@@ -54,7 +54,11 @@ a half row, the buffer reads the row back, XORs that half and writes the
 plaintext in place. The ciphertext therefore waits in the SRAMs, whose space
 the credits cover, and never in flip-flops. A decrypt starts only once its row
 has been written, because the keystream can be ready before the ciphertext
-when the link pauses inside a TLP.
+when the link pauses inside a TLP. The keystream waits in a queue of four
+entries per pipeline, and a block enters a pipeline only with an entry
+reserved for its result, so the queue can't overflow when the link pauses.
+Two decrypts of one row are never in flight together, because each writes the
+whole row back.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +108,11 @@ ring in each pipeline. A block goes round the ring seven times for its 14
 rounds with two blocks in flight, so a pipeline gives one block every seven
 cycles and the engine two blocks every seven cycles.
 
+The S-box is computed in the composite field GF((2^4)^2), with the affine map
+folded into its output forms. A 256-entry table mapped to about 570 cells and
+there are 80 S-boxes in the two pipelines, so the table form cost about
+24,000 cells more for about 110 ps of speed that the round did not need.
+
 The S-box is the timing and routing risk. If placed timing at the slow corner
 misses by more than 5%, we split the round after SubBytes and keep four blocks
 in flight. That keeps the rate, doubles the latency and costs about 1,600 more
@@ -116,14 +125,15 @@ A one-beat TLP (prefix, 3 DW header, up to 4 bytes of payload and the MAC)
 needs its tag mask and its first payload block within a few cycles of arrival,
 and AES takes 14 cycles or more. Because the invocation counter only counts
 up, the IV of each key slot's next invocation is known in advance. For each of
-the six key slots (three sub-streams and two key sets) the prefetch holds tag
-masks for the next three IVs and payload block 0 keystream for the next two.
-A TLP takes its entry, and the refill goes, ahead of payload blocks, to the
-pipeline with fewer blocks queued. The plan had two entries of both kinds,
-but back-to-back 7 DW reads on one key slot then left a refill 14 cycles
-against 15 cycles of AES, and the bench measured a release latency of 28
-cycles. The third mask entry covers that gap. A block 0 refill that no TLP has
-claimed yet enters a pipeline only when it is idle. A TLP that finds its entry not yet
+the six key slots (three sub-streams and two key sets) the prefetch holds three
+entries, for the next three IVs, each with a tag mask and payload block 0
+keystream. A TLP takes its entry, and the refills go ahead of payload blocks,
+the mask to one pipeline and block 0 to the other, so every TLP puts exactly
+one refill on each pipeline. The plan had two entries, but back-to-back
+one-beat TLPs on one key slot then left a refill 16 cycles against about 21
+cycles of queueing and AES, and the bench measured release latencies of 28
+and 36 cycles. A block 0 refill after a TLP without payload enters a pipeline
+only when it is idle, which protects bursts of 7 DW reads. A TLP that finds its entry not yet
 filled asks AES for the two blocks itself, with the same priority, so it is
 delayed and never failed.
 
@@ -298,17 +308,24 @@ Size and area
      - about 14,000
      - about 50,000
 
-The plan's estimate of about 65,000 cells is above the 50,000 placed cells of
-the specification's estimate. The first synthesis counts them and sets
-``ROUND_UNITS`` (2 or 3) to come nearest. If two units are still well above,
-the planned size is corrected here and no function is cut. The measured count
-is recorded in the runs table.
+The plan's estimate of about 65,000 cells was already above the 50,000 placed
+cells of the specification's estimate, and the first synthesis counted
+204,293 cells. Two round units per pipeline is the least that keeps the line
+rate, so ``ROUND_UNITS`` stays at 2. After the composite-field S-box and the
+four-entry keystream queues, synthesis gives 170,916 cells (152,927 without
+buffers and ties), 21,164 flip-flops and 21,264 um2 of cells besides the
+SRAMs. The corrected planned size is therefore about 170,000 cells. The
+difference from the plan lies mostly in storage that the plan counted as
+flip-flops alone: every ASAP7 flip-flop with an enable or a synchronous reset
+needs one or two more cells, and the prefetch entries (three per key slot),
+the key store and the descriptor queue hold about 9,000 bits. No function was
+cut to reach a size.
 
-At 0.36 um2 for a scan flip-flop and 0.1 um2 for other cells, plus 10% for the
-clock tree and repair, the cells take about 11,000 um2 and the SRAMs 5,620 um2
-(16.72 x 42 um each). At 48% utilisation, counted as cells and macros over the
-core, the core is about 35,000 um2, or about 237 x 148 um at 1.6:1. The outline
-is fixed from the first synthesis. The die width is a multiple of 0.192 um, so
+With scan flip-flops counted at their SDFH size the cells take about
+22,900 um2 and the SRAMs 5,620 um2 (16.72 x 42 um each). At 48% utilisation,
+counted as cells and macros over the core, the core is about 59,400 um2, and
+the die is 311.040 x 194.400 um at 1.6:1 with a 1.08 um core margin. The
+floorplan script derives the outline from the synthesised area in this way. The die width is a multiple of 0.192 um, so
 that the reserved M7 tracks repeat in every copy, and the height is a multiple
 of the 0.27 um row.
 

@@ -26,29 +26,77 @@ reason = "scan chains are stitched after global placement, and scan_en selects t
 
 # Drivers and loads, as the SDC sets them
 [[timing.port]]
+name = "clk_*"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_core_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_reg_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
 name = "link_*"
-modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "crd_*"
-modes = ["func"]
 load_ff = 4
 
 [[timing.port]]
 name = "fab_ready"
-modes = ["func"]
 driver = "BUFx8_ASAP7_75t_R"
 
 [[timing.port]]
 name = "fab_*"
-modes = ["func"]
 load_ff = 10
 
 [[timing.port]]
 name = "reg_*"
-modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+# Scan ports: chain 16 shifts on clk_reg, the others on clk_core
+[[timing.port]]
+name = "scan_in[16]"
+modes = ["func"]
+input_ns = [0.0, 1.6]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[16]"
+modes = ["func"]
+output_ns = [0.0, 1.6]
+load_ff = 8
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+load_ff = 8
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
 load_ff = 8
 
 [[crossing]]

@@ -907,7 +907,7 @@ module ide_ingress_tb;
     .aes_in_valid, .aes_in_ready, .aes_busy, .aes_in_key, .aes_in_block, .aes_in_tag, .aes_out_valid, .aes_out_block,
     .aes_out_tag,
     .row_write_valid, .row_write_data, .row_write_cipher, .keystream_valid, .keystream_row, .keystream_half,
-    .keystream_block,
+    .keystream_block, .keystream_free ({2{3'd4}}),
     .descriptor_valid, .descriptor_first_row, .descriptor_row_count, .descriptor_credit_type,
     .descriptor_data_credits, .descriptor_group_member, .descriptor_drop,
     .release_free_valid, .release_free_rows, .release_descriptor_free, .ingress_busy
