@@ -50,5 +50,5 @@ counts are not available.
      - not routed
      - not routed
 
-Records: ``place_1.rst``, ``place_2.rst``, ``place_3.rst``. The picture of
+Each run has its record here, titled by the run. The picture of
 placement 3 is ``place_3.png``.

@@ -43,7 +43,7 @@ reservation and scan chains.
 
 Open (each stands in `signoff/pending` or below):
 
-- Placed timing misses the core clock by 169.6 ps (see `runs/place_3.rst`).
+- Placed timing misses the core clock by 169.6 ps (see the run record "Placement 3", under runs/).
 - The design is about three times the planned size (see the specification,
   Size and area). The corrected planned size is recorded there.
 - The bench catches 25 of 30 drawn mutants and 11 of 20 in control logic,
