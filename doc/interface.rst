@@ -32,7 +32,9 @@ Clocks and resets
      - Register port reset, active low, asserted asynchronously. Minimum length 8 cycles of ``clk_reg``.
    * - ``scan_en``
      - in
-     - Scan shift enable. Held at 0 in functional mode.
+     - Scan shift enable. Held at 0 in functional mode. Under test it changes
+       only while both clocks run at the shift period (10 ns) and stays at one
+       value for at least one whole shift period.
 
 Each reset may be asserted alone or together with the other, at any time.
 The outputs of a domain take their reset values at the first edge of that

@@ -82,3 +82,7 @@ export PRE_FINAL_REPORT_TCL = $(IDE_RX_FLOW_DIR)/scripts/layer_rc.tcl
 export POST_GLOBAL_PLACE_TCL = $(IDE_RX_FLOW_DIR)/scripts/supply_connect.tcl
 export POST_RESIZE_TCL = $(IDE_RX_FLOW_DIR)/scripts/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(IDE_RX_FLOW_DIR)/scripts/supply_connect.tcl
+
+# Routing
+export FASTROUTE_TCL = $(IDE_RX_FLOW_DIR)/scripts/fastroute.tcl
+export MIN_CLK_ROUTING_LAYER = M4

@@ -27,28 +27,58 @@ IDE_RX_ORFS = $(IDE_RX_MAKE) DONT_USE_CELLS='$(IDE_RX_DONT_USE)'
 # Stage results
 # ORFS would rebuild earlier stages from its own rules, with the cell list of
 # the later stage. Here each stage runs through its do- target and depends
-# on the stage before and on its own hooks, which ORFS does not track.
+# on the stage before and on a stamp of its own inputs. A stamp is rewritten
+# only when the content of the inputs changes, so a fresh checkout with new
+# file dates rebuilds nothing that an earlier run has built.
 IDE_RX_WORK = $(if $(filter /%,$(IDE_RX_FLOW_WORK)),$(IDE_RX_FLOW_WORK),$(IDE_RX_ROOT)/$(IDE_RX_FLOW_WORK))
 IDE_RX_RESULTS = $(IDE_RX_WORK)/results/asap7/ide_rx/base
+IDE_RX_STAMPS = $(IDE_RX_WORK)/stamps
 IDE_RX_HOOKS = $(IDE_RX_ROOT)/flow/scripts
-IDE_RX_RTL = $(if $(IDE_RX_VERILOG),$(IDE_RX_VERILOG),$(wildcard $(IDE_RX_ROOT)/rtl/*.sv))
+IDE_RX_RTL = $(if $(IDE_RX_VERILOG),$(IDE_RX_VERILOG),$(sort $(wildcard $(IDE_RX_ROOT)/rtl/*.sv)))
+IDE_RX_SETTINGS = $(IDE_RX_ROOT)/flow/config.mk
 
-$(IDE_RX_RESULTS)/1_synth.odb: $(IDE_RX_RTL) $(IDE_RX_ROOT)/flow/config.mk \
-    $(IDE_RX_ROOT)/flow/constraints/ide_rx_func.sdc
+define ide_rx_stamp
+$(IDE_RX_STAMPS)/$(1).sha256: FORCE
+	@mkdir -p $$(@D)
+	@cd $(IDE_RX_ROOT) && sha256sum $(patsubst $(IDE_RX_ROOT)/%,%,$(2)) > $$@.new
+	@echo "DONT_USE $(IDE_RX_DONT_USE) $(IDE_RX_SYNTH_DONT_USE)" >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call ide_rx_stamp,synth,$(IDE_RX_RTL) $(IDE_RX_SETTINGS) $(IDE_RX_ROOT)/flow/constraints/ide_rx_func.sdc))
+$(eval $(call ide_rx_stamp,floorplan,$(IDE_RX_SETTINGS) $(addprefix $(IDE_RX_HOOKS)/,floorplan.tcl geometry.tcl pin_place.tcl scan_replace.tcl macro_place.tcl pdn.tcl m7_reserve.tcl supply_connect.tcl)))
+$(eval $(call ide_rx_stamp,place,$(IDE_RX_SETTINGS) $(addprefix $(IDE_RX_HOOKS)/,geometry.tcl scan_stitch.tcl supply_connect.tcl)))
+$(eval $(call ide_rx_stamp,cts,$(IDE_RX_SETTINGS) $(IDE_RX_ROOT)/flow/constraints/ide_rx_func.sdc $(addprefix $(IDE_RX_HOOKS)/,cts_pre.tcl cts_post.tcl)))
+$(eval $(call ide_rx_stamp,grt,$(IDE_RX_SETTINGS) $(IDE_RX_HOOKS)/fastroute.tcl))
+$(eval $(call ide_rx_stamp,route,$(IDE_RX_SETTINGS)))
+$(eval $(call ide_rx_stamp,final,$(IDE_RX_SETTINGS) $(IDE_RX_HOOKS)/layer_rc.tcl))
+
+.PHONY: FORCE
+FORCE:
+
+$(IDE_RX_RESULTS)/1_synth.odb: $(IDE_RX_STAMPS)/synth.sha256
 	$(IDE_RX_MAKE) clean_synth && $(IDE_RX_MAKE) DONT_USE_CELLS='$(IDE_RX_SYNTH_DONT_USE)' synth
 
-$(IDE_RX_RESULTS)/2_floorplan.odb: $(IDE_RX_RESULTS)/1_synth.odb \
-    $(addprefix $(IDE_RX_HOOKS)/,floorplan.tcl geometry.tcl pin_place.tcl \
-      scan_replace.tcl macro_place.tcl pdn.tcl m7_reserve.tcl)
+$(IDE_RX_RESULTS)/2_floorplan.odb: $(IDE_RX_RESULTS)/1_synth.odb $(IDE_RX_STAMPS)/floorplan.sha256
 	$(IDE_RX_ORFS) do-floorplan
 
-$(IDE_RX_RESULTS)/3_place.odb: $(IDE_RX_RESULTS)/2_floorplan.odb \
-    $(addprefix $(IDE_RX_HOOKS)/,geometry.tcl scan_stitch.tcl)
+$(IDE_RX_RESULTS)/3_place.odb: $(IDE_RX_RESULTS)/2_floorplan.odb $(IDE_RX_STAMPS)/place.sha256
 	$(IDE_RX_ORFS) do-place
 
-$(IDE_RX_RESULTS)/4_cts.odb: $(IDE_RX_RESULTS)/3_place.odb \
-    $(addprefix $(IDE_RX_HOOKS)/,cts_pre.tcl cts_post.tcl)
+$(IDE_RX_RESULTS)/4_cts.odb: $(IDE_RX_RESULTS)/3_place.odb $(IDE_RX_STAMPS)/cts.sha256
 	$(IDE_RX_ORFS) do-cts
+
+$(IDE_RX_RESULTS)/5_1_grt.odb: $(IDE_RX_RESULTS)/4_cts.odb $(IDE_RX_STAMPS)/grt.sha256
+	$(IDE_RX_ORFS) do-5_1_grt
+
+$(IDE_RX_RESULTS)/5_route.odb: $(IDE_RX_RESULTS)/5_1_grt.odb $(IDE_RX_STAMPS)/route.sha256
+	$(IDE_RX_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(IDE_RX_RESULTS)/6_final.odb: $(IDE_RX_RESULTS)/5_route.odb $(IDE_RX_STAMPS)/final.sha256
+	$(IDE_RX_ORFS) do-finish
+
+$(IDE_RX_RESULTS)/6_final.gds: $(IDE_RX_RESULTS)/6_final.odb
+	$(IDE_RX_ORFS) do-gds
 
 .PHONY: synth floorplan place cts check-floorplan
 
@@ -64,3 +94,13 @@ cts: $(IDE_RX_RESULTS)/4_cts.odb
 check-floorplan:
 	cd $(IDE_RX_ROOT) && IDE_RX_ODB=$(IDE_RX_RESULTS)/3_place.odb \
 	  openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
+
+.PHONY: grt route final gds
+
+grt: $(IDE_RX_RESULTS)/5_1_grt.odb
+
+route: $(IDE_RX_RESULTS)/5_route.odb
+
+final: $(IDE_RX_RESULTS)/6_final.odb
+
+gds: $(IDE_RX_RESULTS)/6_final.gds

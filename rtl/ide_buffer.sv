@@ -214,11 +214,17 @@ module ide_buffer (
 
   // Decrypt engines
   // Each bank has its own read-modify-write engine with one decrypt in
-  // flight: the read, the data a cycle later into the write-back register,
-  // the write-back, and only then the next read. Both halves of a row are in
-  // one bank, so no row is read again before its earlier decrypt is written
-  // back. A decrypt read only goes to a bank whose write queue is empty.
+  // flight: the take of a keystream entry into the read stage, the read, the
+  // data a cycle later into the write-back register, the write-back, and only
+  // then the next take. Both halves of a row are in one bank, so no row is
+  // read again before its earlier decrypt is written back. A take only goes
+  // to a bank whose write queue is empty. The take and its read share a cycle
+  // unless a release read has the bank, and the read is then retried from the
+  // stage in the next cycle.
   logic [1:0]      release_hit;
+  logic [1:0]      decrypt_take;
+  logic [1:0]      read_wait;
+  logic [1:0]      read_issue;
   logic [1:0]      read_stage_valid;
   logic [7:0]      read_stage_address [2];
   logic [1:0]      read_stage_half;
@@ -230,55 +236,58 @@ module ide_buffer (
   logic [1:0]      writeback_grant;
   logic [1:0]      candidate [2];
   logic [1:0]      decrypt_port;
-  logic [1:0]      decrypt_issue;
   logic [1:0]      decrypt_priority;
 
   // Bank arbitration
   // Priority in a bank: release read, decrypt write-back, queued row write,
   // decrypt read. Everything but the release is chosen from registers, and
-  // the release request only cancels it, to keep the path from the release
-  // to the SRAM pins short.
+  // the release request only cancels an access, which keeps the late release
+  // off the keystream queues and the row status.
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       release_hit[bank] = release_read_valid && release_read_row[0] == 1'(bank);
       writeback_grant[bank] = writeback_valid[bank] && !release_hit[bank];
       queue_grant[bank] = queue_want[bank] && !writeback_valid[bank] && !release_hit[bank];
       for (int port = 0; port < 2; port++) begin
-        candidate[bank][port] = head_ready[port] && head_row[port][0] == 1'(bank) && !read_stage_valid[bank] && !writeback_valid[bank] && !queue_want[bank];
+        candidate[bank][port] = head_ready[port] && head_row[port][0] == 1'(bank) && !read_wait[bank]
+                                && !read_stage_valid[bank] && !writeback_valid[bank] && !queue_want[bank];
       end
       decrypt_port[bank] = candidate[bank] == 2'b10 || (candidate[bank] == 2'b11 && decrypt_priority[bank]);
-      decrypt_issue[bank] = candidate[bank] != 2'b00 && !release_hit[bank];
+      decrypt_take[bank] = candidate[bank] != 2'b00;
+      read_issue[bank] = (decrypt_take[bank] || (read_wait[bank] && !queue_want[bank])) && !release_hit[bank];
     end
   end
 
   always_comb begin
     keystream_pop = 2'b00;
     for (int bank = 0; bank < 2; bank++) begin
-      if (decrypt_issue[bank]) begin
+      if (decrypt_take[bank]) begin
         keystream_pop[decrypt_port[bank]] = 1'b1;
       end
     end
   end
 
+  // A retried read waits for the write queue too, because the queue relies
+  // on a decrypt read only being issued while it is empty.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decrypt_priority <= '0;
+      read_wait <= '0;
       read_stage_valid <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        if (decrypt_issue[bank]) begin
+        if (decrypt_take[bank]) begin
           decrypt_priority[bank] <= !decrypt_port[bank];
         end
+        read_wait[bank] <= (decrypt_take[bank] || read_wait[bank]) && !read_issue[bank];
       end
-      read_stage_valid <= decrypt_issue;
+      read_stage_valid <= read_issue;
     end
   end
 
-  // The stage is loaded whenever a read is wanted, whether or not the
-  // release cancels it, to keep the late release request off its enables.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
-      if (candidate[bank] != 2'b00) begin
+      if (decrypt_take[bank]) begin
         read_stage_address[bank] <= head_row[decrypt_port[bank]][8:1];
         read_stage_half[bank] <= head_half[decrypt_port[bank]];
         read_stage_block[bank] <= head_block[decrypt_port[bank]];
@@ -300,11 +309,13 @@ module ide_buffer (
         own_address[bank] = writeback_address[bank];
       end else if (queue_want[bank]) begin
         own_address[bank] = queue_head_address[bank];
+      end else if (read_wait[bank]) begin
+        own_address[bank] = read_stage_address[bank];
       end else begin
         own_address[bank] = head_row[decrypt_port[bank]][8:1];
       end
 
-      bank_enable[bank] = release_hit[bank] || writeback_grant[bank] || queue_grant[bank] || decrypt_issue[bank];
+      bank_enable[bank] = release_hit[bank] || writeback_grant[bank] || queue_grant[bank] || read_issue[bank];
       bank_write[bank] = !release_hit[bank] && (writeback_valid[bank] || queue_want[bank]);
       bank_address[bank] = release_hit[bank] ? release_read_row[8:1] : own_address[bank];
       bank_write_data[bank] = writeback_valid[bank] ? writeback_data[bank] : queue_head_data[bank];
@@ -435,6 +446,28 @@ module ide_buffer (
   end
 
   // Row status
+  // A half is cleared in the cycle after its write-back, so that the release
+  // request, which can cancel a write-back, does not reach the 1,024 status
+  // bits. The release only sees the row as plain a cycle later.
+  logic [1:0] written_valid;
+  logic [8:0] written_row [2];
+  logic [1:0] written_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_valid <= '0;
+    end else begin
+      written_valid <= writeback_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      written_row[bank] <= {writeback_address[bank], 1'(bank)};
+      written_half[bank] <= writeback_half[bank];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int row = 0; row < 512; row++) begin
@@ -445,8 +478,8 @@ module ide_buffer (
         pending[write_count[8:0]] <= row_write_cipher;
       end
       for (int bank = 0; bank < 2; bank++) begin
-        if (writeback_grant[bank]) begin
-          pending[{writeback_address[bank], 1'(bank)}][writeback_half[bank]] <= 1'b0;
+        if (written_valid[bank]) begin
+          pending[written_row[bank]][written_half[bank]] <= 1'b0;
         end
       end
     end
@@ -494,11 +527,14 @@ module ide_buffer (
         assert (release_read_row[0] != release_bank_last);
       end
       for (int bank = 0; bank < 2; bank++) begin
-        if (writeback_grant[bank] && row_write_valid) begin
-          assert ({writeback_address[bank], 1'(bank)} != write_count[8:0]);
+        if (written_valid[bank] && row_write_valid) begin
+          assert (written_row[bank] != write_count[8:0]);
         end
         if (read_stage_valid[bank]) begin
           assert (!writeback_valid[bank]);
+        end
+        if (read_wait[bank]) begin
+          assert (!writeback_valid[bank] && !read_stage_valid[bank]);
         end
       end
     end

@@ -204,6 +204,8 @@ module ide_dispatch #(
   logic [5:0]  descriptor_next;
   logic [2:0]  accumulator_busy;
   logic [127:0] row0_key;
+  logic [127:0] row0_value;
+  logic         row0_from_take;
 
   // Group state
   logic        group_open;
@@ -499,7 +501,7 @@ module ide_dispatch #(
     end else if (present_data && item_kept) begin
       if (data_index == 4'd0) begin
         row_load_upper = 1'b1;
-        row_upper = item_block ^ (tlp_plain[present_context] ? row0_key : 128'd0);
+        row_upper = item_block ^ (tlp_plain[present_context] ? row0_value : 128'd0);
         row_cipher = {!tlp_plain[present_context], 1'b0};
         row_emit = 1'b1;
       end else if (data_index[0]) begin
@@ -668,17 +670,20 @@ module ide_dispatch #(
     end
   end
 
+  // The keystream of a take arrives from the prefetch a cycle later, which
+  // is never later than the TLP's first data item.
   always_ff @(posedge clk) begin
     if (take_now && head_blocks != 5'd0) begin
-      if (!head_member) begin
-        row0_key <= take_block0;
-      end else if (group_block0_state == GROUP_FILLED) begin
+      row0_from_take <= !head_member;
+      if (group_block0_state == GROUP_FILLED) begin
         row0_key <= group_block0;
       end else begin
         row0_key <= group_result[1] ? aes_out_block[1] : aes_out_block[0];
       end
     end
   end
+
+  assign row0_value = row0_from_take ? take_block0 : row0_key;
 
   // Accumulators
   logic [2:0] accumulator_release;

@@ -113,7 +113,14 @@ module ide_prefetch (
   assign take_block0_valid = take_valid && take_need_block0 && !block0_claimed[take_block0_index]
                              && block0_state[take_block0_index] == FILLED;
   assign take_mask = mask[take_mask_index];
-  assign take_block0 = block0[take_block0_index];
+
+  // The block 0 keystream of a take is registered here and used by the
+  // dispatch a cycle later, to keep the 18-entry read off its row path.
+  always_ff @(posedge clk) begin
+    if (take_valid) begin
+      take_block0 <= block0[take_block0_index];
+    end
+  end
 
   always_comb begin
     for (int index = 0; index < 18; index++) begin

@@ -1,28 +1,36 @@
-// Reset synchroniser: asserts at once, releases on the second clock edge.
-module ide_reset_sync (
-  input  logic clk,
-  input  logic reset_in_n,
-  input  logic test_mode,
-  output logic rst_n
+// Reset synchroniser with one release register per unit
+module ide_reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              reset_in_n,
+  input  logic              test_mode,
+  output logic [COPIES-1:0] rst_n
 );
 
-  logic stage_1;
-  logic stage_2;
+  logic              stage_1;
+  logic              stage_2;
+  logic [COPIES-1:0] stage_3;
 
   // These are the only flip-flops with an asynchronous clear. The raw reset
   // pin drives nothing else, so the crossings check sees a plain reset chain.
+  // Every copy of the third stage is placed with the unit it resets, so each
+  // synchronous reset tree starts next to its flip-flops, and all copies
+  // still assert at once and release on the same edge.
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
       stage_1 <= 1'b0;
       stage_2 <= 1'b0;
+      stage_3 <= '0;
     end else begin
       stage_1 <= 1'b1;
       stage_2 <= stage_1;
+      stage_3 <= {COPIES{stage_2}};
     end
   end
 
   // Keep the domain out of reset while scan_en is high, so the reset pins
   // have no effect on a shift.
-  assign rst_n = stage_2 | test_mode;
+  assign rst_n = stage_3 | {COPIES{test_mode}};
 
 endmodule

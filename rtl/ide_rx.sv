@@ -37,10 +37,24 @@ module ide_rx (
 );
 
   // Resets
-  logic core_rst_n;
-  logic reg_rst_n;
+  // The core reset is released through one register per unit.
+  localparam int RESET_REGS = 0;
+  localparam int RESET_STEER = 1;
+  localparam int RESET_DISPATCH = 2;
+  localparam int RESET_PREFETCH = 3;
+  localparam int RESET_AES_0 = 4;
+  localparam int RESET_AES_1 = 5;
+  localparam int RESET_GHASH = 6;
+  localparam int RESET_VERDICT = 7;
+  localparam int RESET_BUFFER = 8;
+  localparam int RESET_RELEASE = 9;
 
-  ide_reset_sync u_core_reset_sync (
+  logic [9:0] core_rst_n;
+  logic       reg_rst_n;
+
+  ide_reset_sync #(
+    .COPIES (10)
+  ) u_core_reset_sync (
     .clk        (clk_core),
     .reset_in_n (rst_core_n),
     .test_mode  (scan_en),
@@ -103,7 +117,7 @@ module ide_rx (
 
   ide_clock_gate u_gate_keys (
     .clk         (clk_core),
-    .enable      (key_store_write_pending || |invocation_increment || !core_rst_n),
+    .enable      (key_store_write_pending || |invocation_increment || !core_rst_n[RESET_REGS]),
     .test_enable (scan_en),
     .gated_clk   (key_store_clk)
   );
@@ -111,7 +125,7 @@ module ide_rx (
   ide_regs u_regs (
     .clk                        (clk_core),
     .key_store_clk              (key_store_clk),
-    .rst_n                      (core_rst_n),
+    .rst_n                      (core_rst_n[RESET_REGS]),
     .request                    (request),
     .request_write              (request_write),
     .request_address            (request_address),
@@ -181,7 +195,7 @@ module ide_rx (
 
   ide_steer u_steer (
     .clk                  (clk_core),
-    .rst_n                (core_rst_n),
+    .rst_n                (core_rst_n[RESET_STEER]),
     .link_valid           (link_valid),
     .link_data            (link_data),
     .link_start           (link_start),
@@ -314,7 +328,7 @@ module ide_rx (
 
   ide_dispatch u_dispatch (
     .clk                        (clk_core),
-    .rst_n                      (core_rst_n),
+    .rst_n                      (core_rst_n[RESET_DISPATCH]),
     .next_valid                 (next_valid),
     .next_context               (next_context),
     .next_head                  (next_head),
@@ -445,14 +459,14 @@ module ide_rx (
 
   ide_clock_gate u_gate_prefetch (
     .clk         (clk_core),
-    .enable      (prefetch_clock_enable || !core_rst_n),
+    .enable      (prefetch_clock_enable || !core_rst_n[RESET_PREFETCH]),
     .test_enable (scan_en),
     .gated_clk   (prefetch_clk)
   );
 
   ide_prefetch u_prefetch (
     .clk                     (prefetch_clk),
-    .rst_n                   (core_rst_n),
+    .rst_n                   (core_rst_n[RESET_PREFETCH]),
     .test_enable             (scan_en),
     .key_slot_ready          (key_slot_ready),
     .key_slot_generation     (slot_generation),
@@ -497,21 +511,21 @@ module ide_rx (
 
   ide_clock_gate u_gate_aes_0 (
     .clk         (clk_core),
-    .enable      (aes_busy[0] || aes_in_valid[0] || !core_rst_n),
+    .enable      (aes_busy[0] || aes_in_valid[0] || !core_rst_n[RESET_AES_0]),
     .test_enable (scan_en),
     .gated_clk   (aes_clk[0])
   );
 
   ide_clock_gate u_gate_aes_1 (
     .clk         (clk_core),
-    .enable      (aes_busy[1] || aes_in_valid[1] || !core_rst_n),
+    .enable      (aes_busy[1] || aes_in_valid[1] || !core_rst_n[RESET_AES_1]),
     .test_enable (scan_en),
     .gated_clk   (aes_clk[1])
   );
 
   ide_aes_pipe u_aes_pipe_0 (
     .clk       (aes_clk[0]),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[RESET_AES_0]),
     .in_valid  (aes_in_valid[0]),
     .in_ready  (aes_in_ready[0]),
     .in_key    (aes_in_key),
@@ -525,7 +539,7 @@ module ide_rx (
 
   ide_aes_pipe u_aes_pipe_1 (
     .clk       (aes_clk[1]),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[RESET_AES_1]),
     .in_valid  (aes_in_valid[1]),
     .in_ready  (aes_in_ready[1]),
     .in_key    (aes_in_key),
@@ -548,7 +562,7 @@ module ide_rx (
   logic [127:0] hash_value;
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n[RESET_GHASH]) begin
       ghash_active <= '0;
     end else begin
       ghash_active <= {ghash_active[0], ghash_valid && ghash_ready};
@@ -557,14 +571,14 @@ module ide_rx (
 
   ide_clock_gate u_gate_ghash (
     .clk         (clk_core),
-    .enable      (ghash_valid || |ghash_active || !core_rst_n),
+    .enable      (ghash_valid || |ghash_active || !core_rst_n[RESET_GHASH]),
     .test_enable (scan_en),
     .gated_clk   (ghash_clk)
   );
 
   ide_ghash u_ghash (
     .clk             (ghash_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_rst_n[RESET_GHASH]),
     .in_valid        (ghash_valid),
     .in_ready        (ghash_ready),
     .in_accumulator  (ghash_accumulator),
@@ -586,7 +600,7 @@ module ide_rx (
 
   ide_verdict u_verdict (
     .clk                   (clk_core),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (core_rst_n[RESET_VERDICT]),
     .failed                (failed),
     .context_open_valid    (context_open_valid),
     .context_open_index    (context_open_index),
@@ -635,7 +649,7 @@ module ide_rx (
 
   ide_buffer u_buffer (
     .clk                (clk_core),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_n[RESET_BUFFER]),
     .row_write_valid    (row_write_valid),
     .row_write_data     (row_write_data),
     .row_write_cipher   (row_write_cipher),
@@ -655,7 +669,7 @@ module ide_rx (
   // Release
   ide_release u_release (
     .clk                     (clk_core),
-    .rst_n                   (core_rst_n),
+    .rst_n                   (core_rst_n[RESET_RELEASE]),
     .descriptor_valid        (descriptor_valid),
     .descriptor_first_row    (descriptor_first_row),
     .descriptor_row_count    (descriptor_row_count),

@@ -69,6 +69,15 @@ set_output_delay {*}$outside -min 0 [get_ports {fab_valid fab_data* fab_sop fab_
 # whole cycle. Sign-off holds it at 0 in this mode.
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  # The flow runs this file alone, and scan_en changes only under test, where
+  # the shift mode clocks both domains at 10 ns and holds scan_en for whole
+  # shift periods (interface, Clocks and resets). Its setup here is therefore given the
+  # shift period of ten core cycles, so that timing repair spends no effort
+  # on a 21,000-pin tree at 1 ns; its hold stays as it is.
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
 
 set outside_reg [at_mean_arrival clk_reg]
 set_input_delay {*}$outside_reg -max 1600 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
