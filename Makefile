@@ -64,4 +64,8 @@ check-gp: place-gp
 early: place-gp
 	signoff run $(CONFIG) --early $(GP_ODB) -j $(JOBS)
 
-ci: model-test xcheck ci-function check-gp early
+# The function checks and the flow run side by side, at 6 and 8 threads.
+ci:
+	$(MAKE) model-test xcheck
+	$(MAKE) -j2 ci-function check-gp JOBS=6
+	$(MAKE) early

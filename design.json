@@ -2,8 +2,10 @@
   "top": "ide_rx",
   "files": [
     "rtl/ide_sync.sv",
+    "rtl/ide_reset_stage.sv",
     "rtl/ide_reset_sync.sv",
     "rtl/ide_clock_gate.sv",
+    "rtl/ide_copy_register.sv",
     "rtl/ide_sram.sv",
     "rtl/ide_aes_sbox.sv",
     "rtl/ide_aes_key_step.sv",

@@ -135,7 +135,9 @@ cycles of queueing and AES, and the bench measured release latencies of 28
 and 36 cycles. A block 0 refill after a TLP without payload enters a pipeline
 only when it is idle, which protects bursts of 7 DW reads. A TLP that finds its entry not yet
 filled asks AES for the two blocks itself, with the same priority, so it is
-delayed and never failed.
+delayed and never failed. The block 0 keystream of a take is read out of the
+18 entries into a register and reaches the dispatch one cycle later, which is
+no later than the TLP's first data item needs it.
 
 Only TLPs with payload beyond block 0 take turns between the two pipelines,
 and a turn is skipped when that pipeline's queue is full or more than 16
@@ -247,6 +249,19 @@ half, and a release read. At line rate that is well under one access per cycle
 against a capacity of two. The release read has priority, and the ciphertext
 write goes through a short queue because the link can't be stalled.
 
+The release read is decided late in its cycle, because a pass verdict at the
+head of the order starts it at once to keep the latency at 12 cycles. The
+other accesses of a bank are therefore chosen from registers alone, and the
+release read only cancels them. A decrypt takes its keystream entry and pops
+its queue whether or not the release wins the bank, and its read is retried
+from the read stage in the next cycle when the release had the bank. Release
+reads of one bank are never in consecutive cycles, so a retry always gets
+through unless the bank's write queue holds a row. A write-back clears its
+half's pending bit one cycle later, so the late release request reaches
+neither the 1,024 pending bits nor the keystream queues. The release sees such
+a row as plain one cycle later, which costs nothing in the latency run because
+decryption ends well before the verdict.
+
 Register port and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -266,8 +281,17 @@ reset and until the engine is empty again, and the link layer advertises its
 initial credits afresh when it rises. ``fab_abort`` tells the fabric receiver
 to drop a TLP that the reset cut short.
 
+The core reset synchroniser has a third stage with one copy for each of ten
+units (register file, steering, dispatch, prefetch, each AES pipeline, GHASH,
+verdict, buffer and release). Every copy is cleared asynchronously with the
+first two stages, so all units enter reset at once, and all copies release on
+the same edge, the third after the reset input rises. Each copy is placed with
+its unit, so no synchronous reset net has to cross the block within one cycle
+(in the run record "Placement 3" one such net of about 20,000 flip-flops
+missed by 116 ps).
+
 The minimum reset lengths cover every stage that must clear. A core reset of
-16 cycles covers the two-flop reset synchroniser, one cycle of synchronous
+16 cycles covers the three-flop reset synchroniser, one cycle of synchronous
 reset in every pipeline, and the three-flop round trip of the register
 handshake. A register reset of 8 ``clk_reg`` cycles (32 ns) lets the request
 that the core sees fall, the core acknowledge fall, and that fall come back

@@ -429,9 +429,13 @@ module ide_prefetch (
     logic        store_clk;
     logic [95:0] value;
 
+    // The value is written by any result for the entry while it is in
+    // flight, and only a stored one marks it filled. The gate enable then
+    // leaves out the claim made by a take in the same cycle, which comes late
+    // from the dispatch, while a filled value is never overwritten.
     ide_clock_gate u_gate_mask (
       .clk         (clk),
-      .enable      (store),
+      .enable      (hit[PIPE] && mask_state[index] == INFLIGHT),
       .test_enable (test_enable),
       .gated_clk   (store_clk)
     );
@@ -502,9 +506,10 @@ module ide_prefetch (
     logic         store_clk;
     logic [127:0] value;
 
+    // Written like the mask entries, on any result while in flight.
     ide_clock_gate u_gate_block0 (
       .clk         (clk),
-      .enable      (store),
+      .enable      (hit[PIPE] && block0_state[index] == INFLIGHT),
       .test_enable (test_enable),
       .gated_clk   (store_clk)
     );

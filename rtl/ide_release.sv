@@ -337,20 +337,23 @@ module ide_release (
   assign fab_sop = slot_sop[shown];
   assign fab_eop = slot_eop[shown];
 
-  // One copy of the select for each 32 bits of fab_data, because a single
-  // select buffered out to 256 muxes used half of the output budget.
-  logic [7:0] shown_copy;
+  // One copy of the select for each 8 bits of fab_data. A select for 32 bits
+  // still spent 180 ps of the 470 ps output budget in its buffers
+  // (placement 3).
+  logic [31:0] shown_copy;
+  logic        shown_next;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      shown_copy <= '0;
-    end else begin
-      shown_copy <= {8{shown ^ (fab_valid && fab_ready)}};
-    end
-  end
+  assign shown_next = shown ^ (fab_valid && fab_ready);
 
-  for (genvar part = 0; part < 8; part++) begin : g_fabric_data
-    assign fab_data[32*part+31:32*part] = slot_data[shown_copy[part]][32*part+31:32*part];
+  for (genvar part = 0; part < 32; part++) begin : g_fabric_data
+    ide_copy_register u_select (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (shown_next),
+      .q     (shown_copy[part])
+    );
+
+    assign fab_data[8*part+7:8*part] = slot_data[shown_copy[part]][8*part+7:8*part];
   end
 
   assign slots_after_pop = slot_count - 2'(taken);

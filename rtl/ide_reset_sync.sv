@@ -12,21 +12,29 @@ module ide_reset_sync #(
   logic              stage_2;
   logic [COPIES-1:0] stage_3;
 
-  // These are the only flip-flops with an asynchronous clear. The raw reset
-  // pin drives nothing else, so the crossings check sees a plain reset chain.
-  // Every copy of the third stage is placed with the unit it resets, so each
-  // synchronous reset tree starts next to its flip-flops, and all copies
-  // still assert at once and release on the same edge.
+  // These and the third stages are the only flip-flops with an asynchronous
+  // clear. The raw reset pin drives nothing else, so the crossings check sees
+  // a plain reset chain.
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
       stage_1 <= 1'b0;
       stage_2 <= 1'b0;
-      stage_3 <= '0;
     end else begin
       stage_1 <= 1'b1;
       stage_2 <= stage_1;
-      stage_3 <= {COPIES{stage_2}};
     end
+  end
+
+  // Every copy of the third stage is placed with the unit it resets, so each
+  // synchronous reset tree starts next to its flip-flops. All copies assert
+  // at once and release on the same edge.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    ide_reset_stage u_stage (
+      .clk        (clk),
+      .reset_in_n (reset_in_n),
+      .released   (stage_2),
+      .rst_n      (stage_3[copy])
+    );
   end
 
   // Keep the domain out of reset while scan_en is high, so the reset pins

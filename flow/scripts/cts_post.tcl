@@ -82,6 +82,9 @@ foreach entry $::ide_rx_sram_clocks {
   $pin connect $best
 }
 
+# Scan chains by leaf clock net
+source $::env(IDE_RX_FLOW_DIR)/scripts/scan_restitch.tcl
+
 # Constraints again
 # With the tree built, the port budgets count from the mean register arrival.
 set ::clock_tree_built 1

@@ -1,0 +1,246 @@
+# Scan restitching after the clock tree, by leaf clock net
+
+# Chains stitched in placement order mix flops of different clock leaves, and
+# each such hop is a QN to SI wire without logic, where the skew between the
+# leaves is all the hold margin. After placement 3 the tree left 6,827 such
+# hold misses at the fast corner. Here the chains are stitched again so that
+# the flops of one leaf net follow each other, and only the hops between
+# leaves are left to hold repair.
+
+set block [ord::get_db_block]
+
+# Net sinks and drivers
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# The net that feeds the first SI of a chain, past any input buffers
+proc chain_head_net {port} {
+  set net [$port getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $net
+      }
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  utl::error FLW 951 "no scan input net found behind [$port getName]"
+}
+
+# The pin that takes the last QN of a chain: the port, or the input of the
+# output buffers in front of it
+proc chain_tail_sink {port} {
+  set sink $port
+  set net [$port getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      return $sink
+    }
+    set sink [$inst findITerm A]
+    set net [$sink getNet]
+  }
+  utl::error FLW 952 "no scan output driver found in front of [$port getName]"
+}
+
+# Clock port behind a leaf net
+proc leaf_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      ICG* { set input CLK }
+      BUF* - HB* - INV* - CKINV* - CKBUF* { set input A }
+      default { return "" }
+    }
+    set net [[$inst findITerm $input] getNet]
+  }
+  return ""
+}
+
+# Chain ends, taken before anything is rewired
+set chain_count [expr {$::env(IDE_RX_CORE_CHAINS) + $::env(IDE_RX_REG_CHAINS)}]
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend heads [chain_head_net [$block findBTerm "scan_in\[$chain\]"]]
+  lappend tails [chain_tail_sink [$block findBTerm "scan_out\[$chain\]"]]
+}
+
+# Leaf groups by clock
+set groups [dict create clk_core {} clk_reg {}]
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  lassign [$inst getLocation] x y
+  dict lappend leaves [$leaf getName] [list $inst $x $y]
+}
+dict for {leaf flops} $leaves {
+  set root [leaf_root [$block findNet $leaf]]
+  if {![dict exists $groups $root]} {
+    utl::error FLW 953 "leaf net $leaf is clocked from '$root', not from clk_core or clk_reg"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    incr sum_x [lindex $flop 1]
+    incr sum_y [lindex $flop 2]
+  }
+  set count [llength $flops]
+  dict lappend groups $root [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $flops]
+}
+
+# Chain order
+# Leaf groups are sorted by height and dealt out to the chains whole, so each
+# chain covers a band of the die. In its band a chain runs west through the
+# upper groups and back east through the lower ones, so both ends lie near
+# the scan pins on the east edge.
+proc leaf_chains {groups count} {
+  set groups [lsort -integer -index 1 $groups]
+  set total 0
+  foreach group $groups {
+    incr total [llength [lindex $group 2]]
+  }
+  set chains {}
+  set band {}
+  set filled 0
+  set chain 0
+  foreach group $groups {
+    lappend band $group
+    incr filled [llength [lindex $group 2]]
+    if {$chain < $count - 1 && $filled >= ($chain + 1) * $total / $count} {
+      lappend chains $band
+      set band {}
+      incr chain
+    }
+  }
+  lappend chains $band
+  if {[llength $chains] != $count} {
+    utl::error FLW 954 "[llength $chains] bands of leaf groups for $count chains"
+  }
+
+  set orders {}
+  foreach band $chains {
+    set half [expr {[llength $band] / 2}]
+    set lower [lsort -integer -increasing -index 0 [lrange $band 0 [expr {$half - 1}]]]
+    set upper [lsort -integer -decreasing -index 0 [lrange $band $half end]]
+    set order {}
+    foreach group $upper {
+      foreach flop [lsort -integer -decreasing -index 1 [lindex $group 2]] {
+        lappend order [lindex $flop 0]
+      }
+    }
+    foreach group $lower {
+      foreach flop [lsort -integer -increasing -index 1 [lindex $group 2]] {
+        lappend order [lindex $flop 0]
+      }
+    }
+    lappend orders $order
+  }
+  return $orders
+}
+
+set chains [concat \
+  [leaf_chains [dict get $groups clk_core] $::env(IDE_RX_CORE_CHAINS)] \
+  [leaf_chains [dict get $groups clk_reg] $::env(IDE_RX_REG_CHAINS)]]
+
+# Rewire
+# Every SI is taken off its net first, and the nets left without loads are
+# cleaned up afterwards.
+set old_nets [dict create]
+foreach chain $chains {
+  foreach inst $chain {
+    set iterm [$inst findITerm SI]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set old_nets [$net getName] 1
+    }
+    $iterm disconnect
+  }
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set index 0
+foreach chain $chains head $heads tail $tails {
+  set previous $head
+  foreach inst $chain {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst]
+  }
+  set tail_net [$tail getNet]
+  if {$tail_net ne "NULL"} {
+    dict set old_nets [$tail_net getName] 1
+  }
+  $tail connect $previous
+  puts "Scan: chain $index restitched with [llength $chain] flops"
+  incr index
+}
+
+# Loose ends
+# Buffers and QN nets that only fed the old chains. A buffer left without
+# loads goes, and so may the one in front of it.
+set removed 0
+set work [dict keys $old_nets]
+while {[llength $work]} {
+  set work [lassign $work name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[is_buffer $inst]} {
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      lappend work [$input getName]
+    }
+  } elseif {[string match *_scan_qn $name]} {
+    [lindex $iterms 0] disconnect
+    odb::dbNet_destroy $net
+  }
+}
+puts "Scan: $removed buffers of the old chains removed"

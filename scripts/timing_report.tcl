@@ -1,0 +1,79 @@
+# Timing summary of a flow database at the slow and fast corners
+#   IDE_RX_ODB=build/flow/results/asap7/ide_rx/base/4_cts.odb [IDE_RX_PROPAGATED=1] \
+#     openroad -exit -no_splash -threads 4 scripts/timing_report.tcl
+
+set repo [file normalize [file join [file dirname [info script]] ..]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set odb_path $::env(IDE_RX_ODB)
+set paths [expr {[info exists ::env(IDE_RX_PATHS)] ? $::env(IDE_RX_PATHS) : 3000}]
+
+# Corners
+# The platform's own library lists: LVT, RVT and SLVT, without the SRAM-Vt
+# and placeholder flop views
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {L R SL} {
+    foreach family {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
+                    OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
+                    SEQ_%sVT_%s_nldm_220123.lib} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $family $vt $tag]
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+}
+
+read_db $odb_path
+if {[info exists ::env(IDE_RX_PROPAGATED)] && $::env(IDE_RX_PROPAGATED)} {
+  set ::clock_tree_built 1
+}
+read_sdc [file join $repo flow constraints ide_rx_func.sdc]
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Summary
+foreach corner {slow fast} {
+  puts "corner $corner: setup WNS [format %.1f [worst_slack -max -corner $corner]] ps,\
+    TNS [format %.1f [total_negative_slack -max -corner $corner]] ps,\
+    hold WNS [format %.1f [worst_slack -min -corner $corner]] ps,\
+    hold TNS [format %.1f [total_negative_slack -min -corner $corner]] ps"
+}
+
+# Failing setup endpoints at the slow corner by unit
+proc unit_of {name} {
+  if {[regexp {^(u_[a-z_0-9]+)/} $name -> unit]} {
+    return $unit
+  }
+  regsub {/[^/]+$} $name {} name
+  regsub {\[[0-9]+\]$} $name {} name
+  return $name
+}
+
+foreach {delay label} {max setup min hold} {
+  set groups [dict create]
+  foreach path [find_timing_paths -path_delay $delay -corner [expr {$delay eq "max" ? "slow" : "fast"}] \
+      -group_path_count $paths -endpoint_path_count 1 -sort_by_slack] {
+    if {[get_property $path slack] >= 0} {
+      break
+    }
+    set from [unit_of [get_full_name [get_property $path startpoint]]]
+    set to [unit_of [get_full_name [get_property $path endpoint]]]
+    set key "$from -> $to"
+    if {![dict exists $groups $key]} {
+      dict set groups $key [list 0 [get_property $path slack]]
+    }
+    dict set groups $key [list [expr {[lindex [dict get $groups $key] 0] + 1}] [lindex [dict get $groups $key] 1]]
+  }
+  puts "failing $label endpoints by unit (count, worst ps):"
+  dict for {key value} $groups {
+    puts "  [format %6d [lindex $value 0]] [format %8.1f [lindex $value 1]]  $key"
+  }
+}
+
+report_checks -path_delay max -corner slow -group_path_count 1 -fields {fanout cap slew} -digits 1
+if {[info exists ::env(IDE_RX_THROUGH)]} {
+  report_checks -path_delay max -corner slow -to [get_ports $::env(IDE_RX_THROUGH)] -fields {fanout cap slew} -digits 1
+}
+report_checks -path_delay min -corner fast -group_path_count 1 -fields {fanout cap slew} -digits 1
