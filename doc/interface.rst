@@ -430,9 +430,10 @@ that arrives earlier is only delayed. A write to any ``KEY``, ``IV_FIXED`` or
 ready is malformed.
 
 Such a write is held, without ``reg_ack``, while the engine still owes the
-slot any keystream block, for a TLP or for a prefetch entry. The write takes
-effect when it is acknowledged. A TLP that is taken
-by the engine in the same cycle as the write is ordered before it, so the
+slot any keystream block, for a TLP or for a prefetch entry. Once nothing is
+owed, the write claims the slot, which clears its ready bit, and takes effect
+one ``clk_core`` cycle later, when it is acknowledged. A TLP that is checked
+for readiness in the cycle of the claim is ordered before the write, so the
 write then waits for that TLP too. The normal way to change keys is to load
 the idle key set of a sub-stream, mark it ready, and let the link partner
 switch the K bit. The old set can then be reloaded, and its write completes
@@ -500,7 +501,7 @@ Requests on one resource
 
    * - Meeting
      - Outcome
-   * - Register write to a key slot and a TLP on that slot in the same cycle
+   * - Register write to a key slot claiming the slot in the cycle of a TLP's ready check on that slot
      - The TLP is taken first and the write is held until it is finished.
    * - Two TLPs in one beat
      - They keep the order of their start markers.

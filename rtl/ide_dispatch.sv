@@ -365,8 +365,8 @@ module ide_dispatch #(
     end
   end
 
-  // The take is flagged from the cut to the presentation, so that no key write lands between the
-  // ready check and the read of the slot.
+  // The take is flagged in the cycle after the ready check, when a key write that claimed the slot
+  // in the cycle of the check must still wait for it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       take_pending <= '0;
@@ -378,12 +378,7 @@ module ide_dispatch #(
     end
   end
 
-  always_comb begin
-    key_slot_take = take_pending;
-    if (next_is_head) begin
-      key_slot_take[decide_slot] = 1'b1;
-    end
-  end
+  assign key_slot_take = take_pending;
 
   // GHASH input
   logic ghash_pending;

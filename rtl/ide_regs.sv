@@ -136,8 +136,29 @@ module ide_regs (
 
   assign key_store_write_pending = access_decoded && select_key_store;
 
-  // A TLP taken on the slot in this cycle is ordered ahead of the write.
-  assign access_held = select_key_store && |(select_slot & (key_slot_busy | key_slot_take));
+  // Key store writes
+  // A key store write first claims its slot, which clears the slot's ready
+  // bit, and lands a cycle later. A TLP whose ready check saw the slot ready
+  // in the cycle of the claim is flagged by key_slot_take in the next cycle
+  // and lands first, so the write waits for it. Every term here is a
+  // register, which keeps the dispatch's slot decision off the write strobes.
+  logic       key_write_armed;
+  logic       key_write_blocked;
+  logic       key_write_claim;
+  logic [5:0] claim_slot;
+
+  assign key_write_blocked = |(select_slot & (key_slot_busy | key_slot_take));
+  assign key_write_claim = access_decoded && select_key_store && !key_write_armed && !key_write_blocked;
+  assign claim_slot = {6{key_write_claim}} & select_slot;
+  assign access_held = select_key_store && (!key_write_armed || key_write_blocked);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || access_done) begin
+      key_write_armed <= 1'b0;
+    end else if (key_write_claim) begin
+      key_write_armed <= 1'b1;
+    end
+  end
 
   // Write strobes
   logic             write_done;
@@ -265,6 +286,9 @@ module ide_regs (
         key_slot_generation[slot] <= '0;
       end else begin
         key_slot_ready_pulse[slot] <= mark_ready && !key_slot_ready[slot];
+        if (claim_slot[slot]) begin
+          key_slot_ready[slot] <= 1'b0;
+        end
         if (write_slot[slot]) begin
           key_slot_ready[slot] <= 1'b0;
           key_slot_generation[slot] <= key_slot_generation[slot] + 4'd1;
