@@ -9,7 +9,7 @@ SIGNOFF_OUT := build/signoff
 RTL := $(sort $(wildcard rtl/*.sv))
 SIM_MODELS := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v
 
-.PHONY: all lint bench mutants coverage xcheck model model-test cases ci ci-function place-gp early check-gp signoff clean
+.PHONY: all lint bench mutants coverage xcheck model model-test cases ci ci-function place-gp early check-gp signoff scan-shift check-layout clean
 
 all: place
 
@@ -63,6 +63,21 @@ check-gp: place-gp
 
 early: place-gp
 	signoff run $(CONFIG) --early $(GP_ODB) -j $(JOBS)
+
+# Sign-off
+# Rebuilds the final layout from the committed files if anything changed, then
+# runs the project's own checks on it and the sign-off command.
+FINAL := build/flow/results/asap7/ide_rx/base
+
+scan-shift: final
+	python3 scripts/scan_shift.py --netlist $(FINAL)/6_final.v --odb $(FINAL)/6_final.odb \
+	  --work build/scan_shift --jobs 4
+
+check-layout: final
+	IDE_RX_ODB=$(FINAL)/6_final.odb openroad -exit -no_splash -threads 4 scripts/check_layout.tcl
+
+signoff: gds xcheck scan-shift check-layout
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(JOBS)
 
 # The function checks and the flow run side by side, at 6 and 8 threads.
 ci:

@@ -86,3 +86,8 @@ export POST_DETAIL_PLACE_TCL = $(IDE_RX_FLOW_DIR)/scripts/supply_connect.tcl
 # Routing
 export FASTROUTE_TCL = $(IDE_RX_FLOW_DIR)/scripts/fastroute.tcl
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Reports
+# The stock metrics report takes about ten minutes a stage at this size.
+# Timing is read with scripts/timing_report.tcl on the saved databases instead.
+export SKIP_REPORT_METRICS = 1
