@@ -52,7 +52,7 @@ clean:
 GP_ODB := build/flow/results/asap7/ide_rx/base/3_3_place_gp.odb
 
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci -j $(JOBS)
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci -j $(JOBS)
 
 place-gp: floorplan
 	$(IDE_RX_ORFS) $(GP_ODB)

@@ -4,7 +4,10 @@ Design review
 The architecture plan was reviewed before design work by reviewers who had no
 part in it and who had only the requirements and the plan. Each finding below
 comes with a concrete failing case. Findings R1 to R13 come from the first
-review, and S1 to S6 from a second reading of the plan. The last column names
+review, and S1 to S6 from a second reading of the plan. C1 to C10 come from a
+review of the changes made for placed timing (the buffer's bank arbitration,
+the reset copies, the registered block 0 read and the key store claim), read
+against the requirements and the specification only. The last column names
 the bench run (``+test=NAME``), model or check that covers the case.
 
 .. list-table::
@@ -111,3 +114,53 @@ the bench run (``+test=NAME``), model or check that covers the case.
      - medium
      - New output ``fab_abort``, 1 during a core reset. The receiver discards a TLP that it has not received whole.
      - ``resets`` (fabric side kept running)
+   * - C1
+     - A release read takes a bank in the cycle of a decrypt write-back to it. The specification gave a retry only for a cancelled decrypt read, so the decrypted half could be lost and the row left pending.
+     - high
+     - The design holds the write-back in its stage until it is granted, ahead of queued writes, and clears the pending bit from the registered grant. The specification now says so.
+     - ``mix``, ``stall``; buffer assertions
+   * - C2
+     - A dropped descriptor between two passing TLPs could put two release reads of one bank in consecutive cycles, so a decrypt read retried once could be cancelled twice.
+     - medium
+     - A retried read waits until it is granted, however often the release takes the bank. An assertion in the buffer checks that release reads of one bank never come in consecutive cycles, and it has not fired in any run.
+     - ``aggregation``, ``failures``; buffer assertions
+   * - C3
+     - Units behind clock gates would get no edge during a core reset, so keys and counters could survive it.
+     - high
+     - Every gate enable includes the unit's reset, and the reset copies sit on the free-running clock. The specification now says so.
+     - ``regport`` reads every key slot register as 0 after the first reset. A core reset with keys loaded and the units idle is not read back by any run yet.
+   * - C4
+     - A reset asserted late in a cycle reaches some units at the first edge and others at the second, through the unit reset trees.
+     - medium
+     - The interface now states that outputs take their reset values by the second edge after assertion. The assertion path is bounded to one core period in the constraints.
+     - zero-delay bench cannot show it; timed by the reset ``set_max_delay``
+   * - C5
+     - A reset release inside the first stage's recovery window leaves reset at the fourth edge, not the third.
+     - medium
+     - The interface now gives three or four edges. All copies still release on one edge.
+     - ``resets``
+   * - C6
+     - A key set is reloaded while its last TLP is paused on the link, with its keystream already computed. The write lands before the TLP's remaining data arrives.
+     - low
+     - No fault: the TLP's keystream is already in the buffer queues and each GHASH accumulator holds its own copy of H from the TLP's first block. The interface now says that the write waits for the TLP's keystream, not for its data.
+     - ``keys`` (reload with a backlog)
+   * - C7
+     - A write to a key slot that carries traffic is held for as long as TLPs keep taking the slot, which also blocks the register port.
+     - medium
+     - Not changed. Software loads only the idle key set of a sub-stream, as the interface states. Open as a weakness in the README.
+     - none
+   * - C8
+     - A register reset while a key store write is held could let the core perform the write with new address and data.
+     - medium
+     - No fault in the design: address and data are captured when the request is seen, and a held access is dropped when the synchronised request falls. The interface now states that such a write is not performed.
+     - ``resets`` (register reset in every cycle of a write)
+   * - C9
+     - A write of 1 to ``KEY_READY`` meeting a TLP's ready check on that slot had no stated outcome.
+     - low
+     - The TLP sees the old value. Added to the table of requests on one resource.
+     - ``keys``
+   * - C10
+     - A refill that lands after its entry was taken by a later TLP could fill the entry with a stale IV's keystream.
+     - high
+     - No fault in the design: each refill carries the low bits of its invocation and is stored only if they match the entry's target, and a mismatching result empties the entry, so the next take asks AES itself.
+     - ``mix`` (back-to-back 7 DW reads), ``keys``

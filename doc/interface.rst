@@ -37,10 +37,10 @@ Clocks and resets
        value for at least one whole shift period.
 
 Each reset may be asserted alone or together with the other, at any time.
-The outputs of a domain take their reset values at the first edge of that
+The outputs of a domain take their reset values by the second edge of that
 domain's clock after its reset is asserted, and hold them until the domain has
-left reset. A domain leaves reset at most three edges of its clock after the
-reset input is released.
+left reset. A domain leaves reset three or four edges of its clock after the
+reset input is released, depending on the phase of the release.
 
 Core reset alone
   Every TLP held in the engine is discarded, and the key store, IV counters,
@@ -437,7 +437,8 @@ for readiness in the cycle of the claim is ordered before the write, so the
 write then waits for that TLP too. The normal way to change keys is to load
 the idle key set of a sub-stream, mark it ready, and let the link partner
 switch the K bit. The old set can then be reloaded, and its write completes
-once its last TLP has been decrypted.
+once the keystream of its last TLP has been computed. A write that is held
+when the register port is reset is not performed.
 
 Cryptography
 ------------
@@ -503,6 +504,8 @@ Requests on one resource
      - Outcome
    * - Register write to a key slot claiming the slot in the cycle of a TLP's ready check on that slot
      - The TLP is taken first and the write is held until it is finished.
+   * - Write of 1 to ``KEY_READY`` in the cycle of a TLP's ready check on that slot
+     - The TLP sees the value from before the write.
    * - Two TLPs in one beat
      - They keep the order of their start markers.
    * - A failure and a passing verdict in the same cycle

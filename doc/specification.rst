@@ -254,10 +254,11 @@ head of the order starts it at once to keep the latency at 12 cycles. The
 other accesses of a bank are therefore chosen from registers alone, and the
 release read only cancels them. A decrypt takes its keystream entry and pops
 its queue whether or not the release wins the bank, and its read is retried
-from the read stage in the next cycle when the release had the bank. Release
-reads of one bank are never in consecutive cycles, so a retry always gets
-through unless the bank's write queue holds a row. A write-back clears its
-half's pending bit one cycle later, so the late release request reaches
+from the read stage when the release had the bank, for as long as it takes. A
+write-back that the release displaces stays in its stage and is retried ahead
+of queued writes. Release reads of one bank are never in consecutive cycles,
+so a retry normally gets through in the next cycle. A write-back clears its
+half's pending bit one cycle after it is granted, so the late release request reaches
 neither the 1,024 pending bits nor the keystream queues. The release sees such
 a row as plain one cycle later, which costs nothing in the latency run because
 decryption ends well before the verdict.
@@ -280,6 +281,9 @@ as consumed can never come back. ``crd_ready`` is therefore low during a core
 reset and until the engine is empty again, and the link layer advertises its
 initial credits afresh when it rises. ``fab_abort`` tells the fabric receiver
 to drop a TLP that the reset cut short.
+
+Every clock-gate enable includes its unit's reset, so gated registers get
+clock edges during a core reset.
 
 The core reset synchroniser has a third stage with one copy for each of ten
 units (register file, steering, dispatch, prefetch, each AES pipeline, GHASH,

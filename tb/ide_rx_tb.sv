@@ -201,6 +201,7 @@ module ide_rx_tb;
   int link_pause_percent = 0;
   int link_pause_min = 20;
   int link_pause_max = 200;
+  int link_pause_next = 0;
   int advertised_header [3] = '{32, 16, 16};
   int advertised_data [3] = '{512, 16, 256};
   int link_header_credits [3] = '{0, 0, 0};
@@ -297,9 +298,16 @@ module ide_rx_tb;
     return mask;
   endfunction
 
+  // With measure_every set, the release latency is also checked for every TLP
+  // that finds nothing ahead of it on the fabric port at its MAC beat, except
+  // group members after the first.
+  bit measure_every = 1'b0;
+
   // Builds the TLP now, so that invocation counters follow the queue order.
   function automatic void send(ide_tlp t);
     partner.build(t, model_stream_id, model_control[0], ready_mask());
+    if (measure_every && !t.group_close && (!t.group_member || partner.group_size == 1))
+      t.measure_alone = 1'b1;
     slot_in_link[t.slot]++;
     link_queue.push_back(t);
   endfunction
@@ -369,6 +377,8 @@ module ide_rx_tb;
         break;
       end
       void'(link_queue.pop_front());
+      if (next.pause_after_start > link_pause_next)
+        link_pause_next = next.pause_after_start;
       if (!next.overflow) begin
         link_header_credits[next.credit_type] -= 1;
         link_data_credits[next.credit_type] -= next.data_credits;
@@ -418,6 +428,7 @@ module ide_rx_tb;
     if (crd_ready !== 1'b1) begin
       link_idle();
       link_current = null;
+      link_pause_next = 0;
       link_ready_seen = 1'b0;
     end
     else begin
@@ -447,6 +458,8 @@ module ide_rx_tb;
         spacing = random_range(link_spacing_min, link_spacing_max);
         if (random_percent(link_pause_percent))
           spacing += random_range(link_pause_min, link_pause_max);
+        spacing += link_pause_next;
+        link_pause_next = 0;
         for (int i = 1; i < spacing; i++) begin
           @(negedge clk_core);
           link_idle();
@@ -607,6 +620,7 @@ module ide_rx_tb;
       return;
 
     t.verdict_cycle = core_cycle;
+    t.nothing_ahead = fabric_current == null && fabric_queue.size() > 0 && fabric_queue[0] == t;
     if (bench_failed) begin
       if (t.group_id != 0 && t.group_id == failed_group_id)
         set_fate(t, FATE_DROP);
@@ -622,8 +636,11 @@ module ide_rx_tb;
 
     if (t.group_close) begin
       foreach (credit_queue[i])
-        if (credit_queue[i].group_id == t.group_id)
+        if (credit_queue[i].group_id == t.group_id) begin
           credit_queue[i].verdict_cycle = core_cycle;
+          credit_queue[i].nothing_ahead = fabric_current == null && fabric_queue.size() > 0 &&
+                                          fabric_queue[0] == credit_queue[i];
+        end
     end
     set_fate(t, FATE_PASS);
   endfunction
@@ -698,8 +715,10 @@ module ide_rx_tb;
       t.sop_seen = 1'b1;
 
       // Release latency. A TLP counts only when every TLP ahead of it had left
-      // within 12 cycles of its MAC beat, so that nothing was waiting ahead.
-      if (t.measure_latency && !t.ends_after_another && last_fabric_transfer <= t.verdict_cycle + 12) begin
+      // within 12 cycles of its MAC beat, so that nothing was waiting ahead,
+      // or with measure_alone when nothing at all was ahead at its MAC beat.
+      if (!t.ends_after_another && ((t.measure_latency && last_fabric_transfer <= t.verdict_cycle + 12) ||
+                                    (t.measure_alone && t.nothing_ahead))) begin
         int latency;
         latency = int'(core_cycle - t.verdict_cycle);
         latency_count++;
@@ -1407,6 +1426,26 @@ module ide_rx_tb;
     send(t);
   endtask
 
+  // Groups of eight one-DW writes, each member one buffer row. Every second
+  // member has its header at the end of the beat after the previous header,
+  // and the link then pauses, so its block 0 keystream is asked for on the
+  // previous header and is ready well before its row is written. Those are
+  // the odd rows from the first row used, or the even ones with shift set.
+  task automatic early_keystream_rows(input int groups, input bit shift);
+    ide_tlp t;
+    if (shift)
+      send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    for (int g = 0; g < groups; g++) begin
+      for (int m = 0; m < 8; m++) begin
+        t = (m < 7) ? group_member(1, 1'b0) : partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0);
+        t.start_dw = 4;
+        if (m % 2 == 1)
+          t.pause_after_start = 40;
+        send(t);
+      end
+    end
+  endtask
+
   task automatic confirm_failure(input string what);
     wait_drained();
     if (!bench_failed)
@@ -1506,6 +1545,7 @@ module ide_rx_tb;
     setup_engine(1'b0, 1'b0, 6'h15);
     status_check("idle after set-up");
     fab_mode = FAB_ALWAYS;
+    measure_every = 1'b1;
     start_rate();
     for (int i = 0; i < 300; i++)
       send(partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1));
@@ -1621,7 +1661,6 @@ module ide_rx_tb;
 
     check_invocation(0, "after the carry");
     status_check("after the latency run");
-    $display("%0d release latencies measured", latency_count);
     if (latency_count == 0)
       report_error("no release latency was measured");
     $display("FIGURE release_latency_cycles %0d", latency_max);
@@ -1635,6 +1674,7 @@ module ide_rx_tb;
     initial_reset();
     setup_engine(1'b0, 1'b0, 6'h15);
     fab_mode = FAB_ALWAYS;
+    measure_every = 1'b1;
 
     // writes and one-beat reads at line rate
     start_rate();
@@ -1707,6 +1747,23 @@ module ide_rx_tb;
     for (int i = 0; i < 16; i++)
       send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
     wait_drained();
+
+    // The same backlog, then a group left open while requests or completions
+    // on one slot come faster than their tag masks, so that many TLPs wait
+    // for their verdicts at once.
+    reg_write_register(ADDR_CONTROL, 32'h1);
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 10; i++) begin
+        send(partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1));
+        send(partner.new_tlp(KIND_MEM_WRITE, 5, 1'b0));
+      end
+      send(group_member(1, 1'b0));
+      for (int i = 0; i < 15; i++)
+        send(partner.new_tlp(round % 2 == 0 ? KIND_MEM_READ : KIND_COMPLETION, 1, 1'b0));
+      send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+      wait_drained();
+    end
+    reg_write_register(ADDR_CONTROL, 32'h0);
     status_check("after the mix");
   endtask
 
@@ -1718,6 +1775,11 @@ module ide_rx_tb;
     setup_engine(1'b1, 1'b0, 6'h15);
     status_check("minimum posted credits with aggregation");
     fab_mode = FAB_ALWAYS;
+
+    // first use of the even rows, keystream before ciphertext
+    measure_every = 1'b1;
+    early_keystream_rows(64, 1'b1);
+    wait_drained();
 
     // 5 DW members back to back, closed by a one-beat member
     for (int size = 2; size <= 8; size++) begin
@@ -1745,6 +1807,7 @@ module ide_rx_tb;
     wait_drained();
 
     // groups of every size between single TLPs, with stalls
+    measure_every = 1'b0;
     fab_mode = FAB_RANDOM;
     fab_ready_percent = 60;
     for (int g = 0; g < 20; g++) begin
@@ -1894,6 +1957,14 @@ module ide_rx_tb;
         t.key_set = 1'b1;
         send(t);
       end
+      22: begin
+        what = "MAC failure of another sub-stream with the group left open";
+        send(group_member(8, 1'b1));
+        send(group_member(1, 1'b0));
+        t = partner.new_tlp(KIND_COMPLETION_DATA, 2, 1'b0);
+        t.breakage = BREAK_MAC;
+        send(t);
+      end
       default: begin
         what = "MAC failure with IRQ_ENABLE clear";
         t = partner.new_tlp(KIND_COMPLETION_DATA, 8, 1'b0);
@@ -1909,7 +1980,7 @@ module ide_rx_tb;
     setup_engine(1'b1, 1'b1, 6'h3f);
     fab_mode = FAB_ALWAYS;
 
-    for (int scenario = 0; scenario <= 21; scenario++) begin
+    for (int scenario = 0; scenario <= 22; scenario++) begin
       // conditions for some scenarios
       if (scenario == 19)
         reg_write_register(ADDR_CONTROL, 32'h2);
@@ -1926,8 +1997,9 @@ module ide_rx_tb;
       wait_drained();
       send_failure(scenario, what);
       core_cycles(150);
+      // only requests and completions after a group that is left open
       repeat (random_range(2, 5))
-        send(partner.random_tlp(16));
+        send(scenario == 22 ? partner.random_request_or_completion(16) : partner.random_tlp(16));
       confirm_failure(what);
 
       if (scenario == 0) begin
@@ -2068,6 +2140,21 @@ module ide_rx_tb;
     send(partner.new_tlp(KIND_CONFIG_WRITE, 1, 1'b0));
     wait_drained();
     check_invocation(2, "carry into bit 41");
+
+    // one-beat TLPs without payload at the highest rate on every key slot
+    for (int slot = 0; slot < 6; slot++) begin
+      partner.key_set[slot / 2] = 1'(slot % 2);
+      for (int i = 0; i < 24; i++) begin
+        case (slot / 2)
+          0: t = partner.new_tlp(KIND_MESSAGE, 1, 1'b1);
+          1: t = partner.new_tlp(i % 3 == 0 ? KIND_CONFIG_READ : KIND_MEM_READ, 1, 1'b0);
+          default: t = partner.new_tlp(KIND_COMPLETION, 1, 1'b0);
+        endcase
+        t.measure_latency = 1'b1;
+        send(t);
+      end
+      wait_drained();
+    end
 
     // switches back and forth with traffic flowing
     for (int i = 0; i < 10; i++) begin
@@ -2223,8 +2310,15 @@ module ide_rx_tb;
   task automatic test_pauses();
     ide_tlp t;
     initial_reset();
-    setup_engine(1'b0, 1'b0, 6'h15);
+    setup_engine(1'b1, 1'b0, 6'h15);
     fab_mode = FAB_ALWAYS;
+
+    // first use of the odd rows, keystream before ciphertext
+    measure_every = 1'b1;
+    early_keystream_rows(64, 1'b0);
+    wait_drained();
+    reg_write_register(ADDR_CONTROL, 32'h0);
+
     link_pause_percent = 50;
     link_pause_min = 20;
     link_pause_max = 200;
@@ -2240,6 +2334,7 @@ module ide_rx_tb;
       send(t);
     end
     wait_drained();
+    measure_every = 1'b0;
     fab_mode = FAB_RANDOM;
     fab_ready_percent = 50;
     repeat (8)
@@ -2249,6 +2344,7 @@ module ide_rx_tb;
     // aggregated groups of long members with the link pausing
     reg_write_register(ADDR_CONTROL, 32'h1);
     fab_mode = FAB_ALWAYS;
+    measure_every = 1'b1;
     for (int g = 0; g < 6; g++) begin
       send_group(random_range(2, 8), 64, 30);
       if (g % 2 == 1)
@@ -2534,7 +2630,8 @@ module ide_rx_tb;
 
     // Reset the core while the first rows of a long TLP may still wait for
     // keystream. The short TLP ahead of it moves those rows, and after the
-    // reset they are reused by the middle of a long TLP.
+    // reset they are reused by group members whose keystream comes before
+    // their ciphertext, and by the middle of a long TLP.
     for (int round = 0; round < 12; round++) begin
       ide_tlp long_tlp;
       setup_engine(1'b0, 1'b1, 6'h15);
@@ -2554,7 +2651,8 @@ module ide_rx_tb;
       core_cycles(4 + 10 * (round / 4));
       core_reset_pulse(16);
       fab_mode = FAB_ALWAYS;
-      setup_engine(1'b0, 1'b1, 6'h15);
+      setup_engine(1'b1, 1'b1, 6'h15);
+      early_keystream_rows(2, round % 2 == 1);
       link_spacing_max = 24;
       repeat (3)
         send(partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1));
@@ -2752,6 +2850,10 @@ module ide_rx_tb;
 
   task automatic finish_run();
     wait_drained();
+    if (latency_count > 0)
+      $display("%0d release latencies measured, largest %0d cycles", latency_count, latency_max);
+    if (latency_max > 13)
+      report_error($sformatf("release latency of %0d cycles is above 13", latency_max));
     if (error_count > 0)
       finish_fail(first_error);
     $display("%0d TLPs forwarded, %0d dropped, %0d clk_core cycles", tlps_passed, tlps_dropped, core_cycle);

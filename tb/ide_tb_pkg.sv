@@ -85,9 +85,12 @@ package ide_tb_pkg;
     bit m_bit = 1;
     bit key_set = 1'b0;
     int start_dw = -1;
+    int pause_after_start = 0;
     int breakage = BREAK_NONE;
     bit overflow = 1'b0;
     bit measure_latency = 1'b0;
+    bit measure_alone = 1'b0;
+    bit nothing_ahead = 1'b0;
 
     logic [7:0] header [$];
     logic [7:0] plain [$];
