@@ -84,6 +84,10 @@ proc leaf_root {net} {
   return ""
 }
 
+# Clock arrivals of the new tree, for the order inside each chain
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Chain ends, taken before anything is rewired
 set chain_count [expr {$::env(IDE_RX_CORE_CHAINS) + $::env(IDE_RX_REG_CHAINS)}]
 set heads {}
@@ -116,19 +120,25 @@ dict for {leaf flops} $leaves {
     incr sum_y [lindex $flop 2]
   }
   set count [llength $flops]
-  dict lappend groups $root [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $flops]
+  set first [lindex $flops 0 0]
+  set arrival [get_property [get_pins "[$first getName]/CLK"] arrival_min_rise]
+  dict lappend groups $root [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $arrival $flops]
 }
 
 # Chain order
 # Leaf groups are sorted by height and dealt out to the chains whole, so each
-# chain covers a band of the die. In its band a chain runs west through the
-# upper groups and back east through the lower ones, so both ends lie near
-# the scan pins on the east edge.
+# chain covers a band of the die. In its band a chain visits the leaves from
+# the latest clock arrival to the earliest, in steps of 10 ps, so that a hop
+# between leaves never goes to a flop clocked later than its driver by more
+# than a step. Leaves behind the entry clock gates arrive about 100 ps ahead
+# of their neighbours at the fast corner, which hold repair could not cover
+# by buffers on SI (placement 5). Inside a step the chain sweeps the band
+# from east to west and back.
 proc leaf_chains {groups count} {
   set groups [lsort -integer -index 1 $groups]
   set total 0
   foreach group $groups {
-    incr total [llength [lindex $group 2]]
+    incr total [llength [lindex $group 3]]
   }
   set chains {}
   set band {}
@@ -136,7 +146,7 @@ proc leaf_chains {groups count} {
   set chain 0
   foreach group $groups {
     lappend band $group
-    incr filled [llength [lindex $group 2]]
+    incr filled [llength [lindex $group 3]]
     if {$chain < $count - 1 && $filled >= ($chain + 1) * $total / $count} {
       lappend chains $band
       set band {}
@@ -150,19 +160,20 @@ proc leaf_chains {groups count} {
 
   set orders {}
   foreach band $chains {
-    set half [expr {[llength $band] / 2}]
-    set lower [lsort -integer -increasing -index 0 [lrange $band 0 [expr {$half - 1}]]]
-    set upper [lsort -integer -decreasing -index 0 [lrange $band $half end]]
-    set order {}
-    foreach group $upper {
-      foreach flop [lsort -integer -decreasing -index 1 [lindex $group 2]] {
-        lappend order [lindex $flop 0]
-      }
+    set steps [dict create]
+    foreach group $band {
+      dict lappend steps [expr {int(floor([lindex $group 2] / 10.0))}] $group
     }
-    foreach group $lower {
-      foreach flop [lsort -integer -increasing -index 1 [lindex $group 2]] {
-        lappend order [lindex $flop 0]
+    set order {}
+    set westward 1
+    foreach step [lsort -integer -decreasing [dict keys $steps]] {
+      set direction [expr {$westward ? "-decreasing" : "-increasing"}]
+      foreach group [lsort -integer $direction -index 0 [dict get $steps $step]] {
+        foreach flop [lsort -integer $direction -index 1 [lindex $group 3]] {
+          lappend order [lindex $flop 0]
+        }
       }
+      set westward [expr {!$westward}]
     }
     lappend orders $order
   }
