@@ -2503,6 +2503,143 @@ module ide_rx_tb;
     reg_cycles(40);
   endtask
 
+  // Every slot gets a non-zero key, IV and invocation counter and is marked ready.
+  task automatic fill_key_slots();
+    for (int s = 0; s < 6; s++) begin
+      logic [7:0] base;
+      base = 8'h40 + 8'(16 * s);
+      for (int j = 0; j < 8; j++) begin
+        partner.slot_key[s][32*j +: 32] = random_word() | 32'h1;
+        reg_write_register(base + 8'(j), partner.slot_key[s][32*j +: 32]);
+      end
+      partner.slot_iv_fixed[s] = random_word() | 32'h1;
+      reg_write_register(base + 8'd8, partner.slot_iv_fixed[s]);
+      set_invocation(s, {random_word() | 32'h1, (random_word() & 32'h3fff_ffff) | 32'h1});
+    end
+    mark_ready(6'h3f);
+    for (int s = 0; s < 3; s++)
+      partner.key_set[s] = 1'b0;
+
+    // read back, so that the reset values seen later are not trivially zero
+    reg_check(ADDR_KEY_READY, 32'h3f, "KEY_READY before a core reset");
+    for (int s = 0; s < 6; s++) begin
+      reg_check(8'h48 + 8'(16 * s), partner.slot_iv_fixed[s], "IV_FIXED before a core reset");
+      check_invocation(s, "before a core reset");
+    end
+  endtask
+
+  task automatic check_core_reset_values(input string what);
+    int slot;
+    int index;
+    reg_check(ADDR_ID, ID_VALUE, {what, ": ID"});
+    reg_check(ADDR_CONTROL, 32'h0, {what, ": CONTROL"});
+    reg_check(ADDR_STATUS, 32'h18, {what, ": STATUS"});
+    reg_check(ADDR_STREAM_ID, 32'h0, {what, ": STREAM_ID"});
+    reg_check(ADDR_KEY_READY, 32'h0, {what, ": KEY_READY"});
+    reg_check(ADDR_ADVERTISED_HEADER, 32'h0, {what, ": ADVERTISED_HEADER"});
+    reg_check(ADDR_ADVERTISED_DATA_P, 32'h0, {what, ": ADVERTISED_DATA_P"});
+    reg_check(ADDR_ADVERTISED_DATA_NP, 32'h0, {what, ": ADVERTISED_DATA_NP"});
+    reg_check(ADDR_ADVERTISED_DATA_CPL, 32'h0, {what, ": ADVERTISED_DATA_CPL"});
+    for (int address = 'h40; address < 'ha0; address++)
+      if (key_register(8'(address), slot, index))
+        reg_check(8'(address), 32'h0, $sformatf("%s: slot %0d word %0d", what, slot, index));
+  endtask
+
+  // Core reset alone at its minimum length, with the register port idle and
+  // every key slot loaded. With held_traffic set, TLPs that have passed wait
+  // at the fabric port behind fab_ready = 0, and the last one is still in
+  // its verdict when the reset is asserted.
+  task automatic core_reset_with_keys(input bit held_traffic);
+    string what;
+    what = held_traffic ? "core reset with TLPs held" : "core reset while idle";
+
+    if (held_traffic) begin
+      ide_tlp last;
+      int waited;
+      setup_engine(1'b1, 1'b1, 6'h00);
+      fill_key_slots();
+      core_cycles(250);
+      fab_mode = FAB_NEVER;
+      repeat (4)
+        send(partner.random_tlp(16));
+      send_group(3, 16, 30);
+      last = partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1);
+      send(last);
+      waited = 0;
+      while (last.last_beat_cycle < 0) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 20000) begin
+          report_error({what, ": the last TLP does not reach the engine"});
+          break;
+        end
+      end
+      core_cycles(random_range(0, 14));
+      if (fab_valid !== 1'b1 || credit_queue.size() < 8)
+        report_error($sformatf("%s: %0d TLPs outstanding and fab_valid %b before the reset", what,
+                               credit_queue.size(), fab_valid));
+    end
+    else begin
+      wait_crd_ready();
+      reg_write_register(ADDR_STREAM_ID, {24'h0, 8'(random_range(1, 255))});
+      reg_write_register(ADDR_CONTROL, 32'h3);
+
+      // credits out of range, to have CREDIT_CONFIG_ERROR set
+      reg_write_register(ADDR_ADVERTISED_HEADER, 32'h00ff_ffff);
+      reg_write_register(ADDR_ADVERTISED_DATA_P, 32'hfff);
+      reg_write_register(ADDR_ADVERTISED_DATA_NP, 32'hfff);
+      reg_write_register(ADDR_ADVERTISED_DATA_CPL, 32'hfff);
+      fill_key_slots();
+      core_cycles(300);
+      status_check({what, ": STATUS before the reset"});
+    end
+
+    core_reset_pulse(16);
+
+    // The receiver now takes every beat, and the monitors report any beat or
+    // credit return of a TLP from before the reset.
+    fab_mode = FAB_ALWAYS;
+    wait_crd_ready();
+    check_core_reset_values(what);
+    core_cycles(200);
+  endtask
+
+  // Keys reloaded after a core reset, except that the key words of one slot
+  // are left at their reset value of zero. The first TLPs after the reset
+  // must pass in order, including those on that slot.
+  task automatic reload_after_reset(input int zero_key_slot);
+    wait_crd_ready();
+    reg_write_register(ADDR_STREAM_ID, {24'h0, 8'(random_range(1, 255))});
+    write_credits();
+    reg_write_register(ADDR_CONTROL, 32'h3);
+    for (int s = 0; s < 6; s++)
+      if (s != zero_key_slot)
+        load_slot(s);
+    partner.slot_key[zero_key_slot] = '0;
+    partner.slot_iv_fixed[zero_key_slot] = random_word();
+    reg_write_register(8'h48 + 8'(16 * zero_key_slot), partner.slot_iv_fixed[zero_key_slot]);
+    set_invocation(zero_key_slot, {random_word(), random_word() & 32'h3fff_ffff});
+    mark_ready(6'h3f);
+    for (int s = 0; s < 3; s++)
+      partner.key_set[s] = (s == zero_key_slot / 2) ? 1'(zero_key_slot % 2) : 1'b0;
+    core_cycles(250);
+
+    // one TLP of each sub-stream first, then a group and a random mix
+    fab_mode = FAB_RANDOM;
+    fab_ready_percent = 70;
+    send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 64), 1'b0));
+    send(partner.new_tlp(KIND_MEM_READ, 1, 1'b1));
+    send(partner.new_tlp(KIND_COMPLETION_DATA, random_range(1, 64), 1'b0));
+    send_group(4, 32, 30);
+    repeat (8)
+      send(partner.random_tlp(64));
+    wait_drained();
+    fab_mode = FAB_ALWAYS;
+    status_check("traffic after a core reset with keys reloaded");
+    for (int s = 0; s < 6; s++)
+      check_invocation(s, "traffic after a core reset with keys reloaded");
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] old_value;
@@ -2662,6 +2799,11 @@ module ide_rx_tb;
       link_spacing_max = 8;
       core_reset_pulse(16);
     end
+
+    // key store and registers after a core reset alone
+    core_reset_with_keys(1'b0);
+    core_reset_with_keys(1'b1);
+    reload_after_reset(random_range(0, 5));
 
     // traffic after all that
     setup_engine(1'b0, 1'b1, 6'h15);
