@@ -411,16 +411,26 @@ on top, so this share is the block's part of the chip's budget.
 Clocks
 ------
 
-``clk_core`` has about 14,000 registers and the eight SRAMs. Its tree uses M5
+``clk_core`` has about 21,000 registers and the eight SRAMs. Its tree uses M5
 and M6 wire settings, and the SRAM clock pins are hung on the register tree
 after the tree is built, so that the SRAMs are clocked with their flops and not
 on a separate macro tree. Clock gates (the ICG wrapper) idle each AES
 pipeline, the GHASH multiplier, the prefetch entries and the key store. Their
 test enable is ``scan_en``. ``clk_reg`` drives only the register front end.
 
-Scan uses 16 chains in ``clk_core`` and one in ``clk_reg``, ordered by
-placement. The platform's list of cells not to use bars ``SDF*`` and ``ICG*``,
-so the scan step and the clock-gate wrapper lift exactly those two patterns.
+The tree is held to 60 ps of skew over all sinks and 400 ps of insertion
+delay at SS. The 30 ps setup uncertainty covers jitter and the skew between
+the two flops of one path, so the spread over the whole tree is not a setup
+budget, but a larger spread makes hold repair grow. The port budgets count
+from the mean register arrival, and a short insertion delay keeps the
+registers on port paths near that mean at both corners.
+
+Scan uses 16 chains in ``clk_core`` and one in ``clk_reg``. They are stitched
+by placement for global placement and stitched again after the clock tree,
+each chain visiting the clock leaves of its band from the latest arrival to
+the earliest, so that no QN to SI hop is a hold risk. The platform's list of
+cells not to use bars ``SDF*`` and ``ICG*``, so the scan step and the
+clock-gate wrapper lift exactly those two patterns.
 Synchroniser and reset-synchroniser flip-flops stay off the chains.
 
 Corners, modes and margins
