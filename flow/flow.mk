@@ -104,3 +104,17 @@ route: $(IDE_RX_RESULTS)/5_route.odb
 final: $(IDE_RX_RESULTS)/6_final.odb
 
 gds: $(IDE_RX_RESULTS)/6_final.gds
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own, because with
+# both corners loaded the fast model would take the slow clock-to-output.
+IDE_RX_HANDOFF = $(IDE_RX_WORK)/handoff
+
+.PHONY: handoff
+
+handoff: $(IDE_RX_RESULTS)/6_final.gds
+	$(IDE_RX_ORFS) CORNERS=slow do-generate_abstract
+	$(IDE_RX_ORFS) CORNERS=fast do-generate_abstract
+	mkdir -p $(IDE_RX_HANDOFF)
+	cp $(addprefix $(IDE_RX_RESULTS)/,6_final.gds 6_final.v 6_final.sdc 6_final.spef \
+	  ide_rx.lef ide_rx_slow.lib ide_rx_fast.lib) $(IDE_RX_HANDOFF)/
