@@ -71,8 +71,13 @@ $(IDE_RX_RESULTS)/4_cts.odb: $(IDE_RX_RESULTS)/3_place.odb $(IDE_RX_STAMPS)/cts.
 $(IDE_RX_RESULTS)/5_1_grt.odb: $(IDE_RX_RESULTS)/4_cts.odb $(IDE_RX_STAMPS)/grt.sha256
 	$(IDE_RX_ORFS) do-5_1_grt
 
+# Detailed routing runs at 4 threads. At 8 its memory passed 43 GB at 40% of
+# the first iteration and the run was killed, and the router's memory grows
+# with its thread count.
+IDE_RX_ROUTE_THREADS ?= 4
+
 $(IDE_RX_RESULTS)/5_route.odb: $(IDE_RX_RESULTS)/5_1_grt.odb $(IDE_RX_STAMPS)/route.sha256
-	$(IDE_RX_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(IDE_RX_ORFS) NUM_CORES=$(IDE_RX_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(IDE_RX_RESULTS)/6_final.odb: $(IDE_RX_RESULTS)/5_route.odb $(IDE_RX_STAMPS)/final.sha256
 	$(IDE_RX_ORFS) do-finish
