@@ -478,3 +478,13 @@ self-checking top-level testbench is written from the interface specification
 by an author other than the RTL's. Its workload run sends back-to-back
 256-byte TLPs for as long as the credits allow and prints the link rate, and
 its latency run prints the largest release latency.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fbf483e. Its bench passes all twelve runs,
+reaches 99.4% of lines and 99.1% of branches, and catches 28 of 30 drawn
+mutants and 15 of 20 in control logic. From here on an RTL change needs a
+reason from a report, a review or a failing test, and its commit states that
+reason. The late kit update is applied by ECO on the routed database and
+leaves the RTL as it is.

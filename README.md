@@ -15,51 +15,63 @@ the south edge and the register port, clocks and scan on the east edge.
 
 ## Status
 
-The layout figures below come from placement 3 at commit 6d1cd28, and the
-bench and mutant figures from the same RTL with the testbench of this
-commit. The design is **not signed off**. Work has
-reached placement: clock tree, routing, GDS and the full sign-off run are
-open.
+The design is **not signed off**. The RTL is frozen at commit fbf483e
+(specification, RTL freeze). Placement 5 (flow of commit 3c72fb2 on that RTL)
+went through the clock tree and global routing; its first detailed route ran
+out of memory at 8 threads and was restarted at 4 (see the run record
+"Placement 5"). Figures below name the run that gave them.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Link rate with 256-byte TLPs | at least 125 beats per 1,000 cycles | 125 | bench `workload` |
 | Release latency, MAC beat to first fabric beat | at most 13 cycles | 12 | bench `latency` |
-| Core clock, setup at SS with OCV | 1.0 GHz | -169.6 ps worst slack after placement (ideal clocks); missed | placement 3 |
-| Hold at SS and FF | met | +2.1 ps worst hold after placement (ideal clocks, before the tree) | placement 3 |
-| Outline | 1.6:1 at 48% | 311.040 x 194.400 um, 47.86% | placement 3 |
-| SLVT cells | at most 35% | 0.15% (245 cells) | placement 3 |
-| Planned size | about 50,000 placed cells, ceiling 100,000 | 170,660 placed cells; about 170,000 is the corrected plan | placement 3 |
-| Mutants | 85% of all, 70% of control | 25 of 30 (83%), 11 of 20 (55%); missed | `signoff --only mutants` |
-| Routing on M1 to M7, M7 tracks 3k+2 kept free | | blockages placed and checked before routing | floorplan check |
-| Static IR drop, clock tree, routing, DRC, LVS, power | | not run yet | |
+| Core clock, setup at SS with OCV | 1.0 GHz | -58.6 ps after placement (ideal clocks); -30.2 ps after global route (placement parasitics, propagated clocks) | placement 5 |
+| Hold at FF | met | -37.9 ps after global route (placement parasitics), to be read on the routed layout | placement 5 |
+| Outline | 1.6:1 at 48% | 312.384 x 195.210 um | placement 5 |
+| SLVT cells | at most 35% | 0.53% after the clock tree | placement 5 |
+| Clock tree, skew and insertion at SS | 60 ps, 400 ps (specification, Clocks) | 71.1 ps and 541.6 ps on the trial tree; missed | clock-tree trial |
+| Planned size | about 50,000 placed cells, ceiling 100,000 | 164,482 placed cells; about 170,000 is the corrected plan | placement 5 |
+| Mutants | 85% of all, 70% of control | 28 of 30, 15 of 20 | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `signoff --only coverage` |
+| Routing on M1 to M7, M7 tracks 3k+2 kept free | | blockages placed; global route without overflow | placement 5 |
+| Static IR drop, DRC, LVS, power, full sign-off | | not run yet | |
 | Late kit update (ECO) | | not started | |
 
-Closed: specification, interface, design review, protocol models and the
-Python reference model; full RTL at size; the top-level testbench (all twelve
-runs pass); constraints for both modes; the flow through detailed placement
-with the designed floorplan, SRAM pairs, pins, power grid to M9, the M7
-reservation and scan chains.
+Closed: specification, interface, design review (R1 to R13, S1 to S6, C1 to
+C10), protocol models and the Python reference model; full RTL at size and
+its freeze; the top-level testbench (twelve runs pass, mutants and coverage
+above their bars, both in CI); constraints for both modes; the flow through
+global routing with the designed floorplan, SRAM pairs, pins, power grid to
+M9, the M7 reservation, scan chains restitched after the tree, and our own
+checks (floorplan and scan, supply, scan shift simulation, final layout).
 
 Open (each stands in `signoff/pending` or below):
 
-- Placed timing misses the core clock by 169.6 ps (see the run record "Placement 3", under runs/).
-- The design is about three times the planned size (see the specification,
-  Size and area). The corrected planned size is recorded there.
-- The bench catches 25 of 30 drawn mutants and 11 of 20 in control logic,
-  short of 26 and 14.
+- Detailed routing, GDS and the full sign-off run of both modes are open.
+- Placed timing misses the trial bound of -50 ps by 8.6 ps (placement 5); the
+  repairs after the tree and at global route bring setup to about -30 ps with
+  placement parasitics.
+- The clock tree misses our own 60 ps skew and 400 ps insertion targets.
+- The design is about three times the planned size (specification, Size and
+  area); the logic cell count is over the 150,000 that the limit allows.
 - A mix of TLPs without payload and one-beat writes at line rate on one key
   slot can exceed the 13-cycle release latency (20 to 38 cycles seen in a
-  trial outside the bench); the bench's own latency run passes at 12.
-- Non-posted TLPs can't pass a blocked head (design review S1): open.
+  trial outside the bench); the bench's own latency run passes at 12. Group
+  members after the first are not bounded by the bench (23 cycles seen).
+- Non-posted TLPs can't pass a blocked head (design review S1).
+- A key write to a slot that carries traffic can be held for as long as TLPs
+  keep coming (design review C7).
 - Weaknesses found by reasoning, not by a failing test: a TLP that arrives
   before its slot's hash key is computed (about 20 cycles after a key write)
   fails its MAC, which an assertion flags; a verdict for a descriptor index
   that has already been retired and reused would apply to the new TLP; the
   key slot writes, accumulators and verdict contexts have fixed counts that
   only assertions guard.
-- Clock tree, routing, GDS, the full sign-off run and the ECO of the late kit
-  update have not been run.
+- Surviving mutants: 4, 30, 92, 96/97, 100, 102 change timing only or are
+  unreachable by legal traffic (judged by reasoning and probes, not proved);
+  20 (one reset copy never cleared) changes no output within the minimum
+  reset length.
+- The ECO of the late kit update has not been started.
 
 ## Layout of the repository
 
@@ -69,7 +81,7 @@ Open (each stands in `signoff/pending` or below):
 | `tb/` | top-level testbench, unit benches, local simulation models of the SRAM and clock-gate cells |
 | `model/` | Python reference model and its checks, Murphi protocol models |
 | `flow/` | ORFS configuration, constraints by mode, Tcl hooks |
-| `scripts/` | our own checks (floorplan and scan, supply and macros) and the layout picture |
+| `scripts/` | our own checks (floorplan and scan, supply, scan shift, final layout), the timing summary and the layout picture |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | run records and the table of runs |
@@ -81,6 +93,7 @@ The project needs the installed `signoff` command, which is the project's
 sign-off, together with OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, ASAP7
 platform), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 Python 3 with the `cryptography` package. `make model` also needs `rumur`.
+Detailed routing of this block needs about 40 GB of memory at 4 threads.
 
 ## Commands
 
@@ -89,11 +102,15 @@ The test command, which continuous integration runs from a clean checkout:
     make ci
 
 It runs the reference model's checks, the four-state reset check (Icarus),
-`signoff run signoff/ide_rx.toml --only lock,design,bench,mutants`, the flow
-through global placement with the supply, macro, floorplan and scan checks,
-and `signoff run --early` on the placed database. It takes about 50 minutes
-on 8 threads.
+`signoff run signoff/ide_rx.toml --only lock,design,bench,mutants,coverage`
+beside the flow through global placement with the supply, macro, floorplan
+and scan checks, and then `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `make floorplan`, `make place` (ORFS stages into
-`build/flow`), `make bench`, `make mutants`, `make xcheck`, `make model` (the
-Murphi models, outside CI), `make model-test`.
+`make signoff` builds the final layout from the committed files (synthesis,
+floorplan, placement, clock tree, global and detailed routing, finish, GDS),
+runs the four-state check, the scan shift simulation and the final layout
+check, and then the whole sign-off run. `make handoff` writes the GDS,
+netlist, SDC, SPEF, abstract LEF and a timing model for each corner. Other
+targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`,
+`gds` (ORFS stages into `build/flow`), `make bench`, `mutants`, `coverage`,
+`xcheck`, `model` (the Murphi models, outside CI), `model-test`.
