@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every run is the flow of this repository from an empty build folder, with
-placement parasitics and ideal clocks at SS, read after detailed placement.
-No run has reached clock tree synthesis or routing yet, so overflow and DRC
-counts are not available.
+Every run is the flow of this repository from an empty build folder. Timing
+is read with ``scripts/timing_report.tcl`` (placement parasitics at SS for
+setup, at FF for hold) on the database of the last stage reached, with ideal
+clocks before the tree and propagated clocks after it. Runs 1 to 3 were read
+after detailed placement by the flow's own report.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +50,36 @@ counts are not available.
      - 2.1
      - not routed
      - not routed
+   * - cts_trial
+     - 6d1cd28 (hooks of b6ca326)
+     - clock tree, global route
+     - 170,000
+     - not read
+     - -50.3
+     - -7.1
+     - -26.1
+     - 0
+     - not routed
+   * - place_4
+     - b50bbc7
+     - detailed placement
+     - 171,923
+     - 22,855
+     - -237.2
+     - -183.3
+     - 0.4
+     - not routed
+     - not routed
+   * - place_5
+     - 3c72fb2
+     - global route
+     - 164,482 placed, 171,784 after the tree
+     - 22,627 placed, 23,889 after the tree
+     - -30.2
+     - -0.4
+     - -37.9
+     - 0
+     - detailed route running
 
 Each run has its record here, titled by the run. The picture of
 placement 3 is ``place_3.png``.
