@@ -79,7 +79,7 @@ after detailed placement by the flow's own report.
      - -0.4
      - -37.9
      - 0
-     - detailed route running
+     - detailed route ran out of memory
 
 Each run has its record here, titled by the run. The picture of
 placement 3 is ``place_3.png``.

@@ -4,7 +4,8 @@ Placement 5: first run through the clock tree and routing
 Placement 5 (commit 3c72fb2, RTL of commit fbf483e) is the first run with the
 register copies kept in their own modules, 32 fabric data selects, the key
 store claim and the scan restitch after the tree. It ran at 8 threads from an
-empty build folder and goes on through routing to the GDS.
+empty build folder through global routing. Detailed routing ran out of
+memory, so the run has no routed database.
 
 Synthesis kept all ten reset copies and the 32 select copies. Without taps
 and fillers the placed design has 164,482 cells (22,627 um2, 21,275 flops) on
@@ -60,3 +61,59 @@ prefetch entry's clock gate and is clocked 110 ps ahead of the capturing one
 at the fast corner. Such a hop needs more delay than the repair would add.
 The restitch now orders each chain by falling clock arrival (commit 5a0afe9),
 which is run as placement 5b from this run's placed database.
+
+Global route
+------------
+
+Global routing found no overflow, with 28% of the derated capacity in use
+(M2 51%, M3 41%, M4 39%, M5 11%, M6 19%, M7 0.3%). Its repair took 44 of its
+47 minutes and added 838 hold buffers. Read with placement parasitics
+(``scripts/timing_report.tcl``), setup at SS is -30.2 ps (TNS -0.4 ns, the
+GHASH to verdict paths worst) and hold at FF -37.9 ps (146 endpoints inside
+the buffer, 234 from the dispatch into GHASH), which the routed extraction
+has to confirm.
+
+Detailed route
+--------------
+
+The router's memory grew with its progress through the first iteration,
+about 1.4 GB for each percent of the die, whatever the thread count::
+
+  8 threads:  Completing 10% ... memory = 16581 MB;  30% ... 37978 MB, then killed by the kernel at 43 GB
+  4 threads:  Completing 10% ... memory = 15728 MB;  20% ... 30063 MB, stopped by us
+  8 threads, glibc mmap threshold fixed:  10% 16554 MB, 20% 30832 MB, stopped at 36 GB
+
+At that rate the first iteration alone would need about 140 GB, against
+47 GB on this machine. The database holds 5.8 million V1 and 3.6 million M1
+shapes (the M1 and M2 rails joined along their whole length, as in the
+platform's own grid) and 1.78 million route guides. The cause inside the
+router is not found yet. Detailed routing, the GDS and every sign-off check
+after them stay open.
+
+Placement 5b: chains ordered by clock arrival
+---------------------------------------------
+
+The clock tree step was run again on placement 5's placed database with the
+restitch of commit 5a0afe9, which orders each chain by falling clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - Placement 5
+     - Placement 5b
+   * - Hold endpoints before repair
+     - 1,726
+     - 1,588
+   * - Hold buffers inserted
+     - 547
+     - 288
+   * - Worst hold left (flow, fast corner)
+     - -41.7 ps on an SI pin
+     - -14.5 ps on a D pin (``u_dispatch/ghash_hash_key[39]``)
+   * - Setup WNS after repair (flow, slow corner)
+     - -49.6 ps
+     - -49.6 ps
+
+No SI pin is left among the hold misses. Its global route was started at the
+end of this session and has no record yet.
