@@ -83,8 +83,14 @@ about 1.4 GB for each percent of the die, whatever the thread count::
   4 threads:  Completing 10% ... memory = 15728 MB;  20% ... 30063 MB, stopped by us
   8 threads, glibc mmap threshold fixed:  10% 16554 MB, 20% 30832 MB, stopped at 36 GB
 
-At that rate the first iteration alone would need about 140 GB, against
-47 GB on this machine. The database holds 5.8 million V1 and 3.6 million M1
+Two more trials in a session of our own, from the global-route database
+with one iteration only, grew the same way: without the router's maze log
+(10% at 15.2 GB, 20% at 29.3 GB), and with the stored access points and the
+routing layers set to M2 to M7 (10% at 15.2 GB). The die has 548 by 342
+gcells, so the first iteration runs about 3,800 clips, and the growth is
+about 37 MB for each clip done, as if every finished clip kept its memory
+until the iteration ends. At that rate the first iteration alone would need
+about 140 GB, against 47 GB on this machine. The database holds 5.8 million V1 and 3.6 million M1
 shapes (the M1 and M2 rails joined along their whole length, as in the
 platform's own grid) and 1.78 million route guides. The cause inside the
 router is not found yet. Detailed routing, the GDS and every sign-off check
