@@ -81,5 +81,6 @@ after detailed placement by the flow's own report.
      - 0
      - detailed route ran out of memory
 
-Each run has its record here, titled by the run. The picture of
-placement 3 is ``place_3.png``.
+Each run has its record here, titled by the run. The pictures are
+``place_3.png`` (placement 3 after detailed placement) and ``place_5.png``
+(placement 5 after global route, from ``scripts/layout_image.py``).

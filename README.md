@@ -8,7 +8,7 @@ plaintext in eight 256x64 SRAMs until the MAC has passed, and forwards it on a
 is SystemVerilog, built flat on ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and
 our own Tcl hooks.
 
-![Placed layout, placement 3](runs/place_3.png)
+![Placement 5 after the clock tree and global route](runs/place_5.png)
 
 The SRAMs sit in four facing pairs along the north edge, the link port is on
 the south edge and the register port, clocks and scan on the east edge.
@@ -17,9 +17,12 @@ the south edge and the register port, clocks and scan on the east edge.
 
 The design is **not signed off**. The RTL is frozen at commit fbf483e
 (specification, RTL freeze). Placement 5 (flow of commit 3c72fb2 on that RTL)
-went through the clock tree and global routing; its first detailed route ran
-out of memory at 8 threads and was restarted at 4 (see the run record
-"Placement 5"). Figures below name the run that gave them.
+went through the clock tree and global routing without overflow, but its
+detailed routing ran out of memory: the router grew by about 1.4 GB for every
+percent of the die in its first iteration, at 8 and at 4 threads, and was
+killed past 36 to 43 GB of the machine's 47 (run record "Placement 5"). There
+is therefore no routed database, GDS or whole sign-off run yet. Figures below
+name the run that gave them.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -47,7 +50,13 @@ checks (floorplan and scan, supply, scan shift simulation, final layout).
 
 Open (each stands in `signoff/pending` or below):
 
-- Detailed routing, GDS and the full sign-off run of both modes are open.
+- Detailed routing needs more memory than the machine has (about 140 GB at
+  the rate seen), so the GDS and the whole sign-off run of both modes are
+  open. The cause inside the router is not found yet.
+- The flow of this commit orders the scan chains by clock arrival after the
+  tree (placement 5b), which left 288 hold buffers after the tree instead of
+  547; placement 5 itself was built with chains in placement order, and
+  placement 5b has reached the clock tree only.
 - Placed timing misses the trial bound of -50 ps by 8.6 ps (placement 5); the
   repairs after the tree and at global route bring setup to about -30 ps with
   placement parasitics.
@@ -93,7 +102,8 @@ The project needs the installed `signoff` command, which is the project's
 sign-off, together with OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, ASAP7
 platform), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 Python 3 with the `cryptography` package. `make model` also needs `rumur`.
-Detailed routing of this block needs about 40 GB of memory at 4 threads.
+Detailed routing of this block needs more than the 47 GB of this machine
+(see the run record "Placement 5").
 
 ## Commands
 
