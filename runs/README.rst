@@ -80,6 +80,16 @@ after detailed placement by the flow's own report.
      - -37.9
      - 0
      - detailed route ran out of memory
+   * - place_5b
+     - 5a0afe9 (from place_5's placement)
+     - global route
+     - 171,784 after the tree
+     - not read
+     - -30.7
+     - -0.3
+     - -36.1
+     - 0
+     - not routed
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement) and ``place_5.png``

@@ -121,5 +121,10 @@ restitch of commit 5a0afe9, which orders each chain by falling clock arrival.
      - -49.6 ps
      - -49.6 ps
 
-No SI pin is left among the hold misses. Its global route was started at the
-end of this session and has no record yet.
+No SI pin is left among the hold misses. Its global route (60 minutes, 8
+threads) found no overflow at 29% of capacity and added 814 hold buffers.
+With placement parasitics it reads -30.7 ps of setup at SS (TNS -0.3 ns) and
+-36.1 ps of hold at FF, close to placement 5, because the hold misses left at
+that stage are functional paths (inside the buffer, and from the dispatch into
+GHASH), not scan hops. It was not routed in detail, for the memory reason
+above.
