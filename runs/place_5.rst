@@ -90,7 +90,14 @@ routing layers set to M2 to M7 (10% at 15.2 GB). The die has 548 by 342
 gcells, so the first iteration runs about 3,800 clips, and the growth is
 about 37 MB for each clip done, as if every finished clip kept its memory
 until the iteration ends. At that rate the first iteration alone would need
-about 140 GB, against 47 GB on this machine. The database holds 5.8 million V1 and 3.6 million M1
+about 140 GB, against 47 GB on this machine.
+
+A last trial removed the 1,536 V1 via arrays that join the M1 and M2 rails
+along their whole length (5.8 million cuts, leaving 0.33 million V1 shapes)
+from a copy of the database. The first iteration then reached 10% at 10.3 GB
+and 20% at 18.5 GB: the arrays account for about 40% of the growth, and the
+rest would still need about 80 GB. Joining the rails only under the M5 straps
+is one part of the fix; the other part is not found yet. The database holds 5.8 million V1 and 3.6 million M1
 shapes (the M1 and M2 rails joined along their whole length, as in the
 platform's own grid) and 1.78 million route guides. The cause inside the
 router is not found yet. Detailed routing, the GDS and every sign-off check
