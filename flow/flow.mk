@@ -16,6 +16,10 @@ IDE_RX_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
 # keeps SLVT well under 35% of the cells.
 IDE_RX_SYNTH_DONT_USE ?= $(IDE_RX_DONT_USE) *_ASAP7_75t_SL
 
+# The final report saves layout pictures through OpenROAD's GUI, which stops
+# the stage without a display (GUI-0077); Qt's offscreen platform serves.
+export QT_QPA_PLATFORM ?= offscreen
+
 IDE_RX_MAKE = cd $(IDE_RX_ROOT) && $(MAKE) --no-print-directory \
   --file=$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(IDE_RX_ROOT)/flow/config.mk \

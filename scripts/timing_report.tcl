@@ -1,5 +1,6 @@
 # Timing summary of a flow database at the slow and fast corners
 #   IDE_RX_ODB=build/flow/results/asap7/ide_rx/base/4_cts.odb [IDE_RX_PROPAGATED=1] \
+#     [IDE_RX_PARASITICS=extract] \
 #     openroad -exit -no_splash -threads 4 scripts/timing_report.tcl
 
 set repo [file normalize [file join [file dirname [info script]] ..]]
@@ -31,7 +32,22 @@ if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
 source $platform/setRC.tcl
-estimate_parasitics -placement
+# IDE_RX_PARASITICS: placement (default) estimates wires from placement;
+# extract reads the routed wires with the platform's extraction rules.
+set parasitics [expr {[info exists ::env(IDE_RX_PARASITICS)] ? $::env(IDE_RX_PARASITICS) : "placement"}]
+switch -- $parasitics {
+  placement {
+    estimate_parasitics -placement
+  }
+  extract {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  }
+  default {
+    error "timing_report: IDE_RX_PARASITICS must be placement or extract, not $parasitics"
+  }
+}
+puts "parasitics: $parasitics"
 
 # Summary
 foreach corner {slow fast} {
