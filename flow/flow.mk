@@ -54,7 +54,7 @@ $(eval $(call ide_rx_stamp,floorplan,$(IDE_RX_SETTINGS) $(addprefix $(IDE_RX_HOO
 $(eval $(call ide_rx_stamp,place,$(IDE_RX_SETTINGS) $(addprefix $(IDE_RX_HOOKS)/,geometry.tcl scan_stitch.tcl supply_connect.tcl)))
 $(eval $(call ide_rx_stamp,cts,$(IDE_RX_SETTINGS) $(IDE_RX_ROOT)/flow/constraints/ide_rx_func.sdc $(addprefix $(IDE_RX_HOOKS)/,cts_pre.tcl cts_post.tcl scan_restitch.tcl)))
 $(eval $(call ide_rx_stamp,grt,$(IDE_RX_SETTINGS) $(IDE_RX_HOOKS)/fastroute.tcl))
-$(eval $(call ide_rx_stamp,route,$(IDE_RX_SETTINGS) $(IDE_RX_HOOKS)/route_steps.tcl))
+$(eval $(call ide_rx_stamp,route,$(IDE_RX_SETTINGS)))
 $(eval $(call ide_rx_stamp,final,$(IDE_RX_SETTINGS) $(IDE_RX_HOOKS)/layer_rc.tcl))
 
 .PHONY: FORCE
@@ -76,19 +76,19 @@ $(IDE_RX_RESULTS)/5_1_grt.odb: $(IDE_RX_RESULTS)/4_cts.odb $(IDE_RX_STAMPS)/grt.
 	$(IDE_RX_ORFS) do-5_1_grt
 
 # Detailed routing
-# The router runs its passes from flow/scripts/route_steps.tcl: detailed_route
-# with -single_step_dr only prepares them. The router holds up to 1,024 clips
-# of a pass in memory at once, and at 7 x 7 gcells, its default clip, that
-# passed 43 GB in the first pass (run record "Placement 5"); the script runs
-# the memory-bound passes on 3 x 3 clips. Memory does not depend on the
-# thread count, so the stage takes 12 threads and leaves three cores free.
+# The router holds every clip of one checkerboard colour of a pass in memory
+# until that colour is done (at most 1,024 clips; 7 x 7 gcells, about 37 MB
+# each at this die size), so its first pass alone grows past the 47 GB of
+# this machine (run record "Placement 5"). Running the passes on 3 x 3 clips
+# kept the memory near 45 GB but took an hour for the first pass and left
+# 88,089 violations, and the second pass ran at a third of that speed (run
+# record "Route of placement 5b"). The stage therefore runs the router's own
+# schedule and needs swap: 48 GB of swap beside 47 GB of memory (see README).
+# Memory does not depend on the thread count, so the stage takes 14 threads.
 # The platform has no antenna diode (GRT-0246), so the repair after routing
 # could only rerun the router; antennas are checked and reported instead.
-IDE_RX_ROUTE_THREADS ?= 12
-IDE_RX_ROUTE_VARS = NUM_CORES=$(IDE_RX_ROUTE_THREADS) \
-  DETAILED_ROUTE_ARGS='-single_step_dr -verbose 1 -drc_report_iter_step 5' \
-  SKIP_ANTENNA_REPAIR_POST_DRT=1 \
-  POST_DETAIL_ROUTE_TCL=$(IDE_RX_HOOKS)/route_steps.tcl
+IDE_RX_ROUTE_THREADS ?= 14
+IDE_RX_ROUTE_VARS = NUM_CORES=$(IDE_RX_ROUTE_THREADS) SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 $(IDE_RX_RESULTS)/5_route.odb: $(IDE_RX_RESULTS)/5_1_grt.odb $(IDE_RX_STAMPS)/route.sha256
 	$(IDE_RX_ORFS) $(IDE_RX_ROUTE_VARS) do-5_2_route
