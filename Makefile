@@ -76,8 +76,17 @@ scan-shift: final
 check-layout: final
 	IDE_RX_ODB=$(FINAL)/6_final.odb openroad -exit -no_splash -threads 4 scripts/check_layout.tcl
 
-signoff: gds xcheck scan-shift check-layout
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(JOBS)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
+
+# Every check runs even when an earlier one fails; the target fails if any did.
+signoff: gds
+	status=0; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory check-layout || status=1; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 # The function checks and the flow run side by side, at 6 and 8 threads.
 ci:

@@ -102,8 +102,12 @@ The project needs the installed `signoff` command, which is the project's
 sign-off, together with OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, ASAP7
 platform), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 Python 3 with the `cryptography` package. `make model` also needs `rumur`.
-Detailed routing of this block needs more than the 47 GB of this machine
-(see the run record "Placement 5").
+Detailed routing of this block needs more memory than the 47 GB of this
+machine: the route stage ran with 72 GB of swap beside it, of which it used
+about 30 GB (run record "Route of placement 5b"). On such a machine, as root:
+
+    fallocate -l 48G /var/cache/swap && chmod 600 /var/cache/swap
+    mkswap /var/cache/swap && swapon /var/cache/swap
 
 ## Commands
 
