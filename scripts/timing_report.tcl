@@ -40,8 +40,16 @@ switch -- $parasitics {
     estimate_parasitics -placement
   }
   extract {
+    # The extraction reaches the timer only through a SPEF, as in the flow's
+    # final report; without read_spef the wires stay unannotated.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file join [file dirname $odb_path] timing_report.spef]
+    write_spef $spef
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+    file delete $spef
   }
   default {
     error "timing_report: IDE_RX_PARASITICS must be placement or extract, not $parasitics"
