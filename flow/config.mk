@@ -81,7 +81,7 @@ export PRE_FINAL_REPORT_TCL = $(IDE_RX_FLOW_DIR)/scripts/layer_rc.tcl
 # Supply pins of cells added during placement and repair
 export POST_GLOBAL_PLACE_TCL = $(IDE_RX_FLOW_DIR)/scripts/supply_connect.tcl
 export POST_RESIZE_TCL = $(IDE_RX_FLOW_DIR)/scripts/supply_connect.tcl
-export POST_DETAIL_PLACE_TCL = $(IDE_RX_FLOW_DIR)/scripts/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(IDE_RX_FLOW_DIR)/scripts/place_repair.tcl
 
 # Routing
 export FASTROUTE_TCL = $(IDE_RX_FLOW_DIR)/scripts/fastroute.tcl
