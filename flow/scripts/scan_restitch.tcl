@@ -42,7 +42,21 @@ proc chain_head_net {port} {
 }
 
 # The pin that takes the last QN of a chain: the port, or the input of the
-# output buffers in front of it
+# output buffers in front of it. The walk back passes a buffer only while its
+# output feeds nothing but the pin behind it: placement buffers the last QN
+# of a chain together with that flop's own loads, and moving such a buffer's
+# input moved those loads onto the new chain's last flop (placement 5b: 15
+# GHASH registers read a prefetch flop in place of their multiplier stage).
+proc net_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 proc chain_tail_sink {port} {
   set sink $port
   set net [$port getNet]
@@ -52,7 +66,7 @@ proc chain_tail_sink {port} {
       break
     }
     set inst [$driver getInst]
-    if {![is_buffer $inst]} {
+    if {![is_buffer $inst] || [net_loads $net] != 1} {
       return $sink
     }
     set sink [$inst findITerm A]
@@ -184,6 +198,28 @@ set chains [concat \
   [leaf_chains [dict get $groups clk_core] $::env(IDE_RX_CORE_CHAINS)] \
   [leaf_chains [dict get $groups clk_reg] $::env(IDE_RX_REG_CHAINS)]]
 
+# Guard: the driver of every input pin but SI, before and after
+# The restitch may change only SI pins and the pins that take the chain tails.
+proc functional_drivers {} {
+  set drivers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver [net_driver $net]
+      set name [expr {$driver eq "" ? "[$net getName] (port)" : [[$driver getInst] getName]}]
+      dict set drivers "[$inst getName] [[$iterm getMTerm] getName]" $name
+    }
+  }
+  return $drivers
+}
+set drivers_before [functional_drivers]
+
 # Rewire
 # Every SI is taken off its net first, and the nets left without loads are
 # cleaned up afterwards.
@@ -255,3 +291,26 @@ while {[llength $work]} {
   }
 }
 puts "Scan: $removed buffers of the old chains removed"
+
+# A tail pin may change only on a buffer whose output feeds nothing but the
+# path to the port.
+set tail_pins {}
+foreach tail $tails {
+  if {[string match *dbITerm* $tail]} {
+    set output [[[$tail getInst] findITerm Y] getNet]
+    if {$output ne "NULL" && [net_loads $output] == 1} {
+      lappend tail_pins "[[$tail getInst] getName] [[$tail getMTerm] getName]"
+    }
+  }
+}
+set changed {}
+dict for {pin driver} [functional_drivers] {
+  if {[dict exists $drivers_before $pin] && [dict get $drivers_before $pin] ne $driver
+      && $pin ni $tail_pins} {
+    lappend changed "$pin: [dict get $drivers_before $pin] -> $driver"
+  }
+}
+if {[llength $changed]} {
+  utl::error FLW 955 "restitch changed the driver of [llength $changed] functional pins: [lrange $changed 0 4]"
+}
+puts "Scan: no functional pin changed its driver"
