@@ -428,7 +428,12 @@ registers on port paths near that mean at both corners.
 Scan uses 16 chains in ``clk_core`` and one in ``clk_reg``. They are stitched
 by placement for global placement and stitched again after the clock tree,
 each chain visiting the clock leaves of its band from the latest arrival to
-the earliest, so that no QN to SI hop is a hold risk. The platform's list of
+the earliest, so that no QN to SI hop is a hold risk. The restitch changes
+only SI pins and the pin that takes each chain's last QN; that pin is the
+``scan_out`` port or the input of a buffer that feeds nothing but the path to
+the port, never a buffer that also feeds functional loads. The restitch
+records the driver of every other input pin before it rewires and stops if
+one has changed. The platform's list of
 cells not to use bars ``SDF*`` and ``ICG*``, so the scan step and the
 clock-gate wrapper lift exactly those two patterns.
 Synchroniser and reset-synchroniser flip-flops stay off the chains.

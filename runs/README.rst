@@ -91,6 +91,29 @@ after detailed placement by the flow's own report.
      - 0
      - not routed
 
+   * - route_5b
+     - 5168dc8 (placement 5b's global route)
+     - detailed route, GDS, sign-off (stopped)
+     - 172,462 after routing
+     - not read
+     - -43.6 (sign-off, mode func, SS)
+     - -1.67 (SS)
+     - +8.0 at SS (sign-off); +0.6 at FF (flow's extraction)
+     - 0
+     - 0 router violations; DRC nothing beyond stock rules
+   * - place_6
+     - 35a6bd3
+     - detailed placement
+     - 164,482
+     - 22,627
+     - -3.9
+     - -0.02
+     - 2.4
+     - not routed
+     - not routed
+
 Each run has its record here, titled by the run. The pictures are
-``place_3.png`` (placement 3 after detailed placement) and ``place_5.png``
-(placement 5 after global route, from ``scripts/layout_image.py``).
+``place_3.png`` (placement 3 after detailed placement), ``place_5.png``
+(placement 5 after global route, from ``scripts/layout_image.py``), and
+``route_5b.png`` and ``route_5b_ir.png`` (placement 5b after routing, and the
+flow's drop map, both from the flow's final stage, scaled with ImageMagick).

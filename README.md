@@ -8,7 +8,7 @@ plaintext in eight 256x64 SRAMs until the MAC has passed, and forwards it on a
 is SystemVerilog, built flat on ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and
 our own Tcl hooks.
 
-![Placement 5 after the clock tree and global route](runs/place_5.png)
+![Placement 5b after detailed routing](runs/route_5b.png)
 
 The SRAMs sit in four facing pairs along the north edge, the link port is on
 the south edge and the register port, clocks and scan on the east edge.
@@ -16,50 +16,63 @@ the south edge and the register port, clocks and scan on the east edge.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit fbf483e
-(specification, RTL freeze). Placement 5 (flow of commit 3c72fb2 on that RTL)
-went through the clock tree and global routing without overflow, but its
-detailed routing ran out of memory: the router grew by about 1.4 GB for every
-percent of the die in its first iteration, at 8 and at 4 threads, and was
-killed past 36 to 43 GB of the machine's 47 (run record "Placement 5"). There
-is therefore no routed database, GDS or whole sign-off run yet. Figures below
-name the run that gave them.
+(specification, RTL freeze). Placement 5b (flow of commit 5168dc8 on that
+RTL) is routed without violations and streamed to GDS, and `make signoff` ran
+on it: its own checks and most of the sign-off command's, but the run was
+stopped before the timing of mode shift, the routing, power and drop checks
+ended (run record "Sign-off of placement 5b"). That run found the final
+netlist broken: the scan restitch after the clock tree had moved a buffer
+that fed 15 GHASH registers, so every bench run fails on the final netlist.
+The restitch is fixed and guarded since commit f087b34, and the flow of this
+commit also repairs setup after detailed placement (placement 6); neither has
+been taken through routing yet, so `make` rebuilds from placement. Figures
+below name the run that gave them.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Link rate with 256-byte TLPs | at least 125 beats per 1,000 cycles | 125 | bench `workload` |
 | Release latency, MAC beat to first fabric beat | at most 13 cycles | 12 | bench `latency` |
-| Core clock, setup at SS with OCV | 1.0 GHz | -58.6 ps after placement (ideal clocks); -30.2 ps after global route (placement parasitics, propagated clocks) | placement 5 |
-| Hold at FF | met | -37.9 ps after global route (placement parasitics), to be read on the routed layout | placement 5 |
-| Outline | 1.6:1 at 48% | 312.384 x 195.210 um | placement 5 |
-| SLVT cells | at most 35% | 0.53% after the clock tree | placement 5 |
-| Clock tree, skew and insertion at SS | 60 ps, 400 ps (specification, Clocks) | 71.1 ps and 541.6 ps on the trial tree; missed | clock-tree trial |
-| Planned size | about 50,000 placed cells, ceiling 100,000 | 164,482 placed cells; about 170,000 is the corrected plan | placement 5 |
+| Core clock, setup at SS with OCV | 1.0 GHz | -43.6 ps after routing (sign-off extraction, mode func; 136 endpoints, `u_dispatch/take_slot[0]` to `u_prefetch/take_block0`) | placement 5b |
+| Placed setup, trial bound | -50 ps or better | -3.9 ps (placement parasitics, ideal clocks) | placement 6 |
+| Hold | met | +8.0 ps at SS (sign-off); +0.6 ps at FF with the flow's extraction; the sign-off run did not reach FF | placement 5b |
+| Function of the final netlist | bench passes, equal to synthesis | fails: 15 registers differ (scan restitch fault, fixed in the flow) | placement 5b |
+| Outline | 1.6:1 at 48% | die 312.384 x 195.210 um, core 310.176 x 193.050 um, 49.4% of the core in cells and macros | placement 5b |
+| SLVT cells | at most 35% | 1.21% | placement 5b |
+| Clock tree, skew and insertion at SS | 60 ps, 400 ps (specification, Clocks) | 127.1 ps and 574.8 ps; missed | placement 5b |
+| Planned size | about 50,000 placed cells, ceiling 100,000 | 164,482 placed cells, 172,462 after routing; about 170,000 is the corrected plan | placement 5b |
 | Mutants | 85% of all, 70% of control | 28 of 30, 15 of 20 | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `signoff --only coverage` |
-| Routing on M1 to M7, M7 tracks 3k+2 kept free | | blockages placed; global route without overflow | placement 5 |
-| Static IR drop, DRC, LVS, power, full sign-off | | not run yet | |
+| Routing on M1 to M7, M7 tracks 3k+2 kept free | | routed with 0 violations, nothing above M7, 1,627 reserved tracks clear | placement 5b |
+| DRC, LVS | no error beyond a stock block's | DRC: nothing beyond the 17 rules that stock blocks break (128 of 640 windows); LVS: every pin on its net | placement 5b |
+| Static IR drop | at most 5% | not judged (run stopped); the flow's own estimate at its default activity read 28.8% | placement 5b |
 | Late kit update (ECO) | | not started | |
 
 Closed: specification, interface, design review (R1 to R13, S1 to S6, C1 to
 C10), protocol models and the Python reference model; full RTL at size and
 its freeze; the top-level testbench (twelve runs pass, mutants and coverage
-above their bars, both in CI); constraints for both modes; the flow through
-global routing with the designed floorplan, SRAM pairs, pins, power grid to
+above their bars, both in CI); constraints for both modes; the flow from
+synthesis to GDS with the designed floorplan, SRAM pairs, pins, power grid to
 M9, the M7 reservation, scan chains restitched after the tree, and our own
-checks (floorplan and scan, supply, scan shift simulation, final layout).
+checks (floorplan and scan, supply, scan shift simulation, final layout);
+placed timing within the trial bound (placement 6).
 
 Open (each stands in `signoff/pending` or below):
 
-- Detailed routing needs more memory than the machine has (about 140 GB at
-  the rate seen), so the GDS and the whole sign-off run of both modes are
-  open. The cause inside the router is not found yet.
-- The flow of this commit orders the scan chains by clock arrival after the
-  tree (placement 5b), which left 288 hold buffers after the tree instead of
-  547; placement 5 itself was built with chains in placement order, and
-  placement 5b has reached the clock tree only.
-- Placed timing misses the trial bound of -50 ps by 8.6 ps (placement 5); the
-  repairs after the tree and at global route bring setup to about -30 ps with
-  placement parasitics.
+- The routed database of placement 5b carries the restitch fault; the fixed
+  flow has to be taken through the clock tree, routing and sign-off again
+  (about 3.5 hours).
+- Setup misses by 43.6 ps at SS after routing, on the slot select of the
+  prefetch's block 0 registers; no ECO has been run on the routed database.
+- The whole sign-off run did not end: the timing of mode shift spent over an
+  hour listing pulse widths (mode func took 4 minutes), so the slack at FF,
+  the clock, electrical, routing, power and drop checks and runs/signoff.csv
+  are still open. Max slew at SS exceeds the SDC's 320 ps by up to 20.6 ps
+  on the SE pins of the prefetch clock gates.
+- Detailed routing needs about 75 GB (47 GB of memory and 30 GB of swap at
+  its peak); see Tools.
+- The flow's own drop estimate (28.8% at its default activity) suggests that
+  the grid is too weak in the middle of the logic; sign-off's own figure at
+  the workload's power is still to come.
 - The clock tree misses our own 60 ps skew and 400 ps insertion targets.
 - The design is about three times the planned size (specification, Size and
   area); the logic cell count is over the 150,000 that the limit allows.
@@ -123,7 +136,10 @@ and scan checks, and then `signoff run --early` on the placed database.
 `make signoff` builds the final layout from the committed files (synthesis,
 floorplan, placement, clock tree, global and detailed routing, finish, GDS),
 runs the four-state check, the scan shift simulation and the final layout
-check, and then the whole sign-off run. `make handoff` writes the GDS,
+check, and then the whole sign-off run; every one of them runs even when an
+earlier one fails, and the target fails if any did (`SIGNOFF_FLAGS=--record`
+renews runs/signoff.csv). The route stage needs swap on a 47 GB machine (see
+Tools); the whole run takes several hours at this size. `make handoff` writes the GDS,
 netlist, SDC, SPEF, abstract LEF and a timing model for each corner. Other
 targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`,
 `gds` (ORFS stages into `build/flow`), `make bench`, `mutants`, `coverage`,
