@@ -46,5 +46,21 @@ database meets the trial bound of -50 ps with 46 ps to spare. Runtimes at 3
 threads: floorplan 2 min, global placement 15 min, resizing 2 min, detailed
 placement with the repair 4.5 min.
 
-Placement 6 has not gone through the clock tree yet: the routed database of
-this session comes from placement 5b, which was built without this step.
+Clock tree
+----------
+
+The clock tree stage then ran on placement 6 with the fixed restitch of
+commit f087b34 (6 threads, 17 min 47 s)::
+
+  Scan: 93 buffers of the old chains removed
+  Scan: no functional pin changed its driver
+      final |       8 |     764 |       85 |      3 |    12 |    +0.0% |  -74.517 |    -1499.8 |    -5153.0 |    268 | u_gate_prefetch/u_cell/ENA
+  [INFO RSZ-0046] Found 1627 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 1411 hold buffers.
+
+The repair after the tree left -74.5 ps on the enable of the prefetch's clock
+gate, against -49.6 ps for placement 5b, and the hold repair inserted 1,411
+buffers against 288; the cause of either difference was not examined. Global
+routing of placement 6 was started and stopped at the end of the session.
+The routed database of this session comes from placement 5b, which was built
+without the placement repair and with the faulty restitch.

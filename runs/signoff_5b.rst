@@ -104,3 +104,26 @@ The fix (commit on the line of placement 6) walks back only through a buffer
 whose output feeds nothing but the path to the port, and the restitch now
 records the driver of every input pin but SI before it rewires and stops
 with FLW-955 if any of them changed afterwards.
+
+The routing, power and drop checks on their own
+-----------------------------------------------
+
+``signoff run signoff/ide_rx.toml --only routing,power,ir --out
+build/signoff/layout_part -j 4``::
+
+  OPEN  power        0 of 1 items passed, 620 s
+        error run: the workload test=workload fails on the final netlist: BENCH FAIL credits of TLP 1 (kind 0, fmt 011 type 00000, length 64, sub-stream 0, K 0, M 1, slot 0) returned before its last fabric beat (0 beats seen)
+  OPEN  ir           0 of 1 items passed, 620 s
+        error run: the workload test=workload fails on the final netlist: ...
+  FAIL  routing      6 of 7 items passed, 1540 s
+        fail pending/*: nothing fails under the pending row ide_rx:routing: remove the row
+        note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+  figures: wire_length_um=1.2207e+06
+
+The routing check passed: the router's checker run afresh found no marker,
+and the trace of wires, vias and pins found no open, short or wire outside
+the die (its pending row is gone).
+
+Power and drop need the workload's activity on the final netlist, which the
+restitch fault breaks, so neither was measured.
+

@@ -18,9 +18,9 @@ the south edge and the register port, clocks and scan on the east edge.
 The design is **not signed off**. The RTL is frozen at commit fbf483e
 (specification, RTL freeze). Placement 5b (flow of commit 5168dc8 on that
 RTL) is routed without violations and streamed to GDS, and `make signoff` ran
-on it: its own checks and most of the sign-off command's, but the run was
-stopped before the timing of mode shift, the routing, power and drop checks
-ended (run record "Sign-off of placement 5b"). That run found the final
+on it: its own checks and most of the sign-off command's, but the timing of
+mode shift did not end within the session, and power and drop could not be
+measured (run record "Sign-off of placement 5b"). That run found the final
 netlist broken: the scan restitch after the clock tree had moved a buffer
 that fed 15 GHASH registers, so every bench run fails on the final netlist.
 The restitch is fixed and guarded since commit f087b34, and the flow of this
@@ -42,7 +42,7 @@ below name the run that gave them.
 | Planned size | about 50,000 placed cells, ceiling 100,000 | 164,482 placed cells, 172,462 after routing; about 170,000 is the corrected plan | placement 5b |
 | Mutants | 85% of all, 70% of control | 28 of 30, 15 of 20 | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `signoff --only coverage` |
-| Routing on M1 to M7, M7 tracks 3k+2 kept free | | routed with 0 violations, nothing above M7, 1,627 reserved tracks clear | placement 5b |
+| Routing on M1 to M7, M7 tracks 3k+2 kept free | | routed with 0 violations, sign-off's routing check passed, nothing above M7, 1,627 reserved tracks clear | placement 5b |
 | DRC, LVS | no error beyond a stock block's | DRC: nothing beyond the 17 rules that stock blocks break (128 of 640 windows); LVS: every pin on its net | placement 5b |
 | Static IR drop | at most 5% | not judged (run stopped); the flow's own estimate at its default activity read 28.8% | placement 5b |
 | Late kit update (ECO) | | not started | |
@@ -65,8 +65,8 @@ Open (each stands in `signoff/pending` or below):
   prefetch's block 0 registers; no ECO has been run on the routed database.
 - The whole sign-off run did not end: the timing of mode shift spent over an
   hour listing pulse widths (mode func took 4 minutes), so the slack at FF,
-  the clock, electrical, routing, power and drop checks and runs/signoff.csv
-  are still open. Max slew at SS exceeds the SDC's 320 ps by up to 20.6 ps
+  the clock and electrical checks and runs/signoff.csv are still open; power
+  and drop need the workload, which fails on the broken netlist. Max slew at SS exceeds the SDC's 320 ps by up to 20.6 ps
   on the SE pins of the prefetch clock gates.
 - Detailed routing needs about 75 GB (47 GB of memory and 30 GB of swap at
   its peak); see Tools.
