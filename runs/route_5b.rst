@@ -119,7 +119,8 @@ The scan shift simulation passed on all 17 chains of the final netlist
 The flow's own drop analysis at the final stage (its default activity, 651
 mW at SS, fed from the block pins) read a worst drop of 181 mV on VDD, 28.8%
 of 0.63 V, in the middle of the logic (``route_5b_ir.png``); sign-off's own
-figure at the workload's power is in the record "Sign-off of placement 5b".
+figure needs the workload's power, which could not be measured on this
+database (record "Sign-off of placement 5b").
 
 Pictures: ``route_5b.png`` (routed layout) and ``route_5b_ir.png`` (drop map),
 both written by the flow's final stage (its save_images step) and scaled with
