@@ -303,11 +303,17 @@ module ide_rx_tb;
   // group members after the first.
   bit measure_every = 1'b0;
 
+  // TLPs of the timed case in progress
+  ide_tlp timed [$];
+  bit timing_collect = 1'b0;
+
   // Builds the TLP now, so that invocation counters follow the queue order.
   function automatic void send(ide_tlp t);
     partner.build(t, model_stream_id, model_control[0], ready_mask());
     if (measure_every && !t.group_close && (!t.group_member || partner.group_size == 1))
       t.measure_alone = 1'b1;
+    if (timing_collect)
+      timed.push_back(t);
     slot_in_link[t.slot]++;
     link_queue.push_back(t);
   endfunction
@@ -456,6 +462,8 @@ module ide_rx_tb;
       end
       if (link_build_beat()) begin
         spacing = random_range(link_spacing_min, link_spacing_max);
+        if (link_current != null && link_current.beat_gap > spacing)
+          spacing = link_current.beat_gap;
         if (random_percent(link_pause_percent))
           spacing += random_range(link_pause_min, link_pause_max);
         spacing += link_pause_next;
@@ -713,6 +721,7 @@ module ide_rx_tb;
       fabric_current = t;
       fabric_beat_index = 0;
       t.sop_seen = 1'b1;
+      t.sop_cycle = core_cycle;
 
       // Release latency. A TLP counts only when every TLP ahead of it had left
       // within 12 cycles of its MAC beat, so that nothing was waiting ahead,
@@ -742,6 +751,7 @@ module ide_rx_tb;
       if (fab_eop !== 1'b1)
         report_error($sformatf("fab_eop missing on the last beat of %s", tlp_text(t)));
       t.received_all = 1'b1;
+      t.eop_cycle = core_cycle;
       fabric_current = null;
       tlps_passed++;
     end
@@ -1569,6 +1579,176 @@ module ide_rx_tb;
     status_check("after the workload");
   endtask
 
+  // ------------------------------------------------------------------
+  // Exact timing
+  // ------------------------------------------------------------------
+
+  // Figures of the timed cases at the start of the latency run. They hold
+  // for the cases exactly as written and in this order, right after set-up,
+  // each case starting after 300 idle cycles, with fab_ready held at 1 and
+  // the link sending a beat every eight cycles unless the case says
+  // otherwise. latency_sum adds up the release latencies of the case's TLPs
+  // (a group member counts from its own MAC beat), and span runs from the
+  // first link beat of the case to its last fabric beat. Any change in the
+  // engine's scheduling moves them, so renew the table from the run's
+  // "timing" lines when such a change is intended.
+  function automatic bit timing_expected(input string name, output int latency_sum, output int span);
+    case (name)
+      "reads":       begin latency_sum =  234; span =  172; end
+      "writes":      begin latency_sum =  192; span =  132; end
+      "completions": begin latency_sum =  154; span =  116; end
+      "short_mix":   begin latency_sum =  231; span =  236; end
+      "long_short":  begin latency_sum = 2102; span =  643; end
+      "groups":      begin latency_sum = 1205; span =  232; end
+      "long_groups": begin latency_sum =  851; span =  530; end
+      "paused":      begin latency_sum =  836; span =  528; end
+      "slow_link":   begin latency_sum =   96; span =  932; end
+      "slow_beats":  begin latency_sum =  525; span = 2282; end
+      "write_read":  begin latency_sum = 4521; span = 3863; end
+      default:       return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
+  task automatic timing_begin();
+    wait_drained();
+    core_cycles(300);
+    timed.delete();
+    timing_collect = 1'b1;
+  endtask
+
+  task automatic timing_end(input string name);
+    longint latency_sum;
+    longint first_cycle;
+    longint last_cycle;
+    int expected_latency_sum;
+    int expected_span;
+    timing_collect = 1'b0;
+    wait_drained();
+    latency_sum = 0;
+    first_cycle = timed[0].first_beat_cycle;
+    last_cycle = -1;
+    foreach (timed[i]) begin
+      latency_sum += timed[i].sop_cycle - timed[i].last_beat_cycle;
+      if (timed[i].eop_cycle > last_cycle)
+        last_cycle = timed[i].eop_cycle;
+    end
+    $display("timing %s: latency_sum %0d span %0d (%0d TLPs)", name, latency_sum, last_cycle - first_cycle,
+             timed.size());
+    if (!timing_expected(name, expected_latency_sum, expected_span))
+      report_error($sformatf("timing %s: no figures in the table", name));
+    else if (latency_sum != expected_latency_sum || last_cycle - first_cycle != expected_span)
+      report_error($sformatf("timing %s: latency_sum %0d and span %0d, the table has %0d and %0d", name,
+                             latency_sum, last_cycle - first_cycle, expected_latency_sum, expected_span));
+  endtask
+
+  task automatic test_timing();
+    ide_tlp t;
+
+    // one-beat TLPs on one slot at the highest rate
+    timing_begin();
+    repeat (24)
+      send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    timing_end("reads");
+
+    timing_begin();
+    repeat (16)
+      send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+    timing_end("writes");
+
+    timing_begin();
+    repeat (16)
+      send(partner.new_tlp(KIND_COMPLETION, 1, 1'b0));
+    timing_end("completions");
+
+    // runs opened by a TLP without payload
+    timing_begin();
+    repeat (8) begin
+      send(partner.new_tlp(KIND_MESSAGE, 1, 1'b1));
+      send(partner.new_tlp(KIND_MEM_WRITE, 3, 1'b0));
+      send(partner.new_tlp(KIND_MEM_WRITE, 4, 1'b0));
+    end
+    timing_end("short_mix");
+
+    // long and 20-byte writes, then 7 DW reads
+    timing_begin();
+    repeat (6) begin
+      send(partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1));
+      send(partner.new_tlp(KIND_MEM_WRITE, 5, 1'b0));
+    end
+    repeat (8)
+      send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    timing_end("long_short");
+
+    // groups of 5 DW members, closed by a one-beat write
+    timing_begin();
+    for (int size = 2; size <= 8; size++) begin
+      repeat (size - 1)
+        send(group_member(1, 1'b0));
+      send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+    end
+    timing_end("groups");
+
+    timing_begin();
+    repeat (3) begin
+      send(group_member(64, 1'b1));
+      send(group_member(64, 1'b1));
+      send(group_member(5, 1'b0));
+      send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+    end
+    timing_end("long_groups");
+
+    // The link pauses inside a long write after one-beat writes of the same
+    // slot, so that its keystream FIFO fills while the slot's refills are due.
+    timing_begin();
+    repeat (3)
+      send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+    t = partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1);
+    t.pause_after_start = 300;
+    send(t);
+    repeat (4)
+      send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+    repeat (4)
+      send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    timing_end("paused");
+
+    // a beat every 40 cycles, so that keystream runs ahead of long writes
+    timing_begin();
+    link_spacing_min = 40;
+    link_spacing_max = 40;
+    repeat (2) begin
+      send(partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1));
+      repeat (3)
+        send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+    end
+    timing_end("slow_link");
+    link_spacing_min = 8;
+    link_spacing_max = 8;
+
+    // Long writes whose own beats come every 40 cycles, each followed by
+    // one-beat writes of the same slot at the highest rate, so that those
+    // take entries while the long write's pipeline has no keystream room.
+    timing_begin();
+    for (int round = 0; round < 6; round++) begin
+      t = partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1);
+      t.beat_gap = 40;
+      send(t);
+      repeat (1 + round % 3)
+        send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+      repeat (2)
+        send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    end
+    timing_end("slow_beats");
+
+    // 256-byte writes and one-beat reads at line rate
+    timing_begin();
+    repeat (48) begin
+      send(partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1));
+      send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    end
+    timing_end("write_read");
+  endtask
+
   task automatic latency_single(ide_tlp t, input int start);
     t.start_dw = start;
     t.measure_latency = 1'b1;
@@ -1583,6 +1763,9 @@ module ide_rx_tb;
     ide_tlp t;
     initial_reset();
     setup_engine(1'b1, 1'b0, 6'h15);
+    fab_mode = FAB_ALWAYS;
+    test_timing();
+
     // slot 0 carries into the high word of its invocation counter on the way
     set_invocation(0, 64'h0000_0001_ffff_fffd);
     mark_ready(6'h01);
@@ -2046,6 +2229,28 @@ module ide_rx_tb;
       confirm_failure("MAC failure in a burst of short TLPs");
       recover();
       status_check("after a MAC failure in a burst");
+    end
+
+    // A TLP cut short in its header or payload, on either lane context, then
+    // a group member without payload that the failed state drops. The rows
+    // of the traffic after the recovery show any row written for them.
+    for (int shape = 0; shape < 24; shape++) begin
+      ide_tlp t;
+      if (shape % 2 == 1)
+        send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+      t = (shape < 12) ? group_member(4, 1'b0) : partner.new_tlp(KIND_MEM_WRITE, 4, 1'b0);
+      t.breakage = BREAK_DW_MISSING;
+      t.missing_dws = 1 + (shape / 2) % 6;
+      send(t);
+      send(partner.new_tlp(KIND_COMPLETION, 1, 1'b0));
+      t = partner.new_tlp(KIND_MESSAGE, 1, 1'b1);
+      t.m_bit = 1'b0;
+      send(t);
+      confirm_failure("TLP cut short");
+      recover();
+      repeat (3)
+        send(partner.random_tlp(16));
+      wait_drained();
     end
 
     repeat (10)

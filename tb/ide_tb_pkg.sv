@@ -86,7 +86,9 @@ package ide_tb_pkg;
     bit key_set = 1'b0;
     int start_dw = -1;
     int pause_after_start = 0;
+    int beat_gap = 0;
     int breakage = BREAK_NONE;
+    int missing_dws = 1;
     bit overflow = 1'b0;
     bit measure_latency = 1'b0;
     bit measure_alone = 1'b0;
@@ -113,6 +115,8 @@ package ide_tb_pkg;
     int beats_received = 0;
     bit sop_seen = 1'b0;
     bit received_all = 1'b0;
+    longint sop_cycle = -1;
+    longint eop_cycle = -1;
   endclass
 
   // The link partner: key slots as it loaded them, its key sets and its open group.
@@ -371,7 +375,8 @@ package ide_tb_pkg;
       put_bytes(words, header);
       put_bytes(words, cipher);
       if (t.breakage == BREAK_DW_MISSING)
-        void'(words.pop_back());
+        repeat (t.missing_dws)
+          void'(words.pop_back());
       if (t.breakage == BREAK_DW_EXTRA)
         words.push_back(ide_random::word());
       put_bytes(words, mac);
