@@ -375,7 +375,7 @@ Registers
      - ``STATUS``
      - RO, W1C
      - 0x18 after reset
-     - bit 0 ``FAIL`` (W1C), bit 1 ``OVERFLOW`` (W1C), bit 2 ``CREDIT_CONFIG_ERROR``, bit 3 ``EMPTY``, bit 4 ``CREDIT_READY``.
+     - bit 0 ``FAIL`` (W1C), bit 1 ``OVERFLOW`` (W1C), bit 2 ``CREDIT_CONFIG_ERROR``, bit 3 ``EMPTY``, bit 4 ``CREDIT_READY``, bit 5 ``KEY_WRITE_REFUSED`` (W1C).
    * - 0x03
      - ``STREAM_ID``
      - RW
@@ -396,6 +396,11 @@ Registers
      - RW
      - 0
      - bits 11:0, data credits.
+   * - 0x10
+     - ``HASH_KEY_READY``
+     - RO
+     - 0
+     - bit ``n`` for key slot ``n``: the hash key of the slot's present contents has been computed.
    * - 0x40 + 16n + j, j = 0..7
      - ``KEY[n][j]``
      - WO
@@ -416,26 +421,56 @@ Key slot ``n = 2s + k`` belongs to sub-stream ``s`` (0 posted, 1 non-posted,
 2 completion) and key set ``k``, so slots 0 to 5 span addresses 0x40 to 0x9A.
 ``STATUS.CREDIT_CONFIG_ERROR`` is 1 while the ``ADVERTISED_*`` registers break
 a credit rule. ``STATUS.EMPTY`` is 1 when no TLP is held. ``STATUS.CREDIT_READY``
-reads ``crd_ready``.
+reads ``crd_ready``. ``STATUS.KEY_WRITE_REFUSED`` is set when a key slot write
+is refused (see Key slots) and stays set until software writes 1 to it. It
+does not raise ``reg_irq``.
 
 Key slots
 ~~~~~~~~~
 
 Software loads a slot's key, fixed IV and invocation counter, and then writes
-1 to its ``KEY_READY`` bit. The engine then computes the slot's hash key
-``H = E(K, 0)`` and the keystream that the first TLPs will need, so the
+1 to its ``KEY_READY`` bit. A write to any ``KEY``, ``IV_FIXED`` or
+``INVOCATION`` register of a slot clears its ready bit and its
+``HASH_KEY_READY`` bit. The engine then computes the slot's hash key
+``H = E(K, 0)`` again, which takes about 20 cycles, and sets the
+``HASH_KEY_READY`` bit when it is done. Once the slot is marked ready, the
+engine also computes the keystream that the first TLPs will need, so the
 release latency holds for a TLP that arrives at least 200 cycles later. A TLP
-that arrives earlier is only delayed. A write to any ``KEY``, ``IV_FIXED`` or
-``INVOCATION`` register of a slot clears its ready bit. A TLP whose slot is not
-ready is malformed.
+that arrives earlier is only delayed. A TLP whose slot is not ready is
+malformed.
 
-Such a write is held, without ``reg_ack``, while the engine still owes the
-slot any keystream block, for a TLP or for a prefetch entry. Once nothing is
-owed, the write claims the slot, which clears its ready bit, and takes effect
-one ``clk_core`` cycle later, when it is acknowledged. A TLP that is checked
-for readiness in the cycle of the claim is ordered before the write, so the
-write then waits for that TLP too. The normal way to change keys is to load
-the idle key set of a sub-stream, mark it ready, and let the link partner
+A newly loaded slot may carry traffic only once both its ``KEY_READY`` bit and
+its ``HASH_KEY_READY`` bit read 1. A TLP that arrives before the hash key is
+computed is authenticated with the hash key of the slot's previous contents.
+It then fails its MAC and is dropped like any other failure, unless the write
+left the key itself unchanged (for example a write to ``INVOCATION_LOW``
+alone), in which case the hash key is the same and the TLP is checked
+normally. Such a TLP is not held back.
+
+A write to a key slot register is held, without ``reg_ack``, while the engine
+still owes the slot any keystream block, for a TLP or for a prefetch entry.
+Once nothing is owed, the write claims the slot, which clears its ready bit,
+and takes effect one ``clk_core`` cycle later, when it is acknowledged. A TLP
+that is checked for readiness in the cycle of the claim is ordered before the
+write, so the write then waits for that TLP too.
+
+A held write waits at most 8,192 ``clk_core`` cycles, counted from the cycle in
+which the core takes the request. If it has not taken effect by then, it is
+refused: it is acknowledged, nothing in the slot is written, the slot's
+``KEY_READY`` bit is restored to its value from before the claim, and
+``STATUS.KEY_WRITE_REFUSED`` is set. The register port therefore never waits
+more than the bound plus the handshake. The bound is well above the time a
+slot needs to drain once the link partner has stopped using it. Even if all 64
+descriptors held TLPs of that slot whose keystream was still owed, the buffer
+limits them to 1,024 payload blocks, and with their 64 tag masks and the six
+prefetch refills of the slot that is 1,094 AES blocks, which one pipeline
+alone computes in 7,658 cycles. A refused write therefore means that the slot
+still carries traffic, or that the link paused inside one of its TLPs.
+Software should read ``STATUS`` after writing a key set, and retry or switch
+key sets if the bit is set.
+
+The normal way to change keys is to load the idle key set of a sub-stream,
+mark it ready, wait for its ``HASH_KEY_READY`` bit, and let the link partner
 switch the K bit. The old set can then be reloaded, and its write completes
 once the keystream of its last TLP has been computed. A write that is held
 when the register port is reset is not performed.
@@ -506,6 +541,10 @@ Requests on one resource
      - The TLP is taken first and the write is held until it is finished.
    * - Write of 1 to ``KEY_READY`` in the cycle of a TLP's ready check on that slot
      - The TLP sees the value from before the write.
+   * - A held key slot write reaching its bound of 8,192 cycles in the cycle in which its slot drains
+     - The write is refused.
+   * - A TLP's ready check on a slot whose ``KEY_READY`` bit is 1 and whose ``HASH_KEY_READY`` bit is 0
+     - The TLP is taken and checked with the previous hash key (see Key slots).
    * - Two TLPs in one beat
      - They keep the order of their start markers.
    * - A failure and a passing verdict in the same cycle
