@@ -1,7 +1,8 @@
 // Register file, key store and status in clk_core. A request from
 // ide_reg_port is synchronised, its fields are captured once, decoded in the
 // next cycle and performed in the cycle after that, unless it is a key store
-// write to a slot with unfinished TLPs, which waits. The acknowledge and read
+// write to a slot with unfinished TLPs, which waits for at most
+// KEY_WRITE_BOUND cycles and is then acknowledged unperformed. The acknowledge and read
 // data registers follow the handshake alone and ignore the core reset, so an
 // access that was acknowledged before a core reset still completes.
 module ide_regs (
@@ -42,6 +43,7 @@ module ide_regs (
 );
 
   localparam logic [31:0] IDENTIFIER = 32'h1DE0_0001;
+  localparam int KEY_WRITE_BOUND = 8192;
 
   localparam int WORD_IV_FIXED = 8;
   localparam int WORD_INVOCATION_LOW = 9;
@@ -71,6 +73,7 @@ module ide_regs (
   logic [7:0]  access_address;
   logic [31:0] access_data;
   logic        access_held;
+  logic        access_refused;
 
   assign access_start = request_sync && !acknowledge && !access_captured && !access_decoded;
 
@@ -98,7 +101,7 @@ module ide_regs (
 
   // The reset term keeps a write from being acknowledged in the same edge
   // that clears the register it wrote.
-  assign access_done = rst_n && access_decoded && !access_held;
+  assign access_done = rst_n && access_decoded && (!access_held || access_refused);
 
   // Decode
   logic [8:0]  select_register;
@@ -142,13 +145,18 @@ module ide_regs (
   // in the cycle of the claim is flagged by key_slot_take in the next cycle
   // and lands first, so the write waits for it. Every term here is a
   // register, which keeps the dispatch's slot decision off the write strobes.
-  logic       key_write_armed;
-  logic       key_write_blocked;
-  logic       key_write_claim;
-  logic [5:0] claim_slot;
+  logic        key_write_armed;
+  logic        key_write_blocked;
+  logic        key_write_claim;
+  logic        key_write_timeout;
+  logic        key_write_was_ready;
+  logic [12:0] key_write_wait;
+  logic [5:0]  claim_slot;
+  logic [5:0]  restore_slot;
 
   assign key_write_blocked = |(select_slot & (key_slot_busy | key_slot_take));
-  assign key_write_claim = access_decoded && select_key_store && !key_write_armed && !key_write_blocked;
+  assign key_write_claim = access_decoded && select_key_store && !key_write_armed && !key_write_blocked
+                           && !key_write_timeout;
   assign claim_slot = {6{key_write_claim}} & select_slot;
   assign access_held = select_key_store && (!key_write_armed || key_write_blocked);
 
@@ -157,15 +165,32 @@ module ide_regs (
       key_write_armed <= 1'b0;
     end else if (key_write_claim) begin
       key_write_armed <= 1'b1;
+      key_write_was_ready <= |(select_slot & key_slot_ready);
     end
   end
+
+  // Bound on a held write
+  // A write still held in its last cycle is acknowledged without being
+  // performed. If it had claimed its slot, the slot gets its ready bit back,
+  // so a refused write leaves the slot exactly as it found it.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !access_decoded || !select_key_store) begin
+      key_write_wait <= '0;
+    end else if (!key_write_timeout) begin
+      key_write_wait <= key_write_wait + 13'd1;
+    end
+  end
+
+  assign key_write_timeout = key_write_wait == 13'(KEY_WRITE_BOUND - 1);
+  assign access_refused = access_decoded && select_key_store && key_write_timeout && access_held;
+  assign restore_slot = {6{access_refused && key_write_armed && key_write_was_ready}} & select_slot;
 
   // Write strobes
   logic             write_done;
   logic [5:0][10:0] write_key_store;
   logic [5:0]       write_slot;
 
-  assign write_done = access_done && access_write;
+  assign write_done = access_done && access_write && !access_refused;
 
   for (genvar slot = 0; slot < 6; slot++) begin : g_write
     for (genvar word = 0; word <= WORD_INVOCATION_HIGH; word++) begin : g_word
@@ -211,11 +236,13 @@ module ide_regs (
   // Status
   // A failure or overflow in the cycle of a write of 1 wins over the clear.
   logic overflow;
+  logic key_write_refused;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fail_state <= 1'b0;
       overflow <= 1'b0;
+      key_write_refused <= 1'b0;
       irq_level <= 1'b0;
     end else begin
       if (fail_event) begin
@@ -227,6 +254,11 @@ module ide_regs (
         overflow <= 1'b1;
       end else if (write_done && select_status && access_data[1]) begin
         overflow <= 1'b0;
+      end
+      if (access_refused) begin
+        key_write_refused <= 1'b1;
+      end else if (write_done && select_status && access_data[5]) begin
+        key_write_refused <= 1'b0;
       end
       irq_level <= control_irq_enable && (fail_state || overflow);
     end
@@ -288,6 +320,9 @@ module ide_regs (
         key_slot_ready_pulse[slot] <= mark_ready && !key_slot_ready[slot];
         if (claim_slot[slot]) begin
           key_slot_ready[slot] <= 1'b0;
+        end
+        if (restore_slot[slot]) begin
+          key_slot_ready[slot] <= 1'b1;
         end
         if (write_slot[slot]) begin
           key_slot_ready[slot] <= 1'b0;
@@ -352,7 +387,8 @@ module ide_regs (
 
   assign read_term[0] = {32{select_register[0]}} & IDENTIFIER;
   assign read_term[1] = {32{select_register[1]}} & {30'b0, control_irq_enable, control_aggregation_enable};
-  assign read_term[2] = {32{select_register[2]}} & {27'b0, crd_ready, engine_empty, credit_config_error, overflow, fail_state};
+  assign read_term[2] = {32{select_register[2]}} & {26'b0, key_write_refused, crd_ready, engine_empty, credit_config_error,
+                                                     overflow, fail_state};
   assign read_term[3] = {32{select_register[3]}} & {24'b0, stream_id};
   assign read_term[4] = {32{select_register[4]}} & {26'b0, key_slot_ready};
   assign read_term[5] = {32{select_register[5]}} & {8'b0, advertised_header};
