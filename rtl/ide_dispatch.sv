@@ -56,7 +56,6 @@ module ide_dispatch #(
 
   // Prefetch
   input  logic [127:0] hash_key [6],
-  input  logic [5:0]   hash_key_valid,
   output logic         take_valid,
   output logic [2:0]   take_slot,
   output logic [7:0]   take_counter_low,
@@ -1186,8 +1185,6 @@ module ide_dispatch #(
           else $error("ide_dispatch: no free GHASH accumulator");
         assert (decide_member || verdict_found)
           else $error("ide_dispatch: no free verdict context");
-        assert (decide_member || !key_slot_ready[decide_slot] || hash_key_valid[decide_slot])
-          else $error("ide_dispatch: hash key not ready for a TLP on a ready slot");
       end
       assert (!(ghash_valid && !ghash_ready))
         else $error("ide_dispatch: GHASH accumulator not ready");

@@ -29,6 +29,7 @@ module ide_regs (
   input  logic [5:0]        invocation_increment,
   input  logic [5:0]        key_slot_busy,
   input  logic [5:0]        key_slot_take,
+  input  logic [5:0]        hash_key_valid,
   output logic              key_store_write_pending,
 
   // Control and status
@@ -114,6 +115,7 @@ module ide_regs (
   logic        select_key_ready;
   logic        select_advertised_header;
   logic [2:0]  select_advertised_data;
+  logic        select_hash_key_ready;
 
   always_ff @(posedge clk) begin
     if (access_captured) begin
@@ -126,6 +128,7 @@ module ide_regs (
       for (int word = 0; word < 16; word++) begin
         select_word[word] <= access_address[3:0] == 4'(word);
       end
+      select_hash_key_ready <= access_address == 8'h10;
       select_key_store <= access_write && access_address >= 8'h40 && access_address < 8'hA0 && access_address[3:0] <= 4'(WORD_INVOCATION_HIGH);
     end
   end
@@ -383,7 +386,7 @@ module ide_regs (
   end
 
   // Read multiplexer
-  logic [14:0][31:0] read_term;
+  logic [15:0][31:0] read_term;
 
   assign read_term[0] = {32{select_register[0]}} & IDENTIFIER;
   assign read_term[1] = {32{select_register[1]}} & {30'b0, control_irq_enable, control_aggregation_enable};
@@ -392,6 +395,7 @@ module ide_regs (
   assign read_term[3] = {32{select_register[3]}} & {24'b0, stream_id};
   assign read_term[4] = {32{select_register[4]}} & {26'b0, key_slot_ready};
   assign read_term[5] = {32{select_register[5]}} & {8'b0, advertised_header};
+  assign read_term[15] = {32{select_hash_key_ready}} & {26'b0, hash_key_valid};
 
   for (genvar index = 0; index < 3; index++) begin : g_read_data
     assign read_term[6 + index] = {32{select_register[6 + index]}} & {20'b0, advertised_data[index]};
@@ -405,7 +409,7 @@ module ide_regs (
 
   always_comb begin
     read_value = '0;
-    for (int index = 0; index < 15; index++) begin
+    for (int index = 0; index < 16; index++) begin
       read_value = read_value | read_term[index];
     end
   end

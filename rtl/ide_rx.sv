@@ -82,6 +82,7 @@ module ide_rx (
   logic [5:0][63:0]  key_slot_invocation;
   logic [5:0]        key_slot_ready;
   logic [5:0]        key_slot_ready_pulse;
+  logic [5:0]        hash_key_valid;
   logic [5:0][3:0]   key_slot_generation;
   logic [5:0]        invocation_increment;
   logic [5:0]        key_slot_busy;
@@ -142,6 +143,7 @@ module ide_rx (
     .invocation_increment       (invocation_increment),
     .key_slot_busy              (key_slot_busy),
     .key_slot_take              (key_slot_take),
+    .hash_key_valid             (hash_key_valid),
     .key_store_write_pending    (key_store_write_pending),
     .control_aggregation_enable (control_aggregation_enable),
     .control_irq_enable         (control_irq_enable),
@@ -261,7 +263,6 @@ module ide_rx (
   logic [1:0]   forward_block0_valid;
   logic [8:0]   forward_block0_row [2];
   logic [127:0] hash_key [6];
-  logic [5:0]   hash_key_valid;
   logic [5:0]   slot_pending;
   logic         prefetch_clock_enable;
 
@@ -365,7 +366,6 @@ module ide_rx (
     .fail_event                 (fail_event),
     .overflow_event             (overflow_event),
     .hash_key                   (hash_key),
-    .hash_key_valid             (hash_key_valid),
     .take_valid                 (take_valid),
     .take_slot                  (take_slot),
     .take_counter_low           (take_counter_low),
