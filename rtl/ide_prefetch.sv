@@ -99,37 +99,83 @@ module ide_prefetch (
     return current + 8'(distance);
   endfunction
 
-  // Take
-  logic [4:0]  take_mask_index;
-  logic [4:0]  take_block0_index;
-  logic [17:0] mask_claim_new;
-  logic [17:0] block0_claim_new;
+  // Head entries
+  // The entry at each slot's head is chosen from registers alone, so a take
+  // only picks one of six slots. The take slot arrives late from the
+  // dispatch, and the 18-entry read behind an index adder missed timing.
+  logic [17:0]  head_entry;
+  logic [5:0]   head_mask_claimed;
+  logic [5:0]   head_mask_filled;
+  logic [5:0]   head_block0_claimed;
+  logic [5:0]   head_block0_filled;
+  logic [95:0]  head_mask [6];
+  logic [127:0] head_block0 [6];
 
-  assign take_mask_index = 5'(3 * take_slot) + 5'(mask_head[take_slot]);
-  assign take_block0_index = take_mask_index;
-  assign take_mask_refused = take_valid && mask_claimed[take_mask_index];
-  assign take_block0_refused = take_valid && take_need_block0 && block0_claimed[take_block0_index];
-  assign take_mask_valid = take_valid && !mask_claimed[take_mask_index] && mask_state[take_mask_index] == FILLED;
-  assign take_block0_valid = take_valid && take_need_block0 && !block0_claimed[take_block0_index]
-                             && block0_state[take_block0_index] == FILLED;
-  assign take_mask = mask[take_mask_index];
+  always_comb begin
+    for (int slot = 0; slot < 6; slot++) begin
+      head_mask_claimed[slot] = 1'b0;
+      head_mask_filled[slot] = 1'b0;
+      head_block0_claimed[slot] = 1'b0;
+      head_block0_filled[slot] = 1'b0;
+      head_mask[slot] = '0;
+      head_block0[slot] = '0;
+      for (int number = 0; number < 3; number++) begin
+        head_entry[3*slot+number] = mask_head[slot] == 2'(number);
+        if (head_entry[3*slot+number]) begin
+          head_mask_claimed[slot] = mask_claimed[3*slot+number];
+          head_mask_filled[slot] = mask_state[3*slot+number] == FILLED;
+          head_block0_claimed[slot] = block0_claimed[3*slot+number];
+          head_block0_filled[slot] = block0_state[3*slot+number] == FILLED;
+          head_mask[slot] = mask[3*slot+number];
+          head_block0[slot] = block0[3*slot+number];
+        end
+      end
+    end
+  end
+
+  // Take
+  logic [5:0]   take_select;
+  logic [17:0]  take_entry;
+  logic [17:0]  mask_claim_new;
+  logic [17:0]  block0_claim_new;
+  logic [127:0] take_block0_next;
+
+  always_comb begin
+    for (int slot = 0; slot < 6; slot++) begin
+      take_select[slot] = take_slot == 3'(slot);
+    end
+    for (int index = 0; index < 18; index++) begin
+      take_entry[index] = take_valid && take_select[index/3] && head_entry[index];
+    end
+  end
+
+  assign take_mask_refused = take_valid && |(take_select & head_mask_claimed);
+  assign take_block0_refused = take_valid && take_need_block0 && |(take_select & head_block0_claimed);
+  assign take_mask_valid = take_valid && |(take_select & ~head_mask_claimed & head_mask_filled);
+  assign take_block0_valid = take_valid && take_need_block0 && |(take_select & ~head_block0_claimed & head_block0_filled);
+
+  always_comb begin
+    take_mask = '0;
+    take_block0_next = '0;
+    for (int slot = 0; slot < 6; slot++) begin
+      take_mask = take_mask | ({96{take_select[slot]}} & head_mask[slot]);
+      take_block0_next = take_block0_next | ({128{take_select[slot]}} & head_block0[slot]);
+    end
+  end
 
   // The block 0 keystream of a take is registered here and used by the
   // dispatch a cycle later, to keep the 18-entry read off its row path.
   always_ff @(posedge clk) begin
     if (take_valid) begin
-      take_block0 <= block0[take_block0_index];
+      take_block0 <= take_block0_next;
     end
   end
 
   always_comb begin
     for (int index = 0; index < 18; index++) begin
-      mask_claim_new[index] = take_valid && take_mask_index == 5'(index) && !mask_claimed[index]
-                              && mask_state[index] != FILLED;
-    end
-    for (int index = 0; index < 18; index++) begin
-      block0_claim_new[index] = take_valid && take_need_block0 && take_block0_index == 5'(index)
-                                && !block0_claimed[index] && block0_state[index] != FILLED;
+      mask_claim_new[index] = take_entry[index] && !mask_claimed[index] && mask_state[index] != FILLED;
+      block0_claim_new[index] = take_entry[index] && take_need_block0 && !block0_claimed[index]
+                                && block0_state[index] != FILLED;
     end
   end
 
@@ -198,7 +244,8 @@ module ide_prefetch (
         // stands for a later counter and would hand it to the wrong TLP.
         result_store[pipe] = result_valid[pipe] && result_entry[pipe] && !block0_effective[result_block0_index[pipe]]
                              && block0_state[result_block0_index[pipe]] == INFLIGHT && current && result_low[pipe] == target
-                             && !(take_valid && take_block0_index == result_block0_index[pipe]);
+                             && !(take_valid && take_slot == result_slot[pipe]
+                                  && mask_head[result_slot[pipe]] == result_number[pipe]);
       end
 
       forward_mask_valid[pipe] = result_forward[pipe] && !result_part[pipe];
@@ -411,7 +458,7 @@ module ide_prefetch (
         end else if (store) begin
           mask_state[index] <= FILLED;
         end else if ((|hit && mask_state[index] == INFLIGHT)
-                     || (take_valid && take_mask_index == 5'(index) && !mask_claimed[index] && mask_state[index] == FILLED)) begin
+                     || (take_entry[index] && !mask_claimed[index] && mask_state[index] == FILLED)) begin
           mask_state[index] <= EMPTY;
         end else if (requested) begin
           mask_state[index] <= INFLIGHT;
@@ -487,8 +534,7 @@ module ide_prefetch (
         end else if (store) begin
           block0_state[index] <= FILLED;
         end else if ((|hit && block0_state[index] == INFLIGHT)
-                     || (take_valid && take_block0_index == 5'(index) && !block0_claimed[index]
-                         && block0_state[index] == FILLED)) begin
+                     || (take_entry[index] && !block0_claimed[index] && block0_state[index] == FILLED)) begin
           block0_state[index] <= EMPTY;
         end else if (requested) begin
           block0_state[index] <= INFLIGHT;
