@@ -55,8 +55,8 @@ module ide_buffer (
   // decrypt write-back can take one of those slots, but its read was only
   // issued while the queue was empty, so the queue never holds more than two
   // rows, even with a row written every cycle.
-  logic [255:0] queue_data [2][2];
-  logic [7:0]   queue_address [2][2];
+  logic [1:0][1:0][255:0] queue_data;
+  logic [1:0][1:0][7:0]   queue_address;
   logic [1:0]   queue_head;
   logic [1:0]   queue_count [2];
   logic [1:0]   queue_slot_valid [2];
@@ -115,12 +115,12 @@ module ide_buffer (
   // Keystream FIFOs
   // The row and half of each FIFO head are kept in their own registers so
   // that the decrypt read address does not go through the FIFO read mux.
-  logic [127:0] keystream_store_block [2][KEYSTREAM_DEPTH];
-  logic [8:0]   keystream_store_row [2][KEYSTREAM_DEPTH];
-  logic         keystream_store_half [2][KEYSTREAM_DEPTH];
-  logic [KEYSTREAM_INDEX-1:0] keystream_write_index [2];
-  logic [KEYSTREAM_INDEX-1:0] keystream_read_index [2];
-  logic [KEYSTREAM_INDEX:0]   keystream_count [2];
+  logic [1:0][KEYSTREAM_DEPTH-1:0][127:0] keystream_store_block;
+  logic [1:0][KEYSTREAM_DEPTH-1:0][8:0]   keystream_store_row;
+  logic [1:0][KEYSTREAM_DEPTH-1:0]        keystream_store_half;
+  logic [1:0][KEYSTREAM_INDEX-1:0]        keystream_write_index;
+  logic [1:0][KEYSTREAM_INDEX-1:0]        keystream_read_index;
+  logic [1:0][KEYSTREAM_INDEX:0]          keystream_count;
   logic [1:0]   keystream_pop;
   logic [8:0]   head_row [2];
   logic         head_half [2];
@@ -221,22 +221,22 @@ module ide_buffer (
   // to a bank whose write queue is empty. The take and its read share a cycle
   // unless a release read has the bank, and the read is then retried from the
   // stage in the next cycle.
-  logic [1:0]      release_hit;
-  logic [1:0]      decrypt_take;
-  logic [1:0]      read_wait;
-  logic [1:0]      read_issue;
-  logic [1:0]      read_stage_valid;
-  logic [7:0]      read_stage_address [2];
-  logic [1:0]      read_stage_half;
-  logic [127:0]    read_stage_block [2];
-  logic [1:0]      writeback_valid;
-  logic [7:0]      writeback_address [2];
-  logic [1:0]      writeback_half;
-  logic [255:0]    writeback_data [2];
-  logic [1:0]      writeback_grant;
-  logic [1:0]      candidate [2];
-  logic [1:0]      decrypt_port;
-  logic [1:0]      decrypt_priority;
+  logic [1:0]              release_hit;
+  logic [1:0]              decrypt_take;
+  logic [1:0]              read_wait;
+  logic [1:0]              read_issue;
+  logic [1:0]              read_stage_valid;
+  logic [1:0][7:0]         read_stage_address;
+  logic [1:0]              read_stage_half;
+  logic [1:0][127:0]       read_stage_block;
+  logic [1:0]              writeback_valid;
+  logic [1:0][7:0]         writeback_address;
+  logic [1:0]              writeback_half;
+  logic [1:0][255:0]       writeback_data;
+  logic [1:0]              writeback_grant;
+  logic [1:0]              candidate [2];
+  logic [1:0]              decrypt_port;
+  logic [1:0]              decrypt_priority;
 
   // Bank arbitration
   // Priority in a bank: release read, decrypt write-back, queued row write,
@@ -450,7 +450,7 @@ module ide_buffer (
   // request, which can cancel a write-back, does not reach the 1,024 status
   // bits. The release only sees the row as plain a cycle later.
   logic [1:0] written_valid;
-  logic [8:0] written_row [2];
+  logic [1:0][8:0] written_row;
   logic [1:0] written_half;
 
   always_ff @(posedge clk) begin

@@ -32,8 +32,8 @@ module ide_ghash (
     return result;
   endfunction
 
-  logic [127:0] state [3];
-  logic [127:0] hash_key [3];
+  logic [2:0][127:0] state;
+  logic [2:0][127:0] hash_key;
 
   logic         stage_valid;
   logic [1:0]   stage_accumulator;

@@ -81,7 +81,6 @@ module ide_ghash_multiply #(
     return result;
   endfunction
 
-  logic [PRODUCT_WIDTH-1:0] partial [PRODUCTS];
   logic [254:0] placed [PRODUCTS];
 
   for (genvar product = 0; product < PRODUCTS; product++) begin : gen_product
@@ -109,6 +108,7 @@ module ide_ghash_multiply #(
     // a balanced tree instead of a chain.
     logic [3*WIDTH-1:0] key_reversed;
     logic [PRODUCT_WIDTH-1:0] partial_next;
+    logic [PRODUCT_WIDTH-1:0] partial;
 
     always_comb begin
       key_reversed = '0;
@@ -127,7 +127,7 @@ module ide_ghash_multiply #(
     // Loaded every cycle without an enable because out_valid alone says
     // whether the products mean anything.
     always_ff @(posedge clk) begin
-      partial[product] <= partial_next;
+      partial <= partial_next;
     end
 
     // Stage 2 placement
@@ -135,7 +135,7 @@ module ide_ghash_multiply #(
       placed[product] = '0;
       for (int choice = 0; choice < PIECES; choice++) begin
         if (CHOICES_USED[choice]) begin
-          placed[product] = placed[product] ^ (255'(partial[product]) << offset(product, choice));
+          placed[product] = placed[product] ^ (255'(partial) << offset(product, choice));
         end
       end
     end
