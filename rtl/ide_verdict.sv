@@ -91,8 +91,8 @@ module ide_verdict #(
   logic        hold_group;
 
   logic [1:0]  late_count [2];
-  logic [2:0]  late_queue_index [2][2];
-  logic [95:0] late_queue_mask [2][2];
+  logic [1:0][1:0][2:0]  late_queue_index;
+  logic [1:0][1:0][95:0] late_queue_mask;
   logic        late_turn;
   logic [1:0]  late_pop;
 
