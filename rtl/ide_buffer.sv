@@ -55,8 +55,9 @@ module ide_buffer (
   // decrypt write-back can take one of those slots, but its read was only
   // issued while the queue was empty, so the queue never holds more than two
   // rows, even with a row written every cycle.
-  logic [1:0][1:0][255:0] queue_data;
-  logic [1:0][1:0][7:0]   queue_address;
+  // Slot s of bank b is entry 2b+s.
+  logic [3:0][255:0] queue_data;
+  logic [3:0][7:0]   queue_address;
   logic [1:0]   queue_head;
   logic [1:0]   queue_count [2];
   logic [1:0]   queue_slot_valid [2];
@@ -71,8 +72,8 @@ module ide_buffer (
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       queue_want[bank] = queue_count[bank] != 2'd0;
-      queue_head_data[bank] = queue_data[bank][queue_head[bank]];
-      queue_head_address[bank] = queue_address[bank][queue_head[bank]];
+      queue_head_data[bank] = queue_data[{1'(bank), queue_head[bank]}];
+      queue_head_address[bank] = queue_address[{1'(bank), queue_head[bank]}];
       for (int slot = 0; slot < 2; slot++) begin
         queue_slot_valid[bank][slot] = queue_count[bank] == 2'd2 || (queue_count[bank] == 2'd1 && queue_head[bank] == 1'(slot));
       end
@@ -81,8 +82,8 @@ module ide_buffer (
 
   always_ff @(posedge clk) begin
     if (row_write_valid) begin
-      queue_data[write_bank][queue_tail] <= row_write_data;
-      queue_address[write_bank][queue_tail] <= write_count[8:1];
+      queue_data[{write_bank, queue_tail}] <= row_write_data;
+      queue_address[{write_bank, queue_tail}] <= write_count[8:1];
     end
   end
 
@@ -115,12 +116,13 @@ module ide_buffer (
   // Keystream FIFOs
   // The row and half of each FIFO head are kept in their own registers so
   // that the decrypt read address does not go through the FIFO read mux.
-  logic [1:0][KEYSTREAM_DEPTH-1:0][127:0] keystream_store_block;
-  logic [1:0][KEYSTREAM_DEPTH-1:0][8:0]   keystream_store_row;
-  logic [1:0][KEYSTREAM_DEPTH-1:0]        keystream_store_half;
-  logic [1:0][KEYSTREAM_INDEX-1:0]        keystream_write_index;
-  logic [1:0][KEYSTREAM_INDEX-1:0]        keystream_read_index;
-  logic [1:0][KEYSTREAM_INDEX:0]          keystream_count;
+  // Entry i of port p is entry p * KEYSTREAM_DEPTH + i.
+  logic [2*KEYSTREAM_DEPTH-1:0][127:0] keystream_store_block;
+  logic [2*KEYSTREAM_DEPTH-1:0][8:0]   keystream_store_row;
+  logic [2*KEYSTREAM_DEPTH-1:0]        keystream_store_half;
+  logic [1:0][KEYSTREAM_INDEX-1:0]     keystream_write_index;
+  logic [1:0][KEYSTREAM_INDEX-1:0]     keystream_read_index;
+  logic [1:0][KEYSTREAM_INDEX:0]       keystream_count;
   logic [1:0]   keystream_pop;
   logic [8:0]   head_row [2];
   logic         head_half [2];
@@ -131,18 +133,18 @@ module ide_buffer (
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      head_block[port] = keystream_store_block[port][keystream_read_index[port]];
-      next_row[port] = keystream_store_row[port][keystream_read_index[port] + KEYSTREAM_INDEX'(1)];
-      next_half[port] = keystream_store_half[port][keystream_read_index[port] + KEYSTREAM_INDEX'(1)];
+      head_block[port] = keystream_store_block[{1'(port), keystream_read_index[port]}];
+      next_row[port] = keystream_store_row[{1'(port), KEYSTREAM_INDEX'(keystream_read_index[port] + KEYSTREAM_INDEX'(1))}];
+      next_half[port] = keystream_store_half[{1'(port), KEYSTREAM_INDEX'(keystream_read_index[port] + KEYSTREAM_INDEX'(1))}];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
       if (keystream_valid[port]) begin
-        keystream_store_block[port][keystream_write_index[port]] <= keystream_block[port];
-        keystream_store_row[port][keystream_write_index[port]] <= keystream_row[port];
-        keystream_store_half[port][keystream_write_index[port]] <= keystream_half[port];
+        keystream_store_block[{1'(port), keystream_write_index[port]}] <= keystream_block[port];
+        keystream_store_row[{1'(port), keystream_write_index[port]}] <= keystream_row[port];
+        keystream_store_half[{1'(port), keystream_write_index[port]}] <= keystream_half[port];
       end
     end
   end
@@ -490,7 +492,7 @@ module ide_buffer (
   always_comb begin
     query_queued = 1'b0;
     for (int slot = 0; slot < 2; slot++) begin
-      if (queue_slot_valid[plain_query_row[0]][slot] && queue_address[plain_query_row[0]][slot] == plain_query_row[8:1]) begin
+      if (queue_slot_valid[plain_query_row[0]][slot] && queue_address[{plain_query_row[0], 1'(slot)}] == plain_query_row[8:1]) begin
         query_queued = 1'b1;
       end
     end
