@@ -133,14 +133,14 @@ module ide_verdict #(
       write_mac = hold_mac;
     end else if (late_count[late_turn] != 2'd0) begin
       write_valid = 1'b1;
-      write_index = late_queue_index[late_turn][0];
-      write_value = late_queue_mask[late_turn][0];
+      write_index = late_turn ? late_queue_index[1][0] : late_queue_index[0][0];
+      write_value = late_turn ? late_queue_mask[1][0] : late_queue_mask[0][0];
       write_mask = 1'b1;
       late_pop[late_turn] = 1'b1;
     end else if (late_count[!late_turn] != 2'd0) begin
       write_valid = 1'b1;
-      write_index = late_queue_index[!late_turn][0];
-      write_value = late_queue_mask[!late_turn][0];
+      write_index = late_turn ? late_queue_index[0][0] : late_queue_index[1][0];
+      write_value = late_turn ? late_queue_mask[0][0] : late_queue_mask[1][0];
       write_mask = 1'b1;
       late_pop[!late_turn] = 1'b1;
     end
