@@ -433,7 +433,9 @@ Software loads a slot's key, fixed IV and invocation counter, and then writes
 ``INVOCATION`` register of a slot clears its ready bit and its
 ``HASH_KEY_READY`` bit. The engine then computes the slot's hash key
 ``H = E(K, 0)`` again, which takes about 20 cycles, and sets the
-``HASH_KEY_READY`` bit when it is done. Once the slot is marked ready, the
+``HASH_KEY_READY`` bit when it is done. The bits are 0 after a core reset and
+rise as the engine computes the hash keys of the cleared slots, so a 1 does not
+show that a key has been loaded. Once the slot is marked ready, the
 engine also computes the keystream that the first TLPs will need, so the
 release latency holds for a TLP that arrives at least 200 cycles later. A TLP
 that arrives earlier is only delayed. A TLP whose slot is not ready is
@@ -459,15 +461,11 @@ which the core takes the request. If it has not taken effect by then, it is
 refused: it is acknowledged, nothing in the slot is written, the slot's
 ``KEY_READY`` bit is restored to its value from before the claim, and
 ``STATUS.KEY_WRITE_REFUSED`` is set. The register port therefore never waits
-more than the bound plus the handshake. The bound is well above the time a
-slot needs to drain once the link partner has stopped using it. Even if all 64
-descriptors held TLPs of that slot whose keystream was still owed, the buffer
-limits them to 1,024 payload blocks, and with their 64 tag masks and the six
-prefetch refills of the slot that is 1,094 AES blocks, which one pipeline
-alone computes in 7,658 cycles. A refused write therefore means that the slot
-still carries traffic, or that the link paused inside one of its TLPs.
-Software should read ``STATUS`` after writing a key set, and retry or switch
-key sets if the bit is set.
+more than the bound plus the handshake. The bound is far longer than a slot
+needs to drain once the link partner has stopped using it, so a refused write
+means that the slot still carries traffic, or that the link paused inside one
+of its TLPs. Software should read ``STATUS`` after writing a key set, and
+retry or switch key sets if the bit is set.
 
 The normal way to change keys is to load the idle key set of a sub-stream,
 mark it ready, wait for its ``HASH_KEY_READY`` bit, and let the link partner

@@ -135,9 +135,12 @@ cycles of queueing and AES, and the bench measured release latencies of 28
 and 36 cycles. A block 0 refill after a TLP without payload enters a pipeline
 only when it is idle, which protects bursts of 7 DW reads. A TLP that finds its entry not yet
 filled asks AES for the two blocks itself, with the same priority, so it is
-delayed and never failed. The block 0 keystream of a take is read out of the
-18 entries into a register and reaches the dispatch one cycle later, which is
-no later than the TLP's first data item needs it.
+delayed and never failed. The entry at the head of each slot is chosen from
+registers ahead of the take, so the take slot, which comes late from the
+dispatch, only selects one of six heads. The block 0 keystream of a take goes
+into a register and reaches the dispatch one cycle later, which is no later
+than the TLP's first data item needs it. Selecting among all 18 entries behind
+an index adder was the worst setup path of placement 6 (-31.9 ps at SS).
 
 Only TLPs with payload beyond block 0 take turns between the two pipelines,
 and a turn is skipped when that pipeline's queue is full or more than 16
@@ -150,10 +153,23 @@ counter.
 
 The slot's hash key ``H = E(K, 0)`` is computed again after every write to
 the slot, and its entries once software marks it ready, so the first TLP after
-a key-set switch also meets the latency. A register write to a slot is held without an
-acknowledge while any keystream block of that slot, refills included, is still
-owed. Every refill carries the generation
-of its slot, so a refill that was queued before a reload is discarded.
+a key-set switch also meets the latency. ``HASH_KEY_READY`` reads the prefetch's
+valid bit of each hash key, so software can see when a reloaded set may carry
+traffic. A TLP that comes earlier still gets the old ``H`` and fails its MAC.
+Such TLPs are not held back, because one register read is all that software
+needs to avoid them, and holding would add a wait state to the dispatch.
+
+A register write to a slot is held without an acknowledge while any keystream
+block of that slot, refills included, is still owed. Every refill carries the
+generation of its slot, so a refill that was queued before a reload is
+discarded. The register file counts the cycles of a held write, and after
+8,192 cycles it acknowledges the write without performing it and sets
+``STATUS.KEY_WRITE_REFUSED``. If the write had already claimed its slot, the
+slot's ready bit is set again, so the slot is left as it was. The bound
+comes from the worst backlog we can construct: 64 descriptors of one slot
+filling all 512 buffer rows owe at most 1,024 payload blocks, 64 tag masks and
+six refills, which one pipeline alone computes in 7,658 cycles. In practice the
+four jobs per pipeline keep the backlog far smaller.
 
 GHASH and verdict
 ~~~~~~~~~~~~~~~~~
