@@ -1,10 +1,11 @@
 // Register file, key store and status in clk_core. A request from
 // ide_reg_port is synchronised, its fields are captured once, decoded in the
 // next cycle and performed in the cycle after that, unless it is a key store
-// write to a slot with unfinished TLPs, which waits for at most
-// KEY_WRITE_BOUND cycles and is then acknowledged unperformed. The acknowledge and read
-// data registers follow the handshake alone and ignore the core reset, so an
-// access that was acknowledged before a core reset still completes.
+// write to a slot with unfinished TLPs, which waits for up to KEY_WRITE_BOUND
+// cycles and is otherwise acknowledged without being performed. The
+// acknowledge and read data registers follow the handshake alone and ignore
+// the core reset, so an access that was acknowledged before a core reset
+// still completes.
 module ide_regs (
   input  logic              clk,
   input  logic              key_store_clk,
