@@ -15,7 +15,14 @@ module ide_rx_tb;
   localparam logic [7:0] ADDR_ADVERTISED_DATA_P = 8'h06;
   localparam logic [7:0] ADDR_ADVERTISED_DATA_NP = 8'h07;
   localparam logic [7:0] ADDR_ADVERTISED_DATA_CPL = 8'h08;
+  localparam logic [7:0] ADDR_HASH_KEY_READY = 8'h10;
   localparam logic [31:0] ID_VALUE = 32'h1DE0_0001;
+
+  // A held key slot write is refused this many clk_core cycles after the core
+  // takes it. Every register access must finish within the bound plus the
+  // handshake, which takes under 48 clk_core cycles.
+  localparam int KEY_WRITE_BOUND = 8192;
+  localparam int HANDSHAKE_CYCLES = 48;
 
   // A TLP verdict older than this when another TLP fails is taken as passed.
   localparam int EARLIER_WINDOW = 500;
@@ -256,11 +263,14 @@ module ide_rx_tb;
   logic [11:0] model_advertised_data [3] = '{12'd0, 12'd0, 12'd0};
   int model_fail = 0;
   int model_overflow = 0;
+  bit model_write_refused = 1'b0;
   longint irq_settle_until = 0;
   bit reg_access_read = 1'b0;
   bit reg_access_active = 1'b0;
   logic [31:0] reg_first_rdata = '0;
   bit reg_ack_seen = 1'b0;
+  longint reg_request_cycle = 0;
+  longint reg_ack_cycle = 0;
 
   // STATUS window, filled in clk_core while a STATUS read is in flight
   bit status_window_open = 1'b0;
@@ -568,6 +578,13 @@ module ide_rx_tb;
       return;
     end
 
+    // either outcome is allowed, and nothing follows until the test has looked
+    if (t.may_fail) begin
+      t.fate = FATE_MAYBE;
+      fabric_queue.push_back(t);
+      return;
+    end
+
     if (bench_failed && failure_end_cycle >= 0 && core_cycle >= failure_end_cycle + FOLLOW_WINDOW) begin
       t.fate = FATE_DROP;
       return;
@@ -629,6 +646,8 @@ module ide_rx_tb;
 
     t.verdict_cycle = core_cycle;
     t.nothing_ahead = fabric_current == null && fabric_queue.size() > 0 && fabric_queue[0] == t;
+    if (t.may_fail)
+      return;
     if (bench_failed) begin
       if (t.group_id != 0 && t.group_id == failed_group_id)
         set_fate(t, FATE_DROP);
@@ -818,6 +837,7 @@ module ide_rx_tb;
       model_advertised_data[i] = '0;
     set_model_fail(0);
     set_model_overflow(0);
+    model_write_refused = 1'b0;
   endfunction
 
   // ------------------------------------------------------------------
@@ -989,7 +1009,7 @@ module ide_rx_tb;
   // very next edge, with the lines already set.
   task automatic reg_access_pins(input bit is_write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit done, input bit quick = 1'b0,
-                            input int limit = 20000);
+                            input int limit = (KEY_WRITE_BOUND + HANDSHAKE_CYCLES) / 4);
     int waited;
     done = 1'b0;
     read_data = '0;
@@ -1008,6 +1028,7 @@ module ide_rx_tb;
     end
     @(negedge clk_reg);
     reg_req = 1'b1;
+    reg_request_cycle = core_cycle;
     reg_access_read = !is_write;
     reg_access_active = 1'b1;
     reg_ack_seen = 1'b0;
@@ -1021,8 +1042,10 @@ module ide_rx_tb;
         reg_access_read = 1'b0;
         return;
       end
-      if (reg_ack === 1'b1)
+      if (reg_ack === 1'b1) begin
+        reg_ack_cycle = core_cycle;
         break;
+      end
       waited++;
       if (waited > limit) begin
         report_error($sformatf("no reg_ack for %s of address %h within %0d clk_reg cycles",
@@ -1110,6 +1133,8 @@ module ide_rx_tb;
           set_model_fail(0);
         if (data[1])
           set_model_overflow(0);
+        if (data[5])
+          model_write_refused = 1'b0;
       end
       ADDR_STREAM_ID:
         model_stream_id = data[7:0];
@@ -1176,6 +1201,7 @@ module ide_rx_tb;
     mask = 32'hffff_ffe4;
     expected = '0;
     expected[2] = model_credit_error();
+    expected[5] = model_write_refused;
     if (model_fail != 2) begin
       mask[0] = 1'b1;
       expected[0] = (model_fail == 1);
@@ -2372,6 +2398,162 @@ module ide_rx_tb;
     end
     wait_drained();
     status_check("after the key changes");
+
+    key_write_bound();
+    hash_key_cases();
+  endtask
+
+  // Key slot write on a busy slot: the link pauses inside a long write of
+  // the slot for longer than the bound, so keystream stays owed and the
+  // write must be refused at the bound. The same write on the drained slot
+  // then takes effect at once.
+  task automatic key_write_bound();
+    ide_tlp long_tlp;
+    int slot;
+    logic [7:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    bit done;
+    longint waited;
+
+    wait_drained();
+    slot = partner.key_set[0] ? 1 : 0;
+    address = 8'h48 + 8'(16 * slot);
+    old_value = partner.slot_iv_fixed[slot];
+    new_value = ~old_value;
+    long_tlp = partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1);
+    long_tlp.pause_after_start = KEY_WRITE_BOUND + 1000;
+    send(long_tlp);
+    while (long_tlp.first_beat_cycle < 0)
+      core_cycles(1);
+    core_cycles(100);
+
+    // refused
+    reg_access(1'b1, address, new_value, value, done);
+    waited = reg_ack_cycle - reg_request_cycle;
+    $display("key write on a busy slot acknowledged after %0d cycles", waited);
+    if (waited < KEY_WRITE_BOUND || waited > KEY_WRITE_BOUND + HANDSHAKE_CYCLES)
+      report_error($sformatf("key write on a busy slot acknowledged after %0d cycles, the bound is %0d", waited,
+                             KEY_WRITE_BOUND));
+    if (long_tlp.last_beat_cycle >= 0)
+      report_error("bench: the long write ended before the key write was refused");
+    model_write_refused = 1'b1;
+    status_check("key write refused");
+    reg_check(address, old_value, "IV_FIXED after a refused write");
+    reg_check(ADDR_KEY_READY, 32'(1 << slot), "KEY_READY after a refused write", 32'(1 << slot));
+    reg_write_register(ADDR_STATUS, 32'h20);
+    status_check("KEY_WRITE_REFUSED cleared");
+
+    // the long write still passes on the old key, then the write takes effect
+    wait_drained();
+    reg_write_register(address, new_value);
+    waited = reg_ack_cycle - reg_request_cycle;
+    $display("key write on a drained slot acknowledged after %0d cycles", waited);
+    if (waited > HANDSHAKE_CYCLES)
+      report_error($sformatf("key write on a drained slot acknowledged after %0d cycles", waited));
+    partner.slot_iv_fixed[slot] = new_value;
+    status_check("key write on a drained slot");
+    reg_check(address, new_value, "IV_FIXED after a write on a drained slot");
+    reg_check(ADDR_KEY_READY, 32'h0, "KEY_READY after a write on a drained slot", 32'(1 << slot));
+    mark_ready(6'(1 << slot));
+    core_cycles(250);
+    repeat (4)
+      send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 64), 1'b1));
+    wait_drained();
+  endtask
+
+  // Reads HASH_KEY_READY until the slot's bit is 1, and returns the clk_core
+  // cycles since the first read was asked for.
+  task automatic wait_hash_key(input int slot, output int waited);
+    logic [31:0] value;
+    bit done;
+    longint start;
+    start = core_cycle;
+    forever begin
+      reg_access(1'b0, ADDR_HASH_KEY_READY, '0, value, done, 1'b1);
+      if (value[slot])
+        break;
+      if (core_cycle - start > 200) begin
+        report_error($sformatf("HASH_KEY_READY bit %0d is still 0 %0d cycles after the key was loaded", slot,
+                               core_cycle - start));
+        break;
+      end
+    end
+    waited = int'(core_cycle - start);
+  endtask
+
+  // A loaded key set may carry traffic once KEY_READY and HASH_KEY_READY are
+  // both 1. A TLP sent before its hash key is computed fails its MAC, unless
+  // the key itself was not rewritten.
+  task automatic hash_key_cases();
+    ide_tlp t;
+    int idle;
+    int waited;
+    int early_failed;
+    logic [31:0] value;
+    bit done;
+
+    // first TLPs once both bits read 1
+    for (int stream = 0; stream < 3; stream++) begin
+      wait_drained();
+      idle = 2 * stream + (partner.key_set[stream] ? 0 : 1);
+      load_slot(idle);
+      mark_ready(6'(1 << idle));
+      wait_hash_key(idle, waited);
+      $display("hash key of slot %0d read ready %0d cycles after KEY_READY", idle, waited);
+      partner.key_set[stream] = !partner.key_set[stream];
+      repeat (3)
+        send(partner.random_tlp(16));
+      wait_drained();
+    end
+
+    // the invocation counter alone rewritten: the hash key stays the same
+    for (int stream = 0; stream < 3; stream++) begin
+      wait_drained();
+      idle = 2 * stream + (partner.key_set[stream] ? 0 : 1);
+      load_slot(idle, 1'b0);
+      reg_access(1'b1, ADDR_KEY_READY, 32'(1 << idle), value, done, 1'b1, 1'b1);
+      partner.key_set[stream] = !partner.key_set[stream];
+      send(partner.random_tlp(16));
+      wait_drained();
+    end
+
+    // New keys and a TLP at the first link beat after KEY_READY is
+    // acknowledged, which is the earliest that software can allow. The
+    // register handshake normally outlasts the hash key, so the TLP passes,
+    // and a MAC failure is only accepted with STATUS.FAIL set and the TLP
+    // dropped.
+    early_failed = 0;
+    for (int round = 0; round < 6; round++) begin
+      int stream;
+      stream = round % 3;
+      wait_drained();
+      idle = 2 * stream + (partner.key_set[stream] ? 0 : 1);
+      load_slot(idle);
+      set_model_fail(2);
+      reg_access(1'b1, ADDR_KEY_READY, 32'(1 << idle), value, done, 1'b1, 1'b1);
+      partner.key_set[stream] = !partner.key_set[stream];
+      t = partner.random_tlp(16);
+      t.may_fail = 1'b1;
+      send(t);
+      wait_drained();
+      reg_read_register(ADDR_STATUS, value);
+      if (value[0]) begin
+        early_failed++;
+        if (t.sop_seen)
+          report_error($sformatf("%s was forwarded, yet FAIL was set", tlp_text(t)));
+        set_model_fail(1);
+        recover();
+      end
+      else begin
+        set_model_fail(0);
+        if (!t.received_all)
+          report_error($sformatf("%s was dropped without FAIL", tlp_text(t)));
+      end
+    end
+    $display("TLPs right after KEY_READY: %0d of 6 failed their MAC", early_failed);
+    status_check("after the hash key cases");
   endtask
 
   task automatic test_stall();
@@ -2582,6 +2764,7 @@ module ide_rx_tb;
       reg_check(8'(address), 32'h0, "key slot after reset");
     foreach (unlisted[i])
       reg_check(unlisted[i], 32'h0, "unlisted address after reset");
+    reg_check(ADDR_HASH_KEY_READY, 32'h3f, "HASH_KEY_READY with the hash keys of the cleared slots computed");
 
     // read and write
     reg_write_register(ADDR_CONTROL, 32'hffff_ffff);
@@ -2620,6 +2803,10 @@ module ide_rx_tb;
       for (int k = 0; k < 3; k++)
         reg_check(base + 8'd8 + 8'(k), slot_words[s][k], "IV_FIXED and INVOCATION");
     end
+
+    reg_check(ADDR_HASH_KEY_READY, 32'h3f, "HASH_KEY_READY after slot writes");
+    reg_write_register(ADDR_HASH_KEY_READY, 32'h0);
+    reg_check(ADDR_HASH_KEY_READY, 32'h3f, "HASH_KEY_READY after a write");
 
     // KEY_READY sets on 1 and clears on a write to its slot
     reg_write_register(ADDR_KEY_READY, 32'h0000_003f);

@@ -106,6 +106,7 @@ package ide_tb_pkg;
     bit group_close = 1'b0;
     int group_id = 0;
     bit expect_fail = 1'b0;
+    bit may_fail = 1'b0;
 
     int fate = FATE_PENDING;
     longint first_beat_cycle = -1;
