@@ -208,17 +208,23 @@ Fabric port
      - in
      - 1
      - The receiver can take a beat.
+   * - ``fab_np_ready``
+     - in
+     - 1
+     - The receiver has room for at least one whole non-posted TLP.
    * - ``fab_abort``
      - out
      - 1
      - The core is in reset. The receiver discards any TLP that it has not received whole.
 
 A beat is transferred at a rising edge of ``clk_core`` at which both
-``fab_valid`` and ``fab_ready`` are 1. Once ``fab_valid`` is 1, the beat and
-its flags stay unchanged until it is transferred. Between two beats of one
-TLP, ``fab_valid`` may be 0 for any number of cycles, because a long TLP can
-be released before its last blocks are decrypted. ``fab_ready`` may change in
-any cycle.
+``fab_valid`` and ``fab_ready`` are 1, whatever the TLP's class. Once
+``fab_valid`` is 1, the beat and its flags stay unchanged until it is
+transferred. Between two beats of one TLP, ``fab_valid`` may be 0 for any
+number of cycles, because a long TLP can be released before its last blocks
+are decrypted. ``fab_ready`` and ``fab_np_ready`` may change in any cycle.
+Both are registered inside the block before use, and have the same input
+budget.
 
 Each TLP is carried block-aligned, without its prefix and MAC. Beat 0 holds
 the header in bits 127:0 (header byte ``k`` in bits ``8k+7:8k``, and a 3 DW
@@ -231,8 +237,64 @@ Bytes after the end of the payload, and bits 255:128 of beat 0 of a TLP
 without payload, have no defined value. The receiver takes the length from the
 header.
 
-TLPs leave in the order in which they arrived, whatever their type. A dropped
-TLP is simply missing from the sequence.
+Non-posted handshake
+~~~~~~~~~~~~~~~~~~~~
+
+The engine commits to a non-posted TLP, that is reads its first beat from the
+buffer, only in a cycle that follows an edge at which ``fab_np_ready`` was 1,
+and only when every earlier non-posted TLP has already offered its first beat.
+The committed TLP offers its first beat two or more cycles later, later still
+when ``fab_ready`` holds earlier beats back, and it is then carried to its end
+whatever ``fab_np_ready`` does. So when the receiver lowers ``fab_np_ready``,
+it must still take at most one more non-posted TLP, which may start any number
+of cycles later. No other non-posted TLP starts until the engine has seen
+``fab_np_ready`` at 1 again.
+
+For example, with ``fab_ready`` at 1 and two one-beat reads waiting, the first
+is read in cycle ``c`` and offered in cycle ``c+2``. The second is read in
+cycle ``c+2``, if ``fab_np_ready`` was 1 at the edge that starts that cycle,
+and is offered in cycle ``c+4``.
+
+Order
+~~~~~
+
+The order follows the Ordering Rules Summary table of the PCIe Base
+Specification, section "Transaction Ordering Rules":
+
+* A posted request or a completion may pass a non-posted request. It must be
+  able to, to avoid deadlock.
+* A non-posted request never passes an earlier posted request, and in this
+  engine never passes any earlier TLP.
+* Non-posted requests keep their arrival order among themselves.
+* Posted requests and completions keep their arrival order among themselves.
+
+The engine releases TLPs in arrival order whenever ``fab_np_ready`` is 1. A
+posted TLP or completion is released ahead of an earlier non-posted TLP only
+while that non-posted TLP has not started and ``fab_np_ready`` was 0 at the
+previous edge. A TLP that has started is always carried to its end before the
+next one starts, so TLPs never interleave on the port. A dropped TLP is simply
+missing from the sequence, and a failed non-posted TLP is dropped without
+waiting for ``fab_np_ready``.
+
+Aggregated groups are released as before. Their members are posted TLPs, so a
+non-posted TLP that arrives after a group member waits until the whole group
+has left, and a group that arrives after a waiting non-posted TLP may pass it
+once its verdict is there.
+
+A TLP that passes keeps its descriptor and buffer rows in use until every
+non-posted TLP ahead of it has left, although its credits go back when it
+leaves. The engine therefore lets posted TLPs and completions pass only as
+far as the buffer space that the credits do not cover. With ``H`` the sum of
+the advertised header credits and ``D`` the sum of the advertised data
+credits of the three types, that room is ``64 - H`` descriptors and
+``512 - H - floor(D/2)`` rows. A TLP passes only if it fits in the room
+together with the TLPs that have passed before it and are still held in this
+way. Otherwise it waits in arrival order. The room comes back as the
+non-posted TLPs ahead of those TLPs leave. With the largest advertisement that
+the credit rules allow there is no room, and the engine releases strictly in
+arrival order. For example, with 32, 16 and 16 header credits there is no
+descriptor room, while 24, 8 and 16 header credits (``H`` = 48) with 256, 16
+and 256 data credits (``D`` = 528) leave 16 descriptors and 200 rows.
 
 Release latency
 ~~~~~~~~~~~~~~~
@@ -240,18 +302,18 @@ Release latency
 The MAC beat of a TLP is the beat that holds its last DW. Its release latency
 is counted from the ``clk_core`` edge at which the MAC beat is sampled at the
 link pins (``link_valid`` is 1) to the first edge at which ``fab_valid`` is 1
-with that TLP's ``fab_sop``. With ``fab_ready`` held at 1, no other TLP waiting
-ahead of it, and its key set ready for at least 200 cycles, the latency is at
-most 13 cycles. For a member of an aggregated group the MAC beat is that of
-the group's closing member.
+with that TLP's ``fab_sop``. With ``fab_ready`` and ``fab_np_ready`` held at
+1, no other TLP waiting ahead of it, and its key set ready for at least 200
+cycles, the latency is at most 13 cycles. For a member of an aggregated group
+the MAC beat is that of the group's closing member.
 
 Throughput
 ~~~~~~~~~~
 
-With ``fab_ready`` held at 1, the engine takes a beat every eight cycles for
-as long as the link layer sends them, for TLPs of any size up to 256 bytes of
-payload, and for any mix of posted writes and one-beat requests. It never
-needs the link layer to hold back more than the credits do.
+With ``fab_ready`` and ``fab_np_ready`` held at 1, the engine takes a beat
+every eight cycles for as long as the link layer sends them, for TLPs of any
+size up to 256 bytes of payload, and for any mix of posted writes and one-beat
+requests. It never needs the link layer to hold back more than the credits do.
 
 Credit port
 -----------
@@ -282,11 +344,10 @@ Credit port
 
 Each TLP returns exactly one header credit and its data credits, in one cycle
 with ``crd_valid`` = 1, when its last beat has been transferred on the fabric
-port or when it has been dropped. Returns come in the TLP's arrival order.
-``crd_ready`` is 0 during a core reset and rises once the engine has left
-reset, at most 8 cycles after ``rst_core_n`` is released. The credits that the
-link layer counted as consumed before the reset are never returned, which is
-why it advertises its initial credits afresh.
+port or when it has been dropped. ``crd_ready`` is 0 during a core reset and
+rises once the engine has left reset, at most 8 cycles after ``rst_core_n`` is
+released. The credits that the link layer counted as consumed before the reset
+are never returned, which is why it advertises its initial credits afresh.
 
 The link layer advertises credits that must satisfy these rules, which the
 engine checks against the ``ADVERTISED_*`` registers:
@@ -303,6 +364,20 @@ engine checks against the ``ADVERTISED_*`` registers:
 A TLP that arrives with no descriptor or buffer rows left is dropped without
 a credit return, and ``STATUS.OVERFLOW`` is set. This only happens when the
 link layer exceeds its credits.
+
+Credit order
+~~~~~~~~~~~~
+
+Returns come in release order, one TLP a cycle at most. A TLP is released when
+its last beat is read for the fabric or when it is dropped, and its return
+follows the returns of every TLP released before it. Release order is arrival
+order, except where a posted TLP or completion has passed a waiting
+non-posted TLP (see Order). A non-posted TLP that waits for ``fab_np_ready``
+keeps its descriptor, its buffer rows and its credits until it leaves.
+
+For example, a read R arrives, then writes W1 and W2, while ``fab_np_ready``
+is 0. W1 and W2 pass R and return their credits in that order. When
+``fab_np_ready`` is seen at 1 again, R leaves and returns its credit last.
 
 Register port
 -------------
