@@ -1,9 +1,9 @@
 Protocol and reference models
 =============================
 
-Two Murphi models check the parts of ``ide_rx`` where requests meet: the flow
-of TLPs through the engine, and the buffer and release pipeline cycle by
-cycle. They are checked with rumur. A Python reference model gives the
+Three Murphi models check the parts of ``ide_rx`` where requests meet: the
+flow of TLPs through the engine, the buffer and release pipeline cycle by
+cycle, and the release order with the non-posted bypass. They are checked with rumur. A Python reference model gives the
 expected link and fabric traffic for the testbench and the GCM test vectors.
 
 TLP flow model
@@ -70,10 +70,66 @@ duplicated or out of order, that a decrypt read only touches a written row
 that holds ciphertext in that half, and that a released row holds plaintext
 in both halves.
 
+Non-posted bypass model
+-----------------------
+
+The bypass model (``model/murphi/np_bypass.m``) fires one rule per
+``clk_core`` cycle and follows the release order at the level of descriptors.
+The inputs of a cycle are a TLP from the link (a posted write, a posted group
+member without MAC, a non-posted request or a completion, of one or two
+rows, always within the link partner's credits), a verdict for any TLP
+received whole, ``fab_ready`` and ``fab_np_ready``. A closing member decides
+its whole group, and a member without MAC that fills the group fails it, as
+in the flow model. The engine side holds the descriptors in arrival order,
+the registered ``fab_np_ready``, the row read in flight, the two-entry skid
+buffer and the credit return. Rows and descriptors are freed in ring order,
+as the RTL does, so a TLP that passes keeps both until the TLPs ahead of it
+have left.
+
+Release picks the oldest TLP not yet released. When that is a non-posted TLP
+that has not started, ``fab_np_ready`` was 0 at the last edge and every
+earlier credit has gone back, it picks the oldest posted TLP or completion
+instead, if that TLP fits in the room that the credits leave (see Order in
+the Interface of ide_rx). Credits go back one a cycle, either from the oldest
+descriptor or from the oldest TLP that passed.
+
+The checks are:
+
+* a non-posted TLP never starts before every earlier TLP has been released,
+  posted TLPs and completions start in arrival order, and a TLP passes a
+  non-posted TLP only while ``fab_np_ready`` was 0 at the last edge,
+* at most one non-posted TLP offers its first beat after an edge at which
+  ``fab_np_ready`` was 0, until it is seen at 1 again,
+* credits are returned once per TLP, in release order, and the header
+  credits held by the link partner and the engine add up to the advertised
+  ones,
+* the descriptors and rows in use never exceed the buffer while the link
+  partner keeps to its credits, and the TLPs that passed stay within the room,
+* from every state the engine can drain (the drain run, at a smaller size),
+* with ``fab_np_ready`` held at 0, from every state every posted TLP and
+  completion can leave (the low run, with descriptors and rows of a passed
+  TLP freed at its credit return).
+
+The model size is five descriptors and six rows, with two posted, one
+non-posted and one completion header credit and three, one and one rows of
+data credit, which leaves a room of one descriptor and one row. The liveness
+runs use four descriptors and five rows without completions, because rumur
+needs several hours for the liveness proof at the full size.
+
+The RTL frees rows and descriptors in ring order, so the low run does not
+hold for it: once the room is used, or when a waiting TLP is larger than
+the room, nothing more can pass until the non-posted TLP leaves. The low run
+therefore checks the variant in which a passed TLP frees its descriptor and
+rows at its credit return (``IN_ORDER_RECLAIM`` false), which needs rows and
+descriptor indices that the dispatch can allocate out of order. It shows that
+the order rules of the bypass are enough for the liveness of posted TLPs and
+completions once that is there.
+
 Results
 -------
 
-The runs use four threads.
+The runs use four threads unless noted. The bypass figures are from runs of
+the model as committed.
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +153,21 @@ The runs use four threads.
      - 268,000
      - 2,196,864
      - 26 s
+     - no error
+   * - non-posted bypass
+     - 2,762,010
+     - 49,720,008
+     - 218 s
+     - no error
+   * - bypass drain (smaller size, liveness)
+     - 165,132
+     - 2,422,560
+     - 72 s (one thread)
+     - no error
+   * - bypass with ``fab_np_ready`` low, freed at credit return (smaller size, liveness)
+     - 47,688
+     - 323,088
+     - 13 s (one thread)
      - no error
 
 Each model has decision switches, set to the behaviour that the RTL must
@@ -192,6 +263,78 @@ row 0 has left the ciphertext write queue. The decrypt must wait for the row's
 written bit, as the Specification of ide_rx (Data flow) states, and the model
 confirms that this is enough.
 
+**Passed TLPs overrun the buffer** (bypass, ``ROOM_GATE``). A TLP that
+passes gives its credits back when it leaves, but its descriptor and rows are
+freed only after the non-posted TLP ahead of it:
+
+1. A read R arrives while ``fab_np_ready`` is 0, and its verdict passes.
+2. A two-row write W1 arrives and fails. It is dropped ahead of R, and its
+   credits go back while its rows stay behind R.
+3. A one-row write W2 and a completion arrive, and W2 fails and passes R in
+   the same way.
+4. The link partner sends a two-row write on the returned credits, and the
+   rows in use exceed the buffer.
+
+We decided that a posted TLP or completion passes only while it fits, with
+the TLPs that passed before it, in the room that the advertised credits leave
+(64 descriptors and 512 rows less what the credits cover).
+
+**Credits of a passed TLP ahead of an earlier one** (bypass,
+``PASS_AFTER_CREDITS``):
+
+1. A write W0 and then a read R arrive, and both pass their verdicts.
+2. W0 is read out, but ``fab_ready`` is 0, so its last beat and its credits
+   wait.
+3. A write W1 arrives and fails while ``fab_np_ready`` is 0. It is dropped
+   ahead of R, and its credits go back before those of W0, which was released
+   first.
+
+We decided that passing starts only when every credit of the TLPs released
+before the waiting non-posted TLP has gone back, so the credits of the TLPs
+that pass follow them.
+
+**Passing while fab_np_ready is 1** (bypass, ``PASS_ONLY_WHEN_LOW``). A first
+rule let posted TLPs and completions pass a non-posted TLP whose verdict had
+not come yet, whatever ``fab_np_ready`` was:
+
+1. A read R and a write W arrive.
+2. ``fab_np_ready`` rises, and W fails.
+3. W is dropped ahead of R, whose verdict is still pending, although
+   ``fab_np_ready`` was 1.
+
+We decided that a TLP passes only while ``fab_np_ready`` was 0 at the last
+edge, which keeps arrival order whenever the receiver can take non-posted
+TLPs.
+
+**Two non-posted TLPs after fab_np_ready fell** (bypass,
+``NP_PENDING_AT_EDGE``, with two non-posted header credits). A first rule
+committed the next non-posted TLP as soon as the previous one offered its
+first beat:
+
+1. Reads R1 and R2 arrive and pass, and ``fab_np_ready`` is 1.
+2. R1 is read and, two cycles later, offered. In that cycle R2 is read on
+   the same sample of ``fab_np_ready``.
+3. The receiver lowers ``fab_np_ready``. R1 started after the last edge at
+   which it was 1, and R2 starts later still, so two non-posted TLPs arrive
+   where the receiver had room for one.
+
+We decided that a non-posted TLP is committed only when no earlier one was
+still waiting to offer its first beat at the last edge. With ``fab_ready``
+at 1 the second of two reads that are ready together is then read three
+cycles after the first, not one.
+
+**Nothing passes a large TLP** (bypass, RTL rules with ``fab_np_ready`` held
+at 0). This is open in the RTL:
+
+1. A read R arrives and passes its verdict, and ``fab_np_ready`` stays 0.
+2. A two-row write W1 arrives and fails, and a group member follows it.
+3. W1 needs two rows and the room is one row, so it can never pass. R waits
+   for ``fab_np_ready``, and everything behind W1 waits for W1.
+
+With descriptors and rows freed at the credit return (``IN_ORDER_RECLAIM``
+false) the same run has no error. ``model-switches`` runs it with the RTL's
+freeing as well and expects it to end in this state.
+
 Two variants showed nothing. A skid buffer that issues a read whenever the
 registered ``fab_ready`` is 1 or the buffer is empty is also safe with two
 entries. A link that sends a row every cycle does not overflow the two-entry
@@ -237,6 +380,25 @@ Bench runs from the counterexamples
        sent while release reads and ciphertext writes keep the banks busy.
      - Every fabric beat matches the model, and the release latency bound
        holds.
+   * - passed TLPs and the room
+     - Credits of 24, 8 and 16 headers and 256, 16 and 256 data credits, so
+       the room is 16 descriptors and 200 rows. ``fab_np_ready`` at 0 with a
+       read waiting, then failing and passing writes and completions until
+       the room is used, then more traffic within the credits.
+     - No ``STATUS.OVERFLOW``, the passing stops when the room is used and
+       resumes once the read has left, and every credit comes back once.
+   * - credits behind a stalled write
+     - A write, then a read, with ``fab_ready`` at 0 when the write is read
+       out and ``fab_np_ready`` at 0, then a failing write.
+     - Credits of the first write come back before those of the failing one.
+   * - failure while fab_np_ready is 1
+     - A read and a write whose MAC fails, with ``fab_np_ready`` at 1 and
+       the read's verdict late (its key set's mask still being computed).
+     - The write's drop and credit return follow the read.
+   * - two reads across a fall of fab_np_ready
+     - Two one-beat reads that become ready together, with ``fab_np_ready``
+       lowered in each of the ten cycles after their verdict in turn.
+     - At most one read starts after an edge at which ``fab_np_ready`` was 0.
 
 Reference model
 ---------------
@@ -264,7 +426,7 @@ Running
 
 .. code-block:: sh
 
-   make -f model/model.mk model            # both models and the reset run, about 5 minutes
+   make -f model/model.mk model            # all three models and the extra runs, about 10 minutes
    make -f model/model.mk model-switches   # each decision switch brings back its counterexample
    python3 model/test_model.py
    python3 model/make_cases.py             # writes tests/cases/gcm_vectors.hex
