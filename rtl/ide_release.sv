@@ -1,8 +1,10 @@
 // In-order release of TLPs from the row buffer. Descriptors wait in a 64-entry
 // queue, and the head either reads its rows to the fabric as each becomes
 // plain, once it has a pass verdict, or walks its rows until all are plain and
-// frees them without a beat when it fails or is dropped. Credits go back in
-// arrival order, for a forwarded TLP only after its last beat has left.
+// frees them without a beat when it fails or is dropped. A non-posted head
+// starts only after fab_np_ready was seen at 1 and once the previous
+// non-posted TLP has offered its first beat. Credits go back in arrival order,
+// for a forwarded TLP only after its last beat has left.
 module ide_release (
   input  logic         clk,
   input  logic         rst_n,
@@ -40,6 +42,7 @@ module ide_release (
   output logic         fab_sop,
   output logic         fab_eop,
   input  logic         fab_ready,
+  input  logic         fab_np_ready,
   output logic         fab_abort,
 
   output logic         crd_valid,
@@ -109,6 +112,7 @@ module ide_release (
 
   // Head
   logic [3:0] head_rows;
+  logic       head_nonposted;
   logic       head_valid;
   logic       head_member;
   logic       head_drop;
@@ -126,6 +130,11 @@ module ide_release (
   logic       step;
   logic       advance;
   logic       retire;
+  logic       nonposted_allowed;
+  logic       np_ready_q;
+  logic       np_pending;
+  logic       np_offered;
+  logic       np_commit;
 
   logic       head_entry_decided;
   logic       head_entry_pass;
@@ -147,13 +156,32 @@ module ide_release (
 
   assign rows_left = row_done != head_rows;
   assign last_row = row_done == head_rows - 4'd1;
-  assign read = head_open && (head_entry_decided ? head_entry_pass : pass_for_head);
+  assign read = head_open && nonposted_allowed && (head_entry_decided ? head_entry_pass : pass_for_head);
   assign step = head_discard && rows_left && cursor_plain;
   assign advance = read || step;
   assign retire = (head_forward || head_discard) && (!rows_left || (advance && last_row));
 
   assign release_read_valid = read;
   assign release_read_row = cursor[8:0];
+
+  // Non-posted start
+  // A non-posted TLP is committed when its first row is read, which is two or
+  // more cycles before its first beat is offered. We commit one only when
+  // fab_np_ready was 1 at the last edge and no earlier non-posted TLP was
+  // still waiting to offer its first beat at that edge, so at most one
+  // non-posted TLP starts after the receiver lowers fab_np_ready.
+  assign nonposted_allowed = !head_nonposted || row_done != 4'd0 || (np_ready_q && !np_pending);
+  assign np_commit = read && head_nonposted && row_done == 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      np_ready_q <= 1'b0;
+      np_pending <= 1'b0;
+    end else begin
+      np_ready_q <= fab_np_ready;
+      np_pending <= np_commit || (np_pending && !np_offered);
+    end
+  end
 
   // Row status
   // The row at the cursor is queried until it is plain, and then the row
@@ -283,12 +311,14 @@ module ide_release (
   always_ff @(posedge clk) begin
     if (retire) begin
       head_rows <= push_to_following ? descriptor_row_count : entry_rows[following_index];
+      head_nonposted <= (push_to_following ? descriptor_credit_type : entry_type[following_index]) == 2'd1;
       head_member <= following_member;
       head_drop <= push_to_following ? descriptor_drop : entry_drop[following_index];
       head_entry_decided <= following_known || following_verdict;
       head_entry_pass <= following_known ? entry_pass[following_index] : verdict_pass;
     end else if (push_to_head) begin
       head_rows <= descriptor_row_count;
+      head_nonposted <= descriptor_credit_type == 2'd1;
       head_member <= descriptor_group_member;
       head_drop <= descriptor_drop;
       head_entry_decided <= verdict_valid && verdict_on_push;
@@ -322,6 +352,7 @@ module ide_release (
   logic [255:0] slot_data [2];
   logic [1:0]   slot_sop;
   logic [1:0]   slot_eop;
+  logic [1:0]   slot_np_start;
   logic         slot_first;
   logic [1:0]   slot_count;
   logic         slot_push_index;
@@ -330,12 +361,15 @@ module ide_release (
   logic         read_returning;
   logic         read_sop;
   logic         read_eop;
+  logic         read_np_start;
+  logic         offer_held;
   logic [1:0]   slots_after_pop;
 
   assign shown = slot_first ^ taken;
   assign fab_valid = taken ? slot_count == 2'd2 : slot_count != 2'd0;
   assign fab_sop = slot_sop[shown];
   assign fab_eop = slot_eop[shown];
+  assign np_offered = fab_valid && slot_np_start[shown] && !offer_held;
 
   // One copy of the select for each 8 bits of fab_data. A select for 32 bits
   // still spent 180 ps of the 470 ps output budget in its buffers
@@ -363,11 +397,13 @@ module ide_release (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken <= 1'b0;
+      offer_held <= 1'b0;
       read_returning <= 1'b0;
       slot_first <= 1'b0;
       slot_count <= '0;
     end else begin
       taken <= fab_valid && fab_ready;
+      offer_held <= fab_valid && !fab_ready;
       read_returning <= read;
       slot_first <= slot_first ^ taken;
       slot_count <= slots_after_pop + 2'(read_returning);
@@ -378,6 +414,7 @@ module ide_release (
     if (read) begin
       read_sop <= row_done == 4'd0;
       read_eop <= last_row;
+      read_np_start <= np_commit;
     end
   end
 
@@ -393,9 +430,11 @@ module ide_release (
     if (!rst_n) begin
       slot_sop <= '0;
       slot_eop <= '0;
+      slot_np_start <= '0;
     end else if (read_returning) begin
       slot_sop[slot_push_index] <= read_sop;
       slot_eop[slot_push_index] <= read_eop;
+      slot_np_start[slot_push_index] <= read_np_start;
     end
   end
 
@@ -473,6 +512,9 @@ module ide_release (
       end
       if (read) begin
         assert (read_distance < 10'd512);
+      end
+      if (np_commit) begin
+        assert (np_ready_q && !np_pending);
       end
       if (read_returning) begin
         assert (slots_after_pop != 2'd2);

@@ -26,6 +26,7 @@ module ide_rx (
   output logic         fab_eop,
   output logic         fab_abort,
   input  logic         fab_ready,
+  input  logic         fab_np_ready,
 
   input  logic         reg_req,
   input  logic         reg_write,
@@ -696,6 +697,7 @@ module ide_rx (
     .fab_sop                 (fab_sop),
     .fab_eop                 (fab_eop),
     .fab_ready               (fab_ready),
+    .fab_np_ready            (fab_np_ready),
     .fab_abort               (fab_abort),
     .crd_valid               (crd_valid),
     .crd_type                (crd_type),
@@ -703,6 +705,56 @@ module ide_rx (
     .crd_ready               (crd_ready),
     .engine_empty            (engine_empty)
   );
+
+`ifndef SYNTHESIS
+  // Descriptor generations
+  // Each free of a descriptor index starts a new generation of it. A verdict
+  // carries the generation that its descriptor had when the MAC reached the
+  // verdict context (or when a forced failure was raised), and the release
+  // must never apply it to a later generation of the same index. Frees come
+  // in index order, so a counter follows the index being freed.
+  int unsigned descriptor_generation [64];
+  int unsigned context_generation [6];
+  int unsigned verdict_generation;
+  logic [5:0]  free_index;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n[RESET_RELEASE]) begin
+      free_index <= '0;
+      for (int index = 0; index < 64; index++) begin
+        descriptor_generation[index] <= descriptor_generation[index] + 1;
+      end
+    end else if (release_descriptor_free) begin
+      descriptor_generation[free_index] <= descriptor_generation[free_index] + 1;
+      free_index <= free_index + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (u_verdict.write_valid && u_verdict.write_mac) begin
+      context_generation[u_verdict.write_index] <= descriptor_generation[u_verdict.write_descriptor];
+    end
+    if (u_verdict.emit_force) begin
+      verdict_generation <= descriptor_generation[force_descriptor];
+    end else if (u_verdict.emit_fast || u_verdict.emit_scan) begin
+      verdict_generation <= context_generation[u_verdict.compare_index];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst_n[RESET_RELEASE] && verdict_valid && u_release.verdict_target_waiting) begin
+      assert (descriptor_generation[verdict_descriptor] == verdict_generation)
+        else $error("ide_rx: verdict for descriptor %0d applied to generation %0d, computed for %0d",
+                    verdict_descriptor, descriptor_generation[verdict_descriptor], verdict_generation);
+    end
+  end
+
+  initial begin
+    for (int index = 0; index < 64; index++) begin
+      descriptor_generation[index] = 0;
+    end
+  end
+`endif
 
   // Outputs that no unit reads
   logic unused;

@@ -74,6 +74,7 @@ module ide_rx_tb;
     .link_end_dw0(link_end_dw0),
     .link_end_dw1(link_end_dw1),
     .fab_ready(fab_ready),
+    .fab_np_ready(1'b1),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),

@@ -25,9 +25,9 @@ set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core clk_reg
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {link_* rst_core_n}]
 set_load 4 [get_ports crd_*]
 
-# The fabric port crosses the switch. fab_ready is repeated with a BUFx8, and
+# The fabric port crosses the switch. The two readies are repeated with a BUFx8, and
 # fab_* see about 50 um of wire and a repeater pin (10 fF).
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports fab_ready]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {fab_ready fab_np_ready}]
 set_load 10 [get_ports {fab_valid fab_data* fab_sop fab_eop fab_abort}]
 
 # The register bus and the test pins are slow and shared, so a BUFx2 drives
@@ -60,8 +60,8 @@ set_input_delay {*}$outside -max 400 [get_ports link_*]
 set_input_delay {*}$outside -min 0 [get_ports link_*]
 set_output_delay {*}$outside -max 400 [get_ports crd_*]
 set_output_delay {*}$outside -min 0 [get_ports crd_*]
-set_input_delay {*}$outside -max 500 [get_ports fab_ready]
-set_input_delay {*}$outside -min 0 [get_ports fab_ready]
+set_input_delay {*}$outside -max 500 [get_ports {fab_ready fab_np_ready}]
+set_input_delay {*}$outside -min 0 [get_ports {fab_ready fab_np_ready}]
 set_output_delay {*}$outside -max 500 [get_ports {fab_valid fab_data* fab_sop fab_eop fab_abort}]
 set_output_delay {*}$outside -min 0 [get_ports {fab_valid fab_data* fab_sop fab_eop fab_abort}]
 

@@ -34,7 +34,7 @@ set link_controls [concat link_valid \
 slice_pins south link_data $pairs $link_controls $middle_x
 
 # North: fabric port
-slice_pins north fab_data $pairs {fab_valid fab_sop fab_eop fab_abort fab_ready} $middle_x
+slice_pins north fab_data $pairs {fab_valid fab_sop fab_eop fab_abort fab_ready fab_np_ready} $middle_x
 
 # East: clocks and resets, then the register port
 set windows [east_windows]
