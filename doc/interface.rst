@@ -252,8 +252,8 @@ of cycles later. No other non-posted TLP starts until the engine has seen
 
 For example, with ``fab_ready`` at 1 and two one-beat reads waiting, the first
 is read in cycle ``c`` and offered in cycle ``c+2``. The second is read in
-cycle ``c+2``, if ``fab_np_ready`` was 1 at the edge that starts that cycle,
-and is offered in cycle ``c+4``.
+cycle ``c+3``, if ``fab_np_ready`` was 1 at the edge that starts that cycle,
+and is offered in cycle ``c+5``.
 
 Order
 ~~~~~

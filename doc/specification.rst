@@ -89,7 +89,7 @@ whole row back.
      - eight SRAMs as two row-interleaved banks, ciphertext write queue, keystream queues, in-place decrypt
    * - release
      - ``ide_release``
-     - descriptor queue, in-order release, fabric skid buffer, credit return
+     - descriptor queue, release order and the non-posted handshake, fabric skid buffer, credit return
    * - registers
      - ``ide_regs``, ``ide_reg_port``
      - key store, IV counters, control and status in ``clk_core``; request and acknowledge front end in ``clk_reg``
@@ -175,7 +175,7 @@ three accumulators out on a burst of short reads.
 Release
 ~~~~~~~
 
-TLPs leave in arrival order. The head descriptor is released once its verdict
+TLPs leave in arrival order (see Non-posted TLPs below). The head descriptor is released once its verdict
 (its own, or its group's) has passed and row 0 is plaintext. Later rows follow
 as they are decrypted, so ``fab_valid`` may fall between beats of a long TLP. A
 failed TLP or group is dropped: its rows are freed, its credits are returned
@@ -189,6 +189,55 @@ cannot come.
 The SRAM read for a beat goes through the bank mux into the fabric output
 register in one cycle. ``fab_ready`` is registered at the boundary, and a
 two-entry skid buffer takes the reads that are in flight when it falls.
+
+Non-posted TLPs
+~~~~~~~~~~~~~~~
+
+``fab_np_ready`` is registered at the boundary like ``fab_ready``. A
+non-posted head reads its first row only when the registered value is 1 and
+no earlier non-posted TLP is still waiting to offer its first beat
+(``np_pending`` in the release unit), so at most one non-posted TLP starts
+after the receiver lowers ``fab_np_ready``. The check uses registers only and
+is one more term in the read request, so it adds nothing to the path from the
+verdict port. With ``fab_np_ready`` at 1 its only cost is that the second of
+two non-posted TLPs that are ready together is read three cycles after the
+first instead of one.
+
+The interface lets a posted TLP or completion pass a non-posted TLP that
+waits for ``fab_np_ready``. The RTL of this version does not do that yet: it
+still releases in arrival order, so a non-posted head that waits for
+``fab_np_ready`` also holds every TLP behind it, and design review S1 stays
+open. The design for it, which the bypass model checks, keeps the 64-entry
+queue in arrival order and adds a second cursor that picks the oldest posted
+TLP or completion behind the waiting head. A TLP that passes frees nothing
+until the non-posted TLPs ahead of it have left, because the dispatch
+allocates rows and descriptor indices in ring order. Its credits go back at
+once, so the passing is limited to the room that the advertised credits leave
+(Interface of ide_rx, Order), and passing starts only when every credit of
+the TLPs released before the waiting head has gone back. Unbounded passing,
+which PCIe needs to rule out the deadlock of S1 in every case, needs rows and
+descriptor indices that the dispatch and the buffer can free out of order.
+
+Descriptor indices
+~~~~~~~~~~~~~~~~~~
+
+The dispatch allocates descriptor indices in ring order and the release frees
+them in the same order, at the credit return, so an index comes back only
+after the 63 indices after it have been allocated. A verdict is applied only
+to a descriptor that is still waiting, and it names its descriptor by index
+alone. A verdict computed for a TLP that has already left could therefore
+land on a later TLP of the same index only if that index had been freed and
+allocated again in the meantime, which takes 64 allocations, at least 256
+cycles at two TLPs per link beat.
+
+In simulation the top level checks this directly. Every free of an index
+starts a new generation of it, each verdict context keeps the generation that
+its descriptor had when the MAC reached it (a forced failure takes the
+generation at the time it is raised), and an assertion fires if the release
+applies a verdict to a descriptor whose generation has changed since. It has
+not fired in any bench run. The check does not cover a TLP whose descriptor
+is freed before its MAC reaches the verdict unit, because its context would
+then take the new generation.
 
 Latency
 ~~~~~~~
