@@ -49,6 +49,7 @@ module ide_rx_tb;
   logic [2:0] link_end_dw0 = '0;
   logic [2:0] link_end_dw1 = '0;
   logic fab_ready = 1'b0;
+  logic fab_np_ready = 1'b1;
   logic reg_req = 1'b0;
   logic reg_write = 1'b0;
   logic [7:0] reg_addr = '0;
@@ -81,7 +82,7 @@ module ide_rx_tb;
     .link_end_dw0(link_end_dw0),
     .link_end_dw1(link_end_dw1),
     .fab_ready(fab_ready),
-    .fab_np_ready(1'b1),
+    .fab_np_ready(fab_np_ready),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -252,6 +253,25 @@ module ide_rx_tb;
   bit fab_burst_state = 1'b1;
   int fab_burst_max = 400;
 
+  // non-posted receiver pattern, with the same modes
+  int np_mode = FAB_ALWAYS;
+  int np_ready_percent = 50;
+  int np_burst_left = 0;
+  bit np_burst_state = 1'b1;
+  int np_burst_max = 2000;
+  bit strict_np_start = 1'b0;
+
+  // order and room on the fabric port
+  ide_tlp tlp_by_id [int];
+  ide_tlp passed_held [$];
+  ide_tlp forwarded_waiting [$];
+  longint np_low_edges [$];
+  longint transfer_history [$];
+  longint offer_cycle = 0;
+  logic previous_np_ready = 1'b1;
+  longint last_np_offer = 0;
+  int tlps_passing = 0;
+
   // key slots: the partner's copy and the readiness software has set
   ide_partner partner = new();
   bit slot_ready [6] = '{0, 0, 0, 0, 0, 0};
@@ -325,6 +345,7 @@ module ide_rx_tb;
       t.measure_alone = 1'b1;
     if (timing_collect)
       timed.push_back(t);
+    tlp_by_id[t.id] = t;
     slot_in_link[t.slot]++;
     link_queue.push_back(t);
   endfunction
@@ -515,6 +536,25 @@ module ide_rx_tb;
     endcase
   end
 
+  always @(negedge clk_core) begin
+    case (np_mode)
+      FAB_ALWAYS:
+        fab_np_ready = 1'b1;
+      FAB_NEVER:
+        fab_np_ready = 1'b0;
+      FAB_RANDOM:
+        fab_np_ready = random_percent(np_ready_percent);
+      default: begin
+        if (np_burst_left <= 0) begin
+          np_burst_state = !np_burst_state;
+          np_burst_left = random_range(1, np_burst_max);
+        end
+        np_burst_left--;
+        fab_np_ready = np_burst_state;
+      end
+    endcase
+  end
+
   // ------------------------------------------------------------------
   // Scoreboard
   // ------------------------------------------------------------------
@@ -699,6 +739,87 @@ module ide_rx_tb;
     end
   endfunction
 
+  // Order rules
+  // Non-posted TLPs keep their order, and so do posted TLPs and completions
+  // together. A posted TLP or completion may pass an earlier non-posted TLP
+  // only if the engine saw fab_np_ready at 0 while it chose it, and only as
+  // far as the room that the advertised credits leave. A TLP is matched by
+  // the identifier that the bench puts in header bytes 4 to 7.
+
+  function automatic bit is_non_posted(ide_tlp t);
+    return t.credit_type == 1;
+  endfunction
+
+  function automatic bit np_high_between(input longint first, input longint last);
+    longint low;
+    low = 0;
+    for (int i = np_low_edges.size() - 1; i >= 0 && np_low_edges[i] >= first; i--)
+      if (np_low_edges[i] <= last)
+        low++;
+    return last - first + 1 > low;
+  endfunction
+
+  function automatic bit np_low_between(input longint first, input longint last);
+    for (int i = np_low_edges.size() - 1; i >= 0; i--) begin
+      if (np_low_edges[i] < first)
+        return 1'b0;
+      if (np_low_edges[i] <= last)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A TLP is held in the room until no earlier non-posted TLP waits.
+  function automatic void release_room();
+    for (int i = passed_held.size() - 1; i >= 0; i--) begin
+      bit waiting;
+      waiting = 1'b0;
+      foreach (fabric_queue[k])
+        if (is_non_posted(fabric_queue[k]) && fabric_queue[k].id < passed_held[i].id)
+          waiting = 1'b1;
+      if (!waiting)
+        passed_held.delete(i);
+    end
+  endfunction
+
+  function automatic void check_room(ide_tlp t);
+    int header_total;
+    int data_total;
+    int rows_held;
+    header_total = int'(model_advertised_header[7:0]) + int'(model_advertised_header[15:8]) +
+                   int'(model_advertised_header[23:16]);
+    data_total = int'(model_advertised_data[0]) + int'(model_advertised_data[1]) + int'(model_advertised_data[2]);
+    rows_held = t.beat_data.size();
+    foreach (passed_held[i])
+      rows_held += passed_held[i].beat_data.size();
+    if (passed_held.size() + 1 > 64 - header_total || rows_held > 512 - header_total - data_total / 2)
+      report_error($sformatf("%s passed with %0d TLPs and %0d rows held, the room is %0d descriptors and %0d rows",
+                             tlp_text(t), passed_held.size() + 1, rows_held, 64 - header_total,
+                             512 - header_total - data_total / 2));
+  endfunction
+
+  // First beat of a TLP offered on the fabric port
+  function automatic void first_beat_offered();
+    ide_tlp t;
+    int id;
+    id = int'(fab_data[63:32]);
+    if (!tlp_by_id.exists(id))
+      return;
+    t = tlp_by_id[id];
+    if (!is_non_posted(t))
+      return;
+    if (strict_np_start && previous_np_ready !== 1'b1)
+      report_error($sformatf("%s started with fab_np_ready 0 at the previous edge", tlp_text(t)));
+
+    // The engine reads the first beat at least two cycles before it offers
+    // it, in a cycle after an edge with fab_np_ready at 1, and not before the
+    // previous non-posted TLP has offered its own.
+    if (!np_high_between(last_np_offer - 1, core_cycle - 2))
+      report_error($sformatf("%s started, but fab_np_ready was 0 at every edge since cycle %0d", tlp_text(t),
+                             last_np_offer - 1));
+    last_np_offer = core_cycle;
+  endfunction
+
   function automatic bit beat_matches(ide_tlp t, input int index, input logic [255:0] data);
     return ((data ^ t.beat_data[index]) & t.beat_mask[index]) == '0;
   endfunction
@@ -710,22 +831,57 @@ module ide_rx_tb;
 
   function automatic void fabric_transfer();
     ide_tlp t;
+    ide_tlp passes [$];
+    ide_tlp skipped [$];
+    int position;
+    longint window_start;
+    bit np_window;
+    transfer_history.push_back(core_cycle);
+    if (transfer_history.size() > 4)
+      void'(transfer_history.pop_front());
     if (fabric_current == null) begin
       if (fab_sop !== 1'b1) begin
         report_error($sformatf("fabric beat without fab_sop outside a TLP: data %064h", fab_data));
         return;
       end
-      forever begin
-        if (fabric_queue.size() == 0) begin
-          report_error($sformatf("fabric TLP that is not expected: beat 0 %064h", fab_data));
-          return;
+      position = -1;
+      foreach (fabric_queue[i])
+        if (fabric_queue[i].id == int'(fab_data[63:32])) begin
+          position = i;
+          break;
         end
-        t = fabric_queue[0];
-        if (t.fate == FATE_MAYBE && !beat_matches(t, 0, fab_data)) begin
-          set_fate(t, FATE_DROP);
-          continue;
-        end
-        break;
+      if (position < 0) begin
+        report_error($sformatf("fabric TLP that is not expected: beat 0 %064h", fab_data));
+        return;
+      end
+      t = fabric_queue[position];
+
+      // Every earlier TLP that has not started must have been dropped,
+      // unless this one passes a waiting non-posted TLP.
+      window_start = t.verdict_cycle;
+      if (transfer_history.size() >= 3 && transfer_history[transfer_history.size() - 3] > window_start)
+        window_start = transfer_history[transfer_history.size() - 3];
+      np_window = np_low_between(window_start, offer_cycle - 1);
+      for (int i = 0; i < position; i++) begin
+        ide_tlp earlier;
+        earlier = fabric_queue[i];
+        if (!is_non_posted(t) && is_non_posted(earlier) && (earlier.fate != FATE_MAYBE || np_window))
+          passes.push_back(earlier);
+        else if (earlier.fate == FATE_MAYBE)
+          skipped.push_back(earlier);
+        else
+          report_error($sformatf("%s left the fabric port ahead of the earlier %s", tlp_text(t), tlp_text(earlier)));
+      end
+      foreach (skipped[i])
+        set_fate(skipped[i], FATE_DROP);
+      if (passes.size() > 0) begin
+        if (!np_window)
+          report_error($sformatf("%s passed the earlier %s, yet fab_np_ready was 1 since cycle %0d", tlp_text(t),
+                                 tlp_text(passes[0]), window_start));
+        check_room(t);
+        t.passed = 1'b1;
+        passed_held.push_back(t);
+        tlps_passing++;
       end
       if (t.fate == FATE_PENDING) begin
         report_error($sformatf("%s left the fabric port before its %s", tlp_text(t),
@@ -737,7 +893,8 @@ module ide_rx_tb;
         report_beat_mismatch(t, 0, fab_data);
       if (t.fate == FATE_MAYBE)
         set_fate(t, FATE_PASS);
-      void'(fabric_queue.pop_front());
+      remove_from_fabric(t);
+      release_room();
       fabric_current = t;
       fabric_beat_index = 0;
       t.sop_seen = 1'b1;
@@ -772,6 +929,7 @@ module ide_rx_tb;
         report_error($sformatf("fab_eop missing on the last beat of %s", tlp_text(t)));
       t.received_all = 1'b1;
       t.eop_cycle = core_cycle;
+      forwarded_waiting.push_back(t);
       fabric_current = null;
       tlps_passed++;
     end
@@ -783,14 +941,40 @@ module ide_rx_tb;
     end
   endfunction
 
+  // Credits come back in release order: the oldest TLP of the returned
+  // class, and one of the other class only after every earlier TLP that it
+  // did not pass.
   function automatic void credit_return();
     ide_tlp t;
+    int position;
     last_activity_cycle = core_cycle;
-    if (credit_queue.size() == 0) begin
-      report_error($sformatf("credit return with no TLP outstanding: type %0d data %0d", crd_type, crd_data));
+    position = -1;
+    foreach (credit_queue[i])
+      if (is_non_posted(credit_queue[i]) == (crd_type === 2'd1)) begin
+        position = i;
+        break;
+      end
+    if (position < 0) begin
+      report_error($sformatf("credit return with no TLP of its class outstanding: type %0d data %0d", crd_type,
+                             crd_data));
       return;
     end
-    t = credit_queue.pop_front();
+    t = credit_queue[position];
+    credit_queue.delete(position);
+    if (position > 0 && !(!is_non_posted(t) && (t.passed || (!t.sop_seen && np_low_between(t.first_beat_cycle,
+                                                                                          core_cycle)))))
+      report_error($sformatf("credits of %s returned ahead of those of the earlier %s", tlp_text(t),
+                             tlp_text(credit_queue[0])));
+    if (t.received_all) begin
+      if (forwarded_waiting.size() > 0 && forwarded_waiting[0] != t)
+        report_error($sformatf("credits of %s returned ahead of those of %s, which left the fabric port before it",
+                               tlp_text(t), tlp_text(forwarded_waiting[0])));
+      foreach (forwarded_waiting[i])
+        if (forwarded_waiting[i] == t) begin
+          forwarded_waiting.delete(i);
+          break;
+        end
+    end
     if (crd_type !== 2'(t.credit_type) || crd_data !== 5'(t.data_credits))
       report_error($sformatf("credit return for %s: expected type %0d data %0d, seen type %0d data %0d",
                              tlp_text(t), t.credit_type, t.data_credits, crd_type, crd_data));
@@ -811,8 +995,10 @@ module ide_rx_tb;
       end
       default: ;
     endcase
-    if (t.fate == FATE_DROP)
+    if (t.fate == FATE_DROP) begin
       tlps_dropped++;
+      release_room();
+    end
     if (!t.overflow) begin
       link_header_credits[t.credit_type] += 1;
       link_data_credits[t.credit_type] += t.data_credits;
@@ -822,6 +1008,9 @@ module ide_rx_tb;
   function automatic void flush_after_core_reset();
     credit_queue.delete();
     fabric_queue.delete();
+    passed_held.delete();
+    forwarded_waiting.delete();
+    last_np_offer = core_cycle;
     fabric_current = null;
     bench_failed = 1'b0;
     failure_tlp = null;
@@ -881,11 +1070,26 @@ module ide_rx_tb;
                                  fab_valid, fab_sop, fab_eop, previous_fab_data, fab_data));
       end
 
+      // a beat offered for the first time
+      if (fab_valid === 1'b1 && !(previous_fab_valid === 1'b1 && previous_fab_ready !== 1'b1)) begin
+        offer_cycle = core_cycle;
+        if (fab_sop === 1'b1)
+          first_beat_offered();
+      end
+
       if (fab_valid === 1'b1 && fab_ready === 1'b1)
         fabric_transfer();
       if (crd_valid === 1'b1)
         credit_return();
     end
+
+    // fab_np_ready as the engine registers it at this edge
+    if (fab_np_ready !== 1'b1) begin
+      np_low_edges.push_back(core_cycle);
+      if (np_low_edges.size() > 100000)
+        void'(np_low_edges.pop_front());
+    end
+    previous_np_ready = fab_np_ready;
 
     if (reset_low) begin
       if (!core_quiet || !core_reset_seen)
@@ -1625,12 +1829,12 @@ module ide_rx_tb;
       "writes":      begin latency_sum =  192; span =  132; end
       "completions": begin latency_sum =  154; span =  116; end
       "short_mix":   begin latency_sum =  231; span =  236; end
-      "long_short":  begin latency_sum = 2102; span =  643; end
+      "long_short":  begin latency_sum = 2142; span =  653; end
       "groups":      begin latency_sum = 1205; span =  232; end
       "long_groups": begin latency_sum =  851; span =  530; end
-      "paused":      begin latency_sum =  836; span =  528; end
+      "paused":      begin latency_sum =  844; span =  532; end
       "slow_link":   begin latency_sum =   96; span =  932; end
-      "slow_beats":  begin latency_sum =  525; span = 2282; end
+      "slow_beats":  begin latency_sum =  528; span = 2282; end
       "write_read":  begin latency_sum = 4521; span = 3863; end
       default:       return 1'b0;
     endcase
@@ -2557,6 +2761,261 @@ module ide_rx_tb;
     status_check("after the hash key cases");
   endtask
 
+  // fab_np_ready held at 0 for thousands of cycles behind three reads.
+  // Posted writes, completions and a group pass the reads as far as the
+  // room of 16 descriptors and 200 rows allows, a read that arrives after a
+  // group member waits for the whole group, and TLPs beyond the room wait.
+  // Once fab_np_ready rises the reads leave in order and the rest follows.
+  // Descriptor indices reused at the earliest legal cycle. All 64 header
+  // credits are held behind a stalled fabric, and then each credit return
+  // lets the next TLP in at once, so that it takes the index just freed.
+  // Bursts of short TLPs on one key slot make masks late, so verdicts come
+  // long after their TLPs, and groups get their verdicts from the closing
+  // member. Each TLP must get its own verdict.
+  task automatic index_reuse_round(input int bad_position);
+    ide_tlp t;
+    fab_mode = FAB_NEVER;
+    for (int i = 0; i < 128; i++) begin
+      // 32 posted, 16 non-posted and 16 completion headers in every 64
+      case (i % 8)
+        0, 5: t = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+        1: t = group_member(1, 1'b0);
+        3: t = partner.new_tlp(KIND_COMPLETION, 1, 1'b0);
+        6: t = partner.new_tlp(KIND_COMPLETION_DATA, random_range(1, 8), 1'b0);
+        default: t = partner.new_tlp(KIND_MEM_WRITE, random_range(1, 4), 1'b0);
+      endcase
+      if (i == bad_position)
+        t.breakage = BREAK_MAC;
+      send(t);
+    end
+    while (link_header_credits[0] + link_header_credits[1] + link_header_credits[2] > 0 ||
+           core_cycle - last_activity_cycle < 300)
+      core_cycles(1);
+    fab_mode = FAB_ALWAYS;
+    if (bad_position >= 0)
+      confirm_failure("MAC failure with every descriptor in use");
+    wait_drained();
+    if (bad_position >= 0)
+      recover();
+  endtask
+
+  task automatic index_reuse();
+    wait_drained();
+    reg_write_register(ADDR_CONTROL, 32'h3);
+    index_reuse_round(-1);
+    index_reuse_round(100);
+    index_reuse_round(-1);
+    reg_write_register(ADDR_CONTROL, 32'h2);
+    status_check("after descriptor indices were reused");
+  endtask
+
+  // Bench cases from the counterexamples of the non-posted bypass model
+  task automatic bypass_cases();
+    ide_tlp t;
+    ide_tlp read;
+    int idle;
+    int waited;
+
+    core_reset_pulse(16);
+    advertised_header = '{24, 8, 16};
+    advertised_data = '{256, 16, 256};
+    setup_engine(1'b1, 1'b1, 6'h15);
+    fab_mode = FAB_ALWAYS;
+
+    // Passed TLPs and the room: a read waits while a failing write and the
+    // traffic after it are dropped, which may pass the read only as far as
+    // the room of 16 descriptors and 200 rows.
+    np_mode = FAB_NEVER;
+    send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    core_cycles(100);
+    t = partner.new_tlp(KIND_MEM_WRITE, 16, 1'b1);
+    t.breakage = BREAK_MAC;
+    send(t);
+    for (int i = 0; i < 40; i++)
+      send(i % 3 == 2 ? partner.new_tlp(KIND_COMPLETION_DATA, random_range(1, 16), 1'b0)
+                      : partner.new_tlp(KIND_MEM_WRITE, random_range(1, 32), 1'b1));
+    core_cycles(3000);
+    status_check("room used while a read waits");
+    np_mode = FAB_ALWAYS;
+    confirm_failure("failing write behind a waiting read");
+    recover();
+
+    // Credits behind a stalled write: a write is read out behind fab_ready
+    // at 0, and a failing write that comes after a waiting read must return
+    // its credits after it.
+    fab_mode = FAB_NEVER;
+    np_mode = FAB_NEVER;
+    send(partner.new_tlp(KIND_MEM_WRITE, 8, 1'b1));
+    send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    core_cycles(150);
+    t = partner.new_tlp(KIND_MEM_WRITE, 4, 1'b0);
+    t.breakage = BREAK_MAC;
+    send(t);
+    core_cycles(300);
+    fab_mode = FAB_ALWAYS;
+    core_cycles(300);
+    np_mode = FAB_ALWAYS;
+    confirm_failure("failing write behind a stalled write");
+    recover();
+
+    // Failure while fab_np_ready is 1: the read's mask is late on a key set
+    // just loaded, and the failing write behind it must follow it.
+    wait_drained();
+    idle = 2 + (partner.key_set[1] ? 0 : 1);
+    load_slot(idle);
+    mark_ready(6'(1 << idle));
+    wait_hash_key(idle, waited);
+    partner.key_set[1] = !partner.key_set[1];
+    read = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+    send(read);
+    t = partner.new_tlp(KIND_MEM_WRITE, 2, 1'b0);
+    t.breakage = BREAK_MAC;
+    send(t);
+    confirm_failure("failing write behind a read with a late mask");
+    recover();
+
+    // two reads across a fall of fab_np_ready, in each of ten cycles
+    for (int hold = 1; hold <= 10; hold++)
+      reads_across_fall(hold);
+
+    np_mode = FAB_ALWAYS;
+    status_check("after the bypass cases");
+  endtask
+
+  task automatic test_np_hold();
+    ide_tlp t;
+    ide_tlp reads [$];
+    ide_tlp others [$];
+    ide_tlp beyond [$];
+    longint low_since;
+    int waited;
+    int beyond_passed;
+
+    advertised_header = '{24, 8, 16};
+    advertised_data = '{256, 16, 256};
+    initial_reset();
+    setup_engine(1'b1, 1'b1, 6'h15);
+    fab_mode = FAB_ALWAYS;
+    np_mode = FAB_NEVER;
+    core_cycles(20);
+    low_since = core_cycle;
+    tlps_passing = 0;
+
+    repeat (3) begin
+      t = partner.new_tlp(random_percent(50) ? KIND_MEM_READ : KIND_CONFIG_READ, 1, 1'b0);
+      reads.push_back(t);
+      send(t);
+    end
+    for (int i = 0; i < 13; i++) begin
+      case (i)
+        0, 2, 5, 9, 12: t = partner.new_tlp(KIND_MEM_WRITE, random_range(1, 16), 1'b1);
+        1, 6, 10: t = partner.new_tlp(i == 6 ? KIND_COMPLETION : KIND_COMPLETION_DATA, random_range(1, 8), 1'b0);
+        3: t = partner.new_tlp(KIND_MESSAGE, 1, 1'b1);
+        default: t = (i == 8) ? partner.new_tlp(KIND_MEM_WRITE, random_range(1, 8), 1'b0)
+                              : group_member(random_range(1, 8), 1'b0);
+      endcase
+      others.push_back(t);
+      send(t);
+    end
+
+    // a read between a member and the closing write
+    t = group_member(4, 1'b0);
+    others.push_back(t);
+    send(t);
+    t = partner.new_tlp(KIND_MEM_READ, 1, 1'b1);
+    reads.push_back(t);
+    send(t);
+    t = partner.new_tlp(KIND_MEM_WRITE, 2, 1'b0);
+    others.push_back(t);
+    send(t);
+
+    waited = 0;
+    forever begin
+      bit all_out;
+      all_out = 1'b1;
+      foreach (others[i])
+        if (!others[i].received_all)
+          all_out = 1'b0;
+      if (all_out)
+        break;
+      core_cycles(1);
+      waited++;
+      if (waited > 5000) begin
+        report_error("posted TLPs and completions do not pass the waiting reads");
+        break;
+      end
+    end
+    foreach (reads[i])
+      if (reads[i].sop_seen)
+        report_error($sformatf("%s left while fab_np_ready was 0", tlp_text(reads[i])));
+
+    // one more fits the room, the rest must wait
+    repeat (3) begin
+      t = partner.new_tlp(KIND_MEM_WRITE, random_range(1, 16), 1'b0);
+      beyond.push_back(t);
+      send(t);
+    end
+    while (core_cycle - low_since < 6000)
+      core_cycles(1);
+    beyond_passed = 0;
+    foreach (beyond[i])
+      if (beyond[i].sop_seen)
+        beyond_passed++;
+    if (beyond_passed != 1)
+      report_error($sformatf("%0d of the 3 writes after the 15 that passed left the fabric port, expected 1",
+                             beyond_passed));
+    $display("fab_np_ready 0 for %0d cycles: %0d TLPs passed %0d waiting reads", core_cycle - low_since,
+             tlps_passing, reads.size());
+
+    np_mode = FAB_ALWAYS;
+    wait_drained();
+    status_check("after fab_np_ready was held at 0");
+  endtask
+
+  // Two reads waiting together while fab_np_ready is 0, which then rises for
+  // hold cycles and falls again.
+  task automatic reads_across_fall(input int hold);
+    ide_tlp first;
+    ide_tlp second;
+    np_mode = FAB_NEVER;
+    first = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+    second = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+    send(first);
+    send(second);
+    while (second.last_beat_cycle < 0)
+      core_cycles(1);
+    core_cycles(40);
+    np_mode = FAB_ALWAYS;
+    core_cycles(hold);
+    np_mode = FAB_NEVER;
+    core_cycles(200);
+    np_mode = FAB_ALWAYS;
+    wait_drained();
+  endtask
+
+  // The engine may start a non-posted TLP only when fab_np_ready was 1 at the
+  // previous edge, whatever the receiver does after that.
+  task automatic test_np_start();
+    initial_reset();
+    setup_engine(1'b0, 1'b1, 6'h15);
+    fab_mode = FAB_ALWAYS;
+    strict_np_start = 1'b1;
+    for (int hold = 1; hold <= 10; hold++)
+      reads_across_fall(hold);
+
+    // reads among writes while fab_np_ready changes in every cycle
+    np_mode = FAB_RANDOM;
+    np_ready_percent = 50;
+    for (int i = 0; i < 40; i++) begin
+      send(partner.new_tlp(i % 3 == 0 ? KIND_MEM_WRITE : KIND_MEM_READ, 1, 1'b0));
+      if (i % 8 == 7)
+        core_cycles(random_range(0, 40));
+    end
+    wait_drained();
+    np_mode = FAB_ALWAYS;
+    status_check("after reads with fab_np_ready changing");
+  endtask
+
   task automatic test_stall();
     ide_tlp t;
     ide_tlp extra [$];
@@ -2693,6 +3152,9 @@ module ide_rx_tb;
     wait_drained();
     fab_mode = FAB_ALWAYS;
     status_check("after the stalls");
+
+    index_reuse();
+    bypass_cases();
   endtask
 
   task automatic test_pauses();
@@ -3242,9 +3704,21 @@ module ide_rx_tb;
         end
         default: fab_mode = FAB_ALWAYS;
       endcase
+      case (random_range(0, 3))
+        0: begin
+          np_mode = FAB_RANDOM;
+          np_ready_percent = random_range(30, 90);
+        end
+        1: begin
+          np_mode = FAB_BURSTY;
+          np_burst_max = random_range(200, 3000);
+        end
+        default: np_mode = FAB_ALWAYS;
+      endcase
       core_cycles(random_range(500, 3000));
     end
     fab_mode = FAB_ALWAYS;
+    np_mode = FAB_ALWAYS;
   endtask
 
   task automatic random_traffic();
@@ -3294,6 +3768,13 @@ module ide_rx_tb;
   endtask
 
   task automatic test_random();
+    // seeds 3k+1 advertise credits that leave room for passing
+    if (seed % 3 == 1) begin
+      advertised_header = '{24, 8, 16};
+      advertised_data = '{256, 16, 256};
+    end
+    $display("advertised header credits %0d, %0d and %0d", advertised_header[0], advertised_header[1],
+             advertised_header[2]);
     initial_reset();
     setup_engine(1'b1, 1'b1, 6'h3f);
     link_spacing_max = 10;
@@ -3307,6 +3788,7 @@ module ide_rx_tb;
     wait_drained();
     link_pause_percent = 0;
     status_check("after the random run");
+    $display("%0d TLPs passed a waiting non-posted TLP", tlps_passing);
   endtask
 
   // ------------------------------------------------------------------
@@ -3405,7 +3887,8 @@ module ide_rx_tb;
     if (check_vectors() != 0)
       finish_fail("GCM reference differs from the model's vectors");
     case (test_name)
-      "workload", "latency", "mix", "aggregation", "failures", "keys", "stall", "pauses", "regport", "resets", "random": ;
+      "workload", "latency", "mix", "aggregation", "failures", "keys", "stall", "pauses", "regport", "resets", "random",
+      "np_hold", "np_start": ;
       default: finish_fail($sformatf("unknown test '%s'", test_name));
     endcase
   end
@@ -3495,6 +3978,22 @@ module ide_rx_tb;
     wait (configured);
     if (test_name == "random") begin
       test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "np_hold") begin
+      test_np_hold();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "np_start") begin
+      test_np_start();
       finish_run();
     end
   end

@@ -107,6 +107,7 @@ package ide_tb_pkg;
     int group_id = 0;
     bit expect_fail = 1'b0;
     bit may_fail = 1'b0;
+    bit passed = 1'b0;
 
     int fate = FATE_PENDING;
     longint first_beat_cycle = -1;
