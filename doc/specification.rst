@@ -550,7 +550,23 @@ the TLP flow and the buffer and release pipeline (see Protocol models). The
 self-checking top-level testbench is written from the interface specification
 by an author other than the RTL's. Its workload run sends back-to-back
 256-byte TLPs for as long as the credits allow and prints the link rate, and
-its latency run prints the largest release latency.
+its latency run prints the largest release latency. The latency run starts
+with eleven fixed traffic cases whose summed release latencies and spans must
+equal a table in the testbench to the cycle, so that a change that only
+costs time is seen too. The table has to be renewed whenever the scheduling
+changes on purpose.
+
+The scoreboard matches each fabric TLP by an identifier in its header and
+checks the order rules of the non-posted bypass against ``fab_np_ready`` as
+the engine registered it, the passing room, and credit returns in release
+order. Two more runs of the bypass, ``np_hold`` (``fab_np_ready`` held at 0
+for 6,000 cycles behind waiting reads, with posted TLPs and completions
+passing them) and ``np_start`` (a non-posted TLP starts only after an edge
+with ``fab_np_ready`` at 1), fail on the present RTL, which does not pass yet
+and commits a non-posted TLP two cycles before it offers it. They are listed
+in the testbench's run file but not in the sign-off configuration, where a
+failing run would stop the mutant and coverage checks, and the bench may
+have only twelve runs.
 
 RTL freeze
 ----------

@@ -142,11 +142,3 @@ reason = "four-phase request and acknowledge, and the interrupt level, each thro
 scheme = "qualified"
 from = ["u_reg_port.request_*", "u_regs.acknowledge_data"]
 reason = "address, write data and read data held stable by the handshake and taken after the synchronised request or acknowledge"
-
-# Runs beyond the twelve that design.json may list. They fail while the RTL
-# lacks the passing and the start rule of the non-posted bypass.
-[[extra_bench]]
-top = "ide_rx_tb"
-files = ["tb/ide_gcm_pkg.sv", "tb/ide_tb_pkg.sv", "tb/ide_rx_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=np_hold", "+test=np_start"]

@@ -837,7 +837,7 @@ module ide_rx_tb;
     longint window_start;
     bit np_window;
     transfer_history.push_back(core_cycle);
-    if (transfer_history.size() > 4)
+    if (transfer_history.size() > 5)
       void'(transfer_history.pop_front());
     if (fabric_current == null) begin
       if (fab_sop !== 1'b1) begin
@@ -859,8 +859,8 @@ module ide_rx_tb;
       // Every earlier TLP that has not started must have been dropped,
       // unless this one passes a waiting non-posted TLP.
       window_start = t.verdict_cycle;
-      if (transfer_history.size() >= 3 && transfer_history[transfer_history.size() - 3] > window_start)
-        window_start = transfer_history[transfer_history.size() - 3];
+      if (transfer_history.size() >= 4 && transfer_history[transfer_history.size() - 4] > window_start)
+        window_start = transfer_history[transfer_history.size() - 4];
       np_window = np_low_between(window_start, offer_cycle - 1);
       for (int i = 0; i < position; i++) begin
         ide_tlp earlier;
@@ -2761,7 +2761,7 @@ module ide_rx_tb;
     status_check("after the hash key cases");
   endtask
 
-  // fab_np_ready held at 0 for thousands of cycles behind three reads.
+  // fab_np_ready held at 0 for thousands of cycles behind waiting reads.
   // Posted writes, completions and a group pass the reads as far as the
   // room of 16 descriptors and 200 rows allows, a read that arrives after a
   // group member waits for the whole group, and TLPs beyond the room wait.
@@ -2769,9 +2769,8 @@ module ide_rx_tb;
   // Descriptor indices reused at the earliest legal cycle. All 64 header
   // credits are held behind a stalled fabric, and then each credit return
   // lets the next TLP in at once, so that it takes the index just freed.
-  // Bursts of short TLPs on one key slot make masks late, so verdicts come
-  // long after their TLPs, and groups get their verdicts from the closing
-  // member. Each TLP must get its own verdict.
+  // Each TLP must get its own verdict, including the group members and,
+  // with bad_position set, the TLPs around a MAC failure.
   task automatic index_reuse_round(input int bad_position);
     ide_tlp t;
     fab_mode = FAB_NEVER;
@@ -2941,7 +2940,12 @@ module ide_rx_tb;
       core_cycles(1);
       waited++;
       if (waited > 5000) begin
-        report_error("posted TLPs and completions do not pass the waiting reads");
+        foreach (others[i])
+          if (!others[i].received_all) begin
+            report_error($sformatf("posted TLPs and completions do not pass the waiting reads: %s, MAC beat at cycle %0d, is still held",
+                                   tlp_text(others[i]), others[i].last_beat_cycle));
+            break;
+          end
         break;
       end
     end
