@@ -2696,6 +2696,7 @@ module ide_rx_tb;
     int idle;
     int waited;
     int early_failed;
+    int shortest_gap;
     logic [31:0] value;
     bit done;
 
@@ -2730,14 +2731,19 @@ module ide_rx_tb;
     // and a MAC failure is only accepted with STATUS.FAIL set and the TLP
     // dropped.
     early_failed = 0;
+    shortest_gap = 1000;
     for (int round = 0; round < 6; round++) begin
       int stream;
+      longint last_key_ack;
       stream = round % 3;
       wait_drained();
       idle = 2 * stream + (partner.key_set[stream] ? 0 : 1);
       load_slot(idle);
+      last_key_ack = reg_ack_cycle;
       set_model_fail(2);
       reg_access(1'b1, ADDR_KEY_READY, 32'(1 << idle), value, done, 1'b1, 1'b1);
+      if (reg_ack_cycle - last_key_ack < shortest_gap)
+        shortest_gap = int'(reg_ack_cycle - last_key_ack);
       partner.key_set[stream] = !partner.key_set[stream];
       t = partner.random_tlp(16);
       t.may_fail = 1'b1;
@@ -2757,7 +2763,8 @@ module ide_rx_tb;
           report_error($sformatf("%s was dropped without FAIL", tlp_text(t)));
       end
     end
-    $display("TLPs right after KEY_READY: %0d of 6 failed their MAC", early_failed);
+    $display("TLPs right after KEY_READY: %0d of 6 failed their MAC, acknowledges of the last key write and KEY_READY at least %0d cycles apart",
+             early_failed, shortest_gap);
     status_check("after the hash key cases");
   endtask
 
