@@ -55,9 +55,9 @@ Core reset alone
 
 Register port reset alone
   ``reg_ack``, ``reg_rdata`` and ``reg_irq`` are 0 during the reset. The
-  request input is ignored, so the core sees no request. A write that the core
-  had already taken stays written. Core state, TLPs and credits are not
-  affected.
+  request input is ignored, so the core sees no new request, and an access in
+  progress is abandoned (see Register port). Core state, TLPs and credits are
+  not affected.
 
 Link port
 ---------
@@ -350,6 +350,15 @@ and the next request may start once ``reg_ack`` is 0. A write has taken effect
 inside the core when ``reg_ack`` rises. An access to an address that is not
 listed is acknowledged, writes nothing and reads 0.
 
+A register port reset abandons an access in progress. The core goes on with
+the access only until it sees the request fall, which is at most 12
+``clk_core`` cycles after ``rst_reg_n`` is asserted. A write that has taken
+effect by then stays written. Any other write, a held key slot write
+included, is dropped and changes nothing, except that a held write whose
+bound runs out in that time is refused as usual (see Key slots). The
+requester can't tell which of these happened, so software repeats the
+interrupted write after the reset.
+
 Registers
 ~~~~~~~~~
 
@@ -432,10 +441,12 @@ Software loads a slot's key, fixed IV and invocation counter, and then writes
 1 to its ``KEY_READY`` bit. A write to any ``KEY``, ``IV_FIXED`` or
 ``INVOCATION`` register of a slot clears its ready bit and its
 ``HASH_KEY_READY`` bit. The engine then computes the slot's hash key
-``H = E(K, 0)`` again, which takes about 20 cycles, and sets the
-``HASH_KEY_READY`` bit when it is done. The bits are 0 after a core reset and
-rise as the engine computes the hash keys of the cleared slots, so a 1 does not
-show that a key has been loaded. Once the slot is marked ready, the
+``H = E(K, 0)`` again and sets the ``HASH_KEY_READY`` bit when it is done.
+Hash keys go ahead of every other AES request. On an idle engine one takes
+about 20 cycles, but the time grows with the load on the pipelines, so only
+the ``HASH_KEY_READY`` bit shows that it is done. The bits are 0 after a core
+reset and rise as the engine computes the hash keys of the cleared slots, so a
+1 does not show that a key has been loaded. Once the slot is marked ready, the
 engine also computes the keystream that the first TLPs will need, so the
 release latency holds for a TLP that arrives at least 200 cycles later. A TLP
 that arrives earlier is only delayed. A TLP whose slot is not ready is
@@ -449,29 +460,58 @@ left the key itself unchanged (for example a write to ``INVOCATION_LOW``
 alone), in which case the hash key is the same and the TLP is checked
 normally. Such a TLP is not held back.
 
-A write to a key slot register is held, without ``reg_ack``, while the engine
-still owes the slot any keystream block, for a TLP or for a prefetch entry.
-Once nothing is owed, the write claims the slot, which clears its ready bit,
-and takes effect one ``clk_core`` cycle later, when it is acknowledged. A TLP
-that is checked for readiness in the cycle of the claim is ordered before the
-write, so the write then waits for that TLP too.
+A write to a key slot register takes effect in a single ``clk_core`` cycle in
+which the engine owes the slot nothing and checks no TLP header. Until then it
+is held without ``reg_ack``. The slot is owed something in these cases:
 
-A held write waits at most 8,192 ``clk_core`` cycles, counted from the cycle in
-which the core takes the request. If it has not taken effect by then, it is
-refused: it is acknowledged, nothing in the slot is written, the slot's
-``KEY_READY`` bit is restored to its value from before the claim, and
-``STATUS.KEY_WRITE_REFUSED`` is set. The register port therefore never waits
-more than the bound plus the handshake. The bound is far longer than a slot
-needs to drain once the link partner has stopped using it, so a refused write
-means that the slot still carries traffic, or that the link paused inside one
-of its TLPs. Software should read ``STATUS`` after writing a key set, and
-retry or switch key sets if the bit is set.
+* from the ready check of a TLP on the slot until the TLP's last beat has been
+  received and AES has started on every keystream block and the tag mask of
+  the TLP,
+* while an aggregated group on the slot is open,
+* while a prefetch entry or the hash key of the slot is being computed.
+
+A block 0 refill that waits for an idle pipeline counts only while that
+pipeline is idle, and it is dropped when the write takes effect. The write
+does not wait for the GHASH, verdict or release of a TLP. Each GHASH
+accumulator keeps its own copy of ``H`` from the first block of its TLP or
+group, and the tag mask is held with the TLP's verdict, so the new contents
+never reach a TLP that was checked before the write. A TLP whose ready check
+falls in a cycle in which the write could otherwise take effect is taken
+first, and the write then waits for that TLP. The engine knows only some
+cycles in advance to be free of header checks, so a write is also held while
+the link pauses inside a TLP of any slot.
+
+A held write is refused when it has found no such cycle in 8,192 consecutive
+``clk_core`` cycles, counted from the second cycle after the core takes the
+request. It can still take effect in the last of these cycles. A refused write
+is acknowledged, sets ``STATUS.KEY_WRITE_REFUSED`` and changes nothing else.
+The slot's registers, its ``KEY_READY`` and ``HASH_KEY_READY`` bits and its
+TLPs are left as they were. The register port therefore never waits longer
+than the bound plus the handshake. The bound is far longer than a slot needs
+to drain once the link partner has stopped using it, so a refused write means
+that the slot still carries traffic or that the link paused inside a TLP for
+that long.
+
+A write that takes effect clears the slot's ready bit at once, so a key set
+that the link partner still uses fails its next TLP. A
+``KEY_WRITE_REFUSED`` bit of 0 therefore shows only that no write was
+refused, and not that the slot was idle. Software clears the bit, writes the
+whole set, and reads ``STATUS`` before it writes ``KEY_READY``. If the bit is
+set, some words of the set may have been written and others not, so software
+writes the whole set again, or uses the other key set.
+
+In the failed state every TLP is dropped at its ready check. It takes no
+prefetch entry and is owed no keystream, so a link partner that keeps sending
+does not hold a reload. A core reset ends the count of a held write. Once the
+core has left reset it takes the write again with a new count, as if it had
+just been requested. A register port reset during a held write is described
+under Register port.
 
 The normal way to change keys is to load the idle key set of a sub-stream,
 mark it ready, wait for its ``HASH_KEY_READY`` bit, and let the link partner
-switch the K bit. The old set can then be reloaded, and its write completes
-once the keystream of its last TLP has been computed. A write that is held
-when the register port is reset is not performed.
+switch the K bit. The old set can then be reloaded. Its writes take effect
+once the last TLP on it has been received and AES has started on its last
+keystream block.
 
 Cryptography
 ------------
@@ -535,12 +575,16 @@ Requests on one resource
 
    * - Meeting
      - Outcome
-   * - Register write to a key slot claiming the slot in the cycle of a TLP's ready check on that slot
-     - The TLP is taken first and the write is held until it is finished.
+   * - Key slot write that could take effect in the cycle of a TLP's ready check on that slot
+     - The TLP is taken first, and the write waits until the slot owes nothing again.
    * - Write of 1 to ``KEY_READY`` in the cycle of a TLP's ready check on that slot
      - The TLP sees the value from before the write.
-   * - A held key slot write reaching its bound of 8,192 cycles in the cycle in which its slot drains
-     - The write is refused.
+   * - A held key slot write whose slot becomes free in the last cycle of its bound of 8,192 cycles
+     - The write takes effect.
+   * - Register port reset during a held key slot write
+     - The write is dropped and changes nothing, unless it takes effect before the core sees the request fall (see Register port).
+   * - Core reset during a held key slot write
+     - The count ends. The write is taken again with a new count once the core has left reset.
    * - A TLP's ready check on a slot whose ``KEY_READY`` bit is 1 and whose ``HASH_KEY_READY`` bit is 0
      - The TLP is taken and checked with the previous hash key (see Key slots).
    * - Two TLPs in one beat
@@ -551,5 +595,5 @@ Requests on one resource
      - The new failure wins and ``FAIL`` stays set.
    * - Core reset during a fabric transfer
      - The transfer is aborted and ``fab_abort`` is 1.
-   * - Register reset during an access
-     - The access is abandoned on the register side. A write that the core took stays written.
+   * - Register port reset during any other access
+     - The access is abandoned on the register side. A write stays written if it took effect before the core saw the request fall, and is dropped otherwise.
