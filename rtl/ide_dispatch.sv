@@ -364,20 +364,27 @@ module ide_dispatch #(
     end
   end
 
-  // The take is flagged in the cycle after the ready check, when a key write that claimed the slot
-  // in the cycle of the check must still wait for it.
+  // Key write window
+  // A key write lands only in a cycle that is known a cycle ahead to have no header check, so the
+  // write strobes see registers alone. Steering cuts only on odd phases of a beat, so no cut
+  // follows a cut, and none follows a cycle in which steering held no beat. A TLP checked in the
+  // cycle before is flagged by take_pending until the slot's busy bit covers it.
+  logic key_write_window;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       take_pending <= '0;
+      key_write_window <= 1'b0;
     end else begin
       take_pending <= '0;
       if (next_is_head && !decide_drop && !decide_overflow) begin
         take_pending[decide_slot] <= 1'b1;
       end
+      key_write_window <= next_valid || !steer_busy;
     end
   end
 
-  assign key_slot_take = take_pending;
+  assign key_slot_take = take_pending | {6{!key_write_window}};
 
   // GHASH input
   logic ghash_pending;
@@ -1194,6 +1201,8 @@ module ide_dispatch #(
         else $error("ide_dispatch: urgent queue overrun");
       assert (!(tlp_live[present_context] && present_head))
         else $error("ide_dispatch: header for a TLP already open");
+      assert (!(key_write_window && next_valid))
+        else $error("ide_dispatch: item cut in a key write window");
     end
   end
 

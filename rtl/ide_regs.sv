@@ -1,11 +1,11 @@
 // Register file, key store and status in clk_core. A request from
 // ide_reg_port is synchronised, its fields are captured once, decoded in the
-// next cycle and performed in the cycle after that, unless it is a key store
-// write to a slot with unfinished TLPs, which waits for up to KEY_WRITE_BOUND
-// cycles and is otherwise acknowledged without being performed. The
-// acknowledge and read data registers follow the handshake alone and ignore
-// the core reset, so an access that was acknowledged before a core reset
-// still completes.
+// next cycle and performed in the cycle after that. A key store write instead
+// waits for a cycle in which its slot owes nothing and no header is checked,
+// for up to KEY_WRITE_BOUND cycles, and is otherwise acknowledged without
+// being performed. The acknowledge and read data registers follow the
+// handshake alone and ignore the core reset, so an access that was
+// acknowledged before a core reset still completes.
 module ide_regs (
   input  logic              clk,
   input  logic              key_store_clk,
@@ -144,39 +144,19 @@ module ide_regs (
   assign key_store_write_pending = access_decoded && select_key_store;
 
   // Key store writes
-  // A key store write first claims its slot, which clears the slot's ready
-  // bit, and lands a cycle later. A TLP whose ready check saw the slot ready
-  // in the cycle of the claim is flagged by key_slot_take in the next cycle
-  // and lands first, so the write waits for it. Every term here is a
-  // register, which keeps the dispatch's slot decision off the write strobes.
-  logic        key_write_armed;
+  // key_slot_take marks the slots that a write must not land on in this
+  // cycle. Both it and key_slot_busy are registers in the dispatch, which
+  // keeps the slot decision of the current cycle off the write strobes.
   logic        key_write_blocked;
-  logic        key_write_claim;
   logic        key_write_timeout;
-  logic        key_write_was_ready;
   logic [12:0] key_write_wait;
-  logic [5:0]  claim_slot;
-  logic [5:0]  restore_slot;
 
   assign key_write_blocked = |(select_slot & (key_slot_busy | key_slot_take));
-  assign key_write_claim = access_decoded && select_key_store && !key_write_armed && !key_write_blocked
-                           && !key_write_timeout;
-  assign claim_slot = {6{key_write_claim}} & select_slot;
-  assign access_held = select_key_store && (!key_write_armed || key_write_blocked);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || access_done) begin
-      key_write_armed <= 1'b0;
-    end else if (key_write_claim) begin
-      key_write_armed <= 1'b1;
-      key_write_was_ready <= |(select_slot & key_slot_ready);
-    end
-  end
+  assign access_held = select_key_store && key_write_blocked;
 
   // Bound on a held write
   // A write still held in its last cycle is acknowledged without being
-  // performed. If it had claimed its slot, the slot gets its ready bit back,
-  // so a refused write leaves the slot exactly as it found it.
+  // performed. It has changed nothing, because it never cleared the ready bit.
   always_ff @(posedge clk) begin
     if (!rst_n || !access_decoded || !select_key_store) begin
       key_write_wait <= '0;
@@ -187,7 +167,6 @@ module ide_regs (
 
   assign key_write_timeout = key_write_wait == 13'(KEY_WRITE_BOUND - 1);
   assign access_refused = access_decoded && select_key_store && key_write_timeout && access_held;
-  assign restore_slot = {6{access_refused && key_write_armed && key_write_was_ready}} & select_slot;
 
   // Write strobes
   logic             write_done;
@@ -322,12 +301,6 @@ module ide_regs (
         key_slot_generation[slot] <= '0;
       end else begin
         key_slot_ready_pulse[slot] <= mark_ready && !key_slot_ready[slot];
-        if (claim_slot[slot]) begin
-          key_slot_ready[slot] <= 1'b0;
-        end
-        if (restore_slot[slot]) begin
-          key_slot_ready[slot] <= 1'b1;
-        end
         if (write_slot[slot]) begin
           key_slot_ready[slot] <= 1'b0;
           key_slot_generation[slot] <= key_slot_generation[slot] + 4'd1;
