@@ -102,8 +102,9 @@ module ide_regs (
   end
 
   // The reset term keeps a write from being acknowledged in the same edge
-  // that clears the register it wrote.
-  assign access_done = rst_n && access_decoded && (!access_held || access_refused);
+  // that clears the register it wrote. The request term drops a held write
+  // once a register port reset has taken the request away.
+  assign access_done = rst_n && request_sync && access_decoded && (!access_held || access_refused);
 
   // Decode
   logic [8:0]  select_register;
@@ -166,7 +167,7 @@ module ide_regs (
   end
 
   assign key_write_timeout = key_write_wait == 13'(KEY_WRITE_BOUND - 1);
-  assign access_refused = access_decoded && select_key_store && key_write_timeout && access_held;
+  assign access_refused = request_sync && access_decoded && select_key_store && key_write_timeout && access_held;
 
   // Write strobes
   logic             write_done;
