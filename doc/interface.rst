@@ -470,8 +470,8 @@ is held without ``reg_ack``. The slot is owed something in these cases:
 * while an aggregated group on the slot is open,
 * while a prefetch entry or the hash key of the slot is being computed.
 
-A block 0 refill that waits for an idle pipeline counts only while that
-pipeline is idle, and it is dropped when the write takes effect. The write
+A block 0 refill that waits for an idle pipeline does not count. The write
+drops it, or its result if it was issued in the cycle of the write. The write
 does not wait for the GHASH, verdict or release of a TLP. Each GHASH
 accumulator keeps its own copy of ``H`` from the first block of its TLP or
 group, and the tag mask is held with the TLP's verdict, so the new contents

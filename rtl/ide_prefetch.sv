@@ -78,7 +78,7 @@ module ide_prefetch (
     for (int slot = 0; slot < 6; slot++) begin
       generation_change[slot] = key_slot_generation[slot] != seen_generation[slot];
       hash_key_valid[slot] = hash_state[slot] == FILLED;
-      slot_pending[slot] = hash_state[slot] == INFLIGHT || (request_valid && request_slot == 3'(slot));
+      slot_pending[slot] = hash_state[slot] == INFLIGHT || (request_valid && !request_lazy && request_slot == 3'(slot));
       for (int mask_entry = 0; mask_entry < 3; mask_entry++) begin
         if (mask_claimed[3*slot+mask_entry] || mask_state[3*slot+mask_entry] == INFLIGHT) begin
           slot_pending[slot] = 1'b1;
@@ -208,6 +208,7 @@ module ide_prefetch (
   logic [3:0]  result_generation [2];
   logic [4:0]  result_mask_index [2];
   logic [4:0]  result_block0_index [2];
+  logic [1:0]  result_current;
   logic [1:0]  result_hash;
   logic [1:0]  result_forward;
   logic [1:0]  result_store;
@@ -216,7 +217,6 @@ module ide_prefetch (
   always_comb begin
     for (int pipe = 0; pipe < 2; pipe++) begin
       logic [2:0] target;
-      logic       current;
       result_slot[pipe] = result_tag[pipe][2:0];
       result_number[pipe] = result_tag[pipe][4:3];
       result_part[pipe] = result_tag[pipe][5];
@@ -224,26 +224,33 @@ module ide_prefetch (
       result_generation[pipe] = result_tag[pipe][12:9];
       result_mask_index[pipe] = 5'(3 * result_slot[pipe]) + 5'(result_number[pipe]);
       result_block0_index[pipe] = result_mask_index[pipe];
-      current = result_generation[pipe] == key_slot_generation[result_slot[pipe]];
+      result_current[pipe] = result_generation[pipe] == key_slot_generation[result_slot[pipe]];
 
       result_hash[pipe] = result_valid[pipe] && !result_entry[pipe];
-      hash_store[pipe] = result_hash[pipe] && result_slot[pipe] < 3'd6 && hash_state[result_slot[pipe]] == INFLIGHT && current;
+      hash_store[pipe] = result_hash[pipe] && result_slot[pipe] < 3'd6 && hash_state[result_slot[pipe]] == INFLIGHT
+                         && result_current[pipe];
 
       target = 3'(entry_target(key_slot_invocation_low[result_slot[pipe]], mask_head[result_slot[pipe]],
                                result_number[pipe]));
+      // A result of an earlier generation is ignored, so a write that lands while a block 0 refill is
+      // issued for an idle pipeline leaves no trace of it.
       if (!result_part[pipe]) begin
-        result_forward[pipe] = result_valid[pipe] && result_entry[pipe] && mask_effective[result_mask_index[pipe]]
+        result_forward[pipe] = result_valid[pipe] && result_entry[pipe] && result_current[pipe]
+                               && mask_effective[result_mask_index[pipe]]
                                && result_low[pipe] == mask_effective_low[result_mask_index[pipe]][2:0];
         result_store[pipe] = result_valid[pipe] && result_entry[pipe] && !mask_effective[result_mask_index[pipe]]
-                             && mask_state[result_mask_index[pipe]] == INFLIGHT && current && result_low[pipe] == target;
+                             && mask_state[result_mask_index[pipe]] == INFLIGHT && result_current[pipe]
+                             && result_low[pipe] == target;
       end else begin
-        result_forward[pipe] = result_valid[pipe] && result_entry[pipe] && block0_effective[result_block0_index[pipe]]
+        result_forward[pipe] = result_valid[pipe] && result_entry[pipe] && result_current[pipe]
+                               && block0_effective[result_block0_index[pipe]]
                                && result_low[pipe] == block0_effective_low[result_block0_index[pipe]][2:0];
         // A TLP without payload passes its counter without a claim. When it is taken in the cycle in
         // which that counter's block 0 returns, the block is dropped, because the entry already
         // stands for a later counter and would hand it to the wrong TLP.
         result_store[pipe] = result_valid[pipe] && result_entry[pipe] && !block0_effective[result_block0_index[pipe]]
-                             && block0_state[result_block0_index[pipe]] == INFLIGHT && current && result_low[pipe] == target
+                             && block0_state[result_block0_index[pipe]] == INFLIGHT && result_current[pipe]
+                             && result_low[pipe] == target
                              && !(take_valid && take_slot == result_slot[pipe]
                                   && mask_head[result_slot[pipe]] == result_number[pipe]);
       end
@@ -438,7 +445,7 @@ module ide_prefetch (
 
     always_comb begin
       for (int pipe = 0; pipe < 2; pipe++) begin
-        hit[pipe] = result_valid[pipe] && result_entry[pipe] && !result_part[pipe]
+        hit[pipe] = result_valid[pipe] && result_entry[pipe] && result_current[pipe] && !result_part[pipe]
                     && result_mask_index[pipe] == 5'(index);
       end
       forward = |(hit & result_forward);
@@ -514,7 +521,7 @@ module ide_prefetch (
 
     always_comb begin
       for (int pipe = 0; pipe < 2; pipe++) begin
-        hit[pipe] = result_valid[pipe] && result_entry[pipe] && result_part[pipe]
+        hit[pipe] = result_valid[pipe] && result_entry[pipe] && result_current[pipe] && result_part[pipe]
                     && result_block0_index[pipe] == 5'(index);
       end
       forward = |(hit & result_forward);
