@@ -500,10 +500,25 @@ module ide_prefetch (
 
     assign mask[index] = value;
 
+    // Checks
+    // The full low byte of each request is kept for the checks alone, since
+    // a result tag carries only three bits of it.
+    logic [7:0] requested_low;
+
+    always_ff @(posedge clk) begin
+      if (requested) begin
+        requested_low <= request_counter_low;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert (!(generation_change[SLOT] && mask_claimed[index]))
           else $error("ide_prefetch: key slot rewritten while a mask is claimed");
+        assert (!(store && requested_low != entry_target(key_slot_invocation_low[SLOT], mask_head[SLOT], 2'(NUMBER))))
+          else $error("ide_prefetch: mask entry %0d filled for another counter", index);
+        assert (!(forward && requested_low != mask_effective_low[index]))
+          else $error("ide_prefetch: mask of entry %0d forwarded to another counter", index);
       end
     end
   end
@@ -573,10 +588,23 @@ module ide_prefetch (
 
     assign block0[index] = value;
 
+    // Checks
+    logic [7:0] requested_low;
+
+    always_ff @(posedge clk) begin
+      if (requested) begin
+        requested_low <= request_counter_low;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert (!(generation_change[SLOT] && block0_claimed[index]))
           else $error("ide_prefetch: key slot rewritten while a block 0 is claimed");
+        assert (!(store && requested_low != entry_target(key_slot_invocation_low[SLOT], mask_head[SLOT], 2'(NUMBER))))
+          else $error("ide_prefetch: block 0 entry %0d filled for another counter", index);
+        assert (!(forward && requested_low != block0_effective_low[index]))
+          else $error("ide_prefetch: block 0 of entry %0d forwarded to another counter", index);
       end
     end
   end
