@@ -142,6 +142,27 @@ into a register and reaches the dispatch one cycle later, which is no later
 than the TLP's first data item needs it. Selecting among all 18 entries behind
 an index adder was the worst setup path of placement 6 (-31.9 ps at SS).
 
+An entry's target counter is the slot's invocation counter plus the entry's
+distance from the head, so it changes only when that entry is taken, and then
+by three. A refill request carries the low byte of its target, and its result
+carries the low three bits and the slot's generation. A result is stored only
+in an unclaimed entry that is in flight, whose target has the same low bits,
+and only if its generation is current. It is forwarded to a TLP only if the
+claim has the same low bits. A take in the cycle in which a refill returns
+still finds the entry not filled, because the head is read from registers, so
+it claims the entry and the result goes to the TLP. A block 0 result that
+returns in the take cycle of a TLP without payload is dropped, because the
+entry then stands for the counter three ahead. A mask is claimed whenever it
+is taken unfilled, so only a block 0 entry can be taken under a request that
+is still waiting or in flight, and its result then misses by three, six or
+nine and empties the entry. A stale result could only match after eight takes
+of its entry, which is 24 TLPs on the slot and at least 96 cycles of link
+time. That is far longer than a refill lives. Once it has been issued, AES
+returns it in a few tens of cycles, and a lazy request that waits is replaced
+by the mask refill that the next take of the slot leaves behind. Each mask
+and block 0 entry asserts that a stored or forwarded result was requested
+for the entry's target counter, comparing the whole low byte.
+
 Only TLPs with payload beyond block 0 take turns between the two pipelines,
 and a turn is skipped when that pipeline's queue is full or more than 16
 blocks behind the other.
@@ -159,14 +180,66 @@ traffic. A TLP that comes earlier still gets the old ``H`` and fails its MAC.
 Such TLPs are not held back, because one register read is all that software
 needs to avoid them, and holding would add a wait state to the dispatch.
 
-A register write to a slot is held without an acknowledge while any keystream
-block of that slot, refills included, is still owed. Every refill carries the
-generation of its slot, so a refill that was queued before a reload is
-discarded. The register file counts the cycles of a held write, and after
-8,192 cycles it acknowledges the write without performing it and sets
-``STATUS.KEY_WRITE_REFUSED``. If the write had already claimed its slot, the
-slot's ready bit is set again, so the slot is left as it was. The bound
-comes from the worst backlog we can construct: 64 descriptors of one slot
+The hash key of slot ``s`` is always computed on pipeline ``s mod 2``, whose
+blocks leave in order, and it is stored only if the generation in its tag is
+still the slot's own. A write also waits while the slot's hash key is being
+computed. So at most one hash key of a slot is ever in flight, and
+``HASH_KEY_READY`` can't show the hash key of earlier contents. Hash key
+requests come first in the prefetch, and the prefetch comes first at the
+pipelines, so on an idle engine ``H`` is ready about 20 cycles after the write.
+Under load the request also waits for its pipeline's holding register and a
+free place in the ring. We give no bound for that case, and the
+``HASH_KEY_READY`` bit is the only guarantee.
+
+Key store writes
+~~~~~~~~~~~~~~~~
+
+A register write to a key slot takes effect in one cycle in which the slot
+owes nothing and no header is checked. Until then it is held without an
+acknowledge, so a write that is refused in the end has changed nothing. The
+slot's busy bit is a register in the dispatch. It is set for a TLP from its
+take until its last item has been presented, for an open group, for payload
+jobs, urgent and group block 0 requests of the slot, for blocks between the
+choice and the AES ring, and for the prefetch's claimed and in-flight entries,
+its in-flight hash key and its request register. Because the bit lags by a
+cycle, the dispatch also flags the slot of a TLP that is taken in the current
+cycle.
+
+The header check itself is decided too late in its cycle to reach the write
+strobes. An earlier version held writes with it combinationally and missed
+placed timing on 2,080 key store endpoints by up to 237 ps. A write therefore
+lands only in a cycle that the dispatch knows a cycle ahead to be free of
+header checks. Steering cuts items only on odd phases of a beat, so no cut
+follows a cut, and none follows a cycle in which steering held no beat and
+ran no phase. An assertion in the dispatch checks that no item is cut in such
+a cycle. The cost is that a write also waits while the link pauses inside a
+TLP of any slot.
+
+Once a block is in an AES ring it carries its own round key, and GHASH and
+the verdict need nothing more from the key store. Each accumulator loads its
+own copy of ``H`` with the first block of its TLP or group, the group's
+counter is kept in the dispatch, and the tag mask is stored with the verdict
+context. A write therefore does not wait for the last data blocks and the
+length block, which are folded 2 to 7 cycles after the MAC beat.
+
+A lazy block 0 refill in the request register is left out of the busy bit.
+It waits for an idle pipeline, which under sustained load on the other slots
+may never come, and an idle slot would then be refused. A write drops such a
+request through the generation change. If the request is issued in the cycle
+of the write, its block is computed from the new contents but tagged with the
+old generation, and its result is ignored, both for storing and for
+forwarding. A further write needs its own register handshake of some tens of
+cycles and then waits for the new hash key, so the 4-bit generation can't
+come round to the old value while that block is in flight. In
+the failed state TLPs are dropped at the header check and take nothing from
+the slot, so a reload is not held by a link partner that keeps sending.
+
+The register file counts the cycles of a held write from the first cycle in
+which it could land. If it has found no cycle in 8,192, it acknowledges the
+write without performing it and sets ``STATUS.KEY_WRITE_REFUSED``. A core
+reset clears the count, and the write is taken again once the core has left
+reset, because its acknowledge was never raised. The bound comes from the
+worst backlog we can construct: 64 descriptors of one slot
 filling all 512 buffer rows owe at most 1,024 payload blocks, 64 tag masks and
 six refills, which one pipeline alone computes in 7,658 cycles. In practice the
 four jobs per pipeline keep the backlog far smaller.
