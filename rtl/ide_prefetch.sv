@@ -232,8 +232,9 @@ module ide_prefetch (
 
       target = 3'(entry_target(key_slot_invocation_low[result_slot[pipe]], mask_head[result_slot[pipe]],
                                result_number[pipe]));
-      // A result of an earlier generation is ignored, so a write that lands while a block 0 refill is
-      // issued for an idle pipeline leaves no trace of it.
+      // A result of an earlier generation is neither stored nor forwarded, so a write that lands while
+      // a block 0 refill is issued for an idle pipeline leaves no trace of it. The compare stays off
+      // the entries' clock-gate enables, where such a result can at worst empty an entry in flight.
       if (!result_part[pipe]) begin
         result_forward[pipe] = result_valid[pipe] && result_entry[pipe] && result_current[pipe]
                                && mask_effective[result_mask_index[pipe]]
@@ -445,7 +446,7 @@ module ide_prefetch (
 
     always_comb begin
       for (int pipe = 0; pipe < 2; pipe++) begin
-        hit[pipe] = result_valid[pipe] && result_entry[pipe] && result_current[pipe] && !result_part[pipe]
+        hit[pipe] = result_valid[pipe] && result_entry[pipe] && !result_part[pipe]
                     && result_mask_index[pipe] == 5'(index);
       end
       forward = |(hit & result_forward);
@@ -536,7 +537,7 @@ module ide_prefetch (
 
     always_comb begin
       for (int pipe = 0; pipe < 2; pipe++) begin
-        hit[pipe] = result_valid[pipe] && result_entry[pipe] && result_current[pipe] && result_part[pipe]
+        hit[pipe] = result_valid[pipe] && result_entry[pipe] && result_part[pipe]
                     && result_block0_index[pipe] == 5'(index);
       end
       forward = |(hit & result_forward);
