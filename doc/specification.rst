@@ -207,7 +207,8 @@ cycle.
 
 The header check itself is decided too late in its cycle to reach the write
 strobes. An earlier version held writes with it combinationally and missed
-placed timing on 2,080 key store endpoints by up to 237 ps. A write therefore
+placed timing on 2,080 key store endpoints by up to 237 ps (run record
+"Placement 4"). A write therefore
 lands only in a cycle that the dispatch knows a cycle ahead to be free of
 header checks. Steering cuts items only on odd phases of a beat, so no cut
 follows a cut, and none follows a cycle in which steering held no beat and
