@@ -146,7 +146,7 @@ module ide_regs (
 
   // Key store writes
   // key_slot_take marks the slots that a write must not land on in this
-  // cycle. Both it and key_slot_busy are registers in the dispatch, which
+  // cycle. Both it and key_slot_busy come from registers in the dispatch, which
   // keeps the slot decision of the current cycle off the write strobes.
   logic        key_write_blocked;
   logic        key_write_timeout;
