@@ -1285,15 +1285,9 @@ module ide_rx_tb;
   always begin : reg_server
     logic [31:0] data;
     bit done;
-    int slot;
-    int index;
     while (requests.write.size() == 0)
       @(requests.request_event);
 
-    // a write to a slot clears its ready bit once taken
-    if (requests.write[0] && requests.model[0] && key_register(requests.address[0], slot, index)) begin
-      slot_ready[slot] = 1'b0;
-    end
     if (!requests.write[0] && requests.address[0] == ADDR_STATUS) begin
       window_all_empty = 1'b1;
       window_all_busy = 1'b1;
@@ -1313,7 +1307,7 @@ module ide_rx_tb;
       if (!done)
         report_error($sformatf("%s of %h at %h was abandoned", requests.write[0] ? "write" : "read",
                                requests.data[0], requests.address[0]));
-      if (requests.write[0])
+      if (requests.write[0] && done)
         model_register_write(requests.address[0], requests.data[0]);
     end
     if (requests.write[0] && (requests.address[0] == ADDR_CONTROL || requests.address[0] == ADDR_STATUS))
@@ -1352,7 +1346,18 @@ module ide_rx_tb;
         model_advertised_header = data & 32'h00ff_ffff;
       ADDR_ADVERTISED_DATA_P, ADDR_ADVERTISED_DATA_NP, ADDR_ADVERTISED_DATA_CPL:
         model_advertised_data[address - ADDR_ADVERTISED_DATA_P] = data[11:0];
-      default: ;
+      default: begin
+        // A key slot write clears the ready bit only when it takes effect. One
+        // acknowledged at the bound may have been refused, which the bench's
+        // own writes never expect.
+        if (key_register(address, slot, index)) begin
+          if (reg_ack_cycle - reg_request_cycle >= KEY_WRITE_BOUND)
+            report_error($sformatf("key slot write to %h held for %0d cycles", address,
+                                   reg_ack_cycle - reg_request_cycle));
+          else
+            slot_ready[slot] = 1'b0;
+        end
+      end
     endcase
   endfunction
 
@@ -2647,6 +2652,7 @@ module ide_rx_tb;
     status_check("key write refused");
     reg_check(address, old_value, "IV_FIXED after a refused write");
     reg_check(ADDR_KEY_READY, 32'(1 << slot), "KEY_READY after a refused write", 32'(1 << slot));
+    reg_check(ADDR_HASH_KEY_READY, 32'(1 << slot), "HASH_KEY_READY after a refused write", 32'(1 << slot));
     reg_write_register(ADDR_STATUS, 32'h20);
     status_check("KEY_WRITE_REFUSED cleared");
 
@@ -3506,6 +3512,79 @@ module ide_rx_tb;
       check_invocation(s, "traffic after a core reset with keys reloaded");
   endtask
 
+  // A key slot write held behind a long write on its slot, whose link
+  // pauses for longer than the test. A register port reset drops the write,
+  // and the slot stays as it was. A core reset ends the wait, and the core
+  // then takes the write again and performs it on the cleared slot.
+  task automatic held_write_resets();
+    ide_tlp long_tlp;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    bit done;
+    longint released;
+
+    for (int round = 0; round < 2; round++) begin
+      setup_engine(1'b0, 1'b1, 6'h15);
+      fab_mode = FAB_ALWAYS;
+      old_value = partner.slot_iv_fixed[0];
+      new_value = ~old_value;
+      long_tlp = partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1);
+      long_tlp.pause_after_start = 3000;
+      send(long_tlp);
+      while (long_tlp.first_beat_cycle < 0)
+        core_cycles(1);
+      core_cycles(100);
+      released = -1;
+      fork
+        reg_access(1'b1, 8'h48, new_value, value, done);
+        begin
+          wait_request();
+          core_cycles(random_range(200, 1000));
+          if (round == 0) begin
+            reg_reset_pulse(8);
+          end
+          else begin
+            core_reset_pulse(16);
+            released = core_cycle;
+          end
+        end
+      join
+
+      if (round == 0) begin
+        if (done)
+          report_error("held key write acknowledged across a register port reset");
+        reg_check(8'h48, old_value, "IV_FIXED after a held write and a register port reset");
+        reg_check(ADDR_KEY_READY, 32'h1, "KEY_READY after a held write and a register port reset", 32'h1);
+        reg_check(ADDR_HASH_KEY_READY, 32'h1, "HASH_KEY_READY after a held write and a register port reset",
+                  32'h1);
+        status_check("held write and a register port reset");
+
+        // the long write passes on the old contents, then software repeats the write
+        wait_drained();
+        reg_check(8'h48, old_value, "IV_FIXED once the slot has drained after a dropped write");
+        reg_write_register(8'h48, new_value);
+        partner.slot_iv_fixed[0] = new_value;
+        mark_ready(6'h01);
+        core_cycles(250);
+        repeat (3)
+          send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 64), 1'b1));
+        wait_drained();
+      end
+      else begin
+        $display("key write held across a core reset acknowledged %0d cycles after the reset",
+                 reg_ack_cycle - released);
+        if (!done || reg_ack_cycle - released > KEY_WRITE_BOUND + HANDSHAKE_CYCLES)
+          report_error($sformatf("key write held across a core reset: done %0d, acknowledged %0d cycles after it",
+                                 done, reg_ack_cycle - released));
+        wait_crd_ready();
+        reg_check(8'h48, new_value, "IV_FIXED after a held write and a core reset");
+        reg_check(ADDR_KEY_READY, 32'h0, "KEY_READY after a held write and a core reset");
+        status_check("held write and a core reset");
+      end
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] old_value;
@@ -3665,6 +3744,8 @@ module ide_rx_tb;
       link_spacing_max = 8;
       core_reset_pulse(16);
     end
+
+    held_write_resets();
 
     // key store and registers after a core reset alone
     core_reset_with_keys(1'b0);
