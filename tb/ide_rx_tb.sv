@@ -259,17 +259,14 @@ module ide_rx_tb;
   int np_burst_left = 0;
   bit np_burst_state = 1'b1;
   int np_burst_max = 2000;
-  bit strict_np_start = 1'b0;
 
-  // order and room on the fabric port
+  // order on the fabric port
   ide_tlp tlp_by_id [int];
-  ide_tlp passed_held [$];
   ide_tlp forwarded_waiting [$];
   longint np_low_edges [$];
   longint transfer_history [$];
   longint offer_cycle = 0;
-  logic previous_np_ready = 1'b1;
-  longint last_np_offer = 0;
+  longint last_np_transfer = 0;
   int tlps_passing = 0;
 
   // key slots: the partner's copy and the readiness software has set
@@ -544,6 +541,12 @@ module ide_rx_tb;
         fab_np_ready = 1'b0;
       FAB_RANDOM:
         fab_np_ready = random_percent(np_ready_percent);
+      FAB_AT_NP_START: begin
+        // after fab_ready has been driven for the coming edge
+        #0.01;
+        fab_np_ready = fab_valid === 1'b1 && fab_sop === 1'b1 && fab_ready === 1'b1 &&
+                       tlp_by_id.exists(int'(fab_data[63:32])) && is_non_posted(tlp_by_id[int'(fab_data[63:32])]);
+      end
       default: begin
         if (np_burst_left <= 0) begin
           np_burst_state = !np_burst_state;
@@ -742,9 +745,10 @@ module ide_rx_tb;
   // Order rules
   // Non-posted TLPs keep their order, and so do posted TLPs and completions
   // together. A posted TLP or completion may pass an earlier non-posted TLP
-  // only if the engine saw fab_np_ready at 0 while it chose it, and only as
-  // far as the room that the advertised credits leave. A TLP is matched by
-  // the identifier that the bench puts in header bytes 4 to 7.
+  // only if the engine saw fab_np_ready at 0 while it chose it, and then
+  // without limit. A TLP is matched by the identifier that the bench puts in
+  // header bytes 4 to 7. Edges are counted as core_cycle counts them, so a
+  // beat offered in the cycle after edge n is sampled at edge n + 1.
 
   function automatic bit is_non_posted(ide_tlp t);
     return t.credit_type == 1;
@@ -752,6 +756,8 @@ module ide_rx_tb;
 
   function automatic bit np_high_between(input longint first, input longint last);
     longint low;
+    if (last < first)
+      return 1'b0;
     low = 0;
     for (int i = np_low_edges.size() - 1; i >= 0 && np_low_edges[i] >= first; i--)
       if (np_low_edges[i] <= last)
@@ -769,35 +775,6 @@ module ide_rx_tb;
     return 1'b0;
   endfunction
 
-  // A TLP is held in the room until no earlier non-posted TLP waits.
-  function automatic void release_room();
-    for (int i = passed_held.size() - 1; i >= 0; i--) begin
-      bit waiting;
-      waiting = 1'b0;
-      foreach (fabric_queue[k])
-        if (is_non_posted(fabric_queue[k]) && fabric_queue[k].id < passed_held[i].id)
-          waiting = 1'b1;
-      if (!waiting)
-        passed_held.delete(i);
-    end
-  endfunction
-
-  function automatic void check_room(ide_tlp t);
-    int header_total;
-    int data_total;
-    int rows_held;
-    header_total = int'(model_advertised_header[7:0]) + int'(model_advertised_header[15:8]) +
-                   int'(model_advertised_header[23:16]);
-    data_total = int'(model_advertised_data[0]) + int'(model_advertised_data[1]) + int'(model_advertised_data[2]);
-    rows_held = t.beat_data.size();
-    foreach (passed_held[i])
-      rows_held += passed_held[i].beat_data.size();
-    if (passed_held.size() + 1 > 64 - header_total || rows_held > 512 - header_total - data_total / 2)
-      report_error($sformatf("%s passed with %0d TLPs and %0d rows held, the room is %0d descriptors and %0d rows",
-                             tlp_text(t), passed_held.size() + 1, rows_held, 64 - header_total,
-                             512 - header_total - data_total / 2));
-  endfunction
-
   // First beat of a TLP offered on the fabric port
   function automatic void first_beat_offered();
     ide_tlp t;
@@ -808,16 +785,25 @@ module ide_rx_tb;
     t = tlp_by_id[id];
     if (!is_non_posted(t))
       return;
-    if (strict_np_start && previous_np_ready !== 1'b1)
-      report_error($sformatf("%s started with fab_np_ready 0 at the previous edge", tlp_text(t)));
 
-    // The engine reads the first beat at least two cycles before it offers
-    // it, in a cycle after an edge with fab_np_ready at 1, and not before the
-    // previous non-posted TLP has offered its own.
-    if (!np_high_between(last_np_offer - 1, core_cycle - 2))
-      report_error($sformatf("%s started, but fab_np_ready was 0 at every edge since cycle %0d", tlp_text(t),
-                             last_np_offer - 1));
-    last_np_offer = core_cycle;
+    // Read at least two cycles before the offer, in a cycle that starts with
+    // an edge at which fab_np_ready was 1. That edge must come after the one
+    // that transferred the previous non-posted first beat, or after a reset.
+    if (!np_high_between(last_np_transfer + 1, core_cycle - 3))
+      report_error($sformatf("%s started, but fab_np_ready was 0 at every edge from %0d to %0d, after the previous non-posted start at edge %0d",
+                             tlp_text(t), last_np_transfer + 1, core_cycle - 3, last_np_transfer));
+  endfunction
+
+  // Every posted TLP or completion that has passed its MAC check must leave
+  // while non-posted TLPs wait, whatever the time. Called with fab_ready at 1.
+  function automatic void check_passing(input string what, input int limit = 1000);
+    foreach (fabric_queue[i])
+      if (!is_non_posted(fabric_queue[i]) && fabric_queue[i].fate == FATE_PASS && !fabric_queue[i].sop_seen &&
+          core_cycle - fabric_queue[i].verdict_cycle > limit) begin
+        report_error($sformatf("%s: %s still waits %0d cycles after its MAC beat", what, tlp_text(fabric_queue[i]),
+                               core_cycle - fabric_queue[i].verdict_cycle));
+        return;
+      end
   endfunction
 
   function automatic bit beat_matches(ide_tlp t, input int index, input logic [255:0] data);
@@ -861,7 +847,7 @@ module ide_rx_tb;
       window_start = t.verdict_cycle;
       if (transfer_history.size() >= 4 && transfer_history[transfer_history.size() - 4] > window_start)
         window_start = transfer_history[transfer_history.size() - 4];
-      np_window = np_low_between(window_start, offer_cycle - 1);
+      np_window = np_low_between(window_start, offer_cycle - 3);
       for (int i = 0; i < position; i++) begin
         ide_tlp earlier;
         earlier = fabric_queue[i];
@@ -878,9 +864,7 @@ module ide_rx_tb;
         if (!np_window)
           report_error($sformatf("%s passed the earlier %s, yet fab_np_ready was 1 since cycle %0d", tlp_text(t),
                                  tlp_text(passes[0]), window_start));
-        check_room(t);
         t.passed = 1'b1;
-        passed_held.push_back(t);
         tlps_passing++;
       end
       if (t.fate == FATE_PENDING) begin
@@ -894,11 +878,12 @@ module ide_rx_tb;
       if (t.fate == FATE_MAYBE)
         set_fate(t, FATE_PASS);
       remove_from_fabric(t);
-      release_room();
       fabric_current = t;
       fabric_beat_index = 0;
       t.sop_seen = 1'b1;
       t.sop_cycle = core_cycle;
+      if (is_non_posted(t))
+        last_np_transfer = core_cycle;
 
       // Release latency. A TLP counts only when every TLP ahead of it had left
       // within 12 cycles of its MAC beat, so that nothing was waiting ahead,
@@ -995,10 +980,8 @@ module ide_rx_tb;
       end
       default: ;
     endcase
-    if (t.fate == FATE_DROP) begin
+    if (t.fate == FATE_DROP)
       tlps_dropped++;
-      release_room();
-    end
     if (!t.overflow) begin
       link_header_credits[t.credit_type] += 1;
       link_data_credits[t.credit_type] += t.data_credits;
@@ -1008,9 +991,7 @@ module ide_rx_tb;
   function automatic void flush_after_core_reset();
     credit_queue.delete();
     fabric_queue.delete();
-    passed_held.delete();
     forwarded_waiting.delete();
-    last_np_offer = core_cycle;
     fabric_current = null;
     bench_failed = 1'b0;
     failure_tlp = null;
@@ -1089,7 +1070,8 @@ module ide_rx_tb;
       if (np_low_edges.size() > 100000)
         void'(np_low_edges.pop_front());
     end
-    previous_np_ready = fab_np_ready;
+    if (reset_low)
+      last_np_transfer = core_cycle;
 
     if (reset_low) begin
       if (!core_quiet || !core_reset_seen)
@@ -1387,15 +1369,16 @@ module ide_rx_tb;
                              mask));
   endtask
 
+  // Credit rules of the two rings: non-posted, and posted with completions
   function automatic bit model_credit_error();
-    int header_total;
-    int data_total;
-    header_total = int'(model_advertised_header[7:0]) + int'(model_advertised_header[15:8]) +
-                   int'(model_advertised_header[23:16]);
-    data_total = int'(model_advertised_data[0]) + int'(model_advertised_data[1]) + int'(model_advertised_data[2]);
-    if (header_total > 64)
+    int header_np;
+    int header_shared;
+    header_np = int'(model_advertised_header[15:8]);
+    header_shared = int'(model_advertised_header[7:0]) + int'(model_advertised_header[23:16]);
+    if (header_np > 16 || header_np + int'(model_advertised_data[1]) / 2 > 64)
       return 1'b1;
-    if (2 * header_total + data_total > 1024)
+    if (header_shared > 48 ||
+        header_shared + (int'(model_advertised_data[0]) + int'(model_advertised_data[2])) / 2 > 448)
       return 1'b1;
     if (model_control[0] && (model_advertised_header[7:0] < 8 || model_advertised_data[0] < 128))
       return 1'b1;
@@ -2774,11 +2757,6 @@ module ide_rx_tb;
     status_check("after the hash key cases");
   endtask
 
-  // fab_np_ready held at 0 for thousands of cycles behind waiting reads.
-  // Posted writes, completions and a group pass the reads as far as the
-  // room of 16 descriptors and 200 rows allows, a read that arrives after a
-  // group member waits for the whole group, and TLPs beyond the room wait.
-  // Once fab_np_ready rises the reads leave in order and the rest follows.
   // Descriptor indices reused at the earliest legal cycle. All 64 header
   // credits are held behind a stalled fabric, and then each credit return
   // lets the next TLP in at once, so that it takes the index just freed.
@@ -2829,25 +2807,24 @@ module ide_rx_tb;
     int waited;
 
     core_reset_pulse(16);
-    advertised_header = '{24, 8, 16};
-    advertised_data = '{256, 16, 256};
+    advertised_header = '{32, 16, 16};
+    advertised_data = '{544, 96, 256};
     setup_engine(1'b1, 1'b1, 6'h15);
     fab_mode = FAB_ALWAYS;
 
-    // Passed TLPs and the room: a read waits while a failing write and the
-    // traffic after it are dropped, which may pass the read only as far as
-    // the room of 16 descriptors and 200 rows.
+    // A read waits while a failing write and the traffic after it are
+    // dropped past it, more TLPs than the posted ring holds.
     np_mode = FAB_NEVER;
     send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
     core_cycles(100);
     t = partner.new_tlp(KIND_MEM_WRITE, 16, 1'b1);
     t.breakage = BREAK_MAC;
     send(t);
-    for (int i = 0; i < 40; i++)
+    for (int i = 0; i < 80; i++)
       send(i % 3 == 2 ? partner.new_tlp(KIND_COMPLETION_DATA, random_range(1, 16), 1'b0)
                       : partner.new_tlp(KIND_MEM_WRITE, random_range(1, 32), 1'b1));
     core_cycles(3000);
-    status_check("room used while a read waits");
+    status_check("TLPs dropped while a read waits");
     np_mode = FAB_ALWAYS;
     confirm_failure("failing write behind a waiting read");
     recover();
@@ -2894,17 +2871,20 @@ module ide_rx_tb;
     status_check("after the bypass cases");
   endtask
 
+  // fab_np_ready held at 0 for 6,000 cycles behind sixteen waiting
+  // non-posted TLPs, which take every descriptor of their ring. Posted TLPs,
+  // completions and groups keep passing them, several times the 48
+  // descriptors of their own ring, and a read that arrives after a group
+  // member waits for the whole group. Once fab_np_ready rises, the waiting
+  // TLPs leave in order.
   task automatic test_np_hold();
     ide_tlp t;
-    ide_tlp reads [$];
-    ide_tlp others [$];
-    ide_tlp beyond [$];
+    ide_tlp waiting [$];
+    int kinds [5] = '{KIND_MEM_READ, KIND_CONFIG_READ, KIND_IO_WRITE, KIND_ATOMIC, KIND_CONFIG_WRITE};
     longint low_since;
-    int waited;
-    int beyond_passed;
 
-    advertised_header = '{24, 8, 16};
-    advertised_data = '{256, 16, 256};
+    advertised_header = '{32, 16, 16};
+    advertised_data = '{544, 96, 256};
     initial_reset();
     setup_engine(1'b1, 1'b1, 6'h15);
     fab_mode = FAB_ALWAYS;
@@ -2913,76 +2893,42 @@ module ide_rx_tb;
     low_since = core_cycle;
     tlps_passing = 0;
 
-    repeat (3) begin
-      t = partner.new_tlp(random_percent(50) ? KIND_MEM_READ : KIND_CONFIG_READ, 1, 1'b0);
-      reads.push_back(t);
-      send(t);
-    end
-    for (int i = 0; i < 13; i++) begin
-      case (i)
-        0, 2, 5, 9, 12: t = partner.new_tlp(KIND_MEM_WRITE, random_range(1, 16), 1'b1);
-        1, 6, 10: t = partner.new_tlp(i == 6 ? KIND_COMPLETION : KIND_COMPLETION_DATA, random_range(1, 8), 1'b0);
-        3: t = partner.new_tlp(KIND_MESSAGE, 1, 1'b1);
-        default: t = (i == 8) ? partner.new_tlp(KIND_MEM_WRITE, random_range(1, 8), 1'b0)
-                              : group_member(random_range(1, 8), 1'b0);
-      endcase
-      others.push_back(t);
-      send(t);
-    end
-
     // a read between a member and the closing write
-    t = group_member(4, 1'b0);
-    others.push_back(t);
-    send(t);
+    send(group_member(4, 1'b0));
     t = partner.new_tlp(KIND_MEM_READ, 1, 1'b1);
-    reads.push_back(t);
+    waiting.push_back(t);
     send(t);
-    t = partner.new_tlp(KIND_MEM_WRITE, 2, 1'b0);
-    others.push_back(t);
-    send(t);
+    send(partner.new_tlp(KIND_MEM_WRITE, 2, 1'b0));
 
-    waited = 0;
-    forever begin
-      bit all_out;
-      all_out = 1'b1;
-      foreach (others[i])
-        if (!others[i].received_all)
-          all_out = 1'b0;
-      if (all_out)
-        break;
-      core_cycles(1);
-      waited++;
-      if (waited > 5000) begin
-        foreach (others[i])
-          if (!others[i].received_all) begin
-            report_error($sformatf("posted TLPs and completions do not pass the waiting reads: %s, MAC beat at cycle %0d, is still held",
-                                   tlp_text(others[i]), others[i].last_beat_cycle));
-            break;
-          end
-        break;
-      end
-    end
-    foreach (reads[i])
-      if (reads[i].sop_seen)
-        report_error($sformatf("%s left while fab_np_ready was 0", tlp_text(reads[i])));
-
-    // one more fits the room, the rest must wait
-    repeat (3) begin
-      t = partner.new_tlp(KIND_MEM_WRITE, random_range(1, 16), 1'b0);
-      beyond.push_back(t);
+    // fifteen more, each with posted traffic behind it
+    for (int i = 0; i < 15; i++) begin
+      t = partner.new_tlp(kinds[i % 5], kinds[i % 5] == KIND_ATOMIC ? random_range(1, 8) : 1, random_percent(50));
+      waiting.push_back(t);
       send(t);
+      send(partner.new_tlp(i % 3 == 0 ? KIND_COMPLETION_DATA : KIND_MEM_WRITE, random_range(1, 16), 1'b0));
     end
-    while (core_cycle - low_since < 6000)
-      core_cycles(1);
-    beyond_passed = 0;
-    foreach (beyond[i])
-      if (beyond[i].sop_seen)
-        beyond_passed++;
-    if (beyond_passed != 1)
-      report_error($sformatf("%0d of the 3 writes after the 15 that passed left the fabric port, expected 1",
-                             beyond_passed));
-    $display("fab_np_ready 0 for %0d cycles: %0d TLPs passed %0d waiting reads", core_cycle - low_since,
-             tlps_passing, reads.size());
+
+    // posted TLPs, completions and groups for the rest of the time
+    while (core_cycle - low_since < 6000) begin
+      case (random_range(0, 9))
+        0: send_group(random_range(2, 8), 16);
+        1, 2: send(partner.new_tlp(random_percent(50) ? KIND_COMPLETION : KIND_COMPLETION_DATA, random_range(1, 16),
+                                   1'b0));
+        3: send(partner.new_tlp(KIND_MESSAGE, 1, 1'b1));
+        default: send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 16), random_percent(50)));
+      endcase
+      while (link_queue.size() > 4 && core_cycle - low_since < 6000)
+        core_cycles(1);
+      check_passing("fab_np_ready held at 0");
+    end
+    foreach (waiting[i])
+      if (waiting[i].sop_seen)
+        report_error($sformatf("%s left while fab_np_ready was 0", tlp_text(waiting[i])));
+    $display("fab_np_ready 0 for %0d cycles: %0d TLPs passed %0d waiting non-posted TLPs", core_cycle - low_since,
+             tlps_passing, waiting.size());
+    if (tlps_passing < 96)
+      report_error($sformatf("only %0d TLPs passed the waiting non-posted TLPs in %0d cycles", tlps_passing,
+                             core_cycle - low_since));
 
     np_mode = FAB_ALWAYS;
     wait_drained();
@@ -3010,27 +2956,82 @@ module ide_rx_tb;
     wait_drained();
   endtask
 
-  // The engine may start a non-posted TLP only when fab_np_ready was 1 at the
-  // previous edge, whatever the receiver does after that.
+  // Four reads waiting while fab_np_ready is 0. The receiver then raises it
+  // for one edge, and afterwards only at the edges that transfer a
+  // non-posted first beat, which must not let another read start.
+  task automatic reads_on_transfer_edges();
+    ide_tlp reads [4];
+    int started;
+    np_mode = FAB_NEVER;
+    foreach (reads[i]) begin
+      reads[i] = partner.new_tlp(i == 2 ? KIND_CONFIG_READ : KIND_MEM_READ, 1, 1'b0);
+      send(reads[i]);
+    end
+    while (reads[3].last_beat_cycle < 0)
+      core_cycles(1);
+    core_cycles(40);
+    np_mode = FAB_ALWAYS;
+    core_cycles(1);
+    np_mode = FAB_AT_NP_START;
+    core_cycles(300);
+    started = 0;
+    foreach (reads[i])
+      if (reads[i].sop_seen)
+        started++;
+    if (started != 1)
+      report_error($sformatf("%0d of 4 waiting reads started after one edge with fab_np_ready at 1", started));
+    np_mode = FAB_ALWAYS;
+    wait_drained();
+  endtask
+
+  // The start rule of non-posted TLPs, which the scoreboard checks at every
+  // start, under receivers that lower fab_np_ready in every cycle around it
   task automatic test_np_start();
+    int passed_before_reset;
     initial_reset();
     setup_engine(1'b0, 1'b1, 6'h15);
     fab_mode = FAB_ALWAYS;
-    strict_np_start = 1'b1;
     for (int hold = 1; hold <= 10; hold++)
       reads_across_fall(hold);
+    repeat (3)
+      reads_on_transfer_edges();
 
-    // reads among writes while fab_np_ready changes in every cycle
-    np_mode = FAB_RANDOM;
-    np_ready_percent = 50;
-    for (int i = 0; i < 40; i++) begin
-      send(partner.new_tlp(i % 3 == 0 ? KIND_MEM_WRITE : KIND_MEM_READ, 1, 1'b0));
-      if (i % 8 == 7)
-        core_cycles(random_range(0, 40));
+    // reads among writes while fab_np_ready and fab_ready change in every cycle
+    for (int round = 0; round < 3; round++) begin
+      np_mode = (round == 2) ? FAB_AT_NP_START : FAB_RANDOM;
+      np_ready_percent = 50;
+      fab_mode = (round == 0) ? FAB_ALWAYS : FAB_RANDOM;
+      fab_ready_percent = 60;
+      for (int i = 0; i < 40; i++) begin
+        send(partner.new_tlp(i % 3 == 0 ? KIND_MEM_WRITE : KIND_MEM_READ, 1, 1'b0));
+        if (i % 8 == 7)
+          core_cycles(random_range(0, 40));
+      end
+      if (round == 2) begin
+        wait_link_idle();
+        core_cycles(300);
+        np_mode = FAB_RANDOM;
+      end
+      wait_drained();
     end
-    wait_drained();
     np_mode = FAB_ALWAYS;
+    fab_mode = FAB_ALWAYS;
     status_check("after reads with fab_np_ready changing");
+    passed_before_reset = tlps_passed;
+
+    // after a core reset, nothing starts before fab_np_ready is seen at 1
+    np_mode = FAB_NEVER;
+    core_reset_pulse(16);
+    setup_engine(1'b0, 1'b1, 6'h15);
+    repeat (3)
+      send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    wait_link_idle();
+    core_cycles(300);
+    if (tlps_passed != passed_before_reset)
+      report_error("a read started after a core reset with fab_np_ready held at 0");
+    np_mode = FAB_ALWAYS;
+    wait_drained();
+    status_check("reads after a core reset");
   endtask
 
   task automatic test_stall();
@@ -3329,15 +3330,23 @@ module ide_rx_tb;
         reg_check(8'h48 + 8'(16 * s) + 8'(k), slot_words[s][k], "slot registers after unlisted writes");
 
     // CREDIT_CONFIG_ERROR, one rule at a time
-    write_credit_registers(30, 20, 14, 0, 0, 0, 1'b0, "64 header credits");
-    write_credit_registers(30, 20, 15, 0, 0, 0, 1'b0, "65 header credits");
-    write_credit_registers(64, 0, 0, 0, 0, 0, 1'b0, "64 posted header credits");
-    write_credit_registers(65, 0, 0, 0, 0, 0, 1'b0, "65 posted header credits");
-    write_credit_registers(32, 16, 16, 512, 128, 256, 1'b0, "512 buffer rows");
-    write_credit_registers(32, 16, 16, 512, 130, 256, 1'b0, "513 buffer rows");
-    write_credit_registers(32, 16, 16, 514, 128, 256, 1'b0, "513 buffer rows by posted data");
-    write_credit_registers(0, 0, 64, 0, 0, 896, 1'b0, "512 buffer rows by completions");
-    write_credit_registers(0, 0, 64, 0, 0, 898, 1'b0, "513 buffer rows by completions");
+    write_credit_registers(32, 16, 16, 512, 16, 256, 1'b0, "usual credits without aggregation");
+    write_credit_registers(32, 17, 15, 512, 16, 256, 1'b0, "17 non-posted header credits");
+    write_credit_registers(0, 16, 0, 0, 97, 0, 1'b0, "64 non-posted rows, data rounded down");
+    write_credit_registers(0, 16, 0, 0, 98, 0, 1'b0, "65 non-posted rows");
+    write_credit_registers(0, 0, 0, 0, 128, 0, 1'b0, "64 non-posted rows of data alone");
+    write_credit_registers(0, 0, 0, 0, 130, 0, 1'b0, "65 non-posted rows of data alone");
+    write_credit_registers(48, 0, 0, 0, 0, 0, 1'b0, "48 posted header credits");
+    write_credit_registers(49, 0, 0, 0, 0, 0, 1'b0, "49 posted header credits");
+    write_credit_registers(24, 0, 25, 0, 0, 0, 1'b0, "49 posted and completion header credits");
+    write_credit_registers(16, 16, 32, 0, 0, 0, 1'b0, "64 header credits over both rings");
+    write_credit_registers(30, 20, 14, 0, 0, 0, 1'b0, "64 header credits, 20 of them non-posted");
+    write_credit_registers(32, 16, 16, 544, 96, 256, 1'b0, "both rings full");
+    write_credit_registers(32, 16, 16, 546, 16, 256, 1'b0, "449 posted and completion rows");
+    write_credit_registers(32, 16, 16, 545, 16, 256, 1'b0, "448 posted and completion rows, data rounded down");
+    write_credit_registers(0, 0, 48, 0, 0, 800, 1'b0, "448 rows by completions");
+    write_credit_registers(0, 0, 48, 0, 0, 802, 1'b0, "449 rows by completions");
+    write_credit_registers(0, 16, 0, 0, 200, 0, 1'b0, "non-posted data beyond its ring");
     write_credit_registers(8, 16, 16, 128, 16, 256, 1'b1, "minimum posted credits with aggregation");
     write_credit_registers(7, 16, 16, 128, 16, 256, 1'b1, "7 posted header credits with aggregation");
     write_credit_registers(8, 16, 16, 127, 16, 256, 1'b1, "127 posted data credits with aggregation");
@@ -3796,7 +3805,7 @@ module ide_rx_tb;
         end
         default: fab_mode = FAB_ALWAYS;
       endcase
-      case (random_range(0, 3))
+      case (random_range(0, 5))
         0: begin
           np_mode = FAB_RANDOM;
           np_ready_percent = random_range(30, 90);
@@ -3805,9 +3814,13 @@ module ide_rx_tb;
           np_mode = FAB_BURSTY;
           np_burst_max = random_range(200, 3000);
         end
+        2: np_mode = FAB_NEVER;
+        3: np_mode = FAB_AT_NP_START;
         default: np_mode = FAB_ALWAYS;
       endcase
       core_cycles(random_range(500, 3000));
+      if (np_mode == FAB_NEVER && fab_mode == FAB_ALWAYS)
+        check_passing("fab_np_ready held at 0 in a random run");
     end
     fab_mode = FAB_ALWAYS;
     np_mode = FAB_ALWAYS;
@@ -3860,10 +3873,10 @@ module ide_rx_tb;
   endtask
 
   task automatic test_random();
-    // seeds 3k+1 advertise credits that leave room for passing
+    // seeds 3k+1 advertise every row of both rings
     if (seed % 3 == 1) begin
-      advertised_header = '{24, 8, 16};
-      advertised_data = '{256, 16, 256};
+      advertised_header = '{32, 16, 16};
+      advertised_data = '{544, 96, 256};
     end
     $display("advertised header credits %0d, %0d and %0d", advertised_header[0], advertised_header[1],
              advertised_header[2]);

@@ -44,6 +44,8 @@ package ide_tb_pkg;
   localparam int FAB_NEVER = 1;
   localparam int FAB_RANDOM = 2;
   localparam int FAB_BURSTY = 3;
+  // fab_np_ready only: 1 just at the edges that transfer a non-posted first beat
+  localparam int FAB_AT_NP_START = 4;
 
   // xorshift source, seeded per run
   class ide_random;
