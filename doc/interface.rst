@@ -211,7 +211,7 @@ Fabric port
    * - ``fab_np_ready``
      - in
      - 1
-     - The receiver has room for at least one whole non-posted TLP.
+     - The receiver has room for at least one more whole non-posted TLP.
    * - ``fab_abort``
      - out
      - 1
@@ -240,20 +240,34 @@ header.
 Non-posted handshake
 ~~~~~~~~~~~~~~~~~~~~
 
-The engine commits to a non-posted TLP, that is reads its first beat from the
-buffer, only in a cycle that follows an edge at which ``fab_np_ready`` was 1,
-and only when every earlier non-posted TLP has already offered its first beat.
-The committed TLP offers its first beat two or more cycles later, later still
-when ``fab_ready`` holds earlier beats back, and it is then carried to its end
-whatever ``fab_np_ready`` does. So when the receiver lowers ``fab_np_ready``,
-it must still take at most one more non-posted TLP, which may start any number
-of cycles later. No other non-posted TLP starts until the engine has seen
-``fab_np_ready`` at 1 again.
+The engine commits to a non-posted TLP when it reads the TLP's first row from
+the buffer. It does so only in a cycle that follows an edge at which
+``fab_np_ready`` was 1, and only if that edge is later than the edge at which
+the first beat of the previous non-posted TLP was transferred. The committed
+TLP offers its first beat two or more cycles later, later still when
+``fab_ready`` holds earlier beats back, and it is then carried to its end
+whatever ``fab_np_ready`` does. The receiver can therefore rely on this
+property, which the testbench checks:
 
-For example, with ``fab_ready`` at 1 and two one-beat reads waiting, the first
-is read in cycle ``c`` and offered in cycle ``c+2``. The second is read in
-cycle ``c+3``, if ``fab_np_ready`` was 1 at the edge that starts that cycle,
-and is offered in cycle ``c+5``.
+   After the last edge at which ``fab_np_ready`` is sampled at 1, at most one
+   non-posted TLP starts, that is has its first beat transferred.
+
+So when the receiver lowers ``fab_np_ready``, it must still take one more
+non-posted TLP, which may start any number of cycles later.
+``fab_np_ready`` may then stay 0 for any time, and posted TLPs and
+completions keep leaving meanwhile (see Order).
+
+For example, with ``fab_ready`` at 1 and two one-beat reads waiting, the
+first is read in cycle ``c`` and offered in cycle ``c+2``, and it is
+transferred at the edge that ends that cycle. The second is read in cycle
+``c+4`` at the earliest, if ``fab_np_ready`` was 1 at the edge that starts
+that cycle, and is offered in cycle ``c+6``.
+
+A core reset aborts a non-posted TLP that has started and whose last beat has
+not been transferred, as it does every other TLP (``fab_abort`` is 1). The
+receiver discards it and may count its room as free again, because the engine
+has discarded it too and never sends it again. After the reset the engine
+commits no non-posted TLP before it has sampled ``fab_np_ready`` at 1.
 
 Order
 ~~~~~
@@ -268,33 +282,26 @@ Specification, section "Transaction Ordering Rules":
 * Non-posted requests keep their arrival order among themselves.
 * Posted requests and completions keep their arrival order among themselves.
 
-The engine releases TLPs in arrival order whenever ``fab_np_ready`` is 1. A
-posted TLP or completion is released ahead of an earlier non-posted TLP only
-while that non-posted TLP has not started and ``fab_np_ready`` was 0 at the
-previous edge. A TLP that has started is always carried to its end before the
-next one starts, so TLPs never interleave on the port. A dropped TLP is simply
-missing from the sequence, and a failed non-posted TLP is dropped without
-waiting for ``fab_np_ready``.
+While ``fab_np_ready`` was 1 at the previous edge, the engine releases TLPs
+in arrival order. While it was 0, a non-posted TLP that has not started
+waits, and the posted TLPs and completions that arrived after it are released
+past it in their own arrival order, each as soon as its verdict has passed.
+There is no limit on how many pass or for how long, within the credit rules
+(see Credit port). A TLP that has started is always carried to its end before
+the next one starts, so TLPs never interleave on the port. A dropped TLP is
+simply missing from the sequence, and a non-posted TLP that fails is dropped
+in its turn without waiting for ``fab_np_ready``.
 
-Aggregated groups are released as before. Their members are posted TLPs, so a
-non-posted TLP that arrives after a group member waits until the whole group
-has left, and a group that arrives after a waiting non-posted TLP may pass it
-once its verdict is there.
+For example, a read R arrives, then writes W1 and W2, while ``fab_np_ready``
+is 0. W1 and W2 leave as soon as their verdicts have passed, and R leaves
+once ``fab_np_ready`` has been seen at 1. Had ``fab_np_ready`` been 1 all
+along, R would have left first.
 
-A TLP that passes keeps its descriptor and buffer rows in use until every
-non-posted TLP ahead of it has left, although its credits go back when it
-leaves. The engine therefore lets posted TLPs and completions pass only as
-far as the buffer space that the credits do not cover. With ``H`` the sum of
-the advertised header credits and ``D`` the sum of the advertised data
-credits of the three types, that room is ``64 - H`` descriptors and
-``512 - H - floor(D/2)`` rows. A TLP passes only if it fits in the room
-together with the TLPs that have passed before it and are still held in this
-way. Otherwise it waits in arrival order. The room comes back as the
-non-posted TLPs ahead of those TLPs leave. With the largest advertisement that
-the credit rules allow there is no room, and the engine releases strictly in
-arrival order. For example, with 32, 16 and 16 header credits there is no
-descriptor room, while 24, 8 and 16 header credits (``H`` = 48) with 256, 16
-and 256 data credits (``D`` = 528) leave 16 descriptors and 200 rows.
+Members of aggregated groups are posted TLPs. A non-posted TLP waits for every
+member that arrived before it, so it can wait for the closing member of an
+open group even when that member arrives after it. Members that arrive after
+the non-posted TLP follow the rules above, and pass it only while
+``fab_np_ready`` is 0 and once their group's verdict has passed.
 
 Release latency
 ~~~~~~~~~~~~~~~
@@ -343,37 +350,70 @@ Credit port
      - The engine is empty after a core reset and takes traffic.
 
 Each TLP returns exactly one header credit and its data credits, in one cycle
-with ``crd_valid`` = 1, when its last beat has been transferred on the fabric
-port or when it has been dropped. ``crd_ready`` is 0 during a core reset and
-rises once the engine has left reset, at most 8 cycles after ``rst_core_n`` is
-released. The credits that the link layer counted as consumed before the reset
-are never returned, which is why it advertises its initial credits afresh.
+with ``crd_valid`` = 1. The return of a forwarded TLP is due once its last
+beat has been transferred on the fabric port, and that of a dropped TLP once
+it has been dropped. ``crd_ready`` is 0 during a core reset and rises once
+the engine has left reset, at most 8 cycles after ``rst_core_n`` is released.
+The credits that the link layer counted as consumed before the reset are never
+returned, which is why it advertises its initial credits afresh.
 
-The link layer advertises credits that must satisfy these rules, which the
-engine checks against the ``ADVERTISED_*`` registers:
+The engine holds TLPs in two rings of fixed size, one for non-posted TLPs and
+one shared by posted TLPs and completions. The split does not depend on any
+register, so it is the same after a core reset.
 
-* the header credits of the three types add up to 64 or less (one descriptor
-  each),
-* the header credits plus half the data credits, over all three types, are
-  512 or less (a TLP with ``D`` data credits takes at most ``1 + D/2`` buffer
-  rows),
+.. list-table::
+   :header-rows: 1
+
+   * - Ring
+     - Credit types
+     - Descriptors
+     - Buffer rows
+   * - non-posted
+     - non-posted
+     - 16
+     - 64
+   * - posted and completion
+     - posted, completion
+     - 48
+     - 448
+
+A TLP takes one descriptor of its ring, and a TLP with ``D`` data credits
+takes at most ``1 + floor(D/2)`` rows of it. The link layer advertises
+credits that must satisfy these rules, which the engine checks against the
+``ADVERTISED_*`` registers:
+
+* the non-posted header credits are 16 or less, and the non-posted header
+  credits plus half the non-posted data credits, rounded down, are 64 or
+  less,
+* the posted and completion header credits add up to 48 or less, and the
+  same sum plus half the posted and completion data credits, rounded down, is
+  448 or less,
 * when aggregation is enabled, posted TLPs have at least 8 header credits and
   128 data credits, so that a whole group of eight 256-byte writes fits before
   its verdict.
 
-A TLP that arrives with no descriptor or buffer rows left is dropped without
-a credit return, and ``STATUS.OVERFLOW`` is set. This only happens when the
-link layer exceeds its credits.
+For example, 32, 16 and 16 header credits with 512, 16 and 256 data credits
+(posted, non-posted, completion) take 24 of the 64 non-posted rows and 432 of
+the 448 other rows, and are allowed. Because each ring has room for all the
+credits of its own types, a non-posted TLP that waits for ``fab_np_ready``
+never holds space that a posted TLP or completion needs.
+
+A TLP that arrives with no descriptor or rows left in its ring is dropped
+without a credit return, and ``STATUS.OVERFLOW`` is set. This only happens
+when the link layer exceeds its credits.
 
 Credit order
 ~~~~~~~~~~~~
 
 Returns come in release order, one TLP a cycle at most. A TLP is released when
 its last beat is read for the fabric or when it is dropped, and its return
-follows the returns of every TLP released before it. Release order is arrival
-order, except where a posted TLP or completion has passed a waiting
-non-posted TLP (see Order). A non-posted TLP that waits for ``fab_np_ready``
-keeps its descriptor, its buffer rows and its credits until it leaves.
+follows the returns of every TLP released before it, even when its own return
+became due earlier. When a return and the return of a TLP released before it
+become due in the same cycle, the earlier TLP returns in that cycle and the
+other one in a later cycle. Release order is arrival order, except where a
+posted TLP or completion has passed a waiting non-posted TLP (see Order). A
+non-posted TLP that waits for ``fab_np_ready`` keeps its descriptor, its
+buffer rows and its credits until it leaves.
 
 For example, a read R arrives, then writes W1 and W2, while ``fab_np_ready``
 is 0. W1 and W2 pass R and return their credits in that order. When
@@ -624,6 +664,10 @@ Requests on one resource
      - The failure wins for every TLP not yet released.
    * - Write of 1 to ``STATUS.FAIL`` in the cycle in which a new failure occurs
      - The new failure wins and ``FAIL`` stays set.
+   * - ``fab_np_ready`` sampled at 1 at the edge at which the first beat of a non-posted TLP is transferred
+     - That sample does not let the next non-posted TLP start. The engine waits for a later one.
+   * - The returns of two TLPs due in the same cycle
+     - The TLP released first returns first, and the other one in a later cycle.
    * - Core reset during a fabric transfer
      - The transfer is aborted and ``fab_abort`` is 1.
    * - Register reset during an access
