@@ -71,7 +71,7 @@ whole row back.
      - input register, two TLP lanes, prefix strip, header and payload alignment, MAC extraction
    * - dispatch
      - ``ide_dispatch``
-     - prefix and header checks, row and descriptor allocation, pipeline assignment, counter blocks, GHASH sequencing, aggregated groups
+     - prefix and header checks, row and descriptor allocation in two rings, pipeline assignment, counter blocks, GHASH sequencing, aggregated groups
    * - AES pipelines (two)
      - ``ide_aes_pipe``
      - AES-256 of counter blocks with on-the-fly key expansion, ``ROUND_UNITS`` round units each
@@ -89,7 +89,7 @@ whole row back.
      - eight SRAMs as two row-interleaved banks, ciphertext write queue, keystream queues, in-place decrypt
    * - release
      - ``ide_release``
-     - descriptor queue, release order and the non-posted handshake, fabric skid buffer, credit return
+     - two descriptor rings, head choice and the non-posted handshake, fabric skid buffer, credit return in release order
    * - registers
      - ``ide_regs``, ``ide_reg_port``
      - key store, IV counters, control and status in ``clk_core``; request and acknowledge front end in ``clk_reg``
@@ -191,67 +191,102 @@ three accumulators out on a burst of short reads.
 Release
 ~~~~~~~
 
-TLPs leave in arrival order (see Non-posted TLPs below). The head descriptor is released once its verdict
-(its own, or its group's) has passed and row 0 is plaintext. Later rows follow
-as they are decrypted, so ``fab_valid`` may fall between beats of a long TLP. A
-failed TLP or group is dropped: its rows are freed, its credits are returned
+Descriptors and buffer rows are split into two rings of fixed size. The
+non-posted ring has descriptor indices 48 to 63 and rows 448 to 511, and the
+posted and completion ring has indices 0 to 47 and rows 0 to 447. A TLP goes
+to the ring of its credit type. The dispatch allocates indices and rows in
+each ring in that ring's arrival order, and the release frees them in the same
+order, so each ring is a plain circular buffer and never waits for the other.
+The sizes are derived under Buffer and credits.
+
+Each ring has its own head, which is released once its verdict (its own, or
+its group's) has passed and row 0 is plaintext. Later rows follow as they are
+decrypted, so ``fab_valid`` may fall between beats of a long TLP. Once a TLP
+has had its first row read, or its first row stepped over for a drop, its
+ring keeps the port until the TLP has retired. Between TLPs the release
+chooses a ring from registers alone:
+
+* when ``fab_np_ready`` was 1 at the last edge, the ring whose head is older,
+* when it was 0, the posted and completion ring, unless the non-posted head
+  is older and is being dropped.
+
+Age is compared with a sequence tag. The release counts descriptor pushes
+over both rings and gives each descriptor the count at its push as a 7-bit
+tag. At most 64 descriptors are held at once, so two held tags differ by less
+than 64, and the sign bit of their difference modulo 128 tells which is older.
+The heads' tags, drop flags and decisions sit in head registers, so the
+choice is ready early in the cycle and selects between two head checks that
+both run from the verdict port in parallel. The path from the verdict port to
+the read request gains one 2:1 mux.
+
+A failed TLP or group is dropped: its rows are freed, its credits are returned
 and ``reg_irq`` is raised. The engine then enters the failed state, in which
 every TLP still waiting for a verdict, and every TLP that arrives later, is
 dropped the same way until software re-keys. An open group gets a fail verdict
 at once when the stream fails, when its eighth member has no MAC, or when the K bit
 changes inside the group, so the release head never waits for a verdict that
-cannot come.
+cannot come. A group verdict settles every undecided member between the head
+of the posted and completion ring and its target. When the target is a
+malformed TLP that went to the non-posted ring, it settles every waiting
+member of the other ring, since no later group can have opened.
 
 The SRAM read for a beat goes through the bank mux into the fabric output
 register in one cycle. ``fab_ready`` is registered at the boundary, and a
 two-entry skid buffer takes the reads that are in flight when it falls.
 
+Credits go back in release order. At every retire the release pushes the
+TLP's ring into a 64-entry order queue, and the credit return pops it, takes
+the oldest retired descriptor of that ring and returns its credits, for a
+forwarded TLP once its end beat has been transferred. A drop whose return is
+due in the same cycle as that end beat waits behind it, because it was
+released later. The descriptor is freed with its credit return.
+
 Non-posted TLPs
 ~~~~~~~~~~~~~~~
 
-``fab_np_ready`` is registered at the boundary like ``fab_ready``. A
-non-posted head reads its first row only when the registered value is 1 and
-no earlier non-posted TLP is still waiting to offer its first beat
-(``np_pending`` in the release unit), so at most one non-posted TLP starts
-after the receiver lowers ``fab_np_ready``. The check uses registers only and
-is one more term in the read request, so it adds nothing to the path from the
-verdict port. With ``fab_np_ready`` at 1 its only cost is that the second of
-two non-posted TLPs that are ready together is read three cycles after the
-first instead of one.
+``fab_np_ready`` is registered at the boundary like ``fab_ready``
+(``np_ready_q``). A non-posted head reads its first row only when
+``np_ready_q`` is 1 and ``np_pending`` is 0. ``np_pending`` is set by that
+read and cleared one edge after the TLP's first beat has been transferred, so
+the sample taken at the edge of the transfer is never used for the next
+non-posted TLP. That gives the property of the Interface of ide_rx
+(Non-posted handshake): after the last edge at which ``fab_np_ready`` is 1,
+at most one non-posted TLP starts. The check uses registers only and is one
+more term in the read request. With ``fab_np_ready`` at 1 its only cost is
+that the second of two non-posted TLPs that are ready together is read four
+cycles after the first instead of one.
 
-The interface lets a posted TLP or completion pass a non-posted TLP that
-waits for ``fab_np_ready``. The RTL of this version does not do that yet: it
-still releases in arrival order, so a non-posted head that waits for
-``fab_np_ready`` also holds every TLP behind it, and design review S1 stays
-open. The design for it, which the bypass model checks, keeps the 64-entry
-queue in arrival order and adds a second cursor that picks the oldest posted
-TLP or completion behind the waiting head. A TLP that passes frees nothing
-until the non-posted TLPs ahead of it have left, because the dispatch
-allocates rows and descriptor indices in ring order. Its credits go back at
-once, so the passing is limited to the room that the advertised credits leave
-(Interface of ide_rx, Order), and passing starts only when every credit of
-the TLPs released before the waiting head has gone back. Unbounded passing,
-which PCIe needs to rule out the deadlock of S1 in every case, needs rows and
-descriptor indices that the dispatch and the buffer can free out of order.
+A posted TLP or completion passes a waiting non-posted TLP simply because
+the head choice takes the other ring. It frees its descriptor and rows in the
+order of its own ring, so nothing it holds waits for the non-posted TLP, and
+the per-ring credit rules give each ring room for every credit of its types.
+Passing therefore has no limit, however long ``fab_np_ready`` stays 0, which
+rules out the deadlock of design review S1. A non-posted TLP never passes an
+earlier TLP, because its ring is chosen only when its head is the older one,
+and that also makes it wait for every group member that arrived before it.
 
 Descriptor indices
 ~~~~~~~~~~~~~~~~~~
 
-The dispatch allocates descriptor indices in ring order and the release frees
-them in the same order, at the credit return, so an index comes back only
-after the 63 indices after it have been allocated. A verdict is applied only
-to a descriptor that is still waiting, and it names its descriptor by index
-alone. A verdict computed for a TLP that has already left could therefore
-land on a later TLP of the same index only if that index had been freed and
-allocated again in the meantime, which takes 64 allocations, at least 256
-cycles at two TLPs per link beat.
+Within a ring, indices are allocated and freed in ring order, the free coming
+with the credit return. An index therefore comes back only after every other
+index of its ring has been allocated, 15 of them in the non-posted ring and
+47 in the other. Across the rings indices are freed out of arrival order. A
+verdict is applied only to a descriptor that is still waiting, and it names
+its descriptor by index alone. A verdict computed for a TLP that has already
+left could therefore land on a later TLP of the same index only if that index
+had been freed and allocated again in the meantime. In the non-posted ring
+that takes 16 allocations, which is at least 64 cycles at two TLPs per link
+beat, and in the other ring 48 allocations, at least 192 cycles. The
+non-posted window is a quarter of the window with one ring of 64.
 
-In simulation the top level checks this directly. Every free of an index
-starts a new generation of it, each verdict context keeps the generation that
-its descriptor had when the MAC reached it (a forced failure takes the
-generation at the time it is raised), and an assertion fires if the release
-applies a verdict to a descriptor whose generation has changed since. It has
-not fired in any bench run. The check does not cover a TLP whose descriptor
+In simulation the top level checks this directly. Every free starts a new
+generation of the freed index, which the release reports with the free, so
+the check does not depend on the order of frees across the rings. Each
+verdict context keeps the generation that its descriptor had when the MAC
+reached it (a forced failure takes the generation at the time it is raised),
+and an assertion fires if the release applies a verdict to a descriptor whose
+generation has changed since. The check does not cover a TLP whose descriptor
 is freed before its MAC reaches the verdict unit, because its context would
 then take the new generation.
 
@@ -305,14 +340,42 @@ throttle the link.
 Buffer and credits
 ~~~~~~~~~~~~~~~~~~
 
-The 512 rows (16 KB) form a circular buffer. A TLP with ``D`` data credits of
-16 bytes takes at most ``1 + D/2`` rows, and every TLP in the buffer holds one
-of the 64 descriptors, which gives the credit rules in the interface
-specification. Each bank of four SRAMs does one access per cycle. Per row the
+The 512 rows (16 KB) form the two rings of the release. A TLP with ``D``
+data credits of 16 bytes takes at most ``1 + D/2`` rows, and every TLP in the
+buffer holds one descriptor of its ring, which gives the per-ring credit
+rules in the interface specification.
+
+The split follows what each class carries. Non-posted TLPs are mostly reads,
+one row each, and those with data carry little: I/O and configuration writes
+1 DW, AtomicOps at most 32 bytes (two rows). The non-posted ring's 16
+descriptors and 64 rows hold 16 header credits with up to 96 data credits,
+and at line rate a one-beat read holds its descriptor for only about 16
+cycles of the 128 that 16 reads take on the link. Posted writes and completions carry
+the bulk of the data. Their ring's 48 descriptors and 448 rows hold 32 posted
+and 16 completion headers with 512 and 256 data credits (432 rows), which is
+what the testbench advertises, and also the aggregation minimum of 8 headers
+and 128 data credits (72 rows). Moving rows from the posted ring to the
+non-posted one would only lower the data credits that writes and completions
+can be given.
+
+448 is not a power of two, so ring positions are kept as a row number and a
+lap bit. A row has been written when its position lies behind the write
+position of its ring, which is a compare of the row numbers, inverted when
+the lap bits differ. Both ring sizes are even, so rows alternate between the
+banks within a ring, across its wrap too.
+
+Each bank of four SRAMs does one access per cycle. Per row the
 buffer needs a ciphertext write, a decrypt read and write for each ciphertext
 half, and a release read. At line rate that is well under one access per cycle
 against a capacity of two. The release read has priority, and the ciphertext
 write goes through a short queue because the link can't be stalled.
+
+A change of ring can put two rows of one bank next to each other. A release
+read that would hit the bank read in the previous cycle waits a cycle, so
+release reads of one bank stay at least two cycles apart. Row writes are not
+held back. At most two rows are written per link beat, so two writes into one
+bank in consecutive cycles still fit the two-entry write queue, and the
+queue's overflow assertion covers it in simulation.
 
 The release read is decided late in its cycle, because a pass verdict at the
 head of the order starts it at once to keep the latency at 12 cycles. The
@@ -391,7 +454,7 @@ Size and area
    * - buffer control
      - 800
      - 2,000
-   * - release (64 descriptors)
+   * - release (two rings, 64 descriptors)
      - 3,000
      - 2,500
    * - registers, key store, crossings
@@ -526,7 +589,7 @@ figure that rests on it is an estimate.
    * - credit return (``crd_*``)
      - 400 ps output delay
    * - fabric port (``fab_*``)
-     - 500 ps on data out and on ``fab_ready`` in
+     - 500 ps on data out and on ``fab_ready`` and ``fab_np_ready`` in
    * - register port (``reg_*``)
      - 1.6 ns both ways, on ``clk_reg``
 
