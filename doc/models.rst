@@ -3,7 +3,7 @@ Protocol and reference models
 
 Three Murphi models check the parts of ``ide_rx`` where requests meet: the
 flow of TLPs through the engine, the buffer and release pipeline cycle by
-cycle, and the release order with the non-posted bypass. They are checked with rumur. A Python reference model gives the
+cycle, and the release order over the two descriptor rings. They are checked with rumur. A Python reference model gives the
 expected link and fabric traffic for the testbench and the GCM test vectors.
 
 TLP flow model
@@ -74,56 +74,56 @@ Non-posted bypass model
 -----------------------
 
 The bypass model (``model/murphi/np_bypass.m``) fires one rule per
-``clk_core`` cycle and follows the release order at the level of descriptors.
-The inputs of a cycle are a TLP from the link (a posted write, a posted group
-member without MAC, a non-posted request or a completion, of one or two
-rows, always within the link partner's credits), a verdict for any TLP
-received whole, ``fab_ready`` and ``fab_np_ready``. A closing member decides
-its whole group, and a member without MAC that fills the group fails it, as
-in the flow model. The engine side holds the descriptors in arrival order,
-the registered ``fab_np_ready``, the row read in flight, the two-entry skid
-buffer and the credit return. Rows and descriptors are freed in ring order,
-as the RTL does, so a TLP that passes keeps both until the TLPs ahead of it
-have left.
+``clk_core`` cycle and follows the release order over the two descriptor
+rings at the level of descriptors. The inputs of a cycle are a TLP from the
+link (a posted write, a posted group member without MAC, a non-posted request
+or a completion, of one or two rows, always within the link partner's
+credits), a verdict for any TLP received whole, ``fab_ready`` and
+``fab_np_ready``. ``fab_np_ready`` is a free input, so it may stay 0 for any
+number of cycles. A closing member decides its whole group, and a member
+without MAC that fills the group fails it, as in the flow model.
 
-Release picks the oldest TLP not yet released. When that is a non-posted TLP
-that has not started, ``fab_np_ready`` was 0 at the last edge and every
-earlier credit has gone back, it picks the oldest posted TLP or completion
-instead, if that TLP fits in the room that the credits leave (see Order in
-the Interface of ide_rx). Credits go back one a cycle, either from the oldest
-descriptor or from the oldest TLP that passed.
+The engine side holds the descriptors of both rings in one array in arrival
+order, the registered ``fab_np_ready``, ``np_pending``, the row read in
+flight, the two-entry skid buffer and the credit return. Each ring frees its
+rows when a TLP retires and its descriptor with the credit return, in ring
+order. Between TLPs the release picks a ring as the RTL does: the older head
+while ``fab_np_ready`` was 1 at the last edge, and otherwise the posted and
+completion head, unless the non-posted head is older and failed. Credits go
+back one a cycle in release order, a forwarded TLP's once its end beat has
+been transferred. The link partner's credits are the largest that the
+per-ring rules allow at model size.
 
 The checks are:
 
 * a non-posted TLP never starts before every earlier TLP has been released,
   posted TLPs and completions start in arrival order, and a TLP passes a
   non-posted TLP only while ``fab_np_ready`` was 0 at the last edge,
-* at most one non-posted TLP offers its first beat after an edge at which
-  ``fab_np_ready`` was 0, until it is seen at 1 again,
+* after the last edge at which ``fab_np_ready`` was 1, at most one
+  non-posted TLP has its first beat transferred,
 * credits are returned once per TLP, in release order, and the header
   credits held by the link partner and the engine add up to the advertised
   ones,
-* the descriptors and rows in use never exceed the buffer while the link
-  partner keeps to its credits, and the TLPs that passed stay within the room,
-* from every state the engine can drain (the drain run, at a smaller size),
-* with ``fab_np_ready`` held at 0, from every state every posted TLP and
-  completion can leave (the low run, with descriptors and rows of a passed
-  TLP freed at its credit return).
+* rows and descriptors are freed in ring order, and neither ring overruns
+  while the link partner keeps to its credits,
+* from every state the engine can drain (the drain run),
+* with ``fab_np_ready`` held at 0, from every state a state can be reached in
+  which every posted TLP and completion has been released (the low run).
 
-The model size is five descriptors and six rows, with two posted, one
-non-posted and one completion header credit and three, one and one rows of
-data credit, which leaves a room of one descriptor and one row. The liveness
-runs use four descriptors and five rows without completions, because rumur
-needs several hours for the liveness proof at the full size.
+Rumur checks a liveness property as reachability from every state, so the
+low run shows that nothing can trap a posted TLP or completion behind a
+waiting non-posted TLP. It does not show that a particular schedule of
+verdicts and ``fab_ready`` lets them leave.
 
-The RTL frees rows and descriptors in ring order, so the low run does not
-hold for it: once the room is used, or when a waiting TLP is larger than
-the room, nothing more can pass until the non-posted TLP leaves. The low run
-therefore checks the variant in which a passed TLP frees its descriptor and
-rows at its credit return (``IN_ORDER_RECLAIM`` false), which needs rows and
-descriptor indices that the dispatch can allocate out of order. It shows that
-the order rules of the bypass are enough for the liveness of posted TLPs and
-completions once that is there.
+The main run has one non-posted descriptor and row, and three posted and
+completion descriptors with four rows, which the link partner fills with two
+posted, one non-posted and one completion header credit and three, one and
+one rows of data credit. The handshake check needs two non-posted TLPs, so
+the handshake run has two non-posted descriptors and rows and leaves out
+completions, with two posted and completion descriptors and three rows. The
+liveness runs use that posted ring with one non-posted descriptor. A first
+run with two non-posted credits at the main size had explored 18 million
+states after 25 minutes without an end, so the sizes were split this way.
 
 Results
 -------
@@ -154,20 +154,25 @@ the model as committed.
      - 2,196,864
      - 26 s
      - no error
-   * - non-posted bypass
-     - 2,762,010
-     - 49,720,008
-     - 218 s
+   * - non-posted bypass (two threads)
+     - 1,839,282
+     - 25,128,672
+     - 307 s
      - no error
-   * - bypass drain (smaller size, liveness)
-     - 165,132
-     - 2,422,560
-     - 72 s (one thread)
+   * - bypass handshake (two non-posted credits, two threads)
+     - 3,803,556
+     - 51,731,952
+     - 628 s
      - no error
-   * - bypass with ``fab_np_ready`` low, freed at credit return (smaller size, liveness)
-     - 47,688
-     - 323,088
-     - 13 s (one thread)
+   * - bypass drain (smaller size, liveness, two threads)
+     - 154,974
+     - 1,639,440
+     - 41 s
+     - no error
+   * - bypass with ``fab_np_ready`` low (smaller size, liveness, two threads)
+     - 31,968
+     - 187,260
+     - 6 s
      - no error
 
 Each model has decision switches, set to the behaviour that the RTL must
@@ -263,38 +268,53 @@ row 0 has left the ciphertext write queue. The decrypt must wait for the row's
 written bit, as the Specification of ide_rx (Data flow) states, and the model
 confirms that this is enough.
 
-**Passed TLPs overrun the buffer** (bypass, ``ROOM_GATE``). A TLP that
-passes gives its credits back when it leaves, but its descriptor and rows are
-freed only after the non-posted TLP ahead of it:
+**Passed TLPs overrun one ring** (bypass, ``RING_SPLIT``). An earlier
+version of the engine kept one ring and freed descriptors and rows in
+arrival order, so a TLP that passed a waiting read kept its space until the
+read left, although its credits went back at once. The model of that version
+needed a room gate and an ordering rule for the credits, and still found
+that nothing could pass a TLP larger than the room. With one shared ring and
+no room gate:
 
-1. A read R arrives while ``fab_np_ready`` is 0, and its verdict passes.
-2. A two-row write W1 arrives and fails. It is dropped ahead of R, and its
-   credits go back while its rows stay behind R.
-3. A one-row write W2 and a completion arrive, and W2 fails and passes R in
-   the same way.
-4. The link partner sends a two-row write on the returned credits, and the
-   rows in use exceed the buffer.
+1. A write W0 arrives, then a read R while ``fab_np_ready`` is 0, then a
+   write W1 and a completion.
+2. W0 fails and leaves. W1 fails and is dropped ahead of R. Its credits go
+   back, but its descriptor stays behind R.
+3. The link partner sends two more writes on the returned credits, and the
+   descriptors in use exceed the ring.
 
-We decided that a posted TLP or completion passes only while it fits, with
-the TLPs that passed before it, in the room that the advertised credits leave
-(64 descriptors and 512 rows less what the credits cover).
+We decided to split the descriptors and rows into a fixed non-posted ring
+and a posted and completion ring, each freed in its own order and each large
+enough for the credits of its own types, as the Specification of ide_rx
+(Release) describes. The passing needs no room then.
 
-**Credits of a passed TLP ahead of an earlier one** (bypass,
-``PASS_AFTER_CREDITS``):
+**Strict arrival order deadlocks** (bypass low run, ``PASS_WHEN_LOW``). With
+posted TLPs and completions held behind the non-posted head whatever
+``fab_np_ready`` is, which is the RTL before the split:
 
-1. A write W0 and then a read R arrive, and both pass their verdicts.
-2. W0 is read out, but ``fab_ready`` is 0, so its last beat and its credits
-   wait.
-3. A write W1 arrives and fails while ``fab_np_ready`` is 0. It is dropped
-   ahead of R, and its credits go back before those of W0, which was released
-   first.
+1. Writes W0 and W1 arrive and fail, a read R arrives, and a write W2 and a
+   group member follow it.
+2. R passes its verdict, and ``fab_np_ready`` stays 0.
+3. R waits for ``fab_np_ready``, W2 and the member wait behind R, and the
+   link partner has no posted credit left, so nothing can change. Rumur
+   reports the deadlock of design review S1.
 
-We decided that passing starts only when every credit of the TLPs released
-before the waiting non-posted TLP has gone back, so the credits of the TLPs
-that pass follow them.
+**Non-posted TLP ahead of an earlier drop** (bypass, ``OLDER_HEAD``). A
+first choice of ring took the non-posted head whenever ``fab_np_ready`` was 1
+or the head had failed, without comparing ages:
 
-**Passing while fab_np_ready is 1** (bypass, ``PASS_ONLY_WHEN_LOW``). A first
-rule let posted TLPs and completions pass a non-posted TLP whose verdict had
+1. A two-row write W arrives, then a read R, while ``fab_np_ready`` is 1.
+2. W fails, and then R fails.
+3. R is dropped before W, so a non-posted TLP leaves the order ahead of an
+   earlier posted TLP, and its credit would go back first.
+
+We decided that every descriptor carries a sequence tag and that the
+non-posted ring is chosen only when its head is the older one. This is also
+what makes a non-posted TLP wait for the group members that arrived before
+it.
+
+**Passing while fab_np_ready is 1** (bypass, ``PASS_ONLY_WHEN_LOW``). A rule
+that let posted TLPs and completions pass a non-posted TLP whose verdict had
 not come yet, whatever ``fab_np_ready`` was:
 
 1. A read R and a write W arrive.
@@ -306,39 +326,43 @@ We decided that a TLP passes only while ``fab_np_ready`` was 0 at the last
 edge, which keeps arrival order whenever the receiver can take non-posted
 TLPs.
 
-**Two non-posted TLPs after fab_np_ready fell** (bypass,
-``NP_PENDING_AT_EDGE``, with two non-posted header credits). A first rule
-committed the next non-posted TLP as soon as the previous one offered its
-first beat:
+**Two non-posted TLPs after fab_np_ready fell** (bypass handshake run,
+``NP_AFTER_TRANSFER``). The handshake before this version cleared
+``np_pending`` when the previous non-posted TLP first offered its first beat:
 
-1. Reads R1 and R2 arrive and pass, and ``fab_np_ready`` is 1.
-2. R1 is read and, two cycles later, offered. In that cycle R2 is read on
-   the same sample of ``fab_np_ready``.
-3. The receiver lowers ``fab_np_ready``. R1 started after the last edge at
-   which it was 1, and R2 starts later still, so two non-posted TLPs arrive
-   where the receiver had room for one.
+1. A read R1 arrives and passes, ``fab_np_ready`` is 1 at one edge, and R1 is
+   read.
+2. A read R2 arrives. R1 is offered while ``fab_ready`` is 0, which clears
+   ``np_pending``. R2 passes, and ``fab_np_ready`` is 1 at the edge that ends
+   that cycle.
+3. R2 is read on that sample, and ``fab_np_ready`` stays 0 from then on.
+4. ``fab_ready`` rises, and R1 and then R2 are transferred, both after the
+   last edge at which ``fab_np_ready`` was 1.
 
-We decided that a non-posted TLP is committed only when no earlier one was
-still waiting to offer its first beat at the last edge. With ``fab_ready``
-at 1 the second of two reads that are ready together is then read three
-cycles after the first, not one.
+We decided that ``np_pending`` clears one edge after the first beat has been
+transferred, so that only a sample taken after the transfer can commit the
+next non-posted TLP. With ``fab_ready`` at 1 the second of two reads that are
+ready together is then read four cycles after the first.
 
-**Nothing passes a large TLP** (bypass, RTL rules with ``fab_np_ready`` held
-at 0). This is open in the RTL:
+**Credits of a drop ahead of an earlier TLP** (bypass,
+``CREDIT_ORDER_QUEUE``). Returning from whichever ring head is due first:
 
-1. A read R arrives and passes its verdict, and ``fab_np_ready`` stays 0.
-2. A two-row write W1 arrives and fails, and a group member follows it.
-3. W1 needs two rows and the room is one row, so it can never pass. R waits
-   for ``fab_np_ready``, and everything behind W1 waits for W1.
+1. A write W and then a read R arrive, W passes and R fails.
+2. W is read out, but ``fab_ready`` is 0, so its end beat and its return wait.
+3. R is dropped after W. Its return is due at once and goes back before W's,
+   against release order.
 
-With descriptors and rows freed at the credit return (``IN_ORDER_RECLAIM``
-false) the same run has no error. ``model-switches`` runs it with the RTL's
-freeing as well and expects it to end in this state.
+We decided that every retire queues its ring and the returns follow that
+queue, so a drop waits behind the end beat of a TLP released before it, as
+the Interface of ide_rx (Credit order) states.
 
 Two variants showed nothing. A skid buffer that issues a read whenever the
 registered ``fab_ready`` is 1 or the buffer is empty is also safe with two
 entries. A link that sends a row every cycle does not overflow the two-entry
-ciphertext write queue.
+ciphertext write queue. Note that the release model writes rows in one ring,
+so the second result assumes that rows alternate between the banks, which a
+change of ring can break. The RTL relies on the link rate there instead (see
+Buffer and credits in the Specification of ide_rx).
 
 Bench runs from the counterexamples
 -----------------------------------
@@ -380,13 +404,13 @@ Bench runs from the counterexamples
        sent while release reads and ciphertext writes keep the banks busy.
      - Every fabric beat matches the model, and the release latency bound
        holds.
-   * - passed TLPs and the room
-     - Credits of 24, 8 and 16 headers and 256, 16 and 256 data credits, so
-       the room is 16 descriptors and 200 rows. ``fab_np_ready`` at 0 with a
-       read waiting, then failing and passing writes and completions until
-       the room is used, then more traffic within the credits.
-     - No ``STATUS.OVERFLOW``, the passing stops when the room is used and
-       resumes once the read has left, and every credit comes back once.
+   * - passing without limit
+     - The largest credits that the rules allow, for example 32, 16 and 16
+       headers with 512, 96 and 288 data credits (64 and 448 rows). ``fab_np_ready`` at
+       0 with a read waiting, then failing and passing writes and completions
+       that reuse every posted and completion credit several times.
+     - No ``STATUS.OVERFLOW``, every posted TLP and completion leaves while
+       the read waits, and every credit comes back once.
    * - credits behind a stalled write
      - A write, then a read, with ``fab_ready`` at 0 when the write is read
        out and ``fab_np_ready`` at 0, then a failing write.
@@ -397,8 +421,10 @@ Bench runs from the counterexamples
      - The write's drop and credit return follow the read.
    * - two reads across a fall of fab_np_ready
      - Two one-beat reads that become ready together, with ``fab_np_ready``
-       lowered in each of the ten cycles after their verdict in turn.
-     - At most one read starts after an edge at which ``fab_np_ready`` was 0.
+       lowered in each of the ten cycles after their verdict in turn, and
+       with ``fab_ready`` at 0 when the first read is offered.
+     - After the last edge at which ``fab_np_ready`` is 1, at most one read
+       has its first beat transferred.
 
 Reference model
 ---------------
@@ -426,7 +452,7 @@ Running
 
 .. code-block:: sh
 
-   make -f model/model.mk model            # all three models and the extra runs, about 10 minutes
+   make -f model/model.mk model            # all three models and the extra runs, about 20 minutes
    make -f model/model.mk model-switches   # each decision switch brings back its counterexample
    python3 model/test_model.py
    python3 model/make_cases.py             # writes tests/cases/gcm_vectors.hex

@@ -5,9 +5,9 @@ MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --value-type int16_t --set-capacity 268435456
 
-.PHONY: model model-flow model-flow-reset model-release model-bypass model-bypass-drain model-bypass-low
+.PHONY: model model-flow model-flow-reset model-release model-bypass model-bypass-handshake model-bypass-drain model-bypass-low
 
-model: model-flow model-flow-reset model-release model-bypass model-bypass-drain model-bypass-low
+model: model-flow model-flow-reset model-release model-bypass model-bypass-handshake model-bypass-drain model-bypass-low
 
 $(MODEL_BUILD):
 	mkdir -p $@
@@ -30,24 +30,30 @@ $(MODEL_BUILD)/release_pipeline.c: $(MODEL_DIR)/release_pipeline.m | $(MODEL_BUI
 $(MODEL_BUILD)/np_bypass.c: $(MODEL_DIR)/np_bypass.m | $(MODEL_BUILD)
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
-# The liveness runs of the bypass model need a smaller size: four
-# descriptors, two posted and one non-posted header credit, no completions.
-BYPASS_SMALL := -e 's/DESCRIPTORS: 5;/DESCRIPTORS: 4;/' -e 's/ROWS: 6;/ROWS: 5;/' \
-	-e 's/COMPLETION_HEADERS: 1;/COMPLETION_HEADERS: 0;/' -e 's/COMPLETION_ROWS: 1;/COMPLETION_ROWS: 0;/' \
-	-e 's/CHECK_LIVENESS: false;/CHECK_LIVENESS: true;/'
+# The handshake run needs two non-posted credits, so it has no completions
+# and a smaller posted ring. The liveness runs use the same posted ring with
+# one non-posted credit.
+BYPASS_SMALL := -e 's/PC_DESCRIPTORS: 3;/PC_DESCRIPTORS: 2;/' -e 's/PC_ROWS: 4;/PC_ROWS: 3;/' \
+	-e 's/COMPLETION_HEADERS: 1;/COMPLETION_HEADERS: 0;/' -e 's/COMPLETION_ROWS: 1;/COMPLETION_ROWS: 0;/'
+BYPASS_TWO_NP := -e 's/NP_DESCRIPTORS: 1;/NP_DESCRIPTORS: 2;/' -e 's/NP_ROWS: 1;/NP_ROWS: 2;/' \
+	-e 's/NONPOSTED_HEADERS: 1;/NONPOSTED_HEADERS: 2;/' -e 's/NONPOSTED_ROWS: 1;/NONPOSTED_ROWS: 2;/'
+
+$(MODEL_BUILD)/np_bypass_handshake.m: $(MODEL_DIR)/np_bypass.m | $(MODEL_BUILD)
+	sed $(BYPASS_SMALL) $(BYPASS_TWO_NP) $< > $@
+	grep -q 'NONPOSTED_HEADERS: 2;' $@
 
 $(MODEL_BUILD)/np_bypass_drain.m: $(MODEL_DIR)/np_bypass.m | $(MODEL_BUILD)
-	sed $(BYPASS_SMALL) $< > $@
+	sed $(BYPASS_SMALL) -e 's/CHECK_LIVENESS: false;/CHECK_LIVENESS: true;/' $< > $@
 	grep -q 'CHECK_LIVENESS: true;' $@
 
-# fab_np_ready low for ever, with a passed TLP's descriptor and rows freed
-# at its credit return
-$(MODEL_BUILD)/np_bypass_low.m: $(MODEL_DIR)/np_bypass.m | $(MODEL_BUILD)
-	sed $(BYPASS_SMALL) -e 's/NP_READY_LOW: false;/NP_READY_LOW: true;/' \
-	  -e 's/IN_ORDER_RECLAIM: true;/IN_ORDER_RECLAIM: false;/' $< > $@
-	grep -q 'IN_ORDER_RECLAIM: false;' $@
+# fab_np_ready low for ever
+BYPASS_LOW := -e 's/CHECK_LIVENESS: false;/CHECK_LIVENESS: true;/' -e 's/NP_READY_LOW: false;/NP_READY_LOW: true;/'
 
-$(MODEL_BUILD)/np_bypass_drain.c $(MODEL_BUILD)/np_bypass_low.c: $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+$(MODEL_BUILD)/np_bypass_low.m: $(MODEL_DIR)/np_bypass.m | $(MODEL_BUILD)
+	sed $(BYPASS_SMALL) $(BYPASS_LOW) $< > $@
+	grep -q 'NP_READY_LOW: true;' $@
+
+$(MODEL_BUILD)/np_bypass_handshake.c $(MODEL_BUILD)/np_bypass_drain.c $(MODEL_BUILD)/np_bypass_low.c: $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
@@ -66,6 +72,9 @@ model-release: $(MODEL_BUILD)/release_pipeline
 model-bypass: $(MODEL_BUILD)/np_bypass
 	$< > $<.log 2>&1; status=$$?; grep -a -E 'No error found|error\(s\) found|rules fired in' $<.log; exit $$status
 
+model-bypass-handshake: $(MODEL_BUILD)/np_bypass_handshake
+	$< > $<.log 2>&1; status=$$?; grep -a -E 'No error found|error\(s\) found|rules fired in' $<.log; exit $$status
+
 model-bypass-drain: $(MODEL_BUILD)/np_bypass_drain
 	$< > $<.log 2>&1; status=$$?; grep -a -E 'No error found|error\(s\) found|rules fired in' $<.log; exit $$status
 
@@ -73,24 +82,24 @@ model-bypass-low: $(MODEL_BUILD)/np_bypass_low
 	$< > $<.log 2>&1; status=$$?; grep -a -E 'No error found|error\(s\) found|rules fired in' $<.log; exit $$status
 
 # Each decision switch turned off must bring back its counterexample. The
-# stale refill also needs a generation tag of one bit to show.
+# stale refill also needs a generation tag of one bit to show, and the
+# handshake needs two non-posted credits.
 MODEL_SWITCHES := tlp_flow:HOLD_WRITE_ON_REFILLS tlp_flow:DROP_WAITS_FOR_PIPELINES \
 	tlp_flow:FULL_GROUP_FAILS release_pipeline:RESERVE_KEYSTREAM_SPACE \
 	release_pipeline:DECRYPT_INTERLOCK release_pipeline:DECRYPT_WAITS_FOR_WRITE \
-	np_bypass:ROOM_GATE np_bypass:PASS_AFTER_CREDITS np_bypass:PASS_ONLY_WHEN_LOW \
-	np_bypass:NP_PENDING_AT_EDGE np_bypass:IN_ORDER_RECLAIM
+	np_bypass:RING_SPLIT np_bypass:PASS_WHEN_LOW np_bypass:OLDER_HEAD np_bypass:PASS_ONLY_WHEN_LOW \
+	np_bypass:NP_AFTER_TRANSFER np_bypass:CREDIT_ORDER_QUEUE
 
 .PHONY: model-switches
 
 model-switches: | $(MODEL_BUILD)
 	set -e; for item in $(MODEL_SWITCHES); do \
 	  name=$${item%%:*}; switch=$${item#*:}; base=$(MODEL_BUILD)/$$switch; \
-	  extra=''; [ $$switch = HOLD_WRITE_ON_REFILLS ] && extra='s/GENERATIONS: 1;/GENERATIONS: 2;/'; \
-	  [ $$switch = NP_PENDING_AT_EDGE ] && extra='s/NONPOSTED_HEADERS: 1;/NONPOSTED_HEADERS: 2;/;s/NONPOSTED_ROWS: 1;/NONPOSTED_ROWS: 2;/;s/COMPLETION_HEADERS: 1;/COMPLETION_HEADERS: 0;/;s/COMPLETION_ROWS: 1;/COMPLETION_ROWS: 0;/'; \
-	  [ $$switch = IN_ORDER_RECLAIM ] && extra='s/NP_READY_LOW: false;/NP_READY_LOW: true;/;s/DESCRIPTORS: 5;/DESCRIPTORS: 4;/;s/ROWS: 6;/ROWS: 5;/;s/COMPLETION_HEADERS: 1;/COMPLETION_HEADERS: 0;/;s/COMPLETION_ROWS: 1;/COMPLETION_ROWS: 0;/;s/CHECK_LIVENESS: false;/CHECK_LIVENESS: true;/'; \
-	  flip="s/$$switch: true;/$$switch: false;/"; [ $$switch = IN_ORDER_RECLAIM ] && flip='s/IN_ORDER_RECLAIM: true;/IN_ORDER_RECLAIM: true;/'; \
-	  sed -e "$$flip" -e "$$extra" $(MODEL_DIR)/$$name.m > $$base.m; \
-	  grep -q "$$switch: false;" $$base.m || [ $$switch = IN_ORDER_RECLAIM ]; \
+	  extra='s/^$$//'; [ $$switch = HOLD_WRITE_ON_REFILLS ] && extra='s/GENERATIONS: 1;/GENERATIONS: 2;/'; \
+	  size=''; [ $$switch = NP_AFTER_TRANSFER ] && size="$(BYPASS_SMALL) $(BYPASS_TWO_NP)"; \
+	  [ $$switch = PASS_WHEN_LOW ] && size="$(BYPASS_SMALL) $(BYPASS_LOW)"; \
+	  eval sed -e "'s/$$switch: true;/$$switch: false;/'" -e "'$$extra'" $$size $(MODEL_DIR)/$$name.m > $$base.m; \
+	  grep -q "$$switch: false;" $$base.m; \
 	  rumur $(RUMUR_FLAGS) --output $$base.c $$base.m; \
 	  cc -O2 -mcx16 -o $$base $$base.c -lpthread; \
 	  if $$base > $$base.log 2>&1; then echo "$$switch: no counterexample"; exit 1; fi; \

@@ -1,14 +1,15 @@
--- ide_rx release order with the non-posted bypass, one rule firing per clk_core cycle
+-- ide_rx release order with two descriptor rings, one rule firing per clk_core cycle
 
 -- Model size and decisions. The decision switches hold the behaviour that
 -- the RTL must have. Setting one of them to false brings back the
 -- counterexample that the models document lists for it. NP_READY_LOW holds
--- fab_np_ready at 0 for ever, CHECK_LIVENESS turns the liveness properties on, and
--- IN_ORDER_RECLAIM false frees a passed
--- TLP's descriptor and rows at its credit return, which the RTL can't do.
+-- fab_np_ready at 0 for ever, and CHECK_LIVENESS turns the liveness
+-- properties on.
 const
-  DESCRIPTORS: 5;
-  ROWS: 6;
+  NP_DESCRIPTORS: 1;
+  NP_ROWS: 1;
+  PC_DESCRIPTORS: 3;
+  PC_ROWS: 4;
   POSTED_HEADERS: 2;
   NONPOSTED_HEADERS: 1;
   COMPLETION_HEADERS: 1;
@@ -19,28 +20,29 @@ const
 
   CHECK_LIVENESS: false;
   NP_READY_LOW: false;
-  IN_ORDER_RECLAIM: true;
 
-  ROOM_GATE: true;
-  NP_PENDING_AT_EDGE: true;
-  PASS_AFTER_CREDITS: true;
+  RING_SPLIT: true;
+  PASS_WHEN_LOW: true;
+  OLDER_HEAD: true;
   PASS_ONLY_WHEN_LOW: true;
+  NP_AFTER_TRANSFER: true;
+  CREDIT_ORDER_QUEUE: true;
 
-  -- room left by the credits, in descriptors and rows
-  ROOM_DESCRIPTORS: DESCRIPTORS - POSTED_HEADERS - NONPOSTED_HEADERS - COMPLETION_HEADERS;
-  ROOM_ROWS: ROWS - POSTED_ROWS - NONPOSTED_ROWS - COMPLETION_ROWS;
+  DESCRIPTORS: NP_DESCRIPTORS + PC_DESCRIPTORS;
+  ROWS: NP_ROWS + PC_ROWS;
 
 type
   index_t: 0..DESCRIPTORS-1;
   count_t: 0..DESCRIPTORS;
   rows_t: 0..ROWS;
   stamp_t: 0..STAMPS-1;
+  ring_t: 0..1;
   class_t: enum {POSTED, NONPOSTED, COMPLETION};
   verdict_t: enum {PENDING, PASS, FAIL};
   size_t: 1..2;
   kind_t: 0..3;
 
-  -- one TLP from its push to the release of its descriptor
+  -- one TLP from its push to the free of its descriptor
   entry: record
     class: class_t;
     rows: size_t;
@@ -50,7 +52,6 @@ type
     arrival: stamp_t;
     read: 0..2;
     retired: boolean;
-    passed: boolean;
     release: stamp_t;
     ended: boolean;
     returned: boolean;
@@ -64,8 +65,8 @@ type
     np: boolean;
   end;
 
--- The array keeps arrival order with the oldest descriptor at index 0, and
--- an entry leaves it when the descriptor is freed.
+-- The array keeps arrival order over both rings with the oldest descriptor
+-- at index 0, and an entry leaves it when its descriptor is freed.
 var
   queue: array [index_t] of entry;
   count: count_t;
@@ -84,12 +85,11 @@ var
 
   np_q: boolean;
   np_pending: boolean;
+  np_taken_q: boolean;
   np_starts: 0..2;
 
   headers: array [class_t] of 0..2;
   row_credits: array [class_t] of rows_t;
-  passed_count: count_t;
-  passed_rows: rows_t;
 
 -- helpers
 
@@ -120,6 +120,36 @@ begin
   end;
 end;
 
+-- With RING_SPLIT false every TLP shares ring 0, which then holds the whole
+-- buffer.
+function ring_of(c: class_t): ring_t;
+begin
+  if RING_SPLIT & c = NONPOSTED then
+    return 1;
+  end;
+  return 0;
+end;
+
+function ring_descriptors(r: ring_t): count_t;
+begin
+  if !RING_SPLIT then
+    return DESCRIPTORS;
+  elsif r = 1 then
+    return NP_DESCRIPTORS;
+  end;
+  return PC_DESCRIPTORS;
+end;
+
+function ring_rows(r: ring_t): rows_t;
+begin
+  if !RING_SPLIT then
+    return ROWS;
+  elsif r = 1 then
+    return NP_ROWS;
+  end;
+  return PC_ROWS;
+end;
+
 function outstanding(c: class_t): count_t;
 var n: count_t;
 begin
@@ -134,13 +164,27 @@ begin
   return n;
 end;
 
-function rows_used(): rows_t;
+function ring_count(r: ring_t): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for i: index_t do
+    if i < count then
+      if ring_of(queue[i].class) = r then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function ring_rows_used(r: ring_t): rows_t;
 var n: rows_t;
 begin
   n := 0;
   for i: index_t do
     if i < count then
-      if !queue[i].rows_freed then
+      if ring_of(queue[i].class) = r & !queue[i].rows_freed then
         n := n + queue[i].rows;
       end;
     end;
@@ -148,12 +192,12 @@ begin
   return n;
 end;
 
--- oldest TLP not yet released (read to its end or dropped)
-function order_head(): count_t;
+-- oldest TLP of a class group not yet released (read to its end or dropped)
+function np_head(): count_t;
 begin
   for i: index_t do
     if i < count then
-      if !queue[i].retired then
+      if !queue[i].retired & queue[i].class = NONPOSTED then
         return i;
       end;
     end;
@@ -161,8 +205,7 @@ begin
   return count;
 end;
 
--- oldest posted TLP or completion not yet released
-function pass_head(): count_t;
+function pc_head(): count_t;
 begin
   for i: index_t do
     if i < count then
@@ -174,28 +217,34 @@ begin
   return count;
 end;
 
-function passer_unreturned(): boolean;
-begin
-  for i: index_t do
-    if i < count then
-      if queue[i].passed & queue[i].retired & !queue[i].returned then
-        return true;
-      end;
-    end;
-  end;
-  return false;
-end;
-
 function credit_done(i: index_t): boolean;
 begin
   return queue[i].retired & (queue[i].verdict = FAIL | queue[i].ended);
 end;
 
--- An NP beat of row 0 that has not been offered yet
-function np_unoffered(): boolean;
+-- the oldest entry of a ring whose descriptor or rows are still held
+function ring_oldest_unreturned(r: ring_t): count_t;
 begin
-  return (returning & returning_beat.np & returning_beat.sop)
-         | (skid_count = 2 & skid[1].np & skid[1].sop);
+  for i: index_t do
+    if i < count then
+      if ring_of(queue[i].class) = r & !queue[i].returned then
+        return i;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+function ring_oldest_rows(r: ring_t): count_t;
+begin
+  for i: index_t do
+    if i < count then
+      if ring_of(queue[i].class) = r & !queue[i].rows_freed then
+        return i;
+      end;
+    end;
+  end;
+  return count;
 end;
 
 procedure retire(i: index_t);
@@ -217,14 +266,7 @@ end;
 
 procedure remove(i: index_t);
 begin
-  assert queue[i].returned "descriptor freed before its credits";
-  assert queue[i].rows_freed | !IN_ORDER_RECLAIM "descriptor freed before its rows";
-  if queue[i].passed then
-    passed_count := passed_count - 1;
-    if !queue[i].rows_freed then
-      passed_rows := passed_rows - queue[i].rows;
-    end;
-  end;
+  assert queue[i].returned & queue[i].rows_freed "descriptor freed while held";
   for k: index_t do
     if k >= i & k + 1 < count then
       queue[k] := queue[k+1];
@@ -254,13 +296,16 @@ begin
   held_q := false;
   np_q := false;
   np_pending := false;
+  np_taken_q := false;
   np_starts := 0;
   for c: class_t do
     headers[c] := header_limit(c);
     row_credits[c] := row_limit(c);
   end;
-  passed_count := 0;
-  passed_rows := 0;
+  -- the largest advertisement that the per-ring credit rules allow
+  assert NONPOSTED_HEADERS <= NP_DESCRIPTORS & NONPOSTED_ROWS <= NP_ROWS
+         & POSTED_HEADERS + COMPLETION_HEADERS <= PC_DESCRIPTORS
+         & POSTED_ROWS + COMPLETION_ROWS <= PC_ROWS "credits outside the ring rules";
 end;
 
 -- One cycle. Inputs: a TLP from the link (kind 0 posted with MAC, 1 posted
@@ -270,7 +315,7 @@ ruleset arrive: boolean; kind: kind_t; size: size_t; verdict_for: 0..DESCRIPTORS
         pass: boolean; fab_ready: boolean; fab_np_ready: boolean do
   rule "cycle"
     (!arrive -> (kind = 0 & size = 1))
-    & (kind >= 2 -> size = 1)
+    & (kind = 2 -> size = 1)
     & (arrive -> (headers[kind_class(kind)] > 0 & row_credits[kind_class(kind)] >= size))
     & (verdict_for < DESCRIPTORS -> (verdict_for < count & queue[verdict_for].verdict = PENDING
                                      & !queue[verdict_for].open))
@@ -278,9 +323,11 @@ ruleset arrive: boolean; kind: kind_t; size: size_t; verdict_for: 0..DESCRIPTORS
     & (NP_READY_LOW -> !fab_np_ready)
   ==>
   var class: class_t;
-      head: count_t;
+      np: count_t;
+      pc: count_t;
       pick: count_t;
-      passing: boolean;
+      np_older: boolean;
+      pick_np: boolean;
       started: boolean;
       read_now: boolean;
       space: boolean;
@@ -289,8 +336,9 @@ ruleset arrive: boolean; kind: kind_t; size: size_t; verdict_for: 0..DESCRIPTORS
       last: boolean;
       done: boolean;
       i: index_t;
-      np_offered: boolean;
       committed: boolean;
+      np_first_taken: boolean;
+      np_offered: boolean;
   begin
     space := skid_count + (returning ? 1 : 0) < 2;
     read_now := false;
@@ -301,46 +349,38 @@ ruleset arrive: boolean; kind: kind_t; size: size_t; verdict_for: 0..DESCRIPTORS
     np_offered := false;
     if shown then
       front := skid[0];
-      if front.np & front.sop & !held_q then
-        np_offered := true;
-        np_starts := np_starts + 1;
-        assert np_starts <= 1 "two non-posted TLPs started after fab_np_ready fell";
-      end;
+      np_offered := front.np & front.sop & !held_q;
     else
       undefine front;
     end;
 
-    -- release selection at a TLP boundary
+    -- ring choice at a TLP boundary, from registers
     if current = DESCRIPTORS then
-      head := order_head();
-      pick := head;
-      passing := false;
-      if head < count then
-        if queue[head].class = NONPOSTED & queue[head].verdict != FAIL
-           & (!np_q | (!PASS_ONLY_WHEN_LOW & queue[head].verdict = PENDING))
-           & (!PASS_AFTER_CREDITS | head = 0) then
-          pick := pass_head();
-          if pick < count then
-            if ROOM_GATE & IN_ORDER_RECLAIM
-               & (passed_count + 1 > ROOM_DESCRIPTORS | passed_rows + queue[pick].rows > ROOM_ROWS) then
-              pick := count;
-            end;
-          end;
-          passing := pick < count;
+      np := np_head();
+      pc := pc_head();
+      np_older := np < count & (pc = count | np < pc);
+      if OLDER_HEAD then
+        pick_np := np_older & (np_q | queue[np].verdict = FAIL);
+      else
+        pick_np := np < count & (np_q | queue[np].verdict = FAIL);
+      end;
+      if !PASS_WHEN_LOW then
+        pick_np := np_older;
+      end;
+      if !PASS_ONLY_WHEN_LOW & np < count then
+        if queue[np].verdict = PENDING then
+          pick_np := false;
         end;
       end;
+      pick := pick_np ? np : pc;
 
       if pick < count then
         started := false;
         if queue[pick].verdict = FAIL then
-          if passing then
-            assert queue[pick].class != NONPOSTED "non-posted TLP passed";
-          end;
           retire(pick);
           started := true;
         elsif queue[pick].verdict = PASS & space
-              & (queue[pick].class != NONPOSTED
-                 | (np_q & (NP_PENDING_AT_EDGE ? !np_pending : !np_unoffered()))) then
+              & (queue[pick].class != NONPOSTED | (np_q & !np_pending)) then
           current := pick;
           started := true;
         end;
@@ -358,11 +398,6 @@ ruleset arrive: boolean; kind: kind_t; size: size_t; verdict_for: 0..DESCRIPTORS
               end;
             end;
           end;
-          if passing then
-            queue[pick].passed := true;
-            passed_count := passed_count + 1;
-            passed_rows := passed_rows + queue[pick].rows;
-          end;
         end;
       end;
     end;
@@ -376,7 +411,13 @@ ruleset arrive: boolean; kind: kind_t; size: size_t; verdict_for: 0..DESCRIPTORS
     end;
 
     -- edge: fabric transfer and skid
+    np_first_taken := false;
     if shown & fab_ready then
+      if front.np & front.sop then
+        np_first_taken := true;
+        np_starts := np_starts + 1;
+        assert np_starts <= 1 "two non-posted TLPs started after the last edge with fab_np_ready at 1";
+      end;
       if front.eop then
         done := false;
         for k: index_t do
@@ -403,9 +444,6 @@ ruleset arrive: boolean; kind: kind_t; size: size_t; verdict_for: 0..DESCRIPTORS
       skid_count := skid_count + 1;
     end;
     returning := read_now;
-    if committed then
-      np_pending := true;
-    end;
     if read_now then
       returning_beat.arrival := queue[i].arrival;
       returning_beat.sop := queue[i].read = 0;
@@ -419,9 +457,19 @@ ruleset arrive: boolean; kind: kind_t; size: size_t; verdict_for: 0..DESCRIPTORS
     else
       undefine returning_beat;
     end;
-    if np_offered & !committed then
+
+    -- np_pending clears one edge after the first beat's transfer, or with
+    -- NP_AFTER_TRANSFER false when the first beat is offered
+    if committed then
+      np_pending := true;
+    elsif NP_AFTER_TRANSFER then
+      if np_taken_q then
+        np_pending := false;
+      end;
+    elsif np_offered then
       np_pending := false;
     end;
+    np_taken_q := np_first_taken;
     np_q := fab_np_ready;
     if fab_np_ready then
       np_starts := 0;
@@ -442,50 +490,38 @@ ruleset arrive: boolean; kind: kind_t; size: size_t; verdict_for: 0..DESCRIPTORS
       end;
     end;
 
-    -- edge: rows come back in ring order, a passed TLP's at its credit
-    -- return when IN_ORDER_RECLAIM is false
-    done := false;
-    for k: index_t do
-      if k < count & !done then
-        if !queue[k].rows_freed then
-          if queue[k].retired then
-            queue[k].rows_freed := true;
-            if queue[k].passed then
-              passed_rows := passed_rows - queue[k].rows;
-            end;
-          end;
-          done := true;
+    -- edge: rows come back in ring order
+    for r: ring_t do
+      pick := ring_oldest_rows(r);
+      if pick < count then
+        if queue[pick].retired then
+          queue[pick].rows_freed := true;
         end;
       end;
     end;
 
-    -- edge: credit return, one TLP a cycle, from the oldest descriptor or
-    -- from the oldest passed TLP
-    done := false;
-    if count > 0 then
-      if queue[0].returned then
+    -- edge: credit return, one TLP a cycle, in release order through the
+    -- order queue, or with CREDIT_ORDER_QUEUE false from the oldest ring
+    -- head whose return is due. With split rings the descriptor is freed
+    -- with its return. One shared ring frees its oldest descriptor only.
+    if !RING_SPLIT & count > 0 then
+      if queue[0].returned & queue[0].rows_freed then
         remove(0);
-        done := true;
-      elsif credit_done(0) & !passer_unreturned() then
-        give_credit(0);
-        done := true;
       end;
     end;
-    if !done then
-      for k: index_t do
-        if k < count & !done then
-          if queue[k].passed & queue[k].retired & !queue[k].returned then
-            if credit_done(k) then
-              give_credit(k);
-              if !IN_ORDER_RECLAIM then
-                if !queue[k].rows_freed then
-                  passed_rows := passed_rows - queue[k].rows;
-                end;
-                queue[k].rows_freed := true;
-                remove(k);
-              end;
-            end;
-            done := true;
+    done := false;
+    for k: index_t do
+      if k < count & !done then
+        if queue[k].retired & !queue[k].returned & credit_done(k)
+           & (CREDIT_ORDER_QUEUE ? queue[k].release = next_credit
+                                 : ring_oldest_unreturned(ring_of(queue[k].class)) = k) then
+          give_credit(k);
+          done := true;
+          if RING_SPLIT then
+            assert ring_oldest_unreturned(ring_of(queue[k].class)) = count
+                   | ring_oldest_unreturned(ring_of(queue[k].class)) > k "descriptor freed out of ring order";
+            assert queue[k].rows_freed "descriptor freed before its rows";
+            remove(k);
           end;
         end;
       end;
@@ -494,47 +530,44 @@ ruleset arrive: boolean; kind: kind_t; size: size_t; verdict_for: 0..DESCRIPTORS
     -- edge: link, within the partner's credits
     if arrive then
       class := kind_class(kind);
-      if true then
-        assert count < DESCRIPTORS "descriptors overrun with the link in credit";
-        assert rows_used() + size <= ROWS "rows overrun with the link in credit";
-        headers[class] := headers[class] - 1;
-        row_credits[class] := row_credits[class] - size;
-        i := count;
-        count := count + 1;
-        queue[i].class := class;
-        queue[i].rows := size;
-        queue[i].grouped := kind = 1 | (kind = 0 & group_open);
-        queue[i].open := kind = 1;
-        queue[i].verdict := PENDING;
-        queue[i].arrival := next_arrival;
-        next_arrival := (next_arrival + 1) % STAMPS;
-        queue[i].read := 0;
-        queue[i].retired := false;
-        queue[i].passed := false;
-        undefine queue[i].release;
-        queue[i].ended := false;
-        queue[i].returned := false;
-        queue[i].rows_freed := false;
-        -- A member without MAC that fills the group fails it at once, as
-        -- in the flow model.
-        if kind = 1 then
-          group_open := true;
-          group_members := group_members + 1;
-        end;
-        if (kind = 0 & group_open) | group_members = POSTED_HEADERS then
-          for k: index_t do
-            if k < count then
-              if queue[k].grouped & queue[k].verdict = PENDING then
-                queue[k].open := false;
-                if kind = 1 then
-                  queue[k].verdict := FAIL;
-                end;
+      assert ring_count(ring_of(class)) < ring_descriptors(ring_of(class)) "descriptors overrun with the link in credit";
+      assert ring_rows_used(ring_of(class)) + size <= ring_rows(ring_of(class)) "rows overrun with the link in credit";
+      headers[class] := headers[class] - 1;
+      row_credits[class] := row_credits[class] - size;
+      i := count;
+      count := count + 1;
+      queue[i].class := class;
+      queue[i].rows := size;
+      queue[i].grouped := kind = 1 | (kind = 0 & group_open);
+      queue[i].open := kind = 1;
+      queue[i].verdict := PENDING;
+      queue[i].arrival := next_arrival;
+      next_arrival := (next_arrival + 1) % STAMPS;
+      queue[i].read := 0;
+      queue[i].retired := false;
+      undefine queue[i].release;
+      queue[i].ended := false;
+      queue[i].returned := false;
+      queue[i].rows_freed := false;
+      -- A member without MAC that fills the group fails it at once, as in
+      -- the flow model.
+      if kind = 1 then
+        group_open := true;
+        group_members := group_members + 1;
+      end;
+      if (kind = 0 & group_open) | group_members = POSTED_HEADERS then
+        for k: index_t do
+          if k < count then
+            if queue[k].grouped & queue[k].verdict = PENDING then
+              queue[k].open := false;
+              if kind = 1 then
+                queue[k].verdict := FAIL;
               end;
             end;
           end;
-          group_open := false;
-          group_members := 0;
         end;
+        group_open := false;
+        group_members := 0;
       end;
     end;
   end;
@@ -547,12 +580,14 @@ invariant "header credits conserved"
     headers[c] + outstanding(c) = header_limit(c)
   end;
 
-invariant "passed TLPs stay within the room"
-  !ROOM_GATE | !IN_ORDER_RECLAIM | (passed_count <= ROOM_DESCRIPTORS & passed_rows <= ROOM_ROWS);
+invariant "rings within the buffer"
+  forall r: ring_t do
+    ring_count(r) <= ring_descriptors(r) & ring_rows_used(r) <= ring_rows(r)
+  end;
 
 -- The liveness runs use a smaller size, see the models makefile.
 liveness "engine drains"
   !CHECK_LIVENESS | NP_READY_LOW | (count = 0 & skid_count = 0 & !returning);
 
 liveness "posted TLPs and completions leave"
-  !CHECK_LIVENESS | !NP_READY_LOW | pass_head() = count;
+  !CHECK_LIVENESS | !NP_READY_LOW | pc_head() = count;
