@@ -20,6 +20,7 @@
     "rtl/ide_prefetch.sv",
     "rtl/ide_verdict.sv",
     "rtl/ide_buffer.sv",
+    "rtl/ide_release_ring.sv",
     "rtl/ide_release.sv",
     "rtl/ide_regs.sv",
     "rtl/ide_reg_port.sv",

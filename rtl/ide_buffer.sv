@@ -9,6 +9,7 @@ module ide_buffer (
   input  logic              rst_n,
 
   input  logic              row_write_valid,
+  input  logic [8:0]        row_write_row,
   input  logic [255:0]      row_write_data,
   input  logic [1:0]        row_write_cipher,
 
@@ -22,10 +23,8 @@ module ide_buffer (
   input  logic [8:0]        release_read_row,
   output logic [255:0]      release_read_data,
 
-  input  logic [8:0]        plain_query_row,
-  output logic              plain_query_result,
-
-  output logic [9:0]        write_pointer
+  input  logic [1:0][8:0]   plain_query_row,
+  output logic [1:0]        plain_query_result
 );
 
   // The dispatch reserves an entry for every block that can reach a FIFO before the block enters
@@ -33,28 +32,17 @@ module ide_buffer (
   localparam int KEYSTREAM_DEPTH = 4;
   localparam int KEYSTREAM_INDEX = $clog2(KEYSTREAM_DEPTH);
 
-  // Row write pointer
-  logic [9:0] write_count;
-  logic       write_bank;
+  logic write_bank;
 
-  assign write_bank = write_count[0];
-  assign write_pointer = write_count;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_count <= '0;
-    end else if (row_write_valid) begin
-      write_count <= write_count + 10'd1;
-    end
-  end
+  assign write_bank = row_write_row[0];
 
   // Write queues
-  // Rows alternate between the banks and a release read never hits the same
-  // bank in two consecutive cycles, so each queue receives a row at most
-  // every other cycle and gets a write slot at least every other cycle. A
-  // decrypt write-back can take one of those slots, but its read was only
-  // issued while the queue was empty, so the queue never holds more than two
-  // rows, even with a row written every cycle.
+  // Rows of one ring alternate between the banks, but a change of ring can
+  // send two rows to one bank back to back. A release read never hits the
+  // same bank in two consecutive cycles, so a queue gets a write slot at least
+  // every other cycle. A decrypt write-back can take one of those slots, but
+  // its read was only issued while the queue was empty. The link brings at
+  // most two rows in eight cycles, so the queue never holds more than two.
   // Slot s of bank b is entry 2b+s.
   logic [3:0][255:0] queue_data;
   logic [3:0][7:0]   queue_address;
@@ -83,7 +71,7 @@ module ide_buffer (
   always_ff @(posedge clk) begin
     if (row_write_valid) begin
       queue_data[{write_bank, queue_tail}] <= row_write_data;
-      queue_address[{write_bank, queue_tail}] <= write_count[8:1];
+      queue_address[{write_bank, queue_tail}] <= row_write_row[8:1];
     end
   end
 
@@ -477,7 +465,7 @@ module ide_buffer (
       end
     end else begin
       if (row_write_valid) begin
-        pending[write_count[8:0]] <= row_write_cipher;
+        pending[row_write_row] <= row_write_cipher;
       end
       for (int bank = 0; bank < 2; bank++) begin
         if (written_valid[bank]) begin
@@ -487,18 +475,24 @@ module ide_buffer (
     end
   end
 
-  logic query_queued;
+  // Plain queries, one per release ring
+  for (genvar ring = 0; ring < 2; ring++) begin : g_query
+    logic [8:0] query_row;
+    logic       query_queued;
 
-  always_comb begin
-    query_queued = 1'b0;
-    for (int slot = 0; slot < 2; slot++) begin
-      if (queue_slot_valid[plain_query_row[0]][slot] && queue_address[{plain_query_row[0], 1'(slot)}] == plain_query_row[8:1]) begin
-        query_queued = 1'b1;
+    assign query_row = plain_query_row[ring];
+
+    always_comb begin
+      query_queued = 1'b0;
+      for (int slot = 0; slot < 2; slot++) begin
+        if (queue_slot_valid[query_row[0]][slot] && queue_address[{query_row[0], 1'(slot)}] == query_row[8:1]) begin
+          query_queued = 1'b1;
+        end
       end
     end
-  end
 
-  assign plain_query_result = pending[plain_query_row] == 2'b00 && !query_queued;
+    assign plain_query_result[ring] = pending[query_row] == 2'b00 && !query_queued;
+  end
 
   // Invariants
   logic       release_read_last;
@@ -517,7 +511,7 @@ module ide_buffer (
     if (rst_n) begin
       if (row_write_valid) begin
         assert (queue_count[write_bank] != 2'd2 || queue_grant[write_bank]);
-        assert (pending[write_count[8:0]] == 2'b00);
+        assert (pending[row_write_row] == 2'b00);
       end
       for (int port = 0; port < 2; port++) begin
         if (keystream_valid[port]) begin
@@ -530,7 +524,7 @@ module ide_buffer (
       end
       for (int bank = 0; bank < 2; bank++) begin
         if (written_valid[bank] && row_write_valid) begin
-          assert (written_row[bank] != write_count[8:0]);
+          assert (written_row[bank] != row_write_row);
         end
         if (read_stage_valid[bank]) begin
           assert (!writeback_valid[bank]);

@@ -132,6 +132,7 @@ module ide_dispatch #(
 
   // Buffer
   output logic         row_write_valid,
+  output logic [8:0]   row_write_row,
   output logic [255:0] row_write_data,
   output logic [1:0]   row_write_cipher,
   output logic [1:0]   keystream_valid,
@@ -142,6 +143,7 @@ module ide_dispatch #(
 
   // Release
   output logic         descriptor_valid,
+  output logic [5:0]   descriptor_index,
   output logic [8:0]   descriptor_first_row,
   output logic [3:0]   descriptor_row_count,
   output logic [1:0]   descriptor_credit_type,
@@ -149,8 +151,12 @@ module ide_dispatch #(
   output logic         descriptor_group_member,
   output logic         descriptor_drop,
   input  logic         release_free_valid,
+  input  logic         release_free_ring,
   input  logic [3:0]   release_free_rows,
   input  logic         release_descriptor_free,
+  input  logic         release_descriptor_ring,
+  output logic [9:0]   pc_write_position,
+  output logic [9:0]   np_write_position,
   output logic         ingress_busy
 );
 
@@ -189,6 +195,7 @@ module ide_dispatch #(
   logic [2:0]  tlp_verdict [2];
   logic [5:0]  tlp_descriptor [2];
   logic [9:0]  tlp_first_row [2];
+  logic [1:0]  tlp_ring;
   logic [3:0]  tlp_rows [2];
   logic [3:0]  tlp_reserved [2];
   logic [4:0]  tlp_blocks [2];
@@ -196,11 +203,26 @@ module ide_dispatch #(
   logic [1:0]  tlp_credit_type [2];
   logic [4:0]  tlp_data_credits [2];
 
+  // Rings
+  // Non-posted TLPs take descriptors 48 to 63 and rows 448 to 511, posted TLPs and completions
+  // descriptors 0 to 47 and rows 0 to 447. Row positions are a lap bit over the row number.
+  function automatic logic [9:0] row_step(input logic ring, input logic [9:0] position);
+    if (position[8:0] == (ring ? 9'd511 : 9'd447)) begin
+      return {!position[9], ring ? 9'd448 : 9'd0};
+    end
+    return {position[9], position[8:0] + 9'd1};
+  endfunction
+
+  logic [9:0]  pc_written;
+  logic [9:0]  np_written;
+  logic [8:0]  pc_free_rows;
+  logic [6:0]  np_free_rows;
+  logic [5:0]  pc_free_descriptors;
+  logic [4:0]  np_free_descriptors;
+  logic [5:0]  pc_descriptor_next;
+  logic [3:0]  np_descriptor_next;
+
   // Shared state
-  logic [9:0]  rows_written;
-  logic [9:0]  free_rows;
-  logic [6:0]  free_descriptors;
-  logic [5:0]  descriptor_next;
   logic [2:0]  accumulator_busy;
   logic [127:0] row0_key;
   logic [127:0] row0_value;
@@ -301,7 +323,11 @@ module ide_dispatch #(
                                          || prefix_key_set != group_key_set);
     decide_drop = failed || decide_malformed || decide_violation || (decide_member && group_fail_pending);
     decide_first = !group_open && decide_posted && !prefix_mac && !decide_drop;
-    decide_overflow = free_descriptors == 7'd0 || (!decide_drop && free_rows < 10'(decide_rows));
+    if (decide_credit_type == 2'd1) begin
+      decide_overflow = np_free_descriptors == 5'd0 || (!decide_drop && np_free_rows < 7'(decide_rows));
+    end else begin
+      decide_overflow = pc_free_descriptors == 6'd0 || (!decide_drop && pc_free_rows < 9'(decide_rows));
+    end
 
     accumulator_found = 1'b0;
     decide_accumulator = group_accumulator;
@@ -340,6 +366,7 @@ module ide_dispatch #(
   logic [3:0] head_rows;
   logic [1:0] head_credit_type;
   logic [4:0] head_data_credits;
+  logic       head_ring;
   logic [7:0] head_header_bytes;
   logic [11:0] head_payload_bytes;
   logic [5:0] take_pending;
@@ -359,10 +386,17 @@ module ide_dispatch #(
       head_rows <= decide_rows;
       head_credit_type <= decide_credit_type;
       head_data_credits <= decide_data_credits;
+      head_ring <= decide_credit_type == 2'd1;
       head_header_bytes <= header_format[0] ? 8'd16 : 8'd12;
       head_payload_bytes <= (header_has_data && length_fits) ? {header_length, 2'b00} : 12'd0;
     end
   end
+
+  logic [9:0] head_position;
+  logic [5:0] head_descriptor;
+
+  assign head_position = head_ring ? np_written : pc_written;
+  assign head_descriptor = head_ring ? {2'b11, np_descriptor_next} : pc_descriptor_next;
 
   // The take is flagged in the cycle after the ready check, when a key write that claimed the slot
   // in the cycle of the check must still wait for it.
@@ -431,7 +465,7 @@ module ide_dispatch #(
   assign take_slot = head_slot;
   assign take_counter_low = take_counter;
   assign take_context = head_verdict;
-  assign take_row = rows_written[8:0];
+  assign take_row = head_position[8:0];
   assign take_need_block0 = head_blocks != 5'd0;
 
   // Block 0 keystream of group members
@@ -520,15 +554,36 @@ module ide_dispatch #(
     end
   end
 
+  // A header that ends its TLP emits its row before tlp_ring is loaded.
+  wire       row_ring = present_head ? head_ring : tlp_ring[present_context];
+  wire [8:0] row_number = row_ring ? np_written[8:0] : pc_written[8:0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_write_valid <= 1'b0;
       row_pending <= 1'b0;
-      rows_written <= 10'd0;
+      pc_written <= 10'd0;
+      np_written <= {1'b0, 9'd448};
     end else begin
       row_write_valid <= row_emit;
       row_pending <= row_emit ? 1'b0 : (row_pending || row_load_lower);
-      rows_written <= rows_written + 10'(row_emit);
+      if (row_emit && row_ring) begin
+        np_written <= row_step(1'b1, np_written);
+      end
+      if (row_emit && !row_ring) begin
+        pc_written <= row_step(1'b0, pc_written);
+      end
+    end
+  end
+
+  // The release sees a ring's write position once the buffer has taken the row.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pc_write_position <= 10'd0;
+      np_write_position <= {1'b0, 9'd448};
+    end else begin
+      pc_write_position <= pc_written;
+      np_write_position <= np_written;
     end
   end
 
@@ -542,6 +597,7 @@ module ide_dispatch #(
     end
     if (row_emit) begin
       row_write_cipher <= row_cipher;
+      row_write_row <= row_number;
     end
   end
 
@@ -555,8 +611,9 @@ module ide_dispatch #(
   wire        end_member = merged ? head_in_group : tlp_member[present_context];
   wire        end_closing = merged ? (head_member && head_mac) : tlp_closing[present_context];
   wire        end_drop_before = merged ? !take_now : tlp_drop[present_context];
-  wire [5:0]  end_descriptor = merged ? descriptor_next : tlp_descriptor[present_context];
-  wire [8:0]  end_first_row = merged ? rows_written[8:0] : tlp_first_row[present_context][8:0];
+  wire        end_ring = merged ? head_ring : tlp_ring[present_context];
+  wire [5:0]  end_descriptor = merged ? head_descriptor : tlp_descriptor[present_context];
+  wire [8:0]  end_first_row = merged ? head_position[8:0] : tlp_first_row[present_context][8:0];
   wire [1:0]  end_credit_type = merged ? head_credit_type : tlp_credit_type[present_context];
   wire [4:0]  end_data_credits = merged ? head_data_credits : tlp_data_credits[present_context];
   wire        end_mac_bit = merged ? head_mac : tlp_mac[present_context];
@@ -643,8 +700,9 @@ module ide_dispatch #(
       tlp_slot[present_context] <= head_slot;
       tlp_accumulator[present_context] <= head_accumulator;
       tlp_verdict[present_context] <= head_member ? group_verdict : head_verdict;
-      tlp_descriptor[present_context] <= descriptor_next;
-      tlp_first_row[present_context] <= rows_written;
+      tlp_descriptor[present_context] <= head_descriptor;
+      tlp_first_row[present_context] <= head_position;
+      tlp_ring[present_context] <= head_ring;
       tlp_reserved[present_context] <= take_now ? head_rows : 4'd0;
       tlp_blocks[present_context] <= head_blocks;
       tlp_credit_type[present_context] <= head_credit_type;
@@ -832,7 +890,7 @@ module ide_dispatch #(
       group_block0_low <= group_block0_deferred_low;
     end
     if (member_claim) begin
-      group_block0_row <= rows_written[8:0];
+      group_block0_row <= head_position[8:0];
     end
     if (group_result[0] && !group_block0_claimed) begin
       group_block0 <= aes_out_block[0];
@@ -852,6 +910,7 @@ module ide_dispatch #(
 
   always_ff @(posedge clk) begin
     if (end_normal) begin
+      descriptor_index <= end_descriptor;
       descriptor_first_row <= end_first_row;
       descriptor_row_count <= end_kept ? end_rows : 4'd0;
       descriptor_credit_type <= end_credit_type;
@@ -861,19 +920,36 @@ module ide_dispatch #(
     end
   end
 
+  // Each ring counts its own free rows and descriptors. Rows reserved at the header and not
+  // written come back at the end, and the release frees the rest.
   wire [3:0] unused_rows = end_kept ? end_reserved - end_rows : 4'd0;
   wire       head_counted = present_head && !head_overflow;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_rows <= 10'd512;
-      free_descriptors <= 7'd64;
-      descriptor_next <= 6'd0;
+      pc_free_rows <= 9'd448;
+      np_free_rows <= 7'd64;
+      pc_free_descriptors <= 6'd48;
+      np_free_descriptors <= 5'd16;
+      pc_descriptor_next <= 6'd0;
+      np_descriptor_next <= 4'd0;
     end else begin
-      free_rows <= free_rows - (take_now ? 10'(head_rows) : 10'd0) + 10'(unused_rows)
-                   + (release_free_valid ? 10'(release_free_rows) : 10'd0);
-      free_descriptors <= free_descriptors - 7'(head_counted) + 7'(release_descriptor_free);
-      descriptor_next <= descriptor_next + 6'(head_counted);
+      pc_free_rows <= pc_free_rows - ((take_now && !head_ring) ? 9'(head_rows) : 9'd0)
+                      + (!end_ring ? 9'(unused_rows) : 9'd0)
+                      + ((release_free_valid && !release_free_ring) ? 9'(release_free_rows) : 9'd0);
+      np_free_rows <= np_free_rows - ((take_now && head_ring) ? 7'(head_rows) : 7'd0)
+                      + (end_ring ? 7'(unused_rows) : 7'd0)
+                      + ((release_free_valid && release_free_ring) ? 7'(release_free_rows) : 7'd0);
+      pc_free_descriptors <= pc_free_descriptors - 6'(head_counted && !head_ring)
+                             + 6'(release_descriptor_free && !release_descriptor_ring);
+      np_free_descriptors <= np_free_descriptors - 5'(head_counted && head_ring)
+                             + 5'(release_descriptor_free && release_descriptor_ring);
+      if (head_counted && !head_ring) begin
+        pc_descriptor_next <= pc_descriptor_next == 6'd47 ? 6'd0 : pc_descriptor_next + 6'd1;
+      end
+      if (head_counted && head_ring) begin
+        np_descriptor_next <= np_descriptor_next + 4'd1;
+      end
     end
   end
 
@@ -951,12 +1027,14 @@ module ide_dispatch #(
       .push_valid            (job_push[pipe]),
       .push_slot             (head_slot),
       .push_counter_low      (take_low),
-      .push_first_row        (rows_written),
+      .push_ring             (head_ring),
+      .push_first_row        (head_position),
       .push_last_block       (4'(head_blocks - 5'd1)),
       .push_offset           (head_member ? group_blocks : 8'd0),
       .truncate_valid        (job_truncate[pipe]),
       .truncate_last_block   (end_emitted == 5'd0 ? 4'd0 : 4'(end_emitted - 5'd1)),
-      .rows_written          (rows_written),
+      .pc_written            (pc_written),
+      .np_written            (np_written),
       .request_valid         (job_request_valid[pipe]),
       .request_slot          (job_request_slot[pipe]),
       .request_counter_low   (job_request_low[pipe]),
@@ -989,7 +1067,7 @@ module ide_dispatch #(
 
   assign urgent_push_count = 2'(urgent_mask) + 2'(urgent_block0);
   assign urgent_mask_tag = {KIND_MASK, 10'd0, head_verdict};
-  assign urgent_block0_tag = {KIND_KEYSTREAM, 3'd0, 1'b1, rows_written[8:0]};
+  assign urgent_block0_tag = {KIND_KEYSTREAM, 3'd0, 1'b1, head_position[8:0]};
   assign urgent_block0_counter = (head_member ? group_blocks : 8'd0) + 8'd2;
 
   always_ff @(posedge clk) begin

@@ -10,6 +10,7 @@ module ide_dispatch_jobs #(
   input  logic        push_valid,
   input  logic [2:0]  push_slot,
   input  logic [7:0]  push_counter_low,
+  input  logic        push_ring,
   input  logic [9:0]  push_first_row,
   input  logic [3:0]  push_last_block,
   input  logic [7:0]  push_offset,
@@ -17,7 +18,8 @@ module ide_dispatch_jobs #(
   input  logic        truncate_valid,
   input  logic [3:0]  truncate_last_block,
 
-  input  logic [9:0]  rows_written,
+  input  logic [9:0]  pc_written,
+  input  logic [9:0]  np_written,
 
   output logic        request_valid,
   output logic [2:0]  request_slot,
@@ -37,6 +39,7 @@ module ide_dispatch_jobs #(
   logic [2:0]     job_slot [JOBS];
   logic [7:0]     job_counter_low [JOBS];
   logic [9:0]     job_first_row [JOBS];
+  logic [JOBS-1:0] job_ring;
   logic [3:0]     job_last_block [JOBS];
   logic [7:0]     job_offset [JOBS];
   logic [JOBS-1:0] job_valid;
@@ -70,24 +73,31 @@ module ide_dispatch_jobs #(
   assign full = count == (INDEX+1)'(JOBS);
 
   // Head block
+  // Positions are a lap bit over the row number. The non-posted ring is rows 448 to 511 and
+  // the other ring rows 0 to 447, so the row after the end of a ring is its first row again.
   logic [4:0] row_offset;
-  logic [9:0] row_sequence;
-  logic [9:0] row_distance;
+  logic [9:0] row_sum;
+  logic       row_wrap;
+  logic [8:0] row_number;
+  logic       row_lap;
+  logic [9:0] ring_written;
   logic       row_written;
   logic       head_done;
 
-  // The row has been written when it lies less than half the count space behind.
   assign row_offset = ({1'b0, next_block} + 5'd1) >> 1;
-  assign row_sequence = job_first_row[head] + {5'd0, row_offset};
-  assign row_distance = rows_written - row_sequence - 10'd1;
-  assign row_written = row_distance < 10'd512;
+  assign row_sum = {1'b0, job_first_row[head][8:0]} + 10'(row_offset);
+  assign row_wrap = row_sum >= (job_ring[head] ? 10'd512 : 10'd448);
+  assign row_number = 9'(row_wrap ? row_sum - (job_ring[head] ? 10'd64 : 10'd448) : row_sum);
+  assign row_lap = job_first_row[head][9] ^ row_wrap;
+  assign ring_written = job_ring[head] ? np_written : pc_written;
+  assign row_written = row_lap == ring_written[9] ? row_number < ring_written[8:0] : row_number >= ring_written[8:0];
   assign head_done = count != '0 && next_block > job_last_block[head];
 
   assign request_valid = count != '0 && !head_done && row_written;
   assign request_slot = job_slot[head];
   assign request_counter_low = job_counter_low[head];
   assign request_block_counter = job_offset[head] + 8'(next_block) + 8'd2;
-  assign request_row = row_sequence[8:0];
+  assign request_row = row_number;
   assign request_half = !next_block[0];
 
   wire issue = request_valid && request_ready;
@@ -121,6 +131,7 @@ module ide_dispatch_jobs #(
       job_slot[tail] <= push_slot;
       job_counter_low[tail] <= push_counter_low;
       job_first_row[tail] <= push_first_row;
+      job_ring[tail] <= push_ring;
       job_last_block[tail] <= push_last_block;
       job_offset[tail] <= push_offset;
     end else if (truncate_pending && truncate_last < job_last_block[newest]) begin

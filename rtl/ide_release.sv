@@ -1,15 +1,14 @@
-// In-order release of TLPs from the row buffer. Descriptors wait in a 64-entry
-// queue, and the head either reads its rows to the fabric as each becomes
-// plain, once it has a pass verdict, or walks its rows until all are plain and
-// frees them without a beat when it fails or is dropped. A non-posted head
-// starts only after fab_np_ready was seen at 1 and once the previous
-// non-posted TLP has offered its first beat. Credits go back in arrival order,
-// for a forwarded TLP only after its last beat has left.
+// Release of TLPs from the row buffer, from two descriptor rings: one for non-posted TLPs and one
+// for posted TLPs and completions. Between TLPs a ring is chosen from registers: the older head
+// while fab_np_ready was 1, otherwise the posted and completion ring, so those pass a waiting
+// non-posted TLP for as long as it waits. A non-posted TLP commits only on a fab_np_ready sample
+// taken after the previous one's first beat was transferred. Credits go back in release order.
 module ide_release (
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic         descriptor_valid,
+  input  logic [5:0]   descriptor_index,
   input  logic [8:0]   descriptor_first_row,
   input  logic [3:0]   descriptor_row_count,
   input  logic [1:0]   descriptor_credit_type,
@@ -23,15 +22,19 @@ module ide_release (
   input  logic         verdict_group,
 
   output logic         release_free_valid,
+  output logic         release_free_ring,
   output logic [3:0]   release_free_rows,
   output logic         release_descriptor_free,
+  output logic         release_descriptor_ring,
+  output logic [5:0]   release_descriptor_index,
 
   output logic         release_read_valid,
   output logic [8:0]   release_read_row,
   input  logic [255:0] release_read_data,
-  output logic [8:0]   plain_query_row,
-  input  logic         plain_query_result,
-  input  logic [9:0]   write_pointer,
+  output logic [1:0][8:0] plain_query_row,
+  input  logic [1:0]   plain_query_result,
+  input  logic [9:0]   pc_write_position,
+  input  logic [9:0]   np_write_position,
 
   input  logic         ingress_busy,
   output logic         engine_empty,
@@ -50,128 +53,150 @@ module ide_release (
   output logic [4:0]   crd_data
 );
 
-  // Descriptor queue
-  // Three pointers run over the 64 entries: tail (push), head (release) and
-  // credit (return). An entry is waiting from its push until the head retires
-  // it, and held until its credits have gone back.
-  logic [3:0]  entry_rows [64];
-  logic [1:0]  entry_type [64];
-  logic [4:0]  entry_credits [64];
-  logic [63:0] entry_member;
-  logic [63:0] entry_drop;
-  logic [63:0] entry_decided;
-  logic [63:0] entry_pass;
-  logic [63:0] entry_forwarded;
-  logic [63:0] entry_waiting;
+  localparam int PC = 0;
+  localparam int NP = 1;
 
-  logic [6:0]  tail;
-  logic [6:0]  head;
-  logic [6:0]  credit;
-  logic [6:0]  held_count;
-  logic [5:0]  tail_index;
-  logic [5:0]  head_index;
-  logic [5:0]  credit_index;
+  // Rings
+  // Ring 0 holds posted TLPs and completions (indices 0 to 47, rows 0 to 447), ring 1
+  // non-posted TLPs (indices 48 to 63, rows 448 to 511).
+  logic [6:0] push_sequence;
+  logic       push_np;
+  logic [1:0] ring_push;
+  logic [1:0] ring_target_waiting;
+  logic       verdict_target_waiting;
+  logic [1:0] ring_selected;
+  logic [1:0] ring_read_allowed;
+  logic [1:0] ring_read;
+  logic [1:0] ring_step;
+  logic [1:0] ring_retire;
+  logic [1:0][8:0] ring_read_row;
+  logic [1:0] ring_first_row;
+  logic [1:0] ring_last_row;
+  logic [1:0] ring_started;
+  logic [1:0][3:0] ring_retire_rows;
+  logic [1:0] ring_head_valid;
+  logic [1:0][6:0] ring_head_sequence;
+  logic [1:0] ring_head_dropping;
+  logic [1:0][9:0] ring_write_position;
+  logic [1:0] ring_credit_pop;
+  logic [1:0] ring_credit_forwarded;
+  logic [1:0][1:0] ring_credit_type;
+  logic [1:0][4:0] ring_credit_data;
+  logic [1:0][5:0] ring_credit_index;
+  logic [1:0] ring_empty;
 
-  assign tail_index = tail[5:0];
-  assign head_index = head[5:0];
-  assign credit_index = credit[5:0];
-  assign held_count = tail - credit;
+  assign push_np = descriptor_credit_type == 2'd1;
+  assign ring_push = {descriptor_valid && push_np, descriptor_valid && !push_np};
+  assign verdict_target_waiting = |ring_target_waiting;
+  assign ring_write_position = {np_write_position, pc_write_position};
 
-  // Verdict target
-  // Only waiting descriptors take a verdict, and the first one wins. A
-  // verdict for a descriptor that the head has already retired (a forced
-  // group failure sent after its drop, or a pass that comes after the
-  // failed state has failed the TLP) is ignored.
-  logic        verdict_on_push;
-  logic        verdict_target_waiting;
-  logic [63:0] head_or_later;
-  logic [63:0] before_target;
-  logic [63:0] group_update;
-
-  assign verdict_on_push = descriptor_valid && verdict_descriptor == tail_index;
-  assign verdict_target_waiting = entry_waiting[verdict_descriptor] || verdict_on_push;
-
-  // Group verdict reach
-  // A group verdict also settles every undecided member between the head and
-  // its target. The range is built from two thermometer codes, and wraps
-  // when the target index is below the head index.
-  always_comb begin
-    for (int index = 0; index < 64; index++) begin
-      head_or_later[index] = 6'(index) >= head_index;
-      before_target[index] = 6'(index) < verdict_descriptor;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_sequence <= '0;
+    end else if (descriptor_valid) begin
+      push_sequence <= push_sequence + 7'd1;
     end
   end
 
-  always_comb begin
-    if (verdict_descriptor < head_index) begin
-      group_update = (head_or_later | before_target) & entry_waiting & entry_member & ~entry_decided;
-    end else begin
-      group_update = head_or_later & before_target & entry_waiting & entry_member & ~entry_decided;
-    end
+  for (genvar ring = 0; ring < 2; ring++) begin : g_ring
+    ide_release_ring #(
+      .INDEX_BASE (ring == NP ? 48 : 0),
+      .ENTRIES    (ring == NP ? 16 : 48),
+      .ROW_FIRST  (ring == NP ? 448 : 0),
+      .ROW_END    (ring == NP ? 512 : 448),
+      .GROUPS     (ring == PC)
+    ) u_ring (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .push               (ring_push[ring]),
+      .push_index         (descriptor_index),
+      .push_first_row     (descriptor_first_row),
+      .push_rows          (descriptor_row_count),
+      .push_type          (descriptor_credit_type),
+      .push_credits       (descriptor_data_credits),
+      .push_member        (descriptor_group_member),
+      .push_drop          (descriptor_drop),
+      .push_sequence      (push_sequence),
+      .verdict_valid      (verdict_valid),
+      .verdict_descriptor (verdict_descriptor),
+      .verdict_pass       (verdict_pass),
+      .verdict_group      (verdict_group),
+      .target_waiting     (ring_target_waiting[ring]),
+      .target_waiting_any (verdict_target_waiting),
+      .selected           (ring_selected[ring]),
+      .read_allowed       (ring_read_allowed[ring]),
+      .read               (ring_read[ring]),
+      .step               (ring_step[ring]),
+      .retire             (ring_retire[ring]),
+      .read_row           (ring_read_row[ring]),
+      .first_row          (ring_first_row[ring]),
+      .last_row           (ring_last_row[ring]),
+      .started            (ring_started[ring]),
+      .retire_rows        (ring_retire_rows[ring]),
+      .head_valid         (ring_head_valid[ring]),
+      .head_sequence      (ring_head_sequence[ring]),
+      .head_dropping      (ring_head_dropping[ring]),
+      .plain_query_row    (plain_query_row[ring]),
+      .plain_query_result (plain_query_result[ring]),
+      .write_position     (ring_write_position[ring]),
+      .credit_pop         (ring_credit_pop[ring]),
+      .credit_forwarded   (ring_credit_forwarded[ring]),
+      .credit_type        (ring_credit_type[ring]),
+      .credit_data        (ring_credit_data[ring]),
+      .credit_index       (ring_credit_index[ring]),
+      .empty              (ring_empty[ring])
+    );
   end
 
-  // Head
-  logic [3:0] head_rows;
-  logic       head_nonposted;
-  logic       head_valid;
-  logic       head_member;
-  logic       head_drop;
-  logic       pass_for_head;
-  logic       head_open;
-  logic       head_forward;
-  logic       head_discard;
-  logic [9:0] cursor;
-  logic [3:0] row_done;
-  logic       cursor_plain;
-  logic       rows_left;
-  logic       last_row;
-  logic       read_space;
-  logic       read;
-  logic       step;
-  logic       advance;
-  logic       retire;
-  logic       nonposted_allowed;
+  // Ring choice
+  // A TLP that has started keeps its ring until it retires. Otherwise the choice uses
+  // registers only: the older head while fab_np_ready was 1 at the last edge, and the
+  // non-posted head while it was 0 only if that head is older and is being dropped. At most
+  // 64 descriptors are held, so the sign of the tag difference tells the older head.
   logic       np_ready_q;
   logic       np_pending;
-  logic       np_offered;
+  logic       np_older;
+  logic       choose_np;
+  logic       selected_np;
+
+  assign np_older = ring_head_valid[NP]
+                    && (!ring_head_valid[PC] || 7'(ring_head_sequence[NP] - ring_head_sequence[PC]) >= 7'd64);
+  assign choose_np = np_older && (np_ready_q || ring_head_dropping[NP]);
+  assign selected_np = ring_started[NP] || (!ring_started[PC] && choose_np);
+  assign ring_selected = {selected_np, !selected_np};
+
+  // Reads
+  // Rows of one ring alternate banks, but a change of ring can meet the bank of the read
+  // before, so such a read waits a cycle to keep release reads of a bank two cycles apart.
+  logic       read_space;
+  logic       read;
+  logic       retire;
+  logic       read_returning;
+  logic       read_bank_last;
+  logic       bank_free;
   logic       np_commit;
+  logic       nonposted_allowed;
 
-  logic       head_entry_decided;
-  logic       head_entry_pass;
+  assign bank_free = !read_returning || release_read_row[0] != read_bank_last;
+  assign nonposted_allowed = !ring_first_row[NP] || (np_ready_q && !np_pending);
+  assign ring_read_allowed = {read_space && bank_free && nonposted_allowed, read_space && bank_free};
 
-  assign head_valid = tail != head;
-
-  // A pass verdict that finds the head's row plain reads it in the same
-  // cycle, so the path from the verdict port to the read request is kept to
-  // a compare, a mux and a few gates. Everything else comes from registers,
-  // including a copy of the head entry. A fail verdict acts a cycle later,
-  // from the entry.
-  logic       head_verdict;
-
-  assign head_verdict = verdict_valid && (verdict_descriptor == head_index || (verdict_group && head_member && verdict_target_waiting));
-  assign pass_for_head = head_verdict && verdict_pass;
-  assign head_open = head_valid && !head_drop && rows_left && cursor_plain && read_space;
-  assign head_forward = head_valid && !head_drop && (head_entry_decided ? head_entry_pass : pass_for_head);
-  assign head_discard = head_valid && (head_drop || (head_entry_decided && !head_entry_pass));
-
-  assign rows_left = row_done != head_rows;
-  assign last_row = row_done == head_rows - 4'd1;
-  assign read = head_open && nonposted_allowed && (head_entry_decided ? head_entry_pass : pass_for_head);
-  assign step = head_discard && rows_left && cursor_plain;
-  assign advance = read || step;
-  assign retire = (head_forward || head_discard) && (!rows_left || (advance && last_row));
-
+  assign read = |ring_read;
+  assign retire = |ring_retire;
   assign release_read_valid = read;
-  assign release_read_row = cursor[8:0];
+  assign release_read_row = ring_read_row[selected_np];
+  assign np_commit = ring_read[NP] && ring_first_row[NP];
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      read_bank_last <= release_read_row[0];
+    end
+  end
 
   // Non-posted start
-  // A non-posted TLP is committed when its first row is read, which is two or
-  // more cycles before its first beat is offered. We commit one only when
-  // fab_np_ready was 1 at the last edge and no earlier non-posted TLP was
-  // still waiting to offer its first beat at that edge, so at most one
-  // non-posted TLP starts after the receiver lowers fab_np_ready.
-  assign nonposted_allowed = !head_nonposted || row_done != 4'd0 || (np_ready_q && !np_pending);
-  assign np_commit = read && head_nonposted && row_done == 4'd0;
+  // np_pending is set by the commit and cleared one edge after the first beat was transferred,
+  // so the fab_np_ready sample taken at the transfer edge is never used for the next commit.
+  logic np_first_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,153 +204,7 @@ module ide_release (
       np_pending <= 1'b0;
     end else begin
       np_ready_q <= fab_np_ready;
-      np_pending <= np_commit || (np_pending && !np_offered);
-    end
-  end
-
-  // Row status
-  // The row at the cursor is queried until it is plain, and then the row
-  // after it, so the status is ready the cycle the cursor moves on. A row is
-  // only trusted once the write pointer has passed it, and a plain row stays
-  // plain until it is freed, so a status one cycle old is safe.
-  logic [9:0] query_count;
-  logic [9:0] query_distance;
-  logic       query_plain;
-
-  assign query_count = cursor_plain ? cursor + 10'd1 : cursor;
-  assign query_distance = write_pointer - query_count - 10'd1;
-  assign query_plain = plain_query_result && query_distance < 10'd512;
-  assign plain_query_row = query_count[8:0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cursor <= '0;
-      row_done <= '0;
-      cursor_plain <= 1'b0;
-    end else begin
-      if (advance) begin
-        cursor <= cursor + 10'd1;
-      end
-      if (retire) begin
-        row_done <= '0;
-      end else if (advance) begin
-        row_done <= row_done + 4'd1;
-      end
-      cursor_plain <= advance ? query_plain : (cursor_plain || query_plain);
-    end
-  end
-
-  // Queue pointers and entries
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tail <= '0;
-      head <= '0;
-    end else begin
-      if (descriptor_valid) begin
-        tail <= tail + 7'd1;
-      end
-      if (retire) begin
-        head <= head + 7'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (descriptor_valid) begin
-      entry_rows[tail_index] <= descriptor_row_count;
-      entry_type[tail_index] <= descriptor_credit_type;
-      entry_credits[tail_index] <= descriptor_data_credits;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_waiting <= '0;
-    end else begin
-      if (descriptor_valid) begin
-        entry_waiting[tail_index] <= 1'b1;
-      end
-      if (retire) begin
-        entry_waiting[head_index] <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (descriptor_valid) begin
-      entry_member[tail_index] <= descriptor_group_member;
-      entry_drop[tail_index] <= descriptor_drop;
-    end
-  end
-
-  // Verdicts
-  logic [63:0] decided_next;
-  logic [63:0] pass_next;
-
-  always_comb begin
-    decided_next = entry_decided;
-    pass_next = entry_pass;
-    if (verdict_valid && verdict_group && verdict_target_waiting) begin
-      decided_next = decided_next | group_update;
-      pass_next = (pass_next & ~group_update) | (group_update & {64{verdict_pass}});
-    end
-    if (descriptor_valid) begin
-      decided_next[tail_index] = 1'b0;
-    end
-    if (verdict_valid && verdict_target_waiting && (verdict_on_push || !entry_decided[verdict_descriptor])) begin
-      decided_next[verdict_descriptor] = 1'b1;
-      pass_next[verdict_descriptor] = verdict_pass;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    entry_decided <= decided_next;
-    entry_pass <= pass_next;
-  end
-
-  always_ff @(posedge clk) begin
-    if (retire) begin
-      entry_forwarded[head_index] <= head_forward;
-    end
-  end
-
-  // Head copy
-  // Loaded with the entry after the head when the head retires, or with the
-  // pushed descriptor when the queue is empty, and it follows the verdicts.
-  // Its decision is worked out directly from the verdict port, not through
-  // the decision vectors, to keep it short.
-  logic [5:0] following_index;
-  logic       push_to_head;
-  logic       push_to_following;
-  logic       following_member;
-  logic       following_known;
-  logic       following_verdict;
-
-  assign following_index = head_index + 6'd1;
-  assign push_to_head = descriptor_valid && tail_index == head_index;
-  assign push_to_following = descriptor_valid && tail_index == following_index;
-  assign following_member = push_to_following ? descriptor_group_member : entry_member[following_index];
-  assign following_known = !push_to_following && entry_decided[following_index];
-  assign following_verdict = verdict_valid && (verdict_descriptor == following_index || (verdict_group && following_member && verdict_target_waiting && verdict_descriptor != head_index));
-
-  always_ff @(posedge clk) begin
-    if (retire) begin
-      head_rows <= push_to_following ? descriptor_row_count : entry_rows[following_index];
-      head_nonposted <= (push_to_following ? descriptor_credit_type : entry_type[following_index]) == 2'd1;
-      head_member <= following_member;
-      head_drop <= push_to_following ? descriptor_drop : entry_drop[following_index];
-      head_entry_decided <= following_known || following_verdict;
-      head_entry_pass <= following_known ? entry_pass[following_index] : verdict_pass;
-    end else if (push_to_head) begin
-      head_rows <= descriptor_row_count;
-      head_nonposted <= descriptor_credit_type == 2'd1;
-      head_member <= descriptor_group_member;
-      head_drop <= descriptor_drop;
-      head_entry_decided <= verdict_valid && verdict_on_push;
-      head_entry_pass <= verdict_pass;
-    end else begin
-      head_entry_decided <= head_entry_decided || (head_valid && head_verdict);
-      head_entry_pass <= head_entry_decided ? head_entry_pass : verdict_pass;
+      np_pending <= np_commit || (np_pending && !np_first_taken);
     end
   end
 
@@ -339,7 +218,8 @@ module ide_release (
   end
 
   always_ff @(posedge clk) begin
-    release_free_rows <= head_rows;
+    release_free_ring <= selected_np;
+    release_free_rows <= ring_retire_rows[selected_np];
   end
 
   // Skid buffer
@@ -358,18 +238,16 @@ module ide_release (
   logic         slot_push_index;
   logic         shown;
   logic         taken;
-  logic         read_returning;
   logic         read_sop;
   logic         read_eop;
   logic         read_np_start;
-  logic         offer_held;
   logic [1:0]   slots_after_pop;
 
   assign shown = slot_first ^ taken;
   assign fab_valid = taken ? slot_count == 2'd2 : slot_count != 2'd0;
   assign fab_sop = slot_sop[shown];
   assign fab_eop = slot_eop[shown];
-  assign np_offered = fab_valid && slot_np_start[shown] && !offer_held;
+  assign np_first_taken = taken && slot_np_start[slot_first];
 
   // One copy of the select for each 8 bits of fab_data. A select for 32 bits
   // still spent 180 ps of the 470 ps output budget in its buffers
@@ -397,13 +275,11 @@ module ide_release (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken <= 1'b0;
-      offer_held <= 1'b0;
       read_returning <= 1'b0;
       slot_first <= 1'b0;
       slot_count <= '0;
     end else begin
       taken <= fab_valid && fab_ready;
-      offer_held <= fab_valid && !fab_ready;
       read_returning <= read;
       slot_first <= slot_first ^ taken;
       slot_count <= slots_after_pop + 2'(read_returning);
@@ -412,8 +288,8 @@ module ide_release (
 
   always_ff @(posedge clk) begin
     if (read) begin
-      read_sop <= row_done == 4'd0;
-      read_eop <= last_row;
+      read_sop <= ring_first_row[selected_np];
+      read_eop <= ring_last_row[selected_np];
       read_np_start <= np_commit;
     end
   end
@@ -439,27 +315,45 @@ module ide_release (
   end
 
   // Credit return
-  // Retired entries return their credits one a cycle in order. A forwarded
-  // TLP waits for its last beat, which is seen as an end beat leaving the
-  // slot at the front.
-  logic       end_taken;
-  logic [1:0] ends_pending;
-  logic       credit_forwarded;
-  logic       credit_return;
+  // Every retire queues its ring, and the returns follow that queue, so they come in release
+  // order, one a cycle. A forwarded TLP waits for its end beat, which is seen as an end beat
+  // leaving the slot at the front. A drop behind it waits too, although its return is due.
+  logic [63:0] order_ring;
+  logic [6:0]  order_tail;
+  logic [6:0]  order_head;
+  logic        order_pending;
+  logic        credit_ring;
+  logic        end_taken;
+  logic [1:0]  ends_pending;
+  logic        credit_forwarded;
+  logic        credit_return;
 
+  assign order_pending = order_tail != order_head;
+  assign credit_ring = order_ring[order_head[5:0]];
   assign end_taken = taken && slot_eop[slot_first];
-  assign credit_forwarded = entry_forwarded[credit_index];
-  assign credit_return = credit != head && (!credit_forwarded || ends_pending != 2'd0 || end_taken);
+  assign credit_forwarded = ring_credit_forwarded[credit_ring];
+  assign credit_return = order_pending && (!credit_forwarded || ends_pending != 2'd0 || end_taken);
+  assign ring_credit_pop = {credit_return && credit_ring, credit_return && !credit_ring};
+
+  always_ff @(posedge clk) begin
+    if (retire) begin
+      order_ring[order_tail[5:0]] <= selected_np;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit <= '0;
+      order_tail <= '0;
+      order_head <= '0;
       ends_pending <= '0;
       crd_valid <= 1'b0;
       release_descriptor_free <= 1'b0;
     end else begin
+      if (retire) begin
+        order_tail <= order_tail + 7'd1;
+      end
       if (credit_return) begin
-        credit <= credit + 7'd1;
+        order_head <= order_head + 7'd1;
       end
       ends_pending <= ends_pending + 2'(end_taken) - 2'(credit_return && credit_forwarded);
       crd_valid <= credit_return;
@@ -468,12 +362,14 @@ module ide_release (
   end
 
   always_ff @(posedge clk) begin
-    crd_type <= entry_type[credit_index];
-    crd_data <= entry_credits[credit_index];
+    crd_type <= ring_credit_type[credit_ring];
+    crd_data <= ring_credit_data[credit_ring];
+    release_descriptor_ring <= credit_ring;
+    release_descriptor_index <= ring_credit_index[credit_ring];
   end
 
   // Engine state
-  assign engine_empty = held_count == 7'd0 && !descriptor_valid && !ingress_busy;
+  assign engine_empty = &ring_empty && !descriptor_valid && !ingress_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -489,38 +385,26 @@ module ide_release (
   end
 
   // Invariants
-  logic [9:0] push_row;
-  logic [9:0] read_distance;
-
-  assign read_distance = write_pointer - cursor - 10'd1;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      push_row <= '0;
-    end else if (descriptor_valid) begin
-      push_row <= push_row + 10'(descriptor_row_count);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert ((ring_read | ring_step) != 2'b11);
       if (descriptor_valid) begin
-        assert (held_count != 7'd64);
-        assert (descriptor_first_row == push_row[8:0]);
-        assert (descriptor_drop || descriptor_row_count != 4'd0);
-        assert (descriptor_row_count <= 4'd9);
+        assert (descriptor_index[5:4] == 2'b11 ? push_np : !push_np);
       end
       if (read) begin
-        assert (read_distance < 10'd512);
+        assert (!read_returning || release_read_row[0] != read_bank_last);
       end
       if (np_commit) begin
         assert (np_ready_q && !np_pending);
       end
+      if (ring_read[NP] && ring_first_row[NP]) begin
+        assert (!ring_started[PC]);
+      end
       if (read_returning) begin
         assert (slots_after_pop != 2'd2);
       end
-      if (credit_return) begin
-        assert (credit != head);
+      if (retire) begin
+        assert (order_tail - order_head != 7'd64);
       end
       if (end_taken) begin
         assert (ends_pending != 2'd3);

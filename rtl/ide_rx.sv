@@ -308,6 +308,7 @@ module ide_rx (
   logic [1:0]   aes_busy;
 
   logic         row_write_valid;
+  logic [8:0]   row_write_row;
   logic [255:0] row_write_data;
   logic [1:0]   row_write_cipher;
   logic [1:0]   keystream_valid;
@@ -317,6 +318,7 @@ module ide_rx (
   logic [1:0][2:0] keystream_free;
 
   logic         descriptor_valid;
+  logic [5:0]   descriptor_index;
   logic [8:0]   descriptor_first_row;
   logic [3:0]   descriptor_row_count;
   logic [1:0]   descriptor_credit_type;
@@ -324,8 +326,13 @@ module ide_rx (
   logic         descriptor_group_member;
   logic         descriptor_drop;
   logic         release_free_valid;
+  logic         release_free_ring;
   logic [3:0]   release_free_rows;
   logic         release_descriptor_free;
+  logic         release_descriptor_ring;
+  logic [5:0]   release_descriptor_index;
+  logic [9:0]   pc_write_position;
+  logic [9:0]   np_write_position;
   logic         ingress_busy;
 
   ide_dispatch u_dispatch (
@@ -435,6 +442,7 @@ module ide_rx (
     .aes_out_tag                (aes_out_tag),
     .aes_busy                   (aes_busy),
     .row_write_valid            (row_write_valid),
+    .row_write_row              (row_write_row),
     .row_write_data             (row_write_data),
     .row_write_cipher           (row_write_cipher),
     .keystream_valid            (keystream_valid),
@@ -443,6 +451,7 @@ module ide_rx (
     .keystream_block            (keystream_block),
     .keystream_free             (keystream_free),
     .descriptor_valid           (descriptor_valid),
+    .descriptor_index           (descriptor_index),
     .descriptor_first_row       (descriptor_first_row),
     .descriptor_row_count       (descriptor_row_count),
     .descriptor_credit_type     (descriptor_credit_type),
@@ -450,8 +459,12 @@ module ide_rx (
     .descriptor_group_member    (descriptor_group_member),
     .descriptor_drop            (descriptor_drop),
     .release_free_valid         (release_free_valid),
+    .release_free_ring          (release_free_ring),
     .release_free_rows          (release_free_rows),
     .release_descriptor_free    (release_descriptor_free),
+    .release_descriptor_ring    (release_descriptor_ring),
+    .pc_write_position          (pc_write_position),
+    .np_write_position          (np_write_position),
     .ingress_busy               (ingress_busy)
   );
 
@@ -639,9 +652,8 @@ module ide_rx (
   logic              release_read_valid;
   logic [8:0]        release_read_row;
   logic [255:0]      release_read_data;
-  logic [8:0]        plain_query_row;
-  logic              plain_query_result;
-  logic [9:0]        write_pointer;
+  logic [1:0][8:0]   plain_query_row;
+  logic [1:0]        plain_query_result;
 
   for (genvar port = 0; port < 2; port++) begin : g_keystream
     assign buffer_keystream_row[port] = keystream_row[port];
@@ -652,6 +664,7 @@ module ide_rx (
     .clk                (clk_core),
     .rst_n              (core_rst_n[RESET_BUFFER]),
     .row_write_valid    (row_write_valid),
+    .row_write_row      (row_write_row),
     .row_write_data     (row_write_data),
     .row_write_cipher   (row_write_cipher),
     .keystream_valid    (keystream_valid),
@@ -663,8 +676,7 @@ module ide_rx (
     .release_read_row   (release_read_row),
     .release_read_data  (release_read_data),
     .plain_query_row    (plain_query_row),
-    .plain_query_result (plain_query_result),
-    .write_pointer      (write_pointer)
+    .plain_query_result (plain_query_result)
   );
 
   // Release
@@ -672,6 +684,7 @@ module ide_rx (
     .clk                     (clk_core),
     .rst_n                   (core_rst_n[RESET_RELEASE]),
     .descriptor_valid        (descriptor_valid),
+    .descriptor_index        (descriptor_index),
     .descriptor_first_row    (descriptor_first_row),
     .descriptor_row_count    (descriptor_row_count),
     .descriptor_credit_type  (descriptor_credit_type),
@@ -683,14 +696,18 @@ module ide_rx (
     .verdict_pass            (verdict_pass),
     .verdict_group           (verdict_group),
     .release_free_valid      (release_free_valid),
+    .release_free_ring       (release_free_ring),
     .release_free_rows       (release_free_rows),
     .release_descriptor_free (release_descriptor_free),
+    .release_descriptor_ring (release_descriptor_ring),
+    .release_descriptor_index (release_descriptor_index),
     .release_read_valid      (release_read_valid),
     .release_read_row        (release_read_row),
     .release_read_data       (release_read_data),
     .plain_query_row         (plain_query_row),
     .plain_query_result      (plain_query_result),
-    .write_pointer           (write_pointer),
+    .pc_write_position       (pc_write_position),
+    .np_write_position       (np_write_position),
     .ingress_busy            (ingress_busy),
     .fab_valid               (fab_valid),
     .fab_data                (fab_data),
@@ -711,22 +728,19 @@ module ide_rx (
   // Each free of a descriptor index starts a new generation of it. A verdict
   // carries the generation that its descriptor had when the MAC reached the
   // verdict context (or when a forced failure was raised), and the release
-  // must never apply it to a later generation of the same index. Frees come
-  // in index order, so a counter follows the index being freed.
+  // must never apply it to a later generation of the same index. The two
+  // rings free out of arrival order, so the release names the freed index.
   int unsigned descriptor_generation [64];
   int unsigned context_generation [6];
   int unsigned verdict_generation;
-  logic [5:0]  free_index;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n[RESET_RELEASE]) begin
-      free_index <= '0;
       for (int index = 0; index < 64; index++) begin
         descriptor_generation[index] <= descriptor_generation[index] + 1;
       end
     end else if (release_descriptor_free) begin
-      descriptor_generation[free_index] <= descriptor_generation[free_index] + 1;
-      free_index <= free_index + 6'd1;
+      descriptor_generation[release_descriptor_index] <= descriptor_generation[release_descriptor_index] + 1;
     end
   end
 
