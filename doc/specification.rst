@@ -215,9 +215,10 @@ over both rings and gives each descriptor the count at its push as a 7-bit
 tag. At most 64 descriptors are held at once, so two held tags differ by less
 than 64, and the sign bit of their difference modulo 128 tells which is older.
 The heads' tags, drop flags and decisions sit in head registers, so the
-choice is ready early in the cycle and selects between two head checks that
-both run from the verdict port in parallel. The path from the verdict port to
-the read request gains one 2:1 mux.
+choice is ready early in the cycle, and both rings check the verdict port in
+parallel. The path from the verdict port to the read request gains an OR of
+the two rings' read requests, and for group verdicts an OR of their waiting
+bits.
 
 A failed TLP or group is dropped: its rows are freed, its credits are returned
 and ``reg_irq`` is raised. The engine then enters the failed state, in which
