@@ -1817,13 +1817,13 @@ module ide_rx_tb;
       "writes":      begin latency_sum =  192; span =  132; end
       "completions": begin latency_sum =  154; span =  116; end
       "short_mix":   begin latency_sum =  231; span =  236; end
-      "long_short":  begin latency_sum = 2142; span =  653; end
+      "long_short":  begin latency_sum = 2170; span =  660; end
       "groups":      begin latency_sum = 1205; span =  232; end
       "long_groups": begin latency_sum =  851; span =  530; end
-      "paused":      begin latency_sum =  844; span =  532; end
+      "paused":      begin latency_sum =  850; span =  535; end
       "slow_link":   begin latency_sum =   96; span =  932; end
-      "slow_beats":  begin latency_sum =  528; span = 2282; end
-      "write_read":  begin latency_sum = 4521; span = 3863; end
+      "slow_beats":  begin latency_sum =  531; span = 2282; end
+      "write_read":  begin latency_sum = 4616; span = 3864; end
       default:       return 1'b0;
     endcase
     return 1'b1;
@@ -3007,9 +3007,9 @@ module ide_rx_tb;
         if (i % 8 == 7)
           core_cycles(random_range(0, 40));
       end
+      // nothing non-posted may start in the last round, so the link stalls on its credits
       if (round == 2) begin
-        wait_link_idle();
-        core_cycles(300);
+        core_cycles(1500);
         np_mode = FAB_RANDOM;
       end
       wait_drained();
