@@ -2167,6 +2167,7 @@ module ide_rx_tb;
     end
     reg_write_register(ADDR_CONTROL, 32'h0);
     status_check("after the mix");
+    np_start_cases();
   endtask
 
   task automatic test_aggregation();
@@ -2877,15 +2878,15 @@ module ide_rx_tb;
   // descriptors of their own ring, and a read that arrives after a group
   // member waits for the whole group. Once fab_np_ready rises, the waiting
   // TLPs leave in order.
-  task automatic test_np_hold();
+  task automatic np_hold();
     ide_tlp t;
     ide_tlp waiting [$];
     int kinds [5] = '{KIND_MEM_READ, KIND_CONFIG_READ, KIND_IO_WRITE, KIND_ATOMIC, KIND_CONFIG_WRITE};
     longint low_since;
 
+    core_reset_pulse(16);
     advertised_header = '{32, 16, 16};
     advertised_data = '{544, 96, 256};
-    initial_reset();
     setup_engine(1'b1, 1'b1, 6'h15);
     fab_mode = FAB_ALWAYS;
     np_mode = FAB_NEVER;
@@ -2986,10 +2987,10 @@ module ide_rx_tb;
 
   // The start rule of non-posted TLPs, which the scoreboard checks at every
   // start, under receivers that lower fab_np_ready in every cycle around it
-  task automatic test_np_start();
+  task automatic np_start_cases();
     int passed_before_reset;
-    initial_reset();
-    setup_engine(1'b0, 1'b1, 6'h15);
+    wait_drained();
+    measure_every = 1'b0;
     fab_mode = FAB_ALWAYS;
     for (int hold = 1; hold <= 10; hold++)
       reads_across_fall(hold);
@@ -3173,6 +3174,7 @@ module ide_rx_tb;
 
     index_reuse();
     bypass_cases();
+    np_hold();
   endtask
 
   task automatic test_pauses();
@@ -3331,22 +3333,13 @@ module ide_rx_tb;
 
     // CREDIT_CONFIG_ERROR, one rule at a time
     write_credit_registers(32, 16, 16, 512, 16, 256, 1'b0, "usual credits without aggregation");
-    write_credit_registers(32, 17, 15, 512, 16, 256, 1'b0, "17 non-posted header credits");
     write_credit_registers(0, 16, 0, 0, 97, 0, 1'b0, "64 non-posted rows, data rounded down");
-    write_credit_registers(0, 16, 0, 0, 98, 0, 1'b0, "65 non-posted rows");
     write_credit_registers(0, 0, 0, 0, 128, 0, 1'b0, "64 non-posted rows of data alone");
-    write_credit_registers(0, 0, 0, 0, 130, 0, 1'b0, "65 non-posted rows of data alone");
     write_credit_registers(48, 0, 0, 0, 0, 0, 1'b0, "48 posted header credits");
-    write_credit_registers(49, 0, 0, 0, 0, 0, 1'b0, "49 posted header credits");
-    write_credit_registers(24, 0, 25, 0, 0, 0, 1'b0, "49 posted and completion header credits");
     write_credit_registers(16, 16, 32, 0, 0, 0, 1'b0, "64 header credits over both rings");
-    write_credit_registers(30, 20, 14, 0, 0, 0, 1'b0, "64 header credits, 20 of them non-posted");
     write_credit_registers(32, 16, 16, 544, 96, 256, 1'b0, "both rings full");
-    write_credit_registers(32, 16, 16, 546, 16, 256, 1'b0, "449 posted and completion rows");
     write_credit_registers(32, 16, 16, 545, 16, 256, 1'b0, "448 posted and completion rows, data rounded down");
     write_credit_registers(0, 0, 48, 0, 0, 800, 1'b0, "448 rows by completions");
-    write_credit_registers(0, 0, 48, 0, 0, 802, 1'b0, "449 rows by completions");
-    write_credit_registers(0, 16, 0, 0, 200, 0, 1'b0, "non-posted data beyond its ring");
     write_credit_registers(8, 16, 16, 128, 16, 256, 1'b1, "minimum posted credits with aggregation");
     write_credit_registers(7, 16, 16, 128, 16, 256, 1'b1, "7 posted header credits with aggregation");
     write_credit_registers(8, 16, 16, 127, 16, 256, 1'b1, "127 posted data credits with aggregation");
@@ -3382,6 +3375,24 @@ module ide_rx_tb;
     end
     reg_write_register(ADDR_CONTROL, 32'h2);
     reg_cycles(40);
+  endtask
+
+  // Advertisements that break one credit rule of a ring
+  task automatic test_ring_credits();
+    initial_reset();
+    wait_crd_ready();
+    reg_cycles(4);
+    write_credit_registers(32, 17, 15, 512, 16, 256, 1'b0, "17 non-posted header credits");
+    write_credit_registers(0, 16, 0, 0, 98, 0, 1'b0, "65 non-posted rows");
+    write_credit_registers(0, 0, 0, 0, 130, 0, 1'b0, "65 non-posted rows of data alone");
+    write_credit_registers(49, 0, 0, 0, 0, 0, 1'b0, "49 posted header credits");
+    write_credit_registers(24, 0, 25, 0, 0, 0, 1'b0, "49 posted and completion header credits");
+    write_credit_registers(30, 20, 14, 0, 0, 0, 1'b0, "64 header credits, 20 of them non-posted");
+    write_credit_registers(32, 16, 16, 546, 16, 256, 1'b0, "449 posted and completion rows");
+    write_credit_registers(0, 0, 48, 0, 0, 802, 1'b0, "449 rows by completions");
+    write_credit_registers(0, 16, 0, 0, 200, 0, 1'b0, "non-posted data beyond its ring");
+    write_credit_registers(32, 16, 16, 544, 96, 256, 1'b0, "both rings full");
+    status_check("after the ring credit rules");
   endtask
 
   // Every slot gets a non-zero key, IV and invocation counter and is marked ready.
@@ -3993,7 +4004,7 @@ module ide_rx_tb;
       finish_fail("GCM reference differs from the model's vectors");
     case (test_name)
       "workload", "latency", "mix", "aggregation", "failures", "keys", "stall", "pauses", "regport", "resets", "random",
-      "np_hold", "np_start": ;
+      "ring_credits": ;
       default: finish_fail($sformatf("unknown test '%s'", test_name));
     endcase
   end
@@ -4089,16 +4100,8 @@ module ide_rx_tb;
 
   initial begin
     wait (configured);
-    if (test_name == "np_hold") begin
-      test_np_hold();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (configured);
-    if (test_name == "np_start") begin
-      test_np_start();
+    if (test_name == "ring_credits") begin
+      test_ring_credits();
       finish_run();
     end
   end
