@@ -683,28 +683,142 @@ pin or grid shape.
 Verification
 ------------
 
-The Python reference model implements the Interface of ide_rx and is checked against standard AES-GCM. Two Murphi models check
-the TLP flow and the buffer and release pipeline (see Protocol models). The
-self-checking top-level testbench is written from the interface specification
-by an author other than the RTL's. Its workload run sends back-to-back
-256-byte TLPs for as long as the credits allow and prints the link rate, and
-its latency run prints the largest release latency. The latency run starts
-with eleven fixed traffic cases whose summed release latencies and spans must
-equal a table in the testbench to the cycle, so that a change that only
-costs time is seen too. The table has to be renewed whenever the scheduling
-changes on purpose.
+The Python reference model implements the Interface of ide_rx and is checked
+against standard AES-GCM. Two Murphi models check the TLP flow and the buffer
+and release pipeline (see Protocol models). The self-checking top-level
+testbench is written from the interface specification by an author other
+than the RTL's. Its workload run sends back-to-back 256-byte TLPs for as long
+as the credits allow and prints the link rate, and its latency run prints the
+largest release latency.
 
-The scoreboard matches each fabric TLP by an identifier in its header and
-checks the order rules of the non-posted bypass against ``fab_np_ready`` as
-the engine registered it, the passing room, and credit returns in release
-order. Two more runs of the bypass, ``np_hold`` (``fab_np_ready`` held at 0
-for 6,000 cycles behind waiting reads, with posted TLPs and completions
-passing them) and ``np_start`` (a non-posted TLP starts only after an edge
-with ``fab_np_ready`` at 1), fail on the present RTL, which does not pass yet
-and commits a non-posted TLP two cycles before it offers it. They are listed
-in the testbench's run file but not in the sign-off configuration, where a
-failing run would stop the mutant and coverage checks, and the bench may
-have only twelve runs.
+The latency run starts with eleven fixed traffic cases whose summed release
+latencies and spans must equal a table in the testbench to the cycle, so that
+a change that only costs time is seen too. The table has to be renewed
+whenever the scheduling changes on purpose. With the two rings four entries
+moved, each by what the Interface of ide_rx now allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Latency sum before
+     - Latency sum now
+     - Span before
+     - Span now
+     - Cause
+   * - ``long_short``
+     - 2,142
+     - 2,170
+     - 653
+     - 660
+     - eight reads that wait together are read four cycles apart instead of three
+   * - ``paused``
+     - 844
+     - 850
+     - 532
+     - 535
+     - the same for four reads
+   * - ``slow_beats``
+     - 528
+     - 531
+     - 2,282
+     - 2,282
+     - the same for the second of two reads, in three of six rounds
+   * - ``write_read``
+     - 4,521
+     - 4,616
+     - 3,863
+     - 3,864
+     - each read that follows a write starts two cycles after the write's last beat instead of one
+
+The other seven cases are unchanged, and the largest release latency is still
+12 cycles.
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard matches each fabric TLP by an identifier that the bench puts in
+header bytes 4 to 7. It checks the order rules against ``fab_np_ready`` as the
+engine registers it. Non-posted TLPs keep their order, and so do posted TLPs
+and completions together. One of those may leave ahead of an earlier
+non-posted TLP only if ``fab_np_ready`` was 0 at some edge between its MAC
+beat and three edges before its first beat is offered. Passing has no limit,
+and every random run and the hold case report a posted TLP or completion that
+is still waiting 1,000 cycles after its MAC beat while ``fab_np_ready`` is 0
+and ``fab_ready`` is 1.
+
+For the start of a non-posted TLP, the bench counts edges as the engine does.
+If the first beat is offered in the cycle after edge ``o`` and the previous
+non-posted first beat was transferred at edge ``t``, then ``fab_np_ready``
+must have been 1 at some edge from ``t + 1`` to ``o - 3``. After a core reset
+``t`` is the last edge of the reset. This is the commit rule of the Interface
+of ide_rx (Non-posted handshake), and it implies the property stated there.
+
+Credits must come back in release order. A posted TLP or completion may
+return ahead of an earlier non-posted TLP only if it passed it, or was
+dropped while ``fab_np_ready`` was 0. Forwarded TLPs return in the order in
+which they left the fabric port, each after its last beat.
+
+The register model follows the Key slots section of the interface. A key slot
+write clears the slot's ``KEY_READY`` bit only when it is acknowledged within
+the bound, so a held write leaves the bit set while it waits. A refused write
+is expected to change nothing, ``HASH_KEY_READY`` included. The credit rules
+behind ``STATUS.CREDIT_CONFIG_ERROR`` are those of the two rings.
+
+Runs
+~~~~
+
+The bypass cases are folded into two sign-off runs. The stall run ends with
+``fab_np_ready`` held at 0 for 6,000 cycles behind sixteen non-posted TLPs,
+which fill their ring, while posted TLPs, completions and groups pass them.
+The mix run ends with the start rule. It raises ``fab_np_ready`` for one edge
+around two waiting reads, ten times, and with four reads waiting it raises
+``fab_np_ready`` only at the edges that transfer a non-posted first beat, which
+must let exactly one read start. The random runs switch ``fab_np_ready``
+between always 1, random, bursty, held at 0 and the first-transfer pattern,
+and seeds ``3k+1`` advertise every row of both rings (32, 16 and 16 header
+credits with 544, 96 and 256 data credits).
+
+Results of ``make bench`` on the testbench of commit fcac586:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Figures
+   * - ``workload``
+     - pass
+     - 125 link beats per 1,000 cycles
+   * - ``latency``
+     - pass
+     - largest release latency 12 cycles, timing table as above
+   * - ``mix``
+     - pass
+     - 799 TLPs forwarded, start rule cases included
+   * - ``stall``, seed 20
+     - pass
+     - 413 TLPs passed 16 waiting non-posted TLPs in 6,000 cycles
+   * - ``random``, seeds 1 and 9
+     - pass
+     - 70 and 68 TLPs passed a waiting non-posted TLP
+   * - ``aggregation``, ``failures``, ``keys``, ``pauses``, ``regport``, ``resets``
+     - pass
+     -
+
+One run fails and is listed in the testbench's run file as a known miss. It
+stays out of the sign-off configuration, where a failing run would stop the
+mutant and coverage checks, and the bench may have only twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First error
+     - Cause
+   * - ``ring_credits``
+     - ``STATUS`` reads 0x18 for 17 non-posted header credits, expected 0x1c
+     - ``CREDIT_CONFIG_ERROR`` still applies the pooled rules of one 64-entry buffer, so no advertisement that breaks only a ring rule is flagged
 
 RTL freeze
 ----------
