@@ -770,11 +770,13 @@ Runs
 
 The bypass cases are folded into two sign-off runs. The stall run ends with
 ``fab_np_ready`` held at 0 for 6,000 cycles behind sixteen non-posted TLPs,
-which fill their ring, while posted TLPs, completions and groups pass them.
-The mix run ends with the start rule. It raises ``fab_np_ready`` for one edge
-around two waiting reads, ten times, and with four reads waiting it raises
-``fab_np_ready`` only at the edges that transfer a non-posted first beat, which
-must let exactly one read start. The random runs switch ``fab_np_ready``
+which take every descriptor of their ring, while posted TLPs, completions and
+groups pass them. The mix run ends with the start rule. While two reads wait,
+it raises ``fab_np_ready`` for one to ten cycles. With four reads waiting, it
+raises ``fab_np_ready`` for one edge and afterwards only at the edges that
+transfer a non-posted first beat, which must let exactly one read start. It
+also checks that no read starts after a core reset before ``fab_np_ready`` is
+seen at 1. The random runs switch ``fab_np_ready``
 between always 1, random, bursty, held at 0 and the first-transfer pattern,
 and seeds ``3k+1`` advertise every row of both rings (32, 16 and 16 header
 credits with 544, 96 and 256 data credits).
