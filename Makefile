@@ -54,8 +54,14 @@ GP_ODB := build/flow/results/asap7/ide_rx/base/3_3_place_gp.odb
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci -j $(JOBS)
 
+# CI places without timing and routability modes: its checks judge
+# constraints, supplies, the floorplan and the scan chains, none of which
+# depends on them, and the timing-driven placement took 12 of CI's 36 minutes.
+# The thread count is pinned so that the run repeats.
+CI_PLACE_THREADS ?= 8
+
 place-gp: floorplan
-	$(IDE_RX_ORFS) $(GP_ODB)
+	$(IDE_RX_ORFS) NUM_CORES=$(CI_PLACE_THREADS) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 $(GP_ODB)
 
 check-gp: place-gp
 	IDE_RX_ODB=$(GP_ODB) openroad -exit -no_splash -threads 1 scripts/check_supply.tcl
