@@ -177,8 +177,8 @@ the model as committed.
 
 Each model has decision switches, set to the behaviour that the RTL must
 have. With a switch set to false the model finds the counterexample below.
-``make -f model/model.mk model-switches`` checks that it still does (about 4
-minutes).
+``make -f model/model.mk model-switches`` checks that it still does (about 6
+minutes with two threads).
 
 What the models found
 ---------------------
@@ -452,7 +452,7 @@ Running
 
 .. code-block:: sh
 
-   make -f model/model.mk model            # all three models and the extra runs, about 20 minutes
+   make -f model/model.mk model            # all three models and the extra runs, about 21 minutes
    make -f model/model.mk model-switches   # each decision switch brings back its counterexample
    python3 model/test_model.py
    python3 model/make_cases.py             # writes tests/cases/gcm_vectors.hex
