@@ -1,9 +1,9 @@
 Protocol and reference models
 =============================
 
-Two Murphi models check the parts of ``ide_rx`` where requests meet: the flow
-of TLPs through the engine, and the buffer and release pipeline cycle by
-cycle. They are checked with rumur. A Python reference model gives the
+Three Murphi models check the parts of ``ide_rx`` where requests meet: the
+flow of TLPs through the engine, the buffer and release pipeline cycle by
+cycle, and the release order over the two descriptor rings. They are checked with rumur. A Python reference model gives the
 expected link and fabric traffic for the testbench and the GCM test vectors.
 
 TLP flow model
@@ -70,10 +70,66 @@ duplicated or out of order, that a decrypt read only touches a written row
 that holds ciphertext in that half, and that a released row holds plaintext
 in both halves.
 
+Non-posted bypass model
+-----------------------
+
+The bypass model (``model/murphi/np_bypass.m``) fires one rule per
+``clk_core`` cycle and follows the release order over the two descriptor
+rings at the level of descriptors. The inputs of a cycle are a TLP from the
+link (a posted write, a posted group member without MAC, a non-posted request
+or a completion, of one or two rows, always within the link partner's
+credits), a verdict for any TLP received whole, ``fab_ready`` and
+``fab_np_ready``. ``fab_np_ready`` is a free input, so it may stay 0 for any
+number of cycles. A closing member decides its whole group, and a member
+without MAC that fills the group fails it, as in the flow model.
+
+The engine side holds the descriptors of both rings in one array in arrival
+order, the registered ``fab_np_ready``, ``np_pending``, the row read in
+flight, the two-entry skid buffer and the credit return. Each ring frees its
+rows when a TLP retires and its descriptor with the credit return, in ring
+order. Between TLPs the release picks a ring as the RTL does: the older head
+while ``fab_np_ready`` was 1 at the last edge, and otherwise the posted and
+completion head, unless the non-posted head is older and failed. Credits go
+back one a cycle in release order, a forwarded TLP's once its end beat has
+been transferred. The link partner's credits are the largest that the
+per-ring rules allow at model size.
+
+The checks are:
+
+* a non-posted TLP never starts before every earlier TLP has been released,
+  posted TLPs and completions start in arrival order, and a TLP passes a
+  non-posted TLP only while ``fab_np_ready`` was 0 at the last edge,
+* after the last edge at which ``fab_np_ready`` was 1, at most one
+  non-posted TLP has its first beat transferred,
+* credits are returned once per TLP, in release order, and the header
+  credits held by the link partner and the engine add up to the advertised
+  ones,
+* rows and descriptors are freed in ring order, and neither ring overruns
+  while the link partner keeps to its credits,
+* from every state the engine can drain (the drain run),
+* with ``fab_np_ready`` held at 0, from every state a state can be reached in
+  which every posted TLP and completion has been released (the low run).
+
+Rumur checks a liveness property as reachability from every state, so the
+low run shows that nothing can trap a posted TLP or completion behind a
+waiting non-posted TLP. It does not show that a particular schedule of
+verdicts and ``fab_ready`` lets them leave.
+
+The main run has one non-posted descriptor and row, and three posted and
+completion descriptors with four rows, which the link partner fills with two
+posted, one non-posted and one completion header credit and three, one and
+one rows of data credit. The handshake check needs two non-posted TLPs, so
+the handshake run has two non-posted descriptors and rows and leaves out
+completions, with two posted and completion descriptors and three rows. The
+liveness runs use that posted ring with one non-posted descriptor. A first
+run with two non-posted credits at the main size had explored 18 million
+states after 25 minutes without an end, so the sizes were split this way.
+
 Results
 -------
 
-The runs use four threads.
+The runs use four threads unless noted. The bypass figures are from runs of
+the model as committed.
 
 .. list-table::
    :header-rows: 1
@@ -98,11 +154,31 @@ The runs use four threads.
      - 2,196,864
      - 26 s
      - no error
+   * - non-posted bypass (two threads)
+     - 1,839,282
+     - 25,128,672
+     - 307 s
+     - no error
+   * - bypass handshake (two non-posted credits, two threads)
+     - 3,803,556
+     - 51,731,952
+     - 628 s
+     - no error
+   * - bypass drain (smaller size, liveness, two threads)
+     - 154,974
+     - 1,639,440
+     - 41 s
+     - no error
+   * - bypass with ``fab_np_ready`` low (smaller size, liveness, two threads)
+     - 31,968
+     - 187,260
+     - 6 s
+     - no error
 
 Each model has decision switches, set to the behaviour that the RTL must
 have. With a switch set to false the model finds the counterexample below.
-``make -f model/model.mk model-switches`` checks that it still does (about 4
-minutes).
+``make -f model/model.mk model-switches`` checks that it still does (about 6
+minutes with two threads).
 
 What the models found
 ---------------------
@@ -192,10 +268,101 @@ row 0 has left the ciphertext write queue. The decrypt must wait for the row's
 written bit, as the Specification of ide_rx (Data flow) states, and the model
 confirms that this is enough.
 
+**Passed TLPs overrun one ring** (bypass, ``RING_SPLIT``). An earlier
+version of the engine kept one ring and freed descriptors and rows in
+arrival order, so a TLP that passed a waiting read kept its space until the
+read left, although its credits went back at once. The model of that version
+needed a room gate and an ordering rule for the credits, and still found
+that nothing could pass a TLP larger than the room. With one shared ring and
+no room gate:
+
+1. A write W0 arrives, then a read R while ``fab_np_ready`` is 0, then a
+   write W1 and a completion.
+2. W0 fails and leaves. W1 fails and is dropped ahead of R. Its credits go
+   back, but its descriptor stays behind R.
+3. The link partner sends two more writes on the returned credits, and the
+   descriptors in use exceed the ring.
+
+We decided to split the descriptors and rows into a fixed non-posted ring
+and a posted and completion ring, each freed in its own order and each large
+enough for the credits of its own types, as the Specification of ide_rx
+(Release) describes. The passing needs no room then.
+
+**Strict arrival order deadlocks** (bypass low run, ``PASS_WHEN_LOW``). With
+posted TLPs and completions held behind the non-posted head whatever
+``fab_np_ready`` is, which is the RTL before the split:
+
+1. Writes W0 and W1 arrive and fail, a read R arrives, and a write W2 and a
+   group member follow it.
+2. R passes its verdict, and ``fab_np_ready`` stays 0.
+3. R waits for ``fab_np_ready``, W2 and the member wait behind R, and the
+   link partner has no posted credit left, so nothing can change. Rumur
+   reports the deadlock of design review S1.
+
+**Non-posted TLP ahead of an earlier drop** (bypass, ``OLDER_HEAD``). A
+first choice of ring took the non-posted head whenever ``fab_np_ready`` was 1
+or the head had failed, without comparing ages:
+
+1. A two-row write W arrives, then a read R, while ``fab_np_ready`` is 1.
+2. W fails, and then R fails.
+3. R is dropped before W, so a non-posted TLP leaves the order ahead of an
+   earlier posted TLP, and its credit would go back first.
+
+We decided that every descriptor carries a sequence tag and that the
+non-posted ring is chosen only when its head is the older one. This is also
+what makes a non-posted TLP wait for the group members that arrived before
+it.
+
+**Passing while fab_np_ready is 1** (bypass, ``PASS_ONLY_WHEN_LOW``). A rule
+that let posted TLPs and completions pass a non-posted TLP whose verdict had
+not come yet, whatever ``fab_np_ready`` was:
+
+1. A read R and a write W arrive.
+2. ``fab_np_ready`` rises, and W fails.
+3. W is dropped ahead of R, whose verdict is still pending, although
+   ``fab_np_ready`` was 1.
+
+We decided that a TLP passes only while ``fab_np_ready`` was 0 at the last
+edge, which keeps arrival order whenever the receiver can take non-posted
+TLPs.
+
+**Two non-posted TLPs after fab_np_ready fell** (bypass handshake run,
+``NP_AFTER_TRANSFER``). The handshake before this version cleared
+``np_pending`` when the previous non-posted TLP first offered its first beat:
+
+1. A read R1 arrives and passes, ``fab_np_ready`` is 1 at one edge, and R1 is
+   read.
+2. A read R2 arrives. R1 is offered while ``fab_ready`` is 0, which clears
+   ``np_pending``. R2 passes, and ``fab_np_ready`` is 1 at the edge that ends
+   that cycle.
+3. R2 is read on that sample, and ``fab_np_ready`` stays 0 from then on.
+4. ``fab_ready`` rises, and R1 and then R2 are transferred, both after the
+   last edge at which ``fab_np_ready`` was 1.
+
+We decided that ``np_pending`` clears one edge after the first beat has been
+transferred, so that only a sample taken after the transfer can commit the
+next non-posted TLP. With ``fab_ready`` at 1 the second of two reads that are
+ready together is then read four cycles after the first.
+
+**Credits of a drop ahead of an earlier TLP** (bypass,
+``CREDIT_ORDER_QUEUE``). Returning from whichever ring head is due first:
+
+1. A write W and then a read R arrive, W passes and R fails.
+2. W is read out, but ``fab_ready`` is 0, so its end beat and its return wait.
+3. R is dropped after W. Its return is due at once and goes back before W's,
+   against release order.
+
+We decided that every retire queues its ring and the returns follow that
+queue, so a drop waits behind the end beat of a TLP released before it, as
+the Interface of ide_rx (Credit order) states.
+
 Two variants showed nothing. A skid buffer that issues a read whenever the
 registered ``fab_ready`` is 1 or the buffer is empty is also safe with two
 entries. A link that sends a row every cycle does not overflow the two-entry
-ciphertext write queue.
+ciphertext write queue. Note that the release model writes rows in one ring,
+so the second result assumes that rows alternate between the banks, which a
+change of ring can break. The RTL relies on the link rate there instead (see
+Buffer and credits in the Specification of ide_rx).
 
 Bench runs from the counterexamples
 -----------------------------------
@@ -237,6 +404,27 @@ Bench runs from the counterexamples
        sent while release reads and ciphertext writes keep the banks busy.
      - Every fabric beat matches the model, and the release latency bound
        holds.
+   * - passing without limit
+     - The largest credits that the rules allow, for example 32, 16 and 16
+       headers with 512, 96 and 288 data credits (64 and 448 rows). ``fab_np_ready`` at
+       0 with a read waiting, then failing and passing writes and completions
+       that reuse every posted and completion credit several times.
+     - No ``STATUS.OVERFLOW``, every posted TLP and completion leaves while
+       the read waits, and every credit comes back once.
+   * - credits behind a stalled write
+     - A write, then a read, with ``fab_ready`` at 0 when the write is read
+       out and ``fab_np_ready`` at 0, then a failing write.
+     - Credits of the first write come back before those of the failing one.
+   * - failure while fab_np_ready is 1
+     - A read and a write whose MAC fails, with ``fab_np_ready`` at 1 and
+       the read's verdict late (its key set's mask still being computed).
+     - The write's drop and credit return follow the read.
+   * - two reads across a fall of fab_np_ready
+     - Two one-beat reads that become ready together, with ``fab_np_ready``
+       lowered in each of the ten cycles after their verdict in turn, and
+       with ``fab_ready`` at 0 when the first read is offered.
+     - After the last edge at which ``fab_np_ready`` is 1, at most one read
+       has its first beat transferred.
 
 Reference model
 ---------------
@@ -264,7 +452,7 @@ Running
 
 .. code-block:: sh
 
-   make -f model/model.mk model            # both models and the reset run, about 5 minutes
+   make -f model/model.mk model            # all three models and the extra runs, about 21 minutes
    make -f model/model.mk model-switches   # each decision switch brings back its counterexample
    python3 model/test_model.py
    python3 model/make_cases.py             # writes tests/cases/gcm_vectors.hex

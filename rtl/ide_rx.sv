@@ -26,6 +26,7 @@ module ide_rx (
   output logic         fab_eop,
   output logic         fab_abort,
   input  logic         fab_ready,
+  input  logic         fab_np_ready,
 
   input  logic         reg_req,
   input  logic         reg_write,
@@ -307,6 +308,7 @@ module ide_rx (
   logic [1:0]   aes_busy;
 
   logic         row_write_valid;
+  logic [8:0]   row_write_row;
   logic [255:0] row_write_data;
   logic [1:0]   row_write_cipher;
   logic [1:0]   keystream_valid;
@@ -316,6 +318,7 @@ module ide_rx (
   logic [1:0][2:0] keystream_free;
 
   logic         descriptor_valid;
+  logic [5:0]   descriptor_index;
   logic [8:0]   descriptor_first_row;
   logic [3:0]   descriptor_row_count;
   logic [1:0]   descriptor_credit_type;
@@ -323,8 +326,13 @@ module ide_rx (
   logic         descriptor_group_member;
   logic         descriptor_drop;
   logic         release_free_valid;
+  logic         release_free_ring;
   logic [3:0]   release_free_rows;
   logic         release_descriptor_free;
+  logic         release_descriptor_ring;
+  logic [5:0]   release_descriptor_index;
+  logic [9:0]   pc_write_position;
+  logic [9:0]   np_write_position;
   logic         ingress_busy;
 
   ide_dispatch u_dispatch (
@@ -434,6 +442,7 @@ module ide_rx (
     .aes_out_tag                (aes_out_tag),
     .aes_busy                   (aes_busy),
     .row_write_valid            (row_write_valid),
+    .row_write_row              (row_write_row),
     .row_write_data             (row_write_data),
     .row_write_cipher           (row_write_cipher),
     .keystream_valid            (keystream_valid),
@@ -442,6 +451,7 @@ module ide_rx (
     .keystream_block            (keystream_block),
     .keystream_free             (keystream_free),
     .descriptor_valid           (descriptor_valid),
+    .descriptor_index           (descriptor_index),
     .descriptor_first_row       (descriptor_first_row),
     .descriptor_row_count       (descriptor_row_count),
     .descriptor_credit_type     (descriptor_credit_type),
@@ -449,8 +459,12 @@ module ide_rx (
     .descriptor_group_member    (descriptor_group_member),
     .descriptor_drop            (descriptor_drop),
     .release_free_valid         (release_free_valid),
+    .release_free_ring          (release_free_ring),
     .release_free_rows          (release_free_rows),
     .release_descriptor_free    (release_descriptor_free),
+    .release_descriptor_ring    (release_descriptor_ring),
+    .pc_write_position          (pc_write_position),
+    .np_write_position          (np_write_position),
     .ingress_busy               (ingress_busy)
   );
 
@@ -638,9 +652,8 @@ module ide_rx (
   logic              release_read_valid;
   logic [8:0]        release_read_row;
   logic [255:0]      release_read_data;
-  logic [8:0]        plain_query_row;
-  logic              plain_query_result;
-  logic [9:0]        write_pointer;
+  logic [1:0][8:0]   plain_query_row;
+  logic [1:0]        plain_query_result;
 
   for (genvar port = 0; port < 2; port++) begin : g_keystream
     assign buffer_keystream_row[port] = keystream_row[port];
@@ -651,6 +664,7 @@ module ide_rx (
     .clk                (clk_core),
     .rst_n              (core_rst_n[RESET_BUFFER]),
     .row_write_valid    (row_write_valid),
+    .row_write_row      (row_write_row),
     .row_write_data     (row_write_data),
     .row_write_cipher   (row_write_cipher),
     .keystream_valid    (keystream_valid),
@@ -662,8 +676,7 @@ module ide_rx (
     .release_read_row   (release_read_row),
     .release_read_data  (release_read_data),
     .plain_query_row    (plain_query_row),
-    .plain_query_result (plain_query_result),
-    .write_pointer      (write_pointer)
+    .plain_query_result (plain_query_result)
   );
 
   // Release
@@ -671,6 +684,7 @@ module ide_rx (
     .clk                     (clk_core),
     .rst_n                   (core_rst_n[RESET_RELEASE]),
     .descriptor_valid        (descriptor_valid),
+    .descriptor_index        (descriptor_index),
     .descriptor_first_row    (descriptor_first_row),
     .descriptor_row_count    (descriptor_row_count),
     .descriptor_credit_type  (descriptor_credit_type),
@@ -682,20 +696,25 @@ module ide_rx (
     .verdict_pass            (verdict_pass),
     .verdict_group           (verdict_group),
     .release_free_valid      (release_free_valid),
+    .release_free_ring       (release_free_ring),
     .release_free_rows       (release_free_rows),
     .release_descriptor_free (release_descriptor_free),
+    .release_descriptor_ring (release_descriptor_ring),
+    .release_descriptor_index (release_descriptor_index),
     .release_read_valid      (release_read_valid),
     .release_read_row        (release_read_row),
     .release_read_data       (release_read_data),
     .plain_query_row         (plain_query_row),
     .plain_query_result      (plain_query_result),
-    .write_pointer           (write_pointer),
+    .pc_write_position       (pc_write_position),
+    .np_write_position       (np_write_position),
     .ingress_busy            (ingress_busy),
     .fab_valid               (fab_valid),
     .fab_data                (fab_data),
     .fab_sop                 (fab_sop),
     .fab_eop                 (fab_eop),
     .fab_ready               (fab_ready),
+    .fab_np_ready            (fab_np_ready),
     .fab_abort               (fab_abort),
     .crd_valid               (crd_valid),
     .crd_type                (crd_type),
@@ -703,6 +722,53 @@ module ide_rx (
     .crd_ready               (crd_ready),
     .engine_empty            (engine_empty)
   );
+
+`ifndef SYNTHESIS
+  // Descriptor generations
+  // Each free of a descriptor index starts a new generation of it. A verdict
+  // carries the generation that its descriptor had when the MAC reached the
+  // verdict context (or when a forced failure was raised), and the release
+  // must never apply it to a later generation of the same index. The two
+  // rings free out of arrival order, so the release names the freed index.
+  int unsigned descriptor_generation [64];
+  int unsigned context_generation [6];
+  int unsigned verdict_generation;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n[RESET_RELEASE]) begin
+      for (int index = 0; index < 64; index++) begin
+        descriptor_generation[index] <= descriptor_generation[index] + 1;
+      end
+    end else if (release_descriptor_free) begin
+      descriptor_generation[release_descriptor_index] <= descriptor_generation[release_descriptor_index] + 1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (u_verdict.write_valid && u_verdict.write_mac) begin
+      context_generation[u_verdict.write_index] <= descriptor_generation[u_verdict.write_descriptor];
+    end
+    if (u_verdict.emit_force) begin
+      verdict_generation <= descriptor_generation[force_descriptor];
+    end else if (u_verdict.emit_fast || u_verdict.emit_scan) begin
+      verdict_generation <= context_generation[u_verdict.compare_index];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst_n[RESET_RELEASE] && verdict_valid && u_release.verdict_target_waiting) begin
+      assert (descriptor_generation[verdict_descriptor] == verdict_generation)
+        else $error("ide_rx: verdict for descriptor %0d applied to generation %0d, computed for %0d",
+                    verdict_descriptor, descriptor_generation[verdict_descriptor], verdict_generation);
+    end
+  end
+
+  initial begin
+    for (int index = 0; index < 64; index++) begin
+      descriptor_generation[index] = 0;
+    end
+  end
+`endif
 
   // Outputs that no unit reads
   logic unused;
