@@ -270,22 +270,29 @@ module ide_regs (
 
   // Credit rules, two register stages to keep the adders short. The result
   // lags a write by two cycles, far less than a register read takes.
-  logic [9:0]  header_total;
-  logic [13:0] data_total;
+  logic [7:0]  np_header;
+  logic [11:0] np_rows;
+  logic [8:0]  pc_header;
+  logic [12:0] pc_data;
   logic        posted_short;
   logic        credit_config_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      header_total <= '0;
-      data_total <= '0;
+      np_header <= '0;
+      np_rows <= '0;
+      pc_header <= '0;
+      pc_data <= '0;
       posted_short <= 1'b0;
       credit_config_error <= 1'b0;
     end else begin
-      header_total <= 10'(advertised_header[0]) + 10'(advertised_header[1]) + 10'(advertised_header[2]);
-      data_total <= 14'(advertised_data[0]) + 14'(advertised_data[1]) + 14'(advertised_data[2]);
+      np_header <= advertised_header[1];
+      np_rows <= 12'(advertised_header[1]) + 12'(advertised_data[1][11:1]);
+      pc_header <= 9'(advertised_header[0]) + 9'(advertised_header[2]);
+      pc_data <= 13'(advertised_data[0]) + 13'(advertised_data[2]);
       posted_short <= control_aggregation_enable && (advertised_header[0] < 8'd8 || advertised_data[0] < 12'd128);
-      credit_config_error <= header_total > 10'd64 || 15'({header_total, 1'b0}) + 15'(data_total) > 15'd1024 || posted_short;
+      credit_config_error <= np_header > 8'd16 || np_rows > 12'd64 || pc_header > 9'd48
+        || 13'(pc_header) + 13'(pc_data[12:1]) > 13'd448 || posted_short;
     end
   end
 
