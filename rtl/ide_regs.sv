@@ -273,7 +273,7 @@ module ide_regs (
   logic [7:0]  np_header;
   logic [11:0] np_rows;
   logic [8:0]  pc_header;
-  logic [12:0] pc_data;
+  logic [11:0] pc_data_half;
   logic        posted_short;
   logic        credit_config_error;
 
@@ -282,17 +282,17 @@ module ide_regs (
       np_header <= '0;
       np_rows <= '0;
       pc_header <= '0;
-      pc_data <= '0;
+      pc_data_half <= '0;
       posted_short <= 1'b0;
       credit_config_error <= 1'b0;
     end else begin
       np_header <= advertised_header[1];
       np_rows <= 12'(advertised_header[1]) + 12'(advertised_data[1][11:1]);
       pc_header <= 9'(advertised_header[0]) + 9'(advertised_header[2]);
-      pc_data <= 13'(advertised_data[0]) + 13'(advertised_data[2]);
+      pc_data_half <= 12'((13'(advertised_data[0]) + 13'(advertised_data[2])) >> 1);
       posted_short <= control_aggregation_enable && (advertised_header[0] < 8'd8 || advertised_data[0] < 12'd128);
       credit_config_error <= np_header > 8'd16 || np_rows > 12'd64 || pc_header > 9'd48
-        || 13'(pc_header) + 13'(pc_data[12:1]) > 13'd448 || posted_short;
+        || 13'(pc_header) + 13'(pc_data_half) > 13'd448 || posted_short;
     end
   end
 
