@@ -64,16 +64,29 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.60
+# The placer's target density follows the utilisation: the lower bound (cell
+# area over free area, 0.48 on placement 6) plus 5% of the remaining space.
+# A fixed 0.60 against 44% of standard cells packed the logic into a central
+# blob and left the west and east fifths of the core empty.
+export PLACE_DENSITY_LB_ADDON = 0.05
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(IDE_RX_FLOW_DIR)/scripts/scan_stitch.tcl
 export IDE_RX_CORE_CHAINS = 16
 export IDE_RX_REG_CHAINS = 1
+
+# Electrical repair
+# Routed wires raised slews up to 9% over the estimate of the same nets
+# (347 ps against the SDC's 320 ps on placement 6), so repair_design aims
+# 15% under the limits.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(IDE_RX_FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(IDE_RX_FLOW_DIR)/scripts/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
+# Hold misses by cause before the repair (scripts/hold_report.tcl)
+export IDE_RX_HOLD_REPORT = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(IDE_RX_FLOW_DIR)/scripts/layer_rc.tcl
@@ -85,7 +98,8 @@ export POST_DETAIL_PLACE_TCL = $(IDE_RX_FLOW_DIR)/scripts/place_repair.tcl
 
 # Routing
 export FASTROUTE_TCL = $(IDE_RX_FLOW_DIR)/scripts/fastroute.tcl
-export MIN_CLK_ROUTING_LAYER = M4
+# The tree is estimated on M5 (cts_pre.tcl), so its nets route on M5 to M7.
+export MIN_CLK_ROUTING_LAYER = M5
 
 # Reports
 # The stock metrics report takes about ten minutes a stage at this size.

@@ -121,6 +121,128 @@ read_sdc $::env(IDE_RX_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Port registers
+# Sign-off holds every register on a port path within 50 ps of its clock's
+# mean arrival at SS. Here, on estimated wires, the band is 30 ps
+# (IDE_RX_PORT_SKEW_PS), which leaves room for what routing adds (the routed
+# tree of placement 6 moved port registers by up to 20 ps). An early register
+# gets a BUFx2 in front of its clock pin. A late one is moved to a leaf
+# buffer of its own, a twin of the leaf within 50 um whose input is reached
+# earliest, as for the SRAMs. Three rounds at most.
+set port_skew [expr {[env_var_exists_and_non_empty IDE_RX_PORT_SKEW_PS] ? $::env(IDE_RX_PORT_SKEW_PS) : 30} * 1e-12]
+set port_inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni {clk_core clk_reg rst_core_n rst_reg_n scan_en}} {
+    lappend port_inputs $port
+  }
+}
+set port_clock_pins [dict create]
+foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+  set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects $pin]]/CLK"]
+  if {[llength $clock_pin]} {
+    dict set port_clock_pins [get_full_name $clock_pin] 1
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {[get_property $pin lib_pin_name] eq "CLK"} {
+    dict set port_clock_pins [get_full_name $pin] 1
+  }
+}
+puts "CTS: [dict size $port_clock_pins] port registers"
+
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set early_count 0
+set late_count 0
+for {set round 1} {$round <= 3} {incr round} {
+  set early {}
+  set late {}
+  foreach clock {clk_core clk_reg} {
+    lassign [::clock_arrival::measure $clock] name latencies means
+    set mean [dict get $means slow]
+    set worst_early 0
+    set worst_late 0
+    dict for {pin corners} $latencies {
+      set pin_name [get_full_name $pin]
+      if {![dict exists $port_clock_pins $pin_name]} {
+        continue
+      }
+      set offset [expr {[dict get $corners slow] - $mean}]
+      set worst_early [expr {min($worst_early, $offset)}]
+      set worst_late [expr {max($worst_late, $offset)}]
+      if {$offset < -$port_skew} {
+        lappend early $pin_name
+      } elseif {$offset > $port_skew} {
+        lappend late $pin_name
+      }
+    }
+    puts "CTS: round $round, $clock port registers at SS from\
+      [format %.1f [expr {$worst_early * 1e12}]] to [format %.1f [expr {$worst_late * 1e12}]] ps\
+      about the mean of [format %.1f [expr {$mean * 1e12}]] ps"
+  }
+  if {![llength $early] && ![llength $late]} {
+    break
+  }
+
+  # insert_buffer crashes on this database (signal 11 in makeNewInstName),
+  # so buffers are built with odb.
+  foreach pin_name $early {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 end-4]]]
+    set iterm [$inst findITerm CLK]
+    incr early_count
+    set buffer [odb::dbInst_create $block $delay_master "port_clock_delay_$early_count"]
+    set delayed [odb::dbNet_create $block "port_clock_delay_net_$early_count"]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $delayed
+    $iterm disconnect
+    $iterm connect $delayed
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+
+  sta::worst_slack_cmd max
+  foreach pin_name $late {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 end-4]]]
+    set iterm [$inst findITerm CLK]
+    set source [clock_source [$iterm getNet]]
+    lassign [$iterm getAvgXY] found x y
+    set candidates {}
+    foreach leaf $leaves {
+      lassign $leaf net driver root
+      if {$root ne $source} {
+        continue
+      }
+      lassign [$driver getLocation] bx by
+      set distance [expr {double(abs($bx - $x) + abs($by - $y)) / $unit}]
+      if {$distance <= 50} {
+        lappend candidates [list $driver [expr {[late_arrival [$driver findITerm A]] + 0.5 * $distance}]]
+      }
+    }
+    if {![llength $candidates]} {
+      utl::warn FLW 942 "no leaf within 50 um for the late port register [$inst getName]"
+      continue
+    }
+    set best [lindex [lsort -real -index 1 $candidates] 0 0]
+    incr late_count
+    set buffer [odb::dbInst_create $block [$best getMaster] "port_clock_leaf_$late_count"]
+    set leaf_net [odb::dbNet_create $block "port_clock_leaf_net_$late_count"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $leaf_net
+    $iterm disconnect
+    $iterm connect $leaf_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+puts "CTS: $early_count delay buffers on early and $late_count own leaf buffers on late port registers"
+
+if {[env_var_equals IDE_RX_HOLD_REPORT 1]} {
+  source $::env(IDE_RX_REPO_DIR)/scripts/hold_report.tcl
+}
+
 # Repair
 repair_timing_helper
 detailed_placement

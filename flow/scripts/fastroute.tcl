@@ -1,6 +1,6 @@
 # Global routing layers and capacities
 
-# Signals use M2 to M7 and the clock tree M4 to M7, above the cell pins and
+# Signals use M2 to M7 and the clock tree M5 to M7, above the cell pins and
 # the M1 rails.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
