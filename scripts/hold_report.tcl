@@ -3,7 +3,7 @@
 # Sourced by the clock tree stage when IDE_RX_HOLD_REPORT is 1, with the tree
 # built and the constraints read. For every endpoint that misses hold at the
 # fast corner it splits the miss into the clock skew (capture minus launch
-# latency) and the rest, and counts the endpoints that would pass with no
+# arrival, which is not meaningful for a path from an input port) and the rest, and counts the endpoints that would pass with no
 # skew, by endpoint kind.
 
 if {![info exists ::hold_report_slack]} {
@@ -21,7 +21,10 @@ foreach path_end $hold_ends {
     set master [[[$iterm getInst] getMaster] getName]
     set port [[$iterm getMTerm] getName]
   }
-  if {$master eq ""} {
+  set start [get_full_name [[[$path_end path] start_path] pin]]
+  if {[llength [get_ports -quiet $start]]} {
+    set kind "from input port"
+  } elseif {$master eq ""} {
     set kind "output port"
   } elseif {$master eq "fakeram_256x64"} {
     set kind "SRAM input"
@@ -33,7 +36,10 @@ foreach path_end $hold_ends {
     set kind "other $port"
   }
   set slack [expr {[$path_end slack] * 1e12}]
-  set skew [expr {([$path_end target_clk_delay] - [$path_end source_clk_latency]) * 1e12}]
+  set skew [expr {-[$path_end clk_skew] * 1e12}]
+  if {![dict exists $counts $kind]} {
+    dict set counts $kind {}
+  }
   foreach key {ends skew_only slack skew} value [list 1 [expr {$slack + $skew >= 0}] $slack $skew] {
     dict update counts $kind entry {
       if {![dict exists $entry $key]} {
