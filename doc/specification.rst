@@ -411,8 +411,9 @@ on top, so this share is the block's part of the chip's budget.
 Clocks
 ------
 
-``clk_core`` has about 21,000 registers and the eight SRAMs. Its tree uses M5
-and M6 wire settings, and the SRAM clock pins are hung on the register tree
+``clk_core`` has about 21,000 registers and the eight SRAMs. Its tree is
+estimated with M5 wires and routed on M5 to M7, so that the estimate and the
+routed tree agree, and the SRAM clock pins are hung on the register tree
 after the tree is built, each behind a leaf buffer of its own, so that the
 SRAMs are clocked with their flops and not on a separate macro tree. Clock gates (the ICG wrapper) idle each AES
 pipeline, the GHASH multiplier, the prefetch entries and the key store. Their
@@ -424,8 +425,11 @@ the two flops of one path, so the spread over the whole tree is not a setup
 budget, but a larger spread makes hold repair grow. The port budgets count
 from the mean register arrival, and a short insertion delay keeps the
 registers on port paths near that mean at both corners. Sign-off holds each
-of those registers within 50 ps of the mean. The repair after routing puts a
-clock buffer in front of any that the tree clocks more than 40 ps early.
+of those registers within 50 ps of the mean. The tree stage keeps them within
+30 ps on estimated wires: an early register gets a BUFx2 in front of its
+clock pin, and a late one a leaf buffer of its own, fed from the earliest
+leaf input within 50 um. The repair after routing puts a clock buffer in
+front of any that the routed tree clocks more than 40 ps early.
 
 Scan uses 16 chains in ``clk_core`` and one in ``clk_reg``. They are stitched
 by placement for global placement and stitched again after the clock tree,
@@ -448,7 +452,10 @@ derates, 30 ps setup and 8 ps hold uncertainty on ``clk_core``, and 120 ps
 setup uncertainty on ``clk_reg``. In shift mode both clocks run at 100 MHz,
 and every path is timed there, functional ones included, since the 10 ns
 period leaves them a wide margin. SLVT cells may be at most 35% of the
-cells. The SRAM has only a typical view, so it is derated by 10%, and any
+cells. Slew is limited to 320 ps by the SDC, and the flow's electrical repair
+aims 15% below that and below the capacitance limits, because routed slews
+came out up to 9% over the estimate of the same nets (run record "Sign-off
+of placement 6"). The SRAM has only a typical view, so it is derated by 10%, and any
 figure that rests on it is an estimate.
 
 .. list-table:: Port budgets
