@@ -372,17 +372,21 @@ the link pins and the fabric pins each get the full width of the edge.
   registers sit just below the pair. The ``fab_data`` bits of slice ``i`` leave
   the north edge right above it. The SRAMs sit at the north core edge with a
   halo, since a row strip under 14 um beside a macro gets no taps.
-* Middle band: pipeline 0 in the west, pipeline 1 in the east, and GHASH with
-  the prefetch entries in the centre between them. The in-place decrypt logic
-  sits just below the SRAM pairs.
+* Middle band: the timing-driven placer arranges the units itself, at a
+  target density of its lower bound plus 5% of the remaining space, so that
+  the logic fills the whole band and the SRAM channels. Placement 7 put
+  pipeline 1 in the east, pipeline 0 north of the centre, GHASH in the
+  south-west, and the prefetch entries and the verdict unit in the west.
+  Region guides that held the pipelines to the west and east edges could not
+  be legalised (run record "Placement 7"), so the flow has none.
 * South band: input registers along the pins, the steering lanes in the
   centre, and the credit return near its pins.
 * East edge: the register port, the key store just inside it, the scan ports,
   and the clock and reset pins near the middle of the edge.
 
 Pins are on M5 on the north and south edges and on M4 on the east edge.
-Macro placement, pin placement, region guides and the power grid are Tcl
-hooks that find objects by query.
+Macro placement, pin placement and the power grid are Tcl hooks that find
+objects by query.
 
 Metal and power
 ---------------
