@@ -15,6 +15,7 @@ all: place
 
 -include flow/flow.mk
 -include model/model.mk
+-include eco/eco.mk
 
 # rtl lint
 lint:
