@@ -16,3 +16,96 @@ $(IDE_RX_KIT)/check.log: $(IDE_RX_KIT_SOURCES) $(FLOW_HOME)/platforms/asap7/setR
 	  --config signoff/ide_rx_eco.toml > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	tail -1 $@
+
+# ECO on the signed-off layout
+# IDE_RX_ECO_FROM is the folder of the signed-off layout, with 6_final.odb,
+# 6_final.sdc, 6_final.v and 1_2_yosys.v. make eco-start copies it once, and
+# every later step and the sign-off configuration read that copy.
+IDE_RX_ECO := build/eco
+IDE_RX_ECO_FROM ?= $(IDE_RX_RESULTS)
+IDE_RX_ECO_THREADS ?= 4
+IDE_RX_ECO_RESULTS = $(IDE_RX_WORK)/results/asap7/ide_rx/eco
+IDE_RX_ECO_START = $(IDE_RX_ECO)/start/6_final.odb
+IDE_RX_ECO_SPEF = $(IDE_RX_ECO)/before/ide_rx.spef
+IDE_RX_ECO_REPAIRED = $(IDE_RX_ECO)/repair/eco_repair.odb
+IDE_RX_ECO_VIEWS = func_slow func_fast shift_slow shift_fast
+IDE_RX_ECO_RUN = IDE_RX_KIT=$(IDE_RX_KIT) IDE_RX_ECO_THREADS=$(IDE_RX_ECO_THREADS) \
+  /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -exit -no_splash -threads $(IDE_RX_ECO_THREADS)
+
+# The final stage reads the patched platform through the ORFS variables that
+# point at it.
+IDE_RX_ECO_ORFS = $(IDE_RX_ORFS) FLOW_VARIANT=eco NUM_CORES=$(IDE_RX_ECO_THREADS) \
+  LIB_DIR=$(abspath $(IDE_RX_KIT))/lib/NLDM RCX_RULES=$(abspath $(IDE_RX_KIT))/rcx_patterns.rules \
+  SET_RC_TCL=$(abspath $(IDE_RX_KIT))/setRC.tcl
+
+.PHONY: eco-start eco-time eco-repair eco-time-after eco-route eco-final eco-gds eco-check
+
+eco-start: $(IDE_RX_ECO_START)
+
+$(IDE_RX_ECO_START):
+	mkdir -p $(@D)
+	cp $(addprefix $(IDE_RX_ECO_FROM)/,6_final.sdc 6_final.v 1_2_yosys.v) $(@D)/
+	cp $(IDE_RX_ECO_FROM)/6_final.odb $@
+
+# Extraction and timing of the start with the new capacitance
+$(IDE_RX_ECO_SPEF): $(IDE_RX_ECO_START) $(IDE_RX_KIT)/check.log eco/eco_extract.tcl eco/eco_load.tcl
+	mkdir -p $(@D)
+	IDE_RX_ECO_CORNERS=slow IDE_RX_ECO_ODB=$< IDE_RX_ECO_SPEF=$@ \
+	  $(IDE_RX_ECO_RUN) eco/eco_extract.tcl > $(@D)/extract.log 2>&1 || { tail $(@D)/extract.log; exit 1; }
+
+eco-time: $(foreach view,$(IDE_RX_ECO_VIEWS),$(IDE_RX_ECO)/before/timing_$(view).log)
+
+$(IDE_RX_ECO)/before/timing_%.log: $(IDE_RX_ECO_SPEF) eco/eco_timing.tcl
+	IDE_RX_ECO_MODE=$(word 1,$(subst _, ,$*)) IDE_RX_ECO_CORNER=$(word 2,$(subst _, ,$*)) \
+	  IDE_RX_ECO_ODB=$(IDE_RX_ECO_START) IDE_RX_ECO_SPEF=$< IDE_RX_ECO_REPORTS=$(@D) \
+	  $(IDE_RX_ECO_RUN) eco/eco_timing.tcl > $@.new 2>&1 || { tail $@.new; exit 1; }
+	mv $@.new $@
+	grep "^eco timing:" $@
+
+# Swap and repair, up to the incremental global route
+eco-repair: $(IDE_RX_ECO_REPAIRED)
+
+$(IDE_RX_ECO_REPAIRED): $(IDE_RX_ECO_SPEF) eco/eco_repair.tcl flow/constraints/ide_rx_func.sdc flow/scripts/fastroute.tcl
+	mkdir -p $(@D)
+	IDE_RX_ECO_ODB=$(IDE_RX_ECO_START) IDE_RX_ECO_SPEF=$< IDE_RX_ECO_OUT=$(@D) IDE_RX_ECO_DONT_USE='$(IDE_RX_DONT_USE)' \
+	  $(IDE_RX_ECO_RUN) eco/eco_repair.tcl > $(@D)/repair.log 2>&1 || { tail $(@D)/repair.log; exit 1; }
+	grep "FLW-097" $(@D)/repair.log
+
+# Timing after the repair: the changed nets have no wires yet (eco_timing.tcl)
+eco-time-after: $(foreach view,$(IDE_RX_ECO_VIEWS),$(IDE_RX_ECO)/after/timing_$(view).log)
+
+$(IDE_RX_ECO)/after/timing_%.log: $(IDE_RX_ECO_REPAIRED) eco/eco_timing.tcl
+	mkdir -p $(@D)
+	IDE_RX_ECO_MODE=$(word 1,$(subst _, ,$*)) IDE_RX_ECO_CORNER=$(word 2,$(subst _, ,$*)) \
+	  IDE_RX_ECO_ODB=$< IDE_RX_ECO_SPEF=$(IDE_RX_ECO_SPEF) IDE_RX_ECO_REPORTS=$(@D) \
+	  $(IDE_RX_ECO_RUN) eco/eco_timing.tcl > $@.new 2>&1 || { tail $@.new; exit 1; }
+	mv $@.new $@
+	grep "^eco timing:" $@
+
+# Incremental detailed route and fill, then the flow's final stage and GDS
+# Detailed routing of the whole block needs far more memory than the rest
+# (see README, Tools), so it is a stage of its own.
+eco-route: $(IDE_RX_ECO_RESULTS)/5_route.odb
+
+$(IDE_RX_ECO_RESULTS)/5_route.odb: $(IDE_RX_ECO_REPAIRED) eco/eco_route.tcl
+	mkdir -p $(@D) $(IDE_RX_ECO)/route
+	IDE_RX_ECO_CORNERS=slow IDE_RX_ECO_ODB=$< IDE_RX_ECO_OUT=$(IDE_RX_ECO)/route IDE_RX_ECO_ROUTED=$@ \
+	  $(IDE_RX_ECO_RUN) eco/eco_route.tcl > $(IDE_RX_ECO)/route/route.log 2>&1 || { tail $(IDE_RX_ECO)/route/route.log; exit 1; }
+	cp $(IDE_RX_ECO)/start/6_final.sdc $(IDE_RX_ECO_RESULTS)/5_route.sdc
+
+eco-final: $(IDE_RX_ECO_RESULTS)/6_final.odb
+
+$(IDE_RX_ECO_RESULTS)/6_final.odb: $(IDE_RX_ECO_RESULTS)/5_route.odb
+	$(IDE_RX_ECO_ORFS) do-finish
+
+eco-gds: $(IDE_RX_ECO_RESULTS)/6_final.gds
+
+$(IDE_RX_ECO_RESULTS)/6_final.gds: $(IDE_RX_ECO_RESULTS)/6_final.odb
+	$(IDE_RX_ECO_ORFS) do-gds
+
+# ECO targets on a database of the ECO (the final one unless named)
+IDE_RX_ECO_ODB ?= $(IDE_RX_ECO_RESULTS)/6_final.odb
+
+eco-check:
+	IDE_RX_KIT=$(IDE_RX_KIT) IDE_RX_ECO_START=$(IDE_RX_ECO_START) IDE_RX_ECO_ODB=$(IDE_RX_ECO_ODB) \
+	  openroad -exit -no_splash -threads 1 scripts/check_eco.tcl

@@ -95,9 +95,19 @@ def scale_layer_rc(source, target):
     target.write_text("".join(out))
 
 
+def replacement(cell, cells, barred):
+    """The allowed master of the same function, pins and Vt with the smallest drive."""
+    allowed = [other for other in cells if other.name not in barred and other.vt == cell.vt
+               and other.function == cell.function and sorted(other.inputs) == sorted(cell.inputs)
+               and list(other.outputs) == list(cell.outputs)]
+    return min(allowed, key=lambda other: (other.drive, other.name)).name if allowed else None
+
+
 def corner_bans(corner, paths):
     cells = [cell for path in paths for cell in liberty_cells.read(path)]
-    return corner, banned(cells)
+    found = banned(cells)
+    by_name = {cell.name: cell for cell in cells}
+    return corner, {name: (reason, replacement(by_name[name], cells, found)) for name, reason in found.items()}
 
 
 def main():
@@ -124,10 +134,12 @@ def main():
                 for corner, path in libraries}
         marks = {path: job.result() for path, job in jobs.items()}
 
-    rows = ["corner\tmaster\treason\n"]
+    rows = ["corner\tmaster\treplacement\treason\n"]
     for corner in CORNERS:
-        for name, reason in sorted(by_corner[corner].items()):
-            rows.append(f"{corner}\t{name}\t{reason}\n")
+        for name, (reason, substitute) in sorted(by_corner[corner].items()):
+            if substitute is None:
+                sys.exit(f"kit_update: {corner}: no allowed master can replace {name}")
+            rows.append(f"{corner}\t{name}\t{substitute}\t{reason}\n")
         found = sum(marks[path] for c, path in libraries if c == corner)
         print(f"kit_update: {corner}: {found} masters marked dont_use: {' '.join(sorted(by_corner[corner]))}")
     (args.out / "banned.tsv").write_text("".join(rows))

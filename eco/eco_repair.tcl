@@ -1,0 +1,209 @@
+# Banned-master swap and timing repair on the signed-off database with the
+# new capacitance, up to the incremental global route
+
+source [file join [file dirname [info script]] eco_load.tcl]
+set block [ord::get_db_block]
+set out $::env(IDE_RX_ECO_OUT)
+
+# Every cell but fill and taps, with its master and place
+proc placed_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE BLOCK}} {
+      continue
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc net_pins {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+proc banned_instances {banned} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $banned $master]} {
+      dict lappend found $master $inst
+    }
+  }
+  return $found
+}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    utl::info FLW 970 "eco, $label: $corner setup WNS [format %.1f [worst_slack -max -corner $corner]] ps,\
+      TNS [format %.1f [total_negative_slack -max -corner $corner]] ps, hold WNS\
+      [format %.1f [worst_slack -min -corner $corner]] ps, TNS\
+      [format %.1f [total_negative_slack -min -corner $corner]] ps"
+  }
+}
+
+# Parasitics
+# The start database's wires, extracted with the patched rules
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(IDE_RX_ECO_SPEF)
+}
+
+# Constraints
+# The flow's reading of the functional SDC leaves scan_en free, so that hold
+# on the shift paths is repaired in the same pass.
+unset -nocomplain ::env(SIGNOFF_MODE)
+set ::clock_tree_built 1
+read_sdc $repo/flow/constraints/ide_rx_func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(IDE_RX_ECO_DONT_USE)
+report_slack "before"
+
+set cells_before [placed_cells]
+set nets_before [net_pins]
+
+remove_fillers
+source $repo/flow/scripts/fastroute.tcl
+global_route -start_incremental
+
+# Banned masters
+# Each is swapped for the allowed master of the same function and Vt with the
+# smallest drive, as make kit-update lists it for SS.
+set banned [dict create]
+set table [open $kit/banned.tsv]
+gets $table
+while {[gets $table line] >= 0} {
+  lassign [split $line \t] corner master substitute reason
+  if {$corner eq "SS"} {
+    dict set banned $master $substitute
+  }
+}
+close $table
+
+set found [banned_instances $banned]
+set swapped 0
+dict for {master instances} $found {
+  utl::info FLW 971 "eco: [llength $instances] instances of $master, swapped to [dict get $banned $master]"
+  set substitute [get_lib_cells */[dict get $banned $master]]
+  foreach inst $instances {
+    replace_cell [get_cells [$inst getName]] $substitute
+    incr swapped
+  }
+}
+utl::info FLW 972 "eco: $swapped banned instances swapped"
+set left [banned_instances $banned]
+if {[dict size $left]} {
+  utl::error FLW 973 "eco: banned instances remain after the swap: [dict keys $left]"
+}
+report_slack "after the swap"
+
+# Slew, capacitance and fanout
+repair_design -verbose
+
+# Setup and hold
+# Nets that the repair changes lose their extracted wires, and the resizer
+# then reads them without wire, so setup and hold get margins (ps).
+set setup_margin [expr {[info exists ::env(IDE_RX_ECO_SETUP_MARGIN)] ? $::env(IDE_RX_ECO_SETUP_MARGIN) : 10}]
+set hold_margin [expr {[info exists ::env(IDE_RX_ECO_HOLD_MARGIN)] ? $::env(IDE_RX_ECO_HOLD_MARGIN) : 5}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+report_slack "after the repair"
+
+# Legalisation
+# Cells that the ECO did not touch are LOCKED, so that only swapped, resized
+# and added cells move, and are PLACED again afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Changes
+set cells_after [placed_cells]
+set nets_after [net_pins]
+set changes [open $out/changes.tsv w]
+puts $changes "instance\tchange\tstart master\teco master"
+set touched [dict create]
+set counts [dict create swapped 0 resized 0 moved 0 added 0 removed 0]
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    set change added
+    set old_master -
+  } else {
+    set before [dict get $cells_before $name]
+    if {$before eq $state} {
+      continue
+    }
+    set old_master [lindex $before 0]
+    if {$old_master ne [lindex $state 0]} {
+      set change [expr {[dict exists $banned $old_master] ? "swapped" : "resized"}]
+    } else {
+      set change moved
+    }
+  }
+  dict incr counts $change
+  puts $changes "$name\t$change\t$old_master\t[lindex $state 0]"
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+dict for {name state} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    dict incr counts removed
+    puts $changes "$name\tremoved\t[lindex $state 0]\t-"
+  }
+}
+close $changes
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+utl::info FLW 974 "eco: [dict get $counts swapped] swapped, [dict get $counts resized] resized,\
+  [dict get $counts added] added, [dict get $counts removed] removed, [dict get $counts moved] moved\
+  of [dict size $cells_before] cells"
+
+# Incremental global route
+# Every net on a changed cell, and every net whose pins changed, loses its
+# detailed wires and is routed again.
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 975 "eco: [dict size $touched] nets touched, $destroyed wires destroyed"
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+
+write_db $out/eco_repair.odb

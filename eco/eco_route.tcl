@@ -1,0 +1,44 @@
+# Incremental detailed route of the nets that the ECO changed, and fill
+
+source [file join [file dirname [info script]] eco_load.tcl]
+set block [ord::get_db_block]
+set out $::env(IDE_RX_ECO_OUT)
+
+# Guides
+# The repair stage ends with the incremental global route, whose guides the
+# database carries into this session. A net left without wire and guide
+# would stay open, so the stage stops on the first one.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+    if {![llength [$net getGuides]]} {
+      utl::error FLW 980 "eco route: net [$net getName] has neither wire nor guide"
+    }
+  }
+}
+utl::info FLW 981 "eco route: $unrouted nets to route"
+
+# Detailed route
+set route_args [list -output_drc $out/eco_route_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+set drc_count [detailed_route_num_drvs]
+if {$drc_count != 0} {
+  utl::error FLW 982 "eco route: $drc_count routing violations remain"
+}
+if {![design_is_routed]} {
+  utl::error FLW 983 "eco route: unrouted nets after the incremental route"
+}
+
+# Fill
+filler_placement {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+write_db $::env(IDE_RX_ECO_ROUTED)
