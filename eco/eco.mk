@@ -63,21 +63,31 @@ $(IDE_RX_ECO)/before/timing_%.log: $(IDE_RX_ECO_SPEF) eco/eco_timing.tcl
 	grep "^eco timing:" $@
 
 # Swap and repair, up to the incremental global route
+# flow/scripts/fastroute.tcl reads the routing layers of flow/config.mk.
+IDE_RX_ECO_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,\
+  $(name)=$(shell sed -n 's/^export $(name) = //p' flow/config.mk))
+
 eco-repair: $(IDE_RX_ECO_REPAIRED)
 
 $(IDE_RX_ECO_REPAIRED): $(IDE_RX_ECO_SPEF) eco/eco_repair.tcl flow/constraints/ide_rx_func.sdc flow/scripts/fastroute.tcl
 	mkdir -p $(@D)
 	IDE_RX_ECO_ODB=$(IDE_RX_ECO_START) IDE_RX_ECO_SPEF=$< IDE_RX_ECO_OUT=$(@D) IDE_RX_ECO_DONT_USE='$(IDE_RX_DONT_USE)' \
-	  $(IDE_RX_ECO_RUN) eco/eco_repair.tcl > $(@D)/repair.log 2>&1 || { tail $(@D)/repair.log; exit 1; }
+	  $(IDE_RX_ECO_LAYERS) $(IDE_RX_ECO_RUN) eco/eco_repair.tcl > $(@D)/repair.log 2>&1 || { tail $(@D)/repair.log; exit 1; }
 	grep "FLW-097" $(@D)/repair.log
 
-# Timing after the repair: the changed nets have no wires yet (eco_timing.tcl)
+# Timing after the repair
+# The changed nets have no wires yet, so the extraction leaves them out and
+# eco_timing.tcl estimates them from placement.
+$(IDE_RX_ECO)/after/ide_rx.spef: $(IDE_RX_ECO_REPAIRED) eco/eco_extract.tcl
+	mkdir -p $(@D)
+	IDE_RX_ECO_CORNERS=slow IDE_RX_ECO_ODB=$< IDE_RX_ECO_SPEF=$@ \
+	  $(IDE_RX_ECO_RUN) eco/eco_extract.tcl > $(@D)/extract.log 2>&1 || { tail $(@D)/extract.log; exit 1; }
+
 eco-time-after: $(foreach view,$(IDE_RX_ECO_VIEWS),$(IDE_RX_ECO)/after/timing_$(view).log)
 
-$(IDE_RX_ECO)/after/timing_%.log: $(IDE_RX_ECO_REPAIRED) eco/eco_timing.tcl
-	mkdir -p $(@D)
+$(IDE_RX_ECO)/after/timing_%.log: $(IDE_RX_ECO)/after/ide_rx.spef eco/eco_timing.tcl
 	IDE_RX_ECO_MODE=$(word 1,$(subst _, ,$*)) IDE_RX_ECO_CORNER=$(word 2,$(subst _, ,$*)) \
-	  IDE_RX_ECO_ODB=$< IDE_RX_ECO_SPEF=$(IDE_RX_ECO_SPEF) IDE_RX_ECO_REPORTS=$(@D) \
+	  IDE_RX_ECO_ODB=$(IDE_RX_ECO_REPAIRED) IDE_RX_ECO_SPEF=$< IDE_RX_ECO_REPORTS=$(@D) \
 	  $(IDE_RX_ECO_RUN) eco/eco_timing.tcl > $@.new 2>&1 || { tail $@.new; exit 1; }
 	mv $@.new $@
 	grep "^eco timing:" $@

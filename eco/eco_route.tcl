@@ -8,6 +8,9 @@ set out $::env(IDE_RX_ECO_OUT)
 # The repair stage ends with the incremental global route, whose guides the
 # database carries into this session. A net left without wire and guide
 # would stay open, so the stage stops on the first one.
+if {![grt::have_routes]} {
+  utl::error FLW 984 "eco route: the database carries no global route"
+}
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {

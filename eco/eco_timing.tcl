@@ -7,9 +7,9 @@ set ::env(IDE_RX_ECO_CORNERS) $corner
 source [file join [file dirname [info script]] eco_load.tcl]
 
 # Parasitics
-# Nets that the repair has changed have no wires until the incremental route.
-# They keep the placement estimate made here, and read_spef then replaces it
-# on every net that the extraction of the start database covers.
+# Nets that the repair has changed have no wires until the incremental route,
+# and the extraction leaves them out. They keep the placement estimate made
+# here, and read_spef replaces it on every extracted net.
 estimate_parasitics -placement
 read_spef $::env(IDE_RX_ECO_SPEF)
 
