@@ -55,22 +55,6 @@ proc report_slack {label} {
   }
 }
 
-# Parasitics
-# The start database's wires, extracted with the patched rules
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(IDE_RX_ECO_SPEF)
-}
-
-# Constraints
-# The flow's reading of the functional SDC leaves scan_en free, so that hold
-# on the shift paths is repaired in the same pass.
-unset -nocomplain ::env(SIGNOFF_MODE)
-set ::clock_tree_built 1
-read_sdc $repo/flow/constraints/ide_rx_func.sdc
-set_propagated_clock [all_clocks]
-set_dont_use $::env(IDE_RX_ECO_DONT_USE)
-report_slack "before"
-
 set cells_before [placed_cells]
 set nets_before [net_pins]
 
@@ -107,14 +91,36 @@ set left [banned_instances $banned]
 if {[dict size $left]} {
   utl::error FLW 973 "eco: banned instances remain after the swap: [dict keys $left]"
 }
-report_slack "after the swap"
+
+# Parasitics
+# Every net is estimated from placement first, and read_spef then puts the
+# start's wires, extracted with the patched rules, on every routed net. A net
+# that the repair changes loses its extracted wires, and the resizer
+# estimates it again from placement. Without the estimate it would read that
+# net without wire, and slew and hold fixes would look better than they are.
+# The estimate comes after every edit outside the resizer (fill removal and
+# the swap), which would otherwise stop the repair with EST-0104.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(IDE_RX_ECO_SPEF)
+}
+
+# Constraints
+# The flow's reading of the functional SDC leaves scan_en free, so that hold
+# on the shift paths is repaired in the same pass.
+unset -nocomplain ::env(SIGNOFF_MODE)
+set ::clock_tree_built 1
+read_sdc $repo/flow/constraints/ide_rx_func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(IDE_RX_ECO_DONT_USE)
+report_slack "before the repair"
 
 # Slew, capacitance and fanout
 repair_design -verbose
 
 # Setup and hold
-# Nets that the repair changes lose their extracted wires, and the resizer
-# then reads them without wire, so setup and hold get margins (ps).
+# The placement estimate of a changed net can be shorter than its route will
+# be, so setup and hold get margins (ps).
 set setup_margin [expr {[info exists ::env(IDE_RX_ECO_SETUP_MARGIN)] ? $::env(IDE_RX_ECO_SETUP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(IDE_RX_ECO_HOLD_MARGIN)] ? $::env(IDE_RX_ECO_HOLD_MARGIN) : 5}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
