@@ -116,7 +116,13 @@ set_dont_use $::env(IDE_RX_ECO_DONT_USE)
 report_slack "before the repair"
 
 # Slew, capacitance and fanout
-repair_design -verbose
+# repair_design replaces extracted parasitics with estimates even where it
+# changes nothing. On the database of the first round, hold at FF read
+# -17.9 ps before it and +5.0 ps after it, so the second round
+# (IDE_RX_ECO_DESIGN=0) leaves it out and repairs on the extracted view.
+if {![info exists ::env(IDE_RX_ECO_DESIGN)] || $::env(IDE_RX_ECO_DESIGN)} {
+  repair_design -verbose
+}
 
 # Setup and hold
 # The placement estimate of a changed net can be shorter than its route will
