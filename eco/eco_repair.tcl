@@ -106,9 +106,17 @@ foreach corner {slow fast} {
 }
 
 # Constraints
-# The flow's reading of the functional SDC leaves scan_en free, so that hold
-# on the shift paths is repaired in the same pass.
-unset -nocomplain ::env(SIGNOFF_MODE)
+# The first round reads the functional SDC as the flow does, with scan_en
+# free, so that hold on the shift paths is repaired in the same pass. The
+# second round reads it as sign-off does (IDE_RX_ECO_SIGNOFF_MODE=func),
+# because the port budgets then count from another reference register: the
+# hold of scan_in[15] at FF read +5.1 ps in the first reading and -11.8 ps in
+# the second.
+if {[info exists ::env(IDE_RX_ECO_SIGNOFF_MODE)] && $::env(IDE_RX_ECO_SIGNOFF_MODE) ne ""} {
+  set ::env(SIGNOFF_MODE) $::env(IDE_RX_ECO_SIGNOFF_MODE)
+} else {
+  unset -nocomplain ::env(SIGNOFF_MODE)
+}
 set ::clock_tree_built 1
 read_sdc $repo/flow/constraints/ide_rx_func.sdc
 set_propagated_clock [all_clocks]
