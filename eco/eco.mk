@@ -27,7 +27,7 @@ IDE_RX_ECO_THREADS ?= 4
 IDE_RX_ECO_RESULTS = $(IDE_RX_WORK)/results/asap7/ide_rx/eco
 IDE_RX_ECO_START = $(IDE_RX_ECO)/start/6_final.odb
 IDE_RX_ECO_SPEF = $(IDE_RX_ECO)/before/ide_rx.spef
-IDE_RX_ECO_REPAIRED = $(IDE_RX_ECO)/repair2/eco_repair.odb
+IDE_RX_ECO_REPAIRED = $(IDE_RX_ECO)/repair3/eco_repair.odb
 IDE_RX_ECO_VIEWS = func_slow func_fast shift_slow shift_fast
 IDE_RX_ECO_RUN = IDE_RX_KIT=$(IDE_RX_KIT) IDE_RX_ECO_THREADS=$(IDE_RX_ECO_THREADS) \
   /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -exit -no_splash -threads $(IDE_RX_ECO_THREADS)
@@ -63,38 +63,43 @@ $(IDE_RX_ECO)/before/timing_%.log: $(IDE_RX_ECO_SPEF) eco/eco_timing.tcl
 	grep "^eco timing:" $@
 
 # Swap and repair, up to the incremental global route
-# The second round starts from the first, with the nets that the first
-# changed estimated from placement and every other net extracted. It leaves
-# out repair_design and reads the functional SDC as sign-off does
-# (eco/eco_repair.tcl), and repairs the hold that the first round's view hid
-# (run record "ECO trial on placement 6").
+# The first round repairs design rules, setup and hold at SS and FF in one
+# session, on the flow's reading of the functional SDC. The second and third
+# start from the round before, with the nets that it changed estimated from
+# placement and every other net extracted, and repair setup and hold without
+# repair_design, on sign-off's reading of the SDC, at FF and then at SS
+# (eco/eco_repair.tcl; run record "ECO trial on placement 6").
 # flow/scripts/fastroute.tcl reads the routing layers of flow/config.mk.
 IDE_RX_ECO_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,\
   $(name)=$(shell sed -n 's/^export $(name) = //p' flow/config.mk))
-IDE_RX_ECO_ROUND1 = $(IDE_RX_ECO)/repair1/eco_repair.odb
 IDE_RX_ECO_REPAIR_INPUTS = eco/eco_repair.tcl flow/constraints/ide_rx_func.sdc flow/scripts/fastroute.tcl
 
-# Arguments: the database, its extraction, whether repair_design runs, and
-# the mode as sign-off reads it (empty for the flow's reading)
+# Arguments: the database, its extraction, whether repair_design runs, the
+# mode as sign-off reads it (empty for the flow's reading), and the corners
 define ide_rx_eco_repair
 	mkdir -p $(@D)
 	IDE_RX_ECO_ODB=$(1) IDE_RX_ECO_SPEF=$(2) IDE_RX_ECO_DESIGN=$(3) IDE_RX_ECO_SIGNOFF_MODE=$(4) \
-	  IDE_RX_ECO_OUT=$(@D) IDE_RX_ECO_DONT_USE='$(IDE_RX_DONT_USE)' \
+	  IDE_RX_ECO_CORNERS='$(5)' IDE_RX_ECO_OUT=$(@D) IDE_RX_ECO_DONT_USE='$(IDE_RX_DONT_USE)' \
 	  $(IDE_RX_ECO_LAYERS) $(IDE_RX_ECO_RUN) eco/eco_repair.tcl > $(@D)/repair.log 2>&1 || { tail $(@D)/repair.log; exit 1; }
 	grep "FLW-097" $(@D)/repair.log
 endef
 
 eco-repair: $(IDE_RX_ECO_REPAIRED)
 
-$(IDE_RX_ECO_ROUND1): $(IDE_RX_ECO_SPEF) $(IDE_RX_ECO_REPAIR_INPUTS)
-	$(call ide_rx_eco_repair,$(IDE_RX_ECO_START),$(IDE_RX_ECO_SPEF),1,)
+$(IDE_RX_ECO)/repair1/eco_repair.odb: $(IDE_RX_ECO_SPEF) $(IDE_RX_ECO_REPAIR_INPUTS)
+	$(call ide_rx_eco_repair,$(IDE_RX_ECO_START),$(IDE_RX_ECO_SPEF),1,,slow fast)
 
-$(IDE_RX_ECO)/repair1/ide_rx.spef: $(IDE_RX_ECO_ROUND1) eco/eco_extract.tcl
+$(IDE_RX_ECO)/repair2/eco_repair.odb: $(IDE_RX_ECO)/repair1/ide_rx.spef $(IDE_RX_ECO_REPAIR_INPUTS)
+	$(call ide_rx_eco_repair,$(IDE_RX_ECO)/repair1/eco_repair.odb,$<,0,func,fast)
+
+$(IDE_RX_ECO)/repair3/eco_repair.odb: $(IDE_RX_ECO)/repair2/ide_rx.spef $(IDE_RX_ECO_REPAIR_INPUTS)
+	$(call ide_rx_eco_repair,$(IDE_RX_ECO)/repair2/eco_repair.odb,$<,0,func,slow)
+
+.PRECIOUS: $(IDE_RX_ECO)/repair%/ide_rx.spef
+
+$(IDE_RX_ECO)/repair%/ide_rx.spef: $(IDE_RX_ECO)/repair%/eco_repair.odb eco/eco_extract.tcl
 	IDE_RX_ECO_CORNERS=slow IDE_RX_ECO_ODB=$< IDE_RX_ECO_SPEF=$@ \
 	  $(IDE_RX_ECO_RUN) eco/eco_extract.tcl > $(@D)/extract.log 2>&1 || { tail $(@D)/extract.log; exit 1; }
-
-$(IDE_RX_ECO_REPAIRED): $(IDE_RX_ECO)/repair1/ide_rx.spef $(IDE_RX_ECO_REPAIR_INPUTS)
-	$(call ide_rx_eco_repair,$(IDE_RX_ECO_ROUND1),$<,0,func)
 
 # Timing after the repair
 # The changed nets have no wires yet, so the extraction leaves them out and

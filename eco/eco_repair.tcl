@@ -47,7 +47,7 @@ proc banned_instances {banned} {
 }
 
 proc report_slack {label} {
-  foreach corner {slow fast} {
+  foreach corner $::eco_corners {
     utl::info FLW 970 "eco, $label: $corner setup WNS [format %.1f [worst_slack -max -corner $corner]] ps,\
       TNS [format %.1f [total_negative_slack -max -corner $corner]] ps, hold WNS\
       [format %.1f [worst_slack -min -corner $corner]] ps, TNS\
@@ -101,17 +101,18 @@ if {[dict size $left]} {
 # The estimate comes after every edit outside the resizer (fill removal and
 # the swap), which would otherwise stop the repair with EST-0104.
 estimate_parasitics -placement
-foreach corner {slow fast} {
+foreach corner $eco_corners {
   read_spef -corner $corner $::env(IDE_RX_ECO_SPEF)
 }
 
 # Constraints
 # The first round reads the functional SDC as the flow does, with scan_en
-# free, so that hold on the shift paths is repaired in the same pass. The
-# second round reads it as sign-off does (IDE_RX_ECO_SIGNOFF_MODE=func),
-# because the port budgets then count from another reference register: the
-# hold of scan_in[15] at FF read +5.1 ps in the first reading and -11.8 ps in
-# the second.
+# free, so that hold on the shift paths is repaired in the same pass, at SS
+# and FF together. The later rounds read it as sign-off does, one corner a
+# session (IDE_RX_ECO_SIGNOFF_MODE=func, IDE_RX_ECO_CORNERS), because with
+# both corners loaded the port budgets count from another reference
+# register: the hold of scan_in[15] at FF read +5.1 ps with both corners and
+# -11.8 ps with FF alone.
 if {[info exists ::env(IDE_RX_ECO_SIGNOFF_MODE)] && $::env(IDE_RX_ECO_SIGNOFF_MODE) ne ""} {
   set ::env(SIGNOFF_MODE) $::env(IDE_RX_ECO_SIGNOFF_MODE)
 } else {
