@@ -1,0 +1,211 @@
+Late kit update ECO
+===================
+
+The late kit update reached ide_rx after placement 6 had been routed and
+signed off. It bans some weak cells and raises wire capacitance, and we apply
+it as an ECO on the signed-off routed database. The RTL, the floorplan and
+the flow stay as they are. The targets are those of the specification
+(Late kit update): no banned instance, every timing target met with the new
+capacitance, at most 12% of the instances changed, and no macro, pin or
+grid shape moved.
+
+Patched platform
+----------------
+
+``make kit-update`` builds a patched copy of what the update touches under
+``build/kit`` from the installed platform (``$FLOW_HOME/platforms/asap7``).
+Nothing of the kit is committed.
+
+The Liberty files are the platform's own list (AO, INVBUF, OA, SEQ and
+SIMPLE) for LVT, RVT and SLVT at SS, TT and FF, 15 files per corner.
+``eco/kit_update.py`` reads every cell's Vt and drive strength from its
+name, evaluates the function of its output, and bans by rule:
+
+* every inverter (one input, output ``!A``) with a drive below 1, in R, L
+  and SL,
+* the SLVT two-input XOR and XNOR of the smallest drive in the library.
+
+Each banned cell gets ``dont_use : true`` in its Liberty group, and
+``build/kit/banned.tsv`` lists it with its replacement. The replacement is
+the allowed cell with the same function, pins and Vt and the smallest drive.
+
+.. list-table:: Banned masters (every corner)
+   :header-rows: 1
+
+   * - Master
+     - Vt
+     - Replacement
+   * - ``INVxp33``, ``INVxp67``
+     - R, L, SL
+     - ``INVx1`` of the same Vt
+   * - ``XOR2xp5``
+     - SL
+     - ``XOR2x1_ASAP7_75t_SL``
+   * - ``XNOR2xp5``
+     - SL
+     - ``XNOR2x1_ASAP7_75t_SL``
+
+Note that the flow's own list of cells not to use already bars ``*xp*``, so
+the signed-off layout holds none of these masters. The ban matters for any
+cell that the ECO or a later run adds, and the patched Liberty enforces it
+without the flow's list.
+
+Capacitance is scaled in two places, the layer RC values of ``setRC.tcl``
+and the OpenRCX rules (``rcx_patterns.rules``). In the rules, the coupling
+and fringe columns of every table of a metal level are scaled, and the
+distance and resistance columns and the resistance tables are kept.
+
+.. list-table:: Capacitance factors
+   :header-rows: 1
+
+   * - Layers
+     - Factor
+   * - M1 to M4
+     - 1.10
+   * - M5 to M7
+     - 1.06
+   * - M8, M9, Pad
+     - 1.00
+
+The averaged ``set_wire_rc`` values of ``setRC.tcl``, which only estimated
+nets use, are scaled by 1.10, the larger factor. Our own
+``flow/scripts/layer_rc.tcl`` sets only M8 and M9, so it is unchanged.
+
+``scripts/check_kit.py`` runs in the target. It compares the patched copy
+with the installed kit and fails unless every corner marks exactly the
+eight expected masters, keeps every cell, and shows each layer's capacitance
+ratio new/old within 1e-4 of its factor at every sign-off corner of
+``signoff/ide_rx_eco.toml``, with resistance unchanged. Run against the
+unpatched kit, it fails on all three corners.
+
+ECO stages
+----------
+
+Every stage reads the copy of the signed-off layout that ``make eco-start``
+makes in ``build/eco/start`` (``IDE_RX_ECO_FROM`` names the folder of the
+signed-off layout), so that a later flow run can't change the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Result
+   * - ``eco-start``
+     -
+     - ``build/eco/start``: 6_final.odb, 6_final.sdc, 6_final.v, 1_2_yosys.v
+   * - ``eco-time``
+     - ``eco/eco_extract.tcl``, ``eco/eco_timing.tcl``
+     - SPEF of the start with the patched rules, timing of each mode at SS and FF
+   * - ``eco-repair``
+     - ``eco/eco_repair.tcl``, three rounds
+     - banned swap, repair, legalisation and incremental global route (``build/eco/repair1`` to ``repair3``)
+   * - ``eco-time-after``
+     - ``eco/eco_timing.tcl``
+     - timing of the repaired database, before its detailed route
+   * - ``eco-route``
+     - ``eco/eco_route.tcl``
+     - incremental detailed route and fill, ``5_route.odb`` of the flow variant ``eco``
+   * - ``eco-final``, ``eco-gds``
+     - the flow's final stage
+     - ``6_final.odb`` and ``6_final.gds`` of the variant ``eco``, with the patched platform
+   * - ``eco-check``
+     - ``scripts/check_eco.tcl``
+     - the ECO's own targets on ``IDE_RX_ECO_ODB``
+
+The new capacitance reaches the timer by extraction with the patched rules.
+Scaling a SPEF by layer was not an option, because OpenRCX writes no layer
+on a capacitance. Each mode and corner is timed in a session of its own, as
+sign-off does, with ``SIGNOFF_MODE`` set, so that the SDC applies the same
+case analysis.
+
+The repair swaps each banned instance to its replacement, runs
+``repair_design`` and then ``repair_timing`` for setup (10 ps margin) and
+hold (5 ps margin). Every net is estimated from placement before the
+extracted wires are read, so that a net which the repair changes, and whose
+wires no longer fit its pins, is timed by its placement estimate. The
+timing after the repair reads the same way: the extraction of the repaired
+database leaves out the nets without wires, and those keep their estimate.
+
+The repair runs in three rounds, each in a session of its own that starts
+from the database of the round before and its extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Corners
+     - Reading of the functional SDC
+     - Repairs
+   * - 1
+     - SS and FF
+     - the flow's (``scan_en`` free, so that the shift paths get hold repair)
+     - design rules, setup, hold
+   * - 2
+     - FF
+     - sign-off's (``SIGNOFF_MODE=func``)
+     - setup, hold
+   * - 3
+     - SS
+     - sign-off's
+     - setup, hold
+
+Two things make the later rounds necessary (run record "ECO trial on
+placement 6"). After ``repair_design`` the timer no longer reads the
+extracted parasitics everywhere, even where it changed nothing: a database
+made with the first round's steps read -17.9 ps of hold at FF in a fresh
+session, and +5.0 ps after a ``repair_design`` that changed no cell.
+And with both corners loaded, the port budgets of the SDC count from another
+reference register than with one, as sign-off times them: the hold of
+``scan_in[15]`` at FF read +5.1 ps with both corners and -11.8 ps with FF
+alone. The later rounds therefore leave ``repair_design`` out and load one
+corner each.
+
+ECO targets
+-----------
+
+``scripts/check_eco.tcl`` compares an ECO database with the start and fails
+on any of these:
+
+* an instance of a master in ``banned.tsv``,
+* more than 12% changed instances,
+* a macro with another master, place, orientation or status,
+* a pin with other shapes,
+* any difference in the special wires and vias of VDD and VSS, on every layer.
+
+A changed instance is an instance whose master differs from the start, an
+added instance or a removed one. The share counts them over the start's
+instances, fill, decap and tap cells aside, since the final stage places
+those anew. A cell that detailed placement moved without a new master is
+not counted.
+
+Sign-off judges the same ECO with ``signoff/ide_rx_eco.toml``. Its [frozen]
+table starts from ``build/eco/start/6_final.odb`` and keeps ports, logic,
+clock tree, pins, pin order and outline, and every shape on V7 to M9. It
+leaves out placement, because detailed placement legalises the changed
+cells, and the grid below M8, whose layers carry rerouted signal wires.
+The check above covers macros and those grid shapes.
+
+Weaknesses
+----------
+
+* Until the incremental detailed route has run, the nets that the repair
+  changed are timed by their placement estimate, and a route can be much
+  longer (run record "ECO trial on placement 6"). The routed net from ``input449`` to the scan input of
+  ``u_release/slot_data[1][93]`` carried about 22 fF. Once a hold buffer split
+  it, its two parts were estimated at 0.4 and 0.5 fF, and the hold of that
+  path went from -11.8 to -44.7 ps at FF. Hold on such paths can only be
+  judged after the route.
+* The resizer's own reading changes during a repair without an edit: a
+  hold repair on the third round's database began at -42.8 ps and ended at
+  +11.3 ps with no cell changed. Only a fresh session's reading counts.
+* The detailed route has not run on the ECO. It reruns the router on the
+  whole block and needs as much memory as the first route (README, Tools).
+  The database of the first trial carried a guide for every net without
+  wires, but a detailed route from a saved database has not been tried.
+* ``repair_design`` leaves the slew of ``u_verdict/net23107`` (a BUFx10
+  with 55 loads and 24.2 fF of extracted wire) over 320 ps at its far pins.
+  It counts the net as repaired without changing it.
+* The ECO does not move port registers toward the mean clock arrival. The
+  repair after routing of the flow does that with clock buffers, which would
+  change the clock tree that [frozen] keeps.
