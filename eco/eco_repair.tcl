@@ -1,5 +1,4 @@
-# Banned-master swap and timing repair on the signed-off database with the
-# new capacitance, up to the incremental global route
+# Banned-master swap and repair with the new capacitance, up to the incremental global route
 
 source [file join [file dirname [info script]] eco_load.tcl]
 set block [ord::get_db_block]
@@ -125,10 +124,10 @@ set_dont_use $::env(IDE_RX_ECO_DONT_USE)
 report_slack "before the repair"
 
 # Slew, capacitance and fanout
-# repair_design replaces extracted parasitics with estimates even where it
-# changes nothing. On the database of the first round, hold at FF read
-# -17.9 ps before it and +5.0 ps after it, so the second round
-# (IDE_RX_ECO_DESIGN=0) leaves it out and repairs on the extracted view.
+# After repair_design the timer no longer reads the extracted parasitics
+# everywhere, even where it changed nothing. A database made with the first
+# round's steps read -17.9 ps of hold at FF before it and +5.0 ps after it,
+# so the later rounds (IDE_RX_ECO_DESIGN=0) leave it out.
 if {![info exists ::env(IDE_RX_ECO_DESIGN)] || $::env(IDE_RX_ECO_DESIGN)} {
   repair_design -verbose
 }

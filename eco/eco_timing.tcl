@@ -1,5 +1,4 @@
-# Timing of one mode at one corner with the new capacitance, read as sign-off
-# reads it: one session each, extracted parasitics first, then the mode's SDC
+# Timing of one mode at one corner with the new capacitance, as sign-off reads it
 
 set mode $::env(IDE_RX_ECO_MODE)
 set corner $::env(IDE_RX_ECO_CORNER)
@@ -33,7 +32,9 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
 }
 set slew_report $::env(IDE_RX_ECO_REPORTS)/slew_${mode}_$corner.rpt
 report_check_types -max_slew -violators > $slew_report
-set slew_pins [regexp -all -line {VIOLATED} [read [open $slew_report]]]
+set report [open $slew_report]
+set slew_pins [regexp -all -line {VIOLATED} [read $report]]
+close $report
 puts "eco timing: $mode $corner setup WNS [format %.1f $setup_wns] ps TNS [format %.1f $setup_tns] ps\
   ($setup_failing endpoints), hold WNS [format %.1f $hold_wns] ps TNS [format %.1f $hold_tns] ps\
   ($hold_failing endpoints), max slew violations $slew_pins"
