@@ -43,6 +43,13 @@ export IDE_RX_UTILISATION = 48
 export IDE_RX_ASPECT = 1.6
 export IDE_RX_CORE_MARGIN = 1.08
 
+# Outline
+# Derived by floorplan.tcl from the synthesised netlist of the first RTL
+# freeze at 48% and 1.6:1, and fixed here so that no later netlist moves it.
+# The core is the die less the margin, on the site grid.
+export DIE_AREA = 0 0 312.384 195.210
+export CORE_AREA = 1.080 1.080 311.256 194.130
+
 # Macros
 export MACRO_PLACEMENT_TCL = $(IDE_RX_FLOW_DIR)/scripts/macro_place.tcl
 export IDE_RX_SRAM_HALO = 2
