@@ -556,9 +556,16 @@ With scan flip-flops counted at their SDFH size the cells take about
 22,900 um2 and the SRAMs 5,620 um2 (16.72 x 42 um each). At 48% utilisation,
 counted as cells and macros over the core, the core is about 59,400 um2, and
 the die is 311.040 x 194.400 um at 1.6:1 with a 1.08 um core margin. The
-floorplan script derives the outline from the synthesised area in this way. The die width is a multiple of 0.192 um, so
-that the reserved M7 tracks repeat in every copy, and the height is a multiple
-of the 0.27 um row.
+floorplan script derives the outline from the synthesised area in this way,
+and the netlist of the first freeze (fbf483e) gave a die of 312.384 x
+195.210 um (60,980.5 um2) and a core of 310.176 x 193.050 um (59,879.5 um2).
+That outline is now fixed in the flow configuration, so that no later
+netlist moves it. It stays within the 61,000 um2 that the limits allow. The
+netlist of the second freeze, with the two descriptor rings, fills 48.99% of
+that core at the floorplan (cells and macros over the core area, as
+scripts/check_floorplan.tcl counts them). The die width is a multiple of
+0.192 um, so that the reserved M7 tracks repeat in every copy, and the
+height is a multiple of the 0.27 um row.
 
 Floorplan
 ---------
