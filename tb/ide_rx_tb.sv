@@ -15,7 +15,14 @@ module ide_rx_tb;
   localparam logic [7:0] ADDR_ADVERTISED_DATA_P = 8'h06;
   localparam logic [7:0] ADDR_ADVERTISED_DATA_NP = 8'h07;
   localparam logic [7:0] ADDR_ADVERTISED_DATA_CPL = 8'h08;
+  localparam logic [7:0] ADDR_HASH_KEY_READY = 8'h10;
   localparam logic [31:0] ID_VALUE = 32'h1DE0_0001;
+
+  // A held key slot write is refused this many clk_core cycles after the core
+  // takes it. Every register access must finish within the bound plus the
+  // handshake, which takes under 48 clk_core cycles.
+  localparam int KEY_WRITE_BOUND = 8192;
+  localparam int HANDSHAKE_CYCLES = 48;
 
   // A TLP verdict older than this when another TLP fails is taken as passed.
   localparam int EARLIER_WINDOW = 500;
@@ -42,6 +49,7 @@ module ide_rx_tb;
   logic [2:0] link_end_dw0 = '0;
   logic [2:0] link_end_dw1 = '0;
   logic fab_ready = 1'b0;
+  logic fab_np_ready = 1'b1;
   logic reg_req = 1'b0;
   logic reg_write = 1'b0;
   logic [7:0] reg_addr = '0;
@@ -74,7 +82,7 @@ module ide_rx_tb;
     .link_end_dw0(link_end_dw0),
     .link_end_dw1(link_end_dw1),
     .fab_ready(fab_ready),
-    .fab_np_ready(1'b1),
+    .fab_np_ready(fab_np_ready),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -245,6 +253,22 @@ module ide_rx_tb;
   bit fab_burst_state = 1'b1;
   int fab_burst_max = 400;
 
+  // non-posted receiver pattern, with the same modes
+  int np_mode = FAB_ALWAYS;
+  int np_ready_percent = 50;
+  int np_burst_left = 0;
+  bit np_burst_state = 1'b1;
+  int np_burst_max = 2000;
+
+  // order on the fabric port
+  ide_tlp tlp_by_id [int];
+  ide_tlp forwarded_waiting [$];
+  longint np_low_edges [$];
+  longint transfer_history [$];
+  longint offer_cycle = 0;
+  longint last_np_transfer = 0;
+  int tlps_passing = 0;
+
   // key slots: the partner's copy and the readiness software has set
   ide_partner partner = new();
   bit slot_ready [6] = '{0, 0, 0, 0, 0, 0};
@@ -257,11 +281,14 @@ module ide_rx_tb;
   logic [11:0] model_advertised_data [3] = '{12'd0, 12'd0, 12'd0};
   int model_fail = 0;
   int model_overflow = 0;
+  bit model_write_refused = 1'b0;
   longint irq_settle_until = 0;
   bit reg_access_read = 1'b0;
   bit reg_access_active = 1'b0;
   logic [31:0] reg_first_rdata = '0;
   bit reg_ack_seen = 1'b0;
+  longint reg_request_cycle = 0;
+  longint reg_ack_cycle = 0;
 
   // STATUS window, filled in clk_core while a STATUS read is in flight
   bit status_window_open = 1'b0;
@@ -304,11 +331,18 @@ module ide_rx_tb;
   // group members after the first.
   bit measure_every = 1'b0;
 
+  // TLPs of the timed case in progress
+  ide_tlp timed [$];
+  bit timing_collect = 1'b0;
+
   // Builds the TLP now, so that invocation counters follow the queue order.
   function automatic void send(ide_tlp t);
     partner.build(t, model_stream_id, model_control[0], ready_mask());
     if (measure_every && !t.group_close && (!t.group_member || partner.group_size == 1))
       t.measure_alone = 1'b1;
+    if (timing_collect)
+      timed.push_back(t);
+    tlp_by_id[t.id] = t;
     slot_in_link[t.slot]++;
     link_queue.push_back(t);
   endfunction
@@ -457,6 +491,8 @@ module ide_rx_tb;
       end
       if (link_build_beat()) begin
         spacing = random_range(link_spacing_min, link_spacing_max);
+        if (link_current != null && link_current.beat_gap > spacing)
+          spacing = link_current.beat_gap;
         if (random_percent(link_pause_percent))
           spacing += random_range(link_pause_min, link_pause_max);
         spacing += link_pause_next;
@@ -493,6 +529,31 @@ module ide_rx_tb;
         end
         fab_burst_left--;
         fab_ready = fab_burst_state;
+      end
+    endcase
+  end
+
+  always @(negedge clk_core) begin
+    case (np_mode)
+      FAB_ALWAYS:
+        fab_np_ready = 1'b1;
+      FAB_NEVER:
+        fab_np_ready = 1'b0;
+      FAB_RANDOM:
+        fab_np_ready = random_percent(np_ready_percent);
+      FAB_AT_NP_START: begin
+        // after fab_ready has been driven for the coming edge
+        #0.01;
+        fab_np_ready = fab_valid === 1'b1 && fab_sop === 1'b1 && fab_ready === 1'b1 &&
+                       tlp_by_id.exists(int'(fab_data[63:32])) && is_non_posted(tlp_by_id[int'(fab_data[63:32])]);
+      end
+      default: begin
+        if (np_burst_left <= 0) begin
+          np_burst_state = !np_burst_state;
+          np_burst_left = random_range(1, np_burst_max);
+        end
+        np_burst_left--;
+        fab_np_ready = np_burst_state;
       end
     endcase
   end
@@ -561,6 +622,13 @@ module ide_rx_tb;
       return;
     end
 
+    // either outcome is allowed, and nothing follows until the test has looked
+    if (t.may_fail) begin
+      t.fate = FATE_MAYBE;
+      fabric_queue.push_back(t);
+      return;
+    end
+
     if (bench_failed && failure_end_cycle >= 0 && core_cycle >= failure_end_cycle + FOLLOW_WINDOW) begin
       t.fate = FATE_DROP;
       return;
@@ -622,6 +690,8 @@ module ide_rx_tb;
 
     t.verdict_cycle = core_cycle;
     t.nothing_ahead = fabric_current == null && fabric_queue.size() > 0 && fabric_queue[0] == t;
+    if (t.may_fail)
+      return;
     if (bench_failed) begin
       if (t.group_id != 0 && t.group_id == failed_group_id)
         set_fate(t, FATE_DROP);
@@ -672,6 +742,70 @@ module ide_rx_tb;
     end
   endfunction
 
+  // Order rules
+  // Non-posted TLPs keep their order, and so do posted TLPs and completions
+  // together. A posted TLP or completion may pass an earlier non-posted TLP
+  // only if the engine saw fab_np_ready at 0 while it chose it, and then
+  // without limit. A TLP is matched by the identifier that the bench puts in
+  // header bytes 4 to 7. Edges are counted as core_cycle counts them, so a
+  // beat offered in the cycle after edge n is sampled at edge n + 1.
+
+  function automatic bit is_non_posted(ide_tlp t);
+    return t.credit_type == 1;
+  endfunction
+
+  function automatic bit np_high_between(input longint first, input longint last);
+    longint low;
+    if (last < first)
+      return 1'b0;
+    low = 0;
+    for (int i = np_low_edges.size() - 1; i >= 0 && np_low_edges[i] >= first; i--)
+      if (np_low_edges[i] <= last)
+        low++;
+    return last - first + 1 > low;
+  endfunction
+
+  function automatic bit np_low_between(input longint first, input longint last);
+    for (int i = np_low_edges.size() - 1; i >= 0; i--) begin
+      if (np_low_edges[i] < first)
+        return 1'b0;
+      if (np_low_edges[i] <= last)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // First beat of a TLP offered on the fabric port
+  function automatic void first_beat_offered();
+    ide_tlp t;
+    int id;
+    id = int'(fab_data[63:32]);
+    if (!tlp_by_id.exists(id))
+      return;
+    t = tlp_by_id[id];
+    if (!is_non_posted(t))
+      return;
+
+    // Read at least two cycles before the offer, in a cycle that starts with
+    // an edge at which fab_np_ready was 1. That edge must come after the one
+    // that transferred the previous non-posted first beat, or after a reset.
+    if (!np_high_between(last_np_transfer + 1, core_cycle - 3))
+      report_error($sformatf("%s started, but fab_np_ready was 0 at every edge from %0d to %0d, after the previous non-posted start at edge %0d",
+                             tlp_text(t), last_np_transfer + 1, core_cycle - 3, last_np_transfer));
+  endfunction
+
+  // Every posted TLP or completion that has passed its MAC check must leave
+  // while non-posted TLPs wait, whatever the time. Called with fab_ready at 1.
+  function automatic void check_passing(input string what, input int limit = 1000);
+    foreach (fabric_queue[i])
+      if (!is_non_posted(fabric_queue[i]) && fabric_queue[i].fate == FATE_PASS && !fabric_queue[i].sop_seen &&
+          core_cycle - fabric_queue[i].verdict_cycle > limit) begin
+        report_error($sformatf("%s: %s still waits %0d cycles after its MAC beat", what, tlp_text(fabric_queue[i]),
+                               core_cycle - fabric_queue[i].verdict_cycle));
+        return;
+      end
+  endfunction
+
   function automatic bit beat_matches(ide_tlp t, input int index, input logic [255:0] data);
     return ((data ^ t.beat_data[index]) & t.beat_mask[index]) == '0;
   endfunction
@@ -683,22 +817,55 @@ module ide_rx_tb;
 
   function automatic void fabric_transfer();
     ide_tlp t;
+    ide_tlp passes [$];
+    ide_tlp skipped [$];
+    int position;
+    longint window_start;
+    bit np_window;
+    transfer_history.push_back(core_cycle);
+    if (transfer_history.size() > 5)
+      void'(transfer_history.pop_front());
     if (fabric_current == null) begin
       if (fab_sop !== 1'b1) begin
         report_error($sformatf("fabric beat without fab_sop outside a TLP: data %064h", fab_data));
         return;
       end
-      forever begin
-        if (fabric_queue.size() == 0) begin
-          report_error($sformatf("fabric TLP that is not expected: beat 0 %064h", fab_data));
-          return;
+      position = -1;
+      foreach (fabric_queue[i])
+        if (fabric_queue[i].id == int'(fab_data[63:32])) begin
+          position = i;
+          break;
         end
-        t = fabric_queue[0];
-        if (t.fate == FATE_MAYBE && !beat_matches(t, 0, fab_data)) begin
-          set_fate(t, FATE_DROP);
-          continue;
-        end
-        break;
+      if (position < 0) begin
+        report_error($sformatf("fabric TLP that is not expected: beat 0 %064h", fab_data));
+        return;
+      end
+      t = fabric_queue[position];
+
+      // Every earlier TLP that has not started must have been dropped,
+      // unless this one passes a waiting non-posted TLP.
+      window_start = t.verdict_cycle;
+      if (transfer_history.size() >= 4 && transfer_history[transfer_history.size() - 4] > window_start)
+        window_start = transfer_history[transfer_history.size() - 4];
+      np_window = np_low_between(window_start, offer_cycle - 3);
+      for (int i = 0; i < position; i++) begin
+        ide_tlp earlier;
+        earlier = fabric_queue[i];
+        if (!is_non_posted(t) && is_non_posted(earlier) && (earlier.fate != FATE_MAYBE || np_window))
+          passes.push_back(earlier);
+        else if (earlier.fate == FATE_MAYBE)
+          skipped.push_back(earlier);
+        else
+          report_error($sformatf("%s left the fabric port ahead of the earlier %s", tlp_text(t), tlp_text(earlier)));
+      end
+      foreach (skipped[i])
+        set_fate(skipped[i], FATE_DROP);
+      if (passes.size() > 0) begin
+        if (!np_window)
+          report_error($sformatf("%s passed the earlier %s, yet fab_np_ready was 1 since cycle %0d", tlp_text(t),
+                                 tlp_text(passes[0]), window_start));
+        t.passed = 1'b1;
+        tlps_passing++;
       end
       if (t.fate == FATE_PENDING) begin
         report_error($sformatf("%s left the fabric port before its %s", tlp_text(t),
@@ -710,10 +877,13 @@ module ide_rx_tb;
         report_beat_mismatch(t, 0, fab_data);
       if (t.fate == FATE_MAYBE)
         set_fate(t, FATE_PASS);
-      void'(fabric_queue.pop_front());
+      remove_from_fabric(t);
       fabric_current = t;
       fabric_beat_index = 0;
       t.sop_seen = 1'b1;
+      t.sop_cycle = core_cycle;
+      if (is_non_posted(t))
+        last_np_transfer = core_cycle;
 
       // Release latency. A TLP counts only when every TLP ahead of it had left
       // within 12 cycles of its MAC beat, so that nothing was waiting ahead,
@@ -743,6 +913,8 @@ module ide_rx_tb;
       if (fab_eop !== 1'b1)
         report_error($sformatf("fab_eop missing on the last beat of %s", tlp_text(t)));
       t.received_all = 1'b1;
+      t.eop_cycle = core_cycle;
+      forwarded_waiting.push_back(t);
       fabric_current = null;
       tlps_passed++;
     end
@@ -754,14 +926,40 @@ module ide_rx_tb;
     end
   endfunction
 
+  // Credits come back in release order: the oldest TLP of the returned
+  // class, and one of the other class only after every earlier TLP that it
+  // did not pass.
   function automatic void credit_return();
     ide_tlp t;
+    int position;
     last_activity_cycle = core_cycle;
-    if (credit_queue.size() == 0) begin
-      report_error($sformatf("credit return with no TLP outstanding: type %0d data %0d", crd_type, crd_data));
+    position = -1;
+    foreach (credit_queue[i])
+      if (is_non_posted(credit_queue[i]) == (crd_type === 2'd1)) begin
+        position = i;
+        break;
+      end
+    if (position < 0) begin
+      report_error($sformatf("credit return with no TLP of its class outstanding: type %0d data %0d", crd_type,
+                             crd_data));
       return;
     end
-    t = credit_queue.pop_front();
+    t = credit_queue[position];
+    credit_queue.delete(position);
+    if (position > 0 && !(!is_non_posted(t) && (t.passed || (!t.sop_seen && np_low_between(t.first_beat_cycle,
+                                                                                          core_cycle)))))
+      report_error($sformatf("credits of %s returned ahead of those of the earlier %s", tlp_text(t),
+                             tlp_text(credit_queue[0])));
+    if (t.received_all) begin
+      if (forwarded_waiting.size() > 0 && forwarded_waiting[0] != t)
+        report_error($sformatf("credits of %s returned ahead of those of %s, which left the fabric port before it",
+                               tlp_text(t), tlp_text(forwarded_waiting[0])));
+      foreach (forwarded_waiting[i])
+        if (forwarded_waiting[i] == t) begin
+          forwarded_waiting.delete(i);
+          break;
+        end
+    end
     if (crd_type !== 2'(t.credit_type) || crd_data !== 5'(t.data_credits))
       report_error($sformatf("credit return for %s: expected type %0d data %0d, seen type %0d data %0d",
                              tlp_text(t), t.credit_type, t.data_credits, crd_type, crd_data));
@@ -793,6 +991,7 @@ module ide_rx_tb;
   function automatic void flush_after_core_reset();
     credit_queue.delete();
     fabric_queue.delete();
+    forwarded_waiting.delete();
     fabric_current = null;
     bench_failed = 1'b0;
     failure_tlp = null;
@@ -809,6 +1008,7 @@ module ide_rx_tb;
       model_advertised_data[i] = '0;
     set_model_fail(0);
     set_model_overflow(0);
+    model_write_refused = 1'b0;
   endfunction
 
   // ------------------------------------------------------------------
@@ -851,11 +1051,27 @@ module ide_rx_tb;
                                  fab_valid, fab_sop, fab_eop, previous_fab_data, fab_data));
       end
 
+      // a beat offered for the first time
+      if (fab_valid === 1'b1 && !(previous_fab_valid === 1'b1 && previous_fab_ready !== 1'b1)) begin
+        offer_cycle = core_cycle;
+        if (fab_sop === 1'b1)
+          first_beat_offered();
+      end
+
       if (fab_valid === 1'b1 && fab_ready === 1'b1)
         fabric_transfer();
       if (crd_valid === 1'b1)
         credit_return();
     end
+
+    // fab_np_ready as the engine registers it at this edge
+    if (fab_np_ready !== 1'b1) begin
+      np_low_edges.push_back(core_cycle);
+      if (np_low_edges.size() > 100000)
+        void'(np_low_edges.pop_front());
+    end
+    if (reset_low)
+      last_np_transfer = core_cycle;
 
     if (reset_low) begin
       if (!core_quiet || !core_reset_seen)
@@ -980,7 +1196,7 @@ module ide_rx_tb;
   // very next edge, with the lines already set.
   task automatic reg_access_pins(input bit is_write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit done, input bit quick = 1'b0,
-                            input int limit = 20000);
+                            input int limit = (KEY_WRITE_BOUND + HANDSHAKE_CYCLES) / 4);
     int waited;
     done = 1'b0;
     read_data = '0;
@@ -999,6 +1215,7 @@ module ide_rx_tb;
     end
     @(negedge clk_reg);
     reg_req = 1'b1;
+    reg_request_cycle = core_cycle;
     reg_access_read = !is_write;
     reg_access_active = 1'b1;
     reg_ack_seen = 1'b0;
@@ -1012,8 +1229,10 @@ module ide_rx_tb;
         reg_access_read = 1'b0;
         return;
       end
-      if (reg_ack === 1'b1)
+      if (reg_ack === 1'b1) begin
+        reg_ack_cycle = core_cycle;
         break;
+      end
       waited++;
       if (waited > limit) begin
         report_error($sformatf("no reg_ack for %s of address %h within %0d clk_reg cycles",
@@ -1048,15 +1267,9 @@ module ide_rx_tb;
   always begin : reg_server
     logic [31:0] data;
     bit done;
-    int slot;
-    int index;
     while (requests.write.size() == 0)
       @(requests.request_event);
 
-    // a write to a slot clears its ready bit once taken
-    if (requests.write[0] && requests.model[0] && key_register(requests.address[0], slot, index)) begin
-      slot_ready[slot] = 1'b0;
-    end
     if (!requests.write[0] && requests.address[0] == ADDR_STATUS) begin
       window_all_empty = 1'b1;
       window_all_busy = 1'b1;
@@ -1076,7 +1289,7 @@ module ide_rx_tb;
       if (!done)
         report_error($sformatf("%s of %h at %h was abandoned", requests.write[0] ? "write" : "read",
                                requests.data[0], requests.address[0]));
-      if (requests.write[0])
+      if (requests.write[0] && done)
         model_register_write(requests.address[0], requests.data[0]);
     end
     if (requests.write[0] && (requests.address[0] == ADDR_CONTROL || requests.address[0] == ADDR_STATUS))
@@ -1101,6 +1314,8 @@ module ide_rx_tb;
           set_model_fail(0);
         if (data[1])
           set_model_overflow(0);
+        if (data[5])
+          model_write_refused = 1'b0;
       end
       ADDR_STREAM_ID:
         model_stream_id = data[7:0];
@@ -1113,7 +1328,18 @@ module ide_rx_tb;
         model_advertised_header = data & 32'h00ff_ffff;
       ADDR_ADVERTISED_DATA_P, ADDR_ADVERTISED_DATA_NP, ADDR_ADVERTISED_DATA_CPL:
         model_advertised_data[address - ADDR_ADVERTISED_DATA_P] = data[11:0];
-      default: ;
+      default: begin
+        // A key slot write clears the ready bit only when it takes effect. One
+        // acknowledged at the bound may have been refused, which the bench's
+        // own writes never expect.
+        if (key_register(address, slot, index)) begin
+          if (reg_ack_cycle - reg_request_cycle >= KEY_WRITE_BOUND)
+            report_error($sformatf("key slot write to %h held for %0d cycles", address,
+                                   reg_ack_cycle - reg_request_cycle));
+          else
+            slot_ready[slot] = 1'b0;
+        end
+      end
     endcase
   endfunction
 
@@ -1143,15 +1369,16 @@ module ide_rx_tb;
                              mask));
   endtask
 
+  // Credit rules of the two rings: non-posted, and posted with completions
   function automatic bit model_credit_error();
-    int header_total;
-    int data_total;
-    header_total = int'(model_advertised_header[7:0]) + int'(model_advertised_header[15:8]) +
-                   int'(model_advertised_header[23:16]);
-    data_total = int'(model_advertised_data[0]) + int'(model_advertised_data[1]) + int'(model_advertised_data[2]);
-    if (header_total > 64)
+    int header_np;
+    int header_shared;
+    header_np = int'(model_advertised_header[15:8]);
+    header_shared = int'(model_advertised_header[7:0]) + int'(model_advertised_header[23:16]);
+    if (header_np > 16 || header_np + int'(model_advertised_data[1]) / 2 > 64)
       return 1'b1;
-    if (2 * header_total + data_total > 1024)
+    if (header_shared > 48 ||
+        header_shared + (int'(model_advertised_data[0]) + int'(model_advertised_data[2])) / 2 > 448)
       return 1'b1;
     if (model_control[0] && (model_advertised_header[7:0] < 8 || model_advertised_data[0] < 128))
       return 1'b1;
@@ -1167,6 +1394,7 @@ module ide_rx_tb;
     mask = 32'hffff_ffe4;
     expected = '0;
     expected[2] = model_credit_error();
+    expected[5] = model_write_refused;
     if (model_fail != 2) begin
       mask[0] = 1'b1;
       expected[0] = (model_fail == 1);
@@ -1570,6 +1798,176 @@ module ide_rx_tb;
     status_check("after the workload");
   endtask
 
+  // ------------------------------------------------------------------
+  // Exact timing
+  // ------------------------------------------------------------------
+
+  // Figures of the timed cases at the start of the latency run. They hold
+  // for the cases exactly as written and in this order, right after set-up,
+  // each case starting after 300 idle cycles, with fab_ready held at 1 and
+  // the link sending a beat every eight cycles unless the case says
+  // otherwise. latency_sum adds up the release latencies of the case's TLPs
+  // (a group member counts from its own MAC beat), and span runs from the
+  // first link beat of the case to its last fabric beat. Any change in the
+  // engine's scheduling moves them, so renew the table from the run's
+  // "timing" lines when such a change is intended.
+  function automatic bit timing_expected(input string name, output int latency_sum, output int span);
+    case (name)
+      "reads":       begin latency_sum =  234; span =  172; end
+      "writes":      begin latency_sum =  192; span =  132; end
+      "completions": begin latency_sum =  154; span =  116; end
+      "short_mix":   begin latency_sum =  231; span =  236; end
+      "long_short":  begin latency_sum = 2170; span =  660; end
+      "groups":      begin latency_sum = 1205; span =  232; end
+      "long_groups": begin latency_sum =  851; span =  530; end
+      "paused":      begin latency_sum =  850; span =  535; end
+      "slow_link":   begin latency_sum =   96; span =  932; end
+      "slow_beats":  begin latency_sum =  531; span = 2282; end
+      "write_read":  begin latency_sum = 4616; span = 3864; end
+      default:       return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
+  task automatic timing_begin();
+    wait_drained();
+    core_cycles(300);
+    timed.delete();
+    timing_collect = 1'b1;
+  endtask
+
+  task automatic timing_end(input string name);
+    longint latency_sum;
+    longint first_cycle;
+    longint last_cycle;
+    int expected_latency_sum;
+    int expected_span;
+    timing_collect = 1'b0;
+    wait_drained();
+    latency_sum = 0;
+    first_cycle = timed[0].first_beat_cycle;
+    last_cycle = -1;
+    foreach (timed[i]) begin
+      latency_sum += timed[i].sop_cycle - timed[i].last_beat_cycle;
+      if (timed[i].eop_cycle > last_cycle)
+        last_cycle = timed[i].eop_cycle;
+    end
+    $display("timing %s: latency_sum %0d span %0d (%0d TLPs)", name, latency_sum, last_cycle - first_cycle,
+             timed.size());
+    if (!timing_expected(name, expected_latency_sum, expected_span))
+      report_error($sformatf("timing %s: no figures in the table", name));
+    else if (latency_sum != expected_latency_sum || last_cycle - first_cycle != expected_span)
+      report_error($sformatf("timing %s: latency_sum %0d and span %0d, the table has %0d and %0d", name,
+                             latency_sum, last_cycle - first_cycle, expected_latency_sum, expected_span));
+  endtask
+
+  task automatic test_timing();
+    ide_tlp t;
+
+    // one-beat TLPs on one slot at the highest rate
+    timing_begin();
+    repeat (24)
+      send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    timing_end("reads");
+
+    timing_begin();
+    repeat (16)
+      send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+    timing_end("writes");
+
+    timing_begin();
+    repeat (16)
+      send(partner.new_tlp(KIND_COMPLETION, 1, 1'b0));
+    timing_end("completions");
+
+    // runs opened by a TLP without payload
+    timing_begin();
+    repeat (8) begin
+      send(partner.new_tlp(KIND_MESSAGE, 1, 1'b1));
+      send(partner.new_tlp(KIND_MEM_WRITE, 3, 1'b0));
+      send(partner.new_tlp(KIND_MEM_WRITE, 4, 1'b0));
+    end
+    timing_end("short_mix");
+
+    // long and 20-byte writes, then 7 DW reads
+    timing_begin();
+    repeat (6) begin
+      send(partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1));
+      send(partner.new_tlp(KIND_MEM_WRITE, 5, 1'b0));
+    end
+    repeat (8)
+      send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    timing_end("long_short");
+
+    // groups of 5 DW members, closed by a one-beat write
+    timing_begin();
+    for (int size = 2; size <= 8; size++) begin
+      repeat (size - 1)
+        send(group_member(1, 1'b0));
+      send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+    end
+    timing_end("groups");
+
+    timing_begin();
+    repeat (3) begin
+      send(group_member(64, 1'b1));
+      send(group_member(64, 1'b1));
+      send(group_member(5, 1'b0));
+      send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+    end
+    timing_end("long_groups");
+
+    // The link pauses inside a long write after one-beat writes of the same
+    // slot, so that its keystream FIFO fills while the slot's refills are due.
+    timing_begin();
+    repeat (3)
+      send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+    t = partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1);
+    t.pause_after_start = 300;
+    send(t);
+    repeat (4)
+      send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+    repeat (4)
+      send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    timing_end("paused");
+
+    // a beat every 40 cycles, so that keystream runs ahead of long writes
+    timing_begin();
+    link_spacing_min = 40;
+    link_spacing_max = 40;
+    repeat (2) begin
+      send(partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1));
+      repeat (3)
+        send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+    end
+    timing_end("slow_link");
+    link_spacing_min = 8;
+    link_spacing_max = 8;
+
+    // Long writes whose own beats come every 40 cycles, each followed by
+    // one-beat writes of the same slot at the highest rate, so that those
+    // take entries while the long write's pipeline has no keystream room.
+    timing_begin();
+    for (int round = 0; round < 6; round++) begin
+      t = partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1);
+      t.beat_gap = 40;
+      send(t);
+      repeat (1 + round % 3)
+        send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+      repeat (2)
+        send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    end
+    timing_end("slow_beats");
+
+    // 256-byte writes and one-beat reads at line rate
+    timing_begin();
+    repeat (48) begin
+      send(partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1));
+      send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    end
+    timing_end("write_read");
+  endtask
+
   task automatic latency_single(ide_tlp t, input int start);
     t.start_dw = start;
     t.measure_latency = 1'b1;
@@ -1584,6 +1982,9 @@ module ide_rx_tb;
     ide_tlp t;
     initial_reset();
     setup_engine(1'b1, 1'b0, 6'h15);
+    fab_mode = FAB_ALWAYS;
+    test_timing();
+
     // slot 0 carries into the high word of its invocation counter on the way
     set_invocation(0, 64'h0000_0001_ffff_fffd);
     mark_ready(6'h01);
@@ -1766,6 +2167,7 @@ module ide_rx_tb;
     end
     reg_write_register(ADDR_CONTROL, 32'h0);
     status_check("after the mix");
+    np_start_cases();
   endtask
 
   task automatic test_aggregation();
@@ -2049,6 +2451,28 @@ module ide_rx_tb;
       status_check("after a MAC failure in a burst");
     end
 
+    // A TLP cut short in its header or payload, on either lane context, then
+    // a group member without payload that the failed state drops. The rows
+    // of the traffic after the recovery show any row written for them.
+    for (int shape = 0; shape < 24; shape++) begin
+      ide_tlp t;
+      if (shape % 2 == 1)
+        send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+      t = (shape < 12) ? group_member(4, 1'b0) : partner.new_tlp(KIND_MEM_WRITE, 4, 1'b0);
+      t.breakage = BREAK_DW_MISSING;
+      t.missing_dws = 1 + (shape / 2) % 6;
+      send(t);
+      send(partner.new_tlp(KIND_COMPLETION, 1, 1'b0));
+      t = partner.new_tlp(KIND_MESSAGE, 1, 1'b1);
+      t.m_bit = 1'b0;
+      send(t);
+      confirm_failure("TLP cut short");
+      recover();
+      repeat (3)
+        send(partner.random_tlp(16));
+      wait_drained();
+    end
+
     repeat (10)
       send(partner.random_tlp(64));
     wait_drained();
@@ -2168,6 +2592,447 @@ module ide_rx_tb;
     end
     wait_drained();
     status_check("after the key changes");
+
+    key_write_bound();
+    hash_key_cases();
+  endtask
+
+  // Key slot write on a busy slot: the link pauses inside a long write of
+  // the slot for longer than the bound, so keystream stays owed and the
+  // write must be refused at the bound. The same write on the drained slot
+  // then takes effect at once.
+  task automatic key_write_bound();
+    ide_tlp long_tlp;
+    int slot;
+    logic [7:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    bit done;
+    longint waited;
+
+    wait_drained();
+    slot = partner.key_set[0] ? 1 : 0;
+    address = 8'h48 + 8'(16 * slot);
+    old_value = partner.slot_iv_fixed[slot];
+    new_value = ~old_value;
+    long_tlp = partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1);
+    long_tlp.pause_after_start = KEY_WRITE_BOUND + 1000;
+    send(long_tlp);
+    while (long_tlp.first_beat_cycle < 0)
+      core_cycles(1);
+    core_cycles(100);
+
+    // refused
+    reg_access(1'b1, address, new_value, value, done);
+    waited = reg_ack_cycle - reg_request_cycle;
+    $display("key write on a busy slot acknowledged after %0d cycles", waited);
+    if (waited < KEY_WRITE_BOUND || waited > KEY_WRITE_BOUND + HANDSHAKE_CYCLES)
+      report_error($sformatf("key write on a busy slot acknowledged after %0d cycles, the bound is %0d", waited,
+                             KEY_WRITE_BOUND));
+    if (long_tlp.last_beat_cycle >= 0)
+      report_error("bench: the long write ended before the key write was refused");
+    model_write_refused = 1'b1;
+    status_check("key write refused");
+    reg_check(address, old_value, "IV_FIXED after a refused write");
+    reg_check(ADDR_KEY_READY, 32'(1 << slot), "KEY_READY after a refused write", 32'(1 << slot));
+    reg_check(ADDR_HASH_KEY_READY, 32'(1 << slot), "HASH_KEY_READY after a refused write", 32'(1 << slot));
+    reg_write_register(ADDR_STATUS, 32'h20);
+    status_check("KEY_WRITE_REFUSED cleared");
+
+    // the long write still passes on the old key, then the write takes effect
+    wait_drained();
+    reg_write_register(address, new_value);
+    waited = reg_ack_cycle - reg_request_cycle;
+    $display("key write on a drained slot acknowledged after %0d cycles", waited);
+    if (waited > HANDSHAKE_CYCLES)
+      report_error($sformatf("key write on a drained slot acknowledged after %0d cycles", waited));
+    partner.slot_iv_fixed[slot] = new_value;
+    status_check("key write on a drained slot");
+    reg_check(address, new_value, "IV_FIXED after a write on a drained slot");
+    reg_check(ADDR_KEY_READY, 32'h0, "KEY_READY after a write on a drained slot", 32'(1 << slot));
+    mark_ready(6'(1 << slot));
+    core_cycles(250);
+    repeat (4)
+      send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 64), 1'b1));
+    wait_drained();
+  endtask
+
+  // Reads HASH_KEY_READY until the slot's bit is 1, and returns the clk_core
+  // cycles since the first read was asked for.
+  task automatic wait_hash_key(input int slot, output int waited);
+    logic [31:0] value;
+    bit done;
+    longint start;
+    start = core_cycle;
+    forever begin
+      reg_access(1'b0, ADDR_HASH_KEY_READY, '0, value, done, 1'b1);
+      if (value[slot])
+        break;
+      if (core_cycle - start > 200) begin
+        report_error($sformatf("HASH_KEY_READY bit %0d is still 0 %0d cycles after the key was loaded", slot,
+                               core_cycle - start));
+        break;
+      end
+    end
+    waited = int'(core_cycle - start);
+  endtask
+
+  // A loaded key set may carry traffic once KEY_READY and HASH_KEY_READY are
+  // both 1. A TLP sent before its hash key is computed fails its MAC, unless
+  // the key itself was not rewritten.
+  task automatic hash_key_cases();
+    ide_tlp t;
+    int idle;
+    int waited;
+    int early_failed;
+    int shortest_gap;
+    logic [31:0] value;
+    bit done;
+
+    // first TLPs once both bits read 1
+    for (int stream = 0; stream < 3; stream++) begin
+      wait_drained();
+      idle = 2 * stream + (partner.key_set[stream] ? 0 : 1);
+      load_slot(idle);
+      mark_ready(6'(1 << idle));
+      wait_hash_key(idle, waited);
+      $display("hash key of slot %0d read ready %0d cycles after KEY_READY", idle, waited);
+      partner.key_set[stream] = !partner.key_set[stream];
+      repeat (3)
+        send(partner.random_tlp(16));
+      wait_drained();
+    end
+
+    // the invocation counter alone rewritten: the hash key stays the same
+    for (int stream = 0; stream < 3; stream++) begin
+      wait_drained();
+      idle = 2 * stream + (partner.key_set[stream] ? 0 : 1);
+      load_slot(idle, 1'b0);
+      reg_access(1'b1, ADDR_KEY_READY, 32'(1 << idle), value, done, 1'b1, 1'b1);
+      partner.key_set[stream] = !partner.key_set[stream];
+      send(partner.random_tlp(16));
+      wait_drained();
+    end
+
+    // New keys and a TLP at the first link beat after KEY_READY is
+    // acknowledged, which is the earliest that software can allow. The
+    // register handshake normally outlasts the hash key, so the TLP passes,
+    // and a MAC failure is only accepted with STATUS.FAIL set and the TLP
+    // dropped.
+    early_failed = 0;
+    shortest_gap = 1000;
+    for (int round = 0; round < 6; round++) begin
+      int stream;
+      longint last_key_ack;
+      stream = round % 3;
+      wait_drained();
+      idle = 2 * stream + (partner.key_set[stream] ? 0 : 1);
+      load_slot(idle);
+      last_key_ack = reg_ack_cycle;
+      set_model_fail(2);
+      reg_access(1'b1, ADDR_KEY_READY, 32'(1 << idle), value, done, 1'b1, 1'b1);
+      if (reg_ack_cycle - last_key_ack < shortest_gap)
+        shortest_gap = int'(reg_ack_cycle - last_key_ack);
+      partner.key_set[stream] = !partner.key_set[stream];
+      t = partner.random_tlp(16);
+      t.may_fail = 1'b1;
+      send(t);
+      wait_drained();
+      reg_read_register(ADDR_STATUS, value);
+      if (value[0]) begin
+        early_failed++;
+        if (t.sop_seen)
+          report_error($sformatf("%s was forwarded, yet FAIL was set", tlp_text(t)));
+        set_model_fail(1);
+        recover();
+      end
+      else begin
+        set_model_fail(0);
+        if (!t.received_all)
+          report_error($sformatf("%s was dropped without FAIL", tlp_text(t)));
+      end
+    end
+    $display("TLPs right after KEY_READY: %0d of 6 failed their MAC, acknowledges of the last key write and KEY_READY at least %0d cycles apart",
+             early_failed, shortest_gap);
+    status_check("after the hash key cases");
+  endtask
+
+  // Descriptor indices reused at the earliest legal cycle. All 64 header
+  // credits are held behind a stalled fabric, and then each credit return
+  // lets the next TLP in at once, so that it takes the index just freed.
+  // Each TLP must get its own verdict, including the group members and,
+  // with bad_position set, the TLPs around a MAC failure.
+  task automatic index_reuse_round(input int bad_position);
+    ide_tlp t;
+    fab_mode = FAB_NEVER;
+    for (int i = 0; i < 128; i++) begin
+      // 32 posted, 16 non-posted and 16 completion headers in every 64
+      case (i % 8)
+        0, 5: t = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+        1: t = group_member(1, 1'b0);
+        3: t = partner.new_tlp(KIND_COMPLETION, 1, 1'b0);
+        6: t = partner.new_tlp(KIND_COMPLETION_DATA, random_range(1, 8), 1'b0);
+        default: t = partner.new_tlp(KIND_MEM_WRITE, random_range(1, 4), 1'b0);
+      endcase
+      if (i == bad_position)
+        t.breakage = BREAK_MAC;
+      send(t);
+    end
+    while (link_header_credits[0] + link_header_credits[1] + link_header_credits[2] > 0 ||
+           core_cycle - last_activity_cycle < 300)
+      core_cycles(1);
+    fab_mode = FAB_ALWAYS;
+    if (bad_position >= 0)
+      confirm_failure("MAC failure with every descriptor in use");
+    wait_drained();
+    if (bad_position >= 0)
+      recover();
+  endtask
+
+  task automatic index_reuse();
+    wait_drained();
+    reg_write_register(ADDR_CONTROL, 32'h3);
+    index_reuse_round(-1);
+    index_reuse_round(100);
+    index_reuse_round(-1);
+    reg_write_register(ADDR_CONTROL, 32'h2);
+    status_check("after descriptor indices were reused");
+  endtask
+
+  // Bench cases from the counterexamples of the non-posted bypass model
+  task automatic bypass_cases();
+    ide_tlp t;
+    ide_tlp read;
+    int idle;
+    int waited;
+
+    core_reset_pulse(16);
+    advertised_header = '{32, 16, 16};
+    advertised_data = '{544, 96, 256};
+    setup_engine(1'b1, 1'b1, 6'h15);
+    fab_mode = FAB_ALWAYS;
+
+    // A read waits while a failing write and the traffic after it are
+    // dropped past it, more TLPs than the posted ring holds.
+    np_mode = FAB_NEVER;
+    send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    core_cycles(100);
+    t = partner.new_tlp(KIND_MEM_WRITE, 16, 1'b1);
+    t.breakage = BREAK_MAC;
+    send(t);
+    for (int i = 0; i < 80; i++)
+      send(i % 3 == 2 ? partner.new_tlp(KIND_COMPLETION_DATA, random_range(1, 16), 1'b0)
+                      : partner.new_tlp(KIND_MEM_WRITE, random_range(1, 32), 1'b1));
+    core_cycles(3000);
+    status_check("TLPs dropped while a read waits");
+    np_mode = FAB_ALWAYS;
+    confirm_failure("failing write behind a waiting read");
+    recover();
+
+    // Credits behind a stalled write: a write is read out behind fab_ready
+    // at 0, and a failing write that comes after a waiting read must return
+    // its credits after it.
+    fab_mode = FAB_NEVER;
+    np_mode = FAB_NEVER;
+    send(partner.new_tlp(KIND_MEM_WRITE, 8, 1'b1));
+    send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    core_cycles(150);
+    t = partner.new_tlp(KIND_MEM_WRITE, 4, 1'b0);
+    t.breakage = BREAK_MAC;
+    send(t);
+    core_cycles(300);
+    fab_mode = FAB_ALWAYS;
+    core_cycles(300);
+    np_mode = FAB_ALWAYS;
+    confirm_failure("failing write behind a stalled write");
+    recover();
+
+    // Failure while fab_np_ready is 1: the read's mask is late on a key set
+    // just loaded, and the failing write behind it must follow it.
+    wait_drained();
+    idle = 2 + (partner.key_set[1] ? 0 : 1);
+    load_slot(idle);
+    mark_ready(6'(1 << idle));
+    wait_hash_key(idle, waited);
+    partner.key_set[1] = !partner.key_set[1];
+    read = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+    send(read);
+    t = partner.new_tlp(KIND_MEM_WRITE, 2, 1'b0);
+    t.breakage = BREAK_MAC;
+    send(t);
+    confirm_failure("failing write behind a read with a late mask");
+    recover();
+
+    // two reads across a fall of fab_np_ready, in each of ten cycles
+    for (int hold = 1; hold <= 10; hold++)
+      reads_across_fall(hold);
+
+    np_mode = FAB_ALWAYS;
+    status_check("after the bypass cases");
+  endtask
+
+  // fab_np_ready held at 0 for 6,000 cycles behind sixteen waiting
+  // non-posted TLPs, which take every descriptor of their ring. Posted TLPs,
+  // completions and groups keep passing them, several times the 48
+  // descriptors of their own ring, and a read that arrives after a group
+  // member waits for the whole group. Once fab_np_ready rises, the waiting
+  // TLPs leave in order.
+  task automatic np_hold();
+    ide_tlp t;
+    ide_tlp waiting [$];
+    int kinds [5] = '{KIND_MEM_READ, KIND_CONFIG_READ, KIND_IO_WRITE, KIND_ATOMIC, KIND_CONFIG_WRITE};
+    longint low_since;
+
+    core_reset_pulse(16);
+    advertised_header = '{32, 16, 16};
+    advertised_data = '{544, 96, 256};
+    setup_engine(1'b1, 1'b1, 6'h15);
+    fab_mode = FAB_ALWAYS;
+    np_mode = FAB_NEVER;
+    core_cycles(20);
+    low_since = core_cycle;
+    tlps_passing = 0;
+
+    // a read between a member and the closing write
+    send(group_member(4, 1'b0));
+    t = partner.new_tlp(KIND_MEM_READ, 1, 1'b1);
+    waiting.push_back(t);
+    send(t);
+    send(partner.new_tlp(KIND_MEM_WRITE, 2, 1'b0));
+
+    // fifteen more, each with posted traffic behind it
+    for (int i = 0; i < 15; i++) begin
+      t = partner.new_tlp(kinds[i % 5], kinds[i % 5] == KIND_ATOMIC ? random_range(1, 8) : 1, random_percent(50));
+      waiting.push_back(t);
+      send(t);
+      send(partner.new_tlp(i % 3 == 0 ? KIND_COMPLETION_DATA : KIND_MEM_WRITE, random_range(1, 16), 1'b0));
+    end
+
+    // posted TLPs, completions and groups for the rest of the time
+    while (core_cycle - low_since < 6000) begin
+      case (random_range(0, 9))
+        0: send_group(random_range(2, 8), 16);
+        1, 2: send(partner.new_tlp(random_percent(50) ? KIND_COMPLETION : KIND_COMPLETION_DATA, random_range(1, 16),
+                                   1'b0));
+        3: send(partner.new_tlp(KIND_MESSAGE, 1, 1'b1));
+        default: send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 16), random_percent(50)));
+      endcase
+      while (link_queue.size() > 4 && core_cycle - low_since < 6000)
+        core_cycles(1);
+      check_passing("fab_np_ready held at 0");
+    end
+    foreach (waiting[i])
+      if (waiting[i].sop_seen)
+        report_error($sformatf("%s left while fab_np_ready was 0", tlp_text(waiting[i])));
+    $display("fab_np_ready 0 for %0d cycles: %0d TLPs passed %0d waiting non-posted TLPs", core_cycle - low_since,
+             tlps_passing, waiting.size());
+    if (tlps_passing < 96)
+      report_error($sformatf("only %0d TLPs passed the waiting non-posted TLPs in %0d cycles", tlps_passing,
+                             core_cycle - low_since));
+
+    np_mode = FAB_ALWAYS;
+    wait_drained();
+    status_check("after fab_np_ready was held at 0");
+  endtask
+
+  // Two reads waiting together while fab_np_ready is 0, which then rises for
+  // hold cycles and falls again.
+  task automatic reads_across_fall(input int hold);
+    ide_tlp first;
+    ide_tlp second;
+    np_mode = FAB_NEVER;
+    first = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+    second = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+    send(first);
+    send(second);
+    while (second.last_beat_cycle < 0)
+      core_cycles(1);
+    core_cycles(40);
+    np_mode = FAB_ALWAYS;
+    core_cycles(hold);
+    np_mode = FAB_NEVER;
+    core_cycles(200);
+    np_mode = FAB_ALWAYS;
+    wait_drained();
+  endtask
+
+  // Four reads waiting while fab_np_ready is 0. The receiver then raises it
+  // for one edge, and afterwards only at the edges that transfer a
+  // non-posted first beat, which must not let another read start.
+  task automatic reads_on_transfer_edges();
+    ide_tlp reads [4];
+    int started;
+    np_mode = FAB_NEVER;
+    foreach (reads[i]) begin
+      reads[i] = partner.new_tlp(i == 2 ? KIND_CONFIG_READ : KIND_MEM_READ, 1, 1'b0);
+      send(reads[i]);
+    end
+    while (reads[3].last_beat_cycle < 0)
+      core_cycles(1);
+    core_cycles(40);
+    np_mode = FAB_ALWAYS;
+    core_cycles(1);
+    np_mode = FAB_AT_NP_START;
+    core_cycles(300);
+    started = 0;
+    foreach (reads[i])
+      if (reads[i].sop_seen)
+        started++;
+    if (started != 1)
+      report_error($sformatf("%0d of 4 waiting reads started after one edge with fab_np_ready at 1", started));
+    np_mode = FAB_ALWAYS;
+    wait_drained();
+  endtask
+
+  // The start rule of non-posted TLPs, which the scoreboard checks at every
+  // start, under receivers that lower fab_np_ready in every cycle around it
+  task automatic np_start_cases();
+    int passed_before_reset;
+    wait_drained();
+    measure_every = 1'b0;
+    fab_mode = FAB_ALWAYS;
+    for (int hold = 1; hold <= 10; hold++)
+      reads_across_fall(hold);
+    repeat (3)
+      reads_on_transfer_edges();
+
+    // reads among writes while fab_np_ready and fab_ready change in every cycle
+    for (int round = 0; round < 3; round++) begin
+      np_mode = (round == 2) ? FAB_AT_NP_START : FAB_RANDOM;
+      np_ready_percent = 50;
+      fab_mode = (round == 0) ? FAB_ALWAYS : FAB_RANDOM;
+      fab_ready_percent = 60;
+      for (int i = 0; i < 40; i++) begin
+        send(partner.new_tlp(i % 3 == 0 ? KIND_MEM_WRITE : KIND_MEM_READ, 1, 1'b0));
+        if (i % 8 == 7)
+          core_cycles(random_range(0, 40));
+      end
+      // nothing non-posted may start in the last round, so the link stalls on its credits
+      if (round == 2) begin
+        core_cycles(1500);
+        np_mode = FAB_RANDOM;
+      end
+      wait_drained();
+    end
+    np_mode = FAB_ALWAYS;
+    fab_mode = FAB_ALWAYS;
+    status_check("after reads with fab_np_ready changing");
+    passed_before_reset = tlps_passed;
+
+    // after a core reset, nothing starts before fab_np_ready is seen at 1
+    np_mode = FAB_NEVER;
+    core_reset_pulse(16);
+    setup_engine(1'b0, 1'b1, 6'h15);
+    repeat (3)
+      send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+    wait_link_idle();
+    core_cycles(300);
+    if (tlps_passed != passed_before_reset)
+      report_error("a read started after a core reset with fab_np_ready held at 0");
+    np_mode = FAB_ALWAYS;
+    wait_drained();
+    status_check("reads after a core reset");
   endtask
 
   task automatic test_stall();
@@ -2306,6 +3171,10 @@ module ide_rx_tb;
     wait_drained();
     fab_mode = FAB_ALWAYS;
     status_check("after the stalls");
+
+    index_reuse();
+    bypass_cases();
+    np_hold();
   endtask
 
   task automatic test_pauses();
@@ -2378,6 +3247,7 @@ module ide_rx_tb;
       reg_check(8'(address), 32'h0, "key slot after reset");
     foreach (unlisted[i])
       reg_check(unlisted[i], 32'h0, "unlisted address after reset");
+    reg_check(ADDR_HASH_KEY_READY, 32'h3f, "HASH_KEY_READY with the hash keys of the cleared slots computed");
 
     // read and write
     reg_write_register(ADDR_CONTROL, 32'hffff_ffff);
@@ -2416,6 +3286,10 @@ module ide_rx_tb;
       for (int k = 0; k < 3; k++)
         reg_check(base + 8'd8 + 8'(k), slot_words[s][k], "IV_FIXED and INVOCATION");
     end
+
+    reg_check(ADDR_HASH_KEY_READY, 32'h3f, "HASH_KEY_READY after slot writes");
+    reg_write_register(ADDR_HASH_KEY_READY, 32'h0);
+    reg_check(ADDR_HASH_KEY_READY, 32'h3f, "HASH_KEY_READY after a write");
 
     // KEY_READY sets on 1 and clears on a write to its slot
     reg_write_register(ADDR_KEY_READY, 32'h0000_003f);
@@ -2458,15 +3332,14 @@ module ide_rx_tb;
         reg_check(8'h48 + 8'(16 * s) + 8'(k), slot_words[s][k], "slot registers after unlisted writes");
 
     // CREDIT_CONFIG_ERROR, one rule at a time
-    write_credit_registers(30, 20, 14, 0, 0, 0, 1'b0, "64 header credits");
-    write_credit_registers(30, 20, 15, 0, 0, 0, 1'b0, "65 header credits");
-    write_credit_registers(64, 0, 0, 0, 0, 0, 1'b0, "64 posted header credits");
-    write_credit_registers(65, 0, 0, 0, 0, 0, 1'b0, "65 posted header credits");
-    write_credit_registers(32, 16, 16, 512, 128, 256, 1'b0, "512 buffer rows");
-    write_credit_registers(32, 16, 16, 512, 130, 256, 1'b0, "513 buffer rows");
-    write_credit_registers(32, 16, 16, 514, 128, 256, 1'b0, "513 buffer rows by posted data");
-    write_credit_registers(0, 0, 64, 0, 0, 896, 1'b0, "512 buffer rows by completions");
-    write_credit_registers(0, 0, 64, 0, 0, 898, 1'b0, "513 buffer rows by completions");
+    write_credit_registers(32, 16, 16, 512, 16, 256, 1'b0, "usual credits without aggregation");
+    write_credit_registers(0, 16, 0, 0, 97, 0, 1'b0, "64 non-posted rows, data rounded down");
+    write_credit_registers(0, 0, 0, 0, 128, 0, 1'b0, "64 non-posted rows of data alone");
+    write_credit_registers(48, 0, 0, 0, 0, 0, 1'b0, "48 posted header credits");
+    write_credit_registers(16, 16, 32, 0, 0, 0, 1'b0, "64 header credits over both rings");
+    write_credit_registers(32, 16, 16, 544, 96, 256, 1'b0, "both rings full");
+    write_credit_registers(32, 16, 16, 545, 16, 256, 1'b0, "448 posted and completion rows, data rounded down");
+    write_credit_registers(0, 0, 48, 0, 0, 800, 1'b0, "448 rows by completions");
     write_credit_registers(8, 16, 16, 128, 16, 256, 1'b1, "minimum posted credits with aggregation");
     write_credit_registers(7, 16, 16, 128, 16, 256, 1'b1, "7 posted header credits with aggregation");
     write_credit_registers(8, 16, 16, 127, 16, 256, 1'b1, "127 posted data credits with aggregation");
@@ -2502,6 +3375,24 @@ module ide_rx_tb;
     end
     reg_write_register(ADDR_CONTROL, 32'h2);
     reg_cycles(40);
+  endtask
+
+  // Advertisements that break one credit rule of a ring
+  task automatic test_ring_credits();
+    initial_reset();
+    wait_crd_ready();
+    reg_cycles(4);
+    write_credit_registers(32, 17, 15, 512, 16, 256, 1'b0, "17 non-posted header credits");
+    write_credit_registers(0, 16, 0, 0, 98, 0, 1'b0, "65 non-posted rows");
+    write_credit_registers(0, 0, 0, 0, 130, 0, 1'b0, "65 non-posted rows of data alone");
+    write_credit_registers(49, 0, 0, 0, 0, 0, 1'b0, "49 posted header credits");
+    write_credit_registers(24, 0, 25, 0, 0, 0, 1'b0, "49 posted and completion header credits");
+    write_credit_registers(30, 20, 14, 0, 0, 0, 1'b0, "64 header credits, 20 of them non-posted");
+    write_credit_registers(32, 16, 16, 546, 16, 256, 1'b0, "449 posted and completion rows");
+    write_credit_registers(0, 0, 48, 0, 0, 802, 1'b0, "449 rows by completions");
+    write_credit_registers(0, 16, 0, 0, 200, 0, 1'b0, "non-posted data beyond its ring");
+    write_credit_registers(32, 16, 16, 544, 96, 256, 1'b0, "both rings full");
+    status_check("after the ring credit rules");
   endtask
 
   // Every slot gets a non-zero key, IV and invocation counter and is marked ready.
@@ -2639,6 +3530,79 @@ module ide_rx_tb;
     status_check("traffic after a core reset with keys reloaded");
     for (int s = 0; s < 6; s++)
       check_invocation(s, "traffic after a core reset with keys reloaded");
+  endtask
+
+  // A key slot write held behind a long write on its slot, whose link
+  // pauses for longer than the test. A register port reset drops the write,
+  // and the slot stays as it was. A core reset ends the wait, and the core
+  // then takes the write again and performs it on the cleared slot.
+  task automatic held_write_resets();
+    ide_tlp long_tlp;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    bit done;
+    longint released;
+
+    for (int round = 0; round < 2; round++) begin
+      setup_engine(1'b0, 1'b1, 6'h15);
+      fab_mode = FAB_ALWAYS;
+      old_value = partner.slot_iv_fixed[0];
+      new_value = ~old_value;
+      long_tlp = partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1);
+      long_tlp.pause_after_start = 3000;
+      send(long_tlp);
+      while (long_tlp.first_beat_cycle < 0)
+        core_cycles(1);
+      core_cycles(100);
+      released = -1;
+      fork
+        reg_access(1'b1, 8'h48, new_value, value, done);
+        begin
+          wait_request();
+          core_cycles(random_range(200, 1000));
+          if (round == 0) begin
+            reg_reset_pulse(8);
+          end
+          else begin
+            core_reset_pulse(16);
+            released = core_cycle;
+          end
+        end
+      join
+
+      if (round == 0) begin
+        if (done)
+          report_error("held key write acknowledged across a register port reset");
+        reg_check(8'h48, old_value, "IV_FIXED after a held write and a register port reset");
+        reg_check(ADDR_KEY_READY, 32'h1, "KEY_READY after a held write and a register port reset", 32'h1);
+        reg_check(ADDR_HASH_KEY_READY, 32'h1, "HASH_KEY_READY after a held write and a register port reset",
+                  32'h1);
+        status_check("held write and a register port reset");
+
+        // the long write passes on the old contents, then software repeats the write
+        wait_drained();
+        reg_check(8'h48, old_value, "IV_FIXED once the slot has drained after a dropped write");
+        reg_write_register(8'h48, new_value);
+        partner.slot_iv_fixed[0] = new_value;
+        mark_ready(6'h01);
+        core_cycles(250);
+        repeat (3)
+          send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 64), 1'b1));
+        wait_drained();
+      end
+      else begin
+        $display("key write held across a core reset acknowledged %0d cycles after the reset",
+                 reg_ack_cycle - released);
+        if (!done || reg_ack_cycle - released > KEY_WRITE_BOUND + HANDSHAKE_CYCLES)
+          report_error($sformatf("key write held across a core reset: done %0d, acknowledged %0d cycles after it",
+                                 done, reg_ack_cycle - released));
+        wait_crd_ready();
+        reg_check(8'h48, new_value, "IV_FIXED after a held write and a core reset");
+        reg_check(ADDR_KEY_READY, 32'h0, "KEY_READY after a held write and a core reset");
+        status_check("held write and a core reset");
+      end
+    end
   endtask
 
   task automatic test_resets();
@@ -2801,6 +3765,8 @@ module ide_rx_tb;
       core_reset_pulse(16);
     end
 
+    held_write_resets();
+
     // key store and registers after a core reset alone
     core_reset_with_keys(1'b0);
     core_reset_with_keys(1'b1);
@@ -2850,9 +3816,25 @@ module ide_rx_tb;
         end
         default: fab_mode = FAB_ALWAYS;
       endcase
+      case (random_range(0, 5))
+        0: begin
+          np_mode = FAB_RANDOM;
+          np_ready_percent = random_range(30, 90);
+        end
+        1: begin
+          np_mode = FAB_BURSTY;
+          np_burst_max = random_range(200, 3000);
+        end
+        2: np_mode = FAB_NEVER;
+        3: np_mode = FAB_AT_NP_START;
+        default: np_mode = FAB_ALWAYS;
+      endcase
       core_cycles(random_range(500, 3000));
+      if (np_mode == FAB_NEVER && fab_mode == FAB_ALWAYS)
+        check_passing("fab_np_ready held at 0 in a random run");
     end
     fab_mode = FAB_ALWAYS;
+    np_mode = FAB_ALWAYS;
   endtask
 
   task automatic random_traffic();
@@ -2902,6 +3884,13 @@ module ide_rx_tb;
   endtask
 
   task automatic test_random();
+    // seeds 3k+1 advertise every row of both rings
+    if (seed % 3 == 1) begin
+      advertised_header = '{32, 16, 16};
+      advertised_data = '{544, 96, 256};
+    end
+    $display("advertised header credits %0d, %0d and %0d", advertised_header[0], advertised_header[1],
+             advertised_header[2]);
     initial_reset();
     setup_engine(1'b1, 1'b1, 6'h3f);
     link_spacing_max = 10;
@@ -2915,6 +3904,7 @@ module ide_rx_tb;
     wait_drained();
     link_pause_percent = 0;
     status_check("after the random run");
+    $display("%0d TLPs passed a waiting non-posted TLP", tlps_passing);
   endtask
 
   // ------------------------------------------------------------------
@@ -3013,7 +4003,8 @@ module ide_rx_tb;
     if (check_vectors() != 0)
       finish_fail("GCM reference differs from the model's vectors");
     case (test_name)
-      "workload", "latency", "mix", "aggregation", "failures", "keys", "stall", "pauses", "regport", "resets", "random": ;
+      "workload", "latency", "mix", "aggregation", "failures", "keys", "stall", "pauses", "regport", "resets", "random",
+      "ring_credits": ;
       default: finish_fail($sformatf("unknown test '%s'", test_name));
     endcase
   end
@@ -3103,6 +4094,14 @@ module ide_rx_tb;
     wait (configured);
     if (test_name == "random") begin
       test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "ring_credits") begin
+      test_ring_credits();
       finish_run();
     end
   end

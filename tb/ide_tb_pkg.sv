@@ -44,6 +44,8 @@ package ide_tb_pkg;
   localparam int FAB_NEVER = 1;
   localparam int FAB_RANDOM = 2;
   localparam int FAB_BURSTY = 3;
+  // fab_np_ready only: 1 just at the edges that transfer a non-posted first beat
+  localparam int FAB_AT_NP_START = 4;
 
   // xorshift source, seeded per run
   class ide_random;
@@ -86,7 +88,9 @@ package ide_tb_pkg;
     bit key_set = 1'b0;
     int start_dw = -1;
     int pause_after_start = 0;
+    int beat_gap = 0;
     int breakage = BREAK_NONE;
+    int missing_dws = 1;
     bit overflow = 1'b0;
     bit measure_latency = 1'b0;
     bit measure_alone = 1'b0;
@@ -104,6 +108,8 @@ package ide_tb_pkg;
     bit group_close = 1'b0;
     int group_id = 0;
     bit expect_fail = 1'b0;
+    bit may_fail = 1'b0;
+    bit passed = 1'b0;
 
     int fate = FATE_PENDING;
     longint first_beat_cycle = -1;
@@ -113,6 +119,8 @@ package ide_tb_pkg;
     int beats_received = 0;
     bit sop_seen = 1'b0;
     bit received_all = 1'b0;
+    longint sop_cycle = -1;
+    longint eop_cycle = -1;
   endclass
 
   // The link partner: key slots as it loaded them, its key sets and its open group.
@@ -371,7 +379,8 @@ package ide_tb_pkg;
       put_bytes(words, header);
       put_bytes(words, cipher);
       if (t.breakage == BREAK_DW_MISSING)
-        void'(words.pop_back());
+        repeat (t.missing_dws)
+          void'(words.pop_back());
       if (t.breakage == BREAK_DW_EXTRA)
         words.push_back(ide_random::word());
       put_bytes(words, mac);
