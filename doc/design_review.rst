@@ -87,8 +87,8 @@ the bench run (``+test=NAME``), model or check that covers the case.
    * - S1
      - Engines X and Y serve drives that read from each other. Each head is a non-posted read whose target can't take it, so ``fab_ready`` stays low at both, and the completions that would free the targets wait behind the reads. PCIe ordering lets posted TLPs and completions pass a blocked non-posted request, but this engine releases strictly in order.
      - high
-     - Not fixed in this version and listed as open. The fix is a separate ready and descriptor queue for non-posted TLPs, which must never pass an earlier posted TLP.
-     - none yet; open item
+     - Fixed: ``fab_np_ready`` and two rings of descriptors and rows, one for non-posted TLPs and one for posted TLPs and completions, so that posted TLPs and completions pass a waiting non-posted TLP without limit, and a non-posted TLP never passes an earlier TLP (see D1 and D2 below).
+     - ``stall`` (held ``fab_np_ready``), ``mix`` (start window), bypass model
    * - S2
      - Alternating 256-byte and 20-byte writes push pipeline 0 about 28 blocks behind, so every refill goes to pipeline 1. A burst of 7 DW reads then outruns the masks, three finished reads hold all three accumulators, and the next read has none.
      - high
@@ -147,8 +147,8 @@ the bench run (``+test=NAME``), model or check that covers the case.
    * - C7
      - A write to a key slot that carries traffic is held for as long as TLPs keep taking the slot, which also blocks the register port.
      - medium
-     - Not changed. Software loads only the idle key set of a sub-stream, as the interface states. Open as a weakness in the README.
-     - none
+     - Fixed: a held key write is refused after 8,192 ``clk_core`` cycles with ``STATUS.KEY_WRITE_REFUSED``, so the register port never hangs. A refused write changes nothing (D8).
+     - ``keys`` (refused and completed writes), register watchdog in every run
    * - C8
      - A register reset while a key store write is held could let the core perform the write with new address and data.
      - medium
@@ -164,3 +164,124 @@ the bench run (``+test=NAME``), model or check that covers the case.
      - high
      - No fault in the design: each refill carries the low bits of its invocation and is stored only if they match the entry's target, and a mismatching result empties the entry, so the next take asks AES itself.
      - ``mix`` (back-to-back 7 DW reads), ``keys``
+
+Review of the closure changes
+-----------------------------
+
+The changes made before the last closure runs (the non-posted bypass, the
+bound on a held key write, ``HASH_KEY_READY`` and the prefetch head-entry
+select) were read by one reviewer who had no part in them, with the
+requirements, the plan and the changed interface and specification only. The
+non-posted bypass under review was the first version, which let posted TLPs
+and completions pass only within the buffer room that the credits left. Its
+findings are D1 to D13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - A read waits for ``fab_np_ready`` at 32/16/16 header credits. Nothing can pass it, because a TLP that passes keeps its descriptor and rows until the read leaves, and the credits leave no room. At 24/8/16 sixteen writes pass and the seventeenth waits for good.
+     - high
+     - Two rings of fixed size, each allocated and freed in its own order: 16 descriptors and 64 rows for non-posted TLPs, 48 descriptors and 448 rows for posted TLPs and completions, with credit rules per ring. Posted TLPs and completions now pass a waiting non-posted TLP without limit.
+     - ``stall`` (``fab_np_ready`` held at 0), bypass model (posted liveness with ``fab_np_ready`` held at 0)
+   * - D2
+     - The engine committed the next non-posted TLP on the edge at which the previous one was first offered, before the receiver could have seen it, so a receiver with room for one could get two.
+     - high
+     - A non-posted TLP commits only on a ``fab_np_ready`` sample taken after the previous one's first beat was transferred.
+     - ``mix`` (non-posted start window), bypass model
+   * - D3
+     - A key write could land while an earlier TLP of its slot is still being hashed, so that the new H fails a correct TLP.
+     - high
+     - No fault: each accumulator loads its own copy of H with the first block of its TLP or group, and a slot stays busy until the TLP's last item has reached the dispatch. The Key slots section lists what a write waits for.
+     - ``keys`` (reload with a backlog)
+   * - D4
+     - A late refill could fill a prefetch entry that a later IV has already taken, since the head entry is now chosen from registers a cycle ahead.
+     - high
+     - No fault: a take in the cycle a refill returns sees the entry unfilled and claims the result, and a stale result can match its tag bits only after eight takes of the entry. Assertions now compare the whole low counter byte on every store and forward.
+     - ``mix``, ``keys``, prefetch assertions
+   * - D5
+     - Drops behind a waiting non-posted TLP were not counted in the room, so descriptors ran out and credits leaked.
+     - medium
+     - Removed by D1's rings.
+     - ``stall``
+   * - D6
+     - The room was computed from the ``ADVERTISED_*`` registers, which read 0 after a core reset.
+     - medium
+     - Removed by D1's rings, whose split is fixed.
+     - ``resets``
+   * - D7
+     - The text made a non-posted TLP wait for group members that arrive after it, which contradicts arrival order and deadlocks with no room.
+     - medium
+     - A non-posted TLP waits only for the group members that arrived before it.
+     - ``aggregation``, bypass model
+   * - D8
+     - A key write that claimed its slot and was then refused had already cleared ``KEY_READY``, so TLPs checked meanwhile were malformed.
+     - medium
+     - The claim is gone. A write takes effect in one cycle in which nothing is owed and no TLP of the slot is checked, so a refused write changes nothing.
+     - ``keys`` (refused write)
+   * - D9
+     - ``HASH_KEY_READY`` could read 1 for the H of stale contents if two H computations finished out of order.
+     - medium
+     - No fault: results carry the slot generation and are stored only when current, and the H of a slot always runs on the same pipeline. A result must now also be current to be forwarded to a claim.
+     - ``keys``
+   * - D10
+     - A register reset during a held key write was described in two ways.
+     - medium
+     - One rule: the write is performed or refused only while the core still sees the request.
+     - ``resets``
+   * - D11
+     - The interface and the specification described two different designs on two branches.
+     - medium
+     - Merged, and the specification's release, budgets and protocol models follow the two rings.
+     - none (documents)
+   * - D12
+     - A credit return had two different events, and no tie rule.
+     - low
+     - A return is due when the last beat has been transferred, or when the TLP is dropped, and returns leave in release order through an order queue.
+     - ``stall``, bypass model
+   * - D13
+     - Edges of the 8,192-cycle bound were open: the last cycle, a core reset during a held write, deferred refills counted as owed, the failed state.
+     - low
+     - Stated in the interface. Deferred block 0 refills no longer count as owed, and a core reset restarts the count.
+     - ``keys``, ``regport``
+
+Changes of the closure batch
+----------------------------
+
+The last RTL changes before the closure runs, and the placement change,
+each with its reason and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Change
+     - Reason
+     - Covered by
+   * - Non-posted bypass: ``fab_np_ready``, two rings, order rules of the PCIe Base Specification (Transaction Ordering Rules)
+     - S1: a non-posted head that its receiver can't take held every TLP behind it.
+     - ``stall`` and ``mix`` (held ``fab_np_ready``, start window), order scoreboard in every run, bypass model
+   * - Head entry of each prefetch slot chosen from registers
+     - The path from ``u_dispatch/take_slot`` to ``u_prefetch/take_block0`` missed setup by 31.9 ps after routing on every run since placement 5 (11 logic levels, now 5).
+     - ``latency`` (12 cycles), ``workload``, synthesis timing of the path (815 ps arrival before, 521 ps after); not yet placed
+   * - Held key write refused after 8,192 cycles with ``STATUS.KEY_WRITE_REFUSED``
+     - C7: a key write to a slot with traffic could hold the register port for ever.
+     - ``keys`` (refused and completed writes), register watchdog in every run
+   * - Generation check of reused descriptor indices
+     - A verdict for a retired and reused index could have applied to the new TLP.
+     - assertion in ``ide_rx`` (seen to fire on a mutated copy), ``stall`` (index reuse at the earliest cycle)
+   * - ``HASH_KEY_READY``
+     - A TLP that arrives before its slot's hash key is computed fails its MAC, and software had no way to see when a new set may carry traffic.
+     - ``keys`` (first TLPs once the bit reads 1), ``regport``
+   * - Registers of unpacked arrays as packed arrays or one per generate instance
+     - Synthesis merged the words of such arrays into one memory, so 1,183 RTL registers had no name in the netlist for the RTL comparison.
+     - sign-off ``rtl`` check at the next routed run
+   * - Placement density from the utilisation
+     - A fixed 0.60 packed the logic into a central blob with long wires to the SRAM and fabric pins.
+     - run record "Placement 7"
