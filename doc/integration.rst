@@ -78,7 +78,7 @@ Port timing
    * - ``crd_*`` out
      - 400 ps output delay
      - 4 fF
-   * - ``fab_ready`` in
+   * - ``fab_ready``, ``fab_np_ready`` in
      - 500 ps input delay
      - BUFx8
    * - ``fab_*`` out
@@ -96,20 +96,20 @@ Link layer and fabric
 
 The link layer must hold flow control in initialisation while ``crd_ready``
 is 0 and advertise its initial credits afresh when it rises, because a core
-reset discards the TLPs whose credits it counted as consumed. The advertised
-credits must follow the rules of the interface, and software writes the same
-values into the ``ADVERTISED_*`` registers so that the block can flag a
-mistake.
+reset discards the TLPs whose credits it counted as consumed. The engine keeps
+non-posted TLPs in a ring of 16 descriptors and 64 buffer rows and posted TLPs
+and completions in a ring of 48 descriptors and 448 rows, so the advertised
+credits must fit each ring as the interface states (Credit port). Software
+writes the same values into the ``ADVERTISED_*`` registers so that the block
+can flag a mistake in ``STATUS.CREDIT_CONFIG_ERROR``.
+
+The fabric receiver raises ``fab_np_ready`` while it has room for a whole
+non-posted TLP. After the last edge at which the engine samples it at 1, at
+most one more non-posted TLP starts. While it is 0, posted TLPs and
+completions keep leaving past the waiting non-posted TLPs, as the PCIe
+ordering rules require, and a non-posted TLP never passes an earlier TLP.
+With ``fab_np_ready`` held at 1 the TLPs leave in arrival order. Credits come
+back in release order.
 
 The fabric receiver must discard a TLP that it has not received whole when
 ``fab_abort`` is 1.
-
-Known limitation
-----------------
-
-The engine releases TLPs strictly in arrival order through one ready signal.
-PCIe ordering lets posted TLPs and completions pass a non-posted request that
-is blocked, and two engines whose heads are reads waiting on each other can
-deadlock the switch. Until the block gets a separate ready and queue for
-non-posted TLPs, the fabric must always accept non-posted TLPs eventually,
-for example by giving them a reserved buffer at the receiver.
