@@ -131,6 +131,46 @@ after detailed placement by the flow's own report.
      - -20.0 at SS, -18.2 at FF (sign-off)
      - 0
      - 0 router violations; DRC nothing beyond stock rules
+   * - rail_vias
+     - 5bf5ec2 (on placement 6's placed database)
+     - power grid only, drop with OpenROAD's analysis
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+   * - place_7
+     - 8e75741 (RTL of f31bb97)
+     - global route, then detailed route (run record "Route of placement 7")
+     - 170,762 at global route
+     - 23,641 at global route
+     - -0.4 (SS, global route)
+     - -0.0004 (SS)
+     - +8.2 at SS, +5.1 at FF
+     - 0
+     - not routed at the record
+   * - place_7g
+     - 8e75741 with region guides (not kept)
+     - detailed placement failed (DPL-0036, 495 cells)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+   * - eco_6
+     - eco branch (on placement 6's signed-off layout)
+     - ECO repair, before the incremental route
+     - 171,981 at the start, 771 changed
+     - not read
+     - +10.3 (func SS, after, placement estimates)
+     - not read
+     - -44.7 at FF (func, after, estimates)
+     - not read
+     - not routed
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``

@@ -105,10 +105,11 @@ placement 7").
 Region guides (placement 7g)
 ----------------------------
 
-A second run added region guides for the two AES pipelines
-(``flow/scripts/region_guides.tcl`` on branch ``flowB``): pipeline 0 in a
-region at the west edge and pipeline 1 at the east edge of the middle band,
-each sized for 50% density (4,965 um2 each). The global placer honoured both
+A second run added region guides for the two AES pipelines, made by a
+PRE_GLOBAL_PLACE_SKIP_IO_TCL hook with ``odb::dbRegion_create`` and
+``odb::dbGroup_create``: pipeline 0 in a region at the west edge and
+pipeline 1 at the east edge of the middle band, each sized for 50% density
+(4,965 um2 each). The hook was not kept. The global placer honoured both
 regions, but detailed placement failed twice::
 
   [INFO DPL-0034] Detailed placement failed on the following 495 instances:
