@@ -556,9 +556,16 @@ With scan flip-flops counted at their SDFH size the cells take about
 22,900 um2 and the SRAMs 5,620 um2 (16.72 x 42 um each). At 48% utilisation,
 counted as cells and macros over the core, the core is about 59,400 um2, and
 the die is 311.040 x 194.400 um at 1.6:1 with a 1.08 um core margin. The
-floorplan script derives the outline from the synthesised area in this way. The die width is a multiple of 0.192 um, so
-that the reserved M7 tracks repeat in every copy, and the height is a multiple
-of the 0.27 um row.
+floorplan script derives the outline from the synthesised area in this way,
+and the netlist of the first freeze (fbf483e) gave a die of 312.384 x
+195.210 um (60,980.5 um2) and a core of 310.176 x 193.050 um (59,879.5 um2).
+That outline is now fixed in the flow configuration, so that no later
+netlist moves it. It stays within the 61,000 um2 that the limits allow. The
+netlist of the second freeze, with the two descriptor rings, fills 48.99% of
+that core at the floorplan (cells and macros over the core area, as
+scripts/check_floorplan.tcl counts them). The die width is a multiple of
+0.192 um, so that the reserved M7 tracks repeat in every copy, and the
+height is a multiple of the 0.27 um row.
 
 Floorplan
 ---------
@@ -575,17 +582,21 @@ the link pins and the fabric pins each get the full width of the edge.
   registers sit just below the pair. The ``fab_data`` bits of slice ``i`` leave
   the north edge right above it. The SRAMs sit at the north core edge with a
   halo, since a row strip under 14 um beside a macro gets no taps.
-* Middle band: pipeline 0 in the west, pipeline 1 in the east, and GHASH with
-  the prefetch entries in the centre between them. The in-place decrypt logic
-  sits just below the SRAM pairs.
+* Middle band: the timing-driven placer arranges the units itself, at a
+  target density of its lower bound plus 5% of the remaining space, so that
+  the logic fills the whole band and the SRAM channels. Placement 7 put
+  pipeline 1 in the east, pipeline 0 north of the centre, GHASH in the
+  south-west, and the prefetch entries and the verdict unit in the west.
+  Region guides that held the pipelines to the west and east edges could not
+  be legalised (run record "Placement 7"), so the flow has none.
 * South band: input registers along the pins, the steering lanes in the
   centre, and the credit return near its pins.
 * East edge: the register port, the key store just inside it, the scan ports,
   and the clock and reset pins near the middle of the edge.
 
 Pins are on M5 on the north and south edges and on M4 on the east edge.
-Macro placement, pin placement, region guides and the power grid are Tcl
-hooks that find objects by query.
+Macro placement, pin placement and the power grid are Tcl hooks that find
+objects by query.
 
 Metal and power
 ---------------
@@ -614,8 +625,9 @@ on top, so this share is the block's part of the chip's budget.
 Clocks
 ------
 
-``clk_core`` has about 21,000 registers and the eight SRAMs. Its tree uses M5
-and M6 wire settings, and the SRAM clock pins are hung on the register tree
+``clk_core`` has about 21,000 registers and the eight SRAMs. Its tree is
+estimated with M5 wires and routed on M5 to M7, so that the estimate and the
+routed tree agree, and the SRAM clock pins are hung on the register tree
 after the tree is built, each behind a leaf buffer of its own, so that the
 SRAMs are clocked with their flops and not on a separate macro tree. Clock gates (the ICG wrapper) idle each AES
 pipeline, the GHASH multiplier, the prefetch entries and the key store. Their
@@ -627,8 +639,11 @@ the two flops of one path, so the spread over the whole tree is not a setup
 budget, but a larger spread makes hold repair grow. The port budgets count
 from the mean register arrival, and a short insertion delay keeps the
 registers on port paths near that mean at both corners. Sign-off holds each
-of those registers within 50 ps of the mean. The repair after routing puts a
-clock buffer in front of any that the tree clocks more than 40 ps early.
+of those registers within 50 ps of the mean. The tree stage keeps them within
+30 ps on estimated wires: an early register gets a BUFx2 in front of its
+clock pin, and a late one a leaf buffer of its own, fed from the earliest
+leaf input within 50 um. The repair after routing puts a clock buffer in
+front of any that the routed tree clocks more than 40 ps early.
 
 Scan uses 16 chains in ``clk_core`` and one in ``clk_reg``. They are stitched
 by placement for global placement and stitched again after the clock tree,
@@ -651,7 +666,10 @@ derates, 30 ps setup and 8 ps hold uncertainty on ``clk_core``, and 120 ps
 setup uncertainty on ``clk_reg``. In shift mode both clocks run at 100 MHz,
 and every path is timed there, functional ones included, since the 10 ns
 period leaves them a wide margin. SLVT cells may be at most 35% of the
-cells. The SRAM has only a typical view, so it is derated by 10%, and any
+cells. Slew is limited to 320 ps by the SDC, and the flow's electrical repair
+aims 15% below that and below the capacitance limits, because routed slews
+came out up to 9% over the estimate of the same nets (run record "Sign-off
+of placement 6"). The SRAM has only a typical view, so it is derated by 10%, and any
 figure that rests on it is an estimate.
 
 .. list-table:: Port budgets
