@@ -3333,13 +3333,23 @@ module ide_rx_tb;
 
     // CREDIT_CONFIG_ERROR, one rule at a time
     write_credit_registers(32, 16, 16, 512, 16, 256, 1'b0, "usual credits without aggregation");
+    write_credit_registers(32, 17, 15, 512, 16, 256, 1'b0, "17 non-posted header credits");
     write_credit_registers(0, 16, 0, 0, 97, 0, 1'b0, "64 non-posted rows, data rounded down");
+    write_credit_registers(0, 16, 0, 0, 98, 0, 1'b0, "65 non-posted rows");
     write_credit_registers(0, 0, 0, 0, 128, 0, 1'b0, "64 non-posted rows of data alone");
+    write_credit_registers(0, 0, 0, 0, 130, 0, 1'b0, "65 non-posted rows of data alone");
+    write_credit_registers(0, 16, 0, 0, 200, 0, 1'b0, "non-posted data beyond its ring");
     write_credit_registers(48, 0, 0, 0, 0, 0, 1'b0, "48 posted header credits");
+    write_credit_registers(49, 0, 0, 0, 0, 0, 1'b0, "49 posted header credits");
+    write_credit_registers(24, 0, 25, 0, 0, 0, 1'b0, "49 posted and completion header credits");
     write_credit_registers(16, 16, 32, 0, 0, 0, 1'b0, "64 header credits over both rings");
+    write_credit_registers(30, 20, 14, 0, 0, 0, 1'b0, "64 header credits, 20 of them non-posted");
     write_credit_registers(32, 16, 16, 544, 96, 256, 1'b0, "both rings full");
+    write_credit_registers(32, 16, 16, 546, 16, 256, 1'b0, "449 posted and completion rows");
     write_credit_registers(32, 16, 16, 545, 16, 256, 1'b0, "448 posted and completion rows, data rounded down");
+    write_credit_registers(32, 16, 16, 545, 16, 257, 1'b0, "449 posted and completion rows, both data counts odd");
     write_credit_registers(0, 0, 48, 0, 0, 800, 1'b0, "448 rows by completions");
+    write_credit_registers(0, 0, 48, 0, 0, 802, 1'b0, "449 rows by completions");
     write_credit_registers(8, 16, 16, 128, 16, 256, 1'b1, "minimum posted credits with aggregation");
     write_credit_registers(7, 16, 16, 128, 16, 256, 1'b1, "7 posted header credits with aggregation");
     write_credit_registers(8, 16, 16, 127, 16, 256, 1'b1, "127 posted data credits with aggregation");
@@ -3375,24 +3385,6 @@ module ide_rx_tb;
     end
     reg_write_register(ADDR_CONTROL, 32'h2);
     reg_cycles(40);
-  endtask
-
-  // Advertisements that break one credit rule of a ring
-  task automatic test_ring_credits();
-    initial_reset();
-    wait_crd_ready();
-    reg_cycles(4);
-    write_credit_registers(32, 17, 15, 512, 16, 256, 1'b0, "17 non-posted header credits");
-    write_credit_registers(0, 16, 0, 0, 98, 0, 1'b0, "65 non-posted rows");
-    write_credit_registers(0, 0, 0, 0, 130, 0, 1'b0, "65 non-posted rows of data alone");
-    write_credit_registers(49, 0, 0, 0, 0, 0, 1'b0, "49 posted header credits");
-    write_credit_registers(24, 0, 25, 0, 0, 0, 1'b0, "49 posted and completion header credits");
-    write_credit_registers(30, 20, 14, 0, 0, 0, 1'b0, "64 header credits, 20 of them non-posted");
-    write_credit_registers(32, 16, 16, 546, 16, 256, 1'b0, "449 posted and completion rows");
-    write_credit_registers(0, 0, 48, 0, 0, 802, 1'b0, "449 rows by completions");
-    write_credit_registers(0, 16, 0, 0, 200, 0, 1'b0, "non-posted data beyond its ring");
-    write_credit_registers(32, 16, 16, 544, 96, 256, 1'b0, "both rings full");
-    status_check("after the ring credit rules");
   endtask
 
   // Every slot gets a non-zero key, IV and invocation counter and is marked ready.
@@ -4003,8 +3995,8 @@ module ide_rx_tb;
     if (check_vectors() != 0)
       finish_fail("GCM reference differs from the model's vectors");
     case (test_name)
-      "workload", "latency", "mix", "aggregation", "failures", "keys", "stall", "pauses", "regport", "resets", "random",
-      "ring_credits": ;
+      "workload", "latency", "mix", "aggregation", "failures", "keys", "stall", "pauses", "regport", "resets",
+      "random": ;
       default: finish_fail($sformatf("unknown test '%s'", test_name));
     endcase
   end
@@ -4098,12 +4090,5 @@ module ide_rx_tb;
     end
   end
 
-  initial begin
-    wait (configured);
-    if (test_name == "ring_credits") begin
-      test_ring_credits();
-      finish_run();
-    end
-  end
 
 endmodule
