@@ -799,7 +799,7 @@ between always 1, random, bursty, held at 0 and the first-transfer pattern,
 and seeds ``3k+1`` advertise every row of both rings (32, 16 and 16 header
 credits with 544, 96 and 256 data credits).
 
-Results of ``make bench`` on the testbench of commit fcac586:
+Results of ``make bench`` on the testbench of commit 8f9ef9d:
 
 .. list-table::
    :header-rows: 1
@@ -822,7 +822,10 @@ Results of ``make bench`` on the testbench of commit fcac586:
    * - ``random``, seeds 1 and 9
      - pass
      - 70 and 68 TLPs passed a waiting non-posted TLP
-   * - ``aggregation``, ``failures``, ``keys``, ``pauses``, ``regport``, ``resets``
+   * - ``regport``
+     - pass
+     - credit rules of both rings, at and one past each bound
+   * - ``aggregation``, ``failures``, ``keys``, ``pauses``, ``resets``
      - pass
      -
 
@@ -836,7 +839,7 @@ commit, give the figures below.
      - Result
      - Bar
    * - line coverage
-     - 99.76% (2,059 of 2,064)
+     - 99.76% (2,064 of 2,069)
      - 90%
    * - branch coverage
      - 99.31% (864 of 870)
@@ -851,27 +854,18 @@ commit, give the figures below.
 Six control mutants survive, so the control figure sits exactly at its bar.
 Three of them (numbers 90, 102 and 104) keep stale ``pending`` bits in the
 buffer across a core reset, which the reset cases of the resets run do not
-expose. The others stick the keystream
-space term of the prefetch request (96), the live flag of a dispatch context
-(100) and the in-flight test of a returning hash key (109). Of the two other
+expose. The others stick the keystream space term of the prefetch request
+(96), the live flag of a dispatch context (100) and the in-flight test of a
+returning hash key (109). Of the two other
 survivors, number 8 drops a verdict that reaches the non-posted ring in the
 cycle of its descriptor push. No bench run ever presents a verdict in that
 cycle, in either ring, so that path is not covered. Number 21 leaves one copy
 of the third reset stage without its asynchronous clear.
 
-One run fails and is listed in the testbench's run file as a known miss. It
-stays out of the sign-off configuration, where a failing run would stop the
-mutant and coverage checks, and the bench may have only twelve runs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - First error
-     - Cause
-   * - ``ring_credits``
-     - ``STATUS`` reads 0x18 for 17 non-posted header credits, expected 0x1c
-     - ``CREDIT_CONFIG_ERROR`` still applies the pooled rules (64 descriptors and 512 rows over all three types), so no advertisement that breaks only a ring rule is flagged
+The credit rule cases of ``regport`` failed until ``CREDIT_CONFIG_ERROR``
+applied the ring rules. On the RTL before the rings, the start rule failed
+in nine of the twelve runs, because that RTL read the second of two
+non-posted TLPs on the sample taken at the first one's transfer.
 
 RTL freeze
 ----------
