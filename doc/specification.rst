@@ -864,7 +864,7 @@ of the third reset stage without its asynchronous clear.
 
 The credit rule cases of ``regport`` failed until ``CREDIT_CONFIG_ERROR``
 applied the ring rules. On the RTL before the rings, the start rule failed
-in nine of the twelve runs, because that RTL read the second of two
+in eight of the twelve runs, because that RTL read the second of two
 non-posted TLPs on the sample taken at the first one's transfer.
 
 RTL freeze
