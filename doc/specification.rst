@@ -870,9 +870,16 @@ non-posted TLPs on the sample taken at the first one's transfer.
 RTL freeze
 ----------
 
-The RTL is frozen at commit fbf483e. Its bench passes all twelve runs,
-reaches 99.4% of lines and 99.1% of branches, and catches 28 of 30 drawn
-mutants and 15 of 20 in control logic. From here on an RTL change needs a
-reason from a report, a review or a failing test, and its commit states that
-reason. The late kit update is applied by ECO on the routed database and
-leaves the RTL as it is.
+The RTL was first frozen at commit fbf483e, and placement 6 was routed and
+signed off on it. One batch of changes followed, each with its reason in
+design review (Changes of the closure batch, and D1 to D13): the non-posted
+bypass with two rings, the registered slot choice of the prefetch, the bound
+on a held key write, ``HASH_KEY_READY``, the generation check of reused
+descriptor indices and register names that survive synthesis. The RTL is now
+frozen at commit 97e62b5, the last RTL change being 8add22b. Its bench
+passes all twelve runs, reaches 99.76% of lines and 99.31% of branches, and
+catches 28 of 30 drawn mutants (one more proved equivalent) and 14 of 20 in
+control logic. From here on an RTL change needs a reason from a report, a
+review or a failing test, and its commit states that reason. The late kit
+update is applied by ECO on the routed database and leaves the RTL as it
+is.
