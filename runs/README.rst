@@ -177,5 +177,7 @@ Each run has its record here, titled by the run. The pictures are
 (placement 5 after global route, from ``scripts/layout_image.py``), and
 ``route_5b.png`` and ``route_5b_ir.png`` (placement 5b after routing, and the
 flow's drop map, both from the flow's final stage, scaled with ImageMagick),
-and ``route_6.png`` and ``route_6_ir.png``, the same for placement 6.
+``route_6.png`` and ``route_6_ir.png``, the same for placement 6, and
+``place_7.png`` (placement 7 after detailed placement, from
+``scripts/layout_image.py``).
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote.
