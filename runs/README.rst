@@ -171,6 +171,26 @@ after detailed placement by the flow's own report.
      - -44.7 at FF (func, after, estimates)
      - not read
      - not routed
+   * - route_7
+     - 8e75741 (RTL of f31bb97)
+     - detailed route (0 violations), nothing read after it
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 at global route
+     - 0 router violations
+   * - place_8
+     - 1a69229 (second freeze, 97e62b5)
+     - detailed placement; tree stage unfinished
+     - not read
+     - not read
+     - -2.0 (SS, after placement)
+     - -0.0023 (SS)
+     - not read
+     - not routed
+     - not routed
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``
