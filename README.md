@@ -64,8 +64,8 @@ configuration and target check.
 
 Open (each stands in `signoff/pending` or below):
 
-- The second freeze has not been placed or routed, so none of the layout
-  figures above comes from it, and the RTL comparison (registers of unpacked
+- The second freeze has only been placed (placement 8: -2.0 ps setup at SS
+  after placement), so none of the other layout figures above comes from it, and the RTL comparison (registers of unpacked
   arrays, fixed in the RTL) and slack on the shortened slot path are not yet
   judged by sign-off.
 - Setup and hold of placement 6 (-31.9 ps, -20.0 ps) stand until a routed run
@@ -77,7 +77,10 @@ Open (each stands in `signoff/pending` or below):
   west edge, 310 um from the clock pin, and the tree's trunk to the centre
   alone takes 150 ps.
 - Detailed routing needs about 80 GB (47 GB of memory and the rest in swap)
-  and 2.5 hours at 10 threads; a cut pitch on the M1 to M2 rail vias, which
+  and 2.5 to 3 hours at 10 threads: placement 7 routed to 0 violations in
+  2 h 49 min with a peak of 46.4 GB and up to 37 GB of swap (run record
+  "Route of placement 7"), and nothing after its route was read before the
+  session ended; a cut pitch on the M1 to M2 rail vias, which
   hold 40% of the router's memory, added about a point of drop under the
   clock drivers and was not taken (run record "Rail via pitch trial").
 - Region guides for the AES pipelines failed detailed placement twice, so
