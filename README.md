@@ -20,7 +20,8 @@ The design is **not signed off**. The RTL of the second freeze (commit
 non-posted bypass with its own fabric ready and two buffer rings (design
 review S1), the bounded key write (C7), `HASH_KEY_READY`, the registered
 slot choice of the prefetch, and register names that survive synthesis. Its
-bench passes all twelve runs and it has not been placed and routed yet. The
+bench passes all twelve runs, and it has been placed (placement 8) but not
+routed. The
 last full sign-off is that of placement 6 (first freeze, fbf483e). The flow
 changed after it (placement 7, on the first freeze's RTL): placement density
 from the utilisation, a 15% electrical margin, the clock tree of the clock
