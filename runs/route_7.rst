@@ -40,10 +40,20 @@ iteration, and the machine's sampling (``free`` once a minute) showed 47 to
 needed 47.0 GB and about 30 GB of swap and took 2 h 32 min for the whole
 stage at 10 threads on a quieter machine.
 
-The router ended with 0 violations after 10,144 s (2 h 49 min), at the end
-of the session, so nothing after it was read: the fill, the final stage, the
-extracted timing, the routed clock tree and port registers, the slew and the
-drop of this layout are not measured. The route shows that the clock nets on
+The router ended with 0 violations after 10,144 s (2 h 49 min), near the
+end of the session. Only the routed clock tree was read after it
+(``scripts/clock_tree_report.tcl`` with OpenROAD's extraction of
+``5_2_route.odb`` by the platform's rules in place of the estimate)::
+
+  clk_core slow: 21192 registers 358.2/376.5/418.3 ps, 8 SRAMs 386.5/393.8/407.6 ps (min/mean/max), skew 60.1 ps, insertion 418.3 ps
+  clk_core fast: 21192 registers 243.2/262.3/308.0 ps, 8 SRAMs 274.9/282.1/296.8 ps (min/mean/max), skew 64.8 ps, insertion 308.0 ps
+
+Against the tree stage (38.9 ps and 419.2 ps), routing on M5 to M7 lowered
+the mean arrival by 20 ps but not the latest, so the skew grew to 60.1 ps
+(0.1 ps over our 60 ps) and the insertion stays 18.3 ps over 400 ps.
+Placement 6's routed tree read 115.4 ps and 554.0 ps. The fill, the final
+stage, the extracted timing, the port registers, the slew and the drop of
+this layout were not read. The route shows that the clock nets on
 M5 to M7 and the spread placement route clean in the same number of
 iterations as placement 6, and that the memory did not change: the rail vias
 stay the largest part of it (run record "Rail via pitch trial").

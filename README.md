@@ -40,7 +40,7 @@ gave them.
 | Function of the final netlist | bench passes, equal to synthesis | bench passes at gate level, equivalent to the synthesised netlist; the gate-level bench also passes on placement 7's tree-stage netlist with its SLVT clock gates | placement 6; placement 7 |
 | Outline | die at most 61,000 um2, 1.6:1 | die 312.384 x 195.210 um (60,980.5 um2), core 310.176 x 193.050 um (59,879.5 um2), fixed; 48.99% of the core in cells and macros at the floorplan of the second freeze, 49.33% after routing of placement 6 (`scripts/check_layout.tcl`, cells and macros without taps, fill and decaps) | second freeze floorplan; placement 6 |
 | SLVT cells | at most 35% | 1.12% | placement 6 |
-| Clock tree, skew and insertion at SS | 60 ps, 400 ps (specification, Clocks) | 115.4 ps and 554.0 ps routed; 38.9 ps and 419.2 ps after the tree stage of placement 7 | placement 6; placement 7 |
+| Clock tree, skew and insertion at SS | 60 ps, 400 ps (specification, Clocks) | 115.4 ps and 554.0 ps routed; 38.9 ps and 419.2 ps after the tree stage of placement 7, 60.1 ps and 418.3 ps on its routed tree (OpenROAD's extraction) | placement 6; placement 7 |
 | Size | ceiling 310,000 cells (corrected plan about 155,000 logic cells) | 154,334 logic cells (sign-off size check); 178,028 synthesised cells at the second freeze | placement 6; second freeze |
 | Mutants | 85% of all, 70% of control | 28 of 30 (93.3%, one more proved equivalent), 14 of 20 in control logic (70%, at the bar) | second freeze bench |
 | Coverage | 90% of lines and branches | 99.76% of lines, 99.31% of branches | second freeze bench |
@@ -73,8 +73,9 @@ Open (each stands in `signoff/pending` or below):
   of the second freeze. The repair after routing is still off: its
   incremental detailed route needs the first route's memory and has not run
   to its end.
-- The clock tree stage of placement 7 meets 60 ps of skew (38.9 ps) but not
-  400 ps of insertion (419.2 ps): the spread placement puts registers at the
+- The clock tree of placement 7 misses 400 ps of insertion (419.2 ps after
+  its stage, 418.3 ps routed) and, once routed, 60 ps of skew by 0.1 ps
+  (60.1 ps): the spread placement puts registers at the
   west edge, 310 um from the clock pin, and the tree's trunk to the centre
   alone takes 150 ps.
 - Detailed routing needs about 80 GB (47 GB of memory and the rest in swap)
