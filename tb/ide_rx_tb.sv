@@ -3970,6 +3970,95 @@ module ide_rx_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Given sequence, for probes outside the sign-off
+  // ------------------------------------------------------------------
+
+  // +sequence= lists TLPs separated by commas. Each item is a letter (w
+  // one-DW-aligned memory write, r read, c completion with data, m group
+  // member), the length in DWs, and optionally @start DW, !pause after the
+  // start, /gap between its own beats and xcount for repeats. The run prints
+  // every TLP's release latency and the case's latency sum and span, as the
+  // timed cases of the latency run do.
+  task automatic send_sequence(input string text);
+    string item;
+    item = "";
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i < text.len() && text.getc(i) != ",") begin
+        item = {item, string'(text.getc(i))};
+        continue;
+      end
+      if (item.len() > 0) begin
+        int values [5];
+        int field;
+        string digits;
+        ide_tlp t;
+        values = '{1, -1, 0, 0, 1};
+        field = 0;
+        digits = "";
+        for (int j = 1; j <= item.len(); j++) begin
+          byte letter;
+          letter = (j < item.len()) ? item.getc(j) : "#";
+          if (letter >= "0" && letter <= "9") begin
+            digits = {digits, string'(letter)};
+            continue;
+          end
+          if (digits.len() > 0)
+            values[field] = digits.atoi();
+          digits = "";
+          case (letter)
+            "@": field = 1;
+            "!": field = 2;
+            "/": field = 3;
+            "x": field = 4;
+            default: ;
+          endcase
+        end
+        for (int k = 0; k < values[4]; k++) begin
+          case (item.getc(0))
+            "r": t = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+            "c": t = partner.new_tlp(KIND_COMPLETION_DATA, values[0], 1'b0);
+            "m": t = group_member(values[0], 1'b0);
+            default: t = partner.new_tlp(KIND_MEM_WRITE, values[0], 1'b0);
+          endcase
+          if (k == 0) begin
+            t.start_dw = values[1];
+            t.pause_after_start = values[2];
+          end
+          t.beat_gap = values[3];
+          send(t);
+        end
+      end
+      item = "";
+    end
+  endtask
+
+  task automatic test_sequence();
+    string text;
+    longint latency_sum;
+    longint last_cycle;
+    if (!$value$plusargs("sequence=%s", text))
+      finish_fail("sequence: no +sequence given");
+    initial_reset();
+    setup_engine(1'b1, 1'b0, 6'h15);
+    fab_mode = FAB_ALWAYS;
+    timing_begin();
+    send_sequence(text);
+    timing_collect = 1'b0;
+    wait_drained();
+    latency_sum = 0;
+    last_cycle = -1;
+    foreach (timed[i]) begin
+      $display("sequence TLP %0d: latency %0d", i, timed[i].sop_cycle - timed[i].last_beat_cycle);
+      latency_sum += timed[i].sop_cycle - timed[i].last_beat_cycle;
+      if (timed[i].eop_cycle > last_cycle)
+        last_cycle = timed[i].eop_cycle;
+    end
+    $display("timing sequence: latency_sum %0d span %0d (%0d TLPs)", latency_sum, last_cycle - timed[0].first_beat_cycle,
+             timed.size());
+    status_check("after the sequence");
+  endtask
+
+  // ------------------------------------------------------------------
   // Main sequence and watchdog
   // ------------------------------------------------------------------
 
@@ -4066,7 +4155,7 @@ module ide_rx_tb;
       finish_fail("GCM reference differs from the model's vectors");
     case (test_name)
       "workload", "latency", "mix", "aggregation", "failures", "keys", "stall", "pauses", "regport", "resets",
-      "random": ;
+      "random", "sequence": ;
       default: finish_fail($sformatf("unknown test '%s'", test_name));
     endcase
   end
@@ -4156,6 +4245,14 @@ module ide_rx_tb;
     wait (configured);
     if (test_name == "random") begin
       test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "sequence") begin
+      test_sequence();
       finish_run();
     end
   end
