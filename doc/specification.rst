@@ -818,9 +818,9 @@ last ones on the second lap), so every row of the posted ring is checked once
 in each of the two runs. The non-posted ring is not swept, because its TLPs
 carry at most two blocks and never leave eight rows waiting at once.
 
-Results of ``make bench`` on the testbench of commit a15adcd. The run times
-are wall times of the RTL simulation on a shared host, 20.0 seconds for all
-twelve runs.
+Results of ``make bench`` on the testbench of commit a3b2807, whose twelve
+runs are those of a15adcd. The run times are wall times of the RTL simulation
+on a shared host, 18.7 seconds for all twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -831,39 +831,39 @@ twelve runs.
      - Figures
    * - ``workload``
      - pass
-     - 0.7
+     - 0.6
      - 125 link beats per 1,000 cycles
    * - ``latency``
      - pass
-     - 0.6
+     - 0.5
      - largest release latency 12 cycles, timing table as above
    * - ``mix``
      - pass
-     - 1.0
+     - 0.8
      - 799 TLPs forwarded, start rule cases included
    * - ``stall``, seed 20
      - pass
-     - 0.9
+     - 0.7
      - 413 TLPs passed 16 waiting non-posted TLPs in 6,000 cycles
    * - ``random``, seeds 1 and 9
      - pass
-     - 0.6, 0.6
+     - 0.5, 0.5
      - 70 and 68 TLPs passed a waiting non-posted TLP
    * - ``regport``
      - pass
-     - 0.3
+     - 0.4
      - credit rules of both rings, at and one past each bound
    * - ``resets``
      - pass
-     - 6.9
+     - 8.2
      - reset sweep, rows X+1, X+3, X+5 and X+7
    * - ``pauses``
      - pass
-     - 6.0
+     - 4.6
      - reset sweep, rows X+2, X+4, X+6 and X+8
    * - ``aggregation``, ``failures``, ``keys``
      - pass
-     - 0.5, 1.4, 0.6
+     - 0.4, 1.2, 0.4
      -
 
 The coverage and mutant checks of the sign-off command, run once on the same
@@ -903,7 +903,8 @@ the twelve bench runs with a probe bound into the RTL (``tb/probe/run_probe.sh``
 is not part of the sign-off bench), which counts the cycles in which the
 mutant's term differs from the RTL's. Only the count of mutant 96 was
 seen to be non-zero, so for the others the probe shows that the bench never
-reaches the term, and nothing more.
+reaches the term, and nothing more. The draw on the bench of commit a3b2807
+leaves the same five survivors under the same numbers.
 
 .. list-table::
    :header-rows: 1
@@ -933,22 +934,37 @@ reaches the term, and nothing more.
        16 cycles of reset, and outputs need their reset values only by the
        second edge. No check can catch it.
    * - 96
-     - a block 0 refill of the prefetch may enter its pipeline while the
-       keystream FIFO of that pipeline has no entry to spare
-     - The refill uses its FIFO entry only if a TLP claims it while it is in
-       flight, and the FIFO can then overflow. Otherwise the result is stored
-       in the prefetch and only comes earlier. Such a case needs a slot's
-       refill to wait for a full FIFO while a TLP of the same slot arrives,
-       and the FIFO fills only while the link pauses inside a long write, when
-       no other TLP can arrive. The probe counted 95 cycles in the twelve runs (31 of them in the resets run) in which the RTL held such a refill back, and the mutant, which issues it, still passes every run, timing table included. We have no case that catches it, and
-       it is not shown to be harmless.
+     - a block 0 request of the prefetch, a refill or one that a TLP has
+       claimed, may enter its pipeline while the keystream FIFO of that
+       pipeline has no entry to spare
+     - The request is held only while the blocks in the pipeline and those in
+       the FIFO already take its four entries. An unclaimed refill is stored
+       in the prefetch when its result returns, so it only comes earlier. A
+       claimed one goes to the FIFO, and would overflow it only if the FIFO
+       still held four blocks when it arrived. The FIFO is decrypted in
+       order, so it stays full only while its oldest block waits for its row,
+       that is while the link is still sending that block's TLP. In the runs
+       below this lasted long enough only while the link paused inside a
+       TLP, and no TLP is taken during such a pause that could claim the
+       refill. We compared the RTL with a copy that carries the
+       change (``tb/probe/compare_mutant.sh``, with the RTL's own assertions
+       counted instead of stopping the run) over the twelve runs and the 150
+       sequences of ``tb/probe/keystream_sequences.py``, each sent by the
+       bench's sequence test. The RTL held a block 0 request 95 times in the
+       twelve runs and 27 times in 23 of the sequences, and its FIFO held
+       four blocks only in the resets and pauses runs, where group members
+       wait for their rows. The copy issued 77 requests without space, yet
+       passed every run and sequence with the same timing lines and release
+       latencies, and its FIFO overflow assertion never fired. We believe
+       that the change can't be seen at the ports, but have not proved it.
    * - 100
      - data and end items of dispatch context 0 are taken as live after its
        TLP has ended
      - Steering cuts the head of a TLP first and stops after its end, and
        only between a start and an end marker, so a data or end item never
        reaches a context whose TLP has ended while the link keeps its rules.
-       Beats that break them have undefined effect. The probe saw no such item.
+       Beats that break them have undefined effect, so no check can ask for
+       one outcome. The probe saw no such item.
    * - 109
      - a hash key result is stored whatever the state of its slot's hash key
      - A result is stored only when its generation is the slot's current
