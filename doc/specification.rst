@@ -866,9 +866,9 @@ on a shared host, 18.7 seconds for all twelve runs.
      - 0.4, 1.2, 0.4
      -
 
-The coverage and mutant checks of the sign-off command, run once on the same
-commit, give the figures below. Coverage is the same as before the reset
-sweep.
+The coverage and mutant checks of the sign-off command, run once on commit
+a3b2807, give the figures below, which are those of a15adcd. In this draw
+mutant 13 is caught because the random run with seed 1 hangs.
 
 .. list-table::
    :header-rows: 1
@@ -955,7 +955,10 @@ leaves the same five survivors under the same numbers.
        four blocks only in the resets and pauses runs, where group members
        wait for their rows. The copy issued 77 requests without space, yet
        passed every run and sequence with the same timing lines and release
-       latencies, and its FIFO overflow assertion never fired. We believe
+       latencies, and its FIFO overflow assertion never fired. The same
+       comparison with the term stuck at 0 instead (mutant 95) flags the
+       latency run, whose ``write_read`` case then sums 4,619 cycles against
+       the table's 4,616. We believe
        that the change can't be seen at the ports, but have not proved it.
    * - 100
      - data and end items of dispatch context 0 are taken as live after its
