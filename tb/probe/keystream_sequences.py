@@ -30,7 +30,7 @@ def paused(rng):
     items += [rng.choice(['w1', 'w1', 'w2', 'r1', 'c1'])] * rng.randint(3, 8)
     return items
 
-count = int(sys.argv[1]) if len(sys.argv) > 1 else 100
+count = int(sys.argv[1]) if len(sys.argv) > 1 else 150
 rng = random.Random(96)
 for number in range(count):
     print(','.join(mixed(rng) if number % 2 == 0 else paused(rng)))
