@@ -24,12 +24,14 @@ $(IDE_RX_KIT)/check.log: $(IDE_RX_KIT_SOURCES) $(FLOW_HOME)/platforms/asap7/setR
 IDE_RX_ECO := build/eco
 IDE_RX_ECO_FROM ?= $(IDE_RX_RESULTS)
 IDE_RX_ECO_THREADS ?= 4
+# Vt swaps only, which keep every wire (eco/eco_repair.tcl)
+IDE_RX_ECO_SWAP_ONLY ?= 1
 IDE_RX_ECO_RESULTS = $(IDE_RX_WORK)/results/asap7/ide_rx/eco
 IDE_RX_ECO_START = $(IDE_RX_ECO)/start/6_final.odb
 IDE_RX_ECO_SPEF = $(IDE_RX_ECO)/before/ide_rx.spef
 IDE_RX_ECO_REPAIRED = $(IDE_RX_ECO)/repair3/eco_repair.odb
 IDE_RX_ECO_VIEWS = func_slow func_fast shift_slow shift_fast
-IDE_RX_ECO_RUN = IDE_RX_KIT=$(IDE_RX_KIT) IDE_RX_ECO_THREADS=$(IDE_RX_ECO_THREADS) \
+IDE_RX_ECO_RUN = IDE_RX_KIT=$(IDE_RX_KIT) IDE_RX_ECO_THREADS=$(IDE_RX_ECO_THREADS) IDE_RX_ECO_SWAP_ONLY=$(IDE_RX_ECO_SWAP_ONLY) \
   /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -exit -no_splash -threads $(IDE_RX_ECO_THREADS)
 
 # The final stage reads the patched platform through the ORFS variables that
@@ -72,7 +74,8 @@ $(IDE_RX_ECO)/before/timing_%.log: $(IDE_RX_ECO_SPEF) eco/eco_timing.tcl
 # flow/scripts/fastroute.tcl reads the routing layers of flow/config.mk.
 IDE_RX_ECO_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,\
   $(name)=$(shell sed -n 's/^export $(name) = //p' flow/config.mk))
-IDE_RX_ECO_REPAIR_INPUTS = eco/eco_repair.tcl flow/constraints/ide_rx_func.sdc flow/scripts/fastroute.tcl
+IDE_RX_ECO_REPAIR_INPUTS = eco/eco_repair.tcl flow/constraints/ide_rx_func.sdc flow/scripts/fastroute.tcl \
+  flow/scripts/vt_repair.tcl
 
 # Arguments: the database, its extraction, whether repair_design runs, the
 # mode as sign-off reads it (empty for the flow's reading), and the corners

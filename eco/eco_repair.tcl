@@ -57,9 +57,18 @@ proc report_slack {label} {
 set cells_before [placed_cells]
 set nets_before [net_pins]
 
-remove_fillers
-source $repo/flow/scripts/fastroute.tcl
-global_route -start_incremental
+# Swaps only
+# With IDE_RX_ECO_SWAP_ONLY=1 (the default) the ECO changes only masters of
+# the same footprint (Vt swaps), so that every wire stays and no route is
+# needed. The router's first pass on a routed block of this size read about
+# 2.46 million violations against the kept wires (run record "Repair after
+# routing on placement 8").
+set swap_only [expr {![info exists ::env(IDE_RX_ECO_SWAP_ONLY)] || $::env(IDE_RX_ECO_SWAP_ONLY)}]
+if {!$swap_only} {
+  remove_fillers
+  source $repo/flow/scripts/fastroute.tcl
+  global_route -start_incremental
+}
 
 # Banned masters
 # Each is swapped for the allowed master of the same function and Vt with the
@@ -79,6 +88,11 @@ set found [banned_instances $banned]
 set swapped 0
 dict for {master instances} $found {
   utl::info FLW 971 "eco: [llength $instances] instances of $master, swapped to [dict get $banned $master]"
+  set old [[ord::get_db] findMaster $master]
+  set new [[ord::get_db] findMaster [dict get $banned $master]]
+  if {$swap_only && ([$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight])} {
+    utl::error FLW 976 "eco: $master and [dict get $banned $master] differ in size, so the swap needs a route (IDE_RX_ECO_SWAP_ONLY=0)"
+  }
   set substitute [get_lib_cells */[dict get $banned $master]]
   foreach inst $instances {
     replace_cell [get_cells [$inst getName]] $substitute
@@ -128,7 +142,8 @@ report_slack "before the repair"
 # everywhere, even where it changed nothing. A database made with the first
 # round's steps read -17.9 ps of hold at FF before it and +5.0 ps after it,
 # so the later rounds (IDE_RX_ECO_DESIGN=0) leave it out.
-if {![info exists ::env(IDE_RX_ECO_DESIGN)] || $::env(IDE_RX_ECO_DESIGN)} {
+set repair_design [expr {![info exists ::env(IDE_RX_ECO_DESIGN)] || $::env(IDE_RX_ECO_DESIGN)}]
+if {$repair_design && !$swap_only} {
   repair_design -verbose
 }
 
@@ -137,15 +152,24 @@ if {![info exists ::env(IDE_RX_ECO_DESIGN)] || $::env(IDE_RX_ECO_DESIGN)} {
 # be, so setup and hold get margins (ps).
 set setup_margin [expr {[info exists ::env(IDE_RX_ECO_SETUP_MARGIN)] ? $::env(IDE_RX_ECO_SETUP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(IDE_RX_ECO_HOLD_MARGIN)] ? $::env(IDE_RX_ECO_HOLD_MARGIN) : 5}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+if {$swap_only} {
+  source $repo/flow/scripts/vt_repair.tcl
+  set ::vt_dont_use [concat $::env(IDE_RX_ECO_DONT_USE) [dict keys $banned]]
+  if {$repair_design} {
+    vt_repair_slew 10
+  }
+  vt_repair_setup $setup_margin
+} else {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 report_slack "after the repair"
 
 # Legalisation
 # Cells that the ECO did not touch are LOCKED, so that only swapped, resized
 # and added cells move, and are PLACED again afterwards.
 set locked {}
-foreach inst [$block getInsts] {
+foreach inst [expr {$swap_only ? {} : [$block getInsts]}] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
       && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
@@ -153,7 +177,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+if {!$swap_only} {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -212,7 +238,7 @@ utl::info FLW 974 "eco: [dict get $counts swapped] swapped, [dict get $counts re
 # Every net on a changed cell, and every net whose pins changed, loses its
 # detailed wires and is routed again.
 set destroyed 0
-foreach name [dict keys $touched] {
+foreach name [expr {$swap_only ? {} : [dict keys $touched]}] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     continue
@@ -224,6 +250,15 @@ foreach name [dict keys $touched] {
   }
 }
 utl::info FLW 975 "eco: [dict size $touched] nets touched, $destroyed wires destroyed"
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
+if {$swap_only} {
+  set faults [dict get $counts added]
+  incr faults [dict get $counts removed]
+  incr faults [dict get $counts moved]
+  if {$faults} {
+    utl::error FLW 977 "eco: $faults cells added, removed or moved in a swap-only ECO"
+  }
+} else {
+  global_route -end_incremental -congestion_report_file $out/congestion.rpt
+}
 
 write_db $out/eco_repair.odb

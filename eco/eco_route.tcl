@@ -4,39 +4,47 @@ source [file join [file dirname [info script]] eco_load.tcl]
 set block [ord::get_db_block]
 set out $::env(IDE_RX_ECO_OUT)
 
-# Guides
-# The repair stage ends with the incremental global route, whose guides the
-# database carries into this session. A net left without wire and guide
-# would stay open, so the stage stops on the first one.
-if {![grt::have_routes]} {
-  utl::error FLW 984 "eco route: the database carries no global route"
-}
+# Nets that keep their wires lose their guides, so that the router lays no
+# track for them.
 set unrouted 0
+set kept 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-    if {![llength [$net getGuides]]} {
-      utl::error FLW 980 "eco route: net [$net getName] has neither wire nor guide"
-    }
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr unrouted
+  if {![llength [$net getGuides]]} {
+    utl::error FLW 980 "eco route: net [$net getName] has neither wire nor guide"
   }
 }
-utl::info FLW 981 "eco route: $unrouted nets to route"
+utl::info FLW 981 "eco route: $kept nets keep their wires, $unrouted nets to route"
 
 # Detailed route
-set route_args [list -output_drc $out/eco_route_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-set drc_count [detailed_route_num_drvs]
-if {$drc_count != 0} {
-  utl::error FLW 982 "eco route: $drc_count routing violations remain"
-}
-if {![design_is_routed]} {
-  utl::error FLW 983 "eco route: unrouted nets after the incremental route"
+# A swap-only ECO leaves no net without its wire, and the router is not run.
+if {$unrouted} {
+  if {![grt::have_routes]} {
+    utl::error FLW 984 "eco route: the database carries no global route"
+  }
+  set route_args [list -output_drc $out/eco_route_drc.rpt -verbose 1]
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  detailed_route {*}$route_args
+  set drc_count [detailed_route_num_drvs]
+  if {$drc_count != 0} {
+    utl::error FLW 982 "eco route: $drc_count routing violations remain"
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 983 "eco route: unrouted nets after the incremental route"
+  }
 }
 
 # Fill

@@ -7,7 +7,7 @@ IDE_RX_FLOW_WORK ?= build/flow
 IDE_RX_FLOW_THREADS ?= 8
 
 # Repair after detailed routing, see the route stage below
-IDE_RX_ROUTE_REPAIR ?= 0
+IDE_RX_ROUTE_REPAIR ?= 1
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command
 # line. ICG* is lifted for the clock-gate wrapper. DFFHQx4 is barred because
@@ -59,7 +59,7 @@ $(eval $(call ide_rx_stamp,place,$(IDE_RX_SETTINGS) $(addprefix $(IDE_RX_HOOKS)/
 $(eval $(call ide_rx_stamp,cts,$(IDE_RX_SETTINGS) $(IDE_RX_ROOT)/flow/constraints/ide_rx_func.sdc $(IDE_RX_ROOT)/scripts/hold_report.tcl $(addprefix $(IDE_RX_HOOKS)/,cts_pre.tcl cts_post.tcl scan_restitch.tcl)))
 $(eval $(call ide_rx_stamp,grt,$(IDE_RX_SETTINGS) $(IDE_RX_HOOKS)/fastroute.tcl))
 $(eval $(call ide_rx_stamp,route,$(IDE_RX_SETTINGS)))
-$(eval $(call ide_rx_stamp,route_repair,$(IDE_RX_SETTINGS) $(addprefix $(IDE_RX_HOOKS)/,route_repair.tcl fastroute.tcl),ROUTE_REPAIR $(IDE_RX_ROUTE_REPAIR)))
+$(eval $(call ide_rx_stamp,route_repair,$(IDE_RX_SETTINGS) $(addprefix $(IDE_RX_HOOKS)/,route_repair.tcl vt_repair.tcl),ROUTE_REPAIR $(IDE_RX_ROUTE_REPAIR)))
 $(eval $(call ide_rx_stamp,final,$(IDE_RX_SETTINGS) $(IDE_RX_HOOKS)/layer_rc.tcl))
 
 .PHONY: FORCE
@@ -99,15 +99,14 @@ $(IDE_RX_RESULTS)/5_3_fillcell.odb: $(IDE_RX_RESULTS)/5_1_grt.odb $(IDE_RX_STAMP
 	$(IDE_RX_ORFS) $(IDE_RX_ROUTE_VARS) do-5_2_route
 	$(IDE_RX_ORFS) do-5_3_fillcell
 
-# Repair on the routed database (flow/scripts/route_repair.tcl): clock
-# buffers for early port registers, slew, setup and hold with extracted
-# wires, then an incremental route of the nets that changed. It reads
-# 5_3_fillcell.odb and writes 5_route.odb, which the final stage reads. Its
-# incremental route needs as much memory as the first, and it has not yet
-# run to its end on a full layout, so it is off unless
-# IDE_RX_ROUTE_REPAIR=1; the final stage then reads the routed database as
-# it is. ORFS's run target pipes its log through tee, so the database is
-# removed first and must exist afterwards.
+# Repair on the routed database (flow/scripts/route_repair.tcl): slew, setup
+# and hold with extracted wires, by Vt swaps only, so that every wire stays.
+# The router's first pass on the routed block, meant to route the few nets
+# that buffers and resized cells change, read about 2.46 million violations
+# against the kept wires (run record "Repair after routing on placement 8").
+# It reads 5_3_fillcell.odb and writes 5_route.odb, which the final stage
+# reads. IDE_RX_ROUTE_REPAIR=0 skips it. ORFS's run target pipes its log
+# through tee, so the database is removed first and must exist afterwards.
 $(IDE_RX_RESULTS)/5_route.odb: $(IDE_RX_RESULTS)/5_3_fillcell.odb $(IDE_RX_STAMPS)/route_repair.sha256
 	rm -f $@
 ifeq ($(IDE_RX_ROUTE_REPAIR),1)
