@@ -99,13 +99,13 @@ signed-off layout), so that a later flow run can't change the start.
      - SPEF of the start with the patched rules, timing of each mode at SS and FF
    * - ``eco-repair``
      - ``eco/eco_repair.tcl``, three rounds
-     - banned swap, repair, legalisation and incremental global route (``build/eco/repair1`` to ``repair3``)
+     - banned swap and repair by Vt swaps (``build/eco/repair1`` to ``repair3``)
    * - ``eco-time-after``
      - ``eco/eco_timing.tcl``
-     - timing of the repaired database, before its detailed route
+     - timing of the repaired database
    * - ``eco-route``
      - ``eco/eco_route.tcl``
-     - incremental detailed route and fill, ``5_route.odb`` of the flow variant ``eco``
+     - ``5_route.odb`` of the flow variant ``eco``, after an incremental detailed route where a net lost its wire
    * - ``eco-final``, ``eco-gds``
      - the flow's final stage
      - ``6_final.odb`` and ``6_final.gds`` of the variant ``eco``, with the patched platform
@@ -113,15 +113,26 @@ signed-off layout), so that a later flow run can't change the start.
      - ``scripts/check_eco.tcl``
      - the ECO's own targets on ``IDE_RX_ECO_ODB``
 
+The repair changes masters only, between the LVT, RVT and SLVT versions of a
+cell, which share footprint and pins (``IDE_RX_ECO_SWAP_ONLY=1``, the
+default, with ``flow/scripts/vt_repair.tcl``): drivers of nets over 288 ps
+of slew go to SLVT, and so does every cell on a setup path under the margin.
+Every wire stays, so the router is not run. The router's first pass on this
+routed block, in the repair after routing of the block, read about 2.46
+million violations against the kept wires (run record "Repair after routing
+on placement 8"), so buffers, resized cells and the incremental route of
+their nets (``IDE_RX_ECO_SWAP_ONLY=0``) are kept for a smaller block. A
+banned master whose substitute has another size stops a swap-only ECO.
+
 The new capacitance reaches the timer by extraction with the patched rules.
 Scaling a SPEF by layer was not an option, because OpenRCX writes no layer
 on a capacitance. Each mode and corner is timed in a session of its own, as
 sign-off does, with ``SIGNOFF_MODE`` set, so that the SDC applies the same
 case analysis.
 
-The repair swaps each banned instance to its replacement, runs
-``repair_design`` and then ``repair_timing`` for setup (10 ps margin) and
-hold (5 ps margin). Every net is estimated from placement before the
+With ``IDE_RX_ECO_SWAP_ONLY=0`` the repair swaps each banned instance to its
+replacement, runs ``repair_design`` and then ``repair_timing`` for setup
+(10 ps margin) and hold (5 ps margin). Every net is estimated from placement before the
 extracted wires are read, so that a net which the repair changes, and whose
 wires no longer fit its pins, is timed by its placement estimate. The
 timing after the repair reads the same way: the extraction of the repaired
@@ -140,15 +151,15 @@ from the database of the round before and its extraction:
    * - 1
      - SS and FF
      - the flow's (``scan_en`` free, so that the shift paths get hold repair)
-     - design rules, setup, hold
+     - design rules, setup, hold (swap-only: slew and setup)
    * - 2
      - FF
      - sign-off's (``SIGNOFF_MODE=func``)
-     - setup, hold
+     - setup, hold (swap-only: setup)
    * - 3
      - SS
      - sign-off's
-     - setup, hold
+     - setup, hold (swap-only: setup)
 
 Two things make the later rounds necessary (run record "ECO trial on
 placement 6"). After ``repair_design`` the timer no longer reads the
@@ -199,10 +210,13 @@ Weaknesses
 * The resizer's own reading changes during a repair without an edit: a
   hold repair on the third round's database began at -42.8 ps and ended at
   +11.3 ps with no cell changed. Only a fresh session's reading counts.
-* The detailed route has not run on the ECO. It reruns the router on the
-  whole block and needs as much memory as the first route (README, Tools).
-  The database of the first trial carried a guide for every net without
-  wires, but a detailed route from a saved database has not been tried.
+* The swap-only repair can't buffer a net or repair hold. A slew miss that
+  SLVT on its driver does not cure, or a hold miss, stays. With the three
+  corners loaded, a search for hold paths after a swap stopped the session
+  on a failed bounds check in the timing graph, so hold is only read.
+* The incremental detailed route on this block is not usable: its first
+  pass read about 2.46 million violations against the kept wires and needed
+  up to 73 GB (run record "Repair after routing on placement 8").
 * ``repair_design`` leaves the slew of ``u_verdict/net23107`` (a BUFx10
   with 55 loads and 24.2 fF of extracted wire) over 320 ps at its far pins.
   It counts the net as repaired without changing it.

@@ -59,7 +59,7 @@ $(eval $(call ide_rx_stamp,place,$(IDE_RX_SETTINGS) $(addprefix $(IDE_RX_HOOKS)/
 $(eval $(call ide_rx_stamp,cts,$(IDE_RX_SETTINGS) $(IDE_RX_ROOT)/flow/constraints/ide_rx_func.sdc $(IDE_RX_ROOT)/scripts/hold_report.tcl $(addprefix $(IDE_RX_HOOKS)/,cts_pre.tcl cts_post.tcl scan_restitch.tcl)))
 $(eval $(call ide_rx_stamp,grt,$(IDE_RX_SETTINGS) $(IDE_RX_HOOKS)/fastroute.tcl))
 $(eval $(call ide_rx_stamp,route,$(IDE_RX_SETTINGS)))
-$(eval $(call ide_rx_stamp,route_repair,$(IDE_RX_SETTINGS) $(addprefix $(IDE_RX_HOOKS)/,route_repair.tcl vt_repair.tcl),ROUTE_REPAIR $(IDE_RX_ROUTE_REPAIR)))
+$(eval $(call ide_rx_stamp,route_repair,$(IDE_RX_SETTINGS) $(addprefix $(IDE_RX_HOOKS)/,route_repair.tcl vt_repair.tcl route_swap.tcl),ROUTE_REPAIR $(IDE_RX_ROUTE_REPAIR)))
 $(eval $(call ide_rx_stamp,final,$(IDE_RX_SETTINGS) $(IDE_RX_HOOKS)/layer_rc.tcl))
 
 .PHONY: FORCE
@@ -104,13 +104,15 @@ $(IDE_RX_RESULTS)/5_3_fillcell.odb: $(IDE_RX_RESULTS)/5_1_grt.odb $(IDE_RX_STAMP
 # The router's first pass on the routed block, meant to route the few nets
 # that buffers and resized cells change, read about 2.46 million violations
 # against the kept wires (run record "Repair after routing on placement 8").
-# It reads 5_3_fillcell.odb and writes 5_route.odb, which the final stage
-# reads. IDE_RX_ROUTE_REPAIR=0 skips it. ORFS's run target pipes its log
+# It reads 5_3_fillcell.odb and writes a list of swaps, which
+# flow/scripts/route_swap.tcl applies to the same database to write
+# 5_route.odb, so that every wire keeps its encoding. IDE_RX_ROUTE_REPAIR=0 skips it. ORFS's run target pipes its log
 # through tee, so the database is removed first and must exist afterwards.
 $(IDE_RX_RESULTS)/5_route.odb: $(IDE_RX_RESULTS)/5_3_fillcell.odb $(IDE_RX_STAMPS)/route_repair.sha256
 	rm -f $@
 ifeq ($(IDE_RX_ROUTE_REPAIR),1)
 	$(IDE_RX_ORFS) $(IDE_RX_ROUTE_VARS) run RUN_SCRIPT=$(IDE_RX_HOOKS)/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
+	$(IDE_RX_ORFS) run RUN_SCRIPT=$(IDE_RX_HOOKS)/route_swap.tcl RUN_LOG_NAME_STEM=5_5_route_swap
 else
 	$(IDE_RX_ORFS) do-5_route
 endif

@@ -1,7 +1,8 @@
 # Repair on the routed database with extracted wires, by Vt swaps only
 #
-# It reads 5_3_fillcell.odb and writes 5_route.odb, so a second run repeats
-# the first and never repairs its own output. Buffers and resized cells would
+# It reads 5_3_fillcell.odb and writes the list of swaps, which
+# route_swap.tcl applies to 5_3_fillcell.odb to write 5_route.odb, so a
+# second run repeats the first and never repairs its own output. Buffers and resized cells would
 # need an incremental route, and the router's first pass on this routed
 # block read about 2.46 million violations against the kept wires (run record
 # "Repair after routing on placement 8"), so the repair keeps every wire.
@@ -148,5 +149,16 @@ foreach corner {slow fast} {
 file delete $spef
 vt_check_changes $cells_before
 
-# The final stage extracts the routed wires again and reports the slack.
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# Swap list
+# The extraction rewrites every wire in another order, and KLayout's DEF
+# reader then joined 19 short M2 segments and dropped them from the GDS
+# (sign-off LVS, run record "Repair after routing on placement 8"). So this
+# session writes only the swaps, and route_swap.tcl applies them to the
+# routed database as it was.
+set swaps [open $::env(RESULTS_DIR)/5_4_route_repair_swaps.tsv w]
+dict for {name state} [vt_placed_cells] {
+  if {[lindex $state 0] ne [lindex [dict get $cells_before $name] 0]} {
+    puts $swaps "$name\t[lindex $state 0]"
+  }
+}
+close $swaps
