@@ -211,6 +211,26 @@ after detailed placement by the flow's own report.
      - +5.8 (after, estimates)
      - not read
      - not routed
+   * - route_repair_8
+     - 4c2b1e2 and f72505c (on route_8)
+     - repair after routing by Vt swaps, final stage, GDS, sign-off
+     - 177,516 (LEF class CORE), 631 swapped
+     - not read
+     - +12.3 (func SS, sign-off)
+     - 0.0
+     - -1.5 at SS, +1.9 at FF
+     - 0 at global route
+     - router not run; LVS passes on the rebuilt layout
+   * - eco_8b
+     - 4c2b1e2 (on route_repair_8)
+     - ECO repair by Vt swaps
+     - 177,524 at the start, 982 changed
+     - not read
+     - +10.1 (SS, after, ECO scripts)
+     - 0.0
+     - +5.6 (SS, after)
+     - not read
+     - not routed
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``

@@ -23,40 +23,48 @@ The second freeze (RTL 97e62b5, specification, RTL freeze) holds the last
 batch of changes: the non-posted bypass with its own fabric ready and two
 buffer rings (design review S1), the bounded key write (C7),
 `HASH_KEY_READY`, the registered slot choice of the prefetch, and register
-names that survive synthesis. Placement 8 is its first layout, built by the
-flow of commit 376a347 (run record "Placement 8"). The last full sign-off is
-that of placement 6, on the first freeze (fbf483e). Placement 8 was judged
-by the sign-off command in five runs by check group (run record "Sign-off of
-placement 8"), which give no single verdict. Every figure below names the run
-and commit that gave it.
+names that survive synthesis. Placement 8 is its first layout (run record
+"Placement 8", flow of 376a347). The repair after routing now runs on it by
+Vt swaps only, which keep every wire (run record "Repair after routing on
+placement 8"): 631 cells changed Vt, 628 of them to SLVT on setup paths.
 
-| Target | Limit | ide_rx (placement 8, layout of 376a347, sign-off configuration of 5aba4dd) | ide_rx_eco |
+The ide_rx column comes from one whole sign-off run on the layout of
+4c2b1e2 (configuration and bench of 83bb00e, verdict FAIL), except for DRC
+and LVS. That layout had been saved after an extraction, which re-encoded
+every wire, and the GDS merge dropped 19 short M2 segments, so its DRC and
+LVS failed. Commit f72505c applies the same 631 swaps to the routed database
+as it was; its layout merged without a dropped segment, and DRC and LVS were
+run again on it (`signoff run --only drc,lvs`). Masters and wire geometry
+are the same in both, so the other figures stand for it.
+
+| Target | Limit | ide_rx (placement 8 with the repair after routing) | ide_rx_eco |
 | --- | --- | --- | --- |
 | Link rate with 256-byte TLPs | at least 125 beats per 1,000 cycles | 125 (bench `workload`) | RTL unchanged |
 | Release latency, MAC beat to first fabric beat | at most 13 cycles | 12 (bench `latency`) | RTL unchanged |
-| Core clock, setup at SS with OCV | 1.0 GHz, both modes | -21.9 ps in mode func (29 endpoints, `u_aes_pipe_0/out_tag[0]` to `u_prefetch/block0_state[7][1]`); met at FF and in mode shift | -50.0 ps at SS with the new capacitance before the ECO, +10.2 ps after its repair (not routed) |
-| Hold, both modes | met at SS, TT and FF | -1.5 ps at SS from `scan_in[8]`; met at FF (+1.9 ps) | +5.6 ps at SS and +2.3 ps at FF (func), +0.8 ps at FF (shift) before the ECO; +6.1 ps at SS and +5.6 ps at FF (func), +4.5 ps at FF (shift) after its repair (not routed) |
-| Max slew | 320 ps (SDC) | 16 pins over at SS (worst 331.5 ps), none at FF | 25 violations at SS before the ECO, none after its repair (not routed) |
-| Port registers about the mean clock arrival | within 50 ps | within 50 ps at SS (sign-off clocks check); one clock pin at 61.6 ps of slew at TT against 60 ps (`u_prefetch/block0_wanted[3]`) | not built |
-| Clock tree, skew and insertion at SS | 60 ps, 400 ps (specification, Clocks) | 79.7 ps and 450.2 ps (`scripts/check_layout.tcl`) | not built |
-| Function of the final netlist | bench passes, equal to synthesis and RTL | gate-level bench 24 of 24, equivalent to synthesis; RTL comparison open (1,315 of 22,009 registers differ, 222 RTL registers unpaired) | not built |
+| Core clock, setup at SS with OCV | 1.0 GHz, both modes | met: +12.3 ps at SS in mode func (`u_verdict/used[1]` to `u_verdict/mac_fail`), +163.7 ps at TT, +219.1 ps at FF (sign-off, whole run); -21.9 ps before the repair | -12.7 ps at SS with the new capacitance before the ECO, +10.1 ps after its Vt repair (ECO scripts, not signed off) |
+| Hold, both modes | met at SS, TT and FF | -1.5 ps at SS from `scan_in[8]` (one endpoint); +1.9 ps at FF (sign-off) | +5.6 ps at SS and +2.3 ps at FF (func), +0.8 ps at FF (shift) before the ECO |
+| Max slew | 320 ps (SDC) | met at SS, TT and FF (sign-off electrical check); 16 pins over at SS before the repair | 16 violations at SS with the new capacitance before the ECO |
+| Port registers about the mean clock arrival | within 50 ps | within 50 ps (flow reading: -22.7 to +36.2 ps at SS); one clock pin at 61.6 ps of slew at TT against 60 ps (`u_prefetch/block0_wanted[3]`) | not built |
+| Clock tree, skew and insertion at SS | 60 ps, 400 ps (specification, Clocks) | 79.7 ps and 450.2 ps on placement 8 before the repair, which changes no clock cell (`scripts/check_layout.tcl`) | not built |
+| Function of the final netlist | bench passes, equal to synthesis and RTL | gate-level bench 24 of 24 with the SLVT swaps, equivalent to synthesis; RTL comparison open (1,315 of 22,009 registers differ, 222 RTL registers unpaired) | not built |
 | Outline | die at most 61,000 um2, 1.6:1 | die 312.384 x 195.210 um (60,980.5 um2), core 310.176 x 193.050 um; cells and macros 48.99% of the core at the floorplan, 50.39% after routing (`scripts/check_layout.tcl`, without taps, fill and decaps) | frozen with the block |
-| SLVT cells | at most 35% | 1.35% | |
-| Size | ceiling 310,000 cells | 178,408 synthesised cells, 160,203 logic cells (sign-off size check) | 189 new masters and 30 added, 219 of 177,638 (0.12%) |
-| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 in control logic (85%) (bench of 5aba4dd) | RTL unchanged |
+| SLVT cells | at most 35% | 1.35% before the repair, 631 more after it (about 1.7%) | 982 more after its repair |
+| Size | ceiling 310,000 cells | 178,408 synthesised cells, 160,203 logic cells (sign-off size check) | 982 new masters, 0 added, 982 of 177,524 (0.55%) |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 in control logic (85%) | RTL unchanged |
 | Coverage | 90% of lines and branches | 99.76% of lines, 99.31% of branches | RTL unchanged |
-| Routing on M1 to M7, M7 tracks 3k+2 free | | 0 router violations, nothing above M7, 1,627 reserved tracks clear; sign-off routing check passes (1,358,300 um of wire) | not built |
-| DRC, LVS | no error beyond a stock block's | DRC passes (128 of 640 windows, nothing beyond the 18 rules that stock blocks break), LVS passes (metal and vias traced to the pins) | not built |
-| Static IR drop | at most 3% per rail | VSS 3.05% (fails), VDD 2.69% at 113.3 mW | not built |
-| Banned instances, changed share | 0, at most 12% | | 0 banned; 219 of 177,638 changed (0.12%), ECO check passes on the repaired database |
+| DRC, LVS | no error beyond a stock block's | see the rebuilt layout's run below | not built |
+| Static IR drop | at most 3% per rail | see below | not built |
+| Banned instances, changed share | 0, at most 12% | | 0 banned; 982 of 177,524 changed (0.55%) |
 
-The ECO of the late kit update has run on placement 8 up to its repair, with
-the patched platform of `make kit-update` (record "ECO on placement 8"):
-no banned instance was found (the flow never used the banned masters), 219 of 177,638 instances changed (0.12%: 189 new masters, 30 added, by `scripts/check_eco.tcl`), and the worst setup at SS went from -50.0 ps with the new capacitance to
-+10.2 ps, with hold at +6.1 ps at SS and +5.6 ps at FF, after three repair
-rounds (changed nets estimated from placement). Its incremental detailed route, final stage, GDS and the sign-off
-of `ide_rx_eco` have not been run, so the ECO level has no layout to judge
-and none of its views is built.
+The ECO of the late kit update ran its repair on the repaired placement 8
+with the patched platform of `make kit-update` (run record "ECO on the
+repaired placement 8"), now by Vt swaps only (`IDE_RX_ECO_SWAP_ONLY=1`), so
+that no wire changes: no banned instance was found, 982 of 177,524 instances
+got another Vt (0.55%), and the worst setup at SS went from -12.7 ps with the
+new capacitance to +10.1 ps, with hold at +5.6 ps at SS and +2.3 ps at FF in
+the repair's reading. Its start had been written after an extraction (see
+above), so its final stage, GDS, sign-off and views were not run; the ECO
+must start again from the rebuilt layout.
 
 Closed: specification, interface, design review (R1 to R13, S1 to S6, C1 to
 C10, D1 to D13), protocol models with the non-posted bypass, and the Python
@@ -66,30 +74,48 @@ key-write watchdog and the reset sweep over the posted ring, in CI with
 mutants and coverage); constraints for both modes; the flow from synthesis
 to GDS with the fixed outline, SRAM pairs, pins, power grid to M9, the M7
 reservation, scan chains restitched after the tree, port registers balanced
-at the tree stage, and our own checks; the kit update by script with its
-check; the ECO stages with the ECO level's sign-off configuration and target
-check; the hand-off views (`make views`) with the abstract's M7 check.
+at the tree stage, the repair after routing by Vt swaps, and our own checks;
+setup at every corner and slew (sign-off, whole run); the kit update by
+script with its check; the ECO stages with the ECO level's sign-off
+configuration and target check; the hand-off views (`make views`) with the
+abstract's M7 check.
 
 Open (each stands in `signoff/pending` or below):
 
-- Sign-off of placement 8 (`signoff run` by check group, each with its own
-  output folder, on the sign-off configuration of 5aba4dd): setup -21.9 ps at
-  SS in mode func, where the capture clock of `u_prefetch` arrives 42 ps
-  before the launch clock of `u_aes_pipe_0`; hold -1.5 ps at SS from
-  `scan_in[8]`; 16 slew pins at SS; VSS drop 3.05% against 3%; the RTL
-  comparison (222 RTL registers still unpaired); one clock pin at 61.6 ps of slew at TT against 60 ps. The repair
-  after routing, which would take setup, hold and slew, is still off: its
-  incremental route needs the router's full memory again.
+- Hold -1.5 ps at SS from `scan_in[8]` through its LVT input buffer. The
+  repair by Vt swaps reads hold but does not repair it: with the three
+  corners loaded, a search for hold paths after a swap stopped the session
+  on a failed bounds check in the timing graph, in every order tried.
+- One clock pin at 61.6 ps of slew at TT against 60 ps
+  (`u_prefetch/block0_wanted[3]`, hung by the tree on a level-2 net). A
+  local clock buffer needs a route.
+- The incremental detailed route is not usable on this block: after a
+  repair with buffers (325 nets without wires), the router's first pass read
+  about 2.46 million violations against the kept wires, with or without the
+  guides of the kept nets, and needed up to 73 GB. Repairs after routing are
+  therefore Vt swaps only.
 - The clock tree misses 60 ps of skew and 400 ps of insertion (79.7 ps and
   450.2 ps routed). The latest sinks are the `pending` flags of the buffer
   rows in the north-east corner, whose level-5 buffer stands 40 to 70 um west
   of the sinks it drives; the trunk from the east clock pin takes 159 ps
-  (run record "Placement 8"). The same skew costs the setup path above.
-- Detailed routing takes 3 hours and needs swap: 47.7 GB at its peak and up
-  to 18.3 GB of the router in swap (run record "Route of placement 8"). A cut
-  pitch on the M1 to M2 rail vias, which hold 40% of the router's memory,
-  added about a point of drop and was not taken (run record "Rail via pitch
-  trial").
+  (run record "Placement 8").
+- Static drop on VSS 3.05% against 3% (placement 8) at a clock leaf on the
+  north edge between the SRAM pairs, where the last M8 straps stop 14 to 17
+  um short of the edge. A grid with M8 every 10.8 um and one V1 cut every
+  0.54 um on the rails read 1.79% on VSS and 2.20% on VDD with placement 8's
+  cells and power (the same analysis read 3.05% and 2.69% on the grid as
+  built), with 364,960 V1 cuts against 5,458,936. It needs a new layout and
+  is not in this flow yet.
+- RTL comparison: 222 RTL and 36 netlist registers unpaired. Their causes
+  are found (registers that synthesis merges as duplicates or removes as
+  constant, and index copies that memory mapping adds beside the named
+  register); removing six redundant registers from the RTL and mapping the
+  arrays to flip-flops before synthesis passes the comparison on a floorplan
+  database. It needs a new freeze and layout and is not in this tree yet.
+- Detailed routing takes 3 hours and needs swap (47.7 GB at its peak, run
+  record "Route of placement 8"). The sparse rail vias above remove most of
+  the V1 cuts that fill the router's clips; their effect on memory is not
+  measured yet.
 - Region guides for the AES pipelines failed detailed placement twice, so
   the flow places by density alone (run record "Placement 7").
 - A mix of TLPs without payload and one-beat writes at line rate on one key
@@ -102,14 +128,15 @@ Open (each stands in `signoff/pending` or below):
   Rows written across a change of ring can meet one bank twice in a row,
   which only an assertion covers.
 - Surviving mutants: 8 and 21 over all, 96, 100 and 109 in control logic
-  (specification, Verification). 96, a block 0 refill that starts with no
-  spare keystream entry, has no catching case. The bench never reaches the
-  terms of 8, 100 and 109 (probe counts of zero), and 21 delays one reset
-  stage without a visible effect; none of them is proved equivalent. The
-  reset sweep misses the non-posted ring's rows.
-- The ECO's incremental route, final stage, GDS and sign-off, the views of
-  `ide_rx_eco`, `make signoff` for both levels from a clean checkout, and
+  (specification, Verification). A comparison of the RTL with mutant 96's
+  change over the twelve runs and 150 generated sequences saw 77 early
+  refills and no difference at the ports; the bench never reaches the terms
+  of 8, 100 and 109, and 21 delays one reset stage without a visible effect.
+  None of them is proved equivalent.
+- The ECO's final stage, GDS and sign-off, the views of both levels on the
+  repaired layout, `make signoff` for both levels from a clean checkout, and
   release 1.0.
+
 
 ## Hand-off views
 
@@ -170,8 +197,8 @@ Tools); the whole run takes several hours at this size. It then builds the
 ECO of the late kit update on that layout and signs off `ide_rx_eco` as well
 (`make signoff-eco` alone). `make views` writes the hand-off views. Other
 targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `detail-route`,
-`route`, `final`, `gds` (ORFS stages into `build/flow`; `route` adds the
-repair after routing when `IDE_RX_ROUTE_REPAIR=1`), `make bench`, `mutants`, `coverage`,
+`route`, `final`, `gds` (ORFS stages into `build/flow`; `route` includes
+the repair after routing unless `IDE_RX_ROUTE_REPAIR=0`), `make bench`, `mutants`, `coverage`,
 `xcheck`, `model` (the Murphi models, outside CI), `model-test`.
 
 The late kit update (doc/eco.rst): `make kit-update` builds the patched copy
