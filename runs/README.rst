@@ -222,13 +222,13 @@ after detailed placement by the flow's own report.
      - 0 at global route
      - router not run; LVS passes on the rebuilt layout
    * - eco_8b
-     - 4c2b1e2 (on route_repair_8)
-     - ECO repair by Vt swaps
+     - f72505c (on route_repair_8)
+     - ECO repair by Vt swaps, ECO check
      - 177,524 at the start, 982 changed
      - not read
      - +10.1 (SS, after, ECO scripts)
      - 0.0
-     - +5.6 (SS, after)
+     - +5.6 at SS, +2.3 at FF (after)
      - not read
      - not routed
 

@@ -96,7 +96,8 @@ slew and capacitance met at every corner, so the electrical check failed
 only on its pending row, which is removed; the gate-level bench passed 24 of
 24 with the SLVT swaps. DRC and LVS failed on the dropped M2 segments. On the
 rebuilt layout of f72505c, whose GDS merge warned of no joined path, LVS
-passed 7 of 7 items.
+passed 7 of 7 items and DRC 3 of 3 (128 of 640 windows, 47,727 markers in
+the 18 rules that stock blocks break too).
 
 The hold miss runs through ``input443`` (BUFx2, LVT), which an RVT version
 would slow by a few picoseconds, but the stage can't yet search hold paths

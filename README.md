@@ -42,29 +42,30 @@ are the same in both, so the other figures stand for it.
 | Link rate with 256-byte TLPs | at least 125 beats per 1,000 cycles | 125 (bench `workload`) | RTL unchanged |
 | Release latency, MAC beat to first fabric beat | at most 13 cycles | 12 (bench `latency`) | RTL unchanged |
 | Core clock, setup at SS with OCV | 1.0 GHz, both modes | met: +12.3 ps at SS in mode func (`u_verdict/used[1]` to `u_verdict/mac_fail`), +163.7 ps at TT, +219.1 ps at FF (sign-off, whole run); -21.9 ps before the repair | -12.7 ps at SS with the new capacitance before the ECO, +10.1 ps after its Vt repair (ECO scripts, not signed off) |
-| Hold, both modes | met at SS, TT and FF | -1.5 ps at SS from `scan_in[8]` (one endpoint); +1.9 ps at FF (sign-off) | +5.6 ps at SS and +2.3 ps at FF (func), +0.8 ps at FF (shift) before the ECO |
-| Max slew | 320 ps (SDC) | met at SS, TT and FF (sign-off electrical check); 16 pins over at SS before the repair | 16 violations at SS with the new capacitance before the ECO |
+| Hold, both modes | met at SS, TT and FF | -1.5 ps at SS from `scan_in[8]` (one endpoint); +1.9 ps at FF (sign-off) | +5.6 ps at SS and +2.3 ps at FF (func), +0.8 ps at FF (shift), before and after the ECO (ECO scripts) |
+| Max slew | 320 ps (SDC) | met at SS, TT and FF (sign-off electrical check); 16 pins over at SS before the repair | 16 pins over at SS with the new capacitance, before and after the ECO (ECO scripts) |
 | Port registers about the mean clock arrival | within 50 ps | within 50 ps (flow reading: -22.7 to +36.2 ps at SS); one clock pin at 61.6 ps of slew at TT against 60 ps (`u_prefetch/block0_wanted[3]`) | not built |
 | Clock tree, skew and insertion at SS | 60 ps, 400 ps (specification, Clocks) | 79.7 ps and 450.2 ps on placement 8 before the repair, which changes no clock cell (`scripts/check_layout.tcl`) | not built |
 | Function of the final netlist | bench passes, equal to synthesis and RTL | gate-level bench 24 of 24 with the SLVT swaps, equivalent to synthesis; RTL comparison open (1,315 of 22,009 registers differ, 222 RTL registers unpaired) | not built |
 | Outline | die at most 61,000 um2, 1.6:1 | die 312.384 x 195.210 um (60,980.5 um2), core 310.176 x 193.050 um; cells and macros 48.99% of the core at the floorplan, 50.39% after routing (`scripts/check_layout.tcl`, without taps, fill and decaps) | frozen with the block |
 | SLVT cells | at most 35% | 1.35% before the repair, 631 more after it (about 1.7%) | 982 more after its repair |
-| Size | ceiling 310,000 cells | 178,408 synthesised cells, 160,203 logic cells (sign-off size check) | 982 new masters, 0 added, 982 of 177,524 (0.55%) |
+| Size | ceiling 310,000 cells | 178,408 synthesised cells, 160,203 logic cells (sign-off size check) | 982 new masters, 0 added, 982 of 177,638 (0.55%) |
 | Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 in control logic (85%) | RTL unchanged |
 | Coverage | 90% of lines and branches | 99.76% of lines, 99.31% of branches | RTL unchanged |
-| DRC, LVS | no error beyond a stock block's | see the rebuilt layout's run below | not built |
+| DRC, LVS | no error beyond a stock block's | on the layout of f72505c: DRC passes (128 of 640 windows, nothing beyond the 18 rules that stock blocks break), LVS passes (metal and vias traced to the pins) | not built |
 | Static IR drop | at most 3% per rail | see below | not built |
-| Banned instances, changed share | 0, at most 12% | | 0 banned; 982 of 177,524 changed (0.55%) |
+| Banned instances, changed share | 0, at most 12% | | 0 banned; 982 of 177,638 changed (0.55%), ECO check passes on the repaired database |
 
 The ECO of the late kit update ran its repair on the repaired placement 8
-with the patched platform of `make kit-update` (run record "ECO on the
-repaired placement 8"), now by Vt swaps only (`IDE_RX_ECO_SWAP_ONLY=1`), so
-that no wire changes: no banned instance was found, 982 of 177,524 instances
-got another Vt (0.55%), and the worst setup at SS went from -12.7 ps with the
-new capacitance to +10.1 ps, with hold at +5.6 ps at SS and +2.3 ps at FF in
-the repair's reading. Its start had been written after an extraction (see
-above), so its final stage, GDS, sign-off and views were not run; the ECO
-must start again from the rebuilt layout.
+(layout of f72505c) with the patched platform of `make kit-update` (run
+record "ECO on the repaired placement 8"), now by Vt swaps only
+(`IDE_RX_ECO_SWAP_ONLY=1`), so that no wire changes: no banned instance was
+found, 982 of 177,638 instances got another Vt (0.55%, `scripts/check_eco.tcl`,
+ECO CHECK PASS with macros, pins and both grids unchanged), and the worst
+setup at SS went from -12.7 ps with the new capacitance to +10.1 ps, with
+hold at +5.6 ps at SS and +2.3 ps at FF (func) and +0.8 ps at FF (shift).
+16 pins stay over the slew limit at SS, which needs buffers. Its final
+stage, GDS, sign-off and views were not run.
 
 Closed: specification, interface, design review (R1 to R13, S1 to S6, C1 to
 C10, D1 to D13), protocol models with the non-posted bypass, and the Python
