@@ -29,8 +29,10 @@ Vt swaps only, which keep every wire (run record "Repair after routing on
 placement 8"): 631 cells changed Vt, 628 of them to SLVT on setup paths.
 
 The ide_rx column comes from one whole sign-off run on the layout of
-4c2b1e2 (configuration and bench of 83bb00e, verdict FAIL), except for DRC
-and LVS. That layout had been saved after an extraction, which re-encoded
+4c2b1e2 (configuration and bench of 83bb00e), except for DRC, LVS and the
+drop. Its verdict can only be FAIL, since DRC and LVS failed on that layout,
+and its timing audits, clocks, power and ir checks had not ended when this
+was written. That layout had been saved after an extraction, which re-encoded
 every wire, and the GDS merge dropped 19 short M2 segments, so its DRC and
 LVS failed. Commit f72505c applies the same 631 swaps to the routed database
 as it was; its layout merged without a dropped segment, and DRC and LVS were
@@ -44,7 +46,7 @@ are the same in both, so the other figures stand for it.
 | Core clock, setup at SS with OCV | 1.0 GHz, both modes | met: +12.3 ps at SS in mode func (`u_verdict/used[1]` to `u_verdict/mac_fail`), +163.7 ps at TT, +219.1 ps at FF (sign-off, whole run); -21.9 ps before the repair | -12.7 ps at SS with the new capacitance before the ECO, +10.1 ps after its Vt repair (ECO scripts, not signed off) |
 | Hold, both modes | met at SS, TT and FF | -1.5 ps at SS from `scan_in[8]` (one endpoint); +1.9 ps at FF (sign-off) | +5.6 ps at SS and +2.3 ps at FF (func), +0.8 ps at FF (shift), before and after the ECO (ECO scripts) |
 | Max slew | 320 ps (SDC) | met at SS, TT and FF (sign-off electrical check); 16 pins over at SS before the repair | 16 pins over at SS with the new capacitance, before and after the ECO (ECO scripts) |
-| Port registers about the mean clock arrival | within 50 ps | within 50 ps (flow reading: -22.7 to +36.2 ps at SS); one clock pin at 61.6 ps of slew at TT against 60 ps (`u_prefetch/block0_wanted[3]`) | not built |
+| Port registers about the mean clock arrival | within 50 ps | within 50 ps (repair stage's reading: -22.7 to +36.2 ps at SS); one clock pin at 61.6 ps of slew at TT against 60 ps (`u_prefetch/block0_wanted[3]`, same reading; sign-off read 61.6 ps before the repair) | not built |
 | Clock tree, skew and insertion at SS | 60 ps, 400 ps (specification, Clocks) | 79.7 ps and 450.2 ps on placement 8 before the repair, which changes no clock cell (`scripts/check_layout.tcl`) | not built |
 | Function of the final netlist | bench passes, equal to synthesis and RTL | gate-level bench 24 of 24 with the SLVT swaps, equivalent to synthesis; RTL comparison open (1,315 of 22,009 registers differ, 222 RTL registers unpaired) | not built |
 | Outline | die at most 61,000 um2, 1.6:1 | die 312.384 x 195.210 um (60,980.5 um2), core 310.176 x 193.050 um; cells and macros 48.99% of the core at the floorplan, 50.39% after routing (`scripts/check_layout.tcl`, without taps, fill and decaps) | frozen with the block |
@@ -53,7 +55,7 @@ are the same in both, so the other figures stand for it.
 | Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 in control logic (85%) | RTL unchanged |
 | Coverage | 90% of lines and branches | 99.76% of lines, 99.31% of branches | RTL unchanged |
 | DRC, LVS | no error beyond a stock block's | on the layout of f72505c: DRC passes (128 of 640 windows, nothing beyond the 18 rules that stock blocks break), LVS passes (metal and vias traced to the pins) | not built |
-| Static IR drop | at most 3% per rail | see below | not built |
+| Static IR drop | at most 3% per rail | VSS 3.05% (fails), VDD 2.69% on placement 8 before the repair (run record "Sign-off of placement 8"); the whole run on the repaired layout had not reached its ir check when this table was written | not built |
 | Banned instances, changed share | 0, at most 12% | | 0 banned; 982 of 177,638 changed (0.55%), ECO check passes on the repaired database |
 
 The ECO of the late kit update ran its repair on the repaired placement 8
