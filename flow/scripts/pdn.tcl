@@ -33,10 +33,16 @@ add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 add_pdn_stripe -grid {top} -layer {M7} -width {0.032} -spacing {0.032} -pitch $m7_pitch -offset $m7_offset \
   -starts_with POWER
-add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.6} -pitch {21.6} -offset {2.0}
+# M8 runs at half the M9 pitch. At 21.6 um the last M8 pair lay 14 to 18 um
+# below the north core edge, and the SRAM band, which draws about half of the
+# block's current, was fed up to it through the one-track M7 straps.
+add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.6} -pitch {10.8} -offset {2.0}
 add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.6} -pitch {21.6} -offset {2.0}
 
-add_pdn_connect -grid {top} -layers {M1 M2}
+# One V1 cut every 0.54 um of rail instead of the full array. The full
+# arrays held about 40% of the detailed router's memory, and thinning them
+# costs about half a point of drop, at the heaviest clock buffers only.
+add_pdn_connect -grid {top} -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid {top} -layers {M2 M5}
 add_pdn_connect -grid {top} -layers {M5 M6}
 # The default V6 array puts cuts 34 nm apart, under the 45 nm that the
