@@ -617,10 +617,83 @@ checks the shapes and their spacing on the routed layout and on the abstract.
 
 The grid has M1 and M2 rails, M5 and M6 straps at the stock pitch, narrow M7
 straps on the block's own tracks, and M8 and M9 straps. The block's supply
-pins are on M9, where the switch feeds the block. The SRAMs' M4 supply pins
-are crossed by M5 straps in a macro grid. The static IR drop limit is 3% of the
-supply per rail, counting 4 mW per SRAM. The switch's own grid adds its drop
-on top, so this share is the block's part of the chip's budget.
+pins are the M9 straps, where the switch feeds the block. The SRAMs' M4 supply
+pins are crossed by M5 straps in a macro grid, which join the core's M6 above
+the SRAMs. The table gives the straps of one net, and each strap of the other
+net lies beside one of them at the given spacing.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Spacing (um)
+     - Joined to the layer below
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+     - row height
+     - one V1 cut every 0.54 um
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4 (3.0 over the SRAMs)
+     - 0.072
+     - stacked vias to M2, arrays on the SRAM pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - 0.096
+     - via arrays
+   * - M7
+     - vertical, tracks ``3k`` and ``3k+1``
+     - 0.032
+     - 5.376 (28 track groups)
+     - 0.032
+     - arrays at 0.078 um cut pitch
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - 1.6
+     - via arrays
+   * - M9
+     - vertical, supply pins
+     - 1.6
+     - 21.6
+     - 1.6
+     - arrays at 0.114 um cut pitch
+
+The static IR drop limit is 3% of the supply per rail, counting 4 mW per SRAM.
+The switch's own grid adds its drop on top, so this share is the block's part
+of the chip's budget.
+
+Current comes in on the M9 pins and spreads along M8. Between two M8 straps
+it runs north and south only on the vertical M7 and M5 straps, on its way
+down to the M6 mesh and the rails. A one-track M7 strap has 12.5 ohm/um and
+an M5 strap 3.9 ohm/um, so the distance from a row to the nearest M8 strap
+of its net sets most of the drop. We therefore run M8 at half
+the M9 pitch. No row is then more than 5.4 um from an M8 strap of each net
+inside the core, or 7.5 um at the north edge. That edge matters most, because
+the SRAM band draws about half of the block's current (the eight SRAMs take
+55 of the 113 mW of the workload). With M8 at the M9 pitch the last M8 pair
+lay 14 to 18 um below the north edge, and VSS dropped 3.05% there on
+placement 8.
+
+The M1 and M2 rails are joined by one V1 cut every 0.54 um instead of the
+platform's full arrays. The full arrays had a cut every 36 nm, 5.5 million
+in all, and caused about 40% of the detailed router's memory growth (run
+record "Placement 5"). The sparse cuts cost drop mostly where a large cell
+draws its current from a short piece of rail. On placement 8 the worst point
+of both rails is a pair of BUFx24 clock buffers at a row end beside an SRAM
+halo, about 2.5 um from the nearest M5 stack of each rail. Measured on
+placement 8's cells and workload power, the two changes bring the worst drop
+from 3.05% to 1.79% on VSS and from 2.69% to 2.20% on VDD (run record "Power
+grid trial on placement 8").
 
 Clocks
 ------
