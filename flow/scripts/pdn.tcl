@@ -40,8 +40,9 @@ add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.6} -pitch {10.8}
 add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.6} -pitch {21.6} -offset {2.0}
 
 # One V1 cut every 0.54 um of rail instead of the full array. The full
-# arrays held about 40% of the detailed router's memory, and thinning them
-# costs about half a point of drop, at the heaviest clock buffers only.
+# arrays caused about 40% of the detailed router's memory growth, and
+# thinning them costs under half a point of drop, mostly at the heaviest
+# clock buffers.
 add_pdn_connect -grid {top} -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid {top} -layers {M2 M5}
 add_pdn_connect -grid {top} -layers {M5 M6}
