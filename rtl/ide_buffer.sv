@@ -150,8 +150,17 @@ module ide_buffer (
   end
 
   // FIFO pointers
-  // The free count is a register of its own, because it goes all the way to the dispatch.
+  // The free count is a register of its own, because it goes all the way to the dispatch. Its
+  // low bit always equals the low bit of the count, as the depth is even, so that bit is taken
+  // from the count register.
   logic [KEYSTREAM_INDEX:0] count_next [2];
+  logic [1:0][2:1]          keystream_free_upper;
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      keystream_free[port] = {keystream_free_upper[port], keystream_count[port][0]};
+    end
+  end
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
@@ -170,7 +179,7 @@ module ide_buffer (
         keystream_write_index[port] <= '0;
         keystream_read_index[port] <= '0;
         keystream_count[port] <= '0;
-        keystream_free[port] <= 3'(KEYSTREAM_DEPTH);
+        keystream_free_upper[port] <= 2'(KEYSTREAM_DEPTH >> 1);
       end
     end else begin
       for (int port = 0; port < 2; port++) begin
@@ -181,7 +190,7 @@ module ide_buffer (
           keystream_read_index[port] <= keystream_read_index[port] + KEYSTREAM_INDEX'(1);
         end
         keystream_count[port] <= count_next[port];
-        keystream_free[port] <= 3'(KEYSTREAM_DEPTH) - 3'(count_next[port]);
+        keystream_free_upper[port] <= 2'((3'(KEYSTREAM_DEPTH) - 3'(count_next[port])) >> 1);
       end
     end
   end

@@ -231,7 +231,6 @@ module ide_dispatch #(
   // Group state
   logic        group_open;
   logic [2:0]  group_slot;
-  logic        group_key_set;
   logic [1:0]  group_accumulator;
   logic [2:0]  group_verdict;
   logic [3:0]  group_members;
@@ -320,7 +319,7 @@ module ide_dispatch #(
 
     decide_member = group_open && decide_posted;
     decide_violation = decide_member && ((group_members == 4'd7 && !prefix_mac) || group_members == 4'd8
-                                         || prefix_key_set != group_key_set);
+                                         || prefix_key_set != group_slot[0]);
     decide_drop = failed || decide_malformed || decide_violation || (decide_member && group_fail_pending);
     decide_first = !group_open && decide_posted && !prefix_mac && !decide_drop;
     if (decide_credit_type == 2'd1) begin
@@ -367,6 +366,7 @@ module ide_dispatch #(
   logic [1:0] head_credit_type;
   logic [4:0] head_data_credits;
   logic       head_ring;
+  logic       head_four_dwords;
   logic [7:0] head_header_bytes;
   logic [11:0] head_payload_bytes;
   logic [5:0] take_pending;
@@ -387,7 +387,7 @@ module ide_dispatch #(
       head_credit_type <= decide_credit_type;
       head_data_credits <= decide_data_credits;
       head_ring <= decide_credit_type == 2'd1;
-      head_header_bytes <= header_format[0] ? 8'd16 : 8'd12;
+      head_four_dwords <= header_format[0];
       head_payload_bytes <= (header_has_data && length_fits) ? {header_length, 2'b00} : 12'd0;
     end
   end
@@ -395,6 +395,7 @@ module ide_dispatch #(
   logic [9:0] head_position;
   logic [5:0] head_descriptor;
 
+  assign head_header_bytes = head_four_dwords ? 8'd16 : 8'd12;
   assign head_position = head_ring ? np_written : pc_written;
   assign head_descriptor = head_ring ? {2'b11, np_descriptor_next} : pc_descriptor_next;
 
@@ -804,7 +805,6 @@ module ide_dispatch #(
   always_ff @(posedge clk) begin
     if (take_invocation && head_first) begin
       group_slot <= head_slot;
-      group_key_set <= head_slot[0];
       group_accumulator <= head_accumulator;
       group_verdict <= head_verdict;
       group_members <= 4'd1;
@@ -1064,17 +1064,21 @@ module ide_dispatch #(
   logic [2:0]  urgent_slot [URGENT];
   logic [7:0]  urgent_low [URGENT];
   logic [7:0]  urgent_counter [URGENT];
-  logic [15:0] urgent_tag [URGENT];
+  logic [13:0] urgent_tag [URGENT];
+  logic [15:0] urgent_head_tag;
   logic        urgent_ready;
 
   logic [1:0]  urgent_push_count;
-  logic [15:0] urgent_mask_tag;
-  logic [15:0] urgent_block0_tag;
+  logic [13:0] urgent_mask_tag;
+  logic [13:0] urgent_block0_tag;
   logic [7:0]  urgent_block0_counter;
 
   assign urgent_push_count = 2'(urgent_mask) + 2'(urgent_block0);
-  assign urgent_mask_tag = {KIND_MASK, 10'd0, head_verdict};
-  assign urgent_block0_tag = {KIND_KEYSTREAM, 3'd0, 1'b1, head_position[8:0]};
+
+  // Mask and keystream kinds share the top two tag bits, so those are not stored
+  assign urgent_mask_tag = {KIND_MASK[0], 10'd0, head_verdict};
+  assign urgent_block0_tag = {KIND_KEYSTREAM[0], 3'd0, 1'b1, head_position[8:0]};
+  assign urgent_head_tag = {KIND_MASK[2:1], urgent_tag[0]};
   assign urgent_block0_counter = (head_member ? group_blocks : 8'd0) + 8'd2;
 
   always_ff @(posedge clk) begin
@@ -1134,8 +1138,8 @@ module ide_dispatch #(
     .urgent_slot            (urgent_slot[0]),
     .urgent_counter_low     (urgent_low[0]),
     .urgent_block_counter   (urgent_counter[0]),
-    .urgent_tag             (urgent_tag[0]),
-    .urgent_keystream       (urgent_tag[0][15:13] == KIND_KEYSTREAM),
+    .urgent_tag             (urgent_head_tag),
+    .urgent_keystream       (urgent_head_tag[15:13] == KIND_KEYSTREAM),
     .urgent_ready           (urgent_ready),
     .group_valid            (group_block0_state == GROUP_PENDING),
     .group_slot             (group_block0_slot),
@@ -1229,7 +1233,14 @@ module ide_dispatch #(
       keystream_row[pipe] <= keystream_row_next[pipe];
       keystream_block[pipe] <= aes_out_block[pipe];
       late_index[pipe] <= late_index_next[pipe];
-      late_mask[pipe] <= aes_out_block[pipe][95:0];
+    end
+  end
+
+  // A mask arrives as an AES result like a keystream block, so it is read from the keystream
+  // register rather than from a second copy.
+  always_comb begin
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      late_mask[pipe] = keystream_block[pipe][95:0];
     end
   end
 

@@ -347,7 +347,6 @@ module ide_release (
       order_head <= '0;
       ends_pending <= '0;
       crd_valid <= 1'b0;
-      release_descriptor_free <= 1'b0;
     end else begin
       if (retire) begin
         order_tail <= order_tail + 7'd1;
@@ -357,9 +356,11 @@ module ide_release (
       end
       ends_pending <= ends_pending + 2'(end_taken) - 2'(credit_return && credit_forwarded);
       crd_valid <= credit_return;
-      release_descriptor_free <= credit_return;
     end
   end
+
+  // A descriptor is freed in the cycle its credits leave
+  assign release_descriptor_free = crd_valid;
 
   always_ff @(posedge clk) begin
     crd_type <= ring_credit_type[credit_ring];
