@@ -32,6 +32,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(IDE_RX_FLOW_DIR)/scripts/synth_canonicalize.tcl
 export ABC_AREA = 0
 export ADDER_MAP_FILE =
 

@@ -53,7 +53,7 @@ $(IDE_RX_STAMPS)/$(1).sha256: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call ide_rx_stamp,synth,$(IDE_RX_RTL) $(IDE_RX_SETTINGS) $(IDE_RX_ROOT)/flow/constraints/ide_rx_func.sdc))
+$(eval $(call ide_rx_stamp,synth,$(IDE_RX_RTL) $(IDE_RX_SETTINGS) $(IDE_RX_HOOKS)/synth_canonicalize.tcl $(IDE_RX_ROOT)/flow/constraints/ide_rx_func.sdc))
 $(eval $(call ide_rx_stamp,floorplan,$(IDE_RX_SETTINGS) $(addprefix $(IDE_RX_HOOKS)/,floorplan.tcl geometry.tcl pin_place.tcl scan_replace.tcl macro_place.tcl pdn.tcl m7_reserve.tcl supply_connect.tcl)))
 $(eval $(call ide_rx_stamp,place,$(IDE_RX_SETTINGS) $(addprefix $(IDE_RX_HOOKS)/,geometry.tcl scan_stitch.tcl supply_connect.tcl place_repair.tcl)))
 $(eval $(call ide_rx_stamp,cts,$(IDE_RX_SETTINGS) $(IDE_RX_ROOT)/flow/constraints/ide_rx_func.sdc $(IDE_RX_ROOT)/scripts/hold_report.tcl $(addprefix $(IDE_RX_HOOKS)/,cts_pre.tcl cts_post.tcl scan_restitch.tcl)))

@@ -1,0 +1,13 @@
+# Register arrays, mapped before synthesis
+# The array reads would otherwise take their index register into the read port (memory_dff),
+# and the mapped port then holds an unnamed copy of that register beside the named one. Here
+# the arrays become registers word by word, so every register keeps its RTL name. opt_mem_widen
+# is left out because it joins the words of an array under the first word's name.
+opt_mem
+opt_mem_priority
+opt_mem_feedback
+opt_clean
+memory_share
+opt_clean
+memory_collect
+memory_map
