@@ -156,10 +156,8 @@ module ide_buffer (
   logic [KEYSTREAM_INDEX:0] count_next [2];
   logic [1:0][2:1]          keystream_free_upper;
 
-  always_comb begin
-    for (int port = 0; port < 2; port++) begin
-      keystream_free[port] = {keystream_free_upper[port], keystream_count[port][0]};
-    end
+  for (genvar port = 0; port < 2; port++) begin : g_free
+    assign keystream_free[port] = {keystream_free_upper[port], keystream_count[port][0]};
   end
 
   always_comb begin
