@@ -981,3 +981,22 @@ freeze (Verification) catches three more control mutants, 17 of 20. From here on
 review or a failing test, and its commit states that reason. The late kit
 update is applied by ECO on the routed database and leaves the RTL as it
 is.
+
+The rtl comparison of placement 8 left 222 RTL registers and 36 netlist
+registers without a partner. Six RTL registers only copied another register
+or held a constant, and synthesis had merged or removed each of them, so
+they were taken out with the function unchanged (9f81685). ``late_mask`` is
+now the low 96 bits of ``keystream_block``, bit 0 of ``keystream_free`` is
+bit 0 of ``keystream_count``, one ``head_four_dwords`` bit selects
+``head_header_bytes``, ``group_key_set`` is ``group_slot[0]`` and
+``release_descriptor_free`` is ``crd_valid``. ``urgent_tag`` keeps bits 13
+to 0, because both urgent kinds have the same top two bits. The other
+losses came from synthesis, which drew the index register of some array
+reads into the read port and then built an unnamed copy of it (the job
+queues' ``head``, the read index of each release ring and the verdict's
+``late_turn``). The arrays are therefore mapped to flip-flops before the
+synthesis passes run (d07230c). The synthesis of d07230c gives 177,618
+cells and 22,025 flip-flops, against 178,416 and 22,041 for placement 8.
+On its floorplan database the rtl check pairs every register and passes. It
+proves 21,776 of 22,015 next states, and the other 239, all GHASH partial
+products, rest on 64 random runs of 20,000 cycles without a difference.
