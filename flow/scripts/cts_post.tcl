@@ -11,20 +11,33 @@ set block [ord::get_db_block]
 # about 50 ps against 25 to 45 ps for a register leaf, and the leaves next to
 # the SRAMs sit at the end of long branches, so on the nearest leaf the SRAMs
 # came up to 34 ps behind the mean register arrival.
+proc register_clock_pin {iterm} {
+  expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]}
+}
+
+proc tree_cell_input {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  expr {[$iterm isInputSignal] && ([string match BUF* $master] || [string match ICG* $master])}
+}
+
+# A leaf drives registers and no other tree cell.
 proc leaf_nets {} {
   set block [ord::get_db_block]
   set leaves {}
   foreach net [$block getNets] {
     set driver ""
     set sinks 0
+    set branches 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      } elseif {[register_clock_pin $iterm]} {
         incr sinks
+      } elseif {[tree_cell_input $iterm]} {
+        incr branches
       }
     }
-    if {$driver eq "" || $sinks == 0 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || $sinks == 0 || $branches || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     lappend leaves [list $net [$driver getInst]]
@@ -41,6 +54,9 @@ proc clock_source {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set cell [[$iterm getInst] getMaster]
+        if {[string match ICG* [$cell getName]]} {
+          return [[$iterm getInst] getName]
+        }
         if {![string match BUF* [$cell getName]] && ![string match INV* [$cell getName]]} {
           return ""
         }
@@ -124,6 +140,57 @@ foreach entry $::ide_rx_sram_clocks {
     [llength $candidates] leaf buffers within 50 um"
 }
 
+# Registers on branch nets
+# The builder can hang a register on a net that also drives tree cells
+# (placement 8: u_prefetch/block0_wanted[3] on a level-2 net, 61.6 ps of
+# slew at TT against 60 ps, and early against its leaf neighbours). Each
+# such register moves to the nearest leaf of the same clock or gate within
+# 50 um.
+set branch_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {[register_clock_pin $iterm]} {
+      lappend registers $iterm
+    } elseif {[tree_cell_input $iterm]} {
+      incr branches
+    }
+  }
+  if {!$branches || ![llength $registers]} {
+    continue
+  }
+  set source [clock_source $net]
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    set nearest_distance 50
+    foreach leaf $leaf_buffers {
+      lassign $leaf leaf_net driver root
+      if {$root ne $source} {
+        continue
+      }
+      lassign [$driver getLocation] bx by
+      set distance [expr {double(abs($bx - $x) + abs($by - $y)) / $unit}]
+      if {$distance <= $nearest_distance} {
+        set nearest $leaf_net
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq ""} {
+      utl::warn FLW 944 "no leaf within 50 um for [[$iterm getInst] getName] on the branch net [$net getName]"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $nearest
+    incr branch_registers
+  }
+}
+puts "CTS: $branch_registers registers moved from branch nets to leaves"
+
 # Scan chains by leaf clock net
 # The restitch script has its own variable named leaves.
 source $::env(IDE_RX_FLOW_DIR)/scripts/scan_restitch.tcl
@@ -163,6 +230,83 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
   }
 }
 puts "CTS: [dict size $port_clock_pins] port registers"
+
+# Late leaves
+# The builder can hang a leaf far from its parent. On placement 8 the
+# pending flags in the north-east corner came 47 ps after the mean, behind a
+# leaf 80 um from the buffer that drove it, and set both skew and insertion.
+# A leaf whose latest register is more than IDE_RX_LEAF_SKEW_PS after the
+# mean takes its input from the input net of the leaf within 50 um that is
+# reached earliest, with half a picosecond added for every micron. A net
+# takes at most three such leaves, and the move must gain 10 ps.
+set leaf_skew [expr {[env_var_exists_and_non_empty IDE_RX_LEAF_SKEW_PS] ? $::env(IDE_RX_LEAF_SKEW_PS) : 25} * 1e-12]
+set moved_leaves 0
+set added_loads [dict create]
+for {set round 1} {$round <= 2} {incr round} {
+  lassign [::clock_arrival::measure clk_core] name latencies means
+  set mean [dict get $means slow]
+  set leaf_late [dict create]
+  dict for {pin corners} $latencies {
+    set clock_iterm [sta::sta_to_db_pin $pin]
+    if {$clock_iterm eq "NULL" || $clock_iterm eq ""} {
+      continue
+    }
+    set net [$clock_iterm getNet]
+    set offset [expr {[dict get $corners slow] - $mean}]
+    if {$net ne "NULL" && (![dict exists $leaf_late $net] || [dict get $leaf_late $net] < $offset)} {
+      dict set leaf_late $net $offset
+    }
+  }
+
+  sta::worst_slack_cmd max
+  set round_moves 0
+  foreach leaf $leaf_buffers {
+    lassign $leaf net driver root
+    if {![dict exists $leaf_late $net] || [dict get $leaf_late $net] <= $leaf_skew} {
+      continue
+    }
+    set input [$driver findITerm A]
+    set own_arrival [late_arrival $input]
+    lassign [$driver getLocation] x y
+    set best ""
+    set best_arrival $own_arrival
+    foreach other $leaf_buffers {
+      lassign $other other_net other_driver other_root
+      set other_input [[$other_driver findITerm A] getNet]
+      if {$other_root ne $root || $other_input eq [$input getNet]} {
+        continue
+      }
+      if {[dict exists $added_loads $other_input] && [dict get $added_loads $other_input] >= 3} {
+        continue
+      }
+      lassign [$other_driver getLocation] bx by
+      set distance [expr {double(abs($bx - $x) + abs($by - $y)) / $unit}]
+      if {$distance > 50} {
+        continue
+      }
+      set arrival [expr {[late_arrival [$other_driver findITerm A]] + 0.5 * $distance}]
+      if {$arrival < $best_arrival - 10} {
+        set best $other_input
+        set best_arrival $arrival
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    puts "CTS: leaf [$driver getName] [format %.1f [expr {[dict get $leaf_late $net] * 1e12}]] ps late,\
+      input from [$best getName] ([format %.1f [expr {$own_arrival - $best_arrival}]] ps earlier)"
+    $input disconnect
+    $input connect $best
+    dict incr added_loads $best
+    incr round_moves
+  }
+  incr moved_leaves $round_moves
+  if {!$round_moves} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "CTS: $moved_leaves late leaves moved to an earlier net"
 
 # A failure in the balancing prints its Tcl trace before the stage stops.
 if {[catch {

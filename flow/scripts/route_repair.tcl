@@ -136,10 +136,13 @@ foreach clock {clk_core clk_reg} {
 set cells_before [vt_placed_cells]
 set setup_margin [expr {[info exists ::env(IDE_RX_ROUTE_SETUP_MARGIN)] ? $::env(IDE_RX_ROUTE_SETUP_MARGIN) : 10}]
 # The swaps go through the timer, outside the resizer, so every net keeps
-# its extracted wires. Hold is not repaired here: with the three corners
-# loaded, the first search for hold paths after a swap stopped the session on
-# a failed bounds check in the timing graph (run record "Repair after routing
-# on placement 8").
+# its extracted wires. Hold is read once, ahead of every swap: with the
+# three corners loaded, the first search for hold paths after a swap stopped
+# the session on a failed bounds check in the timing graph (run record
+# "Repair after routing on placement 8").
+set hold_guard [expr {[info exists ::env(IDE_RX_ROUTE_HOLD_GUARD)] ? $::env(IDE_RX_ROUTE_HOLD_GUARD) : 10}]
+set hold_margin [expr {[info exists ::env(IDE_RX_ROUTE_HOLD_MARGIN)] ? $::env(IDE_RX_ROUTE_HOLD_MARGIN) : 5}]
+vt_repair_hold $hold_guard $hold_margin $setup_margin
 vt_repair_slew 10
 vt_repair_setup $setup_margin
 foreach corner {slow fast} {

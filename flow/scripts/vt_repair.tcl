@@ -81,6 +81,68 @@ proc vt_repair_slew {margin} {
   return $swapped
 }
 
+# Hold
+# Cells on paths that hold less than the guard (ps) at any corner are kept
+# out of the setup swaps. On paths under the margin, each data cell moves to
+# the next slower Vt where its own setup slack stays above the setup margin
+# by 15 ps. Both are read before the first swap, since a search for hold
+# paths after a swap stopped the session (see vt_repair_setup).
+set ::vt_hold_cells [dict create]
+
+proc vt_clock_cell {inst} {
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc vt_repair_hold {guard margin setup_margin} {
+  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $guard]
+
+  # Paths are read out first: a pin's setup slack starts a search that
+  # leaves the path objects stale.
+  set short_pins [dict create]
+  set misses 0
+  foreach end $ends {
+    set short [expr {[sta::time_sta_ui [$end slack]] < $margin}]
+    incr misses $short
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$pin instance]
+      if {[vt_clock_cell $inst]} {
+        continue
+      }
+      dict set ::vt_hold_cells [get_full_name $inst] 1
+      if {$short} {
+        dict set short_pins [get_full_name $inst] [list $inst $pin]
+      }
+    }
+  }
+  set ends {}
+
+  set swapped 0
+  dict for {name entry} $short_pins {
+    lassign $entry inst pin
+    if {[get_property $pin slack_max] <= $setup_margin + 15} {
+      continue
+    }
+    set vt [vt_of [vt_master_name $inst]]
+    set next [expr {$vt eq "" ? "" : [dict get {SL L L R R ""} $vt]}]
+    if {$next ne "" && [vt_swap $inst $next]} {
+      incr swapped
+    }
+  }
+  utl::info FLW 995 "vt repair: [dict size $::vt_hold_cells] cells on paths under [format %.1f $guard] ps of hold\
+    kept out of setup swaps, $misses endpoints under [format %.1f $margin] ps, $swapped cells to a slower Vt"
+  return $swapped
+}
+
 # Setup
 # Every cell on a path under the margin (ps) goes to SLVT, worst paths first,
 # for up to 30 rounds. The resizer's own Vt move was not used: its swaps
@@ -99,7 +161,8 @@ proc vt_repair_setup {margin} {
     set cells [dict create]
     foreach end $ends {
       foreach pin [[$end path] pins] {
-        if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+        if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"
+            && ![dict exists $::vt_hold_cells [get_full_name [$pin instance]]]} {
           dict set cells [get_full_name [$pin instance]] [$pin instance]
         }
       }
