@@ -40,6 +40,23 @@ xcheck:
 	grep -q "^XCHECK PASS" build/xcheck/xcheck.log
 	! grep -q "XCHECK FAIL" build/xcheck/xcheck.log
 
+# proofs of the mutant arguments, each task in its own folder; any failure,
+# time-out or undecided task fails the target
+.PHONY: formal
+FORMAL_PROOFS := $(sort $(basename $(notdir $(wildcard tests/formal/*.sby))))
+
+formal:
+	mkdir -p build/formal
+	status=0; \
+	for proof in $(FORMAL_PROOFS); do \
+	  if (cd tests/formal && sby -f -j 2 --prefix ../../build/formal/$$proof $$proof.sby) > build/formal/$$proof.log 2>&1; then \
+	    echo "formal $$proof: pass"; \
+	  else \
+	    echo "formal $$proof: FAIL (build/formal/$$proof.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # reference model
 model-test:
 	$(PYTHON) model/test_model.py
