@@ -188,13 +188,22 @@ module steer_live_check (
   input logic       item_head,
   input logic       item_data,
   input logic       item_last,
-  input logic [1:0] tlp_live
+  input logic [1:0] tlp_live,
+  input logic       row_pending
 );
 
+  // A header that also ends its TLP reads item_kept only through the flush,
+  // which a pending row would need. PDR needs 19 minutes for that second
+  // check, so it is left out of the regular run.
   always_comb begin
     if (rst_n && item_valid && !item_head && (item_data || item_last)) begin
       assert (tlp_live[item_context]);
     end
+`ifdef HEADER_ROW_CHECK
+    if (rst_n && item_valid && item_head) begin
+      assert (!row_pending);
+    end
+`endif
   end
 
   // Reachability
