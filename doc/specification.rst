@@ -1048,8 +1048,85 @@ leaves the same five survivors under the same numbers.
        waits while the slot's hash key is in flight, so a current result
        always finds its slot in flight. The probe saw no current result for a slot that was not in flight.
 
-None of the five was proved. The sign-off's equivalence proof of each gave
-up within its time, and we did not find a smaller proof.
+The sign-off's equivalence proof of each of the five gave up within its
+time. The argument for 100 is now proved on a smaller scope (below), and
+the others are still only argued.
+
+Proofs
+^^^^^^
+
+``make formal`` runs the SymbiYosys proofs in ``tests/formal``. Each works
+on one or two units of the RTL with their own assertions removed, and every
+input from outside that scope is free in each cycle unless an assumption
+limits it. A task that fails, times out (600 s) or is left undecided fails
+the target. The proof of 100 also has a task that must fail, to show that
+the property can be broken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Property
+     - Scope and assumptions
+     - Result
+   * - 100
+     - A data item, or an end item that is not also a header, is presented
+       only to a dispatch context whose ``tlp_live`` bit is set. Together
+       with the check below, ``tlp_live[0]`` stuck at 1 can't change
+       ``item_kept`` where it is read.
+     - ``ide_steer`` and ``ide_dispatch``, reset through ``ide_reset_sync``.
+       From the Interface of ide_rx (Link port): at most one beat in eight
+       cycles, second markers only with the first and above it, markers
+       that delimit TLPs with at most two in a beat, and no beat while
+       ``crd_ready`` is 0. From Credit port: ``crd_ready`` is 0 during a
+       core reset and falls only then (it may rise before the engine has
+       left reset, which only widens the proof).
+     - proved, ``abc pdr``, 6 to 10 s (``steer_live``). With the marker
+       rules dropped, PDR finds a trace of 24 to 39 steps (it varies from
+       run to run) whose beats end a TLP after the next one has started,
+       or carry ``link_end`` = 2'b10.
+   * - 100, header rows
+     - A header item never finds a row pending in the dispatch, so a header
+       that also ends its TLP can't flush a row through ``item_kept``.
+     - as above (``HEADER_ROW_CHECK``)
+     - proved once by ``abc pdr`` together with the first property, in 19
+       minutes, so it is not part of ``make formal``.
+   * - 109
+     - A hash key result with its slot's current generation finds the
+       slot's hash key in flight.
+     - ``ide_regs``, ``ide_dispatch``, ``ide_prefetch`` and both
+       ``ide_aes_pipe``, with the AES rounds free and the clock gates
+       left open. The register request holds each value for at least three
+       ``clk_core`` edges (Clocks and resets, ``clk_reg`` at 250 MHz).
+     - not proved: ``abc pdr`` proved the slot range of both pipelines
+       but had not decided the property when the task timed out at 600 s
+       (``prefetch_hash``), so ``make formal`` fails on it. The task has no
+       failing counterpart yet.
+
+With 100's two properties, the mutant's ``item_kept`` equals the RTL's on
+every reachable item, given the link rules, so 100 is equivalent on this
+scope. The second property rests on the one 19-minute run. The proof
+covers the units as they are connected in ``ide_rx``, where their reset
+copies assert together and release on the same edge.
+
+The argument for 109 in the table leaves out one case. A key slot write can
+land in the cycle in which a hash key request of that slot is first loaded,
+because ``key_slot_busy`` follows ``slot_pending`` a cycle late. The request
+can then reach AES with the old generation, or be taken just before the
+generation changes, and its result comes back stale. It is ignored, since its
+generation is no longer current, and it could only look current after 16
+more writes to the slot while it is still in AES. So the property rests on
+writes being slower than a block's trip through AES, as in Key store writes,
+and that is what the proof has to carry. We have not yet seen this case in a
+trace, and the hash key ready bit can't show a stale key unless the
+generation comes round.
+
+Mutant 8 is not proved. Its argument reaches across the dispatch, the
+verdict unit and the release: a verdict names a descriptor at least one
+cycle after its push, and a verdict for an earlier TLP of the same index
+would need that index to be freed before its verdict was applied. The
+second half depends on the release's credit return and order queue, which
+we did not bring into a proof. Mutants 21 and 96 were not attempted.
 
 The credit rule cases of ``regport`` failed until ``CREDIT_CONFIG_ERROR``
 applied the ring rules. On the RTL before the rings, the start rule failed
