@@ -1098,10 +1098,10 @@ the property can be broken.
        ``ide_aes_pipe``, with the AES rounds free and the clock gates
        left open. The register request holds each value for at least three
        ``clk_core`` edges (Clocks and resets, ``clk_reg`` at 250 MHz).
-     - not proved: ``abc pdr`` proved the slot range of both pipelines
-       but had not decided the property when the task timed out at 600 s
-       (``prefetch_hash``), so ``make formal`` fails on it. The task has no
-       failing counterpart yet.
+     - not proved: the ``abc pdr`` task timed out at 600 s
+       (``prefetch_hash``), its log counting two of the four assertions
+       proved, so ``make formal`` fails on it. The task has no failing
+       counterpart yet.
 
 With 100's two properties, the mutant's ``item_kept`` equals the RTL's on
 every reachable item, given the link rules, so 100 is equivalent on this
