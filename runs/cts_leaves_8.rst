@@ -79,6 +79,24 @@ three delay buffers on the trunk and the prefetch gate's own registers
 through five. These steps don't touch that, so insertion stays about 20 ps
 over the limit before routing, which on placement 7 and 8 added 10 to 30 ps.
 
+Trial 3 on placement 9
+----------------------
+
+Placement 9's tree stage (trial 2's hooks) moved no late leaf and read
+77.2 ps of skew and 440.4 ps of insertion, with the AES pipeline 0
+registers behind ``u_gate_aes_0`` latest (leaf 60 um from its parent) and a
+store gate's registers earliest (363.2 ps). No leaf of the same gate within
+50 um was reached 10 ps earlier. Trial 3 let a late leaf take any net of its
+clock or gate that reaches a tree buffer within 50 um, choosing the gain
+closest to its lateness. It moved 35 leaves in the first round, many of them
+onto the gates' root nets, and the added loads delayed everything below
+those nets: the second round found leaves 61 to 70 ps late, and the port
+registers spread from -28.2 to +86.7 ps about the mean (+39.6 ps with
+trial 2). We stopped the trial before its repair, and the hooks stay as in
+trial 2. A leaf input is about as heavy as a register's clock pin, so such a
+move needs a buffer of its own in front of the moved leaf or a limit on the
+loads of the upper nets.
+
 Not checked
 -----------
 
