@@ -715,8 +715,19 @@ registers on port paths near that mean at both corners. Sign-off holds each
 of those registers within 50 ps of the mean. The tree stage keeps them within
 30 ps on estimated wires: an early register gets a BUFx2 in front of its
 clock pin, and a late one a leaf buffer of its own, fed from the earliest
-leaf input within 50 um. The repair after routing puts a clock buffer in
-front of any that the routed tree clocks more than 40 ps early.
+leaf input within 50 um. The repair after routing changes only Vt, so it
+reports the port registers of the routed tree and can't move them.
+
+Two more steps follow the builder. A register that it hangs on a net that
+also drives tree buffers moves to the nearest leaf of the same clock or gate,
+because such a pin sees the slow edge of a long upper net (61.6 ps of slew at
+TT against 60 ps on placement 8). A leaf whose latest register comes more
+than 25 ps after the mean takes its input from the input net of a leaf of
+the same clock or gate within 50 um that is reached at least 10 ps earlier.
+On placement 8 the two steps took the tree from 72.8 to 56.5 ps of skew and
+from 438.9 to 422.5 ps of insertion before routing (run record "Clock tree
+leaves on placement 8"). Insertion is still set by the builder's padding of
+every branch to the slowest one, the prefetch entries behind two gates.
 
 Scan uses 16 chains in ``clk_core`` and one in ``clk_reg``. They are stitched
 by placement for global placement and stitched again after the clock tree,
@@ -744,6 +755,17 @@ aims 15% below that and below the capacitance limits, because routed slews
 came out up to 9% over the estimate of the same nets (run record "Sign-off
 of placement 6"). The SRAM has only a typical view, so it is derated by 10%, and any
 figure that rests on it is an estimate.
+
+After detailed routing the flow repairs with extracted wires at SS, FF and
+TT, by Vt swaps only, since a swap between LVT, RVT and SLVT keeps the
+footprint and every wire. The incremental router could not serve a repair
+with buffers on this block (run record "Repair after routing on placement
+8"). Hold is read once, ahead of the first swap. Cells on paths with less
+than 10 ps of hold stay out of the setup swaps, and data cells on paths
+with less than 5 ps move one Vt slower where their setup slack allows.
+Then drivers of nets over 288 ps of slew and every cell on a setup path
+under 10 ps go to SLVT. The margins cover the difference between the flow's
+extraction and sign-off's.
 
 .. list-table:: Port budgets
    :header-rows: 1
