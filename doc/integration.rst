@@ -72,6 +72,24 @@ signed-off layout is in the run records.
 through the block's own two-flop reset synchronisers. They must stay low for
 at least 16 ``clk_core`` cycles and 8 ``clk_reg`` cycles.
 
+Scan
+----
+
+The block has 17 scan chains of mux-scan flops. Chains 0 to 15 hold the
+``clk_core`` registers (1,342 to 1,393 flops each on placement 9) and run from
+``scan_in[k]`` to ``scan_out[k]``. Chain 16 holds the ``clk_reg`` registers
+(76 flops). The reset synchronisers' flops are on no chain. ``scan_en`` selects
+the shift path, opens every clock gate and holds both reset synchronisers
+released, so the test controller drives the resets directly while it is 1.
+Shift runs with both clocks at the shift period of 10 ns, and the tester
+drives and strobes the scan pins within 2 ns of the clock edge. The flops
+have only an inverted output, so the data is inverted at every flop and at
+every inverter along a chain. The chains are stitched by placement after the
+clock tree, so their order and inversion count change with each layout.
+``make scan-shift`` traces every chain in the final netlist, prints its
+length and inversion count, and shifts a random pattern through each chain
+in simulation.
+
 Port timing
 -----------
 
