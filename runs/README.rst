@@ -231,6 +231,36 @@ after detailed placement by the flow's own report.
      - +5.6 at SS, +2.3 at FF (after)
      - not read
      - not routed
+   * - grid_8
+     - 3116274 (on route_8's cells)
+     - power grid trial, drop analysis only
+     - 177,516 (LEF class CORE)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+   * - cts_leaves_8
+     - 2c71a51 (on place_8)
+     - tree stage, trials 1 and 2; trial 3 on placement 9, stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+   * - route_repair_8h
+     - 2c71a51 (on route_8)
+     - repair after routing with the hold guard, sign-off slack only
+     - 177,516 (LEF class CORE), 647 swapped
+     - not read
+     - +12.3 (func SS, sign-off)
+     - 0.0
+     - +12.2 at SS, +4.0 at FF (sign-off)
+     - 0 at global route
+     - not streamed
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``

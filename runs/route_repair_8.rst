@@ -102,3 +102,24 @@ the 18 rules that stock blocks break too).
 The hold miss runs through ``input443`` (BUFx2, LVT), which an RVT version
 would slow by a few picoseconds, but the stage can't yet search hold paths
 after a swap.
+
+Hold guard (route_repair_8h)
+----------------------------
+
+The stage now reads hold once, before its first swap (commit 2c71a51). Cells
+on paths with less than 10 ps of hold at any corner stay out of the setup
+swaps, and each data cell on a path under 5 ps moves one Vt slower when its
+own setup slack is more than 25 ps. A first try read the slack of each path
+end through ``get_property`` and stopped the session (signal 11 in
+``Properties::getProperty``). A pin's setup slack, read while the hold paths
+were still held, left them stale (signal 11 in ``Path::minMax``), so the
+paths are now read out before any slack query. The rerun on the routed
+database of f72505c, with 4 threads::
+
+  [INFO FLW-0995] vt repair: 639 cells on paths under 10.0 ps of hold kept out of setup swaps, 12 endpoints under 5.0 ps, 16 cells to a slower Vt
+  [INFO FLW-0994] vt repair: 628 cells to SLVT for setup, WNS 12.3 ps, 0 endpoints under 0 ps
+
+``signoff run --only slack`` on the swapped database (5_route.odb, 647
+swaps) read setup +12.3 ps and hold +4.0 ps, with hold +12.2 ps at SS in
+both modes, where the same layout without the guard had read -1.5 ps. The
+other checks were not run on it.
