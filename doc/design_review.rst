@@ -281,7 +281,10 @@ each with its reason and what covers it.
      - ``keys`` (first TLPs once the bit reads 1), ``regport``
    * - Registers of unpacked arrays as packed arrays or one per generate instance
      - Synthesis merged the words of such arrays into one memory, so 1,183 RTL registers had no name in the netlist for the RTL comparison.
-     - sign-off ``rtl`` check at the next routed run
+     - sign-off ``rtl`` check, which still left 222 RTL registers unpaired on placement 8 and passes on placement 9
+   * - Six redundant registers removed, register arrays mapped to flip-flops before synthesis
+     - On placement 8 synthesis had merged duplicate registers and removed constant ones, and memory mapping added index copies beside named registers, so 222 RTL and 36 netlist registers had no partner.
+     - sign-off ``rtl`` check on placement 9 (passes), ``equiv``, gate-level bench, ``make xcheck``
    * - Placement density from the utilisation
      - A fixed 0.60 packed the logic into a central blob with long wires to the SRAM and fabric pins.
      - run record "Placement 7"

@@ -1,0 +1,74 @@
+ECO on placement 9
+==================
+
+The ECO of the late kit update ran on the final database of placement 9
+(record "Placement 9") with ``make IDE_RX_FLOW_WORK=build/flow9
+IDE_RX_ECO=build/eco9 eco-time eco-repair eco-time-after eco-gds`` and then
+``eco-check``, at commit 2c71a51, with the patched platform of ``make
+kit-update`` and Vt swaps only (``IDE_RX_ECO_SWAP_ONLY=1``). The chain took
+35 minutes from the copy of the start to the ECO's GDS.
+
+No banned master was in the start, so nothing was swapped for the ban. The
+first repair round, at SS and FF in one session, moved 8 slew drivers and
+1,358 cells on setup paths to SLVT. Rounds two (FF) and three (SS), each on
+the round before with sign-off's reading of the SDC, changed nothing::
+
+  [INFO FLW-0990] vt repair: 14 drivers over 288 ps, 8 to SLVT, 3 pins over 320 ps left (105 over 288 ps)
+  [INFO FLW-0994] vt repair: 1358 cells to SLVT for setup, WNS 10.3 ps, 0 endpoints under 0 ps
+  [INFO FLW-0974] eco: 0 swapped, 1366 resized, 0 added, 0 removed, 0 moved of 178487 cells
+
+Timing with the new capacitance, each mode and corner in its own session
+(``eco/eco_timing.tcl`` on the ECO's extraction, worst slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+     - Pins over 320 ps
+   * - func SS
+     - -12.4 (39 endpoints)
+     - +10.3
+     - +16.5
+     - +16.5
+     - 0
+   * - func FF
+     - +199.4
+     - +199.4
+     - +2.1
+     - +2.1
+     - 3
+   * - shift SS
+     - +725.2
+     - +725.2
+     - +29.2
+     - +29.2
+     - 0
+   * - shift FF
+     - +863.6
+     - +863.6
+     - +4.5
+     - +4.5
+     - 3
+
+The three pins over the limit at FF are inputs on one net of 46 loads,
+320.44 to 320.64 ps, whose driver ``u_buffer/place29389`` is a BUFx6f
+already in SLVT. Only a larger driver or a buffer mends them, and either
+needs the incremental route that this block can't use.
+
+``scripts/check_eco.tcl`` on the ECO's final database::
+
+  banned instances: 0 at the start, 0 in the ECO
+  changed instances: 1366 new masters, 0 added, 0 removed, 1366 of 178601 (0.76%, limit 12.0%)
+  macros: 8 compared
+  pins: 661 compared, 0 changed
+  grid: VSS, 84179 shapes equal
+  grid: VDD, 84187 shapes equal
+  ECO CHECK PASS
+
+A changed instance is one whose master differs from the start's, or which
+is new or gone. The route step found every net with its wires and did not
+run the router.
