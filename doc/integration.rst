@@ -47,9 +47,10 @@ block. M8 and M9 hold only the block's power grid.
 the database it came from. It fails when an M7 shape comes closer to a wire
 on a reserved track than the M7 spacing, when one of the block's own tracks
 has no full-height obstruction, or when it meets a line it does not parse.
-On placement 7's layout the abstract that ``make views`` writes passes (1,627
-tracks open, 3,254 closed), while the abstract as drawn and the one with M7
-as a single obstruction both fail.
+On placement 9's layout the abstracts of both levels that ``make views``
+writes pass (1,627 reserved tracks open, 3,254 own tracks closed). On
+placement 7 the abstract as drawn and the one with M7 as a single
+obstruction both failed.
 
 Power
 -----
@@ -192,5 +193,8 @@ signed-off layout (ECO of the late kit update), and the ECO level
 standard cells and the signal wires that connect them. The outline, the
 pins, the SRAMs, the power grid and the reserved M7 tracks stay as they are,
 and ``scripts/check_eco.tcl`` checks that they did not move. The flow never
-used the banned masters, so the ECO swaps nothing and repairs only the
-timing that the new capacitance takes.
+used the banned masters, so the ECO swaps nothing for the ban and repairs
+only the timing that the new capacitance takes, by Vt swaps. On placement 9
+it moved 1,366 cells to SLVT (0.76% of the instances), so ``ide_rx_eco``
+has the same cell footprints, placement and wires as ``ide_rx``, and its
+timing models differ only in delay.

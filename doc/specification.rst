@@ -1191,3 +1191,9 @@ cells and 22,025 flip-flops, against 178,416 and 22,041 for placement 8.
 On its floorplan database the rtl check pairs every register and passes. It
 proves 21,776 of 22,015 next states, and the other 239, all GHASH partial
 products, rest on 64 random runs of 20,000 cycles without a difference.
+
+These two changes and the generate loop that Icarus needed for the free
+count (ce3e22c) make the third freeze. The RTL is frozen at commit 8f23440,
+the last RTL change being ce3e22c, and placement 9 is built on it. Its
+sign-off run passes the bench, coverage, mutants, gate-level bench,
+equivalence and the rtl comparison (run record "Placement 9").

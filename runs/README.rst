@@ -261,6 +261,26 @@ after detailed placement by the flow's own report.
      - +12.2 at SS, +4.0 at FF (sign-off)
      - 0 at global route
      - not streamed
+   * - route_9
+     - 8f23440, tree stage and after at 2c71a51
+     - GDS, sign-off of both levels
+     - 178,479 (LEF class CORE)
+     - 24,594 (sign-off)
+     - +10.2 (func SS, sign-off)
+     - 0.0
+     - +12.4 at SS, +2.8 at FF (sign-off)
+     - 0 at global route
+     - 0 router violations; deck passes
+   * - eco_9
+     - 2c71a51 (on route_9)
+     - ECO repair by Vt swaps, final stage, GDS, ECO check, sign-off
+     - 178,601 instances, 1,366 changed
+     - not read
+     - +10.3 (SS, after, ECO scripts)
+     - 0.0
+     - +16.5 at SS, +2.1 at FF (after, ECO scripts)
+     - not rerouted
+     - @@ECO_DRC@@
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``
@@ -269,6 +289,7 @@ Each run has its record here, titled by the run. The pictures are
 flow's drop map, both from the flow's final stage, scaled with ImageMagick),
 ``route_6.png`` and ``route_6_ir.png``, the same for placement 6, and
 ``place_7.png`` (placement 7 after detailed placement, from
-``scripts/layout_image.py``), and ``route_8_small.png`` (placement 8 after
-routing, from the flow's final stage, scaled with ImageMagick).
+``scripts/layout_image.py``), and ``route_8_small.png`` and
+``route_9_small.png`` (placements 8 and 9 after routing, from the flow's
+final stage, scaled with ImageMagick).
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote.
