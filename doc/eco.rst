@@ -213,13 +213,19 @@ Weaknesses
 * The swap-only repair can't buffer a net or repair hold. A slew miss that
   SLVT on its driver does not cure, or a hold miss, stays. With the three
   corners loaded, a search for hold paths after a swap stopped the session
-  on a failed bounds check in the timing graph, so hold is only read.
+  on a failed bounds check in the timing graph, so hold is only read. On
+  placement 9 three pins at FF stay up to 0.64 ps over 320 ps, on one net
+  of 46 loads whose BUFx6f driver is already SLVT (run record "ECO on
+  placement 9"). The ECO's setup swaps do not use the hold guard of the
+  flow's repair after routing, since hold at the ECO's start had 2 ps or
+  more at every corner.
 * The incremental detailed route on this block is not usable: its first
   pass read about 2.46 million violations against the kept wires and needed
   up to 73 GB (run record "Repair after routing on placement 8").
 * ``repair_design`` leaves the slew of ``u_verdict/net23107`` (a BUFx10
   with 55 loads and 24.2 fF of extracted wire) over 320 ps at its far pins.
   It counts the net as repaired without changing it.
-* The ECO does not move port registers toward the mean clock arrival. The
-  repair after routing of the flow does that with clock buffers, which would
-  change the clock tree that [frozen] keeps.
+* The ECO does not move port registers toward the mean clock arrival, since
+  a clock buffer would change the clock tree that [frozen] keeps. The tree
+  stage of the flow balances them, and Vt swaps on data cells leave them
+  where they were.

@@ -85,6 +85,10 @@ name = "fab_ready"
 driver = "BUFx8_ASAP7_75t_R"
 
 [[timing.port]]
+name = "fab_np_ready"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
 name = "fab_*"
 load_ff = 10
 
