@@ -99,3 +99,43 @@ sign-off run on the swapped database (``--only slack``) read setup +10.2 ps
 and hold +2.8 ps, so we take the session's figure for a stale timing graph
 after ``replace_cell``, not a path. The worst clock pin slew at TT fell from
 61.6 ps on placement 8 to 41.1 ps.
+
+Sign-off
+--------
+
+The whole sign-off run, ``signoff run signoff/ide_rx.toml --record`` with
+``build/flow`` linked to the work folder of this placement, gave SIGNOFF
+PASS with 28 checks passed and five not applicable (frozen, antenna,
+rebuilt, levels, faults). An earlier run of the same layout through a copy
+of the configuration had passed every check but ``record``, which has no
+row for another configuration's name, and a first attempt of it lost two
+checks to a full disk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF (ps)
+     - Hold SS / TT / FF (ps)
+   * - func
+     - +10.2 / +144.5 / +207.4
+     - +12.4 / +6.2 / +2.8
+   * - shift
+     - +736.3 / +823.0 / +869.8
+     - +12.4 / +6.2 / +2.8
+
+The worst setup path runs from ``u_release/g_ring[1].u_ring/cursor[0]`` to
+``cursor_plain`` in the same ring. The drop is 1.83% on VDD and 1.86% on VSS
+(2.69% and 3.05% on placement 8), at 114 mW. DRC passes on 128 of the
+die's 640 windows (52,831 markers in the 17 rules that stock blocks break
+too), LVS passes, and so do the rtl comparison, equivalence and the
+gate-level bench.
+
+Our own checks: ``make xcheck`` passes, the scan shift simulation passes on
+all 17 chains, and ``scripts/check_layout.tcl`` passes every item but the
+clock tree::
+
+  FAIL clock_tree: clk_core slow: 21847 registers 359.4/389.6/458.0 ps, 8 SRAMs 384.9/393.8/399.8 ps (min/mean/max), skew 98.6 ps, insertion 458.0 ps (limits 60 and 400 ps)
+
+Routing added 21 ps of skew and 18 ps of insertion to the tree stage's
+estimate (10 and 11 ps on placement 8).

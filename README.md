@@ -15,7 +15,12 @@ the south edge and the register port, clocks and scan on the east edge.
 
 ## Status
 
-@@VERDICT@@
+`ide_rx` is signed off: the whole sign-off run on placement 9 gives
+**SIGNOFF PASS** (`signoff run signoff/ide_rx.toml --record`, 28 checks
+passed). One target of the specification is still missed, and the sign-off
+command does not judge it: the clock tree's skew and insertion, which our
+own layout check measures (below). The ECO level `ide_rx_eco` is
+@@ECO_VERDICT@@ Release 1.0 has not been made.
 
 Placement 9 is the layout of these figures (run record "Placement 9"). Its
 synthesis, floorplan and placement ran at commit 8f23440 and its tree stage,
@@ -40,7 +45,7 @@ sign-off a level).
 | Function of the final netlist | bench passes, equal to synthesis and RTL | gate-level bench, equivalence and RTL comparison pass (sign-off) | @@ECO_FUNC@@ |
 | Outline | die at most 61,000 um2, 1.6:1 | die 312.384 x 195.210 um (60,980.5 um2), core 310.176 x 193.050 um; cells and macros 50.45% of the core after routing (`scripts/check_layout.tcl`, without taps, fill and decaps), 49.1% at placement (the placer's lower bound) | frozen with the block |
 | SLVT cells | at most 35% | 2,920 of 178,479 (1.64%, `scripts/check_layout.tcl`) | 1,366 more |
-| Size | ceiling 310,000 cells | 177,663 synthesised cells (sign-off size check passes) | 0 added |
+| Size | ceiling 310,000 cells | 177,655 synthesised cells (sign-off size check passes) | 0 added |
 | Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 in control logic (85%); survivors 8, 21, 96, 100, 109 | RTL unchanged |
 | Coverage | 90% of lines and branches | 99.76% of lines, 99.31% of branches | RTL unchanged |
 | DRC, LVS | no error beyond a stock block's | DRC passes (128 of 640 windows, 52,831 markers in the 17 rules that stock blocks break), LVS passes | @@ECO_DECKS@@ |
