@@ -280,7 +280,7 @@ after detailed placement by the flow's own report.
      - 0.0
      - +16.5 at SS, +2.1 at FF (after, ECO scripts)
      - not rerouted
-     - @@ECO_DRC@@
+     - deck passes
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``

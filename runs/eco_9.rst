@@ -72,3 +72,32 @@ needs the incremental route that this block can't use.
 A changed instance is one whose master differs from the start's, or which
 is new or gone. The route step found every net with its wires and did not
 run the router.
+
+Sign-off
+--------
+
+The first whole run of ``signoff/ide_rx_eco.toml`` (``--record``) failed
+only its sdc check: the ECO's configuration gave no driver for
+``fab_np_ready``, which the block's configuration has. With that entry
+added, the second run passed every check but electrical, which is open on
+its pending row (the three pins above, 0.3206 ns against 0.32 ns in both
+modes at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF (ps)
+     - Hold SS / TT / FF (ps)
+   * - func
+     - +10.3 / +134.9 / +199.4
+     - +16.5 / +10.4 / +2.1
+   * - shift
+     - +725.2 / +815.7 / +863.6
+     - +16.5 / +10.4 / +2.1
+
+The drop is 1.83% on VDD and 1.87% on VSS. DRC passes on the same 128
+windows as the block's run, LVS passes, and so do the frozen check (ports,
+logic, clock tree, pins, pin order, outline and V7 to M9 against the
+start), the rtl comparison and equivalence with the block's synthesis, and
+the gate-level bench with the swapped cells.
