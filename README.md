@@ -73,7 +73,7 @@ changed no wire, so its route step only copies the database.
 
 Closed: specification, interface, design review, protocol models with the
 non-posted bypass, and the Python reference model; full RTL at size and its
-second freeze; the top-level testbench with mutants and coverage in CI;
+third freeze (8f23440); the top-level testbench with mutants and coverage in CI;
 constraints for both modes; the flow from synthesis to GDS with the fixed
 outline, SRAM pairs, pins, the power grid to M9 with sparse rail vias, the
 M7 reservation, scan chains restitched after the tree, port registers
@@ -126,9 +126,9 @@ Open (each stands in `signoff/pending` or below):
   minutes).
 - `signoff run --release` was not run for either level, `make signoff` was
   not run from a clean checkout, and release 1.0 has not been made.
-- The flow's own drop report in its final stage reads about 30% on both rails
-  because it feeds the grid differently from sign-off; only sign-off's
-  figure is used.
+- The flow's own drop report in its final stage reads 21.0% on VDD and 23.4%
+  on VSS on placement 9 (about 30% on placement 8), against sign-off's 1.83%
+  and 1.86%. We have not found why, and only sign-off's figure is used.
 
 
 ## Hand-off views
