@@ -158,7 +158,8 @@ ports' driving cell), and the abstract LEF with its M7 check
 The project needs the installed `signoff` command, which is the project's
 sign-off, together with OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, ASAP7
 platform), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
-Python 3 with the `cryptography` package. `make model` also needs `rumur`.
+Python 3 with the `cryptography` package. `make model` also needs `rumur`,
+and `make formal` SymbiYosys.
 Detailed routing of this block needs about as much memory as this machine
 has (47 GB): on placement 9 the router peaked at 45.6 GB and put 0.45 GB in
 swap for a few minutes (run record "Placement 9"), and placement 8, before
@@ -194,7 +195,9 @@ ECO of the late kit update on that layout and signs off `ide_rx_eco` as well
 targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `detail-route`,
 `route`, `final`, `gds` (ORFS stages into `build/flow`; `route` includes
 the repair after routing unless `IDE_RX_ROUTE_REPAIR=0`), `make bench`, `mutants`, `coverage`,
-`xcheck`, `model` (the Murphi models, outside CI), `model-test`.
+`xcheck`, `model` (the Murphi models, outside CI), `model-test`, `formal`
+(the mutant proofs, outside CI; it fails while the proof for mutant 109 is
+undecided).
 
 The late kit update (doc/eco.rst): `make kit-update` builds the patched copy
 of the platform under `build/kit` and checks it; `eco-start`, `eco-time`,
