@@ -139,3 +139,7 @@ clock tree::
 
 Routing added 21 ps of skew and 18 ps of insertion to the tree stage's
 estimate (10 and 11 ps on placement 8).
+
+The release run after it, ``signoff run signoff/ide_rx.toml --release``,
+gave SIGNOFF PASS with 29 checks passed, the record of the first run among
+them.

@@ -17,7 +17,8 @@ the south edge and the register port, clocks and scan on the east edge.
 
 `ide_rx` is signed off: the whole sign-off run on placement 9 gives
 **SIGNOFF PASS** (`signoff run signoff/ide_rx.toml --record`, 28 checks
-passed). One target of the specification is still missed, and the sign-off
+passed), and so does the release run after it (`signoff run
+signoff/ide_rx.toml --release`, 29 checks passed, the record included). One target of the specification is still missed, and the sign-off
 command does not judge it: the clock tree's skew and insertion, which our
 own layout check measures (below). The ECO level `ide_rx_eco` is
 **not signed off**: its whole run gives SIGNOFF OPEN, with 28 checks passed
@@ -124,8 +125,9 @@ Open (each stands in `signoff/pending` or below):
   key write in the cycle in which its slot's hash key request is loaded.
   8, 21 and 96 are argued only. `make formal` is not part of CI (about 10
   minutes).
-- `signoff run --release` was not run for either level, `make signoff` was
-  not run from a clean checkout, and release 1.0 has not been made.
+- `signoff run --release` was run for `ide_rx` only (SIGNOFF PASS). It was
+  not run for `ide_rx_eco`, whose slew item is open, and `make signoff` was
+  not run from a clean checkout, so release 1.0 has not been made.
 - The flow's own drop report in its final stage reads 21.0% on VDD and 23.4%
   on VSS on placement 9 (about 30% on placement 8), against sign-off's 1.83%
   and 1.86%. We have not found why, and only sign-off's figure is used.
