@@ -116,8 +116,10 @@ signed-off layout), so that a later flow run can't change the start.
 The repair changes masters only, between the LVT, RVT and SLVT versions of a
 cell, which share footprint and pins (``IDE_RX_ECO_SWAP_ONLY=1``, the
 default, with ``flow/scripts/vt_repair.tcl``): drivers of nets over 288 ps
-of slew go to SLVT, and so does every cell on a setup path under the margin.
-Every wire stays, so the router is not run. The router's first pass on this
+of slew go to SLVT; on a net with a pin still over 320 ps, each load goes to
+the Vt whose input pin has the least capacitance (RVT in this kit) where its
+own setup slack allows; then every cell on a setup path under the margin
+goes to SLVT. Every wire stays, so the router is not run. The router's first pass on this
 routed block, in the repair after routing of the block, read about 2.46
 million violations against the kept wires (run record "Repair after routing
 on placement 8"), so buffers, resized cells and the incremental route of
@@ -214,11 +216,22 @@ Weaknesses
   SLVT on its driver does not cure, or a hold miss, stays. With the three
   corners loaded, a search for hold paths after a swap stopped the session
   on a failed bounds check in the timing graph, so hold is only read. On
-  placement 9 three pins at FF stay up to 0.64 ps over 320 ps, on one net
-  of 46 loads whose BUFx6f driver is already SLVT (run record "ECO on
-  placement 9"). The ECO's setup swaps do not use the hold guard of the
+  placement 9 three pins at FF stay over 320 ps, on one net of 46 loads
+  whose BUFx6f driver is already SLVT: 0.64 ps over before the load step,
+  about 0.3 ps over after it (run record "ECO on placement 9"). The slew
+  there comes from the wire (10.9 ps at the driver), so a faster driver or
+  a sharper input to it gains nothing, and the loads' input capacitance was
+  the last lever that a swap has. The ECO's setup swaps do not use the hold guard of the
   flow's repair after routing, since hold at the ECO's start had 2 ps or
   more at every corner.
+* Reading a pin's ``slack_max`` property ahead of ``replace_cell`` leaves
+  the session's worst slack stale: after the load step read slack that way,
+  the first round reported -1,679.3 ps of setup at SS where a fresh session
+  read +10.3 ps. The load step reads slack by path search instead. The hold
+  step of the flow's repair after routing (``vt_repair_hold``) still reads
+  ``slack_max`` before its swaps, which is the likely cause of the -909 ps
+  that its session read after them (run record "Route of placement 9");
+  only fresh sessions' figures are quoted.
 * The incremental detailed route on this block is not usable: its first
   pass read about 2.46 million violations against the kept wires and needed
   up to 73 GB (run record "Repair after routing on placement 8").

@@ -45,6 +45,85 @@ proc banned_instances {banned} {
   return $found
 }
 
+# Loads of nets over the slew limit
+# Where a net's driver is already in SLVT, the slew at its far loads comes
+# from the wire (placement 9: 10.9 ps at the driver, 320.6 ps at the last
+# load), and the loads' input capacitance is the only lever left to a swap.
+# Each load of a net with a pin over 320 ps moves to the Vt whose input pin
+# has the least capacitance at every corner of the session (RVT in this
+# kit), where its own setup slack stays above the setup margin by 15 ps,
+# and then stays out of the setup swaps, which come after this step.
+proc eco_min_cap_vt {master_name pin_name} {
+  set best ""
+  set best_cap 1e9
+  foreach vt {R L SL} {
+    set master [vt_master $master_name $vt]
+    if {$master eq "NULL"} {
+      continue
+    }
+    set cap 0
+    foreach lib_pin [get_lib_pins -quiet */[$master getName]/$pin_name] {
+      set cap [expr {max($cap, [get_property $lib_pin capacitance])}]
+    }
+    if {$cap > 0 && $cap < $best_cap} {
+      set best $vt
+      set best_cap $cap
+    }
+  }
+  return $best
+}
+
+proc eco_repair_loads {setup_margin} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet [vt_escaped $name]]
+      if {[llength $pin]} {
+        set net [get_nets -of_objects $pin]
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  set swapped 0
+  set kept 0
+  dict for {name net} $nets {
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set inst [$pin instance]
+      set master [vt_master_name $inst]
+      set vt [eco_min_cap_vt $master [get_property $pin lib_pin_name]]
+      if {$vt eq "" || $vt eq [vt_of $master]} {
+        continue
+      }
+      # Slack by path search: get_property slack_max ahead of replace_cell
+      # left the session's worst slack stale (-1679.3 ps read after the
+      # setup swaps, +10.3 ps in a fresh session).
+      set slack 1e9
+      foreach out [get_pins -of_objects $inst -filter "direction==output"] {
+        foreach path [find_timing_paths -path_delay max -through $out -group_path_count 1] {
+          set slack [expr {min($slack, [sta::time_sta_ui [$path slack]])}]
+        }
+      }
+      if {$slack <= $setup_margin + 15} {
+        incr kept
+        continue
+      }
+      if {[vt_swap $inst $vt]} {
+        incr swapped
+        dict set ::vt_hold_cells [get_full_name $inst] 1
+      }
+    }
+  }
+  utl::info FLW 978 "eco: [dict size $nets] nets over 320 ps, $swapped loads to the Vt of least input\
+    capacitance, $kept kept for setup, [sta::max_slew_violation_count] pins over 320 ps left"
+  return $swapped
+}
+
 proc report_slack {label} {
   foreach corner $::eco_corners {
     utl::info FLW 970 "eco, $label: $corner setup WNS [format %.1f [worst_slack -max -corner $corner]] ps,\
@@ -158,6 +237,7 @@ if {$swap_only} {
   if {$repair_design} {
     vt_repair_slew 10
   }
+  eco_repair_loads $setup_margin
   vt_repair_setup $setup_margin
 } else {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose

@@ -281,6 +281,16 @@ after detailed placement by the flow's own report.
      - +16.5 at SS, +2.1 at FF (after, ECO scripts)
      - not rerouted
      - deck passes
+   * - eco_9 (loads)
+     - working tree after 92363a8 (on route_9)
+     - ECO repair rounds with the load step, timing after; not routed or signed off
+     - 178,487 cells, 1,369 changed
+     - not read
+     - +10.3 (SS, after, ECO scripts)
+     - 0.0
+     - +16.5 at SS, +2.1 at FF (after, ECO scripts); 3 pins at FF up to 0.32 ps over 320 ps
+     - not rerouted
+     - not streamed
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``

@@ -59,6 +59,42 @@ The three pins over the limit at FF are inputs on one net of 46 loads,
 already in SLVT. Only a larger driver or a buffer mends them, and either
 needs the incremental route that this block can't use.
 
+Loads of the slew net
+---------------------
+
+A probe session on the repaired database at FF (func, the ECO's
+extraction) read 10.9 ps of slew at the driver's output and 320.6 ps at the
+last load: the slew comes from the wire (24.6 fF of wire, 22.4 to 29.3 fF
+of pins). Moving the driver of the BUFx6f's input, a BUFx3 in LVT, to SLVT
+took that input from 19.3 to 18.2 ps and changed no load's slew by 0.01 ps.
+Three loads were in LVT (``_45785_``, ``_45743_``, ``_44791_``), whose
+input pins have 0.646 fF at FF against 0.645 fF in RVT for AND3x1 ``C``
+(0.676 fF in SLVT); moved to RVT, they took the worst pin from 320.64 to
+320.32 ps.
+
+The repair now has that step (``eco_repair_loads`` in
+``eco/eco_repair.tcl``, between the slew and the setup swaps). The chain
+run with it on the same start (``build/eco10``, scripts of the working tree
+after 92363a8) gave::
+
+  [INFO FLW-0990] vt repair: 14 drivers over 288 ps, 8 to SLVT, 3 pins over 320 ps left (105 over 288 ps)
+  [INFO FLW-0978] eco: 1 nets over 320 ps, 3 loads to the Vt of least input capacitance, 0 kept for setup, 3 pins over 320 ps left
+  [INFO FLW-0994] vt repair: 1358 cells to SLVT for setup, WNS 10.3 ps, 0 endpoints under 0 ps
+  [INFO FLW-0974] eco: 0 swapped, 1369 resized, 0 added, 0 removed, 0 moved of 178487 cells
+
+and, each mode and corner in a session of its own, setup and hold as in the
+table above (func SS +10.3 / +16.5, func FF +199.4 / +2.1, shift SS +725.2
+/ +29.2, shift FF +863.6 / +4.5 ps) with the three pins at 320.12 to
+320.32 ps at FF: half of the miss is left. Every load of the net is now in
+RVT, the Vt of least capacitance, so no swap is left to make.
+
+A first version of the step read each load's setup slack with the pin
+property ``slack_max`` before its swap. The session's worst setup slack
+then read -484.3 ps at SS, and -1,679.3 ps with the step ahead of the setup
+swaps, where a fresh session read +10.3 ps; the setup swaps themselves
+were the same 1,358 cells. The step reads slack by path search instead, and
+the session's reading agrees with the fresh one.
+
 ``scripts/check_eco.tcl`` on the ECO's final database::
 
   banned instances: 0 at the start, 0 in the ECO
