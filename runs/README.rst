@@ -291,6 +291,16 @@ after detailed placement by the flow's own report.
      - +16.5 at SS, +2.1 at FF (after, ECO scripts); 3 pins at FF up to 0.32 ps over 320 ps
      - not rerouted
      - not streamed
+   * - ir_probe_9
+     - 2c71a51 (on route_9)
+     - drop sessions by hand on the final database, outside the flow
+     - 178,601 instances
+     - not read
+     - not read
+     - not read
+     - not read
+     - not rerouted
+     - not streamed
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``

@@ -130,7 +130,11 @@ Open (each stands in `signoff/pending` or below):
   not run from a clean checkout, so release 1.0 has not been made.
 - The flow's own drop report in its final stage reads 21.0% on VDD and 23.4%
   on VSS on placement 9 (about 30% on placement 8), against sign-off's 1.83%
-  and 1.86%. We have not found why, and only sign-off's figure is used.
+  and 1.86%. Its currents come from the timer's power with the default
+  switching activity at SS (614 to 692 mW, against sign-off's 114 mW at the
+  workload's activity); on the same grid, sign-off's power scaled to 614 mW
+  read 12.0% (run record "Drop reading of the flow's final stage on
+  placement 9"). Only sign-off's figure is used.
 
 
 ## Hand-off views
