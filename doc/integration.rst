@@ -194,7 +194,10 @@ standard cells and the signal wires that connect them. The outline, the
 pins, the SRAMs, the power grid and the reserved M7 tracks stay as they are,
 and ``scripts/check_eco.tcl`` checks that they did not move. The flow never
 used the banned masters, so the ECO swaps nothing for the ban and repairs
-only the timing that the new capacitance takes, by Vt swaps. On placement 9
-it moved 1,366 cells to SLVT (0.76% of the instances), so ``ide_rx_eco``
-has the same cell footprints, placement and wires as ``ide_rx``, and its
-timing models differ only in delay.
+only the timing that the new capacitance takes, by Vt swaps. In release
+1.0 it moved 1,366 cells to SLVT and 3 from LVT to RVT (1,369, 0.77% of the
+instances), so ``ide_rx_eco`` has the same cell footprints, placement and
+wires as ``ide_rx``, and its timing models differ only in delay. Three
+input pins of ``u_buffer`` stay up to 0.3 ps over the 320 ps slew limit at
+FF in ``ide_rx_eco``, so that level is not signed off; the slew at those
+pins is internal to the block and does not reach a port.

@@ -301,6 +301,16 @@ after detailed placement by the flow's own report.
      - not read
      - not rerouted
      - not streamed
+   * - release_1_0
+     - 72129a7, fresh clone (from 92363a8 during the flow stages)
+     - make signoff: GDS, ECO, sign-off of both levels, release runs, views
+     - 178,479 (LEF class CORE); ECO 1,369 of 178,601 changed
+     - 24,594 (sign-off)
+     - +10.2 (func SS, sign-off); ECO +10.3
+     - 0.0
+     - +12.4 at SS, +2.8 at FF (sign-off); ECO +16.5, +2.1
+     - 0 at global route
+     - 0 router violations; deck passes at both levels
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``

@@ -15,62 +15,68 @@ the south edge and the register port, clocks and scan on the east edge.
 
 ## Status
 
-`ide_rx` is signed off: the whole sign-off run on placement 9 gives
-**SIGNOFF PASS** (`signoff run signoff/ide_rx.toml --record`, 28 checks
-passed), and so does the release run after it (`signoff run
-signoff/ide_rx.toml --release`, 29 checks passed, the record included). One target of the specification is still missed, and the sign-off
-command does not judge it: the clock tree's skew and insertion, which our
-own layout check measures (below). The ECO level `ide_rx_eco` is
-**not signed off**: its whole run gives SIGNOFF OPEN, with 28 checks passed
-and slew open on three pins at FF (`signoff run signoff/ide_rx_eco.toml
---record`). Release 1.0 has not been made.
+**Release 1.0 is commit 72129a7.** `make signoff SIGNOFF_FLAGS=--record`
+ran on a fresh clone of it with an empty build folder (run record "Release
+1.0 build"). Its flow rebuilt placement 9 exactly: the databases of
+synthesis, placement and the clock tree are byte for byte those of the run
+"Placement 9", and sign-off wrote the same figures to `runs/signoff.csv`.
 
-Placement 9 is the layout of these figures (run record "Placement 9"). Its
-synthesis, floorplan and placement ran at commit 8f23440 and its tree stage,
-routing, repair after routing and final stage at 2c71a51, with the `make`
-targets into a work folder of their own (`IDE_RX_FLOW_WORK=build/flow9`),
-and its ECO with `IDE_RX_ECO=build/eco9`. The sign-off runs used the
-committed configurations, with `build/flow` and `build/eco` linked to those
-folders; the ECO level's configuration got its missing `fab_np_ready` driver
-at 9fb89c4 before its second run. Later commits change documents and
-records only. `make signoff` from a clean checkout, which rebuilds the same
-layout into `build/flow`, was not run in full (about 3 hours of flow and an
-hour of sign-off a level).
+- `ide_rx` is signed off: the whole run gives **SIGNOFF PASS** (27 checks
+  passed; lock not applicable in that clone, since the locked limits are
+  not beside it, and passed in the working copy's runs of placement 9), and
+  the release run (`signoff run signoff/ide_rx.toml --release`) gives
+  RELEASE_VERDICT.
+- `ide_rx_eco` is **not signed off**: its whole run gives SIGNOFF OPEN (28
+  checks passed, slew open on three pins at FF, 0.3203 ns against 0.32 ns),
+  and its release run (`signoff run signoff/ide_rx_eco.toml --release`)
+  gives **SIGNOFF FAIL** (28 passed, electrical failed), since a release
+  run admits nothing pending.
+- One target of the specification that the sign-off command does not judge
+  is missed at both levels: the clock tree's skew and insertion, which our
+  own layout check measures (below). `make signoff` therefore exits with a
+  failure (status 2), from that check alone.
 
-| Target | Limit | ide_rx (placement 9) | ide_rx_eco (ECO on placement 9) |
+The figures below come from that build (commit 72129a7; its flow stages'
+inputs equal those of placement 9, whose synthesis to placement ran at
+8f23440 and tree stage to GDS at 2c71a51), except where a run record is
+named. Later commits change documents and records only.
+
+| Target | Limit | ide_rx (release 1.0, placement 9) | ide_rx_eco (release 1.0, ECO on placement 9) |
 | --- | --- | --- | --- |
 | Link rate with 256-byte TLPs | at least 125 beats per 1,000 cycles | 125 (bench `workload`) | RTL unchanged |
 | Release latency, MAC beat to first fabric beat | at most 13 cycles | 12 (bench `latency`) | RTL unchanged |
 | Core clock, setup at SS with OCV | 1.0 GHz, both modes | met: +10.2 ps at SS in mode func (`u_release/g_ring[1].u_ring/cursor[0]` to `cursor_plain`), +144.5 ps at TT, +207.4 ps at FF; shift +736.3 ps at SS (sign-off, whole run) | -12.4 ps at SS with the new capacitance before the ECO, +10.3 ps after (ECO scripts); sign-off: +10.3 ps at SS, +134.9 ps at TT, +199.4 ps at FF in mode func, +725.2 ps at SS in shift |
 | Hold, both modes | met at SS, TT and FF | met: +12.4 ps at SS, +6.2 ps at TT, +2.8 ps at FF in both modes (sign-off, whole run) | +16.5 ps at SS, +2.1 ps at FF (func), +4.5 ps at FF (shift), before and after (ECO scripts); sign-off: +16.5 ps at SS, +10.4 ps at TT, +2.1 ps at FF in both modes |
-| Max slew and capacitance | 320 ps (SDC) | met at every corner (sign-off electrical) | 3 pins at FF up to 320.64 ps, before and after the ECO (ECO scripts); sign-off electrical open on the same 3 pins (0.3206 ns against 0.32 ns, func and shift at FF), pending |
+| Max slew and capacitance | 320 ps (SDC) | met at every corner (sign-off electrical) | 3 pins at FF up to 320.64 ps before the ECO, 320.32 ps after (ECO scripts); sign-off electrical open on the same 3 pins (0.3203 ns against 0.32 ns, func and shift at FF), pending with three attempts |
 | Clock pin slew at TT, port registers about the mean arrival | 60 ps, within 50 ps | met (sign-off clocks); worst clock pin 41.1 ps at TT, port registers -23.7 to +38.3 ps at SS (repair stage's reading) | met (sign-off clocks); clock tree and port registers unchanged |
 | Clock tree, skew and insertion at SS | 60 ps, 400 ps (specification, Clocks) | missed: 98.6 ps and 458.0 ps routed (`scripts/check_layout.tcl`); 77.2 and 440.4 ps at the tree stage | clock tree unchanged |
 | Function of the final netlist | bench passes, equal to synthesis and RTL | gate-level bench, equivalence and RTL comparison pass (sign-off) | gate-level bench, equivalence with the block's synthesis and RTL comparison pass (sign-off) |
 | Outline | die at most 61,000 um2, 1.6:1 | die 312.384 x 195.210 um (60,980.5 um2), core 310.176 x 193.050 um; cells and macros 50.45% of the core after routing (`scripts/check_layout.tcl`, without taps, fill and decaps), 49.1% at placement (the placer's lower bound) | frozen with the block |
-| SLVT cells | at most 35% | 2,920 of 178,479 (1.64%, `scripts/check_layout.tcl`) | 1,366 more |
+| SLVT cells | at most 35% | 2,920 of 178,479 (1.64%, `scripts/check_layout.tcl`) | 1,366 more; 3 cells from LVT to RVT |
 | Size | ceiling 310,000 cells | 177,655 synthesised cells (sign-off size check passes) | 0 added |
 | Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 in control logic (85%); survivors 8, 21, 96, 100, 109 | RTL unchanged |
 | Coverage | 90% of lines and branches | 99.76% of lines, 99.31% of branches | RTL unchanged |
 | DRC, LVS | no error beyond a stock block's | DRC passes (128 of 640 windows, 52,831 markers in the 17 rules that stock blocks break), LVS passes | DRC passes (the same 128 windows, 52,831 markers in the 17 rules), LVS passes |
 | Static IR drop | at most 3% per rail | VDD 1.83%, VSS 1.86% (sign-off) | VDD 1.83%, VSS 1.87% (sign-off) |
-| Banned instances, changed share | 0, at most 12% | | 0 banned; 1,366 of 178,601 changed (0.76%), macros, 661 pins and both grids unchanged (`scripts/check_eco.tcl`, ECO CHECK PASS) |
+| Banned instances, changed share | 0, at most 12% | | 0 banned; 1,369 of 178,601 changed (0.77%), macros, 661 pins and both grids unchanged (`scripts/check_eco.tcl`, ECO CHECK PASS) |
 
-Own checks on placement 9: `make xcheck` passes, the scan shift simulation
-passes on all 17 chains (1,342 to 1,393 flops in the 16 `clk_core` chains,
-76 in `clk_reg`), and `scripts/check_layout.tcl` passes every item except the
-clock tree (outline, utilisation, SLVT share, routing layers, M1 use, M7
-blockages and tracks). Detailed routing took 79 minutes at 14 threads with a
-peak of 45.6 GB and 0.45 GB of swap (3 hours and 18 GB of swap on
-placement 8), now that the rails carry one V1 cut every 0.54 um. The whole
-flow took 3 hours from synthesis to GDS. CI took 19 minutes 53 seconds on a
-fresh clone of 166704b, and 21 minutes 30 seconds on 9fb89c4 while two
-sign-off runs shared the machine.
+Own checks in the release build: `make xcheck` passes, the scan shift
+simulation passes on all 17 chains (1,342 to 1,393 flops in the 16
+`clk_core` chains, 76 in `clk_reg`), and `scripts/check_layout.tcl` passes
+every item except the clock tree (outline, utilisation, SLVT share, routing
+layers, M1 use, M7 blockages and tracks). Detailed routing took 79 minutes
+at 14 threads with a peak of 45.5 GB (3 hours and 18 GB of swap on
+placement 8, before the rails carried one V1 cut every 0.54 um), and the
+flow 2 hours 50 minutes from synthesis to GDS. CI took 19 minutes 53
+seconds on a fresh clone of 166704b, and 21 minutes 30 seconds on 9fb89c4
+while two sign-off runs shared the machine.
 
-The ECO of the late kit update (run record "ECO on placement 9") changed
-Vt only: no banned master was in the layout, and 1,366 cells went to SLVT
-(8 slew drivers and 1,358 cells on setup paths). It moved no cell and
-changed no wire, so its route step only copies the database.
+The ECO of the late kit update (run records "ECO on placement 9" and
+"Release 1.0 build") changed Vt only: no banned master was in the layout;
+8 slew drivers and 1,358 cells on setup paths went to SLVT, and the 3 loads
+of the slew net that were in LVT went to RVT, the Vt of least input
+capacitance. It moved no cell and changed no wire, so its route step only
+copies the database.
 
 Closed: specification, interface, design review, protocol models with the
 non-posted bypass, and the Python reference model; full RTL at size and its
@@ -79,10 +85,11 @@ constraints for both modes; the flow from synthesis to GDS with the fixed
 outline, SRAM pairs, pins, the power grid to M9 with sparse rail vias, the
 M7 reservation, scan chains restitched after the tree, port registers
 balanced at the tree stage, the repair after routing by Vt swaps with its
-hold guard, and our own checks; every sign-off check of `ide_rx` on
-placement 9; the kit update by script with its check; the ECO stages and
-their target check; the hand-off views of both levels with the abstract's
-M7 check (`make views`).
+hold guard, and our own checks; `make signoff` from a clean checkout, and every
+sign-off check of `ide_rx` in its whole and release runs; the kit update by
+script with its check; the ECO stages and their target check; the hand-off
+views of both levels with the abstract's M7 check (`make views`, built in
+the release build); release 1.0 (72129a7).
 
 Open (each stands in `signoff/pending` or below):
 
@@ -95,12 +102,15 @@ Open (each stands in `signoff/pending` or below):
   "Placement 7", "Placement 8", "Clock tree leaves on placement 8"); moving
   late leaves onto upper nets made it worse. This is our own check, which
   the sign-off command does not make.
-- `ide_rx_eco`: 3 pins at FF stay 0.64 ps over the 320 ps slew limit with
-  the new capacitance (`u_buffer/_44808_/C` and two more, on one net of 46
-  loads whose BUFx6f driver is already SLVT). Only a larger driver or a
-  buffer mends them, and either needs the incremental route that this block
+- `ide_rx_eco`: 3 pins at FF stay over the 320 ps slew limit with the new
+  capacitance, up to 0.3203 ns at sign-off (`u_buffer/_44808_/C` and two
+  more, on one net of 46 loads whose BUFx6f driver is already SLVT). The
+  slew comes from the wire (10.9 ps at the driver). Three swaps were tried:
+  the driver to SLVT, its input's driver to SLVT (no gain), and every load
+  to RVT (0.64 ps over became 0.32 ps); only a buffer or a larger driver
+  can mend the rest, and either needs the incremental route that this block
   can't use (run record "ECO on placement 9"). It stands in
-  `signoff/pending`.
+  `signoff/pending`, so the ECO level is not signed off.
 - The incremental detailed route is not usable on this block: after a
   repair with buffers (325 nets without wires), the router's first pass read
   about 2.46 million violations against the kept wires and needed up to 73
@@ -125,9 +135,8 @@ Open (each stands in `signoff/pending` or below):
   key write in the cycle in which its slot's hash key request is loaded.
   8, 21 and 96 are argued only. `make formal` is not part of CI (about 10
   minutes).
-- `signoff run --release` was run for `ide_rx` only (SIGNOFF PASS). It was
-  not run for `ide_rx_eco`, whose slew item is open, and `make signoff` was
-  not run from a clean checkout, so release 1.0 has not been made.
+- Release 1.0 was made with the ECO level not signed off: its release run
+  fails on the slew item above.
 - The flow's own drop report in its final stage reads 21.0% on VDD and 23.4%
   on VSS on placement 9 (about 30% on placement 8), against sign-off's 1.83%
   and 1.86%. Its currents come from the timer's power with the default
