@@ -44,7 +44,10 @@ locked limits are not beside it; the run of placement 9 in the working
 copy compared them and passed. Its figures are those of placement 9:
 setup +10.2 ps at SS, hold +2.8 ps at FF, 114.1 mW, drop 1.86% (VSS).
 
-The release run, ``signoff run signoff/ide_rx.toml --release``: RELEASE_IDE_RX
+The release run, ``signoff run signoff/ide_rx.toml --release``, gave
+SIGNOFF PASS with 28 checks passed, the record (19 figures within 2% of
+``runs/signoff.csv``) included; lock, frozen, antenna, rebuilt, levels and
+faults were not applicable.
 
 The ECO
 -------

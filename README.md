@@ -25,7 +25,7 @@ synthesis, placement and the clock tree are byte for byte those of the run
   passed; lock not applicable in that clone, since the locked limits are
   not beside it, and passed in the working copy's runs of placement 9), and
   the release run (`signoff run signoff/ide_rx.toml --release`) gives
-  RELEASE_VERDICT.
+  **SIGNOFF PASS** (28 checks passed, the record included).
 - `ide_rx_eco` is **not signed off**: its whole run gives SIGNOFF OPEN (28
   checks passed, slew open on three pins at FF, 0.3203 ns against 0.32 ns),
   and its release run (`signoff run signoff/ide_rx_eco.toml --release`)
@@ -68,8 +68,9 @@ layers, M1 use, M7 blockages and tracks). Detailed routing took 79 minutes
 at 14 threads with a peak of 45.5 GB (3 hours and 18 GB of swap on
 placement 8, before the rails carried one V1 cut every 0.54 um), and the
 flow 2 hours 50 minutes from synthesis to GDS. CI took 19 minutes 53
-seconds on a fresh clone of 166704b, and 21 minutes 30 seconds on 9fb89c4
-while two sign-off runs shared the machine.
+seconds on a fresh clone of 166704b, 21 minutes 30 seconds on 9fb89c4
+while two sign-off runs shared the machine, and 23 minutes 16 seconds on
+ba99433 beside a sign-off release run.
 
 The ECO of the late kit update (run records "ECO on placement 9" and
 "Release 1.0 build") changed Vt only: no banned master was in the layout;
