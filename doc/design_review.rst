@@ -288,3 +288,26 @@ each with its reason and what covers it.
    * - Placement density from the utilisation
      - A fixed 0.60 packed the logic into a central blob with long wires to the SRAM and fabric pins.
      - run record "Placement 7"
+
+Findings of the ECO with buffers
+--------------------------------
+
+Faults found while taking the ECO from Vt swaps to buffers and an
+incremental route, each with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Finding
+     - Cause and fix
+     - Covered by
+   * - The router's first pass read about 2.46 million violations against kept wires on placement 8.
+     - The database had been saved after an OpenRCX extraction, which writes every wire anew (on placement 9: 179,001 of 179,007 nets changed, half the wire length and nine in ten wire-end extensions gone). The ECO start, written before the final stage's extraction, read 193 at the same point. No stage saves a database after an extraction, and ``scripts/check_eco.tcl`` fails wires that name their pins.
+     - run record "ECO on placement 9 with buffers" (route test; the check failing on the database saved after extraction)
+   * - Vt swaps in a session with an open incremental global route took the wires off every net of a swapped cell (3,303 nets).
+     - The global router reroutes the nets that an edit marks and drops their wires. Vt swaps now run only while no incremental route is open.
+     - run record "ECO on placement 9 with buffers" (repair rounds, ``scripts/check_eco.tcl`` wire count)
+   * - ``repair_design`` with SS and FF loaded left a net of 74 loads 10.7 ps over the 288 ps aim at FF.
+     - Not fixed; the net stays under the 320 ps limit.
+     - run record "ECO on placement 9 with buffers"; listed among the ECO's weaknesses

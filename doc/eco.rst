@@ -99,13 +99,13 @@ signed-off layout), so that a later flow run can't change the start.
      - SPEF of the start with the patched rules, timing of each mode at SS and FF
    * - ``eco-repair``
      - ``eco/eco_repair.tcl``, three rounds
-     - banned swap and repair by Vt swaps (``build/eco/repair1`` to ``repair3``)
+     - banned swap, slew repair with buffers, setup repair by Vt swaps (``build/eco/repair1`` to ``repair3``)
    * - ``eco-time-after``
      - ``eco/eco_timing.tcl``
      - timing of the repaired database
    * - ``eco-route``
      - ``eco/eco_route.tcl``
-     - ``5_route.odb`` of the flow variant ``eco``, after an incremental detailed route where a net lost its wire
+     - ``5_route.odb`` of the flow variant ``eco``, after an incremental detailed route of the nets without wires, and fill
    * - ``eco-final``, ``eco-gds``
      - the flow's final stage
      - ``6_final.odb`` and ``6_final.gds`` of the variant ``eco``, with the patched platform
@@ -113,18 +113,43 @@ signed-off layout), so that a later flow run can't change the start.
      - ``scripts/check_eco.tcl``
      - the ECO's own targets on ``IDE_RX_ECO_ODB``
 
-The repair changes masters only, between the LVT, RVT and SLVT versions of a
-cell, which share footprint and pins (``IDE_RX_ECO_SWAP_ONLY=1``, the
-default, with ``flow/scripts/vt_repair.tcl``): drivers of nets over 288 ps
-of slew go to SLVT; on a net with a pin still over 320 ps, each load goes to
-the Vt whose input pin has the least capacitance (RVT in this kit) where its
-own setup slack allows; then every cell on a setup path under the margin
-goes to SLVT. Every wire stays, so the router is not run. The router's first pass on this
-routed block, in the repair after routing of the block, read about 2.46
-million violations against the kept wires (run record "Repair after routing
-on placement 8"), so buffers, resized cells and the incremental route of
-their nets (``IDE_RX_ECO_SWAP_ONLY=0``) are kept for a smaller block. A
-banned master whose substitute has another size stops a swap-only ECO.
+The repair slews to 288 ps, 10% under the limit, as the block's repair
+does, and then repairs setup. Drivers of nets over 288 ps go to SLVT, which
+keeps every wire. In the first round (``IDE_RX_ECO_SWAP_ONLY=0``, the
+default) the resizer then buffers a net that stays over 288 ps or resizes
+its driver (``repair_design -slew_margin 10``) inside an incremental global
+route. New and resized cells go into the space that fill leaves: every cell
+of the start whose master keeps its footprint (the same master, or another
+Vt of it) is locked during legalisation. Every net of an added, resized or
+moved cell, and every net whose pins changed, loses its wires, and the
+incremental global route lays guides for it. The later rounds change Vt
+only, between the LVT, RVT and SLVT versions of a cell, which share
+footprint and pins (``flow/scripts/vt_repair.tcl``): drivers over 288 ps to
+SLVT; on a net with a pin still over 320 ps, each load to the Vt whose input
+pin has the least capacitance (RVT in this kit) where its own setup slack
+allows; then every cell on a setup path under the margin to SLVT. Vt swaps
+never happen while an incremental global route is open, because the global
+router then takes the wires off every net of a swapped cell (3,303 nets in
+a trial, run record "ECO on placement 9 with buffers").
+
+``eco-route`` then routes the nets without wires by the router's
+incremental mode: the nets that keep their wires lose their guides, so that
+the router lays no track for them, and the run must end with 0 violations.
+With ``IDE_RX_ECO_SWAP_ONLY=1`` the first round swaps Vt only as well, no
+net loses its wire and the router is not run; a banned master whose
+substitute has another size then stops the ECO.
+
+The route of placement 8 after its repair read about 2.46 million
+violations against kept wires (run record "Repair after routing on
+placement 8"), on a database written after an extraction. Such a save
+writes every wire anew: on placement 9 it changed the wires of 179,001 of
+179,007 nets, halved the wire length that the database reports and dropped
+nine in ten explicit wire-end extensions. The ECO start itself, written by
+the final stage before its extraction, read 193 violations at the same
+point of the router's first iteration (run record "ECO on placement 9 with
+buffers"). No stage of the flow or of the ECO saves a database after an
+extraction: extractions write SPEF only, and the repair after routing
+writes a list of swaps.
 
 The new capacitance reaches the timer by extraction with the patched rules.
 Scaling a SPEF by layer was not an option, because OpenRCX writes no layer
@@ -132,9 +157,8 @@ on a capacitance. Each mode and corner is timed in a session of its own, as
 sign-off does, with ``SIGNOFF_MODE`` set, so that the SDC applies the same
 case analysis.
 
-With ``IDE_RX_ECO_SWAP_ONLY=0`` the repair swaps each banned instance to its
-replacement, runs ``repair_design`` and then ``repair_timing`` for setup
-(10 ps margin) and hold (5 ps margin). Every net is estimated from placement before the
+Each banned instance is swapped to its replacement first. Setup is
+repaired to a margin of 10 ps. Every net is estimated from placement before the
 extracted wires are read, so that a net which the repair changes, and whose
 wires no longer fit its pins, is timed by its placement estimate. The
 timing after the repair reads the same way: the extraction of the repaired
@@ -152,16 +176,16 @@ from the database of the round before and its extraction:
      - Repairs
    * - 1
      - SS and FF
-     - the flow's (``scan_en`` free, so that the shift paths get hold repair)
-     - design rules, setup, hold (swap-only: slew and setup)
+     - the flow's (``scan_en`` free)
+     - slew: SLVT drivers, then buffers and resized drivers (with ``IDE_RX_ECO_SWAP_ONLY=1``: slew, loads and setup by Vt)
    * - 2
      - FF
      - sign-off's (``SIGNOFF_MODE=func``)
-     - setup, hold (swap-only: setup)
+     - slew, loads and setup by Vt
    * - 3
      - SS
      - sign-off's
-     - setup, hold (swap-only: setup)
+     - slew, loads and setup by Vt
 
 Two things make the later rounds necessary (run record "ECO trial on
 placement 6"). After ``repair_design`` the timer no longer reads the
@@ -184,13 +208,20 @@ on any of these:
 * more than 12% changed instances,
 * a macro with another master, place, orientation or status,
 * a pin with other shapes,
-* any difference in the special wires and vias of VDD and VSS, on every layer.
+* any difference in the special wires and vias of VDD and VSS, on every layer,
+* a cell of the start that moved although its master kept its footprint
+  (the same master, or another Vt of it),
+* a wire that names the pins it joins, in the start or the ECO, which only a
+  database saved after an extraction carries.
+
+It also counts, without judging them, the resized cells that moved and the
+nets of the start whose wires changed, since the router may lay a
+neighbour of a changed net again.
 
 A changed instance is an instance whose master differs from the start, an
 added instance or a removed one. The share counts them over the start's
 instances, fill, decap and tap cells aside, since the final stage places
-those anew. A cell that detailed placement moved without a new master is
-not counted.
+those anew.
 
 Sign-off judges the same ECO with ``signoff/ide_rx_eco.toml``. Its [frozen]
 table starts from ``build/eco/start/6_final.odb`` and keeps ports, logic,

@@ -24,15 +24,19 @@ $(IDE_RX_KIT)/check.log: $(IDE_RX_KIT_SOURCES) $(FLOW_HOME)/platforms/asap7/setR
 IDE_RX_ECO := build/eco
 IDE_RX_ECO_FROM ?= $(IDE_RX_RESULTS)
 IDE_RX_ECO_THREADS ?= 4
-# Vt swaps only, which keep every wire (eco/eco_repair.tcl)
-IDE_RX_ECO_SWAP_ONLY ?= 1
+# 0: the first repair round may add buffers and resize drivers, whose nets
+# the incremental route lays again; 1: Vt swaps only, which keep every wire
+# (eco/eco_repair.tcl). The later rounds swap Vt only.
+IDE_RX_ECO_SWAP_ONLY ?= 0
 IDE_RX_ECO_RESULTS = $(IDE_RX_WORK)/results/asap7/ide_rx/eco
 IDE_RX_ECO_START = $(IDE_RX_ECO)/start/6_final.odb
 IDE_RX_ECO_SPEF = $(IDE_RX_ECO)/before/ide_rx.spef
 IDE_RX_ECO_REPAIRED = $(IDE_RX_ECO)/repair3/eco_repair.odb
 IDE_RX_ECO_VIEWS = func_slow func_fast shift_slow shift_fast
-IDE_RX_ECO_RUN = IDE_RX_KIT=$(IDE_RX_KIT) IDE_RX_ECO_THREADS=$(IDE_RX_ECO_THREADS) IDE_RX_ECO_SWAP_ONLY=$(IDE_RX_ECO_SWAP_ONLY) \
-  /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -exit -no_splash -threads $(IDE_RX_ECO_THREADS)
+# An OpenROAD session at a thread count (the argument)
+ide_rx_eco_run = IDE_RX_KIT=$(IDE_RX_KIT) IDE_RX_ECO_THREADS=$(1) \
+  /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -exit -no_splash -threads $(1)
+IDE_RX_ECO_RUN = $(call ide_rx_eco_run,$(IDE_RX_ECO_THREADS))
 
 # The final stage reads the patched platform through the ORFS variables that
 # point at it.
@@ -40,7 +44,7 @@ IDE_RX_ECO_ORFS = $(IDE_RX_ORFS) FLOW_VARIANT=eco NUM_CORES=$(IDE_RX_ECO_THREADS
   LIB_DIR=$(abspath $(IDE_RX_KIT))/lib/NLDM RCX_RULES=$(abspath $(IDE_RX_KIT))/rcx_patterns.rules \
   SET_RC_TCL=$(abspath $(IDE_RX_KIT))/setRC.tcl
 
-.PHONY: eco-start eco-time eco-repair eco-time-after eco-route eco-final eco-gds eco-check
+.PHONY: eco-start eco-time eco-repair eco-time-after eco-route eco-final eco-gds eco-check eco-time-routed
 
 eco-start: $(IDE_RX_ECO_START)
 
@@ -78,11 +82,12 @@ IDE_RX_ECO_REPAIR_INPUTS = eco/eco_repair.tcl flow/constraints/ide_rx_func.sdc f
   flow/scripts/vt_repair.tcl
 
 # Arguments: the database, its extraction, whether repair_design runs, the
-# mode as sign-off reads it (empty for the flow's reading), and the corners
+# mode as sign-off reads it (empty for the flow's reading), the corners, and
+# whether the round swaps Vt only
 define ide_rx_eco_repair
 	mkdir -p $(@D)
 	IDE_RX_ECO_ODB=$(1) IDE_RX_ECO_SPEF=$(2) IDE_RX_ECO_DESIGN=$(3) IDE_RX_ECO_SIGNOFF_MODE=$(4) \
-	  IDE_RX_ECO_CORNERS='$(5)' IDE_RX_ECO_OUT=$(@D) IDE_RX_ECO_DONT_USE='$(IDE_RX_DONT_USE)' \
+	  IDE_RX_ECO_CORNERS='$(5)' IDE_RX_ECO_SWAP_ONLY=$(6) IDE_RX_ECO_OUT=$(@D) IDE_RX_ECO_DONT_USE='$(IDE_RX_DONT_USE)' \
 	  $(IDE_RX_ECO_LAYERS) $(IDE_RX_ECO_RUN) eco/eco_repair.tcl > $(@D)/repair.log 2>&1 || { tail $(@D)/repair.log; exit 1; }
 	grep "FLW-097" $(@D)/repair.log
 endef
@@ -90,13 +95,13 @@ endef
 eco-repair: $(IDE_RX_ECO_REPAIRED)
 
 $(IDE_RX_ECO)/repair1/eco_repair.odb: $(IDE_RX_ECO_SPEF) $(IDE_RX_ECO_REPAIR_INPUTS)
-	$(call ide_rx_eco_repair,$(IDE_RX_ECO_START),$(IDE_RX_ECO_SPEF),1,,slow fast)
+	$(call ide_rx_eco_repair,$(IDE_RX_ECO_START),$(IDE_RX_ECO_SPEF),1,,slow fast,$(IDE_RX_ECO_SWAP_ONLY))
 
 $(IDE_RX_ECO)/repair2/eco_repair.odb: $(IDE_RX_ECO)/repair1/ide_rx.spef $(IDE_RX_ECO_REPAIR_INPUTS)
-	$(call ide_rx_eco_repair,$(IDE_RX_ECO)/repair1/eco_repair.odb,$<,0,func,fast)
+	$(call ide_rx_eco_repair,$(IDE_RX_ECO)/repair1/eco_repair.odb,$<,0,func,fast,1)
 
 $(IDE_RX_ECO)/repair3/eco_repair.odb: $(IDE_RX_ECO)/repair2/ide_rx.spef $(IDE_RX_ECO_REPAIR_INPUTS)
-	$(call ide_rx_eco_repair,$(IDE_RX_ECO)/repair2/eco_repair.odb,$<,0,func,slow)
+	$(call ide_rx_eco_repair,$(IDE_RX_ECO)/repair2/eco_repair.odb,$<,0,func,slow,1)
 
 .PRECIOUS: $(IDE_RX_ECO)/repair%/ide_rx.spef
 
@@ -121,15 +126,34 @@ $(IDE_RX_ECO)/after/timing_%.log: $(IDE_RX_ECO)/after/ide_rx.spef eco/eco_timing
 	mv $@.new $@
 	grep "^eco timing:" $@
 
+# Timing of the routed ECO, every net extracted
+$(IDE_RX_ECO)/routed/ide_rx.spef: $(IDE_RX_ECO_RESULTS)/6_final.odb eco/eco_extract.tcl
+	mkdir -p $(@D)
+	IDE_RX_ECO_CORNERS=slow IDE_RX_ECO_ODB=$< IDE_RX_ECO_SPEF=$@ \
+	  $(IDE_RX_ECO_RUN) eco/eco_extract.tcl > $(@D)/extract.log 2>&1 || { tail $(@D)/extract.log; exit 1; }
+
+eco-time-routed: $(foreach view,$(IDE_RX_ECO_VIEWS),$(IDE_RX_ECO)/routed/timing_$(view).log)
+
+$(IDE_RX_ECO)/routed/timing_%.log: $(IDE_RX_ECO)/routed/ide_rx.spef eco/eco_timing.tcl
+	IDE_RX_ECO_MODE=$(word 1,$(subst _, ,$*)) IDE_RX_ECO_CORNER=$(word 2,$(subst _, ,$*)) \
+	  IDE_RX_ECO_ODB=$(IDE_RX_ECO_RESULTS)/6_final.odb IDE_RX_ECO_SPEF=$< IDE_RX_ECO_REPORTS=$(@D) \
+	  IDE_RX_ECO_CHANGES=$(IDE_RX_ECO)/repair1/changes.tsv \
+	  $(IDE_RX_ECO_RUN) eco/eco_timing.tcl > $@.new 2>&1 || { tail $@.new; exit 1; }
+	mv $@.new $@
+	grep "^eco timing:" $@
+
 # Incremental detailed route and fill, then the flow's final stage and GDS
-# Detailed routing of the whole block needs far more memory than the rest
-# (see README, Tools), so it is a stage of its own.
+# The router's incremental mode goes over every clip of the block in its
+# first iterations, as a route from empty does, and needs as much memory (up
+# to about 40 GB), so it is a stage of its own, at the block route's pinned
+# thread count.
+IDE_RX_ECO_ROUTE_THREADS ?= 14
 eco-route: $(IDE_RX_ECO_RESULTS)/5_route.odb
 
 $(IDE_RX_ECO_RESULTS)/5_route.odb: $(IDE_RX_ECO_REPAIRED) eco/eco_route.tcl
 	mkdir -p $(@D) $(IDE_RX_ECO)/route
 	IDE_RX_ECO_CORNERS=slow IDE_RX_ECO_ODB=$< IDE_RX_ECO_OUT=$(IDE_RX_ECO)/route IDE_RX_ECO_ROUTED=$@ \
-	  $(IDE_RX_ECO_RUN) eco/eco_route.tcl > $(IDE_RX_ECO)/route/route.log 2>&1 || { tail $(IDE_RX_ECO)/route/route.log; exit 1; }
+	  $(call ide_rx_eco_run,$(IDE_RX_ECO_ROUTE_THREADS)) eco/eco_route.tcl > $(IDE_RX_ECO)/route/route.log 2>&1 || { tail $(IDE_RX_ECO)/route/route.log; exit 1; }
 	cp $(IDE_RX_ECO)/start/6_final.sdc $(IDE_RX_ECO_RESULTS)/5_route.sdc
 
 eco-final: $(IDE_RX_ECO_RESULTS)/6_final.odb

@@ -136,17 +136,16 @@ proc report_slack {label} {
 set cells_before [placed_cells]
 set nets_before [net_pins]
 
-# Swaps only
-# With IDE_RX_ECO_SWAP_ONLY=1 (the default) the ECO changes only masters of
-# the same footprint (Vt swaps), so that every wire stays and no route is
-# needed. The router's first pass on a routed block of this size read about
-# 2.46 million violations against the kept wires (run record "Repair after
-# routing on placement 8").
+# Swaps only, or cells added and resized
+# With IDE_RX_ECO_SWAP_ONLY=1 the round changes only masters of the same
+# footprint (Vt swaps), so that every wire stays and no route is needed; the
+# later rounds run so. With IDE_RX_ECO_SWAP_ONLY=0 (the first round by
+# default) the resizer may also add buffers and resize drivers for slew, which
+# go into filler space, and their nets are routed again by the incremental
+# route.
 set swap_only [expr {![info exists ::env(IDE_RX_ECO_SWAP_ONLY)] || $::env(IDE_RX_ECO_SWAP_ONLY)}]
 if {!$swap_only} {
   remove_fillers
-  source $repo/flow/scripts/fastroute.tcl
-  global_route -start_incremental
 }
 
 # Banned masters
@@ -216,43 +215,66 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(IDE_RX_ECO_DONT_USE)
 report_slack "before the repair"
 
-# Slew, capacitance and fanout
-# After repair_design the timer no longer reads the extracted parasitics
-# everywhere, even where it changed nothing. A database made with the first
-# round's steps read -17.9 ps of hold at FF before it and +5.0 ps after it,
-# so the later rounds (IDE_RX_ECO_DESIGN=0) leave it out.
+# Slew, then setup
+# Slew is repaired to 288 ps, 10% under the limit, as in the block's repair.
+# Drivers of nets over it go to SLVT first, which keeps every wire. Where a
+# net stays over it, repair_design buffers it or resizes its driver (not in a
+# swap-only round). After repair_design the timer no longer reads the
+# extracted parasitics everywhere, even where it changed nothing (a database
+# made with the first round's steps read -17.9 ps of hold at FF before it and
+# +5.0 ps after it), so only the first round (IDE_RX_ECO_DESIGN=1) runs it,
+# and the later rounds read a new extraction. On a net with a pin still over
+# 320 ps, the loads move to the Vt of least input capacitance. Setup is then
+# repaired by Vt swaps to a margin (ps), since the placement estimate of a
+# changed net can be shorter than its route will be.
+#
+# Vt swaps happen only while no incremental global route is open: with one
+# open, the global router took the wires off every net of a swapped cell
+# (3,303 nets in a trial on placement 9, run record "ECO on placement 9 with
+# buffers"). So a round that runs repair_design swaps before it and opens the
+# incremental route around it alone, and the later, swap-only rounds repair
+# setup.
 set repair_design [expr {![info exists ::env(IDE_RX_ECO_DESIGN)] || $::env(IDE_RX_ECO_DESIGN)}]
-if {$repair_design && !$swap_only} {
-  repair_design -verbose
-}
-
-# Setup and hold
-# The placement estimate of a changed net can be shorter than its route will
-# be, so setup and hold get margins (ps).
 set setup_margin [expr {[info exists ::env(IDE_RX_ECO_SETUP_MARGIN)] ? $::env(IDE_RX_ECO_SETUP_MARGIN) : 10}]
-set hold_margin [expr {[info exists ::env(IDE_RX_ECO_HOLD_MARGIN)] ? $::env(IDE_RX_ECO_HOLD_MARGIN) : 5}]
-if {$swap_only} {
-  source $repo/flow/scripts/vt_repair.tcl
-  set ::vt_dont_use [concat $::env(IDE_RX_ECO_DONT_USE) [dict keys $banned]]
-  if {$repair_design} {
-    vt_repair_slew 10
+source $repo/flow/scripts/vt_repair.tcl
+set ::vt_dont_use [concat $::env(IDE_RX_ECO_DONT_USE) [dict keys $banned]]
+vt_repair_slew 10
+if {$repair_design && !$swap_only} {
+  # The swaps were made outside the resizer, which would stop repair_design
+  # with EST-0104, so the parasitics are read again first.
+  estimate_parasitics -placement
+  foreach corner $eco_corners {
+    read_spef -corner $corner $::env(IDE_RX_ECO_SPEF)
   }
+  source $repo/flow/scripts/fastroute.tcl
+  global_route -start_incremental
+  repair_design -slew_margin 10 -verbose
+  set_max_transition 288 [current_design]
+  set over_aim [sta::max_slew_violation_count]
+  set_max_transition 320 [current_design]
+  utl::info FLW 979 "eco: after repair_design, $over_aim pins over 288 ps,\
+    [sta::max_slew_violation_count] over 320 ps"
+} else {
   eco_repair_loads $setup_margin
   vt_repair_setup $setup_margin
-} else {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
-  repair_timing -hold -hold_margin $hold_margin -verbose
 }
 report_slack "after the repair"
 
 # Legalisation
-# Cells that the ECO did not touch are LOCKED, so that only swapped, resized
-# and added cells move, and are PLACED again afterwards.
+# Every cell of the start whose master keeps its footprint (the same master,
+# or another Vt of it) is LOCKED, so that only added and resized cells move,
+# into the space that the fill left, and is PLACED again afterwards.
+proc eco_same_footprint {old new} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $old {} old_cell
+  regsub {_ASAP7_75t_(SL|L|R)$} $new {} new_cell
+  return [expr {$old_cell eq $new_cell}]
+}
+
 set locked {}
 foreach inst [expr {$swap_only ? {} : [$block getInsts]}] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      && [eco_same_footprint [lindex [dict get $cells_before $name] 0] [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -271,8 +293,10 @@ set cells_after [placed_cells]
 set nets_after [net_pins]
 set changes [open $out/changes.tsv w]
 puts $changes "instance\tchange\tstart master\teco master"
+# A cell that only changed its Vt, in its place, keeps its wires; every net
+# on an added, resized or moved cell is routed again.
 set touched [dict create]
-set counts [dict create swapped 0 resized 0 moved 0 added 0 removed 0]
+set counts [dict create swapped 0 vt 0 resized 0 moved 0 added 0 removed 0]
 dict for {name state} $cells_after {
   if {![dict exists $cells_before $name]} {
     set change added
@@ -283,14 +307,23 @@ dict for {name state} $cells_after {
       continue
     }
     set old_master [lindex $before 0]
-    if {$old_master ne [lindex $state 0]} {
-      set change [expr {[dict exists $banned $old_master] ? "swapped" : "resized"}]
-    } else {
+    set new_master [lindex $state 0]
+    if {[dict exists $banned $old_master]} {
+      set change swapped
+    } elseif {$old_master ne $new_master && ![eco_same_footprint $old_master $new_master]} {
+      set change resized
+    } elseif {[lrange $before 1 2] ne [lrange $state 1 2]} {
       set change moved
+    } else {
+      set change vt
     }
   }
   dict incr counts $change
   puts $changes "$name\t$change\t$old_master\t[lindex $state 0]"
+  if {$change in {vt swapped} && [eco_same_footprint $old_master [lindex $state 0]]
+      && [lrange [dict get $cells_before $name] 1 2] eq [lrange $state 1 2]} {
+    continue
+  }
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -310,9 +343,9 @@ dict for {name pins} $nets_after {
     dict set touched $name 1
   }
 }
-utl::info FLW 974 "eco: [dict get $counts swapped] swapped, [dict get $counts resized] resized,\
-  [dict get $counts added] added, [dict get $counts removed] removed, [dict get $counts moved] moved\
-  of [dict size $cells_before] cells"
+utl::info FLW 974 "eco: [dict get $counts swapped] banned swapped, [dict get $counts vt] to another Vt,\
+  [dict get $counts resized] resized, [dict get $counts added] added, [dict get $counts removed] removed,\
+  [dict get $counts moved] moved of [dict size $cells_before] cells"
 
 # Incremental global route
 # Every net on a changed cell, and every net whose pins changed, loses its
@@ -330,12 +363,15 @@ foreach name [expr {$swap_only ? {} : [dict keys $touched]}] {
   }
 }
 utl::info FLW 975 "eco: [dict size $touched] nets touched, $destroyed wires destroyed"
+if {[dict get $counts moved]} {
+  utl::error FLW 968 "eco: [dict get $counts moved] cells that kept their footprint moved"
+}
 if {$swap_only} {
   set faults [dict get $counts added]
   incr faults [dict get $counts removed]
-  incr faults [dict get $counts moved]
+  incr faults [dict get $counts resized]
   if {$faults} {
-    utl::error FLW 977 "eco: $faults cells added, removed or moved in a swap-only ECO"
+    utl::error FLW 977 "eco: $faults cells added, removed or resized in a swap-only ECO"
   }
 } else {
   global_route -end_incremental -congestion_report_file $out/congestion.rpt

@@ -30,10 +30,7 @@ utl::info FLW 981 "eco route: $kept nets keep their wires, $unrouted nets to rou
 # Detailed route
 # A swap-only ECO leaves no net without its wire, and the router is not run.
 if {$unrouted} {
-  if {![grt::have_routes]} {
-    utl::error FLW 984 "eco route: the database carries no global route"
-  }
-  set route_args [list -output_drc $out/eco_route_drc.rpt -verbose 1]
+  set route_args [list -output_drc $out/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1]
   if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }

@@ -41,3 +41,28 @@ puts "eco timing: $mode $corner setup WNS [format %.1f $setup_wns] ps TNS [forma
 
 report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -group_path_count 1 -fields {fanout cap slew} -digits 1
+
+# Cells that the ECO added
+# Hold and setup through each added cell, since a new cell splits a net
+# whose hold was judged before on its old wires (IDE_RX_ECO_CHANGES names the
+# first round's list of changes).
+if {[info exists ::env(IDE_RX_ECO_CHANGES)] && $::env(IDE_RX_ECO_CHANGES) ne ""} {
+  set changes [open $::env(IDE_RX_ECO_CHANGES)]
+  gets $changes
+  while {[gets $changes line] >= 0} {
+    lassign [split $line \t] name change
+    if {$change ne "added"} {
+      continue
+    }
+    set pin [get_pins -quiet -filter "direction==output" [string map {[ \\[ ] \\]} $name]/*]
+    if {[llength $pin] != 1} {
+      utl::error FLW 967 "eco timing: added cell $name has no single output in the database"
+    }
+    # The pin's slack is the worst of the paths through it; nothing was
+    # edited in this session, so it is current.
+    set hold_slack [format %.1f [get_property $pin slack_min]]
+    set setup_slack [format %.1f [get_property $pin slack_max]]
+    puts "eco timing: added $name: hold $hold_slack ps, setup $setup_slack ps"
+  }
+  close $changes
+}

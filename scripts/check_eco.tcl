@@ -102,6 +102,126 @@ if {$share > $limit_pct} {
   fail "[format %.2f $share]% of the instances changed, more than $limit_pct%"
 }
 
+# Places
+# A cell whose master kept its footprint (the same master, or another Vt of
+# it) must keep its place and orientation; only added and resized cells may
+# go into the space that fill leaves.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} cell
+  return $cell
+}
+
+proc placed {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match DECAP* [$master getName]]
+        || [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    dict set cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+set start_places [placed $start]
+set eco_places [placed $eco]
+set moved 0
+set resized_moved 0
+dict for {name state} $eco_places {
+  if {![dict exists $start_places $name]} {
+    continue
+  }
+  set was [dict get $start_places $name]
+  if {[lrange $was 1 2] eq [lrange $state 1 2]} {
+    continue
+  }
+  if {[footprint [lindex $was 0]] eq [footprint [lindex $state 0]]} {
+    incr moved
+    if {$moved <= 10} {
+      fail "cell $name ([lindex $state 0]) moved from [lrange $was 1 2] to [lrange $state 1 2]"
+    }
+  } else {
+    incr resized_moved
+  }
+}
+puts "places: $moved unchanged cells moved, $resized_moved resized cells moved"
+if {$moved > 10} {
+  fail "$moved unchanged cells moved in all"
+}
+
+# Wires
+# A net's wires changed when its encoding in the database differs from the
+# start's. The router may lay a neighbour of a changed net again, so these
+# are counted, not judged.
+proc wire_code {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set code {}
+  set count [$wire count]
+  for {set i 0} {$i < $count} {incr i} {
+    lappend code [$wire getOpcode $i] [$wire getData $i]
+  }
+  return $code
+}
+
+# A wire that names the pins it joins (opcodes ITERM and BTERM) was encoded
+# anew by OpenRCX: a database saved after extraction has them, the router
+# writes none, and such a save drops wire pieces and the extension of wire
+# ends (run record "ECO on placement 9 with buffers").
+proc reencoded {block} {
+  set count 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set n [$wire count]
+    for {set i 0} {$i < $n} {incr i} {
+      if {([$wire getOpcode $i] & 0x1F) in {9 10}} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
+foreach {label block} [list start $start ECO $eco] {
+  set count [reencoded $block]
+  puts "wires encoded by extraction: $count nets in the $label"
+  if {$count} {
+    fail "$count nets of the $label carry wires encoded by extraction (a database saved after extraction)"
+  }
+}
+
+set wire_changed 0
+set wire_new 0
+set examples {}
+foreach net [$start getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set other [$eco findNet [$net getName]]
+  if {$other eq "NULL"} {
+    continue
+  }
+  if {[wire_code $net] ne [wire_code $other]} {
+    incr wire_changed
+    if {[llength $examples] < 5} {
+      lappend examples [$net getName]
+    }
+  }
+}
+foreach net [$eco getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$start findNet [$net getName]] eq "NULL"} {
+    incr wire_new
+  }
+}
+puts "wires: $wire_changed nets of the start with other wires (for example $examples), $wire_new new nets"
+
 # Macros
 set macros 0
 foreach inst [$start getInsts] {
