@@ -109,6 +109,9 @@ signed-off layout), so that a later flow run can't change the start.
    * - ``eco-final``, ``eco-gds``
      - the flow's final stage
      - ``6_final.odb`` and ``6_final.gds`` of the variant ``eco``, with the patched platform
+   * - ``eco-time-routed``
+     - ``eco/eco_extract.tcl``, ``eco/eco_timing.tcl``
+     - timing of the routed ECO in each mode at SS and FF, with hold and setup through each added cell
    * - ``eco-check``
      - ``scripts/check_eco.tcl``
      - the ECO's own targets on ``IDE_RX_ECO_ODB``
@@ -243,18 +246,14 @@ Weaknesses
 * The resizer's own reading changes during a repair without an edit: a
   hold repair on the third round's database began at -42.8 ps and ended at
   +11.3 ps with no cell changed. Only a fresh session's reading counts.
-* The swap-only repair can't buffer a net or repair hold. A slew miss that
-  SLVT on its driver does not cure, or a hold miss, stays. With the three
-  corners loaded, a search for hold paths after a swap stopped the session
-  on a failed bounds check in the timing graph, so hold is only read. On
-  placement 9 three pins at FF stay over 320 ps, on one net of 46 loads
-  whose BUFx6f driver is already SLVT: 0.64 ps over before the load step,
-  about 0.3 ps over after it (run record "ECO on placement 9"). The slew
-  there comes from the wire (10.9 ps at the driver), so a faster driver or
-  a sharper input to it gains nothing, and the loads' input capacitance was
-  the last lever that a swap has. The ECO's setup swaps do not use the hold guard of the
-  flow's repair after routing, since hold at the ECO's start had 2 ps or
-  more at every corner.
+* The repair has no hold step: Vt swaps for setup leave out cells on paths
+  with little hold only in the flow's repair after routing, and the ECO's
+  hold rests on the margin that the start had (2 ps or more at every
+  corner). Hold through each added cell is reported on the routed ECO
+  (``make eco-time-routed``). With IDE_RX_ECO_SWAP_ONLY=1 the ECO can't
+  buffer a net: on placement 9 three pins at FF then stay about 0.3 ps over
+  320 ps, on a net of 46 loads whose driver is already SLVT (run record
+  "ECO on placement 9").
 * Reading a pin's ``slack_max`` property ahead of ``replace_cell`` leaves
   the session's worst slack stale: after the load step read slack that way,
   the first round reported -1,679.3 ps of setup at SS where a fresh session
@@ -263,9 +262,20 @@ Weaknesses
   ``slack_max`` before its swaps, which is the likely cause of the -909 ps
   that its session read after them (run record "Route of placement 9");
   only fresh sessions' figures are quoted.
-* The incremental detailed route on this block is not usable: its first
-  pass read about 2.46 million violations against the kept wires and needed
-  up to 73 GB (run record "Repair after routing on placement 8").
+* The router's incremental mode goes over every clip in its first
+  iterations, as a route from empty does: about 22 minutes and 44 GB at 14
+  threads for the first, whatever the number of changed nets (run record
+  "ECO on placement 9 with buffers").
+* The router read the kept wires of the clock tree's nets, which carry the
+  tree builder's non-default rules, as 425 spacing violations against the
+  rails that twelve iterations did not mend. The route step lifts those
+  rules from kept nets for the route and restores them afterwards; the
+  kept wires then stand on the sign-off deck alone, which passed them in
+  the block. On placement 9 the route then ended at 0 violations after
+  four iterations; sign-off has not yet judged the result.
+* ``repair_design``, with SS and FF loaded, left ``net33698`` (74 loads,
+  BUFx10 in SLVT) up to 298.7 ps at FF, over the 288 ps aim and under the
+  320 ps limit.
 * ``repair_design`` leaves the slew of ``u_verdict/net23107`` (a BUFx10
   with 55 loads and 24.2 fF of extracted wire) over 320 ps at its far pins.
   It counts the net as repaired without changing it.

@@ -311,6 +311,16 @@ after detailed placement by the flow's own report.
      - +12.4 at SS, +2.8 at FF (sign-off); ECO +16.5, +2.1
      - 0 at global route
      - 0 router violations; deck passes at both levels
+   * - eco_buffers_9
+     - e24e321 and a3893b8, working build (on route_9)
+     - route test; ECO repair rounds with buffers; incremental route (first try stopped at 425 violations, second 0 violations); no final stage or sign-off
+     - 178,494 cells, 7 added, 1,362 to SLVT
+     - not read
+     - +10.3 (SS, after the third round, ECO scripts)
+     - 0.0
+     - +18.6 at SS, +2.1 at FF (func, after the third round, changed nets estimated)
+     - incremental: 13 nets
+     - not streamed
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``

@@ -164,4 +164,19 @@ same shapes, and its iterations did not mend them. The same 134 and 292
 spacing violations on M1 and M2 made most of the 473 of route test 1.
 
 The route step now takes the rule off each net that keeps its wires for
-the route and puts it back before the database is written.
+the route and puts it back before the database is written. Second try
+(working tree of a3893b8, 14 threads, the timing sessions below beside it
+for a few minutes): 139 nets without their rule for the route, 13 nets
+routed; 158 violations after iteration 0, then 4, 2 and 0 after the fourth
+iteration. The router took 23 min 8 s, the session 29 min 1 s with fill,
+peak 43.2 GB. The routed database was written; the final stage, GDS,
+``make eco-check``, the timing of the routed ECO and sign-off were not run
+on it in this session.
+
+Timing after the third round (``eco/eco_timing.tcl``, each mode and
+corner in a session of its own, changed nets estimated from placement,
+every other net extracted): func SS setup +10.3 ps, hold +18.6 ps; func FF
+setup +199.4 ps, hold +2.1 ps; shift SS +725.2 / +29.2 ps; shift FF +863.6 /
++4.5 ps; no pin over 320 ps. Hold through the added cells is +90.0 ps or
+more at FF and +178.8 ps or more at SS in mode func (two of them carry no
+timed path in mode shift).

@@ -39,7 +39,8 @@ synthesis, placement and the clock tree are byte for byte those of the run
 The figures below come from that build (commit 72129a7; its flow stages'
 inputs equal those of placement 9, whose synthesis to placement ran at
 8f23440 and tree stage to GDS at 2c71a51), except where a run record is
-named. Later commits change documents and records only.
+named. Later commits change the ECO's stages (below) and documents; no
+input of a flow stage of the block differs from 72129a7.
 
 | Target | Limit | ide_rx (release 1.0, placement 9) | ide_rx_eco (release 1.0, ECO on placement 9) |
 | --- | --- | --- | --- |
@@ -79,6 +80,24 @@ of the slew net that were in LVT went to RVT, the Vt of least input
 capacitance. It moved no cell and changed no wire, so its route step only
 copies the database.
 
+The ECO now adds and routes cells (commits e24e321 and a3893b8; run record
+"ECO on placement 9 with buffers"); it is not yet routed to the end, so
+the ECO column above is still release 1.0's. Its first round swaps slew
+drivers to SLVT and lets `repair_design` buffer the nets that stay over the
+288 ps aim, inside an incremental global route; the later rounds swap Vt
+for slew and setup. On placement 9 it added 7 buffers (the slew net of 46
+loads among their nets), swapped 1,362 cells to SLVT (8 slew drivers, 1,354
+for setup) and moved no cell of the start; by the ECO scripts with the
+changed nets estimated, no pin is over 320 ps at SS or FF, 17 pins of one
+net stay over 288 ps at FF (up to 298.7 ps), and setup reads +10.3 ps at
+SS after the third round. The incremental detailed route of its 13 changed
+nets first read the clock tree's kept wires as 425 spacing violations
+under their non-default rule and did not converge in twelve iterations;
+with that rule lifted from kept nets for the route (and restored after),
+it ended at 0 violations after four iterations, in 29 minutes at 14
+threads with a peak of 43.2 GB. The ECO's final stage, GDS, target check
+and sign-off have not yet run on that routed database.
+
 Closed: specification, interface, design review, protocol models with the
 non-posted bypass, and the Python reference model; full RTL at size and its
 third freeze (8f23440); the top-level testbench with mutants and coverage in CI;
@@ -104,19 +123,24 @@ Open (each stands in `signoff/pending` or below):
   late leaves onto upper nets made it worse. This is our own check, which
   the sign-off command does not make.
 - `ide_rx_eco`: 3 pins at FF stay over the 320 ps slew limit with the new
-  capacitance, up to 0.3203 ns at sign-off (`u_buffer/_44808_/C` and two
-  more, on one net of 46 loads whose BUFx6f driver is already SLVT). The
-  slew comes from the wire (10.9 ps at the driver). Three swaps were tried:
-  the driver to SLVT, its input's driver to SLVT (no gain), and every load
-  to RVT (0.64 ps over became 0.32 ps); only a buffer or a larger driver
-  can mend the rest, and either needs the incremental route that this block
-  can't use (run record "ECO on placement 9"). It stands in
-  `signoff/pending`, so the ECO level is not signed off.
-- The incremental detailed route is not usable on this block: after a
-  repair with buffers (325 nets without wires), the router's first pass read
-  about 2.46 million violations against the kept wires and needed up to 73
-  GB (run record "Repair after routing on placement 8"). Repairs after
-  routing and the ECO therefore change Vt only.
+  capacitance in the routed ECO of release 1.0, up to 0.3203 ns at
+  sign-off (`u_buffer/_44808_/C` and two more, on one net of 46 loads whose
+  BUFx6f driver is already SLVT; the slew comes from the wire). Three Vt
+  swaps were tried (run record "ECO on placement 9"); the ECO with buffers
+  takes the net under 320 ps by the ECO scripts and its route ends at 0
+  violations, but it has not yet been through the final stage and
+  sign-off (above). It stands in `signoff/pending`, so the ECO level is not
+  signed off.
+- The incremental detailed route: the 2.46 million violations that the
+  router read on placement 8 came from a database saved after an
+  extraction, which writes every wire anew (on placement 9: 179,001 of
+  179,007 nets changed, half the wire length and nine in ten wire-end
+  extensions gone); the ECO start read 193 at the same point (run record
+  "ECO on placement 9 with buffers"). No stage saves a database after an
+  extraction, and `scripts/check_eco.tcl` fails one that was. The router's
+  incremental mode still costs about as much as a route from empty in its
+  first iteration (about 22 minutes and 44 GB at 14 threads), and it read
+  the clock tree's kept wires as violating their non-default rule.
 - Region guides for the AES pipelines failed detailed placement twice, so
   the flow places by density alone (run record "Placement 7").
 - A mix of TLPs without payload and one-beat writes at line rate on one key
@@ -137,7 +161,11 @@ Open (each stands in `signoff/pending` or below):
   8, 21 and 96 are argued only. `make formal` is not part of CI (about 10
   minutes).
 - Release 1.0 was made with the ECO level not signed off: its release run
-  fails on the slew item above.
+  fails on the slew item above. Release 1.1 (both levels signed off, from
+  `make signoff` on a clean checkout) is not made: a clean build of this
+  commit's flow was started and stopped during its detailed route, to give
+  the machine's memory to the ECO's route; its synthesis, floorplan,
+  placement and tree databases were byte for byte those of placement 9.
 - The flow's own drop report in its final stage reads 21.0% on VDD and 23.4%
   on VSS on placement 9 (about 30% on placement 8), against sign-off's 1.83%
   and 1.86%. Its currents come from the timer's power with the default
