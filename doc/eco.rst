@@ -104,8 +104,8 @@ signed-off layout), so that a later flow run can't change the start.
      - ``eco/eco_timing.tcl``
      - timing of the repaired database
    * - ``eco-route``
-     - ``eco/eco_route.tcl``
-     - ``5_route.odb`` of the flow variant ``eco``, after an incremental detailed route of the nets without wires, and fill
+     - ``eco/eco_route.tcl``; ``eco/eco_extract.tcl`` and ``eco/eco_repair.tcl`` (fourth round)
+     - ``build/eco/route/5_route.odb`` after an incremental detailed route of the nets without wires, and fill; ``build/eco/repair4`` after Vt swaps on the routed extraction, copied to ``5_route.odb`` of the flow variant ``eco``
    * - ``eco-final``, ``eco-gds``
      - the flow's final stage
      - ``6_final.odb`` and ``6_final.gds`` of the variant ``eco``, with the patched platform
@@ -189,6 +189,10 @@ from the database of the round before and its extraction:
      - SS
      - sign-off's
      - slew, loads and setup by Vt
+   * - 4, on the routed database
+     - SS
+     - sign-off's
+     - slew, loads and setup by Vt, on every net's extracted route
 
 Two things make the later rounds necessary (run record "ECO trial on
 placement 6"). After ``repair_design`` the timer no longer reads the
@@ -200,6 +204,16 @@ reference register than with one, as sign-off times them: the hold of
 ``scan_in[15]`` at FF read +5.1 ps with both corners and -11.8 ps with FF
 alone. The later rounds therefore leave ``repair_design`` out and load one
 corner each.
+
+The fourth round runs after the route (part of ``eco-route``). The first
+three read each changed net by its placement estimate, and on placement 9
+the routed ECO then missed setup at SS by 1.2 ps, through a buffer that
+the first round added (``wire38610``, 41 loads; run record "ECO on
+placement 9 with buffers"). The round extracts the routed database in a
+session of its own, reads that SPEF into a fresh session of
+``eco/eco_repair.tcl`` and swaps Vt only, so every wire stays and no second
+route is needed. It writes its database after ``read_spef``, which leaves
+wires as they are, never after an extraction.
 
 ECO targets
 -----------

@@ -150,10 +150,29 @@ $(IDE_RX_ECO)/routed/timing_%.log: $(IDE_RX_ECO)/routed/ide_rx.spef eco/eco_timi
 IDE_RX_ECO_ROUTE_THREADS ?= 14
 eco-route: $(IDE_RX_ECO_RESULTS)/5_route.odb
 
-$(IDE_RX_ECO_RESULTS)/5_route.odb: $(IDE_RX_ECO_REPAIRED) eco/eco_route.tcl
-	mkdir -p $(@D) $(IDE_RX_ECO)/route
-	IDE_RX_ECO_CORNERS=slow IDE_RX_ECO_ODB=$< IDE_RX_ECO_OUT=$(IDE_RX_ECO)/route IDE_RX_ECO_ROUTED=$@ \
-	  $(call ide_rx_eco_run,$(IDE_RX_ECO_ROUTE_THREADS)) eco/eco_route.tcl > $(IDE_RX_ECO)/route/route.log 2>&1 || { tail $(IDE_RX_ECO)/route/route.log; exit 1; }
+$(IDE_RX_ECO)/route/5_route.odb: $(IDE_RX_ECO_REPAIRED) eco/eco_route.tcl
+	mkdir -p $(@D)
+	IDE_RX_ECO_CORNERS=slow IDE_RX_ECO_ODB=$< IDE_RX_ECO_OUT=$(@D) IDE_RX_ECO_ROUTED=$@ \
+	  $(call ide_rx_eco_run,$(IDE_RX_ECO_ROUTE_THREADS)) eco/eco_route.tcl > $(@D)/route.log 2>&1 || { tail $(@D)/route.log; exit 1; }
+
+# Fourth round, on the routed database
+# The first three rounds read the changed nets from placement estimates. On
+# placement 9 the routed ECO then missed setup at SS by 1.2 ps on a path
+# through an added buffer (run record "ECO on placement 9 with buffers").
+# This round extracts the routed database in a session of its own and swaps
+# Vt for slew and setup at SS on sign-off's reading of the SDC. Vt swaps keep
+# every wire, so its database needs no route; the round writes it after
+# read_spef, never after an extraction.
+$(IDE_RX_ECO)/route/ide_rx.spef: $(IDE_RX_ECO)/route/5_route.odb eco/eco_extract.tcl
+	IDE_RX_ECO_CORNERS=slow IDE_RX_ECO_ODB=$< IDE_RX_ECO_SPEF=$@ \
+	  $(IDE_RX_ECO_RUN) eco/eco_extract.tcl > $(@D)/extract.log 2>&1 || { tail $(@D)/extract.log; exit 1; }
+
+$(IDE_RX_ECO)/repair4/eco_repair.odb: $(IDE_RX_ECO)/route/ide_rx.spef $(IDE_RX_ECO_REPAIR_INPUTS)
+	$(call ide_rx_eco_repair,$(IDE_RX_ECO)/route/5_route.odb,$<,0,func,slow,1)
+
+$(IDE_RX_ECO_RESULTS)/5_route.odb: $(IDE_RX_ECO)/repair4/eco_repair.odb
+	mkdir -p $(@D)
+	cp $< $@
 	cp $(IDE_RX_ECO)/start/6_final.sdc $(IDE_RX_ECO_RESULTS)/5_route.sdc
 
 eco-final: $(IDE_RX_ECO_RESULTS)/6_final.odb
