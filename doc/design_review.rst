@@ -311,3 +311,9 @@ incremental route, each with the run that covers it.
    * - ``repair_design`` with SS and FF loaded left a net of 74 loads 10.7 ps over the 288 ps aim at FF.
      - Not fixed; the net stays under the 320 ps limit.
      - run record "ECO on placement 9 with buffers"; listed among the ECO's weaknesses
+   * - The router read the kept wires of the clock tree's nets as 425 spacing violations against the rails and did not converge in twelve iterations.
+     - The nets carry the tree builder's non-default rule (doubled spacing), which the router applies to wires it did not lay. The route step lifts the rule from nets that keep their wires and restores it after; the route then ended at 0 violations in four iterations, and sign-off's DRC, LVS and frozen clock tree passed on the result.
+     - run record "ECO on placement 9 with buffers" (route, final stage and sign-off)
+   * - The routed ECO missed setup at SS by 1.2 ps, through a buffer added by the first round, where the placement estimate had read +10.3 ps.
+     - The first three rounds time a changed net by its placement estimate. A fourth round extracts the routed database and swaps Vt on that extraction (19 cells to SLVT, +10.3 ps), with every wire kept.
+     - run record "ECO on placement 9 with buffers" (fourth round); the sign-off runs of release 1.1

@@ -256,7 +256,8 @@ Weaknesses
   ``u_release/slot_data[1][93]`` carried about 22 fF. Once a hold buffer split
   it, its two parts were estimated at 0.4 and 0.5 fF, and the hold of that
   path went from -11.8 to -44.7 ps at FF. Hold on such paths can only be
-  judged after the route.
+  judged after the route. The fourth round reads the routed nets, but
+  repairs setup and slew only.
 * The resizer's own reading changes during a repair without an edit: a
   hold repair on the third round's database began at -42.8 ps and ended at
   +11.3 ps with no cell changed. Only a fresh session's reading counts.
@@ -286,7 +287,9 @@ Weaknesses
   rules from kept nets for the route and restores them afterwards; the
   kept wires then stand on the sign-off deck alone, which passed them in
   the block. On placement 9 the route then ended at 0 violations after
-  four iterations; sign-off has not yet judged the result.
+  four iterations, and sign-off's DRC, LVS and frozen clock tree passed on
+  the result. The route lays some kept clock wires again (143 nets of the
+  start with other wires), so the clock tree's routed figures can shift.
 * ``repair_design``, with SS and FF loaded, left ``net33698`` (74 loads,
   BUFx10 in SLVT) up to 298.7 ps at FF, over the 288 ps aim and under the
   320 ps limit.

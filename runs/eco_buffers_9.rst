@@ -169,9 +169,7 @@ the route and puts it back before the database is written. Second try
 for a few minutes): 139 nets without their rule for the route, 13 nets
 routed; 158 violations after iteration 0, then 4, 2 and 0 after the fourth
 iteration. The router took 23 min 8 s, the session 29 min 1 s with fill,
-peak 43.2 GB. The routed database was written; the final stage, GDS,
-``make eco-check``, the timing of the routed ECO and sign-off were not run
-on it in this session.
+peak 43.2 GB.
 
 Timing after the third round (``eco/eco_timing.tcl``, each mode and
 corner in a session of its own, changed nets estimated from placement,
@@ -180,3 +178,58 @@ setup +199.4 ps, hold +2.1 ps; shift SS +725.2 / +29.2 ps; shift FF +863.6 /
 +4.5 ps; no pin over 320 ps. Hold through the added cells is +90.0 ps or
 more at FF and +178.8 ps or more at SS in mode func (two of them carry no
 timed path in mode shift).
+
+Final stage and sign-off of the routed ECO
+------------------------------------------
+
+The routed database of the second try went through the flow's final stage
+and GDS (``do-finish`` and ``do-gds`` of the variant ``eco``, run by hand
+with the lines that ``make eco-gds`` gives, 8 minutes). ``make eco-check``:
+0 banned instances; 1,362 new masters, 7 added, 0 removed, 1,369 of
+178,601 changed (0.77%); 0 unchanged cells moved; 0 nets with wires
+encoded by extraction in the start and in the ECO; 143 nets of the start
+with other wires (the clock nets among them, which the route laid again
+without their rule), 7 new nets; 8 macros, 661 pins and both grids (84,179
+and 84,187 shapes) equal; ECO CHECK PASS.
+
+Timing of the routed ECO (the steps of ``make eco-time-routed`` run by
+hand at 2 threads; every net extracted): func SS setup -1.2 ps (1
+endpoint), hold +18.6 ps; func FF +198.9 / +2.1 ps; shift SS +725.2 /
++29.2 ps; shift FF +863.6 / +4.5 ps; no pin over 320 ps. Hold through the
+added cells is +215.0 ps or more at SS and +107.6 ps or more at FF (func),
+so no net that a new cell splits needs hold repair. The setup miss runs
+from ``u_aes_pipe_1/out_tag[0]`` through ``wire38610`` (a BUFx16f in RVT
+that the first round added, 41 loads) to the enable of the clock gate
+``u_prefetch/g_hash[1].u_gate_hash/u_cell``: the load ``u_prefetch/_29286_``
+reads 165.7 ps with its input wire, where the placement estimate had left
+the path at +10.3 ps.
+
+Sign-off, whole run (``signoff run signoff/ide_rx_eco.toml -j 6`` in the
+working build, files of 20716aa): **SIGNOFF FAIL**, 28 checks passed. Slack
+failed on setup at SS in mode func, -0.001224 ns on the same path, 1 of
+44,476 endpoints; electrical failed only on its pending row, since nothing
+failed under it: slew and capacitance passed at every corner, worst slew
+287.5 ps at SS (``place30810/A``), 284.7 ps at TT and 298.7 ps at FF
+(``u_steer/_12541_/C``, a load of ``net33698``). Frozen (ports, logic,
+clock tree, pins, pin order, outline, V7 to M9), LVS, DRC (2,462 s),
+routing and the rest passed. Setup +134.9 ps at TT and +198.9 ps at FF in
+mode func, +725.2 ps at SS in shift; hold +18.6 ps at SS, +10.4 ps at TT,
++2.1 ps at FF in both modes; 114.93 mW.
+
+Fourth round
+------------
+
+The ECO stage ``eco-route`` now ends with a fourth round of
+``eco/eco_repair.tcl`` on the routed database (commit de38825): a session of
+its own extracts it with the patched rules, and a fresh session reads that
+SPEF and swaps Vt only, at SS on sign-off's reading of the SDC. Run by hand
+with the target's lines: 0 drivers over 288 ps, 0 loads, 19 cells to SLVT
+for setup, -1.2 to +10.3 ps at SS with hold +18.6 ps unchanged; 0 nets
+touched; 185 s, 4.8 GB at 4 threads. After the final stage and GDS,
+``make eco-check``: 1,380 new masters, 7 added, 1,387 of 178,601 changed
+(0.78%), 0 unchanged cells moved, 0 nets encoded by extraction, the same
+143 nets with other wires, ECO CHECK PASS.
+
+A whole sign-off run of this database was started and stopped after five
+minutes, since a sign-off run (up to about 25 GB) and the detailed route
+of the clean build (about 46 GB) do not fit in memory together.
