@@ -138,6 +138,12 @@ a trial, run record "ECO on placement 9 with buffers").
 ``eco-route`` then routes the nets without wires by the router's
 incremental mode: the nets that keep their wires lose their guides, so that
 the router lays no track for them, and the run must end with 0 violations.
+The ECO uses this incremental route, not a route of the whole placement:
+once the database saved after an extraction was found to be the cause of
+the violations read on placement 8, the incremental route converged, and it
+changes the fewest wires. On placement 9 it routed 13 nets in four
+iterations, 21 minutes in the router and 26 for the step, with a peak of
+43.4 GB at 14 threads (run record "Release 1.1 build").
 With ``IDE_RX_ECO_SWAP_ONLY=1`` the first round swaps Vt only as well, no
 net loses its wire and the router is not run; a banned master whose
 substitute has another size then stops the ECO.

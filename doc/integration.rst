@@ -194,10 +194,13 @@ standard cells and the signal wires that connect them. The outline, the
 pins, the SRAMs, the power grid and the reserved M7 tracks stay as they are,
 and ``scripts/check_eco.tcl`` checks that they did not move. The flow never
 used the banned masters, so the ECO swaps nothing for the ban and repairs
-only the timing that the new capacitance takes, by Vt swaps. In release
-1.0 it moved 1,366 cells to SLVT and 3 from LVT to RVT (1,369, 0.77% of the
-instances), so ``ide_rx_eco`` has the same cell footprints, placement and
-wires as ``ide_rx``, and its timing models differ only in delay. Three
-input pins of ``u_buffer`` stay up to 0.3 ps over the 320 ps slew limit at
-FF in ``ide_rx_eco``, so that level is not signed off; the slew at those
-pins is internal to the block and does not reach a port.
+the timing and slew that the new capacitance takes. In release 1.1 it added
+7 buffers (in ``u_buffer``, ``u_dispatch`` and at the top level, one of them
+on the slew net of 46 loads), swapped 1,380 cells of the start to SLVT and
+resized none: 1,387 of 178,601 instances changed (0.78%), and no cell of
+the start moved. The 13 nets of the added buffers were routed again by an
+incremental route, which also laid some kept wires again (143 nets of the
+start, clock nets among them). So ``ide_rx_eco`` keeps the placement of
+every cell of ``ide_rx``, and differs in 7 cells, in Vt, and in those wires;
+its timing models differ in delay, and its slew meets 320 ps at every
+corner.

@@ -312,15 +312,25 @@ after detailed placement by the flow's own report.
      - 0 at global route
      - 0 router violations; deck passes at both levels
    * - eco_buffers_9
-     - e24e321 and a3893b8, working build (on route_9)
-     - route test; ECO repair rounds with buffers; incremental route (first try stopped at 425 violations, second 0 violations); no final stage or sign-off
-     - 178,494 cells, 7 added, 1,362 to SLVT
-     - not read
-     - +10.3 (SS, after the third round, ECO scripts)
-     - 0.0
-     - +18.6 at SS, +2.1 at FF (func, after the third round, changed nets estimated)
+     - e24e321, a3893b8 and de38825, working build (on route_9)
+     - route test; ECO repair rounds with buffers; incremental route (first try stopped at 425 violations, second 0 violations); final stage; sign-off FAIL on setup (-1.2 ps at SS); fourth round on the routed database; release run SIGNOFF PASS
+     - 178,494 cells, 7 added, 1,380 of the start with another Vt (1,387 of 178,601 changed, 0.78%)
+     - 24,596 (sign-off)
+     - -1.2 (func SS, sign-off) after the third round; +10.3 after the fourth (sign-off release run)
+     - 0.0 after the fourth round
+     - +18.6 at SS, +2.1 at FF (sign-off, both modes)
      - incremental: 13 nets
-     - not streamed
+     - 0 router violations; deck passes
+   * - release_1_1
+     - de38825, fresh clone (from 20716aa during the block's flow stages)
+     - make signoff: GDS, ECO with buffers and its route, sign-off of both levels, release runs, views
+     - 178,479 (LEF class CORE); ECO 1,387 of 178,601 changed (7 added)
+     - 24,594 (sign-off); ECO 24,596
+     - +10.2 (func SS, sign-off); ECO +10.3
+     - 0.0
+     - +12.4 at SS, +2.8 at FF (sign-off); ECO +18.6, +2.1
+     - 0 at global route; ECO incremental, 13 nets
+     - 0 router violations; deck passes at both levels
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``

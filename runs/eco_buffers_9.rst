@@ -233,3 +233,15 @@ touched; 185 s, 4.8 GB at 4 threads. After the final stage and GDS,
 A whole sign-off run of this database was started and stopped after five
 minutes, since a sign-off run (up to about 25 GB) and the detailed route
 of the clean build (about 46 GB) do not fit in memory together.
+
+The release run of the same database followed, once that route had
+ended (``signoff run signoff/ide_rx_eco.toml --release -j 5`` in the
+working build, files of ddd6421, 62 minutes beside the clean build's final
+stage, own checks and block sign-off): **SIGNOFF PASS**, 30 checks passed
+(lock and record included), antenna, rebuilt, levels and faults not
+applicable. Setup +10.3 ps at SS, +134.9 ps at TT, +198.9 ps at FF in mode
+func, +725.2 / +815.7 / +863.6 ps in shift; hold +18.6 / +10.4 / +2.1 ps in
+both modes; worst slew 287.5 ps at SS, 284.7 ps at TT, 298.7 ps at FF; drop
+1.83% on VDD and 1.87% on VSS; 114.93 mW; 0 DRC violations beyond the
+stock markers (52,831); sign-off counts 7 cells added, 1,380 with another
+master, 0 moved and 150 nets rerouted.
