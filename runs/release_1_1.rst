@@ -146,7 +146,7 @@ databases are byte for byte those of this build (its GDS has the same size
 and differs in 1,596 bytes, the first in the library's header record): it
 gave **SIGNOFF PASS** with 30 checks passed, lock and record included (run
 record "ECO on placement 9 with buffers"). A release run in the clone
-itself was started after ``make signoff`` ended, at 14 threads; it was stopped unfinished after 31 minutes, with 26 checks passed and none failed (drc, routing, mutants and the record not yet judged), so its verdict is not claimed.
+itself was started after ``make signoff`` ended, at 14 threads; it was stopped unfinished after 31 minutes, with 26 checks passed and none failed (routing, goals and the record not yet judged), so its verdict is not claimed.
 
 Views
 -----
