@@ -5,15 +5,28 @@ set block [ord::get_db_block]
 set out $::env(IDE_RX_ECO_OUT)
 
 # Nets that keep their wires lose their guides, so that the router lays no
-# track for them. They also lose their non-default rule for the route, and
-# get it back before the database is written: the router read the kept
-# wires of the clock tree's nets, which the tree builder gives double
-# spacing, as 425 spacing violations against the rails at their pins, which
-# twelve iterations did not mend (run record "ECO on placement 9 with
-# buffers"), while the sign-off deck passes the same shapes.
+# track for them and cannot rip them up.
+#
+# Clock nets and nets with a non-default rule
+# The tree builder gives its nets a non-default rule (double spacing), and
+# the router tapers each such net to the default rule within a few tracks of
+# every pin; the database records the taper as wire paths without the rule.
+# The router reads a kept wire back without its taper, so it judged the kept
+# pin-access shapes of the clock nets at double spacing (425 violations
+# against the rails at clock buffer inputs, which twelve iterations did not
+# mend; run record "ECO route that keeps the clock wires"). The router
+# therefore reads these nets without their rule, as every one of their kept
+# shapes was laid; and since it writes back every wire it has read, each
+# such wire is detached for the route, the router gets a copy, and after the
+# route the original is put back, byte for byte, rule records included, once
+# the copy is found to have the same shapes. The router never rips up a
+# kept net (it has no guides), so a copy with other shapes stops the step.
+source [file join [file dirname [info script]] wire_shapes.tcl]
+
 set unrouted 0
 set kept 0
 set rules [dict create]
+set originals [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
@@ -22,6 +35,13 @@ foreach net [$block getNets] {
     $net clearGuides
     incr kept
     set rule [$net getNonDefaultRule]
+    if {[$net getSigType] eq "CLOCK" || $rule ne "NULL"} {
+      set original [$net getWire]
+      $original detach
+      set copy [odb::dbWire_create $net]
+      $copy append $original
+      dict set originals [$net getName] $original
+    }
     if {$rule ne "NULL"} {
       dict set rules [$net getName] $rule
       $net setNonDefaultRule NULL
@@ -36,8 +56,8 @@ foreach net [$block getNets] {
     utl::error FLW 980 "eco route: net [$net getName] has neither wire nor guide"
   }
 }
-utl::info FLW 981 "eco route: $kept nets keep their wires ([dict size $rules] of them without their\
-  non-default rule for the route), $unrouted nets to route"
+utl::info FLW 981 "eco route: $kept nets keep their wires ([dict size $originals] clock or rule nets\
+  set aside, [dict size $rules] of them read without their non-default rule), $unrouted nets to route"
 
 # Detailed route
 # A swap-only ECO leaves no net without its wire, and the router is not run.
@@ -56,10 +76,27 @@ if {$unrouted} {
   }
 }
 
-# The kept nets' rules
+# The kept clock and rule nets' own wires and rules
+set relaid {}
+dict for {name original} $originals {
+  set net [$block findNet $name]
+  set routed [$net getWire]
+  if {$routed eq "NULL" || [eco_wire_shapes $routed] ne [eco_wire_shapes $original]} {
+    lappend relaid $name
+    continue
+  }
+  odb::dbWire_destroy $routed
+  $original attach $net
+}
+if {[llength $relaid]} {
+  utl::error FLW 984 "eco route: the router changed the shapes of [llength $relaid] kept clock or rule nets\
+    (for example [lrange $relaid 0 4])"
+}
 dict for {name rule} $rules {
   [$block findNet $name] setNonDefaultRule $rule
 }
+utl::info FLW 985 "eco route: [dict size $originals] clock and rule nets have their own wires again,\
+  [dict size $rules] their non-default rule"
 
 # Fill
 filler_placement {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

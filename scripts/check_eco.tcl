@@ -152,8 +152,14 @@ if {$moved > 10} {
 
 # Wires
 # A net's wires changed when its encoding in the database differs from the
-# start's. The router may lay a neighbour of a changed net again, so these
-# are counted, not judged.
+# start's. The ECO routes the nets whose pins it changed. A clock net or a
+# net with a non-default rule must keep its wires as they were, encoding
+# included, since the encoding records where the rule applies. Other kept
+# nets may be laid again by the router, so they are counted and named, as
+# neighbours of a routed net (a changed shape within 5 um of one of its
+# shapes) or others.
+source [file join [file dirname [info script]] .. eco wire_shapes.tcl]
+
 proc wire_code {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -165,6 +171,17 @@ proc wire_code {net} {
     lappend code [$wire getOpcode $i] [$wire getData $i]
   }
   return $code
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
 }
 
 # A wire that names the pins it joins (opcodes ITERM and BTERM) was encoded
@@ -197,30 +214,176 @@ foreach {label block} [list start $start ECO $eco] {
   }
 }
 
-set wire_changed 0
+# Routed nets: new, or with other pins than at the start
+set routed {}
 set wire_new 0
-set examples {}
+foreach net [$eco getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set old [$start findNet [$net getName]]
+  if {$old eq "NULL"} {
+    incr wire_new
+    lappend routed $net
+  } elseif {[net_pins $old] ne [net_pins $net]} {
+    lappend routed $net
+  }
+}
+
+# Shapes of the routed nets in 5 um bins
+set bin 5000
+set routed_bins [dict create]
+foreach net $routed {
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach box [eco_wire_boxes [$net getWire]] {
+    lassign $box layer xl yl xh yh
+    for {set i [expr {($xl - $bin) / $bin}]} {$i <= ($xh + $bin) / $bin} {incr i} {
+      for {set j [expr {($yl - $bin) / $bin}]} {$j <= ($yh + $bin) / $bin} {incr j} {
+        dict set routed_bins $i,$j 1
+      }
+    }
+  }
+}
+
+proc near_routed {shapes} {
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - - x y
+    } else {
+      lassign $shape - xl yl xh yh
+      set x [expr {($xl + $xh) / 2}]
+      set y [expr {($yl + $yh) / 2}]
+    }
+    if {[dict exists $::routed_bins [expr {$x / $::bin}],[expr {$y / $::bin}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set clock_changed {}
+set clock_same_shapes 0
+set neighbours {}
+set others {}
+set pins_changed 0
 foreach net [$start getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set other [$eco findNet [$net getName]]
-  if {$other eq "NULL"} {
+  if {$other eq "NULL" || [wire_code $net] eq [wire_code $other]} {
     continue
   }
-  if {[wire_code $net] ne [wire_code $other]} {
-    incr wire_changed
-    if {[llength $examples] < 5} {
-      lappend examples [$net getName]
+  if {[net_pins $net] ne [net_pins $other]} {
+    incr pins_changed
+    continue
+  }
+  set was [expr {[$net getWire] eq "NULL" ? {} : [eco_wire_shapes [$net getWire]]}]
+  set is [expr {[$other getWire] eq "NULL" ? {} : [eco_wire_shapes [$other getWire]]}]
+  if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    lappend clock_changed [$net getName]
+    if {$was eq $is} {
+      incr clock_same_shapes
+    }
+    continue
+  }
+  set diff {}
+  foreach shape $was {
+    if {[lsearch -exact -sorted $is $shape] < 0} {
+      lappend diff $shape
+    }
+  }
+  foreach shape $is {
+    if {[lsearch -exact -sorted $was $shape] < 0} {
+      lappend diff $shape
+    }
+  }
+  if {[near_routed $diff]} {
+    lappend neighbours [$net getName]
+  } else {
+    lappend others [$net getName]
+  }
+}
+puts "wires: [llength $routed] routed nets ($wire_new new, $pins_changed of the start with other pins)"
+puts "wires: [llength $clock_changed] clock or rule nets with other wires\
+  ([expr {[llength $clock_changed] - $clock_same_shapes}] with other shapes)"
+puts "wires: [llength $neighbours] other kept nets laid again next to a routed net: [lrange $neighbours 0 19]"
+puts "wires: [llength $others] other kept nets laid again elsewhere: [lrange $others 0 19]"
+if {[llength $clock_changed]} {
+  fail "[llength $clock_changed] clock or rule nets have other wires than at the start, [llength $clock_changed]\
+    of them without changed pins ([expr {[llength $clock_changed] - $clock_same_shapes}] with other shapes;\
+    for example [lrange $clock_changed 0 4])"
+}
+
+# Rule spacing from the routed nets
+# The router reads the kept clock wires without their rule (eco/eco_route.tcl),
+# so it keeps routed wires only at the default spacing from them. Each metal
+# box of a routed net must keep the rule's spacing from every clock segment
+# laid under the rule.
+set rule_bins [dict create]
+set rule_boxes 0
+foreach net [$eco getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach box [eco_wire_boxes [$net getWire]] {
+    lassign $box layer xl yl xh yh spacing
+    if {!$spacing} {
+      continue
+    }
+    incr rule_boxes
+    set entry [list $xl $yl $xh $yh $spacing [$net getName]]
+    for {set i [expr {$xl / $bin}]} {$i <= $xh / $bin} {incr i} {
+      for {set j [expr {$yl / $bin}]} {$j <= $yh / $bin} {incr j} {
+        dict lappend rule_bins $layer,$i,$j $entry
+      }
     }
   }
 }
-foreach net [$eco getNets] {
-  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$start findNet [$net getName]] eq "NULL"} {
-    incr wire_new
+set rule_misses 0
+set worst_gap ""
+foreach net $routed {
+  if {[$net getWire] eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  foreach box [eco_wire_boxes [$net getWire]] {
+    lassign $box layer xl yl xh yh
+    set seen [dict create]
+    for {set i [expr {($xl - $bin) / $bin}]} {$i <= ($xh + $bin) / $bin} {incr i} {
+      for {set j [expr {($yl - $bin) / $bin}]} {$j <= ($yh + $bin) / $bin} {incr j} {
+        if {![dict exists $rule_bins $layer,$i,$j]} {
+          continue
+        }
+        foreach entry [dict get $rule_bins $layer,$i,$j] {
+          if {[dict exists $seen $entry]} {
+            continue
+          }
+          dict set seen $entry 1
+          lassign $entry cxl cyl cxh cyh spacing name
+          set dx [expr {max(0, max($cxl - $xh, $xl - $cxh))}]
+          set dy [expr {max(0, max($cyl - $yh, $yl - $cyh))}]
+          set gap [expr {sqrt($dx * $dx + $dy * $dy)}]
+          if {$gap < $spacing} {
+            incr rule_misses
+            if {$worst_gap eq "" || $gap < $worst_gap} {
+              set worst_gap $gap
+            }
+            if {$rule_misses <= 5} {
+              puts "rule spacing: [$net getName] $layer ($xl $yl $xh $yh) [format %.0f $gap] from $name\
+                ($cxl $cyl $cxh $cyh), rule [format %.0f $spacing] (database units)"
+            }
+          }
+        }
+      }
+    }
   }
 }
-puts "wires: $wire_changed nets of the start with other wires (for example $examples), $wire_new new nets"
+puts "rule spacing: $rule_boxes ruled clock boxes, $rule_misses routed boxes closer than the rule"
+if {$rule_misses} {
+  fail "$rule_misses boxes of routed nets lie closer to a ruled clock segment than the rule allows (closest $worst_gap)"
+}
 
 # Macros
 set macros 0
