@@ -9,7 +9,7 @@ SIGNOFF_OUT := build/signoff
 RTL := $(sort $(wildcard rtl/*.sv))
 SIM_MODELS := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v
 
-.PHONY: all lint bench mutants coverage xcheck model model-test cases ci ci-function place-gp early check-gp signoff signoff-eco scan-shift check-layout clean
+.PHONY: all lint bench mutants coverage xcheck model model-test cases ci ci-function place-gp early check-gp signoff signoff-eco scan-shift check-layout image clean
 
 all: place
 
@@ -98,8 +98,14 @@ scan-shift: final
 	python3 scripts/scan_shift.py --netlist $(FINAL)/6_final.v --odb $(FINAL)/6_final.odb \
 	  --work build/scan_shift --jobs 4
 
+# README picture of the routed block (scripts/layout_image.py)
+image: final
+	openroad -python -exit -no_splash -threads 1 scripts/layout_image.py $(FINAL)/6_final.odb runs/block_units.png
+
+# The clock tree is timed on the final stage's extraction.
 check-layout: final
-	IDE_RX_ODB=$(FINAL)/6_final.odb openroad -exit -no_splash -threads 4 scripts/check_layout.tcl
+	IDE_RX_ODB=$(FINAL)/6_final.odb IDE_RX_SPEF_SLOW=$(FINAL)/6_final.spef IDE_RX_SPEF_FAST=$(FINAL)/6_final.spef \
+	  openroad -exit -no_splash -threads 4 scripts/check_layout.tcl
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
@@ -118,6 +124,8 @@ signoff: gds
 signoff-eco: eco-gds
 	status=0; \
 	$(MAKE) --no-print-directory eco-check || status=1; \
+	$(MAKE) --no-print-directory eco-check-layout || status=1; \
+	$(MAKE) --no-print-directory -j 4 eco-time-routed || status=1; \
 	signoff run signoff/ide_rx_eco.toml --out $(SIGNOFF_OUT)/eco -j $(JOBS) || status=1; \
 	exit $$status
 

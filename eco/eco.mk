@@ -32,7 +32,7 @@ IDE_RX_ECO_RESULTS = $(IDE_RX_WORK)/results/asap7/ide_rx/eco
 IDE_RX_ECO_START = $(IDE_RX_ECO)/start/6_final.odb
 IDE_RX_ECO_SPEF = $(IDE_RX_ECO)/before/ide_rx.spef
 IDE_RX_ECO_REPAIRED = $(IDE_RX_ECO)/repair3/eco_repair.odb
-IDE_RX_ECO_VIEWS = func_slow func_fast shift_slow shift_fast
+IDE_RX_ECO_VIEWS = func_slow func_typ func_fast shift_slow shift_typ shift_fast
 # An OpenROAD session at a thread count (the argument)
 ide_rx_eco_run = IDE_RX_KIT=$(IDE_RX_KIT) IDE_RX_ECO_THREADS=$(1) \
   /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -exit -no_splash -threads $(1)
@@ -80,14 +80,18 @@ IDE_RX_ECO_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_R
   $(name)=$(shell sed -n 's/^export $(name) = //p' flow/config.mk))
 IDE_RX_ECO_REPAIR_INPUTS = eco/eco_repair.tcl flow/constraints/ide_rx_func.sdc flow/scripts/fastroute.tcl \
   flow/scripts/vt_repair.tcl
+# Every round writes the cells on paths under the hold guard at its corners,
+# and the later rounds keep them out of their setup swaps.
+ide_rx_eco_guards = $(foreach round,$(1),$(IDE_RX_ECO)/$(round)/hold_guard.txt)
 
 # Arguments: the database, its extraction, whether repair_design runs, the
-# mode as sign-off reads it (empty for the flow's reading), the corners, and
-# whether the round swaps Vt only
+# mode as sign-off reads it (empty for the flow's reading), the corners,
+# whether the round swaps Vt only, and the earlier rounds' hold guard lists
 define ide_rx_eco_repair
 	mkdir -p $(@D)
 	IDE_RX_ECO_ODB=$(1) IDE_RX_ECO_SPEF=$(2) IDE_RX_ECO_DESIGN=$(3) IDE_RX_ECO_SIGNOFF_MODE=$(4) \
-	  IDE_RX_ECO_CORNERS='$(5)' IDE_RX_ECO_SWAP_ONLY=$(6) IDE_RX_ECO_OUT=$(@D) IDE_RX_ECO_DONT_USE='$(IDE_RX_DONT_USE)' \
+	  IDE_RX_ECO_CORNERS='$(5)' IDE_RX_ECO_SWAP_ONLY=$(6) IDE_RX_ECO_HOLD_GUARD_FROM='$(7)' \
+	  IDE_RX_ECO_OUT=$(@D) IDE_RX_ECO_DONT_USE='$(IDE_RX_DONT_USE)' \
 	  $(IDE_RX_ECO_LAYERS) $(IDE_RX_ECO_RUN) eco/eco_repair.tcl > $(@D)/repair.log 2>&1 || { tail $(@D)/repair.log; exit 1; }
 	grep "FLW-097" $(@D)/repair.log
 endef
@@ -98,10 +102,10 @@ $(IDE_RX_ECO)/repair1/eco_repair.odb: $(IDE_RX_ECO_SPEF) $(IDE_RX_ECO_REPAIR_INP
 	$(call ide_rx_eco_repair,$(IDE_RX_ECO_START),$(IDE_RX_ECO_SPEF),1,,slow fast,$(IDE_RX_ECO_SWAP_ONLY))
 
 $(IDE_RX_ECO)/repair2/eco_repair.odb: $(IDE_RX_ECO)/repair1/ide_rx.spef $(IDE_RX_ECO_REPAIR_INPUTS)
-	$(call ide_rx_eco_repair,$(IDE_RX_ECO)/repair1/eco_repair.odb,$<,0,func,fast,1)
+	$(call ide_rx_eco_repair,$(IDE_RX_ECO)/repair1/eco_repair.odb,$<,0,func,fast,1,$(call ide_rx_eco_guards,repair1))
 
 $(IDE_RX_ECO)/repair3/eco_repair.odb: $(IDE_RX_ECO)/repair2/ide_rx.spef $(IDE_RX_ECO_REPAIR_INPUTS)
-	$(call ide_rx_eco_repair,$(IDE_RX_ECO)/repair2/eco_repair.odb,$<,0,func,slow,1)
+	$(call ide_rx_eco_repair,$(IDE_RX_ECO)/repair2/eco_repair.odb,$<,0,func,slow,1,$(call ide_rx_eco_guards,repair1 repair2))
 
 .PRECIOUS: $(IDE_RX_ECO)/repair%/ide_rx.spef
 
@@ -134,10 +138,12 @@ $(IDE_RX_ECO)/routed/ide_rx.spef: $(IDE_RX_ECO_RESULTS)/6_final.odb eco/eco_extr
 
 eco-time-routed: $(foreach view,$(IDE_RX_ECO_VIEWS),$(IDE_RX_ECO)/routed/timing_$(view).log)
 
-$(IDE_RX_ECO)/routed/timing_%.log: $(IDE_RX_ECO)/routed/ide_rx.spef eco/eco_timing.tcl
+IDE_RX_ECO_CHANGE_LISTS = $(foreach round,repair1 repair2 repair3 hold4 repair4,$(IDE_RX_ECO)/$(round)/changes.tsv)
+
+$(IDE_RX_ECO)/routed/timing_%.log: $(IDE_RX_ECO)/routed/ide_rx.spef $(IDE_RX_ECO)/before/timing_%.log eco/eco_timing.tcl
 	IDE_RX_ECO_MODE=$(word 1,$(subst _, ,$*)) IDE_RX_ECO_CORNER=$(word 2,$(subst _, ,$*)) \
 	  IDE_RX_ECO_ODB=$(IDE_RX_ECO_RESULTS)/6_final.odb IDE_RX_ECO_SPEF=$< IDE_RX_ECO_REPORTS=$(@D) \
-	  IDE_RX_ECO_CHANGES=$(IDE_RX_ECO)/repair1/changes.tsv \
+	  IDE_RX_ECO_CHANGES='$(IDE_RX_ECO_CHANGE_LISTS)' IDE_RX_ECO_HOLD_BEFORE=$(IDE_RX_ECO)/before/hold_$*.tsv \
 	  $(IDE_RX_ECO_RUN) eco/eco_timing.tcl > $@.new 2>&1 || { tail $@.new; exit 1; }
 	mv $@.new $@
 	grep "^eco timing:" $@
@@ -150,25 +156,30 @@ $(IDE_RX_ECO)/routed/timing_%.log: $(IDE_RX_ECO)/routed/ide_rx.spef eco/eco_timi
 IDE_RX_ECO_ROUTE_THREADS ?= 14
 eco-route: $(IDE_RX_ECO_RESULTS)/5_route.odb
 
-$(IDE_RX_ECO)/route/5_route.odb: $(IDE_RX_ECO_REPAIRED) eco/eco_route.tcl
+$(IDE_RX_ECO)/route/5_route.odb: $(IDE_RX_ECO_REPAIRED) eco/eco_route.tcl eco/wire_shapes.tcl
 	mkdir -p $(@D)
 	IDE_RX_ECO_CORNERS=slow IDE_RX_ECO_ODB=$< IDE_RX_ECO_OUT=$(@D) IDE_RX_ECO_ROUTED=$@ \
 	  $(call ide_rx_eco_run,$(IDE_RX_ECO_ROUTE_THREADS)) eco/eco_route.tcl > $(@D)/route.log 2>&1 || { tail $(@D)/route.log; exit 1; }
 
-# Fourth round, on the routed database
+# Rounds on the routed database
 # The first three rounds read the changed nets from placement estimates. On
 # placement 9 the routed ECO then missed setup at SS by 1.2 ps on a path
 # through an added buffer (run record "ECO on placement 9 with buffers").
-# This round extracts the routed database in a session of its own and swaps
-# Vt for slew and setup at SS on sign-off's reading of the SDC. Vt swaps keep
-# every wire, so its database needs no route; the round writes it after
-# read_spef, never after an extraction.
+# The routed database is extracted in a session of its own. A hold round at
+# FF then mends hold by slower Vt and lists the cells under the hold guard,
+# and the fourth round swaps Vt for slew and setup at SS without them, both
+# on sign-off's reading of the SDC. Vt swaps keep every wire, so the
+# extraction serves both rounds and no route follows; each round writes its
+# database after read_spef, never after an extraction.
 $(IDE_RX_ECO)/route/ide_rx.spef: $(IDE_RX_ECO)/route/5_route.odb eco/eco_extract.tcl
 	IDE_RX_ECO_CORNERS=slow IDE_RX_ECO_ODB=$< IDE_RX_ECO_SPEF=$@ \
 	  $(IDE_RX_ECO_RUN) eco/eco_extract.tcl > $(@D)/extract.log 2>&1 || { tail $(@D)/extract.log; exit 1; }
 
-$(IDE_RX_ECO)/repair4/eco_repair.odb: $(IDE_RX_ECO)/route/ide_rx.spef $(IDE_RX_ECO_REPAIR_INPUTS)
-	$(call ide_rx_eco_repair,$(IDE_RX_ECO)/route/5_route.odb,$<,0,func,slow,1)
+$(IDE_RX_ECO)/hold4/eco_repair.odb: $(IDE_RX_ECO)/route/ide_rx.spef $(IDE_RX_ECO_REPAIR_INPUTS)
+	$(call ide_rx_eco_repair,$(IDE_RX_ECO)/route/5_route.odb,$<,0,func,fast,1,$(call ide_rx_eco_guards,repair1 repair2 repair3))
+
+$(IDE_RX_ECO)/repair4/eco_repair.odb: $(IDE_RX_ECO)/hold4/eco_repair.odb $(IDE_RX_ECO_REPAIR_INPUTS)
+	$(call ide_rx_eco_repair,$<,$(IDE_RX_ECO)/route/ide_rx.spef,0,func,slow,1,$(call ide_rx_eco_guards,hold4))
 
 $(IDE_RX_ECO_RESULTS)/5_route.odb: $(IDE_RX_ECO)/repair4/eco_repair.odb
 	mkdir -p $(@D)
@@ -191,3 +202,12 @@ IDE_RX_ECO_ODB ?= $(IDE_RX_ECO_RESULTS)/6_final.odb
 eco-check:
 	IDE_RX_KIT=$(IDE_RX_KIT) IDE_RX_ECO_START=$(IDE_RX_ECO_START) IDE_RX_ECO_ODB=$(IDE_RX_ECO_ODB) \
 	  openroad -exit -no_splash -threads 1 scripts/check_eco.tcl
+
+# Our clock tree check on the ECO, with the patched Liberty and the routed
+# extraction with the patched rules
+.PHONY: eco-check-layout
+eco-check-layout: $(IDE_RX_ECO)/routed/ide_rx.spef
+	IDE_RX_ODB=$(IDE_RX_ECO_RESULTS)/6_final.odb IDE_RX_LAYOUT_CHECKS=clock_tree \
+	  IDE_RX_LIB_DIR=$(abspath $(IDE_RX_KIT))/lib/NLDM \
+	  IDE_RX_SPEF_SLOW=$< IDE_RX_SPEF_FAST=$< \
+	  openroad -exit -no_splash -threads 4 scripts/check_layout.tcl

@@ -6,12 +6,13 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(IDE_RX_ECO_THREADS)
 
 # Corners
-# IDE_RX_ECO_CORNERS names the corners of the session, slow (SS) and fast (FF).
+# IDE_RX_ECO_CORNERS names the corners of the session, slow (SS), typ (TT)
+# and fast (FF).
 set eco_corners [expr {[info exists ::env(IDE_RX_ECO_CORNERS)] ? $::env(IDE_RX_ECO_CORNERS) : "slow fast"}]
 source $platform/liberty_suppressions.tcl
 define_corners {*}$eco_corners
 foreach corner $eco_corners {
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS typ TT fast FF} $corner]
   set libraries [lsort [glob $kit/lib/NLDM/asap7sc7p5t_*_${tag}_nldm_*]]
   if {[llength $libraries] != 15} {
     error "eco: [llength $libraries] patched Liberty files at $tag in $kit, expected 15 (run make kit-update)"

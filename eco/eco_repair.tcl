@@ -238,6 +238,34 @@ set repair_design [expr {![info exists ::env(IDE_RX_ECO_DESIGN)] || $::env(IDE_R
 set setup_margin [expr {[info exists ::env(IDE_RX_ECO_SETUP_MARGIN)] ? $::env(IDE_RX_ECO_SETUP_MARGIN) : 10}]
 source $repo/flow/scripts/vt_repair.tcl
 set ::vt_dont_use [concat $::env(IDE_RX_ECO_DONT_USE) [dict keys $banned]]
+
+# Hold guard
+# As in the block's repair after routing, cells on paths that hold less than
+# the guard (ps) stay out of the setup swaps. A round loads one or two
+# corners, so it also keeps out the cells that earlier rounds found at
+# theirs (IDE_RX_ECO_HOLD_GUARD_FROM lists their files), and writes its own
+# list for the rounds after it. On a path that fails hold, each data cell
+# moves one Vt slower where its setup allows; the first round may also add
+# delay cells after repair_design (below).
+set hold_guard [expr {[info exists ::env(IDE_RX_ECO_HOLD_GUARD)] ? $::env(IDE_RX_ECO_HOLD_GUARD) : 10}]
+set inherited 0
+foreach file [expr {[info exists ::env(IDE_RX_ECO_HOLD_GUARD_FROM)] ? $::env(IDE_RX_ECO_HOLD_GUARD_FROM) : {}}] {
+  set channel [open $file]
+  foreach name [split [string trim [read $channel]] \n] {
+    if {$name ne "" && ![dict exists $::vt_hold_cells $name]} {
+      dict set ::vt_hold_cells $name 1
+      incr inherited
+    }
+  }
+  close $channel
+}
+vt_repair_hold $hold_guard 0 $setup_margin
+utl::info FLW 966 "eco: [dict size $::vt_hold_cells] cells kept out of setup swaps, $inherited of them from\
+  earlier rounds"
+set guard_list [open $out/hold_guard.txt w]
+puts $guard_list [join [lsort [dict keys $::vt_hold_cells]] \n]
+close $guard_list
+
 vt_repair_slew 10
 if {$repair_design && !$swap_only} {
   # The swaps were made outside the resizer, which would stop repair_design
@@ -248,6 +276,19 @@ if {$repair_design && !$swap_only} {
   }
   source $repo/flow/scripts/fastroute.tcl
   global_route -start_incremental
+  # Hold misses that the slew swaps made get delay cells, in the space that
+  # the fill left; the legalisation below keeps every cell of the start in
+  # its place. This comes ahead of repair_design, after which the timer's
+  # reading of hold can't be trusted (see above). With no miss the resizer
+  # is not called: its hold repair, even when it found nothing, left the
+  # timer estimating changed nets from global routes, which stopped the
+  # next timing update with RSZ-0074.
+  set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max 0]]
+  utl::info FLW 965 "eco: $hold_misses hold endpoints under 0 ps after the slew swaps"
+  if {$hold_misses} {
+    repair_timing -hold -hold_margin 0 -setup_margin $setup_margin -verbose
+  }
   repair_design -slew_margin 10 -verbose
   set_max_transition 288 [current_design]
   set over_aim [sta::max_slew_violation_count]

@@ -15,7 +15,13 @@ proc report {name passed detail} {
 }
 
 # Each check runs on its own, and one that cannot run fails.
+# IDE_RX_LAYOUT_CHECKS may name the checks to run; the ECO runs only the
+# clock tree, since its placement, layers and M7 tracks are the block's.
 proc check {name body} {
+  if {[info exists ::env(IDE_RX_LAYOUT_CHECKS)] && $name ni $::env(IDE_RX_LAYOUT_CHECKS)} {
+    puts "INFO $name: not run (IDE_RX_LAYOUT_CHECKS is '$::env(IDE_RX_LAYOUT_CHECKS)')"
+    return
+  }
   if {[catch {uplevel 1 $body} message]} {
     report $name 0 "could not run: $message"
   }
@@ -631,9 +637,13 @@ check clock_tree {
   }
   set started [clock seconds]
 
-  # Libraries, as the platform lists them for each threshold voltage
+  # Libraries, as the platform lists them for each threshold voltage, or
+  # from the folder that IDE_RX_LIB_DIR names (the ECO's patched kit)
   suppress_message STA 1212
   set library_dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
+  if {[info exists ::env(IDE_RX_LIB_DIR)]} {
+    set library_dir $::env(IDE_RX_LIB_DIR)
+  }
   define_corners slow fast
   foreach corner {slow fast} code {SS FF} {
     foreach vt [dict get $settings ASAP7_USE_VT] {
