@@ -334,12 +334,15 @@ after detailed placement by the flow's own report.
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``
-(placement 5 after global route, from ``scripts/layout_image.py``), and
+(placement 5 after global route, from the DEF renderer that
+``scripts/layout_image.py`` held until release 1.1), and
 ``route_5b.png`` and ``route_5b_ir.png`` (placement 5b after routing, and the
 flow's drop map, both from the flow's final stage, scaled with ImageMagick),
 ``route_6.png`` and ``route_6_ir.png``, the same for placement 6, and
-``place_7.png`` (placement 7 after detailed placement, from
-``scripts/layout_image.py``), and ``route_8_small.png`` and
-``route_9_small.png`` (placements 8 and 9 after routing, from the flow's
-final stage, scaled with ImageMagick).
+``place_7.png`` (placement 7 after detailed placement, from the same DEF
+renderer), ``route_8_small.png`` and ``route_9_small.png`` (placements 8
+and 9 after routing, from the flow's final stage, scaled with ImageMagick),
+and ``block_units.png`` (placement 9 after routing, ``make image``: cells
+coloured by top-level unit from ``6_final.odb``, with the SRAMs, the I/O
+pins and the span of the M7 reservation, without fill, wires or grid).
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote.
