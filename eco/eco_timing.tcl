@@ -45,10 +45,12 @@ report_checks -path_delay min -group_path_count 1 -fields {fanout cap slew} -dig
 # Hold at every endpoint under 150 ps
 # The ECO's timing before and after is compared endpoint by endpoint.
 # Endpoints that hold 150 ps or more after the ECO are not listed.
+set ::end_pins [dict create]
 proc endpoint_holds {} {
   set holds [dict create]
   foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 150] {
     dict set holds [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
+    dict set ::end_pins [get_full_name [$path pin]] [$path pin]
   }
   return $holds
 }
@@ -93,9 +95,8 @@ if {[info exists ::env(IDE_RX_ECO_HOLD_BEFORE)] && $::env(IDE_RX_ECO_HOLD_BEFORE
     incr dropped
     set on_path {}
     set on_nets {}
-    set path [lindex [find_timing_paths -path_delay min -to [get_pins [string map {[ \\[ ] \\]} $name]] \
-      -group_path_count 1] 0]
-    foreach pin [$path pins] {
+    set path [lindex [find_timing_paths -path_delay min -to [dict get $::end_pins $name] -group_path_count 1] 0]
+    foreach pin [[$path path] pins] {
       if {[$pin is_top_level_port]} {
         continue
       }

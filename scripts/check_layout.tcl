@@ -652,7 +652,8 @@ check clock_tree {
         read_liberty -corner $corner [file join $library_dir asap7sc7p5t_[format $family $vt $code]]
       }
     }
-    read_liberty -corner $corner [file join $library_dir fakeram_256x64.lib]
+    # The SRAM has one view, which the kit update leaves as it is.
+    read_liberty -corner $corner [file join $::env(FLOW_HOME) platforms asap7 lib NLDM fakeram_256x64.lib]
   }
 
   # Constraints and parasitics
