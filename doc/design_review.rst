@@ -317,3 +317,41 @@ incremental route, each with the run that covers it.
    * - The routed ECO missed setup at SS by 1.2 ps, through a buffer added by the first round, where the placement estimate had read +10.3 ps.
      - The first three rounds time a changed net by its placement estimate. A fourth round extracts the routed database and swaps Vt on that extraction (19 cells to SLVT, +10.3 ps), with every wire kept.
      - run record "ECO on placement 9 with buffers" (fourth round); the sign-off runs of release 1.1
+
+Findings of the ECO hand-off review
+-----------------------------------
+
+Faults found when release 1.1's ECO was read as an integrator reads an ECO
+hand-off, each with the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Finding
+     - Cause and fix
+     - Covered by
+   * - With the tree's rules kept, the router read 425 spacing violations at the clock buffers' input pins and never mended them.
+     - The router tapers a net with a non-default rule to the default rule at its pins and records the taper as wire paths without the rule, but ignores those records when it reads the wire back, so it judged the tapered pin-access shapes at double spacing. The shapes are the block's own route, unchanged by any later stage. The route reads kept clock nets without their rule, as they were laid.
+     - run record "ECO route that keeps the clock wires" (ten markers read against the block's route)
+   * - Release 1.1 said that its route laid 143 kept nets again, clock nets among them, at default spacing.
+     - Only the 6 nets with changed pins have other shapes. The 137 others are nets with a rule whose shapes stayed, but whose encoding lost its rule records, because the router writes back every wire it reads and the rule had been lifted. The route step now sets the wire of every clock net and net with a rule aside and puts the original back after the route, once the router's copy is found to have the same shapes. ``scripts/check_eco.tcl`` fails a clock net or a net with a rule whose encoding changed, unless its pins changed.
+     - the check failing on release 1.1's ECO database (137 nets); run record "ECO route that keeps the clock wires"
+   * - With the kept clock nets read without their rule, the router keeps new wires only at the default spacing from them.
+     - Not fixed. ``scripts/check_eco.tcl`` checks the rule's spacing between every box of a routed net and every clock segment laid under the rule, and finds one new wire 24 nm from a ruled segment on M5 (48 nm asked), which release 1.1 had too. A route of the new nets under the tree's rule did not converge in 30 iterations. The item stands in signoff/pending.
+     - ``tests/eco/rule_spacing_probe.tcl`` (the check fails on a probe wire 16 nm from a ruled segment); the check on the routed ECO (fails, run record "ECO route that keeps the clock wires")
+   * - The ECO had no hold guard and no hold step; its hold at FF rested on the start's margin.
+     - Every round keeps cells on paths under 10 ps of hold, at its corners and at the earlier rounds', out of its setup swaps, and moves data cells on failing paths one Vt slower. A hold round at FF on the routed database lists the cells for the fourth round. The first round can add delay cells before ``repair_design``, with the start's cells locked.
+     - ``make eco-time-routed`` (hold by mode at SS, TT and FF before and after, and every endpoint whose hold fell by more than 1 ps, with the changes on its path)
+   * - The first round's hold repair, called with no miss to mend, left the timer estimating changed nets from global routes, and the next timing update stopped with RSZ-0074.
+     - The resizer's hold repair runs only when the round's own reading finds a hold miss after the slew swaps.
+     - the first round of the working build (``FLW-0965``: 0 misses); the delay-cell path itself is not exercised
+   * - The clock tree's skew and insertion were not measured on the ECO.
+     - ``make eco-check-layout`` runs our clock tree check on the ECO with the patched Liberty and the routed extraction, and ``make signoff`` runs it.
+     - the ECO's figures in signoff/pending
+   * - Our clock tree check timed the routed block on the global-route estimate (98.6 ps of skew and 458.0 ps of insertion at SS), not on its extraction.
+     - ``make check-layout`` now reads the final stage's extraction: 77.0 and 415.6 ps on the same database.
+     - ``make check-layout``
+   * - The README's picture showed mostly the power grid.
+     - ``make image`` draws the cells by unit from the routed database, with the SRAMs, the pins and the M7 reservation, and no grid.
+     - ``runs/block_units.png``

@@ -96,7 +96,7 @@ signed-off layout), so that a later flow run can't change the start.
      - ``build/eco/start``: 6_final.odb, 6_final.sdc, 6_final.v, 1_2_yosys.v
    * - ``eco-time``
      - ``eco/eco_extract.tcl``, ``eco/eco_timing.tcl``
-     - SPEF of the start with the patched rules, timing of each mode at SS and FF
+     - SPEF of the start with the patched rules, timing of each mode at SS, TT and FF, hold of every endpoint under 150 ps
    * - ``eco-repair``
      - ``eco/eco_repair.tcl``, three rounds
      - banned swap, slew repair with buffers, setup repair by Vt swaps (``build/eco/repair1`` to ``repair3``)
@@ -104,17 +104,20 @@ signed-off layout), so that a later flow run can't change the start.
      - ``eco/eco_timing.tcl``
      - timing of the repaired database
    * - ``eco-route``
-     - ``eco/eco_route.tcl``; ``eco/eco_extract.tcl`` and ``eco/eco_repair.tcl`` (fourth round)
-     - ``build/eco/route/5_route.odb`` after an incremental detailed route of the nets without wires, and fill; ``build/eco/repair4`` after Vt swaps on the routed extraction, copied to ``5_route.odb`` of the flow variant ``eco``
+     - ``eco/eco_route.tcl``; ``eco/eco_extract.tcl`` and ``eco/eco_repair.tcl`` (hold round and fourth round)
+     - ``build/eco/route/5_route.odb`` after an incremental detailed route of the nets without wires, and fill; ``build/eco/hold4`` and ``build/eco/repair4`` after Vt swaps on the routed extraction, the latter copied to ``5_route.odb`` of the flow variant ``eco``
    * - ``eco-final``, ``eco-gds``
      - the flow's final stage
      - ``6_final.odb`` and ``6_final.gds`` of the variant ``eco``, with the patched platform
    * - ``eco-time-routed``
      - ``eco/eco_extract.tcl``, ``eco/eco_timing.tcl``
-     - timing of the routed ECO in each mode at SS and FF, with hold and setup through each added cell
+     - timing of the routed ECO in each mode at SS, TT and FF, with hold and setup through each added cell, and every endpoint whose hold fell by more than 1 ps with the changes on its path (``hold_drops_MODE_CORNER.tsv``)
    * - ``eco-check``
      - ``scripts/check_eco.tcl``
      - the ECO's own targets on ``IDE_RX_ECO_ODB``
+   * - ``eco-check-layout``
+     - ``scripts/check_layout.tcl``
+     - our clock tree check (skew and insertion of ``clk_core`` at SS) on the ECO, with the patched Liberty and the routed extraction
 
 The repair slews to 288 ps, 10% under the limit, as the block's repair
 does, and then repairs setup. Drivers of nets over 288 ps go to SLVT, which
@@ -137,7 +140,20 @@ a trial, run record "ECO on placement 9 with buffers").
 
 ``eco-route`` then routes the nets without wires by the router's
 incremental mode: the nets that keep their wires lose their guides, so that
-the router lays no track for them, and the run must end with 0 violations.
+the router lays no track for them and can't rip them up, and the run must
+end with 0 violations. The tree builder's nets carry a non-default rule
+(double spacing), which the router tapers to the default rule near each
+pin and records in the wire as paths without the rule. The router ignores
+those records when it reads a wire back, so with the rules kept it judged
+the clock nets' own pin-access shapes at double spacing and stopped at 425
+violations (run record "ECO route that keeps the clock wires"). The step
+therefore reads the kept nets without their rule, as their shapes were
+laid, and since the router writes back every wire it reads, it sets aside
+the wire of every clock net and every net with a rule, routes with a copy,
+and puts the original back, rule records included, after checking that the
+copy kept its shapes. New wires are then kept from the clock wires at the
+default spacing only, so ``eco-check`` checks the rule's spacing between
+them.
 The ECO uses this incremental route, not a route of the whole placement:
 once the database saved after an extraction was found to be the cause of
 the violations read on placement 8, the incremental route converged, and it
@@ -195,10 +211,25 @@ from the database of the round before and its extraction:
      - SS
      - sign-off's
      - slew, loads and setup by Vt
+   * - hold, on the routed database
+     - FF
+     - sign-off's
+     - hold by slower Vt, the hold guard's list for round 4, then slew, loads and setup by Vt
    * - 4, on the routed database
      - SS
      - sign-off's
      - slew, loads and setup by Vt, on every net's extracted route
+
+Every round first reads hold at its corners in its fresh session. Cells on
+paths under the hold guard (10 ps) are kept out of its setup swaps, as in
+the block's repair after routing, and so are the cells that the earlier
+rounds listed at their corners (``hold_guard.txt`` of each round), since a
+round loads one or two corners only. On a path that fails hold, each data
+cell moves one Vt slower where its own setup slack stays 15 ps above the
+margin. The first round can also add delay cells: after its slew swaps it
+runs the resizer's hold repair to 0 ps, ahead of ``repair_design``, and
+the delay cells go into the space that the fill left while every cell of
+the start stays locked. The rounds after it change Vt only.
 
 Two things make the later rounds necessary (run record "ECO trial on
 placement 6"). After ``repair_design`` the timer no longer reads the
@@ -211,15 +242,17 @@ reference register than with one, as sign-off times them: the hold of
 alone. The later rounds therefore leave ``repair_design`` out and load one
 corner each.
 
-The fourth round runs after the route (part of ``eco-route``). The first
-three read each changed net by its placement estimate, and on placement 9
-the routed ECO then missed setup at SS by 1.2 ps, through a buffer that
-the first round added (``wire38610``, 41 loads; run record "ECO on
-placement 9 with buffers"). The round extracts the routed database in a
-session of its own, reads that SPEF into a fresh session of
-``eco/eco_repair.tcl`` and swaps Vt only, so every wire stays and no second
-route is needed. It writes its database after ``read_spef``, which leaves
-wires as they are, never after an extraction.
+The hold round and the fourth round run after the route (part of
+``eco-route``). The first three read each changed net by its placement
+estimate, and on placement 9 the routed ECO then missed setup at SS by
+1.2 ps, through a buffer that the first round added (``wire38610``, 41
+loads; run record "ECO on placement 9 with buffers"). The routed database
+is extracted in a session of its own, and both rounds read that SPEF into
+fresh sessions of ``eco/eco_repair.tcl``: the hold round at FF, whose list
+of cells under the hold guard the fourth round keeps out of its setup
+swaps at SS. Both swap Vt only, so every wire stays and no second route is
+needed. Each writes its database after ``read_spef``, which leaves wires as
+they are, never after an extraction.
 
 ECO targets
 -----------
@@ -235,11 +268,20 @@ on any of these:
 * a cell of the start that moved although its master kept its footprint
   (the same master, or another Vt of it),
 * a wire that names the pins it joins, in the start or the ECO, which only a
-  database saved after an extraction carries.
+  database saved after an extraction carries,
+* a clock net or a net with a non-default rule whose wire differs from the
+  start in its encoding, unless the ECO changed its pins,
+* a box of a routed net (new, or with changed pins) closer to a clock
+  segment laid under the tree's rule than that rule's spacing.
 
 It also counts, without judging them, the resized cells that moved and the
-nets of the start whose wires changed, since the router may lay a
-neighbour of a changed net again.
+other kept nets whose wires changed, since the router may lay a kept net
+again. It names them as neighbours of a routed net (a changed shape within
+5 um of one of its shapes) or others. On release 1.1's ECO database the
+check fails with 137 nets with a rule whose encoding changed (run record
+"ECO route that keeps the clock wires"), and the spacing check fails on a
+database with one probe wire 16 nm from a ruled clock segment
+(``tests/eco/rule_spacing_probe.tcl``).
 
 A changed instance is an instance whose master differs from the start, an
 added instance or a removed one. The share counts them over the start's
@@ -262,19 +304,22 @@ Weaknesses
   ``u_release/slot_data[1][93]`` carried about 22 fF. Once a hold buffer split
   it, its two parts were estimated at 0.4 and 0.5 fF, and the hold of that
   path went from -11.8 to -44.7 ps at FF. Hold on such paths can only be
-  judged after the route. The fourth round reads the routed nets, but
-  repairs setup and slew only.
+  judged after the route. The hold round reads the routed nets at FF, and
+  mends hold there by slower Vt only.
 * The resizer's own reading changes during a repair without an edit: a
   hold repair on the third round's database began at -42.8 ps and ended at
   +11.3 ps with no cell changed. Only a fresh session's reading counts.
-* The repair has no hold step: Vt swaps for setup leave out cells on paths
-  with little hold only in the flow's repair after routing, and the ECO's
-  hold rests on the margin that the start had (2 ps or more at every
-  corner). Hold through each added cell is reported on the routed ECO
-  (``make eco-time-routed``). With IDE_RX_ECO_SWAP_ONLY=1 the ECO can't
-  buffer a net: on placement 9 three pins at FF then stay about 0.3 ps over
-  320 ps, on a net of 46 loads whose driver is already SLVT (run record
-  "ECO on placement 9").
+* The hold guard of a round that loads SS only (rounds 3 and 4) rests on
+  the FF lists of the rounds before it. A cell that was over the guard at
+  FF in those rounds can still be swapped to SLVT for setup, and the last
+  FF reading is the routed timing after round 4, which repairs nothing.
+* The delay-cell step of the first round has not been exercised: on
+  placement 9 the slew swaps left no hold miss, and the later rounds can
+  only swap Vt. A hold miss that a Vt swap can't mend after the route
+  would need another incremental route.
+* With IDE_RX_ECO_SWAP_ONLY=1 the ECO can't buffer a net: on placement 9
+  three pins at FF then stay about 0.3 ps over 320 ps, on a net of 46 loads
+  whose driver is already SLVT (run record "ECO on placement 9").
 * Reading a pin's ``slack_max`` property ahead of ``replace_cell`` leaves
   the session's worst slack stale: after the load step read slack that way,
   the first round reported -1,679.3 ps of setup at SS where a fresh session
@@ -287,15 +332,14 @@ Weaknesses
   iterations, as a route from empty does: about 22 minutes and 44 GB at 14
   threads for the first, whatever the number of changed nets (run record
   "ECO on placement 9 with buffers").
-* The router read the kept wires of the clock tree's nets, which carry the
-  tree builder's non-default rules, as 425 spacing violations against the
-  rails that twelve iterations did not mend. The route step lifts those
-  rules from kept nets for the route and restores them afterwards; the
-  kept wires then stand on the sign-off deck alone, which passed them in
-  the block. On placement 9 the route then ended at 0 violations after
-  four iterations, and sign-off's DRC, LVS and frozen clock tree passed on
-  the result. The route lays some kept clock wires again (143 nets of the
-  start with other wires), so the clock tree's routed figures can shift.
+* The router can't read the taper of a net with a non-default rule, so the
+  route reads the kept clock nets without their rule and keeps new wires
+  only at the default spacing from them. The rule's spacing between new
+  and kept wires is judged afterwards by ``eco-check``, not by the router.
+  On placement 9 one new wire (``u_dispatch/net27547``, M5) runs 24 nm from
+  a ruled clock segment where the rule asks 48 nm, so ``eco-check`` fails;
+  a route of the new nets under the tree's rule did not converge in 30
+  iterations (run record "ECO route that keeps the clock wires").
 * ``repair_design``, with SS and FF loaded, left ``net33698`` (74 loads,
   BUFx10 in SLVT) up to 298.7 ps at FF, over the 288 ps aim and under the
   320 ps limit.

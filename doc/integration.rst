@@ -199,8 +199,15 @@ the timing and slew that the new capacitance takes. In release 1.1 it added
 on the slew net of 46 loads), swapped 1,380 cells of the start to SLVT and
 resized none: 1,387 of 178,601 instances changed (0.78%), and no cell of
 the start moved. The 13 nets of the added buffers were routed again by an
-incremental route, which also laid some kept wires again (143 nets of the
-start, clock nets among them). So ``ide_rx_eco`` keeps the placement of
-every cell of ``ide_rx``, and differs in 7 cells, in Vt, and in those wires;
+incremental route. Release 1.1's route kept the shapes of every other net,
+but wrote the wires of 137 clock nets again without the records of their
+non-default rule; with release 1.2's scripts every clock wire keeps its
+shapes and its encoding, and no other kept net changes (run record "ECO
+route that keeps the clock wires"). One new wire runs 24 nm from a ruled
+clock segment on M5, where the rule asks 48 nm and the deck 24 nm. So
+``ide_rx_eco`` keeps the placement of every cell of ``ide_rx``, and differs
+in 7 cells, in Vt, and in the wires of the 13 routed nets; its clock tree
+reads 3.1 ps more skew and 7.3 ps more insertion at SS than the block's,
+all from the new capacitance;
 its timing models differ in delay, and its slew meets 320 ps at every
 corner.

@@ -331,6 +331,16 @@ after detailed placement by the flow's own report.
      - +12.4 at SS, +2.8 at FF (sign-off); ECO +18.6, +2.1
      - 0 at global route; ECO incremental, 13 nets
      - 0 router violations; deck passes at both levels
+   * - eco_route_clock
+     - ea7956d to 4309c4d, working build (on release 1.1's block)
+     - cause of the router's violations with the rules kept; ECO again with the clock wires kept, hold guard and hold round; route of the new nets under the tree's rule (stopped, not converging); clock tree at both levels; ECO whole sign-off run
+     - 178,494 cells, 7 added, 1,380 of the start with another Vt (1,387 of 178,601 changed, 0.78%)
+     - 24,596 (sign-off)
+     - +10.3 (func SS, ECO scripts and sign-off)
+     - 0.0
+     - +18.6 at SS, +2.1 at FF (ECO scripts)
+     - incremental: 13 nets, 0 clock wires changed
+     - 0 router violations; ECO check fails on one new wire's rule spacing
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``

@@ -156,3 +156,166 @@ included; a copy with other shapes stops the step. The router can't rip up
 the kept clock nets, so it keeps new wires at the default spacing from
 them, and ``scripts/check_eco.tcl`` now checks the rule's spacing between
 every box of a routed net and every clock segment laid under the rule.
+
+Route of placement 9 with the clock wires kept
+----------------------------------------------
+
+The working build ran the ECO's stages again from the start with these
+scripts (commits ea7956d to 3b0b06f, and 4309c4d for the timing reports).
+The repair rounds made the same changes as in release 1.1: round 1 swapped
+8 slew drivers to SLVT and added 7 buffers (13 nets to route), round 3
+swapped 1,354 cells to SLVT, and round 4 swapped 19 more on the routed
+extraction. The route set aside the wires of 1,587 clock nets (139 of them
+with a rule), routed the 13 nets and put every original back:
+
+.. code-block:: text
+
+   [INFO FLW-0981] eco route: 178995 nets keep their wires (1587 clock or rule nets set aside, 139 of them read without their non-default rule), 13 nets to route
+   [INFO DRT-0199]   Number of violations = 158.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0985] eco route: 1587 clock and rule nets have their own wires again, 139 their non-default rule
+
+A first run of the same route on release 1.1's third round, alone on the
+machine, took 27.6 minutes for the step with a peak of 43.4 GB at 14
+threads (its database was not written, because the script was edited while
+it ran). The run of the working build took 54 minutes in the router, 61.9 for the
+route session and 68.5 for ``make eco-route`` with the extraction and the
+two rounds after it, with a peak of 42.0 GB, since the clean clone's block
+route ran beside it for its first half and both went to swap.
+
+``scripts/check_eco.tcl`` on the result:
+
+.. code-block:: text
+
+   wires: 13 routed nets (7 new, 6 of the start with other pins)
+   wires: 0 clock or rule nets with other wires (0 with other shapes)
+   wires: 0 other kept nets laid again next to a routed net:
+   wires: 0 other kept nets laid again elsewhere:
+   rule spacing: u_dispatch/net27547 M5 (114624 83760 114648 83976) 24 from clknet_1_1_0_u_prefetch\/g_block0\[10\].store_clk (114576 80644 114600 88680), rule 48 (database units)
+   rule spacing: 8250 ruled clock boxes, 3 routed boxes closer than the rule
+   ECO CHECK FAIL: 1 problems
+
+So no kept net was laid again: every clock wire keeps its shapes and its
+encoding, and no other kept net changed. The routed nets have the same
+shapes as in release 1.1, so that release had the same spacing miss,
+which its stripped rule records hid from the check.
+
+The spacing miss
+----------------
+
+One new wire, ``u_dispatch/net27547`` on M5, runs 24 nm beside a clock
+segment that the tree's rule keeps 48 nm clear, over about 0.24 um. The
+sign-off deck passes it (the default spacing is 24 nm), and the clock net's
+capacitance rises by that short coupling only. We tried to route the 13
+nets under the tree's rule themselves, so that the router keeps them at
+double spacing from every shape. That route did not converge: 1,135
+violations after the first iteration, 197 after the ninth, then up to 568
+and 381 for the last five of 30 iterations, mostly spacing and shorts on
+M2 and M3 between the new nets and kept wires near their pins. We stopped it
+after 48 minutes. The miss stays open, and ``make eco-check`` fails on it.
+
+Hold
+----
+
+No round found a hold miss to mend, so no cell went to a slower Vt and
+the first round's resizer hold repair was not called (``FLW-0965``: 0
+misses). The hold guard kept 100 cells out of the setup swaps in rounds 1
+to 3 (all of them found by round 1, at SS and FF together) and 106 in round
+4 (the hold round at FF on the routed database added 6). The setup swaps
+were the same as in release 1.1, so the guard took no cell that setup
+needed.
+
+Worst slack by the ECO's scripts (``make eco-time`` on the start with the
+patched kit, ``eco-time-routed`` on the routed ECO, each mode and corner in
+a session of its own, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+     - Endpoints whose hold fell by more than 1 ps
+   * - func, SS
+     - -12.4
+     - +10.3
+     - +16.5
+     - +18.6
+     - 250 (lowest after +60.0)
+   * - func, TT
+     - +134.9
+     - +134.9
+     - +10.4
+     - +10.4
+     - 194 (lowest after +32.3)
+   * - func, FF
+     - +199.4
+     - +199.4
+     - +2.1
+     - +2.1
+     - 214 (lowest after +9.4)
+   * - shift, SS
+     - +725.2
+     - +725.2
+     - +29.2
+     - +29.2
+     - 58 (lowest after +60.0)
+   * - shift, TT
+     - +815.7
+     - +815.7
+     - +14.3
+     - +14.3
+     - 80 (lowest after +38.5)
+   * - shift, FF
+     - +863.6
+     - +863.6
+     - +4.5
+     - +4.5
+     - 85 (lowest after +26.7)
+
+Worst hold stays where it was in every view. The endpoints whose hold fell
+are listed, with the changes on their paths, in ``runs/eco_hold_drops``.
+Most drops come from the setup swaps to SLVT on the path, for example
+``u_dispatch/ghash_hash_key[97]`` at FF, 15.2 to 9.4 ps through two cells
+of round 3 (``_11313_`` AOI21x1 and ``_11312_`` OA211x2, RVT to SLVT). It
+held 15.2 ps at FF, over the 10 ps guard, so the guard let its cells go. The
+largest drop is the scan input of ``u_dispatch/row_write_data[195]``, 69.4
+to 26.9 ps at FF, through two buffers that round 1 added on the slew net.
+At FF 27 endpoints (42.0 ps or more after) have no changed cell on their
+worst hold path or its nets; the script does not name their cause, and the
+largest of them fell 4.4 ps (``u_release/g_ring[0].u_ring/cursor_plain``).
+
+Clock tree at the ECO level
+---------------------------
+
+Our layout check's clock tree item, with the patched Liberty and the
+extraction with the patched rules, on the start and on the ECO, and with
+the platform's own files on the block:
+
+.. list-table:: ``clk_core`` at SS
+   :header-rows: 1
+
+   * - Database and parasitics
+     - Skew (ps)
+     - Insertion (ps)
+   * - block, final stage's extraction
+     - 77.0
+     - 415.6
+   * - block, global-route estimate (``make check-layout`` until this record)
+     - 98.6
+     - 458.0
+   * - ECO start, patched kit
+     - 80.1
+     - 422.9
+   * - routed ECO, patched kit
+     - 80.1
+     - 422.9
+
+The ECO reads exactly what its start reads with the new capacitance, to
+0.1 ps in every figure of both clocks at both corners, so the ECO itself
+changes nothing of the tree; the kit update adds 3.1 ps of skew and 7.3 ps
+of insertion.

@@ -8,12 +8,27 @@ plaintext in eight 256x64 SRAMs until the MAC has passed, and forwards it on a
 is SystemVerilog, built flat on ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and
 our own Tcl hooks.
 
-![Placement 9 after detailed routing](runs/route_9_small.png)
+![Placement 9 after detailed routing, cells by unit](runs/block_units.png)
+
+*Placement 9 after detailed routing, drawn by `make image` from the block's
+`6_final.odb` (1,000 px wide, gaps up to 2.5 um inside a unit closed; fill,
+taps, wires, supply pins and the grid hidden). The M7 close-up in the key is
+a 2 um window of the real tracks.*
 
 The SRAMs sit in four facing pairs along the north edge, the link port is on
 the south edge and the register port, clocks and scan on the east edge.
 
 ## Status
+
+**Release 1.2 is not made yet.** Main holds its ECO changes (run record
+"ECO route that keeps the clock wires"): the ECO's route now keeps every
+clock wire as it was, encoding included, the ECO has a hold guard and a
+hold round, our clock tree check runs at both levels, and the picture above
+is new. Their figures come from the working build of commits ea7956d to
+4309c4d on the block of release 1.1, where the ECO check fails on one new
+wire 24 nm from a ruled clock segment (below). `make signoff` from a clean
+checkout and the release runs of both levels have not been run on these
+commits. The block `ide_rx` is unchanged.
 
 **Release 1.1 is commit de38825.** `make signoff SIGNOFF_FLAGS=--record`
 ran on a fresh clone with an empty build folder (run record "Release 1.1
@@ -50,7 +65,7 @@ named. Later commits change documents only.
 | Hold, both modes | met at SS, TT and FF | met: +12.4 ps at SS, +6.2 ps at TT, +2.8 ps at FF in both modes (sign-off, whole run) | before the ECO +16.5 ps at SS, +2.1 ps at FF (func), +4.5 ps at FF (shift) (ECO scripts); after, sign-off: +18.6 ps at SS, +10.4 ps at TT, +2.1 ps at FF in both modes |
 | Max slew and capacitance | 320 ps (SDC) | met at every corner (sign-off electrical) | before the ECO 3 pins at FF up to 320.64 ps (ECO scripts); after, met at every corner (sign-off electrical): worst 287.5 ps at SS, 284.7 ps at TT, 298.7 ps at FF |
 | Clock pin slew at TT, port registers about the mean arrival | 60 ps, within 50 ps | met (sign-off clocks); worst clock pin 41.1 ps at TT, port registers -23.7 to +38.3 ps at SS (repair stage's reading) | met (sign-off clocks, worst clock pin 41.5 ps at TT); no clock cell changed |
-| Clock tree, skew and insertion at SS | 60 ps, 400 ps (specification, Clocks) | missed: 98.6 ps and 458.0 ps routed (`scripts/check_layout.tcl`); 77.2 and 440.4 ps at the tree stage | no clock cell changed; some clock wires laid again by the ECO route (not measured by our layout check) |
+| Clock tree, skew and insertion at SS | 60 ps, 400 ps (specification, Clocks) | missed: 77.0 ps and 415.6 ps on the final stage's extraction (`make check-layout` since release 1.2's scripts; 98.6 and 458.0 ps by the global-route estimate that release 1.1 quoted); 77.2 and 440.4 ps at the tree stage | missed: 80.1 ps and 422.9 ps with the patched kit (`make eco-check-layout`, working build of release 1.2's scripts), equal to the start's with the new capacitance; no clock cell changed and, with release 1.2's route, no clock wire |
 | Function of the final netlist | bench passes, equal to synthesis and RTL | gate-level bench, equivalence and RTL comparison pass (sign-off) | gate-level bench, equivalence with the block's synthesis and RTL comparison pass (sign-off) |
 | Outline | die at most 61,000 um2, 1.6:1 | die 312.384 x 195.210 um (60,980.5 um2), core 310.176 x 193.050 um; cells and macros 50.45% of the core after routing (`scripts/check_layout.tcl`, without taps, fill and decaps), 49.1% at placement (the placer's lower bound) | frozen with the block |
 | SLVT cells | at most 35% | 2,920 of 178,479 (1.64%, `scripts/check_layout.tcl`) | 1,380 cells of the start to SLVT and one added buffer in SLVT, 4,301 of 178,486 (2.4%) added to the block's count (our layout check was not run on the ECO) |
@@ -59,7 +74,7 @@ named. Later commits change documents only.
 | Coverage | 90% of lines and branches | 99.76% of lines, 99.31% of branches | RTL unchanged |
 | DRC, LVS | no error beyond a stock block's | DRC passes (128 of 640 windows, 52,831 markers in the 17 rules that stock blocks break), LVS passes | DRC passes (52,831 markers in the 17 rules), LVS passes |
 | Static IR drop | at most 3% per rail | VDD 1.83%, VSS 1.86% (sign-off) | VDD 1.83%, VSS 1.87% (sign-off) |
-| Banned instances, changed share | 0, at most 12% | | 0 banned; 1,387 of 178,601 changed (0.78%: 1,380 with another Vt, 7 added), 0 cells of the start moved, macros, 661 pins and both grids unchanged (`scripts/check_eco.tcl`, ECO CHECK PASS) |
+| Banned instances, changed share | 0, at most 12% | | 0 banned; 1,387 of 178,601 changed (0.78%: 1,380 with another Vt, 7 added), 0 cells of the start moved, macros, 661 pins and both grids unchanged (`scripts/check_eco.tcl`, ECO CHECK PASS in release 1.1; with release 1.2's check the same figures, 0 clock or rule nets with other wires, and ECO CHECK FAIL on the rule spacing of one new wire in the working build, which release 1.1's routed nets share) |
 
 Own checks in the release build: `make xcheck` passes, the scan shift
 simulation passes on all 17 chains, and `scripts/check_layout.tcl` passes
@@ -102,29 +117,38 @@ its incremental route and its fourth round on the routed database, and
 
 Open (each stands in `signoff/pending` or below):
 
-- The clock tree misses 60 ps of skew and 400 ps of insertion (98.6 ps and
-  458.0 ps routed on placement 9; the best routed tree was placement 7's,
-  60.1 and 418.3 ps). The tree builder pads every branch to its slowest, the
+- The clock tree misses 60 ps of skew and 400 ps of insertion: 77.0 ps and
+  415.6 ps on placement 9's extraction (98.6 and 458.0 ps by the
+  global-route estimate that the check read until release 1.2's scripts),
+  and 80.1 and 422.9 ps on the ECO with the patched kit. The best routed
+  tree was placement 7's, 60.1 and 418.3 ps by the estimate. The tree builder pads every branch to its slowest, the
   prefetch entries behind two clock gates, and leaves of the AES pipeline and
   buffer-row branches stand 60 to 90 um from their parents. Four attempts
   are on record (run records "Clock tree study on placement 6",
   "Placement 7", "Placement 8", "Clock tree leaves on placement 8"); moving
   late leaves onto upper nets made it worse. This is our own check, which
   the sign-off command does not make.
-- The ECO's incremental detailed route costs about as much as a route from
-  empty in its first iteration (about 22 minutes and 44 GB at 14 threads),
-  and it reads the clock tree's kept wires as violating their non-default
-  rule, so the route step lifts that rule from kept nets and restores it
-  after. The router then lays some kept wires again, clock nets among them
-  (143 nets of the start with other wires); sign-off's DRC, LVS and frozen
-  clock tree pass on the result, but our layout check's clock tree figures
-  are not measured on the ECO. The 2.46 million violations once read on
-  placement 8 came from a database saved after an extraction, which writes
-  every wire anew (run record "ECO on placement 9 with buffers"); no stage
-  saves one, and `scripts/check_eco.tcl` fails one that was.
-- The ECO has no hold step: its hold rests on the start's margin (+2.1 ps
-  at FF after the ECO, sign-off), and 17 pins of one net stay over the
-  288 ps slew aim at FF (up to 298.7 ps, under the 320 ps limit).
+- The ECO's route reads the kept clock nets without their non-default
+  rule, because the router ignores the taper records of a ruled wire and
+  would judge the clock buffers' own pin access at double spacing (run
+  record "ECO route that keeps the clock wires"). It puts every clock wire
+  back as it was, but keeps new wires only at the default spacing from
+  them: `u_dispatch/net27547` runs 24 nm from a ruled clock segment on M5
+  for about 0.24 um, where the rule asks 48 nm, so `make eco-check` and
+  `make signoff` fail. Release 1.1 had the same wire. Routing the new nets
+  under the tree's rule did not converge in 30 iterations. The route's
+  first iteration costs about as much as a route from empty (about 22
+  minutes and 44 GB at 14 threads).
+- Release 1.2 needs `make signoff` on a clean checkout (the clean clone of
+  this session stopped after global routing, with the block's databases so
+  far byte for byte those of release 1.1), the release runs of both levels
+  and `make views`.
+- The ECO's delay-cell step (first round) has not been exercised, and the
+  hold guard of rounds 3 and 4, which load SS only, rests on earlier rounds'
+  FF lists. After the ECO, hold at FF is +2.1 ps as before, and 214
+  endpoints at FF lost more than 1 ps (lowest +9.4 ps). 17 pins of one net
+  stay over the 288 ps slew aim at FF (up to 298.7 ps, under the 320 ps
+  limit).
 - Region guides for the AES pipelines failed detailed placement twice, so
   the flow places by density alone (run record "Placement 7").
 - A mix of TLPs without payload and one-beat writes at line rate on one key
@@ -228,5 +252,8 @@ undecided).
 The late kit update (document "Late kit update ECO"): `make kit-update` builds the patched copy
 of the platform under `build/kit` and checks it; `eco-start`, `eco-time`,
 `eco-repair`, `eco-time-after`, `eco-route`, `eco-final` and `eco-gds` are
-the ECO's stages on the signed-off layout, and `eco-check` measures its own
-targets (banned instances, changed share, macros, pins and grid).
+the ECO's stages on the signed-off layout, `eco-check` measures its own
+targets (banned instances, changed share, macros, pins, grid, clock wires
+and the rule's spacing of new wires), `eco-check-layout` runs our clock tree
+check on the ECO and `eco-time-routed` reports its timing with every
+endpoint whose hold fell. `make image` draws the picture above.
