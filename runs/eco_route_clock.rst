@@ -141,7 +141,19 @@ router writes back every wire that it reads, and it wrote these as nets
 without a rule, since the rule was lifted. Putting the net's rule back
 afterwards did not restore the records, so that database says that the
 clock wires were laid under the default rule. Our ECO check counted these
-nets as wires laid again.
+nets as wires laid again. The check of release 1.2 fails on that database:
+
+.. code-block:: text
+
+   wires: 13 routed nets (7 new, 6 of the start with other pins)
+   wires: 137 clock or rule nets with other wires (0 with other shapes)
+   FAIL 137 clock or rule nets have other wires than at the start, 137 of them without changed pins (0 with other shapes; for example {aes_clk\[0\]} {aes_clk\[1\]} clk_core clk_reg ghash_clk)
+   ECO CHECK FAIL: 1 problems
+
+Its rule-spacing part finds no ruled clock segment there, since the rule
+records are gone, and fails on a probe database instead
+(``tests/eco/rule_spacing_probe.tcl``, one wire 16 nm from a ruled segment
+of ``clk_core`` on M6, where the rule asks 64 nm).
 
 The route that keeps the clock wires
 ------------------------------------
