@@ -331,3 +331,57 @@ The ECO reads exactly what its start reads with the new capacitance, to
 0.1 ps in every figure of both clocks at both corners, so the ECO itself
 changes nothing of the tree; the kit update adds 3.1 ps of skew and 7.3 ps
 of insertion.
+
+Sign-off
+--------
+
+The whole sign-off run of ``ide_rx_eco`` on the working build's ECO
+(``signoff run signoff/ide_rx_eco.toml``, 33 minutes):
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  routing      6 of 6 items passed
+   SIGNOFF PASS ide_rx_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table:: Sign-off after the ECO (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +10.3
+     - +134.9
+     - +199.4
+     - +18.6
+     - +10.4
+     - +2.1
+   * - shift
+     - +725.2
+     - +815.7
+     - +864.8
+     - +18.6
+     - +10.4
+     - +2.1
+
+Power is 114.93 mW, the static drop 1.87%, and the worst clock pin slew
+41.5 ps at TT, as in release 1.1. The deck judges the new wire beside the
+ruled clock segment at the default spacing, so sign-off does not see the
+spacing miss.
+
+Not run
+-------
+
+``make signoff`` on a clean checkout of these commits did not run to its
+end: the clean clone built the block up to global routing, byte for byte as
+far as it went (synthesis and clock tree compared), and its detailed route
+was stopped to give the ECO's route the memory. The release runs of both
+levels and ``make views`` were not run on these commits. The first round's
+delay-cell step never found a hold miss to mend.

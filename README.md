@@ -26,7 +26,10 @@ clock wire as it was, encoding included, the ECO has a hold guard and a
 hold round, our clock tree check runs at both levels, and the picture above
 is new. Their figures come from the working build of commits ea7956d to
 4309c4d on the block of release 1.1, where the ECO check fails on one new
-wire 24 nm from a ruled clock segment (below). `make signoff` from a clean
+wire 24 nm from a ruled clock segment (below). The whole sign-off run of
+that ECO gives **SIGNOFF PASS** (30 checks passed), with the same timing,
+slew, power and drop as release 1.1's ECO in the table, since the deck
+judges that wire at the default spacing. `make signoff` from a clean
 checkout and the release runs of both levels have not been run on these
 commits. The block `ide_rx` is unchanged.
 
