@@ -116,7 +116,11 @@ script with its check; the ECO stages and their target check; the hand-off
 views of both levels with the abstract's M7 check (`make views`, built in
 the release build); release 1.0 (72129a7); the ECO with added buffers,
 its incremental route and its fourth round on the routed database, and
-`ide_rx_eco` signed off in release 1.1 (de38825).
+`ide_rx_eco` signed off in release 1.1 (de38825); on main, the ECO route
+that keeps every clock wire and its check, the ECO's hold guard and hold
+round with the hold report by mode and corner, our clock tree check at both
+levels on extraction, and the picture by unit (working build, run record
+"ECO route that keeps the clock wires").
 
 Open (each stands in `signoff/pending` or below):
 
