@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] eco_load.tcl]
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set out $::env(IDE_RX_ECO_OUT)
 
 # Nets that keep their wires lose their guides, so that the router lays no
@@ -14,18 +15,24 @@ set out $::env(IDE_RX_ECO_OUT)
 # The router reads a kept wire back without its taper, so it judged the kept
 # pin-access shapes of the clock nets at double spacing (425 violations
 # against the rails at clock buffer inputs, which twelve iterations did not
-# mend; run record "ECO route that keeps the clock wires"). The router
-# therefore reads these nets without their rule, as every one of their kept
-# shapes was laid; and since it writes back every wire it has read, each
-# such wire is detached for the route, the router gets a copy, and after the
-# route the original is put back, byte for byte, rule records included, once
-# the copy is found to have the same shapes. The router never rips up a
-# kept net (it has no guides), so a copy with other shapes stops the step.
+# mend; run record "ECO route that keeps the clock wires"). The taper lies
+# on the lowest layers only (M1 to M3 on placement 9). For the route, each
+# rule that a kept net carries therefore keeps its spacing on the layers
+# where no kept net has a tapered path, and reads the default spacing on
+# the layers with a taper; the router then keeps the routed nets at the
+# rule's spacing from the clock segments on the upper layers. The rules get
+# their own spacing back after the route. Since the router writes back
+# every wire it has read, the wire of each clock or rule net is detached
+# for the route, the router gets a copy, and after the route the original
+# is put back, byte for byte, rule records included, once the copy is found
+# to have the same shapes. The router never rips up a kept net (it has no
+# guides), so a copy with other shapes stops the step.
 source [file join [file dirname [info script]] wire_shapes.tcl]
 
 set unrouted 0
 set kept 0
 set rules [dict create]
+set taper_layers [dict create]
 set originals [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -43,8 +50,12 @@ foreach net [$block getNets] {
       dict set originals [$net getName] $original
     }
     if {$rule ne "NULL"} {
-      dict set rules [$net getName] $rule
-      $net setNonDefaultRule NULL
+      dict set rules [$rule getName] $rule
+      foreach box [eco_wire_boxes $original] {
+        if {![lindex $box 5]} {
+          dict set taper_layers [lindex $box 0] 1
+        }
+      }
     }
     continue
   }
@@ -56,8 +67,19 @@ foreach net [$block getNets] {
     utl::error FLW 980 "eco route: net [$net getName] has neither wire nor guide"
   }
 }
+set relaxed {}
+dict for {name rule} $rules {
+  foreach layer [dict keys $taper_layers] {
+    set layer_rule [$rule getLayerRule [$tech findLayer $layer]]
+    if {$layer_rule ne "NULL"} {
+      lappend relaxed $layer_rule [$layer_rule getSpacing]
+      $layer_rule setSpacing [[$tech findLayer $layer] getSpacing]
+    }
+  }
+}
 utl::info FLW 981 "eco route: $kept nets keep their wires ([dict size $originals] clock or rule nets\
-  set aside, [dict size $rules] of them read without their non-default rule), $unrouted nets to route"
+  set aside), $unrouted nets to route; [dict size $rules] non-default rules read with the default spacing\
+  on the tapered layers [lsort [dict keys $taper_layers]]"
 
 # Detailed route
 # A swap-only ECO leaves no net without its wire, and the router is not run.
@@ -92,11 +114,11 @@ if {[llength $relaid]} {
   utl::error FLW 984 "eco route: the router changed the shapes of [llength $relaid] kept clock or rule nets\
     (for example [lrange $relaid 0 4])"
 }
-dict for {name rule} $rules {
-  [$block findNet $name] setNonDefaultRule $rule
+foreach {layer_rule spacing} $relaxed {
+  $layer_rule setSpacing $spacing
 }
 utl::info FLW 985 "eco route: [dict size $originals] clock and rule nets have their own wires again,\
-  [dict size $rules] their non-default rule"
+  [dict size $rules] non-default rules their own spacing"
 
 # Fill
 filler_placement {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

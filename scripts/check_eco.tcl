@@ -318,10 +318,11 @@ if {[llength $clock_changed]} {
 }
 
 # Rule spacing from the routed nets
-# The router reads the kept clock wires without their rule (eco/eco_route.tcl),
-# so it keeps routed wires only at the default spacing from them. Each metal
-# box of a routed net must keep the rule's spacing from every clock segment
-# laid under the rule.
+# The router reads the kept clock wires with the default spacing on the
+# layers where the tree's rule is tapered at pins (eco/eco_route.tcl), so it
+# may keep routed wires there only at the default spacing from them. Each
+# metal box of a routed net must keep the rule's spacing from every clock
+# segment laid under the rule, on every layer.
 set rule_bins [dict create]
 set rule_boxes 0
 foreach net [$eco getNets] {
