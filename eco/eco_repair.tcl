@@ -270,24 +270,29 @@ vt_repair_slew 10
 if {$repair_design && !$swap_only} {
   # The swaps were made outside the resizer, which would stop repair_design
   # with EST-0104, so the parasitics are read again first.
-  estimate_parasitics -placement
-  foreach corner $eco_corners {
-    read_spef -corner $corner $::env(IDE_RX_ECO_SPEF)
+  proc eco_read_parasitics {} {
+    estimate_parasitics -placement
+    foreach corner $::eco_corners {
+      read_spef -corner $corner $::env(IDE_RX_ECO_SPEF)
+    }
   }
+  eco_read_parasitics
   source $repo/flow/scripts/fastroute.tcl
   global_route -start_incremental
   # Hold misses that the slew swaps made get delay cells, in the space that
   # the fill left; the legalisation below keeps every cell of the start in
   # its place. This comes ahead of repair_design, after which the timer's
-  # reading of hold can't be trusted (see above). With no miss the resizer
-  # is not called: its hold repair, even when it found nothing, left the
-  # timer estimating changed nets from global routes, which stopped the
-  # next timing update with RSZ-0074.
+  # reading of hold can't be trusted (see above). The resizer's hold repair
+  # leaves the timer estimating changed nets from global routes, which
+  # stopped repair_design with RSZ-0074 (on a net with only its detailed
+  # wire, tests/eco/hold_probe.tcl), so the parasitics are read again after
+  # it; with no miss it is not called.
   set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max 0]]
   utl::info FLW 965 "eco: $hold_misses hold endpoints under 0 ps after the slew swaps"
   if {$hold_misses} {
     repair_timing -hold -hold_margin 0 -setup_margin $setup_margin -verbose
+    eco_read_parasitics
   }
   repair_design -slew_margin 10 -verbose
   set_max_transition 288 [current_design]
