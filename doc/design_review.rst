@@ -345,7 +345,10 @@ hand-off, each with the run or check that covers it.
      - ``make eco-time-routed`` (hold by mode at SS, TT and FF before and after, and every endpoint whose hold fell by more than 1 ps, with the changes on its path)
    * - The first round's hold repair, called with no miss to mend, left the timer estimating changed nets from global routes, and the next timing update stopped with RSZ-0074.
      - The resizer's hold repair runs only when the round's own reading finds a hold miss after the slew swaps.
-     - the first round of the working build (``FLW-0965``: 0 misses); the delay-cell path itself is not exercised
+     - the first round of the working build (``FLW-0965``: 0 misses)
+   * - Exercised on a probe, the first round's delay-cell step mended its misses and then stopped ``repair_design`` with RSZ-0074 on a net that had only its detailed wire.
+     - The resizer's hold repair leaves the timer estimating changed nets from global routes. The round now reads the parasitics again (placement estimate, then the start's extraction) after the hold repair, as after its slew swaps.
+     - ``tests/eco/hold_probe.tcl`` (hold uncertainty raised to 13 ps: 2 misses at FF, 2 delay cells, +0.6 ps, 0 cells of the start moved; run record "ECO hold step on a probe")
    * - The clock tree's skew and insertion were not measured on the ECO.
      - ``make eco-check-layout`` runs our clock tree check on the ECO with the patched Liberty and the routed extraction, and ``make signoff`` runs it.
      - the ECO's figures in signoff/pending

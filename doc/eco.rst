@@ -313,10 +313,15 @@ Weaknesses
   the FF lists of the rounds before it. A cell that was over the guard at
   FF in those rounds can still be swapped to SLVT for setup, and the last
   FF reading is the routed timing after round 4, which repairs nothing.
-* The delay-cell step of the first round has not been exercised: on
-  placement 9 the slew swaps left no hold miss, and the later rounds can
-  only swap Vt. A hold miss that a Vt swap can't mend after the route
-  would need another incremental route.
+* The delay-cell step of the first round has acted only on a probe: on
+  placement 9 the slew swaps leave no hold miss. With the hold uncertainty
+  raised to 13 ps (``tests/eco/hold_probe.tcl``), it mended two misses at
+  FF (-2.9 ps) with two delay cells and moved no cell of the start; before
+  the parasitics were read again after it, the same probe stopped
+  ``repair_design`` with ``RSZ-0074`` (run record "ECO hold step on a
+  probe"). The probe's database was neither routed nor signed off. The
+  later rounds can only swap Vt, so a hold miss that a Vt swap can't mend
+  after the route would need another incremental route.
 * With IDE_RX_ECO_SWAP_ONLY=1 the ECO can't buffer a net: on placement 9
   three pins at FF then stay about 0.3 ps over 320 ps, on a net of 46 loads
   whose driver is already SLVT (run record "ECO on placement 9").

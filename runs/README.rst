@@ -341,6 +341,16 @@ after detailed placement by the flow's own report.
      - +18.6 at SS, +2.1 at FF (ECO scripts)
      - incremental: 13 nets, 0 clock wires changed
      - 0 router violations; ECO check fails on one new wire's rule spacing
+   * - eco_hold_probe
+     - 9f20bf4 and 61d8547, working build (ECO start of release 1.1's block)
+     - first ECO round with the hold uncertainty raised to 13 ps (tests/eco/hold_probe.tcl): stopped with RSZ-0074 after the hold repair, then, with the parasitics read again, 2 delay cells
+     - 178,496 cells, 9 added, 0 moved
+     - not read
+     - -12.4 (func SS, before the setup round)
+     - not read
+     - -2.9 -> +0.6 at FF (with 13 ps of uncertainty)
+     - not routed
+     - not routed
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``
