@@ -332,14 +332,14 @@ hand-off, each with the run or check that covers it.
      - Cause and fix
      - Covered by
    * - With the tree's rules kept, the router read 425 spacing violations at the clock buffers' input pins and never mended them.
-     - The router tapers a net with a non-default rule to the default rule at its pins and records the taper as wire paths without the rule, but ignores those records when it reads the wire back, so it judged the tapered pin-access shapes at double spacing. The shapes are the block's own route, unchanged by any later stage. The route reads kept clock nets without their rule, as they were laid.
+     - The router tapers a net with a non-default rule to the default rule at its pins and records the taper as wire paths without the rule, but ignores those records when it reads the wire back, so it judged the tapered pin-access shapes at double spacing. The shapes are the block's own route, unchanged by any later stage. The taper lies on M1 to M3 only, and for the route the rules read the default spacing on those layers and their own above.
      - run record "ECO route that keeps the clock wires" (ten markers read against the block's route)
    * - Release 1.1 said that its route laid 143 kept nets again, clock nets among them, at default spacing.
      - Only the 6 nets with changed pins have other shapes. The 137 others are nets with a rule whose shapes stayed, but whose encoding lost its rule records, because the router writes back every wire it reads and the rule had been lifted. The route step now sets the wire of every clock net and net with a rule aside and puts the original back after the route, once the router's copy is found to have the same shapes. ``scripts/check_eco.tcl`` fails a clock net or a net with a rule whose encoding changed, unless its pins changed.
      - the check failing on release 1.1's ECO database (137 nets); run record "ECO route that keeps the clock wires"
-   * - With the kept clock nets read without their rule, the router keeps new wires only at the default spacing from them.
-     - Not fixed. ``scripts/check_eco.tcl`` checks the rule's spacing between every box of a routed net and every clock segment laid under the rule, and finds one new wire 24 nm from a ruled segment on M5 (48 nm asked), which release 1.1 had too. A route of the new nets under the tree's rule did not converge in 30 iterations. The item stands in signoff/pending.
-     - ``tests/eco/rule_spacing_probe.tcl`` (the check fails on a probe wire 16 nm from a ruled segment); the check on the routed ECO (fails, run record "ECO route that keeps the clock wires")
+   * - With the kept clock nets read without their rule, the router kept new wires only at the default spacing from them.
+     - ``scripts/check_eco.tcl`` checks the rule's spacing between every box of a routed net and every clock segment laid under the rule; it found one new wire 24 nm from a ruled segment on M5 (48 nm asked), which release 1.1 had too. A route of the new nets under the tree's rule did not converge in 30 iterations. The taper lies on M1 to M3 only, so the route now keeps the rule on the kept nets and lowers its spacing to the default on those layers alone, for the route; the wire moved to M2 to M4 and the check passes.
+     - ``tests/eco/rule_spacing_probe.tcl`` (the check fails on a probe wire 16 nm from a ruled segment); the check on the routed ECO (failed on the working build of 4309c4d, passes in the release 1.2 build; run records "ECO route that keeps the clock wires" and "Release 1.2 build")
    * - The ECO had no hold guard and no hold step; its hold at FF rested on the start's margin.
      - Every round keeps cells on paths under 10 ps of hold, at its corners and at the earlier rounds', out of its setup swaps, and moves data cells on failing paths one Vt slower. A hold round at FF on the routed database lists the cells for the fourth round. The first round can add delay cells before ``repair_design``, with the start's cells locked.
      - ``make eco-time-routed`` (hold by mode at SS, TT and FF before and after, and every endpoint whose hold fell by more than 1 ps, with the changes on its path)

@@ -146,14 +146,18 @@ end with 0 violations. The tree builder's nets carry a non-default rule
 pin and records in the wire as paths without the rule. The router ignores
 those records when it reads a wire back, so with the rules kept it judged
 the clock nets' own pin-access shapes at double spacing and stopped at 425
-violations (run record "ECO route that keeps the clock wires"). The step
-therefore reads the kept nets without their rule, as their shapes were
-laid, and since the router writes back every wire it reads, it sets aside
-the wire of every clock net and every net with a rule, routes with a copy,
-and puts the original back, rule records included, after checking that the
-copy kept its shapes. New wires are then kept from the clock wires at the
-default spacing only, so ``eco-check`` checks the rule's spacing between
-them.
+violations (run record "ECO route that keeps the clock wires"). The taper
+lies on the lowest layers only (M1 to M3 on placement 9), so for the route
+each rule reads the default spacing on the layers where a kept net has a
+tapered path and keeps its own spacing above them; the router then keeps new
+wires at the rule's spacing from the clock segments on M4 and up, and the
+rules get their own spacing back after the route. Since the router writes
+back every wire it reads, the step sets aside the wire of every clock net
+and every net with a rule, routes with a copy, and puts the original back,
+rule records included, after checking that the copy kept its shapes. On
+M1 to M3 new wires are kept from ruled clock segments at the default
+spacing only, so ``eco-check`` checks the rule's spacing between them on
+every layer.
 The ECO uses this incremental route, not a route of the whole placement:
 once the database saved after an extraction was found to be the cause of
 the violations read on placement 8, the incremental route converged, and it
@@ -337,14 +341,17 @@ Weaknesses
   iterations, as a route from empty does: about 22 minutes and 44 GB at 14
   threads for the first, whatever the number of changed nets (run record
   "ECO on placement 9 with buffers").
-* The router can't read the taper of a net with a non-default rule, so the
-  route reads the kept clock nets without their rule and keeps new wires
-  only at the default spacing from them. The rule's spacing between new
-  and kept wires is judged afterwards by ``eco-check``, not by the router.
-  On placement 9 one new wire (``u_dispatch/net27547``, M5) runs 24 nm from
-  a ruled clock segment where the rule asks 48 nm, so ``eco-check`` fails;
-  a route of the new nets under the tree's rule did not converge in 30
-  iterations (run record "ECO route that keeps the clock wires").
+* The router can't read the taper of a net with a non-default rule, so on
+  the layers with a taper (M1 to M3) the route reads the tree's rules with
+  the default spacing, and the router keeps new wires there only at the
+  default spacing from ruled clock segments (166 boxes on M2 and 1,088 on
+  M3 on placement 9). ``eco-check`` judges the rule's spacing afterwards,
+  not the router. On placement 9 no guide of a routed net on M2 or M3
+  covers such a segment. Before the rule was kept on M4 and up, one new
+  wire (``u_dispatch/net27547``, M5) ran 24 nm from a ruled segment where
+  the rule asks 48 nm, in release 1.1 too, and a route of the new nets
+  under the tree's rule did not converge in 30 iterations (run record
+  "ECO route that keeps the clock wires").
 * ``repair_design``, with SS and FF loaded, left ``net33698`` (74 loads,
   BUFx10 in SLVT) up to 298.7 ps at FF, over the 288 ps aim and under the
   320 ps limit.

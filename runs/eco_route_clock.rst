@@ -226,7 +226,35 @@ double spacing from every shape. That route did not converge: 1,135
 violations after the first iteration, 197 after the ninth, then up to 568
 and 381 for the last five of 30 iterations, mostly spacing and shorts on
 M2 and M3 between the new nets and kept wires near their pins. We stopped it
-after 48 minutes. The miss stays open, and ``make eco-check`` fails on it.
+after 48 minutes. On these commits the miss stayed open and ``make
+eco-check`` failed on it; the route of the next section mends it.
+
+The rule on the layers without a taper
+--------------------------------------
+
+The taper lies on M1 to M3 only: of the 139 rule nets' boxes in the ECO
+start, paths without the rule hold 543 on M1, 1,236 on M2 and 479 on M3,
+and none above; the ruled paths hold 166 boxes on M2, 1,088 on M3, 1,625 on
+M4, 3,148 on M5 and 2,223 on M6. The route step of 9f20bf4 therefore keeps
+the rule on every kept rule net and lowers each of the 51 rules' spacing to
+the default on the layers where a kept net has a tapered path (M1 to M3),
+for the route only; the rules get their own spacing back after it. The
+router then keeps new wires at the rule's spacing from the clock segments
+on M4 and above, and the tapered pin-access shapes below are read at the
+default spacing, as they were laid. No guide of the 13 nets to route on M2
+or M3 covers a ruled box of those layers (read on the third round's
+database), so the lowered layers hold no ruled segment that the route
+could pass.
+
+The route ran in the clean clone of release 1.2 (run record "Release 1.2
+build"): 158, 4, 2 and 0 violations, as before; the router took 31 min 9 s,
+the session 36 min 8 s with fill, peak 45.7 GB at 14 threads. Of the 13
+routed nets, 12 have the same shapes as in the working build's route of
+4309c4d; ``u_dispatch/net27547`` no longer runs beside the ruled segment
+on M5 (its M5 wire and two VIA45 are gone) and turns on M2 to M4 instead.
+``scripts/check_eco.tcl`` on that route's database: 0 clock or rule nets
+with other wires, 0 other kept nets laid again, 8,250 ruled clock boxes and
+0 routed boxes closer than the rule, ECO CHECK PASS.
 
 Hold
 ----
