@@ -70,7 +70,7 @@ the top level balances its clock tree to that arrival. The figure for the
 signed-off layout is in the run records.
 
 ``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released
-through the block's own two-flop reset synchronisers. They must stay low for
+through the block's own three-stage reset synchronisers. They must stay low for
 at least 16 ``clk_core`` cycles and 8 ``clk_reg`` cycles.
 
 Scan
@@ -130,6 +130,11 @@ and completions in a ring of 48 descriptors and 448 rows, so the advertised
 credits must fit each ring as the interface states (Credit port). Software
 writes the same values into the ``ADVERTISED_*`` registers so that the block
 can flag a mistake in ``STATUS.CREDIT_CONFIG_ERROR``.
+
+Non-posted TLPs and completions that arrive between the members of an
+aggregated group keep their credits until the group's verdict, so the link
+layer must let the group's members pass completions and non-posted TLPs that
+wait for credits.
 
 The fabric receiver raises ``fab_np_ready`` while it has room for a whole
 non-posted TLP. After the last edge at which the engine samples it at 1, at

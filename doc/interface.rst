@@ -310,8 +310,9 @@ The MAC beat of a TLP is the beat that holds its last DW. Its release latency
 is counted from the ``clk_core`` edge at which the MAC beat is sampled at the
 link pins (``link_valid`` is 1) to the first edge at which ``fab_valid`` is 1
 with that TLP's ``fab_sop``. With ``fab_ready`` and ``fab_np_ready`` held at
-1, no other TLP waiting ahead of it, and its key set ready for at least 200
-cycles, the latency is at most 13 cycles. For a member of an aggregated group
+1, no other TLP waiting ahead of it (every earlier TLP has had its last beat
+transferred, or has been dropped, by the eighth edge after the MAC beat), and
+its key set ready for at least 200 cycles, the latency is at most 13 cycles. For a member of an aggregated group
 the MAC beat is that of the group's closing member.
 
 Throughput
@@ -386,8 +387,8 @@ credits that must satisfy these rules, which the engine checks against the
   credits plus half the non-posted data credits, rounded down, are 64 or
   less,
 * the posted and completion header credits add up to 48 or less, and the
-  same sum plus half the posted and completion data credits, rounded down, is
-  448 or less,
+  same sum plus half the sum of the posted and completion data credits,
+  rounded down, is 448 or less,
 * when aggregation is enabled, posted TLPs have at least 8 header credits and
   128 data credits, so that a whole group of eight 256-byte writes fits before
   its verdict.
@@ -400,7 +401,8 @@ never holds space that a posted TLP or completion needs.
 
 A TLP that arrives with no descriptor or rows left in its ring is dropped
 without a credit return, and ``STATUS.OVERFLOW`` is set. This only happens
-when the link layer exceeds its credits.
+when the link layer exceeds its credits. It takes no invocation, so the
+invocation counters are not meaningful until software reloads them.
 
 Credit order
 ~~~~~~~~~~~~
@@ -472,7 +474,8 @@ effect by then stays written. Any other write, a held key slot write
 included, is dropped and changes nothing, except that a held write whose
 bound runs out in that time is refused as usual (see Key slots). The
 requester can't tell which of these happened, so software repeats the
-interrupted write after the reset.
+interrupted write after the reset. A request that is still at 1 when the
+register port leaves reset starts a new access.
 
 Registers
 ~~~~~~~~~
@@ -541,6 +544,8 @@ Registers
      - 0
      - 64-bit invocation counter, bits 31:0 and 63:32. IV bytes 4 to 11 are the counter, most significant byte first.
 
+Bits not listed read 0, and writes to them are ignored.
+
 Key slot ``n = 2s + k`` belongs to sub-stream ``s`` (0 posted, 1 non-posted,
 2 completion) and key set ``k``, so slots 0 to 5 span addresses 0x40 to 0x9A.
 ``STATUS.CREDIT_CONFIG_ERROR`` is 1 while the ``ADVERTISED_*`` registers break
@@ -598,7 +603,9 @@ the link pauses inside a TLP of any slot.
 
 A held write is refused when it has found no such cycle in 8,192 consecutive
 ``clk_core`` cycles, counted from the second cycle after the core takes the
-request. It can still take effect in the last of these cycles. A refused write
+request, which is the cycle that begins at the fourth ``clk_core`` edge after
+the ``clk_reg`` edge that samples ``reg_req`` at 1 (the fifth when the request
+synchroniser's first stage misses it). It can still take effect in the last of these cycles. A refused write
 is acknowledged, sets ``STATUS.KEY_WRITE_REFUSED`` and changes nothing else.
 The slot's registers, its ``KEY_READY`` and ``HASH_KEY_READY`` bits and its
 TLPs are left as they were. The register port therefore never waits longer
@@ -640,7 +647,9 @@ increases by one when an invocation starts, that is when the engine takes a
 single TLP or the first member of a group on that slot. A read of
 ``INVOCATION_LOW`` or ``INVOCATION_HIGH`` therefore gives the IV of the next
 invocation. After a failure the counters are not meaningful until software
-reloads them.
+reloads them. The two words are read separately, so software that reads a
+slot carrying traffic reads ``INVOCATION_HIGH``, ``INVOCATION_LOW`` and
+``INVOCATION_HIGH`` again, and repeats if the high word changed.
 
 GHASH with ``H = E(K, 0)`` runs over these 16-byte blocks, in order: for each
 TLP of the invocation, its header padded with zeros to 16 bytes, then its
@@ -660,9 +669,13 @@ With ``CONTROL.AGGREGATION_ENABLE`` set, posted TLPs with M = 0 open or extend
 an aggregated group, and the next posted TLP with M = 1 closes it. The whole
 group is one invocation, and its payload counter runs on across the members.
 Non-posted and completion TLPs may arrive between members and are not part of
-the group. A group holds at most eight TLPs including the closing one, so the
+the group. Non-posted TLPs and completions that arrive between members keep
+their credits until the group's verdict, so the link partner must let the
+group's members pass completions and non-posted TLPs that wait for credits. A group holds at most eight TLPs including the closing one, so the
 eighth member must carry the MAC. The group's verdict applies to every
-member, and no member leaves before it.
+member, and no member leaves before it. Clearing ``AGGREGATION_ENABLE``
+leaves an open group open. Its next posted TLP with M = 1 closes it, and a
+posted TLP with M = 0 is malformed.
 
 Failures
 --------

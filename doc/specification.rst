@@ -750,8 +750,8 @@ derates, 30 ps setup and 8 ps hold uncertainty on ``clk_core``, and 120 ps
 setup uncertainty on ``clk_reg``. In shift mode both clocks run at 100 MHz,
 and every path is timed there, functional ones included, since the 10 ns
 period leaves them a wide margin. SLVT cells may be at most 35% of the
-cells. Slew is limited to 320 ps by the SDC, and the flow's electrical repair
-aims 15% below that and below the capacitance limits, because routed slews
+cells. Slew is limited to 320 ps, the library's default maximum transition,
+which sign-off reads, and the flow's electrical repair aims 15% below that and below the capacitance limits, because routed slews
 came out up to 9% over the estimate of the same nets (run record "Sign-off
 of placement 6"). The SRAM has only a typical view, so it is derated by 10%, and any
 figure that rests on it is an estimate.

@@ -131,7 +131,7 @@ output_ns = [0.0, 1.6]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, released through two-flop reset synchronisers"
+reason = "asynchronous reset pins, released through three-stage reset synchronisers"
 
 [[crossing]]
 scheme = "synchroniser"

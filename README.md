@@ -66,7 +66,7 @@ named. Later commits change documents only.
 | Release latency, MAC beat to first fabric beat | at most 13 cycles | 12 (bench `latency`) | RTL unchanged |
 | Core clock, setup at SS with OCV | 1.0 GHz, both modes | met: +10.2 ps at SS in mode func (`u_release/g_ring[1].u_ring/cursor[0]` to `cursor_plain`), +144.5 ps at TT, +207.4 ps at FF; shift +736.3 ps at SS (sign-off, whole run) | before the ECO -12.4 ps at SS with the new capacitance (ECO scripts); after, sign-off: +10.3 ps at SS, +134.9 ps at TT, +198.9 ps at FF in mode func, +725.2 ps at SS in shift |
 | Hold, both modes | met at SS, TT and FF | met: +12.4 ps at SS, +6.2 ps at TT, +2.8 ps at FF in both modes (sign-off, whole run) | before the ECO +16.5 ps at SS, +2.1 ps at FF (func), +4.5 ps at FF (shift) (ECO scripts); after, sign-off: +18.6 ps at SS, +10.4 ps at TT, +2.1 ps at FF in both modes |
-| Max slew and capacitance | 320 ps (SDC) | met at every corner (sign-off electrical) | before the ECO 3 pins at FF up to 320.64 ps (ECO scripts); after, met at every corner (sign-off electrical): worst 287.5 ps at SS, 284.7 ps at TT, 298.7 ps at FF |
+| Max slew and capacitance | 320 ps (the library's default maximum transition) | met at every corner (sign-off electrical) | before the ECO 3 pins at FF up to 320.64 ps (ECO scripts); after, met at every corner (sign-off electrical): worst 287.5 ps at SS, 284.7 ps at TT, 298.7 ps at FF |
 | Clock pin slew at TT, port registers about the mean arrival | 60 ps, within 50 ps | met (sign-off clocks); worst clock pin 41.1 ps at TT, port registers -23.7 to +38.3 ps at SS (repair stage's reading) | met (sign-off clocks, worst clock pin 41.5 ps at TT); no clock cell changed |
 | Clock tree, skew and insertion at SS | 60 ps, 400 ps (specification, Clocks) | missed: 77.0 ps and 415.6 ps on the final stage's extraction (`make check-layout` since release 1.2's scripts; 98.6 and 458.0 ps by the global-route estimate that release 1.1 quoted); 77.2 and 440.4 ps at the tree stage | missed: 80.1 ps and 422.9 ps with the patched kit (`make eco-check-layout`, working build of release 1.2's scripts), equal to the start's with the new capacitance; no clock cell changed and, with release 1.2's route, no clock wire |
 | Function of the final netlist | bench passes, equal to synthesis and RTL | gate-level bench, equivalence and RTL comparison pass (sign-off) | gate-level bench, equivalence with the block's synthesis and RTL comparison pass (sign-off) |
