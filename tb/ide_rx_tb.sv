@@ -2473,9 +2473,30 @@ module ide_rx_tb;
       wait_drained();
     end
 
+    long_malformed_cases();
+
     repeat (10)
       send(partner.random_tlp(64));
     wait_drained();
+  endtask
+
+  // Posted writes that carry more DWs between their markers than their
+  // Length. The payload job of each has issued all its blocks by the end
+  // marker, so the engine has nothing left to truncate. The last four fill
+  // their third beat exactly, and the link pauses before the beat that holds
+  // their extra DWs.
+  task automatic long_malformed_cases();
+    ide_tlp t;
+    int extras [7] = '{100, 10, 16, 1, 2, 3, 4};
+    foreach (extras[i]) begin
+      t = partner.new_tlp(KIND_MEM_WRITE, i == 0 ? 64 : 16, i != 1);
+      t.breakage = BREAK_DW_EXTRA;
+      t.extra_dws = extras[i];
+      t.extra_after_mac = i % 3 != 1;
+      if (i >= 3)
+        t.beat_gap = 40;
+      failure_case($sformatf("%0d DWs beyond Length %0d", extras[i], t.length), t);
+    end
   endtask
 
   task automatic test_keys();

@@ -91,6 +91,8 @@ package ide_tb_pkg;
     int beat_gap = 0;
     int breakage = BREAK_NONE;
     int missing_dws = 1;
+    int extra_dws = 1;
+    bit extra_after_mac = 1'b0;
     bit overflow = 1'b0;
     bit measure_latency = 1'b0;
     bit measure_alone = 1'b0;
@@ -381,9 +383,13 @@ package ide_tb_pkg;
       if (t.breakage == BREAK_DW_MISSING)
         repeat (t.missing_dws)
           void'(words.pop_back());
-      if (t.breakage == BREAK_DW_EXTRA)
-        words.push_back(ide_random::word());
+      if (t.breakage == BREAK_DW_EXTRA && !t.extra_after_mac)
+        repeat (t.extra_dws)
+          words.push_back(ide_random::word());
       put_bytes(words, mac);
+      if (t.breakage == BREAK_DW_EXTRA && t.extra_after_mac)
+        repeat (t.extra_dws)
+          words.push_back(ide_random::word());
       t.wire_dw = words;
       t.header = header;
       t.plain = plain;
