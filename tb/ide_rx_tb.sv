@@ -2068,6 +2068,98 @@ module ide_rx_tb;
     $display("FIGURE release_latency_cycles %0d", latency_max);
     if (latency_max > 13)
       report_error($sformatf("release latency of %0d cycles is above 13", latency_max));
+
+    line_rate_cases();
+  endtask
+
+  // Release latency of the TLPs collected since timing_begin. A TLP counts
+  // only when every earlier one had left by the eighth edge after its MAC
+  // beat, so that nothing waited ahead of it.
+  task automatic line_rate_latency(input string name, output int worst, output int measured);
+    longint cleared;
+    int late;
+    timing_collect = 1'b0;
+    wait_drained();
+    worst = -1;
+    measured = 0;
+    late = 0;
+    cleared = -1;
+    foreach (timed[i]) begin
+      int latency;
+      latency = int'(timed[i].sop_cycle - timed[i].last_beat_cycle);
+      if (cleared <= timed[i].last_beat_cycle + 8) begin
+        measured++;
+        if (latency > worst)
+          worst = latency;
+        if (latency > 13) begin
+          late++;
+          if (late <= 5)
+            $display("release latency %0d cycles for %s", latency, tlp_text(timed[i]));
+        end
+      end
+      if (timed[i].eop_cycle > cleared)
+        cleared = timed[i].eop_cycle;
+    end
+    $display("line rate, %s: %0d TLPs, %0d measured, worst %0d cycles, %0d above 13", name, timed.size(),
+             measured, worst, late);
+  endtask
+
+  // Short TLPs at one beat every eight cycles, with every key slot ready for
+  // well over 200 cycles
+  task automatic line_rate_cases();
+    string names [3] = '{"slots in turn", "one posted slot", "one non-posted slot"};
+    int worst [3];
+    int measured [3];
+    int highest;
+    bit payload;
+    ide_tlp t;
+    for (int slot = 1; slot < 6; slot += 2)
+      load_slot(slot);
+    mark_ready(6'h2a);
+    core_cycles(1000);
+
+    // one whole TLP a beat from DW 0, beat i on slot i mod 6
+    timing_begin();
+    for (int i = 0; i < 720; i++) begin
+      payload = random_percent(50);
+      case ((i % 6) / 2)
+        0: t = partner.new_tlp(payload ? KIND_MEM_WRITE : KIND_MESSAGE, 1, 1'b0);
+        1: t = partner.new_tlp(payload ? KIND_CONFIG_WRITE : KIND_MEM_READ, 1, 1'b0);
+        default: t = partner.new_tlp(payload ? KIND_COMPLETION_DATA : KIND_COMPLETION, 1, 1'b0);
+      endcase
+      t.key_set = 1'(i % 2);
+      t.start_dw = 0;
+      send(t);
+    end
+    line_rate_latency(names[0], worst[0], measured[0]);
+
+    // packed back to back on one slot
+    timing_begin();
+    for (int i = 0; i < 240; i++) begin
+      if (random_percent(40))
+        t = partner.new_tlp(KIND_MESSAGE, 1, 1'b1);
+      else
+        t = partner.new_tlp(KIND_MEM_WRITE, random_range(1, 4), 1'b0);
+      send(t);
+    end
+    line_rate_latency(names[1], worst[1], measured[1]);
+
+    timing_begin();
+    for (int i = 0; i < 240; i++)
+      send(partner.new_tlp(random_percent(50) ? KIND_MEM_READ : KIND_CONFIG_WRITE, 1, 1'b0));
+    line_rate_latency(names[2], worst[2], measured[2]);
+
+    highest = -1;
+    foreach (worst[i])
+      if (worst[i] > highest)
+        highest = worst[i];
+    $display("FIGURE release_latency_line_rate_cycles %0d", highest);
+    foreach (worst[i]) begin
+      if (measured[i] == 0)
+        report_error($sformatf("line rate, %s: no release latency was measured", names[i]));
+      else if (worst[i] > 13)
+        report_error($sformatf("line rate, %s: release latency of %0d cycles is above 13", names[i], worst[i]));
+    end
   endtask
 
   task automatic test_mix();
