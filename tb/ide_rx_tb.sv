@@ -2314,6 +2314,33 @@ module ide_rx_tb;
     fab_mode = FAB_ALWAYS;
     check_invocation(0, "after the groups");
     status_check("after aggregation");
+
+    group_pairs(200);
+  endtask
+
+  // Pairs of short groups packed back to back at line rate: two writes, then
+  // a write, two messages without data and a write. Every member must be
+  // decrypted with the keystream of its own group's invocation.
+  task automatic group_pairs(input int pairs);
+    ide_tlp t;
+    wait_drained();
+    start_rate();
+    for (int pair = 0; pair < pairs; pair++) begin
+      send(group_member(random_range(1, 3), random_word() % 2 == 1));
+      send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 3), random_word() % 2 == 1));
+      send(group_member(random_range(1, 3), random_word() % 2 == 1));
+      repeat (2) begin
+        t = partner.new_tlp(KIND_MESSAGE, 1, 1'b1);
+        t.m_bit = 1'b0;
+        send(t);
+      end
+      send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 3), random_word() % 2 == 1));
+    end
+    wait_drained();
+    rate_active = 1'b0;
+    $display("group pairs: %0d link beats, %0d credit waits", rate_beats, link_credit_waits);
+    check_invocation(0, "after the group pairs");
+    status_check("after the group pairs");
   endtask
 
   // The failing part of each failures scenario; the rest is common.
