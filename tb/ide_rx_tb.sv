@@ -3035,6 +3035,69 @@ module ide_rx_tb;
     status_check("reads after a core reset");
   endtask
 
+  // A read N waits while fab_np_ready is 0 and count short writes pass it.
+  // A 256-byte write Y is then offered to a stalled fabric, fab_np_ready
+  // rises, and a short write X passes its MAC 20 cycles later. When fab_ready
+  // returns, N must leave before X. The counts lie on both sides of 64 and
+  // 128, where an age kept in a few bits would wrap.
+  task automatic passing_count_order(input int count);
+    ide_tlp read;
+    ide_tlp passing;
+    ide_tlp long_write;
+    ide_tlp short_write;
+    int waited;
+
+    wait_drained();
+    $display("%0d writes pass a waiting read", count);
+    fab_mode = FAB_ALWAYS;
+    np_mode = FAB_NEVER;
+    core_cycles(4);
+    read = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+    send(read);
+    for (int i = 0; i < count; i++) begin
+      passing = partner.new_tlp(KIND_MEM_WRITE, random_range(1, 4), 1'b0);
+      send(passing);
+      while (link_queue.size() > 4)
+        core_cycles(1);
+    end
+    wait_link_idle();
+    waited = 0;
+    while (!passing.received_all && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (!passing.received_all)
+      report_error($sformatf("%0d writes behind a waiting read: %s has not left", count, tlp_text(passing)));
+
+    // the long write is offered while the fabric is stalled
+    fab_mode = FAB_NEVER;
+    long_write = partner.new_tlp(KIND_MEM_WRITE, 64, 1'b0);
+    send(long_write);
+    waited = 0;
+    while (!(fab_valid === 1'b1 && fab_sop === 1'b1 && int'(fab_data[63:32]) == long_write.id) && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 2000)
+      report_error($sformatf("%0d writes behind a waiting read: %s is not offered", count, tlp_text(long_write)));
+
+    np_mode = FAB_ALWAYS;
+    core_cycles(20);
+    short_write = partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0);
+    send(short_write);
+    wait_link_idle();
+    core_cycles(20);
+    fab_mode = FAB_ALWAYS;
+    wait_drained();
+  endtask
+
+  task automatic passing_count_cases();
+    int counts [8] = '{4, 62, 63, 64, 100, 126, 127, 200};
+    foreach (counts[i])
+      passing_count_order(counts[i]);
+    status_check("after writes passed a waiting read");
+  endtask
+
   task automatic test_stall();
     ide_tlp t;
     ide_tlp extra [$];
@@ -3175,6 +3238,7 @@ module ide_rx_tb;
     index_reuse();
     bypass_cases();
     np_hold();
+    passing_count_cases();
   endtask
 
   task automatic test_pauses();
