@@ -9,7 +9,7 @@ SIGNOFF_OUT := build/signoff
 RTL := $(sort $(wildcard rtl/*.sv))
 SIM_MODELS := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v
 
-.PHONY: all lint bench mutants coverage xcheck model model-test cases ci ci-function place-gp early check-gp signoff signoff-eco scan-shift check-layout image clean
+.PHONY: all lint bench mutants coverage xcheck resetcheck model model-test cases ci ci-function place-gp early check-gp signoff signoff-eco scan-shift check-layout image clean
 
 all: place
 
@@ -39,6 +39,10 @@ xcheck:
 	vvp -n build/xcheck/xcheck.vvp | tee build/xcheck/xcheck.log
 	grep -q "^XCHECK PASS" build/xcheck/xcheck.log
 	! grep -q "XCHECK FAIL" build/xcheck/xcheck.log
+
+# flip-flops without a reset whose load sees an asynchronous reset
+resetcheck:
+	$(PYTHON) scripts/check_reset_loads.py --work build/resetcheck
 
 # proofs of the mutant arguments, each task in its own folder; any failure,
 # time-out or undecided task fails the target
@@ -131,6 +135,6 @@ signoff-eco: eco-gds
 
 # The function checks and the flow run side by side, at 6 and 8 threads.
 ci:
-	$(MAKE) model-test xcheck
+	$(MAKE) model-test xcheck resetcheck
 	$(MAKE) -j2 ci-function check-gp JOBS=6
 	$(MAKE) early

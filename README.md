@@ -233,6 +233,9 @@ The test command, which continuous integration runs from a clean checkout:
     make ci
 
 It runs the reference model's checks, the four-state reset check (Icarus),
+the reset load check (`make resetcheck`, Yosys, which fails on any flip-flop
+that the core or register reset leaves as it is while an asynchronously
+asserted reset reaches its D input or enable),
 `signoff run signoff/ide_rx.toml --only lock,design,bench,mutants,coverage`
 beside the flow through global placement with the supply, macro, floorplan
 and scan checks, and then `signoff run --early` on the placed database. CI's
