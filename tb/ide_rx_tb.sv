@@ -3730,6 +3730,63 @@ module ide_rx_tb;
     end
   endtask
 
+  // Core reset around the end of STATUS and INVOCATION_LOW or _HIGH reads of
+  // slot 1, stepped by one clk_core cycle at a random phase, so that it falls
+  // in the cycle in which the core completes the read. The read must return
+  // the value from before the reset or, completed after it, the reset value,
+  // and never a mix of the two. A reg_ack seen before the reset is released
+  // was given before the reset, so it must carry the value from before. The
+  // ID read ahead of each case leaves a word in the read path that matches
+  // neither.
+  task automatic reads_across_core_reset();
+    logic [7:0] address;
+    logic [31:0] previous;
+    logic [31:0] mask;
+    logic [31:0] value;
+    bit done;
+    longint released;
+
+    for (int offset = 0; offset < 30; offset++) begin
+      for (int target = 0; target < 3; target++) begin
+        wait_crd_ready();
+        if (target == 0) begin
+          // 17 non-posted header credits break a credit rule
+          reg_write_register(ADDR_ADVERTISED_HEADER, 32'h0000_1100);
+          address = ADDR_STATUS;
+          mask = 32'h27;
+          previous = {26'h0, model_write_refused, 2'b00, model_credit_error(), model_overflow == 1, model_fail == 1};
+        end
+        else begin
+          address = 8'h58 + 8'(target);
+          mask = '1;
+          previous = random_word() | 32'h8000_0001;
+          reg_write_register(address, previous);
+        end
+        reg_check(ADDR_ID, ID_VALUE, "ID before a read across a core reset");
+
+        fork
+          reg_access(1'b0, address, '0, value, done);
+          begin
+            wait_request();
+            core_cycles(offset);
+            core_reset_pulse(16);
+            released = core_cycle;
+          end
+        join
+
+        if (!done)
+          report_error($sformatf("read of %h with a core reset %0d cycles into it was not completed", address,
+                                 offset));
+        else if (reg_ack_cycle <= released && (value & mask) !== (previous & mask))
+          report_error($sformatf("read of %h acknowledged before a core reset returns %h, expected %h under mask %h",
+                                 address, value, previous, mask));
+        else if ((value & mask) !== (previous & mask) && (value & mask) !== 32'h0)
+          report_error($sformatf("read of %h with a core reset %0d cycles into it returns %h, expected %h or 0 under mask %h",
+                                 address, offset, value, previous, mask));
+      end
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] old_value;
@@ -3854,6 +3911,7 @@ module ide_rx_tb;
         report_error($sformatf("IV_FIXED[1] reads %h with a core reset %0d cycles into the read, expected %h or 0",
                                value, offset, new_value));
     end
+    reads_across_core_reset();
 
     // Reset the core while the first rows of a long TLP may still wait for
     // keystream. The short TLP ahead of it moves those rows, and after the
