@@ -3175,6 +3175,69 @@ module ide_rx_tb;
     status_check("reads after a core reset");
   endtask
 
+  // A read N waits while fab_np_ready is 0 and count short writes pass it.
+  // A 256-byte write Y is then offered to a stalled fabric, fab_np_ready
+  // rises, and a short write X passes its MAC 20 cycles later. When fab_ready
+  // returns, N must leave before X. The counts lie on both sides of 64 and
+  // 128, where an age kept in a few bits would wrap.
+  task automatic passing_count_order(input int count);
+    ide_tlp read;
+    ide_tlp passing;
+    ide_tlp long_write;
+    ide_tlp short_write;
+    int waited;
+
+    wait_drained();
+    $display("%0d writes pass a waiting read", count);
+    fab_mode = FAB_ALWAYS;
+    np_mode = FAB_NEVER;
+    core_cycles(4);
+    read = partner.new_tlp(KIND_MEM_READ, 1, 1'b0);
+    send(read);
+    for (int i = 0; i < count; i++) begin
+      passing = partner.new_tlp(KIND_MEM_WRITE, random_range(1, 4), 1'b0);
+      send(passing);
+      while (link_queue.size() > 4)
+        core_cycles(1);
+    end
+    wait_link_idle();
+    waited = 0;
+    while (!passing.received_all && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (!passing.received_all)
+      report_error($sformatf("%0d writes behind a waiting read: %s has not left", count, tlp_text(passing)));
+
+    // the long write is offered while the fabric is stalled
+    fab_mode = FAB_NEVER;
+    long_write = partner.new_tlp(KIND_MEM_WRITE, 64, 1'b0);
+    send(long_write);
+    waited = 0;
+    while (!(fab_valid === 1'b1 && fab_sop === 1'b1 && int'(fab_data[63:32]) == long_write.id) && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 2000)
+      report_error($sformatf("%0d writes behind a waiting read: %s is not offered", count, tlp_text(long_write)));
+
+    np_mode = FAB_ALWAYS;
+    core_cycles(20);
+    short_write = partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0);
+    send(short_write);
+    wait_link_idle();
+    core_cycles(20);
+    fab_mode = FAB_ALWAYS;
+    wait_drained();
+  endtask
+
+  task automatic passing_count_cases();
+    int counts [8] = '{4, 62, 63, 64, 100, 126, 127, 200};
+    foreach (counts[i])
+      passing_count_order(counts[i]);
+    status_check("after writes passed a waiting read");
+  endtask
+
   task automatic test_stall();
     ide_tlp t;
     ide_tlp extra [$];
@@ -3315,6 +3378,7 @@ module ide_rx_tb;
     index_reuse();
     bypass_cases();
     np_hold();
+    passing_count_cases();
   endtask
 
   task automatic test_pauses();
@@ -3806,6 +3870,63 @@ module ide_rx_tb;
     end
   endtask
 
+  // Core reset around the end of STATUS and INVOCATION_LOW or _HIGH reads of
+  // slot 1, stepped by one clk_core cycle at a random phase, so that it falls
+  // in the cycle in which the core completes the read. The read must return
+  // the value from before the reset or, completed after it, the reset value,
+  // and never a mix of the two. A reg_ack seen before the reset is released
+  // was given before the reset, so it must carry the value from before. The
+  // ID read ahead of each case leaves a word in the read path that matches
+  // neither.
+  task automatic reads_across_core_reset();
+    logic [7:0] address;
+    logic [31:0] previous;
+    logic [31:0] mask;
+    logic [31:0] value;
+    bit done;
+    longint released;
+
+    for (int offset = 0; offset < 30; offset++) begin
+      for (int target = 0; target < 3; target++) begin
+        wait_crd_ready();
+        if (target == 0) begin
+          // 17 non-posted header credits break a credit rule
+          reg_write_register(ADDR_ADVERTISED_HEADER, 32'h0000_1100);
+          address = ADDR_STATUS;
+          mask = 32'h27;
+          previous = {26'h0, model_write_refused, 2'b00, model_credit_error(), model_overflow == 1, model_fail == 1};
+        end
+        else begin
+          address = 8'h58 + 8'(target);
+          mask = '1;
+          previous = random_word() | 32'h8000_0001;
+          reg_write_register(address, previous);
+        end
+        reg_check(ADDR_ID, ID_VALUE, "ID before a read across a core reset");
+
+        fork
+          reg_access(1'b0, address, '0, value, done);
+          begin
+            wait_request();
+            core_cycles(offset);
+            core_reset_pulse(16);
+            released = core_cycle;
+          end
+        join
+
+        if (!done)
+          report_error($sformatf("read of %h with a core reset %0d cycles into it was not completed", address,
+                                 offset));
+        else if (reg_ack_cycle <= released && (value & mask) !== (previous & mask))
+          report_error($sformatf("read of %h acknowledged before a core reset returns %h, expected %h under mask %h",
+                                 address, value, previous, mask));
+        else if ((value & mask) !== (previous & mask) && (value & mask) !== 32'h0)
+          report_error($sformatf("read of %h with a core reset %0d cycles into it returns %h, expected %h or 0 under mask %h",
+                                 address, offset, value, previous, mask));
+      end
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] old_value;
@@ -3930,6 +4051,7 @@ module ide_rx_tb;
         report_error($sformatf("IV_FIXED[1] reads %h with a core reset %0d cycles into the read, expected %h or 0",
                                value, offset, new_value));
     end
+    reads_across_core_reset();
 
     // Reset the core while the first rows of a long TLP may still wait for
     // keystream. The short TLP ahead of it moves those rows, and after the
