@@ -1980,6 +1980,7 @@ module ide_rx_tb;
     int position;
     int sizes [7] = '{1, 4, 5, 8, 16, 33, 64};
     ide_tlp t;
+    int line_rate_max;
     initial_reset();
     setup_engine(1'b1, 1'b0, 6'h15);
     fab_mode = FAB_ALWAYS;
@@ -2065,11 +2066,13 @@ module ide_rx_tb;
     status_check("after the latency run");
     if (latency_count == 0)
       report_error("no release latency was measured");
-    $display("FIGURE release_latency_cycles %0d", latency_max);
     if (latency_max > 13)
       report_error($sformatf("release latency of %0d cycles is above 13", latency_max));
+    $display("FIGURE release_latency_spaced_cycles %0d", latency_max);
 
-    line_rate_cases();
+    // the figure of the run covers both the spaced TLPs and the line-rate mixes
+    line_rate_cases(line_rate_max);
+    $display("FIGURE release_latency_cycles %0d", line_rate_max > latency_max ? line_rate_max : latency_max);
   endtask
 
   // Release latency of the TLPs collected since timing_begin. A TLP counts
@@ -2106,11 +2109,10 @@ module ide_rx_tb;
 
   // Short TLPs at one beat every eight cycles, with every key slot ready for
   // well over 200 cycles
-  task automatic line_rate_cases();
+  task automatic line_rate_cases(output int highest);
     string names [3] = '{"slots in turn", "one posted slot", "one non-posted slot"};
     int worst [3];
     int measured [3];
-    int highest;
     bit payload;
     ide_tlp t;
     for (int slot = 1; slot < 6; slot += 2)
