@@ -168,7 +168,12 @@ and a turn is skipped when that pipeline's queue is full or more than 16
 blocks behind the other.
 Reads, completions without data and short writes need nothing else from AES,
 and if they took turns one pipeline could get every long write of a mixed
-stream. Inside an aggregated group the block 0 keystream of each member is
+stream. A TLP that ends before its last payload block takes the blocks it
+did not deliver off its job. One that is longer than its Length has delivered
+every block, and its job is left alone, because it may already have left
+the queue.
+
+Inside an aggregated group the block 0 keystream of each member is
 queued with priority as soon as the previous member's header gives its
 counter.
 

@@ -630,6 +630,10 @@ module ide_dispatch #(
   wire [4:0]  end_emitted = present_data ? {1'b0, data_index} + 5'd1 : tlp_emitted[present_context];
 
   wire        end_mismatch = end_kept && item_mismatch;
+
+  // A TLP that ends before its last payload block leaves blocks to take off its job. One that
+  // runs on past its length has delivered every block, and its job may have left the queue.
+  wire        end_short = present_data ? !item_final : tlp_emitted[present_context] != tlp_blocks[present_context];
   wire        end_hashed = end_kept && tlp_hashed[present_context] && item_mac_valid && !end_drop_before;
   wire        end_single = end_kept && !end_member;
   wire        closing_end = end_kept && end_closing && !end_drop_before && !end_mismatch;
@@ -1002,7 +1006,7 @@ module ide_dispatch #(
     job_push = '0;
     job_push[head_pipe] = job_new;
     job_truncate = '0;
-    job_truncate[tlp_pipe[present_context]] = end_mismatch && !merged && tlp_job[present_context];
+    job_truncate[tlp_pipe[present_context]] = end_mismatch && end_short && !merged && tlp_job[present_context];
   end
 
   always_ff @(posedge clk) begin
