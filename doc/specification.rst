@@ -175,7 +175,17 @@ the queue.
 
 Inside an aggregated group the block 0 keystream of each member is
 queued with priority as soon as the previous member's header gives its
-counter.
+counter. A member without payload leaves that request as it stands. A
+request that is no longer wanted, because its group closed or failed or a
+later member asked for another block, still goes through AES, so the blocks
+of earlier requests can come back after a new one has been issued. Their
+tags carry nothing that tells them apart. Each pipeline returns its blocks
+in the order in which they were chosen, so the dispatch counts the group
+blocks on each pipeline and notes the pipeline of the current request, which
+is always the newest. Its block is the one that returns on that pipeline
+while no other group block is left there, and every other group block is
+dropped. A block that is taken is therefore computed for the member's own
+invocation and block counter.
 
 The slot's hash key ``H = E(K, 0)`` is computed again after every write to
 the slot, and its entries once software marks it ready, so the first TLP after

@@ -479,7 +479,8 @@ module ide_dispatch #(
   // Block 0 keystream of group members
   logic [1:0]   group_block0_state;
   logic [7:0]   group_block0_offset;
-  logic [1:0]   group_block0_sequence;
+  logic [2:0]   group_block0_flight [2];
+  logic         group_block0_pipe;
   logic [2:0]   group_block0_slot;
   logic [7:0]   group_block0_low;
   logic [127:0] group_block0;
@@ -830,25 +831,50 @@ module ide_dispatch #(
     end
   end
 
-  // The next member's block 0 is asked for as soon as this member's header gives the count.
-  wire       group_want = take_now && ((head_first && !head_mac) || (head_member && !head_mac));
+  // The next member's block 0 is asked for as soon as this member's header gives the count. A
+  // member without payload leaves the count as it is, so the request already made still stands.
+  wire       group_want = take_now && !head_mac && (head_first || (head_member && head_blocks != 5'd0));
   wire [7:0] group_want_offset = (head_first ? 8'd0 : group_blocks) + 8'(head_blocks);
+
+  // A request that is no longer wanted still goes through AES, so blocks of earlier requests
+  // can return after a new one is issued. Each pipeline returns its blocks in the order of
+  // choice, and we count the group blocks on each. The current request is the newest, so its
+  // block is the one that returns on its pipeline when no other group block is left there.
+  logic [1:0] group_returned;
+  logic       group_issue;
+  logic       group_issue_pipe;
 
   always_comb begin
     for (int pipe = 0; pipe < 2; pipe++) begin
-      group_result[pipe] = aes_out_valid[pipe] && aes_out_tag[pipe][15:13] == KIND_GROUP
-                           && aes_out_tag[pipe][1:0] == group_block0_sequence && group_block0_state == GROUP_INFLIGHT;
+      group_returned[pipe] = aes_out_valid[pipe] && aes_out_tag[pipe][15:13] == KIND_GROUP;
+      group_result[pipe] = group_returned[pipe] && group_block0_state == GROUP_INFLIGHT
+                           && group_block0_pipe == 1'(pipe) && group_block0_flight[pipe] == 3'd1;
       group_forward[pipe] = group_result[pipe] && group_block0_claimed;
     end
     group_arrival = |group_result && !group_block0_claimed;
   end
 
-  logic group_issue;
+  for (genvar pipe = 0; pipe < 2; pipe++) begin : g_group_flight
+    wire issued_here = group_issue && group_issue_pipe == 1'(pipe);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        group_block0_flight[pipe] <= 3'd0;
+      end else begin
+        group_block0_flight[pipe] <= group_block0_flight[pipe] + 3'(issued_here) - 3'(group_returned[pipe]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_issue) begin
+      group_block0_pipe <= group_issue_pipe;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_block0_state <= GROUP_EMPTY;
-      group_block0_sequence <= 2'd0;
       group_block0_claimed <= 1'b0;
       group_block0_deferred <= 1'b0;
     end else begin
@@ -857,7 +883,6 @@ module ide_dispatch #(
           group_block0_claimed <= 1'b0;
           group_block0_state <= group_block0_deferred ? GROUP_PENDING : GROUP_EMPTY;
           group_block0_deferred <= 1'b0;
-          group_block0_sequence <= group_block0_sequence + 2'd1;
         end else begin
           group_block0_state <= GROUP_FILLED;
         end
@@ -875,11 +900,9 @@ module ide_dispatch #(
           group_block0_deferred <= 1'b1;
         end else begin
           group_block0_state <= GROUP_PENDING;
-          group_block0_sequence <= group_block0_sequence + 2'd1;
         end
       end else if ((force_now || closing_end) && !group_block0_claimed && !member_claim) begin
         group_block0_state <= GROUP_EMPTY;
-        group_block0_sequence <= group_block0_sequence + 2'd1;
       end else if ((force_now || closing_end) && (group_block0_claimed || member_claim)) begin
         group_block0_deferred <= 1'b0;
       end
@@ -1149,8 +1172,9 @@ module ide_dispatch #(
     .group_slot             (group_block0_slot),
     .group_counter_low      (group_block0_low),
     .group_block_counter    (group_block0_offset + 8'd2),
-    .group_tag              ({KIND_GROUP, 11'd0, group_block0_sequence}),
+    .group_tag              ({KIND_GROUP, 13'd0}),
     .group_ready            (group_issue),
+    .group_pipe             (group_issue_pipe),
     .job_valid              (job_request_valid),
     .job_slot               (job_request_slot),
     .job_counter_low        (job_request_low),
@@ -1296,6 +1320,15 @@ module ide_dispatch #(
         else $error("ide_dispatch: header for a TLP already open");
       assert (!(key_write_window && next_valid))
         else $error("ide_dispatch: item cut in a key write window");
+      for (int pipe = 0; pipe < 2; pipe++) begin
+        assert (!(group_returned[pipe] && group_block0_flight[pipe] == 3'd0))
+          else $error("ide_dispatch: group block 0 result without a request on pipeline %0d", pipe);
+        assert (!(group_issue && group_issue_pipe == 1'(pipe) && group_block0_flight[pipe] == 3'd7
+                  && !group_returned[pipe]))
+          else $error("ide_dispatch: group block 0 count overrun on pipeline %0d", pipe);
+      end
+      assert (!(group_block0_state == GROUP_INFLIGHT && group_block0_flight[group_block0_pipe] == 3'd0))
+        else $error("ide_dispatch: group block 0 in flight without a request");
     end
   end
 

@@ -33,6 +33,7 @@ module ide_dispatch_issue (
   input  logic [7:0]   group_block_counter,
   input  logic [15:0]  group_tag,
   output logic         group_ready,
+  output logic         group_pipe,
 
   input  logic [1:0]   job_valid,
   input  logic [2:0]   job_slot [2],
@@ -74,6 +75,9 @@ module ide_dispatch_issue (
   assign spare_pipe = (spare == 2'b11) ? (job_queued[1] < job_queued[0]) : spare[1];
 
   wire urgent_pipe_found = urgent_keystream ? spare != 2'b00 : available != 2'b00;
+
+  // The dispatch tracks group blocks by pipeline
+  assign group_pipe = spare_pipe;
 
   // Choice
   logic        choose_valid;
