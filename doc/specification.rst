@@ -284,12 +284,25 @@ chooses a ring from registers alone:
 * when it was 0, the posted and completion ring, unless the non-posted head
   is older and is being dropped.
 
-Age is compared with a sequence tag. The release counts descriptor pushes
-over both rings and gives each descriptor the count at its push as a 7-bit
-tag. At most 64 descriptors are held at once, so two held tags differ by less
-than 64, and the sign bit of their difference modulo 128 tells which is older.
-The heads' tags, drop flags and decisions sit in head registers, so the
-choice is ready early in the cycle, and both rings check the verdict port in
+Age cannot be compared with a push count of fixed width, because the number
+of TLPs that pass a waiting non-posted TLP has no limit, and so neither has
+the distance between the counts of two held descriptors. Instead every
+non-posted entry keeps a flag (``np_passed``) that is set once every posted
+TLP and completion that arrived before it has retired. The non-posted head
+is older than the other head exactly when its flag is set.
+
+At its push a non-posted entry stores the 7-bit count of posted pushes as its
+mark (``np_mark``). Its flag starts at 1 when no posted descriptor is left
+unretired after that edge. Otherwise it is set by the posted retire that
+brings the 7-bit retire count to the mark. Until then the mark is between 1
+and 48 ahead of the retire count, because at most 48 posted descriptors are
+unretired, so the counts meet only at that retire, and the flag stays set
+however many TLPs retire after it. For example, with 100 posted TLPs arriving
+behind a waiting read, the read's mark is reached at the retire of the last
+posted TLP before it, and the 100 later ones neither clear nor re-set the
+flag. The head's flag is chosen by a copy of the non-posted head index, and
+together with the heads' drop flags and decisions in head registers the
+choice is ready early in the cycle. Both rings check the verdict port in
 parallel. The path from the verdict port to the read request gains an OR of
 the two rings' read requests, and for group verdicts an OR of their waiting
 bits.
@@ -486,7 +499,25 @@ initial credits afresh when it rises. ``fab_abort`` tells the fabric receiver
 to drop a TLP that the reset cut short.
 
 Every clock-gate enable includes its unit's reset, so gated registers get
-clock edges during a core reset.
+clock edges during a core reset. The flip-flops without reset behind the
+gates hold only data that a core reset discards.
+
+The third reset stage is cleared asynchronously, so a unit reset can fall at
+any point of a cycle. A flip-flop with a reset is forced by the next edges
+whatever it takes at the first, but a flip-flop without reset keeps what it
+took, and a reset that reaches its enable or data input within the setup
+window can leave a mix of old and new bits. No flip-flop without reset has a
+reset in its enable or data cone, with two exceptions that hold no data. The
+core acknowledge is a single bit that takes either value, and an
+unacknowledged access runs again after the reset. ``fab_abort`` takes the
+inverted reset and is set at the following edges. The read data register is
+loaded whenever an access completes, also in the cycle of a reset, so a read
+that is acknowledged returns the value from before the reset and one that is
+not loads it anew when it runs again. In ``clk_reg`` the request fields are
+frozen by ``fields_open``, a register that is 0 from the first edge of a
+register reset and 1 from the first edge after it, and the request waits for
+it too, so the first request after the reset carries fields loaded with it.
+In the steering unit only the lanes' active bits take the reset.
 
 The core reset synchroniser has a third stage with one copy for each of ten
 units (register file, steering, dispatch, prefetch, each AES pipeline, GHASH,

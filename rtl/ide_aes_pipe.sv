@@ -84,7 +84,7 @@ module ide_aes_pipe #(
   end
 
   // Entry into the lowest free slot
-  assign in_ready = rst_n && |slot_free;
+  assign in_ready = |slot_free;
   assign slot_enter = in_valid ? slot_free & (~slot_free + 1'b1) : '0;
 
   // Output register

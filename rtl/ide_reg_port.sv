@@ -27,6 +27,7 @@ module ide_reg_port (
 
   logic acknowledge_sync;
   logic data_taken;
+  logic fields_open;
 
   // Synchronisers
   ide_sync u_acknowledge_sync (
@@ -51,16 +52,22 @@ module ide_reg_port (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= 1'b0;
+      fields_open <= 1'b0;
     end else begin
-      request <= reg_req;
+      request <= reg_req && fields_open;
+      fields_open <= 1'b1;
     end
   end
 
   // The fields follow the pins only while no handshake is open and the port
   // is out of reset. They stay frozen through a register reset, because the
-  // core can still see the old request for a few cycles after it falls.
+  // core can still see the old request for a few cycles after it falls. The
+  // reset reaches them through fields_open, which changes only at an edge,
+  // because the reset itself is asserted asynchronously and the fields have
+  // no reset. The request waits for fields_open too, so the first request
+  // after a reset carries the fields loaded with it.
   always_ff @(posedge clk) begin
-    if (rst_n && !request && !acknowledge_sync) begin
+    if (fields_open && !request && !acknowledge_sync) begin
       request_write <= reg_write;
       request_address <= reg_addr;
       request_data <= reg_wdata;

@@ -70,6 +70,7 @@ module ide_regs (
   logic        access_start;
   logic        access_captured;
   logic        access_decoded;
+  logic        access_complete;
   logic        access_done;
   logic        access_write;
   logic [7:0]  access_address;
@@ -101,10 +102,13 @@ module ide_regs (
     end
   end
 
-  // The reset term keeps a write from being acknowledged in the same edge
-  // that clears the register it wrote. The request term drops a held write
-  // once a register port reset has taken the request away.
-  assign access_done = rst_n && request_sync && access_decoded && (!access_held || access_refused);
+  // The request term drops a held write once a register port reset has taken
+  // the request away. The reset term keeps a write from being acknowledged in
+  // the edge that clears the register it wrote. The core reset is asserted
+  // asynchronously, so it is kept out of access_complete, which loads the
+  // read data flops that have no reset.
+  assign access_complete = request_sync && access_decoded && (!access_held || access_refused);
+  assign access_done = rst_n && access_complete;
 
   // Decode
   logic [8:0]  select_register;
@@ -184,6 +188,10 @@ module ide_regs (
   end
 
   // Acknowledge and read data
+  // Only the acknowledge bit sees the core reset. A reset that lands in the
+  // cycle of a read leaves it either acknowledged with the value from before
+  // the reset or unacknowledged, and then the access runs again after the
+  // reset and loads the data anew.
   logic [31:0] read_value;
 
   always_ff @(posedge clk) begin
@@ -195,7 +203,7 @@ module ide_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (access_done) begin
+    if (access_complete) begin
       acknowledge_data <= access_write ? '0 : read_value;
     end
   end

@@ -59,7 +59,6 @@ module ide_release (
   // Rings
   // Ring 0 holds posted TLPs and completions (indices 0 to 47, rows 0 to 447), ring 1
   // non-posted TLPs (indices 48 to 63, rows 448 to 511).
-  logic [6:0] push_sequence;
   logic       push_np;
   logic [1:0] ring_push;
   logic [1:0] ring_target_waiting;
@@ -75,7 +74,6 @@ module ide_release (
   logic [1:0] ring_started;
   logic [1:0][3:0] ring_retire_rows;
   logic [1:0] ring_head_valid;
-  logic [1:0][6:0] ring_head_sequence;
   logic [1:0] ring_head_dropping;
   logic [1:0][9:0] ring_write_position;
   logic [1:0] ring_credit_pop;
@@ -89,14 +87,6 @@ module ide_release (
   assign ring_push = {descriptor_valid && push_np, descriptor_valid && !push_np};
   assign verdict_target_waiting = |ring_target_waiting;
   assign ring_write_position = {np_write_position, pc_write_position};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      push_sequence <= '0;
-    end else if (descriptor_valid) begin
-      push_sequence <= push_sequence + 7'd1;
-    end
-  end
 
   for (genvar ring = 0; ring < 2; ring++) begin : g_ring
     ide_release_ring #(
@@ -116,7 +106,6 @@ module ide_release (
       .push_credits       (descriptor_data_credits),
       .push_member        (descriptor_group_member),
       .push_drop          (descriptor_drop),
-      .push_sequence      (push_sequence),
       .verdict_valid      (verdict_valid),
       .verdict_descriptor (verdict_descriptor),
       .verdict_pass       (verdict_pass),
@@ -134,7 +123,6 @@ module ide_release (
       .started            (ring_started[ring]),
       .retire_rows        (ring_retire_rows[ring]),
       .head_valid         (ring_head_valid[ring]),
-      .head_sequence      (ring_head_sequence[ring]),
       .head_dropping      (ring_head_dropping[ring]),
       .plain_query_row    (plain_query_row[ring]),
       .plain_query_result (plain_query_result[ring]),
@@ -148,19 +136,70 @@ module ide_release (
     );
   end
 
+  // Age of the non-posted entries
+  // Any number of posted TLPs may pass a waiting non-posted one, so no tag of bounded width
+  // can order the two heads. Instead each non-posted entry keeps a flag that is set once every
+  // posted descriptor pushed before it has retired. Its mark is the posted push count at its
+  // push, and the flag is set by the posted retire that brings the retire count to the mark.
+  // At most 48 posted descriptors are unretired, so a mark is at most 48 ahead of the retire
+  // count until it is reached, and the 7-bit counts never meet it early.
+  logic [6:0]  posted_pushes;
+  logic [6:0]  posted_retires_next;
+  logic [6:0]  np_mark [16];
+  logic [15:0] np_passed;
+  logic [3:0]  np_head;
+  logic        posted_drained;
+
+  // Every unretired posted descriptor retires by this edge
+  assign posted_drained = ring_retire[PC] ? posted_retires_next == posted_pushes : !ring_head_valid[PC];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      posted_pushes <= '0;
+      posted_retires_next <= 7'd1;
+      np_head <= '0;
+    end else begin
+      if (ring_push[PC]) begin
+        posted_pushes <= posted_pushes + 7'd1;
+      end
+      if (ring_retire[PC]) begin
+        posted_retires_next <= posted_retires_next + 7'd1;
+      end
+      if (ring_retire[NP]) begin
+        np_head <= np_head + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ring_push[NP]) begin
+      np_mark[descriptor_index[3:0]] <= posted_pushes;
+    end
+  end
+
+  for (genvar entry = 0; entry < 16; entry++) begin : g_np_age
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        np_passed[entry] <= 1'b0;
+      end else if (ring_push[NP] && descriptor_index[3:0] == 4'(entry)) begin
+        np_passed[entry] <= posted_drained;
+      end else if (ring_retire[PC] && posted_retires_next == np_mark[entry]) begin
+        np_passed[entry] <= 1'b1;
+      end
+    end
+  end
+
   // Ring choice
   // A TLP that has started keeps its ring until it retires. Otherwise the choice uses
   // registers only: the older head while fab_np_ready was 1 at the last edge, and the
-  // non-posted head while it was 0 only if that head is older and is being dropped. At most
-  // 64 descriptors are held, so the sign of the tag difference tells the older head.
+  // non-posted head while it was 0 only if that head is older and is being dropped.
   logic       np_ready_q;
   logic       np_pending;
   logic       np_older;
   logic       choose_np;
   logic       selected_np;
 
-  assign np_older = ring_head_valid[NP]
-                    && (!ring_head_valid[PC] || 7'(ring_head_sequence[NP] - ring_head_sequence[PC]) >= 7'd64);
+  assign np_older = ring_head_valid[NP] && np_passed[np_head];
   assign choose_np = np_older && (np_ready_q || ring_head_dropping[NP]);
   assign selected_np = ring_started[NP] || (!ring_started[PC] && choose_np);
   assign ring_selected = {selected_np, !selected_np};
@@ -406,6 +445,12 @@ module ide_release (
       end
       if (retire) begin
         assert (order_tail - order_head != 7'd64);
+      end
+      if (ring_head_valid[NP] && !ring_head_valid[PC]) begin
+        assert (np_passed[np_head]);
+      end
+      if (ring_retire[PC]) begin
+        assert (posted_pushes - posted_retires_next < 7'd48);
       end
       if (end_taken) begin
         assert (ends_pending != 2'd3);

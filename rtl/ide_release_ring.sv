@@ -20,7 +20,6 @@ module ide_release_ring #(
   input  logic [4:0]   push_credits,
   input  logic         push_member,
   input  logic         push_drop,
-  input  logic [6:0]   push_sequence,
 
   input  logic         verdict_valid,
   input  logic [5:0]   verdict_descriptor,
@@ -41,7 +40,6 @@ module ide_release_ring #(
   output logic [3:0]   retire_rows,
 
   output logic         head_valid,
-  output logic [6:0]   head_sequence,
   output logic         head_dropping,
 
   output logic [8:0]   plain_query_row,
@@ -84,7 +82,6 @@ module ide_release_ring #(
   logic [3:0]  entry_rows [ENTRIES];
   logic [1:0]  entry_type [ENTRIES];
   logic [4:0]  entry_credits [ENTRIES];
-  logic [6:0]  entry_sequence [ENTRIES];
   logic [ENTRIES-1:0] entry_member;
   logic [ENTRIES-1:0] entry_drop;
   logic [ENTRIES-1:0] entry_decided;
@@ -231,7 +228,6 @@ module ide_release_ring #(
       entry_rows[tail_index] <= push_rows;
       entry_type[tail_index] <= push_type;
       entry_credits[tail_index] <= push_credits;
-      entry_sequence[tail_index] <= push_sequence;
       entry_member[tail_index] <= GROUPS && push_member;
       entry_drop[tail_index] <= push_drop;
     end
@@ -300,14 +296,12 @@ module ide_release_ring #(
   always_ff @(posedge clk) begin
     if (retire) begin
       head_rows <= push_to_following ? push_rows : entry_rows[following_index];
-      head_sequence <= push_to_following ? push_sequence : entry_sequence[following_index];
       head_member <= following_member;
       head_drop <= push_to_following ? push_drop : entry_drop[following_index];
       head_entry_decided <= following_known || following_verdict;
       head_entry_pass <= following_known ? entry_pass[following_index] : verdict_pass;
     end else if (push_to_head) begin
       head_rows <= push_rows;
-      head_sequence <= push_sequence;
       head_member <= GROUPS && push_member;
       head_drop <= push_drop;
       head_entry_decided <= verdict_valid && verdict_on_push;

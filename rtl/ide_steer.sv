@@ -406,11 +406,11 @@ module ide_steer (
     return next;
   endfunction
 
+  // Only the active bits take the reset, and they take it last. The other
+  // fields have no reset, and the reset is asserted asynchronously, so it
+  // must not reach their enables.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_zero.active <= 1'b0;
-      lane_one.active <= 1'b0;
-    end else if (beat_taken) begin
+    if (beat_taken) begin
       lane_zero <= init_zero;
       lane_one <= init_one;
     end else if (beat_fresh) begin
@@ -420,6 +420,10 @@ module ide_steer (
       lane_zero <= advance(lane_zero, pending.head, pending.data, cut_last);
     end else if (cut) begin
       lane_one <= advance(lane_one, pending.head, pending.data, cut_last);
+    end
+    if (!rst_n) begin
+      lane_zero.active <= 1'b0;
+      lane_one.active <= 1'b0;
     end
   end
 
