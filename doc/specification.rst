@@ -522,13 +522,15 @@ any point of a cycle. A flip-flop with a reset is forced by the next edges
 whatever it takes at the first, but a flip-flop without reset keeps what it
 took, and a reset that reaches its enable or data input within the setup
 window can leave a mix of old and new bits. No flip-flop without reset has a
-reset in its enable or data cone, with two exceptions that hold no data. The
-core acknowledge is a single bit that takes either value, and an
-unacknowledged access runs again after the reset. ``fab_abort`` takes the
-inverted reset and is set at the following edges. The read data register is
-loaded whenever an access completes, also in the cycle of a reset, so a read
-that is acknowledged returns the value from before the reset and one that is
-not loads it anew when it runs again. In ``clk_reg`` the request fields are
+reset in its enable or data cone, except ``fab_abort``, which takes the
+inverted reset, holds no data and is set again at the following edges. The
+register file takes the core reset for its acknowledge and write strobes from
+``reset_released``, a plain copy of the reset that changes only at an edge,
+so an access that completes at the first edge of a reset is acknowledged and
+one that does not runs again after the reset. The read data register is
+loaded whenever an access completes, without the reset term, so a read that
+is acknowledged returns the value from before the reset and one that is not
+loads it anew when it runs again. In ``clk_reg`` the request fields are
 frozen by ``fields_open``, a register that is 0 from the first edge of a
 register reset and 1 from the first edge after it, and the request waits for
 it too, so the first request after the reset carries fields loaded with it.

@@ -103,12 +103,18 @@ module ide_regs (
   end
 
   // The request term drops a held write once a register port reset has taken
-  // the request away. The reset term keeps a write from being acknowledged in
-  // the edge that clears the register it wrote. The core reset is asserted
-  // asynchronously, so it is kept out of access_complete, which loads the
-  // read data flops that have no reset.
+  // the request away. The core reset is asserted between edges, so the
+  // acknowledge and the write strobes take it from reset_released, which
+  // changes only at an edge, and the read data flops, which have no reset,
+  // load on access_complete without it.
+  logic reset_released;
+
+  always_ff @(posedge clk) begin
+    reset_released <= rst_n;
+  end
+
   assign access_complete = request_sync && access_decoded && (!access_held || access_refused);
-  assign access_done = rst_n && access_complete;
+  assign access_done = reset_released && access_complete;
 
   // Decode
   logic [8:0]  select_register;
@@ -188,10 +194,9 @@ module ide_regs (
   end
 
   // Acknowledge and read data
-  // Only the acknowledge bit sees the core reset. A reset that lands in the
-  // cycle of a read leaves it either acknowledged with the value from before
-  // the reset or unacknowledged, and then the access runs again after the
-  // reset and loads the data anew.
+  // An access that completes in the edge at which a core reset is first
+  // sampled is acknowledged with the value from before the reset. Otherwise
+  // it runs again after the reset and loads the data anew.
   logic [31:0] read_value;
 
   always_ff @(posedge clk) begin
