@@ -132,10 +132,26 @@ the mask to one pipeline and block 0 to the other, so every TLP puts exactly
 one refill on each pipeline. The plan had two entries, but back-to-back
 one-beat TLPs on one key slot then left a refill 16 cycles against about 21
 cycles of queueing and AES, and the bench measured release latencies of 28
-and 36 cycles. A block 0 refill after a TLP without payload enters a pipeline
-only when it is idle, which protects bursts of 7 DW reads. A TLP that finds its entry not yet
-filled asks AES for the two blocks itself, with the same priority, so it is
-delayed and never failed. The entry at the head of each slot is chosen from
+and 36 cycles. A TLP that finds its entry not yet filled asks AES for the two
+blocks itself, with the same priority, so it is delayed and never failed.
+
+A block 0 refill after a TLP without payload is lazy. It is chosen after every
+other prefetch request, and it waits while its pipeline is busy and blocks
+that a TLP needs (urgent blocks, a group block 0 or payload jobs) are waiting.
+Otherwise it is issued like any other refill. It must not wait for an idle
+pipeline, because at line rate the pipelines are never idle, and the slot's
+next TLP may carry a payload. Bursts of TLPs without payload then only use AES
+time that no TLP is waiting for, and long writes keep their rate. From a take
+to a filled block 0 entry is at least 21 cycles (two in the request register,
+three in the issue stages, 14 in AES, one for the result and one to store
+it). A TLP with payload therefore meets the release latency when the TLP
+three places ahead of it on its slot was taken at least 21 cycles earlier.
+One-beat TLPs of 7 DW (reads, completions without data) packed two to a beat
+on one slot can bring that down to 18 cycles, and a TLP with payload among
+them then has its block 0 forwarded, with release latencies of up to 17
+cycles.
+
+The entry at the head of each slot is chosen from
 registers ahead of the take, so the take slot, which comes late from the
 dispatch, only selects one of six heads. The block 0 keystream of a take goes
 into a register and reaches the dispatch one cycle later, which is no later
@@ -224,8 +240,9 @@ context. A write therefore does not wait for the last data blocks and the
 length block, which are folded 2 to 7 cycles after the MAC beat.
 
 A lazy block 0 refill in the request register is left out of the busy bit.
-It waits for an idle pipeline, which under sustained load on the other slots
-may never come, and an idle slot would then be refused. A write drops such a
+It waits as long as the other slots keep its pipeline busy with blocks that
+their TLPs need, which under sustained load may never end, and an idle slot
+would then be refused. A write drops such a
 request through the generation change. If the request is issued in the cycle
 of the write, its block is computed from the new contents but tagged with the
 old generation, and its result is ignored, both for storing and for

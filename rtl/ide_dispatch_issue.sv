@@ -1,7 +1,8 @@
 // AES requests of both pipelines, taken in the order prefetch, urgent blocks of late TLPs, the next
 // group member's block 0, and payload jobs. A request is chosen for a pipeline whose holding
-// register is free (and, for a lazy prefetch request, whose ring is empty), its counter block is
-// built over the next two cycles, and it waits in the holding register until the pipeline takes it.
+// register is free, its counter block is built over the next two cycles, and it waits in the holding
+// register until the pipeline takes it. A lazy prefetch request waits while its pipeline is busy
+// and blocks that a TLP needs are waiting.
 // A block that can end up in the buffer's keystream FIFO of its pipeline is only chosen while that
 // FIFO has an entry left over after the blocks already on their way to it.
 module ide_dispatch_issue (
@@ -75,6 +76,22 @@ module ide_dispatch_issue (
 
   wire urgent_pipe_found = urgent_keystream ? spare != 2'b00 : available != 2'b00;
 
+  // A lazy block 0 refill gives way only to blocks that a TLP already needs. It must not wait for an
+  // idle pipeline, because the rings are never empty at line rate and the slot's next TLP with
+  // payload would find its block 0 missing. The waiting requests are taken from a register, a
+  // cycle late, to keep the job and urgent queues off the prefetch handshake.
+  logic blocks_waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blocks_waiting <= 1'b0;
+    end else begin
+      blocks_waiting <= urgent_valid || group_valid || job_valid != 2'b00;
+    end
+  end
+
+  wire prefetch_deferred = prefetch_lazy && aes_busy[prefetch_pipe] && blocks_waiting;
+
   // Choice
   logic        choose_valid;
   logic        choose_pipe;
@@ -98,7 +115,7 @@ module ide_dispatch_issue (
     choose_counter = prefetch_block_counter;
     choose_tag = prefetch_tag;
     choose_keystream = 1'b1;
-    if (available[prefetch_pipe] && prefetch_valid && !(prefetch_lazy && aes_busy[prefetch_pipe])
+    if (available[prefetch_pipe] && prefetch_valid && !prefetch_deferred
         && (space[prefetch_pipe] || !prefetch_keystream)) begin
       prefetch_ready = 1'b1;
       choose_valid = 1'b1;

@@ -233,7 +233,7 @@ module ide_prefetch (
       target = 3'(entry_target(key_slot_invocation_low[result_slot[pipe]], mask_head[result_slot[pipe]],
                                result_number[pipe]));
       // A result of an earlier generation is neither stored nor forwarded, so a write that lands while
-      // a block 0 refill is issued for an idle pipeline leaves no trace of it. The compare stays off
+      // a lazy block 0 refill is issued leaves no trace of it. The compare stays off
       // the entries' clock-gate enables, where such a result can at worst empty an entry in flight.
       if (!result_part[pipe]) begin
         result_forward[pipe] = result_valid[pipe] && result_entry[pipe] && result_current[pipe]
@@ -264,11 +264,11 @@ module ide_prefetch (
   end
 
   // Requests go in the order H, claimed masks, mask refills, claimed block 0, block 0 refills. A
-  // block 0 refill is lazy when the slot's last TLP had no payload: it waits for an idle pipeline
-  // and gives way to anything else, because a burst of requests needs no block 0 and would
-  // otherwise halve the mask refill rate. After a TLP with payload the refill is queued like a
-  // mask, because the next one-beat write on the slot may follow within 8 cycles and the
-  // pipelines are never idle then.
+  // block 0 refill is lazy when the slot's last TLP had no payload. It comes last here, and at the
+  // pipelines it waits while they are busy with blocks that a TLP needs, so that a burst of such
+  // TLPs does not slow the mask refills and the payload of long writes. It does not wait for
+  // anything else, because the slot's next TLP may carry a payload within 8 cycles and the
+  // pipelines are never idle at line rate.
   logic        candidate_valid;
   logic        candidate_zero;
   logic        candidate_lazy;
