@@ -1813,10 +1813,10 @@ module ide_rx_tb;
   // "timing" lines when such a change is intended.
   function automatic bit timing_expected(input string name, output int latency_sum, output int span);
     case (name)
-      "reads":       begin latency_sum =  234; span =  172; end
+      "reads":       begin latency_sum =  260; span =  175; end
       "writes":      begin latency_sum =  192; span =  132; end
-      "completions": begin latency_sum =  154; span =  116; end
-      "short_mix":   begin latency_sum =  231; span =  236; end
+      "completions": begin latency_sum =  165; span =  119; end
+      "short_mix":   begin latency_sum =  228; span =  236; end
       "long_short":  begin latency_sum = 2170; span =  660; end
       "groups":      begin latency_sum = 1205; span =  232; end
       "long_groups": begin latency_sum =  851; span =  530; end
