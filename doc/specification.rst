@@ -125,14 +125,14 @@ A one-beat TLP (prefix, 3 DW header, up to 4 bytes of payload and the MAC)
 needs its tag mask and its first payload block within a few cycles of arrival,
 and AES takes 14 cycles or more. Because the invocation counter only counts
 up, the IV of each key slot's next invocation is known in advance. For each of
-the six key slots (three sub-streams and two key sets) the prefetch holds three
-entries, for the next three IVs, each with a tag mask and payload block 0
+the six key slots (three sub-streams and two key sets) the prefetch holds four
+entries, for the next four IVs, each with a tag mask and payload block 0
 keystream. A TLP takes its entry, and the refills go ahead of payload blocks,
 the mask to one pipeline and block 0 to the other, so every TLP puts exactly
-one refill on each pipeline. The plan had two entries, but back-to-back
-one-beat TLPs on one key slot then left a refill 16 cycles against about 21
-cycles of queueing and AES, and the bench measured release latencies of 28
-and 36 cycles. A TLP that finds its entry not yet filled asks AES for the two
+one refill on each pipeline. Entries 0 and 1 of a slot send their masks to
+one pipeline and entries 2 and 3 to the other, which keeps a stream that
+alternates long writes and reads from tying the refills of each kind to one
+pipeline. A TLP that finds its entry not yet filled asks AES for the two
 blocks itself, with the same priority, so it is delayed and never failed.
 
 A block 0 refill after a TLP without payload is lazy. It is chosen after every
@@ -144,40 +144,57 @@ next TLP may carry a payload. Bursts of TLPs without payload then only use AES
 time that no TLP is waiting for, and long writes keep their rate. From a take
 to a filled block 0 entry is at least 21 cycles (two in the request register,
 three in the issue stages, 14 in AES, one for the result and one to store
-it). A TLP with payload therefore meets the release latency when the TLP
-three places ahead of it on its slot was taken at least 21 cycles earlier.
-One-beat TLPs of 7 DW (reads, completions without data) packed two to a beat
-on one slot can bring that down to 18 cycles, and a TLP with payload among
-them then has its block 0 forwarded, with release latencies of up to 17
-cycles.
+it), and a mask refill takes as long. A TLP meets the release latency when
+the TLP four places ahead of it on its slot was taken at least 21 cycles
+earlier. The shortest TLPs that take an entry are one-beat TLPs of 7 DW
+(reads, completions without data). Packed back to back on one slot, with
+one-DW non-posted writes among them, three such TLPs can be taken within 18
+cycles, less than a refill, which is why a slot has four entries. Four take
+at least 26 cycles in that stream, so every TLP finds its mask and block 0
+filled, and the bench measures release latencies of at most 12 cycles.
 
-The entry at the head of each slot is chosen from
-registers ahead of the take, so the take slot, which comes late from the
-dispatch, only selects one of six heads. The block 0 keystream of a take goes
-into a register and reaches the dispatch one cycle later, which is no later
-than the TLP's first data item needs it. Selecting among all 18 entries behind
-an index adder was the worst setup path of placement 6 (-31.9 ps at SS).
+Entry m of a slot always stands for the first counter at or after the
+slot's invocation counter whose low two bits are m. The entry at the head is
+therefore the one that the low two bits of the invocation counter name, and
+it is chosen from registers ahead of the take, so the take slot, which comes
+late from the dispatch, only selects one of six heads. The block 0 keystream
+of a take goes into a register and reaches the dispatch one cycle later,
+which is no later than the TLP's first data item needs it. Selecting among
+all entries behind an index adder was the worst setup path of placement 6
+(-31.9 ps at SS). With four entries a result's slot and entry number form
+its entry index directly, without an adder.
 
-An entry's target counter is the slot's invocation counter plus the entry's
-distance from the head, so it changes only when that entry is taken, and then
-by three. A refill request carries the low byte of its target, and its result
-carries the low three bits and the slot's generation. A result is stored only
-in an unclaimed entry that is in flight, whose target has the same low bits,
-and only if its generation is current. It is forwarded to a TLP only if the
-claim has the same low bits. A take in the cycle in which a refill returns
-still finds the entry not filled, because the head is read from registers, so
-it claims the entry and the result goes to the TLP. A block 0 result that
-returns in the take cycle of a TLP without payload is dropped, because the
-entry then stands for the counter three ahead. A mask is claimed whenever it
-is taken unfilled, so only a block 0 entry can be taken under a request that
-is still waiting or in flight, and its result then misses by three, six or
-nine and empties the entry. A stale result could only match after eight takes
-of its entry, which is 24 TLPs on the slot and at least 96 cycles of link
-time. That is far longer than a refill lives. Once it has been issued, AES
-returns it in a few tens of cycles, and a lazy request that waits is replaced
-by the mask refill that the next take of the slot leaves behind. Each mask
-and block 0 entry asserts that a stored or forwarded result was requested
-for the entry's target counter, comparing the whole low byte.
+An entry's target counter changes only when that entry is taken, and then
+by four. A refill request carries the low byte of its target. The 13-bit tag
+of its result holds the slot, whether it is a mask or block 0, the low five
+bits of the counter and the slot's generation. The two lowest counter bits
+are the entry number, so the tag names the entry and the counter at once. A
+result is stored only in an unclaimed entry that is in flight, whose target
+has the same low five bits, and only if its generation is current. It is
+forwarded to a TLP only if the claim has the same low five bits. A take in
+the cycle in which a refill returns still finds the entry not filled,
+because the head is read from registers, so it claims the entry and the
+result goes to the TLP. A block 0 result that returns in the take cycle of a
+TLP without payload is dropped, because the entry then stands for the
+counter four ahead.
+
+A result is used only for the counter it was computed for. It is stored or
+forwarded only where its five counter bits equal those of the counter that
+the entry or the claim stands for. Every counter that one entry stands for
+has the entry number as its low two bits, and the entry's counter moves on
+by four with each take, so a result that has outlived k takes of its entry
+misses by 4k. A wrong match therefore needs eight takes of the entry while
+the result is on its way, which is 32 TLPs on the slot and at least 16 link
+beats. That is far longer than a refill lives. Once it has been issued, AES
+returns it in a few tens of cycles, and a lazy request that waits is
+replaced by the mask refill that the next take of the slot leaves behind. A
+mask is claimed whenever it is taken unfilled, so its result meets the
+claim. Only a block 0 entry can be passed by a TLP without payload while its
+request waits or is in flight, and the result then misses by a multiple of
+four and empties the entry. Each mask and block 0 entry asserts that a stored
+or forwarded result was requested for the entry's target counter, comparing
+the whole low byte, and that every take of the entry is for a counter with
+the entry's low bits.
 
 Only TLPs with payload beyond block 0 take turns between the two pipelines,
 and a turn is skipped when that pipeline's queue is full or more than 16
@@ -613,9 +630,10 @@ buffers and ties), 21,164 flip-flops and 21,264 um2 of cells besides the
 SRAMs. The corrected planned size is therefore about 170,000 cells. The
 difference from the plan lies mostly in storage that the plan counted as
 flip-flops alone: every ASAP7 flip-flop with an enable or a synchronous reset
-needs one or two more cells, and the prefetch entries (three per key slot),
-the key store and the descriptor queue hold about 9,000 bits. No function was
-cut to reach a size.
+needs one or two more cells, and the prefetch entries, the key store and the
+descriptor queue hold about 9,000 bits. No function was cut to reach a size.
+That synthesis had three prefetch entries per key slot. The fourth adds
+1,534 flip-flops, 1,344 of them in stored blocks, and 12 clock gates.
 
 With scan flip-flops counted at their SDFH size the cells take about
 22,900 um2 and the SRAMs 5,620 um2 (16.72 x 42 um each). At 48% utilisation,

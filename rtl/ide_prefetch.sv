@@ -1,8 +1,9 @@
-// Each key slot keeps its hash key H = E(K, 0) and three entries for its next three invocation
+// Each key slot keeps its hash key H = E(K, 0) and four entries for its next four invocation
 // counters, each with the first 12 bytes of the tag mask E(K, J0) and the block 0 keystream
-// E(K, J0 + 1). A TLP takes the entries of its counter, and a part still being computed is
-// claimed, so that its AES result goes on to the TLP's verdict context or buffer row. H is kept
-// valid for every slot, ready or not, and recomputed after every write to the slot.
+// E(K, J0 + 1). Entry m always stands for the next counter whose low two bits are m. A TLP takes
+// the entries of its counter, and a part still being computed is claimed, so that its AES result
+// goes on to the TLP's verdict context or buffer row. H is kept valid for every slot, ready or
+// not, and recomputed after every write to the slot.
 module ide_prefetch (
   input  logic         clk,
   input  logic         rst_n,
@@ -55,19 +56,18 @@ module ide_prefetch (
   localparam logic [1:0] INFLIGHT = 2'd1;
   localparam logic [1:0] FILLED   = 2'd2;
 
-  // Entry m of slot s has index 3s+m, for the mask and for block 0.
-  logic [1:0]   mask_state [18];
-  logic [95:0]  mask [18];
-  logic [17:0]  mask_claimed;
-  logic [7:0]   mask_claim_low [18];
-  logic [2:0]   mask_claim_context [18];
-  logic [1:0]   mask_head [6];
+  // Entry m of slot s has index 4s+m, for the mask and for block 0.
+  logic [1:0]   mask_state [24];
+  logic [95:0]  mask [24];
+  logic [23:0]  mask_claimed;
+  logic [7:0]   mask_claim_low [24];
+  logic [2:0]   mask_claim_context [24];
 
-  logic [1:0]   block0_state [18];
-  logic [127:0] block0 [18];
-  logic [17:0]  block0_claimed;
-  logic [7:0]   block0_claim_low [18];
-  logic [8:0]   block0_claim_row [18];
+  logic [1:0]   block0_state [24];
+  logic [127:0] block0 [24];
+  logic [23:0]  block0_claimed;
+  logic [7:0]   block0_claim_low [24];
+  logic [8:0]   block0_claim_row [24];
   logic [5:0]   block0_wanted;
 
   logic [1:0]   hash_state [6];
@@ -79,31 +79,32 @@ module ide_prefetch (
       generation_change[slot] = key_slot_generation[slot] != seen_generation[slot];
       hash_key_valid[slot] = hash_state[slot] == FILLED;
       slot_pending[slot] = hash_state[slot] == INFLIGHT || (request_valid && !request_lazy && request_slot == 3'(slot));
-      for (int mask_entry = 0; mask_entry < 3; mask_entry++) begin
-        if (mask_claimed[3*slot+mask_entry] || mask_state[3*slot+mask_entry] == INFLIGHT) begin
+      for (int mask_entry = 0; mask_entry < 4; mask_entry++) begin
+        if (mask_claimed[4*slot+mask_entry] || mask_state[4*slot+mask_entry] == INFLIGHT) begin
           slot_pending[slot] = 1'b1;
         end
       end
-      for (int block_entry = 0; block_entry < 3; block_entry++) begin
-        if (block0_claimed[3*slot+block_entry] || block0_state[3*slot+block_entry] == INFLIGHT) begin
+      for (int block_entry = 0; block_entry < 4; block_entry++) begin
+        if (block0_claimed[4*slot+block_entry] || block0_state[4*slot+block_entry] == INFLIGHT) begin
           slot_pending[slot] = 1'b1;
         end
       end
     end
   end
 
-  // Counter of an unclaimed entry, counted on from the slot's head
-  function automatic logic [7:0] entry_target(input logic [7:0] current, input logic [1:0] head, input logic [1:0] entry);
+  // Counter of an unclaimed entry, the first from the slot's own with these low bits
+  function automatic logic [7:0] entry_target(input logic [7:0] current, input logic [1:0] entry);
     logic [1:0] distance;
-    distance = entry >= head ? entry - head : entry + 2'd3 - head;
+    distance = entry - current[1:0];
     return current + 8'(distance);
   endfunction
 
   // Head entries
-  // The entry at each slot's head is chosen from registers alone, so a take
-  // only picks one of six slots. The take slot arrives late from the
-  // dispatch, and the 18-entry read behind an index adder missed timing.
-  logic [17:0]  head_entry;
+  // The entry at each slot's head is chosen by the low bits of the slot's
+  // invocation counter, a register, so a take only picks one of six slots.
+  // The take slot arrives late from the dispatch, and an entry read behind
+  // an index adder missed timing.
+  logic [23:0]  head_entry;
   logic [5:0]   head_mask_claimed;
   logic [5:0]   head_mask_filled;
   logic [5:0]   head_block0_claimed;
@@ -119,15 +120,15 @@ module ide_prefetch (
       head_block0_filled[slot] = 1'b0;
       head_mask[slot] = '0;
       head_block0[slot] = '0;
-      for (int number = 0; number < 3; number++) begin
-        head_entry[3*slot+number] = mask_head[slot] == 2'(number);
-        if (head_entry[3*slot+number]) begin
-          head_mask_claimed[slot] = mask_claimed[3*slot+number];
-          head_mask_filled[slot] = mask_state[3*slot+number] == FILLED;
-          head_block0_claimed[slot] = block0_claimed[3*slot+number];
-          head_block0_filled[slot] = block0_state[3*slot+number] == FILLED;
-          head_mask[slot] = mask[3*slot+number];
-          head_block0[slot] = block0[3*slot+number];
+      for (int number = 0; number < 4; number++) begin
+        head_entry[4*slot+number] = key_slot_invocation_low[slot][1:0] == 2'(number);
+        if (head_entry[4*slot+number]) begin
+          head_mask_claimed[slot] = mask_claimed[4*slot+number];
+          head_mask_filled[slot] = mask_state[4*slot+number] == FILLED;
+          head_block0_claimed[slot] = block0_claimed[4*slot+number];
+          head_block0_filled[slot] = block0_state[4*slot+number] == FILLED;
+          head_mask[slot] = mask[4*slot+number];
+          head_block0[slot] = block0[4*slot+number];
         end
       end
     end
@@ -135,17 +136,17 @@ module ide_prefetch (
 
   // Take
   logic [5:0]   take_select;
-  logic [17:0]  take_entry;
-  logic [17:0]  mask_claim_new;
-  logic [17:0]  block0_claim_new;
+  logic [23:0]  take_entry;
+  logic [23:0]  mask_claim_new;
+  logic [23:0]  block0_claim_new;
   logic [127:0] take_block0_next;
 
   always_comb begin
     for (int slot = 0; slot < 6; slot++) begin
       take_select[slot] = take_slot == 3'(slot);
     end
-    for (int index = 0; index < 18; index++) begin
-      take_entry[index] = take_valid && take_select[index/3] && head_entry[index];
+    for (int index = 0; index < 24; index++) begin
+      take_entry[index] = take_valid && take_select[index/4] && head_entry[index];
     end
   end
 
@@ -164,7 +165,7 @@ module ide_prefetch (
   end
 
   // The block 0 keystream of a take is registered here and used by the
-  // dispatch a cycle later, to keep the 18-entry read off its row path.
+  // dispatch a cycle later, to keep the entry read off its row path.
   always_ff @(posedge clk) begin
     if (take_valid) begin
       take_block0 <= take_block0_next;
@@ -172,7 +173,7 @@ module ide_prefetch (
   end
 
   always_comb begin
-    for (int index = 0; index < 18; index++) begin
+    for (int index = 0; index < 24; index++) begin
       mask_claim_new[index] = take_entry[index] && !mask_claimed[index] && mask_state[index] != FILLED;
       block0_claim_new[index] = take_entry[index] && take_need_block0 && !block0_claimed[index]
                                 && block0_state[index] != FILLED;
@@ -180,20 +181,20 @@ module ide_prefetch (
   end
 
   // Claims including one made in this cycle, for results that arrive with the take
-  logic [17:0] mask_effective;
-  logic [7:0]  mask_effective_low [18];
-  logic [2:0]  mask_effective_context [18];
-  logic [17:0] block0_effective;
-  logic [7:0]  block0_effective_low [18];
-  logic [8:0]  block0_effective_row [18];
+  logic [23:0] mask_effective;
+  logic [7:0]  mask_effective_low [24];
+  logic [2:0]  mask_effective_context [24];
+  logic [23:0] block0_effective;
+  logic [7:0]  block0_effective_low [24];
+  logic [8:0]  block0_effective_row [24];
 
   always_comb begin
-    for (int index = 0; index < 18; index++) begin
+    for (int index = 0; index < 24; index++) begin
       mask_effective[index] = mask_claimed[index] || mask_claim_new[index];
       mask_effective_low[index] = mask_claim_new[index] ? take_counter_low : mask_claim_low[index];
       mask_effective_context[index] = mask_claim_new[index] ? take_context : mask_claim_context[index];
     end
-    for (int index = 0; index < 18; index++) begin
+    for (int index = 0; index < 24; index++) begin
       block0_effective[index] = block0_claimed[index] || block0_claim_new[index];
       block0_effective_low[index] = block0_claim_new[index] ? take_counter_low : block0_claim_low[index];
       block0_effective_row[index] = block0_claim_new[index] ? take_row : block0_claim_row[index];
@@ -204,7 +205,7 @@ module ide_prefetch (
   logic [2:0]  result_slot [2];
   logic [1:0]  result_number [2];
   logic        result_part [2];
-  logic [2:0]  result_low [2];
+  logic [4:0]  result_low [2];
   logic [3:0]  result_generation [2];
   logic [4:0]  result_mask_index [2];
   logic [4:0]  result_block0_index [2];
@@ -216,13 +217,13 @@ module ide_prefetch (
 
   always_comb begin
     for (int pipe = 0; pipe < 2; pipe++) begin
-      logic [2:0] target;
+      logic [4:0] target;
       result_slot[pipe] = result_tag[pipe][2:0];
       result_number[pipe] = result_tag[pipe][4:3];
       result_part[pipe] = result_tag[pipe][5];
-      result_low[pipe] = result_tag[pipe][8:6];
+      result_low[pipe] = {result_tag[pipe][8:6], result_number[pipe]};
       result_generation[pipe] = result_tag[pipe][12:9];
-      result_mask_index[pipe] = 5'(3 * result_slot[pipe]) + 5'(result_number[pipe]);
+      result_mask_index[pipe] = {result_slot[pipe], result_number[pipe]};
       result_block0_index[pipe] = result_mask_index[pipe];
       result_current[pipe] = result_generation[pipe] == key_slot_generation[result_slot[pipe]];
 
@@ -230,22 +231,21 @@ module ide_prefetch (
       hash_store[pipe] = result_hash[pipe] && result_slot[pipe] < 3'd6 && hash_state[result_slot[pipe]] == INFLIGHT
                          && result_current[pipe];
 
-      target = 3'(entry_target(key_slot_invocation_low[result_slot[pipe]], mask_head[result_slot[pipe]],
-                               result_number[pipe]));
+      target = 5'(entry_target(key_slot_invocation_low[result_slot[pipe]], result_number[pipe]));
       // A result of an earlier generation is neither stored nor forwarded, so a write that lands while
       // a lazy block 0 refill is issued leaves no trace of it. The compare stays off
       // the entries' clock-gate enables, where such a result can at worst empty an entry in flight.
       if (!result_part[pipe]) begin
         result_forward[pipe] = result_valid[pipe] && result_entry[pipe] && result_current[pipe]
                                && mask_effective[result_mask_index[pipe]]
-                               && result_low[pipe] == mask_effective_low[result_mask_index[pipe]][2:0];
+                               && result_low[pipe] == mask_effective_low[result_mask_index[pipe]][4:0];
         result_store[pipe] = result_valid[pipe] && result_entry[pipe] && !mask_effective[result_mask_index[pipe]]
                              && mask_state[result_mask_index[pipe]] == INFLIGHT && result_current[pipe]
                              && result_low[pipe] == target;
       end else begin
         result_forward[pipe] = result_valid[pipe] && result_entry[pipe] && result_current[pipe]
                                && block0_effective[result_block0_index[pipe]]
-                               && result_low[pipe] == block0_effective_low[result_block0_index[pipe]][2:0];
+                               && result_low[pipe] == block0_effective_low[result_block0_index[pipe]][4:0];
         // A TLP without payload passes its counter without a claim. When it is taken in the cycle in
         // which that counter's block 0 returns, the block is dropped, because the entry already
         // stands for a later counter and would hand it to the wrong TLP.
@@ -253,7 +253,7 @@ module ide_prefetch (
                              && block0_state[result_block0_index[pipe]] == INFLIGHT && result_current[pipe]
                              && result_low[pipe] == target
                              && !(take_valid && take_slot == result_slot[pipe]
-                                  && mask_head[result_slot[pipe]] == result_number[pipe]);
+                                  && key_slot_invocation_low[result_slot[pipe]][1:0] == result_number[pipe]);
       end
 
       forward_mask_valid[pipe] = result_forward[pipe] && !result_part[pipe];
@@ -273,7 +273,6 @@ module ide_prefetch (
   logic        candidate_zero;
   logic        candidate_lazy;
   logic [2:0]  candidate_slot;
-  logic [1:0]  candidate_number;
   logic        candidate_part;
   logic [7:0]  candidate_low;
 
@@ -282,48 +281,43 @@ module ide_prefetch (
     candidate_zero = 1'b0;
     candidate_lazy = 1'b0;
     candidate_slot = 3'd0;
-    candidate_number = 2'd0;
     candidate_part = 1'b0;
     candidate_low = 8'd0;
     for (int lazy = 1; lazy >= 0; lazy--) begin
-      for (int index = 17; index >= 0; index--) begin
-        if (!block0_claimed[index] && key_slot_ready[index/3] && block0_state[index] == EMPTY
-            && block0_wanted[index/3] != 1'(lazy)) begin
+      for (int index = 23; index >= 0; index--) begin
+        if (!block0_claimed[index] && key_slot_ready[index/4] && block0_state[index] == EMPTY
+            && block0_wanted[index/4] != 1'(lazy)) begin
           candidate_valid = 1'b1;
           candidate_lazy = 1'(lazy);
-          candidate_slot = 3'(index / 3);
-          candidate_number = 2'(index % 3);
+          candidate_slot = 3'(index / 4);
           candidate_part = 1'b1;
-          candidate_low = entry_target(key_slot_invocation_low[index/3], mask_head[index/3], 2'(index % 3));
+          candidate_low = entry_target(key_slot_invocation_low[index/4], 2'(index % 4));
         end
       end
     end
-    for (int index = 17; index >= 0; index--) begin
+    for (int index = 23; index >= 0; index--) begin
       if (block0_claimed[index] && block0_state[index] == EMPTY) begin
         candidate_valid = 1'b1;
         candidate_lazy = 1'b0;
-        candidate_slot = 3'(index / 3);
-        candidate_number = 2'(index % 3);
+        candidate_slot = 3'(index / 4);
         candidate_part = 1'b1;
         candidate_low = block0_claim_low[index];
       end
     end
-    for (int index = 17; index >= 0; index--) begin
-      if (!mask_claimed[index] && key_slot_ready[index/3] && mask_state[index] == EMPTY) begin
+    for (int index = 23; index >= 0; index--) begin
+      if (!mask_claimed[index] && key_slot_ready[index/4] && mask_state[index] == EMPTY) begin
         candidate_valid = 1'b1;
         candidate_lazy = 1'b0;
-        candidate_slot = 3'(index / 3);
-        candidate_number = 2'(index % 3);
+        candidate_slot = 3'(index / 4);
         candidate_part = 1'b0;
-        candidate_low = entry_target(key_slot_invocation_low[index/3], mask_head[index/3], 2'(index % 3));
+        candidate_low = entry_target(key_slot_invocation_low[index/4], 2'(index % 4));
       end
     end
-    for (int index = 17; index >= 0; index--) begin
+    for (int index = 23; index >= 0; index--) begin
       if (mask_claimed[index] && mask_state[index] == EMPTY) begin
         candidate_valid = 1'b1;
         candidate_lazy = 1'b0;
-        candidate_slot = 3'(index / 3);
-        candidate_number = 2'(index % 3);
+        candidate_slot = 3'(index / 4);
         candidate_part = 1'b0;
         candidate_low = mask_claim_low[index];
       end
@@ -334,7 +328,6 @@ module ide_prefetch (
         candidate_zero = 1'b1;
         candidate_lazy = 1'b0;
         candidate_slot = 3'(slot);
-        candidate_number = 2'd0;
         candidate_part = 1'b0;
         candidate_low = 8'd0;
       end
@@ -344,6 +337,10 @@ module ide_prefetch (
   logic [1:0] request_number;
   logic       request_part;
   logic [3:0] request_generation;
+
+  // An entry's counter has the entry number as its low bits, so the tag
+  // carries the number once, as part of the counter.
+  assign request_number = request_counter_low[1:0];
 
   // A request that dispatch has not taken yet gives way to a more urgent one: a hash key, because
   // a TLP can follow its slot's ready bit closely, and anything before a lazy block 0.
@@ -365,7 +362,6 @@ module ide_prefetch (
       request_zero <= candidate_zero;
       request_lazy <= candidate_lazy;
       request_slot <= candidate_slot;
-      request_number <= candidate_number;
       request_part <= candidate_part;
       request_counter_low <= candidate_low;
       request_generation <= key_slot_generation[candidate_slot];
@@ -373,11 +369,13 @@ module ide_prefetch (
   end
 
   // Each stored block has one source: H comes from the pipeline of its key set, mask m of slot s
-  // from pipeline s+m (mod 2), and block 0 m from the other one. A TLP with payload then puts one
-  // refill on each pipeline, which a burst of one-beat writes on one slot needs.
-  assign request_pipe = request_zero ? request_slot[0] : request_slot[0] ^ request_number[0] ^ request_part;
+  // from pipeline s + m/2 (mod 2), and block 0 m from the other one. A TLP with payload then puts
+  // one refill on each pipeline, which a burst of one-beat writes on one slot needs. Entries go to
+  // the pipelines in pairs, so that a stream alternating long writes and reads does not tie the
+  // refills of each kind to one pipeline, which delays the writes.
+  assign request_pipe = request_zero ? request_slot[0] : request_slot[0] ^ request_number[1] ^ request_part;
   assign request_block_counter = request_part ? 8'd2 : 8'd1;
-  assign request_tag = {request_generation, request_counter_low[2:0], request_part, request_number, request_slot};
+  assign request_tag = {request_generation, request_counter_low[4:2], request_part, request_number, request_slot};
 
   wire request_taken = request_valid && request_ready && request_generation == key_slot_generation[request_slot];
 
@@ -391,7 +389,6 @@ module ide_prefetch (
       if (!rst_n) begin
         hash_state[slot] <= EMPTY;
         seen_generation[slot] <= 4'd0;
-        mask_head[slot] <= 2'd0;
         block0_wanted[slot] <= 1'b0;
       end else begin
         seen_generation[slot] <= key_slot_generation[slot];
@@ -401,11 +398,6 @@ module ide_prefetch (
           hash_state[slot] <= FILLED;
         end else if (request_taken && request_zero && request_slot == 3'(slot)) begin
           hash_state[slot] <= INFLIGHT;
-        end
-        if (generation_change[slot]) begin
-          mask_head[slot] <= 2'd0;
-        end else if (take_valid && take_slot == 3'(slot)) begin
-          mask_head[slot] <= mask_head[slot] == 2'd2 ? 2'd0 : mask_head[slot] + 2'd1;
         end
         if (generation_change[slot]) begin
           block0_wanted[slot] <= 1'b0;
@@ -434,10 +426,10 @@ module ide_prefetch (
   end
 
   // Mask entries
-  for (genvar index = 0; index < 18; index++) begin : g_mask
-    localparam int SLOT = index / 3;
-    localparam int NUMBER = index % 3;
-    localparam int PIPE = (SLOT + NUMBER) % 2;
+  for (genvar index = 0; index < 24; index++) begin : g_mask
+    localparam int SLOT = index / 4;
+    localparam int NUMBER = index % 4;
+    localparam int PIPE = (SLOT + NUMBER / 2) % 2;
 
     logic [1:0] hit;
     logic       forward;
@@ -503,7 +495,7 @@ module ide_prefetch (
 
     // Checks
     // The full low byte of each request is kept for the checks alone, since
-    // a result tag carries only three bits of it.
+    // a result tag carries only five bits of it.
     logic [7:0] requested_low;
 
     always_ff @(posedge clk) begin
@@ -516,19 +508,21 @@ module ide_prefetch (
       if (rst_n) begin
         assert (!(generation_change[SLOT] && mask_claimed[index]))
           else $error("ide_prefetch: key slot rewritten while a mask is claimed");
-        assert (!(store && requested_low != entry_target(key_slot_invocation_low[SLOT], mask_head[SLOT], 2'(NUMBER))))
+        assert (!(store && requested_low != entry_target(key_slot_invocation_low[SLOT], 2'(NUMBER))))
           else $error("ide_prefetch: mask entry %0d filled for another counter", index);
         assert (!(forward && requested_low != mask_effective_low[index]))
           else $error("ide_prefetch: mask of entry %0d forwarded to another counter", index);
+        assert (!(take_entry[index] && take_counter_low[1:0] != 2'(NUMBER)))
+          else $error("ide_prefetch: entry %0d taken for counter low byte %0h", index, take_counter_low);
       end
     end
   end
 
   // Block 0 entries
-  for (genvar index = 0; index < 18; index++) begin : g_block0
-    localparam int SLOT = index / 3;
-    localparam int NUMBER = index % 3;
-    localparam int PIPE = (SLOT + NUMBER + 1) % 2;
+  for (genvar index = 0; index < 24; index++) begin : g_block0
+    localparam int SLOT = index / 4;
+    localparam int NUMBER = index % 4;
+    localparam int PIPE = (SLOT + NUMBER / 2 + 1) % 2;
 
     logic [1:0] hit;
     logic       forward;
@@ -602,7 +596,7 @@ module ide_prefetch (
       if (rst_n) begin
         assert (!(generation_change[SLOT] && block0_claimed[index]))
           else $error("ide_prefetch: key slot rewritten while a block 0 is claimed");
-        assert (!(store && requested_low != entry_target(key_slot_invocation_low[SLOT], mask_head[SLOT], 2'(NUMBER))))
+        assert (!(store && requested_low != entry_target(key_slot_invocation_low[SLOT], 2'(NUMBER))))
           else $error("ide_prefetch: block 0 entry %0d filled for another counter", index);
         assert (!(forward && requested_low != block0_effective_low[index]))
           else $error("ide_prefetch: block 0 of entry %0d forwarded to another counter", index);
