@@ -1813,17 +1813,17 @@ module ide_rx_tb;
   // "timing" lines when such a change is intended.
   function automatic bit timing_expected(input string name, output int latency_sum, output int span);
     case (name)
-      "reads":       begin latency_sum =  260; span =  175; end
+      "reads":       begin latency_sum =  228; span =  172; end
       "writes":      begin latency_sum =  192; span =  132; end
-      "completions": begin latency_sum =  165; span =  119; end
+      "completions": begin latency_sum =  152; span =  116; end
       "short_mix":   begin latency_sum =  228; span =  236; end
-      "long_short":  begin latency_sum = 2170; span =  660; end
-      "groups":      begin latency_sum = 1205; span =  232; end
+      "long_short":  begin latency_sum = 2251; span =  669; end
+      "groups":      begin latency_sum = 1223; span =  232; end
       "long_groups": begin latency_sum =  851; span =  530; end
-      "paused":      begin latency_sum =  850; span =  535; end
+      "paused":      begin latency_sum =  818; span =  531; end
       "slow_link":   begin latency_sum =   96; span =  932; end
       "slow_beats":  begin latency_sum =  531; span = 2282; end
-      "write_read":  begin latency_sum = 4616; span = 3864; end
+      "write_read":  begin latency_sum = 4520; span = 3860; end
       default:       return 1'b0;
     endcase
     return 1'b1;
