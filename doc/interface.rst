@@ -590,8 +590,8 @@ is held without ``reg_ack``. The slot is owed something in these cases:
 * while an aggregated group on the slot is open,
 * while a prefetch entry or the hash key of the slot is being computed.
 
-A block 0 refill that waits for an idle pipeline does not count. The write
-drops it, or its result if it was issued in the cycle of the write. The write
+A block 0 refill that follows a TLP without payload does not count while it
+waits to be issued. The write drops it, or its result if it was issued in the cycle of the write. The write
 does not wait for the GHASH, verdict or release of a TLP. Each GHASH
 accumulator keeps its own copy of ``H`` from the first block of its TLP or
 group, and the tag mask is held with the TLP's verdict, so the new contents

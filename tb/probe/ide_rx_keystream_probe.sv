@@ -6,14 +6,14 @@ module probe_keystream_issue (
   input logic [1:0] space,
   input logic prefetch_valid,
   input logic prefetch_pipe,
-  input logic prefetch_lazy,
+  input logic prefetch_deferred,
   input logic prefetch_keystream,
   input logic [1:0] aes_busy
 );
   longint held = 0;
 
   always @(posedge clk)
-    if (rst_n && available[prefetch_pipe] && prefetch_valid && !(prefetch_lazy && aes_busy[prefetch_pipe])
+    if (rst_n && available[prefetch_pipe] && prefetch_valid && !prefetch_deferred
         && prefetch_keystream && !space[prefetch_pipe])
       held++;
 
