@@ -20,6 +20,27 @@ the south edge and the register port, clocks and scan on the east edge.
 
 ## Status
 
+**Main holds RTL that has not been laid out.** Five defects against the
+Interface were mended in the RTL after release 1.1, each with a testbench
+case that failed before its mend: a stale group block 0 result that could
+decrypt a member with an earlier invocation's keystream (Interface,
+Cryptography), short TLPs at line rate over the 13-cycle release latency
+(Interface, Release latency; the prefetch now keeps four entries per key
+slot and issues a lazy block 0 refill whenever no TLP's blocks wait), the
+arrival order after more than 63 TLPs pass a waiting non-posted TLP
+(Interface, Order), an assertion on malformed TLPs longer than their Length
+(Interface, Failures), and a register read torn by a core reset (Interface,
+Clocks and resets; no flip-flop without reset now loads from an
+asynchronously asserted reset, which `make resetcheck` checks). On this RTL
+the function checks of the sign-off command pass (`signoff run
+signoff/ide_rx.toml --only lock,design,bench,mutants,coverage`, working
+copy at 572b900): 16 bench items, release latency 12 cycles, coverage 99.52%
+of lines and 99.32% of branches, mutants 27 of 30 and 18 of 20 in control
+logic. Every layout, ECO and sign-off figure below still comes from release
+1.1's layout of the earlier RTL (placement 9): the mended RTL needs a new
+run from synthesis, then the late kit update ECO on it, and whole and
+release sign-off of both levels, none of which has been run.
+
 **Release 1.2 is not made yet.** Main holds its ECO changes (run record
 "ECO route that keeps the clock wires"): the ECO's route now keeps every
 clock wire as it was, encoding included, the ECO has a hold guard and a
@@ -63,7 +84,7 @@ named. Later commits change documents only.
 | Target | Limit | ide_rx (release 1.1, placement 9) | ide_rx_eco (release 1.1, ECO with buffers on placement 9) |
 | --- | --- | --- | --- |
 | Link rate with 256-byte TLPs | at least 125 beats per 1,000 cycles | 125 (bench `workload`) | RTL unchanged |
-| Release latency, MAC beat to first fabric beat | at most 13 cycles | 12 (bench `latency`) | RTL unchanged |
+| Release latency, MAC beat to first fabric beat | at most 13 cycles | 12 (bench `latency`, spaced TLPs only); on main's RTL 12, with three line-rate mixes added to the run (720 short TLPs on the key slots in turn, 240 posted and 240 non-posted TLPs on one slot, one beat every 8 cycles) | RTL unchanged |
 | Core clock, setup at SS with OCV | 1.0 GHz, both modes | met: +10.2 ps at SS in mode func (`u_release/g_ring[1].u_ring/cursor[0]` to `cursor_plain`), +144.5 ps at TT, +207.4 ps at FF; shift +736.3 ps at SS (sign-off, whole run) | before the ECO -12.4 ps at SS with the new capacitance (ECO scripts); after, sign-off: +10.3 ps at SS, +134.9 ps at TT, +198.9 ps at FF in mode func, +725.2 ps at SS in shift |
 | Hold, both modes | met at SS, TT and FF | met: +12.4 ps at SS, +6.2 ps at TT, +2.8 ps at FF in both modes (sign-off, whole run) | before the ECO +16.5 ps at SS, +2.1 ps at FF (func), +4.5 ps at FF (shift) (ECO scripts); after, sign-off: +18.6 ps at SS, +10.4 ps at TT, +2.1 ps at FF in both modes |
 | Max slew and capacitance | 320 ps (the library's default maximum transition) | met at every corner (sign-off electrical) | before the ECO 3 pins at FF up to 320.64 ps (ECO scripts); after, met at every corner (sign-off electrical): worst 287.5 ps at SS, 284.7 ps at TT, 298.7 ps at FF |
@@ -73,8 +94,8 @@ named. Later commits change documents only.
 | Outline | die at most 61,000 um2, 1.6:1 | die 312.384 x 195.210 um (60,980.5 um2), core 310.176 x 193.050 um; cells and macros 50.45% of the core after routing (`scripts/check_layout.tcl`, without taps, fill and decaps), 49.1% at placement (the placer's lower bound) | frozen with the block |
 | SLVT cells | at most 35% | 2,920 of 178,479 (1.64%, `scripts/check_layout.tcl`) | 1,380 cells of the start to SLVT and one added buffer in SLVT, 4,301 of 178,486 (2.4%) added to the block's count (our layout check was not run on the ECO) |
 | Size | ceiling 310,000 cells | 177,655 synthesised cells (sign-off size check passes) | 7 buffers added |
-| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 in control logic (85%); survivors 8, 21, 96, 100, 109 | RTL unchanged |
-| Coverage | 90% of lines and branches | 99.76% of lines, 99.31% of branches | RTL unchanged |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 in control logic (85%); survivors 8, 21, 96, 100, 109; on main's RTL 27 of 30 (90%) and 18 of 20 (90%), survivors 8, 9, 21, 97, 101 | RTL unchanged |
+| Coverage | 90% of lines and branches | 99.76% of lines, 99.31% of branches; on main's RTL 99.52% and 99.32% | RTL unchanged |
 | DRC, LVS | no error beyond a stock block's | DRC passes (128 of 640 windows, 52,831 markers in the 17 rules that stock blocks break), LVS passes | DRC passes (52,831 markers in the 17 rules), LVS passes |
 | Static IR drop | at most 3% per rail | VDD 1.83%, VSS 1.86% (sign-off) | VDD 1.83%, VSS 1.87% (sign-off) |
 | Banned instances, changed share | 0, at most 12% | | 0 banned; 1,387 of 178,601 changed (0.78%: 1,380 with another Vt, 7 added), 0 cells of the start moved, macros, 661 pins and both grids unchanged (`scripts/check_eco.tcl`, ECO CHECK PASS in release 1.1; with release 1.2's check the same figures, 0 clock or rule nets with other wires, and ECO CHECK FAIL on the rule spacing of one new wire in the working build, which release 1.1's routed nets share) |
@@ -158,10 +179,11 @@ Open (each stands in `signoff/pending` or below):
   limit).
 - Region guides for the AES pipelines failed detailed placement twice, so
   the flow places by density alone (run record "Placement 7").
-- A mix of TLPs without payload and one-beat writes at line rate on one key
-  slot can exceed the 13-cycle release latency (20 to 38 cycles seen in a
-  trial outside the bench); the bench's own latency run passes at 12. Group
-  members after the first are not bounded by the bench (23 cycles seen).
+- The mended RTL on main has no layout. Its prefetch holds 1,534 more
+  flip-flops than release 1.1's, and its setup margin at SS is unknown (the
+  block met setup by 10.2 ps).
+- Group members after the first are not bounded by the bench's latency run
+  (23 cycles seen).
 - A key write also waits while the link pauses inside a TLP of any slot, so
   a long pause can make it refused. A non-posted descriptor index is reused
   after 16 allocations, which only the simulation generation check guards.
