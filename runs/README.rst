@@ -351,6 +351,16 @@ after detailed placement by the flow's own report.
      - -2.9 -> +0.6 at FF (with 13 ps of uncertainty)
      - not routed
      - not routed
+   * - release_1_2
+     - efbccf8 (block) and f7cd4a1 (ECO), fresh clone, stopped before the ECO's whole run
+     - make signoff: GDS, block checks and whole run, ECO with the route that keeps the rule on M4 and up, ECO check
+     - 178,479 (LEF class CORE); ECO 7 added, 1,380 of the start with another Vt
+     - not read
+     - +10.2 (func SS, sign-off); ECO +10.3 (ECO scripts)
+     - 0.0
+     - +12.4 at SS, +2.8 at FF (sign-off); ECO +18.6, +2.1 (ECO scripts)
+     - ECO incremental, 13 nets
+     - 0 router violations at both levels; ECO CHECK PASS
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``

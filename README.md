@@ -41,18 +41,16 @@ logic. Every layout, ECO and sign-off figure below still comes from release
 run from synthesis, then the late kit update ECO on it, and whole and
 release sign-off of both levels, none of which has been run.
 
-**Release 1.2 is not made yet.** Main holds its ECO changes (run record
-"ECO route that keeps the clock wires"): the ECO's route now keeps every
-clock wire as it was, encoding included, the ECO has a hold guard and a
-hold round, our clock tree check runs at both levels, and the picture above
-is new. Their figures come from the working build of commits ea7956d to
-4309c4d on the block of release 1.1, where the ECO check fails on one new
-wire 24 nm from a ruled clock segment (below). The whole sign-off run of
-that ECO gives **SIGNOFF PASS** (30 checks passed), with the same timing,
-slew, power and drop as release 1.1's ECO in the table, since the deck
-judges that wire at the default spacing. `make signoff` from a clean
-checkout and the release runs of both levels have not been run on these
-commits. The block `ide_rx` is unchanged.
+**Release 1.2 is not made yet.** Its ECO changes (run records "ECO route
+that keeps the clock wires" and "Release 1.2 build") keep every clock wire
+as it was and the tree's rule on M4 and above, add a hold guard and a hold
+round, run our clock tree check at both levels, and draw the picture above.
+In a clean clone of the release 1.1 block with these ECO scripts (f7cd4a1),
+`make signoff` gave SIGNOFF PASS for `ide_rx` (27 checks) and ECO CHECK PASS
+(0 clock or rule nets changed, 0 rule-spacing misses) before it was stopped.
+The ECO's whole run in that clone, the release runs and the views were not
+run; the working build's ECO whole run on 4309c4d gave SIGNOFF PASS (30
+checks) with the figures of release 1.1's ECO in the table.
 
 **Release 1.1 is commit de38825.** `make signoff SIGNOFF_FLAGS=--record`
 ran on a fresh clone with an empty build folder (run record "Release 1.1
@@ -98,7 +96,7 @@ named. Later commits change documents only.
 | Coverage | 90% of lines and branches | 99.76% of lines, 99.31% of branches; on main's RTL 99.52% and 99.32% | RTL unchanged |
 | DRC, LVS | no error beyond a stock block's | DRC passes (128 of 640 windows, 52,831 markers in the 17 rules that stock blocks break), LVS passes | DRC passes (52,831 markers in the 17 rules), LVS passes |
 | Static IR drop | at most 3% per rail | VDD 1.83%, VSS 1.86% (sign-off) | VDD 1.83%, VSS 1.87% (sign-off) |
-| Banned instances, changed share | 0, at most 12% | | 0 banned; 1,387 of 178,601 changed (0.78%: 1,380 with another Vt, 7 added), 0 cells of the start moved, macros, 661 pins and both grids unchanged (`scripts/check_eco.tcl`, ECO CHECK PASS in release 1.1; with release 1.2's check the same figures, 0 clock or rule nets with other wires, and ECO CHECK FAIL on the rule spacing of one new wire in the working build, which release 1.1's routed nets share) |
+| Banned instances, changed share | 0, at most 12% | | 0 banned; 1,387 of 178,601 changed (0.78%: 1,380 with another Vt, 7 added), 0 cells of the start moved, macros, 661 pins and both grids unchanged (`scripts/check_eco.tcl`, ECO CHECK PASS in release 1.1; with release 1.2's check the same figures, 0 clock or rule nets with other wires, and ECO CHECK PASS with 0 rule-spacing misses in the release 1.2 build, where release 1.1's route had one new wire 24 nm from a ruled clock segment) |
 
 Own checks in the release build: `make xcheck` passes, the scan shift
 simulation passes on all 17 chains, and `scripts/check_layout.tcl` passes
@@ -156,21 +154,18 @@ Open (each stands in `signoff/pending` or below):
   "Placement 7", "Placement 8", "Clock tree leaves on placement 8"); moving
   late leaves onto upper nets made it worse. This is our own check, which
   the sign-off command does not make.
-- The ECO's route reads the kept clock nets without their non-default
-  rule, because the router ignores the taper records of a ruled wire and
-  would judge the clock buffers' own pin access at double spacing (run
-  record "ECO route that keeps the clock wires"). It puts every clock wire
-  back as it was, but keeps new wires only at the default spacing from
-  them: `u_dispatch/net27547` runs 24 nm from a ruled clock segment on M5
-  for about 0.24 um, where the rule asks 48 nm, so `make eco-check` and
-  `make signoff` fail. Release 1.1 had the same wire. Routing the new nets
-  under the tree's rule did not converge in 30 iterations. The route's
-  first iteration costs about as much as a route from empty (about 22
-  minutes and 44 GB at 14 threads).
-- Release 1.2 needs `make signoff` on a clean checkout (the clean clone of
-  this session stopped after global routing, with the block's databases so
-  far byte for byte those of release 1.1), the release runs of both levels
-  and `make views`.
+- The ECO's route keeps the tree's rule on M4 and above and gives kept
+  rule nets default spacing on M1 to M3, where the router's taper records
+  of their wires would otherwise be judged at double spacing (run record
+  "ECO route that keeps the clock wires"). On those layers new wires are
+  held to the rule only by `make eco-check`, which found 0 misses in 8,250
+  ruled boxes in the release 1.2 build (run record "Release 1.2 build").
+  The route's first iteration costs about as much as a route from empty
+  (31 minutes in the router and 45.7 GB at 14 threads).
+- Release 1.2's `make signoff` on a clean checkout stopped after the ECO
+  check (block whole run SIGNOFF PASS, ECO CHECK PASS); the ECO's whole run,
+  the release runs of both levels and `make views` were not run. The RTL
+  has changed since, so the next release needs a new layout (above).
 - The ECO's delay-cell step (first round) has not been exercised, and the
   hold guard of rounds 3 and 4, which load SS only, rests on earlier rounds'
   FF lists. After the ECO, hold at FF is +2.1 ps as before, and 214
