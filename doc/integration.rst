@@ -208,8 +208,8 @@ incremental route. Release 1.1's route kept the shapes of every other net,
 but wrote the wires of 137 clock nets again without the records of their
 non-default rule; with release 1.2's scripts every clock wire keeps its
 shapes and its encoding, and no other kept net changes (run record "ECO
-route that keeps the clock wires"). One new wire runs 24 nm from a ruled
-clock segment on M5, where the rule asks 48 nm and the deck 24 nm. So
+route that keeps the clock wires"). New wires keep the tree's rule spacing
+from ruled clock segments (run record "Release 1.2 build"). So
 ``ide_rx_eco`` keeps the placement of every cell of ``ide_rx``, and differs
 in 7 cells, in Vt, and in the wires of the 13 routed nets; its clock tree
 reads 3.1 ps more skew and 7.3 ps more insertion at SS than the block's,
