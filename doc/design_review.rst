@@ -358,3 +358,32 @@ hand-off, each with the run or check that covers it.
    * - The README's picture showed mostly the power grid.
      - ``make image`` draws the cells by unit from the routed database, with the SRAMs, the pins and the M7 reservation, and no grid.
      - ``runs/block_units.png``
+
+Findings of the prefetch review
+-------------------------------
+
+The prefetch with four entries per key slot, and the lazy block 0 refill that
+waits only while its pipeline is busy and blocks that a TLP needs wait, were
+read against the requirements and the Interface only, with failing cases
+driven through the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Finding
+     - Cause and fix
+     - Covered by
+   * - Packed 7 DW reads on one slot at one beat every 8 cycles meet 12 cycles, but after software loads another, idle key slot during the stream, every TLP from about 95 later takes 14 to 27 cycles while the stream lasts (with a one-DW write every fifth TLP, up to 38 cycles; a random mix of reads, completions and one-DW TLPs on two slots, up to 70).
+     - A read's refill is a tag mask and a lazy block 0, which together use the whole AES rate of two blocks per 7 cycles. Once the key load has made a backlog, lazy block 0 refills keep taking AES slots from mask refills and are dropped when their entry is taken first (395 of 1,189 blocks), so the backlog never drains. Not fixed: a lazy refill must not delay a mask refill, and one whose entry is already taken must be dropped before it is issued.
+     - not covered; reproduced outside the bench (a key load at cycle 4,121 of a 1,000-read stream)
+   * - The unit table still gave the prefetch two invocations per slot.
+     - Now four.
+     - the Specification's unit table
+   * - The cost of a split AES round still counted the old prefetch depth.
+     - A refill would then take about 35 cycles, and the shortest span of six takes in a packed stream is 40 cycles, so the prefetch would need eight entries per slot with a three-bit entry number.
+     - the Specification, Architecture risks
+   * - The text said that three TLPs can be taken within 18 cycles, where it meant the TLP three places ahead.
+     - Reworded.
+     - the Specification, Keystream prefetch
+

@@ -77,7 +77,7 @@ whole row back.
      - AES-256 of counter blocks with on-the-fly key expansion, ``ROUND_UNITS`` round units each
    * - keystream prefetch
      - ``ide_prefetch``
-     - tag mask ``E(K, J0)`` and payload block 0 keystream for the next two invocations of each key slot, and the hash keys
+     - tag mask ``E(K, J0)`` and payload block 0 keystream for the next four invocations of each key slot, and the hash keys
    * - GHASH
      - ``ide_ghash``
      - one two-stage carry-less multiplier shared by three accumulators
@@ -116,7 +116,9 @@ there are 80 S-boxes in the two pipelines, so the table form cost about
 The S-box is the timing and routing risk. If placed timing at the slow corner
 misses by more than 5%, we split the round after SubBytes and keep four blocks
 in flight. That keeps the rate, doubles the latency and costs about 1,600 more
-flip-flops in the rings and 3,072 more in a deeper prefetch.
+flip-flops in the rings. A refill would then take about 35 cycles, so the
+prefetch would need eight entries per slot, with a three-bit entry number and
+about 5,400 more stored bits.
 
 Keystream prefetch
 ~~~~~~~~~~~~~~~~~~
@@ -148,8 +150,8 @@ it), and a mask refill takes as long. A TLP meets the release latency when
 the TLP four places ahead of it on its slot was taken at least 21 cycles
 earlier. The shortest TLPs that take an entry are one-beat TLPs of 7 DW
 (reads, completions without data). Packed back to back on one slot, with
-one-DW non-posted writes among them, three such TLPs can be taken within 18
-cycles, less than a refill, which is why a slot has four entries. Four take
+one-DW non-posted writes among them, the TLP three places ahead can be taken
+18 cycles earlier, less than a refill, which is why a slot has four entries. Four take
 at least 26 cycles in that stream, so every TLP finds its mask and block 0
 filled, and the bench measures release latencies of at most 12 cycles.
 
