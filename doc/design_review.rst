@@ -382,7 +382,7 @@ driven through the bench.
      - the Specification's unit table
    * - The cost of a split AES round still counted the old prefetch depth.
      - A refill would then take about 35 cycles, and the shortest span of six takes in a packed stream is 40 cycles, so the prefetch would need eight entries per slot with a three-bit entry number.
-     - the Specification, Architecture risks
+     - the Specification, Data flow
    * - The text said that three TLPs can be taken within 18 cycles, where it meant the TLP three places ahead.
      - Reworded.
      - the Specification, Keystream prefetch

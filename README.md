@@ -179,6 +179,12 @@ Open (each stands in `signoff/pending` or below):
   block met setup by 10.2 ps).
 - Group members after the first are not bounded by the bench's latency run
   (23 cycles seen).
+- A load of another, idle key slot during packed 7 DW reads at line rate
+  leaves the prefetch a backlog that never drains while the stream lasts:
+  from about 95 TLPs later every TLP takes 14 to 27 cycles (up to 70 in a
+  mix on two slots), seen outside the bench by the prefetch review
+  (design review, prefetch findings). Lazy block 0 refills take AES slots
+  from mask refills and are then dropped.
 - A key write also waits while the link pauses inside a TLP of any slot, so
   a long pause can make it refused. A non-posted descriptor index is reused
   after 16 allocations, which only the simulation generation check guards.
