@@ -83,7 +83,25 @@ module probe_issue (
   final $display("PROBE issue: block 0 refill held for keystream space %0d times", held);
 endmodule
 
+module probe_verdict (
+  input logic clk,
+  input logic rst_n,
+  input logic emit_fast,
+  input logic emit_scan,
+  input logic [2:0] compare_index,
+  input logic [5:0] compare_descriptor
+);
+  longint third = 0;
+
+  always @(posedge clk)
+    if (rst_n && (emit_fast || emit_scan) && compare_index == 3'd3 && compare_descriptor != 6'd0)
+      third++;
+
+  final $display("PROBE verdict: verdict from context 3 for a descriptor other than 0 %0d times", third);
+endmodule
+
 bind ide_release_ring probe_ring #(.RING(INDEX_BASE == 0 ? 0 : 1)) probe (.*);
 bind ide_dispatch probe_dispatch probe (.*);
 bind ide_prefetch probe_prefetch probe (.*);
 bind ide_dispatch_issue probe_issue probe (.*);
+bind ide_verdict probe_verdict probe (.*);
