@@ -1070,19 +1070,13 @@ mutant 13 is caught because the random run with seed 1 hangs.
 Mutants
 ~~~~~~~
 
-On the testbench before the reset sweep, eight mutants survived: numbers 8
-and 21 of the draw over all modules and 90, 96, 100, 102, 104 and 109 of the
-control draw. Mutants 90, 102 and 104 each keep the pending state of one
-buffer row across a core reset (rows 354, 140 and 182). The reset sweep
-catches all three in the pauses run, which stops at cycles 190,900, 223,548
-and 109,876 because the traffic after the reset does not drain. The other
-five are not caught, for the reasons below. For 8, 96, 100 and 109 we ran
-the twelve bench runs with a probe bound into the RTL (``tb/probe/run_probe.sh``, which
-is not part of the sign-off bench), which counts the cycles in which the
-mutant's term differs from the RTL's. Only the count of mutant 96 was
-seen to be non-zero, so for the others the probe shows that the bench never
-reaches the term, and nothing more. The draw on the bench of commit a3b2807
-leaves the same five survivors under the same numbers.
+The sign-off draw on the current RTL leaves five survivors: 8, 9 and 21 of
+the draw over all modules and 97 and 101 of the control draw. For 8, 9, 97
+and 101 we ran the twelve bench runs with a probe bound into the RTL
+(``tb/probe/run_probe.sh``, which is not part of the sign-off bench), which
+counts the cycles in which the mutant's term differs from the RTL's. Only
+the counts of 8 and 97 are non-zero, so for 9 and 101 the probe shows that
+the bench never reaches the term, and nothing more.
 
 .. list-table::
    :header-rows: 1
@@ -1091,6 +1085,20 @@ leaves the same five survivors under the same numbers.
      - Change
      - Why it is not caught
    * - 8
+     - a verdict of verdict context 3 names descriptor 0 as a plain TLP and
+       is compared as if the context's partial sum were zero
+     - Contexts are taken lowest first, so context 3 is used only while
+       contexts 0 to 2 are busy. The bench gets there twice, both times in
+       the mix run, when a read takes context 3 while a long write and two
+       earlier reads hold the others. With the change applied to a copy of
+       the RTL, that read never gets its verdict and the mix run fails
+       (traffic does not drain, TLP 564), yet the sign-off draw, which
+       simulates the design as Yosys reads it, reports the mutant as a
+       survivor. We have not found the cause. The catch rests on one
+       coincidence of timing, because with four prefetch entries per slot
+       the masks of the mix run's last cases are no longer late enough to
+       hold four contexts. A case that does so on purpose is still needed.
+   * - 9
      - the head copy of the non-posted ring ignores a verdict that arrives in
        the cycle in which its descriptor is pushed into the empty ring
      - We believe no reachable input does this. A descriptor is pushed one
@@ -1102,16 +1110,17 @@ leaves the same five survivors under the same numbers.
        malformed member, which is pushed as dropped, and a dropped head does
        not read its verdict. Any other verdict in the push cycle would belong
        to an earlier TLP of the same index, which the generation assertion of
-       the top level rules out. The probe saw no verdict in a push cycle, in either ring.
+       the top level rules out. The probe saw no verdict in a push cycle, in
+       either ring.
    * - 21
-     - the third reset stage of the verdict unit has no asynchronous clear,
+     - the verdict unit's copy of the core reset has no asynchronous clear,
        so that unit enters reset one edge after the others
      - Nothing at the ports can change. The verdict unit drives only the
-       release, the dispatch and the register file, which are in reset at
-       that edge, every copy still releases on the same edge after at least
-       16 cycles of reset, and outputs need their reset values only by the
-       second edge. No check can catch it.
-   * - 96
+       release and the dispatch, which are in reset at that edge, every copy
+       still releases on the same edge after at least 16 cycles of reset,
+       and outputs need their reset values only by the second edge. No
+       check can catch it.
+   * - 97
      - a block 0 request of the prefetch, a refill or one that a TLP has
        claimed, may enter its pipeline while the keystream FIFO of that
        pipeline has no entry to spare
@@ -1121,24 +1130,22 @@ leaves the same five survivors under the same numbers.
        claimed one goes to the FIFO, and would overflow it only if the FIFO
        still held four blocks when it arrived. The FIFO is decrypted in
        order, so it stays full only while its oldest block waits for its row,
-       that is while the link is still sending that block's TLP. In the runs
-       below this lasted long enough only while the link paused inside a
-       TLP, and no TLP is taken during such a pause that could claim the
-       refill. We compared the RTL with a copy that carries the
-       change (``tb/probe/compare_mutant.sh``, with the RTL's own assertions
+       that is while the link is still sending that block's TLP. In the
+       bench this lasts long enough only while the link pauses inside a TLP,
+       and no TLP is taken during such a pause that could claim the refill.
+       We compared the RTL with a copy that carries the change
+       (``tb/probe/compare_mutant.sh``, with the RTL's own assertions
        counted instead of stopping the run) over the twelve runs and the 150
        sequences of ``tb/probe/keystream_sequences.py``, each sent by the
-       bench's sequence test. The RTL held a block 0 request 95 times in the
-       twelve runs and 27 times in 23 of the sequences, and its FIFO held
-       four blocks only in the resets and pauses runs, where group members
-       wait for their rows. The copy issued 77 requests without space, yet
-       passed every run and sequence with the same timing lines and release
-       latencies, and its FIFO overflow assertion never fired. The same
-       comparison with the term stuck at 0 instead (mutant 95) flags the
-       latency run, whose ``write_read`` case then sums 4,619 cycles against
-       the table's 4,616. We believe
-       that the change can't be seen at the ports, but have not proved it.
-   * - 100
+       bench's sequence test. The RTL held a block 0 request 111 times in
+       the twelve runs and 27 times in 18 of the sequences, and its FIFO
+       held four blocks only in the resets and pauses runs, where group
+       members wait for their rows. The copy issued 95 requests without
+       space, yet passed every run and sequence with the same timing lines
+       and release latencies, and its FIFO overflow assertion never fired.
+       We believe that the change can't be seen at the ports, but have not
+       proved it.
+   * - 101
      - data and end items of dispatch context 0 are taken as live after its
        TLP has ended
      - Steering cuts the head of a TLP first and stops after its end, and
@@ -1146,16 +1153,10 @@ leaves the same five survivors under the same numbers.
        reaches a context whose TLP has ended while the link keeps its rules.
        Beats that break them have undefined effect, so no check can ask for
        one outcome. The probe saw no such item.
-   * - 109
-     - a hash key result is stored whatever the state of its slot's hash key
-     - A result is stored only when its generation is the slot's current
-       one. The generation changes only with a key slot write, and a write
-       waits while the slot's hash key is in flight, so a current result
-       always finds its slot in flight. The probe saw no current result for a slot that was not in flight.
 
 The sign-off's equivalence proof of each of the five gave up within its
-time. The argument for 100 is now proved on a smaller scope (below), and
-the others are still only argued.
+time. The argument for 101 is proved on a smaller scope (below), and those
+for 9, 21 and 97 are argued.
 
 Proofs
 ^^^^^^
@@ -1164,7 +1165,7 @@ Proofs
 on one or two units of the RTL with their own assertions removed, and every
 input from outside that scope is free in each cycle unless an assumption
 limits it. A task that fails, times out (600 s) or is left undecided fails
-the target. The proof of 100 also has a task that must fail, to show that
+the target. The proof of 101 also has a task that must fail, to show that
 the property can be broken.
 
 .. list-table::
@@ -1174,7 +1175,7 @@ the property can be broken.
      - Property
      - Scope and assumptions
      - Result
-   * - 100
+   * - 101
      - A data item, or an end item that is not also a header, is presented
        only to a dispatch context whose ``tlp_live`` bit is set. Together
        with the check below, ``tlp_live[0]`` stuck at 1 can't change
@@ -1190,13 +1191,13 @@ the property can be broken.
        rules dropped, PDR finds a trace of 24 to 39 steps (it varies from
        run to run) whose beats end a TLP after the next one has started,
        or carry ``link_end`` = 2'b10.
-   * - 100, header rows
+   * - 101, header rows
      - A header item never finds a row pending in the dispatch, so a header
        that also ends its TLP can't flush a row through ``item_kept``.
      - as above (``HEADER_ROW_CHECK``)
      - proved once by ``abc pdr`` together with the first property, in 19
        minutes, so it is not part of ``make formal``.
-   * - 109
+   * - none
      - A hash key result with its slot's current generation finds the
        slot's hash key in flight.
      - ``ide_regs``, ``ide_dispatch``, ``ide_prefetch`` and both
@@ -1208,13 +1209,13 @@ the property can be broken.
        proved, so ``make formal`` fails on it. The task has no failing
        counterpart yet.
 
-With 100's two properties, the mutant's ``item_kept`` equals the RTL's on
-every reachable item, given the link rules, so 100 is equivalent on this
+With 101's two properties, the mutant's ``item_kept`` equals the RTL's on
+every reachable item, given the link rules, so 101 is equivalent on this
 scope. The second property rests on the one 19-minute run. The proof
 covers the units as they are connected in ``ide_rx``, where their reset
 copies assert together and release on the same edge.
 
-The argument for 109 in the table leaves out one case. A key slot write can
+The hash key property leaves out one case. A key slot write can
 land in the cycle in which a hash key request of that slot is first loaded,
 because ``key_slot_busy`` follows ``slot_pending`` a cycle late. The request
 can then reach AES with the old generation, or be taken just before the
@@ -1226,12 +1227,12 @@ and that is what the proof has to carry. We have not yet seen this case in a
 trace, and the hash key ready bit can't show a stale key unless the
 generation comes round.
 
-Mutant 8 is not proved. Its argument reaches across the dispatch, the
+Mutant 9 is not proved. Its argument reaches across the dispatch, the
 verdict unit and the release: a verdict names a descriptor at least one
 cycle after its push, and a verdict for an earlier TLP of the same index
 would need that index to be freed before its verdict was applied. The
 second half depends on the release's credit return and order queue, which
-we did not bring into a proof. Mutants 21 and 96 were not attempted.
+we did not bring into a proof. Mutants 8, 21 and 97 were not attempted.
 
 The credit rule cases of ``regport`` failed until ``CREDIT_CONFIG_ERROR``
 applied the ring rules. On the RTL before the rings, the start rule failed
