@@ -190,14 +190,16 @@ Open (each stands in `signoff/pending` or below):
   after 16 allocations, which only the simulation generation check guards.
   Rows written across a change of ring can meet one bank twice in a row,
   which only an assertion covers.
-- Surviving mutants: 8 and 21 over all, 96, 100 and 109 in control logic
-  (specification, Verification). The argument for 100 is proved on the
-  steering and dispatch units (`make formal`, one of its two properties in a
-  19-minute run outside the target); the proof of 109 timed out undecided,
-  so `make formal` fails, and the argument for 109 was found to leave out a
-  key write in the cycle in which its slot's hash key request is loaded.
-  8, 21 and 96 are argued only. `make formal` is not part of CI (about 10
-  minutes).
+- Surviving mutants on main's RTL: 8, 9 and 21 over all, 97 and 101 in
+  control logic (specification, Verification). 8 reaches the fourth verdict
+  context, which the bench uses only twice, in the mix run; a copy with the
+  change applied by hand fails that run, but the sign-off's mutant check
+  counts it as surviving, for a reason not yet found, and no case fills
+  four contexts on purpose. The argument for 101 is proved on the steering
+  and dispatch units (`make formal`); 9, 21 and 97 are argued only. The
+  proof of the hash key property timed out undecided on release 1.1's RTL,
+  so `make formal` failed there; it has not been run on main's RTL as a
+  whole. `make formal` is not part of CI (about 10 minutes).
 - The flow's repair after routing reads `slack_max` ahead of its hold
   swaps and prints a stale worst slack (-909 ps on placement 9); the script
   is left alone in release 1.1, so that the block's databases stay those of
