@@ -3,11 +3,32 @@
 
 set repo [file normalize [file join [file dirname [info script]] ..]]
 set failures 0
+set opens 0
+
+# A miss listed in signoff/pending as floorplan_NAME is printed as open and
+# does not fail the run; a listed check that passes fails, so that the row
+# is removed.
+set pending {}
+if {![catch {open [file join $repo signoff pending] r} channel]} {
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^floorplan_(\w+)\s} $line -> listed]} {
+      dict set pending $listed 1
+    }
+  }
+  close $channel
+}
 
 proc report {name passed detail} {
-  global failures
-  if {$passed} {
+  global failures pending
+  set listed [dict exists $pending $name]
+  if {$passed && !$listed} {
     puts "PASS $name: $detail"
+  } elseif {$passed} {
+    puts "FAIL $name: $detail (passes, yet signoff/pending lists floorplan_$name)"
+    incr failures
+  } elseif {$listed} {
+    puts "OPEN $name: $detail (signoff/pending: floorplan_$name)"
+    incr ::opens
   } else {
     puts "FAIL $name: $detail"
     incr failures
@@ -27,7 +48,11 @@ proc finish {} {
     puts "check_floorplan: $failures check(s) failed"
     exit 1
   }
-  puts "check_floorplan: all checks passed"
+  if {$::opens} {
+    puts "check_floorplan: no check failed, $::opens open (signoff/pending)"
+  } else {
+    puts "check_floorplan: all checks passed"
+  }
   exit 0
 }
 
