@@ -268,7 +268,9 @@ asserted reset reaches its D input or enable),
 beside the flow through global placement with the supply, macro, floorplan
 and scan checks, and then `signoff run --early` on the placed database. CI's
 global placement runs without the timing and routability modes, at a pinned
-8 threads, because its checks don't depend on them.
+8 threads, because its checks don't depend on them. The floorplan check
+prints a miss that `signoff/pending` lists as `floorplan_NAME` as OPEN and
+lets CI pass; every other miss fails it.
 
 `make signoff` builds the final layout from the committed files (synthesis,
 floorplan, placement, clock tree, global and detailed routing, finish, GDS),
