@@ -361,6 +361,16 @@ after detailed placement by the flow's own report.
      - +12.4 at SS, +2.8 at FF (sign-off); ECO +18.6, +2.1 (ECO scripts)
      - ECO incremental, 13 nets
      - 0 router violations at both levels; ECO CHECK PASS
+   * - main_rtl_1
+     - RTL of 8838b23, working build; stopped in global routing
+     - floorplan (utilisation 50.27%, CI's check fails), placement, tree stage
+     - 179,541 at placement
+     - not read
+     - -4.8 at placement, +6.0 after the tree stage's repair (func SS, flow)
+     - -30.4 at placement, 0.0 after the tree stage
+     - 666 misses at FF before the tree stage's hold repair
+     - not reached
+     - not routed
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``
