@@ -371,6 +371,16 @@ after detailed placement by the flow's own report.
      - 666 misses at FF before the tree stage's hold repair
      - not reached
      - not routed
+   * - probe_xp_cells
+     - RTL of 8838b23, working build, synthesis with the ``xp`` cells allowed
+     - floorplan (utilisation 43.68%)
+     - 173,674 synthesised
+     - 24,446 synthesised
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not routed
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``
