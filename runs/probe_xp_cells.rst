@@ -62,3 +62,45 @@ smaller outline (about 54,500 um2 of core at 1.6:1), which moves the SRAMs,
 pins and grid, or with a partial list. Timing was not judged, since no
 placement was run, and the weaker cells' pin access in detailed routing is
 untried.
+
+Second and third probes: a short list
+-------------------------------------
+
+The next two probes kept the platform's list and lifted the bar only on a
+few two-input cells, so that the delay cells, the banned inverters and the
+complex ``xp`` gates stay out. Both ran on the RTL of 8838b23 (main at
+d178329) in folders of their own, beside the block's route, with the flow's
+other settings unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells allowed
+     - Synthesised cells
+     - Synthesised area (um2)
+     - Utilisation at the floorplan
+   * - second probe
+     - NAND2xp5, NOR2xp33, AOI21xp5, OAI21xp5, AOI22xp5, OAI22xp5
+     - not read
+     - 26,452
+     - 47.01%
+   * - third probe
+     - NAND2xp5, NOR2xp33, AOI21xp5, OAI21xp5
+     - 190,393
+     - 26,628
+     - 47.31%
+
+Both lie in the band of 48% +/- 1. The third probe's netlist holds 26,543
+NAND2xp5, 19,729 NOR2xp33, 19,198 AOI21xp5 and 14,173 OAI21xp5. We placed it
+at 3 threads. ``scripts/check_floorplan.tcl`` on its placement passes every
+item (the utilisation item reads 47.31% and fails only because the pending
+row is still listed), and the placement repair ends at about the same setup
+as the flow of the mended RTL::
+
+  place_repair: slow setup WNS -4.3 ps, TNS -65.4 ps
+  place_repair: fast setup WNS 212.3 ps, TNS 0.0 ps
+
+The third probe's list is the candidate for the next layout. The tree
+stage, routing and the ECO of the late kit update were not run on it, and
+its placement is not the one that was laid out.
