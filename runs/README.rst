@@ -381,6 +381,16 @@ after detailed placement by the flow's own report.
      - not read
      - not reached
      - not routed
+   * - probe_xp_cells (third probe)
+     - RTL of 8838b23, working build, synthesis with four ``xp`` cells allowed
+     - detailed placement (utilisation 47.31%)
+     - 190,393 synthesised
+     - 26,628 synthesised
+     - -4.3 after the placement repair (func SS, flow)
+     - -65.4 after the placement repair
+     - not read
+     - not reached
+     - not routed
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``
