@@ -2262,6 +2262,33 @@ module ide_rx_tb;
     reg_write_register(ADDR_CONTROL, 32'h0);
     status_check("after the mix");
     np_start_cases();
+    all_verdict_contexts(4);
+  endtask
+
+  // Every key slot reloaded and marked ready at once, then five completions on
+  // slot 5 and a read on slot 3 at line rate. The prefetch computes the masks
+  // of newly ready slots lowest slot first, so slot 5 gets its masks last and
+  // its completions wait for their verdicts while the next TLPs arrive. The
+  // six TLPs then hold all six verdict contexts, and each context gives a
+  // verdict for its own descriptor. A seventh TLP in the burst would need a
+  // context while none is free, so the burst stays at six.
+  task automatic all_verdict_contexts(input int rounds);
+    wait_drained();
+    fab_mode = FAB_ALWAYS;
+    for (int round = 0; round < rounds; round++) begin
+      for (int slot = 0; slot < 6; slot++)
+        load_slot(slot);
+      mark_ready(6'h3f);
+      partner.key_set[1] = 1'b1;
+      partner.key_set[2] = 1'b1;
+      repeat (5)
+        send(partner.new_tlp(KIND_COMPLETION, 1, 1'b0));
+      send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+      wait_drained();
+    end
+    for (int slot = 0; slot < 6; slot++)
+      check_invocation(slot, "after the bursts over all verdict contexts");
+    status_check("after the bursts over all verdict contexts");
   endtask
 
   task automatic test_aggregation();

@@ -89,15 +89,55 @@ module probe_verdict (
   input logic emit_fast,
   input logic emit_scan,
   input logic [2:0] compare_index,
-  input logic [5:0] compare_descriptor
+  input logic [5:0] compare_descriptor,
+  input logic [5:0] used,
+  input logic context_open_valid,
+  input logic [2:0] context_open_index,
+  input logic write_valid,
+  input logic [2:0] write_index,
+  input logic write_mask,
+  input logic write_mac,
+  input logic write_hash
 );
-  longint third = 0;
+  bit trace_on = $test$plusargs("probe_trace");
 
   always @(posedge clk)
-    if (rst_n && (emit_fast || emit_scan) && compare_index == 3'd3 && compare_descriptor != 6'd0)
-      third++;
+    if (rst_n && trace_on) begin
+      if (context_open_valid)
+        $display("PROBE %0t open %0d used %b", $time, context_open_index, used);
+      if (write_valid)
+        $display("PROBE %0t write %0d mask %b mac %b hash %b", $time, write_index, write_mask, write_mac, write_hash);
+      if (emit_fast || emit_scan)
+        $display("PROBE %0t verdict %0d descriptor %0d", $time, compare_index, compare_descriptor);
+    end
 
-  final $display("PROBE verdict: verdict from context 3 for a descriptor other than 0 %0d times", third);
+  longint by_context [6] = '{0, 0, 0, 0, 0, 0};
+  longint fast_by_context [6] = '{0, 0, 0, 0, 0, 0};
+  int busiest = 0;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if ((emit_fast || emit_scan) && compare_index < 3'd6 && compare_descriptor != 6'd0) begin
+        by_context[compare_index]++;
+        if (emit_fast)
+          fast_by_context[compare_index]++;
+      end
+      begin
+        int count;
+        count = 0;
+        for (int index = 0; index < 6; index++)
+          count += int'(used[index]);
+        if (count > busiest)
+          busiest = count;
+      end
+    end
+
+  final begin
+    for (int index = 0; index < 6; index++)
+      $display("PROBE verdict: context %0d gave %0d verdicts for a descriptor other than 0, %0d of them on the hash",
+               index, by_context[index], fast_by_context[index]);
+    $display("PROBE verdict: at most %0d contexts in use", busiest);
+  end
 endmodule
 
 bind ide_release_ring probe_ring #(.RING(INDEX_BASE == 0 ? 0 : 1)) probe (.*);
