@@ -2270,8 +2270,7 @@ module ide_rx_tb;
   // of newly ready slots lowest slot first, so slot 5 gets its masks last and
   // its completions wait for their verdicts while the next TLPs arrive. The
   // six TLPs then hold all six verdict contexts, and each context gives a
-  // verdict for its own descriptor. A seventh TLP in the burst would need a
-  // context while none is free, so the burst stays at six.
+  // verdict for its own descriptor.
   task automatic all_verdict_contexts(input int rounds);
     wait_drained();
     fab_mode = FAB_ALWAYS;
