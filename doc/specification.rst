@@ -969,15 +969,16 @@ Runs
 The bypass cases are folded into two sign-off runs. The stall run ends with
 ``fab_np_ready`` held at 0 for 6,000 cycles behind sixteen non-posted TLPs,
 which take every descriptor of their ring, while posted TLPs, completions and
-groups pass them. The mix run ends with the start rule. While two reads wait,
-it raises ``fab_np_ready`` for one to ten cycles. With four reads waiting, it
-raises ``fab_np_ready`` for one edge and afterwards only at the edges that
-transfer a non-posted first beat, which must let exactly one read start. It
-also checks that no read starts after a core reset before ``fab_np_ready`` is
-seen at 1. The random runs switch ``fab_np_ready``
-between always 1, random, bursty, held at 0 and the first-transfer pattern,
-and seeds ``3k+1`` advertise every row of both rings (32, 16 and 16 header
-credits with 544, 96 and 256 data credits).
+groups pass them. Near its end the mix run checks the start rule. While two
+reads wait, it raises ``fab_np_ready`` for one to ten cycles. With four reads
+waiting, it raises ``fab_np_ready`` for one edge and afterwards only at the
+edges that transfer a non-posted first beat, which must let exactly one read
+start. It also checks that no read starts after a core reset before
+``fab_np_ready`` is seen at 1. After the start rule come four bursts that hold
+all six verdict contexts at once (Mutants). The random runs switch
+``fab_np_ready`` between always 1, random, bursty, held at 0 and the
+first-transfer pattern, and seeds ``3k+1`` advertise every row of both rings
+(32, 16 and 16 header credits with 544, 96 and 256 data credits).
 
 The resets and pauses runs end with a sweep of core resets over the posted
 ring, which checks that a reset clears the pending state of every buffer row.
@@ -1072,34 +1073,48 @@ mutant 13 is caught because the random run with seed 1 hangs.
 Mutants
 ~~~~~~~
 
-The sign-off draw on the current RTL leaves five survivors: 8, 9 and 21 of
-the draw over all modules and 97 and 101 of the control draw. For 8, 9, 97
-and 101 we ran the twelve bench runs with a probe bound into the RTL
+The sign-off draw on the current RTL left five survivors: 8, 9 and 21 of
+the draw over all modules and 97 and 101 of the control draw. The mix run now
+catches 8, and the other four stand as argued below. For 8, 9, 97 and 101 we
+ran the twelve bench runs with a probe bound into the RTL
 (``tb/probe/run_probe.sh``, which is not part of the sign-off bench), which
 counts the cycles in which the mutant's term differs from the RTL's. Only
 the counts of 8 and 97 are non-zero, so for 9 and 101 the probe shows that
 the bench never reaches the term, and nothing more.
+
+A mutant's description names a line of the source, not the cell, so a copy
+changed by hand can miss the mutant. The sign-off writes the design as Yosys
+reads it, with every drawn mutant behind a select, to ``mutants/mutated.v``
+in its output folder, and builds the bench on it in ``mutants/bench0``. That
+bench run with ``+signoff_mutant=N`` carries mutant N alone, and with
+``+signoff_mutant=150`` none, which is how the results below were checked.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Why it is not caught
+     - Status
    * - 8
-     - a verdict of verdict context 3 names descriptor 0 as a plain TLP and
-       is compared as if the context's partial sum were zero
-     - Contexts are taken lowest first, so context 3 is used only while
-       contexts 0 to 2 are busy. The bench gets there twice, both times in
-       the mix run, when a read takes context 3 while a long write and two
-       earlier reads hold the others. With the change applied to a copy of
-       the RTL, that read never gets its verdict and the mix run fails
-       (traffic does not drain, TLP 564), yet the sign-off draw, which
-       simulates the design as Yosys reads it, reports the mutant as a
-       survivor. We have not found the cause. The catch rests on one
-       coincidence of timing, because with four prefetch entries per slot
-       the masks of the mix run's last cases are no longer late enough to
-       hold four contexts. A case that does so on purpose is still needed.
+     - In the compare multiplexer of the verdict unit, the select of verdict
+       context 4 is stuck at 0 (the ``3'(index)`` of the description is the
+       cast of the loop index). The one select drives the partial sum, the
+       descriptor and the group flag, so a verdict of context 4 names
+       descriptor 0 as a plain TLP and compares a zero partial sum. It
+       fails when the hash arrives last and passes when the mask does.
+     - Caught by the mix run. Contexts are taken lowest first, and before
+       this case the bench never held five at once. The mix run now ends
+       with four bursts that fill all six. Each burst reloads every key slot
+       and makes all six ready with one write, then sends five completions
+       on slot 5 and a read on slot 3 at line rate. The prefetch computes
+       the masks of newly ready slots lowest slot first, so the completions
+       on slot 5 wait for their masks while the next TLPs arrive. Over the
+       mix run the probe counts 6 verdicts of context 3, 4 of context 4 and
+       one of context 5 for descriptors other than 0. With the mutant the fifth
+       completion of the first burst never gets its verdict, and the run
+       fails with "traffic does not drain" (TLP 804). A copy of the RTL
+       that drops only the descriptor select of context 3 fails the mix run
+       too (TLP 564).
    * - 9
      - the head copy of the non-posted ring ignores a verdict that arrives in
        the cycle in which its descriptor is pushed into the empty ring
@@ -1117,11 +1132,20 @@ the bench never reaches the term, and nothing more.
    * - 21
      - the verdict unit's copy of the core reset has no asynchronous clear,
        so that unit enters reset one edge after the others
-     - Nothing at the ports can change. The verdict unit drives only the
-       release and the dispatch, which are in reset at that edge, every copy
-       still releases on the same edge after at least 16 cycles of reset,
-       and outputs need their reset values only by the second edge. No
-       check can catch it.
+     - Equivalent at the ports, argued. The copy loads the second stage,
+       which the reset clears at once, so the verdict unit runs one more
+       cycle after the others have entered reset and is itself in reset
+       from the second edge. Its outputs in that cycle reach only the
+       release and the dispatch, which are in reset then. Neither acts on
+       them: the release takes a verdict only for a waiting or pushed
+       descriptor, and both are cleared, and the dispatch reads the free
+       contexts and the MAC failure only for an item, and steering presents
+       none in reset. The verdict unit's own registers without a reset
+       (partial sums, descriptors, the hold and late mask queues) are
+       written again before their next use, since a context is cleared when
+       it is opened and every queue starts empty. Every copy still releases
+       on the same edge after at least 16 cycles of reset (Interface,
+       Clocks and resets). No check can catch it.
    * - 97
      - a block 0 request of the prefetch, a refill or one that a TLP has
        claimed, may enter its pipeline while the keystream FIFO of that
@@ -1234,7 +1258,7 @@ verdict unit and the release: a verdict names a descriptor at least one
 cycle after its push, and a verdict for an earlier TLP of the same index
 would need that index to be freed before its verdict was applied. The
 second half depends on the release's credit return and order queue, which
-we did not bring into a proof. Mutants 8, 21 and 97 were not attempted.
+we did not bring into a proof. Mutants 21 and 97 were not attempted.
 
 The credit rule cases of ``regport`` failed until ``CREDIT_CONFIG_ERROR``
 applied the ring rules. On the RTL before the rings, the start rule failed
