@@ -31,3 +31,62 @@ signoff/pending as ``floorplan_utilisation``.
      - before its repair 695 setup misses, worst -156.2 ps at the prefetch
        clock gate's enable (``u_gate_prefetch/u_cell/ENA``); after it
        +0.006 ns, no miss; 666 hold misses at FF before the hold repair
+
+Second run, from an empty folder
+--------------------------------
+
+``make gds`` ran again on a new machine from an empty build folder at
+028bd85 (RTL of 8838b23, flow inputs unchanged), at 8 threads and 14 in
+detailed routing, from 19:40 to 01:47. Synthesis, placement and the tree
+stage gave the figures above again. Global routing ended with no overflow
+(M2 61.36%, M3 52.04%, M4 45.71%, total 34.25%) and 1,801,163 um of
+estimated wire, and its repair (1,255 s) ended at +0.045 ps of setup and
++10.0 ps of hold in its own view, with 80 buffers added, 661 cells resized
+and 529 hold buffers.
+
+Detailed routing took 3 h 41 min at 14 threads, with a peak of 47.4 GB and
+no swap in use, against 1 h 14 min for placement 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+   * - 0
+     - 53,143
+   * - 1
+     - 7,062
+   * - 2
+     - 4,775
+   * - 3
+     - 120
+   * - 4
+     - 0
+
+The routed wire is 1,451,005 um with 2,053,860 vias. The repair after
+routing started from -15.3 ps of setup at SS and -3.1 ps of hold at FF and
+swapped 909 cells to another Vt::
+
+  [INFO FLW-0960] route repair, after: slow setup WNS 10.7 ps, TNS 0.0 ps
+  [INFO FLW-0960] route repair, after: fast setup WNS 186.6 ps, TNS 0.0 ps
+  [INFO FLW-0972] route repair: 23161 clock pins, worst slew 91.8 ps at TT, 4 over 60 ps
+  [INFO FLW-0990] vt repair: 9 drivers over 288 ps, 7 to SLVT, 9 pins over 320 ps left (85 over 288 ps)
+
+So the routed block misses two sign-off limits by the flow's reading: four
+clock pins of prefetch flip-flops (``u_prefetch/g_block0[18]``,
+``u_prefetch/g_mask[23]``) and one SRAM clock pin exceed 60 ps of slew at
+TT (up to 91.8 ps), and nine pins stay over the 320 ps slew limit. Placement
+9 had none of either. Vt swaps can't mend them, so the next run needs a
+buffer or resize step for these nets before or after routing.
+
+``make xcheck`` and ``make scan-shift`` passed on this build. ``make
+check-layout`` passed every item but the clock tree::
+
+  PASS utilisation: cells and macros 51.94% of the 59879.5 um2 core (below 70%)
+  PASS slvt_share: 4048 of 184805 cells are SLVT, 2.19% (at most 35%)
+  FAIL clock_tree: clk_core slow: 23069 registers 362.2/386.7/444.8 ps, 8 SRAMs 390.6/396.9/402.8 ps (min/mean/max), skew 82.6 ps, insertion 444.8 ps (limits 60 and 400 ps)
+
+The sign-off command's whole run of ``ide_rx`` was started on this build
+at 01:48 and the ECO of the late kit update beside it; neither had ended
+when the working session stopped, so no sign-off verdict of this layout
+exists. The layout picture was not drawn again.
