@@ -362,15 +362,15 @@ after detailed placement by the flow's own report.
      - ECO incremental, 13 nets
      - 0 router violations at both levels; ECO CHECK PASS
    * - main_rtl_1
-     - RTL of 8838b23, working build; stopped in global routing
-     - floorplan (utilisation 50.27%, CI's check fails), placement, tree stage
-     - 179,541 at placement
+     - RTL of 8838b23; first run stopped in global routing, second run from an empty folder at 028bd85
+     - GDS (utilisation 50.27% at the floorplan, CI's check lists it open)
+     - 184,805 (LEF class CORE, routed)
      - not read
-     - -4.8 at placement, +6.0 after the tree stage's repair (func SS, flow)
-     - -30.4 at placement, 0.0 after the tree stage
-     - 666 misses at FF before the tree stage's hold repair
-     - not reached
-     - not routed
+     - -4.8 at placement; +10.7 after the route repair (func SS, flow)
+     - -30.4 at placement; 0.0 after the route repair
+     - -3.1 at FF before the route repair; clock pin slew up to 91.8 ps at TT and 9 pins over 320 ps after it
+     - 0
+     - 0 router violations
    * - probe_xp_cells
      - RTL of 8838b23, working build, synthesis with the ``xp`` cells allowed
      - floorplan (utilisation 43.68%)
