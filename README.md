@@ -20,7 +20,7 @@ the south edge and the register port, clocks and scan on the east edge.
 
 ## Status
 
-**Main holds RTL that has not been laid out.** Five defects against the
+**Main holds RTL that is routed but not signed off.** Five defects against the
 Interface were mended in the RTL after release 1.1, each with a testbench
 case that failed before its mend: a stale group block 0 result that could
 decrypt a member with an earlier invocation's keystream (Interface,
@@ -36,10 +36,19 @@ the function checks of the sign-off command pass (`signoff run
 signoff/ide_rx.toml --only lock,design,bench,mutants,coverage`, working
 copy at 572b900): 16 bench items, release latency 12 cycles, coverage 99.52%
 of lines and 99.32% of branches, mutants 27 of 30 and 18 of 20 in control
-logic. Every layout, ECO and sign-off figure below still comes from release
-1.1's layout of the earlier RTL (placement 9): the mended RTL needs a new
-run from synthesis, then the late kit update ECO on it, and whole and
-release sign-off of both levels, none of which has been run.
+logic. Every layout, ECO and sign-off figure in the table below still comes from
+release 1.1's layout of the earlier RTL (placement 9). The mended RTL went
+through `make gds` from an empty folder at 028bd85 (run record "Flow of the
+mended RTL, first run", second run): 0 router violations after 3 h 41 min of
+detailed routing, setup +10.7 ps at SS after the route repair, `make
+xcheck` and `make scan-shift` pass, and `make check-layout` passes all but
+the clock tree (82.6 ps skew, 444.8 ps insertion). By the flow's own reading
+it misses two sign-off limits that placement 9 met: five clock pins over 60
+ps of slew at TT (up to 91.8 ps, prefetch flip-flops and one SRAM) and nine
+pins over 320 ps. The whole sign-off run of `ide_rx` and the late kit update
+ECO on this layout were started and did not end within the working
+session, so neither level of the mended RTL is signed off, and release
+sign-off, `make views` and the picture were not run on it.
 
 **Release 1.2 is not made yet.** Its ECO changes (run records "ECO route
 that keeps the clock wires" and "Release 1.2 build") keep every clock wire
@@ -174,10 +183,18 @@ Open (each stands in `signoff/pending` or below):
   limit).
 - Region guides for the AES pipelines failed detailed placement twice, so
   the flow places by density alone (run record "Placement 7").
-- The mended RTL on main has no layout. Its prefetch holds 1,534 more
+- The mended RTL on main is routed but not signed off (above). Its
+  layout has clock pins over 60 ps of slew and nine pins over 320 ps, which
+  the route repair's Vt swaps can't mend, and its detailed route takes 3 h
+  41 min, so the flow, the ECO and the sign-off runs of both levels don't
+  fit in one working session from an empty folder. Its prefetch holds 1,534 more
   flip-flops than release 1.1's, so its netlist fills 50.27% of the fixed
   core at the floorplan against the specification's 48% +/- 1 (pending row
-  `floorplan_utilisation`; the die is already at the 61,000 um2 limit). At
+  `floorplan_utilisation`; the die is already at the 61,000 um2 limit).
+  Synthesis with four `xp` cells allowed (NAND2xp5, NOR2xp33, AOI21xp5,
+  OAI21xp5) fills 47.31% with setup -4.3 ps at placement (run record
+  "Utilisation probe: the smallest drive strengths"); it is not yet in the
+  flow, since the routed layout above was made with the platform's list. At
   placement its setup reads -4.8 ps at SS after the placement repair
   (working build of 572b900's RTL; placement 8 read -2.0 ps).
 - Group members after the first are not bounded by the bench's latency run
