@@ -86,7 +86,13 @@ check-layout`` passed every item but the clock tree::
   PASS slvt_share: 4048 of 184805 cells are SLVT, 2.19% (at most 35%)
   FAIL clock_tree: clk_core slow: 23069 registers 362.2/386.7/444.8 ps, 8 SRAMs 390.6/396.9/402.8 ps (min/mean/max), skew 82.6 ps, insertion 444.8 ps (limits 60 and 400 ps)
 
-The sign-off command's whole run of ``ide_rx`` was started on this build
-at 01:48 and the ECO of the late kit update beside it; neither had ended
-when the working session stopped, so no sign-off verdict of this layout
-exists. The layout picture was not drawn again.
+The sign-off command's whole run of ``ide_rx`` on this build gave SIGNOFF
+FAIL in 62 minutes at 7 cores, on three checks::
+
+  FAIL  clocks: slew/func/TT: 91.834 ps (at most 60), u_prefetch/g_mask[23].value[13]$_DFF_P_/CLK; 3 of 23153 pins over
+  FAIL  electrical: slew/func/FF: 8 pins over; worst u_verdict/_10073_/A 0.3218 ns (at most 0.32)
+  FAIL  slack: hold/func/FF: -0.003131 ns, u_buffer/writeback_data[379] to u_buffer/u_sram_bank1_slice1/u_macro/wd_in[59]; 2 of 46933 endpoints miss
+
+Every other check passed or was not applicable. The ECO of the late kit
+update ran its first three rounds beside it and was stopped before its
+route. The layout picture was not drawn again.

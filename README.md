@@ -45,10 +45,16 @@ xcheck` and `make scan-shift` pass, and `make check-layout` passes all but
 the clock tree (82.6 ps skew, 444.8 ps insertion). By the flow's own reading
 it misses two sign-off limits that placement 9 met: five clock pins over 60
 ps of slew at TT (up to 91.8 ps, prefetch flip-flops and one SRAM) and nine
-pins over 320 ps. The whole sign-off run of `ide_rx` and the late kit update
-ECO on this layout were started and did not end within the working
-session, so neither level of the mended RTL is signed off, and release
-sign-off, `make views` and the picture were not run on it.
+pins over 320 ps. The whole sign-off run of `ide_rx` on this build (at 1767f69's tree)
+gave **SIGNOFF FAIL** on three checks: clocks (3 clock pins over 60 ps at
+TT, worst 91.8 ps at `u_prefetch/g_mask[23].value[13]`), electrical (8 pins
+at FF up to 321.8 ps against 320 ps, in `u_verdict`) and slack (hold at FF
+-3.1 ps on 2 SRAM write-data endpoints in `u_buffer`); every other check
+passed, mutants and DRC and LVS among them. These need a repair step on the
+routed database before sign-off. The late kit update ECO ran its first
+three rounds on this layout but not its route, so neither level of the
+mended RTL is signed off, and release sign-off, `make views` and the
+picture were not run on it.
 
 **Release 1.2 is not made yet.** Its ECO changes (run records "ECO route
 that keeps the clock wires" and "Release 1.2 build") keep every clock wire
