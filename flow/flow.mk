@@ -12,7 +12,24 @@ IDE_RX_ROUTE_REPAIR ?= 1
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command
 # line. ICG* is lifted for the clock-gate wrapper. DFFHQx4 is barred because
 # it has no scan twin, which leaves DFFHQN for the scan swap to SDFH.
-IDE_RX_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
+# Of the smallest drive strengths (xp), only the two-input NAND and NOR and
+# the AOI21 and OAI21 are allowed, which brings the core into the
+# specification's 48% +/- 1. With every xp cell barred it filled about two
+# points more, and with every one allowed about four points less, with
+# HB1xp67 delay cells used as buffers (run record "Utilisation probe: the
+# smallest drive strengths").
+IDE_RX_XP_BARRED := A2O1A1Ixp33_ASAP7* A2O1A1O1Ixp25_ASAP7* AOI211xp5_ASAP7* AOI21xp33_ASAP7* \
+  AOI221xp5_ASAP7* AOI222xp33_ASAP7* AOI22xp33_ASAP7* AOI22xp5_ASAP7* AOI311xp33_ASAP7* \
+  AOI31xp33_ASAP7* AOI31xp67_ASAP7* AOI321xp33_ASAP7* AOI322xp5_ASAP7* AOI32xp33_ASAP7* \
+  AOI331xp33_ASAP7* AOI332xp33_ASAP7* AOI333xp33_ASAP7* AOI33xp33_ASAP7* HAxp5_ASAP7* HB1xp67_ASAP7* \
+  HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7* INVxp33_ASAP7* INVxp67_ASAP7* MAJIxp5_ASAP7* \
+  NAND2xp33_ASAP7* NAND2xp67_ASAP7* NAND3xp33_ASAP7* NAND4xp25_ASAP7* NAND4xp75_ASAP7* \
+  NAND5xp2_ASAP7* NOR2xp67_ASAP7* NOR3xp33_ASAP7* NOR4xp25_ASAP7* NOR4xp75_ASAP7* NOR5xp2_ASAP7* \
+  O2A1O1Ixp33_ASAP7* O2A1O1Ixp5_ASAP7* OAI211xp5_ASAP7* OAI21xp33_ASAP7* OAI221xp5_ASAP7* \
+  OAI222xp33_ASAP7* OAI22xp33_ASAP7* OAI22xp5_ASAP7* OAI311xp33_ASAP7* OAI31xp33_ASAP7* \
+  OAI31xp67_ASAP7* OAI321xp33_ASAP7* OAI322xp33_ASAP7* OAI32xp33_ASAP7* OAI331xp33_ASAP7* \
+  OAI332xp33_ASAP7* OAI333xp33_ASAP7* OAI33xp33_ASAP7* XNOR2xp5_ASAP7* XOR2xp5_ASAP7*
+IDE_RX_DONT_USE ?= *x1p*_ASAP7* $(IDE_RX_XP_BARRED) SDF* DFFHQx4_ASAP7*
 
 # Given SLVT, ABC put half of the cells in it. Synthesis therefore maps to
 # LVT and RVT only, and the resizer takes SLVT where a path needs it, which
