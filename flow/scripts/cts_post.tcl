@@ -4,13 +4,13 @@ set block [ord::get_db_block]
 
 # SRAM clocks
 # Each SRAM clock pin gets a leaf buffer of its own, a twin of a register leaf
-# buffer of the same clock, placed beside it and fed from the same net. Of the
-# leaf buffers within 50 um of the pin, the one whose input is reached
+# buffer of the same clock, fed from the same net and placed at the pin. Of
+# the leaf buffers within 50 um of the pin, the one whose input is reached
 # earliest is taken, with half a picosecond added for every micron to the pin.
-# The last stage to an SRAM (25 fF at the end of about 20 um of wire) takes
-# about 50 ps against 25 to 45 ps for a register leaf, and the leaves next to
-# the SRAMs sit at the end of long branches, so on the nearest leaf the SRAMs
-# came up to 34 ps behind the mean register arrival.
+# The leaves next to the SRAMs sit at the end of long branches, so on the
+# nearest leaf the SRAMs came up to 34 ps behind the mean register arrival.
+# A twin placed beside its leaf, 30 um from the pin, gave the pin 63 to 66
+# ps of slew at TT on estimated wires against 60 ps, and 31 ps at 11 um.
 proc register_clock_pin {iterm} {
   expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]}
 }
@@ -134,9 +134,9 @@ foreach entry $::ide_rx_sram_clocks {
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $sram_net
   $pin connect $sram_net
-  $buffer setLocation {*}[$best getLocation]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "CTS: $inst_name clocked by [$buffer getName] beside [$best getName],\
+  puts "CTS: $inst_name clocked by [$buffer getName] at its pin, a twin of [$best getName],\
     [llength $candidates] leaf buffers within 50 um"
 }
 
@@ -190,6 +190,55 @@ foreach net [$block getNets] {
   }
 }
 puts "CTS: $branch_registers registers moved from branch nets to leaves"
+
+# Far registers
+# The builder can spread the leaves of a gated branch over 40 um or more,
+# since the flip-flops of one prefetch entry sit next to their data. After
+# routing, registers 29 to 46 um from their leaf buffer saw up to 91.8 ps of
+# clock slew at TT against 60 ps (run record "Flow of the mended RTL, first
+# run"). The registers of a leaf that lie more than IDE_RX_LEAF_REACH um
+# from its buffer move, by quadrant, to a twin of that buffer fed from the
+# same net and placed at their centre. The twin adds no stage.
+set leaf_reach [expr {[info exists ::env(IDE_RX_LEAF_REACH)] ? $::env(IDE_RX_LEAF_REACH) : 24}]
+set far_leaves 0
+set far_registers 0
+foreach leaf [leaf_nets] {
+  lassign $leaf net driver
+  lassign [[$driver findITerm Y] getAvgXY] found bx by
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {![register_clock_pin $iterm]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {double(abs($x - $bx) + abs($y - $by)) / $unit > $leaf_reach} {
+      dict lappend groups "[expr {$x > $bx}][expr {$y > $by}]" $iterm
+    }
+  }
+  dict for {quadrant members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    incr far_leaves
+    set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_far_$far_leaves"]
+    set far_net [odb::dbNet_create $block "clknet_far_$far_leaves"]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $far_net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $far_net
+      incr far_registers
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "CTS: $far_registers registers more than $leaf_reach um from their leaf moved to $far_leaves leaf twins"
 
 # Scan chains by leaf clock net
 # The restitch script has its own variable named leaves.
