@@ -83,7 +83,11 @@ ECO stages
 
 Every stage reads the copy of the signed-off layout that ``make eco-start``
 makes in ``build/eco/start`` (``IDE_RX_ECO_FROM`` names the folder of the
-signed-off layout), so that a later flow run can't change the start.
+signed-off layout), so that a later flow run can't change the start. The
+block's own closure (``make close``) runs the same stages on the stock kit,
+in ``build/close`` and the flow variant ``close``, with a first round that
+also reads TT and splits clock leaves. It is not yet part of sign-off (run
+record "Closure trial on the mended RTL").
 
 .. list-table::
    :header-rows: 1

@@ -786,8 +786,9 @@ Clocks
 ``clk_core`` has about 21,000 registers and the eight SRAMs. Its tree is
 estimated with M5 wires and routed on M5 to M7, so that the estimate and the
 routed tree agree, and the SRAM clock pins are hung on the register tree
-after the tree is built, each behind a leaf buffer of its own, so that the
-SRAMs are clocked with their flops and not on a separate macro tree. Clock gates (the ICG wrapper) idle each AES
+after the tree is built, each behind a leaf buffer of its own placed at the
+pin, so that the SRAMs are clocked with their flops and not on a separate
+macro tree. Clock gates (the ICG wrapper) idle each AES
 pipeline, the GHASH multiplier, the prefetch entries and the key store. Their
 test enable is ``scan_en``. ``clk_reg`` drives only the register front end.
 
@@ -803,15 +804,21 @@ clock pin, and a late one a leaf buffer of its own, fed from the earliest
 leaf input within 50 um. The repair after routing changes only Vt, so it
 reports the port registers of the routed tree and can't move them.
 
-Two more steps follow the builder. A register that it hangs on a net that
+Three more steps follow the builder. A register that it hangs on a net that
 also drives tree buffers moves to the nearest leaf of the same clock or gate,
 because such a pin sees the slow edge of a long upper net (61.6 ps of slew at
 TT against 60 ps on placement 8). A leaf whose latest register comes more
 than 25 ps after the mean takes its input from the input net of a leaf of
 the same clock or gate within 50 um that is reached at least 10 ps earlier.
-On placement 8 the two steps took the tree from 72.8 to 56.5 ps of skew and
-from 438.9 to 422.5 ps of insertion before routing (run record "Clock tree
-leaves on placement 8"). Insertion is still set by the builder's padding of
+On placement 8 the first two took the tree from 72.8 to 56.5 ps of skew
+and from 438.9 to 422.5 ps of insertion before routing (run record "Clock
+tree leaves on placement 8"). The flip-flops of a prefetch entry sit next to
+their data, so each gated branch covers most of the prefetch and its leaves
+are wide, and routed wires doubled the estimated slew of the far pins (91.8
+ps at TT). The registers of a leaf more than 24 um from its buffer therefore
+move, by quadrant, to a twin of the buffer at their centre (205 twins on the
+mended RTL's placement, run record "Clock tree: far registers and SRAM
+clock buffers"). Insertion is still set by the builder's padding of
 every branch to the slowest one, the prefetch entries behind two gates.
 
 Scan uses 16 chains in ``clk_core`` and one in ``clk_reg``. They are stitched

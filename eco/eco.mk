@@ -1,34 +1,46 @@
 # Late kit update: the patched platform and the ECO on the signed-off layout
 
 # The sign-off configuration of the ECO names this folder, so it stays here.
-IDE_RX_KIT := build/kit
+# IDE_RX_KIT is the kit that the ECO steps read, the patched one unless the
+# closure of the block points them at the stock one.
+IDE_RX_PATCHED_KIT := build/kit
+IDE_RX_KIT := $(IDE_RX_PATCHED_KIT)
 IDE_RX_KIT_SOURCES := eco/kit_update.py eco/liberty_cells.py scripts/check_kit.py signoff/ide_rx_eco.toml
 
 .PHONY: kit-update
 
 # Patched platform
-kit-update: $(IDE_RX_KIT)/check.log
+kit-update: $(IDE_RX_PATCHED_KIT)/check.log
 
-$(IDE_RX_KIT)/check.log: $(IDE_RX_KIT_SOURCES) $(FLOW_HOME)/platforms/asap7/setRC.tcl $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-	rm -rf $(IDE_RX_KIT)
-	$(PYTHON) eco/kit_update.py --kit $(FLOW_HOME)/platforms/asap7 --out $(IDE_RX_KIT) -j 4
-	$(PYTHON) scripts/check_kit.py --kit $(IDE_RX_KIT) --reference $(FLOW_HOME)/platforms/asap7 \
+$(IDE_RX_PATCHED_KIT)/check.log: $(IDE_RX_KIT_SOURCES) $(FLOW_HOME)/platforms/asap7/setRC.tcl $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+	rm -rf $(IDE_RX_PATCHED_KIT)
+	$(PYTHON) eco/kit_update.py --kit $(FLOW_HOME)/platforms/asap7 --out $(IDE_RX_PATCHED_KIT) -j 4
+	$(PYTHON) scripts/check_kit.py --kit $(IDE_RX_PATCHED_KIT) --reference $(FLOW_HOME)/platforms/asap7 \
 	  --config signoff/ide_rx_eco.toml > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	tail -1 $@
 
 # ECO on the signed-off layout
 # IDE_RX_ECO_FROM is the folder of the signed-off layout, with 6_final.odb,
-# 6_final.sdc, 6_final.v and 1_2_yosys.v. make eco-start copies it once, and
-# every later step and the sign-off configuration read that copy.
+# 6_final.sdc and 6_final.v; the synthesised netlist comes from the block's
+# own results. make eco-start copies them once, and every later step and the
+# sign-off configuration read that copy. The same steps on the stock kit
+# close the block's own layout (flow/flow.mk, closure), with IDE_RX_KIT,
+# IDE_RX_ECO, IDE_RX_ECO_VARIANT and IDE_RX_ECO_FROM set for it.
 IDE_RX_ECO := build/eco
 IDE_RX_ECO_FROM ?= $(IDE_RX_RESULTS)
+IDE_RX_ECO_VARIANT ?= eco
 IDE_RX_ECO_THREADS ?= 4
 # 0: the first repair round may add buffers and resize drivers, whose nets
 # the incremental route lays again; 1: Vt swaps only, which keep every wire
 # (eco/eco_repair.tcl). The later rounds swap Vt only.
 IDE_RX_ECO_SWAP_ONLY ?= 0
-IDE_RX_ECO_RESULTS = $(IDE_RX_WORK)/results/asap7/ide_rx/eco
+# The first round's corners, and its clock pin slew limit at TT (ps), above
+# which it splits a leaf net; the ECO of the late kit update keeps every
+# clock net and sets none.
+IDE_RX_ECO_FIRST_CORNERS ?= slow fast
+IDE_RX_ECO_CLOCK_SLEW ?=
+IDE_RX_ECO_RESULTS = $(IDE_RX_WORK)/results/asap7/ide_rx/$(IDE_RX_ECO_VARIANT)
 IDE_RX_ECO_START = $(IDE_RX_ECO)/start/6_final.odb
 IDE_RX_ECO_SPEF = $(IDE_RX_ECO)/before/ide_rx.spef
 IDE_RX_ECO_REPAIRED = $(IDE_RX_ECO)/repair3/eco_repair.odb
@@ -40,9 +52,10 @@ IDE_RX_ECO_RUN = $(call ide_rx_eco_run,$(IDE_RX_ECO_THREADS))
 
 # The final stage reads the patched platform through the ORFS variables that
 # point at it.
-IDE_RX_ECO_ORFS = $(IDE_RX_ORFS) FLOW_VARIANT=eco NUM_CORES=$(IDE_RX_ECO_THREADS) \
-  LIB_DIR=$(abspath $(IDE_RX_KIT))/lib/NLDM RCX_RULES=$(abspath $(IDE_RX_KIT))/rcx_patterns.rules \
-  SET_RC_TCL=$(abspath $(IDE_RX_KIT))/setRC.tcl
+IDE_RX_ECO_KIT_VARS ?= LIB_DIR=$(abspath $(IDE_RX_KIT))/lib/NLDM \
+  RCX_RULES=$(abspath $(IDE_RX_KIT))/rcx_patterns.rules SET_RC_TCL=$(abspath $(IDE_RX_KIT))/setRC.tcl
+IDE_RX_ECO_ORFS = $(IDE_RX_ORFS) FLOW_VARIANT=$(IDE_RX_ECO_VARIANT) NUM_CORES=$(IDE_RX_ECO_THREADS) \
+  $(IDE_RX_ECO_KIT_VARS)
 
 .PHONY: eco-start eco-time eco-repair eco-time-after eco-route eco-final eco-gds eco-check eco-time-routed
 
@@ -50,7 +63,7 @@ eco-start: $(IDE_RX_ECO_START)
 
 $(IDE_RX_ECO_START): $(IDE_RX_ECO_FROM)/6_final.odb
 	mkdir -p $(@D)
-	cp $(addprefix $(IDE_RX_ECO_FROM)/,6_final.sdc 6_final.v 1_2_yosys.v) $(@D)/
+	cp $(addprefix $(IDE_RX_ECO_FROM)/,6_final.sdc 6_final.v) $(IDE_RX_RESULTS)/1_2_yosys.v $(@D)/
 	cp $(IDE_RX_ECO_FROM)/6_final.odb $@
 
 # Extraction and timing of the start with the new capacitance
@@ -86,12 +99,14 @@ ide_rx_eco_guards = $(foreach round,$(1),$(IDE_RX_ECO)/$(round)/hold_guard.txt)
 
 # Arguments: the database, its extraction, whether repair_design runs, the
 # mode as sign-off reads it (empty for the flow's reading), the corners,
-# whether the round swaps Vt only, and the earlier rounds' hold guard lists
+# whether the round swaps Vt only, the earlier rounds' hold guard lists, and
+# the clock pin slew (ps at TT) above which the round splits leaf nets
+# (empty for none)
 define ide_rx_eco_repair
 	mkdir -p $(@D)
 	IDE_RX_ECO_ODB=$(1) IDE_RX_ECO_SPEF=$(2) IDE_RX_ECO_DESIGN=$(3) IDE_RX_ECO_SIGNOFF_MODE=$(4) \
 	  IDE_RX_ECO_CORNERS='$(5)' IDE_RX_ECO_SWAP_ONLY=$(6) IDE_RX_ECO_HOLD_GUARD_FROM='$(7)' \
-	  IDE_RX_ECO_OUT=$(@D) IDE_RX_ECO_DONT_USE='$(IDE_RX_DONT_USE)' \
+	  IDE_RX_ECO_OUT=$(@D) IDE_RX_ECO_DONT_USE='$(IDE_RX_DONT_USE)' IDE_RX_ECO_CLOCK_SLEW=$(8) \
 	  $(IDE_RX_ECO_LAYERS) $(IDE_RX_ECO_RUN) eco/eco_repair.tcl > $(@D)/repair.log 2>&1 || { tail $(@D)/repair.log; exit 1; }
 	grep "FLW-097" $(@D)/repair.log
 endef
@@ -99,7 +114,7 @@ endef
 eco-repair: $(IDE_RX_ECO_REPAIRED)
 
 $(IDE_RX_ECO)/repair1/eco_repair.odb: $(IDE_RX_ECO_SPEF) $(IDE_RX_ECO_REPAIR_INPUTS)
-	$(call ide_rx_eco_repair,$(IDE_RX_ECO_START),$(IDE_RX_ECO_SPEF),1,,slow fast,$(IDE_RX_ECO_SWAP_ONLY))
+	$(call ide_rx_eco_repair,$(IDE_RX_ECO_START),$(IDE_RX_ECO_SPEF),1,,$(IDE_RX_ECO_FIRST_CORNERS),$(IDE_RX_ECO_SWAP_ONLY),,$(IDE_RX_ECO_CLOCK_SLEW))
 
 $(IDE_RX_ECO)/repair2/eco_repair.odb: $(IDE_RX_ECO)/repair1/ide_rx.spef $(IDE_RX_ECO_REPAIR_INPUTS)
 	$(call ide_rx_eco_repair,$(IDE_RX_ECO)/repair1/eco_repair.odb,$<,0,func,fast,1,$(call ide_rx_eco_guards,repair1))

@@ -268,6 +268,101 @@ close $guard_list
 
 vt_repair_slew 10
 if {$repair_design && !$swap_only} {
+  # Clock pin slew
+  # With IDE_RX_ECO_CLOCK_SLEW set (ps, at TT, which the round must load),
+  # a leaf net with a clock pin over it splits. That pin, and the registers
+  # in its quadrant about the leaf buffer at least half as far from it,
+  # move to a twin of the buffer that is fed from the same net and placed at
+  # their centre. A leaf left without loads (an SRAM's own) is removed. The
+  # builder can spread a gated leaf over 40 um, and after routing the far
+  # registers read up to 91.8 ps (run record "Flow of the mended RTL, first
+  # run").
+  set split_nets 0
+  set split_registers 0
+  if {[info exists ::env(IDE_RX_ECO_CLOCK_SLEW)] && $::env(IDE_RX_ECO_CLOCK_SLEW) ne ""} {
+    set clock_limit $::env(IDE_RX_ECO_CLOCK_SLEW)
+    set typ_scene [sta::find_scene typ]
+    set slow_pins [dict create]
+    foreach pin [all_registers -clock_pins] {
+      set vertex [lindex [$pin vertices] 0]
+      if {$vertex eq ""} {
+        continue
+      }
+      set slew [expr {max([$vertex slew_scenes_string rise [list $typ_scene] max 0 3],\
+                          [$vertex slew_scenes_string fall [list $typ_scene] max 0 3])}]
+      if {$slew > $clock_limit} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend slow_pins [[$iterm getNet] getName] $iterm
+        utl::info FLW 963 "eco: clock pin [get_full_name $pin] at [format %.1f $slew] ps at TT"
+      }
+    }
+    dict for {net_name iterms} $slow_pins {
+      set net [$block findNet $net_name]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        utl::warn FLW 962 "eco: clock net $net_name has no buffer driver, not split"
+        continue
+      }
+      lassign [[$driver findITerm Y] getAvgXY] found bx by
+      set reach [dict create]
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set quadrant "[expr {$x > $bx}][expr {$y > $by}]"
+        set half [expr {(abs($x - $bx) + abs($y - $by)) / 2}]
+        if {![dict exists $reach $quadrant] || $half < [dict get $reach $quadrant]} {
+          dict set reach $quadrant $half
+        }
+      }
+      set groups [dict create]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ([lsearch -exact $iterms $iterm] < 0
+            && ([[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]))} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set quadrant "[expr {$x > $bx}][expr {$y > $by}]"
+        if {[dict exists $reach $quadrant] && abs($x - $bx) + abs($y - $by) >= [dict get $reach $quadrant]} {
+          dict lappend groups $quadrant $iterm
+        }
+      }
+      dict for {quadrant members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+          lassign [$iterm getAvgXY] found x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        incr split_nets
+        set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$split_nets"]
+        set split_net [odb::dbNet_create $block "clknet_split_$split_nets"]
+        $split_net setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $split_net
+        foreach iterm $members {
+          $iterm disconnect
+          $iterm connect $split_net
+          incr split_registers
+        }
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+      }
+      # A leaf left without loads, such as an SRAM's own buffer, goes.
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+    }
+    global_connect
+    utl::info FLW 961 "eco: [dict size $slow_pins] leaf nets with clock pins over $clock_limit ps at TT,\
+      $split_registers registers moved to $split_nets twins of their leaf buffers"
+  }
+
   # The swaps were made outside the resizer, which would stop repair_design
   # with EST-0104, so the parasitics are read again first.
   proc eco_read_parasitics {} {

@@ -157,6 +157,53 @@ check-floorplan:
 	cd $(IDE_RX_ROOT) && IDE_RX_ODB=$(IDE_RX_RESULTS)/3_place.odb \
 	  openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
 
+# Closure
+# The repair after routing swaps Vt only, and a few misses can outlast it: a
+# long net whose SLVT driver already meets the slew limit at the driver, a
+# hold miss on a path of cells that are all RVT, or a register clock pin at
+# the end of a long leaf wire. make close runs the steps of the late kit
+# update ECO (eco/eco.mk) on the stock kit to mend them: buffers, delay cells
+# and leaf buffer twins for clock pins over 58 ps at TT, an incremental
+# route that keeps every other wire, and Vt rounds on the routed result. The
+# stock kit is read through a folder of links laid out as make kit-update
+# lays out the patched kit, with no banned cell, and the result is the flow
+# variant close. Its first trial left shorts between new nets and kept
+# wires, which the router may not rip up (run record "Closure trial on the
+# mended RTL"), so sign-off still reads the block's own final stage.
+IDE_RX_CLOSE_RESULTS = $(IDE_RX_WORK)/results/asap7/ide_rx/close
+IDE_RX_STOCK_KIT := build/kit_stock
+IDE_RX_STOCK_LIBS = $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT,\
+  asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib.gz asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib.gz \
+  asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib.gz asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib \
+  asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib.gz))
+IDE_RX_CLOSE = $(MAKE) --no-print-directory IDE_RX_KIT=$(IDE_RX_STOCK_KIT) IDE_RX_ECO=build/close \
+  IDE_RX_ECO_VARIANT=close IDE_RX_ECO_FROM=$(IDE_RX_RESULTS) IDE_RX_ECO_KIT_VARS= IDE_RX_ECO_SWAP_ONLY=0 \
+  IDE_RX_ECO_FIRST_CORNERS='slow fast typ' IDE_RX_ECO_CLOCK_SLEW=58
+
+.PHONY: stock-kit close
+
+stock-kit: $(IDE_RX_STOCK_KIT)/check.log
+
+$(IDE_RX_STOCK_KIT)/check.log: flow/flow.mk
+	rm -rf $(IDE_RX_STOCK_KIT)
+	mkdir -p $(IDE_RX_STOCK_KIT)/lib/NLDM
+	for file in $(IDE_RX_STOCK_LIBS); do \
+	  test -f $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$file || { echo "no $$file in the platform"; exit 1; }; \
+	  ln -s $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$file $(IDE_RX_STOCK_KIT)/lib/NLDM/$$file; \
+	done
+	ln -s $(FLOW_HOME)/platforms/asap7/setRC.tcl $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(IDE_RX_STOCK_KIT)/
+	printf 'corner\tmaster\tsubstitute\treason\n' > $(IDE_RX_STOCK_KIT)/banned.tsv
+	echo "stock platform $(FLOW_HOME)/platforms/asap7, $(words $(IDE_RX_STOCK_LIBS)) Liberty files, no cell banned" > $@
+
+# The ECO steps' own make run defines the closed layout's rules.
+ifneq ($(IDE_RX_ECO_VARIANT),close)
+$(IDE_RX_CLOSE_RESULTS)/6_final.gds: $(IDE_RX_RESULTS)/6_final.gds $(IDE_RX_STOCK_KIT)/check.log \
+  $(wildcard eco/*.tcl) flow/scripts/vt_repair.tcl flow/constraints/ide_rx_func.sdc
+	$(IDE_RX_CLOSE) eco-gds
+endif
+
+close: $(IDE_RX_CLOSE_RESULTS)/6_final.gds
+
 .PHONY: grt detail-route route final gds
 
 grt: $(IDE_RX_RESULTS)/5_1_grt.odb
