@@ -932,6 +932,16 @@ moved, each by what the Interface of ide_rx now allows.
 The other seven cases are unchanged, and the largest release latency is still
 12 cycles.
 
+The run ends with cases in which every TLP that the release latency rule of
+the Interface of ide_rx covers must leave within 13 cycles (a group member
+counts from the MAC beat of its closing member), with every key slot ready for
+well over 200 cycles. They send a group of two 3 DW writes alone on the link
+from each start DW, and at one beat every eight cycles 400 aggregated groups of
+two short writes packed back to back, 100 such groups each followed by a group
+with two messages without payload inside, and packed 7 DW reads, alone and
+with a one-DW configuration write as every fifth TLP, across a load of
+another, idle key slot about 2,000 cycles in.
+
 Scoreboard
 ~~~~~~~~~~
 

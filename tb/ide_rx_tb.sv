@@ -1981,6 +1981,7 @@ module ide_rx_tb;
     int sizes [7] = '{1, 4, 5, 8, 16, 33, 64};
     ide_tlp t;
     int line_rate_max;
+    int group_max;
     initial_reset();
     setup_engine(1'b1, 1'b0, 6'h15);
     fab_mode = FAB_ALWAYS;
@@ -2070,17 +2071,21 @@ module ide_rx_tb;
       report_error($sformatf("release latency of %0d cycles is above 13", latency_max));
     $display("FIGURE release_latency_spaced_cycles %0d", latency_max);
 
-    // the figure of the run covers both the spaced TLPs and the line-rate mixes
+    // the figure of the run covers the spaced TLPs, the line-rate mixes and
+    // the group and key load cases
     line_rate_cases(line_rate_max);
+    group_and_key_load_cases(group_max);
+    if (group_max > line_rate_max)
+      line_rate_max = group_max;
     $display("FIGURE release_latency_cycles %0d", line_rate_max > latency_max ? line_rate_max : latency_max);
   endtask
 
   // Release latency of the TLPs collected since timing_begin. A TLP counts
   // only when every earlier one had left by the eighth edge after its MAC
-  // beat, so that nothing waited ahead of it.
-  task automatic line_rate_latency(input string name, output int worst, output int measured);
+  // beat, so that nothing waited ahead of it. A group member counts from the
+  // MAC beat of its closing member.
+  task automatic timed_latency(input string heading, output int worst, output int measured, output int late);
     longint cleared;
-    int late;
     timing_collect = 1'b0;
     wait_drained();
     worst = -1;
@@ -2089,8 +2094,8 @@ module ide_rx_tb;
     cleared = -1;
     foreach (timed[i]) begin
       int latency;
-      latency = int'(timed[i].sop_cycle - timed[i].last_beat_cycle);
-      if (cleared <= timed[i].last_beat_cycle + 8) begin
+      latency = int'(timed[i].sop_cycle - timed[i].verdict_cycle);
+      if (cleared <= timed[i].verdict_cycle + 8) begin
         measured++;
         if (latency > worst)
           worst = latency;
@@ -2103,8 +2108,8 @@ module ide_rx_tb;
       if (timed[i].eop_cycle > cleared)
         cleared = timed[i].eop_cycle;
     end
-    $display("line rate, %s: %0d TLPs, %0d measured, worst %0d cycles, %0d above 13", name, timed.size(),
-             measured, worst, late);
+    $display("%s: %0d TLPs, %0d measured, worst %0d cycles, %0d above 13", heading, timed.size(), measured, worst,
+             late);
   endtask
 
   // Short TLPs at one beat every eight cycles, with every key slot ready for
@@ -2113,6 +2118,7 @@ module ide_rx_tb;
     string names [3] = '{"slots in turn", "one posted slot", "one non-posted slot"};
     int worst [3];
     int measured [3];
+    int late [3];
     bit payload;
     ide_tlp t;
     for (int slot = 1; slot < 6; slot += 2)
@@ -2133,7 +2139,7 @@ module ide_rx_tb;
       t.start_dw = 0;
       send(t);
     end
-    line_rate_latency(names[0], worst[0], measured[0]);
+    timed_latency({"line rate, ", names[0]}, worst[0], measured[0], late[0]);
 
     // packed back to back on one slot
     timing_begin();
@@ -2144,12 +2150,12 @@ module ide_rx_tb;
         t = partner.new_tlp(KIND_MEM_WRITE, random_range(1, 4), 1'b0);
       send(t);
     end
-    line_rate_latency(names[1], worst[1], measured[1]);
+    timed_latency({"line rate, ", names[1]}, worst[1], measured[1], late[1]);
 
     timing_begin();
     for (int i = 0; i < 240; i++)
       send(partner.new_tlp(random_percent(50) ? KIND_MEM_READ : KIND_CONFIG_WRITE, 1, 1'b0));
-    line_rate_latency(names[2], worst[2], measured[2]);
+    timed_latency({"line rate, ", names[2]}, worst[2], measured[2], late[2]);
 
     highest = -1;
     foreach (worst[i])
@@ -2161,6 +2167,113 @@ module ide_rx_tb;
         report_error($sformatf("line rate, %s: no release latency was measured", names[i]));
       else if (worst[i] > 13)
         report_error($sformatf("line rate, %s: release latency of %0d cycles is above 13", names[i], worst[i]));
+    end
+  endtask
+
+  // Posted write of 1 to 3 DW with a 3 or 4 DW header, either a group member
+  // or a TLP that closes its group or stands alone
+  function automatic ide_tlp short_write(input bit member);
+    int length;
+    length = random_range(1, 3);
+    if (member)
+      return group_member(length, random_percent(50));
+    return partner.new_tlp(KIND_MEM_WRITE, length, random_percent(50));
+  endfunction
+
+  // Packed 7 DW reads on one slot, and with writes set a one-DW
+  // configuration write as every fifth TLP. About 2,000 cycles in, software
+  // loads the idle slot, waits for its hash key and marks it ready, and the
+  // stream then runs on for 3,000 cycles.
+  task automatic key_load_stream(input int slot, input int idle, input bit writes);
+    bit streaming;
+    int count;
+    int waited;
+    timing_begin();
+    partner.key_set[1] = 1'(slot % 2);
+    streaming = 1'b1;
+    count = 0;
+    fork
+      while (streaming) begin
+        while (link_queue.size() < 4) begin
+          send(partner.new_tlp(writes && count % 5 == 4 ? KIND_CONFIG_WRITE : KIND_MEM_READ, 1, 1'b0));
+          count++;
+        end
+        core_cycles(1);
+      end
+      begin
+        core_cycles(2000);
+        load_slot(idle);
+        wait_hash_key(idle, waited);
+        mark_ready(6'(1 << idle));
+        $display("key load of slot %0d: hash key ready after %0d cycles, KEY_READY written at cycle %0d", idle,
+                 waited, reg_ack_cycle);
+        core_cycles(3000);
+        streaming = 1'b0;
+      end
+    join
+  endtask
+
+  // Aggregated groups at line rate and on an idle link, then reads across a
+  // key load of an idle slot, each with every key slot ready for well over
+  // 200 cycles
+  task automatic group_and_key_load_cases(output int highest);
+    string names [5] = '{"two-member groups", "group pairs", "group on an idle link", "reads across a key load",
+                         "reads and writes across a key load"};
+    int worst [5];
+    int measured [5];
+    int late [5];
+    ide_tlp t;
+
+    // groups of two on slot 0, packed back to back
+    timing_begin();
+    repeat (400) begin
+      send(short_write(1'b1));
+      send(short_write(1'b0));
+    end
+    timed_latency({"latency case ", names[0]}, worst[0], measured[0], late[0]);
+
+    // a group of two, then one with two messages without payload inside
+    timing_begin();
+    repeat (100) begin
+      send(short_write(1'b1));
+      send(short_write(1'b0));
+      send(short_write(1'b1));
+      repeat (2) begin
+        t = partner.new_tlp(KIND_MESSAGE, 1, 1'b1);
+        t.m_bit = 1'b0;
+        send(t);
+      end
+      send(short_write(1'b0));
+    end
+    timed_latency({"latency case ", names[1]}, worst[1], measured[1], late[1]);
+
+    // two writes of 3 DW with 3 DW headers, alone, from every start DW
+    timing_begin();
+    for (int start = 0; start < 8; start++) begin
+      t = group_member(3, 1'b0);
+      t.start_dw = start;
+      send(t);
+      send(partner.new_tlp(KIND_MEM_WRITE, 3, 1'b0));
+      wait_drained();
+      core_cycles(300);
+    end
+    timed_latency({"latency case ", names[2]}, worst[2], measured[2], late[2]);
+
+    key_load_stream(2, 3, 1'b0);
+    timed_latency({"latency case ", names[3]}, worst[3], measured[3], late[3]);
+    key_load_stream(3, 0, 1'b1);
+    timed_latency({"latency case ", names[4]}, worst[4], measured[4], late[4]);
+
+    highest = -1;
+    foreach (worst[i])
+      if (worst[i] > highest)
+        highest = worst[i];
+    foreach (worst[i]) begin
+      if (measured[i] == 0)
+        report_error($sformatf("latency case %s: no release latency was measured", names[i]));
+      else if (late[i] > 0)
+        report_error($sformatf("latency case %s: %0d of %0d TLPs above 13 cycles, worst %0d", names[i], late[i],
+                               measured[i], worst[i]));
     end
   endtask
 
