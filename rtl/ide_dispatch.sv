@@ -62,12 +62,15 @@ module ide_dispatch #(
   output logic [2:0]   take_context,
   output logic [8:0]   take_row,
   output logic         take_need_block0,
+  output logic         take_group_block1,
   input  logic         take_mask_refused,
   input  logic         take_block0_refused,
   input  logic         take_mask_valid,
   input  logic [95:0]  take_mask,
   input  logic         take_block0_valid,
   input  logic [127:0] take_block0,
+  input  logic         take_next_valid,
+  input  logic [127:0] take_next,
   input  logic         request_valid,
   input  logic         request_pipe,
   input  logic         request_lazy,
@@ -77,7 +80,15 @@ module ide_dispatch #(
   input  logic [7:0]   request_block_counter,
   input  logic [12:0]  request_tag,
   output logic         request_ready,
+  input  logic         block1_request_valid,
+  input  logic         block1_request_pipe,
+  input  logic         block1_request_lazy,
+  input  logic [2:0]   block1_request_slot,
+  input  logic [7:0]   block1_request_counter_low,
+  input  logic [12:0]  block1_request_tag,
+  output logic         block1_request_ready,
   output logic [1:0]   result_valid,
+  output logic [1:0]   result_block1,
   output logic [1:0]   result_entry,
   output logic [12:0]  result_tag [2],
   output logic [127:0] result_block [2],
@@ -166,6 +177,7 @@ module ide_dispatch #(
   localparam logic [2:0] KIND_KEYSTREAM = 3'd2;
   localparam logic [2:0] KIND_MASK      = 3'd3;
   localparam logic [2:0] KIND_GROUP     = 3'd4;
+  localparam logic [2:0] KIND_BLOCK1    = 3'd5;
 
   localparam logic [1:0] GROUP_EMPTY    = 2'd0;
   localparam logic [1:0] GROUP_PENDING  = 2'd1;
@@ -475,6 +487,7 @@ module ide_dispatch #(
   assign take_context = head_verdict;
   assign take_row = head_position[8:0];
   assign take_need_block0 = head_blocks != 5'd0;
+  assign take_group_block1 = head_first && head_blocks == 5'd1;
 
   // Block 0 keystream of group members
   logic [1:0]   group_block0_state;
@@ -495,13 +508,25 @@ module ide_dispatch #(
   logic [1:0] group_forward;
   logic       group_arrival;
 
+  // Hand-over from the prefetch
+  // A group's first member with at most one payload block passes the next member's block, block 1
+  // or block 0 of its own entry, into group_block0. The first member's take can come while the
+  // previous group's closing member still waits for a claimed block, so the hand-over has its own
+  // flag and leaves the request state alone. A claimed block goes to the buffer and never to
+  // group_block0.
+  logic group_handover;
+
+  wire handover_now = take_invocation && head_first && head_blocks <= 5'd1 && take_next_valid;
+  wire member_handover = take_now && head_member && head_blocks != 5'd0 && group_handover;
+
   // A result that arrives in the cycle of the take is used as if it had been there.
-  wire member_take = take_now && head_member && head_blocks != 5'd0 && !group_block0_claimed
+  wire member_take = take_now && head_member && head_blocks != 5'd0 && !group_handover && !group_block0_claimed
                      && group_block0_offset == group_blocks;
   wire member_found = member_take && (group_block0_state == GROUP_FILLED || group_arrival);
   wire member_claim = member_take && !group_arrival
                       && (group_block0_state == GROUP_PENDING || group_block0_state == GROUP_INFLIGHT);
-  wire member_urgent = take_now && head_member && head_blocks != 5'd0 && !member_found && !member_claim;
+  wire member_urgent = take_now && head_member && head_blocks != 5'd0 && !member_found && !member_claim
+                       && !group_handover;
 
   // Own requests, when the entry is still claimed by an earlier TLP
   wire urgent_mask = take_invocation && take_mask_refused;
@@ -720,7 +745,7 @@ module ide_dispatch #(
       tlp_blocks[present_context] <= head_blocks;
       tlp_credit_type[present_context] <= head_credit_type;
       tlp_data_credits[present_context] <= head_data_credits;
-      tlp_plain[present_context] <= (take_invocation && take_block0_valid) || member_found;
+      tlp_plain[present_context] <= (take_invocation && take_block0_valid) || member_found || member_handover;
       tlp_job[present_context] <= take_now && head_blocks > 5'd1;
       length_header_bytes[present_context] <= head_member ? group_header_bytes + head_header_bytes : head_header_bytes;
       length_payload_bytes[present_context] <= head_member ? group_payload_bytes + head_payload_bytes : head_payload_bytes;
@@ -740,7 +765,7 @@ module ide_dispatch #(
   always_ff @(posedge clk) begin
     if (take_now && head_blocks != 5'd0) begin
       row0_from_take <= !head_member;
-      if (group_block0_state == GROUP_FILLED) begin
+      if (group_handover || group_block0_state == GROUP_FILLED) begin
         row0_key <= group_block0;
       end else begin
         row0_key <= group_result[1] ? aes_out_block[1] : aes_out_block[0];
@@ -833,7 +858,8 @@ module ide_dispatch #(
 
   // The next member's block 0 is asked for as soon as this member's header gives the count. A
   // member without payload leaves the count as it is, so the request already made still stands.
-  wire       group_want = take_now && !head_mac && (head_first || (head_member && head_blocks != 5'd0));
+  wire       group_want = take_now && !head_mac && (head_first || (head_member && head_blocks != 5'd0))
+                          && !handover_now;
   wire [7:0] group_want_offset = (head_first ? 8'd0 : group_blocks) + 8'(head_blocks);
 
   // A request that is no longer wanted still goes through AES, so blocks of earlier requests
@@ -926,10 +952,22 @@ module ide_dispatch #(
     if (member_claim) begin
       group_block0_row <= head_position[8:0];
     end
-    if (group_result[0] && !group_block0_claimed) begin
+    if (handover_now) begin
+      group_block0 <= take_next;
+    end else if (group_result[0] && !group_block0_claimed) begin
       group_block0 <= aes_out_block[0];
     end else if (group_result[1] && !group_block0_claimed) begin
       group_block0 <= aes_out_block[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_handover <= 1'b0;
+    end else if (handover_now) begin
+      group_handover <= 1'b1;
+    end else if (member_handover || force_now || closing_end) begin
+      group_handover <= 1'b0;
     end
   end
 
@@ -1161,6 +1199,13 @@ module ide_dispatch #(
     .prefetch_tag           (prefetch_tag),
     .prefetch_keystream     (!request_zero && request_tag[5]),
     .prefetch_ready         (request_ready),
+    .block1_valid           (block1_request_valid),
+    .block1_pipe            (block1_request_pipe),
+    .block1_lazy            (block1_request_lazy),
+    .block1_slot            (block1_request_slot),
+    .block1_counter_low     (block1_request_counter_low),
+    .block1_tag             ({KIND_BLOCK1, block1_request_tag}),
+    .block1_ready           (block1_request_ready),
     .urgent_valid           (urgent_count != 3'd0),
     .urgent_slot            (urgent_slot[0]),
     .urgent_counter_low     (urgent_low[0]),
@@ -1208,6 +1253,7 @@ module ide_dispatch #(
   always_comb begin
     for (int pipe = 0; pipe < 2; pipe++) begin
       result_valid[pipe] = aes_out_valid[pipe] && (aes_out_tag[pipe][15:13] == KIND_HASH || aes_out_tag[pipe][15:13] == KIND_ENTRY);
+      result_block1[pipe] = aes_out_valid[pipe] && aes_out_tag[pipe][15:13] == KIND_BLOCK1;
       result_entry[pipe] = aes_out_tag[pipe][15:13] == KIND_ENTRY;
       result_tag[pipe] = aes_out_tag[pipe][12:0];
       result_block[pipe] = aes_out_block[pipe];
@@ -1329,6 +1375,8 @@ module ide_dispatch #(
       end
       assert (!(group_block0_state == GROUP_INFLIGHT && group_block0_flight[group_block0_pipe] == 3'd0))
         else $error("ide_dispatch: group block 0 in flight without a request");
+      assert (!(member_handover && group_blocks > 8'd1))
+        else $error("ide_dispatch: handed-over block taken by a member at group block %0d", group_blocks);
     end
   end
 

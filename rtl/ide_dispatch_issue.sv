@@ -2,7 +2,7 @@
 // group member's block 0, and payload jobs. A request is chosen for a pipeline whose holding
 // register is free, its counter block is built over the next two cycles, and it waits in the holding
 // register until the pipeline takes it. A lazy prefetch request waits while its pipeline is busy
-// and blocks that a TLP needs are waiting.
+// and blocks that a TLP needs are waiting, and a block 1 refill comes after all of them.
 // A block that can end up in the buffer's keystream FIFO of its pipeline is only chosen while that
 // FIFO has an entry left over after the blocks already on their way to it.
 module ide_dispatch_issue (
@@ -19,6 +19,14 @@ module ide_dispatch_issue (
   input  logic [15:0]  prefetch_tag,
   input  logic         prefetch_keystream,
   output logic         prefetch_ready,
+
+  input  logic         block1_valid,
+  input  logic         block1_pipe,
+  input  logic         block1_lazy,
+  input  logic [2:0]   block1_slot,
+  input  logic [7:0]   block1_counter_low,
+  input  logic [15:0]  block1_tag,
+  output logic         block1_ready,
 
   input  logic         urgent_valid,
   input  logic [2:0]   urgent_slot,
@@ -96,6 +104,24 @@ module ide_dispatch_issue (
 
   wire prefetch_deferred = prefetch_lazy && aes_busy[prefetch_pipe] && blocks_waiting;
 
+  // A lazy block 1 refill also waits for QUIET cycles without a request of any other kind. Taking
+  // every free place in the ring instead delays the refills of a stream of one-beat posted writes
+  // that follows, which leaves the AES too little spare time to catch up.
+  localparam int QUIET = 16;
+
+  logic [4:0] quiet;
+  wire        requests_now = prefetch_valid || urgent_valid || group_valid || job_valid != 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || requests_now) begin
+      quiet <= 5'd0;
+    end else if (quiet != 5'(QUIET)) begin
+      quiet <= quiet + 5'd1;
+    end
+  end
+
+  wire block1_free = !block1_lazy || (!requests_now && quiet == 5'(QUIET));
+
   // Choice
   logic        choose_valid;
   logic        choose_pipe;
@@ -108,6 +134,7 @@ module ide_dispatch_issue (
 
   always_comb begin
     prefetch_ready = 1'b0;
+    block1_ready = 1'b0;
     urgent_ready = 1'b0;
     group_ready = 1'b0;
     job_ready = 2'b00;
@@ -159,6 +186,15 @@ module ide_dispatch_issue (
       choose_low = job_counter_low[1];
       choose_counter = job_block_counter[1];
       choose_tag = job_tag[1];
+    end else if (available[block1_pipe] && block1_valid && block1_free) begin
+      block1_ready = 1'b1;
+      choose_valid = 1'b1;
+      choose_pipe = block1_pipe;
+      choose_slot = block1_slot;
+      choose_low = block1_counter_low;
+      choose_counter = 8'd3;
+      choose_tag = block1_tag;
+      choose_keystream = 1'b0;
     end
   end
 

@@ -3,7 +3,8 @@
 // E(K, J0 + 1). Entry m always stands for the next counter whose low two bits are m. A TLP takes
 // the entries of its counter, and a part still being computed is claimed, so that its AES result
 // goes on to the TLP's verdict context or buffer row. H is kept valid for every slot, ready or
-// not, and recomputed after every write to the slot.
+// not, and recomputed after every write to the slot. The entries of the two posted slots also keep
+// block 1, E(K, J0 + 2), which a group's first member hands on to the group's next member.
 module ide_prefetch (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,12 +20,15 @@ module ide_prefetch (
   input  logic [2:0]   take_context,
   input  logic [8:0]   take_row,
   input  logic         take_need_block0,
+  input  logic         take_group_block1,
   output logic         take_mask_refused,
   output logic         take_block0_refused,
   output logic         take_mask_valid,
   output logic [95:0]  take_mask,
   output logic         take_block0_valid,
   output logic [127:0] take_block0,
+  output logic         take_next_valid,
+  output logic [127:0] take_next,
 
   output logic         request_valid,
   output logic         request_pipe,
@@ -36,7 +40,16 @@ module ide_prefetch (
   output logic [12:0]  request_tag,
   input  logic         request_ready,
 
+  output logic         block1_request_valid,
+  output logic         block1_request_pipe,
+  output logic         block1_request_lazy,
+  output logic [2:0]   block1_request_slot,
+  output logic [7:0]   block1_request_counter_low,
+  output logic [12:0]  block1_request_tag,
+  input  logic         block1_request_ready,
+
   input  logic [1:0]   result_valid,
+  input  logic [1:0]   result_block1,
   input  logic [1:0]   result_entry,
   input  logic [12:0]  result_tag [2],
   input  logic [127:0] result_block [2],
@@ -70,6 +83,9 @@ module ide_prefetch (
   logic [8:0]   block0_claim_row [24];
   logic [5:0]   block0_wanted;
 
+  logic [1:0]   block1_state [8];
+  logic [127:0] block1 [8];
+
   logic [1:0]   hash_state [6];
   logic [3:0]   seen_generation [6];
   logic [5:0]   generation_change;
@@ -86,6 +102,9 @@ module ide_prefetch (
       end
       for (int block_entry = 0; block_entry < 4; block_entry++) begin
         if (block0_claimed[4*slot+block_entry] || block0_state[4*slot+block_entry] == INFLIGHT) begin
+          slot_pending[slot] = 1'b1;
+        end
+        if (slot < 2 && block1_state[(4*slot+block_entry)%8] == INFLIGHT) begin
           slot_pending[slot] = 1'b1;
         end
       end
@@ -111,6 +130,8 @@ module ide_prefetch (
   logic [5:0]   head_block0_filled;
   logic [95:0]  head_mask [6];
   logic [127:0] head_block0 [6];
+  logic [1:0]   head_block1_filled;
+  logic [127:0] head_block1 [2];
 
   always_comb begin
     for (int slot = 0; slot < 6; slot++) begin
@@ -129,6 +150,16 @@ module ide_prefetch (
           head_block0_filled[slot] = block0_state[4*slot+number] == FILLED;
           head_mask[slot] = mask[4*slot+number];
           head_block0[slot] = block0[4*slot+number];
+        end
+      end
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      head_block1_filled[slot] = 1'b0;
+      head_block1[slot] = '0;
+      for (int number = 0; number < 4; number++) begin
+        if (head_entry[4*slot+number]) begin
+          head_block1_filled[slot] = block1_state[4*slot+number] == FILLED;
+          head_block1[slot] = block1[4*slot+number];
         end
       end
     end
@@ -171,6 +202,16 @@ module ide_prefetch (
       take_block0 <= take_block0_next;
     end
   end
+
+  // Block for the group's next member with payload: block 1 after a first member with one block,
+  // block 0 after one without payload. The dispatch keeps it only for a group's first member.
+  wire [1:0] head_block0_free = head_block0_filled[1:0] & ~head_block0_claimed[1:0];
+  wire       take_posted_set = take_slot[0];
+
+  assign take_next_valid = take_valid && take_slot[2:1] == 2'd0
+                           && (take_need_block0 ? head_block1_filled[take_posted_set] : head_block0_free[take_posted_set]);
+  assign take_next = take_need_block0 ? head_block1[take_posted_set]
+                                      : (take_posted_set ? head_block0[1] : head_block0[0]);
 
   always_comb begin
     for (int index = 0; index < 24; index++) begin
@@ -604,6 +645,157 @@ module ide_prefetch (
     end
   end
 
-  assign clock_enable = request_valid || candidate_valid || (|generation_change) || take_valid || (|result_valid);
+  // Block 1 entries
+  // Entry m of posted slot s holds block 1 for the same counter as block 0 entry m. Block 1 has no
+  // claims: a take always moves the entry on, and a result that misses its counter empties the
+  // entry. Refills have their own request register and go to the pipelines after everything else.
+  // An entry whose block 1 was just handed on is wanted again at once, since the hand-over saved
+  // the group request that would otherwise have been made. Every other refill is lazy, because a
+  // stream of short posted TLPs leaves no AES time for a third block per TLP.
+  logic [7:0] block1_wanted;
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 8; index++) begin
+      if (!rst_n || generation_change[index/4]) begin
+        block1_wanted[index] <= 1'b0;
+      end else if (take_entry[index]) begin
+        block1_wanted[index] <= take_group_block1 && block1_state[index] == FILLED;
+      end
+    end
+  end
+
+  logic       block1_candidate_valid;
+  logic       block1_candidate_lazy;
+  logic       block1_candidate_slot;
+  logic [1:0] block1_candidate_number;
+  logic [7:0] block1_candidate_low;
+  logic [3:0] block1_request_generation;
+
+  // Wanted entries first, then the entry whose counter comes first, lowest slot first
+  always_comb begin
+    block1_candidate_valid = 1'b0;
+    block1_candidate_lazy = 1'b0;
+    block1_candidate_slot = 1'b0;
+    block1_candidate_number = 2'd0;
+    for (int lazy = 1; lazy >= 0; lazy--) begin
+      for (int distance = 3; distance >= 0; distance--) begin
+        for (int slot = 1; slot >= 0; slot--) begin
+          logic [1:0] number;
+          number = key_slot_invocation_low[slot][1:0] + 2'(distance);
+          if (key_slot_ready[slot] && block1_state[4*slot+int'(number)] == EMPTY
+              && block1_wanted[4*slot+int'(number)] != 1'(lazy)) begin
+            block1_candidate_valid = 1'b1;
+            block1_candidate_lazy = 1'(lazy);
+            block1_candidate_slot = 1'(slot);
+            block1_candidate_number = number;
+          end
+        end
+      end
+    end
+    block1_candidate_low = entry_target(key_slot_invocation_low[{2'd0, block1_candidate_slot}], block1_candidate_number);
+  end
+
+  // A take of the requested entry moves its counter on, so the request is dropped. A lazy request
+  // that is still waiting gives way to a wanted one.
+  wire block1_request_passed = take_valid && take_slot == block1_request_slot
+                               && key_slot_invocation_low[block1_request_slot][1:0] == block1_request_counter_low[1:0];
+  wire block1_request_replace = block1_request_valid && !block1_request_ready && block1_request_lazy
+                                && block1_candidate_valid && !block1_candidate_lazy && !(|generation_change);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block1_request_valid <= 1'b0;
+    end else if (block1_request_valid) begin
+      block1_request_valid <= (!block1_request_ready && !generation_change[block1_request_slot] && !block1_request_passed)
+                              || block1_request_replace;
+    end else begin
+      block1_request_valid <= block1_candidate_valid && !(|generation_change);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!block1_request_valid || block1_request_replace) begin
+      block1_request_lazy <= block1_candidate_lazy;
+      block1_request_slot <= {2'd0, block1_candidate_slot};
+      block1_request_counter_low <= block1_candidate_low;
+      block1_request_generation <= key_slot_generation[{2'd0, block1_candidate_slot}];
+    end
+  end
+
+  assign block1_request_pipe = block1_request_slot[0] ^ block1_request_counter_low[0];
+  assign block1_request_tag = {block1_request_generation, block1_request_counter_low[4:2], 1'b0,
+                               block1_request_counter_low[1:0], block1_request_slot};
+
+  wire block1_request_taken = block1_request_valid && block1_request_ready
+                              && block1_request_generation == key_slot_generation[block1_request_slot];
+
+  for (genvar index = 0; index < 8; index++) begin : g_block1
+    localparam int SLOT = index / 4;
+    localparam int NUMBER = index % 4;
+    localparam int PIPE = (SLOT + NUMBER) % 2;
+
+    logic hit;
+    logic store;
+    logic requested;
+
+    always_comb begin
+      hit = result_block1[PIPE] && result_slot[PIPE] == 3'(SLOT) && result_number[PIPE] == 2'(NUMBER);
+      // A result that returns in the cycle of its entry's take is already for an earlier counter.
+      store = hit && block1_state[index] == INFLIGHT && result_current[PIPE]
+              && result_low[PIPE] == 5'(entry_target(key_slot_invocation_low[SLOT], 2'(NUMBER)))
+              && !take_entry[index];
+      requested = block1_request_taken && block1_request_slot == 3'(SLOT)
+                  && block1_request_counter_low[1:0] == 2'(NUMBER);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        block1_state[index] <= EMPTY;
+      end else if (generation_change[SLOT]) begin
+        block1_state[index] <= EMPTY;
+      end else if (store) begin
+        block1_state[index] <= FILLED;
+      end else if ((hit && block1_state[index] == INFLIGHT) || (take_entry[index] && block1_state[index] == FILLED)) begin
+        block1_state[index] <= EMPTY;
+      end else if (requested) begin
+        block1_state[index] <= INFLIGHT;
+      end
+    end
+
+    logic         store_clk;
+    logic [127:0] value;
+
+    ide_clock_gate u_gate_block1 (
+      .clk         (clk),
+      .enable      (hit && block1_state[index] == INFLIGHT),
+      .test_enable (test_enable),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      value <= result_block[PIPE];
+    end
+
+    assign block1[index] = value;
+
+    // Checks
+    logic [7:0] requested_low;
+
+    always_ff @(posedge clk) begin
+      if (requested) begin
+        requested_low <= block1_request_counter_low;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(store && requested_low != entry_target(key_slot_invocation_low[SLOT], 2'(NUMBER))))
+          else $error("ide_prefetch: block 1 entry %0d filled for another counter", index);
+      end
+    end
+  end
+
+  assign clock_enable = request_valid || candidate_valid || block1_request_valid || block1_candidate_valid
+                        || (|generation_change) || take_valid || (|result_valid) || (|result_block1);
 
 endmodule

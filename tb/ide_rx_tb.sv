@@ -1818,7 +1818,7 @@ module ide_rx_tb;
       "completions": begin latency_sum =  152; span =  116; end
       "short_mix":   begin latency_sum =  228; span =  236; end
       "long_short":  begin latency_sum = 2251; span =  669; end
-      "groups":      begin latency_sum = 1223; span =  232; end
+      "groups":      begin latency_sum = 1161; span =  232; end
       "long_groups": begin latency_sum =  851; span =  530; end
       "paused":      begin latency_sum =  818; span =  531; end
       "slow_link":   begin latency_sum =   96; span =  932; end
