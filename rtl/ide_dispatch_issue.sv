@@ -120,7 +120,7 @@ module ide_dispatch_issue (
     end
   end
 
-  wire block1_free = 1'b1;
+  wire block1_free = !block1_lazy || (!requests_now && quiet == 5'(QUIET));
 
   // Choice
   logic        choose_valid;
