@@ -1,5 +1,5 @@
-// AES requests of both pipelines, taken in the order the next group member's block 0, prefetch,
-// urgent blocks of late TLPs, and payload jobs. A request is chosen for a pipeline whose holding
+// AES requests of both pipelines, taken in the order prefetch, urgent blocks of late TLPs, the next
+// group member's block 0, and payload jobs. A request is chosen for a pipeline whose holding
 // register is free, its counter block is built over the next two cycles, and it waits in the holding
 // register until the pipeline takes it. A lazy prefetch request waits while its pipeline is busy
 // and blocks that a TLP needs are waiting, and a block 1 refill comes after all of them.
@@ -146,15 +146,7 @@ module ide_dispatch_issue (
     choose_counter = prefetch_block_counter;
     choose_tag = prefetch_tag;
     choose_keystream = 1'b1;
-    if (spare != 2'b00 && group_valid) begin
-      group_ready = 1'b1;
-      choose_valid = 1'b1;
-      choose_pipe = spare_pipe;
-      choose_slot = group_slot;
-      choose_low = group_counter_low;
-      choose_counter = group_block_counter;
-      choose_tag = group_tag;
-    end else if (available[prefetch_pipe] && prefetch_valid && !prefetch_deferred
+    if (available[prefetch_pipe] && prefetch_valid && !prefetch_deferred
         && (space[prefetch_pipe] || !prefetch_keystream)) begin
       prefetch_ready = 1'b1;
       choose_valid = 1'b1;
@@ -170,6 +162,14 @@ module ide_dispatch_issue (
       choose_counter = urgent_block_counter;
       choose_tag = urgent_tag;
       choose_keystream = urgent_keystream;
+    end else if (spare != 2'b00 && group_valid) begin
+      group_ready = 1'b1;
+      choose_valid = 1'b1;
+      choose_pipe = spare_pipe;
+      choose_slot = group_slot;
+      choose_low = group_counter_low;
+      choose_counter = group_block_counter;
+      choose_tag = group_tag;
     end else if (spare[0] && job_valid[0]) begin
       job_ready[0] = 1'b1;
       choose_valid = 1'b1;
