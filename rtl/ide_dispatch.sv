@@ -62,6 +62,7 @@ module ide_dispatch #(
   output logic [2:0]   take_context,
   output logic [8:0]   take_row,
   output logic         take_need_block0,
+  output logic         take_first,
   output logic         take_group_block1,
   input  logic         take_mask_refused,
   input  logic         take_block0_refused,
@@ -487,6 +488,7 @@ module ide_dispatch #(
   assign take_context = head_verdict;
   assign take_row = head_position[8:0];
   assign take_need_block0 = head_blocks != 5'd0;
+  assign take_first = head_first;
   assign take_group_block1 = head_first && head_blocks == 5'd1;
 
   // Block 0 keystream of group members

@@ -20,6 +20,7 @@ module ide_prefetch (
   input  logic [2:0]   take_context,
   input  logic [8:0]   take_row,
   input  logic         take_need_block0,
+  input  logic         take_first,
   input  logic         take_group_block1,
   output logic         take_mask_refused,
   output logic         take_block0_refused,
@@ -649,17 +650,26 @@ module ide_prefetch (
   // Entry m of posted slot s holds block 1 for the same counter as block 0 entry m. Block 1 has no
   // claims: a take always moves the entry on, and a result that misses its counter empties the
   // entry. Refills have their own request register and go to the pipelines after everything else.
-  // An entry whose block 1 was just handed on is wanted again at once, since the hand-over saved
-  // the group request that would otherwise have been made. Every other refill is lazy, because a
-  // stream of short posted TLPs leaves no AES time for a third block per TLP.
+  // An entry is wanted again at once after a take that opened a group with one payload block,
+  // if its block 1 was handed on, which saved the group request, or if the slot's take before also
+  // opened a group, so that groups keep coming. Every other refill is lazy, because a stream of
+  // short posted TLPs leaves no AES time for a third block per TLP.
   logic [7:0] block1_wanted;
+  logic [1:0] group_opened;
 
   always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (!rst_n || generation_change[slot]) begin
+        group_opened[slot] <= 1'b0;
+      end else if (take_valid && take_slot == 3'(slot)) begin
+        group_opened[slot] <= take_first;
+      end
+    end
     for (int index = 0; index < 8; index++) begin
       if (!rst_n || generation_change[index/4]) begin
         block1_wanted[index] <= 1'b0;
       end else if (take_entry[index]) begin
-        block1_wanted[index] <= take_group_block1 && block1_state[index] == FILLED;
+        block1_wanted[index] <= take_group_block1 && (block1_state[index] == FILLED || group_opened[index/4]);
       end
     end
   end
@@ -791,6 +801,8 @@ module ide_prefetch (
       if (rst_n) begin
         assert (!(store && requested_low != entry_target(key_slot_invocation_low[SLOT], 2'(NUMBER))))
           else $error("ide_prefetch: block 1 entry %0d filled for another counter", index);
+        assert (!(take_entry[index] && block1_state[index] == FILLED && requested_low != take_counter_low))
+          else $error("ide_prefetch: block 1 entry %0d taken for counter low byte %0h", index, take_counter_low);
       end
     end
   end

@@ -240,6 +240,7 @@ module ide_rx (
   logic [2:0]   take_context;
   logic [8:0]   take_row;
   logic         take_need_block0;
+  logic         take_first;
   logic         take_group_block1;
   logic         take_mask_refused;
   logic         take_block0_refused;
@@ -391,6 +392,7 @@ module ide_rx (
     .take_context               (take_context),
     .take_row                   (take_row),
     .take_need_block0           (take_need_block0),
+    .take_first                 (take_first),
     .take_group_block1          (take_group_block1),
     .take_mask_refused          (take_mask_refused),
     .take_block0_refused        (take_block0_refused),
@@ -513,6 +515,7 @@ module ide_rx (
     .take_context            (take_context),
     .take_row                (take_row),
     .take_need_block0        (take_need_block0),
+    .take_first              (take_first),
     .take_group_block1       (take_group_block1),
     .take_mask_refused       (take_mask_refused),
     .take_block0_refused     (take_block0_refused),

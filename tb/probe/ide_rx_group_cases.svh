@@ -45,6 +45,10 @@
       bit first;
       latency = int'(timed[i].sop_cycle - timed[i].verdict_cycle);
       first = timed[i].group_member && (i == 0 || timed[i-1].group_id != timed[i].group_id);
+      if ($test$plusargs("probe_list"))
+        $display("PROBE %s: TLP %0d latency %0d covered %0d link %0d to %0d fabric %0d to %0d %s", name, timed[i].id,
+                 latency, cleared <= timed[i].verdict_cycle + 8, timed[i].first_beat_cycle, timed[i].last_beat_cycle,
+                 timed[i].sop_cycle, timed[i].eop_cycle, tlp_text(timed[i]));
       if (cleared > timed[i].verdict_cycle + 8) begin
         if ((timed[i].group_member || timed[i].group_close) && !first && latency > worst_open)
           worst_open = latency;
@@ -52,7 +56,7 @@
         if (latency > worst_single)
           worst_single = latency;
         if (latency > 13)
-          $display("PROBE %s: single latency %0d for TLP %0d, link %0d to %0d", name, latency, timed[i].id,
+          $display("PROBE %s: single latency %0d for %s, link %0d to %0d", name, latency, tlp_text(timed[i]),
                    timed[i].first_beat_cycle, timed[i].last_beat_cycle);
       end else if (first) begin
         first_count++;
@@ -150,6 +154,38 @@
       send(probe_short_write(1'b0));
     end
     probe_report("among_others");
+
+    // pairs right after a run of single writes
+    timing_begin();
+    repeat (30)
+      send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+    repeat (200) begin
+      send(probe_short_write(1'b1));
+      send(probe_short_write(1'b0));
+    end
+    probe_report("pairs_after_singles");
+
+    // everything mixed at random, packed
+    timing_begin();
+    repeat (600) begin
+      case (random_range(0, 7))
+        0, 1: repeat (random_range(1, 6)) send(probe_short_write(1'b0));
+        2: send(partner.new_tlp(KIND_MESSAGE, 1, 1'b1));
+        3: send(random_percent(50) ? partner.new_tlp(KIND_MEM_READ, 1, 1'b0) : partner.new_tlp(KIND_COMPLETION, 1, 1'b0));
+        4: begin
+          send(random_percent(30) ? probe_message_member() : probe_short_write(1'b1));
+          repeat (random_range(0, 2))
+            send(random_percent(30) ? probe_message_member() : probe_short_write(1'b1));
+          send(probe_short_write(1'b0));
+        end
+        5: send(partner.new_tlp(KIND_MEM_WRITE, random_range(5, 64), random_percent(50)));
+        default: begin
+          send(probe_short_write(1'b1));
+          send(probe_short_write(1'b0));
+        end
+      endcase
+    end
+    probe_report("mixed");
 
     // groups opened by a message, back to back
     timing_begin();
