@@ -909,7 +909,8 @@ module ide_dispatch #(
       if (|group_result) begin
         if (group_block0_claimed) begin
           group_block0_claimed <= 1'b0;
-          group_block0_state <= group_block0_deferred ? GROUP_PENDING : GROUP_EMPTY;
+          // A request deferred by a member of a group that ends in this cycle is dropped with it.
+          group_block0_state <= (group_block0_deferred && !(force_now || closing_end)) ? GROUP_PENDING : GROUP_EMPTY;
           group_block0_deferred <= 1'b0;
         end else begin
           group_block0_state <= GROUP_FILLED;
@@ -933,6 +934,10 @@ module ide_dispatch #(
         group_block0_state <= GROUP_EMPTY;
       end else if ((force_now || closing_end) && (group_block0_claimed || member_claim)) begin
         group_block0_deferred <= 1'b0;
+      end
+      // The request state after a hand-over holds only a claim of the previous group, if any.
+      if (handover_now && !group_block0_claimed) begin
+        group_block0_state <= GROUP_EMPTY;
       end
     end
   end
@@ -1379,6 +1384,8 @@ module ide_dispatch #(
         else $error("ide_dispatch: group block 0 in flight without a request");
       assert (!(member_handover && group_blocks > 8'd1))
         else $error("ide_dispatch: handed-over block taken by a member at group block %0d", group_blocks);
+      assert (!(group_handover && |group_result && !group_block0_claimed))
+        else $error("ide_dispatch: group block 0 result while a handed-over block waits");
     end
   end
 

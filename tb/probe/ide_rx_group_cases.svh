@@ -87,6 +87,8 @@
              worst_open);
   endtask
 
+  int probe_pauses [3] = '{40, 70, 100};
+
   task automatic test_groups();
     initial_reset();
     setup_engine(1'b1, 1'b0, 6'h3f);
@@ -205,6 +207,22 @@
       send(probe_short_write(1'b1));
       send(probe_short_write(1'b0));
       probe_report("pause_after_singles");
+    end
+
+    // pairs after single writes and a link pause of a given length
+    foreach (probe_pauses[k]) begin
+      repeat (10) begin
+        timing_begin();
+        repeat (random_range(1, 12))
+          send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 4), random_percent(50)));
+        wait_link_idle();
+        core_cycles(probe_pauses[k] - 4);
+        send(probe_short_write(1'b1));
+        send(probe_short_write(1'b0));
+        probe_report($sformatf("link_pause_%0d", probe_pauses[k]));
+        $display("PROBE link_pause_%0d: %0d cycles from the last beat to the first member", probe_pauses[k],
+                 timed[timed.size() - 2].first_beat_cycle - timed[timed.size() - 3].last_beat_cycle);
+      end
     end
 
     // one group of two 3 DW writes on an idle link

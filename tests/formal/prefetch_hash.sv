@@ -71,12 +71,16 @@ module prefetch_hash (
   logic [2:0]   take_context;
   logic [8:0]   take_row;
   logic         take_need_block0;
+  logic         take_first;
+  logic         take_group_block1;
   logic         take_mask_refused;
   logic         take_block0_refused;
   logic         take_mask_valid;
   logic [95:0]  take_mask;
   logic         take_block0_valid;
   logic [127:0] take_block0;
+  logic         take_next_valid;
+  logic [127:0] take_next;
   logic         request_valid;
   logic         request_zero;
   logic [2:0]   request_slot;
@@ -86,7 +90,15 @@ module prefetch_hash (
   logic         request_pipe;
   logic         request_lazy;
   logic         request_ready;
+  logic         block1_request_valid;
+  logic         block1_request_pipe;
+  logic         block1_request_lazy;
+  logic [2:0]   block1_request_slot;
+  logic [7:0]   block1_request_counter_low;
+  logic [12:0]  block1_request_tag;
+  logic         block1_request_ready;
   logic [1:0]   result_valid;
+  logic [1:0]   result_block1;
   logic [1:0]   result_entry;
   logic [12:0]  result_tag [2];
   logic [127:0] result_block [2];
@@ -124,12 +136,16 @@ module prefetch_hash (
     .take_context          (take_context),
     .take_row              (take_row),
     .take_need_block0      (take_need_block0),
+    .take_first            (take_first),
+    .take_group_block1     (take_group_block1),
     .take_mask_refused     (take_mask_refused),
     .take_block0_refused   (take_block0_refused),
     .take_mask_valid       (take_mask_valid),
     .take_mask             (take_mask),
     .take_block0_valid     (take_block0_valid),
     .take_block0           (take_block0),
+    .take_next_valid       (take_next_valid),
+    .take_next             (take_next),
     .request_valid         (request_valid),
     .request_zero          (request_zero),
     .request_slot          (request_slot),
@@ -139,7 +155,15 @@ module prefetch_hash (
     .request_pipe          (request_pipe),
     .request_lazy          (request_lazy),
     .request_ready         (request_ready),
+    .block1_request_valid       (block1_request_valid),
+    .block1_request_pipe        (block1_request_pipe),
+    .block1_request_lazy        (block1_request_lazy),
+    .block1_request_slot        (block1_request_slot),
+    .block1_request_counter_low (block1_request_counter_low),
+    .block1_request_tag         (block1_request_tag),
+    .block1_request_ready       (block1_request_ready),
     .result_valid          (result_valid),
+    .result_block1         (result_block1),
     .result_entry          (result_entry),
     .result_tag            (result_tag),
     .result_block          (result_block),
@@ -174,12 +198,16 @@ module prefetch_hash (
     .take_context            (take_context),
     .take_row                (take_row),
     .take_need_block0        (take_need_block0),
+    .take_first              (take_first),
+    .take_group_block1       (take_group_block1),
     .take_mask_refused       (take_mask_refused),
     .take_block0_refused     (take_block0_refused),
     .take_mask_valid         (take_mask_valid),
     .take_mask               (take_mask),
     .take_block0_valid       (take_block0_valid),
     .take_block0             (take_block0),
+    .take_next_valid         (take_next_valid),
+    .take_next               (take_next),
     .request_valid           (request_valid),
     .request_pipe            (request_pipe),
     .request_lazy            (request_lazy),
@@ -189,7 +217,15 @@ module prefetch_hash (
     .request_block_counter   (request_block_counter),
     .request_tag             (request_tag),
     .request_ready           (request_ready),
+    .block1_request_valid       (block1_request_valid),
+    .block1_request_pipe        (block1_request_pipe),
+    .block1_request_lazy        (block1_request_lazy),
+    .block1_request_slot        (block1_request_slot),
+    .block1_request_counter_low (block1_request_counter_low),
+    .block1_request_tag         (block1_request_tag),
+    .block1_request_ready       (block1_request_ready),
     .result_valid            (result_valid),
+    .result_block1           (result_block1),
     .result_entry            (result_entry),
     .result_tag              (result_tag),
     .result_block            (result_block),
