@@ -315,6 +315,24 @@ transferred, or has been dropped, by the eighth edge after the MAC beat), and
 its key set ready for at least 200 cycles, the latency is at most 13 cycles. For a member of an aggregated group
 the MAC beat is that of the group's closing member.
 
+No member leaves before its group's verdict, so besides the first member
+only the second one can find every earlier TLP gone, and only when the first
+member is one beat long. The second member needs the keystream of the
+group's payload block 1 at once (block 0 when the first member has no
+payload), and the engine can compute it ahead only where the AES has time
+to spare. The second member is therefore released within 13 cycles in the
+cases below, where a pause means at least 100 cycles without a link beat,
+later than the key set was made ready:
+
+* The group's first member is the first TLP after a pause.
+* Every invocation of the key set since the last pause was a group whose
+  first member had 1 to 16 bytes of payload.
+
+Otherwise the second member leaves at most 34 cycles after the closing MAC
+beat. For example, a pair of short writes that follows a run of one-beat
+posted writes at line rate takes up to 27 cycles, because those writes
+leave the AES no time to spare.
+
 Throughput
 ~~~~~~~~~~
 
@@ -590,8 +608,10 @@ is held without ``reg_ack``. The slot is owed something in these cases:
 * while an aggregated group on the slot is open,
 * while a prefetch entry or the hash key of the slot is being computed.
 
-A block 0 refill that follows a TLP without payload does not count while it
-waits to be issued. The write drops it, or its result if it was issued in the cycle of the write. The write
+A block 0 refill that follows a TLP without payload, and a refill of the
+block 1 keystream of a posted slot, do not count while they wait to be
+issued. The write drops such a refill, or its result if it was issued in the
+cycle of the write. The write
 does not wait for the GHASH, verdict or release of a TLP. Each GHASH
 accumulator keeps its own copy of ``H`` from the first block of its TLP or
 group, and the tag mask is held with the TLP's verdict, so the new contents

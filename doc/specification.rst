@@ -77,7 +77,7 @@ whole row back.
      - AES-256 of counter blocks with on-the-fly key expansion, ``ROUND_UNITS`` round units each
    * - keystream prefetch
      - ``ide_prefetch``
-     - tag mask ``E(K, J0)`` and payload block 0 keystream for the next four invocations of each key slot, and the hash keys
+     - tag mask ``E(K, J0)`` and payload block 0 keystream for the next four invocations of each key slot, payload block 1 for those of the posted slots, and the hash keys
    * - GHASH
      - ``ide_ghash``
      - one two-stage carry-less multiplier shared by three accumulators
@@ -208,19 +208,60 @@ did not deliver off its job. One that is longer than its Length has delivered
 every block, and its job is left alone, because it may already have left
 the queue.
 
-Inside an aggregated group the block 0 keystream of each member is
-queued with priority as soon as the previous member's header gives its
-counter. A member without payload leaves that request as it stands. A
-request that is no longer wanted, because its group closed or failed or a
-later member asked for another block, still goes through AES, so the blocks
-of earlier requests can come back after a new one has been issued. Their
-tags carry nothing that tells them apart. Each pipeline returns its blocks
-in the order in which they were chosen, so the dispatch counts the group
-blocks on each pipeline and notes the pipeline of the current request, which
-is always the newest. Its block is the one that returns on that pipeline
-while no other group block is left there, and every other group block is
-dropped. A block that is taken is therefore computed for the member's own
-invocation and block counter.
+A member of an aggregated group after the first needs the keystream of its
+first payload block ``j`` as soon as it is taken, and ``j`` is known only
+once the previous member has been taken. From that take the block needs 19
+cycles to leave AES and 10 more to be decrypted into its row and reach the
+fabric port, while a short closing member's MAC beat can follow the take by
+5 cycles. No member leaves before the group's verdict, so the only member
+after the first that the release latency covers is the second one, when the
+first member is one beat long. Its ``j`` is then 1, or 0 when the first
+member has no payload. The four entries of posted slots 0 and 1 therefore
+also hold block 1, ``E(K, J0 + 2)``, for the same counter as their block 0.
+When a group's first member with at most one payload block is taken, the
+prefetch hands its entry's block 1, or its block 0 when it has no payload,
+to the dispatch's group block register, provided the entry is filled. The
+next member with payload takes that block at its own take and writes its
+row 0 as plaintext, and no group request is made. The hand-over has a flag
+of its own beside the request state, because the first member can be taken
+while the previous group's closing member still waits for a claimed block,
+which goes to the buffer and never into the register. A hand-over empties
+any request state that is not such a claim.
+
+Block 1 entries are never claimed. A take always moves the entry on, a
+result that misses the entry's counter or returns in the cycle of its take
+empties it, and only a filled block is handed on. The refills have their own
+request register and go to the pipelines after every other request. A
+refill is wanted as soon as possible after a take that opened a group with
+one payload block, if that take handed its block 1 on, which saved the group
+request, or if the slot's take before also opened a group. Every other block
+1 refill is lazy and waits until no other request has been seen for 16
+cycles. Packed one-DW posted writes keep the AES 87.5% busy with their masks
+and block 0s, and a third block for each of them overloads it. A version
+that gave every block 1 refill any free place in the rings delayed such
+writes by up to 64 cycles (group probe, after_singles, commit 99f3d44). So a
+stream of groups keeps its entries filled with three blocks per group, as
+many as with a group request, and an idle link fills them with time that
+nothing else needs. A pair that follows a run of single writes at line rate
+finds no block 1 and falls back on the request below. A stream of pairs that
+starts that way needs a few groups until the hand-overs take over, because
+the group requests and the wanted refills then compete for the pipelines
+(up to the eighth pair in the group probe).
+
+Any other member's block is queued with priority as soon as the previous
+member's header gives its counter. A member without payload leaves that
+request as it stands. A request that is no longer wanted, because its group
+closed or failed or a later member asked for another block, still goes
+through AES, so the blocks of earlier requests can come back after a new
+one has been issued. Their tags carry nothing that tells them apart. Each
+pipeline returns its blocks in the order in which they were chosen, so the
+dispatch counts the group blocks on each pipeline and notes the pipeline of
+the current request, which is always the newest. Its block is the one that
+returns on that pipeline while no other group block is left there, and every
+other group block is dropped. A request that a member deferred while an
+earlier block was claimed is dropped when its group ends, even in the cycle
+in which the claimed block returns. A block that is taken is therefore
+computed for the member's own invocation and block counter.
 
 The slot's hash key ``H = E(K, 0)`` is computed again after every write to
 the slot, and its entries once software marks it ready, so the first TLP after
@@ -273,14 +314,14 @@ counter is kept in the dispatch, and the tag mask is stored with the verdict
 context. A write therefore does not wait for the last data blocks and the
 length block, which are folded 2 to 7 cycles after the MAC beat.
 
-A lazy block 0 refill in the request register is left out of the busy bit.
-It waits as long as the other slots keep its pipeline busy with blocks that
-their TLPs need, which under sustained load may never end, and an idle slot
-would then be refused. A write drops such a
-request through the generation change. If the request is issued in the cycle
-of the write, its block is computed from the new contents but tagged with the
-old generation, and its result is ignored, both for storing and for
-forwarding. A further write needs its own register handshake of some tens of
+A lazy block 0 refill in the request register is left out of the busy bit,
+and so is the block 1 request register. Such a request waits as long as the
+other slots keep the pipelines busy with blocks that their TLPs need, which
+under sustained load may never end, and an idle slot would then be refused.
+A write drops such a request through the generation change. If the request
+is issued in the cycle of the write, its block is computed from the new
+contents but tagged with the old generation, and its result is ignored, both
+for storing and for forwarding. A further write needs its own register handshake of some tens of
 cycles and then waits for the new hash key, so the 4-bit generation can't
 come round to the old value while that block is in flight. In
 the failed state TLPs are dropped at the header check and take nothing from
@@ -460,6 +501,87 @@ edge that samples the MAC beat at the link pins to the first edge at which
 ``fab_valid`` is 1 at the fabric pins), this is 12 cycles, so one cycle is
 spare.
 
+The table assumes that row 0 was written as plaintext, because the TLP found
+its block 0 keystream in the prefetch. For a group's second member that
+means the block handed on by the first member (Keystream prefetch). The
+first member then leaves 8 to 12 cycles after the closing MAC beat and the
+second one no more than 9 cycles after it. Without the hand-over, the
+request for the second member's block is made at the first member's take,
+in cycle ``t``. It is chosen in ``t + 1`` and enters AES in ``t + 4``, the
+block is forwarded to the buffer in ``t + 20``, and the decrypted row 0
+reaches the fabric port in ``t + 30``. The closing MAC beat comes in
+``t + 5`` at the earliest, which gives 25 cycles. The request also waits
+while the previous group's claimed block is in flight and while both holding
+registers are taken, which brought the latency up to 34 cycles.
+
+The group probe (``tb/probe/run_group_probe.sh``, outside the bench runs)
+sends these cases with aggregation on, every key slot ready for over 1,000
+cycles, a link beat every 8 cycles and ``fab_ready`` and ``fab_np_ready`` at
+1. It counts the second members that the release latency covers. The figures
+are for seeds 1 to 32, before the hand-over on commit 570b3f4 and with it on
+commit 3e042a7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Traffic on key slot 0, packed unless stated
+     - Worst before (over 13)
+     - Worst now (over 13)
+   * - ``pairs``
+     - 400 groups of two writes of 1 to 3 DW
+     - 28 (3,202 of 3,202)
+     - 9 (0 of 5,735)
+   * - ``messages``
+     - pairs, and groups of a write, two messages and a write
+     - 24 (2,061 of 4,118)
+     - 9 (0 of 4,088)
+   * - ``opened_by_message``
+     - pairs, and groups of one or two messages and a write
+     - 27 (1,936 of 2,821)
+     - 9 (0 of 4,445)
+   * - ``message_pairs``
+     - groups of a message and a write
+     - 27 (1,617 of 1,617)
+     - 9 (0 of 3,923)
+   * - ``threes``
+     - groups of three short writes
+     - 18 (576 of 1,781)
+     - 9 (0 of 2,097)
+   * - ``among_others``
+     - pairs among reads and completions of other slots
+     - 33 (1,773 of 1,773)
+     - 9 (0 of 2,042)
+   * - ``link_pause_70``, ``link_pause_100``
+     - a pair after single writes and a link pause of 70 or 100 cycles
+     - 16 (227 of 227)
+     - 9 (0 of 238)
+   * - ``idle``
+     - a group of two 3 DW writes on an idle link
+     - 16 (96 of 96)
+     - 9 (0 of 96)
+   * - ``link_pause_40``
+     - a pair after single writes and a link pause of 40 cycles
+     - 16 (125 of 125)
+     - 16 (26 of 111)
+   * - ``pairs_after_singles``
+     - 200 pairs right after 30 one-DW writes
+     - 27 (1,581 of 1,581)
+     - 33 (60 of 2,896)
+   * - ``after_singles``
+     - 1 to 12 one-DW writes, then a pair, 100 times
+     - 25 (1,480 of 1,480)
+     - 27 (1,423 of 1,425)
+   * - ``mixed``
+     - single writes, messages, long writes, reads, completions and groups
+     - 34 (1,267 of 1,569)
+     - 34 (1,012 of 1,544)
+
+First members and single TLPs stay at 12 cycles or less in every case but
+``mixed``, whose long writes among short TLPs overload the posted slot.
+There single TLPs reach 33 cycles before the change and 39 with it, so that
+case is outside the release latency for single TLPs as well.
+
 Throughput
 ~~~~~~~~~~
 
@@ -635,7 +757,10 @@ flip-flops alone: every ASAP7 flip-flop with an enable or a synchronous reset
 needs one or two more cells, and the prefetch entries, the key store and the
 descriptor queue hold about 9,000 bits. No function was cut to reach a size.
 That synthesis had three prefetch entries per key slot. The fourth adds
-1,534 flip-flops, 1,344 of them in stored blocks, and 12 clock gates.
+1,534 flip-flops, 1,344 of them in stored blocks, and 12 clock gates. Block 1
+of the posted slots adds 1,071 flip-flops, 1,024 of them in its eight stored
+blocks, and 8 clock gates (Yosys after ``proc`` and ``opt_dff``, commit
+3e042a7 against 570b3f4). It has not been through the flow's synthesis.
 
 With scan flip-flops counted at their SDFH size the cells take about
 22,900 um2 and the SRAMs 5,620 um2 (16.72 x 42 um each). At 48% utilisation,
@@ -893,7 +1018,8 @@ The latency run starts with eleven fixed traffic cases whose summed release
 latencies and spans must equal a table in the testbench to the cycle, so that
 a change that only costs time is seen too. The table has to be renewed
 whenever the scheduling changes on purpose. With the two rings four entries
-moved, each by what the Interface of ide_rx now allows.
+moved, each by what the Interface of ide_rx now allows, and the block 1
+hand-over moved one more.
 
 .. list-table::
    :header-rows: 1
@@ -928,8 +1054,14 @@ moved, each by what the Interface of ide_rx now allows.
      - 3,863
      - 3,864
      - each read that follows a write starts two cycles after the write's last beat instead of one
+   * - ``groups``
+     - 1,223
+     - 1,161
+     - 232
+     - 232
+     - the second member of each group takes its block 1 from the first member instead of a request made at that member's take
 
-The other seven cases are unchanged, and the largest release latency is still
+The other six cases are unchanged, and the largest release latency is still
 12 cycles.
 
 Scoreboard

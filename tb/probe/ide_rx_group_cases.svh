@@ -225,6 +225,19 @@
       end
     end
 
+    // a pair after long writes of both posted key sets' neighbours and a pause of 100 cycles
+    repeat (10) begin
+      timing_begin();
+      repeat (random_range(2, 6))
+        send(random_percent(50) ? partner.new_tlp(KIND_MEM_WRITE, 64, 1'b1)
+                                : partner.new_tlp(KIND_COMPLETION_DATA, 64, 1'b0));
+      wait_link_idle();
+      core_cycles(96);
+      send(probe_short_write(1'b1));
+      send(probe_short_write(1'b0));
+      probe_report("pause_after_long");
+    end
+
     // one group of two 3 DW writes on an idle link
     repeat (3) begin
       ide_tlp t;
