@@ -236,7 +236,8 @@ refill is wanted as soon as possible after a take that opened a group with
 one payload block, if that take handed its block 1 on, which saved the group
 request, or if the slot's take before also opened a group. Every other block
 1 refill is lazy and waits until no other request has been seen for 16
-cycles. Packed one-DW posted writes keep the AES 87.5% busy with their masks
+cycles. While it waits, which can last through a whole stream, it opens the
+prefetch's clock gate only in the cycle in which it is issued or replaced. Packed one-DW posted writes keep the AES 87.5% busy with their masks
 and block 0s, and a third block for each of them overloads it. A version
 that gave every block 1 refill any free place in the rings delayed such
 writes by up to 64 cycles (group probe, after_singles, commit 99f3d44). So a

@@ -807,7 +807,13 @@ module ide_prefetch (
     end
   end
 
-  assign clock_enable = request_valid || candidate_valid || block1_request_valid || block1_candidate_valid
-                        || (|generation_change) || take_valid || (|result_valid) || (|result_block1);
+  // A lazy block 1 request can wait through a whole stream of TLPs, so it keeps the clock running
+  // only in the cycles in which it is taken or gives way to a wanted one.
+  wire block1_clock = block1_request_valid ? (!block1_request_lazy || block1_request_ready
+                                              || (block1_candidate_valid && !block1_candidate_lazy))
+                                           : block1_candidate_valid;
+
+  assign clock_enable = request_valid || candidate_valid || block1_clock || (|generation_change) || take_valid
+                        || (|result_valid) || (|result_block1);
 
 endmodule
