@@ -2078,6 +2078,7 @@ module ide_rx_tb;
     if (group_max > line_rate_max)
       line_rate_max = group_max;
     $display("FIGURE release_latency_cycles %0d", line_rate_max > latency_max ? line_rate_max : latency_max);
+    group_rule_cases();
   endtask
 
   // Release latency of the TLPs collected since timing_begin. A TLP counts
@@ -2085,31 +2086,101 @@ module ide_rx_tb;
   // beat, so that nothing waited ahead of it. A group member counts from the
   // MAC beat of its closing member.
   task automatic timed_latency(input string heading, output int worst, output int measured, output int late);
+    int above_bound;
+    timed_latency_rule(heading, 1'b0, worst, measured, late, above_bound);
+  endtask
+
+  // With group_rule set, a group's second member is held to 13 cycles when
+  // its first member was the first TLP after a pause, or when every
+  // invocation of its key slot since the last pause was a group opened by a
+  // member of 1 to 16 payload bytes, and to 34 cycles otherwise. Every other
+  // TLP is held to 13. A pause is more than 100 cycles without a link beat.
+  // The first TLP of a case always follows one, because timing_begin leaves
+  // the link idle for 300 cycles, long after the slots were made ready.
+  task automatic timed_latency_rule(input string heading, input bit group_rule, output int worst,
+                                    output int measured, output int late, output int above_bound);
     longint cleared;
+    bit short_groups_only [6];
+    bit opened_after_pause;
+    int group;
+    int member;
+    bit second;
+    int second_measured [2];
+    int second_worst [2];
     timing_collect = 1'b0;
     wait_drained();
     worst = -1;
     measured = 0;
     late = 0;
+    above_bound = 0;
     cleared = -1;
+    group = 0;
+    member = 0;
+    opened_after_pause = 1'b0;
+    second_measured = '{0, 0};
+    second_worst = '{-1, -1};
     foreach (timed[i]) begin
       int latency;
+      int bound;
+      bit pause;
+
+      // pauses and invocations of the slot
+      pause = i == 0 || timed[i].first_beat_cycle - timed[i - 1].last_beat_cycle > 100;
+      if (pause)
+        foreach (short_groups_only[s])
+          short_groups_only[s] = 1'b1;
+      second = 1'b0;
+      if (timed[i].group_member || timed[i].group_close) begin
+        member = (timed[i].group_id == group) ? member + 1 : 0;
+        second = member == 1;
+        group = timed[i].group_id;
+        if (member == 0) begin
+          opened_after_pause = pause;
+          if (timed[i].plain.size() < 1 || timed[i].plain.size() > 16)
+            short_groups_only[timed[i].slot] = 1'b0;
+        end
+      end
+      else begin
+        if (timed[i].m_bit)
+          short_groups_only[timed[i].slot] = 1'b0;
+      end
+      bound = 13;
+      if (group_rule && second && !opened_after_pause && !short_groups_only[timed[i].slot])
+        bound = 34;
+
       latency = int'(timed[i].sop_cycle - timed[i].verdict_cycle);
       if (cleared <= timed[i].verdict_cycle + 8) begin
         measured++;
         if (latency > worst)
           worst = latency;
-        if (latency > 13) begin
+        if (latency > 13)
           late++;
-          if (late <= 5)
-            $display("release latency %0d cycles for %s", latency, tlp_text(timed[i]));
+        if (latency > bound) begin
+          above_bound++;
+          if (above_bound <= 5)
+            $display("release latency %0d cycles for %s%s", latency, tlp_text(timed[i]),
+                     group_rule ? $sformatf(", bound %0d", bound) : "");
+        end
+        if (second) begin
+          second_measured[bound == 13 ? 0 : 1]++;
+          if (latency > second_worst[bound == 13 ? 0 : 1])
+            second_worst[bound == 13 ? 0 : 1] = latency;
         end
       end
       if (timed[i].eop_cycle > cleared)
         cleared = timed[i].eop_cycle;
     end
-    $display("%s: %0d TLPs, %0d measured, worst %0d cycles, %0d above 13", heading, timed.size(), measured, worst,
-             late);
+    if (!group_rule) begin
+      $display("%s: %0d TLPs, %0d measured, worst %0d cycles, %0d above 13", heading, timed.size(), measured, worst,
+               late);
+      return;
+    end
+    $display("%s: %0d TLPs, %0d measured, worst %0d cycles, %0d above 13, %0d above the bound", heading, timed.size(),
+             measured, worst, late, above_bound);
+    $display("%s: second members %0d measured to 13 cycles, worst %0d, and %0d to 34 cycles, worst %0d", heading,
+             second_measured[0], second_worst[0], second_measured[1], second_worst[1]);
+    if (second_measured[0] + second_measured[1] == 0)
+      report_error($sformatf("%s: no second member was measured", heading));
   endtask
 
   // Short TLPs at one beat every eight cycles, with every key slot ready for
@@ -2274,6 +2345,79 @@ module ide_rx_tb;
       else if (late[i] > 0)
         report_error($sformatf("latency case %s: %0d of %0d TLPs above 13 cycles, worst %0d", names[i], late[i],
                                measured[i], worst[i]));
+    end
+  endtask
+
+  function automatic ide_tlp message_member();
+    ide_tlp t;
+    t = partner.new_tlp(KIND_MESSAGE, 1, 1'b1);
+    t.m_bit = 1'b0;
+    return t;
+  endfunction
+
+  // Groups on posted slot 0 at one beat every eight cycles, after single
+  // writes that leave the AES no time to spare and among long writes
+  task automatic group_rule_cases();
+    string names [2] = '{"pairs after single writes", "long writes among groups"};
+    int worst [2];
+    int measured [2];
+    int late [2];
+    int above_bound [2];
+    ide_tlp t;
+
+    // 1 to 12 one-beat writes, then a pair opened by 1 to 16 payload bytes.
+    // Every 25th round begins after a link pause with one to three pairs.
+    timing_begin();
+    for (int round = 0; round < 300; round++) begin
+      if (round % 25 == 24) begin
+        wait_link_idle();
+        core_cycles(120);
+        repeat (random_range(1, 3)) begin
+          send(group_member(random_range(1, 4), random_percent(50)));
+          send(short_write(1'b0));
+        end
+      end
+      repeat (random_range(1, 12)) begin
+        t = partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0);
+        t.start_dw = 0;
+        send(t);
+      end
+      send(group_member(random_range(1, 4), random_percent(50)));
+      send(short_write(1'b0));
+    end
+    timed_latency_rule({"latency case ", names[0]}, 1'b1, worst[0], measured[0], late[0], above_bound[0]);
+
+    // long writes, short writes, messages and groups, packed
+    timing_begin();
+    repeat (600) begin
+      case (random_range(0, 7))
+        0: repeat (random_range(1, 6))
+          send(short_write(1'b0));
+        1: send(partner.new_tlp(KIND_MESSAGE, 1, 1'b1));
+        2, 3: send(partner.new_tlp(KIND_MEM_WRITE, random_range(8, 64), random_percent(50)));
+        4: begin
+          repeat (random_range(1, 3))
+            send(random_percent(40) ? message_member() : short_write(1'b1));
+          send(short_write(1'b0));
+        end
+        5: begin
+          send(group_member(random_range(8, 64), random_percent(50)));
+          send(short_write(1'b0));
+        end
+        default: begin
+          send(short_write(1'b1));
+          send(short_write(1'b0));
+        end
+      endcase
+    end
+    timed_latency_rule({"latency case ", names[1]}, 1'b1, worst[1], measured[1], late[1], above_bound[1]);
+
+    foreach (worst[i]) begin
+      if (measured[i] == 0)
+        report_error($sformatf("latency case %s: no release latency was measured", names[i]));
+      else if (above_bound[i] > 0)
+        report_error($sformatf("latency case %s: %0d of %0d TLPs above their bound, worst %0d", names[i],
+                               above_bound[i], measured[i], worst[i]));
     end
   endtask
 
