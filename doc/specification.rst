@@ -1075,6 +1075,19 @@ with two messages without payload inside, and packed 7 DW reads, alone and
 with a one-DW configuration write as every fifth TLP, across a load of
 another, idle key slot about 2,000 cycles in.
 
+Two last cases on posted slot 0 apply the group rule of the Interface of
+ide_rx (Release latency). The first sends 1 to 12 one-beat writes and then a
+pair opened by 1 to 16 payload bytes, 300 times, and every 25th round begins
+after a link pause of 120 cycles with one to three pairs. The second mixes
+long writes with short writes, messages and groups at line rate. A covered
+second member is held to 13 cycles when its group is the first TLP after a
+pause, or when every invocation of the slot since the pause was a group
+opened by 1 to 16 payload bytes, and to 34 cycles otherwise. Every other
+covered TLP is held to 13. On seed 1 (commit 0e2f35e) the second members
+after single writes reach 21 cycles and those in the mix 31. In the mix,
+single short writes take up to 14 cycles on seed 3 and 18 on seed 4, so the
+case fails there.
+
 Scoreboard
 ~~~~~~~~~~
 

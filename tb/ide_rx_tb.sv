@@ -2159,7 +2159,8 @@ module ide_rx_tb;
           above_bound++;
           if (above_bound <= 5)
             $display("release latency %0d cycles for %s%s", latency, tlp_text(timed[i]),
-                     group_rule ? $sformatf(", bound %0d", bound) : "");
+                     !group_rule ? "" : timed[i].group_id == 0 ? $sformatf(", alone, bound %0d", bound) :
+                     $sformatf(", member %0d of group %0d, bound %0d", member + 1, group, bound));
         end
         if (second) begin
           second_measured[bound == 13 ? 0 : 1]++;
