@@ -1818,7 +1818,7 @@ module ide_rx_tb;
       "completions": begin latency_sum =  152; span =  116; end
       "short_mix":   begin latency_sum =  228; span =  236; end
       "long_short":  begin latency_sum = 2251; span =  669; end
-      "groups":      begin latency_sum = 1223; span =  232; end
+      "groups":      begin latency_sum = 1161; span =  232; end
       "long_groups": begin latency_sum =  851; span =  530; end
       "paused":      begin latency_sum =  818; span =  531; end
       "slow_link":   begin latency_sum =   96; span =  932; end
@@ -1981,6 +1981,7 @@ module ide_rx_tb;
     int sizes [7] = '{1, 4, 5, 8, 16, 33, 64};
     ide_tlp t;
     int line_rate_max;
+    int group_max;
     initial_reset();
     setup_engine(1'b1, 1'b0, 6'h15);
     fab_mode = FAB_ALWAYS;
@@ -2070,41 +2071,117 @@ module ide_rx_tb;
       report_error($sformatf("release latency of %0d cycles is above 13", latency_max));
     $display("FIGURE release_latency_spaced_cycles %0d", latency_max);
 
-    // the figure of the run covers both the spaced TLPs and the line-rate mixes
+    // the figure of the run covers the spaced TLPs, the line-rate mixes and
+    // the group and key load cases
     line_rate_cases(line_rate_max);
+    group_and_key_load_cases(group_max);
+    if (group_max > line_rate_max)
+      line_rate_max = group_max;
     $display("FIGURE release_latency_cycles %0d", line_rate_max > latency_max ? line_rate_max : latency_max);
+    group_rule_cases();
   endtask
 
   // Release latency of the TLPs collected since timing_begin. A TLP counts
   // only when every earlier one had left by the eighth edge after its MAC
-  // beat, so that nothing waited ahead of it.
-  task automatic line_rate_latency(input string name, output int worst, output int measured);
+  // beat, so that nothing waited ahead of it. A group member counts from the
+  // MAC beat of its closing member.
+  task automatic timed_latency(input string heading, output int worst, output int measured, output int late);
+    int above_bound;
+    timed_latency_rule(heading, 1'b0, worst, measured, late, above_bound);
+  endtask
+
+  // With group_rule set, a group's second member is held to 13 cycles when
+  // its first member was the first TLP after a pause, or when every
+  // invocation of its key slot since the last pause was a group opened by a
+  // member of 1 to 16 payload bytes, and to 34 cycles otherwise. Every other
+  // TLP is held to 13. A pause is more than 100 cycles without a link beat.
+  // The first TLP of a case always follows one, because timing_begin leaves
+  // the link idle for 300 cycles, long after the slots were made ready.
+  task automatic timed_latency_rule(input string heading, input bit group_rule, output int worst,
+                                    output int measured, output int late, output int above_bound);
     longint cleared;
-    int late;
+    bit short_groups_only [6];
+    bit opened_after_pause;
+    int group;
+    int member;
+    bit second;
+    int second_measured [2];
+    int second_worst [2];
     timing_collect = 1'b0;
     wait_drained();
     worst = -1;
     measured = 0;
     late = 0;
+    above_bound = 0;
     cleared = -1;
+    group = 0;
+    member = 0;
+    opened_after_pause = 1'b0;
+    second_measured = '{0, 0};
+    second_worst = '{-1, -1};
     foreach (timed[i]) begin
       int latency;
-      latency = int'(timed[i].sop_cycle - timed[i].last_beat_cycle);
-      if (cleared <= timed[i].last_beat_cycle + 8) begin
+      int bound;
+      bit pause;
+
+      // pauses and invocations of the slot
+      pause = i == 0 || timed[i].first_beat_cycle - timed[i - 1].last_beat_cycle > 100;
+      if (pause)
+        foreach (short_groups_only[s])
+          short_groups_only[s] = 1'b1;
+      second = 1'b0;
+      if (timed[i].group_member || timed[i].group_close) begin
+        member = (timed[i].group_id == group) ? member + 1 : 0;
+        second = member == 1;
+        group = timed[i].group_id;
+        if (member == 0) begin
+          opened_after_pause = pause;
+          if (timed[i].plain.size() < 1 || timed[i].plain.size() > 16)
+            short_groups_only[timed[i].slot] = 1'b0;
+        end
+      end
+      else begin
+        if (timed[i].m_bit)
+          short_groups_only[timed[i].slot] = 1'b0;
+      end
+      bound = 13;
+      if (group_rule && second && !opened_after_pause && !short_groups_only[timed[i].slot])
+        bound = 34;
+
+      latency = int'(timed[i].sop_cycle - timed[i].verdict_cycle);
+      if (cleared <= timed[i].verdict_cycle + 8) begin
         measured++;
         if (latency > worst)
           worst = latency;
-        if (latency > 13) begin
+        if (latency > 13)
           late++;
-          if (late <= 5)
-            $display("release latency %0d cycles for %s", latency, tlp_text(timed[i]));
+        if (latency > bound) begin
+          above_bound++;
+          if (above_bound <= 5)
+            $display("release latency %0d cycles for %s%s", latency, tlp_text(timed[i]),
+                     !group_rule ? "" : timed[i].group_id == 0 ? $sformatf(", alone, bound %0d", bound) :
+                     $sformatf(", member %0d of group %0d, bound %0d", member + 1, group, bound));
+        end
+        if (second) begin
+          second_measured[bound == 13 ? 0 : 1]++;
+          if (latency > second_worst[bound == 13 ? 0 : 1])
+            second_worst[bound == 13 ? 0 : 1] = latency;
         end
       end
       if (timed[i].eop_cycle > cleared)
         cleared = timed[i].eop_cycle;
     end
-    $display("line rate, %s: %0d TLPs, %0d measured, worst %0d cycles, %0d above 13", name, timed.size(),
-             measured, worst, late);
+    if (!group_rule) begin
+      $display("%s: %0d TLPs, %0d measured, worst %0d cycles, %0d above 13", heading, timed.size(), measured, worst,
+               late);
+      return;
+    end
+    $display("%s: %0d TLPs, %0d measured, worst %0d cycles, %0d above 13, %0d above the bound", heading, timed.size(),
+             measured, worst, late, above_bound);
+    $display("%s: second members %0d measured to 13 cycles, worst %0d, and %0d to 34 cycles, worst %0d", heading,
+             second_measured[0], second_worst[0], second_measured[1], second_worst[1]);
+    if (second_measured[0] + second_measured[1] == 0)
+      report_error($sformatf("%s: no second member was measured", heading));
   endtask
 
   // Short TLPs at one beat every eight cycles, with every key slot ready for
@@ -2113,6 +2190,7 @@ module ide_rx_tb;
     string names [3] = '{"slots in turn", "one posted slot", "one non-posted slot"};
     int worst [3];
     int measured [3];
+    int late [3];
     bit payload;
     ide_tlp t;
     for (int slot = 1; slot < 6; slot += 2)
@@ -2133,7 +2211,7 @@ module ide_rx_tb;
       t.start_dw = 0;
       send(t);
     end
-    line_rate_latency(names[0], worst[0], measured[0]);
+    timed_latency({"line rate, ", names[0]}, worst[0], measured[0], late[0]);
 
     // packed back to back on one slot
     timing_begin();
@@ -2144,12 +2222,12 @@ module ide_rx_tb;
         t = partner.new_tlp(KIND_MEM_WRITE, random_range(1, 4), 1'b0);
       send(t);
     end
-    line_rate_latency(names[1], worst[1], measured[1]);
+    timed_latency({"line rate, ", names[1]}, worst[1], measured[1], late[1]);
 
     timing_begin();
     for (int i = 0; i < 240; i++)
       send(partner.new_tlp(random_percent(50) ? KIND_MEM_READ : KIND_CONFIG_WRITE, 1, 1'b0));
-    line_rate_latency(names[2], worst[2], measured[2]);
+    timed_latency({"line rate, ", names[2]}, worst[2], measured[2], late[2]);
 
     highest = -1;
     foreach (worst[i])
@@ -2161,6 +2239,186 @@ module ide_rx_tb;
         report_error($sformatf("line rate, %s: no release latency was measured", names[i]));
       else if (worst[i] > 13)
         report_error($sformatf("line rate, %s: release latency of %0d cycles is above 13", names[i], worst[i]));
+    end
+  endtask
+
+  // Posted write of 1 to 3 DW with a 3 or 4 DW header, either a group member
+  // or a TLP that closes its group or stands alone
+  function automatic ide_tlp short_write(input bit member);
+    int length;
+    length = random_range(1, 3);
+    if (member)
+      return group_member(length, random_percent(50));
+    return partner.new_tlp(KIND_MEM_WRITE, length, random_percent(50));
+  endfunction
+
+  // Packed 7 DW reads on one slot, and with writes set a one-DW
+  // configuration write as every fifth TLP. About 2,000 cycles in, software
+  // loads the idle slot, waits for its hash key and marks it ready, and the
+  // stream then runs on for 3,000 cycles.
+  task automatic key_load_stream(input int slot, input int idle, input bit writes);
+    bit streaming;
+    int count;
+    int waited;
+    timing_begin();
+    partner.key_set[1] = 1'(slot % 2);
+    streaming = 1'b1;
+    count = 0;
+    fork
+      while (streaming) begin
+        while (link_queue.size() < 4) begin
+          send(partner.new_tlp(writes && count % 5 == 4 ? KIND_CONFIG_WRITE : KIND_MEM_READ, 1, 1'b0));
+          count++;
+        end
+        core_cycles(1);
+      end
+      begin
+        core_cycles(2000);
+        load_slot(idle);
+        wait_hash_key(idle, waited);
+        mark_ready(6'(1 << idle));
+        $display("key load of slot %0d: hash key ready after %0d cycles, KEY_READY written at cycle %0d", idle,
+                 waited, reg_ack_cycle);
+        core_cycles(3000);
+        streaming = 1'b0;
+      end
+    join
+  endtask
+
+  // Aggregated groups at line rate and on an idle link, then reads across a
+  // key load of an idle slot, each with every key slot ready for well over
+  // 200 cycles
+  task automatic group_and_key_load_cases(output int highest);
+    string names [5] = '{"two-member groups", "group pairs", "group on an idle link", "reads across a key load",
+                         "reads and writes across a key load"};
+    int worst [5];
+    int measured [5];
+    int late [5];
+    ide_tlp t;
+
+    // groups of two on slot 0, packed back to back
+    timing_begin();
+    repeat (400) begin
+      send(short_write(1'b1));
+      send(short_write(1'b0));
+    end
+    timed_latency({"latency case ", names[0]}, worst[0], measured[0], late[0]);
+
+    // a group of two, then one with two messages without payload inside
+    timing_begin();
+    repeat (100) begin
+      send(short_write(1'b1));
+      send(short_write(1'b0));
+      send(short_write(1'b1));
+      repeat (2) begin
+        t = partner.new_tlp(KIND_MESSAGE, 1, 1'b1);
+        t.m_bit = 1'b0;
+        send(t);
+      end
+      send(short_write(1'b0));
+    end
+    timed_latency({"latency case ", names[1]}, worst[1], measured[1], late[1]);
+
+    // two writes of 3 DW with 3 DW headers, alone, from every start DW
+    timing_begin();
+    for (int start = 0; start < 8; start++) begin
+      t = group_member(3, 1'b0);
+      t.start_dw = start;
+      send(t);
+      send(partner.new_tlp(KIND_MEM_WRITE, 3, 1'b0));
+      wait_drained();
+      core_cycles(300);
+    end
+    timed_latency({"latency case ", names[2]}, worst[2], measured[2], late[2]);
+
+    key_load_stream(2, 3, 1'b0);
+    timed_latency({"latency case ", names[3]}, worst[3], measured[3], late[3]);
+    key_load_stream(3, 0, 1'b1);
+    timed_latency({"latency case ", names[4]}, worst[4], measured[4], late[4]);
+
+    highest = -1;
+    foreach (worst[i])
+      if (worst[i] > highest)
+        highest = worst[i];
+    foreach (worst[i]) begin
+      if (measured[i] == 0)
+        report_error($sformatf("latency case %s: no release latency was measured", names[i]));
+      else if (late[i] > 0)
+        report_error($sformatf("latency case %s: %0d of %0d TLPs above 13 cycles, worst %0d", names[i], late[i],
+                               measured[i], worst[i]));
+    end
+  endtask
+
+  function automatic ide_tlp message_member();
+    ide_tlp t;
+    t = partner.new_tlp(KIND_MESSAGE, 1, 1'b1);
+    t.m_bit = 1'b0;
+    return t;
+  endfunction
+
+  // Groups on posted slot 0 at one beat every eight cycles, after single
+  // writes that leave the AES no time to spare and among long writes
+  task automatic group_rule_cases();
+    string names [2] = '{"pairs after single writes", "long writes among groups"};
+    int worst [2];
+    int measured [2];
+    int late [2];
+    int above_bound [2];
+    ide_tlp t;
+
+    // 1 to 12 one-beat writes, then a pair opened by 1 to 16 payload bytes.
+    // Every 25th round begins after a link pause with one to three pairs.
+    timing_begin();
+    for (int round = 0; round < 300; round++) begin
+      if (round % 25 == 24) begin
+        wait_link_idle();
+        core_cycles(120);
+        repeat (random_range(1, 3)) begin
+          send(group_member(random_range(1, 4), random_percent(50)));
+          send(short_write(1'b0));
+        end
+      end
+      repeat (random_range(1, 12)) begin
+        t = partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0);
+        t.start_dw = 0;
+        send(t);
+      end
+      send(group_member(random_range(1, 4), random_percent(50)));
+      send(short_write(1'b0));
+    end
+    timed_latency_rule({"latency case ", names[0]}, 1'b1, worst[0], measured[0], late[0], above_bound[0]);
+
+    // long writes, short writes, messages and groups, packed
+    timing_begin();
+    repeat (600) begin
+      case (random_range(0, 7))
+        0: repeat (random_range(1, 6))
+          send(short_write(1'b0));
+        1: send(partner.new_tlp(KIND_MESSAGE, 1, 1'b1));
+        2, 3: send(partner.new_tlp(KIND_MEM_WRITE, random_range(8, 64), random_percent(50)));
+        4: begin
+          repeat (random_range(1, 3))
+            send(random_percent(40) ? message_member() : short_write(1'b1));
+          send(short_write(1'b0));
+        end
+        5: begin
+          send(group_member(random_range(8, 64), random_percent(50)));
+          send(short_write(1'b0));
+        end
+        default: begin
+          send(short_write(1'b1));
+          send(short_write(1'b0));
+        end
+      endcase
+    end
+    timed_latency_rule({"latency case ", names[1]}, 1'b1, worst[1], measured[1], late[1], above_bound[1]);
+
+    foreach (worst[i]) begin
+      if (measured[i] == 0)
+        report_error($sformatf("latency case %s: no release latency was measured", names[i]));
+      else if (above_bound[i] > 0)
+        report_error($sformatf("latency case %s: %0d of %0d TLPs above their bound, worst %0d", names[i],
+                               above_bound[i], measured[i], worst[i]));
     end
   endtask
 
