@@ -391,6 +391,36 @@ after detailed placement by the flow's own report.
      - not read
      - not reached
      - not routed
+   * - cts_far_leaves
+     - main_rtl_1's placement, tree stage again with the far-register twins and SRAM buffers at the pins (42a9595)
+     - clock tree (worst clock pin slew 27.7 ps at TT, estimated)
+     - not read
+     - not read
+     - +0.062 after the tree's repair (flow)
+     - 0.0
+     - 2,195 hold buffers, hold margin 10 ps met (flow)
+     - not reached
+     - not routed
+   * - probe_xp_cells (block 1 RTL)
+     - RTL of 60a89b9 (block 1 prefetch entries), four ``xp`` cells allowed
+     - global placement (utilisation 48.48% at the floorplan)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not routed
+   * - close_1
+     - main_rtl_1's routed layout, closure on the stock kit (working tree after 42a9595)
+     - incremental route, stopped
+     - 184,825 (12 added)
+     - not read
+     - +10.7 (func SS, ECO scripts)
+     - 0.0
+     - +2.3 at FF on the flow's reading, -17.6 on sign-off's reading with changed nets estimated
+     - not read
+     - 2 shorts from the third iteration, 74 when stopped
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``

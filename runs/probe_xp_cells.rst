@@ -104,3 +104,17 @@ as the flow of the mended RTL::
 The third probe's list is the candidate for the next layout. The tree
 stage, routing and the ECO of the late kit update were not run on it, and
 its placement is not the one that was laid out.
+
+The list went into the flow (``flow/flow.mk``) with the block 1 keystream
+entries of the posted key slots in the RTL (60a89b9, 1,071 more flip-flops
+by Yosys's count before mapping). ``make check-gp`` there passes every
+floorplan item:
+
+::
+
+  PASS utilisation: 48.48% of 59879 um2 core in 2_1_floorplan.odb (target 48 +/- 1)
+  PASS scan_flops: 24203 SDFH scan flops, 6 plain DFFHQN left (synchronisers)
+
+The scan flip-flops went from 23,132 to 24,203. That leaves 0.52 points of
+the band for later RTL changes. Placement with timing, the tree and
+routing were not run on it.

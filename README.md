@@ -20,41 +20,41 @@ the south edge and the register port, clocks and scan on the east edge.
 
 ## Status
 
-**Main holds RTL that is routed but not signed off.** Five defects against the
+**Main holds RTL that is not laid out.** Five defects against the
 Interface were mended in the RTL after release 1.1, each with a testbench
 case that failed before its mend: a stale group block 0 result that could
 decrypt a member with an earlier invocation's keystream (Interface,
 Cryptography), short TLPs at line rate over the 13-cycle release latency
-(Interface, Release latency; the prefetch now keeps four entries per key
-slot and issues a lazy block 0 refill whenever no TLP's blocks wait), the
-arrival order after more than 63 TLPs pass a waiting non-posted TLP
+(Interface, Release latency; the prefetch keeps four entries per key slot),
+the arrival order after more than 63 TLPs pass a waiting non-posted TLP
 (Interface, Order), an assertion on malformed TLPs longer than their Length
 (Interface, Failures), and a register read torn by a core reset (Interface,
-Clocks and resets; no flip-flop without reset now loads from an
-asynchronously asserted reset, which `make resetcheck` checks). On this RTL
-the function checks of the sign-off command pass (`signoff run
-signoff/ide_rx.toml --only lock,design,bench,mutants,coverage`, working
-copy at 572b900): 16 bench items, release latency 12 cycles, coverage 99.52%
-of lines and 99.32% of branches, mutants 27 of 30 and 18 of 20 in control
-logic. Every layout, ECO and sign-off figure in the table below still comes from
-release 1.1's layout of the earlier RTL (placement 9). The mended RTL went
-through `make gds` from an empty folder at 028bd85 (run record "Flow of the
-mended RTL, first run", second run): 0 router violations after 3 h 41 min of
-detailed routing, setup +10.7 ps at SS after the route repair, `make
-xcheck` and `make scan-shift` pass, and `make check-layout` passes all but
-the clock tree (82.6 ps skew, 444.8 ps insertion). By the flow's own reading
-it misses two sign-off limits that placement 9 met: five clock pins over 60
-ps of slew at TT (up to 91.8 ps, prefetch flip-flops and one SRAM) and nine
-pins over 320 ps. The whole sign-off run of `ide_rx` on this build (at 1767f69's tree)
-gave **SIGNOFF FAIL** on three checks: clocks (3 clock pins over 60 ps at
-TT, worst 91.8 ps at `u_prefetch/g_mask[23].value[13]`), electrical (8 pins
-at FF up to 321.8 ps against 320 ps, in `u_verdict`) and slack (hold at FF
--3.1 ps on 2 SRAM write-data endpoints in `u_buffer`); every other check
-passed, mutants and DRC and LVS among them. These need a repair step on the
-routed database before sign-off. The late kit update ECO ran its first
-three rounds on this layout but not its route, so neither level of the
-mended RTL is signed off, and release sign-off, `make views` and the
-picture were not run on it.
+Clocks and resets; `make resetcheck`). Since then the prefetch entries of
+the two posted key slots also hold the block 1 keystream, which a group's
+first member hands to its second member, so that the second member of a
+two-member group at line rate leaves 12 cycles after the closing MAC beat
+(27 before; latency run, seed 1). The Interface's Release latency now states
+when a second member meets 13 cycles and bounds it by 34 cycles otherwise
+(pending row `release_latency_group_members`). The latency run also holds
+the key-load streams of the prefetch backlog, which still fail (pending row
+`ide_rx:bench:run/test=latency`, below).
+
+The flow now allows NAND2xp5, NOR2xp33, AOI21xp5 and OAI21xp5 in synthesis,
+and main's RTL fills 48.48% of the fixed core at the floorplan (`make
+check-gp` on this RTL at 60a89b9), inside the specification's 48%
++/- 1; the tree stage moves far registers to twins of their leaf buffer and
+places each SRAM's clock buffer at its pin (run record "Clock tree: far
+registers and SRAM clock buffers"), and `make close` runs the late kit
+update's ECO steps on the stock kit as a closure after routing (run record
+"Closure trial on the mended RTL"; its trial route did not converge, so it
+is not in the sign-off chain). None of this is routed yet. The last routed
+layout is that of the RTL at 8838b23 with the platform's cell list (run
+record "Flow of the mended RTL, first run"): 3 h 41 min of detailed
+routing, and **SIGNOFF FAIL** in its whole run on clock pin slew at TT (up
+to 91.8 ps), slew at FF (8 pins up to 321.8 ps) and hold at FF (-3.1 ps on
+two SRAM write-data pins), every other check passing. Every layout, ECO and
+sign-off figure in the table below still comes from release 1.1's layout of
+the earlier RTL (placement 9), so neither level of main's RTL is signed off.
 
 **Release 1.2 is not made yet.** Its ECO changes (run records "ECO route
 that keeps the clock wires" and "Release 1.2 build") keep every clock wire
@@ -97,14 +97,14 @@ named. Later commits change documents only.
 | Target | Limit | ide_rx (release 1.1, placement 9) | ide_rx_eco (release 1.1, ECO with buffers on placement 9) |
 | --- | --- | --- | --- |
 | Link rate with 256-byte TLPs | at least 125 beats per 1,000 cycles | 125 (bench `workload`) | RTL unchanged |
-| Release latency, MAC beat to first fabric beat | at most 13 cycles | 12 (bench `latency`, spaced TLPs only); on main's RTL 12, with three line-rate mixes added to the run (720 short TLPs on the key slots in turn, 240 posted and 240 non-posted TLPs on one slot, one beat every 8 cycles) | RTL unchanged |
+| Release latency, MAC beat to first fabric beat | at most 13 cycles | 12 (bench `latency`, spaced TLPs only); on main's RTL (latency run, seed 1) 12 for spaced TLPs, the three line-rate mixes and two-member groups at line rate; missed across a key load (23 cycles for packed reads, 55 with one-DW writes, pending), and for a group's second member after single writes at line rate (21 cycles, against the Interface's bound of 34; pending) | RTL unchanged |
 | Core clock, setup at SS with OCV | 1.0 GHz, both modes | met: +10.2 ps at SS in mode func (`u_release/g_ring[1].u_ring/cursor[0]` to `cursor_plain`), +144.5 ps at TT, +207.4 ps at FF; shift +736.3 ps at SS (sign-off, whole run) | before the ECO -12.4 ps at SS with the new capacitance (ECO scripts); after, sign-off: +10.3 ps at SS, +134.9 ps at TT, +198.9 ps at FF in mode func, +725.2 ps at SS in shift |
 | Hold, both modes | met at SS, TT and FF | met: +12.4 ps at SS, +6.2 ps at TT, +2.8 ps at FF in both modes (sign-off, whole run) | before the ECO +16.5 ps at SS, +2.1 ps at FF (func), +4.5 ps at FF (shift) (ECO scripts); after, sign-off: +18.6 ps at SS, +10.4 ps at TT, +2.1 ps at FF in both modes |
 | Max slew and capacitance | 320 ps (the library's default maximum transition) | met at every corner (sign-off electrical) | before the ECO 3 pins at FF up to 320.64 ps (ECO scripts); after, met at every corner (sign-off electrical): worst 287.5 ps at SS, 284.7 ps at TT, 298.7 ps at FF |
 | Clock pin slew at TT, port registers about the mean arrival | 60 ps, within 50 ps | met (sign-off clocks); worst clock pin 41.1 ps at TT, port registers -23.7 to +38.3 ps at SS (repair stage's reading) | met (sign-off clocks, worst clock pin 41.5 ps at TT); no clock cell changed |
 | Clock tree, skew and insertion at SS | 60 ps, 400 ps (specification, Clocks) | missed: 77.0 ps and 415.6 ps on the final stage's extraction (`make check-layout` since release 1.2's scripts; 98.6 and 458.0 ps by the global-route estimate that release 1.1 quoted); 77.2 and 440.4 ps at the tree stage | missed: 80.1 ps and 422.9 ps with the patched kit (`make eco-check-layout`, working build of release 1.2's scripts), equal to the start's with the new capacitance; no clock cell changed and, with release 1.2's route, no clock wire |
 | Function of the final netlist | bench passes, equal to synthesis and RTL | gate-level bench, equivalence and RTL comparison pass (sign-off) | gate-level bench, equivalence with the block's synthesis and RTL comparison pass (sign-off) |
-| Outline | die at most 61,000 um2, 1.6:1 | die 312.384 x 195.210 um (60,980.5 um2), core 310.176 x 193.050 um; cells and macros 50.45% of the core after routing (`scripts/check_layout.tcl`, without taps, fill and decaps), 49.1% at placement (the placer's lower bound); main's RTL fills 50.27% at the floorplan, against 48% +/- 1 (pending) | frozen with the block |
+| Outline | die at most 61,000 um2, 1.6:1 | die 312.384 x 195.210 um (60,980.5 um2), core 310.176 x 193.050 um; cells and macros 50.45% of the core after routing (`scripts/check_layout.tcl`, without taps, fill and decaps), 49.1% at placement (the placer's lower bound); main's RTL fills 48.48% at the floorplan with the four `xp` cells allowed (`make check-gp`), against 48% +/- 1 | frozen with the block |
 | SLVT cells | at most 35% | 2,920 of 178,479 (1.64%, `scripts/check_layout.tcl`) | 1,380 cells of the start to SLVT and one added buffer in SLVT, 4,301 of 178,486 (2.4%) added to the block's count (our layout check was not run on the ECO) |
 | Size | ceiling 310,000 cells | 177,655 synthesised cells (sign-off size check passes) | 7 buffers added |
 | Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 in control logic (85%); survivors 8, 21, 96, 100, 109; on main's RTL 28 of 30 (93.3%) and 18 of 20 (90%), survivors 9, 21, 97, 101 | RTL unchanged |
@@ -144,7 +144,8 @@ constraints for both modes; the flow from synthesis to GDS with the fixed
 outline, SRAM pairs, pins, the power grid to M9 with sparse rail vias, the
 M7 reservation, scan chains restitched after the tree, port registers
 balanced at the tree stage, the repair after routing by Vt swaps with its
-hold guard, and our own checks; `make signoff` from a clean checkout, and every
+hold guard, and our own checks; the cell list that allows four `xp` cells and brings
+the core into the utilisation band; `make signoff` from a clean checkout, and every
 sign-off check of `ide_rx` in its whole and release runs; the kit update by
 script with its check; the ECO stages and their target check; the hand-off
 views of both levels with the abstract's M7 check (`make views`, built in
@@ -189,28 +190,48 @@ Open (each stands in `signoff/pending` or below):
   limit).
 - Region guides for the AES pipelines failed detailed placement twice, so
   the flow places by density alone (run record "Placement 7").
-- The mended RTL on main is routed but not signed off (above). Its
-  layout has clock pins over 60 ps of slew and nine pins over 320 ps, which
-  the route repair's Vt swaps can't mend, and its detailed route takes 3 h
-  41 min, so the flow, the ECO and the sign-off runs of both levels don't
-  fit in one working session from an empty folder. Its prefetch holds 1,534 more
-  flip-flops than release 1.1's, so its netlist fills 50.27% of the fixed
-  core at the floorplan against the specification's 48% +/- 1 (pending row
-  `floorplan_utilisation`; the die is already at the 61,000 um2 limit).
-  Synthesis with four `xp` cells allowed (NAND2xp5, NOR2xp33, AOI21xp5,
-  OAI21xp5) fills 47.31% with setup -4.3 ps at placement (run record
-  "Utilisation probe: the smallest drive strengths"); it is not yet in the
-  flow, since the routed layout above was made with the platform's list. At
-  placement its setup reads -4.8 ps at SS after the placement repair
-  (working build of 572b900's RTL; placement 8 read -2.0 ps).
-- Group members after the first are not bounded by the bench's latency run
-  (23 cycles seen).
+- Main's RTL is not laid out, and neither level of it is signed off. Its
+  detailed route takes about 3 h 41 min, so the flow, the ECO and the
+  sign-off runs of both levels don't fit in one working session from an
+  empty folder. The last routed layout (RTL of 8838b23) missed clock pin
+  slew at TT, slew at FF and hold at FF, which the route repair's Vt swaps
+  can't mend. The tree stage's far-register twins and SRAM buffers at the
+  pins took the worst estimated clock pin slew at TT from 66.1 to 27.7 ps,
+  but have not been routed. The closure (`make close`) mended the slew and
+  hold misses on the flow's reading in its first round, read -17.6 ps of
+  hold at FF on sign-off's reading with the changed nets estimated, and its
+  incremental route stopped on two shorts between new nets and kept wires,
+  which the router may not rip up (run record "Closure trial on the mended
+  RTL"). Its clock step now also takes SRAM pins, which was not run.
+- A group's second member misses 13 cycles when the AES has no time to
+  spare for its block 1 refill: after runs of one-beat posted writes at
+  line rate it leaves up to 21 cycles after the closing MAC beat in the
+  latency run (seed 1) and up to 27 in the group probe. Three attempts
+  (block 1 prefetch entries with the hand-over, block 1 refills in any free
+  place of the rings, the group request ahead of the prefetch; Specification,
+  Latency) leave it, since a third AES block for every short posted TLP is
+  more than the AES rate. The Interface states the two cases in which 13
+  holds and a bound of 34 cycles otherwise, which is a measured figure, not
+  a derived one (pending row `release_latency_group_members`).
+- In the latency run's mix of long writes among groups on one posted slot,
+  single short writes leave up to 18 cycles after their MAC beat on seeds 3
+  and 4 (1 and 3 TLPs over 13); seed 1, which the bench runs, passes. The
+  group probe's mixed case reads up to 39 cycles for single TLPs, and 33 on
+  the RTL before the block 1 entries. This breaks the Interface's 13 cycles
+  for single TLPs and has no mend yet.
 - A load of another, idle key slot during packed 7 DW reads at line rate
   leaves the prefetch a backlog that never drains while the stream lasts:
-  from about 95 TLPs later every TLP takes 14 to 27 cycles (up to 70 in a
-  mix on two slots), seen outside the bench by the prefetch review
-  (design review, prefetch findings). Lazy block 0 refills take AES slots
-  from mask refills and are then dropped.
+  in the latency run (seed 1) reads leave up to 23 cycles after their MAC
+  beat (63 of 430 measured over 13), and up to 55 with one-DW writes as
+  every fifth TLP. Lazy block 0 refills take AES slots from mask refills
+  and are then dropped. The latency run therefore fails and stands in
+  `signoff/pending`. Its key-load cases fail on eight seeds with the slots
+  they use (reads on slot 2 with slot 3 loaded, and reads with writes on
+  slot 3 with slot 0 loaded), but passed with reads on slot 2 and slot 4
+  loaded, and the bench runs seed 1 only. The run's older check of spaced
+  TLPs counts a TLP when the previous one left within 12 cycles of its
+  verdict, not by the Interface's eighth-edge rule, and skips TLPs that end
+  in the beat of another.
 - A key write also waits while the link pauses inside a TLP of any slot, so
   a long pause can make it refused. A non-posted descriptor index is reused
   after 16 allocations, which only the simulation generation check guards.
@@ -309,7 +330,8 @@ targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `detail-route`,
 the repair after routing unless `IDE_RX_ROUTE_REPAIR=0`), `make bench`, `mutants`, `coverage`,
 `xcheck`, `model` (the Murphi models, outside CI), `model-test`, `formal`
 (the mutant proofs, outside CI; it fails while the proof for mutant 109 is
-undecided).
+undecided). The group probe (`tb/probe/run_group_probe.sh`) runs the group
+cases of the Specification's latency table outside the bench.
 
 The late kit update (document "Late kit update ECO"): `make kit-update` builds the patched copy
 of the platform under `build/kit` and checks it; `eco-start`, `eco-time`,
@@ -318,4 +340,7 @@ the ECO's stages on the signed-off layout, `eco-check` measures its own
 targets (banned instances, changed share, macros, pins, grid, clock wires
 and the rule's spacing of new wires), `eco-check-layout` runs our clock tree
 check on the ECO and `eco-time-routed` reports its timing with every
-endpoint whose hold fell. `make image` draws the picture above.
+endpoint whose hold fell. `make close` runs the same stages on the stock
+kit (`make stock-kit` links it under `build/kit_stock`) as the closure of
+the block's own routed layout, into `build/close` and the flow variant
+`close`; it is not part of `make signoff` yet. `make image` draws the picture above.
