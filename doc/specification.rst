@@ -137,23 +137,41 @@ alternates long writes and reads from tying the refills of each kind to one
 pipeline. A TLP that finds its entry not yet filled asks AES for the two
 blocks itself, with the same priority, so it is delayed and never failed.
 
-A block 0 refill after a TLP without payload is lazy. It is chosen after every
-other prefetch request, and it waits while its pipeline is busy and blocks
-that a TLP needs (urgent blocks, a group block 0 or payload jobs) are waiting.
-Otherwise it is issued like any other refill. It must not wait for an idle
-pipeline, because at line rate the pipelines are never idle, and the slot's
-next TLP may carry a payload. Bursts of TLPs without payload then only use AES
-time that no TLP is waiting for, and long writes keep their rate. From a take
-to a filled block 0 entry is at least 21 cycles (two in the request register,
-three in the issue stages, 14 in AES, one for the result and one to store
-it), and a mask refill takes as long. A TLP meets the release latency when
-the TLP four places ahead of it on its slot was taken at least 21 cycles
-earlier. The shortest TLPs that take an entry are one-beat TLPs of 7 DW
+A block 0 refill after a TLP without payload is lazy. The fill of a slot after
+a write to it is not, because the slot's first TLPs may carry payload. A lazy
+refill is chosen after every other prefetch request, and only for a pipeline
+whose issue stages are free, so that it never holds the request register while
+a mask for the other pipeline waits. It is never chosen for the entry at the
+head, and a lazy request in the register is withheld and replaced once its
+entry reaches the head. At line rate its block could not be ready before that
+TLP, and a TLP without payload would drop it. At the pipelines a lazy refill
+waits while its pipeline is busy and blocks that a TLP needs are waiting
+(urgent blocks, a group block 0, payload jobs, or a mask that a TLP has
+claimed in the prefetch). Otherwise it is issued like any other refill. It
+must not wait for an idle pipeline, because at line rate the pipelines are
+never idle, and the slot's next TLP may carry a payload. Bursts of TLPs
+without payload then only use AES time that no TLP is waiting for, and long
+writes keep their rate.
+
+From a take to a filled block 0 entry is at least 21 cycles (two in the
+request register, three in the issue stages, 14 in AES, one for the result and
+one to store it), and a mask refill takes as long. A TLP meets the release
+latency when the TLP four places ahead of it on its slot was taken at least 21
+cycles earlier. The shortest TLPs that take an entry are one-beat TLPs of 7 DW
 (reads, completions without data). Packed back to back on one slot, with
 one-DW non-posted writes among them, the TLP three places ahead can be taken
-18 cycles earlier, less than a refill, which is why a slot has four entries. Four take
-at least 26 cycles in that stream, so every TLP finds its mask and block 0
-filled, and the bench measures release latencies of at most 12 cycles.
+18 cycles earlier, less than a refill, which is why a slot has four entries.
+Four take at least 26 cycles in that stream, so every TLP finds its mask and
+block 0 filled, and the bench measures release latencies of at most 12 cycles.
+
+Packed 7 DW reads on one slot need a mask refill every 7 cycles and bring a
+lazy block 0 refill with each, which together use the whole AES rate. The
+masks alone need half of it. Extra work, such as the hash keys and the fill of
+another slot that software loads during the stream, makes some masks late.
+Their TLPs claim them, so the lazy refills stand back and reach the head
+unissued, the masks get the AES time they need, and the slot's entries are
+filled ahead of their TLPs again. While the extra work lasts, a few TLPs still
+miss the release latency.
 
 Entry m of a slot always stands for the first counter at or after the
 slot's invocation counter whose low two bits are m. The entry at the head is
@@ -196,7 +214,8 @@ request waits or is in flight, and the result then misses by a multiple of
 four and empties the entry. Each mask and block 0 entry asserts that a stored
 or forwarded result was requested for the entry's target counter, comparing
 the whole low byte, and that every take of the entry is for a counter with
-the entry's low bits.
+the entry's low bits. The request register asserts that every lazy request
+it issues is for its entry's target counter.
 
 Only TLPs with payload beyond block 0 take turns between the two pipelines,
 and a turn is skipped when that pipeline's queue is full or more than 16

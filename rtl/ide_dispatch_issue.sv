@@ -19,6 +19,8 @@ module ide_dispatch_issue (
   input  logic [15:0]  prefetch_tag,
   input  logic         prefetch_keystream,
   output logic         prefetch_ready,
+  output logic [1:0]   prefetch_pipe_free,
+  input  logic         prefetch_mask_waiting,
 
   input  logic         block1_valid,
   input  logic         block1_pipe,
@@ -79,6 +81,7 @@ module ide_dispatch_issue (
   logic       spare_pipe;
 
   assign available = ~reserved;
+  assign prefetch_pipe_free = available;
   assign spare = available & space;
   assign free_pipe = (available == 2'b11) ? (job_queued[1] < job_queued[0]) : available[1];
   assign spare_pipe = (spare == 2'b11) ? (job_queued[1] < job_queued[0]) : spare[1];
@@ -88,17 +91,18 @@ module ide_dispatch_issue (
   // The dispatch tracks group blocks by pipeline
   assign group_pipe = spare_pipe;
 
-  // A lazy block 0 refill gives way only to blocks that a TLP already needs. It must not wait for an
-  // idle pipeline, because the rings are never empty at line rate and the slot's next TLP with
-  // payload would find its block 0 missing. The waiting requests are taken from a register, a
-  // cycle late, to keep the job and urgent queues off the prefetch handshake.
+  // A lazy block 0 refill gives way only to blocks that a TLP already needs, including a mask that
+  // a TLP has claimed from the prefetch. It must not wait for an idle pipeline, because the rings
+  // are never empty at line rate and the slot's next TLP with payload would find its block 0
+  // missing. The waiting requests are taken from a register, a cycle late, to keep the job and
+  // urgent queues off the prefetch handshake.
   logic blocks_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       blocks_waiting <= 1'b0;
     end else begin
-      blocks_waiting <= urgent_valid || group_valid || job_valid != 2'b00;
+      blocks_waiting <= urgent_valid || group_valid || job_valid != 2'b00 || prefetch_mask_waiting;
     end
   end
 

@@ -40,6 +40,7 @@ module ide_prefetch (
   output logic [7:0]   request_block_counter,
   output logic [12:0]  request_tag,
   input  logic         request_ready,
+  input  logic [1:0]   request_pipe_free,
 
   output logic         block1_request_valid,
   output logic         block1_request_pipe,
@@ -63,6 +64,7 @@ module ide_prefetch (
   output logic [127:0] hash_key [6],
   output logic [5:0]   hash_key_valid,
   output logic [5:0]   slot_pending,
+  output logic         mask_waiting,
   output logic         clock_enable
 );
 
@@ -90,12 +92,13 @@ module ide_prefetch (
   logic [1:0]   hash_state [6];
   logic [3:0]   seen_generation [6];
   logic [5:0]   generation_change;
+  logic         request_loaded;
 
   always_comb begin
     for (int slot = 0; slot < 6; slot++) begin
       generation_change[slot] = key_slot_generation[slot] != seen_generation[slot];
       hash_key_valid[slot] = hash_state[slot] == FILLED;
-      slot_pending[slot] = hash_state[slot] == INFLIGHT || (request_valid && !request_lazy && request_slot == 3'(slot));
+      slot_pending[slot] = hash_state[slot] == INFLIGHT || (request_loaded && !request_lazy && request_slot == 3'(slot));
       for (int mask_entry = 0; mask_entry < 4; mask_entry++) begin
         if (mask_claimed[4*slot+mask_entry] || mask_state[4*slot+mask_entry] == INFLIGHT) begin
           slot_pending[slot] = 1'b1;
@@ -117,6 +120,11 @@ module ide_prefetch (
     logic [1:0] distance;
     distance = entry - current[1:0];
     return current + 8'(distance);
+  endfunction
+
+  // Pipeline of block 0 entry 4s+m, as the request tag sends it
+  function automatic int block0_pipe(input int index);
+    return (index / 4 + index % 4 / 2 + 1) % 2;
   endfunction
 
   // Head entries
@@ -311,6 +319,9 @@ module ide_prefetch (
   // TLPs does not slow the mask refills and the payload of long writes. It does not wait for
   // anything else, because the slot's next TLP may carry a payload within 8 cycles and the
   // pipelines are never idle at line rate.
+  // A lazy refill is only chosen for a pipeline whose issue stages are free, because one waiting in
+  // the register would hold back mask refills for the other pipeline. It is never chosen for the
+  // head entry, whose block can't be ready before the next TLP at line rate.
   logic        candidate_valid;
   logic        candidate_zero;
   logic        candidate_lazy;
@@ -328,7 +339,8 @@ module ide_prefetch (
     for (int lazy = 1; lazy >= 0; lazy--) begin
       for (int index = 23; index >= 0; index--) begin
         if (!block0_claimed[index] && key_slot_ready[index/4] && block0_state[index] == EMPTY
-            && block0_wanted[index/4] != 1'(lazy)) begin
+            && block0_wanted[index/4] != 1'(lazy)
+            && (lazy == 0 || (request_pipe_free[block0_pipe(index)] && !head_entry[index]))) begin
           candidate_valid = 1'b1;
           candidate_lazy = 1'(lazy);
           candidate_slot = 3'(index / 4);
@@ -379,10 +391,20 @@ module ide_prefetch (
   logic [1:0] request_number;
   logic       request_part;
   logic [3:0] request_generation;
+  logic       request_late;
 
   // An entry's counter has the entry number as its low bits, so the tag
   // carries the number once, as part of the counter.
   assign request_number = request_counter_low[1:0];
+
+  // A lazy request is withheld and the register reloaded once its entry is at the head, for the
+  // same reason. The register is clocked while it is loaded, and no lazy request is chosen for the
+  // head entry, so a lazy request is never issued after a take of its entry.
+  assign request_late = request_lazy && key_slot_invocation_low[request_slot][1:0] == request_number;
+  assign request_valid = request_loaded && !request_late;
+
+  // A TLP waits for a claimed mask, so lazy refills stand back at busy pipelines
+  assign mask_waiting = |mask_claimed;
 
   // A request that dispatch has not taken yet gives way to a more urgent one: a hash key, because
   // a TLP can follow its slot's ready bit closely, and anything before a lazy block 0.
@@ -391,11 +413,11 @@ module ide_prefetch (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_valid <= 1'b0;
+      request_loaded <= 1'b0;
     end else if (request_valid) begin
-      request_valid <= (!request_ready && !generation_change[request_slot]) || request_replace;
+      request_loaded <= (!request_ready && !generation_change[request_slot]) || request_replace;
     end else begin
-      request_valid <= candidate_valid && !(|generation_change);
+      request_loaded <= candidate_valid && !(|generation_change);
     end
   end
 
@@ -421,6 +443,17 @@ module ide_prefetch (
 
   wire request_taken = request_valid && request_ready && request_generation == key_slot_generation[request_slot];
 
+  // Check
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      logic [7:0] target;
+      target = entry_target(key_slot_invocation_low[request_slot], request_number);
+      assert (!(request_taken && request_lazy && request_counter_low != target))
+        else $error("ide_prefetch: lazy block 0 issued for counter low byte %0h, its entry stands for %0h",
+                    request_counter_low, target);
+    end
+  end
+
   // Hash keys
   for (genvar slot = 0; slot < 6; slot++) begin : g_hash
     localparam int PIPE = slot % 2;
@@ -431,7 +464,7 @@ module ide_prefetch (
       if (!rst_n) begin
         hash_state[slot] <= EMPTY;
         seen_generation[slot] <= 4'd0;
-        block0_wanted[slot] <= 1'b0;
+        block0_wanted[slot] <= 1'b1;
       end else begin
         seen_generation[slot] <= key_slot_generation[slot];
         if (generation_change[slot]) begin
@@ -441,8 +474,9 @@ module ide_prefetch (
         end else if (request_taken && request_zero && request_slot == 3'(slot)) begin
           hash_state[slot] <= INFLIGHT;
         end
+        // The fill after a write is not lazy, since the slot's first TLPs may carry payload
         if (generation_change[slot]) begin
-          block0_wanted[slot] <= 1'b0;
+          block0_wanted[slot] <= 1'b1;
         end else if (take_valid && take_slot == 3'(slot)) begin
           block0_wanted[slot] <= take_need_block0;
         end
@@ -813,7 +847,7 @@ module ide_prefetch (
                                               || (block1_candidate_valid && !block1_candidate_lazy))
                                            : block1_candidate_valid;
 
-  assign clock_enable = request_valid || candidate_valid || block1_clock || (|generation_change) || take_valid
+  assign clock_enable = request_loaded || candidate_valid || block1_clock || (|generation_change) || take_valid
                         || (|result_valid) || (|result_block1);
 
 endmodule

@@ -266,6 +266,8 @@ module ide_rx (
   logic [7:0]   block1_request_counter_low;
   logic [12:0]  block1_request_tag;
   logic         block1_request_ready;
+  logic [1:0]   prefetch_request_pipe_free;
+  logic         prefetch_mask_waiting;
   logic [1:0]   result_valid;
   logic [1:0]   result_block1;
   logic [1:0]   result_entry;
@@ -418,6 +420,8 @@ module ide_rx (
     .block1_request_counter_low (block1_request_counter_low),
     .block1_request_tag         (block1_request_tag),
     .block1_request_ready       (block1_request_ready),
+    .request_pipe_free          (prefetch_request_pipe_free),
+    .mask_waiting               (prefetch_mask_waiting),
     .result_valid               (result_valid),
     .result_block1              (result_block1),
     .result_entry               (result_entry),
@@ -541,6 +545,7 @@ module ide_rx (
     .block1_request_counter_low (block1_request_counter_low),
     .block1_request_tag         (block1_request_tag),
     .block1_request_ready       (block1_request_ready),
+    .request_pipe_free       (prefetch_request_pipe_free),
     .result_valid            (result_valid),
     .result_block1           (result_block1),
     .result_entry            (result_entry),
@@ -553,6 +558,7 @@ module ide_rx (
     .hash_key                (hash_key),
     .hash_key_valid          (hash_key_valid),
     .slot_pending            (slot_pending),
+    .mask_waiting            (prefetch_mask_waiting),
     .clock_enable            (prefetch_clock_enable)
   );
 

@@ -97,6 +97,8 @@ module prefetch_hash (
   logic [7:0]   block1_request_counter_low;
   logic [12:0]  block1_request_tag;
   logic         block1_request_ready;
+  logic [1:0]   request_pipe_free;
+  logic         mask_waiting;
   logic [1:0]   result_valid;
   logic [1:0]   result_block1;
   logic [1:0]   result_entry;
@@ -162,6 +164,8 @@ module prefetch_hash (
     .block1_request_counter_low (block1_request_counter_low),
     .block1_request_tag         (block1_request_tag),
     .block1_request_ready       (block1_request_ready),
+    .request_pipe_free     (request_pipe_free),
+    .mask_waiting          (mask_waiting),
     .result_valid          (result_valid),
     .result_block1         (result_block1),
     .result_entry          (result_entry),
@@ -224,6 +228,7 @@ module prefetch_hash (
     .block1_request_counter_low (block1_request_counter_low),
     .block1_request_tag         (block1_request_tag),
     .block1_request_ready       (block1_request_ready),
+    .request_pipe_free       (request_pipe_free),
     .result_valid            (result_valid),
     .result_block1           (result_block1),
     .result_entry            (result_entry),
@@ -236,6 +241,7 @@ module prefetch_hash (
     .hash_key                (hash_key),
     .hash_key_valid          (hash_key_valid),
     .slot_pending            (slot_pending),
+    .mask_waiting            (mask_waiting),
     .clock_enable            (prefetch_clock_enable)
   );
 
