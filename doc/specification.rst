@@ -1096,10 +1096,16 @@ the Interface of ide_rx covers must leave within 13 cycles (a group member
 counts from the MAC beat of its closing member), with every key slot ready for
 well over 200 cycles. They send a group of two 3 DW writes alone on the link
 from each start DW, and at one beat every eight cycles 400 aggregated groups of
-two short writes packed back to back, 100 such groups each followed by a group
-with two messages without payload inside, and packed 7 DW reads, alone and
-with a one-DW configuration write as every fifth TLP, across a load of
-another, idle key slot about 2,000 cycles in.
+two short writes packed back to back, and 100 such groups each followed by a
+group with two messages without payload inside.
+
+The bench test ``key_load``, outside the bench runs of the design, sends
+packed 7 DW reads on one slot, alone and with a one-DW configuration write
+as every fifth TLP, across a load of another, idle key slot about 2,000
+cycles in, with the same rule. It still misses 13 cycles for a few TLPs
+while the loaded slot is filled, so ``make key-load-latency`` runs it in CI
+and reads its miss as open while ``signoff/pending`` lists
+``latency_key_load``.
 
 Two last cases on posted slot 0 apply the group rule of the Interface of
 ide_rx (Release latency). The first sends 1 to 12 one-beat writes and then a

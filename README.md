@@ -35,9 +35,13 @@ first member hands to its second member, so that the second member of a
 two-member group at line rate leaves 12 cycles after the closing MAC beat
 (27 before; latency run, seed 1). The Interface's Release latency now states
 when a second member meets 13 cycles and bounds it by 34 cycles otherwise
-(pending row `release_latency_group_members`). The latency run also holds
-the key-load streams of the prefetch backlog, which still fail (pending row
-`ide_rx:bench:run/test=latency`, below).
+(pending row `release_latency_group_members`). A lazy refill now goes only
+to a pipeline whose issue stages are free, never for the head entry, and
+waits while a TLP waits for a claimed mask, so the backlog that a key load
+leaves drains: across a load of an idle slot, packed 7 DW reads went from
+114 TLPs over 13 cycles to 1 (worst 14), but a few TLPs taken while the
+loaded slot is filled still miss 13 (bench test `key_load`, pending row
+`latency_key_load`, below).
 
 The flow now allows NAND2xp5, NOR2xp33, AOI21xp5 and OAI21xp5 in synthesis,
 and main's RTL fills 48.48% of the fixed core at the floorplan (`make
@@ -97,7 +101,7 @@ named. Later commits change documents only.
 | Target | Limit | ide_rx (release 1.1, placement 9) | ide_rx_eco (release 1.1, ECO with buffers on placement 9) |
 | --- | --- | --- | --- |
 | Link rate with 256-byte TLPs | at least 125 beats per 1,000 cycles | 125 (bench `workload`) | RTL unchanged |
-| Release latency, MAC beat to first fabric beat | at most 13 cycles | 12 (bench `latency`, spaced TLPs only); on main's RTL (latency run, seed 1) 12 for spaced TLPs, the three line-rate mixes and two-member groups at line rate; missed across a key load (23 cycles for packed reads, 55 with one-DW writes, pending), and for a group's second member after single writes at line rate (21 cycles, against the Interface's bound of 34; pending) | RTL unchanged |
+| Release latency, MAC beat to first fabric beat | at most 13 cycles | 12 (bench `latency`, spaced TLPs only); on main's RTL (latency run, seed 1) 12 for spaced TLPs, the three line-rate mixes and two-member groups at line rate; missed across a key load (bench test `key_load`, seed 1: 14 cycles for packed reads, 44 with one-DW writes; pending), and for a group's second member after single writes at line rate (21 cycles, against the Interface's bound of 34; pending) | RTL unchanged |
 | Core clock, setup at SS with OCV | 1.0 GHz, both modes | met: +10.2 ps at SS in mode func (`u_release/g_ring[1].u_ring/cursor[0]` to `cursor_plain`), +144.5 ps at TT, +207.4 ps at FF; shift +736.3 ps at SS (sign-off, whole run) | before the ECO -12.4 ps at SS with the new capacitance (ECO scripts); after, sign-off: +10.3 ps at SS, +134.9 ps at TT, +198.9 ps at FF in mode func, +725.2 ps at SS in shift |
 | Hold, both modes | met at SS, TT and FF | met: +12.4 ps at SS, +6.2 ps at TT, +2.8 ps at FF in both modes (sign-off, whole run) | before the ECO +16.5 ps at SS, +2.1 ps at FF (func), +4.5 ps at FF (shift) (ECO scripts); after, sign-off: +18.6 ps at SS, +10.4 ps at TT, +2.1 ps at FF in both modes |
 | Max slew and capacitance | 320 ps (the library's default maximum transition) | met at every corner (sign-off electrical) | before the ECO 3 pins at FF up to 320.64 ps (ECO scripts); after, met at every corner (sign-off electrical): worst 287.5 ps at SS, 284.7 ps at TT, 298.7 ps at FF |
@@ -219,19 +223,23 @@ Open (each stands in `signoff/pending` or below):
   group probe's mixed case reads up to 39 cycles for single TLPs, and 33 on
   the RTL before the block 1 entries. This breaks the Interface's 13 cycles
   for single TLPs and has no mend yet.
-- A load of another, idle key slot during packed 7 DW reads at line rate
-  leaves the prefetch a backlog that never drains while the stream lasts:
-  in the latency run (seed 1) reads leave up to 23 cycles after their MAC
-  beat (63 of 430 measured over 13), and up to 55 with one-DW writes as
-  every fifth TLP. Lazy block 0 refills take AES slots from mask refills
-  and are then dropped. The latency run therefore fails and stands in
-  `signoff/pending`. Its key-load cases fail on eight seeds with the slots
-  they use (reads on slot 2 with slot 3 loaded, and reads with writes on
-  slot 3 with slot 0 loaded), but passed with reads on slot 2 and slot 4
-  loaded, and the bench runs seed 1 only. The run's older check of spaced
-  TLPs counts a TLP when the previous one left within 12 cycles of its
-  verdict, not by the Interface's eighth-edge rule, and skips TLPs that end
-  in the beat of another.
+- Across a load of another, idle key slot, packed 7 DW reads at line rate
+  on one slot leave up to 14 cycles after their MAC beat (1 of 808 over 13,
+  bench test `key_load`, seed 1; 30 on seed 3), and a mix with one-DW
+  configuration writes up to 44 (8 of 708). The backlog drains, and in the
+  prefetch probe every TLP meets 13 from about 900 cycles after KEY_READY,
+  but TLPs taken while the loaded slot is filled wait for masks and lazy
+  block 0 refills. The test runs outside the bench runs of the design, so
+  that coverage and mutants can use the others, and `make
+  key-load-latency` (in CI) reads its miss as open through the pending row
+  `latency_key_load`. It uses fixed slots (reads on slot 2 with slot 3
+  loaded, reads with writes on slot 3 with slot 0 loaded); other choices
+  passed on the RTL before the change. The new lazy-refill rules are not
+  timed in synthesis yet, and the rule that holds back a lazy request for
+  the head entry never fired in the bench or the probe. The latency run's
+  older check of spaced TLPs counts a TLP when the previous one left within
+  12 cycles of its verdict, not by the Interface's eighth-edge rule, and
+  skips TLPs that end in the beat of another.
 - A key write also waits while the link pauses inside a TLP of any slot, so
   a long pause can make it refused. A non-posted descriptor index is reused
   after 16 allocations, which only the simulation generation check guards.
@@ -307,6 +315,8 @@ It runs the reference model's checks, the four-state reset check (Icarus),
 the reset load check (`make resetcheck`, Yosys, which fails on any flip-flop
 that the core or register reset leaves as it is while an asynchronously
 asserted reset reaches its D input or enable),
+the key-load latency test (`make key-load-latency`, which prints its listed
+miss as OPEN),
 `signoff run signoff/ide_rx.toml --only lock,design,bench,mutants,coverage`
 beside the flow through global placement with the supply, macro, floorplan
 and scan checks, and then `signoff run --early` on the placed database. CI's
