@@ -375,8 +375,8 @@ driven through the bench.
      - Cause and fix
      - Covered by
    * - Packed 7 DW reads on one slot at one beat every 8 cycles meet 12 cycles, but after software loads another, idle key slot during the stream, every TLP from about 95 later takes 14 to 27 cycles while the stream lasts (with a one-DW write every fifth TLP, up to 38 cycles; a random mix of reads, completions and one-DW TLPs on two slots, up to 70).
-     - A read's refill is a tag mask and a lazy block 0, which together use the whole AES rate of two blocks per 7 cycles. Once the key load has made a backlog, lazy block 0 refills keep taking AES slots from mask refills and are dropped when their entry is taken first (395 of 1,189 blocks), so the backlog never drains. Not fixed: a lazy refill must not delay a mask refill, and one whose entry is already taken must be dropped before it is issued.
-     - not covered; reproduced outside the bench (a key load at cycle 4,121 of a 1,000-read stream)
+     - A read's refill is a tag mask and a lazy block 0, which together use the whole AES rate of two blocks per 7 cycles. Once the key load has made a backlog, lazy block 0 refills keep taking AES slots from mask refills and are dropped when their entry is taken first (395 of 1,189 blocks), so the backlog never drains. Fixed in 016cdf2: a lazy refill is chosen only for a pipeline whose issue stages are free and never for the head entry, is withheld once its entry reaches the head, and waits at busy pipelines while a TLP waits for a claimed mask. The fill of a loaded slot is no longer lazy. The backlog drains, but a few TLPs during the load itself still miss 13 cycles (README, open items).
+     - bench test ``key_load`` (``make key-load-latency``, a listed miss), and ``tb/probe/run_backlog.sh``
    * - The unit table still gave the prefetch two invocations per slot.
      - Now four.
      - the Specification's unit table
