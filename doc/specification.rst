@@ -1261,9 +1261,16 @@ mutant 13 is caught because the random run with seed 1 hangs.
 Mutants
 ~~~~~~~
 
-The sign-off draw on the current RTL left five survivors: 8, 9 and 21 of
-the draw over all modules and 97 and 101 of the control draw. The mix run now
-catches 8, and the other four stand as argued below. For 8, 9, 97 and 101 we
+The sign-off draw on the current RTL (82a927c, ``--only
+lock,design,bench,mutants,coverage``) leaves five survivors: 9 and 21 of
+the draw over all modules and 95, 98 and 101 of the control draw, with
+28 of 30 and 17 of 20 caught, 99.77% of lines and 99.46% of branches. 98
+is the mutant numbered 97 in the draw before the block 1 entries, whose
+lines it moved. 95 holds the prefetch's rule for lazy refills, that one
+goes only to a pipeline whose issue stages are free and never for the head
+entry, at 1. No bench run reaches a case in which that rule decides, and
+it has no test or argument yet. Before that draw, the mix run came to catch
+mutant 8, and the others stand as argued below. For 8, 9, 97 (now 98) and 101 we
 ran the twelve bench runs with a probe bound into the RTL
 (``tb/probe/run_probe.sh``, which is not part of the sign-off bench), which
 counts the cycles in which the mutant's term differs from the RTL's. Only
@@ -1370,7 +1377,7 @@ bench run with ``+signoff_mutant=N`` carries mutant N alone, and with
 
 The sign-off's equivalence proof of each of the five gave up within its
 time. The argument for 101 is proved on a smaller scope (below), and those
-for 9, 21 and 97 are argued.
+for 9, 21 and 97 (now 98) are argued.
 
 Proofs
 ^^^^^^

@@ -111,8 +111,8 @@ named. Later commits change documents only.
 | Outline | die at most 61,000 um2, 1.6:1 | die 312.384 x 195.210 um (60,980.5 um2), core 310.176 x 193.050 um; cells and macros 50.45% of the core after routing (`scripts/check_layout.tcl`, without taps, fill and decaps), 49.1% at placement (the placer's lower bound); main's RTL fills 48.48% at the floorplan with the four `xp` cells allowed (`make check-gp`), against 48% +/- 1 | frozen with the block |
 | SLVT cells | at most 35% | 2,920 of 178,479 (1.64%, `scripts/check_layout.tcl`) | 1,380 cells of the start to SLVT and one added buffer in SLVT, 4,301 of 178,486 (2.4%) added to the block's count (our layout check was not run on the ECO) |
 | Size | ceiling 310,000 cells | 177,655 synthesised cells (sign-off size check passes) | 7 buffers added |
-| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 in control logic (85%); survivors 8, 21, 96, 100, 109; on main's RTL 28 of 30 (93.3%) and 18 of 20 (90%), survivors 9, 21, 97, 101 | RTL unchanged |
-| Coverage | 90% of lines and branches | 99.76% of lines, 99.31% of branches; on main's RTL 99.52% and 99.32% | RTL unchanged |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 in control logic (85%); survivors 8, 21, 96, 100, 109; on main's RTL (82a927c) 28 of 30 (93.3%) and 17 of 20 (85%), survivors 9, 21, 95, 98, 101 | RTL unchanged |
+| Coverage | 90% of lines and branches | 99.76% of lines, 99.31% of branches; on main's RTL (82a927c) 99.77% and 99.46% | RTL unchanged |
 | DRC, LVS | no error beyond a stock block's | DRC passes (128 of 640 windows, 52,831 markers in the 17 rules that stock blocks break), LVS passes | DRC passes (52,831 markers in the 17 rules), LVS passes |
 | Static IR drop | at most 3% per rail | VDD 1.83%, VSS 1.86% (sign-off) | VDD 1.83%, VSS 1.87% (sign-off) |
 | Banned instances, changed share | 0, at most 12% | | 0 banned; 1,387 of 178,601 changed (0.78%: 1,380 with another Vt, 7 added), 0 cells of the start moved, macros, 661 pins and both grids unchanged (`scripts/check_eco.tcl`, ECO CHECK PASS in release 1.1; with release 1.2's check the same figures, 0 clock or rule nets with other wires, and ECO CHECK PASS with 0 rule-spacing misses in the release 1.2 build, where release 1.1's route had one new wire 24 nm from a ruled clock segment) |
@@ -245,12 +245,15 @@ Open (each stands in `signoff/pending` or below):
   after 16 allocations, which only the simulation generation check guards.
   Rows written across a change of ring can meet one bank twice in a row,
   which only an assertion covers.
-- Surviving mutants on main's RTL: 9 and 21 over all, 97 and 101 in
-  control logic (specification, Verification). Mutant 8 was the compare
+- Surviving mutants on main's RTL (82a927c): 9 and 21 over all, 95, 98
+  and 101 in control logic (specification, Verification). 98 is the former
+  97. 95 is new: it holds the prefetch's new rule for lazy refills (free
+  issue stages, never the head entry) at 1, which no bench run reaches, and
+  it has neither a test nor an argument yet. Mutant 8 was the compare
   select of verdict context 4, not 3 as we had read it, and the mix run now
   catches it with bursts that hold all six contexts at once. The argument
   for 101 is proved on the steering and dispatch units (`make formal`); 9,
-  21 and 97 are argued only. The
+  21 and 98 are argued only. The
   proof of the hash key property timed out undecided on release 1.1's RTL,
   so `make formal` failed there; it has not been run on main's RTL as a
   whole. `make formal` is not part of CI (about 10 minutes).
