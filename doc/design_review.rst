@@ -387,3 +387,54 @@ driven through the bench.
      - Reworded.
      - the Specification, Keystream prefetch
 
+
+Findings of the block 1 and lazy refill review
+----------------------------------------------
+
+The block 1 entries of the posted key slots with their hand-over to a
+group's second member, and the rules that send a lazy refill only to a
+pipeline with free issue stages and never for the head entry, were read
+against the requirements, the Specification (Keystream prefetch, Latency)
+and the Interface (Release latency) only, with cases worked by hand and
+none driven through the bench. None is mended yet. Only F2 was read against
+the RTL: a block 1 request is dropped when its entry is taken
+(``block1_request_passed`` in ``ide_prefetch``), so its counter can't wrap
+while it waits, but the Specification does not say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Finding
+     - Case and suggested fix
+     - Status
+   * - F1. A lazy block 0 refill that reaches the head entry unissued is never issued, even on an idle link (defect).
+     - After a key load during packed reads the link goes idle. The next TLP on the slot, a one-DW non-posted write, finds no block 0 and asks AES itself, about 30 cycles. Fix: let a withheld head refill go at idle priority.
+     - open, not checked against the RTL
+   * - F2. A waiting block 1 refill could outlive 32 takes of its slot and match a later counter by its five bits (defect as written).
+     - Fix: state that the request is dropped at its entry's take.
+     - the RTL drops it; wording open
+   * - F3. The result tag does not say how a block 1 result is told from block 0 (wording).
+     - Fix: state the kind encoding of the tag.
+     - open
+   * - F4. A lazy refill that waits at a busy pipeline can hold the place that the claimed mask it waits for needs (deadlock unless the place of the wait is stated).
+     - Fix: a lazy refill never waits in a shared place; it is issued at once or goes back to its entry.
+     - open, not checked against the RTL
+   * - F5. A second member is covered by the rule only when its first member has left by the eighth edge after the closing MAC beat, which the Latency section says it usually has not (contradiction).
+     - Fix: count only TLPs before the group in that condition.
+     - open
+   * - F6. The 13 cycles carry no load condition, yet TLPs during a key load and single TLPs among long writes miss it, and the Interface's example says 27 cycles where the group probe's table reads 33; the 34-cycle bound is a measured figure (defect).
+     - Fix: state a load condition that verification can check, or meet 13 under it; derive the bound; correct the example.
+     - open (README, open items)
+   * - F7. The 100-cycle pause before a group is not derived; with refills of other slots owed, the head entry's block 1 may be filled only near cycle 135 (weakness).
+     - Fix: derive the pause from the worst refill backlog.
+     - open
+   * - F8. The order in the shared block 1 request register is not stated, and a waiting lazy refill of one posted slot could starve the wanted refills of the other (wording).
+     - Fix: state that a wanted refill replaces a waiting lazy one.
+     - open; the RTL replaces a waiting lazy request with a wanted candidate
+   * - F9. "A hand-over empties any request state" must not clear the per-pipeline counts of group blocks (wording).
+     - Fix: name the fields that a hand-over clears.
+     - open
+   * - F10. Whether a chosen lazy refill that waits at a pipeline holds a key write is not stated (wording).
+     - Fix: state from which cycle a lazy refill counts in the slot's busy bit.
+     - open

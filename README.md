@@ -217,6 +217,14 @@ Open (each stands in `signoff/pending` or below):
   more than the AES rate. The Interface states the two cases in which 13
   holds and a bound of 34 cycles otherwise, which is a measured figure, not
   a derived one (pending row `release_latency_group_members`).
+- A review of the block 1 entries and the new lazy-refill rules, read
+  against the documents only, found ten faults (design review, "Findings of
+  the block 1 and lazy refill review"), none mended yet: among them a lazy
+  block 0 refill that reaches the head entry unissued and is never issued,
+  a possible deadlock if a lazy refill waits where a claimed mask needs to
+  pass, a rule for second members that its own condition rarely reaches,
+  and an example of 27 cycles in the Interface where the group probe reads
+  33. Only one of them was checked against the RTL.
 - In the latency run's mix of long writes among groups on one posted slot,
   single short writes leave up to 18 cycles after their MAC beat on seeds 3
   and 4 (1 and 3 TLPs over 13); seed 1, which the bench runs, passes. The
