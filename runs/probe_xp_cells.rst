@@ -118,3 +118,6 @@ floorplan item:
 The scan flip-flops went from 23,132 to 24,203. That leaves 0.52 points of
 the band for later RTL changes. Placement with timing, the tree and
 routing were not run on it.
+
+With the lazy-refill rules of f6128ac, which add no flip-flop, the same
+check read 48.47%.

@@ -44,8 +44,8 @@ loaded slot is filled still miss 13 (bench test `key_load`, pending row
 `latency_key_load`, below).
 
 The flow now allows NAND2xp5, NOR2xp33, AOI21xp5 and OAI21xp5 in synthesis,
-and main's RTL fills 48.48% of the fixed core at the floorplan (`make
-check-gp` on this RTL at 60a89b9), inside the specification's 48%
+and main's RTL fills 48.47% of the fixed core at the floorplan (`make
+check-gp` at f6128ac, whose RTL is main's), inside the specification's 48%
 +/- 1; the tree stage moves far registers to twins of their leaf buffer and
 places each SRAM's clock buffer at its pin (run record "Clock tree: far
 registers and SRAM clock buffers"), and `make close` runs the late kit
@@ -108,7 +108,7 @@ named. Later commits change documents only.
 | Clock pin slew at TT, port registers about the mean arrival | 60 ps, within 50 ps | met (sign-off clocks); worst clock pin 41.1 ps at TT, port registers -23.7 to +38.3 ps at SS (repair stage's reading) | met (sign-off clocks, worst clock pin 41.5 ps at TT); no clock cell changed |
 | Clock tree, skew and insertion at SS | 60 ps, 400 ps (specification, Clocks) | missed: 77.0 ps and 415.6 ps on the final stage's extraction (`make check-layout` since release 1.2's scripts; 98.6 and 458.0 ps by the global-route estimate that release 1.1 quoted); 77.2 and 440.4 ps at the tree stage | missed: 80.1 ps and 422.9 ps with the patched kit (`make eco-check-layout`, working build of release 1.2's scripts), equal to the start's with the new capacitance; no clock cell changed and, with release 1.2's route, no clock wire |
 | Function of the final netlist | bench passes, equal to synthesis and RTL | gate-level bench, equivalence and RTL comparison pass (sign-off) | gate-level bench, equivalence with the block's synthesis and RTL comparison pass (sign-off) |
-| Outline | die at most 61,000 um2, 1.6:1 | die 312.384 x 195.210 um (60,980.5 um2), core 310.176 x 193.050 um; cells and macros 50.45% of the core after routing (`scripts/check_layout.tcl`, without taps, fill and decaps), 49.1% at placement (the placer's lower bound); main's RTL fills 48.48% at the floorplan with the four `xp` cells allowed (`make check-gp`), against 48% +/- 1 | frozen with the block |
+| Outline | die at most 61,000 um2, 1.6:1 | die 312.384 x 195.210 um (60,980.5 um2), core 310.176 x 193.050 um; cells and macros 50.45% of the core after routing (`scripts/check_layout.tcl`, without taps, fill and decaps), 49.1% at placement (the placer's lower bound); main's RTL fills 48.47% at the floorplan with the four `xp` cells allowed (`make check-gp` at f6128ac), against 48% +/- 1 | frozen with the block |
 | SLVT cells | at most 35% | 2,920 of 178,479 (1.64%, `scripts/check_layout.tcl`) | 1,380 cells of the start to SLVT and one added buffer in SLVT, 4,301 of 178,486 (2.4%) added to the block's count (our layout check was not run on the ECO) |
 | Size | ceiling 310,000 cells | 177,655 synthesised cells (sign-off size check passes) | 7 buffers added |
 | Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 in control logic (85%); survivors 8, 21, 96, 100, 109; on main's RTL (82a927c) 28 of 30 (93.3%) and 17 of 20 (85%), survivors 9, 21, 95, 98, 101 | RTL unchanged |
