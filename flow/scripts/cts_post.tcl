@@ -459,6 +459,20 @@ if {[env_var_equals IDE_RX_HOLD_REPORT 1]} {
   source $::env(IDE_RX_REPO_DIR)/scripts/hold_report.tcl
 }
 
+# SRAM hold margin
+# After routing, two SRAM write-data pins missed hold at FF by 3.1 ps in
+# sign-off, where the flow's global route had read +10 ps (run record "Flow
+# of the mended RTL, first run"), and Vt swaps can't slow a path that is
+# already RVT. The repairs from here to global route therefore hold every
+# SRAM input to 15 ps more, by a hold uncertainty on the SRAM clock pins. It
+# is written into the stage's SDC and never into sign-off's.
+set sram_clock_pins {}
+foreach entry $::ide_rx_sram_clocks {
+  lappend sram_clock_pins [get_pins "[lindex $entry 0]/clk"]
+}
+set_clock_uncertainty -hold 15 $sram_clock_pins
+puts "CTS: hold uncertainty of 15 ps on [llength $sram_clock_pins] SRAM clock pins"
+
 # Repair
 repair_timing_helper
 detailed_placement
