@@ -9,14 +9,13 @@
 # Supply pins of cells added so far
 global_connect
 
-# Fanout and slew
+# Slew
 # After routing, eight loads of one 76-load net in the verdict unit read up
 # to 321.8 ps of slew at FF against the 320 ps limit, which Vt swaps can't
 # mend (run record "Flow of the mended RTL, first run"). The design repair
-# here therefore splits nets of more than 32 loads and works to a wider
-# slew margin than the stage's own. The fanout limit stays in the flow's
-# SDC from here on, and sign-off's SDC has none.
-set_max_fanout 32 [current_design]
+# here therefore works to a 30% slew margin, twice the stage's own. A
+# fanout limit of 32 as well buffered 1,770 nets and left setup at -525.6
+# ps on 4,249 endpoints, so there is none.
 log_cmd repair_design -slew_margin 30 -cap_margin 15
 
 log_cmd repair_timing -setup -repair_tns 100
