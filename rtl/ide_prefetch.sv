@@ -49,6 +49,7 @@ module ide_prefetch (
   output logic [7:0]   block1_request_counter_low,
   output logic [12:0]  block1_request_tag,
   input  logic         block1_request_ready,
+  input  logic         block1_request_quiet,
 
   input  logic [1:0]   result_valid,
   input  logic [1:0]   result_block1,
@@ -842,8 +843,11 @@ module ide_prefetch (
   end
 
   // A lazy block 1 request can wait through a whole stream of TLPs, so it keeps the clock running
-  // only in the cycles in which it is taken or gives way to a wanted one.
-  wire block1_clock = block1_request_valid ? (!block1_request_lazy || block1_request_ready
+  // only while the issue has been quiet long enough to take it, or while a wanted one can replace it.
+  // The issue's ready comes from the end of its choice and reached the clock gate's enable 231 ps
+  // late after the tree, so the enable uses the issue's quiet flag, a register compare. The issue
+  // takes a lazy block 1 request only when that flag is set.
+  wire block1_clock = block1_request_valid ? (!block1_request_lazy || block1_request_quiet
                                               || (block1_candidate_valid && !block1_candidate_lazy))
                                            : block1_candidate_valid;
 

@@ -266,6 +266,7 @@ module ide_rx (
   logic [7:0]   block1_request_counter_low;
   logic [12:0]  block1_request_tag;
   logic         block1_request_ready;
+  logic         block1_request_quiet;
   logic [1:0]   prefetch_request_pipe_free;
   logic         prefetch_mask_waiting;
   logic [1:0]   result_valid;
@@ -420,6 +421,7 @@ module ide_rx (
     .block1_request_counter_low (block1_request_counter_low),
     .block1_request_tag         (block1_request_tag),
     .block1_request_ready       (block1_request_ready),
+    .block1_request_quiet       (block1_request_quiet),
     .request_pipe_free          (prefetch_request_pipe_free),
     .mask_waiting               (prefetch_mask_waiting),
     .result_valid               (result_valid),
@@ -545,6 +547,7 @@ module ide_rx (
     .block1_request_counter_low (block1_request_counter_low),
     .block1_request_tag         (block1_request_tag),
     .block1_request_ready       (block1_request_ready),
+    .block1_request_quiet       (block1_request_quiet),
     .request_pipe_free       (prefetch_request_pipe_free),
     .result_valid            (result_valid),
     .result_block1           (result_block1),
