@@ -2441,6 +2441,172 @@ module ide_rx_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------
+  // Release latency held to 13 cycles for every TLP
+  // ------------------------------------------------------------------
+
+  // figures by class, in order of first use
+  string limit_classes [$];
+  int limit_measured [string];
+  int limit_late [string];
+  int limit_worst [string];
+  string limit_worst_text [string];
+  string limit_class_of [int];
+  int limit_lines = 0;
+
+  // A TLP counts when every earlier one had left or was dropped by the
+  // eighth edge after its MAC beat. A group member counts from the MAC beat
+  // of its closing member, and second and later members are held to 13
+  // cycles like every other TLP. The class of a TLP is its place in its
+  // group, unless the test named it in limit_class_of.
+  task automatic tally_latency(input string case_name);
+    longint cleared;
+    int members [int];
+    timing_collect = 1'b0;
+    wait_drained();
+    cleared = -1;
+    foreach (timed[i]) begin
+      ide_tlp t;
+      string name;
+      string text;
+      int position;
+      int latency;
+      t = timed[i];
+
+      position = 0;
+      if (t.group_id != 0) begin
+        position = members.exists(t.group_id) ? members[t.group_id] + 1 : 1;
+        members[t.group_id] = position;
+      end
+      if (limit_class_of.exists(t.id))
+        name = limit_class_of[t.id];
+      else
+        name = {case_name, ", ", position == 0 ? "single TLPs" : position == 1 ? "first members" :
+                position == 2 ? "second members" : "later members"};
+      if (!limit_measured.exists(name)) begin
+        limit_classes.push_back(name);
+        limit_measured[name] = 0;
+        limit_late[name] = 0;
+        limit_worst[name] = -1;
+        limit_worst_text[name] = "";
+      end
+
+      if (t.sop_seen && cleared <= t.verdict_cycle + 8) begin
+        latency = int'(t.sop_cycle - t.verdict_cycle);
+        text = $sformatf("%0d cycles for %s%s, MAC beat at cycle %0d, first fabric beat at cycle %0d", latency,
+                         tlp_text(t), position == 0 ? "" : $sformatf(", member %0d of group %0d", position,
+                         t.group_id), t.verdict_cycle, t.sop_cycle);
+        limit_measured[name]++;
+        if (latency > limit_worst[name]) begin
+          limit_worst[name] = latency;
+          limit_worst_text[name] = text;
+        end
+        if (latency > 13) begin
+          limit_late[name]++;
+          limit_lines++;
+          if (limit_lines <= 10)
+            $display("release latency %s", text);
+        end
+      end
+      if (t.eop_cycle > cleared)
+        cleared = t.eop_cycle;
+    end
+  endtask
+
+  // Prints the figures of every class and fails on any TLP over 13 cycles
+  task automatic judge_latency();
+    int measured;
+    int late;
+    string worst_name;
+    measured = 0;
+    late = 0;
+    worst_name = "";
+    foreach (limit_classes[i]) begin
+      string name;
+      name = limit_classes[i];
+      if (limit_measured[name] == 0)
+        $display("%s: none measured", name);
+      else
+        $display("%s: %0d measured, %0d over 13 cycles, worst %s", name, limit_measured[name], limit_late[name],
+                 limit_worst_text[name]);
+      measured += limit_measured[name];
+      late += limit_late[name];
+      if (limit_measured[name] > 0 && (worst_name == "" || limit_worst[name] > limit_worst[worst_name]))
+        worst_name = name;
+    end
+    if (measured == 0) begin
+      report_error($sformatf("%s: no release latency was measured", test_name));
+      return;
+    end
+    $display("%s: %0d TLPs measured, %0d over 13 cycles, worst %s", test_name, measured, late,
+             limit_worst_text[worst_name]);
+    if (late > 0)
+      report_error($sformatf("%s: %0d of %0d TLPs over 13 cycles, worst %s (%s)", test_name, late, measured,
+                             limit_worst_text[worst_name], worst_name));
+  endtask
+
+  // Packed 7 DW reads on a non-posted slot, and with writes set a one-DW
+  // configuration write as every fifth TLP. After lead cycles software
+  // loads the idle slot, waits for its hash key and marks it ready, and the
+  // stream stops tail cycles after the KEY_READY write is acknowledged.
+  task automatic load_across_reads(input int slot, input int idle, input bit writes, input int lead, input int tail,
+                                   output longint ready_cycle);
+    bit streaming;
+    int count;
+    int waited;
+    partner.key_set[1] = 1'(slot % 2);
+    streaming = 1'b1;
+    count = 0;
+    fork
+      // Two queued TLPs hold the link at one beat every eight cycles, and
+      // the stream then ends within three beats of being stopped.
+      while (streaming) begin
+        while (link_queue.size() < 2) begin
+          send(partner.new_tlp(writes && count % 5 == 4 ? KIND_CONFIG_WRITE : KIND_MEM_READ, 1, 1'b0));
+          count++;
+        end
+        core_cycles(1);
+      end
+      begin
+        core_cycles(lead);
+        load_slot(idle);
+        wait_hash_key(idle, waited);
+        mark_ready(6'(1 << idle));
+        ready_cycle = reg_ack_cycle;
+        $display("key load of slot %0d under traffic on slot %0d: hash key ready after %0d cycles, KEY_READY written at cycle %0d",
+                 idle, slot, waited, ready_cycle);
+        core_cycles(tail);
+        streaming = 1'b0;
+      end
+    join
+  endtask
+
+  task automatic test_latency_key_load();
+    int others [5] = '{0, 1, 3, 4, 5};
+    int idle;
+    longint ready_cycle;
+    initial_reset();
+    setup_engine(1'b0, 1'b0);
+    fab_mode = FAB_ALWAYS;
+    core_cycles(1200);
+
+    // reads on slot 3, slot 2 loaded
+    timing_begin();
+    load_across_reads(3, 2, 1'b0, random_range(1500, 2500), 3000, ready_cycle);
+    tally_latency("reads on slot 3, slot 2 loaded");
+
+    // reads and writes on slot 2, an idle slot loaded
+    idle = others[random_range(0, 4)];
+    timing_begin();
+    load_across_reads(2, idle, 1'b1, random_range(1500, 2500), 3000, ready_cycle);
+    tally_latency($sformatf("reads and writes on slot 2, slot %0d loaded", idle));
+
+    check_invocation(2, "after the key loads");
+    check_invocation(3, "after the key loads");
+    status_check("after the key loads");
+    judge_latency();
+  endtask
+
   task automatic test_mix();
     real rate;
     ide_tlp t;
@@ -4722,7 +4888,7 @@ module ide_rx_tb;
       finish_fail("GCM reference differs from the model's vectors");
     case (test_name)
       "workload", "latency", "key_load", "mix", "aggregation", "failures", "keys", "stall", "pauses", "regport", "resets",
-      "random", "sequence": ;
+      "random", "sequence", "latency_key_load": ;
       default: finish_fail($sformatf("unknown test '%s'", test_name));
     endcase
   end
@@ -4828,6 +4994,14 @@ module ide_rx_tb;
     wait (configured);
     if (test_name == "sequence") begin
       test_sequence();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "latency_key_load") begin
+      test_latency_key_load();
       finish_run();
     end
   end
