@@ -2518,9 +2518,11 @@ module ide_rx_tb;
     int measured;
     int late;
     string worst_name;
+    string misses;
     measured = 0;
     late = 0;
     worst_name = "";
+    misses = "";
     foreach (limit_classes[i]) begin
       string name;
       name = limit_classes[i];
@@ -2531,6 +2533,9 @@ module ide_rx_tb;
                  limit_worst_text[name]);
       measured += limit_measured[name];
       late += limit_late[name];
+      if (limit_late[name] > 0)
+        misses = {misses, $sformatf(" [%s: %0d of %0d, worst %0d]", name, limit_late[name], limit_measured[name],
+                                    limit_worst[name])};
       if (limit_measured[name] > 0 && (worst_name == "" || limit_worst[name] > limit_worst[worst_name]))
         worst_name = name;
     end
@@ -2541,8 +2546,8 @@ module ide_rx_tb;
     $display("%s: %0d TLPs measured, %0d over 13 cycles, worst %s", test_name, measured, late,
              limit_worst_text[worst_name]);
     if (late > 0)
-      report_error($sformatf("%s: %0d of %0d TLPs over 13 cycles, worst %s (%s)", test_name, late, measured,
-                             limit_worst_text[worst_name], worst_name));
+      report_error($sformatf("%s: %0d of %0d TLPs over 13 cycles, worst %s%s", test_name, late, measured,
+                             limit_worst_text[worst_name], misses));
   endtask
 
   // Packed 7 DW reads on a non-posted slot, and with writes set a one-DW
@@ -2604,6 +2609,115 @@ module ide_rx_tb;
     check_invocation(2, "after the key loads");
     check_invocation(3, "after the key loads");
     status_check("after the key loads");
+    judge_latency();
+  endtask
+
+  // Posted write on slot 0 of 1 to 4 DW, a group member or not
+  function automatic ide_tlp posted_write(input bit member);
+    if (member)
+      return group_member(random_range(1, 4), random_percent(50));
+    return partner.new_tlp(KIND_MEM_WRITE, random_range(1, 4), random_percent(50));
+  endfunction
+
+  // Short posted TLPs and groups on slot 0, long writes on slot 0 or 1, and
+  // reads and completions on the other slots, packed at line rate
+  task automatic test_latency_long_writes();
+    ide_tlp t;
+    initial_reset();
+    setup_engine(1'b1, 1'b0);
+    fab_mode = FAB_ALWAYS;
+    core_cycles(1200);
+
+    timing_begin();
+    repeat (2500) begin
+      case (random_range(0, 9))
+        0, 1, 2: repeat (random_range(1, 6))
+          send(posted_write(1'b0));
+        3: repeat (random_range(1, 2))
+          send(partner.new_tlp(KIND_MESSAGE, 1, 1'b1));
+        4, 5: begin
+          repeat (random_range(1, 3))
+            send(random_percent(40) ? message_member() : posted_write(1'b1));
+          send(posted_write(1'b0));
+        end
+        6, 7: begin
+          t = partner.new_tlp(KIND_MEM_WRITE, random_range(5, 64), random_percent(50));
+          t.key_set = 1'(random_range(0, 1));
+          send(t);
+        end
+        8: begin
+          t = partner.new_tlp(KIND_MEM_READ, 1, random_percent(50));
+          t.key_set = 1'(random_range(0, 1));
+          send(t);
+        end
+        default: begin
+          t = partner.new_tlp(random_percent(50) ? KIND_COMPLETION : KIND_COMPLETION_DATA, random_range(1, 8));
+          t.key_set = 1'(random_range(0, 1));
+          send(t);
+        end
+      endcase
+    end
+    tally_latency("long writes among groups");
+
+    check_invocation(0, "after the long writes");
+    check_invocation(1, "after the long writes");
+    status_check("after the long writes");
+    judge_latency();
+  endtask
+
+  // One-beat posted writes on slot 0, then a pair whose first member has 1
+  // to 4 DW of payload, packed at line rate
+  task automatic test_latency_group_pairs();
+    initial_reset();
+    setup_engine(1'b1, 1'b0);
+    fab_mode = FAB_ALWAYS;
+    core_cycles(1200);
+
+    timing_begin();
+    repeat (300) begin
+      repeat (random_range(1, 12))
+        send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+      send(group_member(random_range(1, 4), random_percent(50)));
+      send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 3), random_percent(50)));
+    end
+    tally_latency("pairs after single writes");
+
+    check_invocation(0, "after the pairs");
+    status_check("after the pairs");
+    judge_latency();
+  endtask
+
+  // Reads on slot 3 across a load of slot 4. The link then stays idle for
+  // 625 cycles, and a 3 DW atomic request on slot 3 follows alone.
+  task automatic test_latency_idle_load();
+    ide_tlp t;
+    longint ready_cycle;
+    longint last_beat;
+    initial_reset();
+    setup_engine(1'b0, 1'b0);
+    fab_mode = FAB_ALWAYS;
+    core_cycles(1200);
+
+    for (int round = 0; round < 64; round++) begin
+      timing_begin();
+      load_across_reads(3, 4, 1'b0, random_range(1500, 2500), random_range(0, 40), ready_cycle);
+      wait_link_idle();
+      last_beat = timed[timed.size() - 1].last_beat_cycle;
+
+      // the beat is driven at the falling edge before the sampling edge
+      while (core_cycle < last_beat + 624)
+        core_cycles(1);
+      t = partner.new_tlp(KIND_ATOMIC, 3, 1'b0);
+      limit_class_of[t.id] = "writes after the idle link";
+      send(t);
+      tally_latency("reads across the load");
+      if (trace)
+        $display("round %0d: stream stopped %0d cycles after KEY_READY, write at MAC beat %0d left at %0d", round,
+                 last_beat - ready_cycle, t.verdict_cycle, t.sop_cycle);
+    end
+
+    check_invocation(3, "after the idle rounds");
+    status_check("after the idle rounds");
     judge_latency();
   endtask
 
@@ -4801,6 +4915,8 @@ module ide_rx_tb;
     wait (configured);
     if (test_name == "random" || test_name == "failures" || test_name == "resets")
       limit_ns = 600000.0;
+    if (test_name == "latency_idle_load")
+      limit_ns = 1000000.0;
     #(limit_ns);
     finish_fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, limit_ns));
   end
@@ -4888,7 +5004,7 @@ module ide_rx_tb;
       finish_fail("GCM reference differs from the model's vectors");
     case (test_name)
       "workload", "latency", "key_load", "mix", "aggregation", "failures", "keys", "stall", "pauses", "regport", "resets",
-      "random", "sequence", "latency_key_load": ;
+      "random", "sequence", "latency_key_load", "latency_long_writes", "latency_group_pairs", "latency_idle_load": ;
       default: finish_fail($sformatf("unknown test '%s'", test_name));
     endcase
   end
@@ -5002,6 +5118,30 @@ module ide_rx_tb;
     wait (configured);
     if (test_name == "latency_key_load") begin
       test_latency_key_load();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "latency_long_writes") begin
+      test_latency_long_writes();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "latency_group_pairs") begin
+      test_latency_group_pairs();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "latency_idle_load") begin
+      test_latency_idle_load();
       finish_run();
     end
   end
