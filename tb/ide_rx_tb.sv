@@ -2704,16 +2704,16 @@ module ide_rx_tb;
       wait_link_idle();
       last_beat = timed[timed.size() - 1].last_beat_cycle;
 
-      // the beat is driven at the falling edge before the sampling edge
-      while (core_cycle < last_beat + 624)
+      // 625 cycles from the last beat to the first beat of the write
+      while (core_cycle < last_beat + 623)
         core_cycles(1);
       t = partner.new_tlp(KIND_ATOMIC, 3, 1'b0);
       limit_class_of[t.id] = "writes after the idle link";
       send(t);
       tally_latency("reads across the load");
       if (trace)
-        $display("round %0d: stream stopped %0d cycles after KEY_READY, write at MAC beat %0d left at %0d", round,
-                 last_beat - ready_cycle, t.verdict_cycle, t.sop_cycle);
+        $display("round %0d: last read at %0d, %0d cycles after KEY_READY, write from %0d to MAC beat %0d, left at %0d",
+                 round, last_beat, last_beat - ready_cycle, t.first_beat_cycle, t.verdict_cycle, t.sop_cycle);
     end
 
     check_invocation(3, "after the idle rounds");
