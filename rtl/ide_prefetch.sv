@@ -320,8 +320,7 @@ module ide_prefetch (
   // anything else, because the slot's next TLP may carry a payload within 8 cycles and the
   // pipelines are never idle at line rate.
   // A lazy refill is only chosen for a pipeline whose issue stages are free, because one waiting in
-  // the register would hold back mask refills for the other pipeline. It is never chosen for the
-  // head entry, whose block can't be ready before the next TLP at line rate.
+  // the register would hold back mask refills for the other pipeline.
   logic        candidate_valid;
   logic        candidate_zero;
   logic        candidate_lazy;
@@ -340,7 +339,7 @@ module ide_prefetch (
       for (int index = 23; index >= 0; index--) begin
         if (!block0_claimed[index] && key_slot_ready[index/4] && block0_state[index] == EMPTY
             && block0_wanted[index/4] != 1'(lazy)
-            && (lazy == 0 || (request_pipe_free[block0_pipe(index)] && !head_entry[index]))) begin
+            && (lazy == 0 || request_pipe_free[block0_pipe(index)])) begin
           candidate_valid = 1'b1;
           candidate_lazy = 1'(lazy);
           candidate_slot = 3'(index / 4);
@@ -397,10 +396,14 @@ module ide_prefetch (
   // carries the number once, as part of the counter.
   assign request_number = request_counter_low[1:0];
 
-  // A lazy request is withheld and the register reloaded once its entry is at the head, for the
-  // same reason. The register is clocked while it is loaded, and no lazy request is chosen for the
-  // head entry, so a lazy request is never issued after a take of its entry.
-  assign request_late = request_lazy && key_slot_invocation_low[request_slot][1:0] == request_number;
+  // A lazy request whose entry has been taken while it waited is dropped and the register reloaded.
+  // Its counter is then behind the slot's, and a claim that the take made has a request of its own.
+  // The slot's counter moves on in the cycle after the take, and the register is clocked while it is
+  // loaded, so a lazy request is never issued after a take of its entry.
+  logic [7:0] request_ahead;
+
+  assign request_ahead = request_counter_low - key_slot_invocation_low[request_slot];
+  assign request_late = request_lazy && request_ahead > 8'd3;
   assign request_valid = request_loaded && !request_late;
 
   // A TLP waits for a claimed mask, so lazy refills stand back at busy pipelines
