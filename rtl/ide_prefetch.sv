@@ -122,7 +122,11 @@ module ide_prefetch (
     return current + 8'(distance);
   endfunction
 
-  // Pipeline of block 0 entry 4s+m, as the request tag sends it
+  // Pipelines of the mask and block 0 of entry 4s+m, as request_pipe sends them
+  function automatic int mask_pipe(input int index);
+    return (index / 4 + index % 4 / 2) % 2;
+  endfunction
+
   function automatic int block0_pipe(input int index);
     return (index / 4 + index % 4 / 2 + 1) % 2;
   endfunction
@@ -313,81 +317,108 @@ module ide_prefetch (
     end
   end
 
-  // Requests go in the order H, claimed masks, mask refills, claimed block 0, block 0 refills. A
-  // block 0 refill is lazy when the slot's last TLP had no payload. It comes last here, and at the
-  // pipelines it waits while they are busy with blocks that a TLP needs, so that a burst of such
-  // TLPs does not slow the mask refills and the payload of long writes. It does not wait for
-  // anything else, because the slot's next TLP may carry a payload within 8 cycles and the
-  // pipelines are never idle at line rate.
-  // A lazy refill is only chosen for a pipeline whose issue stages are free, because one waiting in
-  // the register would hold back mask refills for the other pipeline.
+  // Requests are ranked by urgency: claimed masks and block 0, which a TLP waits for, then the
+  // refills of slots that have carried a TLP since their last key write, then the hash keys and
+  // the fill of freshly loaded slots, and lazy block 0 refills last. A block 0 refill is lazy when
+  // the slot's last TLP had no payload. Within a rank the entry that will be taken soonest goes
+  // first, and at one distance from the head the mask goes first.
+  // Lazy refills start after the head and take the head entry last, because at line rate its block
+  // can't be ready before its TLP. At the pipelines a lazy refill waits while they are busy and a
+  // TLP waits for a block, so that TLPs without payload don't slow the mask refills.
+  // Lazy, hash key and fill requests are only chosen for a pipeline whose issue stages are free.
+  // Waiting in the register, one would hold back refills for the other pipeline, and a traffic
+  // refill would replace a hash key or fill request every time before its pipeline freed.
+  localparam logic [1:0] LAZY    = 2'd0;
+  localparam logic [1:0] FILL    = 2'd1;
+  localparam logic [1:0] REFILL  = 2'd2;
+  localparam logic [1:0] CLAIMED = 2'd3;
+
   logic        candidate_valid;
   logic        candidate_zero;
-  logic        candidate_lazy;
+  logic [1:0]  candidate_rank;
   logic [2:0]  candidate_slot;
   logic        candidate_part;
   logic [7:0]  candidate_low;
+  logic [5:0]  slot_fresh;
 
   always_comb begin
     candidate_valid = 1'b0;
     candidate_zero = 1'b0;
-    candidate_lazy = 1'b0;
+    candidate_rank = LAZY;
     candidate_slot = 3'd0;
     candidate_part = 1'b0;
     candidate_low = 8'd0;
-    for (int lazy = 1; lazy >= 0; lazy--) begin
-      for (int index = 23; index >= 0; index--) begin
-        if (!block0_claimed[index] && key_slot_ready[index/4] && block0_state[index] == EMPTY
-            && block0_wanted[index/4] != 1'(lazy)
-            && (lazy == 0 || request_pipe_free[block0_pipe(index)])) begin
-          candidate_valid = 1'b1;
-          candidate_lazy = 1'(lazy);
-          candidate_slot = 3'(index / 4);
-          candidate_part = 1'b1;
-          candidate_low = entry_target(key_slot_invocation_low[index/4], 2'(index % 4));
+
+    // Least urgent first, so that the last match wins
+    for (int rank = 0; rank <= int'(REFILL); rank++) begin
+      for (int distance = 3; distance >= 0; distance--) begin
+        for (int part = 1; part >= 0; part--) begin
+          for (int slot = 5; slot >= 0; slot--) begin
+            logic [1:0] ahead;
+            int         index;
+            bit         chosen;
+            ahead = 2'(rank == int'(LAZY) ? distance + 1 : distance);
+            index = 4 * slot + int'(2'(key_slot_invocation_low[slot][1:0] + ahead));
+            if (part == 1) begin
+              chosen = !block0_claimed[index] && block0_state[index] == EMPTY
+                       && (rank == int'(LAZY) ? !block0_wanted[slot] && request_pipe_free[block0_pipe(index)]
+                                              : block0_wanted[slot] && slot_fresh[slot] == (rank == int'(FILL)));
+            end else begin
+              chosen = rank != int'(LAZY) && !mask_claimed[index] && mask_state[index] == EMPTY
+                       && slot_fresh[slot] == (rank == int'(FILL));
+            end
+            if (rank == int'(FILL)) begin
+              chosen = chosen && request_pipe_free[part == 1 ? block0_pipe(index) : mask_pipe(index)];
+            end
+            if (key_slot_ready[slot] && chosen) begin
+              candidate_valid = 1'b1;
+              candidate_zero = 1'b0;
+              candidate_rank = 2'(rank);
+              candidate_slot = 3'(slot);
+              candidate_part = 1'(part);
+              candidate_low = key_slot_invocation_low[slot] + 8'(ahead);
+            end
+          end
+        end
+      end
+      if (rank == int'(FILL)) begin
+        for (int slot = 5; slot >= 0; slot--) begin
+          if (hash_state[slot] == EMPTY && request_pipe_free[slot % 2]) begin
+            candidate_valid = 1'b1;
+            candidate_zero = 1'b1;
+            candidate_rank = FILL;
+            candidate_slot = 3'(slot);
+            candidate_part = 1'b0;
+            candidate_low = 8'd0;
+          end
         end
       end
     end
+
     for (int index = 23; index >= 0; index--) begin
       if (block0_claimed[index] && block0_state[index] == EMPTY) begin
         candidate_valid = 1'b1;
-        candidate_lazy = 1'b0;
+        candidate_zero = 1'b0;
+        candidate_rank = CLAIMED;
         candidate_slot = 3'(index / 4);
         candidate_part = 1'b1;
         candidate_low = block0_claim_low[index];
       end
     end
     for (int index = 23; index >= 0; index--) begin
-      if (!mask_claimed[index] && key_slot_ready[index/4] && mask_state[index] == EMPTY) begin
-        candidate_valid = 1'b1;
-        candidate_lazy = 1'b0;
-        candidate_slot = 3'(index / 4);
-        candidate_part = 1'b0;
-        candidate_low = entry_target(key_slot_invocation_low[index/4], 2'(index % 4));
-      end
-    end
-    for (int index = 23; index >= 0; index--) begin
       if (mask_claimed[index] && mask_state[index] == EMPTY) begin
         candidate_valid = 1'b1;
-        candidate_lazy = 1'b0;
+        candidate_zero = 1'b0;
+        candidate_rank = CLAIMED;
         candidate_slot = 3'(index / 4);
         candidate_part = 1'b0;
         candidate_low = mask_claim_low[index];
       end
     end
-    for (int slot = 5; slot >= 0; slot--) begin
-      if (hash_state[slot] == EMPTY) begin
-        candidate_valid = 1'b1;
-        candidate_zero = 1'b1;
-        candidate_lazy = 1'b0;
-        candidate_slot = 3'(slot);
-        candidate_part = 1'b0;
-        candidate_low = 8'd0;
-      end
-    end
   end
 
   logic [1:0] request_number;
+  logic [1:0] request_rank;
   logic       request_part;
   logic [3:0] request_generation;
   logic       request_late;
@@ -403,16 +434,16 @@ module ide_prefetch (
   logic [7:0] request_ahead;
 
   assign request_ahead = request_counter_low - key_slot_invocation_low[request_slot];
+  assign request_lazy = request_rank == LAZY;
   assign request_late = request_lazy && request_ahead > 8'd3;
   assign request_valid = request_loaded && !request_late;
 
   // A TLP waits for a claimed mask, so lazy refills stand back at busy pipelines
   assign mask_waiting = |mask_claimed;
 
-  // A request that dispatch has not taken yet gives way to a more urgent one: a hash key, because
-  // a TLP can follow its slot's ready bit closely, and anything before a lazy block 0.
+  // A request that dispatch has not taken yet gives way to a more urgent one.
   wire request_replace = request_valid && !request_ready && !(|generation_change) && candidate_valid
-                         && ((candidate_zero && !request_zero) || (request_lazy && !candidate_lazy));
+                         && candidate_rank > request_rank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -427,7 +458,7 @@ module ide_prefetch (
   always_ff @(posedge clk) begin
     if (!request_valid || request_replace) begin
       request_zero <= candidate_zero;
-      request_lazy <= candidate_lazy;
+      request_rank <= candidate_rank;
       request_slot <= candidate_slot;
       request_part <= candidate_part;
       request_counter_low <= candidate_low;
@@ -468,6 +499,7 @@ module ide_prefetch (
         hash_state[slot] <= EMPTY;
         seen_generation[slot] <= 4'd0;
         block0_wanted[slot] <= 1'b1;
+        slot_fresh[slot] <= 1'b1;
       end else begin
         seen_generation[slot] <= key_slot_generation[slot];
         if (generation_change[slot]) begin
@@ -480,8 +512,10 @@ module ide_prefetch (
         // The fill after a write is not lazy, since the slot's first TLPs may carry payload
         if (generation_change[slot]) begin
           block0_wanted[slot] <= 1'b1;
+          slot_fresh[slot] <= 1'b1;
         end else if (take_valid && take_slot == 3'(slot)) begin
           block0_wanted[slot] <= take_need_block0;
+          slot_fresh[slot] <= 1'b0;
         end
       end
     end
