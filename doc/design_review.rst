@@ -396,10 +396,11 @@ group's second member, and the rules that send a lazy refill only to a
 pipeline with free issue stages and never for the head entry, were read
 against the requirements, the Specification (Keystream prefetch, Latency)
 and the Interface (Release latency) only, with cases worked by hand and
-none driven through the bench. None is mended yet. Only F2 was read against
-the RTL: a block 1 request is dropped when its entry is taken
-(``block1_request_passed`` in ``ide_prefetch``), so its counter can't wrap
-while it waits, but the Specification does not say so.
+none driven through the bench. F1 is mended and F6 in part, and the others
+are open. Only F2 was read against the RTL at the review: a block 1 request
+is dropped when its entry is taken (``block1_request_passed`` in
+``ide_prefetch``), so its counter can't wrap while it waits, but the
+Specification does not say so.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +411,7 @@ while it waits, but the Specification does not say so.
      - Status
    * - F1. A lazy block 0 refill that reaches the head entry unissued is never issued, even on an idle link (defect).
      - After a key load during packed reads the link goes idle. The next TLP on the slot, a one-DW non-posted write, finds no block 0 and asks AES itself, about 30 cycles. Fix: let a withheld head refill go at idle priority.
-     - open, not checked against the RTL
+     - mended: the head entry is the last choice among lazy refills, and a lazy request whose entry is taken is dropped (Specification, Keystream prefetch); bench test ``latency_idle_load`` went from 63 of 64 such writes over 13 cycles to none
    * - F2. A waiting block 1 refill could outlive 32 takes of its slot and match a later counter by its five bits (defect as written).
      - Fix: state that the request is dropped at its entry's take.
      - the RTL drops it; wording open
@@ -425,7 +426,7 @@ while it waits, but the Specification does not say so.
      - open
    * - F6. The 13 cycles carry no load condition, yet TLPs during a key load and single TLPs among long writes miss it, and the Interface's example says 27 cycles where the group probe's table reads 33; the 34-cycle bound is a measured figure (defect).
      - Fix: state a load condition that verification can check, or meet 13 under it; derive the bound; correct the example.
-     - open (README, open items)
+     - in part: the Interface gives no bound for second members outside its two cases and its example reads 29 cycles; the misses of single TLPs during key loads are open (README, open items)
    * - F7. The 100-cycle pause before a group is not derived; with refills of other slots owed, the head entry's block 1 may be filled only near cycle 135 (weakness).
      - Fix: derive the pause from the worst refill backlog.
      - open

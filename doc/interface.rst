@@ -328,10 +328,11 @@ later than the key set was made ready:
 * Every invocation of the key set since the last pause was a group whose
   first member had 1 to 16 bytes of payload.
 
-Otherwise the second member leaves at most 34 cycles after the closing MAC
-beat. For example, a pair of short writes that follows a run of one-beat
-posted writes at line rate takes up to 27 cycles, because those writes
-leave the AES no time to spare.
+In other cases no bound is given, because the second member's keystream may
+only be asked for at the first member's take. For example, a pair of short
+writes that follows a run of one-beat posted writes at line rate leaves up to
+29 cycles after the closing MAC beat, since those writes leave the AES no
+time to spare, and a pair among long writes up to 36 cycles.
 
 Throughput
 ~~~~~~~~~~
@@ -580,9 +581,10 @@ Software loads a slot's key, fixed IV and invocation counter, and then writes
 ``INVOCATION`` register of a slot clears its ready bit and its
 ``HASH_KEY_READY`` bit. The engine then computes the slot's hash key
 ``H = E(K, 0)`` again and sets the ``HASH_KEY_READY`` bit when it is done.
-Hash keys go ahead of every other AES request. On an idle engine one takes
-about 20 cycles, but the time grows with the load on the pipelines, so only
-the ``HASH_KEY_READY`` bit shows that it is done. The bits are 0 after a core
+A hash key is computed after the keystream that the slots carrying traffic
+need, and ahead of every other AES request. On an idle engine it takes about
+20 cycles, but the time grows with the load on the pipelines, so only the
+``HASH_KEY_READY`` bit shows that it is done. The bits are 0 after a core
 reset and rise as the engine computes the hash keys of the cleared slots, so a
 1 does not show that a key has been loaded. Once the slot is marked ready, the
 engine also computes the keystream that the first TLPs will need, so the

@@ -137,21 +137,42 @@ alternates long writes and reads from tying the refills of each kind to one
 pipeline. A TLP that finds its entry not yet filled asks AES for the two
 blocks itself, with the same priority, so it is delayed and never failed.
 
-A block 0 refill after a TLP without payload is lazy. The fill of a slot after
-a write to it is not, because the slot's first TLPs may carry payload. A lazy
-refill is chosen after every other prefetch request, and only for a pipeline
-whose issue stages are free, so that it never holds the request register while
-a mask for the other pipeline waits. It is never chosen for the entry at the
-head, and a lazy request in the register is withheld and replaced once its
-entry reaches the head. At line rate its block could not be ready before that
-TLP, and a TLP without payload would drop it. At the pipelines a lazy refill
-waits while its pipeline is busy and blocks that a TLP needs are waiting
-(urgent blocks, a group block 0, payload jobs, or a mask that a TLP has
-claimed in the prefetch). Otherwise it is issued like any other refill. It
-must not wait for an idle pipeline, because at line rate the pipelines are
-never idle, and the slot's next TLP may carry a payload. Bursts of TLPs
-without payload then only use AES time that no TLP is waiting for, and long
-writes keep their rate.
+The prefetch offers the dispatch one request at a time, the most urgent one.
+Claimed masks and block 0s come first, because a TLP waits for them. Next
+come the refills of slots that have carried a TLP since their last key
+write, then the hash keys, and then the fill of slots that were loaded and
+have carried no TLP yet. Within a rank, the entry that its slot will take
+soonest goes first, and at one distance from the head the mask goes before
+block 0. A request that waits in the register gives way to one of a higher
+rank. For example, when software loads slot 2 while packed reads run on
+slot 3, the hash keys of slot 2 and its fill take only the AES time that the
+mask refills of slot 3 leave, and the nearest of slot 3's entries is always
+refilled first. Before this order, hash keys went first and slots went in
+number order, so the load delayed the masks of slot 3 and its reads left up
+to 31 cycles after their MAC beat.
+
+A block 0 refill after a TLP without payload is lazy, and lazy refills come
+last. The fill of a slot after a write to it is not lazy, because the slot's
+first TLPs may carry payload. Among lazy refills the entry after the head
+goes first and the head entry last, since at line rate the head entry's
+block can't be ready before its TLP, while on an idle link it is filled too.
+Lazy, hash key and fill requests are chosen only for a pipeline whose issue
+stages are free. Waiting in the register, one would hold back the refills
+for the other pipeline, and the traffic refills would replace a hash key
+every time before its pipeline freed. At the pipelines a lazy refill waits
+while its pipeline is busy and blocks that a TLP needs are waiting (urgent
+blocks, a group block 0, payload jobs, or a mask that a TLP has claimed in
+the prefetch). Otherwise it is issued like any other refill. It must not
+wait for an idle pipeline, because at line rate the pipelines are never
+idle, and the slot's next TLP may carry a payload. Bursts of TLPs without
+payload then only use AES time that no TLP is waiting for, and long writes
+keep their rate.
+
+A lazy request whose entry is taken while it waits in the register is
+dropped, and the register is loaded again. The take moves the slot's
+counter on in the next cycle, so the request's counter is then behind the
+slot's, and a TLP with payload has claimed the block with a request of its
+own. A lazy request is therefore never issued after a take of its entry.
 
 From a take to a filled block 0 entry is at least 21 cycles (two in the
 request register, three in the issue stages, 14 in AES, one for the result and
@@ -166,12 +187,20 @@ block 0 filled, and the bench measures release latencies of at most 12 cycles.
 
 Packed 7 DW reads on one slot need a mask refill every 7 cycles and bring a
 lazy block 0 refill with each, which together use the whole AES rate. The
-masks alone need half of it. Extra work, such as the hash keys and the fill of
-another slot that software loads during the stream, makes some masks late.
-Their TLPs claim them, so the lazy refills stand back and reach the head
-unissued, the masks get the AES time they need, and the slot's entries are
-filled ahead of their TLPs again. While the extra work lasts, a few TLPs still
-miss the release latency.
+masks alone need half of it. A load of another slot adds eleven hash keys,
+one for each register write, and a fill of eight blocks. These take the time
+of lazy refills, which the reads don't need, so the masks keep theirs. A hash
+key can still take the place in the ring that the next mask refill needed,
+and that read then leaves 14 cycles after its MAC beat (bench test
+``latency_idle_load``, seed 1: 44 of 24,921 reads across 64 loads).
+
+With a one-DW configuration write as every fifth TLP, the stream keeps AES
+97% busy, and the 19 blocks of a load can only take the place of lazy
+refills. About one in five of those belongs to a write, which then claims its
+block 0 at its take and leaves 31 to 41 cycles after its MAC beat, with the
+reads behind it (``latency_key_load``, seeds 1 to 8: 3 to 13 TLPs over 13
+cycles per load). No order of the refills avoids this, because the engine
+can't tell which TLP will carry a payload.
 
 Entry m of a slot always stands for the first counter at or after the
 slot's invocation counter whose low two bits are m. The entry at the head is
@@ -295,11 +324,13 @@ The hash key of slot ``s`` is always computed on pipeline ``s mod 2``, whose
 blocks leave in order, and it is stored only if the generation in its tag is
 still the slot's own. A write also waits while the slot's hash key is being
 computed. So at most one hash key of a slot is ever in flight, and
-``HASH_KEY_READY`` can't show the hash key of earlier contents. Hash key
-requests come first in the prefetch, and the prefetch comes first at the
-pipelines, so on an idle engine ``H`` is ready about 20 cycles after the write.
-Under load the request also waits for its pipeline's holding register and a
-free place in the ring. We give no bound for that case, and the
+``HASH_KEY_READY`` can't show the hash key of earlier contents. A hash key
+request comes after the refills of slots with traffic and before the fill of
+a freshly loaded slot, and the prefetch comes first at the pipelines, so on an
+idle engine ``H`` is ready about 20 cycles after the write. Under load the
+request also waits for the refills of the slots with traffic, its pipeline's
+holding register and a free place in the ring. In the bench tests of key loads
+under packed reads it took 44 cycles. We give no bound for that case, and the
 ``HASH_KEY_READY`` bit is the only guarantee.
 
 Key store writes
@@ -1116,9 +1147,12 @@ second member is held to 13 cycles when its group is the first TLP after a
 pause, or when every invocation of the slot since the pause was a group
 opened by 1 to 16 payload bytes, and to 34 cycles otherwise. Every other
 covered TLP is held to 13. On seed 1 (commit 0e2f35e) the second members
-after single writes reach 21 cycles and those in the mix 31. In the mix,
-single short writes take up to 14 cycles on seed 3 and 18 on seed 4, so the
-case fails there.
+after single writes reach 21 cycles and those in the mix 31. With the
+prefetch's ranked refills, over seeds 1 to 40, the second members reach 31
+cycles after single writes and 36 in the mix, over the 34 cycles on seeds 14
+and 35, which the Interface of ide_rx no longer gives. Four single TLPs or
+first members of the mix, on seeds 29, 33 and 40, take up to 26 cycles,
+where the RTL of b28c38b had 25 such TLPs over 13 cycles on these seeds.
 
 Scoreboard
 ~~~~~~~~~~
