@@ -2441,6 +2441,286 @@ module ide_rx_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------
+  // Release latency held to 13 cycles for every TLP
+  // ------------------------------------------------------------------
+
+  // figures by class, in order of first use
+  string limit_classes [$];
+  int limit_measured [string];
+  int limit_late [string];
+  int limit_worst [string];
+  string limit_worst_text [string];
+  string limit_class_of [int];
+  int limit_lines = 0;
+
+  // A TLP counts when every earlier one had left or was dropped by the
+  // eighth edge after its MAC beat. A group member counts from the MAC beat
+  // of its closing member, and second and later members are held to 13
+  // cycles like every other TLP. The class of a TLP is its place in its
+  // group, unless the test named it in limit_class_of.
+  task automatic tally_latency(input string case_name);
+    longint cleared;
+    int members [int];
+    timing_collect = 1'b0;
+    wait_drained();
+    cleared = -1;
+    foreach (timed[i]) begin
+      ide_tlp t;
+      string name;
+      string text;
+      int position;
+      int latency;
+      t = timed[i];
+
+      position = 0;
+      if (t.group_id != 0) begin
+        position = members.exists(t.group_id) ? members[t.group_id] + 1 : 1;
+        members[t.group_id] = position;
+      end
+      if (limit_class_of.exists(t.id))
+        name = limit_class_of[t.id];
+      else
+        name = {case_name, ", ", position == 0 ? "single TLPs" : position == 1 ? "first members" :
+                position == 2 ? "second members" : "later members"};
+      if (!limit_measured.exists(name)) begin
+        limit_classes.push_back(name);
+        limit_measured[name] = 0;
+        limit_late[name] = 0;
+        limit_worst[name] = -1;
+        limit_worst_text[name] = "";
+      end
+
+      if (t.sop_seen && cleared <= t.verdict_cycle + 8) begin
+        latency = int'(t.sop_cycle - t.verdict_cycle);
+        text = $sformatf("%0d cycles for %s%s, MAC beat at cycle %0d, first fabric beat at cycle %0d", latency,
+                         tlp_text(t), position == 0 ? "" : $sformatf(", member %0d of group %0d", position,
+                         t.group_id), t.verdict_cycle, t.sop_cycle);
+        limit_measured[name]++;
+        if (latency > limit_worst[name]) begin
+          limit_worst[name] = latency;
+          limit_worst_text[name] = text;
+        end
+        if (latency > 13) begin
+          limit_late[name]++;
+          limit_lines++;
+          if (limit_lines <= 10)
+            $display("release latency %s", text);
+        end
+      end
+      if (t.eop_cycle > cleared)
+        cleared = t.eop_cycle;
+    end
+  endtask
+
+  // Prints the figures of every class and fails on any TLP over 13 cycles
+  task automatic judge_latency();
+    int measured;
+    int late;
+    string worst_name;
+    string misses;
+    measured = 0;
+    late = 0;
+    worst_name = "";
+    misses = "";
+    foreach (limit_classes[i]) begin
+      string name;
+      name = limit_classes[i];
+      if (limit_measured[name] == 0)
+        $display("%s: none measured", name);
+      else
+        $display("%s: %0d measured, %0d over 13 cycles, worst %s", name, limit_measured[name], limit_late[name],
+                 limit_worst_text[name]);
+      measured += limit_measured[name];
+      late += limit_late[name];
+      if (limit_late[name] > 0)
+        misses = {misses, $sformatf(" [%s: %0d of %0d, worst %0d]", name, limit_late[name], limit_measured[name],
+                                    limit_worst[name])};
+      if (limit_measured[name] > 0 && (worst_name == "" || limit_worst[name] > limit_worst[worst_name]))
+        worst_name = name;
+    end
+    if (measured == 0) begin
+      report_error($sformatf("%s: no release latency was measured", test_name));
+      return;
+    end
+    $display("%s: %0d TLPs measured, %0d over 13 cycles, worst %s", test_name, measured, late,
+             limit_worst_text[worst_name]);
+    if (late > 0)
+      report_error($sformatf("%s: %0d of %0d TLPs over 13 cycles, worst %s%s", test_name, late, measured,
+                             limit_worst_text[worst_name], misses));
+  endtask
+
+  // Packed 7 DW reads on a non-posted slot, and with writes set a one-DW
+  // configuration write as every fifth TLP. After lead cycles software
+  // loads the idle slot, waits for its hash key and marks it ready, and the
+  // stream stops tail cycles after the KEY_READY write is acknowledged.
+  task automatic load_across_reads(input int slot, input int idle, input bit writes, input int lead, input int tail,
+                                   output longint ready_cycle);
+    bit streaming;
+    int count;
+    int waited;
+    partner.key_set[1] = 1'(slot % 2);
+    streaming = 1'b1;
+    count = 0;
+    fork
+      // Two queued TLPs hold the link at one beat every eight cycles, and
+      // the stream then ends within three beats of being stopped.
+      while (streaming) begin
+        while (link_queue.size() < 2) begin
+          send(partner.new_tlp(writes && count % 5 == 4 ? KIND_CONFIG_WRITE : KIND_MEM_READ, 1, 1'b0));
+          count++;
+        end
+        core_cycles(1);
+      end
+      begin
+        core_cycles(lead);
+        load_slot(idle);
+        wait_hash_key(idle, waited);
+        mark_ready(6'(1 << idle));
+        ready_cycle = reg_ack_cycle;
+        $display("key load of slot %0d under traffic on slot %0d: hash key ready after %0d cycles, KEY_READY written at cycle %0d",
+                 idle, slot, waited, ready_cycle);
+        core_cycles(tail);
+        streaming = 1'b0;
+      end
+    join
+  endtask
+
+  task automatic test_latency_key_load();
+    int others [5] = '{0, 1, 3, 4, 5};
+    int idle;
+    longint ready_cycle;
+    initial_reset();
+    setup_engine(1'b0, 1'b0);
+    fab_mode = FAB_ALWAYS;
+    core_cycles(1200);
+
+    // reads on slot 3, slot 2 loaded
+    timing_begin();
+    load_across_reads(3, 2, 1'b0, random_range(1500, 2500), 3000, ready_cycle);
+    tally_latency("reads on slot 3, slot 2 loaded");
+
+    // reads and writes on slot 2, an idle slot loaded
+    idle = others[random_range(0, 4)];
+    timing_begin();
+    load_across_reads(2, idle, 1'b1, random_range(1500, 2500), 3000, ready_cycle);
+    tally_latency($sformatf("reads and writes on slot 2, slot %0d loaded", idle));
+
+    check_invocation(2, "after the key loads");
+    check_invocation(3, "after the key loads");
+    status_check("after the key loads");
+    judge_latency();
+  endtask
+
+  // Posted write on slot 0 of 1 to 4 DW, a group member or not
+  function automatic ide_tlp posted_write(input bit member);
+    if (member)
+      return group_member(random_range(1, 4), random_percent(50));
+    return partner.new_tlp(KIND_MEM_WRITE, random_range(1, 4), random_percent(50));
+  endfunction
+
+  // Short posted TLPs and groups on slot 0, long writes on slot 0 or 1, and
+  // reads and completions on the other slots, packed at line rate
+  task automatic test_latency_long_writes();
+    ide_tlp t;
+    initial_reset();
+    setup_engine(1'b1, 1'b0);
+    fab_mode = FAB_ALWAYS;
+    core_cycles(1200);
+
+    timing_begin();
+    repeat (2500) begin
+      case (random_range(0, 9))
+        0, 1, 2: repeat (random_range(1, 6))
+          send(posted_write(1'b0));
+        3: repeat (random_range(1, 2))
+          send(partner.new_tlp(KIND_MESSAGE, 1, 1'b1));
+        4, 5: begin
+          repeat (random_range(1, 3))
+            send(random_percent(40) ? message_member() : posted_write(1'b1));
+          send(posted_write(1'b0));
+        end
+        6, 7: begin
+          t = partner.new_tlp(KIND_MEM_WRITE, random_range(5, 64), random_percent(50));
+          t.key_set = 1'(random_range(0, 1));
+          send(t);
+        end
+        8: begin
+          t = partner.new_tlp(KIND_MEM_READ, 1, random_percent(50));
+          t.key_set = 1'(random_range(0, 1));
+          send(t);
+        end
+        default: begin
+          t = partner.new_tlp(random_percent(50) ? KIND_COMPLETION : KIND_COMPLETION_DATA, random_range(1, 8));
+          t.key_set = 1'(random_range(0, 1));
+          send(t);
+        end
+      endcase
+    end
+    tally_latency("long writes among groups");
+
+    check_invocation(0, "after the long writes");
+    check_invocation(1, "after the long writes");
+    status_check("after the long writes");
+    judge_latency();
+  endtask
+
+  // One-beat posted writes on slot 0, then a pair whose first member has 1
+  // to 4 DW of payload, packed at line rate
+  task automatic test_latency_group_pairs();
+    initial_reset();
+    setup_engine(1'b1, 1'b0);
+    fab_mode = FAB_ALWAYS;
+    core_cycles(1200);
+
+    timing_begin();
+    repeat (300) begin
+      repeat (random_range(1, 12))
+        send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+      send(group_member(random_range(1, 4), random_percent(50)));
+      send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 3), random_percent(50)));
+    end
+    tally_latency("pairs after single writes");
+
+    check_invocation(0, "after the pairs");
+    status_check("after the pairs");
+    judge_latency();
+  endtask
+
+  // Reads on slot 3 across a load of slot 4. The link then stays idle for
+  // 625 cycles, and a 3 DW atomic request on slot 3 follows alone.
+  task automatic test_latency_idle_load();
+    ide_tlp t;
+    longint ready_cycle;
+    longint last_beat;
+    initial_reset();
+    setup_engine(1'b0, 1'b0);
+    fab_mode = FAB_ALWAYS;
+    core_cycles(1200);
+
+    for (int round = 0; round < 64; round++) begin
+      timing_begin();
+      load_across_reads(3, 4, 1'b0, random_range(1500, 2500), random_range(0, 40), ready_cycle);
+      wait_link_idle();
+      last_beat = timed[timed.size() - 1].last_beat_cycle;
+
+      // 625 cycles from the last beat to the first beat of the write
+      while (core_cycle < last_beat + 623)
+        core_cycles(1);
+      t = partner.new_tlp(KIND_ATOMIC, 3, 1'b0);
+      limit_class_of[t.id] = "writes after the idle link";
+      send(t);
+      tally_latency("reads across the load");
+      if (trace)
+        $display("round %0d: last read at %0d, %0d cycles after KEY_READY, write from %0d to MAC beat %0d, left at %0d",
+                 round, last_beat, last_beat - ready_cycle, t.first_beat_cycle, t.verdict_cycle, t.sop_cycle);
+    end
+
+    check_invocation(3, "after the idle rounds");
+    status_check("after the idle rounds");
+    judge_latency();
+  endtask
+
   task automatic test_mix();
     real rate;
     ide_tlp t;
@@ -4635,6 +4915,8 @@ module ide_rx_tb;
     wait (configured);
     if (test_name == "random" || test_name == "failures" || test_name == "resets")
       limit_ns = 600000.0;
+    if (test_name == "latency_idle_load")
+      limit_ns = 1000000.0;
     #(limit_ns);
     finish_fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, limit_ns));
   end
@@ -4722,7 +5004,7 @@ module ide_rx_tb;
       finish_fail("GCM reference differs from the model's vectors");
     case (test_name)
       "workload", "latency", "key_load", "mix", "aggregation", "failures", "keys", "stall", "pauses", "regport", "resets",
-      "random", "sequence": ;
+      "random", "sequence", "latency_key_load", "latency_long_writes", "latency_group_pairs", "latency_idle_load": ;
       default: finish_fail($sformatf("unknown test '%s'", test_name));
     endcase
   end
@@ -4828,6 +5110,38 @@ module ide_rx_tb;
     wait (configured);
     if (test_name == "sequence") begin
       test_sequence();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "latency_key_load") begin
+      test_latency_key_load();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "latency_long_writes") begin
+      test_latency_long_writes();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "latency_group_pairs") begin
+      test_latency_group_pairs();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "latency_idle_load") begin
+      test_latency_idle_load();
       finish_run();
     end
   end
