@@ -32,20 +32,25 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage -j $(JOBS)
 
-# Release latency across a key load (bench test key_load). It runs apart
-# from the bench runs of design.json while it misses the 13 cycles, and a
-# miss that signoff/pending lists as latency_key_load prints OPEN.
-KEY_LOAD := build/key_load
+# Release latency tests that miss 13 cycles. They run apart from the bench
+# runs of design.json, and a miss whose key signoff/pending lists prints OPEN.
+LATENCY_RUNS := build/latency_runs
+LATENCY_TESTS := key_load:latency_key_load latency_key_load:latency_key_load \
+  latency_long_writes:latency_long_writes latency_group_pairs:release_latency_group_members
 
-.PHONY: key-load-latency
-key-load-latency:
-	mkdir -p $(KEY_LOAD)
+.PHONY: latency-misses
+latency-misses:
+	mkdir -p $(LATENCY_RUNS)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-	  --Mdir $(KEY_LOAD)/obj --top-module ide_rx_tb -o bench -j 4 $(SIM_MODELS) \
+	  --Mdir $(LATENCY_RUNS)/obj --top-module ide_rx_tb -o bench -j 4 $(SIM_MODELS) \
 	  $$($(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
-	  > $(KEY_LOAD)/build.log 2>&1 || { tail $(KEY_LOAD)/build.log; exit 1; }
-	timeout 600 $(KEY_LOAD)/obj/bench +test=key_load +keep_going > $(KEY_LOAD)/run.log 2>&1 || true
-	$(PYTHON) scripts/check_key_load.py $(KEY_LOAD)/run.log signoff/pending
+	  > $(LATENCY_RUNS)/build.log 2>&1 || { tail $(LATENCY_RUNS)/build.log; exit 1; }
+	for entry in $(LATENCY_TESTS); do \
+	  test=$${entry%%:*}; \
+	  timeout 600 $(LATENCY_RUNS)/obj/bench +test=$$test +keep_going > $(LATENCY_RUNS)/$$test.log 2>&1 || true; \
+	done
+	$(PYTHON) scripts/check_latency_runs.py signoff/pending \
+	  $(foreach entry,$(LATENCY_TESTS),$(word 1,$(subst :, ,$(entry))):$(LATENCY_RUNS)/$(word 1,$(subst :, ,$(entry))).log:$(word 2,$(subst :, ,$(entry))))
 
 # four-state check after reset
 xcheck:
@@ -150,6 +155,6 @@ signoff-eco: eco-gds
 
 # The function checks and the flow run side by side, at 6 and 8 threads.
 ci:
-	$(MAKE) model-test xcheck resetcheck key-load-latency
+	$(MAKE) model-test xcheck resetcheck latency-misses
 	$(MAKE) -j2 ci-function check-gp JOBS=6
 	$(MAKE) early

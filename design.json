@@ -67,6 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=latency_idle_load",
       "+test=mix",
       "+test=aggregation",
       "+test=failures",

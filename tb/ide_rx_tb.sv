@@ -2452,7 +2452,16 @@ module ide_rx_tb;
   int limit_worst [string];
   string limit_worst_text [string];
   string limit_class_of [int];
+  bit limit_shown_only [string];
   int limit_lines = 0;
+
+  // Classes of a case that the test shows without judging
+  function automatic bit shown_only(input string name);
+    foreach (limit_shown_only[case_name])
+      if (name.len() >= case_name.len() && name.substr(0, case_name.len() - 1) == case_name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // A TLP counts when every earlier one had left or was dropped by the
   // eighth edge after its MAC beat. A group member counts from the MAC beat
@@ -2526,6 +2535,11 @@ module ide_rx_tb;
     foreach (limit_classes[i]) begin
       string name;
       name = limit_classes[i];
+      if (shown_only(name)) begin
+        $display("%s: %0d measured, %0d over 13 cycles, worst %s (shown, not judged here)", name,
+                 limit_measured[name], limit_late[name], limit_measured[name] > 0 ? limit_worst_text[name] : "-");
+        continue;
+      end
       if (limit_measured[name] == 0)
         $display("%s: none measured", name);
       else
@@ -2697,6 +2711,10 @@ module ide_rx_tb;
     setup_engine(1'b0, 1'b0);
     fab_mode = FAB_ALWAYS;
     core_cycles(1200);
+
+    // The reads across each load are judged by latency_key_load, so this
+    // test judges only the lone writes after the idle link.
+    limit_shown_only["reads across the load"] = 1'b1;
 
     for (int round = 0; round < 64; round++) begin
       timing_begin();
