@@ -439,3 +439,41 @@ Specification does not say so.
    * - F10. Whether a chosen lazy refill that waits at a pipeline holds a key write is not stated (wording).
      - Fix: state from which cycle a lazy refill counts in the slot's busy bit.
      - open
+
+Findings of the ranked refill review
+------------------------------------
+
+The prefetch's ranked refills (claimed blocks, then refills of slots with
+traffic, then hash keys and the fill of freshly loaded slots, lazy refills
+last with the head entry last among them), the drop of a lazy request whose
+entry was taken, the prefetch clock gate's enable on the issue's quiet flag,
+and the withdrawal of the Interface's 34-cycle bound for second members were
+read against the requirements, the Specification and the Interface, and each
+case was driven through the bench in a scratch copy of the RTL of 340c5ce
+with monitors of its own. The clock gate's enable was checked register by
+register, the hash keys came within 44 to 88 cycles under five streams, and
+the AES budgets of the Specification were recomputed and agree. All five
+findings are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Finding
+     - Case and suggested fix
+     - Status
+   * - F1. A freshly loaded slot is not ready 200 cycles after its ``KEY_READY`` write at the heaviest traffic (defect against the Interface, Key slots and Release latency).
+     - Packed one-DW posted writes on slot 0 send one refill to each pipeline every 8 cycles, which leaves 1/56 of a block per cycle per pipeline. The fill of slot 2 needs four blocks on each pipeline, so at least 224 cycles plus the 21-cycle refill latency. Six one-DW configuration writes on slot 2 about 200 cycles after the write left 7 and 5 TLPs at 15 to 16 cycles (seeds 1 and 2), 230 cycles left up to 5, and 300 none. The RTL before the ranking had 28 and 35 such misses, up to 47 cycles. Fix: derive the wait from the spare AES rate (at least 245 cycles) and test it.
+     - open
+   * - F2. The Interface holds every single TLP to 13 cycles, while the Specification records misses across key loads and among long writes (defect against the requirements' 13 cycles and the Interface, Release latency).
+     - ``latency_key_load``, seed 1: 5 of 634 reads and configuration writes over 13 cycles, the worst 37 cycles, 451 cycles after the loaded slot's ``KEY_READY`` and after its hash keys and fill were issued; seed 2 reaches 41. The stream keeps the AES about 97% busy, so the load's 19 blocks take about 2,400 cycles to drain. Fix: a third round unit per pipeline, which the requirements allow, or exceptions with bounds in the Interface and listed misses.
+     - open: listed in ``signoff/pending`` (``latency_key_load``, ``latency_long_writes``); a third round unit does not fit the utilisation band
+   * - F3. The second-member rule differs between the Interface (no bound), the Specification's Latency section (34 cycles) and the bench's latency run (34 cycles), which reaches 36 on seeds 14 and 35 (contradiction).
+     - Fix: one rule or one listed best figure in the Interface, with the Specification and the bench brought into line.
+     - open
+   * - F4. A non-lazy block 0 refill can be issued after its entry was taken by a TLP without payload, so the block is wasted (weakness).
+     - ``latency_key_load``, seed 1: entry 0x69 taken at cycle 12795 by a read, its refill issued at 12796 for the old counter, the result dropped, and the write that takes 0x6D at 12823 claims its block 0 itself. Four times on seed 1 and once on seed 2; no block reaches a wrong TLP. Fix: drop every unclaimed request whose counter is behind its slot's, as for lazy ones.
+     - open
+   * - F5. The Interface says a hash key goes ahead of every other AES request, and the Specification's Throughput section says one-DW writes need below one block in eight cycles (wording).
+     - The hash request reaches the issue a cycle after it is chosen, so a payload job or a group block can take that cycle; one-DW writes with 3 DW headers need exactly one block in eight. Fix: correct both sentences.
+     - open
