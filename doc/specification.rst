@@ -287,8 +287,7 @@ refill is wanted as soon as possible after a take that opened a group with
 one payload block, if that take handed its block 1 on, which saved the group
 request, or if the slot's take before also opened a group. Every other block
 1 refill is lazy and waits until no other request has been seen for 16
-cycles. While it waits, which can last through a whole stream, it opens the
-prefetch's clock gate only in the cycle in which it is issued or replaced. Packed one-DW posted writes keep the AES 87.5% busy with their masks
+cycles. Packed one-DW posted writes keep the AES 87.5% busy with their masks
 and block 0s, and a third block for each of them overloads it. A version
 that gave every block 1 refill any free place in the rings delayed such
 writes by up to 64 cycles (group probe, after_singles, commit 99f3d44). So a
@@ -968,8 +967,12 @@ routed tree agree, and the SRAM clock pins are hung on the register tree
 after the tree is built, each behind a leaf buffer of its own placed at the
 pin, so that the SRAMs are clocked with their flops and not on a separate
 macro tree. Clock gates (the ICG wrapper) idle each AES
-pipeline, the GHASH multiplier, the prefetch entries and the key store. Their
-test enable is ``scan_en``. ``clk_reg`` drives only the register front end.
+pipeline, the GHASH multiplier, each stored block of the prefetch and the key
+store. Their test enable is ``scan_en``. The prefetch's control registers run
+on the free clock. A gate for the whole unit needed the refill choice in its
+enable, and that gate, near the root, sees the clock about 340 ps before the
+registers that launch the choice, which left -277 ps after the tree (run
+record "Flow of main's RTL with the ranked refills"). ``clk_reg`` drives only the register front end.
 
 The tree is held to 60 ps of skew over all sinks and 400 ps of insertion
 delay at SS. The 30 ps setup uncertainty covers jitter and the skew between
@@ -998,7 +1001,7 @@ ps at TT). The registers of a leaf more than 24 um from its buffer therefore
 move, by quadrant, to a twin of the buffer at their centre (205 twins on the
 mended RTL's placement, run record "Clock tree: far registers and SRAM
 clock buffers"). Insertion is still set by the builder's padding of
-every branch to the slowest one, the prefetch entries behind two gates.
+every branch to the slowest one.
 
 Scan uses 16 chains in ``clk_core`` and one in ``clk_reg``. They are stitched
 by placement for global placement and stitched again after the clock tree,
@@ -1133,13 +1136,36 @@ from each start DW, and at one beat every eight cycles 400 aggregated groups of
 two short writes packed back to back, and 100 such groups each followed by a
 group with two messages without payload inside.
 
-The bench test ``key_load``, outside the bench runs of the design, sends
-packed 7 DW reads on one slot, alone and with a one-DW configuration write
-as every fifth TLP, across a load of another, idle key slot about 2,000
-cycles in, with the same rule. It still misses 13 cycles for a few TLPs
-while the loaded slot is filled, so ``make key-load-latency`` runs it in CI
-and reads its miss as open while ``signoff/pending`` lists
-``latency_key_load``.
+The bench test ``latency_idle_load`` loads key slot 4 during packed 7 DW
+reads on slot 3, 64 times, stops the reads 0 to 40 cycles after the
+``KEY_READY`` write, leaves the link idle for 625 cycles and then sends one
+3 DW atomic request on slot 3, which must leave within 13 cycles. The reads
+across each load are shown and judged by ``latency_key_load``.
+
+Four more tests hold every TLP of their streams to 13 cycles and still miss
+it, so they run outside the bench runs of the design, and ``make
+latency-misses`` reads each miss as open only while ``signoff/pending`` lists
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stream
+     - Pending row
+   * - ``key_load``, ``latency_key_load``
+     - packed 7 DW reads on one slot, alone and with a one-DW configuration
+       write as every fifth TLP, across a load of another, idle key slot
+       1,500 to 2,500 cycles in
+     - ``latency_key_load``
+   * - ``latency_long_writes``
+     - long writes among short posted writes, messages and groups of two to
+       four members on the posted slots, with reads and completions
+     - ``latency_long_writes``
+   * - ``latency_group_pairs``
+     - 1 to 12 one-DW posted writes, then a pair of a 1 to 4 DW first member
+       and a 1 to 3 DW closing member, 300 times
+     - ``release_latency_group_members``
 
 Two last cases on posted slot 0 apply the group rule of the Interface of
 ide_rx (Release latency). The first sends 1 to 12 one-beat writes and then a

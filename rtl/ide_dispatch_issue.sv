@@ -29,7 +29,6 @@ module ide_dispatch_issue (
   input  logic [7:0]   block1_counter_low,
   input  logic [15:0]  block1_tag,
   output logic         block1_ready,
-  output logic         block1_quiet,
 
   input  logic         urgent_valid,
   input  logic [2:0]   urgent_slot,
@@ -125,9 +124,7 @@ module ide_dispatch_issue (
     end
   end
 
-  assign block1_quiet = quiet == 5'(QUIET);
-
-  wire block1_free = !block1_lazy || (!requests_now && block1_quiet);
+  wire block1_free = !block1_lazy || (!requests_now && quiet == 5'(QUIET));
 
   // Choice
   logic        choose_valid;

@@ -49,7 +49,6 @@ module ide_prefetch (
   output logic [7:0]   block1_request_counter_low,
   output logic [12:0]  block1_request_tag,
   input  logic         block1_request_ready,
-  input  logic         block1_request_quiet,
 
   input  logic [1:0]   result_valid,
   input  logic [1:0]   result_block1,
@@ -65,8 +64,7 @@ module ide_prefetch (
   output logic [127:0] hash_key [6],
   output logic [5:0]   hash_key_valid,
   output logic [5:0]   slot_pending,
-  output logic         mask_waiting,
-  output logic         clock_enable
+  output logic         mask_waiting
 );
 
   localparam logic [1:0] EMPTY    = 2'd0;
@@ -878,17 +876,5 @@ module ide_prefetch (
       end
     end
   end
-
-  // A lazy block 1 request can wait through a whole stream of TLPs, so it keeps the clock running
-  // only while the issue has been quiet long enough to take it, or while a wanted one can replace it.
-  // The issue's ready comes from the end of its choice and reached the clock gate's enable 231 ps
-  // late after the tree, so the enable uses the issue's quiet flag, a register compare. The issue
-  // takes a lazy block 1 request only when that flag is set.
-  wire block1_clock = block1_request_valid ? (!block1_request_lazy || block1_request_quiet
-                                              || (block1_candidate_valid && !block1_candidate_lazy))
-                                           : block1_candidate_valid;
-
-  assign clock_enable = request_loaded || candidate_valid || block1_clock || (|generation_change) || take_valid
-                        || (|result_valid) || (|result_block1);
 
 endmodule

@@ -266,7 +266,6 @@ module ide_rx (
   logic [7:0]   block1_request_counter_low;
   logic [12:0]  block1_request_tag;
   logic         block1_request_ready;
-  logic         block1_request_quiet;
   logic [1:0]   prefetch_request_pipe_free;
   logic         prefetch_mask_waiting;
   logic [1:0]   result_valid;
@@ -280,7 +279,6 @@ module ide_rx (
   logic [8:0]   forward_block0_row [2];
   logic [127:0] hash_key [6];
   logic [5:0]   slot_pending;
-  logic         prefetch_clock_enable;
 
   logic [5:0]   context_free;
   logic         mac_fail;
@@ -421,7 +419,6 @@ module ide_rx (
     .block1_request_counter_low (block1_request_counter_low),
     .block1_request_tag         (block1_request_tag),
     .block1_request_ready       (block1_request_ready),
-    .block1_request_quiet       (block1_request_quiet),
     .request_pipe_free          (prefetch_request_pipe_free),
     .mask_waiting               (prefetch_mask_waiting),
     .result_valid               (result_valid),
@@ -499,17 +496,13 @@ module ide_rx (
   );
 
   // Keystream prefetch
-  logic prefetch_clk;
-
-  ide_clock_gate u_gate_prefetch (
-    .clk         (clk_core),
-    .enable      (prefetch_clock_enable || !core_rst_n[RESET_PREFETCH]),
-    .test_enable (scan_en),
-    .gated_clk   (prefetch_clk)
-  );
-
+  // The prefetch's control registers run on the free clock. With one gate
+  // for the whole unit, its enable needed the refill choice, and the gate
+  // near the tree's root sees the clock about 340 ps before the registers
+  // that launch that choice, which left -277 ps after the tree. The stored
+  // blocks keep their own gates.
   ide_prefetch u_prefetch (
-    .clk                     (prefetch_clk),
+    .clk                     (clk_core),
     .rst_n                   (core_rst_n[RESET_PREFETCH]),
     .test_enable             (scan_en),
     .key_slot_ready          (key_slot_ready),
@@ -547,7 +540,6 @@ module ide_rx (
     .block1_request_counter_low (block1_request_counter_low),
     .block1_request_tag         (block1_request_tag),
     .block1_request_ready       (block1_request_ready),
-    .block1_request_quiet       (block1_request_quiet),
     .request_pipe_free       (prefetch_request_pipe_free),
     .result_valid            (result_valid),
     .result_block1           (result_block1),
@@ -561,8 +553,7 @@ module ide_rx (
     .hash_key                (hash_key),
     .hash_key_valid          (hash_key_valid),
     .slot_pending            (slot_pending),
-    .mask_waiting            (prefetch_mask_waiting),
-    .clock_enable            (prefetch_clock_enable)
+    .mask_waiting            (prefetch_mask_waiting)
   );
 
   // AES pipelines

@@ -460,13 +460,14 @@ check clock_gates {
     }
   }
   set missing {}
-  foreach gate {u_gate_aes_0 u_gate_aes_1 u_gate_ghash u_gate_prefetch u_gate_keys} {
+  # The prefetch has no unit gate, only the gates of its stored blocks
+  foreach gate {u_gate_aes_0 u_gate_aes_1 u_gate_ghash u_prefetch u_gate_keys} {
     if {[lsearch -glob $gates "$gate/*"] < 0} {
       lappend missing $gate
     }
   }
   report clock_gates [expr {[llength $missing] == 0}] [expr {[llength $missing] ? "missing [join $missing {, }]" : \
-    "[llength $gates] ICG cells, the five gates of the RTL among them"}]
+    "[llength $gates] ICG cells, the unit gates of the RTL and the prefetch block gates among them"}]
 }
 
 # Scan
