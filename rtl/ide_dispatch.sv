@@ -72,6 +72,7 @@ module ide_dispatch #(
   input  logic [127:0] take_block0,
   input  logic         take_next_valid,
   input  logic [127:0] take_next,
+  input  logic         take_next_later,
   input  logic         request_valid,
   input  logic         request_pipe,
   input  logic         request_lazy,
@@ -100,6 +101,7 @@ module ide_dispatch #(
   input  logic [2:0]   forward_mask_context [2],
   input  logic [1:0]   forward_block0_valid,
   input  logic [8:0]   forward_block0_row [2],
+  input  logic [1:0]   forward_next_valid,
   input  logic [5:0]   slot_pending,
 
   // Verdict
@@ -524,14 +526,27 @@ module ide_dispatch #(
   wire handover_now = take_invocation && head_first && head_blocks <= 5'd1 && take_next_valid;
   wire member_handover = take_now && head_member && head_blocks != 5'd0 && group_handover;
 
+  // A block 1 still on its way when the first member is taken is claimed in the prefetch and
+  // arrives later. The next member with payload uses it if it is there by the member's take, and
+  // claims it for the buffer otherwise, like a group block.
+  logic       group_awaiting;
+  logic       group_awaiting_claimed;
+  logic [8:0] group_awaiting_row;
+
+  wire handover_later = take_invocation && head_first && head_blocks == 5'd1 && take_next_later;
+  wire awaited_arrival = |forward_next_valid;
+  wire member_awaits = take_now && head_member && head_blocks != 5'd0 && group_awaiting;
+  wire member_awaited_found = member_awaits && awaited_arrival;
+  wire member_awaited_claim = member_awaits && !awaited_arrival;
+
   // A result that arrives in the cycle of the take is used as if it had been there.
-  wire member_take = take_now && head_member && head_blocks != 5'd0 && !group_handover && !group_block0_claimed
-                     && group_block0_offset == group_blocks;
+  wire member_take = take_now && head_member && head_blocks != 5'd0 && !group_handover && !group_awaiting
+                     && !group_block0_claimed && group_block0_offset == group_blocks;
   wire member_found = member_take && (group_block0_state == GROUP_FILLED || group_arrival);
   wire member_claim = member_take && !group_arrival
                       && (group_block0_state == GROUP_PENDING || group_block0_state == GROUP_INFLIGHT);
   wire member_urgent = take_now && head_member && head_blocks != 5'd0 && !member_found && !member_claim
-                       && !group_handover;
+                       && !group_handover && !group_awaiting;
 
   // Own requests, when the entry is still claimed by an earlier TLP
   wire urgent_mask = take_invocation && take_mask_refused;
@@ -750,7 +765,8 @@ module ide_dispatch #(
       tlp_blocks[present_context] <= head_blocks;
       tlp_credit_type[present_context] <= head_credit_type;
       tlp_data_credits[present_context] <= head_data_credits;
-      tlp_plain[present_context] <= (take_invocation && take_block0_valid) || member_found || member_handover;
+      tlp_plain[present_context] <= (take_invocation && take_block0_valid) || member_found || member_handover
+                                    || member_awaited_found;
       tlp_job[present_context] <= take_now && head_blocks > 5'd1;
       length_header_bytes[present_context] <= head_member ? group_header_bytes + head_header_bytes : head_header_bytes;
       length_payload_bytes[present_context] <= head_member ? group_payload_bytes + head_payload_bytes : head_payload_bytes;
@@ -773,7 +789,7 @@ module ide_dispatch #(
       if (group_handover || group_block0_state == GROUP_FILLED) begin
         row0_key <= group_block0;
       end else begin
-        row0_key <= group_result[1] ? aes_out_block[1] : aes_out_block[0];
+        row0_key <= (member_awaited_found ? forward_next_valid[1] : group_result[1]) ? aes_out_block[1] : aes_out_block[0];
       end
     end
   end
@@ -864,7 +880,7 @@ module ide_dispatch #(
   // The next member's block 0 is asked for as soon as this member's header gives the count. A
   // member without payload leaves the count as it is, so the request already made still stands.
   wire       group_want = take_now && !head_mac && (head_first || (head_member && head_blocks != 5'd0))
-                          && !handover_now;
+                          && !handover_now && !handover_later;
   wire [7:0] group_want_offset = (head_first ? 8'd0 : group_blocks) + 8'(head_blocks);
 
   // A request that is no longer wanted still goes through AES, so blocks of earlier requests
@@ -939,7 +955,7 @@ module ide_dispatch #(
         group_block0_deferred <= 1'b0;
       end
       // The request state after a hand-over holds only a claim of the previous group, if any.
-      if (handover_now && !group_block0_claimed) begin
+      if ((handover_now || handover_later) && !group_block0_claimed) begin
         group_block0_state <= GROUP_EMPTY;
       end
     end
@@ -964,6 +980,8 @@ module ide_dispatch #(
     end
     if (handover_now) begin
       group_block0 <= take_next;
+    end else if (group_awaiting && !group_awaiting_claimed && awaited_arrival) begin
+      group_block0 <= forward_next_valid[1] ? aes_out_block[1] : aes_out_block[0];
     end else if (group_result[0] && !group_block0_claimed) begin
       group_block0 <= aes_out_block[0];
     end else if (group_result[1] && !group_block0_claimed) begin
@@ -974,10 +992,35 @@ module ide_dispatch #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_handover <= 1'b0;
-    end else if (handover_now) begin
+    end else if (handover_now || (group_awaiting && awaited_arrival && !member_awaits && !(force_now || closing_end))) begin
       group_handover <= 1'b1;
     end else if (member_handover || force_now || closing_end) begin
       group_handover <= 1'b0;
+    end
+  end
+
+  // A member's claim outlives its group, because its row waits for the block.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_awaiting <= 1'b0;
+      group_awaiting_claimed <= 1'b0;
+    end else begin
+      if (handover_later) begin
+        group_awaiting <= 1'b1;
+      end else if (awaited_arrival || member_awaits || force_now || closing_end) begin
+        group_awaiting <= 1'b0;
+      end
+      if (member_awaited_claim) begin
+        group_awaiting_claimed <= 1'b1;
+      end else if (awaited_arrival) begin
+        group_awaiting_claimed <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (member_awaited_claim) begin
+      group_awaiting_row <= head_position[8:0];
     end
   end
 
@@ -1278,7 +1321,7 @@ module ide_dispatch #(
     for (int pipe = 0; pipe < 2; pipe++) begin
       logic [2:0] kind;
       kind = aes_out_tag[pipe][15:13];
-      keystream_done[pipe] = aes_out_valid[pipe] && (kind == KIND_KEYSTREAM || kind == KIND_GROUP
+      keystream_done[pipe] = aes_out_valid[pipe] && (kind == KIND_KEYSTREAM || kind == KIND_GROUP || kind == KIND_BLOCK1
                                                      || (kind == KIND_ENTRY && aes_out_tag[pipe][5]));
     end
   end
@@ -1287,12 +1330,16 @@ module ide_dispatch #(
     for (int pipe = 0; pipe < 2; pipe++) begin
       logic [2:0] kind;
       kind = aes_out_tag[pipe][15:13];
-      keystream_next[pipe] = (aes_out_valid[pipe] && kind == KIND_KEYSTREAM) || forward_block0_valid[pipe] || group_forward[pipe];
+      keystream_next[pipe] = (aes_out_valid[pipe] && kind == KIND_KEYSTREAM) || forward_block0_valid[pipe] || group_forward[pipe]
+                             || (forward_next_valid[pipe] && group_awaiting_claimed);
       if (forward_block0_valid[pipe]) begin
         keystream_row_next[pipe] = forward_block0_row[pipe];
         keystream_half_next[pipe] = 1'b1;
       end else if (group_forward[pipe]) begin
         keystream_row_next[pipe] = group_block0_row;
+        keystream_half_next[pipe] = 1'b1;
+      end else if (forward_next_valid[pipe]) begin
+        keystream_row_next[pipe] = group_awaiting_row;
         keystream_half_next[pipe] = 1'b1;
       end else begin
         keystream_row_next[pipe] = aes_out_tag[pipe][8:0];
@@ -1392,6 +1439,12 @@ module ide_dispatch #(
         else $error("ide_dispatch: handed-over block taken by a member at group block %0d", group_blocks);
       assert (!(group_handover && |group_result && !group_block0_claimed))
         else $error("ide_dispatch: group block 0 result while a handed-over block waits");
+      assert (!(group_awaiting && (group_handover || group_awaiting_claimed)))
+        else $error("ide_dispatch: awaited block 1 beside another hand-over or claim");
+      assert (!(member_awaits && group_blocks > 8'd1))
+        else $error("ide_dispatch: awaited block 1 taken by a member at group block %0d", group_blocks);
+      assert (!(group_awaiting && |group_result && !group_block0_claimed))
+        else $error("ide_dispatch: group block 0 result while block 1 is awaited");
     end
   end
 

@@ -193,7 +193,7 @@ module ide_dispatch_issue (
       choose_low = job_counter_low[1];
       choose_counter = job_block_counter[1];
       choose_tag = job_tag[1];
-    end else if (available[block1_pipe] && block1_valid && block1_free) begin
+    end else if (spare[block1_pipe] && block1_valid && block1_free) begin
       block1_ready = 1'b1;
       choose_valid = 1'b1;
       choose_pipe = block1_pipe;
@@ -201,7 +201,6 @@ module ide_dispatch_issue (
       choose_low = block1_counter_low;
       choose_counter = 8'd3;
       choose_tag = block1_tag;
-      choose_keystream = 1'b0;
     end
   end
 

@@ -30,6 +30,7 @@ module ide_prefetch (
   output logic [127:0] take_block0,
   output logic         take_next_valid,
   output logic [127:0] take_next,
+  output logic         take_next_later,
 
   output logic         request_valid,
   output logic         request_pipe,
@@ -61,6 +62,7 @@ module ide_prefetch (
   output logic [2:0]   forward_mask_context [2],
   output logic [1:0]   forward_block0_valid,
   output logic [8:0]   forward_block0_row [2],
+  output logic [1:0]   forward_next_valid,
 
   output logic [127:0] hash_key [6],
   output logic [5:0]   hash_key_valid,
@@ -72,6 +74,7 @@ module ide_prefetch (
   localparam logic [1:0] EMPTY    = 2'd0;
   localparam logic [1:0] INFLIGHT = 2'd1;
   localparam logic [1:0] FILLED   = 2'd2;
+  localparam logic [1:0] STALE    = 2'd3;
 
   // Entry m of slot s has index 4s+m, for the mask and for block 0.
   logic [1:0]   mask_state [24];
@@ -109,7 +112,7 @@ module ide_prefetch (
         if (block0_claimed[4*slot+block_entry] || block0_state[4*slot+block_entry] == INFLIGHT) begin
           slot_pending[slot] = 1'b1;
         end
-        if (slot < 2 && block1_state[(4*slot+block_entry)%8] == INFLIGHT) begin
+        if (slot < 2 && (block1_state[(4*slot+block_entry)%8] == INFLIGHT || block1_state[(4*slot+block_entry)%8] == STALE)) begin
           slot_pending[slot] = 1'b1;
         end
       end
@@ -145,6 +148,7 @@ module ide_prefetch (
   logic [95:0]  head_mask [6];
   logic [127:0] head_block0 [6];
   logic [1:0]   head_block1_filled;
+  logic [1:0]   head_block1_inflight;
   logic [127:0] head_block1 [2];
 
   always_comb begin
@@ -169,10 +173,12 @@ module ide_prefetch (
     end
     for (int slot = 0; slot < 2; slot++) begin
       head_block1_filled[slot] = 1'b0;
+      head_block1_inflight[slot] = 1'b0;
       head_block1[slot] = '0;
       for (int number = 0; number < 4; number++) begin
         if (head_entry[4*slot+number]) begin
           head_block1_filled[slot] = block1_state[4*slot+number] == FILLED;
+          head_block1_inflight[slot] = block1_state[4*slot+number] == INFLIGHT;
           head_block1[slot] = block1[4*slot+number];
         end
       end
@@ -226,6 +232,30 @@ module ide_prefetch (
                            && (take_need_block0 ? head_block1_filled[take_posted_set] : head_block0_free[take_posted_set]);
   assign take_next = take_need_block0 ? head_block1[take_posted_set]
                                       : (take_posted_set ? head_block0[1] : head_block0[0]);
+
+  // A first member with one payload block whose block 1 is still on its way claims it, and the
+  // block goes to the dispatch when it returns. We keep one such claim, so while it is held a
+  // later first member falls back on the group request.
+  logic       block1_claimed;
+  logic       block1_claim_slot;
+  logic [4:0] block1_claim_low;
+
+  // A block that returns in the cycle of the take is not stored, and the claim would come too late
+  // for it.
+  logic [1:0] head_block1_returning;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      logic pipe;
+      pipe = 1'(slot) ^ key_slot_invocation_low[slot][0];
+      head_block1_returning[slot] = result_block1[pipe] && result_slot[pipe] == 3'(slot)
+                                    && result_number[pipe] == key_slot_invocation_low[slot][1:0];
+    end
+  end
+
+  assign take_next_later = take_valid && take_group_block1 && take_slot[2:1] == 2'd0
+                           && head_block1_inflight[take_posted_set] && !head_block1_returning[take_posted_set]
+                           && !block1_claimed;
 
   always_comb begin
     for (int index = 0; index < 24; index++) begin
@@ -719,9 +749,10 @@ module ide_prefetch (
   end
 
   // Block 1 entries
-  // Entry m of posted slot s holds block 1 for the same counter as block 0 entry m. Block 1 has no
-  // claims: a take always moves the entry on, and a result that misses its counter empties the
-  // entry. Refills have their own request register and go to the pipelines after everything else.
+  // Entry m of posted slot s holds block 1 for the same counter as block 0 entry m. A take always
+  // moves the entry on. An entry taken while its block is on the way is stale until the block
+  // returns, and only the claim above can pass that block on. Refills have their own request
+  // register and go to the pipelines after everything else.
   // An entry is wanted again at once after a take that opened a group with one payload block,
   // if its block 1 was handed on, which saved the group request, or if the slot's take before also
   // opened a group, so that groups keep coming. Every other refill is lazy, because a stream of
@@ -777,8 +808,19 @@ module ide_prefetch (
     block1_candidate_low = entry_target(key_slot_invocation_low[{2'd0, block1_candidate_slot}], block1_candidate_number);
   end
 
-  // A take of the requested entry moves its counter on, so the request is dropped. A lazy request
-  // that is still waiting gives way to a wanted one.
+  // A take of the requested entry moves its counter on, so the request is dropped. A request loaded
+  // in the cycle of such a take is already behind and is not issued. A lazy request that is still
+  // waiting gives way to a wanted one.
+  logic       block1_request_loaded;
+  logic [7:0] block1_request_ahead;
+  logic       block1_request_taken;
+
+  assign block1_request_ahead = block1_request_counter_low - key_slot_invocation_low[block1_request_slot];
+  assign block1_request_valid = block1_request_loaded && block1_request_ahead <= 8'd3;
+
+  assign block1_request_taken = block1_request_valid && block1_request_ready
+                                && block1_request_generation == key_slot_generation[block1_request_slot];
+
   wire block1_request_passed = take_valid && take_slot == block1_request_slot
                                && key_slot_invocation_low[block1_request_slot][1:0] == block1_request_counter_low[1:0];
   wire block1_request_replace = block1_request_valid && !block1_request_ready && block1_request_lazy
@@ -786,12 +828,12 @@ module ide_prefetch (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      block1_request_valid <= 1'b0;
+      block1_request_loaded <= 1'b0;
     end else if (block1_request_valid) begin
-      block1_request_valid <= (!block1_request_ready && !generation_change[block1_request_slot] && !block1_request_passed)
-                              || block1_request_replace;
+      block1_request_loaded <= (!block1_request_ready && !generation_change[block1_request_slot] && !block1_request_passed)
+                               || block1_request_replace;
     end else begin
-      block1_request_valid <= block1_candidate_valid && !(|generation_change);
+      block1_request_loaded <= block1_candidate_valid && !(|generation_change);
     end
   end
 
@@ -808,8 +850,46 @@ module ide_prefetch (
   assign block1_request_tag = {block1_request_generation, block1_request_counter_low[4:2], 1'b0,
                                block1_request_counter_low[1:0], block1_request_slot};
 
-  wire block1_request_taken = block1_request_valid && block1_request_ready
-                              && block1_request_generation == key_slot_generation[block1_request_slot];
+
+  // Claimed block 1
+  logic [1:0] block1_claim_hit;
+
+  always_comb begin
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      block1_claim_hit[pipe] = block1_claimed && result_block1[pipe] && result_slot[pipe] == {2'd0, block1_claim_slot}
+                               && result_number[pipe] == block1_claim_low[1:0];
+      forward_next_valid[pipe] = block1_claim_hit[pipe] && result_current[pipe] && result_low[pipe] == block1_claim_low;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block1_claimed <= 1'b0;
+    end else if (take_next_later) begin
+      block1_claimed <= 1'b1;
+    end else if (|block1_claim_hit || generation_change[{2'd0, block1_claim_slot}]) begin
+      block1_claimed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_next_later) begin
+      block1_claim_slot <= take_posted_set;
+      block1_claim_low <= take_counter_low[4:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(|(block1_claim_hit & ~forward_next_valid)))
+        else $error("ide_prefetch: claimed block 1 returned for another counter");
+      assert (!(block1_claimed && generation_change[{2'd0, block1_claim_slot}]))
+        else $error("ide_prefetch: key slot rewritten while a block 1 is claimed");
+      assert (!(block1_request_taken && block1_request_counter_low
+                != entry_target(key_slot_invocation_low[block1_request_slot], block1_request_counter_low[1:0])))
+        else $error("ide_prefetch: block 1 issued for counter low byte %0h behind its entry", block1_request_counter_low);
+    end
+  end
 
   for (genvar index = 0; index < 8; index++) begin : g_block1
     localparam int SLOT = index / 4;
@@ -837,8 +917,11 @@ module ide_prefetch (
         block1_state[index] <= EMPTY;
       end else if (store) begin
         block1_state[index] <= FILLED;
-      end else if ((hit && block1_state[index] == INFLIGHT) || (take_entry[index] && block1_state[index] == FILLED)) begin
+      end else if ((hit && (block1_state[index] == INFLIGHT || block1_state[index] == STALE))
+                   || (take_entry[index] && block1_state[index] == FILLED)) begin
         block1_state[index] <= EMPTY;
+      end else if (take_entry[index] && (block1_state[index] == INFLIGHT || requested)) begin
+        block1_state[index] <= STALE;
       end else if (requested) begin
         block1_state[index] <= INFLIGHT;
       end
@@ -873,7 +956,8 @@ module ide_prefetch (
       if (rst_n) begin
         assert (!(store && requested_low != entry_target(key_slot_invocation_low[SLOT], 2'(NUMBER))))
           else $error("ide_prefetch: block 1 entry %0d filled for another counter", index);
-        assert (!(take_entry[index] && block1_state[index] == FILLED && requested_low != take_counter_low))
+        assert (!(take_entry[index] && (block1_state[index] == FILLED || block1_state[index] == INFLIGHT)
+                  && requested_low != take_counter_low))
           else $error("ide_prefetch: block 1 entry %0d taken for counter low byte %0h", index, take_counter_low);
       end
     end
@@ -884,7 +968,7 @@ module ide_prefetch (
   // The issue's ready comes from the end of its choice and reached the clock gate's enable 231 ps
   // late after the tree, so the enable uses the issue's quiet flag, a register compare. The issue
   // takes a lazy block 1 request only when that flag is set.
-  wire block1_clock = block1_request_valid ? (!block1_request_lazy || block1_request_quiet
+  wire block1_clock = block1_request_loaded ? (!block1_request_lazy || block1_request_quiet
                                               || (block1_candidate_valid && !block1_candidate_lazy))
                                            : block1_candidate_valid;
 

@@ -250,6 +250,7 @@ module ide_rx (
   logic [127:0] take_block0;
   logic         take_next_valid;
   logic [127:0] take_next;
+  logic         take_next_later;
   logic         prefetch_request_valid;
   logic         prefetch_request_zero;
   logic [2:0]   prefetch_request_slot;
@@ -278,6 +279,7 @@ module ide_rx (
   logic [2:0]   forward_mask_context [2];
   logic [1:0]   forward_block0_valid;
   logic [8:0]   forward_block0_row [2];
+  logic [1:0]   forward_next_valid;
   logic [127:0] hash_key [6];
   logic [5:0]   slot_pending;
   logic         prefetch_clock_enable;
@@ -405,6 +407,7 @@ module ide_rx (
     .take_block0                (take_block0),
     .take_next_valid            (take_next_valid),
     .take_next                  (take_next),
+    .take_next_later            (take_next_later),
     .request_valid              (prefetch_request_valid),
     .request_zero               (prefetch_request_zero),
     .request_slot               (prefetch_request_slot),
@@ -433,6 +436,7 @@ module ide_rx (
     .forward_mask_context       (forward_mask_context),
     .forward_block0_valid       (forward_block0_valid),
     .forward_block0_row         (forward_block0_row),
+    .forward_next_valid         (forward_next_valid),
     .slot_pending               (slot_pending),
     .context_free               (context_free),
     .mac_fail                   (mac_fail),
@@ -531,6 +535,7 @@ module ide_rx (
     .take_block0             (take_block0),
     .take_next_valid         (take_next_valid),
     .take_next               (take_next),
+    .take_next_later         (take_next_later),
     .request_valid           (prefetch_request_valid),
     .request_zero            (prefetch_request_zero),
     .request_slot            (prefetch_request_slot),
@@ -558,6 +563,7 @@ module ide_rx (
     .forward_mask_context    (forward_mask_context),
     .forward_block0_valid    (forward_block0_valid),
     .forward_block0_row      (forward_block0_row),
+    .forward_next_valid      (forward_next_valid),
     .hash_key                (hash_key),
     .hash_key_valid          (hash_key_valid),
     .slot_pending            (slot_pending),
