@@ -23,6 +23,9 @@ module ide_dispatch #(
   input  logic         next_header0_valid,
   input  logic [31:0]  next_header0,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         opener_valid,
+  input  logic         opener_key_set,
+  input  logic         opener_ahead,
 
   input  logic         item_valid,
   input  logic         item_context,
@@ -64,6 +67,9 @@ module ide_dispatch #(
   output logic         take_need_block0,
   output logic         take_first,
   output logic         take_group_block1,
+  output logic         expect_opener_valid,
+  output logic         expect_opener_slot,
+  output logic         expect_opener_ahead,
   input  logic         take_mask_refused,
   input  logic         take_block0_refused,
   input  logic         take_mask_valid,
@@ -85,6 +91,7 @@ module ide_dispatch #(
   input  logic         block1_request_valid,
   input  logic         block1_request_pipe,
   input  logic         block1_request_lazy,
+  input  logic         block1_request_urgent,
   input  logic [2:0]   block1_request_slot,
   input  logic [7:0]   block1_request_counter_low,
   input  logic [12:0]  block1_request_tag,
@@ -496,6 +503,11 @@ module ide_dispatch #(
   assign take_first = head_first;
   assign take_group_block1 = head_first && head_blocks == 5'd1;
 
+  // A group opener seen by the steering. A group that is open then may still close ahead of it.
+  assign expect_opener_valid = opener_valid && control_aggregation_enable;
+  assign expect_opener_slot = opener_key_set;
+  assign expect_opener_ahead = opener_ahead;
+
   // Block 0 keystream of group members
   logic [1:0]   group_block0_state;
   logic [7:0]   group_block0_offset;
@@ -789,7 +801,8 @@ module ide_dispatch #(
       if (group_handover || group_block0_state == GROUP_FILLED) begin
         row0_key <= group_block0;
       end else begin
-        row0_key <= (member_awaited_found ? forward_next_valid[1] : group_result[1]) ? aes_out_block[1] : aes_out_block[0];
+        row0_key <= (member_awaited_found ? forward_next_valid[1] : group_result[1]) ? aes_out_block[1]
+                                                                                     : aes_out_block[0];
       end
     end
   end
@@ -992,7 +1005,8 @@ module ide_dispatch #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_handover <= 1'b0;
-    end else if (handover_now || (group_awaiting && awaited_arrival && !member_awaits && !(force_now || closing_end))) begin
+    end else if (handover_now
+                 || (group_awaiting && awaited_arrival && !member_awaits && !(force_now || closing_end))) begin
       group_handover <= 1'b1;
     end else if (member_handover || force_now || closing_end) begin
       group_handover <= 1'b0;
@@ -1255,6 +1269,7 @@ module ide_dispatch #(
     .block1_valid           (block1_request_valid),
     .block1_pipe            (block1_request_pipe),
     .block1_lazy            (block1_request_lazy),
+    .block1_urgent          (block1_request_urgent),
     .block1_slot            (block1_request_slot),
     .block1_counter_low     (block1_request_counter_low),
     .block1_tag             ({KIND_BLOCK1, block1_request_tag}),

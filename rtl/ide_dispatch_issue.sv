@@ -1,8 +1,9 @@
-// AES requests of both pipelines, taken in the order prefetch, urgent blocks of late TLPs, the next
-// group member's block 0, and payload jobs. A request is chosen for a pipeline whose holding
-// register is free, its counter block is built over the next two cycles, and it waits in the holding
-// register until the pipeline takes it. A lazy prefetch request waits while its pipeline is busy
-// and blocks that a TLP needs are waiting, and a block 1 refill comes after all of them.
+// AES requests of both pipelines, taken in the order prefetch, block 1 for a group opener on its way,
+// urgent blocks of late TLPs, the next group member's block 0, and payload jobs. A request is chosen
+// for a pipeline whose holding register is free, its counter block is built over the next two
+// cycles, and it waits in the holding register until the pipeline takes it. A lazy prefetch request
+// waits while its pipeline is busy and blocks that a TLP needs are waiting, and any other block 1
+// refill comes after all of them.
 // A block that can end up in the buffer's keystream FIFO of its pipeline is only chosen while that
 // FIFO has an entry left over after the blocks already on their way to it.
 module ide_dispatch_issue (
@@ -25,6 +26,7 @@ module ide_dispatch_issue (
   input  logic         block1_valid,
   input  logic         block1_pipe,
   input  logic         block1_lazy,
+  input  logic         block1_urgent,
   input  logic [2:0]   block1_slot,
   input  logic [7:0]   block1_counter_low,
   input  logic [15:0]  block1_tag,
@@ -160,6 +162,14 @@ module ide_dispatch_issue (
       choose_pipe = prefetch_pipe;
       choose_zero = prefetch_zero;
       choose_keystream = prefetch_keystream;
+    end else if (spare[block1_pipe] && block1_valid && block1_urgent) begin
+      block1_ready = 1'b1;
+      choose_valid = 1'b1;
+      choose_pipe = block1_pipe;
+      choose_slot = block1_slot;
+      choose_low = block1_counter_low;
+      choose_counter = 8'd3;
+      choose_tag = block1_tag;
     end else if (urgent_pipe_found && urgent_valid) begin
       urgent_ready = 1'b1;
       choose_valid = 1'b1;

@@ -22,6 +22,9 @@ module ide_prefetch (
   input  logic         take_need_block0,
   input  logic         take_first,
   input  logic         take_group_block1,
+  input  logic         opener_valid,
+  input  logic         opener_slot,
+  input  logic         opener_ahead,
   output logic         take_mask_refused,
   output logic         take_block0_refused,
   output logic         take_mask_valid,
@@ -46,6 +49,7 @@ module ide_prefetch (
   output logic         block1_request_valid,
   output logic         block1_request_pipe,
   output logic         block1_request_lazy,
+  output logic         block1_request_urgent,
   output logic [2:0]   block1_request_slot,
   output logic [7:0]   block1_request_counter_low,
   output logic [12:0]  block1_request_tag,
@@ -112,7 +116,8 @@ module ide_prefetch (
         if (block0_claimed[4*slot+block_entry] || block0_state[4*slot+block_entry] == INFLIGHT) begin
           slot_pending[slot] = 1'b1;
         end
-        if (slot < 2 && (block1_state[(4*slot+block_entry)%8] == INFLIGHT || block1_state[(4*slot+block_entry)%8] == STALE)) begin
+        if (slot < 2 && (block1_state[(4*slot+block_entry)%8] == INFLIGHT
+                         || block1_state[(4*slot+block_entry)%8] == STALE)) begin
           slot_pending[slot] = 1'b1;
         end
       end
@@ -752,7 +757,8 @@ module ide_prefetch (
   // Entry m of posted slot s holds block 1 for the same counter as block 0 entry m. A take always
   // moves the entry on. An entry taken while its block is on the way is stale until the block
   // returns, and only the claim above can pass that block on. Refills have their own request
-  // register and go to the pipelines after everything else.
+  // register and go to the pipelines after everything else, except the refill for a group opener
+  // on its way, which follows the prefetch requests.
   // An entry is wanted again at once after a take that opened a group with one payload block,
   // if its block 1 was handed on, which saved the group request, or if the slot's take before also
   // opened a group, so that groups keep coming. Every other refill is lazy, because a stream of
@@ -777,28 +783,33 @@ module ide_prefetch (
     end
   end
 
+  localparam logic [1:0] LAZY_BLOCK1   = 2'd0;
+  localparam logic [1:0] WANTED_BLOCK1 = 2'd1;
+  localparam logic [1:0] URGENT_BLOCK1 = 2'd2;
+
   logic       block1_candidate_valid;
-  logic       block1_candidate_lazy;
+  logic [1:0] block1_candidate_rank;
   logic       block1_candidate_slot;
   logic [1:0] block1_candidate_number;
   logic [7:0] block1_candidate_low;
+  logic [1:0] block1_request_rank;
   logic [3:0] block1_request_generation;
 
   // Wanted entries first, then the entry whose counter comes first, lowest slot first
   always_comb begin
     block1_candidate_valid = 1'b0;
-    block1_candidate_lazy = 1'b0;
+    block1_candidate_rank = LAZY_BLOCK1;
     block1_candidate_slot = 1'b0;
     block1_candidate_number = 2'd0;
-    for (int lazy = 1; lazy >= 0; lazy--) begin
+    for (int rank = 0; rank <= int'(WANTED_BLOCK1); rank++) begin
       for (int distance = 3; distance >= 0; distance--) begin
         for (int slot = 1; slot >= 0; slot--) begin
           logic [1:0] number;
           number = key_slot_invocation_low[slot][1:0] + 2'(distance);
           if (key_slot_ready[slot] && block1_state[4*slot+int'(number)] == EMPTY
-              && block1_wanted[4*slot+int'(number)] != 1'(lazy)) begin
+              && block1_wanted[4*slot+int'(number)] == 1'(rank)) begin
             block1_candidate_valid = 1'b1;
-            block1_candidate_lazy = 1'(lazy);
+            block1_candidate_rank = 2'(rank);
             block1_candidate_slot = 1'(slot);
             block1_candidate_number = number;
           end
@@ -808,12 +819,30 @@ module ide_prefetch (
     block1_candidate_low = entry_target(key_slot_invocation_low[{2'd0, block1_candidate_slot}], block1_candidate_number);
   end
 
+  // The entry that a group opener on its way will take is asked for at once, in place of whatever
+  // waits in the register. The steering flags the opener at least two cycles ahead of its take,
+  // and no take falls in the cycle after a beat is taken, so the slot's counter then counts every
+  // TLP ahead of the opener but the one that lane 0 may still hold.
+  logic [1:0] opener_number;
+  logic       opener_load;
+  logic       block1_request_taken;
+
+  assign opener_number = key_slot_invocation_low[{2'd0, opener_slot}][1:0] + 2'(opener_ahead);
+  assign opener_load = opener_valid && key_slot_ready[{2'd0, opener_slot}] && !(|generation_change)
+                       && block1_state[{opener_slot, opener_number}] == EMPTY
+                       && !(block1_request_taken && block1_request_slot[0] == opener_slot
+                            && block1_request_counter_low[1:0] == opener_number);
+
+  wire block1_candidate_lazy = block1_candidate_rank == LAZY_BLOCK1;
+
+  assign block1_request_lazy = block1_request_rank == LAZY_BLOCK1;
+  assign block1_request_urgent = block1_request_rank == URGENT_BLOCK1;
+
   // A take of the requested entry moves its counter on, so the request is dropped. A request loaded
-  // in the cycle of such a take is already behind and is not issued. A lazy request that is still
-  // waiting gives way to a wanted one.
+  // in the cycle of such a take is already behind and is not issued. A request that is still
+  // waiting gives way to a more urgent one.
   logic       block1_request_loaded;
   logic [7:0] block1_request_ahead;
-  logic       block1_request_taken;
 
   assign block1_request_ahead = block1_request_counter_low - key_slot_invocation_low[block1_request_slot];
   assign block1_request_valid = block1_request_loaded && block1_request_ahead <= 8'd3;
@@ -823,12 +852,14 @@ module ide_prefetch (
 
   wire block1_request_passed = take_valid && take_slot == block1_request_slot
                                && key_slot_invocation_low[block1_request_slot][1:0] == block1_request_counter_low[1:0];
-  wire block1_request_replace = block1_request_valid && !block1_request_ready && block1_request_lazy
-                                && block1_candidate_valid && !block1_candidate_lazy && !(|generation_change);
+  wire block1_request_replace = block1_request_valid && !block1_request_ready && block1_candidate_valid
+                                && block1_candidate_rank > block1_request_rank && !(|generation_change);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block1_request_loaded <= 1'b0;
+    end else if (opener_load) begin
+      block1_request_loaded <= 1'b1;
     end else if (block1_request_valid) begin
       block1_request_loaded <= (!block1_request_ready && !generation_change[block1_request_slot] && !block1_request_passed)
                                || block1_request_replace;
@@ -838,8 +869,13 @@ module ide_prefetch (
   end
 
   always_ff @(posedge clk) begin
-    if (!block1_request_valid || block1_request_replace) begin
-      block1_request_lazy <= block1_candidate_lazy;
+    if (opener_load) begin
+      block1_request_rank <= URGENT_BLOCK1;
+      block1_request_slot <= {2'd0, opener_slot};
+      block1_request_counter_low <= key_slot_invocation_low[{2'd0, opener_slot}] + 8'(opener_ahead);
+      block1_request_generation <= key_slot_generation[{2'd0, opener_slot}];
+    end else if (!block1_request_valid || block1_request_replace) begin
+      block1_request_rank <= block1_candidate_rank;
       block1_request_slot <= {2'd0, block1_candidate_slot};
       block1_request_counter_low <= block1_candidate_low;
       block1_request_generation <= key_slot_generation[{2'd0, block1_candidate_slot}];
@@ -973,6 +1009,6 @@ module ide_prefetch (
                                            : block1_candidate_valid;
 
   assign clock_enable = request_loaded || candidate_valid || block1_clock || (|generation_change) || take_valid
-                        || (|result_valid) || (|result_block1);
+                        || (|result_valid) || (|result_block1) || opener_valid;
 
 endmodule

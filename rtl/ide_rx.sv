@@ -219,6 +219,9 @@ module ide_rx (
     .next_prefix          (next_prefix),
     .next_header0_valid   (next_header0_valid),
     .next_header0         (next_header0),
+    .opener_valid         (opener_valid),
+    .opener_key_set       (opener_key_set),
+    .opener_ahead         (opener_ahead),
     .item_valid           (item_valid),
     .item_context         (item_context),
     .item_head            (item_head),
@@ -242,6 +245,12 @@ module ide_rx (
   logic         take_need_block0;
   logic         take_first;
   logic         take_group_block1;
+  logic         opener_valid;
+  logic         opener_key_set;
+  logic         opener_ahead;
+  logic         expect_opener_valid;
+  logic         expect_opener_slot;
+  logic         expect_opener_ahead;
   logic         take_mask_refused;
   logic         take_block0_refused;
   logic         take_mask_valid;
@@ -263,6 +272,7 @@ module ide_rx (
   logic         block1_request_valid;
   logic         block1_request_pipe;
   logic         block1_request_lazy;
+  logic         block1_request_urgent;
   logic [2:0]   block1_request_slot;
   logic [7:0]   block1_request_counter_low;
   logic [12:0]  block1_request_tag;
@@ -364,6 +374,9 @@ module ide_rx (
     .next_prefix                (next_prefix),
     .next_header0_valid         (next_header0_valid),
     .next_header0               (next_header0),
+    .opener_valid               (opener_valid),
+    .opener_key_set             (opener_key_set),
+    .opener_ahead               (opener_ahead),
     .item_valid                 (item_valid),
     .item_context               (item_context),
     .item_head                  (item_head),
@@ -399,6 +412,9 @@ module ide_rx (
     .take_need_block0           (take_need_block0),
     .take_first                 (take_first),
     .take_group_block1          (take_group_block1),
+    .expect_opener_valid        (expect_opener_valid),
+    .expect_opener_slot         (expect_opener_slot),
+    .expect_opener_ahead        (expect_opener_ahead),
     .take_mask_refused          (take_mask_refused),
     .take_block0_refused        (take_block0_refused),
     .take_mask_valid            (take_mask_valid),
@@ -420,6 +436,7 @@ module ide_rx (
     .block1_request_valid       (block1_request_valid),
     .block1_request_pipe        (block1_request_pipe),
     .block1_request_lazy        (block1_request_lazy),
+    .block1_request_urgent      (block1_request_urgent),
     .block1_request_slot        (block1_request_slot),
     .block1_request_counter_low (block1_request_counter_low),
     .block1_request_tag         (block1_request_tag),
@@ -527,6 +544,9 @@ module ide_rx (
     .take_need_block0        (take_need_block0),
     .take_first              (take_first),
     .take_group_block1       (take_group_block1),
+    .opener_valid            (expect_opener_valid),
+    .opener_slot             (expect_opener_slot),
+    .opener_ahead            (expect_opener_ahead),
     .take_mask_refused       (take_mask_refused),
     .take_block0_refused     (take_block0_refused),
     .take_mask_valid         (take_mask_valid),
@@ -548,6 +568,7 @@ module ide_rx (
     .block1_request_valid       (block1_request_valid),
     .block1_request_pipe        (block1_request_pipe),
     .block1_request_lazy        (block1_request_lazy),
+    .block1_request_urgent      (block1_request_urgent),
     .block1_request_slot        (block1_request_slot),
     .block1_request_counter_low (block1_request_counter_low),
     .block1_request_tag         (block1_request_tag),

@@ -30,6 +30,10 @@ module ide_steer (
   output logic         next_header0_valid,
   output logic [31:0]  next_header0,
 
+  output logic         opener_valid,
+  output logic         opener_key_set,
+  output logic         opener_ahead,
+
   output logic         item_valid,
   output logic         item_context,
   output logic         item_head,
@@ -323,6 +327,37 @@ module ide_steer (
       first_cut.head = 1'b1;
       first_cut.start = 6'(start_dw) + 6'sd1;
       first_cut.mask = start_dw == 3'd7 ? 4'b0000 : {four_dw, 3'b111};
+    end
+  end
+
+  // Group openers
+  // A posted TLP with M = 0 and one payload block that starts in this beat may open a group, whose
+  // next member then needs block 1 of its entry. We flag it at once, together with whether lane 0
+  // still has a header of the same key slot to come, which takes the entry before it. A header that
+  // is the beat's first cut is taken in the next cycle, too soon for the flag to help.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic opens_group(input lane_t tlp);
+    return tlp.active && tlp.prefix[7:0] == 8'h92 && tlp.prefix[18:16] == 3'd0 && !tlp.prefix[15]
+           && (!tlp.have_header0 || (tlp.header0[6] && tlp.header0[4:0] == 5'b00000 && tlp.blocks == 5'd1));
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  wire opener_zero = !continuing && opens_group(init_zero) && !first_cut.valid;
+  wire lane_zero_open = init_zero.active && !init_zero.head_done && init_zero.prefix[18:16] == 3'd0;
+  wire opener_one = opens_group(init_one) && !(lane_zero_open && !init_zero.prefix[15]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      opener_valid <= 1'b0;
+    end else begin
+      opener_valid <= beat_taken && (opener_zero || opener_one);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_taken) begin
+      opener_key_set <= opener_zero ? init_zero.prefix[14] : init_one.prefix[14];
+      opener_ahead <= !opener_zero && lane_zero_open && init_zero.prefix[14] == init_one.prefix[14];
     end
   end
 
