@@ -329,10 +329,10 @@ later than the key set was made ready:
   first member had 1 to 16 bytes of payload.
 
 In other cases no bound is given, because the second member's keystream may
-only be asked for at the first member's take. For example, a pair of short
-writes that follows a run of one-beat posted writes at line rate leaves up to
-29 cycles after the closing MAC beat, since those writes leave the AES no
-time to spare, and a pair among long writes up to 36 cycles.
+only be asked for once the first member arrives. For example, a pair of
+short writes that follows a run of one-beat posted writes at line rate
+leaves up to 21 cycles after the closing MAC beat, since those writes leave
+the AES no time to spare, and a pair among long writes up to 30 cycles.
 
 Throughput
 ~~~~~~~~~~

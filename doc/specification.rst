@@ -271,34 +271,74 @@ member has no payload. The four entries of posted slots 0 and 1 therefore
 also hold block 1, ``E(K, J0 + 2)``, for the same counter as their block 0.
 When a group's first member with at most one payload block is taken, the
 prefetch hands its entry's block 1, or its block 0 when it has no payload,
-to the dispatch's group block register, provided the entry is filled. The
-next member with payload takes that block at its own take and writes its
-row 0 as plaintext, and no group request is made. The hand-over has a flag
-of its own beside the request state, because the first member can be taken
-while the previous group's closing member still waits for a claimed block,
-which goes to the buffer and never into the register. A hand-over empties
-any request state that is not such a claim.
+to the dispatch's group block register, provided the entry is filled, and
+claims a block 1 that is still in AES (below). The next member with payload
+takes that block at its own take and writes its row 0 as plaintext, and no
+group request is made. The hand-over has a flag of its own beside the
+request state, because the first member can be taken while the previous
+group's closing member still waits for a claimed block, which goes to the
+buffer and never into the register. A hand-over empties any request state
+that is not such a claim.
 
-Block 1 entries are never claimed. A take always moves the entry on, a
-result that misses the entry's counter or returns in the cycle of its take
-empties it, and only a filled block is handed on. The refills have their own
-request register and go to the pipelines after every other request. A
+A take always moves a block 1 entry on. A result that misses the entry's
+counter or returns in the cycle of its take empties it. An entry that is
+taken while its block is in AES is stale until that block returns, and the
+block is then dropped, unless the take was that of a group's first member
+with one payload block. Such a take claims the block, and when it returns
+the prefetch passes it to the dispatch (``forward_next_valid``), which puts
+it into the group block register as if it had been handed over. If the next
+member with payload is taken before the block is back, that member claims it
+in the dispatch, writes its row 0 as ciphertext and gets the block decrypted
+in place, like a claimed group block. The prefetch holds one such claim, for
+the slot and the five low counter bits of the take. A first member taken
+while it is held, or in the cycle in which its entry's block returns, falls
+back on the group request below. A claimed block is the only block 1 in
+flight for its entry, because a refill is asked for only while its entry is
+empty, so the claim matches the first result of that entry. Because a
+claimed block can go to the buffer, block 1 refills hold a place in their
+pipeline's keystream queue, as block 0 refills do.
+
+The refills have their own request register. A request that was loaded in
+the cycle in which its entry was taken is behind the slot's counter and is
+not issued, and a waiting request is dropped when its entry is taken. A
 refill is wanted as soon as possible after a take that opened a group with
 one payload block, if that take handed its block 1 on, which saved the group
-request, or if the slot's take before also opened a group. Every other block
-1 refill is lazy and waits until no other request has been seen for 16
-cycles. While it waits, which can last through a whole stream, it opens the
-prefetch's clock gate only in the cycle in which it is issued or replaced. Packed one-DW posted writes keep the AES 87.5% busy with their masks
-and block 0s, and a third block for each of them overloads it. A version
-that gave every block 1 refill any free place in the rings delayed such
-writes by up to 64 cycles (group probe, after_singles, commit 99f3d44). So a
-stream of groups keeps its entries filled with three blocks per group, as
-many as with a group request, and an idle link fills them with time that
-nothing else needs. A pair that follows a run of single writes at line rate
-finds no block 1 and falls back on the request below. A stream of pairs that
-starts that way needs a few groups until the hand-overs take over, because
-the group requests and the wanted refills then compete for the pipelines
-(up to the eighth pair in the group probe).
+request, or if the slot's take before also opened a group. A claim does not
+count, because after single writes the refill would take the place that the
+next group's request needs. Every other block 1 refill is lazy and waits
+until no other request has been seen for 16 cycles. While it waits, which
+can last through a whole stream, it opens the prefetch's clock gate only in
+the cycle in which it is issued or replaced. Packed one-DW posted writes
+keep the AES 87.5% busy with their masks and block 0s, and a third block for
+each of them overloads it. A version that gave every block 1 refill any free
+place in the rings delayed such writes by up to 64 cycles (group probe,
+after_singles, commit 99f3d44). So a stream of groups keeps its entries
+filled with three blocks per group, as many as with a group request, and an
+idle link fills them with time that nothing else needs. Wanted and lazy
+refills go to the pipelines after every other request.
+
+A group's first member is also seen before its take. The steering flags a
+posted TLP with M = 0 and one payload block in the cycle after the beat that
+holds its prefix, unless its header is that beat's first cut, which is taken
+before the refill can be chosen. The flag names the key slot and whether
+lane 0 still holds a header of the same slot, which takes the entry first.
+No take falls in the cycle after a beat is taken, so the slot's counter then
+counts every earlier TLP but that one, and the prefetch loads the block 1
+refill of the entry that the opener will take into the request register at
+once, in place of whatever waits there. At the pipelines this refill comes
+right after the prefetch's own requests and ahead of every other kind. It
+replaces the group request that the first member would otherwise make, so
+the AES does no more work per group. When the guess is wrong, for example
+for a member with M = 0 of a longer group or a TLP that is dropped, the
+block is still stored for its own counter and only its AES time is lost. A
+first member can still be taken before its refill is chosen, when its header
+is cut two cycles after the flag or the refill waits for a keystream place,
+and it then falls back on the group request below. So does a pair that
+follows a run of single writes at line rate when its first member's header
+is the first cut of its beat. A stream of pairs that starts that way needs a
+few groups until the hand-overs take over, because the group requests and
+the wanted refills then compete for the pipelines (up to the eighth pair in
+the group probe).
 
 Any other member's block is queued with priority as soon as the previous
 member's header gives its counter. A member without payload leaves that
@@ -567,6 +607,91 @@ reaches the fabric port in ``t + 30``. The closing MAC beat comes in
 ``t + 5`` at the earliest, which gives 25 cycles. The request also waits
 while the previous group's claimed block is in flight and while both holding
 registers are taken, which brought the latency up to 34 cycles.
+
+The early refill and the claim of a block 1 in flight (Keystream prefetch)
+move the request ahead of the take where the steering sees the first member
+a beat early. After a run of one-DW writes at line rate that is still not
+enough for 13 cycles. The refill is chosen at the earliest in the second
+cycle after the beat that holds the first member's prefix, in ``p + 2``. The
+block leaves AES in ``p + 20``, and as the member has been taken by then, it
+goes through the keystream queue, the read-modify-write of row 0, the row's
+pending bit and the release read, and reaches the fabric port in ``p + 31``.
+The closing MAC beat comes in ``p + 8`` when the pair spans two beats and in
+``p + 16`` when it spans three, so the second member leaves at least 23 or
+15 cycles after it. The 11 cycles from AES to the fabric port are the
+keystream register at the dispatch, the queue's head register, the decrypt's
+read, XOR and write-back, the row's pending bit, and the release read with
+the fabric register. Each serves the distance to the buffer or the SRAM
+paths, so we keep them. Meeting 13 cycles there needs block 1 ready in the
+entry before the first member arrives, and keeping it ready in every entry
+needs a third block for every one-DW write, 131% of the AES rate.
+
+The bench tests ``latency_group_pairs`` (pairs after single writes) and
+``latency_long_writes`` (groups among long writes) measure second members
+as follows, for seeds 1 to 4, before these changes on commit 340c5ce and
+with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test, seed
+     - Second members over 13 cycles, before
+     - Worst before
+     - Second members over 13 cycles, now
+     - Worst now
+   * - ``latency_group_pairs``, 1
+     - 133 of 133
+     - 25
+     - 119 of 133
+     - 21
+   * - ``latency_group_pairs``, 2
+     - 124 of 124
+     - 25
+     - 112 of 124
+     - 21
+   * - ``latency_group_pairs``, 3
+     - 118 of 118
+     - 25
+     - 105 of 118
+     - 21
+   * - ``latency_group_pairs``, 4
+     - 98 of 98
+     - 25
+     - 89 of 98
+     - 21
+   * - ``latency_long_writes``, 1
+     - 14 of 107
+     - 33
+     - 10 of 104
+     - 19
+   * - ``latency_long_writes``, 2
+     - 22 of 108
+     - 30
+     - 14 of 108
+     - 30
+   * - ``latency_long_writes``, 3
+     - 18 of 81
+     - 24
+     - 10 of 80
+     - 25
+   * - ``latency_long_writes``, 4
+     - 20 of 96
+     - 24
+     - 15 of 95
+     - 21
+
+First members stay at 12 cycles or less. Single TLPs keep their figures,
+except that in ``latency_long_writes`` with seed 4 four of them miss 13
+cycles instead of two, with the same worst of 19. Among long writes, a lazy
+block 1 refill in flight at the first member's take, the cause of the 36
+cycles seen there, now goes to the second member, but without the early
+refill only 3 to 7 of about 500 first members per run meet one. With it, 159
+to 187 of them claim a block in flight. Most second members that still miss
+13 cycles there find their block 1 empty and their early refill or group
+request waiting for a place in a keystream queue that the long writes'
+payload blocks fill. After single writes, about 200 of the 300 first members
+claim their early refill, and the worst second member leaves 21 cycles after
+the closing MAC beat instead of 25.
 
 The group probe (``tb/probe/run_group_probe.sh``, outside the bench runs)
 sends these cases with aggregation on, every key slot ready for over 1,000
