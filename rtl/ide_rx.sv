@@ -219,6 +219,9 @@ module ide_rx (
     .next_prefix          (next_prefix),
     .next_header0_valid   (next_header0_valid),
     .next_header0         (next_header0),
+    .opener_valid         (opener_valid),
+    .opener_key_set       (opener_key_set),
+    .opener_ahead         (opener_ahead),
     .item_valid           (item_valid),
     .item_context         (item_context),
     .item_head            (item_head),
@@ -242,6 +245,12 @@ module ide_rx (
   logic         take_need_block0;
   logic         take_first;
   logic         take_group_block1;
+  logic         opener_valid;
+  logic         opener_key_set;
+  logic         opener_ahead;
+  logic         expect_opener_valid;
+  logic         expect_opener_slot;
+  logic         expect_opener_ahead;
   logic         take_mask_refused;
   logic         take_block0_refused;
   logic         take_mask_valid;
@@ -250,6 +259,7 @@ module ide_rx (
   logic [127:0] take_block0;
   logic         take_next_valid;
   logic [127:0] take_next;
+  logic         take_next_later;
   logic         prefetch_request_valid;
   logic         prefetch_request_zero;
   logic [2:0]   prefetch_request_slot;
@@ -262,6 +272,7 @@ module ide_rx (
   logic         block1_request_valid;
   logic         block1_request_pipe;
   logic         block1_request_lazy;
+  logic         block1_request_urgent;
   logic [2:0]   block1_request_slot;
   logic [7:0]   block1_request_counter_low;
   logic [12:0]  block1_request_tag;
@@ -277,6 +288,7 @@ module ide_rx (
   logic [2:0]   forward_mask_context [2];
   logic [1:0]   forward_block0_valid;
   logic [8:0]   forward_block0_row [2];
+  logic [1:0]   forward_next_valid;
   logic [127:0] hash_key [6];
   logic [5:0]   slot_pending;
 
@@ -360,6 +372,9 @@ module ide_rx (
     .next_prefix                (next_prefix),
     .next_header0_valid         (next_header0_valid),
     .next_header0               (next_header0),
+    .opener_valid               (opener_valid),
+    .opener_key_set             (opener_key_set),
+    .opener_ahead               (opener_ahead),
     .item_valid                 (item_valid),
     .item_context               (item_context),
     .item_head                  (item_head),
@@ -395,6 +410,9 @@ module ide_rx (
     .take_need_block0           (take_need_block0),
     .take_first                 (take_first),
     .take_group_block1          (take_group_block1),
+    .expect_opener_valid        (expect_opener_valid),
+    .expect_opener_slot         (expect_opener_slot),
+    .expect_opener_ahead        (expect_opener_ahead),
     .take_mask_refused          (take_mask_refused),
     .take_block0_refused        (take_block0_refused),
     .take_mask_valid            (take_mask_valid),
@@ -403,6 +421,7 @@ module ide_rx (
     .take_block0                (take_block0),
     .take_next_valid            (take_next_valid),
     .take_next                  (take_next),
+    .take_next_later            (take_next_later),
     .request_valid              (prefetch_request_valid),
     .request_zero               (prefetch_request_zero),
     .request_slot               (prefetch_request_slot),
@@ -415,6 +434,7 @@ module ide_rx (
     .block1_request_valid       (block1_request_valid),
     .block1_request_pipe        (block1_request_pipe),
     .block1_request_lazy        (block1_request_lazy),
+    .block1_request_urgent      (block1_request_urgent),
     .block1_request_slot        (block1_request_slot),
     .block1_request_counter_low (block1_request_counter_low),
     .block1_request_tag         (block1_request_tag),
@@ -430,6 +450,7 @@ module ide_rx (
     .forward_mask_context       (forward_mask_context),
     .forward_block0_valid       (forward_block0_valid),
     .forward_block0_row         (forward_block0_row),
+    .forward_next_valid         (forward_next_valid),
     .slot_pending               (slot_pending),
     .context_free               (context_free),
     .mac_fail                   (mac_fail),
@@ -516,6 +537,9 @@ module ide_rx (
     .take_need_block0        (take_need_block0),
     .take_first              (take_first),
     .take_group_block1       (take_group_block1),
+    .opener_valid            (expect_opener_valid),
+    .opener_slot             (expect_opener_slot),
+    .opener_ahead            (expect_opener_ahead),
     .take_mask_refused       (take_mask_refused),
     .take_block0_refused     (take_block0_refused),
     .take_mask_valid         (take_mask_valid),
@@ -524,6 +548,7 @@ module ide_rx (
     .take_block0             (take_block0),
     .take_next_valid         (take_next_valid),
     .take_next               (take_next),
+    .take_next_later         (take_next_later),
     .request_valid           (prefetch_request_valid),
     .request_zero            (prefetch_request_zero),
     .request_slot            (prefetch_request_slot),
@@ -536,6 +561,7 @@ module ide_rx (
     .block1_request_valid       (block1_request_valid),
     .block1_request_pipe        (block1_request_pipe),
     .block1_request_lazy        (block1_request_lazy),
+    .block1_request_urgent      (block1_request_urgent),
     .block1_request_slot        (block1_request_slot),
     .block1_request_counter_low (block1_request_counter_low),
     .block1_request_tag         (block1_request_tag),
@@ -550,6 +576,7 @@ module ide_rx (
     .forward_mask_context    (forward_mask_context),
     .forward_block0_valid    (forward_block0_valid),
     .forward_block0_row      (forward_block0_row),
+    .forward_next_valid      (forward_next_valid),
     .hash_key                (hash_key),
     .hash_key_valid          (hash_key_valid),
     .slot_pending            (slot_pending),
