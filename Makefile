@@ -32,11 +32,13 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage -j $(JOBS)
 
-# Release latency tests that miss 13 cycles. They run apart from the bench
-# runs of design.json, and a miss whose key signoff/pending lists prints OPEN.
+# Release latency tests outside the bench runs of design.json: those that
+# miss 13 cycles, and latency_idle_load, since the sign-off command takes at
+# most 12 bench runs. A miss whose key signoff/pending lists prints OPEN.
 LATENCY_RUNS := build/latency_runs
 LATENCY_TESTS := key_load:latency_key_load latency_key_load:latency_key_load \
-  latency_long_writes:latency_long_writes latency_group_pairs:release_latency_group_members
+  latency_long_writes:latency_long_writes latency_group_pairs:release_latency_group_members \
+  latency_idle_load:latency_idle_load
 
 .PHONY: latency-misses
 latency-misses:

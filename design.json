@@ -67,7 +67,6 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=latency_idle_load",
       "+test=mix",
       "+test=aggregation",
       "+test=failures",

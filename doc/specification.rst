@@ -1264,7 +1264,9 @@ The bench test ``latency_idle_load`` loads key slot 4 during packed 7 DW
 reads on slot 3, 64 times, stops the reads 0 to 40 cycles after the
 ``KEY_READY`` write, leaves the link idle for 625 cycles and then sends one
 3 DW atomic request on slot 3, which must leave within 13 cycles. The reads
-across each load are shown and judged by ``latency_key_load``.
+across each load are shown and judged by ``latency_key_load``. The sign-off
+command takes at most 12 bench runs, so ``make latency-misses`` runs this
+test with the four below.
 
 Four more tests hold every TLP of their streams to 13 cycles and still miss
 it, so they run outside the bench runs of the design, and ``make
