@@ -477,3 +477,50 @@ findings are open.
    * - F5. The Interface says a hash key goes ahead of every other AES request, and the Specification's Throughput section says one-DW writes need below one block in eight cycles (wording).
      - The hash request reaches the issue a cycle after it is chosen, so a payload job or a group block can take that cycle; one-DW writes with 3 DW headers need exactly one block in eight. Fix: correct both sentences.
      - open
+
+Findings of the block 1 claim and group opener review
+-----------------------------------------------------
+
+The claim of a block 1 still in AES by a group's first member, the steering's
+flag for a group opener with the early block 1 refill that it loads, and the
+prefetch without a unit clock gate were read against the requirements, the
+Specification and the Interface, confirmed in the RTL of ec66dea, and driven
+through the bench in a scratch copy with read-only counters. No case put a
+keystream block on the wrong invocation or member, and none deadlocked: the
+claim is matched by slot, entry, five counter bits and generation, a claimed
+entry gets no second refill, a returning block is dropped once its group has
+closed or failed, and block 1 keystream places are released at the AES
+output. The AES budgets of the Specification were recomputed and agree. All
+eight findings are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Finding
+     - Case and suggested fix
+     - Status
+   * - F1. The Interface's example of 21 cycles for a pair after single writes holds only for the second members that the bench's eighth-edge condition keeps (defect).
+     - ``latency_group_pairs``, seed 1, every second member counted: 20 of 300 over 21 cycles, worst 27 (seeds 2 to 4: 19, 30 and 34 over 21, worst 27), where the first member's header is the first cut of its beat and is never flagged. The Specification's own derivation gives at least 23 for a pair over two beats. Fix: give the figure with its condition, or the derived numbers.
+     - open
+   * - F2. The group probe patched the bench at a text that no longer exists, stopped on an unknown test and printed "0 pass" (a check that can't run).
+     - Fix: anchor the patch on the list of test names and fail when it matches nothing; run the probe again and renew its table in the Specification.
+     - the probe scripts now fail when the patch matches nothing; the table is not renewed
+   * - F3. A block 1 refill issued in the cycle of its entry's take is wasted, and the group still makes its own request (weakness).
+     - ``latency_group_pairs``: 78, 71, 66 and 56 of about 300 openers (seeds 1 to 4) go this way, so a group costs four blocks in a stream that keeps the AES 87.5% busy. Fix, tried in the scratch copy: claim also when the head entry's request is issued in the take cycle (stale drops 86 to 14 on seed 1, other runs unchanged).
+     - open
+   * - F4. The Specification blames a missing keystream place for an opener's late refill, while the refill waits for its own pipeline's holding register, often with the other pipeline free (wording, and a possible gain).
+     - ``latency_group_pairs``, seed 1: 240 of 262 waiting cycles on the own pipeline's register, 197 of them with the other pipeline free; 105 of 300 openers taken with their refill still waiting. Each block 1 entry has a fixed pipeline, (slot + entry) mod 2, which the Specification does not state. Fix: correct the text, or let a block 1 entry store its result from either pipeline.
+     - open
+   * - F5. "The AES does no more work per group" is false in three more ways (wording).
+     - One claim at a time: back-to-back groups drop the next block in flight (``latency``, seed 1: 9 times). Wrong guesses are issued at top priority (``latency_long_writes``: 64 to 77 of about 300 flags). ``latency``, seed 1, drops 187 block 1 results. Fix: state the cases; a second claim register removes the first.
+     - open
+   * - F6. Priority inversions at the issue (weakness).
+     - A lazy block 0 refill can go ahead of the opener's refill on its pipeline, because the opener's refill is not counted in ``blocks_waiting`` (2 to 8 times a run of ``latency_long_writes``); the opener's refill goes ahead of payload jobs of TLPs already taken (97 to 106 times a run). Fix: count it in ``blocks_waiting`` and put it after urgent blocks and group requests, with ``latency_long_writes`` seeds 1 to 8 as the test.
+     - open
+   * - F7. The steering flags a posted TLP with M = 0 whose header DW0 is not in the beat whatever its Length, and counts a closing member in lane 0 as taking an entry (wording).
+     - Only AES time is lost on a wrong guess. Fix: state both rules.
+     - open
+   * - F8. Two small errors in the Specification (wording).
+     - Keystream prefetch adds to 24 cycles where Latency gives 25; "every clock-gate enable includes its unit's reset" is false for the prefetch's block gates, behind which no flip-flop has a reset. Fix: correct both.
+     - open

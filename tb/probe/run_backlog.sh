@@ -10,7 +10,7 @@ rtl=${RTL:-rtl}
 out=build/backlog/$(echo "$rtl" | tr '/' '_')
 mkdir -p $out
 files=$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join('$rtl/' + f.split('/')[-1] for f in d['files']) + ' ' + ' '.join(d['bench']['files'][:-1]))")
-sed 's/"random", "sequence": ;/"random", "sequence", "backlog": ;/' tb/ide_rx_tb.sv > $out/ide_rx_tb.sv
+sed -E 's/("sequence"[^;]*)": ;/\1", "backlog": ;/' tb/ide_rx_tb.sv > $out/ide_rx_tb.sv
 grep -q '"backlog": ;' $out/ide_rx_tb.sv
 if [ ! -x $out/obj/bench ] || [ -n "$(find $rtl tb -newer $out/obj/bench -name '*.sv')" ]; then
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \

@@ -7,9 +7,13 @@ out=${3:-build/group_probe}
 seeds=${1:-"1 2 3 4 5 6 7 8"}
 mkdir -p $out
 python3 - $out <<'PY'
+import re
 import sys
 text = open('tb/ide_rx_tb.sv').read()
-text = text.replace('"random", "sequence": ;', '"random", "sequence", "groups": ;')
+# The test name joins the bench's list of names, which ends in '": ;'
+text, count = re.subn(r'("sequence"[^;]*?)": ;', r'\1", "groups": ;', text, count=1)
+if count != 1:
+    sys.exit("run_group_probe: the bench's list of test names was not found")
 head, _, tail = text.rpartition('endmodule')
 open(sys.argv[1] + '/ide_rx_tb.sv', 'w').write(head + '`include "tb/probe/ide_rx_group_cases.svh"\n\nendmodule' + tail)
 PY
