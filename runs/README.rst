@@ -421,6 +421,36 @@ after detailed placement by the flow's own report.
      - +2.3 at FF on the flow's reading, -17.6 on sign-off's reading with changed nets estimated
      - not read
      - 2 shorts from the third iteration, 74 when stopped
+   * - main_rtl_2 (first run)
+     - RTL of b28c38b, flow of 51b4b2c, working build
+     - tree stage, stopped in its repair
+     - not read
+     - not read
+     - -16.7 at placement; -231.4 at the prefetch clock gate's enable after the tree (flow)
+     - -131.1 at placement; -40.3 after the tree
+     - not read
+     - not reached
+     - not routed
+   * - main_rtl_2 (second run)
+     - RTL of 340c5ce, working build
+     - tree stage, stopped in its repair
+     - not read
+     - 27,383 synthesised
+     - -7.0 at placement; -277.2 at the prefetch clock gate's enable after the tree (flow)
+     - -108.0 at placement; -23.7 after the tree
+     - not read
+     - not reached
+     - not routed
+   * - main_rtl_2 (third run)
+     - RTL of ec66dea, working build
+     - tree stage, in its repair when the session ended
+     - not read
+     - 27,471 synthesised
+     - -6.6 at placement; -58.7 at a prefetch block gate's enable in the tree's repair (flow)
+     - -71.3 at placement
+     - not read
+     - not reached
+     - not routed
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``

@@ -1,0 +1,92 @@
+Flow of main's RTL with the ranked refills
+==========================================
+
+``make gds`` ran three times in one working session from an empty build
+folder at 8 threads, each on a newer RTL, and was stopped each time once
+its result was known. None reached detailed routing.
+
+First run: RTL of b28c38b
+-------------------------
+
+The flow had two new steps for the sign-off misses of the last routed
+layout (run record "Flow of the mended RTL, first run"). After detailed
+placement, a design repair splits high-fanout nets and works to a wider slew
+margin, for the slew of 321.8 ps at FF on a 76-load net. From the tree stage
+to global route, a hold uncertainty of 15 ps on the SRAM clock pins holds
+the SRAM inputs to more hold than the flow's 10 ps, for the -3.1 ps at FF on
+two write-data pins. Synthesis took 12 minutes.
+
+With a fanout limit of 32 loads, the design repair buffered 1,770 nets and
+left setup far off, so the run was stopped there::
+
+  [INFO RSZ-0035] Found 1424 fanout violations.
+  [INFO RSZ-0038] Inserted 3622 buffers in 1770 nets.
+  0* | ... | -525.614 | -57389.5 | ... | 4249 | u_dispatch/group_block0\[27\]$_DFFE_PP_/D
+
+Without the limit, at a 30% slew margin (51b4b2c), detailed placement was
+redone alone. The repair inserted 778 buffers in 413 nets, and the stage
+ended at -16.7 ps of setup at SS (TNS -131.1 ps). The tree stage moved
+1,231 registers more than 24 um from their leaf to 606 twins and clocked
+each SRAM from a buffer at its pin. Its setup repair started at -609.0 ps
+on 1,459 endpoints and stalled at -231.4 ps on one pin after 1,480
+iterations::
+
+  1480* | ... | -231.373 | -40255.1 | -8262.4 | 1459 | u_gate_prefetch/u_cell/ENA
+
+On the placed database with ideal clocks, the 400 worst paths to the
+prefetch's clock gate all ran from the dispatch's job queues through the
+issue's block 1 ready into the gate's enable (896.4 ps, slack +9.0 ps). The
+gate sits near the root, so after the tree its clock arrives some 240 ps
+before that of the registers that launch the path. 8f2cc71 gave the enable
+the issue's quiet flag in place of the ready, and the run was stopped.
+
+Second run: RTL of 340c5ce
+--------------------------
+
+This RTL adds the ranked refills and the head-entry rule. Synthesis gave
+27,383 um2 of cells, detailed placement ended at -7.0 ps at SS (TNS -108.0
+ps), and the tree stage moved 415 registers to 211 twins, with the port
+registers from -19.4 to +40.4 ps about a mean insertion of 376.2 ps. Its
+repair again stalled at the prefetch's clock gate, now at -277.2 ps::
+
+  420* | ... | -277.247 | -23734.3 | -37736.7 | 1425 | u_gate_prefetch/u_cell/ENA
+
+With ideal clocks the worst path ran from a key slot's invocation counter
+in the register block through the ranked refill choice into the enable
+(852.7 ps, slack +60.5 ps), and each of the 2,667 worst paths to the pin
+went through the refill choice, with up to 231 ps of slack. A gate near
+the root leaves its enable about 340 ps less than a register has, and the
+enable needs the choice. 8611bda therefore removes the prefetch's unit gate:
+its control registers run on the free clock, and the
+stored blocks keep their own gates.
+
+Third run: RTL of ec66dea
+-------------------------
+
+This RTL adds the claim of a block 1 in flight and the early block 1
+refill for group openers, and has no unit gate in the prefetch. The run
+started at 02:03. Synthesis gave 27,471 um2 of cells, and the floorplan
+check on the timing-driven placement read::
+
+  PASS utilisation: 48.84% of 59879 um2 core in 2_1_floorplan.odb (target 48 +/- 1)
+  PASS clock_gates: 66 ICG cells, the unit gates of the RTL and the prefetch block gates among them
+
+``signoff run --early`` on that placement passed every check that it runs.
+The design repair after detailed placement inserted 172 buffers in 94 nets,
+and the stage ended at -6.6 ps of setup at SS (TNS -71.3 ps). The tree stage
+moved 309 registers to 136 twins, and the port registers came to -19.3 to
++51.1 ps about a mean insertion of 346.8 ps at SS, against 376.2 ps with the
+unit gate. Its setup repair started at -245.4 ps on 1,393 endpoints, now at
+the enables of the prefetch's own block gates, and was still closing when
+the working session ended::
+
+  0*    | ... | -245.403 | -7351.6 | -60450.7 | 1393 | u_prefetch/g_block0\[15\].u_gate_block0/u_cell/ENA
+  2223* | ... | -58.686 | -421.0 | -556.9 | 1393 | u_prefetch/g_block0\[15\].u_gate_block0/u_cell/ENA
+
+A block gate drives the 128 flip-flops of one stored block through a
+subtree of its own, so its clock arrives before theirs, and its enable is
+the AES result's tag compare (a hit on the entry while it is in flight).
+Moving that compare a cycle ahead of the store, with the result held a
+cycle, would take it off the gate's enable. Global routing, detailed
+routing and sign-off were not reached, so neither the flow's slew and hold
+steps nor the far-register twins have been judged after routing.

@@ -20,45 +20,71 @@ the south edge and the register port, clocks and scan on the east edge.
 
 ## Status
 
-**Main holds RTL that is not laid out.** Five defects against the
-Interface were mended in the RTL after release 1.1, each with a testbench
-case that failed before its mend: a stale group block 0 result that could
-decrypt a member with an earlier invocation's keystream (Interface,
-Cryptography), short TLPs at line rate over the 13-cycle release latency
-(Interface, Release latency; the prefetch keeps four entries per key slot),
-the arrival order after more than 63 TLPs pass a waiting non-posted TLP
-(Interface, Order), an assertion on malformed TLPs longer than their Length
-(Interface, Failures), and a register read torn by a core reset (Interface,
-Clocks and resets; `make resetcheck`). Since then the prefetch entries of
-the two posted key slots also hold the block 1 keystream, which a group's
-first member hands to its second member, so that the second member of a
-two-member group at line rate leaves 12 cycles after the closing MAC beat
-(27 before; latency run, seed 1). The Interface's Release latency now states
-when a second member meets 13 cycles and bounds it by 34 cycles otherwise
-(pending row `release_latency_group_members`). A lazy refill now goes only
-to a pipeline whose issue stages are free, never for the head entry, and
-waits while a TLP waits for a claimed mask, so the backlog that a key load
-leaves drains: across a load of an idle slot, packed 7 DW reads went from
-114 TLPs over 13 cycles to 1 (worst 14), but a few TLPs taken while the
-loaded slot is filled still miss 13 (bench test `key_load`, pending row
-`latency_key_load`, below).
+**Main holds RTL that is not laid out, and neither level of it is signed
+off.** The last signed-off layout is release 1.1 (de38825), whose RTL is
+older than every mend below. Since then the RTL has these mends. Each of
+the first six has a bench case that failed before it and passes after it,
+and the last two reduce misses that remain:
+
+- a stale group block 0 result that could decrypt a member with an earlier
+  invocation's keystream (Interface, Cryptography);
+- short TLPs at line rate over the 13-cycle release latency, with four
+  prefetch entries per key slot (Interface, Release latency);
+- the arrival order after more than 63 TLPs pass a waiting non-posted TLP
+  (Interface, Order);
+- an assertion on malformed TLPs longer than their Length (Interface,
+  Failures);
+- a register read torn by a core reset (Interface, Clocks and resets; `make
+  resetcheck`);
+- a lazy block 0 refill that reached its slot's head entry unissued and was
+  never issued, so that after a key load a lone TLP on an idle link left 27
+  cycles after its MAC beat; lazy refills now take the head entry last, and
+  a lazy request whose entry was taken is dropped (bench test
+  `latency_idle_load`: 63 of 64 such writes over 13 cycles before, none
+  after, worst 8);
+- refills ranked by urgency, so that the slots with traffic go ahead of a
+  freshly loaded slot's hash keys and fill, which took packed reads across
+  a key load from 26 TLPs over 13 cycles (worst 31) to 4 (worst 14) over
+  seeds 1 to 8 of `latency_key_load`;
+- a block 1 that is still in AES when a group's first member is taken was
+  dropped and asked for again; the member now claims it, and a group opener
+  that the steering sees a beat early has its block 1 sent to AES at once,
+  which took a second member after single writes from 25 to 21 cycles and
+  among long writes from 33 to 19 on seed 1 (`latency_group_pairs`,
+  `latency_long_writes`).
+
+Three latency faults have no full mend and stand in `signoff/pending`, each
+judged by `make latency-misses` (in CI) through its row: reads with one-DW
+writes across a key load (up to 41 cycles, `latency_key_load`), short
+single writes among long writes (up to 38, `latency_long_writes`), and a
+group's second member after single writes (21) or among long writes (30,
+`release_latency_group_members`), each over seeds 1 to 8 at ec66dea.
 
 The flow now allows NAND2xp5, NOR2xp33, AOI21xp5 and OAI21xp5 in synthesis,
-and main's RTL fills 48.47% of the fixed core at the floorplan (`make
-check-gp` at f6128ac, whose RTL is main's), inside the specification's 48%
-+/- 1; the tree stage moves far registers to twins of their leaf buffer and
-places each SRAM's clock buffer at its pin (run record "Clock tree: far
-registers and SRAM clock buffers"), and `make close` runs the late kit
-update's ECO steps on the stock kit as a closure after routing (run record
-"Closure trial on the mended RTL"; its trial route did not converge, so it
-is not in the sign-off chain). None of this is routed yet. The last routed
-layout is that of the RTL at 8838b23 with the platform's cell list (run
-record "Flow of the mended RTL, first run"): 3 h 41 min of detailed
-routing, and **SIGNOFF FAIL** in its whole run on clock pin slew at TT (up
-to 91.8 ps), slew at FF (8 pins up to 321.8 ps) and hold at FF (-3.1 ps on
-two SRAM write-data pins), every other check passing. Every layout, ECO and
-sign-off figure in the table below still comes from release 1.1's layout of
-the earlier RTL (placement 9), so neither level of main's RTL is signed off.
+so that main's RTL fills 48.84% of the fixed core at the floorplan (the
+floorplan check on the placement of the flow run below, ec66dea), inside
+the specification's 48% +/- 1. The tree stage
+moves far registers to twins of their leaf buffer and places each SRAM's
+clock buffer at its pin, the placement repair works to a 30% slew margin,
+and the repairs up to global route hold the SRAM inputs to 15 ps more hold.
+In the latest working session `make gds` ran three times from an empty build
+folder, each on a newer RTL, and none reached routing (run record "Flow of
+main's RTL with the ranked refills"). The first two runs stalled in the tree
+stage's repair at the prefetch's unit clock gate (-231.4 and -277.2 ps),
+whose enable needed the refill choice while the gate sees the clock some
+300 ps early, so the prefetch now has no unit gate. The third run, on the
+RTL of ec66dea, placed at -6.6 ps of setup at SS and was in the tree stage's
+repair at the prefetch's block gates (-245.4 ps at its start, -58.7 ps
+after 2,223 iterations) when the session
+ended.
+The last routed layout is that of the RTL at 8838b23 (run record "Flow of
+the mended RTL, first run"), which gave **SIGNOFF FAIL** on clock pin slew
+at TT, slew at FF and hold at FF. `make close` runs the late kit update's
+ECO steps on the stock kit as a closure after routing, but its trial route
+did not converge (run record "Closure trial on the mended RTL"), so it is
+not in the sign-off chain. Every layout, ECO and sign-off figure in the
+table below still comes from release 1.1's layout of the earlier RTL
+(placement 9).
 
 **Release 1.2 is not made yet.** Its ECO changes (run records "ECO route
 that keeps the clock wires" and "Release 1.2 build") keep every clock wire
@@ -101,18 +127,18 @@ named. Later commits change documents only.
 | Target | Limit | ide_rx (release 1.1, placement 9) | ide_rx_eco (release 1.1, ECO with buffers on placement 9) |
 | --- | --- | --- | --- |
 | Link rate with 256-byte TLPs | at least 125 beats per 1,000 cycles | 125 (bench `workload`) | RTL unchanged |
-| Release latency, MAC beat to first fabric beat | at most 13 cycles | 12 (bench `latency`, spaced TLPs only); on main's RTL (latency run, seed 1) 12 for spaced TLPs, the three line-rate mixes and two-member groups at line rate; missed across a key load (bench test `key_load`, seed 1: 14 cycles for packed reads, 44 with one-DW writes; pending), and for a group's second member after single writes at line rate (21 cycles, against the Interface's bound of 34; pending) | RTL unchanged |
+| Release latency, MAC beat to first fabric beat | at most 13 cycles | 12 (bench `latency`, spaced TLPs only); on main's RTL (ec66dea): 12 in the latency run (seed 1) for spaced TLPs, the line-rate mixes and two-member groups at line rate, and 8 for a lone TLP on an idle link after a key load (`latency_idle_load`); missed (pending, seeds 1 to 8) across a key load (`latency_key_load`: up to 14 for packed reads, 41 with one-DW writes), for short writes among long writes (38), and for a group's second member after single writes (21) or among long writes (30) | RTL unchanged |
 | Core clock, setup at SS with OCV | 1.0 GHz, both modes | met: +10.2 ps at SS in mode func (`u_release/g_ring[1].u_ring/cursor[0]` to `cursor_plain`), +144.5 ps at TT, +207.4 ps at FF; shift +736.3 ps at SS (sign-off, whole run) | before the ECO -12.4 ps at SS with the new capacitance (ECO scripts); after, sign-off: +10.3 ps at SS, +134.9 ps at TT, +198.9 ps at FF in mode func, +725.2 ps at SS in shift |
 | Hold, both modes | met at SS, TT and FF | met: +12.4 ps at SS, +6.2 ps at TT, +2.8 ps at FF in both modes (sign-off, whole run) | before the ECO +16.5 ps at SS, +2.1 ps at FF (func), +4.5 ps at FF (shift) (ECO scripts); after, sign-off: +18.6 ps at SS, +10.4 ps at TT, +2.1 ps at FF in both modes |
 | Max slew and capacitance | 320 ps (the library's default maximum transition) | met at every corner (sign-off electrical) | before the ECO 3 pins at FF up to 320.64 ps (ECO scripts); after, met at every corner (sign-off electrical): worst 287.5 ps at SS, 284.7 ps at TT, 298.7 ps at FF |
 | Clock pin slew at TT, port registers about the mean arrival | 60 ps, within 50 ps | met (sign-off clocks); worst clock pin 41.1 ps at TT, port registers -23.7 to +38.3 ps at SS (repair stage's reading) | met (sign-off clocks, worst clock pin 41.5 ps at TT); no clock cell changed |
 | Clock tree, skew and insertion at SS | 60 ps, 400 ps (specification, Clocks) | missed: 77.0 ps and 415.6 ps on the final stage's extraction (`make check-layout` since release 1.2's scripts; 98.6 and 458.0 ps by the global-route estimate that release 1.1 quoted); 77.2 and 440.4 ps at the tree stage | missed: 80.1 ps and 422.9 ps with the patched kit (`make eco-check-layout`, working build of release 1.2's scripts), equal to the start's with the new capacitance; no clock cell changed and, with release 1.2's route, no clock wire |
 | Function of the final netlist | bench passes, equal to synthesis and RTL | gate-level bench, equivalence and RTL comparison pass (sign-off) | gate-level bench, equivalence with the block's synthesis and RTL comparison pass (sign-off) |
-| Outline | die at most 61,000 um2, 1.6:1 | die 312.384 x 195.210 um (60,980.5 um2), core 310.176 x 193.050 um; cells and macros 50.45% of the core after routing (`scripts/check_layout.tcl`, without taps, fill and decaps), 49.1% at placement (the placer's lower bound); main's RTL fills 48.47% at the floorplan with the four `xp` cells allowed (`make check-gp` at f6128ac), against 48% +/- 1 | frozen with the block |
+| Outline | die at most 61,000 um2, 1.6:1 | die 312.384 x 195.210 um (60,980.5 um2), core 310.176 x 193.050 um; cells and macros 50.45% of the core after routing (`scripts/check_layout.tcl`, without taps, fill and decaps), 49.1% at placement (the placer's lower bound); main's RTL fills 48.84% at the floorplan with the four `xp` cells allowed (floorplan check on the flow run of ec66dea), against 48% +/- 1 | frozen with the block |
 | SLVT cells | at most 35% | 2,920 of 178,479 (1.64%, `scripts/check_layout.tcl`) | 1,380 cells of the start to SLVT and one added buffer in SLVT, 4,301 of 178,486 (2.4%) added to the block's count (our layout check was not run on the ECO) |
 | Size | ceiling 310,000 cells | 177,655 synthesised cells (sign-off size check passes) | 7 buffers added |
-| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 in control logic (85%); survivors 8, 21, 96, 100, 109; on main's RTL (82a927c) 28 of 30 (93.3%) and 17 of 20 (85%), survivors 9, 21, 95, 98, 101 | RTL unchanged |
-| Coverage | 90% of lines and branches | 99.76% of lines, 99.31% of branches; on main's RTL (82a927c) 99.77% and 99.46% | RTL unchanged |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 in control logic (85%); survivors 8, 21, 96, 100, 109; on main's RTL (bbd4561, `make ci-function`) 27 of 30 (90.0%) and 17 of 20 (85%), survivors 8, 9, 21, 93, 98, 101 | RTL unchanged |
+| Coverage | 90% of lines and branches | 99.76% of lines, 99.31% of branches; on main's RTL (bbd4561) 98.95% and 99.17% | RTL unchanged |
 | DRC, LVS | no error beyond a stock block's | DRC passes (128 of 640 windows, 52,831 markers in the 17 rules that stock blocks break), LVS passes | DRC passes (52,831 markers in the 17 rules), LVS passes |
 | Static IR drop | at most 3% per rail | VDD 1.83%, VSS 1.86% (sign-off) | VDD 1.83%, VSS 1.87% (sign-off) |
 | Banned instances, changed share | 0, at most 12% | | 0 banned; 1,387 of 178,601 changed (0.78%: 1,380 with another Vt, 7 added), 0 cells of the start moved, macros, 661 pins and both grids unchanged (`scripts/check_eco.tcl`, ECO CHECK PASS in release 1.1; with release 1.2's check the same figures, 0 clock or rule nets with other wires, and ECO CHECK PASS with 0 rule-spacing misses in the release 1.2 build, where release 1.1's route had one new wire 24 nm from a ruled clock segment) |
@@ -159,7 +185,9 @@ its incremental route and its fourth round on the routed database, and
 that keeps every clock wire and its check, the ECO's hold guard and hold
 round with the hold report by mode and corner, our clock tree check at both
 levels on extraction, and the picture by unit (working build, run record
-"ECO route that keeps the clock wires").
+"ECO route that keeps the clock wires"); on main's RTL, the lazy refill of a
+slot's head entry after a key load (bench test `latency_idle_load`, in
+`make latency-misses`).
 
 Open (each stands in `signoff/pending` or below):
 
@@ -194,76 +222,77 @@ Open (each stands in `signoff/pending` or below):
   limit).
 - Region guides for the AES pipelines failed detailed placement twice, so
   the flow places by density alone (run record "Placement 7").
-- Main's RTL is not laid out, and neither level of it is signed off. Its
-  detailed route takes about 3 h 41 min, so the flow, the ECO and the
-  sign-off runs of both levels don't fit in one working session from an
-  empty folder. The last routed layout (RTL of 8838b23) missed clock pin
-  slew at TT, slew at FF and hold at FF, which the route repair's Vt swaps
-  can't mend. The tree stage's far-register twins and SRAM buffers at the
-  pins took the worst estimated clock pin slew at TT from 66.1 to 27.7 ps,
-  but have not been routed. The closure (`make close`) mended the slew and
-  hold misses on the flow's reading in its first round, read -17.6 ps of
-  hold at FF on sign-off's reading with the changed nets estimated, and its
-  incremental route stopped on two shorts between new nets and kept wires,
-  which the router may not rip up (run record "Closure trial on the mended
-  RTL"). Its clock step now also takes SRAM pins, which was not run.
-- A group's second member misses 13 cycles when the AES has no time to
-  spare for its block 1 refill: after runs of one-beat posted writes at
-  line rate it leaves up to 21 cycles after the closing MAC beat in the
-  latency run (seed 1) and up to 27 in the group probe. Three attempts
-  (block 1 prefetch entries with the hand-over, block 1 refills in any free
-  place of the rings, the group request ahead of the prefetch; Specification,
-  Latency) leave it, since a third AES block for every short posted TLP is
-  more than the AES rate. The Interface states the two cases in which 13
-  holds and a bound of 34 cycles otherwise, which is a measured figure, not
-  a derived one (pending row `release_latency_group_members`).
-- A review of the block 1 entries and the new lazy-refill rules, read
-  against the documents only, found ten faults (design review, "Findings of
-  the block 1 and lazy refill review"), none mended yet: among them a lazy
-  block 0 refill that reaches the head entry unissued and is never issued,
-  a possible deadlock if a lazy refill waits where a claimed mask needs to
-  pass, a rule for second members that its own condition rarely reaches,
-  and an example of 27 cycles in the Interface where the group probe reads
-  33. Only one of them was checked against the RTL.
-- In the latency run's mix of long writes among groups on one posted slot,
-  single short writes leave up to 18 cycles after their MAC beat on seeds 3
-  and 4 (1 and 3 TLPs over 13); seed 1, which the bench runs, passes. The
-  group probe's mixed case reads up to 39 cycles for single TLPs, and 33 on
-  the RTL before the block 1 entries. This breaks the Interface's 13 cycles
-  for single TLPs and has no mend yet.
-- Across a load of another, idle key slot, packed 7 DW reads at line rate
-  on one slot leave up to 14 cycles after their MAC beat (1 of 808 over 13,
-  bench test `key_load`, seed 1; 30 on seed 3), and a mix with one-DW
-  configuration writes up to 44 (8 of 708). The backlog drains, and in the
-  prefetch probe every TLP meets 13 from about 900 cycles after KEY_READY,
-  but TLPs taken while the loaded slot is filled wait for masks and lazy
-  block 0 refills. The test runs outside the bench runs of the design, so
-  that coverage and mutants can use the others, and `make
-  key-load-latency` (in CI) reads its miss as open through the pending row
-  `latency_key_load`. It uses fixed slots (reads on slot 2 with slot 3
-  loaded, reads with writes on slot 3 with slot 0 loaded); other choices
-  passed on the RTL before the change. The new lazy-refill rules are not
-  timed in synthesis yet, and the rule that holds back a lazy request for
-  the head entry never fired in the bench or the probe. The latency run's
-  older check of spaced TLPs counts a TLP when the previous one left within
-  12 cycles of its verdict, not by the Interface's eighth-edge rule, and
-  skips TLPs that end in the beat of another.
+- Main's RTL is not laid out, and neither level of it is signed off.
+  The last finished layout is release 1.1 (de38825), of the RTL before
+  every mend above. On main's RTL (ec66dea) the flow ran synthesis,
+  placement and part of the tree stage's repair, with the flow's new slew
+  margin and SRAM hold steps and the far-register twins, and stopped there
+  (run record "Flow of main's RTL with the ranked refills"). Global and
+  detailed routing, the route repair, the late kit update ECO and the
+  sign-off runs of both levels were not run. The tree stage's repair started
+  at -245.4 ps at the enables of the prefetch's block gates, which take the
+  AES result's tag compare, and the port registers read up to +51.1 ps
+  about the mean arrival there, against 50. Detailed routing of the last
+  routed layout took 3 h 41 min, so the flow, the ECO and the sign-off runs
+  of both levels don't fit in one working session from an empty folder.
+- A group's second member misses 13 cycles: after runs of one-DW posted
+  writes at line rate it leaves up to 21 cycles after the closing MAC beat,
+  and among long writes up to 30 (bench tests `latency_group_pairs` and
+  `latency_long_writes`, seeds 1 to 8 at ec66dea). A first member with one
+  payload block now claims a block 1 that is still in AES, and the steering
+  flags a group opener a beat early so that its block 1 goes to AES at once,
+  which took the worst from 25 and 33 cycles. The block still reaches the
+  fabric port 31 cycles after the opener's prefix beat, and keeping block 1
+  ready for every short posted write would need about 131% of the AES rate
+  (Specification, Latency). The Interface gives 13 cycles for second members
+  only in its two cases and no bound otherwise, and the latency run still
+  holds them to 34 cycles (pending row `release_latency_group_members`).
+- Single short writes among long writes leave up to 38 cycles after their
+  MAC beat (`latency_long_writes`, 16 of about 14,600 over 13 on seeds 1 to
+  8, none on seed 1), where a lazy block 0 refill waits behind the long
+  write's payload blocks (pending row `latency_long_writes`).
+- Across a load of another, idle key slot, 7 DW reads with a one-DW
+  configuration write as every fifth TLP leave up to 41 cycles after their
+  MAC beat (`latency_key_load`, 57 over 13 on seeds 1 to 8) and reads alone
+  up to 14 (4 over, seed 6). The stream keeps the AES about 97% busy, so the
+  load's hash keys and fill can only take the place of lazy block 0 refills
+  (pending row `latency_key_load`). `make latency-misses` (in CI) runs
+  `key_load`, `latency_key_load`, `latency_long_writes` and
+  `latency_group_pairs` apart from the bench runs of the design, so that
+  coverage and mutants can use the others, and reads each miss as open only
+  through its pending row.
+- The design review's findings on the block 1 entries and lazy refills
+  (ten, F1 mended, F6 in part) and on the ranked refills (five, all open)
+  stand in the design review, with their cases. Among the open ones: a freshly loaded slot
+  needs about 245 cycles, not 200, before its TLPs meet 13 cycles at the
+  heaviest traffic; the Interface, the Specification and the latency run
+  give three different rules for second members; and a non-lazy block 0
+  refill can be issued after its entry was taken by a TLP without payload.
+  A review of the block 1 claim and the group opener found no wrong
+  keystream and no deadlock, and eight open faults (design review,
+  "Findings of the block 1 claim and group opener review"): among them the
+  Interface's 21-cycle example, which holds only for the members that the
+  bench's condition keeps (27 when all are counted), a refill issued in the
+  cycle of its entry's take that is wasted while the group makes its own
+  request, and a group probe that could not run and whose table in the
+  Specification is stale.
+- The new logic of this work (ranked refills, the block 1 claim, the
+  opener flag) is timed only in the flow run named above, and `make formal`
+  has not been run on it.
 - A key write also waits while the link pauses inside a TLP of any slot, so
   a long pause can make it refused. A non-posted descriptor index is reused
   after 16 allocations, which only the simulation generation check guards.
   Rows written across a change of ring can meet one bank twice in a row,
   which only an assertion covers.
-- Surviving mutants on main's RTL (82a927c): 9 and 21 over all, 95, 98
-  and 101 in control logic (specification, Verification). 98 is the former
-  97. 95 is new: it holds the prefetch's new rule for lazy refills (free
-  issue stages, never the head entry) at 1, which no bench run reaches, and
-  it has neither a test nor an argument yet. Mutant 8 was the compare
-  select of verdict context 4, not 3 as we had read it, and the mix run now
-  catches it with bursts that hold all six contexts at once. The argument
-  for 101 is proved on the steering and dispatch units (`make formal`); 9,
-  21 and 98 are argued only. The
-  proof of the hash key property timed out undecided on release 1.1's RTL,
-  so `make formal` failed there; it has not been run on main's RTL as a
+- Surviving mutants on main's RTL (bbd4561, `make ci-function`): 8, 9 and
+  21 over all, 93, 98 and 101 in control logic (specification, Verification).
+  93 is new: it inverts the test for a block 1 in flight at the head entry,
+  which the claim of a block 1 in flight reads, and no bench run tells it
+  apart. 8 holds the verdict's compare of context 3 at 0 and survives on
+  this RTL. Neither has a better test or an argument yet. The argument for 101 is proved on the
+  steering and dispatch units (`make formal`); 9, 21 and 98 are argued only.
+  The proof of the hash key property timed out undecided on release 1.1's
+  RTL, so `make formal` failed there; it has not been run on main's RTL as a
   whole. `make formal` is not part of CI (about 10 minutes).
 - The flow's repair after routing reads `slack_max` ahead of its hold
   swaps and prints a stale worst slack (-909 ps on placement 9); the script
@@ -326,8 +355,8 @@ It runs the reference model's checks, the four-state reset check (Icarus),
 the reset load check (`make resetcheck`, Yosys, which fails on any flip-flop
 that the core or register reset leaves as it is while an asynchronously
 asserted reset reaches its D input or enable),
-the key-load latency test (`make key-load-latency`, which prints its listed
-miss as OPEN),
+the latency tests that miss 13 cycles (`make latency-misses`, which prints
+each listed miss as OPEN),
 `signoff run signoff/ide_rx.toml --only lock,design,bench,mutants,coverage`
 beside the flow through global placement with the supply, macro, floorplan
 and scan checks, and then `signoff run --early` on the placed database. CI's
