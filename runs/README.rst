@@ -443,13 +443,13 @@ after detailed placement by the flow's own report.
      - not routed
    * - main_rtl_2 (third run)
      - RTL of ec66dea, working build
-     - tree stage, in its repair when the session ended
+     - global route (no overflow; its repair running when the session ended)
      - not read
      - 27,471 synthesised
-     - -6.6 at placement; -58.7 at a prefetch block gate's enable in the tree's repair (flow)
-     - -71.3 at placement
-     - not read
-     - not reached
+     - -6.6 at placement; +0.02 after the tree's repair, from -245.4 at a prefetch block gate's enable (flow)
+     - -71.3 at placement; 0.0 after the tree's repair
+     - +10.0 at FF after the tree's hold repair, 1,115 buffers (flow)
+     - 0
      - not routed
 
 Each run has its record here, titled by the run. The pictures are

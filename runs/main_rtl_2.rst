@@ -77,16 +77,31 @@ and the stage ended at -6.6 ps of setup at SS (TNS -71.3 ps). The tree stage
 moved 309 registers to 136 twins, and the port registers came to -19.3 to
 +51.1 ps about a mean insertion of 346.8 ps at SS, against 376.2 ps with the
 unit gate. Its setup repair started at -245.4 ps on 1,393 endpoints, now at
-the enables of the prefetch's own block gates, and was still closing when
-the working session ended::
+the enables of the prefetch's own block gates, and closed after about 20
+minutes with 140 buffers, 1,121 resized cells and 8 clones. Its hold repair
+then inserted 1,115 buffers, and both ended on the flow's reading::
 
   0*    | ... | -245.403 | -7351.6 | -60450.7 | 1393 | u_prefetch/g_block0\[15\].u_gate_block0/u_cell/ENA
-  2223* | ... | -58.686 | -421.0 | -556.9 | 1393 | u_prefetch/g_block0\[15\].u_gate_block0/u_cell/ENA
+  final | ... |    0.023 |     0.0 |      0.0 |    0 | u_verdict/hold_value\[71\]$_DFFE_PP_/D
+  final | ... | hold 10.002 | 0.000 | u_buffer/u_sram_bank0_slice2/u_macro/wd_in[12]
 
-A block gate drives the 128 flip-flops of one stored block through a
+The SRAM inputs thus hold 25 ps in the flow's view, with the 15 ps of
+uncertainty on their clock pins. A block gate drives the 128 flip-flops of one stored block through a
 subtree of its own, so its clock arrives before theirs, and its enable is
 the AES result's tag compare (a hit on the entry while it is in flight).
-Moving that compare a cycle ahead of the store, with the result held a
-cycle, would take it off the gate's enable. Global routing, detailed
-routing and sign-off were not reached, so neither the flow's slew and hold
-steps nor the far-register twins have been judged after routing.
+The repair closed these paths, with little to spare.
+
+Global routing ended with no overflow after 21 of its 30 extra
+iterations, in 12 minutes::
+
+  M2              912650        569717           62.42%             0 /  0 /  0
+  M3             1591806        823136           51.71%             0 /  0 /  0
+  M4             1483825        704377           47.47%             0 /  0 /  0
+  Total          7312849       2560086           35.01%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 1844077 um
+
+Its design repair on the global routes was running when the working
+session ended, so the stage's setup and hold after it were not read.
+Detailed routing, the route repair, the final stage and sign-off were not
+reached, so neither the flow's slew and hold steps nor the far-register
+twins have been judged after routing.

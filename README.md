@@ -73,9 +73,10 @@ main's RTL with the ranked refills"). The first two runs stalled in the tree
 stage's repair at the prefetch's unit clock gate (-231.4 and -277.2 ps),
 whose enable needed the refill choice while the gate sees the clock some
 300 ps early, so the prefetch now has no unit gate. The third run, on the
-RTL of ec66dea, placed at -6.6 ps of setup at SS and was in the tree stage's
-repair at the prefetch's block gates (-245.4 ps at its start, -58.7 ps
-after 2,223 iterations) when the session
+RTL of ec66dea, placed at -6.6 ps of setup at SS, and its tree stage met
+setup and hold on the flow's reading (its repair took the prefetch's block
+gates from -245.4 ps to +0.02 ps and added 1,115 hold buffers). Its global
+route ended with no overflow, and its repair was running when the session
 ended.
 The last routed layout is that of the RTL at 8838b23 (run record "Flow of
 the mended RTL, first run"), which gave **SIGNOFF FAIL** on clock pin slew
@@ -225,16 +226,17 @@ Open (each stands in `signoff/pending` or below):
 - Main's RTL is not laid out, and neither level of it is signed off.
   The last finished layout is release 1.1 (de38825), of the RTL before
   every mend above. On main's RTL (ec66dea) the flow ran synthesis,
-  placement and part of the tree stage's repair, with the flow's new slew
-  margin and SRAM hold steps and the far-register twins, and stopped there
-  (run record "Flow of main's RTL with the ranked refills"). Global and
-  detailed routing, the route repair, the late kit update ECO and the
-  sign-off runs of both levels were not run. The tree stage's repair started
-  at -245.4 ps at the enables of the prefetch's block gates, which take the
-  AES result's tag compare, and the port registers read up to +51.1 ps
-  about the mean arrival there, against 50. Detailed routing of the last
-  routed layout took 3 h 41 min, so the flow, the ECO and the sign-off runs
-  of both levels don't fit in one working session from an empty folder.
+  placement and the tree stage, with the flow's new slew margin and SRAM
+  hold steps and the far-register twins, and met setup and hold there on
+  its own reading (run record "Flow of main's RTL with the ranked refills").
+  Global routing ended with no overflow (M2 62.42%, total 35.01%), and its
+  repair was not finished. Detailed routing, the route repair, the late kit update ECO and
+  the sign-off runs of both levels were not run, so the slew and hold misses
+  of the last routed layout are not yet shown to be mended. The port
+  registers read up to +51.1 ps about the mean arrival at the tree stage,
+  against 50. Detailed routing of the last routed layout took 3 h 41 min,
+  so the flow, the ECO and the sign-off runs of both levels don't fit in
+  one working session from an empty folder.
 - A group's second member misses 13 cycles: after runs of one-DW posted
   writes at line rate it leaves up to 21 cycles after the closing MAC beat,
   and among long writes up to 30 (bench tests `latency_group_pairs` and
