@@ -244,8 +244,10 @@ module ide_prefetch (
   logic [4:0] block1_claim_low;
 
   // A block that returns in the cycle of the take is not stored, and the claim would come too late
-  // for it.
+  // for it. The results' slot and invocation number are declared here, ahead of their first use.
   logic [1:0] head_block1_returning;
+  logic [2:0] result_slot [2];
+  logic [1:0] result_number [2];
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -290,8 +292,6 @@ module ide_prefetch (
   end
 
   // Results
-  logic [2:0]  result_slot [2];
-  logic [1:0]  result_number [2];
   logic        result_part [2];
   logic [4:0]  result_low [2];
   logic [3:0]  result_generation [2];

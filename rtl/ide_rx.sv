@@ -195,6 +195,9 @@ module ide_rx (
   logic         steer_busy;
   logic [7:0]   length_header_bytes [2];
   logic [11:0]  length_payload_bytes [2];
+  logic         opener_valid;
+  logic         opener_key_set;
+  logic         opener_ahead;
 
   ide_steer u_steer (
     .clk                  (clk_core),
@@ -245,9 +248,6 @@ module ide_rx (
   logic         take_need_block0;
   logic         take_first;
   logic         take_group_block1;
-  logic         opener_valid;
-  logic         opener_key_set;
-  logic         opener_ahead;
   logic         expect_opener_valid;
   logic         expect_opener_slot;
   logic         expect_opener_ahead;
