@@ -81,6 +81,10 @@ module prefetch_hash (
   logic [127:0] take_block0;
   logic         take_next_valid;
   logic [127:0] take_next;
+  logic         take_next_later;
+  logic         expect_opener_valid;
+  logic         expect_opener_slot;
+  logic         expect_opener_ahead;
   logic         request_valid;
   logic         request_zero;
   logic [2:0]   request_slot;
@@ -93,6 +97,7 @@ module prefetch_hash (
   logic         block1_request_valid;
   logic         block1_request_pipe;
   logic         block1_request_lazy;
+  logic         block1_request_urgent;
   logic [2:0]   block1_request_slot;
   logic [7:0]   block1_request_counter_low;
   logic [12:0]  block1_request_tag;
@@ -108,6 +113,7 @@ module prefetch_hash (
   logic [2:0]   forward_mask_context [2];
   logic [1:0]   forward_block0_valid;
   logic [8:0]   forward_block0_row [2];
+  logic [1:0]   forward_next_valid;
   logic [127:0] hash_key [6];
   logic [5:0]   slot_pending;
 
@@ -148,6 +154,10 @@ module prefetch_hash (
     .take_block0           (take_block0),
     .take_next_valid       (take_next_valid),
     .take_next             (take_next),
+    .take_next_later       (take_next_later),
+    .expect_opener_valid   (expect_opener_valid),
+    .expect_opener_slot    (expect_opener_slot),
+    .expect_opener_ahead   (expect_opener_ahead),
     .request_valid         (request_valid),
     .request_zero          (request_zero),
     .request_slot          (request_slot),
@@ -160,6 +170,7 @@ module prefetch_hash (
     .block1_request_valid       (block1_request_valid),
     .block1_request_pipe        (block1_request_pipe),
     .block1_request_lazy        (block1_request_lazy),
+    .block1_request_urgent      (block1_request_urgent),
     .block1_request_slot        (block1_request_slot),
     .block1_request_counter_low (block1_request_counter_low),
     .block1_request_tag         (block1_request_tag),
@@ -175,6 +186,7 @@ module prefetch_hash (
     .forward_mask_context  (forward_mask_context),
     .forward_block0_valid  (forward_block0_valid),
     .forward_block0_row    (forward_block0_row),
+    .forward_next_valid    (forward_next_valid),
     .slot_pending          (slot_pending),
     .aes_in_valid          (aes_in_valid),
     .aes_in_ready          (aes_in_ready),
@@ -186,8 +198,6 @@ module prefetch_hash (
     .aes_out_block         (aes_out_block),
     .aes_out_tag           (aes_out_tag)
   );
-
-  logic prefetch_clock_enable;
 
   ide_prefetch u_prefetch (
     .clk                     (clk),
@@ -204,6 +214,9 @@ module prefetch_hash (
     .take_need_block0        (take_need_block0),
     .take_first              (take_first),
     .take_group_block1       (take_group_block1),
+    .opener_valid            (expect_opener_valid),
+    .opener_slot             (expect_opener_slot),
+    .opener_ahead            (expect_opener_ahead),
     .take_mask_refused       (take_mask_refused),
     .take_block0_refused     (take_block0_refused),
     .take_mask_valid         (take_mask_valid),
@@ -212,6 +225,7 @@ module prefetch_hash (
     .take_block0             (take_block0),
     .take_next_valid         (take_next_valid),
     .take_next               (take_next),
+    .take_next_later         (take_next_later),
     .request_valid           (request_valid),
     .request_pipe            (request_pipe),
     .request_lazy            (request_lazy),
@@ -224,6 +238,7 @@ module prefetch_hash (
     .block1_request_valid       (block1_request_valid),
     .block1_request_pipe        (block1_request_pipe),
     .block1_request_lazy        (block1_request_lazy),
+    .block1_request_urgent      (block1_request_urgent),
     .block1_request_slot        (block1_request_slot),
     .block1_request_counter_low (block1_request_counter_low),
     .block1_request_tag         (block1_request_tag),
@@ -238,11 +253,11 @@ module prefetch_hash (
     .forward_mask_context    (forward_mask_context),
     .forward_block0_valid    (forward_block0_valid),
     .forward_block0_row      (forward_block0_row),
+    .forward_next_valid      (forward_next_valid),
     .hash_key                (hash_key),
     .hash_key_valid          (hash_key_valid),
     .slot_pending            (slot_pending),
-    .mask_waiting            (mask_waiting),
-    .clock_enable            (prefetch_clock_enable)
+    .mask_waiting            (mask_waiting)
   );
 
   for (genvar pipe = 0; pipe < 2; pipe++) begin : g_pipe
