@@ -2919,6 +2919,7 @@ module ide_rx_tb;
     status_check("after aggregation");
 
     group_pairs(200);
+    key_set_one_groups(16);
   endtask
 
   // Pairs of short groups packed back to back at line rate: two writes, then
@@ -2944,6 +2945,50 @@ module ide_rx_tb;
     $display("group pairs: %0d link beats, %0d credit waits", rate_beats, link_credit_waits);
     check_invocation(0, "after the group pairs");
     status_check("after the group pairs");
+  endtask
+
+  // Groups on posted key set 1 (slot 1). After an idle spell every block 1
+  // entry of the slot is filled, and the opener of the first group hands its
+  // block 1 on. Four single writes follow, so the opener of the second group
+  // takes the entry that the first single emptied. That opener is flagged
+  // ahead of its take, because the last single is 9 DW long and starts a
+  // beat, and it claims the block 1 that its flag asked for. The first opener
+  // takes each entry in turn. In every second lap the link pauses after the
+  // second opener, so the claimed block is back before the closing member,
+  // and otherwise the closing member comes at once and claims the block.
+  task automatic key_set_one_groups(input int rounds);
+    ide_tlp t;
+    wait_drained();
+    load_slot(1);
+    mark_ready(6'h17);
+    partner.key_set[0] = 1'b1;
+    core_cycles(250);
+    for (int round = 0; round < rounds; round++) begin
+      while (partner.slot_invocation[1][1:0] != 2'(round))
+        send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+      wait_drained();
+      core_cycles(150);
+
+      // opener with its block 1 filled
+      send(group_member(random_range(1, 4), random_word() % 2 == 1));
+      send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 3), random_word() % 2 == 1));
+      repeat (3)
+        send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+      t = partner.new_tlp(KIND_MEM_WRITE, 2, 1'b0);
+      t.start_dw = 0;
+      send(t);
+
+      // opener with its block 1 in AES
+      t = group_member(random_range(1, 4), random_word() % 2 == 1);
+      if (round % 8 >= 4)
+        t.pause_after_start = 40;
+      send(t);
+      send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 3), random_word() % 2 == 1));
+      wait_drained();
+    end
+    partner.key_set[0] = 1'b0;
+    check_invocation(1, "after the groups on key set 1");
+    status_check("after the groups on key set 1");
   endtask
 
   // The failing part of each failures scenario; the rest is common.
