@@ -2837,29 +2837,38 @@ module ide_rx_tb;
     reg_write_register(ADDR_CONTROL, 32'h0);
     status_check("after the mix");
     np_start_cases();
-    all_verdict_contexts(4);
+    all_verdict_contexts(8);
   endtask
 
-  // Every key slot reloaded and marked ready at once, then five completions on
-  // slot 5 and a read on slot 3 at line rate. The prefetch computes the masks
-  // of newly ready slots lowest slot first, so slot 5 gets its masks last and
-  // its completions wait for their verdicts while the next TLPs arrive. The
-  // six TLPs then hold all six verdict contexts, and each context gives a
-  // verdict for its own descriptor.
+  // Every key slot reloaded and marked ready at once, then a group opened on
+  // slot 0, five completions on slot 5, a read on slot 3 and the closing write
+  // of the group, at line rate. The fill of six fresh slots delays the masks
+  // that the completions claim, so they wait for their verdicts while the
+  // next TLPs arrive. With the group holding one context, the TLPs then hold
+  // all six verdict contexts, and each context gives a verdict for its own
+  // descriptor. The first completion starts at another DW in each burst.
   task automatic all_verdict_contexts(input int rounds);
+    ide_tlp t;
     wait_drained();
     fab_mode = FAB_ALWAYS;
+    reg_write_register(ADDR_CONTROL, 32'h1);
     for (int round = 0; round < rounds; round++) begin
       for (int slot = 0; slot < 6; slot++)
         load_slot(slot);
       mark_ready(6'h3f);
-      partner.key_set[1] = 1'b1;
-      partner.key_set[2] = 1'b1;
-      repeat (5)
-        send(partner.new_tlp(KIND_COMPLETION, 1, 1'b0));
+      partner.key_set = '{0, 1, 1};
+      send(group_member(1, 1'b0));
+      for (int i = 0; i < 5; i++) begin
+        t = partner.new_tlp(KIND_COMPLETION, 1, 1'b0);
+        if (i == 0)
+          t.start_dw = round % 8;
+        send(t);
+      end
       send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+      send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
       wait_drained();
     end
+    reg_write_register(ADDR_CONTROL, 32'h0);
     for (int slot = 0; slot < 6; slot++)
       check_invocation(slot, "after the bursts over all verdict contexts");
     status_check("after the bursts over all verdict contexts");
