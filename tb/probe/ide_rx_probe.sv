@@ -140,8 +140,43 @@ module probe_verdict (
   end
 endmodule
 
+module probe_block1_head (
+  input logic clk,
+  input logic rst_n,
+  input logic take_valid,
+  input logic [2:0] take_slot,
+  input logic take_group_block1,
+  input logic [7:0] key_slot_invocation_low [6],
+  input logic [1:0] block1_state [8],
+  input logic [1:0] head_block1_returning,
+  input logic block1_claimed
+);
+  longint by_state [2][4] = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
+  longint changed = 0;
+
+  // Openers with one payload block on the posted slots, by block 1 state at the take
+  always @(posedge clk)
+    if (rst_n && take_valid && take_group_block1 && take_slot < 3'd2) begin
+      int slot;
+      int number;
+      slot = take_slot;
+      number = key_slot_invocation_low[slot][1:0];
+      by_state[slot][block1_state[4*slot+number]]++;
+      if (slot == 1 && number == 2 && !head_block1_returning[1] && !block1_claimed)
+        changed++;
+    end
+
+  final begin
+    for (int slot = 0; slot < 2; slot++)
+      $display("PROBE prefetch: slot %0d openers with one payload block found block 1 empty %0d, in AES %0d, filled %0d, stale %0d times",
+               slot, by_state[slot][0], by_state[slot][1], by_state[slot][2], by_state[slot][3]);
+    $display("PROBE prefetch: block 1 claim changed by the head test of slot 1 entry 2 at %0d takes", changed);
+  end
+endmodule
+
 bind ide_release_ring probe_ring #(.RING(INDEX_BASE == 0 ? 0 : 1)) probe (.*);
 bind ide_dispatch probe_dispatch probe (.*);
 bind ide_prefetch probe_prefetch probe (.*);
 bind ide_dispatch_issue probe_issue probe (.*);
 bind ide_verdict probe_verdict probe (.*);
+bind ide_prefetch probe_block1_head probe_head (.*);
