@@ -1351,7 +1351,7 @@ reads wait, it raises ``fab_np_ready`` for one to ten cycles. With four reads
 waiting, it raises ``fab_np_ready`` for one edge and afterwards only at the
 edges that transfer a non-posted first beat, which must let exactly one read
 start. It also checks that no read starts after a core reset before
-``fab_np_ready`` is seen at 1. After the start rule come four bursts that hold
+``fab_np_ready`` is seen at 1. After the start rule come eight bursts that hold
 all six verdict contexts at once (Mutants). The random runs switch
 ``fab_np_ready`` between always 1, random, bursty, held at 0 and the
 first-transfer pattern, and seeds ``3k+1`` advertise every row of both rings
@@ -1466,6 +1466,10 @@ counts the cycles in which the mutant's term differs from the RTL's. Only
 the counts of 8 and 97 are non-zero, so for 9 and 101 the probe shows that
 the bench never reaches the term, and nothing more.
 
+The draw on bbd4561 left 8 and 93 among its survivors. The mix run
+catches 8 again and the aggregation run catches 93 (table below), checked
+on that draw's mutated design.
+
 A mutant's description names a line of the source, not the cell, so a copy
 changed by hand can miss the mutant. The sign-off writes the design as Yosys
 reads it, with every drawn mutant behind a select, to ``mutants/mutated.v``
@@ -1486,19 +1490,22 @@ bench run with ``+signoff_mutant=N`` carries mutant N alone, and with
        descriptor and the group flag, so a verdict of context 4 names
        descriptor 0 as a plain TLP and compares a zero partial sum. It
        fails when the hash arrives last and passes when the mask does.
-     - Caught by the mix run. Contexts are taken lowest first, and before
-       this case the bench never held five at once. The mix run now ends
-       with four bursts that fill all six. Each burst reloads every key slot
-       and makes all six ready with one write, then sends five completions
-       on slot 5 and a read on slot 3 at line rate. The prefetch computes
-       the masks of newly ready slots lowest slot first, so the completions
-       on slot 5 wait for their masks while the next TLPs arrive. Over the
-       mix run the probe counts 6 verdicts of context 3, 4 of context 4 and
-       one of context 5 for descriptors other than 0. With the mutant the fifth
-       completion of the first burst never gets its verdict, and the run
-       fails with "traffic does not drain" (TLP 804). A copy of the RTL
-       that drops only the descriptor select of context 3 fails the mix run
-       too (TLP 564).
+     - Caught by the mix run. Contexts are taken lowest first, so the
+       select matters only while four others are in use. Since the
+       prefetch ranks its fills, the four bursts that once filled all six
+       held at most four, and 8 survived the draw on bbd4561. The mix run
+       now ends with eight bursts. Each reloads every key slot, makes all
+       six ready with one write and sends, at line rate, a group's first
+       member on slot 0, five completions on slot 5, a read on slot 3 and
+       the group's closing write. The fill of six fresh slots delays the
+       masks that the completions claim, so they wait for their verdicts
+       while the next TLPs arrive, and the open group holds one more
+       context. The first completion starts at DW 0 to 7 in turn. Over the
+       mix run the probe counts 7 verdicts of context 4 and 4 of context 5
+       for descriptors other than 0, with all six contexts in use at once.
+       With the mutant the fifth completion of the first burst (TLP 805)
+       never gets its verdict, and the run fails with "traffic does not
+       drain".
    * - 9
      - the head copy of the non-posted ring ignores a verdict that arrives in
        the cycle in which its descriptor is pushed into the empty ring
@@ -1530,6 +1537,32 @@ bench run with ``+signoff_mutant=N`` carries mutant N alone, and with
        it is opened and every queue starts empty. Every copy still releases
        on the same edge after at least 16 cycles of reset (Interface,
        Clocks and resets). No check can catch it.
+   * - 93
+     - In the prefetch, the test for a block 1 in AES at the head entry is
+       inverted for entry 2 of posted slot 1 (``4*slot+number`` is 6 in
+       the mutated cell). A group's first member with one payload block
+       taken there claims a block 1 that is filled, empty or stale, and
+       does not claim one that is in AES.
+     - Caught by the aggregation run, which now ends with 16 rounds of groups
+       on posted key set 1. No other run takes a first member with one
+       payload block on slot 1. Each round waits until the slot's block 1
+       entries are filled and sends a group whose first member hands its
+       filled block 1 on, four single writes and a second group. The first
+       member of the second group takes the entry that the first single
+       emptied, is flagged ahead of its take (the last single is 9 DW long
+       and starts a beat) and claims the block 1 that the flag asked for. The
+       first group opens on each entry in turn, and in every second lap over
+       the entries the link pauses for 40 cycles after the second group's
+       first member, so its block is back before the closing member. The
+       probe finds the block 1 filled at 16 of these takes and in AES at 16,
+       and counts 8 takes at which the mutant changes the claim. With the
+       mutant, the first member on entry 2 also claims, and its closing
+       member leaves a claim in the dispatch for its own row. The block of
+       the second group then goes to that row instead of the group block
+       register, and the second closing member is decrypted with the block of
+       the first group. The run fails with "fabric beat 0 ... differs" (round
+       6, TLP 1958). Without the pause (round 2) the closing member takes the
+       claim over and its data are right.
    * - 97
      - a block 0 request of the prefetch, a refill or one that a TLP has
        claimed, may enter its pipeline while the keystream FIFO of that
