@@ -2837,29 +2837,38 @@ module ide_rx_tb;
     reg_write_register(ADDR_CONTROL, 32'h0);
     status_check("after the mix");
     np_start_cases();
-    all_verdict_contexts(4);
+    all_verdict_contexts(8);
   endtask
 
-  // Every key slot reloaded and marked ready at once, then five completions on
-  // slot 5 and a read on slot 3 at line rate. The prefetch computes the masks
-  // of newly ready slots lowest slot first, so slot 5 gets its masks last and
-  // its completions wait for their verdicts while the next TLPs arrive. The
-  // six TLPs then hold all six verdict contexts, and each context gives a
-  // verdict for its own descriptor.
+  // Every key slot reloaded and marked ready at once, then a group opened on
+  // slot 0, five completions on slot 5, a read on slot 3 and the closing write
+  // of the group, at line rate. The fill of six fresh slots delays the masks
+  // that the completions claim, so they wait for their verdicts while the
+  // next TLPs arrive. With the group holding one context, the TLPs then hold
+  // all six verdict contexts, and each context gives a verdict for its own
+  // descriptor. The first completion starts at another DW in each burst.
   task automatic all_verdict_contexts(input int rounds);
+    ide_tlp t;
     wait_drained();
     fab_mode = FAB_ALWAYS;
+    reg_write_register(ADDR_CONTROL, 32'h1);
     for (int round = 0; round < rounds; round++) begin
       for (int slot = 0; slot < 6; slot++)
         load_slot(slot);
       mark_ready(6'h3f);
-      partner.key_set[1] = 1'b1;
-      partner.key_set[2] = 1'b1;
-      repeat (5)
-        send(partner.new_tlp(KIND_COMPLETION, 1, 1'b0));
+      partner.key_set = '{0, 1, 1};
+      send(group_member(1, 1'b0));
+      for (int i = 0; i < 5; i++) begin
+        t = partner.new_tlp(KIND_COMPLETION, 1, 1'b0);
+        if (i == 0)
+          t.start_dw = round % 8;
+        send(t);
+      end
       send(partner.new_tlp(KIND_MEM_READ, 1, 1'b0));
+      send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
       wait_drained();
     end
+    reg_write_register(ADDR_CONTROL, 32'h0);
     for (int slot = 0; slot < 6; slot++)
       check_invocation(slot, "after the bursts over all verdict contexts");
     status_check("after the bursts over all verdict contexts");
@@ -2919,6 +2928,7 @@ module ide_rx_tb;
     status_check("after aggregation");
 
     group_pairs(200);
+    key_set_one_groups(16);
   endtask
 
   // Pairs of short groups packed back to back at line rate: two writes, then
@@ -2944,6 +2954,50 @@ module ide_rx_tb;
     $display("group pairs: %0d link beats, %0d credit waits", rate_beats, link_credit_waits);
     check_invocation(0, "after the group pairs");
     status_check("after the group pairs");
+  endtask
+
+  // Groups on posted key set 1 (slot 1). After an idle spell every block 1
+  // entry of the slot is filled, and the opener of the first group hands its
+  // block 1 on. Four single writes follow, so the opener of the second group
+  // takes the entry that the first single emptied. That opener is flagged
+  // ahead of its take, because the last single is 9 DW long and starts a
+  // beat, and it claims the block 1 that its flag asked for. The first opener
+  // takes each entry in turn. In every second lap the link pauses after the
+  // second opener, so the claimed block is back before the closing member,
+  // and otherwise the closing member comes at once and claims the block.
+  task automatic key_set_one_groups(input int rounds);
+    ide_tlp t;
+    wait_drained();
+    load_slot(1);
+    mark_ready(6'h17);
+    partner.key_set[0] = 1'b1;
+    core_cycles(250);
+    for (int round = 0; round < rounds; round++) begin
+      while (partner.slot_invocation[1][1:0] != 2'(round))
+        send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+      wait_drained();
+      core_cycles(150);
+
+      // opener with its block 1 filled
+      send(group_member(random_range(1, 4), random_word() % 2 == 1));
+      send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 3), random_word() % 2 == 1));
+      repeat (3)
+        send(partner.new_tlp(KIND_MEM_WRITE, 1, 1'b0));
+      t = partner.new_tlp(KIND_MEM_WRITE, 2, 1'b0);
+      t.start_dw = 0;
+      send(t);
+
+      // opener with its block 1 in AES
+      t = group_member(random_range(1, 4), random_word() % 2 == 1);
+      if (round % 8 >= 4)
+        t.pause_after_start = 40;
+      send(t);
+      send(partner.new_tlp(KIND_MEM_WRITE, random_range(1, 3), random_word() % 2 == 1));
+      wait_drained();
+    end
+    partner.key_set[0] = 1'b0;
+    check_invocation(1, "after the groups on key set 1");
+    status_check("after the groups on key set 1");
   endtask
 
   // The failing part of each failures scenario; the rest is common.
