@@ -100,8 +100,30 @@ iterations, in 12 minutes::
   Total          7312849       2560086           35.01%             0 /  0 /  0
   [INFO GRT-0018] Total wirelength: 1844077 um
 
-Its design repair on the global routes was running when the working
-session ended, so the stage's setup and hold after it were not read.
-Detailed routing, the route repair, the final stage and sign-off were not
-reached, so neither the flow's slew and hold steps nor the far-register
-twins have been judged after routing.
+Its design repair on the global routes was running when that working
+session ended.
+
+Third run, continued from global route
+--------------------------------------
+
+The next session started ``make gds`` again in the same build folder, so
+the global route stage ran once more from the tree stage's database
+(stage 1 h 28 min, peak 6.1 GB). Its route equals the one above. The design
+repair on the global routes then buffered 79 nets for slew and 4 for
+capacitance (169 buffers, 236 s), and the timing repair took 52 minutes.
+Setup started at -133.8 ps on 1,659 endpoints and hung at -34.3 ps on the
+GHASH multiplier's partial products for about 1,000 iterations while the
+total fell. Hold then started at -128.1 ps on scan inputs of the prefetch's
+stored blocks, whose clock comes through their block gates::
+
+  0*    | ... | -133.786 | -8885.0 | -47766.5 | 1659 | u_verdict/hold_value\[3\]$_DFFE_PP_/D
+  990*  | ... |  -35.013 | -5864.3 | -18144.7 | 1659 | u_ghash/multiply/gen_product\[6\].partial\[40\]$_DFF_P_/D
+  final | ... |    0.040 |     0.0 |      0.0 |    0 | u_aes_pipe_0/slot_block\[1\]\[77\]$_DFF_P_/D
+  [INFO RSZ-0051] Resized 2176 instances: 250 up, 0 up match, 0 down, 1926 VT
+  [INFO RSZ-0046] Found 423 endpoints with hold violations.
+  0     | ... | -128.108 | -2237.177 | u_prefetch/g_block0[9].value[43]$_DFF_P_/SI
+  final | ... |   10.022 |     0.000 | u_prefetch/g_block0[21].value[61]$_DFF_P_/SI
+  [INFO RSZ-0032] Inserted 926 hold buffers.
+
+The stage thus ended with setup and hold met on the flow's reading of the
+global routes, and no antenna violation.
