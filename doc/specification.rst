@@ -1424,26 +1424,33 @@ on a shared host, 18.7 seconds for all twelve runs.
      - 0.4, 1.2, 0.4
      -
 
-The coverage and mutant checks of the sign-off command, run once on commit
-a3b2807, give the figures below, which are those of a15adcd. In this draw
-mutant 13 is caught because the random run with seed 1 hangs.
+The coverage and mutant checks of the sign-off command, run on commit
+d24ed77 (``make ci-function``), give the figures below. The last column
+before the bar gives those of a3b2807, which were those of a15adcd. In the
+draw of a3b2807, mutant 13 is caught because the random run with seed 1
+hangs.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
+     - Result on d24ed77
+     - Result on a3b2807
      - Bar
    * - line coverage
+     - 99.26% (2,278 of 2,295)
      - 99.76% (2,064 of 2,069)
      - 90%
    * - branch coverage
+     - 99.28% (959 of 966)
      - 99.31% (864 of 870)
      - 90%
    * - mutants, all
+     - 28 of 30 caught (93.3%), one more proved equivalent; survivors 9, 21
      - 28 of 30 caught (93.3%), one more proved equivalent
      - 85%
    * - mutants, control logic
+     - 18 of 20 caught (90%); survivors 98, 101
      - 17 of 20 caught (85%)
      - 70%
 

@@ -138,8 +138,8 @@ named. Later commits change documents only.
 | Outline | die at most 61,000 um2, 1.6:1 | die 312.384 x 195.210 um (60,980.5 um2), core 310.176 x 193.050 um; cells and macros 50.45% of the core after routing (`scripts/check_layout.tcl`, without taps, fill and decaps), 49.1% at placement (the placer's lower bound); main's RTL fills 48.84% at the floorplan with the four `xp` cells allowed (floorplan check on the flow run of ec66dea), against 48% +/- 1 | frozen with the block |
 | SLVT cells | at most 35% | 2,920 of 178,479 (1.64%, `scripts/check_layout.tcl`) | 1,380 cells of the start to SLVT and one added buffer in SLVT, 4,301 of 178,486 (2.4%) added to the block's count (our layout check was not run on the ECO) |
 | Size | ceiling 310,000 cells | 177,655 synthesised cells (sign-off size check passes) | 7 buffers added |
-| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 in control logic (85%); survivors 8, 21, 96, 100, 109; on main's RTL (bbd4561, `make ci-function`) 27 of 30 (90.0%) and 17 of 20 (85%), survivors 8, 9, 21, 93, 98, 101 | RTL unchanged |
-| Coverage | 90% of lines and branches | 99.76% of lines, 99.31% of branches; on main's RTL (bbd4561) 98.95% and 99.17% | RTL unchanged |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 in control logic (85%); survivors 8, 21, 96, 100, 109; on main's RTL (d24ed77, `make ci-function`) 28 of 30 (93.3%) and 18 of 20 (90%), survivors 9, 21, 98, 101 | RTL unchanged |
+| Coverage | 90% of lines and branches | 99.76% of lines, 99.31% of branches; on main's RTL (d24ed77) 99.26% and 99.28% | RTL unchanged |
 | DRC, LVS | no error beyond a stock block's | DRC passes (128 of 640 windows, 52,831 markers in the 17 rules that stock blocks break), LVS passes | DRC passes (52,831 markers in the 17 rules), LVS passes |
 | Static IR drop | at most 3% per rail | VDD 1.83%, VSS 1.86% (sign-off) | VDD 1.83%, VSS 1.87% (sign-off) |
 | Banned instances, changed share | 0, at most 12% | | 0 banned; 1,387 of 178,601 changed (0.78%: 1,380 with another Vt, 7 added), 0 cells of the start moved, macros, 661 pins and both grids unchanged (`scripts/check_eco.tcl`, ECO CHECK PASS in release 1.1; with release 1.2's check the same figures, 0 clock or rule nets with other wires, and ECO CHECK PASS with 0 rule-spacing misses in the release 1.2 build, where release 1.1's route had one new wire 24 nm from a ruled clock segment) |
@@ -278,24 +278,25 @@ Open (each stands in `signoff/pending` or below):
   cycle of its entry's take that is wasted while the group makes its own
   request, and a group probe that could not run and whose table in the
   Specification is stale.
-- The new logic of this work (ranked refills, the block 1 claim, the
-  opener flag) is timed only in the flow run named above, and `make formal`
-  has not been run on it.
 - A key write also waits while the link pauses inside a TLP of any slot, so
   a long pause can make it refused. A non-posted descriptor index is reused
   after 16 allocations, which only the simulation generation check guards.
   Rows written across a change of ring can meet one bank twice in a row,
   which only an assertion covers.
-- Surviving mutants on main's RTL (bbd4561, `make ci-function`): 8, 9 and
-  21 over all, 93, 98 and 101 in control logic (specification, Verification).
-  93 is new: it inverts the test for a block 1 in flight at the head entry,
-  which the claim of a block 1 in flight reads, and no bench run tells it
-  apart. 8 holds the verdict's compare of context 3 at 0 and survives on
-  this RTL. Neither has a better test or an argument yet. The argument for 101 is proved on the
-  steering and dispatch units (`make formal`); 9, 21 and 98 are argued only.
-  The proof of the hash key property timed out undecided on release 1.1's
-  RTL, so `make formal` failed there; it has not been run on main's RTL as a
-  whole. `make formal` is not part of CI (about 10 minutes).
+- Surviving mutants on main's RTL (d24ed77, `make ci-function`): 9 and 21
+  over all, 98 and 101 in control logic (specification, Verification).
+  Mutant 93, which inverts the test for a block 1 in flight at the head
+  entry, is now caught by the aggregation run's groups on posted key set 1,
+  and mutant 8, which holds the verdict's compare of context 3 at 0, by the
+  mix run's bursts that hold all six verdict contexts. Both catches depend
+  on the bench's timing (a group opener flagged ahead of its take, six
+  contexts in use at once), which the bench does not check on its own, only
+  the probe. The argument for 101 is proved on the steering and dispatch
+  units (`make formal`); 9, 21 and 98 are argued only.
+- `make formal` fails on main's RTL (06e536c): the steering proof passes,
+  and the hash key proof, whose harness now has the prefetch's current
+  ports, times out undecided at 600 s, as on release 1.1's RTL. `make
+  formal` is not part of CI (about 10 minutes).
 - The flow's repair after routing reads `slack_max` ahead of its hold
   swaps and prints a stale worst slack (-909 ps on placement 9); the script
   is left alone in release 1.1, so that the block's databases stay those of
