@@ -127,3 +127,44 @@ stored blocks, whose clock comes through their block gates::
 
 The stage thus ended with setup and hold met on the flow's reading of the
 global routes, and no antenna violation.
+
+Detailed routing started at 05:36 at 14 threads, with nothing else heavy
+on the machine but a function run of the sign-off command at 2 threads for
+its first hour. The router's passes took far longer than on placement 9
+(86 minutes in all there), and its memory peaked at 47.7 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Minutes
+     - Violations after it
+     - Placement 9
+   * - 0
+     - 54.5
+     - 51,379
+     - 49,576
+   * - 1
+     - 72.7
+     - 6,417
+     - 6,953
+   * - 2
+     - 51.6
+     - 4,199
+     - 4,608
+   * - 3
+     - 26.4
+     - 70
+     - 125
+   * - 4
+     - 5.5
+     - 7
+     - 2
+   * - 5
+     - 2.2
+     - 7
+     - 0
+
+The wires came to 1,487,069 um on M2 to M7 (M7 1,697 um) with 2,176,191
+vias. The seven violations left after the fifth pass are metal spacing
+and end-of-line keep-outs on M1 and M2 and two shorts on M1.
