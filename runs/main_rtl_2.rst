@@ -165,6 +165,7 @@ its first hour. The router's passes took far longer than on placement 9
      - 7
      - 0
 
-The wires came to 1,487,069 um on M2 to M7 (M7 1,697 um) with 2,176,191
-vias. The seven violations left after the fifth pass are metal spacing
-and end-of-line keep-outs on M1 and M2 and two shorts on M1.
+The wires came to 1,487,068 um on M2 to M7 (M7 1,697 um) with about 2.18
+million vias. The seven violations left after the fifth pass are three
+metal spacings on M3, three end-of-line keep-outs and one short on M2, and
+the router went on with its passes on stubborn tiles.

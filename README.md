@@ -20,11 +20,11 @@ the south edge and the register port, clocks and scan on the east edge.
 
 ## Status
 
-**Main holds RTL that is not laid out, and neither level of it is signed
-off.** The last signed-off layout is release 1.1 (de38825), whose RTL is
-older than every mend below. Since then the RTL has these mends. Each of
-the first six has a bench case that failed before it and passes after it,
-and the last two reduce misses that remain:
+**Main's RTL is laid out, and neither level of it is signed off.** The
+last signed-off layout is release 1.1 (de38825), whose RTL is older than
+every mend below. Since then the RTL has these mends. Each of the first six
+has a bench case that failed before it and passes after it, and the last
+two reduce misses that remain:
 
 - a stale group block 0 result that could decrypt a member with an earlier
   invocation's keystream (Interface, Cryptography);
