@@ -67,17 +67,24 @@ the specification's 48% +/- 1. The tree stage
 moves far registers to twins of their leaf buffer and places each SRAM's
 clock buffer at its pin, the placement repair works to a 30% slew margin,
 and the repairs up to global route hold the SRAM inputs to 15 ps more hold.
-In the latest working session `make gds` ran three times from an empty build
-folder, each on a newer RTL, and none reached routing (run record "Flow of
-main's RTL with the ranked refills"). The first two runs stalled in the tree
-stage's repair at the prefetch's unit clock gate (-231.4 and -277.2 ps),
-whose enable needed the refill choice while the gate sees the clock some
-300 ps early, so the prefetch now has no unit gate. The third run, on the
-RTL of ec66dea, placed at -6.6 ps of setup at SS, and its tree stage met
-setup and hold on the flow's reading (its repair took the prefetch's block
-gates from -245.4 ps to +0.02 ps and added 1,115 hold buffers). Its global
-route ended with no overflow, and its repair was running when the session
-ended.
+`make gds` ran three times from an empty build folder on newer RTLs (run
+record "Flow of main's RTL with the ranked refills"). The first two
+stalled in the tree stage's repair at the prefetch's unit clock gate
+(-231.4 and -277.2 ps), whose enable needed the refill choice while the
+gate sees the clock some 300 ps early, so the prefetch now has no unit
+gate. The third run, on the RTL of ec66dea, placed at -6.6 ps of setup at
+SS, and its tree stage met setup and hold on the flow's reading (1,115 hold
+buffers). Resumed from the tree stage in the latest working session, its
+global route had no overflow, and the repair there met setup (+0.04 ps)
+and hold (+10.0 ps) on the global routes after 52 minutes, with 926 more
+hold buffers. Its detailed route took 3 h 33 min for its first six passes
+(51,379, 6,417, 4,199, 70, 7 and 7 violations, peak 47.7 GB at 14
+threads) and was still in its passes on stubborn tiles when the session
+ended, so the route repair, the final stage, the GDS, the late kit update
+ECO and every sign-off run of this layout are still to come. Main's RTL
+since 9216b7f differs from ec66dea's only in where five declarations
+stand, for Icarus; its synthesis by the CI script in a clean checkout of
+9216b7f gave a `1_synth.odb` byte for byte equal to this run's.
 The last routed layout is that of the RTL at 8838b23 (run record "Flow of
 the mended RTL, first run"), which gave **SIGNOFF FAIL** on clock pin slew
 at TT, slew at FF and hold at FF. `make close` runs the late kit update's
@@ -223,20 +230,16 @@ Open (each stands in `signoff/pending` or below):
   limit).
 - Region guides for the AES pipelines failed detailed placement twice, so
   the flow places by density alone (run record "Placement 7").
-- Main's RTL is not laid out, and neither level of it is signed off.
-  The last finished layout is release 1.1 (de38825), of the RTL before
-  every mend above. On main's RTL (ec66dea) the flow ran synthesis,
-  placement and the tree stage, with the flow's new slew margin and SRAM
-  hold steps and the far-register twins, and met setup and hold there on
-  its own reading (run record "Flow of main's RTL with the ranked refills").
-  Global routing ended with no overflow (M2 62.42%, total 35.01%), and its
-  repair was not finished. Detailed routing, the route repair, the late kit update ECO and
-  the sign-off runs of both levels were not run, so the slew and hold misses
-  of the last routed layout are not yet shown to be mended. The port
-  registers read up to +51.1 ps about the mean arrival at the tree stage,
-  against 50. Detailed routing of the last routed layout took 3 h 41 min,
-  so the flow, the ECO and the sign-off runs of both levels don't fit in
-  one working session from an empty folder.
+- Neither level of main's RTL is signed off. Its layout (the third flow
+  run, above) was in detailed routing's passes on stubborn tiles, 7
+  violations left, when the working session ended; the route repair, the
+  final stage, the late kit update ECO and the sign-off runs of both levels
+  were not run, so the slew and hold misses of the last routed layout are
+  not yet shown to be mended. The port registers read up to +51.1 ps about
+  the mean arrival at the tree stage, against 50. The router took 3 h 33
+  min for its first six passes here and 3 h 41 min on the last routed
+  layout, so the flow, the ECO and the sign-off runs of both levels don't
+  fit in one working session from an empty folder.
 - A group's second member misses 13 cycles: after runs of one-DW posted
   writes at line rate it leaves up to 21 cycles after the closing MAC beat,
   and among long writes up to 30 (bench tests `latency_group_pairs` and
