@@ -443,14 +443,14 @@ after detailed placement by the flow's own report.
      - not routed
    * - main_rtl_2 (third run)
      - RTL of ec66dea, working build
-     - global route with its repair; detailed route in its passes on stubborn tiles (7 violations after the fifth pass) when the session ended
+     - detailed route (0 violations after seven passes, 3 h 44 min); the repair after routing running when the session ended
      - not read
      - 27,471 synthesised
      - -6.6 at placement; +0.02 after the tree's repair, from -245.4 at a prefetch block gate's enable; +0.04 after the global route's repair, from -133.8 (flow)
      - -71.3 at placement; 0.0 after the tree's and the global route's repairs
      - +10.0 after the tree's hold repair (1,115 buffers) and after the global route's (926 more) (flow)
      - 0 at global route
-     - 7 after the fifth pass of detailed routing
+     - 0 after detailed routing
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``

@@ -164,8 +164,13 @@ its first hour. The router's passes took far longer than on placement 9
      - 2.2
      - 7
      - 0
+   * - 6 (stubborn tiles)
+     - 11.1
+     - 0
+     -
 
-The wires came to 1,487,068 um on M2 to M7 (M7 1,697 um) with about 2.18
-million vias. The seven violations left after the fifth pass are three
+The seven violations left after the fourth and fifth passes were three
 metal spacings on M3, three end-of-line keep-outs and one short on M2, and
-the router went on with its passes on stubborn tiles.
+the pass on stubborn tiles cleared them. The router took 3 h 44 min and the
+stage 3 h 58 min. The wires came to 1,487,067 um on M2 to M7 (M7 1,697 um)
+with about 2.18 million vias. The repair after routing started at 09:33.

@@ -77,11 +77,11 @@ SS, and its tree stage met setup and hold on the flow's reading (1,115 hold
 buffers). Resumed from the tree stage in the latest working session, its
 global route had no overflow, and the repair there met setup (+0.04 ps)
 and hold (+10.0 ps) on the global routes after 52 minutes, with 926 more
-hold buffers. Its detailed route took 3 h 33 min for its first six passes
-(51,379, 6,417, 4,199, 70, 7 and 7 violations, peak 47.7 GB at 14
-threads) and was still in its passes on stubborn tiles when the session
-ended, so the route repair, the final stage, the GDS, the late kit update
-ECO and every sign-off run of this layout are still to come. Main's RTL
+hold buffers. Its detailed route ended with no violation after seven passes
+(51,379, 6,417, 4,199, 70, 7, 7 and 0) in 3 h 44 min, at a peak of 47.7 GB
+at 14 threads. The repair after routing, the final stage and the GDS were
+running when the session ended, so the late kit update ECO and every
+sign-off run of this layout are still to come. Main's RTL
 since 9216b7f differs from ec66dea's only in where five declarations
 stand, for Icarus; its synthesis by the CI script in a clean checkout of
 9216b7f gave a `1_synth.odb` byte for byte equal to this run's.
@@ -231,14 +231,13 @@ Open (each stands in `signoff/pending` or below):
 - Region guides for the AES pipelines failed detailed placement twice, so
   the flow places by density alone (run record "Placement 7").
 - Neither level of main's RTL is signed off. Its layout (the third flow
-  run, above) was in detailed routing's passes on stubborn tiles, 7
-  violations left, when the working session ended; the route repair, the
-  final stage, the late kit update ECO and the sign-off runs of both levels
-  were not run, so the slew and hold misses of the last routed layout are
-  not yet shown to be mended. The port registers read up to +51.1 ps about
-  the mean arrival at the tree stage, against 50. The router took 3 h 33
-  min for its first six passes here and 3 h 41 min on the last routed
-  layout, so the flow, the ECO and the sign-off runs of both levels don't
+  run, above) is routed with no violation, but the route repair and the
+  final stage were still running when the working session ended, and the
+  late kit update ECO and the sign-off runs of both levels were not run, so
+  the slew and hold misses of the last routed layout are not yet shown to
+  be mended. The port registers read up to +51.1 ps about
+  the mean arrival at the tree stage, against 50. The router took 3 h 44
+  min here and 3 h 41 min on the last routed layout, so the flow, the ECO and the sign-off runs of both levels don't
   fit in one working session from an empty folder.
 - A group's second member misses 13 cycles: after runs of one-DW posted
   writes at line rate it leaves up to 21 cycles after the closing MAC beat,
