@@ -443,12 +443,12 @@ after detailed placement by the flow's own report.
      - not routed
    * - main_rtl_2 (third run)
      - RTL of ec66dea, working build
-     - detailed route (0 violations after seven passes, 3 h 44 min); the repair after routing running when the session ended
+     - detailed route (0 violations after seven passes, 3 h 44 min) and the repair after routing by Vt swaps; stopped while the swaps were applied
      - not read
      - 27,471 synthesised
-     - -6.6 at placement; +0.02 after the tree's repair, from -245.4 at a prefetch block gate's enable; +0.04 after the global route's repair, from -133.8 (flow)
+     - -6.6 at placement; +0.02 after the tree's repair, from -245.4 at a prefetch block gate's enable; +0.04 after the global route's repair, from -133.8; -26.5 at SS on the routed extraction, +10.1 after 2,129 swaps to SLVT (flow)
      - -71.3 at placement; 0.0 after the tree's and the global route's repairs
-     - +10.0 after the tree's hold repair (1,115 buffers) and after the global route's (926 more) (flow)
+     - +10.0 after the tree's hold repair (1,115 buffers) and after the global route's (926 more); -0.5 at FF on the routed extraction before the swaps (flow)
      - 0 at global route
      - 0 after detailed routing
 

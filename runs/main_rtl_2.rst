@@ -173,4 +173,29 @@ The seven violations left after the fourth and fifth passes were three
 metal spacings on M3, three end-of-line keep-outs and one short on M2, and
 the pass on stubborn tiles cleared them. The router took 3 h 44 min and the
 stage 3 h 58 min. The wires came to 1,487,067 um on M2 to M7 (M7 1,697 um)
-with about 2.18 million vias. The repair after routing started at 09:33.
+with about 2.18 million vias.
+
+The repair after routing (``flow/scripts/route_repair.tcl``) read the
+extracted route and swapped Vt only::
+
+  route repair, before: slow setup WNS -26.5 ps, TNS -540.9 ps, hold WNS 30.5 ps, TNS 0.0 ps
+  route repair, before: fast setup WNS 169.4 ps, TNS 0.0 ps, hold WNS -0.5 ps, TNS -0.7 ps
+  route repair: 24261 clock pins, worst slew 39.1 ps at TT, 0 over 60 ps
+  route repair: clk_core port registers at SS from -24.1 to 93.3 ps about the mean of 328.7 ps
+  vt repair: 152 cells on paths under 10.0 ps of hold kept out of setup swaps, 9 endpoints under 5.0 ps, 9 cells to a slower Vt
+  vt repair: 15 drivers over 288 ps, 14 to SLVT, 65 pins over 320 ps left (204 over 288 ps)
+  vt repair: 2129 cells to SLVT for setup, WNS 10.1 ps, 0 endpoints under 0 ps
+  route repair, after: slow setup WNS 10.1 ps, TNS 0.0 ps
+
+So on the flow's reading, setup at SS is met after the swaps, the clock
+pins meet 60 ps at TT, and the clock slew of the last routed layout is
+mended. Three misses remain for sign-off to judge: 65 pins over the
+320 ps slew limit that Vt swaps can't mend, a hold of -0.5 ps at FF before
+the swaps (after them not yet read), and the port registers, which spread to
++93.3 ps about the mean arrival against 50 (+51.1 ps at the tree stage).
+The run was stopped at the end of the working session while the swaps
+were being applied to the routed database, so the final stage, the GDS,
+sign-off and the late kit update ECO did not run on it. The next step is
+the repair after routing again, then the final stage and sign-off; the
+slew and port register misses need buffers and leaf moves, which the
+closure steps (``make close``) make on a routed database.

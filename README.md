@@ -79,9 +79,13 @@ global route had no overflow, and the repair there met setup (+0.04 ps)
 and hold (+10.0 ps) on the global routes after 52 minutes, with 926 more
 hold buffers. Its detailed route ended with no violation after seven passes
 (51,379, 6,417, 4,199, 70, 7, 7 and 0) in 3 h 44 min, at a peak of 47.7 GB
-at 14 threads. The repair after routing, the final stage and the GDS were
-running when the session ended, so the late kit update ECO and every
-sign-off run of this layout are still to come. Main's RTL
+at 14 threads. The repair after routing read -26.5 ps of setup at SS and
+-0.5 ps of hold at FF on the extraction, met setup at SS (+10.1 ps) with
+2,129 cells to SLVT, and found the clock pins within 60 ps at TT, but it
+left 65 pins over the 320 ps slew limit and the port registers from -24.1
+to +93.3 ps about the mean arrival, against 50. The run was stopped while
+the swaps were applied, so the final stage, the GDS, the late kit update
+ECO and every sign-off run of this layout are still to come. Main's RTL
 since 9216b7f differs from ec66dea's only in where five declarations
 stand, for Icarus; its synthesis by the CI script in a clean checkout of
 9216b7f gave a `1_synth.odb` byte for byte equal to this run's.
@@ -231,14 +235,18 @@ Open (each stands in `signoff/pending` or below):
 - Region guides for the AES pipelines failed detailed placement twice, so
   the flow places by density alone (run record "Placement 7").
 - Neither level of main's RTL is signed off. Its layout (the third flow
-  run, above) is routed with no violation, but the route repair and the
-  final stage were still running when the working session ended, and the
-  late kit update ECO and the sign-off runs of both levels were not run, so
-  the slew and hold misses of the last routed layout are not yet shown to
-  be mended. The port registers read up to +51.1 ps about
-  the mean arrival at the tree stage, against 50. The router took 3 h 44
-  min here and 3 h 41 min on the last routed layout, so the flow, the ECO and the sign-off runs of both levels don't
-  fit in one working session from an empty folder.
+  run, above) is routed with no violation, and the repair after routing met
+  setup at SS on the flow's reading, but the run was stopped before the
+  final stage, so the late kit update ECO and the sign-off runs of both
+  levels were not run. On the flow's reading of the extraction, 65 pins
+  stay over the 320 ps slew limit after the Vt swaps, hold at FF read
+  -0.5 ps before them, and the port registers spread to +93.3 ps about the
+  mean arrival against 50 (+51.1 ps at the tree stage); the last two were
+  sign-off misses of the last routed layout as well, and the slew and port
+  register misses need buffers and leaf moves after routing. The router
+  took 3 h 44 min here and 3 h 41 min on the last routed layout, so the
+  flow, the ECO and the sign-off runs of both levels don't fit in one
+  working session from an empty folder.
 - A group's second member misses 13 cycles: after runs of one-DW posted
   writes at line rate it leaves up to 21 cycles after the closing MAC beat,
   and among long writes up to 30 (bench tests `latency_group_pairs` and
