@@ -505,7 +505,7 @@ eight findings are open.
      - open
    * - F2. The group probe patched the bench at a text that no longer exists, stopped on an unknown test and printed "0 pass" (a check that can't run).
      - Fix: anchor the patch on the list of test names and fail when it matches nothing; run the probe again and renew its table in the Specification.
-     - the probe scripts now fail when the patch matches nothing; the table is not renewed
+     - mended: the probe scripts fail when the patch matches nothing, and the probe ran unchanged on d29652e for seeds 1 to 32, all passing; its table in the Specification (Latency) is renewed from that run
    * - F3. A block 1 refill issued in the cycle of its entry's take is wasted, and the group still makes its own request (weakness).
      - ``latency_group_pairs``: 78, 71, 66 and 56 of about 300 openers (seeds 1 to 4) go this way, so a group costs four blocks in a stream that keeps the AES 87.5% busy. Fix, tried in the scratch copy: claim also when the head entry's request is issued in the take cycle (stale drops 86 to 14 on seed 1, other runs unchanged).
      - open

@@ -694,70 +694,100 @@ the closing MAC beat instead of 25.
 The group probe (``tb/probe/run_group_probe.sh``, outside the bench runs)
 sends these cases with aggregation on, every key slot ready for over 1,000
 cycles, a link beat every 8 cycles and ``fab_ready`` and ``fab_np_ready`` at
-1. It counts the second members that the release latency covers. The figures
-are for seeds 1 to 32, before the hand-over on commit 570b3f4 and with it on
-commit 3e042a7.
+1. It counts the members after the first that the release latency covers,
+and shows the worst of those that it does not cover. The figures are for
+seeds 1 to 32 on commit d29652e
+(``tb/probe/run_group_probe.sh "$(seq -s ' ' 1 32)"``), and every seed
+passed its checks. Before the hand-over, on commit 570b3f4, the covered
+members of every case reached 16 to 34 cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Traffic on key slot 0, packed unless stated
-     - Worst before (over 13)
-     - Worst now (over 13)
+     - Covered members over 13 cycles
+     - Worst covered
+     - Worst not covered
    * - ``pairs``
      - 400 groups of two writes of 1 to 3 DW
-     - 28 (3,202 of 3,202)
-     - 9 (0 of 5,735)
+     - 0 of 5,735
+     - 9
+     - 13
    * - ``messages``
      - pairs, and groups of a write, two messages and a write
-     - 24 (2,061 of 4,118)
-     - 9 (0 of 4,088)
+     - 0 of 4,088
+     - 9
+     - 16
    * - ``opened_by_message``
      - pairs, and groups of one or two messages and a write
-     - 27 (1,936 of 2,821)
-     - 9 (0 of 4,445)
+     - 0 of 4,445
+     - 9
+     - 15
    * - ``message_pairs``
      - groups of a message and a write
-     - 27 (1,617 of 1,617)
-     - 9 (0 of 3,923)
+     - 0 of 3,858
+     - 9
+     - 13
    * - ``threes``
      - groups of three short writes
-     - 18 (576 of 1,781)
-     - 9 (0 of 2,097)
+     - 0 of 2,097
+     - 9
+     - 33
    * - ``among_others``
      - pairs among reads and completions of other slots
-     - 33 (1,773 of 1,773)
-     - 9 (0 of 2,042)
-   * - ``link_pause_70``, ``link_pause_100``
-     - a pair after single writes and a link pause of 70 or 100 cycles
-     - 16 (227 of 227)
-     - 9 (0 of 238)
+     - 0 of 2,010
+     - 9
+     - 13
    * - ``idle``
      - a group of two 3 DW writes on an idle link
-     - 16 (96 of 96)
-     - 9 (0 of 96)
+     - 0 of 96
+     - 9
+     - none
    * - ``link_pause_40``
      - a pair after single writes and a link pause of 40 cycles
-     - 16 (125 of 125)
-     - 16 (26 of 111)
+     - 0 of 111
+     - 9
+     - 13
+   * - ``link_pause_70``, ``link_pause_100``
+     - a pair after single writes and a link pause of 70 or 100 cycles
+     - 0 of 203
+     - 9
+     - 13
+   * - ``pause_after_singles``
+     - a pair after single writes, once they have left, and 40 to 300 idle cycles
+     - 0 of 226
+     - 9
+     - 13
+   * - ``pause_after_long``
+     - a pair after 256-byte writes and completions and a link pause of 100 cycles
+     - 0 of 115
+     - 9
+     - 13
    * - ``pairs_after_singles``
      - 200 pairs right after 30 one-DW writes
-     - 27 (1,581 of 1,581)
-     - 33 (60 of 2,896)
+     - 68 of 2,953
+     - 30
+     - 39
    * - ``after_singles``
      - 1 to 12 one-DW writes, then a pair, 100 times
-     - 25 (1,480 of 1,480)
-     - 27 (1,423 of 1,425)
+     - 1,372 of 1,425
+     - 21
+     - 28
    * - ``mixed``
      - single writes, messages, long writes, reads, completions and groups
-     - 34 (1,267 of 1,569)
-     - 34 (1,012 of 1,544)
+     - 1,016 of 1,696
+     - 36
+     - 190
 
-First members and single TLPs stay at 12 cycles or less in every case but
+Only second members are covered, and only when their first member left 8
+cycles after the closing MAC beat (Latency, above). In every case that holds
+only groups or begins after a pause they then leave at 9 cycles. First
+members and single TLPs stay at 12 cycles or less in every case but
 ``mixed``, whose long writes among short TLPs overload the posted slot.
-There single TLPs reach 33 cycles before the change and 39 with it, so that
-case is outside the release latency for single TLPs as well.
+There the first members of one seed reach 14 cycles and three single TLPs
+take 14, so that case is outside the release latency for single TLPs as
+well.
 
 Throughput
 ~~~~~~~~~~
