@@ -391,16 +391,16 @@ driven through the bench.
 Findings of the block 1 and lazy refill review
 ----------------------------------------------
 
-The block 1 entries of the posted key slots with their hand-over to a
-group's second member, and the rules that send a lazy refill only to a
-pipeline with free issue stages and never for the head entry, were read
-against the requirements, the Specification (Keystream prefetch, Latency)
-and the Interface (Release latency) only, with cases worked by hand and
-none driven through the bench. F1 is mended and F6 in part, and the others
-are open. Only F2 was read against the RTL at the review: a block 1 request
-is dropped when its entry is taken (``block1_request_passed`` in
-``ide_prefetch``), so its counter can't wrap while it waits, but the
-Specification does not say so.
+The block 1 entries of the posted key slots with their hand-over to a group's
+second member, and the rules that send a lazy refill only to a pipeline with
+free issue stages and never for the head entry, were read against the
+requirements, the Specification (Keystream prefetch, Latency) and the
+Interface (Release latency) only, with cases worked by hand and none driven
+through the bench. F1, F2, F3, F5, F8, F9 and F10 are mended in the text, F6
+in part, and F4 and F7 are open. Only F2 was read against the RTL at the
+review: a block 1 request is dropped when its entry is taken
+(``block1_request_passed`` in ``ide_prefetch``), so its counter can't wrap
+while it waits, but the Specification did not say so.
 
 .. list-table::
    :header-rows: 1
@@ -414,31 +414,31 @@ Specification does not say so.
      - mended: the head entry is the last choice among lazy refills, and a lazy request whose entry is taken is dropped (Specification, Keystream prefetch); bench test ``latency_idle_load`` went from 63 of 64 such writes over 13 cycles to none
    * - F2. A waiting block 1 refill could outlive 32 takes of its slot and match a later counter by its five bits (defect as written).
      - Fix: state that the request is dropped at its entry's take.
-     - the RTL drops it; wording open
+     - mended in the Specification (Keystream prefetch): a waiting block 1 request is dropped at its entry's take (``block1_request_passed``), so it can't meet a counter 32 takes later
    * - F3. The result tag does not say how a block 1 result is told from block 0 (wording).
      - Fix: state the kind encoding of the tag.
-     - open
+     - mended in the Specification (Keystream prefetch): a table of the six kinds that the dispatch adds above the 13-bit tag, with block 1 as kind 5 and the part bit of a mask
    * - F4. A lazy refill that waits at a busy pipeline can hold the place that the claimed mask it waits for needs (deadlock unless the place of the wait is stated).
      - Fix: a lazy refill never waits in a shared place; it is issued at once or goes back to its entry.
-     - open, not checked against the RTL
+     - open, as a design matter; checked in the RTL of d29652e: a lazy block 0 request waits in the prefetch's own request register, takes no holding register or keystream place, and a claimed mask, of a higher rank, replaces it there, so no deadlock was found
    * - F5. A second member is covered by the rule only when its first member has left by the eighth edge after the closing MAC beat, which the Latency section says it usually has not (contradiction).
      - Fix: count only TLPs before the group in that condition.
-     - open
+     - mended in the Interface (Release latency) and the Specification (Latency): the second member is covered only when its first member left by the eighth edge, which it does (at 8 cycles) only when the closing MAC beat holds nothing of that member but its MAC, and at 10 or 12 cycles otherwise (group probe, seed 1, d29652e); the condition itself is not changed, because the bench counts the first member and a wider rule is a design matter
    * - F6. The 13 cycles carry no load condition, yet TLPs during a key load and single TLPs among long writes miss it, and the Interface's example says 27 cycles where the group probe's table reads 33; the 34-cycle bound is a measured figure (defect).
      - Fix: state a load condition that verification can check, or meet 13 under it; derive the bound; correct the example.
      - in part: the Interface gives no bound for second members outside its two cases and its example reads 29 cycles; the misses of single TLPs during key loads are open (README, open items)
    * - F7. The 100-cycle pause before a group is not derived; with refills of other slots owed, the head entry's block 1 may be filled only near cycle 135 (weakness).
      - Fix: derive the pause from the worst refill backlog.
-     - open
+     - open: the pause is still not derived; the group probe's ``link_pause_100`` and ``pause_after_long`` cases meet 13 cycles on seeds 1 to 32 at d29652e, but neither builds the worst backlog
    * - F8. The order in the shared block 1 request register is not stated, and a waiting lazy refill of one posted slot could starve the wanted refills of the other (wording).
      - Fix: state that a wanted refill replaces a waiting lazy one.
-     - open; the RTL replaces a waiting lazy request with a wanted candidate
+     - mended in the Specification (Keystream prefetch): wanted before lazy, then the nearest entry, slot 0 before slot 1, and a waiting lazy request gives way to a wanted one, as the RTL does
    * - F9. "A hand-over empties any request state" must not clear the per-pipeline counts of group blocks (wording).
      - Fix: name the fields that a hand-over clears.
-     - open
+     - mended in the Specification (Keystream prefetch): a hand-over empties the group request's state unless it holds a claim, and leaves the claim, a deferred request and the per-pipeline counts of group blocks
    * - F10. Whether a chosen lazy refill that waits at a pipeline holds a key write is not stated (wording).
      - Fix: state from which cycle a lazy refill counts in the slot's busy bit.
-     - open
+     - mended in the Specification (Keystream prefetch, Key store writes): a lazy refill waits in the request register outside the busy bit and counts from the cycle after its issue, seen in the bit a cycle later; a write in the issue cycle or the one after it leaves the block with the old generation, so it is ignored
 
 Findings of the ranked refill review
 ------------------------------------
@@ -452,8 +452,8 @@ read against the requirements, the Specification and the Interface, and each
 case was driven through the bench in a scratch copy of the RTL of 340c5ce
 with monitors of its own. The clock gate's enable was checked register by
 register, the hash keys came within 44 to 88 cycles under five streams, and
-the AES budgets of the Specification were recomputed and agree. All five
-findings are open.
+the AES budgets of the Specification were recomputed and agree. F3 and F5
+are mended in the text, and F1, F2 and F4 are open.
 
 .. list-table::
    :header-rows: 1
@@ -464,19 +464,19 @@ findings are open.
      - Status
    * - F1. A freshly loaded slot is not ready 200 cycles after its ``KEY_READY`` write at the heaviest traffic (defect against the Interface, Key slots and Release latency).
      - Packed one-DW posted writes on slot 0 send one refill to each pipeline every 8 cycles, which leaves 1/56 of a block per cycle per pipeline. The fill of slot 2 needs four blocks on each pipeline, so at least 224 cycles plus the 21-cycle refill latency. Six one-DW configuration writes on slot 2 about 200 cycles after the write left 7 and 5 TLPs at 15 to 16 cycles (seeds 1 and 2), 230 cycles left up to 5, and 300 none. The RTL before the ranking had 28 and 35 such misses, up to 47 cycles. Fix: derive the wait from the spare AES rate (at least 245 cycles) and test it.
-     - open
+     - open: needs a design change or a new figure in the Interface; not run again here
    * - F2. The Interface holds every single TLP to 13 cycles, while the Specification records misses across key loads and among long writes (defect against the requirements' 13 cycles and the Interface, Release latency).
      - ``latency_key_load``, seed 1: 5 of 634 reads and configuration writes over 13 cycles, the worst 37 cycles, 451 cycles after the loaded slot's ``KEY_READY`` and after its hash keys and fill were issued; seed 2 reaches 41. The stream keeps the AES about 97% busy, so the load's 19 blocks take about 2,400 cycles to drain. Fix: a third round unit per pipeline, which the requirements allow, or exceptions with bounds in the Interface and listed misses.
      - open: listed in ``signoff/pending`` (``latency_key_load``, ``latency_long_writes``); a third round unit does not fit the utilisation band
    * - F3. The second-member rule differs between the Interface (no bound), the Specification's Latency section (34 cycles) and the bench's latency run (34 cycles), which reaches 36 on seeds 14 and 35 (contradiction).
      - Fix: one rule or one listed best figure in the Interface, with the Specification and the bench brought into line.
-     - open
+     - mended in the text: the Interface (Release latency) gives no bound and quotes measured figures (21, 28, 30 and 36 cycles), the Specification (Latency) drops its 34 cycles and names the runs, and its Testbench section calls the bench's 34 cycles a bound of the bench alone, which seed 14 misses at 36 on d29652e (seed 35 now reaches 23); the bench itself is not changed
    * - F4. A non-lazy block 0 refill can be issued after its entry was taken by a TLP without payload, so the block is wasted (weakness).
      - ``latency_key_load``, seed 1: entry 0x69 taken at cycle 12795 by a read, its refill issued at 12796 for the old counter, the result dropped, and the write that takes 0x6D at 12823 claims its block 0 itself. Four times on seed 1 and once on seed 2; no block reaches a wrong TLP. Fix: drop every unclaimed request whose counter is behind its slot's, as for lazy ones.
-     - open
+     - open; checked in the RTL of d29652e: only a lazy request is held back once its counter is behind the slot's (``request_late``), so a non-lazy one is still issued
    * - F5. The Interface says a hash key goes ahead of every other AES request, and the Specification's Throughput section says one-DW writes need below one block in eight cycles (wording).
      - The hash request reaches the issue a cycle after it is chosen, so a payload job or a group block can take that cycle; one-DW writes with 3 DW headers need exactly one block in eight. Fix: correct both sentences.
-     - open
+     - mended in the Interface (Key slots) and the Specification (Keystream prefetch, Throughput): the hash key can lose its holding register to a request chosen in the cycle before it reaches the issue, and packed one-DW writes with 3 DW headers need exactly one block in eight cycles on each pipeline
 
 Findings of the block 1 claim and group opener review
 -----------------------------------------------------
@@ -490,8 +490,8 @@ keystream block on the wrong invocation or member, and none deadlocked: the
 claim is matched by slot, entry, five counter bits and generation, a claimed
 entry gets no second refill, a returning block is dropped once its group has
 closed or failed, and block 1 keystream places are released at the AES
-output. The AES budgets of the Specification were recomputed and agree. All
-eight findings are open.
+output. The AES budgets of the Specification were recomputed and agree. F1,
+F2, F4, F5, F7 and F8 are mended in the text, and F3 and F6 are open.
 
 .. list-table::
    :header-rows: 1
@@ -502,25 +502,25 @@ eight findings are open.
      - Status
    * - F1. The Interface's example of 21 cycles for a pair after single writes holds only for the second members that the bench's eighth-edge condition keeps (defect).
      - ``latency_group_pairs``, seed 1, every second member counted: 20 of 300 over 21 cycles, worst 27 (seeds 2 to 4: 19, 30 and 34 over 21, worst 27), where the first member's header is the first cut of its beat and is never flagged. The Specification's own derivation gives at least 23 for a pair over two beats. Fix: give the figure with its condition, or the derived numbers.
-     - open
+     - mended in the Interface (Release latency) and the Specification (Latency): 21 cycles is for second members that the rule covers (``latency_group_pairs``, seeds 1 to 8 on d29652e, 866 of 985 over 13), and those it does not cover reach 28 (group probe, ``after_singles``, seeds 1 to 32)
    * - F2. The group probe patched the bench at a text that no longer exists, stopped on an unknown test and printed "0 pass" (a check that can't run).
      - Fix: anchor the patch on the list of test names and fail when it matches nothing; run the probe again and renew its table in the Specification.
      - mended: the probe scripts fail when the patch matches nothing, and the probe ran unchanged on d29652e for seeds 1 to 32, all passing; its table in the Specification (Latency) is renewed from that run
    * - F3. A block 1 refill issued in the cycle of its entry's take is wasted, and the group still makes its own request (weakness).
      - ``latency_group_pairs``: 78, 71, 66 and 56 of about 300 openers (seeds 1 to 4) go this way, so a group costs four blocks in a stream that keeps the AES 87.5% busy. Fix, tried in the scratch copy: claim also when the head entry's request is issued in the take cycle (stale drops 86 to 14 on seed 1, other runs unchanged).
-     - open
+     - open; checked in the RTL of d29652e: a take in the cycle of its entry's block 1 request turns the entry stale, and ``take_next_later`` needs the entry in flight already
    * - F4. The Specification blames a missing keystream place for an opener's late refill, while the refill waits for its own pipeline's holding register, often with the other pipeline free (wording, and a possible gain).
      - ``latency_group_pairs``, seed 1: 240 of 262 waiting cycles on the own pipeline's register, 197 of them with the other pipeline free; 105 of 300 openers taken with their refill still waiting. Each block 1 entry has a fixed pipeline, (slot + entry) mod 2, which the Specification does not state. Fix: correct the text, or let a block 1 entry store its result from either pipeline.
-     - open
+     - mended in the Specification (Keystream prefetch, Latency): the refill goes to pipeline (slot + entry) mod 2 and waits for its holding register and a keystream place even with the other pipeline free; the possible gain is a design change and stays open
    * - F5. "The AES does no more work per group" is false in three more ways (wording).
      - One claim at a time: back-to-back groups drop the next block in flight (``latency``, seed 1: 9 times). Wrong guesses are issued at top priority (``latency_long_writes``: 64 to 77 of about 300 flags). ``latency``, seed 1, drops 187 block 1 results. Fix: state the cases; a second claim register removes the first.
-     - open
+     - mended in the Specification (Keystream prefetch): wrong guesses issued ahead of the TLPs' blocks, first members taken while the one claim is held, and block 1 results dropped after a take without a claim; a second claim register is a design change
    * - F6. Priority inversions at the issue (weakness).
      - A lazy block 0 refill can go ahead of the opener's refill on its pipeline, because the opener's refill is not counted in ``blocks_waiting`` (2 to 8 times a run of ``latency_long_writes``); the opener's refill goes ahead of payload jobs of TLPs already taken (97 to 106 times a run). Fix: count it in ``blocks_waiting`` and put it after urgent blocks and group requests, with ``latency_long_writes`` seeds 1 to 8 as the test.
-     - open
+     - open; checked in the RTL of d29652e: ``blocks_waiting`` leaves out the opener's refill, which the issue takes right after the prefetch's requests
    * - F7. The steering flags a posted TLP with M = 0 whose header DW0 is not in the beat whatever its Length, and counts a closing member in lane 0 as taking an entry (wording).
      - Only AES time is lost on a wrong guess. Fix: state both rules.
-     - open
+     - mended in the Specification (Keystream prefetch): the flag's rules as ``opens_group`` in ``ide_steer`` has them, with the memory write type, the prefix in the beat's last DW, the lane 1 exclusion and a closing member in lane 0 counted as a take
    * - F8. Two small errors in the Specification (wording).
      - Keystream prefetch adds to 24 cycles where Latency gives 25; "every clock-gate enable includes its unit's reset" is false for the prefetch's block gates, behind which no flip-flop has a reset. Fix: correct both.
-     - open
+     - mended in the Specification: Keystream prefetch now gives 19 + 11 - 5 = 25 cycles as Latency does (the block leaves AES 19 cycles after the take and the Latency section counts 11 from AES to the fabric port), and Register port and resets says that the prefetch's block gates have no reset term

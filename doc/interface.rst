@@ -315,24 +315,31 @@ transferred, or has been dropped, by the eighth edge after the MAC beat), and
 its key set ready for at least 200 cycles, the latency is at most 13 cycles. For a member of an aggregated group
 the MAC beat is that of the group's closing member.
 
-No member leaves before its group's verdict, so besides the first member
-only the second one can find every earlier TLP gone, and only when the first
-member is one beat long. The second member needs the keystream of the
-group's payload block 1 at once (block 0 when the first member has no
-payload), and the engine can compute it ahead only where the AES has time
-to spare. The second member is therefore released within 13 cycles in the
-cases below, where a pause means at least 100 cycles without a link beat,
-later than the key set was made ready:
+No member leaves before its group's verdict, so besides the first member only
+the second one can find every earlier TLP gone, and only when the first member
+is one beat long and has itself left by the eighth edge after the closing MAC
+beat. The first member leaves 8 cycles after that beat when the beat holds
+nothing of the closing member but its MAC, and 10 or 12 cycles after it
+otherwise, so only in the first case does this rule cover the second member.
+The second member needs the keystream of the group's payload block 1 at once
+(block 0 when the first member has no payload), and the engine can compute it
+ahead only where the AES has time to spare. The second member is therefore
+released within 13 cycles in the cases below, where a pause means at least 100
+cycles without a link beat, later than the key set was made ready:
 
 * The group's first member is the first TLP after a pause.
 * Every invocation of the key set since the last pause was a group whose
   first member had 1 to 16 bytes of payload.
 
 In other cases no bound is given, because the second member's keystream may
-only be asked for once the first member arrives. For example, a pair of
-short writes that follows a run of one-beat posted writes at line rate
-leaves up to 21 cycles after the closing MAC beat, since those writes leave
-the AES no time to spare, and a pair among long writes up to 30 cycles.
+only be asked for once the first member arrives. For example, when a pair of
+short writes follows a run of one-beat posted writes at line rate, a second
+member that the rule covers leaves up to 21 cycles after the closing MAC
+beat, since those writes leave the AES no time to spare. One that the rule
+does not cover leaves up to 28 cycles after that beat. In a stream of pairs
+that follows such writes a covered second member leaves up to 30 cycles
+after its closing MAC beat, and among long writes up to 36 (Specification of ide_rx,
+Latency).
 
 Throughput
 ~~~~~~~~~~
@@ -579,18 +586,19 @@ Key slots
 Software loads a slot's key, fixed IV and invocation counter, and then writes
 1 to its ``KEY_READY`` bit. A write to any ``KEY``, ``IV_FIXED`` or
 ``INVOCATION`` register of a slot clears its ready bit and its
-``HASH_KEY_READY`` bit. The engine then computes the slot's hash key
-``H = E(K, 0)`` again and sets the ``HASH_KEY_READY`` bit when it is done.
-A hash key is computed after the keystream that the slots carrying traffic
-need, and ahead of every other AES request. On an idle engine it takes about
-20 cycles, but the time grows with the load on the pipelines, so only the
-``HASH_KEY_READY`` bit shows that it is done. The bits are 0 after a core
-reset and rise as the engine computes the hash keys of the cleared slots, so a
-1 does not show that a key has been loaded. Once the slot is marked ready, the
-engine also computes the keystream that the first TLPs will need, so the
-release latency holds for a TLP that arrives at least 200 cycles later. A TLP
-that arrives earlier is only delayed. A TLP whose slot is not ready is
-malformed.
+``HASH_KEY_READY`` bit. The engine then computes the slot's hash key ``H =
+E(K, 0)`` again and sets the ``HASH_KEY_READY`` bit when it is done. A hash
+key is computed after the keystream that the slots carrying traffic need. It
+goes ahead of other AES requests, except that a block which a TLP needs can
+still take its pipeline in the cycle before the hash key request reaches it.
+On an idle engine it takes about 20 cycles, but the time grows with the load
+on the pipelines, so only the ``HASH_KEY_READY`` bit shows that it is done.
+The bits are 0 after a core reset and rise as the engine computes the hash
+keys of the cleared slots, so a 1 does not show that a key has been loaded.
+Once the slot is marked ready, the engine also computes the keystream that the
+first TLPs will need, so the release latency holds for a TLP that arrives at
+least 200 cycles later. A TLP that arrives earlier is only delayed. A TLP
+whose slot is not ready is malformed.
 
 A newly loaded slot may carry traffic only once both its ``KEY_READY`` bit and
 its ``HASH_KEY_READY`` bit read 1. A TLP that arrives before the hash key is

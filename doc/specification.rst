@@ -153,23 +153,25 @@ to 31 cycles after their MAC beat.
 
 A block 0 refill after a TLP without payload is lazy, and lazy refills come
 last. The fill of a slot after a write to it is not lazy, because the slot's
-first TLPs may carry payload. Among lazy refills the entry after the head
-goes first and the head entry last, since at line rate the head entry's
-block can't be ready before its TLP, while on an idle link it is filled too.
-Lazy, hash key and fill requests are chosen only for a pipeline whose issue
-stages are free. Waiting in the register, one would hold back the refills
-for the other pipeline, and the traffic refills would replace a hash key
-every time before its pipeline freed. At the pipelines a lazy refill waits
-while its pipeline is busy and blocks that a TLP needs are waiting (urgent
-blocks, a group block 0, payload jobs, or a mask that a TLP has claimed in
-the prefetch). Otherwise it is issued like any other refill. It must not
-wait for an idle pipeline, because at line rate the pipelines are never
-idle, and the slot's next TLP may carry a payload. Bursts of TLPs without
-payload then only use AES time that no TLP is waiting for, and long writes
-keep their rate. A short write that follows messages while a long write's
-jobs keep its pipeline busy can still find its block 0 unfilled, because the
-lazy refill of its entry waited (bench test ``latency_long_writes``, seeds 1
-to 8: 14 of 14,587 single TLPs over 13 cycles, up to 38).
+first TLPs may carry payload. Among lazy refills the entry after the head goes
+first and the head entry last, since at line rate the head entry's block can't
+be ready before its TLP, while on an idle link it is filled too. Lazy, hash
+key and fill requests are chosen only for a pipeline whose issue stages are
+free. Waiting in the register, one would hold back the refills for the other
+pipeline, and the traffic refills would replace a hash key every time before
+its pipeline freed. A lazy refill then stays in the register while its
+pipeline is busy and blocks that a TLP needs are waiting (urgent blocks, a
+group block 0, payload jobs, or a mask that a TLP has claimed in the
+prefetch). Otherwise it is issued like any other refill. It takes no holding
+register and no keystream place while it waits, and any request of a higher
+rank replaces it. It must not wait for an idle pipeline, because at line rate
+the pipelines are never idle, and the slot's next TLP may carry a payload.
+Bursts of TLPs without payload then only use AES time that no TLP is waiting
+for, and long writes keep their rate. A short write that follows messages
+while a long write's jobs keep its pipeline busy can still find its block 0
+unfilled, because the lazy refill of its entry waited (bench test
+``latency_long_writes``, seeds 1 to 8: 14 of 14,587 single TLPs over 13
+cycles, up to 38).
 
 A lazy request whose entry is taken while it waits in the register is
 dropped, and the register is loaded again. The take moves the slot's
@@ -220,15 +222,38 @@ An entry's target counter changes only when that entry is taken, and then
 by four. A refill request carries the low byte of its target. The 13-bit tag
 of its result holds the slot, whether it is a mask or block 0, the low five
 bits of the counter and the slot's generation. The two lowest counter bits
-are the entry number, so the tag names the entry and the counter at once. A
-result is stored only in an unclaimed entry that is in flight, whose target
-has the same low five bits, and only if its generation is current. It is
-forwarded to a TLP only if the claim has the same low five bits. A take in
-the cycle in which a refill returns still finds the entry not filled,
-because the head is read from registers, so it claims the entry and the
-result goes to the TLP. A block 0 result that returns in the take cycle of a
-TLP without payload is dropped, because the entry then stands for the
-counter four ahead.
+are the entry number, so the tag names the entry and the counter at once.
+In the pipelines the dispatch adds a three-bit kind above these 13 bits,
+which decides where a result goes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Result
+   * - 0
+     - hash key
+   * - 1
+     - mask or block 0 entry, told apart by the part bit of the tag
+   * - 2
+     - keystream for a buffer row (payload jobs and the block 0 that a TLP
+       asks for itself)
+   * - 3
+     - mask that a TLP asks for itself
+   * - 4
+     - group block
+   * - 5
+     - block 1 entry
+
+A block 1 refill carries the tag of its entry's mask, part bit included, so
+only the kind tells it from a mask. A result is stored only in an unclaimed
+entry that is in flight, whose target has the same low five bits, and only if
+its generation is current. It is forwarded to a TLP only if the claim has the
+same low five bits. A take in the cycle in which a refill returns still finds
+the entry not filled, because the head is read from registers, so it claims
+the entry and the result goes to the TLP. A block 0 result that returns in the
+take cycle of a TLP without payload is dropped, because the entry then stands
+for the counter four ahead.
 
 A result is used only for the counter it was computed for. It is stored or
 forwarded only where its five counter bits equal those of the counter that
@@ -260,25 +285,28 @@ every block, and its job is left alone, because it may already have left
 the queue.
 
 A member of an aggregated group after the first needs the keystream of its
-first payload block ``j`` as soon as it is taken, and ``j`` is known only
-once the previous member has been taken. From that take the block needs 19
-cycles to leave AES and 10 more to be decrypted into its row and reach the
-fabric port, while a short closing member's MAC beat can follow the take by
-5 cycles. No member leaves before the group's verdict, so the only member
-after the first that the release latency covers is the second one, when the
-first member is one beat long. Its ``j`` is then 1, or 0 when the first
-member has no payload. The four entries of posted slots 0 and 1 therefore
-also hold block 1, ``E(K, J0 + 2)``, for the same counter as their block 0.
-When a group's first member with at most one payload block is taken, the
-prefetch hands its entry's block 1, or its block 0 when it has no payload,
-to the dispatch's group block register, provided the entry is filled, and
-claims a block 1 that is still in AES (below). The next member with payload
-takes that block at its own take and writes its row 0 as plaintext, and no
-group request is made. The hand-over has a flag of its own beside the
-request state, because the first member can be taken while the previous
-group's closing member still waits for a claimed block, which goes to the
-buffer and never into the register. A hand-over empties any request state
-that is not such a claim.
+first payload block ``j`` as soon as it is taken, and ``j`` is known only once
+the previous member has been taken. From that take the block needs 19 cycles
+to leave AES and 11 more to be decrypted into its row and reach the fabric
+port, while a short closing member's MAC beat can follow the take by 5 cycles,
+which gives 25 cycles from that beat (Latency). No member leaves before the
+group's verdict, so the only member after the first that the release latency
+covers is the second one, when the first member is one beat long. Its ``j`` is
+then 1, or 0 when the first member has no payload. The four entries of posted
+slots 0 and 1 therefore also hold block 1, ``E(K, J0 + 2)``, for the same
+counter as their block 0. When a group's first member with at most one payload
+block is taken, the prefetch hands its entry's block 1, or its block 0 when it
+has no payload, to the dispatch's group block register, provided the entry is
+filled, and claims a block 1 that is still in AES (below). The next member
+with payload takes that block at its own take and writes its row 0 as
+plaintext, and no group request is made. The hand-over has a flag of its own
+beside the request state, because the first member can be taken while the
+previous group's closing member still waits for a claimed block, which goes to
+the buffer and never into the register. A hand-over sets the group request's
+state to empty unless it holds such a claim. The claim, the request that a
+member deferred behind it and the counts of group blocks on each pipeline
+(below) are left as they are, so a group block still in AES is counted and
+dropped when it returns.
 
 A take always moves a block 1 entry on. A result that misses the entry's
 counter or returns in the cycle of its take empties it. An entry that is
@@ -298,45 +326,66 @@ empty, so the claim matches the first result of that entry. Because a
 claimed block can go to the buffer, block 1 refills hold a place in their
 pipeline's keystream queue, as block 0 refills do.
 
-The refills have their own request register. A request that was loaded in
-the cycle in which its entry was taken is behind the slot's counter and is
-not issued, and a waiting request is dropped when its entry is taken. A
-refill is wanted as soon as possible after a take that opened a group with
-one payload block, if that take handed its block 1 on, which saved the group
-request, or if the slot's take before also opened a group. A claim does not
-count, because after single writes the refill would take the place that the
-next group's request needs. Every other block 1 refill is lazy and waits
-until no other request has been seen for 16 cycles. Packed one-DW posted writes
-keep the AES 87.5% busy with their masks and block 0s, and a third block for
-each of them overloads it. A version that gave every block 1 refill any free
-place in the rings delayed such writes by up to 64 cycles (group probe,
-after_singles, commit 99f3d44). So a stream of groups keeps its entries
-filled with three blocks per group, as many as with a group request, and an
-idle link fills them with time that nothing else needs. Wanted and lazy
-refills go to the pipelines after every other request.
+The refills have their own request register. A request that was loaded in the
+cycle in which its entry was taken is behind the slot's counter and is not
+issued, and a waiting request is dropped when its entry is taken. A block 1
+request therefore never waits across a take of its entry, and once issued it
+returns within a few tens of cycles, so its five counter bits can't meet a
+later counter of the entry, which needs 32 takes of the slot. A refill is
+wanted as soon as possible after a take that opened a group with one payload
+block, if that take handed its block 1 on, which saved the group request, or
+if the slot's take before also opened a group. A claim does not count, because
+after single writes the refill would take the place that the next group's
+request needs. Every other block 1 refill is lazy and waits until no other
+request has been seen for 16 cycles. The register takes wanted refills before
+lazy ones, then the entry that its slot will take soonest, and slot 0 before
+slot 1 at the same distance. A waiting lazy request gives way to a wanted one,
+so a lazy refill of one posted slot never holds back a wanted refill of the
+other. Packed one-DW posted writes keep the AES 87.5% busy with their masks
+and block 0s, and a third block for each of them overloads it. A version that
+gave every block 1 refill any free place in the rings delayed such writes by
+up to 64 cycles (group probe, after_singles, commit 99f3d44). So a stream of
+groups keeps its entries filled with three blocks per group, as many as with a
+group request, and an idle link fills them with time that nothing else needs.
+Wanted and lazy refills go to the pipelines after every other request.
 
-A group's first member is also seen before its take. The steering flags a
-posted TLP with M = 0 and one payload block in the cycle after the beat that
-holds its prefix, unless its header is that beat's first cut, which is taken
-before the refill can be chosen. The flag names the key slot and whether
-lane 0 still holds a header of the same slot, which takes the entry first.
-No take falls in the cycle after a beat is taken, so the slot's counter then
-counts every earlier TLP but that one, and the prefetch loads the block 1
-refill of the entry that the opener will take into the request register at
-once, in place of whatever waits there. At the pipelines this refill comes
-right after the prefetch's own requests and ahead of every other kind. It
-replaces the group request that the first member would otherwise make, so
-the AES does no more work per group. When the guess is wrong, for example
-for a member with M = 0 of a longer group or a TLP that is dropped, the
-block is still stored for its own counter and only its AES time is lost. A
-first member can still be taken before its refill is chosen, when its header
-is cut two cycles after the flag or the refill waits for a keystream place,
-and it then falls back on the group request below. So does a pair that
-follows a run of single writes at line rate when its first member's header
-is the first cut of its beat. A stream of pairs that starts that way needs a
-few groups until the hand-overs take over, because the group requests and
-the wanted refills then compete for the pipelines (up to the eighth pair in
-the group probe).
+A group's first member is also seen before its take. The steering flags a TLP
+of the posted sub-stream with M = 0 in the cycle after the beat that holds its
+prefix, when its header DW0 is in that beat and shows a memory write with one
+payload block. It also flags one whose prefix is the beat's last DW, so that
+DW0 is not in the beat, whatever its type and Length. It flags neither a
+header that is the beat's first cut, which is taken before the refill can be
+chosen, nor a TLP in lane 1 while lane 0 still holds a header of the posted
+sub-stream with M = 0. The flag names the key slot and whether lane 0 still
+holds a header of the same slot, which is counted as taking the entry first,
+even when it is a group's closing member, which takes none. No take falls in
+the cycle after a beat is taken, so the slot's counter then counts every
+earlier TLP but that one, and the prefetch loads the block 1 refill of the
+entry that the opener will take into the request register at once, in place of
+whatever waits there. At the pipelines this refill comes right after the
+prefetch's own requests and ahead of every other kind. Like every block 1 of
+its entry it goes to pipeline (slot + entry) mod 2, and it waits for that
+pipeline's holding register and a place in its keystream queue even when the
+other pipeline is free. It replaces the group request that the first member
+would otherwise make, so a right guess costs no more AES work per group. When
+the guess is wrong, for example for a member with M = 0 of a longer group, a
+TLP that is dropped or a closing member in lane 0, the block is still stored
+for its own counter, unless its entry is taken first, and only its AES time is
+lost. A first member can still be taken before its refill is issued, when its
+header is cut two cycles after the flag or the refill waits at its pipeline,
+and it then falls back on the group request below. So does a pair that follows
+a run of single writes at line rate when its first member's header is the
+first cut of its beat. A stream of pairs that starts that way needs a few
+groups until the hand-overs take over, because the group requests and the
+wanted refills then compete for the pipelines (up to the eighth pair in the
+group probe).
+
+The AES also does more work per group in two other cases. The prefetch holds
+one claim, so when groups follow each other closely, a first member taken
+while the claim is held makes its own group request, and the block 1 of its
+entry that is in AES is dropped when it returns. And every block 1 whose
+entry is taken while it is in AES without a claim, or that returns in the
+cycle of its entry's take, is dropped.
 
 Any other member's block is queued with priority as soon as the previous
 member's header gives its counter. A member without payload leaves that
@@ -366,13 +415,16 @@ blocks leave in order, and it is stored only if the generation in its tag is
 still the slot's own. A write also waits while the slot's hash key is being
 computed. So at most one hash key of a slot is ever in flight, and
 ``HASH_KEY_READY`` can't show the hash key of earlier contents. A hash key
-request comes after the refills of slots with traffic and before the fill of
-a freshly loaded slot, and the prefetch comes first at the pipelines, so on an
+request comes after the refills of slots with traffic and before the fill of a
+freshly loaded slot, and the prefetch comes first at the pipelines, so on an
 idle engine ``H`` is ready about 20 cycles after the write. Under load the
 request also waits for the refills of the slots with traffic, its pipeline's
-holding register and a free place in the ring. In the bench tests of key loads
-under packed reads it took 44 cycles. We give no bound for that case, and the
-``HASH_KEY_READY`` bit is the only guarantee.
+holding register and a free place in the ring. It is chosen only while that
+holding register is free and reaches the issue a cycle later, so a request of
+another kind chosen in that cycle, such as a payload job or a group block, can
+take the register first. In the bench tests of key loads under packed reads it
+took 44 cycles. We give no bound for that case, and the ``HASH_KEY_READY`` bit
+is the only guarantee.
 
 Key store writes
 ~~~~~~~~~~~~~~~~
@@ -406,18 +458,21 @@ counter is kept in the dispatch, and the tag mask is stored with the verdict
 context. A write therefore does not wait for the last data blocks and the
 length block, which are folded 2 to 7 cycles after the MAC beat.
 
-A lazy block 0 refill in the request register is left out of the busy bit,
-and so is the block 1 request register. Such a request waits as long as the
-other slots keep the pipelines busy with blocks that their TLPs need, which
-under sustained load may never end, and an idle slot would then be refused.
-A write drops such a request through the generation change. If the request
-is issued in the cycle of the write, its block is computed from the new
-contents but tagged with the old generation, and its result is ignored, both
-for storing and for forwarding. A further write needs its own register handshake of some tens of
-cycles and then waits for the new hash key, so the 4-bit generation can't
-come round to the old value while that block is in flight. In
-the failed state TLPs are dropped at the header check and take nothing from
-the slot, so a reload is not held by a link partner that keeps sending.
+A lazy block 0 refill in the prefetch's request register is left out of the
+busy bit, and so is the block 1 request register. Such a request waits as long
+as the other slots keep the pipelines busy with blocks that their TLPs need,
+which under sustained load may never end, and an idle slot would then be
+refused. A lazy refill counts only from its issue. In the next cycle its entry
+is in flight and the request is in the issue stages, and the bit, a register,
+shows it a cycle after that. A write drops a waiting request through the
+generation change. If the request is issued in the cycle of the write or in
+the cycle before, its block is computed from the new contents but tagged with
+the old generation, and its result is ignored, both for storing and for
+forwarding. A further write needs its own register handshake of some tens of
+cycles and then waits for the new hash key, so the 4-bit generation can't come
+round to the old value while that block is in flight. In the failed state TLPs
+are dropped at the header check and take nothing from the slot, so a reload is
+not held by a link partner that keeps sending.
 
 The register file counts the cycles of a held write from the first cycle in
 which it could land. If it has found no cycle in 8,192, it acknowledges the
@@ -594,17 +649,25 @@ edge that samples the MAC beat at the link pins to the first edge at which
 spare.
 
 The table assumes that row 0 was written as plaintext, because the TLP found
-its block 0 keystream in the prefetch. For a group's second member that
-means the block handed on by the first member (Keystream prefetch). The
-first member then leaves 8 to 12 cycles after the closing MAC beat and the
-second one no more than 9 cycles after it. Without the hand-over, the
-request for the second member's block is made at the first member's take,
-in cycle ``t``. It is chosen in ``t + 1`` and enters AES in ``t + 4``, the
-block is forwarded to the buffer in ``t + 20``, and the decrypted row 0
-reaches the fabric port in ``t + 30``. The closing MAC beat comes in
-``t + 5`` at the earliest, which gives 25 cycles. The request also waits
-while the previous group's claimed block is in flight and while both holding
-registers are taken, which brought the latency up to 34 cycles.
+its block 0 keystream in the prefetch. For a group's second member that means
+the block handed on by the first member (Keystream prefetch). The first member
+then leaves 8 cycles after the closing MAC beat when that beat holds nothing
+of the closing member but its MAC, and 10 or 12 cycles after it when GHASH
+still has one or two of that member's blocks to fold after the beat. The
+second member follows a cycle later. Only at 8 cycles has the first member
+left by the eighth edge, so only then does the release latency cover the
+second member, which leaves 9 cycles after the MAC beat. In the group probe's
+``pairs`` case (below) on seed 1, 165, 95 and 140 of the 400 first members
+left at 8, 10 and 12 cycles (commit d29652e, the bench that
+``tb/probe/run_group_probe.sh 1`` builds, run as ``bench +test=groups +seed=1
++period_ns=1 +probe_list``). Without the hand-over, the request for the second
+member's block is made at the first member's take, in cycle ``t``. It is
+chosen in ``t + 1`` and enters AES in ``t + 4``, the block is forwarded to the
+buffer in ``t + 20``, and the decrypted row 0 reaches the fabric port in ``t +
+30``. The closing MAC beat comes in ``t + 5`` at the earliest, which gives 25
+cycles. The request also waits while the previous group's claimed block is in
+flight and while both holding registers are taken, so the second member can
+leave later still.
 
 The early refill and the claim of a block 1 in flight (Keystream prefetch)
 move the request ahead of the take where the steering sees the first member
@@ -627,7 +690,8 @@ needs a third block for every one-DW write, 131% of the AES rate.
 The bench tests ``latency_group_pairs`` (pairs after single writes) and
 ``latency_long_writes`` (groups among long writes) measure second members
 as follows, for seeds 1 to 4, before these changes on commit 340c5ce and
-with them.
+with them on commit d29652e (the bench built as ``make latency-misses``
+builds it, run as ``bench +test=NAME +seed=N +keep_going``).
 
 .. list-table::
    :header-rows: 1
@@ -686,10 +750,20 @@ cycles seen there, now goes to the second member, but without the early
 refill only 3 to 7 of about 500 first members per run meet one. With it, 159
 to 187 of them claim a block in flight. Most second members that still miss
 13 cycles there find their block 1 empty and their early refill or group
-request waiting for a place in a keystream queue that the long writes'
-payload blocks fill. After single writes, about 200 of the 300 first members
-claim their early refill, and the worst second member leaves 21 cycles after
-the closing MAC beat instead of 25.
+request waiting at the issue, where the long writes' payload blocks keep the
+holding registers and keystream queues taken. After single writes, about 200
+of the 300 first members claim their early refill, and the worst second
+member leaves 21 cycles after the closing MAC beat instead of 25.
+
+Over seeds 1 to 8 on d29652e, ``latency_group_pairs`` has 866 of 985 second
+members over 13 cycles, with 21 cycles as the worst on every seed, and
+``latency_long_writes`` has 102 of 778, with 30 cycles as the worst, on seed
+2. These tests count only the second members that the release latency
+covers. Those that it does not cover, because their first member had not
+left by the eighth edge, take up to 28 cycles after single writes in the
+group probe's ``after_singles`` case (below). The Interface of ide_rx gives
+no bound for any of these second members and quotes these figures as
+examples.
 
 The group probe (``tb/probe/run_group_probe.sh``, outside the bench runs)
 sends these cases with aggregation on, every key slot ready for over 1,000
@@ -796,14 +870,16 @@ A 256-byte TLP takes 288 bytes on the link (1 DW prefix, 4 DW header, 64 DW
 payload and 3 DW MAC), which is nine beats or 72 cycles at one beat per eight
 cycles. It needs 17 AES blocks, its 16 payload blocks and the tag mask. Each
 pipeline takes every other long TLP, so it must do 17 blocks in 144 cycles and
-can do 20.5. For any payload of ``P`` bytes a pipeline needs ``P/16 + 1``
-blocks every ``(P + 32)/2`` cycles, which is below one block in eight cycles
-and so below its rate of one in seven. A mix of 256-byte writes and one-beat
-reads also runs at line rate, because the reads skip the alternation: each
-pair of writes with their two reads takes 160 cycles and gives each pipeline
-15 payload blocks and about 4 refill blocks, 133 cycles of work. A mix that
-still overloads one pipeline makes it fall behind, and the credits then
-throttle the link.
+can do 20.5. For a payload of ``P`` bytes over more than one block a pipeline
+needs ``P/16 + 1`` blocks every ``(P + 32)/2`` cycles, which is below one
+block in eight cycles. A TLP with at most one payload block puts one block on
+each pipeline, and one-DW writes with 3 DW headers, packed one to a beat, need
+exactly one block in eight cycles on each. Both stay below a pipeline's rate
+of one in seven. A mix of 256-byte writes and one-beat reads also runs at line
+rate, because the reads skip the alternation: each pair of writes with their
+two reads takes 160 cycles and gives each pipeline 15 payload blocks and about
+4 refill blocks, 133 cycles of work. A mix that still overloads one pipeline
+makes it fall behind, and the credits then throttle the link.
 
 Buffer and credits
 ~~~~~~~~~~~~~~~~~~
@@ -878,9 +954,14 @@ reset and until the engine is empty again, and the link layer advertises its
 initial credits afresh when it rises. ``fab_abort`` tells the fabric receiver
 to drop a TLP that the reset cut short.
 
-Every clock-gate enable includes its unit's reset, so gated registers get
-clock edges during a core reset. The flip-flops without reset behind the
-gates hold only data that a core reset discards.
+The enables of the unit clock gates (key store, both AES pipelines and GHASH)
+include the unit's reset, so their registers get clock edges during a core
+reset. The prefetch's own gates, one for each stored hash key, mask, block 0
+and block 1, open only to store a result and have no reset term, because no
+flip-flop behind them has a reset. Whether an entry holds a valid block is
+kept in flip-flops on the free-running clock, which the reset clears. The
+flip-flops without reset behind any gate hold only data that a core reset
+discards.
 
 The third reset stage is cleared asynchronously, so a unit reset can fall at
 any point of a cycle. A flip-flop with a reset is forced by the next edges
@@ -1329,15 +1410,20 @@ pair opened by 1 to 16 payload bytes, 300 times, and every 25th round begins
 after a link pause of 120 cycles with one to three pairs. The second mixes
 long writes with short writes, messages and groups at line rate. A covered
 second member is held to 13 cycles when its group is the first TLP after a
-pause, or when every invocation of the slot since the pause was a group
-opened by 1 to 16 payload bytes, and to 34 cycles otherwise. Every other
-covered TLP is held to 13. On seed 1 (commit 0e2f35e) the second members
-after single writes reach 21 cycles and those in the mix 31. With the
-prefetch's ranked refills, over seeds 1 to 40, the second members reach 31
-cycles after single writes and 36 in the mix, over the 34 cycles on seeds 14
-and 35, which the Interface of ide_rx no longer gives. Four single TLPs or
-first members of the mix, on seeds 29, 33 and 40, take up to 26 cycles,
-where the RTL of b28c38b had 25 such TLPs over 13 cycles on these seeds.
+pause, or when every invocation of the slot since the pause was a group opened
+by 1 to 16 payload bytes. Otherwise the Interface of ide_rx gives no bound,
+and the bench holds the member to 34 cycles, a bound of its own that catches a
+change which slows such members. Every other covered TLP is held to 13. On
+seed 1 (commit 0e2f35e) the second members after single writes reached 21
+cycles and those in the mix 31. With the prefetch's ranked refills, over seeds
+1 to 40, they reached 31 cycles after single writes and 36 in the mix, over
+the bench's 34 cycles on seeds 14 and 35, and four single TLPs or first
+members of the mix, on seeds 29, 33 and 40, took up to 26 cycles, where the
+RTL of b28c38b had 25 such TLPs over 13 cycles on these seeds. On commit
+d29652e the bench run, seed 1, passes with second members at up to 19 cycles
+after single writes and 25 in the mix. Seed 14 reaches 36 cycles in the mix
+and seed 35 23 (``bench +test=latency +seed=N``), and both also miss the table
+of the fixed cases, which holds for seed 1 only.
 
 Scoreboard
 ~~~~~~~~~~
