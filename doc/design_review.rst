@@ -426,7 +426,7 @@ while it waits, but the Specification did not say so.
      - mended in the Interface (Release latency) and the Specification (Latency): the second member is covered only when its first member left by the eighth edge, which it does (at 8 cycles) only when the closing MAC beat holds nothing of that member but its MAC, and at 10 or 12 cycles otherwise (group probe, seed 1, d29652e); the condition itself is not changed, because the bench counts the first member and a wider rule is a design matter
    * - F6. The 13 cycles carry no load condition, yet TLPs during a key load and single TLPs among long writes miss it, and the Interface's example says 27 cycles where the group probe's table reads 33; the 34-cycle bound is a measured figure (defect).
      - Fix: state a load condition that verification can check, or meet 13 under it; derive the bound; correct the example.
-     - in part: the Interface gives no bound for second members outside its two cases and its example reads 29 cycles; the misses of single TLPs during key loads are open (README, open items)
+     - in part: the Interface gives no bound for second members outside its two cases, and its examples name their condition (F3 of the ranked refill review); the misses of single TLPs during key loads are open (README, open items)
    * - F7. The 100-cycle pause before a group is not derived; with refills of other slots owed, the head entry's block 1 may be filled only near cycle 135 (weakness).
      - Fix: derive the pause from the worst refill backlog.
      - open: the pause is still not derived; the group probe's ``link_pause_100`` and ``pause_after_long`` cases meet 13 cycles on seeds 1 to 32 at d29652e, but neither builds the worst backlog

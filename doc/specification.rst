@@ -1423,7 +1423,7 @@ RTL of b28c38b had 25 such TLPs over 13 cycles on these seeds. On commit
 d29652e the bench run, seed 1, passes with second members at up to 19 cycles
 after single writes and 25 in the mix. Seed 14 reaches 36 cycles in the mix
 and seed 35 23 (``bench +test=latency +seed=N``), and both also miss the table
-of the fixed cases, which holds for seed 1 only.
+of the fixed cases, which is kept for seed 1.
 
 Scoreboard
 ~~~~~~~~~~
