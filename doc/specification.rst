@@ -170,8 +170,8 @@ Bursts of TLPs without payload then only use AES time that no TLP is waiting
 for, and long writes keep their rate. A short write that follows messages
 while a long write's jobs keep its pipeline busy can still find its block 0
 unfilled, because the lazy refill of its entry waited (bench test
-``latency_long_writes``, seeds 1 to 8: 14 of 14,587 single TLPs over 13
-cycles, up to 38).
+``latency_long_writes``, seeds 1 to 8 on d29652e: 16 of 14,658 single TLPs
+over 13 cycles, up to 38).
 
 A lazy request whose entry is taken while it waits in the register is
 dropped, and the register is loaded again. The take moves the slot's
