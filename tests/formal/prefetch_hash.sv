@@ -34,6 +34,22 @@ module prefetch_hash (
   logic [5:0]        key_slot_take;
   logic [5:0]        hash_key_valid;
 
+  // The spacing task leaves the busy and take inputs of the register file
+  // free, since they can only hold a write back.
+  logic [5:0] regs_busy;
+  logic [5:0] regs_take;
+
+`ifdef SPACING_PROOF
+  logic [5:0] free_busy;
+  logic [5:0] free_take;
+
+  assign regs_busy = free_busy;
+  assign regs_take = free_take;
+`else
+  assign regs_busy = key_slot_busy;
+  assign regs_take = key_slot_take;
+`endif
+
   ide_regs u_regs (
     .clk                 (clk),
     .key_store_clk       (clk),
@@ -45,8 +61,8 @@ module prefetch_hash (
     .key_slot_ready      (key_slot_ready),
     .key_slot_generation (key_slot_generation),
     .invocation_increment(invocation_increment),
-    .key_slot_busy       (key_slot_busy),
-    .key_slot_take       (key_slot_take),
+    .key_slot_busy       (regs_busy),
+    .key_slot_take       (regs_take),
     .hash_key_valid      (hash_key_valid)
   );
 
@@ -297,8 +313,229 @@ module prefetch_hash (
 
   always_comb begin
     if (first_cycle) assume (!rst_core_n);
+`ifndef DROP_REQUEST_HOLD
     if (request != request_last) assume (request_age >= 2'd2);
+`endif
   end
+
+  // Writes per key slot
+  // write_age counts the cycles since the slot's last write and saturates.
+  // The spacing task proves that writes are at least six cycles apart, and
+  // the other tasks assume it.
+  logic [5:0] write_slot;
+  logic [3:0] write_age [6];
+
+  assign write_slot = u_regs.write_slot;
+
+  for (genvar slot = 0; slot < 6; slot++) begin : g_write_age
+    initial write_age[slot] = 4'd15;
+
+    always_ff @(posedge clk) begin
+      write_age[slot] <= write_slot[slot] ? 4'd0 : (write_age[slot] == 4'd15 ? 4'd15 : write_age[slot] + 4'd1);
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 6; slot++) begin
+      if (write_slot[slot]) begin
+`ifdef SPACING_PROOF
+        assert (write_age[slot] >= 4'd5);
+`else
+        assume (write_age[slot] >= 4'd5);
+`endif
+      end
+    end
+  end
+
+`ifndef SPACING_PROOF
+  // Hash key blocks on their way
+  // Places 0 to 3 are the issue stages (chosen, staged, the two holding
+  // registers), 4 to 7 the ring slots of both pipelines and 8, 9 their output
+  // registers. behind counts the writes to the block's slot since its request
+  // read the generation.
+  localparam int PLACES = 10;
+
+  logic [PLACES-1:0] place_valid;
+  logic [15:0]       place_tag [PLACES];
+  logic [PLACES-1:0] place_hash;
+  logic [2:0]        place_slot [PLACES];
+  logic [3:0]        place_behind [PLACES];
+  logic [3:0]        place_round [PLACES];
+  logic [2:0]        place_writes [PLACES];
+  logic [3:0]        place_age [PLACES];
+  logic [1:0]        place_state [PLACES];
+  logic [PLACES-1:0] place_settled;
+  logic [PLACES-1:0] place_busy;
+
+  logic [1:0][1:0]   ring_valid;
+  logic [3:0]        ring_round [2][2];
+  logic [15:0]       ring_tag [2][2];
+  logic [1:0][1:0]   ring_enter;
+  logic [1:0][1:0]   ring_last;
+  logic [2:0]        ring_writes [2][2];
+  logic [2:0]        out_writes [2];
+
+  assign ring_valid[0] = g_pipe[0].u_aes_pipe.slot_valid;
+  assign ring_valid[1] = g_pipe[1].u_aes_pipe.slot_valid;
+  assign ring_enter[0] = g_pipe[0].u_aes_pipe.slot_enter;
+  assign ring_enter[1] = g_pipe[1].u_aes_pipe.slot_enter;
+  assign ring_last[0] = g_pipe[0].u_aes_pipe.unit_last;
+  assign ring_last[1] = g_pipe[1].u_aes_pipe.unit_last;
+  assign ring_round[0] = g_pipe[0].u_aes_pipe.slot_round;
+  assign ring_round[1] = g_pipe[1].u_aes_pipe.slot_round;
+  assign ring_tag[0] = g_pipe[0].u_aes_pipe.slot_tag;
+  assign ring_tag[1] = g_pipe[1].u_aes_pipe.slot_tag;
+
+  function automatic logic wrote(input logic [5:0] writes, input logic [15:0] tag);
+    return tag[2:0] < 3'd6 && writes[tag[2:0]];
+  endfunction
+
+  function automatic logic [2:0] count_up(input logic [2:0] count, input logic step);
+    return (step && count != 3'd7) ? count + 3'd1 : count;
+  endfunction
+
+  // Writes to a ring block's slot since it entered the ring. Unit u works on
+  // ring slot 1 - u, and the output register takes unit 1 when both finish.
+  for (genvar pipe = 0; pipe < 2; pipe++) begin : g_ring_writes
+    always_ff @(posedge clk) begin
+      for (int unit = 0; unit < 2; unit++) begin
+        ring_writes[pipe][unit] <= ring_enter[pipe][unit] ? 3'd0
+                                 : count_up(ring_writes[pipe][1 - unit], wrote(write_slot, ring_tag[pipe][1 - unit]));
+      end
+      if (|ring_last[pipe]) begin
+        out_writes[pipe] <= ring_last[pipe][1] ? count_up(ring_writes[pipe][0], wrote(write_slot, ring_tag[pipe][0]))
+                                               : count_up(ring_writes[pipe][1], wrote(write_slot, ring_tag[pipe][1]));
+      end
+    end
+  end
+
+  always_comb begin
+    place_valid[0] = u_dispatch.u_issue.chosen_valid;
+    place_tag[0] = u_dispatch.u_issue.chosen_tag;
+    place_valid[1] = u_dispatch.u_issue.staged_valid;
+    place_tag[1] = u_dispatch.u_issue.staged_tag;
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      place_valid[2 + pipe] = u_dispatch.u_issue.holding_valid[pipe];
+      place_tag[2 + pipe] = aes_in_tag[pipe];
+      for (int unit = 0; unit < 2; unit++) begin
+        place_valid[4 + 2*pipe + unit] = ring_valid[pipe][unit];
+        place_tag[4 + 2*pipe + unit] = ring_tag[pipe][unit];
+        place_round[4 + 2*pipe + unit] = ring_round[pipe][unit];
+        place_writes[4 + 2*pipe + unit] = ring_writes[pipe][unit];
+      end
+      place_valid[8 + pipe] = aes_out_valid[pipe];
+      place_tag[8 + pipe] = aes_out_tag[pipe];
+      place_round[8 + pipe] = 4'd15;
+      place_writes[8 + pipe] = out_writes[pipe];
+    end
+    for (int place = 0; place < 4; place++) begin
+      place_round[place] = 4'd0;
+      place_writes[place] = 3'd0;
+    end
+
+    for (int place = 0; place < PLACES; place++) begin
+      logic [2:0] slot;
+      slot = place_tag[place][2:0];
+      place_hash[place] = place_valid[place] && place_tag[place][15:13] == 3'd0;
+      place_slot[place] = slot;
+      place_behind[place] = 4'd0;
+      place_age[place] = 4'd0;
+      place_state[place] = 2'd0;
+      place_settled[place] = 1'b0;
+      place_busy[place] = 1'b0;
+      if (slot < 3'd6) begin
+        place_behind[place] = slot_generation[slot] - place_tag[place][12:9];
+        place_age[place] = write_age[slot];
+        place_state[place] = u_prefetch.hash_state[slot];
+        place_settled[place] = u_prefetch.seen_generation[slot] == slot_generation[slot];
+        place_busy[place] = key_slot_busy[slot];
+      end
+    end
+  end
+
+  // Request register
+  logic       held_hash;
+  logic [3:0] held_behind;
+  logic [1:0] held_state;
+  logic       held_settled;
+
+  always_comb begin
+    held_hash = u_prefetch.request_loaded && request_zero;
+    held_behind = 4'd0;
+    held_state = 2'd0;
+    held_settled = 1'b0;
+    if (request_slot < 3'd6) begin
+      held_behind = slot_generation[request_slot] - u_prefetch.request_generation;
+      held_state = u_prefetch.hash_state[request_slot];
+      held_settled = u_prefetch.seen_generation[request_slot] == slot_generation[request_slot];
+    end
+  end
+
+  // Lemmas
+  always_comb begin
+    assert (core_rst_n == '0 || core_rst_n == '1);
+    if (u_core_reset_sync.stage_2) begin
+      assert (u_core_reset_sync.stage_1);
+    end
+
+    if (core_rst_n[RESET_PREFETCH]) begin
+      for (int slot = 0; slot < 6; slot++) begin
+        if (u_prefetch.seen_generation[slot] != slot_generation[slot]) begin
+          assert (write_age[slot] == 4'd0);
+        end
+      end
+
+      if (held_hash) begin
+        assert (request_slot < 3'd6 && u_prefetch.request_rank == 2'd1);
+        assert (held_behind <= 4'd1);
+        assert ((held_behind == 4'd0) == held_settled);
+        if (held_behind == 4'd0) begin
+          assert (held_state == 2'd0);
+        end
+      end
+
+      if (u_dispatch.u_issue.chosen_valid && place_hash[0]) begin
+        assert (u_dispatch.u_issue.chosen_slot == place_slot[0]);
+      end
+      if (u_dispatch.u_issue.staged_valid && place_hash[1]) begin
+        assert (u_dispatch.u_issue.staged_slot == place_slot[1]);
+      end
+      for (int pipe = 0; pipe < 2; pipe++) begin
+        if (place_hash[2 + pipe]) begin
+          assert (u_dispatch.u_issue.holding_slot[pipe] == place_slot[2 + pipe]);
+        end
+        for (int unit = 0; unit < 2; unit++) begin
+          if (ring_valid[pipe][unit]) begin
+            assert (ring_round[pipe][unit] >= 4'd1 && ring_round[pipe][unit] <= 4'd14);
+          end
+        end
+      end
+
+      for (int place = 0; place < PLACES; place++) begin
+        if (place_hash[place]) begin
+          assert (place_slot[place] < 3'd6);
+          if (place < 4) begin
+            assert (place_behind[place] <= 4'd1);
+            assert (place_busy[place]);
+          end else begin
+            assert (5'(place_behind[place]) <= 5'(place_writes[place]) + 5'd1);
+            if (place_writes[place] != 3'd0) begin
+              assert (6'(place_age[place]) + 6'd6 * 6'(place_writes[place] - 3'd1) + 6'd2 <= 6'(place_round[place]));
+            end
+          end
+          if (place_behind[place] == 4'd0) begin
+            assert (place_state[place] == 2'd1 && place_settled[place]);
+          end
+        end
+        for (int other = place + 1; other < PLACES; other++) begin
+          if (place_hash[place] && place_hash[other] && place_slot[place] == place_slot[other]) begin
+            assert (place_behind[place] != 4'd0 || place_behind[other] != 4'd0);
+          end
+        end
+      end
+    end
+  end
+`endif
 
 endmodule
 
@@ -347,4 +584,6 @@ module prefetch_hash_check (
 
 endmodule
 
+`ifndef SPACING_PROOF
 bind ide_prefetch prefetch_hash_check u_prefetch_hash_check (.*);
+`endif
