@@ -348,6 +348,7 @@ module prefetch_hash (
   end
 
 `ifndef SPACING_PROOF
+`ifndef GENERATION_IGNORED
   // Hash key blocks on their way
   // Places 0 to 3 are the issue stages (chosen, staged, the two holding
   // registers), 4 to 7 the ring slots of both pipelines and 8, 9 their output
@@ -536,6 +537,7 @@ module prefetch_hash (
     end
   end
 `endif
+`endif
 
 endmodule
 
@@ -575,7 +577,11 @@ module prefetch_hash_check (
     for (int pipe = 0; pipe < 2; pipe++) begin
       if (rst_n && result_valid[pipe] && !result_entry[pipe]) begin
         assert (result_tag[pipe][2:0] < 3'd6);
+`ifdef GENERATION_IGNORED
+        if (result_tag[pipe][2:0] < 3'd6) begin
+`else
         if (result_tag[pipe][2:0] < 3'd6 && result_tag[pipe][12:9] == key_slot_generation[result_tag[pipe][2:0]]) begin
+`endif
           assert (hash_state[result_tag[pipe][2:0]] == 2'd1);
         end
       end
