@@ -354,6 +354,12 @@ module prefetch_hash (
   // registers), 4 to 7 the ring slots of both pipelines and 8, 9 their output
   // registers. behind counts the writes to the block's slot since its request
   // read the generation.
+  // A block is at most one write behind when it enters a ring, because its
+  // slot is busy from the request register on, except in the cycle in which
+  // the request is first loaded. Writes six cycles apart add at most three in
+  // the 14 rounds, so a stale block leaves 1 to 4 generations behind and
+  // can't look current. The lemmas below say this in a form that is
+  // inductive in one step.
   localparam int PLACES = 10;
 
   logic [PLACES-1:0] place_valid;
@@ -474,6 +480,7 @@ module prefetch_hash (
 
   // Lemmas
   always_comb begin
+    // Reset copies
     assert (core_rst_n == '0 || core_rst_n == '1);
     if (u_core_reset_sync.stage_2) begin
       assert (u_core_reset_sync.stage_1);
@@ -486,6 +493,7 @@ module prefetch_hash (
         end
       end
 
+      // Request register
       if (held_hash) begin
         assert (request_slot < 3'd6 && u_prefetch.request_rank == 2'd1);
         assert (held_behind <= 4'd1);
@@ -495,6 +503,7 @@ module prefetch_hash (
         end
       end
 
+      // Slot registers of the issue stages, and ring rounds
       if (u_dispatch.u_issue.chosen_valid && place_hash[0]) begin
         assert (u_dispatch.u_issue.chosen_slot == place_slot[0]);
       end
@@ -512,6 +521,7 @@ module prefetch_hash (
         end
       end
 
+      // Generations behind, hash key state and a single current block per slot
       for (int place = 0; place < PLACES; place++) begin
         if (place_hash[place]) begin
           assert (place_slot[place] < 3'd6);
