@@ -1612,11 +1612,11 @@ Proofs
 ^^^^^^
 
 ``make formal`` runs the SymbiYosys proofs in ``tests/formal``. Each works
-on one or two units of the RTL with their own assertions removed, and every
+on a few units of the RTL with their own assertions removed, and every
 input from outside that scope is free in each cycle unless an assumption
 limits it. A task that fails, times out (600 s) or is left undecided fails
-the target. The proof of 101 also has a task that must fail, to show that
-the property can be broken.
+the target. Each proof also has a task that must fail, to show that the
+property can be broken.
 
 .. list-table::
    :header-rows: 1
@@ -1654,10 +1654,16 @@ the property can be broken.
        ``ide_aes_pipe``, with the AES rounds free and the clock gates
        left open. The register request holds each value for at least three
        ``clk_core`` edges (Clocks and resets, ``clk_reg`` at 250 MHz).
-     - not proved: the ``abc pdr`` task timed out at 600 s
-       (``prefetch_hash``), its log counting two of the four assertions
-       proved, so ``make formal`` fails on it. The task has no failing
-       counterpart yet.
+       Key slot writes land at least six cycles apart, which is proved
+       from that hold alone (``spacing``) and assumed in ``prove``.
+     - proved, ``smtbmc yices`` by induction in one step with 105 lemma
+       assertions, 28 s (``prefetch_hash``, task ``prove``). The write
+       spacing is proved by ``abc pdr`` in 18 s (``spacing``). Without the
+       hold, PDR finds two writes four cycles apart (``hold_dropped``,
+       24 s). With the check's generation compare removed, BMC finds a
+       stale hash key result at step 25 (``generation_ignored``, 75 s).
+       Wall-clock times with the model build, ``make formal`` on 6dd12f3
+       (1 min 37 s for both proofs).
 
 With 101's two properties, the mutant's ``item_kept`` equals the RTL's on
 every reachable item, given the link rules, so 101 is equivalent on this
@@ -1665,17 +1671,43 @@ scope. The second property rests on the one 19-minute run. The proof
 covers the units as they are connected in ``ide_rx``, where their reset
 copies assert together and release on the same edge.
 
-The hash key property leaves out one case. A key slot write can
-land in the cycle in which a hash key request of that slot is first loaded,
-because ``key_slot_busy`` follows ``slot_pending`` a cycle late. The request
-can then reach AES with the old generation, or be taken just before the
-generation changes, and its result comes back stale. It is ignored, since its
-generation is no longer current, and it could only look current after 16
-more writes to the slot while it is still in AES. So the property rests on
-writes being slower than a block's trip through AES, as in Key store writes,
-and that is what the proof has to carry. We have not yet seen this case in a
-trace, and the hash key ready bit can't show a stale key unless the
-generation comes round.
+The hash key proof covers stale blocks too. A key slot write can land in
+the cycle in which a hash key request of that slot is first loaded, because
+``key_slot_busy`` follows ``slot_pending`` a cycle late. The request can
+then reach AES with the old generation, and its result comes back stale.
+The trace of ``generation_ignored`` shows this. The hash key requests of
+slots 0 and 1 are loaded and taken at steps 5 and 7, just after the core
+has left reset, and a write to slot 1 lands in the cycle of its take. The
+block of slot 0 returns current and is stored at step 23. The block of
+slot 1 returns at step 25 with generation 0, while the slot is at
+generation 1 and has no hash key in flight, and the prefetch ignores it. A
+stale result could only look current after 16 more writes to the slot
+while the block is still in AES.
+
+The lemmas in the harness carry the argument of Key store writes for that.
+A hash key block holds its slot busy from the request register until it
+enters a ring, so it is at most one write behind when it gets there. Its 14
+rounds then leave room for at most three more writes six cycles apart,
+so it leaves the ring one to four generations behind. Ghost counters in
+the harness count the writes to each ring block's slot and the cycles since
+each slot's last write, and the lemmas bound the first by the ring round and
+the second. The other lemmas give at most one current hash key block for
+each slot, anywhere from the issue stages to the output registers, and
+only while the prefetch marks the slot's hash key in flight. Together with
+the property they are inductive in one step, so the proof does not depend
+on a bound.
+
+The spacing task leaves the busy and take inputs of ``ide_regs`` free,
+since they can only hold a write back. The six-cycle spacing comes from the
+three-edge hold, which is weaker than the four-phase handshake of Register
+port, so the proof allows writes closer together than the register port can
+deliver. The steering side and the verdict, buffer and GHASH inputs of the
+dispatch are free, which only widens the proof.
+
+Some things are not covered. The clock gates of the prefetch and the
+pipelines are taken to drop only edges at which their registers would not
+change, and that is not checked. The property says nothing about a hash key
+in flight coming back at all, so a lost block would not fail it.
 
 Mutant 9 is not proved. Its argument reaches across the dispatch, the
 verdict unit and the release: a verdict names a descriptor at least one
