@@ -303,10 +303,6 @@ Open (each stands in `signoff/pending` or below):
   contexts in use at once), which the bench does not check on its own, only
   the probe. The argument for 101 is proved on the steering and dispatch
   units (`make formal`); 9, 21 and 98 are argued only.
-- `make formal` fails on main's RTL (06e536c): the steering proof passes,
-  and the hash key proof, whose harness now has the prefetch's current
-  ports, times out undecided at 600 s, as on release 1.1's RTL. `make
-  formal` is not part of CI (about 10 minutes).
 - The flow's repair after routing reads `slack_max` ahead of its hold
   swaps and prints a stale worst slack (-909 ps on placement 9); the script
   is left alone in release 1.1, so that the block's databases stay those of
@@ -392,8 +388,8 @@ targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `detail-route`,
 `route`, `final`, `gds` (ORFS stages into `build/flow`; `route` includes
 the repair after routing unless `IDE_RX_ROUTE_REPAIR=0`), `make bench`, `mutants`, `coverage`,
 `xcheck`, `model` (the Murphi models, outside CI), `model-test`, `formal`
-(the mutant proofs, outside CI; it fails while the proof for mutant 109 is
-undecided). The group probe (`tb/probe/run_group_probe.sh`) runs the group
+(the SymbiYosys proofs, outside CI, 1 min 37 s on 6dd12f3, all tasks
+decided). The group probe (`tb/probe/run_group_probe.sh`) runs the group
 cases of the Specification's latency table outside the bench.
 
 The late kit update (document "Late kit update ECO"): `make kit-update` builds the patched copy
