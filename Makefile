@@ -157,6 +157,6 @@ signoff-eco: eco-gds
 
 # The function checks and the flow run side by side, at 6 and 8 threads.
 ci:
-	$(MAKE) model-test xcheck resetcheck latency-misses
+	$(MAKE) model-test xcheck resetcheck latency-misses formal
 	$(MAKE) -j2 ci-function check-gp JOBS=6
 	$(MAKE) early

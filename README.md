@@ -365,7 +365,8 @@ the reset load check (`make resetcheck`, Yosys, which fails on any flip-flop
 that the core or register reset leaves as it is while an asynchronously
 asserted reset reaches its D input or enable),
 the latency tests that miss 13 cycles (`make latency-misses`, which prints
-each listed miss as OPEN),
+each listed miss as OPEN), the SymbiYosys proofs (`make formal`, about two
+minutes),
 `signoff run signoff/ide_rx.toml --only lock,design,bench,mutants,coverage`
 beside the flow through global placement with the supply, macro, floorplan
 and scan checks, and then `signoff run --early` on the placed database. CI's
@@ -388,7 +389,7 @@ targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `detail-route`,
 `route`, `final`, `gds` (ORFS stages into `build/flow`; `route` includes
 the repair after routing unless `IDE_RX_ROUTE_REPAIR=0`), `make bench`, `mutants`, `coverage`,
 `xcheck`, `model` (the Murphi models, outside CI), `model-test`, `formal`
-(the SymbiYosys proofs, outside CI, 1 min 37 s on 6dd12f3, all tasks
+(the SymbiYosys proofs, in CI, 1 min 37 s on 6dd12f3, all tasks
 decided). The group probe (`tb/probe/run_group_probe.sh`) runs the group
 cases of the Specification's latency table outside the bench.
 
