@@ -35,11 +35,13 @@ IDE_RX_ECO_THREADS ?= 4
 # the incremental route lays again; 1: Vt swaps only, which keep every wire
 # (eco/eco_repair.tcl). The later rounds swap Vt only.
 IDE_RX_ECO_SWAP_ONLY ?= 0
-# The first round's corners, and its clock pin slew limit at TT (ps), above
-# which it splits a leaf net; the ECO of the late kit update keeps every
-# clock net and sets none.
+# The first round's corners, its clock pin slew limit at TT (ps), above
+# which it splits a leaf net, and its port register band about the mean
+# clock arrival at SS (ps); the ECO of the late kit update keeps every clock
+# net and sets neither.
 IDE_RX_ECO_FIRST_CORNERS ?= slow fast
 IDE_RX_ECO_CLOCK_SLEW ?=
+IDE_RX_ECO_PORT_SKEW ?=
 IDE_RX_ECO_RESULTS = $(IDE_RX_WORK)/results/asap7/ide_rx/$(IDE_RX_ECO_VARIANT)
 IDE_RX_ECO_START = $(IDE_RX_ECO)/start/6_final.odb
 IDE_RX_ECO_SPEF = $(IDE_RX_ECO)/before/ide_rx.spef
@@ -101,12 +103,13 @@ ide_rx_eco_guards = $(foreach round,$(1),$(IDE_RX_ECO)/$(round)/hold_guard.txt)
 # mode as sign-off reads it (empty for the flow's reading), the corners,
 # whether the round swaps Vt only, the earlier rounds' hold guard lists, and
 # the clock pin slew (ps at TT) above which the round splits leaf nets
-# (empty for none)
+# (empty for none), and the offset from the mean clock arrival (ps at SS)
+# beyond which a port register moves to a twin of its leaf (empty for none)
 define ide_rx_eco_repair
 	mkdir -p $(@D)
 	IDE_RX_ECO_ODB=$(1) IDE_RX_ECO_SPEF=$(2) IDE_RX_ECO_DESIGN=$(3) IDE_RX_ECO_SIGNOFF_MODE=$(4) \
 	  IDE_RX_ECO_CORNERS='$(5)' IDE_RX_ECO_SWAP_ONLY=$(6) IDE_RX_ECO_HOLD_GUARD_FROM='$(7)' \
-	  IDE_RX_ECO_OUT=$(@D) IDE_RX_ECO_DONT_USE='$(IDE_RX_DONT_USE)' IDE_RX_ECO_CLOCK_SLEW=$(8) \
+	  IDE_RX_ECO_OUT=$(@D) IDE_RX_ECO_DONT_USE='$(IDE_RX_DONT_USE)' IDE_RX_ECO_CLOCK_SLEW=$(8) IDE_RX_ECO_PORT_SKEW=$(9) \
 	  $(IDE_RX_ECO_LAYERS) $(IDE_RX_ECO_RUN) eco/eco_repair.tcl > $(@D)/repair.log 2>&1 || { tail $(@D)/repair.log; exit 1; }
 	grep "FLW-097" $(@D)/repair.log
 endef
@@ -114,7 +117,7 @@ endef
 eco-repair: $(IDE_RX_ECO_REPAIRED)
 
 $(IDE_RX_ECO)/repair1/eco_repair.odb: $(IDE_RX_ECO_SPEF) $(IDE_RX_ECO_REPAIR_INPUTS)
-	$(call ide_rx_eco_repair,$(IDE_RX_ECO_START),$(IDE_RX_ECO_SPEF),1,,$(IDE_RX_ECO_FIRST_CORNERS),$(IDE_RX_ECO_SWAP_ONLY),,$(IDE_RX_ECO_CLOCK_SLEW))
+	$(call ide_rx_eco_repair,$(IDE_RX_ECO_START),$(IDE_RX_ECO_SPEF),1,,$(IDE_RX_ECO_FIRST_CORNERS),$(IDE_RX_ECO_SWAP_ONLY),,$(IDE_RX_ECO_CLOCK_SLEW),$(IDE_RX_ECO_PORT_SKEW))
 
 $(IDE_RX_ECO)/repair2/eco_repair.odb: $(IDE_RX_ECO)/repair1/ide_rx.spef $(IDE_RX_ECO_REPAIR_INPUTS)
 	$(call ide_rx_eco_repair,$(IDE_RX_ECO)/repair1/eco_repair.odb,$<,0,func,fast,1,$(call ide_rx_eco_guards,repair1))

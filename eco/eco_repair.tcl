@@ -363,6 +363,73 @@ if {$repair_design && !$swap_only} {
       $split_registers registers moved to $split_nets twins of their leaf buffers"
   }
 
+  # Port registers
+  # With IDE_RX_ECO_PORT_SKEW set (ps, at SS, which the round must load), a
+  # register on a port path whose clock arrives later than that after the
+  # mean moves to a twin of its leaf buffer, fed from the same net and
+  # placed at the register, so that it no longer waits for the leaf's whole
+  # load and wire. The tree stage balances them to 30 ps on estimated wires,
+  # and routing moved them by up to 42 ps more (run record "Flow of main's
+  # RTL with the ranked refills").
+  if {[info exists ::env(IDE_RX_ECO_PORT_SKEW)] && $::env(IDE_RX_ECO_PORT_SKEW) ne ""} {
+    set port_limit [expr {$::env(IDE_RX_ECO_PORT_SKEW) * 1e-12}]
+    set port_inputs {}
+    foreach port [all_inputs] {
+      if {[get_name $port] ni {clk_core clk_reg rst_core_n rst_reg_n scan_en}} {
+        lappend port_inputs $port
+      }
+    }
+    set port_clock_pins [dict create]
+    foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+      set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects $pin]]/CLK"]
+      if {[llength $clock_pin]} {
+        dict set port_clock_pins [get_full_name $clock_pin] 1
+      }
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        dict set port_clock_pins [get_full_name $pin] 1
+      }
+    }
+    set twins 0
+    foreach clock {clk_core clk_reg} {
+      lassign [::clock_arrival::measure $clock] name latencies means
+      set mean [dict get $means slow]
+      dict for {pin corners} $latencies {
+        set offset [expr {[dict get $corners slow] - $mean}]
+        if {![dict exists $port_clock_pins [get_full_name $pin]] || $offset <= $port_limit} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set leaf [$iterm getNet]
+        set driver ""
+        foreach other [$leaf getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+          utl::warn FLW 987 "eco: port register [get_full_name $pin] has no leaf buffer, not moved"
+          continue
+        }
+        incr twins
+        set buffer [odb::dbInst_create $block [$driver getMaster] "port_clock_twin_$twins"]
+        set twin_net [odb::dbNet_create $block "port_clock_twin_net_$twins"]
+        $twin_net setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $twin_net
+        $iterm disconnect
+        $iterm connect $twin_net
+        $buffer setLocation {*}[[$iterm getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 988 "eco: port register [get_full_name $pin] at\
+          [format %.1f [expr {$offset * 1e12}]] ps after the mean of $clock, moved to a twin of [$driver getName]"
+      }
+    }
+    global_connect
+    utl::info FLW 989 "eco: $twins port registers moved to twins of their leaf buffers"
+  }
+
   # The swaps were made outside the resizer, which would stop repair_design
   # with EST-0104, so the parasitics are read again first.
   proc eco_read_parasitics {} {
@@ -437,6 +504,7 @@ puts $changes "instance\tchange\tstart master\teco master"
 # A cell that only changed its Vt, in its place, keeps its wires; every net
 # on an added, resized or moved cell is routed again.
 set touched [dict create]
+set placed_changes {}
 set counts [dict create swapped 0 vt 0 resized 0 moved 0 added 0 removed 0]
 dict for {name state} $cells_after {
   if {![dict exists $cells_before $name]} {
@@ -465,6 +533,7 @@ dict for {name state} $cells_after {
       && [lrange [dict get $cells_before $name] 1 2] eq [lrange $state 1 2]} {
     continue
   }
+  lappend placed_changes $name
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -484,6 +553,73 @@ dict for {name pins} $nets_after {
     dict set touched $name 1
   }
 }
+# Kept wires over changed cells
+# A kept net has no guides, so the router can't rip it up, and an added or
+# resized cell whose pins lie under a kept M1 or M2 wire then shorts to it
+# (run record "Closure trial on the mended RTL"). Every net with such a wire
+# within one M2 pitch of a changed cell's outline is routed again too.
+source [file join [file dirname [info script]] wire_shapes.tcl]
+set pitch [[[ord::get_db_tech] findLayer M2] getPitch]
+set bin [ord::microns_to_dbu 5.0]
+set margin [ord::microns_to_dbu 2.0]
+set outlines [dict create]
+foreach name $placed_changes {
+  set box [[$block findInst $name] getBBox]
+  set outline [list [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] \
+    [expr {[$box xMax] + $pitch}] [expr {[$box yMax] + $pitch}]]
+  for {set i [expr {[lindex $outline 0] / $bin}]} {$i <= [lindex $outline 2] / $bin} {incr i} {
+    for {set j [expr {[lindex $outline 1] / $bin}]} {$j <= [lindex $outline 3] / $bin} {incr j} {
+      dict lappend outlines "$i $j" $outline
+    }
+  }
+}
+
+proc eco_outlines_near {outlines bin xl yl xh yh} {
+  set found {}
+  for {set i [expr {$xl / $bin}]} {$i <= $xh / $bin} {incr i} {
+    for {set j [expr {$yl / $bin}]} {$j <= $yh / $bin} {incr j} {
+      if {[dict exists $outlines "$i $j"]} {
+        lappend found {*}[dict get $outlines "$i $j"]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set crossed 0
+foreach net [expr {[dict size $outlines] ? [$block getNets] : {}}] {
+  if {[dict exists $touched [$net getName]] || [$net isSpecial] || [$net getSigType] in {POWER GROUND}
+      || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set area [$net getTermBBox]
+  set near [eco_outlines_near $outlines $bin [expr {[$area xMin] - $margin}] [expr {[$area yMin] - $margin}] \
+    [expr {[$area xMax] + $margin}] [expr {[$area yMax] + $margin}]]
+  if {![llength $near]} {
+    continue
+  }
+  foreach box [eco_wire_boxes [$net getWire]] {
+    lassign $box layer xl yl xh yh
+    if {$layer ni {M1 M2}} {
+      continue
+    }
+    set hit 0
+    foreach outline [eco_outlines_near $outlines $bin $xl $yl $xh $yh] {
+      lassign $outline ol ob oh ot
+      if {$xl < $oh && $xh > $ol && $yl < $ot && $yh > $ob} {
+        set hit 1
+        break
+      }
+    }
+    if {$hit} {
+      dict set touched [$net getName] 1
+      incr crossed
+      break
+    }
+  }
+}
+utl::info FLW 986 "eco: $crossed kept nets with M1 or M2 wires over [llength $placed_changes] changed cells"
+
 utl::info FLW 974 "eco: [dict get $counts swapped] banned swapped, [dict get $counts vt] to another Vt,\
   [dict get $counts resized] resized, [dict get $counts added] added, [dict get $counts removed] removed,\
   [dict get $counts moved] moved of [dict size $cells_before] cells"

@@ -178,7 +178,7 @@ IDE_RX_STOCK_LIBS = $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT,\
   asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib.gz))
 IDE_RX_CLOSE = $(MAKE) --no-print-directory IDE_RX_KIT=$(IDE_RX_STOCK_KIT) IDE_RX_ECO=build/close \
   IDE_RX_ECO_VARIANT=close IDE_RX_ECO_FROM=$(IDE_RX_RESULTS) IDE_RX_ECO_KIT_VARS= IDE_RX_ECO_SWAP_ONLY=0 \
-  IDE_RX_ECO_FIRST_CORNERS='slow fast typ' IDE_RX_ECO_CLOCK_SLEW=58
+  IDE_RX_ECO_FIRST_CORNERS='slow fast typ' IDE_RX_ECO_CLOCK_SLEW=58 IDE_RX_ECO_PORT_SKEW=35
 
 .PHONY: stock-kit close
 
