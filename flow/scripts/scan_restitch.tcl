@@ -148,7 +148,26 @@ dict for {leaf flops} $leaves {
 # of their neighbours at the fast corner, which hold repair could not cover
 # by buffers on SI (placement 5). Inside a step the chain sweeps the band
 # from east to west and back.
+#
+# The chain head is a port register (scan_in to SI), which sign-off holds
+# within 50 ps of the mean clock arrival, and the latest leaf of a band is
+# often a prefetch block behind its own clock gate: heads there came 47 to
+# 56 ps after the mean at the tree stage and up to 93 ps after routing. So
+# one flop of the band's leaf nearest the clock's mean arrival goes first,
+# and only its hop into the latest leaf is left to hold repair.
+proc mean_arrival {groups} {
+  set sum 0.0
+  set count 0
+  foreach group $groups {
+    set flops [llength [lindex $group 3]]
+    set sum [expr {$sum + $flops * [lindex $group 2]}]
+    incr count $flops
+  }
+  return [expr {$sum / $count}]
+}
+
 proc leaf_chains {groups count} {
+  set mean [mean_arrival $groups]
   set groups [lsort -integer -index 1 $groups]
   set total 0
   foreach group $groups {
@@ -189,9 +208,19 @@ proc leaf_chains {groups count} {
       }
       set westward [expr {!$westward}]
     }
+    set head_group [lindex [lsort -command [list nearer_to $mean] $band] 0]
+    set head [lindex [lsort -integer -index 1 [lindex $head_group 3]] 0 0]
+    set position [lsearch -exact $order $head]
+    set order [linsert [lreplace $order $position $position] 0 $head]
     lappend orders $order
   }
   return $orders
+}
+
+proc nearer_to {mean first second} {
+  set a [expr {abs([lindex $first 2] - $mean)}]
+  set b [expr {abs([lindex $second 2] - $mean)}]
+  return [expr {$a < $b ? -1 : ($a > $b ? 1 : 0)}]
 }
 
 set chains [concat \
@@ -257,7 +286,7 @@ foreach chain $chains head $heads tail $tails {
     dict set old_nets [$tail_net getName] 1
   }
   $tail connect $previous
-  puts "Scan: chain $index restitched with [llength $chain] flops"
+  puts "Scan: chain $index restitched with [llength $chain] flops, head [[lindex $chain 0] getName]"
   incr index
 }
 
