@@ -36,9 +36,9 @@ IDE_RX_ECO_THREADS ?= 4
 # (eco/eco_repair.tcl). The later rounds swap Vt only.
 IDE_RX_ECO_SWAP_ONLY ?= 0
 # The first round's corners, its clock pin slew limit at TT (ps), above
-# which it splits a leaf net, and its port register band about the mean
-# clock arrival at SS (ps); the ECO of the late kit update keeps every clock
-# net and sets neither.
+# which it splits a leaf net, and the band about the mean clock arrival at
+# SS (ps) for scan chain heads; the ECO of the late kit update keeps every
+# clock net and scan chain and sets neither.
 IDE_RX_ECO_FIRST_CORNERS ?= slow fast
 IDE_RX_ECO_CLOCK_SLEW ?=
 IDE_RX_ECO_PORT_SKEW ?=
@@ -104,7 +104,7 @@ ide_rx_eco_guards = $(foreach round,$(1),$(IDE_RX_ECO)/$(round)/hold_guard.txt)
 # whether the round swaps Vt only, the earlier rounds' hold guard lists, and
 # the clock pin slew (ps at TT) above which the round splits leaf nets
 # (empty for none), and the offset from the mean clock arrival (ps at SS)
-# beyond which a port register moves to a twin of its leaf (empty for none)
+# beyond which a scan chain gets a new head (empty for none)
 define ide_rx_eco_repair
 	mkdir -p $(@D)
 	IDE_RX_ECO_ODB=$(1) IDE_RX_ECO_SPEF=$(2) IDE_RX_ECO_DESIGN=$(3) IDE_RX_ECO_SIGNOFF_MODE=$(4) \

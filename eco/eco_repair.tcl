@@ -363,71 +363,101 @@ if {$repair_design && !$swap_only} {
       $split_registers registers moved to $split_nets twins of their leaf buffers"
   }
 
-  # Port registers
+  # Scan chain heads
   # With IDE_RX_ECO_PORT_SKEW set (ps, at SS, which the round must load), a
-  # register on a port path whose clock arrives later than that after the
-  # mean moves to a twin of its leaf buffer, fed from the same net and
-  # placed at the register, so that it no longer waits for the leaf's whole
-  # load and wire. The tree stage balances them to 30 ps on estimated wires,
-  # and routing moved them by up to 42 ps more (run record "Flow of main's
-  # RTL with the ranked refills").
+  # chain whose head flop is clocked later than that after the mean gets a
+  # new head: the flop among its first 400 that is clocked nearest the mean
+  # leaves its place and takes scan_in, and the old head follows it. A head
+  # is a port register, which sign-off holds within 50 ps of the mean, and
+  # the restitch of layouts before 5c16b15 put it on the latest leaf of its
+  # band, often a prefetch block behind its own clock gate (run record "Flow
+  # of main's RTL, fourth run"). The hop into the old head is left to the
+  # hold repair below.
   if {[info exists ::env(IDE_RX_ECO_PORT_SKEW)] && $::env(IDE_RX_ECO_PORT_SKEW) ne ""} {
     set port_limit [expr {$::env(IDE_RX_ECO_PORT_SKEW) * 1e-12}]
-    set port_inputs {}
-    foreach port [all_inputs] {
-      if {[get_name $port] ni {clk_core clk_reg rst_core_n rst_reg_n scan_en}} {
-        lappend port_inputs $port
+    lassign [::clock_arrival::measure clk_core] name latencies means
+    set mean [dict get $means slow]
+    set offsets [dict create]
+    dict for {pin corners} $latencies {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "" && $iterm ne "NULL"} {
+        dict set offsets [[$iterm getInst] getName] [expr {[dict get $corners slow] - $mean}]
       }
     }
-    set port_clock_pins [dict create]
-    foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
-      set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects $pin]]/CLK"]
-      if {[llength $clock_pin]} {
-        dict set port_clock_pins [get_full_name $clock_pin] 1
-      }
-    }
-    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-      if {[get_property $pin lib_pin_name] eq "CLK"} {
-        dict set port_clock_pins [get_full_name $pin] 1
-      }
-    }
-    set twins 0
-    foreach clock {clk_core clk_reg} {
-      lassign [::clock_arrival::measure $clock] name latencies means
-      set mean [dict get $means slow]
-      dict for {pin corners} $latencies {
-        set offset [expr {[dict get $corners slow] - $mean}]
-        if {![dict exists $port_clock_pins [get_full_name $pin]] || $offset <= $port_limit} {
-          continue
+    proc eco_scan_load {net} {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $iterm
         }
-        set iterm [sta::sta_to_db_pin $pin]
-        set leaf [$iterm getNet]
-        set driver ""
-        foreach other [$leaf getITerms] {
-          if {[$other isOutputSignal]} {
-            set driver [$other getInst]
+      }
+      return ""
+    }
+    proc eco_clock_offset {offsets inst} {
+      set name [$inst getName]
+      return [expr {[dict exists $offsets $name] ? [dict get $offsets $name] : 1.0}]
+    }
+    set new_heads 0
+    set chain 0
+    while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+      incr chain
+      set head_net [$port getNet]
+      set head ""
+      for {set depth 0} {$depth < 16 && $head_net ne "NULL"} {incr depth} {
+        set head [eco_scan_load $head_net]
+        if {$head ne ""} {
+          break
+        }
+        set next "NULL"
+        foreach iterm [$head_net getITerms] {
+          if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set next [[[$iterm getInst] findITerm Y] getNet]
           }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-          utl::warn FLW 987 "eco: port register [get_full_name $pin] has no leaf buffer, not moved"
-          continue
-        }
-        incr twins
-        set buffer [odb::dbInst_create $block [$driver getMaster] "port_clock_twin_$twins"]
-        set twin_net [odb::dbNet_create $block "port_clock_twin_net_$twins"]
-        $twin_net setSigType CLOCK
-        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-        [$buffer findITerm Y] connect $twin_net
-        $iterm disconnect
-        $iterm connect $twin_net
-        $buffer setLocation {*}[[$iterm getInst] getLocation]
-        $buffer setPlacementStatus PLACED
-        utl::info FLW 988 "eco: port register [get_full_name $pin] at\
-          [format %.1f [expr {$offset * 1e12}]] ps after the mean of $clock, moved to a twin of [$driver getName]"
+        set head_net $next
       }
+      if {$head eq ""} {
+        utl::warn FLW 987 "eco: no scan head found behind [$port getName]"
+        continue
+      }
+      set head_inst [$head getInst]
+      set head_offset [eco_clock_offset $offsets $head_inst]
+      if {$head_offset <= $port_limit} {
+        continue
+      }
+      # The chain from its head: flop, QN net and the next SI on it
+      set best ""
+      set best_offset $head_offset
+      set previous $head_inst
+      set current_si [eco_scan_load [[$head_inst findITerm QN] getNet]]
+      for {set position 1} {$position < 400 && $current_si ne ""} {incr position} {
+        set inst [$current_si getInst]
+        set qn_net [[$inst findITerm QN] getNet]
+        set next_si [expr {$qn_net eq "NULL" ? "" : [eco_scan_load $qn_net]}]
+        set offset [eco_clock_offset $offsets $inst]
+        if {$next_si ne "" && abs($offset) < abs($best_offset)} {
+          set best [list $previous $inst $next_si]
+          set best_offset $offset
+        }
+        set previous $inst
+        set current_si $next_si
+      }
+      if {$best eq "" || abs($best_offset) > $port_limit} {
+        utl::warn FLW 988 "eco: chain of [$port getName] has no flop near the mean among its first 400"
+        continue
+      }
+      lassign $best before flop after_si
+      [$flop findITerm SI] disconnect
+      [$flop findITerm SI] connect $head_net
+      $head disconnect
+      $head connect [[$flop findITerm QN] getNet]
+      $after_si disconnect
+      $after_si connect [[$before findITerm QN] getNet]
+      incr new_heads
+      utl::info FLW 989 "eco: [$port getName] head [$head_inst getName] at\
+        [format %.1f [expr {$head_offset * 1e12}]] ps after the mean, new head [$flop getName] at\
+        [format %.1f [expr {$best_offset * 1e12}]] ps"
     }
-    global_connect
-    utl::info FLW 989 "eco: $twins port registers moved to twins of their leaf buffers"
+    utl::info FLW 986 "eco: $new_heads scan chains with a new head"
   }
 
   # The swaps were made outside the resizer, which would stop repair_design
@@ -618,7 +648,7 @@ foreach net [expr {[dict size $outlines] ? [$block getNets] : {}}] {
     }
   }
 }
-utl::info FLW 986 "eco: $crossed kept nets with M1 or M2 wires over [llength $placed_changes] changed cells"
+utl::info FLW 991 "eco: $crossed kept nets with M1 or M2 wires over [llength $placed_changes] changed cells"
 
 utl::info FLW 974 "eco: [dict get $counts swapped] banned swapped, [dict get $counts vt] to another Vt,\
   [dict get $counts resized] resized, [dict get $counts added] added, [dict get $counts removed] removed,\
