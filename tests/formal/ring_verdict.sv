@@ -436,7 +436,8 @@ module ring_verdict (
 
   // Item rules
   // Facts of the steering's item stream that the dispatch relies on. The
-  // items task proves them by PDR, and the induction task assumes them.
+  // induction task assumes them, and the items task asks PDR for them, which
+  // so far proves three of the five.
   logic item_live_ok;
   logic item_head_ok;
   logic item_spacing_ok;
@@ -588,8 +589,7 @@ module ring_verdict (
   assign out_context = u_ghash.out_accumulator < 2'd3 ? accumulator_context[u_ghash.out_accumulator] : 3'd7;
   assign in_context = ghash_accumulator < 2'd3 ? accumulator_context[ghash_accumulator] : 3'd7;
 
-  // The lemmas are gathered into one assertion, so that PDR sees a single
-  // property.
+  // Lemmas, gathered into one assertion
 `define LEMMA(condition) lemma_bad = lemma_bad || !(condition);
 
   logic lemma_bad;
@@ -878,20 +878,14 @@ module ring_verdict (
   // the same cycle.
   logic np_push;
   logic np_verdict_on_push;
-  logic np_push_to_head;
 
   assign np_push = u_release.g_ring[1].u_ring.push;
   assign np_verdict_on_push = verdict_valid && u_release.g_ring[1].u_ring.verdict_on_push;
-  assign np_push_to_head = u_release.g_ring[1].u_ring.push_to_head;
 
 `ifndef ITEM_RULES
   always_comb begin
     if (core_rst_n[RESET_RELEASE]) begin
-`ifdef HEAD_ONLY
-      if (np_push_to_head && !push_drop) assert (!np_verdict_on_push);
-`else
       assert (!np_verdict_on_push);
-`endif
     end
   end
 
