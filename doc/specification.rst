@@ -1634,15 +1634,20 @@ bench run with ``+signoff_mutant=N`` carries mutant N alone, and with
        the cycle in which its descriptor is pushed into the empty ring
      - We believe no reachable input does this. A descriptor is pushed one
        cycle after its TLP's end item. A MAC verdict names it only after the
-       MAC has passed the hold register into its verdict context, three
-       cycles after the end item at the earliest, and a forced group verdict
-       names the last member that has ended, at least two cycles after that
-       end. A forced verdict that reaches the non-posted ring names a
-       malformed member, which is pushed as dropped, and a dropped head does
-       not read its verdict. Any other verdict in the push cycle would belong
-       to an earlier TLP of the same index, which the generation assertion of
-       the top level rules out. The probe saw no verdict in a push cycle, in
-       either ring.
+       MAC has passed the hold register into its verdict context, three cycles
+       after the end item at the earliest, and a forced group verdict names
+       the last member that has ended, at least two cycles after that end. A
+       forced verdict that reaches the non-posted ring names a malformed
+       member, which is pushed as dropped, and a dropped head does not read
+       its verdict. Any other verdict in the push cycle would belong to an
+       earlier TLP of the same index, which the generation assertion of the
+       top level rules out for a MAC verdict. It does not rule it out for a
+       forced verdict, whose generation it reads when the force is raised, so
+       that case rests on the timing alone. The probe saw no verdict in a push
+       cycle, in either ring. The ``ring_verdict`` check (Proofs) finds no
+       such verdict in the first 28 cycles after reset and reaches a forced
+       verdict one cycle after its member's push, but the property is not
+       proved for all time.
    * - 21
      - the verdict unit's copy of the core reset has no asynchronous clear,
        so that unit enters reset one edge after the others
@@ -1721,8 +1726,9 @@ bench run with ``+signoff_mutant=N`` carries mutant N alone, and with
        one outcome. The probe saw no such item.
 
 The sign-off's equivalence proof of each of the five gave up within its
-time. The argument for 101 is proved on a smaller scope (below), and those
-for 9, 21 and 97 (now 98) are argued.
+time. The argument for 101 is proved on a smaller scope (below), that for
+9 is checked to a bound but not proved, and those for 21 and 97 (now 98)
+are argued.
 
 Proofs
 ^^^^^^
@@ -1732,7 +1738,8 @@ on a few units of the RTL with their own assertions removed, and every
 input from outside that scope is free in each cycle unless an assumption
 limits it. A task that fails, times out (600 s) or is left undecided fails
 the target. Each proof also has a task that must fail, to show that the
-property can be broken.
+property can be broken. Tasks that are not marked as default in their file
+are not run by ``make formal``, and none of them counts as a result.
 
 .. list-table::
    :header-rows: 1
@@ -1781,6 +1788,26 @@ property can be broken.
        Wall-clock times with the model build, ``make formal`` on 6dd12f3
        (1 min 37 s for both proofs).
 
+   * - 9
+     - No verdict names a descriptor of the non-posted ring in the cycle in
+       which that descriptor is pushed (``verdict_on_push`` of that ring is
+       never 1 with ``verdict_valid``). This covers the head copy of an
+       empty ring, which is what the mutant changes.
+     - ``ide_steer``, ``ide_dispatch``, ``ide_ghash``, ``ide_verdict`` and
+       ``ide_release``, reset through ``ide_reset_sync``, with the link
+       rules of 101. The GHASH multiplier keeps its timing and its product
+       is free. The MAC compare is cut, so ``mac_fail`` at the dispatch and
+       ``verdict_pass`` at the release are free. The register, prefetch, AES
+       and buffer sides are free, and ``crd_ready`` comes from the release.
+     - bounded only: ``smtbmc yices`` finds no failure to depth 28
+       (``ring_verdict``, task ``bmc``). Both covers are reached, a forced
+       verdict one cycle after the push of its dropped member (step 12) and
+       a MAC verdict two cycles after the push of a kept read (step 13).
+       With the pushes held back two cycles in the harness, BMC fails at
+       step 13 (``early_verdict``). Not proved: the unbounded tasks
+       (``induction``, ``items``) time out and are not run by ``make
+       formal`` (below).
+
 With 101's two properties, the mutant's ``item_kept`` equals the RTL's on
 every reachable item, given the link rules, so 101 is equivalent on this
 scope. The second property rests on the one 19-minute run. The proof
@@ -1825,12 +1852,58 @@ pipelines are taken to drop only edges at which their registers would not
 change, and that is not checked. The property says nothing about a hash key
 in flight coming back at all, so a lost block would not fail it.
 
-Mutant 9 is not proved. Its argument reaches across the dispatch, the
-verdict unit and the release: a verdict names a descriptor at least one
-cycle after its push, and a verdict for an earlier TLP of the same index
-would need that index to be freed before its verdict was applied. The
-second half depends on the release's credit return and order queue, which
-we did not bring into a proof. Mutants 21 and 97 were not attempted.
+Mutant 9 is checked, not proved. The ``ring_verdict`` harness joins the
+units that name a descriptor (the dispatch pushes it one cycle after its
+TLP's end item and raises forced verdicts, the verdict unit and GHASH time
+the MAC verdicts) with the release, whose credit return frees an index for
+reuse. Its BMC task runs to 28 cycles after reset, which hold at most three
+beats, so no index is used twice within the bound. The two covers show how
+close the verdicts come. A group's malformed member on the non-posted ring
+is pushed as dropped, and its forced verdict arrives in the next cycle, so
+the margin in that case is one cycle. A read's MAC verdict arrives two
+cycles after its push at the earliest. The ``early_verdict`` task delays the
+pushes to the release by two cycles in the harness only (the same as
+verdicts two cycles early), and BMC then finds a read whose MAC verdict
+meets its own push into the empty ring at step 13. The wall-clock times with
+the model build are 2 min 15 s for ``bmc``, 18 s for ``cover`` and 10 s for
+``early_verdict`` (``make formal`` on 9f698cd, which took 3 min 48 s for all
+three proofs).
+
+An unbounded proof was attempted on the same scope and is not decided, so
+its two tasks are not default. ``induction`` states the argument as 98 lemma
+lines, gathered into one assertion: the non-posted descriptors held by the
+dispatch, the ring and the credit path add up to 16, and the ring's tail,
+the dispatch's next index and the pushed index agree. Waiting entries lie
+between the head and the tail, and the order queue holds one mark for each
+retired entry whose credit has not left. Every source of a verdict for a
+non-posted descriptor (the verdict register, the hold register, a verdict
+context with its MAC, and the group's last member while a forced verdict is
+due) names an entry that waits undecided and is not dropped, or is being
+pushed, and no descriptor has two sources. A hash reaches only a context in
+use that has no hash yet. It assumes the item rules of steering, which
+``items`` should prove by PDR, and that a kept header finds a free verdict
+context, which rests on how soon the tag masks return from the keystream
+prefetch (outside the scope) and which only the bench checks, as an
+assertion of ``ide_verdict``. In 600 s PDR proves three of the five item
+rules (data and end items reach a live context, no item is cut in the cycle
+after an item, and a MAC item belongs to a TLP with the MAC bit), but not
+the two that say no context is live at a header. Yices did not answer the
+induction step within 600 s, with the lemmas as one assertion or as separate
+ones, and neither did z3 within seven minutes. PDR on the lemmas and the
+property as 172 separate outputs had proved 101 of them when we last read
+its log, two minutes before its time-out. We can't say whether the lemmas
+are complete, so the induction may also fail once it answers.
+
+Writing the lemmas brought up two points that do not show at the ports. A
+header item that also ends its TLP reads ``tlp_verdict`` and
+``tlp_accumulator`` of the previous TLP in its steering context for the
+context abandon and the accumulator release. This is harmless, because such
+an item, when it is kept, always belongs to a group and has no MAC (steering
+never ends a TLP with a MAC at its header item, and a mismatch found at the
+header drops the TLP). The generation assertion of ``ide_rx`` does not cover
+forced verdicts, as noted under Mutants.
+
+Mutants 21 and 97 were not attempted.
 
 The credit rule cases of ``regport`` failed until ``CREDIT_CONFIG_ERROR``
 applied the ring rules. On the RTL before the rings, the start rule failed

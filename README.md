@@ -302,7 +302,9 @@ Open (each stands in `signoff/pending` or below):
   on the bench's timing (a group opener flagged ahead of its take, six
   contexts in use at once), which the bench does not check on its own, only
   the probe. The argument for 101 is proved on the steering and dispatch
-  units (`make formal`); 9, 21 and 98 are argued only.
+  units (`make formal`). That for 9 is checked to 28 cycles after reset on
+  steering, dispatch, GHASH, verdict unit and release (`make formal`) and
+  is not proved; 21 and 98 are argued only.
 - The flow's repair after routing reads `slack_max` ahead of its hold
   swaps and prints a stale worst slack (-909 ps on placement 9); the script
   is left alone in release 1.1, so that the block's databases stay those of
@@ -365,7 +367,7 @@ the reset load check (`make resetcheck`, Yosys, which fails on any flip-flop
 that the core or register reset leaves as it is while an asynchronously
 asserted reset reaches its D input or enable),
 the latency tests that miss 13 cycles (`make latency-misses`, which prints
-each listed miss as OPEN), the SymbiYosys proofs (`make formal`, about two
+each listed miss as OPEN), the SymbiYosys proofs (`make formal`, about four
 minutes),
 `signoff run signoff/ide_rx.toml --only lock,design,bench,mutants,coverage`
 beside the flow through global placement with the supply, macro, floorplan
