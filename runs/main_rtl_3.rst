@@ -1,0 +1,82 @@
+Flow of main's RTL, fourth run
+==============================
+
+The working build of the third run (run record "Flow of main's RTL with the
+ranked refills") was lost with its machine, so ``make gds`` ran again from
+an empty build folder on a new machine, at d29652e (RTL of ec66dea with the
+five declarations moved, flow inputs unchanged), at 8 threads and 14 in
+detailed routing, from 14:27.
+
+Swap on compressed memory
+-------------------------
+
+Detailed routing holds about 80 GB on this block, so the route stage has
+run with swap files beside the 47 GB of memory, and its passes were slow
+while clips were paged out and back (3 h 44 min in the router on the third
+run, against 1 h 14 min on placement 9 with little swap). This run pages to
+a compressed block device in memory first, with the swap files behind it
+at a lower priority::
+
+  echo lz4 > /sys/block/zram0/comp_algorithm
+  echo 40G > /sys/block/zram0/disksize
+  mkswap /dev/zram0 && swapon -p 100 /dev/zram0
+  swapon -p 10 /var/cache/swap   # and /var/cache/swap2, 24 GB each
+
+Stages up to the tree
+---------------------
+
+Synthesis, the floorplan, placement and the tree stage gave the third run's
+figures again: setup -6.6 ps at SS after detailed placement (TNS -71.3 ps),
+309 registers moved to 136 leaf twins, and after the tree's repair +0.023
+ps of setup with 1,115 hold buffers (hold +10.0 ps on the flow's reading).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - synthesis
+     - 11.1
+   * - floorplan
+     - 2.0 (with macro placement, taps and grid about 5)
+   * - global placement
+     - 24.5
+   * - detailed placement and its repair
+     - 23.2
+   * - tree stage
+     - 46.0
+
+Port registers and the scan chain heads
+---------------------------------------
+
+The tree stage balances the registers on port paths to 30 ps about the
+mean clock arrival, and on the third run it ended at +51.1 ps, after which
+routing took them to +93.3 ps against sign-off's 50. Its rounds made the
+latest register later each time::
+
+  CTS: round 1, clk_core port registers at SS from -19.1 to 44.0 ps about the mean of 346.7 ps
+  CTS: round 2, clk_core port registers at SS from -19.2 to 46.2 ps about the mean of 346.8 ps
+  CTS: round 3, clk_core port registers at SS from -19.3 to 51.1 ps about the mean of 346.8 ps
+
+A probe on this run's ``4_cts.odb`` (placement estimate, clock wires as M5)
+put 960 of the 963 port registers between -20 and +30 ps. The three later
+ones, at +46.7 to +56.2 ps, are flops of prefetch blocks
+(``u_prefetch/g_block0[5].value[32]`` and two more) that take ``scan_in``
+on SI, each already on its own leaf twin from the rounds above, whose input
+is the block's gated branch at 386 to 395 ps. So they are scan chain heads.
+The restitch after the tree ran each chain from its latest leaf to its
+earliest, for hold, which put every head on the latest leaf of its band,
+often a prefetch block behind its own gate. A twin fed from the same
+branch can't be earlier than the branch.
+
+5c16b15 starts each chain at a flop of the band's leaf nearest the clock's
+mean arrival, and leaves only its hop into the latest leaf to the hold
+repair. The tree stage alone, run again from this run's placement in a
+scratch folder with that commit's hooks, read::
+
+  CTS: round 1, clk_core port registers at SS from -19.1 to 20.5 ps about the mean of 346.7 ps
+  CTS: 0 delay buffers on early and 0 own leaf buffers on late port registers
+
+This run keeps the old restitch, since it was past the tree stage. For its
+routed database, ``make close`` now gives a chain whose head is more than
+35 ps after the mean a new head near the mean (805598f, not yet run).

@@ -273,21 +273,18 @@ Open (each stands in `signoff/pending` or below):
   `latency_group_pairs` apart from the bench runs of the design, so that
   coverage and mutants can use the others, and reads each miss as open only
   through its pending row.
-- The design review's findings on the block 1 entries and lazy refills
-  (ten, F1 mended, F6 in part) and on the ranked refills (five, all open)
-  stand in the design review, with their cases. Among the open ones: a freshly loaded slot
-  needs about 245 cycles, not 200, before its TLPs meet 13 cycles at the
-  heaviest traffic; the Interface, the Specification and the latency run
-  give three different rules for second members; and a non-lazy block 0
-  refill can be issued after its entry was taken by a TLP without payload.
-  A review of the block 1 claim and the group opener found no wrong
-  keystream and no deadlock, and eight open faults (design review,
-  "Findings of the block 1 claim and group opener review"): among them the
-  Interface's 21-cycle example, which holds only for the members that the
-  bench's condition keeps (27 when all are counted), a refill issued in the
-  cycle of its entry's take that is wasted while the group makes its own
-  request, and a group probe that could not run and whose table in the
-  Specification is stale.
+- Design review findings still open. Their wording and figure faults are
+  mended in the Interface and the Specification, checked against the RTL of
+  d29652e, and the group probe's table is renewed from seeds 1 to 32 (design
+  review, the last three sections). Open are those that need a design change
+  or a derivation: a freshly loaded slot needs about 245 cycles, not 200,
+  before its TLPs meet 13 cycles at the heaviest traffic; a non-lazy block 0
+  refill can be issued after its entry was taken by a TLP without payload; a
+  block 1 refill issued in the cycle of its entry's take is wasted; an
+  opener's refill waits for its own pipeline with the other free and is not
+  counted in ``blocks_waiting``; and the 100-cycle pause before a group is
+  not derived. A lazy refill that waits at a busy pipeline was read in the
+  RTL and found to hold no shared place, which no proof covers.
 - A key write also waits while the link pauses inside a TLP of any slot, so
   a long pause can make it refused. A non-posted descriptor index is reused
   after 16 allocations, which only the simulation generation check guards.
@@ -304,7 +301,11 @@ Open (each stands in `signoff/pending` or below):
   the probe. The argument for 101 is proved on the steering and dispatch
   units (`make formal`). That for 9 is checked to 28 cycles after reset on
   steering, dispatch, GHASH, verdict unit and release (`make formal`) and
-  is not proved; 21 and 98 are argued only.
+  is not proved; 21 and 98 are argued only. The part of 9's argument that
+  rests on the generation check holds for MAC verdicts only: the top takes
+  a forced verdict's generation when the force is raised, so a stale forced
+  verdict would pass that check, and forced verdicts rest on timing alone
+  (one cycle of margin in the check's cover trace).
 - The flow's repair after routing reads `slack_max` ahead of its hold
   swaps and prints a stale worst slack (-909 ps on placement 9); the script
   is left alone in release 1.1, so that the block's databases stay those of
