@@ -282,7 +282,7 @@ Open (each stands in `signoff/pending` or below):
   refill can be issued after its entry was taken by a TLP without payload; a
   block 1 refill issued in the cycle of its entry's take is wasted; an
   opener's refill waits for its own pipeline with the other free and is not
-  counted in ``blocks_waiting``; and the 100-cycle pause before a group is
+  counted in `blocks_waiting`; and the 100-cycle pause before a group is
   not derived. A lazy refill that waits at a busy pipeline was read in the
   RTL and found to hold no shared place, which no proof covers.
 - A key write also waits while the link pauses inside a TLP of any slot, so
