@@ -77,6 +77,11 @@ scratch folder with that commit's hooks, read::
   CTS: round 1, clk_core port registers at SS from -19.1 to 20.5 ps about the mean of 346.7 ps
   CTS: 0 delay buffers on early and 0 own leaf buffers on late port registers
 
+Its repair then ended at +0.078 ps of setup with 1,112 hold buffers
+(1,115 with the old order), so the new hops cost no hold buffers on the
+flow's reading. That stage took 41 minutes at 4 threads beside the main
+run.
+
 This run keeps the old restitch, since it was past the tree stage. For its
 routed database, ``make close`` now gives a chain whose head is more than
 35 ps after the mean a new head near the mean (805598f, not yet run).
