@@ -46,6 +46,16 @@ ps of setup with 1,115 hold buffers (hold +10.0 ps on the flow's reading).
    * - tree stage
      - 46.0
 
+Global route
+------------
+
+Global routing and its repair gave the third run's figures once more: no
+overflow (M2 62.42%, M3 51.71%, total 35.01%, 1,844,077 um), 169 buffers
+from the design repair, setup from -133.8 ps to +0.040 ps with 2,176
+resized cells and 117 buffers, and hold from -128.1 ps (the scan input of a
+prefetch block flop) to +10.022 ps with 926 hold buffers. The stage took 85
+minutes, 52 of them in the timing repair.
+
 Port registers and the scan chain heads
 ---------------------------------------
 
