@@ -52,8 +52,13 @@ Global route
 Global routing and its repair gave the third run's figures once more: no
 overflow (M2 62.42%, M3 51.71%, total 35.01%, 1,844,077 um), 169 buffers
 from the design repair, setup from -133.8 ps to +0.040 ps with 2,176
-resized cells and 117 buffers, and hold from -128.1 ps (the scan input of a
-prefetch block flop) to +10.022 ps with 926 hold buffers. The stage took 85
+resized cells and 117 buffers, and hold from -139.1 ps (the scan input of a
+prefetch block flop) to +10.022 ps with 926 hold buffers. The third run's
+record quoted -128.1 ps as the hold repair's start, which is its reading
+after 130 iterations::
+
+  0   | ... | -139.119 | -5048.696 | u_prefetch/g_block0[9].value[73]$_DFF_P_/SI
+  130 | ... | -128.108 | -2237.177 | u_prefetch/g_block0[9].value[43]$_DFF_P_/SI The stage took 85
 minutes, 52 of them in the timing repair.
 
 Port registers and the scan chain heads
