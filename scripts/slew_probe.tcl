@@ -7,18 +7,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set odb_path $::env(IDE_RX_ODB)
 set bound [expr {[info exists ::env(IDE_RX_SLEW_BOUND)] ? $::env(IDE_RX_SLEW_BOUND) : 288}]
 
-# Corners
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt {L R SL} {
-    foreach family {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
-                    OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
-                    SEQ_%sVT_%s_nldm_220123.lib} {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $family $vt $tag]
-    }
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
-}
+source [file join $repo scripts corners.tcl]
 read_db $odb_path
 set ::clock_tree_built 1
 read_sdc [file join $repo flow constraints ide_rx_func.sdc]
