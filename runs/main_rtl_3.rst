@@ -10,12 +10,12 @@ detailed routing, from 14:27.
 Swap on compressed memory
 -------------------------
 
-Detailed routing holds about 80 GB on this block, so the route stage has
-run with swap files beside the 47 GB of memory, and its passes were slow
-while clips were paged out and back (3 h 44 min in the router on the third
-run, against 1 h 14 min on placement 9 with little swap). This run pages to
-a compressed block device in memory first, with the swap files behind it
-at a lower priority::
+Detailed routing of placements 5 and 6 needed about 80 GB, so the route
+stage has run with swap files beside the 47 GB of memory, and its passes
+were slow while clips were paged out and back (3 h 44 min in the router on
+the third run, against 1 h 14 min on placement 9 with little swap). This
+run pages to a compressed block device in memory first, with the swap files
+behind it at a lower priority::
 
   echo lz4 > /sys/block/zram0/comp_algorithm
   echo 40G > /sys/block/zram0/disksize
@@ -100,3 +100,22 @@ run.
 This run keeps the old restitch, since it was past the tree stage. For its
 routed database, ``make close`` now gives a chain whose head is more than
 35 ps after the mean a new head near the mean (805598f, not yet run).
+
+Detailed routing, stopped in its first pass
+-------------------------------------------
+
+Detailed routing of this run's global route started at 17:49 at 14
+threads. Its first pass went about twice as fast as the third run's, and
+no page went to swap up to 70% of it::
+
+  Completing 10% ...  elapsed time = 00:02:35, memory = 15203.57 (MB)
+  Completing 20% ...  elapsed time = 00:04:34, memory = 24037.57 (MB)
+  Completing 50% with 10044 violations.  elapsed time = 00:15:01, memory = 32526.79 (MB)
+  Completing 70% with 20132 violations.  elapsed time = 00:25:44, memory = 34890.64 (MB)
+
+So the gain can't be put down to the compressed swap. The third run's
+first pass took 54.5 minutes on another machine, where swap files were in
+use. We stopped the route at 18:27, 38 minutes in, because the tree stage
+with the new chain heads (above) had finished and its layout is the one to
+route. Global routing of that tree stage then started in the same build
+folder, from ``make gds`` on main's checkout.
