@@ -20,7 +20,7 @@ the south edge and the register port, clocks and scan on the east edge.
 
 ## Status
 
-**Main's RTL is laid out, and neither level of it is signed off.** The
+**Main's RTL has no finished layout, and neither level of it is signed off.** The
 last signed-off layout is release 1.1 (de38825), whose RTL is older than
 every mend below. Since then the RTL has these mends. Each of the first six
 has a bench case that failed before it and passes after it, and the last
@@ -60,35 +60,39 @@ single writes among long writes (up to 38, `latency_long_writes`), and a
 group's second member after single writes (21) or among long writes (30,
 `release_latency_group_members`), each over seeds 1 to 8 at ec66dea.
 
-The flow now allows NAND2xp5, NOR2xp33, AOI21xp5 and OAI21xp5 in synthesis,
+The flow allows NAND2xp5, NOR2xp33, AOI21xp5 and OAI21xp5 in synthesis,
 so that main's RTL fills 48.84% of the fixed core at the floorplan (the
-floorplan check on the placement of the flow run below, ec66dea), inside
-the specification's 48% +/- 1. The tree stage
-moves far registers to twins of their leaf buffer and places each SRAM's
-clock buffer at its pin, the placement repair works to a 30% slew margin,
-and the repairs up to global route hold the SRAM inputs to 15 ps more hold.
-`make gds` ran three times from an empty build folder on newer RTLs (run
-record "Flow of main's RTL with the ranked refills"). The first two
-stalled in the tree stage's repair at the prefetch's unit clock gate
-(-231.4 and -277.2 ps), whose enable needed the refill choice while the
-gate sees the clock some 300 ps early, so the prefetch now has no unit
-gate. The third run, on the RTL of ec66dea, placed at -6.6 ps of setup at
-SS, and its tree stage met setup and hold on the flow's reading (1,115 hold
-buffers). Resumed from the tree stage in the latest working session, its
-global route had no overflow, and the repair there met setup (+0.04 ps)
-and hold (+10.0 ps) on the global routes after 52 minutes, with 926 more
-hold buffers. Its detailed route ended with no violation after seven passes
-(51,379, 6,417, 4,199, 70, 7, 7 and 0) in 3 h 44 min, at a peak of 47.7 GB
-at 14 threads. The repair after routing read -26.5 ps of setup at SS and
--0.5 ps of hold at FF on the extraction, met setup at SS (+10.1 ps) with
-2,129 cells to SLVT, and found the clock pins within 60 ps at TT, but it
-left 65 pins over the 320 ps slew limit and the port registers from -24.1
-to +93.3 ps about the mean arrival, against 50. The run was stopped while
-the swaps were applied, so the final stage, the GDS, the late kit update
-ECO and every sign-off run of this layout are still to come. Main's RTL
-since 9216b7f differs from ec66dea's only in where five declarations
-stand, for Icarus; its synthesis by the CI script in a clean checkout of
-9216b7f gave a `1_synth.odb` byte for byte equal to this run's.
+floorplan check on the placement of the third flow run, ec66dea), inside
+the specification's 48% +/- 1. The tree stage moves far registers to twins
+of their leaf buffer and places each SRAM's clock buffer at its pin, the
+placement repair works to a 30% slew margin, and the repairs up to global
+route hold the SRAM inputs to 15 ps more hold.
+
+The third flow run of main's RTL (run record "Flow of main's RTL with the
+ranked refills") was routed with no violation after seven passes (3 h 44
+min in the router, peak 47.7 GB), and its repair after routing met setup
+at SS with 2,129 cells to SLVT, but left 65 pins over the 320 ps slew limit
+and the port registers up to +93.3 ps about the mean arrival, against 50.
+That run was stopped during the repair, and its build folder was lost with
+its machine. The fourth run (run record "Flow of main's RTL, fourth run")
+started from an empty folder on a new machine at d29652e and gave the same
+placement, tree and global route figures. It found the cause of the late
+port registers: they are scan chain heads, which the restitch after the
+tree put on the latest leaf of each band, often a prefetch block behind its
+own clock gate. Since 5c16b15 each chain starts near the mean arrival, and
+the tree stage, run again on the same placement, put the port registers
+from -19.1 to +20.5 ps about the mean (was +51.1 ps) with 1,112 hold
+buffers (1,115 before). The first routing pass on the old tree was stopped
+after 38 minutes, and global routing of the new tree was running when this
+working session ended. So main's RTL has no routed database now, no GDS,
+and no sign-off run of either level; the late kit update ECO was not run on
+it. For a routed database of the old tree, `make close` now gives late
+chain heads a new head and routes again the kept nets whose M1 or M2 wires
+lie over a changed cell (805598f and 25a1f2a), neither run yet. The slew
+misses of the third run's route were not read again, since no route
+finished; `scripts/slew_probe.tcl` lists such nets with their estimate and
+wires by layer, for the next route.
+
 The last routed layout is that of the RTL at 8838b23 (run record "Flow of
 the mended RTL, first run"), which gave **SIGNOFF FAIL** on clock pin slew
 at TT, slew at FF and hold at FF. `make close` runs the late kit update's
@@ -199,7 +203,10 @@ round with the hold report by mode and corner, our clock tree check at both
 levels on extraction, and the picture by unit (working build, run record
 "ECO route that keeps the clock wires"); on main's RTL, the lazy refill of a
 slot's head entry after a key load (bench test `latency_idle_load`, in
-`make latency-misses`).
+`make latency-misses`); the hash key proof, decided by induction with its
+lemmas, and `make formal` in CI; the wording findings of the last three
+design reviews and the renewed group probe table; scan chains that start
+near the mean clock arrival (tree stage only, not routed).
 
 Open (each stands in `signoff/pending` or below):
 
@@ -234,19 +241,14 @@ Open (each stands in `signoff/pending` or below):
   limit).
 - Region guides for the AES pipelines failed detailed placement twice, so
   the flow places by density alone (run record "Placement 7").
-- Neither level of main's RTL is signed off. Its layout (the third flow
-  run, above) is routed with no violation, and the repair after routing met
-  setup at SS on the flow's reading, but the run was stopped before the
-  final stage, so the late kit update ECO and the sign-off runs of both
-  levels were not run. On the flow's reading of the extraction, 65 pins
-  stay over the 320 ps slew limit after the Vt swaps, hold at FF read
-  -0.5 ps before them, and the port registers spread to +93.3 ps about the
-  mean arrival against 50 (+51.1 ps at the tree stage); the last two were
-  sign-off misses of the last routed layout as well, and the slew and port
-  register misses need buffers and leaf moves after routing. The router
-  took 3 h 44 min here and 3 h 41 min on the last routed layout, so the
-  flow, the ECO and the sign-off runs of both levels don't fit in one
-  working session from an empty folder.
+- Neither level of main's RTL is signed off, and it has no routed
+  database (Status above). The flow from an empty folder takes about 3 h
+  20 min to global route, and detailed routing took 3 h 44 min on the third
+  run, so the flow, the ECO and the sign-off runs of both levels don't fit
+  in one working session from an empty folder; a session that keeps its
+  build folder can go on from the last stage written. The slew misses of
+  the third run's route (65 pins over 320 ps after the Vt swaps) have no
+  mend yet, and hold at FF read -0.5 ps there before the swaps.
 - A group's second member misses 13 cycles: after runs of one-DW posted
   writes at line rate it leaves up to 21 cycles after the closing MAC beat,
   and among long writes up to 30 (bench tests `latency_group_pairs` and
