@@ -451,6 +451,16 @@ after detailed placement by the flow's own report.
      - +10.0 after the tree's hold repair (1,115 buffers) and after the global route's (926 more); -0.5 at FF on the routed extraction before the swaps (flow)
      - 0 at global route
      - 0 after detailed routing
+   * - main_rtl_3 (fourth run)
+     - d29652e (RTL of ec66dea), new machine, empty build folder; tree stage again with 5c16b15's chain heads
+     - first routing pass stopped at 70%; global route of the new tree stage running at the end of the session
+     - not read
+     - 27,471 synthesised
+     - -6.6 at placement; +0.023 after the tree's repair (+0.078 with the new chain heads); +0.040 after the global route's repair (flow)
+     - -71.3 at placement; 0.0 after the repairs
+     - +10.0 after the tree's hold repair (1,115 buffers; 1,112 with the new heads) and after the global route's (926 more, from -139.1) (flow)
+     - 0 at global route
+     - not routed
 
 Each run has its record here, titled by the run. The pictures are
 ``place_3.png`` (placement 3 after detailed placement), ``place_5.png``
