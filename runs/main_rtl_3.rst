@@ -58,8 +58,9 @@ record quoted -128.1 ps as the hold repair's start, which is its reading
 after 130 iterations::
 
   0   | ... | -139.119 | -5048.696 | u_prefetch/g_block0[9].value[73]$_DFF_P_/SI
-  130 | ... | -128.108 | -2237.177 | u_prefetch/g_block0[9].value[43]$_DFF_P_/SI The stage took 85
-minutes, 52 of them in the timing repair.
+  130 | ... | -128.108 | -2237.177 | u_prefetch/g_block0[9].value[43]$_DFF_P_/SI
+
+The stage took 85 minutes, 52 of them in the timing repair.
 
 Port registers and the scan chain heads
 ---------------------------------------
