@@ -375,86 +375,92 @@ if {$repair_design && !$swap_only} {
   # hold repair below.
   if {[info exists ::env(IDE_RX_ECO_PORT_SKEW)] && $::env(IDE_RX_ECO_PORT_SKEW) ne ""} {
     set port_limit [expr {$::env(IDE_RX_ECO_PORT_SKEW) * 1e-12}]
-    lassign [::clock_arrival::measure clk_core] name latencies means
-    set mean [dict get $means slow]
     set offsets [dict create]
-    dict for {pin corners} $latencies {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm ne "" && $iterm ne "NULL"} {
-        dict set offsets [[$iterm getInst] getName] [expr {[dict get $corners slow] - $mean}]
+    foreach clock {clk_core clk_reg} {
+      lassign [::clock_arrival::measure $clock] name latencies means
+      set mean [dict get $means slow]
+      dict for {pin corners} $latencies {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "" && $iterm ne "NULL"} {
+          dict set offsets [[$iterm getInst] getName] [expr {[dict get $corners slow] - $mean}]
+        }
       }
     }
-    proc eco_scan_load {net} {
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          return $iterm
+    # The next SI from a net, through buffers and delay cells (the hold
+    # repair puts them on the scan hops)
+    proc eco_next_si {net} {
+      set work [list $net]
+      for {set depth 0} {$depth < 16 && [llength $work]} {incr depth} {
+        set next {}
+        foreach current $work {
+          foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+              continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+              return $iterm
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+              lappend next [[$inst findITerm Y] getNet]
+            }
+          }
         }
+        set work $next
       }
       return ""
     }
     proc eco_clock_offset {offsets inst} {
       set name [$inst getName]
-      return [expr {[dict exists $offsets $name] ? [dict get $offsets $name] : 1.0}]
+      return [expr {[dict exists $offsets $name] ? [dict get $offsets $name] : ""}]
     }
+
+    # The three SI pins of the old head, the new head and the flop after it
+    # trade nets, so every hop keeps its buffers.
     set new_heads 0
     set chain 0
     while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
       incr chain
-      set head_net [$port getNet]
-      set head ""
-      for {set depth 0} {$depth < 16 && $head_net ne "NULL"} {incr depth} {
-        set head [eco_scan_load $head_net]
-        if {$head ne ""} {
-          break
-        }
-        set next "NULL"
-        foreach iterm [$head_net getITerms] {
-          if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set next [[[$iterm getInst] findITerm Y] getNet]
-          }
-        }
-        set head_net $next
-      }
+      set head [eco_next_si [$port getNet]]
       if {$head eq ""} {
         utl::warn FLW 987 "eco: no scan head found behind [$port getName]"
         continue
       }
       set head_inst [$head getInst]
       set head_offset [eco_clock_offset $offsets $head_inst]
-      if {$head_offset <= $port_limit} {
+      if {$head_offset eq "" || $head_offset <= $port_limit} {
         continue
       }
-      # The chain from its head: flop, QN net and the next SI on it
       set best ""
       set best_offset $head_offset
-      set previous $head_inst
-      set current_si [eco_scan_load [[$head_inst findITerm QN] getNet]]
+      set current_si [eco_next_si [[$head_inst findITerm QN] getNet]]
       for {set position 1} {$position < 400 && $current_si ne ""} {incr position} {
         set inst [$current_si getInst]
-        set qn_net [[$inst findITerm QN] getNet]
-        set next_si [expr {$qn_net eq "NULL" ? "" : [eco_scan_load $qn_net]}]
+        set next_si [eco_next_si [[$inst findITerm QN] getNet]]
         set offset [eco_clock_offset $offsets $inst]
-        if {$next_si ne "" && abs($offset) < abs($best_offset)} {
-          set best [list $previous $inst $next_si]
+        if {$next_si ne "" && $offset ne "" && abs($offset) < abs($best_offset)} {
+          set best [list $current_si $next_si]
           set best_offset $offset
         }
-        set previous $inst
         set current_si $next_si
       }
       if {$best eq "" || abs($best_offset) > $port_limit} {
         utl::warn FLW 988 "eco: chain of [$port getName] has no flop near the mean among its first 400"
         continue
       }
-      lassign $best before flop after_si
-      [$flop findITerm SI] disconnect
-      [$flop findITerm SI] connect $head_net
+      lassign $best flop_si after_si
+      set head_net [$head getNet]
+      set flop_net [$flop_si getNet]
+      set after_net [$after_si getNet]
+      $flop_si disconnect
+      $flop_si connect $head_net
       $head disconnect
-      $head connect [[$flop findITerm QN] getNet]
+      $head connect $after_net
       $after_si disconnect
-      $after_si connect [[$before findITerm QN] getNet]
+      $after_si connect $flop_net
       incr new_heads
       utl::info FLW 989 "eco: [$port getName] head [$head_inst getName] at\
-        [format %.1f [expr {$head_offset * 1e12}]] ps after the mean, new head [$flop getName] at\
+        [format %.1f [expr {$head_offset * 1e12}]] ps after the mean, new head [[$flop_si getInst] getName] at\
         [format %.1f [expr {$best_offset * 1e12}]] ps"
     }
     utl::info FLW 986 "eco: $new_heads scan chains with a new head"
