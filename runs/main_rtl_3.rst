@@ -98,9 +98,23 @@ Its repair then ended at +0.078 ps of setup with 1,112 hold buffers
 flow's reading. That stage took 41 minutes at 4 threads beside the main
 run.
 
-This run keeps the old restitch, since it was past the tree stage. For its
-routed database, ``make close`` now gives a chain whose head is more than
-35 ps after the mean a new head near the mean (805598f, not yet run).
+For a routed database of the old order, ``make close`` now gives a chain
+whose head is more than 35 ps after the mean a new head
+(``eco/chain_heads.tcl``): the flop among its first 400 that is clocked
+nearest the mean leaves its place and takes ``scan_in``, and the SI pins of
+the old head, the new head and the flop after it trade nets, so every hop
+keeps its hold buffers. ``tests/eco/chain_heads_probe.tcl`` ran the step on
+this run's old ``4_cts.odb`` (placement estimate, clock wires as M5)::
+
+  eco: scan_in[4] head u_prefetch/g_block0\[5\].value\[32\]$_DFF_P_ at 56.2 ps after the mean, new head u_prefetch/g_block0\[13\].value\[43\]$_DFF_P_ at -0.1 ps
+  eco: scan_in[6] head u_prefetch/g_block0\[5\].value\[49\]$_DFF_P_ at 51.8 ps after the mean, new head u_dispatch/g_jobs\[0\].u_jobs/job_offset\[2\]\[0\]$_DFFE_PP_ at 0.1 ps
+  eco: scan_in[8] head u_prefetch/g_block1\[4\].value\[49\]$_DFF_P_ at 46.7 ps after the mean, new head u_aes_pipe_0/slot_key\[1\]\[102\]$_DFF_P_ at -0.7 ps
+  chain heads probe: 3 chains with a new head, 0 chains whose flops changed
+
+With ``IDE_RX_PROBE_BREAK=1``, which takes the SI of chain 4's new head off
+its net after the step, the probe stopped with "1 chains lost or gained
+flops". The step has not run inside ``make close``, whose route has not
+run on this RTL either.
 
 Detailed routing, stopped in its first pass
 -------------------------------------------
