@@ -87,8 +87,11 @@ after 38 minutes, and global routing of the new tree was running when this
 working session ended. So main's RTL has no routed database now, no GDS,
 and no sign-off run of either level; the late kit update ECO was not run on
 it. For a routed database of the old tree, `make close` now gives late
-chain heads a new head and routes again the kept nets whose M1 or M2 wires
-lie over a changed cell (805598f and 25a1f2a), neither run yet. The slew
+chain heads a new head (`eco/chain_heads.tcl`; on the old tree stage's
+database its probe moved the three late heads to within 0.7 ps of the mean
+and kept every chain whole) and routes again the kept nets whose M1 or M2
+wires lie over a changed cell (25a1f2a); `make close` itself has not run on
+main's RTL. The slew
 misses of the third run's route were not read again, since no route
 finished; `scripts/slew_probe.tcl` lists such nets with their estimate and
 wires by layer, for the next route.
