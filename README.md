@@ -169,7 +169,12 @@ layers, M1 use, M7 blockages and tracks). Detailed routing of the block
 took 86 minutes in the router (91 for the stage) at 14 threads with a peak of 47.1 GB. CI took 19 minutes 53
 seconds on a fresh clone of 166704b, 21 minutes 30 seconds on 9fb89c4
 while two sign-off runs shared the machine, and 23 minutes 16 seconds on
-ba99433 beside a sign-off release run.
+ba99433 beside a sign-off release run. On main, the CI script passed on a
+clean clone of a6b7a4c with an empty HOME in 42 minutes 35 seconds, beside
+the flow's global route (model test, four-state and reset checks, latency
+misses as OPEN, `make formal`, the function checks with mutants 28 of 30
+and 18 of 20 as before, the floorplan and supply checks and the early
+sign-off run).
 
 The ECO of the late kit update (document "Late kit update ECO"; run records "ECO on placement
 9 with buffers" and "Release 1.1 build") finds no banned master in the
