@@ -66,7 +66,7 @@ xcheck:
 resetcheck:
 	$(PYTHON) scripts/check_reset_loads.py --work build/resetcheck
 
-# proofs of the mutant arguments, each task in its own folder; any failure,
+# SymbiYosys proofs, each in its own folder; any failure,
 # time-out or undecided task fails the target
 .PHONY: formal
 FORMAL_PROOFS := $(sort $(basename $(notdir $(wildcard tests/formal/*.sby))))
