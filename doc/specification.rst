@@ -1241,7 +1241,11 @@ every branch to the slowest one.
 Scan uses 16 chains in ``clk_core`` and one in ``clk_reg``. They are stitched
 by placement for global placement and stitched again after the clock tree,
 each chain visiting the clock leaves of its band from the latest arrival to
-the earliest, so that no QN to SI hop is a hold risk. The restitch changes
+the earliest, so that no QN to SI hop is a hold risk. The chain head takes
+``scan_in`` and is therefore a port register, which must lie within 50 ps
+of the mean clock arrival, so one flop of the band's leaf nearest the mean
+goes first, and its hop into the latest leaf is left to the hold repair
+(run record "Flow of main's RTL, fourth run"). The restitch changes
 only SI pins and the pin that takes each chain's last QN; that pin is the
 ``scan_out`` port or the input of a buffer that feeds nothing but the path to
 the port, never a buffer that also feeds functional loads. The restitch
