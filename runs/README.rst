@@ -453,12 +453,12 @@ after detailed placement by the flow's own report.
      - 0 after detailed routing
    * - main_rtl_3 (fourth run)
      - d29652e (RTL of ec66dea), new machine, empty build folder; tree stage again with 5c16b15's chain heads
-     - first routing pass stopped at 70%; global route of the new tree stage running at the end of the session
+     - first routing pass stopped at 70%; global route of the new tree stage, whose detailed route was in its first pass at the end of the session
      - not read
      - 27,471 synthesised
-     - -6.6 at placement; +0.023 after the tree's repair (+0.078 with the new chain heads); +0.040 after the global route's repair (flow)
+     - -6.6 at placement; +0.023 after the tree's repair (+0.078 with the new chain heads); +0.040 after the global route's repair (-0.011 on the new tree, one endpoint) (flow)
      - -71.3 at placement; 0.0 after the repairs
-     - +10.0 after the tree's hold repair (1,115 buffers; 1,112 with the new heads) and after the global route's (926 more, from -139.1) (flow)
+     - +10.0 after the tree's hold repair (1,115 buffers; 1,112 with the new heads) and after the global route's (926 more, from -139.1; 356 from -28.5 on the new tree) (flow)
      - 0 at global route
      - not routed
 

@@ -134,3 +134,37 @@ use. We stopped the route at 18:27, 38 minutes in, because the tree stage
 with the new chain heads (above) had finished and its layout is the one to
 route. Global routing of that tree stage then started in the same build
 folder, from ``make gds`` on main's checkout.
+
+Global route of the new tree
+----------------------------
+
+Global routing of the tree stage with the new chain heads ended with no
+overflow (total 34.94%, 1,840,196 um). Its repair took 59 minutes, against
+85, and needed far fewer hold buffers, since the worst scan hop into a
+prefetch block now starts at -28.5 ps instead of -139.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route repair
+     - Old chain order
+     - New chain heads
+   * - setup at SS before, after (ps)
+     - -133.8, +0.040
+     - -83.4, -0.011 (one endpoint, TNS 0.0)
+   * - hold before, after (ps)
+     - -139.1, +10.022
+     - -28.5, +10.000
+   * - buffers from the design repair, resized cells, setup buffers
+     - 169, 2,176, 117
+     - 175, 1,945, 103
+   * - hold buffers
+     - 926
+     - 356
+   * - stage minutes
+     - 85
+     - 59
+
+Detailed routing of it started at 19:27 at 14 threads and was still in
+its first pass when the working session ended, so the run has no routed
+database. ``5_1_grt.odb`` of the new tree stays in the build folder.

@@ -83,8 +83,11 @@ own clock gate. Since 5c16b15 each chain starts near the mean arrival, and
 the tree stage, run again on the same placement, put the port registers
 from -19.1 to +20.5 ps about the mean (was +51.1 ps) with 1,112 hold
 buffers (1,115 before). The first routing pass on the old tree was stopped
-after 38 minutes, and global routing of the new tree was running when this
-working session ended. So main's RTL has no routed database now, no GDS,
+after 38 minutes for the new tree, whose global route had no overflow and
+whose repair there ended at -0.011 ps of setup at SS (one endpoint, TNS
+0.0) and +10.0 ps of hold with 356 hold buffers (926 on the old tree) in 59
+minutes. Its detailed routing was in its first pass when this working
+session ended. So main's RTL has no routed database now, no GDS,
 and no sign-off run of either level; the late kit update ECO was not run on
 it. For a routed database of the old tree, `make close` now gives late
 chain heads a new head (`eco/chain_heads.tcl`; on the old tree stage's
