@@ -165,6 +165,8 @@ prefetch block now starts at -28.5 ps instead of -139.1 ps:
      - 85
      - 59
 
-Detailed routing of it started at 19:27 at 14 threads and was still in
-its first pass when the working session ended, so the run has no routed
-database. ``5_1_grt.odb`` of the new tree stays in the build folder.
+Detailed routing of it started at 19:27 at 14 threads, at the old tree's
+pace and again without swap (40% of the first pass after 12:44, 28.7 GB,
+10,196 violations). We stopped it at 19:51 to end the working session, so
+the run has no routed database. ``5_1_grt.odb`` of the new tree stays in
+the build folder.
